@@ -1,0 +1,47 @@
+# ============================================================================
+# Makefile : Truckee-LSW build, tests, layout and sign-off
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+ROOT        := $(CURDIR)
+BUILD       := build
+THREADS     ?= 8
+TAGS        ?= 64
+
+export ROOT BUILD THREADS
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp file changes only when the content of its inputs changes, so stages
+# rebuild on edits and not on the dates of a fresh checkout.
+# $(call stamp,NAME,FILES) names build/stamps/NAME.sha, refreshed when the
+# hash of FILES (and of the make variables in STAMP_VARS_NAME) differs.
+define stamp
+$(shell mkdir -p $(BUILD)/stamps; \
+  new=$$( (cat $(2) 2>/dev/null; echo '$(STAMP_VARS_$(1))') | sha256sum | cut -d' ' -f1); \
+  old=$$(cat $(BUILD)/stamps/$(1).sha 2>/dev/null); \
+  [ "$$new" = "$$old" ] || echo $$new > $(BUILD)/stamps/$(1).sha; \
+  echo $(BUILD)/stamps/$(1).sha)
+endef
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+MACRO_MODELS := models/fakeregfile_64x64.sv models/fakeregfile_128x64.sv models/fakeram_256x128.sv
+
+.PHONY: all
+all: test
+
+include tools/tools.mk
+-include tb/bench.mk
+-include murphi/model.mk
+-include constraints/constraints.mk
+-include flow/flow.mk
+-include scripts/checks.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,43 @@
+{
+  "top": "truckee",
+  "files": [
+    "rtl/truckee_pkg.sv",
+    "rtl/link_pkg.sv",
+    "rtl/cell_sync.sv",
+    "rtl/cell_reset_sync.sv",
+    "rtl/cell_clock_gate.sv",
+    "rtl/cell_clock_mux.sv",
+    "rtl/ram_req.sv",
+    "rtl/ram_rob.sv",
+    "rtl/ram_retry.sv",
+    "rtl/reset_ctrl.sv",
+    "rtl/clock_ctrl.sv",
+    "rtl/reg_port.sv",
+    "rtl/link_rx.sv",
+    "rtl/link_tx.sv",
+    "rtl/req_buffer.sv",
+    "rtl/rsp_return.sv",
+    "rtl/xbar.sv",
+    "rtl/truckee.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "lclk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "cclk", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "sclk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "lrst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "crst_n", "active": "low", "sync": false},
+    {"port": "rrst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "tb/ref_model.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_rsp_flits_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

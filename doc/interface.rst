@@ -1,0 +1,348 @@
+.. ============================================================================
+.. interface.rst : ports, packets, protocol and registers
+.. ============================================================================
+
+==============================
+Truckee-LSW interface datasheet
+==============================
+
+1 Overview
+==========
+
+Truckee-LSW is the link switch on the base die of a stacked-memory cube. It
+takes 128-bit flits from four serial links, checks them, and routes each
+request to one of the cube's four vault-quadrant controllers or on to another
+link. Responses return through a tag table and a reorder buffer, so each link
+receives the responses to its requests to this cube in request order. This
+document gives everything seen at the block's ports and registers.
+
+Bit 0 of a flit is its least significant bit. All fields are little-endian
+within the flit.
+
+2 Ports
+=======
+
+2.1 Link ports
+--------------
+
+Each of the four links (N = 0 to 3) has one receive and one transmit port on
+lclk. A link partner delivers one flit per cycle while the valid bit is high
+and cannot be held off, so the link ports have no ready.
+
+=================  =====  =========  ============================================
+Signal             Width  Direction  Meaning
+=================  =====  =========  ============================================
+``lnkN_rx_flit``   128    in         Received flit
+``lnkN_rx_valid``  1      in         A flit is present in this cycle
+``lnkN_tx_flit``   128    out        Transmitted flit
+``lnkN_tx_valid``  1      out        A flit is present in this cycle
+=================  =====  =========  ============================================
+
+2.2 Quadrant ports
+------------------
+
+Each quadrant controller (N = 0 to 3) has a request port out of the block and
+a response port into it, both on cclk.
+
+=====================  =====  =========  ==========================================
+Signal                 Width  Direction  Meaning
+=====================  =====  =========  ==========================================
+``qdN_req_flit``       128    out        Request flit
+``qdN_req_valid``      1      out        A request flit is offered
+``qdN_req_ready``      1      in         The controller takes the offered flit
+``qdN_rsp_flit``       128    in         Response flit
+``qdN_rsp_valid``      1      in         A response flit is offered
+``qdN_rsp_ready[3:0]`` 4      out        Bit L: a flit for link L is taken
+=====================  =====  =========  ==========================================
+
+A request flit moves in a cycle in which ``qdN_req_valid`` and
+``qdN_req_ready`` are both high. The block keeps a packet's flits together and
+in order, and holds the flit and valid stable until the flit is taken.
+
+The response port has one ready for each destination link, so the controller
+can keep one queue for each link and a response for a busy link never waits
+behind one for an idle link. The destination link of a response is bits 8:7 of
+its tag field (section 3.4). A flit moves in a cycle in which
+``qdN_rsp_valid`` is high and ``qdN_rsp_ready[L]`` is high, L being the
+destination link of the packet that the flit belongs to. Once a header has
+moved, the controller offers the rest of that packet's flits, in order, before
+any other packet, and may drop valid between them. Between packets the
+controller may change the offered header from one link's queue to another's in
+any cycle. ``qdN_rsp_ready`` is driven from registers.
+
+2.3 Register port
+-----------------
+
+The register port is on rclk and uses a four-phase request and acknowledge.
+
+================  =====  =========  ==============================================
+Signal            Width  Direction  Meaning
+================  =====  =========  ==============================================
+``reg_req``       1      in         Access request
+``reg_wr``        1      in         High for a write
+``reg_addr``      16     in         Byte address, bits 1:0 zero
+``reg_wdata``     32     in         Write data
+``reg_ack``       1      out        Access complete
+``reg_rdata``     32     out        Read data, valid while ``reg_ack`` is high
+================  =====  =========  ==============================================
+
+The host raises ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata``
+stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, and
+the block lowers ``reg_ack``. A new access starts only after ``reg_ack`` has
+fallen.
+
+2.4 Clocks, resets and test
+---------------------------
+
+==================  ===========  =========  =====================================
+Signal              Width        Direction  Meaning
+==================  ===========  =========  =====================================
+``lclk``            1            in         Link clock, 1.125 GHz
+``cclk``            1            in         Core clock, 1.25 GHz
+``rclk``            1            in         Register clock, 100 MHz
+``sclk``            1            in         Test clock, 100 MHz
+``lrst_n``          1            in         lclk domain reset, active low
+``crst_n``          1            in         cclk domain reset, active low
+``rrst_n``          1            in         rclk domain reset, active low
+``scan_mode``       1            in         Test mode
+``scan_en``         1            in         Scan shift enable
+``scan_in``         SCAN_CHAINS  in         Scan chain inputs
+``scan_out``        SCAN_CHAINS  out        Scan chain outputs
+``occ_lclk_en``     1            in         Capture pulses on lclk
+``occ_cclk_en``     1            in         Capture pulses on cclk
+==================  ===========  =========  =====================================
+
+3 Packets
+=========
+
+3.1 Packet and flits
+--------------------
+
+A packet is one to nine flits. Its header is bits 63:0 of the first flit and
+its tail is bits 127:64 of the last flit. Data fills the bits between them, so
+a packet of one flit holds a header and a tail only, and a packet of L flits
+carries L - 1 data flits of 16 bytes.
+
+3.2 Header
+----------
+
+The header fields are given in the following table.
+
+======  ======  ===========================================================
+Bits    Field   Meaning
+======  ======  ===========================================================
+5:0     CMD     Command (section 3.4)
+9:6     LNG     Packet length in flits, 1 to 9
+18:10   TAG     Request tag, copied into the response
+20:19   SLID    Source link at the host-facing cube
+23:21   CUB     Cube ID of the request's target
+57:24   ADRS    Byte address of a request; bits 7:6 select the quadrant
+63:58   -       Reserved, zero
+======  ======  ===========================================================
+
+3.3 Tail
+--------
+
+The tail fields are given in the following table. Bit numbers are those of the
+last flit.
+
+=======  ===========  ======================================================
+Bits     Field        Meaning
+=======  ===========  ======================================================
+71:64    RRP          Last good sequence pointer received from the partner
+79:72    FRP          Sequence pointer of this packet's last flit
+86:80    RTC          Tokens returned to the partner
+87       -            Reserved, zero
+88       START_RETRY  IRTRY only: retry request
+89       CLEAR_ERROR  IRTRY only: the replay starts after this packet
+95:90    -            Reserved, zero
+127:96   CRC          CRC-32 of the packet
+=======  ===========  ======================================================
+
+The CRC is computed over every bit of the packet, flit by flit from bit 0 to
+bit 127, with the CRC field taken as zero. The generator polynomial is
+04C11DB7 (hexadecimal), the register starts at all ones, each input bit is
+XORed into bit 31 before the shift, and the result is not inverted or
+reflected. A packet whose CRC field holds the complement of its CRC is
+poisoned.
+
+Inside the block the CRC field is not kept. A poisoned packet carries all ones
+in its CRC field, and any other value means a good packet. Quadrant
+controllers use the same convention. Every transmitter computes the CRC afresh,
+and sends the complement for a poisoned packet.
+
+3.4 Commands
+------------
+
+The commands are listed below. Requests and responses are data packets and
+cost tokens. Link control packets are consumed by the receiver, never enter the
+request buffer and cost no tokens.
+
+=========  ===========  ====  ===========  ======================================
+Command    CMD          LNG   Sequenced    Use
+=========  ===========  ====  ===========  ======================================
+PRET       01           1     no           Acknowledge, carries RRP only
+TRET       02           1     yes          Token return
+IRTRY      03           1     no           Retry request or replay start
+INIT       04           1     no           Link re-initialization
+WR         08 to 0F     2-9   yes          Write of CMD - 07 data flits
+RD         30 to 37     1     yes          Read of CMD - 2F data flits
+RD_RS      38           2-9   yes          Read response
+WR_RS      39           1     yes          Write response
+ERR_RS     3E           1-9   yes          Error response, as long as the response it replaces
+=========  ===========  ====  ===========  ======================================
+
+A read of D data flits gets a response of D + 1 flits, so a 64-byte read (RD
+with CMD 33) gets a 5-flit response and a 16-byte read a 2-flit response. The
+block routes any other CMD value as a request. A header whose LNG is 0 or over
+9 is a CRC error (section 4.3).
+
+The block replaces the TAG of a local request by the link number in bits 8:7
+and the tag slot in bits 6:0. The quadrant copies TAG, SLID and CUB into its
+response, and the block restores the host's tag before the response leaves.
+
+4 Link protocol
+===============
+
+4.1 Sequence and acknowledge
+----------------------------
+
+Every transmitter keeps an 8-bit write pointer. Each flit of a sequenced packet
+is stored in the retry buffer at that pointer, which then steps by one, and the
+packet's FRP is the pointer of its last flit. A receiver keeps the FRP of the
+last good sequenced packet (its last good pointer), and expects the next
+sequenced packet of length L to carry FRP equal to that pointer plus L, modulo
+256. After initialization the last good pointer is FF and the write pointer 0.
+
+Each tail carries in RRP the sender's last good pointer for the other
+direction. The transmitter frees its retry buffer up to and including RRP. A
+PRET is sent when the last good pointer has moved and no other packet carries
+it within 16 cycles. A transmitter sends a data packet only while the retry
+buffer has room for it and one flit more, which is kept for a TRET.
+
+4.2 Tokens
+----------
+
+A transmitter holds one token for each free entry of the partner's 64-flit
+request buffer, and sends a data packet of L flits only while it holds L
+tokens. The receiver returns a token for every request buffer entry that the
+read side frees, and at once for every flit of a data packet that it discards.
+Returned tokens travel in RTC, at most 64 in one tail, in any sequenced packet
+or in a TRET when none is sent. A replayed packet costs tokens like a new one.
+RTC is counted only from a packet that passes its CRC and sequence checks
+(poisoned packets included), so tokens in a lost packet return with its
+replay. Link control packets need no tokens, so a cube that owes tokens can
+always send them.
+
+4.3 Errors and replay
+---------------------
+
+A sequenced packet fails when its CRC is neither right nor the complement, its
+FRP is not the expected one, or its LNG is out of range. The receiver then:
+
+1. keeps the flits of the failed packet that it has already written and marks
+   its tail poisoned, so that a packet cut through to another link still ends;
+2. enters error abort and asks its own transmitter for an IRTRY with
+   START_RETRY set and RRP at its last good pointer;
+3. discards every later flit, returning tokens for those of data packets, until
+   an IRTRY with CLEAR_ERROR arrives with a good CRC;
+4. repeats the request every 512 cycles while it stays in error abort.
+
+A transmitter that receives a retry request finishes the packet in progress,
+sends an IRTRY with CLEAR_ERROR, and replays from RRP plus one up to its write
+pointer. A retry request whose RRP lies outside the transmitter's
+unacknowledged window starts re-initialization instead (section 4.4). A packet
+that arrives poisoned with good sequence updates the pointers and tokens like a
+good one, is counted, and is dropped without a retry.
+
+PRET, IRTRY and INIT are acted on in every receiver state when their CRC is
+right. A flit error can change a header's LNG. The receiver frames packets by
+the header as received, so a control packet absorbed into a misframed packet is
+counted as data and its flit is returned as a token. The partner's count is
+then high by the number of such flits until the next re-initialization.
+
+4.4 Re-initialization
+---------------------
+
+After the lclk reset ends, each link's transmitter sends INIT every 64 cycles
+and its receiver discards all else until an INIT arrives. A block that receives
+an INIT outside this state resets its link state for that link and answers with
+one INIT. On either side the exchange resets the write pointer to 0, the last
+good pointer to FF, the retry buffer and error state, and sets the transmitter's
+tokens to the RTC of the INIT received. The RTC of an INIT is the number of free
+request buffer entries, and tokens not yet returned are dropped from the count.
+Packets held in a retry buffer at that time are lost.
+
+4.5 Open packets
+----------------
+
+If ``lnkN_rx_valid`` stays low for more than RX_TIMEOUT cycles in the middle of
+a packet, or the receiver's logic goes into reset, the receiver writes filler
+flits of zeros and a poisoned tail to close the packet. A transmitter whose
+source closes the same way sends the packet to its end, poisoned.
+
+5 Routing
+=========
+
+A request whose CUB equals the block's cube ID is local and goes to the
+quadrant that its address selects. Any other request goes to the link that the
+route table gives for its CUB. A request that enters on a host-facing link gets
+the number of that link in SLID. A response entering on any link goes to the
+upstream link, except in the host-facing cube, where it goes to the link in its
+SLID. A local request is sent to its quadrant only when it is wholly in the
+request buffer, and is dropped if poisoned. A request or response for another
+link is cut through as soon as its header is in the buffer.
+
+6 Ordering
+==========
+
+Responses to one link's requests to this cube leave that link in the order of
+the requests. Responses from other cubes pass between whole packets, so the
+host must match them by tag. Packets from one input to one output keep their
+order. Where two inputs compete for one output, the rotating grant decides and
+the order is free.
+
+7 Registers
+===========
+
+The registers are listed below. Unused addresses read zero and ignore writes.
+
+======  ================  ======  ================================================
+Addr    Name              Access  Contents
+======  ================  ======  ================================================
+0000    ID                R       54524B01
+0004    CONFIG            RW      2:0 cube ID, 5:4 upstream link, 11:8 host links, reset 00000100
+0008    ROUTE             RW      Two bits per cube ID, cube 0 in 1:0
+000C    RX_TIMEOUT        RW      7:0 idle cycles before an open packet is closed, default 32
+0100    LINK_STATUS(N)    R       7:0 tokens held, 15:8 last good pointer, 16 error abort, 17 initialized
+0104    LINK_ERRORS(N)    R       15:0 CRC and sequence errors, 31:16 poisoned packets received
+0108    LINK_FLITS(N)     R       Flits sent, modulo 2^32
+0200    CORE_STATUS       R       Tags in use for each link, 8 bits each
+======  ================  ======  ================================================
+
+Link registers of link N are at the address plus 10 (hexadecimal) times N.
+
+8 Resets
+========
+
+Each domain has its own reset, which may assert at any time and is released
+through a synchronizer in its domain. Each reset is carried, synchronized, into
+the other side of every crossing that it touches, and both halves of each
+crossing FIFO reset together. A port whose logic is behind such a crossing
+stays closed until both halves are out of reset.
+
+The quadrant controllers are on cclk and are reset by ``crst_n`` together with
+the block's cclk domain, so a cclk reset loses every outstanding request and
+response. A quadrant controller returns exactly one response, of the length
+that the request implies, for every request that it takes.
+
+9 Test modes
+============
+
+=========  =============  ===========  =====================================================
+Mode       ``scan_mode``  ``scan_en``  Clocks
+=========  =============  ===========  =====================================================
+func       0              0            lclk, cclk, rclk
+shift      1              1            sclk on every register
+capture    1              0            two pulses of lclk or cclk, rclk registers on sclk
+=========  =============  ===========  =====================================================

@@ -1,0 +1,17 @@
+# ============================================================================
+# tools.mk : tool commands for synthesis, layout, simulation, equivalence
+# ============================================================================
+
+# Synthesis
+SYNTH         ?= gatesyn
+# Place and route: OpenROAD's Tcl commands
+PNR           ?= laypnr
+# Event simulation in four states
+SIM           ?= poppy sim
+# Cycle simulation, also used by the sign-off bench
+VERILATOR     ?= verilator
+# Equivalence
+EQUIV         ?= eqcheck
+# Pictures and timing views of a DEF
+OPENROAD      ?= openroad
+SIGNOFF       ?= signoff
