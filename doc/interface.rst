@@ -2,9 +2,9 @@
 .. interface.rst : ports, packets, protocol and registers
 .. ============================================================================
 
-==============================
+===============================
 Truckee-LSW interface datasheet
-==============================
+===============================
 
 1 Overview
 ==========
@@ -44,16 +44,16 @@ Signal             Width  Direction  Meaning
 Each quadrant controller (N = 0 to 3) has a request port out of the block and
 a response port into it, both on cclk.
 
-=====================  =====  =========  ==========================================
-Signal                 Width  Direction  Meaning
-=====================  =====  =========  ==========================================
-``qdN_req_flit``       128    out        Request flit
-``qdN_req_valid``      1      out        A request flit is offered
-``qdN_req_ready``      1      in         The controller takes the offered flit
-``qdN_rsp_flit``       128    in         Response flit
-``qdN_rsp_valid``      1      in         A response flit is offered
-``qdN_rsp_ready[3:0]`` 4      out        Bit L: a flit for link L is taken
-=====================  =====  =========  ==========================================
+======================  =====  =========  ==========================================
+Signal                  Width  Direction  Meaning
+======================  =====  =========  ==========================================
+``qdN_req_flit``        128    out        Request flit
+``qdN_req_valid``       1      out        A request flit is offered
+``qdN_req_ready``       1      in         The controller takes the offered flit
+``qdN_rsp_flit``        128    in         Response flit
+``qdN_rsp_valid``       1      in         A response flit is offered
+``qdN_rsp_ready[3:0]``  4      out        Bit L: a flit for link L is taken
+======================  =====  =========  ==========================================
 
 A request flit moves in a cycle in which ``qdN_req_valid`` and
 ``qdN_req_ready`` are both high. The block keeps a packet's flits together and

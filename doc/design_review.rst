@@ -1,0 +1,84 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ============================================================================
+
+===========================
+Truckee-LSW design review
+===========================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements alone, before design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across clocks and corners, the clock and power plans, and the
+design's own hazards. Each fault below was shown with a failing case and was
+fixed in the plan or accepted with a reason. The last column names the test or
+run that covers the row, and the status says whether that cover has run and
+passed at the commit that carries this table.
+
+2 Faults
+========
+
+The faults are listed in the following table.
+
+====  =======================================================  ========  ====================================================  ==========================================  ===========
+Row   Failing case                                             Severity  Fix or reason for none                                Covered by                                  Status
+====  =======================================================  ========  ====================================================  ==========================================  ===========
+R1    Both ends of a cube-to-cube link out of tokens while     High      Link control packets are consumed by the receiver     Link protocol model; bench run              See 3
+      each owes tokens; token returns need tokens, so                    and cost no tokens; one retry entry is kept for a     token_withhold
+      neither side sends again                                           token return
+R2    One queue per quadrant response port blocks a response   High      One ready per destination link on each response       Bench run workload, figure                  See 3
+      for an idle link behind one for a busy link, capping               port and an iSLIP-style allocator                     rsp_flits_per_kcycle against the locked
+      a link near 0.72 flit per cycle                                                                                          goal of 950
+R3    A Gray count modulo a TAGS that is not a power of two    Medium    Only free-running power-of-two counters cross         Response-return model at 3 slots; bench     See 3
+      wraps with several bits changing (95 to 0), and a                  clocks; the slot index runs modulo TAGS on each       runs tag_wrap and read16
+      sample frees tags still outstanding                                side; the 16-byte read figure is stated
+R4    A response routed by cube ID at cube 0 goes back         Medium    Source-link field written at the host-facing cube     Bench run passthrough in both               See 3
+      toward cube 1, where it came from                                  and copied into the response; upstream link register  configurations
+R5    Reads to cube 1 then cube 0 on one link return in the    Medium    Order is specified for one link's requests to this    Bench scoreboard (order per link for        See 3
+      other order                                                        cube; the host matches others by tag                  local responses)
+R6    A CRC error on P loses the tokens of the discarded Q     High      Tokens of discarded flits are returned at once, and   Link protocol model with error injection;   See 3
+      and R, or lets replays overrun the 64-entry buffer                 replays cost tokens like new packets                  bench run crc_errors
+R7    Valid drops mid-packet during cut-through, and the       High      The receiver closes an open packet with filler        Bench run valid_drop                        See 3
+      other link's transmitter waits for a tail forever                  flits and a poisoned tail after RX_TIMEOUT cycles
+                                                                         or on its reset
+R8    A reset of one domain leaves crossing pointers and the   High      Each reset is carried into the other side of every    Link protocol model with INIT; bench runs   See 3
+      link partner out of step                                           crossing, ports stay closed until both halves are     reset_link, reset_core, reset_reg
+                                                                         out of reset, and an lclk reset re-initializes the
+                                                                         link
+R9    An 800 ps crossing bound lets two Gray steps overlap     Medium    Crossings bounded at 400 ps with false path on hold   Sign-off checks sdc and constrained in      See 3
+      at the receiving clock                                                                                                   func mode
+R10   The crossbar's 1,032 wires through a 30 um band exceed   High      Crossbar in a central column entered from both sides  Congestion map and overflow of the first    See 3
+      the horizontal tracks there                                                                                              placed run
+R11   Quadrant outputs appeared to lose 350 ps of insertion    Not a     Port budgets count from the mean arrival at the port  Own skew and insertion script at every      See 3
+      delay from a 320 ps budget                               fault     registers; insertion is held to 350 ps by placing     corner
+                                                                         the controllers under the clock pins
+R12   Cell area of 8,000 um2 left 0.075 um2 for each cell      Medium    Area counted from the flops; core recomputed from     Trial synthesis area and first placed       See 3
+      other than a flop                                                  the first synthesis                                   density map
+R13   Writes over all quadrants are limited by head-of-line    Medium,   No fix: one buffer per link holds the far end's       Bench run write64                           See 3
+      blocking in the single request queue                     accepted  whole credit
+====  =======================================================  ========  ====================================================  ==========================================  ===========
+
+3 Status
+========
+
+The status of each cover at this commit is given below.
+
+====  ====================================================================
+Row   Status
+====  ====================================================================
+R1    Open: model and bench run not yet run on the RTL
+R2    Open: bench run not yet run on the RTL
+R3    Open: model and bench runs not yet run on the RTL
+R4    Open: bench run not yet run on the RTL
+R5    Open: bench scoreboard not yet run on the RTL
+R6    Open: model and bench run not yet run on the RTL
+R7    Open: bench run not yet run on the RTL
+R8    Open: model and bench runs not yet run on the RTL
+R9    Open: constraints not yet written
+R10   Open: no placed run yet
+R11   Open: no clock tree yet
+R12   Open: no synthesis yet
+R13   Open: bench run not yet run on the RTL
+====  ====================================================================
