@@ -7,6 +7,7 @@
     "rtl/cell_reset_sync.sv",
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_mux.sv",
+    "rtl/cell_clock_or.sv",
     "rtl/ram_req.sv",
     "rtl/ram_rob.sv",
     "rtl/ram_retry.sv",
@@ -22,22 +23,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "lclk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "cclk", "period_ns": 0.8, "target_ns": 0.8},
-    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "sclk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "lclk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "cclk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "rclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "sclk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "lrst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "lrst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "crst_n", "active": "low", "sync": false},
-    {"port": "rrst_n", "active": "low", "sync": false}
+    {
+      "port": "crst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rrst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": null,
   "spec": "doc/interface.rst",
   "model": "tb/ref_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_rsp_flits_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rsp_flits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
