@@ -1,0 +1,418 @@
+.. ============================================================================
+.. specification.rst : plan, floorplan and clocking of the switch
+.. ============================================================================
+
+=========================
+Truckee-LSW specification
+=========================
+
+1 Design
+========
+
+Truckee-LSW is the link switch on the base die of a stacked-memory cube, one
+per cube in a chain of up to eight cubes. It receives 128-bit flits on four
+serial links and sends each request to one of four vault-quadrant controllers
+or on along another link. Responses pass through a tag table and a reorder
+buffer, so each link receives the responses to its requests to this cube in
+request order. Ports, packets, link protocol and registers are defined in the
+interface datasheet.
+
+The block is one flat level, ``truckee``, in ASAP7, with about 50,000 placed
+cells and 20 SRAM macros. Hardened partitions were rejected. At this size a
+flat layout runs in minutes, one controller-rooted tree per clock holds skew
+within 80 ps over the whole block, and no partition boundary has to carry
+budgets for about 2,000 flit wires. Synthesis keeps the unit hierarchy in the
+instance names for the floorplan.
+
+2 Units and data flow
+=====================
+
+The block is built from the units in the following table.
+
+==============  =====  ============  =================================================
+Unit            Count  Clock         Function
+==============  =====  ============  =================================================
+``link_rx``     4      lclk          CRC-32 and sequence check, token and acknowledge
+                                     extraction, routing by cube ID
+``req_buffer``  4      lclk, cclk    64-flit buffer, parsing, tag and reorder
+                                     reservation, crossbar request
+``xbar``        1      cclk          8x8 crossbar, iSLIP-style allocator
+``rsp_return``  4      cclk, lclk    Tag table, 128-flit reorder buffer, release
+``link_tx``     4      lclk          Arbiter, pass-through FIFO, CRC-32, retry buffer
+``reg_port``    1      rclk          Register port, configuration and status
+``clock_ctrl``  2      lclk, cclk    Clock switch and capture pulses
+``reset_ctrl``  1      all           Reset synchronizers and crossing resets
+==============  =====  ============  =================================================
+
+The crossbar ports are assigned as follows.
+
+=====  ==============================  ===========================================
+Port   Input                           Output
+=====  ==============================  ===========================================
+0-3    Request buffer of link 0-3      Request port of quadrant 0-3
+4-7    Response port of quadrant 0-3   Link 0-3, to ``rsp_return`` if local, else
+                                       to the pass-through FIFO of ``link_tx``
+=====  ==============================  ===========================================
+
+An output is held from header to tail. Each quadrant response port has one
+ready per destination link (the interface datasheet, section 2.2), so the
+quadrant controller keeps a queue for each link and a busy link does not block
+an idle one.
+
+2.1 Request path
+----------------
+
+``link_rx`` writes each flit into the request buffer and advances the
+Gray-coded write pointer by one per flit. A packet that fails its CRC keeps its
+written flits and gets a poisoned tail. Link control packets stop in
+``link_rx`` and cost no tokens. The read side routes each header as in the
+interface datasheet, section 5. A pass-through packet is cut through once its
+header is readable. A local request waits until it is wholly in the buffer,
+then reserves a tag and its response length in the reorder buffer before it
+requests the crossbar. Tokens return as the read side frees entries, so the
+64-flit depth is the credit held by the far end.
+
+2.2 Response path
+-----------------
+
+``rsp_return`` writes each response flit at the base address reserved for its
+slot plus its index, and restores the host tag. Slots and space are allocated
+in a circle in request order and freed in the same order, so no free list is
+needed. A completion pointer crosses to lclk, where whole packets up to it are
+released to ``link_tx``, and the release pointer and a released-tag count
+return to cclk.
+
+2.3 Transmit path
+-----------------
+
+``link_tx`` chooses among replay, link control, released responses and
+pass-through packets at packet boundaries. Each sent flit is stored in the
+retry buffer at its 8-bit sequence pointer, and one entry is kept for a token
+return. A replay reloads the read address from the partner's last good pointer
+plus one and then increments it each cycle.
+
+3 Memories
+==========
+
+Each memory is a kit macro behind a wrapper (``ram_req``, ``ram_rob``,
+``ram_retry``). The macros are listed below.
+
+==============  ======================  ============  =====  ===========  ==========
+Use             Kit macro               Size (um)     Count  Write clock  Read clock
+==============  ======================  ============  =====  ===========  ==========
+Request buffer  ``fakeregfile_64x64``   8.36 x 28.0   8      lclk         cclk
+Reorder buffer  ``fakeregfile_128x64``  8.36 x 33.6   8      cclk         lclk
+Retry buffer    ``fakeram_256x128``     16.72 x 84.0  4      lclk         lclk
+==============  ======================  ============  =====  ===========  ==========
+
+Two register files hold the halves of a flit, so each link has five macros,
+8 x 234.1 + 8 x 280.9 + 4 x 1,404.5 = 9,738 um2 in all. Pins are on one edge on
+M4, and M5 to M7 route over the macros. The kit's models of the two-clock
+register files have the wrong ports, so the project writes its own behavioural
+models. The kit has only a typical Liberty view, so sign-off derates the macros
+by 10% and figures that rest on them are estimates.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. lclk, cclk and rclk are mutually asynchronous.
+
+=====  ====================  ================  ==============================  ==========
+Clock  Period                Source            Clocks                          Setup /
+                                                                               hold
+=====  ====================  ================  ==============================  ==========
+lclk   888.8 ps (1.125 GHz)  Link PLL, PCS     Links, retry buffers, release,  30 / 8 ps
+                                               request buffer writes
+cclk   800 ps (1.25 GHz)     Memory PLL        Crossbar, quadrant ports, tag   30 / 8 ps
+                                               tables, request buffer reads
+rclk   10 ns                 Asynchronous      Register port                   200 / 8 ps
+sclk   10 ns                 Test controller   Shift, rclk-domain capture      200 / 8 ps
+=====  ====================  ================  ==============================  ==========
+
+4.2 Resets
+----------
+
+Each domain has an active-low reset (``lrst_n``, ``crst_n``, ``rrst_n``),
+released through a synchronizer in its domain. Registers use synchronous reset
+from those synchronizers, because ASAP7 scan flops have no asynchronous reset.
+
+Each reset is carried into the other domains, both halves of a crossing reset
+together, and a port stays closed until both halves behind it are out of
+reset. In ``reset_ctrl`` the copy of an lclk or cclk reset sent to the other
+fast clock is held for 5 source cycles after the reset ends, and the copy sent
+to rclk for 41. With a cclk source that is 4.0 ns against three lclk periods
+(2.67 ns), and 32.8 ns against three rclk periods (30 ns). The receiving synchronizer
+adds 2 to 3 receiving cycles.
+
+The outcome of a reset of one domain alone is given below.
+
+==========  ==============================================================
+Reset       Outcome
+==========  ==============================================================
+``lrst_n``  Link state and all buffers are flushed, and each link
+            re-initializes (the interface datasheet, section 4.4)
+``crst_n``  Packets in the request and reorder buffers are lost and their
+            tokens returned, and the links stay up
+``rrst_n``  Registers return to reset values, and traffic continues
+==========  ==============================================================
+
+4.3 Clock controllers
+---------------------
+
+lclk and cclk each pass through a ``clock_ctrl`` whose output roots that
+clock's tree. The clock path holds two gates and an OR cell. One gate passes
+the fast clock, the other sclk, and a gate opens only after the other has
+closed. In capture the fall of ``scan_en`` is synchronized to the fast clock,
+and the domain whose ``occ_*_en`` is high receives exactly two full-rate
+pulses. The first comes on the 5th fast rising edge after ``scan_en`` falls,
+or the 6th when the synchronizer resolves late. rclk registers take sclk while
+``scan_mode`` is high.
+
+The 15 flops of each controller are left off the scan chains. The test pins
+must change only while sclk is low, ``scan_en`` must rise at least 3 sclk
+cycles after ``scan_mode``, and sclk must run 2 cycles with ``scan_mode`` low
+after power-up (the clock controller datasheet, section 5).
+
+4.4 Modes
+---------
+
+Each mode has its own constraints, as listed below.
+
+=======  =============  ===========  ==================================================
+Mode     ``scan_mode``  ``scan_en``  Clocks timed
+=======  =============  ===========  ==================================================
+func     0              0            lclk, cclk, rclk
+shift    1              1            sclk on all registers
+capture  1              0            lclk or cclk at full rate, one per pattern, and
+                                     rclk registers on sclk
+=======  =============  ===========  ==================================================
+
+Insertion delay, from the clock pin through the controller to each sink, is
+limited to 350 ps and skew within each fast clock to 80 ps. Each two-clock
+SRAM is a sink of both fast trees.
+
+5 Crossings
+===========
+
+The crossings and their schemes are listed below.
+
+==================================  =============  ======================================
+Crossing                            Direction      Scheme
+==================================  =============  ======================================
+Request buffer write pointer        lclk to cclk   Gray, one step per flit
+Request buffer read pointer         cclk to lclk   Gray
+Reorder completion pointer          cclk to lclk   Gray, one step per cclk cycle
+Release pointer, released tags      lclk to cclk   Gray of free-running counters
+Pass-through FIFO, 8 flits          cclk to lclk   Gray pointers qualify flop data
+Configuration and status            rclk and back  Toggle handshake, data held
+Domain resets                       all            Synchronizer, then crossing flush
+==================================  =============  ======================================
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+400 ps with ``set_false_path -hold`` and a written reason. A Gray pointer can
+step on two successive source edges, so the bus must arrive within one source
+period less the skew of both trees, 800 - 2 x 80 = 640 ps for cclk. The 400 ps
+bound leaves 240 ps for the synchronizer's setup and further margin.
+
+Only free-running power-of-two counters cross, and the slot index runs modulo
+TAGS on each side. A Gray count modulo 96 would wrap from 95 to 0 (1110000 to
+0000000) with three bits changing, and a sample taken mid-change could free
+tags still outstanding.
+
+6 Sizing and throughput
+=======================
+
+6.1 Tags and cells
+------------------
+
+TAGS, the outstanding tags per link, is planned at 64 and accepted from 32 to
+96. It is set after the first synthesis to bring the placed cell count nearest
+50,000, and the design must work at any value in that range.
+
+The planned cell count by unit is given below, as an estimate.
+
+=========================================  =====  ==========  ===========
+Unit                                       Count  Cells each  Total cells
+=========================================  =====  ==========  ===========
+``link_rx``                                4      2,000       8,000
+``req_buffer``                             4      800         3,200
+``xbar``                                   1      5,600       5,600
+``rsp_return`` at 64 tags                  4      3,500       14,000
+``link_tx`` with pass-through FIFO         4      3,600       14,400
+``reg_port``, controllers, synchronizers   1      2,500       2,500
+Total before repair and clock buffers                         47,700
+=========================================  =====  ==========  ===========
+
+6.2 Throughput
+--------------
+
+A 64-byte read returns 5 flits, so the 128-flit reorder buffer holds 25
+responses, 125 flits per round trip. A round trip is about 25 lclk cycles in
+the block plus up to 100 in the quadrant, so a link can send one response flit
+per cycle.
+
+A 16-byte read returns 2 flits, and TAGS binds instead at 2 x TAGS flits per
+round trip. At TAGS of 64 that is 128 flits, about one flit per cycle for
+round trips under 128 lclk cycles.
+
+Sustained 64-byte writes over all quadrants are limited near 0.7 flit per lclk
+cycle by head-of-line blocking in each link's single request queue. This is
+accepted, because one buffer per link holds the far end's whole credit.
+
+6.3 Pass-through latency
+------------------------
+
+Pass-through latency, from the first flit in to the first flit out without
+contention, is limited to 18 ns. The budget below takes the worst synchronizer
+phase and leaves 4.39 ns of margin.
+
+==============================================  =======  =====
+Stage                                           Cycles   ns
+==============================================  =======  =====
+Receive decode, request buffer write            2 lclk   1.78
+Write pointer synchronization                   3 cclk   2.40
+SRAM read, header decode, crossbar request      2 cclk   1.60
+Allocation, traversal to the output register    1 cclk   0.80
+Pass-through FIFO write                         1 cclk   0.80
+Pointer synchronization into lclk               3 lclk   2.67
+Arbitration, second flit in the FIFO            2 lclk   1.78
+Tail fields, CRC stage, output register         2 lclk   1.78
+Total                                                    13.61
+==============================================  =======  =====
+
+6.4 Critical paths
+------------------
+
+The single-cycle paths that set the clock are the retry buffer's address
+reload-or-increment and SRAM read, the allocator's grant to the output select,
+and the CRC-32 state update. The tag lookup takes two cclk stages.
+
+7 Floorplan
+===========
+
+7.1 Outline and regions
+-----------------------
+
+The outline is a 1.6:1 rectangle at 52% utilization, counted as cell and macro
+area over core area. About 14,100 scan flops at 0.36 um2 and about 38,000 other
+cells come to about 9,500 um2. With 9,738 um2 of macros the core is
+19,240 / 0.52 = 37,000 um2, about 243 x 152 um, recomputed from the first
+synthesis.
+
+The crossbar's 16 buses of 129 wires (about 2,070) must meet in one place.
+Along a horizontal band, 1,030 of them would cross every column, against about
+1,090 tracks of M4 and M6 in 30 um. The crossbar therefore sits in a central
+column about 40 um wide. Each side brings the buses of two links, about 520
+wires, over 60 um or more of height, under a quarter of the 2,190 M4 and M6
+tracks there. The quadrant buses enter from the south strip.
+
+The regions are given below. Links 0 and 1 lie west of the column.
+
+====================  =========================================================
+Region                Contents
+====================  =========================================================
+Central column        Crossbar, with the clock controllers and ``reg_port`` at
+                      the north end
+Link column, north    Retry RAM outside, a 10 um channel, reorder pair over
+                      request pair, tag table beside the reorder pair
+Link column, middle   Request buffer read side, pass-through FIFO, release
+South strip, 25 um    Receiver and transmitter pin stages and quadrant port
+                      registers, each over its own pins
+====================  =========================================================
+
+A link column is (243 - 40) / 4 = 51 um wide, of which the macros and channel
+take 16.72 + 10 + 8.36 = 35.1 um.
+
+7.2 Pins, clock trees and power
+-------------------------------
+
+The 2,084 flit pins sit on the south edge in the order link 0, quadrant 0,
+link 1 and so on to quadrant 3, each port in the order of its PCS lanes or
+controller bits. Register, clock, reset and test pins are on the north edge.
+Pins use the vertical layers M5 and M7, and signals route on M1 to M7.
+
+Each tree is built from its controller with a non-default rule on M5 to M7 and
+LVT clock cells, because the farthest sinks are about 270 um (122 + 152) from
+the clock pins.
+
+The power grid has M1 rails, M2 and M5/M6 straps, and an M7 to M9 mesh. Bumps
+on a 40 um pitch land on M9. Static drop is planned within 2%, with SRAMs at
+3 mW for each 256x128 and 2 mW for each two-clock macro, 44 mW in all.
+
+8 Test
+======
+
+All registers are scan flops except those of the clock controllers. A chain
+stays within one domain (lclk, cclk or rclk) and holds at most 450 flops. The
+14,100 flops need at least 32 chains, and the split by domain gives about 35
+to 45. The number is fixed after trial synthesis, and the RTL carries
+SCAN_CHAINS = 40 ports now. ``scan_en`` is a buffered tree. The controllers'
+pin description is the clock controller datasheet.
+
+9 Verification and sign-off
+===========================
+
+9.1 Models and testbench
+------------------------
+
+A reference model and the self-checking top-level testbench are written from
+the interface datasheet. Its runs are listed below.
+
+==================  ======================================================
+Run                 Checks
+==================  ======================================================
+``workload``        64-byte reads, ``rsp_flits_per_kcycle``,
+                    ``pass_latency_ps``
+``read16``          16-byte read throughput
+``write64``         64-byte write throughput
+``crc_errors``      Injected CRC errors, credit restored
+``token_withhold``  Partner withholds tokens while owed tokens
+``valid_drop``      Valid lost mid-packet
+``reset_link``      lclk reset in traffic, access right after it
+``reset_core``      cclk reset in traffic, access right after it
+``reset_reg``       rclk reset in traffic, access right after it
+``tag_wrap``        Many laps of the tag circle
+``passthrough``     Responses upstream and at the host-facing cube
+``registers``       Register map and reset values
+==================  ======================================================
+
+Two Murphi models run with ``make model``. One covers the link protocol
+(sequence, acknowledge, retry, tokens and re-initialization) with error
+injection. The other steps the response-return pipeline cycle by cycle at 3
+tag slots and a 4-flit reorder buffer, and leaves out other links and
+responses over 2 flits. Each counterexample becomes a testbench run.
+
+9.2 Sign-off
+------------
+
+``make signoff`` runs the sign-off command on ``signoff/truckee.toml``, which
+includes the locked limits, in the func, shift and capture modes at the SS
+(0.63 V, 100 C), TT and FF corners. The locked limits are listed below.
+
+==============================  ==============
+Limit                           Value
+==============================  ==============
+Placed cells, ceiling           100,000
+Static drop per rail            2%
+Crossing delay                  400 ps
+``rsp_flits_per_kcycle``        950 or more
+``pass_latency_ps``             18,000 or less
+==============================  ==============
+
+The project's own checks, listed below, cover what sign-off does not measure.
+
+============================  ===================================================
+Check                         Pass condition
+============================  ===================================================
+Controller simulation         Two full-width pulses per capture at 16 trigger
+                              phases (``make occ-check``)
+Scan shift                    A pattern through each chain
+Four-state reset              No control output unknown (``make reset-check``)
+Clock trees                   Skew and insertion delay within limits
+Utilization                   52% at the floorplan
+SLVT share                    35% of cells or less
+Floorplan and scan rules      Pin sides, macro orientation, chains
+============================  ===================================================
