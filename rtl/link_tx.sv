@@ -1,0 +1,867 @@
+// ============================================================================
+// link_tx.sv : link transmitter, arbiter, retry buffer and replay
+// ============================================================================
+
+module link_tx
+  import truckee_pkg::*;
+#(
+  parameter int LINK = 0
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                core_rst,
+  output flit_t               tx_flit,
+  output logic                tx_valid,
+  input  link_pkg::rx_to_tx_t rx_to_tx,
+  output link_pkg::tx_to_rx_t tx_to_rx,
+  input  logic [6:0]          buf_freed,
+  input  logic [6:0]          buf_free_entries,
+  input  logic                rel_valid,
+  input  flit_t               rel_flit,
+  input  logic                rel_last,
+  output logic                rel_ready,
+  input  logic                pass_clk,
+  input  logic                pass_rst,
+  input  logic                pass_link_rst,
+  input  logic                pass_valid,
+  input  flit_t               pass_flit,
+  input  logic                pass_last,
+  output logic                pass_ready,
+  output logic [7:0]          tokens,
+  output logic                initialized,
+  output logic [31:0]         flits_sent
+);
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+  localparam logic [7:0]  POINTER_START   = 8'hFF;
+  localparam logic [5:0]  INIT_PERIOD_END = 6'd63;
+  localparam logic [4:0]  PRET_DELAY      = 5'd16;
+  localparam logic [4:0]  TRET_DELAY      = 5'd31;
+  localparam logic [7:0]  TRET_BATCH      = 8'd8;
+  localparam logic [7:0]  RTC_LIMIT       = 8'd64;
+  localparam logic [7:0]  STARVE_LIMIT    = 8'hFF;
+  localparam logic [8:0]  LONGEST         = 9'(MAX_FLITS);
+
+  typedef enum logic [1:0] {
+    SOURCE_NONE,
+    SOURCE_CONTROL,
+    SOURCE_RESPONSE,
+    SOURCE_PASS
+  } source_t;
+
+  typedef enum logic [2:0] {
+    CONTROL_INIT,
+    CONTROL_START_RETRY,
+    CONTROL_CLEAR_ERROR,
+    CONTROL_PRET,
+    CONTROL_TRET
+  } control_t;
+
+  // A stored header of length 0 would stall the framing, so it counts as 1
+  function automatic logic [3:0] packet_length(input flit_t flit);
+    logic [3:0] length;
+    length = hdr_lng(flit);
+    return (length == 4'd0) ? 4'd1 : length;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Pass-through FIFO
+  // --------------------------------------------------------------------------
+  logic       pass_read_rst;
+  logic       pass_take;
+  logic [3:0] pass_count;
+  flit_t      pass_head;
+  logic [3:0] pass_next_lng;
+
+  assign pass_read_rst = rst || core_rst;
+
+  link_pass_fifo u_pass_fifo (
+    .write_clk        (pass_clk),
+    .write_rst        (pass_rst),
+    .write_link_rst   (pass_link_rst),
+    .write_valid      (pass_valid),
+    .write_flit       (pass_flit),
+    .write_last       (pass_last),
+    .write_ready      (pass_ready),
+    .read_clk         (clk),
+    .read_rst         (pass_read_rst),
+    .read_take        (pass_take),
+    .read_count       (pass_count),
+    .read_flit        (pass_head),
+    .read_next_length (pass_next_lng)
+  );
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+  // Link and INIT exchange
+  logic        init_due;
+  logic [5:0]  init_timer;
+  logic        init_answer;
+  logic [6:0]  init_tokens;
+  logic        reinitialize;
+
+  // Sequence, acknowledge and tokens
+  logic [7:0]  write_pointer;
+  logic [7:0]  ack_pointer;
+  logic [7:0]  free;
+  logic [7:0]  write_next;
+  logic [7:0]  ack_next;
+  logic [7:0]  token_count;
+  logic [3:0]  token_pending;
+  logic [6:0]  token_returned;
+  logic [7:0]  token_available;
+  logic [7:0]  owed;
+  logic [6:0]  freed;
+  logic        discarded;
+  logic [4:0]  owed_age;
+
+  // Link control requests
+  logic        start_retry_pending;
+  logic        retry_pending;
+  logic [7:0]  retry_pointer;
+  logic [7:0]  rrp_sent;
+  logic        pointer_unsent;
+  logic [4:0]  pret_timer;
+  logic [7:0]  starve_timer;
+  logic [6:0]  pret_tokens;
+
+  // Replay
+  logic        replay_active;
+  logic [7:0]  replay_address;
+  logic [7:0]  replay_end;
+  logic        read_valid;
+  logic        read_header;
+  logic        read_tail;
+  logic        peek_valid;
+  logic        header_known;
+  logic [3:0]  header_length;
+  logic        header_data;
+  logic [3:0]  unread;
+  flit_t       ram_read_data;
+
+  // Packet transfer
+  source_t     source;
+  control_t    control_kind;
+  logic        expecting_header;
+  logic [3:0]  remaining;
+  logic        filling;
+  logic        prefer_pass;
+
+  // Tail stage
+  flit_t       stage_flit;
+  logic        stage_valid;
+  logic        stage_header;
+  logic        stage_tail;
+  logic        stage_poison;
+  logic        stage_raw;
+  logic        stage_write;
+  logic [7:0]  stage_address;
+  logic [31:0] stage_term;
+  logic [31:0] crc;
+  logic        output_write;
+  logic [7:0]  output_address;
+
+  // --------------------------------------------------------------------------
+  // Acknowledge and retry requests, one cycle after the receiver
+  // --------------------------------------------------------------------------
+  logic       ack_valid;
+  logic       retry_received;
+  logic [7:0] rrp;
+  logic [7:0] last_good;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_valid <= 1'b0;
+      retry_received <= 1'b0;
+      last_good <= POINTER_START;
+    end else begin
+      ack_valid <= rx_to_tx.ack_valid;
+      retry_received <= rx_to_tx.retry_received;
+      last_good <= rx_to_tx.last_good;
+    end
+    rrp <= rx_to_tx.rrp;
+  end
+
+  // --------------------------------------------------------------------------
+  // Retry window and returned tokens
+  // --------------------------------------------------------------------------
+  logic [7:0] used;
+  logic       rrp_in_window;
+  logic [6:0] rtc_send;
+
+  always_comb begin
+    used = ~free;
+    rrp_in_window = (rrp - ack_pointer) <= used;
+    rtc_send = (owed > RTC_LIMIT) ? RTC_LIMIT[6:0] : owed[6:0];
+
+    // Tokens taken by the last header are counted off one cycle late
+    token_available = token_count - {4'd0, token_pending};
+  end
+
+  // --------------------------------------------------------------------------
+  // Flit transfer and tail fields
+  // --------------------------------------------------------------------------
+  logic       source_ready;
+  logic       packet_open;
+  logic       transfer;
+  logic       header_now;
+  logic       last_now;
+  logic       data_source;
+  logic       sequenced_now;
+  logic [3:0] length_now;
+  logic       poison_now;
+  logic       init_transfer;
+  logic       clear_transfer;
+  logic       pret_transfer;
+  logic       token_pret;
+  logic [5:0] control_command;
+  flit_t      control_flit;
+  flit_t      source_flit;
+  flit_t      next_flit;
+  logic [31:0] tail_fields;
+  logic [31:0] low_term;
+  logic [31:0] high_term;
+  logic [31:0] field_term;
+  logic [31:0] next_term;
+  logic [3:0] remaining_next;
+
+  always_comb begin
+    case (control_kind)
+      CONTROL_INIT:        control_command = CMD_INIT;
+      CONTROL_START_RETRY: control_command = CMD_IRTRY;
+      CONTROL_CLEAR_ERROR: control_command = CMD_IRTRY;
+      CONTROL_PRET:        control_command = CMD_PRET;
+      default:             control_command = CMD_TRET;
+    endcase
+    control_flit = '0;
+    control_flit[HDR_CMD_LSB +: 6] = control_command;
+    control_flit[HDR_LNG_LSB +: 4] = 4'd1;
+
+    data_source = (source == SOURCE_RESPONSE) || (source == SOURCE_PASS);
+    case (source)
+      SOURCE_CONTROL:  source_ready = 1'b1;
+      SOURCE_RESPONSE: source_ready = filling || rel_valid;
+      SOURCE_PASS:     source_ready = filling || (pass_count != 4'd0);
+      default:         source_ready = 1'b0;
+    endcase
+    case (source)
+      SOURCE_CONTROL:  source_flit = control_flit;
+      SOURCE_RESPONSE: source_flit = rel_flit;
+      SOURCE_PASS:     source_flit = pass_head;
+      default:         source_flit = '0;
+    endcase
+    if (filling)
+      source_flit = '0;
+
+    packet_open = expecting_header || (remaining != 4'd0);
+    transfer = packet_open && source_ready;
+    header_now = transfer && expecting_header;
+    length_now = (source == SOURCE_CONTROL) ? 4'd1 : packet_length(source_flit);
+    last_now = transfer && (expecting_header ? (length_now == 4'd1) : (remaining == 4'd1));
+    sequenced_now = transfer && (data_source || ((source == SOURCE_CONTROL) && (control_kind == CONTROL_TRET)));
+    init_transfer = transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_INIT);
+    pret_transfer = transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_PRET);
+    clear_transfer = transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_CLEAR_ERROR);
+    token_pret = pret_transfer && (starve_timer == STARVE_LIMIT);
+    poison_now = last_now && data_source && (filling || (source_flit[TAIL_CRC_LSB +: 32] == CRC_POISON_MARK));
+    pass_take = transfer && (source == SOURCE_PASS) && !filling;
+
+    if (header_now)
+      remaining_next = length_now - 4'd1;
+    else if (transfer)
+      remaining_next = remaining - 4'd1;
+    else
+      remaining_next = remaining;
+
+    // Every tail leaves with fresh RRP, FRP and RTC, and a zero CRC field
+    // until the CRC stage fills it
+    tail_fields = '0;
+    tail_fields[TAIL_CLEAR_ERROR - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_CLEAR_ERROR);
+    tail_fields[TAIL_START_RETRY - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_START_RETRY);
+    if (sequenced_now)
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = rtc_send;
+    else if (init_transfer)
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = buf_free_entries;
+    else if (pret_transfer)
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = pret_tokens + (token_pret ? rtc_send : 7'd0);
+    tail_fields[TAIL_FRP_LSB - 64 +: 8] = sequenced_now ? write_pointer : 8'd0;
+    tail_fields[TAIL_RRP_LSB - 64 +: 8] = last_good;
+
+    next_flit = source_flit;
+    if (last_now)
+      next_flit[127:64] = {32'd0, tail_fields};
+
+    // The halves of the flit have their terms apart, so the tail fields do
+    // not lengthen the path from the sources
+    low_term = link_pkg::crc_term({64'd0, source_flit[63:0]});
+    high_term = link_pkg::crc_term({source_flit[127:64], 64'd0});
+    field_term = link_pkg::crc_term({32'd0, tail_fields, 64'd0});
+    next_term = low_term ^ (last_now ? field_term : high_term);
+  end
+
+  assign rel_ready = (source == SOURCE_RESPONSE) && packet_open && !filling;
+
+  // --------------------------------------------------------------------------
+  // Replay reads
+  // --------------------------------------------------------------------------
+  // Each replayed header is read twice. The first read only loads its length
+  // and kind into registers, and the second, which leaves, waits until its
+  // tokens are held and no link control packet is due. With tokens for the
+  // longest packet both reads go back to back. RAM data thus reach only
+  // registers, and the read enable and address come from registers alone.
+  logic       control_wanted;
+  logic       control_busy;
+  logic       ram_write;
+  logic       write_pending;
+  logic       hold;
+  logic [3:0] peek_length;
+  logic       peek_data;
+  logic       at_header;
+  logic       header_fast;
+  logic       header_fits;
+  logic       header_go;
+  logic       peek;
+  logic       body;
+  logic       advance;
+  logic       issue;
+  logic       replay_take;
+  logic       replay_boundary;
+  logic       replay_starved;
+
+  always_comb begin
+    ram_write = output_write;
+    write_pending = (stage_valid && stage_write) || output_write;
+    control_busy = (source == SOURCE_CONTROL) && packet_open;
+    hold = control_wanted || control_busy || !initialized;
+
+    peek_length = packet_length(ram_read_data);
+    peek_data = !is_control(hdr_cmd(ram_read_data));
+
+    at_header = replay_active && (unread == 4'd0) && (replay_address != replay_end);
+    header_fast = peek_valid && ({1'b0, token_available} >= LONGEST);
+    header_fits = header_known && (!header_data || (token_available >= {4'd0, header_length}));
+    header_go = at_header && !hold && !write_pending && (header_fast || header_fits);
+    peek = at_header && !peek_valid && !header_known && !write_pending;
+    body = replay_active && (unread != 4'd0) && !write_pending;
+    advance = body || header_go;
+    issue = advance || peek;
+
+    replay_take = read_valid;
+    replay_boundary = replay_active && (unread == 4'd0);
+    replay_starved = at_header && header_known && header_data && (token_available < {4'd0, header_length});
+  end
+
+  // --------------------------------------------------------------------------
+  // Arbiter
+  // --------------------------------------------------------------------------
+  logic       want_init;
+  logic       want_start;
+  logic       want_clear;
+  logic       want_pret;
+  logic       pret_pending;
+  logic       replay_busy;
+  logic       boundary;
+  logic       grant_allowed;
+  logic [8:0] token_deduct;
+  logic [8:0] entry_deduct;
+  logic [15:0] fits;
+  logic [3:0] response_length;
+  logic       response_exact;
+  logic       response_speculative;
+  logic       response_ok;
+  logic       pass_moving;
+  logic [3:0] pass_after;
+  logic [3:0] pass_length;
+  logic       pass_ok;
+  logic       tret_ok;
+  source_t    grant_source;
+  control_t   grant_kind;
+  logic       grant;
+
+  always_comb begin
+    pret_pending = initialized && pointer_unsent;
+    want_init = init_answer || (!initialized && init_due);
+    want_start = initialized && start_retry_pending && rx_to_tx.error_abort;
+    want_clear = initialized && retry_pending;
+    want_pret = (pret_pending && (pret_timer == PRET_DELAY))
+                || (initialized && (starve_timer == STARVE_LIMIT) && (owed != 8'd0));
+    control_wanted = want_init || want_start || want_clear || want_pret;
+
+    // The replay starts as its IRTRY leaves, and owns the link from then on.
+    // Counts are set afresh as an INIT answer leaves, so no data goes then.
+    replay_busy = replay_active || clear_transfer || init_transfer;
+    boundary = !packet_open || last_now || (expecting_header && !source_ready);
+    grant_allowed = boundary && (!replay_active || replay_boundary);
+
+    // A header that leaves now at a boundary is a one-flit packet whose
+    // token and retry entry are not yet taken from the counts
+    token_deduct = {8'd0, header_now && data_source};
+    entry_deduct = {8'd0, sequenced_now};
+
+    // Room for each packet length, so that a header's LNG only selects
+    for (int length = 0; length < 16; length++)
+      fits[length] = ({1'b0, token_available} >= 9'(length) + token_deduct)
+                     && ({1'b0, free} >= 9'(length) + 9'd1 + entry_deduct);
+
+    // A response that follows one from the same source is granted before its
+    // header shows, with room for the longest packet
+    response_length = packet_length(rel_flit);
+    response_exact = rel_valid && !((source == SOURCE_RESPONSE) && transfer) && fits[response_length];
+    response_speculative = (source == SOURCE_RESPONSE) && last_now && !filling
+                           && ({1'b0, token_available} >= LONGEST + token_deduct)
+                           && ({1'b0, free} >= LONGEST + 9'd1 + entry_deduct);
+    response_ok = initialized && !replay_busy && !core_rst && (response_exact || response_speculative);
+
+    pass_moving = pass_take;
+    pass_after = pass_count - {3'd0, pass_moving};
+    if (pass_moving)
+      pass_length = (pass_next_lng == 4'd0) ? 4'd1 : pass_next_lng;
+    else
+      pass_length = packet_length(pass_head);
+    pass_ok = initialized && !replay_busy && (pass_after != 4'd0) && fits[pass_length];
+
+    tret_ok = initialized && !replay_busy && (owed != 8'd0)
+              && ((owed >= TRET_BATCH) || (owed_age == TRET_DELAY))
+              && ({1'b0, free} >= 9'd1 + entry_deduct)
+              && !(transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_TRET));
+
+    // The kind of link control packet does not wait on the data sources
+    if (want_init)
+      grant_kind = CONTROL_INIT;
+    else if (want_start)
+      grant_kind = CONTROL_START_RETRY;
+    else if (want_clear)
+      grant_kind = CONTROL_CLEAR_ERROR;
+    else if (want_pret)
+      grant_kind = CONTROL_PRET;
+    else
+      grant_kind = CONTROL_TRET;
+
+    grant_source = SOURCE_NONE;
+    if (grant_allowed) begin
+      if (control_wanted)
+        grant_source = SOURCE_CONTROL;
+      else if (pass_ok && (!response_ok || prefer_pass))
+        grant_source = SOURCE_PASS;
+      else if (response_ok)
+        grant_source = SOURCE_RESPONSE;
+      else if (tret_ok)
+        grant_source = SOURCE_CONTROL;
+    end
+    grant = (grant_source != SOURCE_NONE);
+  end
+
+  // --------------------------------------------------------------------------
+  // Link events
+  // --------------------------------------------------------------------------
+  logic       init_grant;
+  logic       answer_grant;
+  logic       start_grant;
+  logic       clear_grant;
+  logic       pret_grant;
+  logic       retry_good;
+  logic       retry_bad;
+  logic       init_in_wait;
+  logic       init_in_run;
+  logic       restart;
+  logic [6:0] restart_tokens;
+
+  always_comb begin
+    init_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_INIT);
+    answer_grant = init_grant && init_answer;
+    start_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_START_RETRY);
+    clear_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_CLEAR_ERROR);
+    pret_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_PRET);
+    retry_good = retry_received && initialized && rrp_in_window;
+    retry_bad = retry_received && initialized && !rrp_in_window;
+    init_in_wait = rx_to_tx.init_received && !initialized;
+    init_in_run = rx_to_tx.init_received && initialized;
+
+    // Either end of the INIT exchange sets the sequence and credit afresh.
+    // Every INIT sent while running is an answer.
+    restart = init_in_wait || (init_transfer && initialized);
+    restart_tokens = init_in_wait ? rx_to_tx.rtc : init_tokens;
+  end
+
+  // --------------------------------------------------------------------------
+  // Token arithmetic
+  // --------------------------------------------------------------------------
+  logic [9:0] token_sum;
+  logic [9:0] owed_sum;
+  logic [3:0] send_deduct;
+  logic [3:0] replay_deduct;
+
+  always_comb begin
+    send_deduct = (header_now && data_source) ? length_now : 4'd0;
+    replay_deduct = (replay_take && read_header && header_data) ? header_length : 4'd0;
+    token_sum = {2'd0, token_count} + {3'd0, token_returned} - {6'd0, token_pending};
+    owed_sum = {2'd0, owed}
+               + {3'd0, freed}
+               + {9'd0, discarded}
+               - (((sequenced_now && last_now) || token_pret) ? {3'd0, rtc_send} : 10'd0);
+  end
+
+  // --------------------------------------------------------------------------
+  // Link state registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      initialized <= 1'b0;
+      init_due <= 1'b1;
+      init_timer <= '0;
+      init_answer <= 1'b0;
+      init_tokens <= '0;
+      reinitialize <= 1'b0;
+    end else begin
+      reinitialize <= retry_bad;
+
+      if (retry_bad) begin
+        initialized <= 1'b0;
+        init_due <= 1'b1;
+        init_timer <= '0;
+      end else if (init_in_wait) begin
+        initialized <= 1'b1;
+        init_due <= 1'b0;
+      end else if (!initialized) begin
+        init_timer <= init_timer + 6'd1;
+        init_due <= (init_due && !init_grant) || (init_timer == INIT_PERIOD_END);
+      end
+
+      if (retry_bad)
+        init_answer <= 1'b0;
+      else if (init_in_run) begin
+        init_answer <= 1'b1;
+        init_tokens <= rx_to_tx.rtc;
+      end else if (answer_grant)
+        init_answer <= 1'b0;
+    end
+  end
+
+  // Free retry entries are kept in a register, from the pointers' next
+  // values. Both differences are formed before the window check picks one.
+  logic       ack_taken;
+  logic [7:0] free_base;
+
+  always_comb begin
+    ack_taken = ack_valid && initialized && rrp_in_window;
+    free_base = ack_taken ? (rrp - write_pointer) : (ack_pointer - write_pointer);
+    if (restart) begin
+      write_next = '0;
+      ack_next = POINTER_START;
+    end else begin
+      write_next = write_pointer + {7'd0, sequenced_now};
+      ack_next = ack_taken ? rrp : ack_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      write_pointer <= '0;
+      ack_pointer <= POINTER_START;
+      free <= 8'hFF;
+    end else begin
+      write_pointer <= write_next;
+      ack_pointer <= ack_next;
+      free <= free_base - {7'd0, sequenced_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_count <= '0;
+      token_pending <= '0;
+      token_returned <= '0;
+      owed <= '0;
+      freed <= '0;
+      discarded <= 1'b0;
+      owed_age <= '0;
+    end else begin
+      if (restart) begin
+        token_count <= {1'b0, restart_tokens};
+        token_pending <= '0;
+        token_returned <= '0;
+      end else begin
+        if (retry_bad)
+          token_count <= '0;
+        else if (token_sum[9])
+          token_count <= '0;
+        else if (token_sum[8])
+          token_count <= 8'hFF;
+        else
+          token_count <= token_sum[7:0];
+        token_pending <= send_deduct | replay_deduct;
+        token_returned <= (rx_to_tx.tokens_valid && initialized) ? rx_to_tx.rtc : 7'd0;
+      end
+
+      // The RTC of an INIT stands for every token owed until then
+      if (init_transfer) begin
+        freed <= '0;
+        discarded <= 1'b0;
+      end else begin
+        freed <= buf_freed;
+        discarded <= rx_to_tx.discard_token;
+      end
+
+      if (init_transfer)
+        owed <= '0;
+      else if (owed_sum[9])
+        owed <= '0;
+      else if (owed_sum[8])
+        owed <= 8'hFF;
+      else
+        owed <= owed_sum[7:0];
+
+      if ((owed == 8'd0) || (sequenced_now && last_now) || token_pret)
+        owed_age <= '0;
+      else if (owed_age != TRET_DELAY)
+        owed_age <= owed_age + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_retry_pending <= 1'b0;
+      retry_pending <= 1'b0;
+      retry_pointer <= '0;
+      rrp_sent <= POINTER_START;
+      pointer_unsent <= 1'b0;
+      pret_timer <= '0;
+      starve_timer <= '0;
+      pret_tokens <= '0;
+    end else begin
+      if (restart || !initialized)
+        start_retry_pending <= 1'b0;
+      else if (rx_to_tx.retry_request)
+        start_retry_pending <= 1'b1;
+      else if (start_grant || !rx_to_tx.error_abort)
+        start_retry_pending <= 1'b0;
+
+      if (restart || retry_bad)
+        retry_pending <= 1'b0;
+      else if (retry_good)
+        retry_pending <= 1'b1;
+      else if (clear_grant)
+        retry_pending <= 1'b0;
+
+      if (retry_received)
+        retry_pointer <= rrp;
+
+      if (restart)
+        rrp_sent <= POINTER_START;
+      else if (last_now || (replay_take && read_tail))
+        rrp_sent <= last_good;
+      pointer_unsent <= (last_good != rrp_sent) && !last_now && !(replay_take && read_tail);
+
+      // Any tail that leaves carries every move of the pointer until then
+      if (!pret_pending || pret_grant || last_now)
+        pret_timer <= '0;
+      else if (pret_timer != PRET_DELAY)
+        pret_timer <= pret_timer + 5'd1;
+
+      // Two replays that wait for each other's owed tokens would never end,
+      // because a replay cannot take a TRET in. A starved replay therefore
+      // returns its owed tokens in a PRET, as a running total so that a lost
+      // PRET loses nothing.
+      if (!replay_starved || token_pret)
+        starve_timer <= '0;
+      else if (starve_timer != STARVE_LIMIT)
+        starve_timer <= starve_timer + 8'd1;
+
+      if (restart)
+        pret_tokens <= '0;
+      else if (token_pret)
+        pret_tokens <= pret_tokens + rtc_send;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replay registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst || restart || (replay_boundary && !initialized)) begin
+      replay_active <= 1'b0;
+      read_valid <= 1'b0;
+      read_header <= 1'b0;
+      read_tail <= 1'b0;
+      peek_valid <= 1'b0;
+      header_known <= 1'b0;
+      unread <= '0;
+    end else if (clear_transfer) begin
+      replay_active <= 1'b1;
+      read_valid <= 1'b0;
+      read_header <= 1'b0;
+      read_tail <= 1'b0;
+      peek_valid <= 1'b0;
+      header_known <= 1'b0;
+      unread <= '0;
+    end else begin
+      read_valid <= advance;
+      read_header <= header_go;
+      read_tail <= (body && (unread == 4'd1))
+                   || (header_go && ((peek_valid ? peek_length : header_length) == 4'd1));
+      peek_valid <= peek;
+
+      if (body)
+        unread <= unread - 4'd1;
+      else if (header_go)
+        unread <= (peek_valid ? peek_length : header_length) - 4'd1;
+
+      if (header_go)
+        header_known <= 1'b0;
+      else if (peek_valid)
+        header_known <= 1'b1;
+
+      if (replay_boundary && !read_valid && (replay_address == replay_end))
+        replay_active <= 1'b0;
+    end
+  end
+
+  // The read address reloads or steps in one cycle straight into the RAM
+  always_ff @(posedge clk) begin
+    if (clear_transfer) begin
+      replay_address <= retry_pointer + 8'd1;
+      replay_end <= write_pointer;
+    end else if (advance)
+      replay_address <= replay_address + 8'd1;
+
+    if (peek_valid) begin
+      header_length <= peek_length;
+      header_data <= peek_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transfer registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source <= SOURCE_NONE;
+      control_kind <= CONTROL_PRET;
+      expecting_header <= 1'b0;
+      remaining <= '0;
+      filling <= 1'b0;
+      prefer_pass <= 1'b0;
+    end else begin
+      remaining <= remaining_next;
+      if (header_now)
+        expecting_header <= 1'b0;
+
+      // A source that resets in mid-packet leaves the rest to filler flits
+      filling <= data_source && (remaining_next != 4'd0) && (filling || core_rst);
+
+      if (grant_allowed) begin
+        source <= grant_source;
+        control_kind <= grant_kind;
+        expecting_header <= grant;
+        if (grant_source == SOURCE_RESPONSE)
+          prefer_pass <= 1'b1;
+        else if (grant_source == SOURCE_PASS)
+          prefer_pass <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tail stage
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= transfer || replay_take;
+
+    if (replay_take) begin
+      stage_flit <= ram_read_data;
+      stage_header <= 1'b0;
+      stage_tail <= read_tail;
+      stage_poison <= 1'b0;
+      stage_raw <= 1'b1;
+      stage_write <= 1'b0;
+    end else begin
+      stage_flit <= next_flit;
+      stage_header <= header_now;
+      stage_tail <= last_now;
+      stage_poison <= poison_now;
+      stage_raw <= 1'b0;
+      stage_write <= sequenced_now;
+    end
+    stage_address <= write_pointer;
+    stage_term <= next_term;
+  end
+
+  // --------------------------------------------------------------------------
+  // CRC stage and output register
+  // --------------------------------------------------------------------------
+  logic [31:0] crc_next;
+  flit_t       output_flit;
+
+  // A replayed tail takes the current RRP, and its CRC, poisoned or not,
+  // changes by the term of the difference, since CRC-32 is linear
+  logic [7:0]  rrp_change;
+
+  always_comb begin
+    crc_next = (stage_header ? link_pkg::CRC_START : link_pkg::crc_advance(crc)) ^ stage_term;
+    rrp_change = stage_flit[TAIL_RRP_LSB +: 8] ^ last_good;
+    output_flit = stage_flit;
+    if (stage_tail && !stage_raw)
+      output_flit[TAIL_CRC_LSB +: 32] = stage_poison ? ~crc_next : crc_next;
+    if (stage_tail && stage_raw) begin
+      output_flit[TAIL_RRP_LSB +: 8] = last_good;
+      output_flit[TAIL_CRC_LSB +: 32] = stage_flit[TAIL_CRC_LSB +: 32]
+                                        ^ link_pkg::crc_term({56'd0, rrp_change, 64'd0});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid && !stage_raw)
+      crc <= crc_next;
+    tx_flit <= output_flit;
+    output_address <= stage_address;
+    if (rst) begin
+      tx_valid <= 1'b0;
+      output_write <= 1'b0;
+      flits_sent <= '0;
+    end else begin
+      tx_valid <= stage_valid;
+      output_write <= stage_valid && stage_write;
+      if (tx_valid)
+        flits_sent <= flits_sent + 32'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Retry buffer
+  // --------------------------------------------------------------------------
+  // Each sequenced flit is written from the output register, so a replay
+  // sends it again as it first left, but for the RRP of its tail.
+  ram_retry u_retry_ram (
+    .clk     (clk),
+    .enable  (ram_write || issue),
+    .write   (ram_write),
+    .addr    (ram_write ? output_address : replay_address),
+    .wr_data (tx_flit),
+    .rd_data (ram_read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+  assign tokens = token_count;
+  assign tx_to_rx.reinitialize = reinitialize;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(transfer && replay_take))
+        else $error("link %0d: replay flit and new flit in one cycle", LINK);
+      assert (!(transfer && (source == SOURCE_RESPONSE) && !filling && (rel_last != last_now)))
+        else $error("link %0d: response length and last flag disagree", LINK);
+    end
+  end
+
+endmodule

@@ -1,0 +1,630 @@
+// ============================================================================
+// link_loopback_tb.sv : two link ends back to back with errors
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module link_loopback_tb;
+  import truckee_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Run plan, in lclk cycles
+  // --------------------------------------------------------------------------
+  localparam int ENDS          = 2;
+  localparam int LATENCY       = 4;
+  localparam int ERRORS_FROM   = 500;
+  localparam int ERRORS_TO     = 5500;
+  localparam int PAUSE_AT      = 2000;
+  localparam int PAUSE_CYCLES  = 60;
+  localparam int WITHHOLD_FROM = 3000;
+  localparam int WITHHOLD_TO   = 3600;
+  localparam int CORE_RESET_AT = 6500;
+  localparam int LINK_RESET_AT = 9500;
+  localparam int QUIET_FROM    = 12000;
+  localparam int QUIET_TO      = 13000;
+  localparam int STOP_AT       = 15000;
+  localparam int END_AT        = 19000;
+  localparam int SOURCES       = 4;
+
+  // --------------------------------------------------------------------------
+  // Clocks and cycle count
+  // --------------------------------------------------------------------------
+  logic lclk = 1'b0;
+  logic cclk = 1'b0;
+  int   cycle = 0;
+
+  always #0.4444 lclk = ~lclk;
+
+  initial begin
+    #0.13;
+    forever #0.4 cclk = ~cclk;
+  end
+
+  always @(posedge lclk)
+    cycle <= cycle + 1;
+
+  // --------------------------------------------------------------------------
+  // Ends
+  // --------------------------------------------------------------------------
+  logic [ENDS-1:0]      rst;
+  logic [ENDS-1:0]      core_rst;
+  logic [ENDS-1:0]      pass_rst;
+  logic [ENDS-1:0]      pass_link_rst;
+  flit_t                tx_flit [ENDS];
+  logic [ENDS-1:0]      tx_valid;
+  flit_t                rx_flit [ENDS];
+  logic [ENDS-1:0]      rx_valid;
+  logic [ENDS-1:0]      buf_valid;
+  flit_t                buf_flit [ENDS];
+  logic [6:0]           buf_freed [ENDS];
+  logic [6:0]           buf_free_entries [ENDS];
+  logic [ENDS-1:0]      rel_valid;
+  flit_t                rel_flit [ENDS];
+  logic [ENDS-1:0]      rel_last;
+  logic [ENDS-1:0]      rel_ready;
+  logic [ENDS-1:0]      pass_valid;
+  flit_t                pass_flit [ENDS];
+  logic [ENDS-1:0]      pass_last;
+  logic [ENDS-1:0]      pass_ready;
+  logic [7:0]           tokens [ENDS];
+  logic [ENDS-1:0]      initialized;
+  logic [31:0]          flits_sent [ENDS];
+  logic [15:0]          crc_errors [ENDS];
+  logic [15:0]          poisoned [ENDS];
+  logic [7:0]           last_good [ENDS];
+  logic [ENDS-1:0]      error_abort;
+  link_pkg::rx_to_tx_t  rx_to_tx [ENDS];
+  link_pkg::tx_to_rx_t  tx_to_rx [ENDS];
+  config_link_t         config_link;
+
+  assign config_link = CONFIG_LINK_RESET;
+
+  for (genvar e = 0; e < ENDS; e++) begin : g_end
+    link_rx #(.LINK(e)) u_rx (
+      .clk         (lclk),
+      .rst         (rst[e]),
+      .core_rst    (core_rst[e]),
+      .rx_flit     (rx_flit[e]),
+      .rx_valid    (rx_valid[e]),
+      .config_link (config_link),
+      .buf_valid   (buf_valid[e]),
+      .buf_flit    (buf_flit[e]),
+      .rx_to_tx    (rx_to_tx[e]),
+      .tx_to_rx    (tx_to_rx[e]),
+      .crc_errors  (crc_errors[e]),
+      .poisoned    (poisoned[e]),
+      .last_good   (last_good[e]),
+      .error_abort (error_abort[e])
+    );
+
+    link_tx #(.LINK(e)) u_tx (
+      .clk              (lclk),
+      .rst              (rst[e]),
+      .core_rst         (core_rst[e]),
+      .tx_flit          (tx_flit[e]),
+      .tx_valid         (tx_valid[e]),
+      .rx_to_tx         (rx_to_tx[e]),
+      .tx_to_rx         (tx_to_rx[e]),
+      .buf_freed        (buf_freed[e]),
+      .buf_free_entries (buf_free_entries[e]),
+      .rel_valid        (rel_valid[e]),
+      .rel_flit         (rel_flit[e]),
+      .rel_last         (rel_last[e]),
+      .rel_ready        (rel_ready[e]),
+      .pass_clk         (cclk),
+      .pass_rst         (pass_rst[e]),
+      .pass_link_rst    (pass_link_rst[e]),
+      .pass_valid       (pass_valid[e]),
+      .pass_flit        (pass_flit[e]),
+      .pass_last        (pass_last[e]),
+      .pass_ready       (pass_ready[e]),
+      .tokens           (tokens[e]),
+      .initialized      (initialized[e]),
+      .flits_sent       (flits_sent[e])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet contents
+  // --------------------------------------------------------------------------
+  // Source 2e is end e's released responses, 2e + 1 its pass-through FIFO
+  function automatic logic [31:0] mix(input int a, input int b, input int c, input int d);
+    logic [31:0] x;
+    x = 32'(a) * 32'h9E37_79B1 ^ 32'(b) * 32'h85EB_CA77 ^ 32'(c) * 32'hC2B2_AE3D ^ 32'(d) * 32'h27D4_EB2F;
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B_3C6D;
+    return x ^ (x >> 13);
+  endfunction
+
+  function automatic flit_t make_flit(input int source, input int serial, input int index,
+                                      input int length, input bit poison);
+    flit_t flit;
+    for (int w = 0; w < 4; w++)
+      flit[w*32 +: 32] = mix(source, serial, index, w);
+    if (index == 0) begin
+      flit[5:0] = (length == 1) ? CMD_WR_RS : CMD_RD_RS;
+      flit[9:6] = 4'(length);
+      flit[18:10] = 9'(source);
+      flit[55:24] = 32'(serial);
+      flit[63:56] = '0;
+    end
+    if (index == length - 1) begin
+      flit[95:64] = '0;
+      flit[127:96] = poison ? 32'hFFFF_FFFF : 32'h0;
+    end
+    return flit;
+  endfunction
+
+  // CRC-32 of the link, bit 0 of each flit first, CRC field of the tail as zero
+  function automatic logic [31:0] crc_step(input logic [31:0] crc_in, input flit_t flit, input bit tail);
+    logic [31:0] value;
+    logic        bit_in;
+    value = crc_in;
+    for (int i = 0; i < 128; i++) begin
+      bit_in = (tail && i >= 96) ? 1'b0 : flit[i];
+      value = {value[30:0], 1'b0} ^ ((value[31] ^ bit_in) ? 32'h04C1_1DB7 : 32'h0);
+    end
+    return value;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Scoreboard state
+  // --------------------------------------------------------------------------
+  int  errors = 0;
+  bit  loss_window = 1'b0;
+  bit  fault_lose_tokens = 1'b0;
+  int  next_serial [SOURCES];
+  int  expected_serial [SOURCES];
+  bit  poisoned_serial [SOURCES][int];
+  int  delivered_good [SOURCES];
+  int  delivered_poisoned [ENDS];
+  int  losses [SOURCES];
+  int  packets_sent [ENDS];
+  int  count_init [ENDS];
+  int  count_start [ENDS];
+  int  count_clear [ENDS];
+  int  count_pret [ENDS];
+  int  count_tret [ENDS];
+  int  count_poisoned_sent [ENDS];
+  int  injected [ENDS];
+  int  occupancy [ENDS];
+  int  max_tokens [ENDS];
+  bit  sources_on = 1'b0;
+  bit  withhold = 1'b0;
+  bit  stream = 1'b0;
+  int  stream_flits [ENDS];
+
+  initial begin
+    if ($test$plusargs("fault_lose_tokens"))
+      fault_lose_tokens = 1'b1;
+    if ($test$plusargs("stream"))
+      stream = 1'b1;
+    for (int s = 0; s < SOURCES; s++) begin
+      next_serial[s] = 1;
+      expected_serial[s] = 1;
+      delivered_good[s] = 0;
+      losses[s] = 0;
+    end
+    for (int e = 0; e < ENDS; e++) begin
+      delivered_poisoned[e] = 0;
+      packets_sent[e] = 0;
+      count_init[e] = 0;
+      count_start[e] = 0;
+      count_clear[e] = 0;
+      count_pret[e] = 0;
+      count_tret[e] = 0;
+      count_poisoned_sent[e] = 0;
+      injected[e] = 0;
+      occupancy[e] = 0;
+      max_tokens[e] = 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // lclk resets drive the cclk copies through two flops, and the reverse
+  logic [ENDS-1:0] link_sync1;
+  logic [ENDS-1:0] core_sync1;
+
+  always @(posedge cclk) begin
+    link_sync1 <= rst;
+    pass_link_rst <= link_sync1;
+  end
+
+  always @(posedge lclk) begin
+    core_sync1 <= pass_rst;
+    core_rst <= core_sync1;
+  end
+
+  initial begin
+    rst = '1;
+    pass_rst = '1;
+    repeat (12) @(posedge lclk);
+    rst <= '0;
+    pass_rst <= '0;
+    repeat (100) @(posedge lclk);
+    sources_on = 1'b1;
+  end
+
+  always @(posedge lclk) begin
+    if (stream) begin
+      if (cycle == STOP_AT)
+        sources_on = 1'b0;
+    end else begin
+    if (cycle == CORE_RESET_AT) begin
+      loss_window = 1'b1;
+      pass_rst[0] <= 1'b1;
+    end
+    if (cycle == CORE_RESET_AT + 80)
+      pass_rst[0] <= 1'b0;
+    if (cycle == LINK_RESET_AT) begin
+      loss_window = 1'b1;
+      rst[0] <= 1'b1;
+    end
+    if (cycle == LINK_RESET_AT + 20)
+      rst[0] <= 1'b0;
+    if ((cycle == CORE_RESET_AT + 2000) || (cycle == LINK_RESET_AT + 2000))
+      loss_window = 1'b0;
+    if (cycle == WITHHOLD_FROM)
+      withhold = 1'b1;
+    if (cycle == WITHHOLD_TO)
+      withhold = 1'b0;
+    if (cycle == STOP_AT)
+      sources_on = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Released response sources, lclk
+  // --------------------------------------------------------------------------
+  int rel_length [ENDS];
+  int rel_index [ENDS];
+  int rel_serial [ENDS];
+  bit rel_poison [ENDS];
+  bit rel_active [ENDS];
+
+  initial begin
+    for (int e = 0; e < ENDS; e++) begin
+      rel_active[e] = 1'b0;
+      rel_valid[e] = 1'b0;
+    end
+  end
+
+  always @(posedge lclk) begin
+    for (int e = 0; e < ENDS; e++) begin
+      if (rst[e] || core_rst[e]) begin
+        rel_active[e] = 1'b0;
+        rel_valid[e] <= 1'b0;
+      end else begin
+        if (rel_valid[e] && rel_ready[e]) begin
+          rel_index[e]++;
+          if (rel_index[e] == rel_length[e])
+            rel_active[e] = 1'b0;
+        end
+        if (!rel_active[e] && sources_on && !(cycle >= QUIET_FROM && cycle < QUIET_TO)
+            && (stream || ($urandom % 3 == 0))) begin
+          rel_active[e] = 1'b1;
+          rel_index[e] = 0;
+          rel_length[e] = stream ? 5 : 1 + $urandom % MAX_FLITS;
+          rel_serial[e] = next_serial[2*e];
+          rel_poison[e] = !stream && (($urandom % 40) == 0);
+          if (rel_poison[e])
+            poisoned_serial[2*e][rel_serial[e]] = 1'b1;
+          next_serial[2*e]++;
+        end
+        rel_valid[e] <= rel_active[e] && (stream || ($urandom % 8 != 0));
+        rel_flit[e] <= make_flit(2*e, rel_serial[e], rel_index[e], rel_length[e], rel_poison[e]);
+        rel_last[e] <= rel_index[e] == rel_length[e] - 1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pass-through sources, cclk
+  // --------------------------------------------------------------------------
+  int pass_length [ENDS];
+  int pass_index [ENDS];
+  int pass_serial [ENDS];
+  bit pass_active [ENDS];
+  realtime pass_taken [ENDS][int];
+  realtime latency_least = 1.0e9;
+  realtime latency_most = 0.0;
+
+  initial begin
+    for (int e = 0; e < ENDS; e++) begin
+      pass_active[e] = 1'b0;
+      pass_valid[e] = 1'b0;
+    end
+  end
+
+  always @(posedge cclk) begin
+    for (int e = 0; e < ENDS; e++) begin
+      if (pass_rst[e]) begin
+        pass_active[e] = 1'b0;
+        pass_valid[e] <= 1'b0;
+      end else begin
+        if (pass_valid[e] && pass_ready[e]) begin
+          if (pass_index[e] == 0)
+            pass_taken[e][pass_serial[e]] = $realtime;
+          pass_index[e]++;
+          if (pass_index[e] == pass_length[e])
+            pass_active[e] = 1'b0;
+        end
+        if (!pass_active[e] && sources_on && !stream && ($urandom % 4 == 0)) begin
+          pass_active[e] = 1'b1;
+          pass_index[e] = 0;
+          pass_length[e] = 1 + $urandom % MAX_FLITS;
+          pass_serial[e] = next_serial[2*e+1];
+          next_serial[2*e+1]++;
+        end
+        pass_valid[e] <= pass_active[e] && ($urandom % 6 != 0);
+        pass_flit[e] <= make_flit(2*e+1, pass_serial[e], pass_index[e], pass_length[e], 1'b0);
+        pass_last[e] <= pass_index[e] == pass_length[e] - 1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request buffer models and delivery check
+  // --------------------------------------------------------------------------
+  flit_t got_flits [ENDS][$];
+  int    got_length [ENDS];
+
+  task automatic check_packet(input int e);
+    flit_t first;
+    flit_t expected;
+    int    source;
+    int    serial;
+    int    length;
+    logic [31:0] mark;
+    first = got_flits[e][0];
+    length = got_length[e];
+    mark = got_flits[e][length-1][127:96];
+    if (mark == 32'hFFFF_FFFF) begin
+      delivered_poisoned[e]++;
+      return;
+    end
+    if (mark != 32'h0) begin
+      $display("ERROR %0d: end %0d tail CRC field %h is neither mark", cycle, e, mark);
+      errors++;
+      return;
+    end
+    source = int'(first[18:10]);
+    serial = int'(first[55:24]);
+    if (source >= SOURCES || (source / 2) == e) begin
+      $display("ERROR %0d: end %0d packet from source %0d", cycle, e, source);
+      errors++;
+      return;
+    end
+    for (int i = 0; i < length; i++) begin
+      expected = make_flit(source, serial, i, length, 1'b0);
+      if (i == length - 1) begin
+        expected[127:64] = got_flits[e][i][127:64];
+      end
+      if (got_flits[e][i] !== expected) begin
+        $display("ERROR %0d: end %0d source %0d serial %0d flit %0d differs", cycle, e, source, serial, i);
+        errors++;
+        return;
+      end
+    end
+    if (serial < expected_serial[source]) begin
+      $display("ERROR %0d: end %0d source %0d serial %0d again, expected %0d", cycle, e, source, serial, expected_serial[source]);
+      errors++;
+    end else begin
+      for (int s = expected_serial[source]; s < serial; s++) begin
+        if (!poisoned_serial[source].exists(s)) begin
+          losses[source]++;
+          if (!loss_window) begin
+            $display("ERROR %0d: end %0d source %0d serial %0d lost", cycle, e, source, s);
+            errors++;
+          end
+        end
+      end
+      expected_serial[source] = serial + 1;
+      delivered_good[source]++;
+    end
+  endtask
+
+  always @(posedge lclk) begin
+    for (int e = 0; e < ENDS; e++) begin
+      int freed;
+      freed = 0;
+      if (rst[e]) begin
+        occupancy[e] = 0;
+        got_flits[e].delete();
+      end else if (core_rst[e]) begin
+        freed = occupancy[e];
+        occupancy[e] = 0;
+        got_flits[e].delete();
+      end else begin
+        if (!withhold && occupancy[e] > 0 && (stream || ($urandom % 4 != 0))) begin
+          freed = 1 + (($urandom % 2 == 0 && occupancy[e] > 1) ? 1 : 0);
+          occupancy[e] -= freed;
+        end
+        if (buf_valid[e]) begin
+          occupancy[e]++;
+          if (occupancy[e] > BUF_FLITS) begin
+            $display("ERROR %0d: end %0d request buffer overrun", cycle, e);
+            errors++;
+          end
+          if (got_flits[e].size() == 0)
+            got_length[e] = int'(buf_flit[e][9:6]);
+          got_flits[e].push_back(buf_flit[e]);
+          if (got_flits[e].size() == got_length[e]) begin
+            check_packet(e);
+            got_flits[e].delete();
+          end
+        end
+      end
+      if (fault_lose_tokens && freed > 0 && ($urandom % 50 == 0))
+        freed = freed - 1;
+      buf_freed[e] <= 7'(freed);
+      buf_free_entries[e] <= 7'(BUF_FLITS - occupancy[e]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link monitors and channels
+  // --------------------------------------------------------------------------
+  typedef struct {
+    flit_t flit;
+    int    arrival;
+    bit    header;
+  } wire_flit_t;
+
+  wire_flit_t channel [ENDS][$];
+  int         monitor_left [ENDS];
+  logic [31:0] monitor_crc [ENDS];
+  int         pause_until [ENDS];
+  bit         pause_armed [ENDS];
+
+  initial begin
+    for (int e = 0; e < ENDS; e++) begin
+      monitor_left[e] = 0;
+      pause_until[e] = 0;
+      pause_armed[e] = 1'b0;
+      rx_valid[e] = 1'b0;
+      stream_flits[e] = 0;
+    end
+  end
+
+  always @(posedge lclk) begin
+    for (int e = 0; e < ENDS; e++) begin
+      wire_flit_t item;
+      int         error_bit;
+      int         length;
+      bit         header;
+      bit         tail;
+
+      // Transmit monitor of end e, before errors are injected
+      if (rst[e])
+        monitor_left[e] = 0;
+      if (tx_valid[e] && !rst[e]) begin
+        header = (monitor_left[e] == 0);
+        if (header) begin
+          length = int'(tx_flit[e][9:6]);
+          monitor_left[e] = length;
+          monitor_crc[e] = 32'hFFFF_FFFF;
+            if (int'(tx_flit[e][18:10]) == 2*e + 1 && tx_flit[e][5:0] != CMD_PRET
+              && cycle >= QUIET_FROM && cycle < QUIET_TO
+              && pass_taken[e].exists(int'(tx_flit[e][55:24]))) begin
+            realtime latency;
+            latency = $realtime - pass_taken[e][int'(tx_flit[e][55:24])];
+            if (latency < latency_least)
+              latency_least = latency;
+            if (latency > latency_most)
+              latency_most = latency;
+          end
+        case (tx_flit[e][5:0])
+            CMD_INIT:  count_init[e]++;
+            CMD_PRET:  count_pret[e]++;
+            CMD_TRET:  count_tret[e]++;
+            CMD_IRTRY: begin
+              if (tx_flit[e][TAIL_START_RETRY])
+                count_start[e]++;
+              if (tx_flit[e][TAIL_CLEAR_ERROR])
+                count_clear[e]++;
+            end
+            default:   packets_sent[e]++;
+          endcase
+        end
+        tail = (monitor_left[e] == 1);
+        monitor_crc[e] = crc_step(monitor_crc[e], tx_flit[e], tail);
+        monitor_left[e]--;
+        if (tail) begin
+          if (tx_flit[e][127:96] == ~monitor_crc[e])
+            count_poisoned_sent[e]++;
+          else if (tx_flit[e][127:96] != monitor_crc[e]) begin
+            $display("ERROR %0d: end %0d sent a bad CRC", cycle, e);
+            errors++;
+          end
+        end
+
+        item.flit = tx_flit[e];
+        item.arrival = cycle;
+        item.header = header;
+        if (!stream && cycle >= ERRORS_FROM && cycle < ERRORS_TO && ($urandom % 250 == 0)) begin
+          error_bit = 10 + int'($urandom % 118);
+          item.flit[error_bit] = !item.flit[error_bit];
+          injected[e]++;
+        end
+        channel[e].push_back(item);
+      end
+
+      // Channel to the other end, with a pause in the middle of a packet
+      if (!stream && cycle == PAUSE_AT + 700 * e)
+        pause_armed[e] = 1'b1;
+      if (stream && cycle >= 1000 && cycle < 11000 && tx_valid[e])
+        stream_flits[e]++;
+      if (pause_armed[e] && channel[e].size() > 0 && !channel[e][0].header
+          && channel[e][0].arrival + LATENCY <= cycle) begin
+        pause_armed[e] = 1'b0;
+        pause_until[e] = cycle + PAUSE_CYCLES;
+      end
+      if (cycle >= pause_until[e] && channel[e].size() > 0 && channel[e][0].arrival + LATENCY <= cycle) begin
+        item = channel[e].pop_front();
+        rx_flit[1-e] <= item.flit;
+        rx_valid[1-e] <= 1'b1;
+      end else begin
+        rx_valid[1-e] <= 1'b0;
+      end
+
+      if (tokens[e] > 8'(max_tokens[e]))
+        max_tokens[e] = int'(tokens[e]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // End of run
+  // --------------------------------------------------------------------------
+  initial begin
+    wait (cycle == END_AT);
+    for (int e = 0; e < ENDS; e++) begin
+      $display("end %0d: sent %0d data packets, %0d poisoned, flits %0d, INIT %0d, START_RETRY %0d, CLEAR_ERROR %0d, PRET %0d, TRET %0d",
+               e, packets_sent[e], count_poisoned_sent[e], flits_sent[e], count_init[e], count_start[e],
+               count_clear[e], count_pret[e], count_tret[e]);
+      $display("end %0d: injected %0d, CRC errors %0d, poisoned received %0d, delivered poisoned %0d, tokens %0d (most %0d), occupancy %0d",
+               e, injected[e], crc_errors[e], poisoned[e], delivered_poisoned[e], tokens[e], max_tokens[e], occupancy[e]);
+    end
+    if (!stream)
+      $display("pass-through header, FIFO write to link output: %0.2f to %0.2f ns", latency_least, latency_most);
+    for (int s = 0; s < SOURCES; s++)
+      $display("source %0d: %0d packets made, %0d delivered good, %0d lost in resets",
+               s, next_serial[s] - 1, delivered_good[s], losses[s]);
+    for (int e = 0; e < ENDS; e++) begin
+      if (tokens[e] != 8'(BUF_FLITS)) begin
+        $display("ERROR: end %0d holds %0d tokens after the drain", e, tokens[e]);
+        errors++;
+      end
+      if (max_tokens[e] > BUF_FLITS) begin
+        $display("ERROR: end %0d held %0d tokens", e, max_tokens[e]);
+        errors++;
+      end
+      if (!initialized[e] || error_abort[e]) begin
+        $display("ERROR: end %0d not running at the end", e);
+        errors++;
+      end
+      if (stream)
+        $display("end %0d: %0d flits per 1000 cycles while streaming", e, stream_flits[e] / 10);
+      if (!stream && (count_clear[e] == 0 || count_init[e] == 0)) begin
+        $display("ERROR: end %0d never replayed or never sent INIT", e);
+        errors++;
+      end
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      while (expected_serial[s] < next_serial[s] && poisoned_serial[s].exists(expected_serial[s]))
+        expected_serial[s]++;
+      if (expected_serial[s] != next_serial[s]) begin
+        $display("ERROR: source %0d delivered up to %0d of %0d", s, expected_serial[s] - 1, next_serial[s] - 1);
+        errors++;
+      end
+    end
+    if (errors == 0)
+      $display("LOOPBACK PASS");
+    else
+      $display("LOOPBACK FAIL, %0d errors", errors);
+    $finish;
+  end
+
+endmodule
