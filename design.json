@@ -13,11 +13,20 @@
     "rtl/ram_retry.sv",
     "rtl/reset_ctrl.sv",
     "rtl/clock_ctrl.sv",
+    "rtl/reg_channel.sv",
+    "rtl/reg_domain.sv",
     "rtl/reg_port.sv",
+    "rtl/link_pass_fifo.sv",
     "rtl/link_rx.sv",
     "rtl/link_tx.sv",
+    "rtl/req_gray_sync.sv",
+    "rtl/req_side_reset.sv",
     "rtl/req_buffer.sv",
     "rtl/rsp_return.sv",
+    "rtl/xbar_arbiter.sv",
+    "rtl/xbar_output_queue.sv",
+    "rtl/xbar_request_switch.sv",
+    "rtl/xbar_response_switch.sv",
     "rtl/xbar.sv",
     "rtl/truckee.sv"
   ],

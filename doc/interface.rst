@@ -215,9 +215,10 @@ sequenced packet of length L to carry FRP equal to that pointer plus L, modulo
 256. After initialization the last good pointer is FF and the write pointer 0.
 
 Each tail carries in RRP the sender's last good pointer for the other
-direction. The transmitter frees its retry buffer up to and including RRP. A
-PRET is sent when the last good pointer has moved and no other packet carries
-it within 16 cycles. A transmitter sends a data packet only while the retry
+direction, replayed tails included, whose RRP and CRC are brought up to date as
+they leave. The transmitter frees its retry buffer up to and including RRP, and
+ignores an RRP outside its unacknowledged window. A PRET is sent when the last
+good pointer has moved and no tail has carried it for 16 cycles. A transmitter sends a data packet only while the retry
 buffer has room for it and one flit more, which is kept for a TRET.
 
 4.2 Tokens
@@ -227,12 +228,19 @@ A transmitter holds one token for each free entry of the partner's 64-flit
 request buffer, and sends a data packet of L flits only while it holds L
 tokens. The receiver returns a token for every request buffer entry that the
 read side frees, and at once for every flit of a data packet that it discards.
-Returned tokens travel in RTC, at most 64 in one tail, in any sequenced packet
-or in a TRET when none is sent. A replayed packet costs tokens like a new one.
+Returned tokens travel in RTC, at most 64 in one tail, in any sequenced packet,
+or in a TRET once 8 tokens are owed or any have been owed for 31 cycles. A replayed packet costs tokens like a new one.
 RTC is counted only from a packet that passes its CRC and sequence checks
 (poisoned packets included), so tokens in a lost packet return with its
 replay. Link control packets need no tokens, so a cube that owes tokens can
 always send them.
+
+A TRET cannot enter a replay, so two ends that both replay and both wait for
+tokens would stall. A transmitter that has waited 255 cycles for tokens
+therefore returns what it owes in a PRET. The RTC of a PRET holds the running
+total, modulo 128, of the tokens returned by PRET since initialization, and the
+receiver credits the difference from the total it last saw, so a lost PRET
+loses nothing. The total stays 0 while this never happens.
 
 4.3 Errors and replay
 ---------------------
@@ -255,8 +263,12 @@ unacknowledged window starts re-initialization instead (section 4.4). A packet
 that arrives poisoned with good sequence updates the pointers and tokens like a
 good one, is counted, and is dropped without a retry.
 
-PRET, IRTRY and INIT are acted on in every receiver state when their CRC is
-right. A flit error can change a header's LNG. The receiver frames packets by
+Any CRC or LNG failure in the normal state starts error abort, on an
+unsequenced packet too. A failed packet of one flit is not written, and returns
+a token if its received CMD is a data command. A packet longer than one flit
+counts as data whatever its CMD, so that a corrupted command cannot overrun
+the buffer. PRET, IRTRY and INIT are acted on in every receiver state when
+their CRC is right. A flit error can change a header's LNG. The receiver frames packets by
 the header as received, so a control packet absorbed into a misframed packet is
 counted as data and its flit is returned as a token. The partner's count is
 then high by the number of such flits until the next re-initialization.
@@ -265,7 +277,8 @@ then high by the number of such flits until the next re-initialization.
 ---------------------
 
 After the lclk reset ends, each link's transmitter sends INIT every 64 cycles
-and its receiver discards all else until an INIT arrives. A block that receives
+and its receiver takes every flit as a packet of its own and discards all but
+an INIT. An INIT received in this state is not answered. A block that receives
 an INIT outside this state resets its link state for that link and answers with
 one INIT. On either side the exchange resets the write pointer to 0, the last
 good pointer to FF, the retry buffer and error state, and sets the transmitter's
@@ -278,8 +291,11 @@ Packets held in a retry buffer at that time are lost.
 
 If ``lnkN_rx_valid`` stays low for more than RX_TIMEOUT cycles in the middle of
 a packet, or the receiver's logic goes into reset, the receiver writes filler
-flits of zeros and a poisoned tail to close the packet. A transmitter whose
-source closes the same way sends the packet to its end, poisoned.
+flits of zeros and a poisoned tail to close the packet. It then enters error
+abort and asks for a replay, and takes the late rest of the packet, if it comes,
+without writing it or returning tokens for it. A transmitter whose source
+closes the same way sends the packet to its end, poisoned. Timeouts are not
+counted in LINK_ERRORS.
 
 5 Routing
 =========
