@@ -68,7 +68,10 @@ destination link of the packet that the flit belongs to. Once a header has
 moved, the controller offers the rest of that packet's flits, in order, before
 any other packet, and may drop valid between them. Between packets the
 controller may change the offered header from one link's queue to another's in
-any cycle. ``qdN_rsp_ready`` is driven from registers.
+any cycle. ``qdN_rsp_ready`` is driven from registers. A ready can fall in the
+middle of a packet, and all four readies of a port can be low in a cycle, so
+the controller must hold the offered flit until it moves. The block offers each
+link to at most one quadrant in a cycle.
 
 2.3 Register port
 -----------------
@@ -89,7 +92,11 @@ Signal            Width  Direction  Meaning
 The host raises ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata``
 stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, and
 the block lowers ``reg_ack``. A new access starts only after ``reg_ack`` has
-fallen.
+fallen. A configuration write or a status read crosses into the lclk or cclk
+domain by a four-phase handshake, so such an access takes about seven rclk
+cycles, and an access to a register of a domain in reset waits until that
+domain is out of reset. A write to an unused or read-only address completes at
+once, and ``reg_rdata`` is zero for every write.
 
 2.4 Clocks, resets and test
 ---------------------------

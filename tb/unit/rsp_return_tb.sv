@@ -1,0 +1,427 @@
+// ============================================================================
+// rsp_return_tb.sv : unit testbench of the response return
+// ============================================================================
+
+`timescale 1ps / 100fs
+
+module rsp_return_tb;
+  import truckee_pkg::*;
+
+  parameter int TAGS         = 64;
+  parameter int CROSS_RESETS = 1;
+  parameter int LINK         = 2;
+  parameter int RESERVATIONS = 6000;
+
+  localparam int HISTORY = 1 << 16;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic cclk = 1'b0;
+  logic lclk = 1'b0;
+
+  always #400 cclk = !cclk;
+  always #444.4 lclk = !lclk;
+
+  // The reset controller is modelled by two flops into the other domain
+  logic       core_reset = 1'b1;
+  logic       link_reset = 1'b1;
+  logic [1:0] core_to_link;
+  logic [1:0] link_to_core;
+  logic       wr_rst;
+  logic       wr_link_rst;
+  logic       rd_rst;
+  logic       rd_core_rst;
+
+  // With CROSS_RESETS at 0 each reset reaches only its own domain, and the
+  // units' own handshake must carry it across
+  always_ff @(posedge lclk) core_to_link <= {core_to_link[0], core_reset && CROSS_RESETS != 0};
+  always_ff @(posedge cclk) link_to_core <= {link_to_core[0], link_reset && CROSS_RESETS != 0};
+
+  assign wr_rst      = core_reset;
+  assign wr_link_rst = link_to_core[1];
+  assign rd_rst      = link_reset;
+  assign rd_core_rst = core_to_link[1];
+
+  // ==========================================================================
+  // Unit
+  // ==========================================================================
+  logic                 rsv_valid = 1'b0;
+  logic [3:0]           rsv_lng;
+  logic [TAG_BITS-1:0]  rsv_tag;
+  logic                 rsv_ready;
+  logic [SLOT_BITS-1:0] rsv_slot;
+  logic                 in_valid = 1'b0;
+  flit_t                in_flit;
+  logic                 in_last;
+  logic [7:0]           tags_in_use;
+  logic                 out_valid;
+  flit_t                out_flit;
+  logic                 out_last;
+  logic                 out_ready = 1'b0;
+
+  rsp_return #(.LINK(LINK), .TAGS(TAGS)) dut (
+    .wr_clk      (cclk),
+    .wr_rst      (wr_rst),
+    .wr_link_rst (wr_link_rst),
+    .rsv_valid   (rsv_valid),
+    .rsv_lng     (rsv_lng),
+    .rsv_tag     (rsv_tag),
+    .rsv_ready   (rsv_ready),
+    .rsv_slot    (rsv_slot),
+    .in_valid    (in_valid),
+    .in_flit     (in_flit),
+    .in_last     (in_last),
+    .tags_in_use (tags_in_use),
+    .rd_clk      (lclk),
+    .rd_rst      (rd_rst),
+    .rd_core_rst (rd_core_rst),
+    .out_valid   (out_valid),
+    .out_flit    (out_flit),
+    .out_last    (out_last),
+    .out_ready   (out_ready)
+  );
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+  int        errors;
+  int        reserved;          // reservations accepted so far
+  int        released;          // next reservation expected at the output
+  int        released_packets;
+  int        lost_packets;
+  int        closures;          // times the cclk half closed
+  int        link_lost_from;    // first reservation that a link reset may lose
+  int        exp_lng      [HISTORY];
+  logic [8:0] exp_tag     [HISTORY];
+  logic [6:0] exp_slot    [HISTORY];
+  int        exp_closures [HISTORY];
+  longint    exp_ready_at [HISTORY];
+  int        exp_quad     [HISTORY];
+  flit_t     exp_flit     [HISTORY][9];
+  int        pending[$];        // reservations whose response is not yet sent
+  longint    core_cycle;
+  int        owed_after_reset;  // responses owed when a link reset closed the circle
+  logic      pause = 1'b0;
+  int        limit = RESERVATIONS;
+  int        release_index;
+  int        ready_percent = 70;
+  int        latency_max = 80;
+  logic      short_only = 1'b0;
+  int        most_tags;
+  int        most_flits;
+  int        most_owed;
+  int        rate_flits;
+  int        rate_cycles;
+  logic      measure = 1'b0;
+  int        gap_percent = 20;
+
+  function automatic flit_t random_flit();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // Reservations of the current epoch not yet released, and their flits
+  function automatic int current_count(input logic flits);
+    int total;
+    total = 0;
+    for (int index = released; index < reserved; index++)
+      if (exp_closures[index % HISTORY] == closures)
+        total += flits ? exp_lng[index % HISTORY] : 1;
+    if (flits && released < reserved && exp_closures[released % HISTORY] == closures)
+      total -= release_index;
+    return total;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors < 20)
+      $display("%0t ERROR %s", $time, message);
+  endtask
+
+  // ==========================================================================
+  // Reservations, cclk
+  // ==========================================================================
+  always @(posedge cclk) begin
+    core_cycle <= core_cycle + 1;
+
+    if ((wr_rst || wr_link_rst) && rsv_ready)
+      fail("rsv_ready while the cclk half is in reset");
+    if (tags_in_use > 8'(TAGS))
+      fail($sformatf("tags_in_use %0d over %0d", tags_in_use, TAGS));
+    if (int'(tags_in_use) > most_tags)
+      most_tags = int'(tags_in_use);
+    if (current_count(1'b1) > most_flits)
+      most_flits = current_count(1'b1);
+
+    if (rsv_valid && rsv_ready) begin
+      automatic int seq = reserved % HISTORY;
+      if (owed_after_reset != 0)
+        fail("reservation accepted while responses are owed after a link reset");
+      if (current_count(1'b0) >= TAGS)
+        fail("more than TAGS reservations outstanding");
+      if (current_count(1'b1) + int'(rsv_lng) > ROB_FLITS)
+        fail("reorder space overbooked");
+      exp_lng[seq]      = int'(rsv_lng);
+      exp_tag[seq]      = rsv_tag;
+      exp_slot[seq]     = rsv_slot;
+      exp_closures[seq] = closures;
+      exp_ready_at[seq] = core_cycle + 4 + longint'($urandom_range(0, latency_max));
+      exp_quad[seq]     = int'($urandom_range(0, 3));
+      for (int index = 0; index < 9; index++)
+        exp_flit[seq][index] = random_flit();
+      exp_flit[seq][0][5:0] = rsv_lng == 4'd1 ? CMD_WR_RS : CMD_RD_RS;
+      exp_flit[seq][0][HDR_LNG_LSB +: 4] = rsv_lng;
+      pending.push_back(reserved);
+      reserved = reserved + 1;
+      rsv_valid <= 1'b0;
+    end else if (!rsv_valid && !pause && reserved < limit && $urandom_range(0, 99) < 60) begin
+      rsv_valid <= 1'b1;
+      if (short_only)
+        rsv_lng <= $urandom_range(0, 3) == 0 ? 4'd2 : 4'd1;
+      else
+        rsv_lng <= $urandom_range(0, 3) == 0 ? 4'd1 : 4'(2 + $urandom_range(0, 7));
+      rsv_tag   <= 9'($urandom);
+    end
+  end
+
+  // ==========================================================================
+  // Quadrants and crossbar, cclk
+  // ==========================================================================
+  logic sending = 1'b0;
+  int   send_seq;
+  int   send_index;
+
+  always @(posedge cclk) begin
+    in_valid <= 1'b0;
+    if (wr_rst) begin
+      sending = 1'b0;
+      pending.delete();
+      owed_after_reset = 0;
+    end else begin
+      if (!sending && pending.size() != 0) begin
+        automatic int quad = int'($urandom_range(0, 3));
+        automatic int choices[$];
+        foreach (pending[index])
+          if (exp_quad[pending[index] % HISTORY] == quad && exp_ready_at[pending[index] % HISTORY] <= core_cycle)
+            choices.push_back(index);
+        if (choices.size() != 0) begin
+          automatic int pick = choices[$urandom_range(0, choices.size() - 1)];
+          send_seq   = pending[pick];
+          send_index = 0;
+          sending    = 1'b1;
+          pending.delete(pick);
+        end
+      end
+      if (sending && $urandom_range(0, 99) >= gap_percent) begin
+        automatic int    seq = send_seq % HISTORY;
+        automatic flit_t flit = exp_flit[seq][send_index];
+        if (send_index == 0)
+          flit[HDR_TAG_LSB +: TAG_BITS] = {2'(LINK), exp_slot[seq]};
+        in_valid <= 1'b1;
+        in_flit  <= flit;
+        in_last  <= send_index == exp_lng[seq] - 1;
+        if (send_index == exp_lng[seq] - 1) begin
+          sending = 1'b0;
+          if (owed_after_reset != 0 && send_seq < link_lost_from)
+            owed_after_reset = owed_after_reset - 1;
+        end
+        send_index = send_index + 1;
+      end
+    end
+  end
+
+  // Count closures of the cclk half, and the responses owed at a link reset
+  logic core_closed_before = 1'b0;
+
+  always @(posedge cclk) begin
+    core_closed_before <= dut.core_closed;
+    // Every reservation accepted up to a closure of the cclk half is owed by
+    // the quadrants, and its response is then dropped
+    if (dut.core_closed && !core_closed_before) begin
+      closures = closures + 1;
+      if (!wr_rst) begin
+        owed_after_reset = pending.size() + (sending ? 1 : 0);
+        link_lost_from   = reserved;
+        if (owed_after_reset > most_owed)
+          most_owed = owed_after_reset;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Release, lclk
+  // ==========================================================================
+  function automatic logic header_matches(input int seq, input flit_t flit);
+    flit_t expected;
+    expected = exp_flit[seq % HISTORY][0];
+    expected[HDR_TAG_LSB +: TAG_BITS] = exp_tag[seq % HISTORY];
+    return flit == expected;
+  endfunction
+
+  always @(posedge lclk) begin
+    if ((rd_rst || rd_core_rst) && out_valid)
+      fail("out_valid while the lclk half is in reset");
+
+    // A packet cut by the closure of the lclk half is lost
+    if (dut.link_closed && release_index != 0) begin
+      released      = released + 1;
+      release_index = 0;
+      lost_packets++;
+    end
+
+    if (out_valid && out_ready) begin
+      if (release_index == 0) begin
+        // Skip reservations lost to a reset
+        while (released < reserved && !header_matches(released, out_flit)
+               && exp_closures[released % HISTORY] < closures) begin
+          released = released + 1;
+          lost_packets++;
+        end
+        if (released >= reserved)
+          fail("release with no reservation outstanding");
+        else if (!header_matches(released, out_flit))
+          fail($sformatf("header of reservation %0d: got %h", released, out_flit));
+      end else if (out_flit != exp_flit[released % HISTORY][release_index]) begin
+        fail($sformatf("flit %0d of reservation %0d: got %h", release_index, released, out_flit));
+      end
+      if (out_last != (release_index == exp_lng[released % HISTORY] - 1))
+        fail($sformatf("out_last on flit %0d of reservation %0d", release_index, released));
+      if (out_last) begin
+        released      = released + 1;
+        release_index = 0;
+        released_packets++;
+      end else begin
+        release_index = release_index + 1;
+      end
+    end
+    if (measure) begin
+      rate_cycles++;
+      if (out_valid && out_ready)
+        rate_flits++;
+    end
+    out_ready <= $urandom_range(0, 99) < ready_percent;
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge cclk);
+  endtask
+
+  task automatic drain();
+    int guard;
+    pause = 1'b1;
+    guard = 0;
+    while ((current_count(1'b0) != 0 || rsv_valid) && guard < 200000) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (guard >= 200000)
+      fail($sformatf("drain did not finish, released %0d of %0d", released, reserved));
+    core_cycles(20);
+    if (tags_in_use != 0)
+      fail($sformatf("tags_in_use %0d after drain", tags_in_use));
+    pause = 1'b0;
+  endtask
+
+  task automatic link_reset_pulse(input int length);
+    @(posedge lclk);
+    link_reset <= 1'b1;
+    repeat (length) @(posedge lclk);
+    link_reset <= 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    @(posedge cclk);
+    core_reset = 1'b1;
+    repeat (length) @(posedge cclk);
+    core_reset <= 1'b0;
+  endtask
+
+  initial begin
+    int target;
+    repeat (20) @(posedge cclk);
+    core_reset <= 1'b0;
+    link_reset <= 1'b0;
+
+    // Random order, random lengths, backpressure
+    target = RESERVATIONS / 3;
+    while (reserved < target)
+      core_cycles(100);
+
+    // Link reset in mid-traffic, with responses still owed
+    link_reset_pulse(3);
+    core_cycles(400);
+    while (reserved < 2 * target)
+      core_cycles(100);
+
+    // Core reset in mid-traffic
+    core_reset_pulse(2);
+    core_cycles(400);
+
+    // Short responses and long latency, so that the tags bind
+    short_only  = 1'b1;
+    latency_max = 400;
+    limit       = reserved + 1500;
+    while (reserved < limit)
+      core_cycles(100);
+    short_only  = 1'b0;
+    latency_max = 80;
+    limit       = RESERVATIONS;
+
+    // Full speed at the output, no gaps at the input
+    ready_percent = 100;
+    gap_percent   = 0;
+    core_cycles(200);
+    measure = 1'b1;
+    while (reserved < RESERVATIONS - 200)
+      core_cycles(100);
+    measure = 1'b0;
+    ready_percent = 60;
+    gap_percent   = 30;
+    drain();
+
+    // One-cycle resets, which the other domain may not see at all
+    limit = reserved + 200;
+    while (reserved < limit)
+      core_cycles(50);
+    core_reset_pulse(1);
+    core_cycles(300);
+    limit = reserved + 200;
+    while (reserved < limit)
+      core_cycles(50);
+    link_reset_pulse(1);
+    core_cycles(300);
+    limit = RESERVATIONS + 400;
+    drain();
+
+    // A long link reset while idle, then a second round of traffic
+    link_reset_pulse(40);
+    core_cycles(200);
+    limit = reserved + 300;
+    while (reserved < limit)
+      core_cycles(100);
+    drain();
+
+    $display("rsp_return_tb TAGS=%0d: %0d reservations, %0d released, %0d lost to resets, %0d errors",
+             TAGS, reserved, released_packets, lost_packets, errors);
+    $display("most tags in use %0d, most reorder flits booked %0d, most responses owed at a link reset %0d",
+             most_tags, most_flits, most_owed);
+    $display("release at full speed: %0d flits in %0d lclk cycles", rate_flits, rate_cycles);
+    if (most_tags != TAGS || most_flits < ROB_FLITS - 8)
+      fail("the tag or reorder space limit was never reached");
+    if (most_owed == 0)
+      fail("no link reset found responses owed");
+    if (errors != 0 || released_packets < RESERVATIONS / 2)
+      $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $fatal(1, "FAIL time-out");
+  end
+
+endmodule
