@@ -359,6 +359,12 @@ the block's cclk domain, so a cclk reset loses every outstanding request and
 response. A quadrant controller returns exactly one response, of the length
 that the request implies, for every request that it takes.
 
+An lclk reset can cut a local request that is already being sent to a
+quadrant. The block then ends it with zero flits and a poisoned tail. The
+quadrant controller must not execute a poisoned request and answers it with an
+ERR_RS of the implied length, which the block drops. No other poisoned request
+reaches a quadrant.
+
 9 Test modes
 ============
 
