@@ -20,8 +20,8 @@ export ROOT BUILD THREADS
 # hash of FILES (and of the make variables in STAMP_VARS_NAME) differs.
 define stamp
 $(shell mkdir -p $(BUILD)/stamps; \
-  new=$$( (cat $(2) 2>/dev/null; echo '$(STAMP_VARS_$(1))') | sha256sum | cut -d' ' -f1); \
-  old=$$(cat $(BUILD)/stamps/$(1).sha 2>/dev/null); \
+  new=$$( (cat $(2) 2>/dev/null || true; echo '$(STAMP_VARS_$(1))') | sha256sum | cut -d' ' -f1); \
+  old=$$(cat $(BUILD)/stamps/$(1).sha 2>/dev/null || true); \
   [ "$$new" = "$$old" ] || echo $$new > $(BUILD)/stamps/$(1).sha; \
   echo $(BUILD)/stamps/$(1).sha)
 endef
