@@ -15,3 +15,6 @@ EQUIV         ?= eqcheck
 # Pictures and timing views of a DEF
 OPENROAD      ?= openroad
 SIGNOFF       ?= signoff
+
+include tools/synth.mk
+include tools/equiv.mk
