@@ -49,3 +49,51 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained by location in the layout"
+
+# ----------------------------------------------------------------------------
+# Clocks and ports outside the specification's modes
+# ----------------------------------------------------------------------------
+# The clock controllers keep two registers on the raw sclk and thirteen on the
+# raw fast clock, so sclk is timed in func mode and lclk and cclk in shift mode.
+[[timing.clock]]
+name = "sclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.200]
+
+[[timing.clock]]
+name = "lclk"
+modes = ["shift"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "cclk"
+modes = ["shift"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.030]
+
+# In shift mode every input follows the test controller's sclk timing
+[[timing.port]]
+name = "lnk*"
+modes = ["shift"]
+input_ns = [5.0, 9.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "qd*"
+modes = ["shift"]
+input_ns = [5.0, 9.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [5.0, 9.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [5.0, 9.0]
+output_ns = [0.0, 1.0]
