@@ -70,7 +70,36 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tb_truckee",
+    "files": [
+      "tb/tb_pkg.sv",
+      "tb/ref_model.sv",
+      "tb/scoreboard.sv",
+      "tb/link_partner.sv",
+      "tb/quad_model.sv",
+      "tb/reg_host.sv",
+      "tb/tb_truckee.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=read16",
+      "+test=write64",
+      "+test=crc_errors",
+      "+test=token_withhold",
+      "+test=valid_drop",
+      "+test=reset_link",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=tag_wrap",
+      "+test=passthrough",
+      "+test=registers"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "tb/ref_model.sv",
   "macros": [

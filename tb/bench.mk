@@ -1,0 +1,101 @@
+# ============================================================================
+# bench.mk : top-level testbench runs
+# ============================================================================
+
+BENCH_TOP    := tb_truckee
+BENCH_FILES  := tb/tb_pkg.sv tb/ref_model.sv tb/scoreboard.sv tb/link_partner.sv \
+                tb/quad_model.sv tb/reg_host.sv tb/tb_truckee.sv
+BENCH_CELLS  := tb/sim_cells.sv
+BENCH_RUNS   := workload read16 write64 crc_errors token_withhold valid_drop \
+                reset_link reset_core reset_reg tag_wrap passthrough registers
+BENCH_PERIOD := 0.8888
+BENCH_JOBS   ?= 4
+BENCH_ARGS   ?=
+BENCH_DIR    := $(BUILD)/bench
+BENCH_BIN    := $(BENCH_DIR)/verilator/$(BENCH_TOP)
+BENCH_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES)
+
+.PHONY: bench bench-poppy bench-run bench-models
+
+# ----------------------------------------------------------------------------
+# Judging a run
+# ----------------------------------------------------------------------------
+# A run passes when it exited 0, its last line is BENCH PASS and no line
+# reports a failure. Verilator's closing report lines start with "- ", and
+# the simulator's warnings are left out of the last line too.
+define bench_judge
+judge() { \
+  log=$$1; rc=$$(cat $$log.rc 2>/dev/null || echo 99); \
+  last=$$(grep -vE '^- |^$$|warning' $$log | tail -1 || true); \
+  if [ "$$rc" = 0 ] && [ "$$last" = "BENCH PASS" ] && \
+     ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$$error' $$log; then echo PASS; else echo FAIL; fi; \
+}; \
+passed=0; failed=0; \
+printf '%-16s %-6s %8s  %s\n' run result seconds figures; \
+for run in $(1); do \
+  log=$(2)/$$run.log; verdict=$$(judge $$log); \
+  figures=$$(grep '^FIGURE' $$log 2>/dev/null | cut -d' ' -f2- | tr '\n' ' ' || true); \
+  printf '%-16s %-6s %8s  %s\n' $$run $$verdict "$$(cat $$log.seconds 2>/dev/null)" "$$figures"; \
+  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed = 0 ]
+endef
+
+# One run: $(1) command, $(2) log folder; the run name arrives as {}
+define bench_launch
+mkdir -p $(2); \
+printf '%s\n' $(BENCH_RUNS) | xargs -P $(BENCH_JOBS) -I{} bash -c \
+  'start=$$(date +%s.%N); $(1) +test={} $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $(2)/{}.log 2>&1; \
+   echo $$? > $(2)/{}.log.rc; \
+   echo "$$(date +%s.%N) $$start" | awk "{printf \"%.1f\", \$$1 - \$$2}" > $(2)/{}.log.seconds'
+endef
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+$(BENCH_BIN): $(call stamp,bench,$(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES))
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) \
+	  $(BENCH_SOURCES) > $(BENCH_DIR)/verilator.log 2>&1 || { tail -40 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench: $(BENCH_BIN)
+	@rm -rf $(BENCH_DIR)/runs
+	@$(call bench_launch,$(BENCH_BIN),$(BENCH_DIR)/runs)
+	@$(call bench_judge,$(BENCH_RUNS),$(BENCH_DIR)/runs)
+
+bench-run: $(BENCH_BIN)
+	@test -n "$(RUN)" || { echo "give RUN=name, one of: $(BENCH_RUNS)"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/runs
+	@start=$$(date +%s.%N); \
+	$(BENCH_BIN) +test=$(RUN) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_DIR)/runs/$(RUN).log; \
+	echo $${PIPESTATUS[0]} > $(BENCH_DIR)/runs/$(RUN).log.rc; \
+	echo "$$(date +%s.%N) $$start" | awk '{printf "%.1f", $$1 - $$2}' > $(BENCH_DIR)/runs/$(RUN).log.seconds
+	@$(call bench_judge,$(RUN),$(BENCH_DIR)/runs)
+
+# ----------------------------------------------------------------------------
+# Event simulator, four states
+# ----------------------------------------------------------------------------
+$(BENCH_DIR)/poppy.f: $(call stamp,bench_poppy,$(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES))
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+bench-poppy: $(BENCH_DIR)/poppy.f
+	@rm -rf $(BENCH_DIR)/poppy
+	@$(call bench_launch,$(SIM) -f $(BENCH_DIR)/poppy.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	  --threads 1 --cache $(BENCH_DIR)/poppy-cache,$(BENCH_DIR)/poppy)
+	@$(call bench_judge,$(BENCH_RUNS),$(BENCH_DIR)/poppy)
+
+# ----------------------------------------------------------------------------
+# Self-test of the link partner and quadrant models, back to back
+# ----------------------------------------------------------------------------
+BENCH_MODEL_FILES := tb/tb_pkg.sv tb/link_partner.sv tb/quad_model.sv tb/tb_models.sv
+
+bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
+	mkdir -p $(BENCH_DIR)/models
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) --top-module tb_models \
+	  --Mdir $(BENCH_DIR)/models -o tb_models $(BENCH_MODEL_FILES) > $(BENCH_DIR)/models/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/models/build.log; exit 1; }
+	$(BENCH_DIR)/models/tb_models > $(BENCH_DIR)/models/run.log 2>&1; echo $$? > $(BENCH_DIR)/models/run.log.rc
+	@$(call bench_judge,run,$(BENCH_DIR)/models)

@@ -1,0 +1,800 @@
+// ============================================================================
+// link_partner.sv : far end of one link, full link protocol
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package link_partner_pkg;
+
+  import tb_pkg::*;
+
+  localparam int BUFFER_FLITS = 64;
+  localparam int RETRY_ROOM   = 255;
+
+  class retry_entry;
+    packet  p;        // as first sent, link fields included
+    longint start;    // sequence count of its first flit
+  endclass
+
+  class partner_engine;
+
+    int         link;
+    packet_sink sink;
+    real        period_ns = 1.0;
+
+    // ------------------------------------------------------------------------
+    // Settings
+    // ------------------------------------------------------------------------
+    bit    enabled;
+    bit    check_outputs;         // the block's outputs are judged
+    bit    ignore_rx;             // the block's lclk domain is in reset
+    bit    lenient;               // faults of the block are expected for now
+    bit    expect_clean = 1;      // a retry request from the block is a fault
+    int    free_rate = 1000;      // own buffer entries freed per 1000 cycles
+    int    idle_percent;          // idle cycles between packets
+    int    crc_error_permille;    // new or replayed data packets corrupted on the wire
+    int    seq_error_permille;    // sent with a wrong FRP and a matching CRC
+    int    rx_error_permille;     // block's data packets corrupted before the check
+    bit    hold_tokens;           // return no tokens
+    bit    paused;                // start no new data packet
+    int    rx_timeout = 32;
+    packet drop_target;           // valid falls inside this packet
+    int    drop_after;            // flits sent before valid falls
+    int    drop_cycles = 100;
+    bit    send_now;              // the next data packet goes ahead of idles and TRETs
+    bit    corrupt_next;          // corrupt the first block data packet it cannot afford to replay
+    packet raw_next;              // sent as it stands, outside the link state
+    bit    trace;                 // print every packet both ways
+
+    // ------------------------------------------------------------------------
+    // Transmit state
+    // ------------------------------------------------------------------------
+    packet      queue[$];
+    bit         initialized;
+    int         init_timer;
+    bit         answer_init;
+    int         tokens;
+    longint     sent_count;
+    longint     acked_count;
+    retry_entry retry[$];
+    bit         replay_pending;
+    bit         replaying;
+    int         replay_index;
+    bit         retry_request_due;
+    int         retry_request_timer;
+    bit [7:0]   rrp_sent = 8'hFF;
+    int         rrp_age;
+    int         owed_age;
+    int         token_wait;       // cycles a data packet has waited for tokens
+    bit [6:0]   pret_total;       // tokens returned by PRET since initialization
+    flit_t      outgoing[$];
+    int         outgoing_index;
+    bit         outgoing_drop;
+    int         drop_left;
+    int         settled;          // cycles since the last fault or recovery
+
+    // ------------------------------------------------------------------------
+    // Receive state
+    // ------------------------------------------------------------------------
+    bit [7:0]   last_good = 8'hFF;
+    bit         error_abort;
+    flit_t      rx_flits[$];
+    int         rx_length;
+    int         rx_idle;
+    realtime    rx_time;
+    int         occupancy;
+    int         owed;
+    int         free_credit;
+    bit [6:0]   pret_seen;        // the far end's PRET total last seen
+    int         late_rest;        // flits of a closed packet still to swallow
+
+    // ------------------------------------------------------------------------
+    // Counts
+    // ------------------------------------------------------------------------
+    longint flits_seen;           // every valid flit from the block
+    longint rsp_flits;            // flits of good responses from the block
+    longint new_data_flits;       // flits of data packets sent for the first time
+    longint write_flits;          // of which write requests
+    longint granted;              // tokens given to the block since initialization
+    longint consumed;             // data flits of the block since initialization
+    int     inits;
+    int     injected;             // faults the block must count
+    int     poisoned_sent;
+    int     poisoned_received;
+    int     errors_detected;
+    int     rx_faults_injected;
+    int     retries_received;
+    int     retry_requests_sent;
+    int     replayed_packets;
+    int     trets_received;
+    int     trets_starved;        // TRETs while the block had no tokens for 9 flits
+    int     closed_packets;
+    int     pret_returns;         // tokens returned by PRET after a long wait
+
+    function new(int link, packet_sink sink);
+      this.link = link;
+      this.sink = sink;
+      init_timer = 3 + link;
+    endfunction
+
+    function void add(packet p);
+      queue.push_back(p);
+    endfunction
+
+    function void add_first(packet p);
+      queue.push_front(p);
+    endfunction
+
+    function bit roll(int permille);
+      return permille > 0 && ($urandom % 1000) < permille;
+    endfunction
+
+    // A packet longer than one flit counts as data whatever its command
+    function bit counts_as_data(bit [5:0] cmd, int size);
+      return size > 1 || !is_control(cmd);
+    endfunction
+
+    function flit_t flip_crc_bit(flit_t tail);
+      int position;
+      position = 96 + int'($urandom % 32);
+      tail[position] = !tail[position];
+      return tail;
+    endfunction
+
+    function void fault(string text);
+      if (lenient)
+        note($sformatf("link %0d partner (tolerated): %s", link, text));
+      else
+        error($sformatf("link %0d partner: %s", link, text));
+    endfunction
+
+    function bit idle();
+      return queue.size() == 0 && !replaying && !replay_pending && acked_count == sent_count &&
+             occupancy == 0 && owed == 0 && tokens == BUFFER_FLITS && !error_abort &&
+             rx_flits.size() == 0 && outgoing_index >= outgoing.size() && initialized && !answer_init;
+    endfunction
+
+    function string state();
+      return $sformatf("init %0d tokens %0d queue %0d sent %0d acked %0d replay %0d/%0d occupancy %0d owed %0d abort %0d",
+                       initialized, tokens, queue.size(), sent_count, acked_count, replaying, replay_pending,
+                       occupancy, owed, error_abort);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // One lclk cycle
+    // ------------------------------------------------------------------------
+    function void step(bit in_valid, flit_t in_flit, output bit out_valid, output flit_t out_flit);
+      out_valid = 0;
+      out_flit = '0;
+      if (!enabled)
+        return;
+      receive(in_valid && !ignore_rx, in_flit);
+      release_buffer();
+      tick();
+      transmit(out_valid, out_flit);
+    endfunction
+
+    function void tick();
+      if (init_timer > 0)
+        init_timer--;
+      if (error_abort && retry_request_timer > 0) begin
+        retry_request_timer--;
+        if (retry_request_timer == 0)
+          retry_request_due = 1;
+      end
+      rrp_age++;
+      if (owed > 0)
+        owed_age++;
+      if (waiting_for_tokens())
+        token_wait++;
+      else
+        token_wait = 0;
+      if (error_abort || replaying || replay_pending)
+        settled = 0;
+      else
+        settled++;
+    endfunction
+
+    // Faults are injected one at a time per link, in either direction. With
+    // replays running both ways each end can wait for tokens that the other
+    // returns only after its own replay, because a TRET cannot overtake it.
+    function bit may_inject(int permille);
+      if (settled < 300 || !roll(permille))
+        return 0;
+      settled = 0;
+      return 1;
+    endfunction
+
+    function void release_buffer();
+      free_credit += free_rate;
+      while (free_credit >= 1000 && occupancy > 0) begin
+        occupancy--;
+        owed++;
+        free_credit -= 1000;
+      end
+      if (occupancy == 0 && free_credit > 1000)
+        free_credit = 1000;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Link state
+    // ------------------------------------------------------------------------
+    function void reset_link_state();
+      sent_count = 0;
+      acked_count = 0;
+      retry.delete();
+      last_good = 8'hFF;
+      rrp_sent = 8'hFF;
+      error_abort = 0;
+      replay_pending = 0;
+      replaying = 0;
+      retry_request_due = 0;
+      consumed = 0;
+      pret_total = 0;
+      pret_seen = 0;
+      token_wait = 0;
+      late_rest = 0;
+    endfunction
+
+    function void enter_abort();
+      error_abort = 1;
+      retry_request_due = 1;
+      retry_request_timer = 512;
+    endfunction
+
+    // Frees the retry buffer up to RRP. Returns 0 when RRP is not the last
+    // acknowledged pointer and not the end of a packet in the buffer.
+    function bit take_rrp(bit [7:0] rrp);
+      if (rrp == 8'(acked_count - 1))
+        return 1;
+      foreach (retry[i]) begin
+        if (8'(retry[i].start + retry[i].p.size() - 1) == rrp) begin
+          acked_count = retry[i].start + retry[i].p.size();
+          for (int k = 0; k <= i; k++)
+            void'(retry.pop_front());
+          if (replaying)
+            replay_index = (replay_index > i) ? replay_index - i - 1 : 0;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void take_tokens(int rtc);
+      if (rtc > BUFFER_FLITS)
+        fault($sformatf("RTC of %0d in one tail", rtc));
+      tokens += rtc;
+      if (tokens > BUFFER_FLITS)
+        fault($sformatf("holds %0d tokens, more than the block's buffer", tokens));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Receive
+    // ------------------------------------------------------------------------
+    function void receive(bit valid, flit_t flit);
+      packet p;
+      if (!valid) begin
+        if (rx_flits.size() > 0) begin
+          rx_idle++;
+          if (rx_idle > rx_timeout)
+            close_open();
+        end
+        return;
+      end
+      rx_idle = 0;
+      flits_seen++;
+
+      // Before initialization every flit is a packet of its own
+      if (!initialized) begin
+        p = new();
+        p.flit.push_back(flit);
+        if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD)
+          take_init(p);
+        return;
+      end
+
+      // The late rest of a packet closed on the timeout
+      if (late_rest > 0 && rx_flits.size() == 0) begin
+        p = new();
+        p.flit.push_back(flit);
+        if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD) begin
+          late_rest = 0;
+          take_init(p);
+        end
+        else
+          late_rest--;
+        return;
+      end
+
+      if (rx_flits.size() == 0) begin
+        rx_time = $realtime;
+        rx_length = int'(flit[9:6]);
+        if (rx_length == 0 || rx_length > 9) begin
+          if (!error_abort) begin
+            fault($sformatf("header with LNG %0d: %016h", rx_length, flit[63:0]));
+            errors_detected++;
+            enter_abort();
+          end
+          if (!is_control(flit[5:0])) begin
+            owed++;
+            consumed++;
+          end
+          return;
+        end
+      end
+      rx_flits.push_back(flit);
+      if (rx_flits.size() == rx_length) begin
+        p = new();
+        p.flit = rx_flits;
+        p.t_first = rx_time;
+        rx_flits.delete();
+        take(p);
+      end
+    endfunction
+
+    // The block's transmitter stopped inside a packet
+    function void close_open();
+      bit [5:0] cmd;
+      cmd = rx_flits[0][5:0];
+      closed_packets++;
+      late_rest = rx_length - rx_flits.size();
+      rx_flits.delete();
+      if (!initialized)
+        return;
+      fault("the block stopped sending inside a packet");
+      if (counts_as_data(cmd, rx_length)) begin
+        owed += rx_length;
+        consumed += rx_length;
+      end
+      if (!error_abort) begin
+        errors_detected++;
+        enter_abort();
+      end
+    endfunction
+
+    function void show(string direction, packet p, string remark);
+      if (trace)
+        note($sformatf("link %0d %s %s frp %02h rrp %02h rtc %0d%s%s%s", link, direction, p.describe(),
+                       p.frp(), p.rrp(), p.rtc(), p.start_retry() ? " start" : "",
+                       p.clear_error() ? " clear" : "", remark));
+    endfunction
+
+    function void take(packet p);
+      bit [5:0]   cmd;
+      crc_state_t crc;
+      bit         injected_here;
+      bit         force_fault;
+      bit         was_poisoned;
+
+      cmd = p.cmd();
+
+      // Fault injection on the block's packets. The forced fault waits for a
+      // packet after which the block holds fewer tokens than its replay needs.
+      if (corrupt_next && initialized && !error_abort && !is_control(cmd) &&
+          granted - consumed - p.size() < p.size())
+        force_fault = 1;
+      if (initialized && !error_abort && !is_control(cmd) && (force_fault || may_inject(rx_error_permille))) begin
+        corrupt_next = 0;
+        injected_here = 1;
+        rx_faults_injected++;
+        if ($urandom % 2)
+          p.flit[p.last()] = flip_crc_bit(p.flit[p.last()]);
+        else begin
+          was_poisoned = p.check_crc() == CRC_POISONED;
+          p.flit[p.last()][79:72] = p.frp() + 8'd1;
+          p.seal(was_poisoned);
+        end
+      end
+      crc = p.check_crc();
+      show("in ", p, crc == CRC_GOOD ? "" : crc == CRC_POISONED ? " poisoned" :
+                     injected_here ? " bad, injected" : " bad");
+
+      if (p.flit[0][63:58] != '0)
+        fault($sformatf("reserved header bits set in %s", p.describe()));
+      if (crc != CRC_BAD && (p.flit[p.last()][87] || p.flit[p.last()][95:90] != '0))
+        fault($sformatf("reserved tail bits set in %s", p.describe()));
+      if (crc != CRC_BAD && cmd != IRTRY && p.flit[p.last()][89:88] != '0)
+        fault($sformatf("retry bits set in %s", p.describe()));
+
+      // Link control that is not sequenced; a failure starts error abort
+      if (!is_sequenced(cmd) && p.size() == 1) begin
+        if (crc != CRC_GOOD) begin
+          if (!error_abort) begin
+            if (!injected_here)
+              fault($sformatf("control packet with a bad CRC: %s", p.describe()));
+            errors_detected++;
+            enter_abort();
+          end
+          return;
+        end
+        if (cmd == INIT)
+          take_init(p);
+        else if (cmd == IRTRY)
+          take_irtry(p);
+        else
+          take_pret(p);
+        return;
+      end
+
+      if (counts_as_data(cmd, p.size()))
+        consumed += p.size();
+
+      // Discard until the replay starts
+      if (error_abort) begin
+        if (counts_as_data(cmd, p.size()))
+          owed += p.size();
+        return;
+      end
+
+      if (crc == CRC_BAD || p.frp() != 8'(last_good + p.size())) begin
+        if (!injected_here)
+          fault($sformatf("%s error in %s, FRP %02h, expected %02h",
+                          crc == CRC_BAD ? "CRC" : "sequence", p.describe(), p.frp(),
+                          8'(last_good + p.size())));
+        errors_detected++;
+        if (counts_as_data(cmd, p.size()))
+          owed += p.size();
+        enter_abort();
+        return;
+      end
+
+      last_good = p.frp();
+      if (!take_rrp(p.rrp()))
+        fault($sformatf("RRP %02h is not the last good pointer of a packet in the window: %s", p.rrp(),
+                        p.describe()));
+      // The block holds at most granted - consumed tokens
+      if (cmd == TRET) begin
+        trets_received++;
+        if (granted - consumed < 9)
+          trets_starved++;
+      end
+      take_tokens(p.rtc());
+      if (cmd == TRET)
+        return;
+
+      occupancy += p.size();
+      if (occupancy > BUFFER_FLITS)
+        fault($sformatf("token overrun: %0d flits in a buffer of %0d", occupancy, BUFFER_FLITS));
+      if (crc == CRC_POISONED) begin
+        poisoned_received++;
+        occupancy -= p.size();
+        owed += p.size();
+      end
+      else if (is_response(cmd))
+        rsp_flits += p.size();
+      sink.received(link, p, crc == CRC_POISONED);
+    endfunction
+
+    // A PRET acknowledges, and its RTC is the far end's running total of
+    // tokens returned by PRET
+    function void take_pret(packet p);
+      bit [6:0] returned;
+      if (!take_rrp(p.rrp()))
+        fault($sformatf("PRET with RRP %02h outside the window", p.rrp()));
+      returned = 7'(p.rtc()) - pret_seen;
+      pret_seen = 7'(p.rtc());
+      if (returned != 0) begin
+        pret_returns += returned;
+        take_tokens(returned);
+      end
+    endfunction
+
+    function void take_init(packet p);
+      bit was_initialized;
+      was_initialized = initialized;
+      reset_link_state();
+      initialized = 1;
+      inits++;
+      tokens = p.rtc();
+      granted = p.rtc();
+      if (p.rtc() > BUFFER_FLITS)
+        fault($sformatf("INIT with RTC %0d", p.rtc()));
+      if (was_initialized) begin
+        answer_init = 1;
+        sink.reinit(link);
+      end
+    endfunction
+
+    function void take_irtry(packet p);
+      if (!initialized)
+        return;
+      if (p.start_retry()) begin
+        retries_received++;
+        if (expect_clean)
+          fault($sformatf("retry request with RRP %02h", p.rrp()));
+        if (!take_rrp(p.rrp())) begin
+          fault($sformatf("retry request with RRP %02h outside the window; initializing", p.rrp()));
+          initialized = 0;
+          init_timer = 0;
+          reset_link_state();
+          sink.reinit(link);
+          return;
+        end
+        replay_pending = 1;
+        replaying = 0;
+      end
+      else if (!take_rrp(p.rrp()))
+        fault($sformatf("IRTRY with RRP %02h outside the window", p.rrp()));
+      if (p.clear_error() && error_abort) begin
+        error_abort = 0;
+        retry_request_due = 0;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Transmit
+    // ------------------------------------------------------------------------
+    function void put_control(bit [5:0] cmd, int rtc, bit start_retry, bit clear_error);
+      packet p;
+      p = make_control(cmd);
+      if (cmd == PRET)
+        rtc = int'(pret_total);
+      p.set_link_fields(last_good, 8'h00, rtc);
+      p.flit[0][88] = start_retry;
+      p.flit[0][89] = clear_error;
+      p.seal(0);
+      outgoing = p.flit;
+      outgoing_index = 0;
+      outgoing_drop = 0;
+      show("out", p, "");
+      rrp_sent = last_good;
+      rrp_age = 0;
+    endfunction
+
+    // A sequenced packet onto the outgoing, new or replayed
+    function void put_sequenced(packet p, bit replay);
+      packet      on_wire;
+      retry_entry entry;
+      int         rtc;
+
+      if (!replay) begin
+        if (!hold_tokens) begin
+          rtc = (owed > BUFFER_FLITS) ? BUFFER_FLITS : owed;
+          owed -= rtc;
+          granted += rtc;
+          if (owed == 0)
+            owed_age = 0;
+        end
+        p.set_link_fields(last_good, 8'(sent_count + p.size() - 1), rtc);
+        p.seal(p.poison);
+        entry = new();
+        entry.p = p;
+        entry.start = sent_count;
+        retry.push_back(entry);
+        sent_count += p.size();
+      end
+      else begin
+        p.flit[p.last()][71:64] = last_good;
+        p.seal(p.poison);
+        replayed_packets++;
+      end
+      if (!is_control(p.cmd()))
+        tokens -= p.size();
+
+      on_wire = p.copy();
+      if (!is_control(p.cmd()) && !p.poison) begin
+        if (may_inject(crc_error_permille)) begin
+          on_wire.flit[on_wire.last()] = flip_crc_bit(on_wire.flit[on_wire.last()]);
+          injected++;
+        end
+        else if (may_inject(seq_error_permille)) begin
+          on_wire.flit[on_wire.last()][79:72] = on_wire.frp() + 8'd1;
+          on_wire.seal(0);
+          injected++;
+        end
+      end
+      show("out", on_wire, {replay ? " replay" : "", on_wire.check_crc() == CRC_BAD ? " bad" : "",
+                           on_wire.frp() != p.frp() ? " wrong FRP" : ""});
+      outgoing = on_wire.flit;
+      outgoing_index = 0;
+      outgoing_drop = (drop_target != null && drop_target == p && !replay);
+      rrp_sent = last_good;
+      rrp_age = 0;
+    endfunction
+
+    function bit waiting_for_tokens();
+      if (replaying && replay_index < retry.size())
+        return !is_control(retry[replay_index].p.cmd()) && tokens < retry[replay_index].p.size();
+      return queue.size() > 0 && !paused && tokens < queue[0].size();
+    endfunction
+
+    function bit data_ready();
+      packet p;
+      if (queue.size() == 0 || paused)
+        return 0;
+      p = queue[0];
+      return tokens >= p.size() && (sent_count - acked_count) + p.size() + 1 <= RETRY_ROOM;
+    endfunction
+
+    function void transmit(output bit out_valid, output flit_t out_flit);
+      out_valid = 0;
+      out_flit = '0;
+
+      // Valid dropped inside a packet: idle, then send the late rest
+      if (drop_left > 0) begin
+        drop_left--;
+        return;
+      end
+      if (outgoing_index < outgoing.size()) begin
+        if (outgoing_drop && outgoing_index == drop_after) begin
+          drop_left = drop_cycles;
+          outgoing_drop = 0;
+          drop_target = null;
+          return;
+        end
+        out_valid = 1;
+        out_flit = outgoing[outgoing_index++];
+        return;
+      end
+
+      // A packet for a port that should be closed, sent in the first free
+      // cycle whatever the link state
+      if (raw_next != null) begin
+        raw_next.t_first = $realtime + period_ns;
+        raw_next.must_lose = 1;
+        sink.sent(link, raw_next);
+        show("out", raw_next, " raw");
+        outgoing = raw_next.flit;
+        outgoing_index = 0;
+        outgoing_drop = 0;
+        raw_next = null;
+      end
+      else if (!choose())
+        return;
+      out_valid = 1;
+      out_flit = outgoing[outgoing_index++];
+    endfunction
+
+    // Picks the next packet; returns 0 for an idle cycle
+    function bit choose();
+      packet p;
+
+      if (!initialized) begin
+        if (init_timer == 0) begin
+          init_timer = 64;
+          put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
+          owed = 0;
+          return 1;
+        end
+        return 0;
+      end
+      if (answer_init) begin
+        answer_init = 0;
+        put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
+        owed = 0;
+        return 1;
+      end
+      if (error_abort && retry_request_due) begin
+        retry_request_due = 0;
+        retry_request_timer = 512;
+        retry_requests_sent++;
+        put_control(IRTRY, 0, 1, 0);
+        return 1;
+      end
+      if (replay_pending) begin
+        replay_pending = 0;
+        replaying = 1;
+        replay_index = 0;
+        put_control(IRTRY, 0, 0, 1);
+        return 1;
+      end
+      // Tokens owed return in a PRET after a long wait for tokens, because a
+      // TRET cannot enter a replay
+      if (token_wait >= 255 && owed > 0 && !hold_tokens) begin
+        pret_total += 7'(owed);
+        granted += owed;
+        owed = 0;
+        owed_age = 0;
+        token_wait = 0;
+        put_control(PRET, 0, 0, 0);
+        return 1;
+      end
+
+      if (replaying) begin
+        if (replay_index >= retry.size())
+          replaying = 0;
+        else begin
+          p = retry[replay_index].p;
+          if (is_control(p.cmd()) || tokens >= p.size()) begin
+            replay_index++;
+            put_sequenced(p.copy(), 1);
+            return 1;
+          end
+          return pret_due();
+        end
+      end
+
+      if (send_now && data_ready()) begin
+        send_now = 0;
+        send_new();
+        return 1;
+      end
+
+      if (idle_percent > 0 && ($urandom % 100) < idle_percent)
+        return pret_due();
+
+      if (!hold_tokens && owed > 0 && !data_ready() && (owed >= 8 || owed_age >= 31) &&
+          (sent_count - acked_count) + 1 <= RETRY_ROOM) begin
+        put_sequenced(make_control(TRET), 0);
+        return 1;
+      end
+
+      if (data_ready()) begin
+        send_new();
+        return 1;
+      end
+      return pret_due();
+    endfunction
+
+    function void send_new();
+      packet p;
+      p = queue.pop_front();
+      p.t_first = $realtime + period_ns;
+      new_data_flits += p.size();
+      if (is_write(p.cmd()))
+        write_flits += p.size();
+      if (p.poison)
+        poisoned_sent++;
+      put_sequenced(p, 0);
+      sink.sent(link, p);
+    endfunction
+
+    function bit pret_due();
+      if (last_good != rrp_sent && rrp_age >= 16) begin
+        put_control(PRET, 0, 0, 0);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+  endclass
+
+  partner_engine partners [LINKS];
+
+endpackage
+
+// ----------------------------------------------------------------------------
+// Pin wrapper
+// ----------------------------------------------------------------------------
+module link_partner #(
+  parameter int LINK = 0
+) (
+  input  logic         clk,
+  input  logic [127:0] from_block,
+  input  logic         from_block_valid,
+  output logic [127:0] to_block,
+  output logic         to_block_valid
+);
+
+  import tb_pkg::*;
+  import link_partner_pkg::*;
+
+  initial begin
+    to_block = '0;
+    to_block_valid = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    partner_engine engine;
+    bit            valid;
+    flit_t         flit;
+    bit            out_valid;
+    flit_t         out_flit;
+
+    engine = partners[LINK];
+    if (engine != null) begin
+      valid = (from_block_valid === 1'b1);
+      flit = from_block;
+      if (engine.enabled && engine.check_outputs && !engine.ignore_rx) begin
+        if ($isunknown(from_block_valid))
+          error($sformatf("lnk%0d_tx_valid is unknown", LINK));
+        else if (from_block_valid && $isunknown(from_block))
+          error($sformatf("lnk%0d_tx_flit is unknown while valid", LINK));
+      end
+      engine.step(valid, flit, out_valid, out_flit);
+      to_block_valid <= out_valid;
+      to_block <= out_flit;
+    end
+  end
+
+endmodule

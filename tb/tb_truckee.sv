@@ -1,0 +1,1345 @@
+// ============================================================================
+// tb_truckee.sv : top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tb_truckee;
+
+  import tb_pkg::*;
+  import ref_model_pkg::*;
+  import scoreboard_pkg::*;
+  import link_partner_pkg::*;
+  import quad_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real lclk_period = 0.8888;
+  real cclk_period = 0.8;
+  real rclk_period = 10.0;
+
+  logic lclk = 1'b0;
+  logic cclk = 1'b0;
+  logic rclk = 1'b0;
+  logic sclk = 1'b0;
+  logic lrst_n = 1'b0;
+  logic crst_n = 1'b0;
+  logic rrst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", lclk_period))
+      lclk_period = 0.8888;
+    #0.113;
+    forever #(lclk_period / 2.0) lclk = ~lclk;
+  end
+
+  initial begin
+    #0.291;
+    forever #(cclk_period / 2.0) cclk = ~cclk;
+  end
+
+  initial begin
+    #1.737;
+    forever #(rclk_period / 2.0) rclk = ~rclk;
+  end
+
+  // ==========================================================================
+  // Block
+  // ==========================================================================
+  logic [127:0] lnk0_rx_flit, lnk1_rx_flit, lnk2_rx_flit, lnk3_rx_flit;
+  logic         lnk0_rx_valid, lnk1_rx_valid, lnk2_rx_valid, lnk3_rx_valid;
+  logic [127:0] lnk0_tx_flit, lnk1_tx_flit, lnk2_tx_flit, lnk3_tx_flit;
+  logic         lnk0_tx_valid, lnk1_tx_valid, lnk2_tx_valid, lnk3_tx_valid;
+  logic [127:0] qd0_req_flit, qd1_req_flit, qd2_req_flit, qd3_req_flit;
+  logic         qd0_req_valid, qd1_req_valid, qd2_req_valid, qd3_req_valid;
+  logic         qd0_req_ready, qd1_req_ready, qd2_req_ready, qd3_req_ready;
+  logic [127:0] qd0_rsp_flit, qd1_rsp_flit, qd2_rsp_flit, qd3_rsp_flit;
+  logic         qd0_rsp_valid, qd1_rsp_valid, qd2_rsp_valid, qd3_rsp_valid;
+  logic [3:0]   qd0_rsp_ready, qd1_rsp_ready, qd2_rsp_ready, qd3_rsp_ready;
+  logic         reg_req, reg_wr, reg_ack;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata, reg_rdata;
+
+  truckee dut (
+    .lclk          (lclk),
+    .cclk          (cclk),
+    .rclk          (rclk),
+    .sclk          (sclk),
+    .lrst_n        (lrst_n),
+    .crst_n        (crst_n),
+    .rrst_n        (rrst_n),
+    .lnk0_rx_flit  (lnk0_rx_flit),
+    .lnk0_rx_valid (lnk0_rx_valid),
+    .lnk0_tx_flit  (lnk0_tx_flit),
+    .lnk0_tx_valid (lnk0_tx_valid),
+    .lnk1_rx_flit  (lnk1_rx_flit),
+    .lnk1_rx_valid (lnk1_rx_valid),
+    .lnk1_tx_flit  (lnk1_tx_flit),
+    .lnk1_tx_valid (lnk1_tx_valid),
+    .lnk2_rx_flit  (lnk2_rx_flit),
+    .lnk2_rx_valid (lnk2_rx_valid),
+    .lnk2_tx_flit  (lnk2_tx_flit),
+    .lnk2_tx_valid (lnk2_tx_valid),
+    .lnk3_rx_flit  (lnk3_rx_flit),
+    .lnk3_rx_valid (lnk3_rx_valid),
+    .lnk3_tx_flit  (lnk3_tx_flit),
+    .lnk3_tx_valid (lnk3_tx_valid),
+    .qd0_req_flit  (qd0_req_flit),
+    .qd0_req_valid (qd0_req_valid),
+    .qd0_req_ready (qd0_req_ready),
+    .qd1_req_flit  (qd1_req_flit),
+    .qd1_req_valid (qd1_req_valid),
+    .qd1_req_ready (qd1_req_ready),
+    .qd2_req_flit  (qd2_req_flit),
+    .qd2_req_valid (qd2_req_valid),
+    .qd2_req_ready (qd2_req_ready),
+    .qd3_req_flit  (qd3_req_flit),
+    .qd3_req_valid (qd3_req_valid),
+    .qd3_req_ready (qd3_req_ready),
+    .qd0_rsp_flit  (qd0_rsp_flit),
+    .qd0_rsp_valid (qd0_rsp_valid),
+    .qd0_rsp_ready (qd0_rsp_ready),
+    .qd1_rsp_flit  (qd1_rsp_flit),
+    .qd1_rsp_valid (qd1_rsp_valid),
+    .qd1_rsp_ready (qd1_rsp_ready),
+    .qd2_rsp_flit  (qd2_rsp_flit),
+    .qd2_rsp_valid (qd2_rsp_valid),
+    .qd2_rsp_ready (qd2_rsp_ready),
+    .qd3_rsp_flit  (qd3_rsp_flit),
+    .qd3_rsp_valid (qd3_rsp_valid),
+    .qd3_rsp_ready (qd3_rsp_ready),
+    .reg_req       (reg_req),
+    .reg_wr        (reg_wr),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .scan_out      (),
+    .occ_lclk_en   (1'b0),
+    .occ_cclk_en   (1'b0)
+  );
+
+  // ==========================================================================
+  // Link partners, quadrant controllers, register host
+  // ==========================================================================
+  link_partner #(.LINK(0)) u_partner0 (.clk(lclk), .from_block(lnk0_tx_flit), .from_block_valid(lnk0_tx_valid), .to_block(lnk0_rx_flit), .to_block_valid(lnk0_rx_valid));
+  link_partner #(.LINK(1)) u_partner1 (.clk(lclk), .from_block(lnk1_tx_flit), .from_block_valid(lnk1_tx_valid), .to_block(lnk1_rx_flit), .to_block_valid(lnk1_rx_valid));
+  link_partner #(.LINK(2)) u_partner2 (.clk(lclk), .from_block(lnk2_tx_flit), .from_block_valid(lnk2_tx_valid), .to_block(lnk2_rx_flit), .to_block_valid(lnk2_rx_valid));
+  link_partner #(.LINK(3)) u_partner3 (.clk(lclk), .from_block(lnk3_tx_flit), .from_block_valid(lnk3_tx_valid), .to_block(lnk3_rx_flit), .to_block_valid(lnk3_rx_valid));
+
+  quad_model #(.QUAD(0)) u_quad0 (.clk(cclk), .rst_n(crst_n), .req_flit(qd0_req_flit), .req_valid(qd0_req_valid), .req_ready(qd0_req_ready), .rsp_flit(qd0_rsp_flit), .rsp_valid(qd0_rsp_valid), .rsp_ready(qd0_rsp_ready));
+  quad_model #(.QUAD(1)) u_quad1 (.clk(cclk), .rst_n(crst_n), .req_flit(qd1_req_flit), .req_valid(qd1_req_valid), .req_ready(qd1_req_ready), .rsp_flit(qd1_rsp_flit), .rsp_valid(qd1_rsp_valid), .rsp_ready(qd1_rsp_ready));
+  quad_model #(.QUAD(2)) u_quad2 (.clk(cclk), .rst_n(crst_n), .req_flit(qd2_req_flit), .req_valid(qd2_req_valid), .req_ready(qd2_req_ready), .rsp_flit(qd2_rsp_flit), .rsp_valid(qd2_rsp_valid), .rsp_ready(qd2_rsp_ready));
+  quad_model #(.QUAD(3)) u_quad3 (.clk(cclk), .rst_n(crst_n), .req_flit(qd3_req_flit), .req_valid(qd3_req_valid), .req_ready(qd3_req_ready), .rsp_flit(qd3_rsp_flit), .rsp_valid(qd3_rsp_valid), .rsp_ready(qd3_rsp_ready));
+
+  reg_host u_reg_host (
+    .clk       (rclk),
+    .rst_n     (rrst_n),
+    .reg_req   (reg_req),
+    .reg_wr    (reg_wr),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam bit [15:0] REG_ID          = 16'h0000;
+  localparam bit [15:0] REG_CONFIG      = 16'h0004;
+  localparam bit [15:0] REG_ROUTE       = 16'h0008;
+  localparam bit [15:0] REG_RX_TIMEOUT  = 16'h000C;
+  localparam bit [15:0] REG_CORE_STATUS = 16'h0200;
+  localparam bit [31:0] ID_VALUE        = 32'h5452_4B01;
+  localparam bit [31:0] CONFIG_RESET    = 32'h0000_0100;
+
+  // Route table from the link of each cube, cube 0 first
+  function automatic bit [15:0] routes(int c0, int c1, int c2, int c3, int c4, int c5, int c6, int c7);
+    return {2'(c7), 2'(c6), 2'(c5), 2'(c4), 2'(c3), 2'(c2), 2'(c1), 2'(c0)};
+  endfunction
+
+  function automatic bit [15:0] link_status(int link); return 16'h0100 + 16'(link * 16); endfunction
+  function automatic bit [15:0] link_errors(int link); return 16'h0104 + 16'(link * 16); endfunction
+  function automatic bit [15:0] link_flits(int link);  return 16'h0108 + 16'(link * 16); endfunction
+
+  // Unused addresses next to used ones
+  bit [15:0] unused_addresses [6] = '{16'h0010, 16'h0140, 16'h010C, 16'h0204, 16'h0300, 16'h1100};
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+  ref_model  model;
+  scoreboard sb;
+  int        scale = 100;
+  bit        finishing = 0;
+  bit        generation_stop = 0;
+  bit [8:0]  tag_next [LINKS] = '{default: '0};
+
+  function automatic int scaled(int count);
+    return (count * scale + 99) / 100;
+  endfunction
+
+  task automatic lclk_cycles(int count);
+    repeat (count) @(posedge lclk);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+  // Weights of each kind of packet, and the share sent poisoned
+  typedef struct {
+    int       read64;          // RD of 4 data flits, 5-flit response
+    int       read16;          // RD of 1 data flit, 2-flit response
+    int       read_any;        // RD of 1 to 8 data flits
+    int       write64;         // WR of 4 data flits
+    int       write16;         // WR of 1 data flit
+    int       write_any;       // WR of 1 to 8 data flits
+    int       other;           // a request command with no defined use
+    int       pass_request;    // request to another cube
+    bit       one_cube;        // all pass requests go to pass_cube
+    bit [2:0] pass_cube;
+    bit       pass_long;       // pass requests are 9-flit writes
+    int       pass_response;   // response from another cube
+    int       poison;          // percent of requests sent poisoned
+  } mix_t;
+
+  mix_t mixes [LINKS] = '{default: '{default: 0}};
+
+  function automatic flit_t random_flit();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic void fill(packet p);
+    for (int k = 0; k < p.size() - 1; k++)
+      p.set_data(k, random_flit());
+  endfunction
+
+  function automatic int request_lng(bit [5:0] cmd);
+    if (is_write(cmd))
+      return int'(cmd) - 6;
+    return 1;
+  endfunction
+
+  // Addresses of one link stay in its own region, so that its writes and
+  // reads meet no other link's. Where a reset may lose requests, each
+  // address is used once, because a quadrant sees no host tag that could
+  // tell a lost request from a later one of the same address.
+  bit        unique_addresses = 0;
+  bit [17:0] address_count [LINKS] = '{default: '0};
+
+  function automatic packet local_request(int link, bit [5:0] cmd, int quad = -1);
+    bit [33:0] adrs;
+    packet     p;
+    if (quad < 0)
+      quad = $urandom % QUADS;
+    adrs = {2'(link), unique_addresses ? address_count[link] : 18'h0, 6'($urandom), 2'(quad),
+            2'($urandom), 4'h0};
+    address_count[link]++;
+    p = make_packet(cmd, request_lng(cmd), tag_next[link]++, 2'($urandom), model.cube_id, adrs);
+    fill(p);
+    return p;
+  endfunction
+
+  function automatic bit [2:0] other_cube();
+    bit [2:0] cube;
+    do
+      cube = 3'($urandom);
+    while (cube == model.cube_id);
+    return cube;
+  endfunction
+
+  function automatic packet pass_request(int link, bit [2:0] cube, bit long_write = 0);
+    bit [5:0] cmd;
+    packet    p;
+    cmd = ($urandom % 2) ? 6'(6'h30 + $urandom % 8) : 6'(6'h08 + $urandom % 8);
+    if (long_write)
+      cmd = 6'h0F;
+    p = make_packet(cmd, request_lng(cmd), tag_next[link]++, 2'($urandom), cube,
+                    {$urandom, 2'($urandom)});
+    fill(p);
+    return p;
+  endfunction
+
+  // A response from another cube; in the host-facing cube its SLID names a
+  // host link.
+  function automatic packet pass_response(int link);
+    bit [5:0] cmd;
+    int       lng;
+    bit [1:0] slid;
+    packet    p;
+    case ($urandom % 3)
+      0:       begin cmd = RD_RS;  lng = 2 + $urandom % 8; end
+      1:       begin cmd = WR_RS;  lng = 1; end
+      default: begin cmd = ERR_RS; lng = 1 + $urandom % 9; end
+    endcase
+    slid = 2'($urandom);
+    if (model.host_links != 0)
+      while (!model.host_links[slid])
+        slid = 2'($urandom);
+    p = make_packet(cmd, lng, 9'($urandom), slid, other_cube(), {$urandom, 2'($urandom)});
+    fill(p);
+    return p;
+  endfunction
+
+  function automatic packet make_traffic(int link, mix_t mix);
+    int    total;
+    int    pick;
+    packet p;
+    total = mix.read64 + mix.read16 + mix.read_any + mix.write64 + mix.write16 + mix.write_any +
+            mix.other + mix.pass_request + mix.pass_response;
+    pick = $urandom % total;
+    if ((pick -= mix.read64) < 0)
+      p = local_request(link, 6'h33);
+    else if ((pick -= mix.read16) < 0)
+      p = local_request(link, 6'h30);
+    else if ((pick -= mix.read_any) < 0)
+      p = local_request(link, 6'(6'h30 + $urandom % 8));
+    else if ((pick -= mix.write64) < 0)
+      p = local_request(link, 6'h0B);
+    else if ((pick -= mix.write16) < 0)
+      p = local_request(link, 6'h08);
+    else if ((pick -= mix.write_any) < 0)
+      p = local_request(link, 6'(6'h08 + $urandom % 8));
+    else if ((pick -= mix.other) < 0)
+      p = local_request(link, ($urandom % 2) ? 6'h05 : 6'h20);
+    else if ((pick -= mix.pass_request) < 0)
+      p = pass_request(link, mix.one_cube ? mix.pass_cube : other_cube(), mix.pass_long);
+    else
+      p = pass_response(link);
+    if (is_request(p.cmd()) && ($urandom % 100) < mix.poison)
+      p.poison = 1;
+    return p;
+  endfunction
+
+  task automatic generate_link(int link, int count);
+    for (int i = 0; i < count && !generation_stop; i++) begin
+      while (partners[link].queue.size() >= 4 && !generation_stop)
+        @(posedge lclk);
+      if (!generation_stop)
+        partners[link].add(make_traffic(link, mixes[link]));
+    end
+  endtask
+
+  // Runs every link's generator to its count, or until generation_stop
+  task automatic traffic(int count);
+    generation_stop = 0;
+    fork
+      generate_link(0, count);
+      generate_link(1, count);
+      generate_link(2, count);
+      generate_link(3, count);
+    join
+  endtask
+
+  function automatic mix_t only(string kind);
+    mix_t mix;
+    mix = '{default: 0};
+    case (kind)
+      "none":    ;
+      "read64":  mix.read64 = 1;
+      "read16":  mix.read16 = 1;
+      "write64": mix.write64 = 1;
+      default: begin
+        mix.read_any = 4;
+        mix.write_any = 4;
+        mix.read64 = 2;
+      end
+    endcase
+    return mix;
+  endfunction
+
+  function automatic void set_mix(mix_t mix);
+    for (int link = 0; link < LINKS; link++)
+      mixes[link] = mix;
+  endfunction
+
+  // ==========================================================================
+  // Set-up
+  // ==========================================================================
+  task automatic start_models();
+    int seed;
+    int trace_link;
+    if (!$value$plusargs("period_ns=%f", lclk_period))
+      lclk_period = 0.8888;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("scale=%d", scale));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    model = new();
+    sb = new(model);
+    if ($test$plusargs("corrupt_expected"))
+      sb.corrupt_expected = 1;
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link] = new(link, sb);
+      partners[link].period_ns = lclk_period;
+    end
+    if ($value$plusargs("trace_link=%d", trace_link))
+      partners[trace_link].trace = 1;
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad] = new(quad, sb);
+    crc_check();
+  endtask
+
+  // The table CRC against the bit-serial form of its definition
+  function automatic void crc_check();
+    for (int i = 0; i < 8; i++) begin
+      flit_t value;
+      value = random_flit();
+      if (crc_flit(32'hFFFF_FFFF, value) != crc_bits(32'hFFFF_FFFF, value))
+        error("CRC table disagrees with the bit-serial CRC");
+    end
+  endfunction
+
+  task automatic apply_reset();
+    lrst_n = 1'b0;
+    crst_n = 1'b0;
+    rrst_n = 1'b0;
+    #150.3 lrst_n = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].enabled = 1;
+    #1.37 crst_n = 1'b1;
+    #2.9 rrst_n = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].check_outputs = 1;
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].check_outputs = 1;
+    u_reg_host.check_outputs = 1;
+  endtask
+
+  // All four links initialized and no INIT for a while
+  task automatic wait_links_up(int limit = 3000);
+    int waited = 0;
+    int inits [LINKS] = '{default: 0};
+    int quiet = 0;
+    while (waited < limit && quiet < 200) begin
+      @(posedge lclk);
+      waited++;
+      quiet++;
+      for (int link = 0; link < LINKS; link++) begin
+        if (!partners[link].initialized || partners[link].inits != inits[link])
+          quiet = 0;
+        inits[link] = partners[link].inits;
+      end
+    end
+    if (quiet < 200)
+      for (int link = 0; link < LINKS; link++)
+        error($sformatf("link %0d not initialized: %s", link, partners[link].state()));
+  endtask
+
+  task automatic configure(bit [2:0] cube_id, bit [1:0] upstream, bit [3:0] host_links, bit [15:0] route);
+    bit [31:0] value;
+    value = {20'h0, host_links, 2'b00, upstream, 1'b0, cube_id};
+    u_reg_host.write(REG_CONFIG, value);
+    u_reg_host.write(REG_ROUTE, {16'h0, route});
+    u_reg_host.expect_value(REG_CONFIG, value);
+    u_reg_host.expect_value(REG_ROUTE, {16'h0, route});
+    model.set_config(cube_id, upstream, host_links, route);
+    lclk_cycles(20);
+  endtask
+
+  task automatic set_rx_timeout(int cycles);
+    u_reg_host.write(REG_RX_TIMEOUT, 32'(cycles));
+    u_reg_host.expect_value(REG_RX_TIMEOUT, 32'(cycles), 32'hFF);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].rx_timeout = cycles;
+  endtask
+
+  // A gap of zero also makes the controllers keep their offered header,
+  // as a controller tuned for throughput would
+  task automatic set_quads(int ready_percent, int gap_percent, int latency_min, int latency_max);
+    for (int quad = 0; quad < QUADS; quad++) begin
+      quads[quad].ready_percent = ready_percent;
+      quads[quad].gap_percent = gap_percent;
+      quads[quad].switch_percent = (gap_percent == 0) ? 0 : 100;
+      quads[quad].latency_min = latency_min;
+      quads[quad].latency_max = latency_max;
+    end
+  endtask
+
+  task automatic set_partners(int free_rate, int idle_percent);
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].free_rate = free_rate;
+      partners[link].idle_percent = idle_percent;
+    end
+  endtask
+
+  // ==========================================================================
+  // Drain and status
+  // ==========================================================================
+  function automatic bit quiet();
+    if (model.outstanding(0) != 0)
+      return 0;
+    for (int link = 0; link < LINKS; link++)
+      if (!partners[link].idle())
+        return 0;
+    for (int quad = 0; quad < QUADS; quad++)
+      if (quads[quad].busy())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int waited = 0;
+    generation_stop = 1;
+    while (!quiet() && waited < limit && !stop_requested) begin
+      @(posedge lclk);
+      waited++;
+    end
+    lclk_cycles(40);
+    if (!quiet()) begin
+      error($sformatf("traffic did not drain in %0d cycles, %0d expectations open", limit, model.outstanding(0)));
+      for (int link = 0; link < LINKS; link++)
+        note($sformatf("link %0d partner: %s", link, partners[link].state()));
+      for (int quad = 0; quad < QUADS; quad++)
+        if (quads[quad].busy())
+          note($sformatf("quadrant %0d still busy", quad));
+    end
+    generation_stop = 0;
+  endtask
+
+  // After a drain: tokens home, pointers in step, no tags in use
+  task automatic check_idle_status();
+    bit [31:0] value;
+    for (int link = 0; link < LINKS; link++) begin
+      u_reg_host.read(link_status(link), value);
+      if (value[7:0] != 8'd64)
+        error($sformatf("LINK_STATUS(%0d) tokens %0d after the drain, expected 64", link, value[7:0]));
+      if (value[15:8] != 8'(partners[link].sent_count - 1))
+        error($sformatf("LINK_STATUS(%0d) last good pointer %02h, partner's last FRP %02h", link,
+                        value[15:8], 8'(partners[link].sent_count - 1)));
+      if (value[16] || !value[17])
+        error($sformatf("LINK_STATUS(%0d) reads %08h: error abort or not initialized", link, value));
+    end
+    u_reg_host.expect_value(REG_CORE_STATUS, 32'h0);
+  endtask
+
+  function automatic longint least(longint values [LINKS]);
+    longint result;
+    result = values[0];
+    for (int link = 1; link < LINKS; link++)
+      if (values[link] < result)
+        result = values[link];
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Checks while a domain is in reset
+  // ==========================================================================
+  int lrst_cycles = 0;
+  int crst_cycles = 0;
+
+  always @(posedge lclk) begin
+    lrst_cycles = lrst_n ? 0 : lrst_cycles + 1;
+    if (lrst_cycles > 4 && partners[0] != null && partners[0].check_outputs)
+      if ({lnk3_tx_valid, lnk2_tx_valid, lnk1_tx_valid, lnk0_tx_valid} !== 4'b0000)
+        error("a link transmits while lrst_n is low");
+  end
+
+  // Each link is offered to one quadrant at most in a cycle
+  always @(posedge cclk) begin
+    logic [3:0] ready [QUADS];
+    ready = '{qd0_rsp_ready, qd1_rsp_ready, qd2_rsp_ready, qd3_rsp_ready};
+    if (quads[0] != null && quads[0].check_outputs && crst_n)
+      for (int link = 0; link < LINKS; link++)
+        if ($countones({ready[3][link], ready[2][link], ready[1][link], ready[0][link]}) > 1)
+          error($sformatf("link %0d offered to more than one quadrant: qd_rsp_ready %b %b %b %b", link,
+                          ready[3], ready[2], ready[1], ready[0]));
+  end
+
+  always @(posedge cclk) begin
+    crst_cycles = crst_n ? 0 : crst_cycles + 1;
+    if (crst_cycles > 4 && quads[0] != null && quads[0].check_outputs) begin
+      if ({qd3_req_valid, qd2_req_valid, qd1_req_valid, qd0_req_valid} !== 4'b0000)
+        error("a quadrant request is offered while crst_n is low");
+      if ({qd3_rsp_ready, qd2_rsp_ready, qd1_rsp_ready, qd0_rsp_ready} !== 16'h0000)
+        error("a quadrant response is taken while crst_n is low");
+    end
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Throughput of one kind of local traffic
+  // --------------------------------------------------------------------------
+  task automatic measure_throughput(string kind, int warmup, int window, output longint fewest);
+    longint start [LINKS];
+    longint delta [LINKS];
+    set_mix(only(kind));
+    generation_stop = 0;
+    fork
+      traffic(1 << 30);
+      begin
+        lclk_cycles(warmup);
+        if ($test$plusargs("debug_rate"))
+          fork
+            rate_debug(window);
+          join_none
+        for (int link = 0; link < LINKS; link++)
+          start[link] = (kind == "write64") ? partners[link].write_flits : partners[link].rsp_flits;
+        lclk_cycles(window);
+        for (int link = 0; link < LINKS; link++) begin
+          delta[link] = ((kind == "write64") ? partners[link].write_flits : partners[link].rsp_flits) - start[link];
+          delta[link] = delta[link] * 1000 / window;
+        end
+        generation_stop = 1;
+      end
+    join
+    note($sformatf("%s flits per 1000 lclk cycles by link: %0d %0d %0d %0d", kind,
+                   delta[0], delta[1], delta[2], delta[3]));
+    fewest = least(delta);
+    drain();
+  endtask
+
+  // Credit and quadrant queues every 250 cycles, for +debug_rate
+  task automatic rate_debug(int cycles);
+    repeat (cycles / 250) begin
+      string line;
+      lclk_cycles(250);
+      line = "tokens";
+      for (int link = 0; link < LINKS; link++)
+        line = {line, $sformatf(" %0d", partners[link].tokens)};
+      for (int quad = 0; quad < QUADS; quad++)
+        line = {line, $sformatf(", quadrant %0d queues %0d %0d %0d %0d pending %0d offered %0d moved %0d", quad,
+                                quads[quad].queue[0].size(), quads[quad].queue[1].size(),
+                                quads[quad].queue[2].size(), quads[quad].queue[3].size(),
+                                quads[quad].pending.size(), quads[quad].offered_cycles,
+                                quads[quad].response_flits)};
+      note(line);
+    end
+  endtask
+
+  // Uncontended pass-through: every ordered pair of links, three lengths
+  task automatic measure_pass_latency();
+    int lengths [3] = '{1, 5, 9};
+    for (int in = 0; in < LINKS; in++)
+      for (int out = 0; out < LINKS; out++)
+        foreach (lengths[i]) begin
+          packet p;
+          int    earlier;
+          int    waited;
+          if (in == out)
+            continue;
+          waited = 0;
+          p = make_packet(lengths[i] == 1 ? 6'h33 : 6'(6 + lengths[i]), lengths[i], tag_next[in]++,
+                          2'(in), 3'(4 + out), {$urandom, 2'($urandom)});
+          fill(p);
+          p.measure = 1;
+          earlier = sb.pass_packets[out];
+          partners[in].add(p);
+          while (sb.pass_packets[out] == earlier && waited < 500) begin
+            @(posedge lclk);
+            waited++;
+          end
+          lclk_cycles(12 + $urandom % 30);
+        end
+  endtask
+
+  task automatic run_workload();
+    longint fewest;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 0, 4, 112);
+    set_partners(2000, 0);
+    measure_throughput("read64", scaled(1500), scaled(6000), fewest);
+    $display("FIGURE rsp_flits_per_kcycle %0d", fewest);
+    measure_pass_latency();
+    drain();
+    if (sb.latency_samples < 36)
+      error($sformatf("only %0d of 36 latency probes arrived", sb.latency_samples));
+    $display("FIGURE pass_latency_ps %0d", longint'(sb.latency_worst * 1000.0));
+    check_idle_status();
+  endtask
+
+  task automatic run_read16();
+    longint fewest;
+    configure(3'd0, 2'd0, 4'b0001, 16'h0000);
+    set_quads(90, 0, 4, 112);
+    set_partners(2000, 0);
+    measure_throughput("read16", scaled(1500), scaled(5000), fewest);
+    $display("FIGURE read16_flits_per_kcycle %0d", fewest);
+    check_idle_status();
+  endtask
+
+  task automatic run_write64();
+    longint fewest;
+    configure(3'd0, 2'd0, 4'b0001, 16'h0000);
+    set_quads(100, 0, 4, 112);
+    set_partners(2000, 0);
+    measure_throughput("write64", scaled(1500), scaled(5000), fewest);
+    $display("FIGURE write64_flits_per_kcycle %0d", fewest);
+    check_idle_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Injected CRC and sequence errors in both directions
+  // --------------------------------------------------------------------------
+  task automatic run_crc_errors();
+    mix_t      mix;
+    bit [31:0] value;
+    configure(3'd2, 2'd0, 4'b0001, routes(1, 2, 0, 3, 0, 1, 2, 3));
+    set_quads(75, 10, 4, 112);
+    set_partners(1000, 10);
+    mix = only("mixed");
+    mix.pass_request = 3;
+    mix.poison = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].expect_clean = 0;
+      partners[link].crc_error_permille = 60;
+      partners[link].seq_error_permille = 30;
+      partners[link].rx_error_permille = 60;
+    end
+    traffic(scaled(1000));
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].crc_error_permille = 0;
+      partners[link].seq_error_permille = 0;
+      partners[link].rx_error_permille = 0;
+    end
+    drain();
+    check_idle_status();
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("link %0d: %0d faults injected toward the block, %0d toward the partner, %0d replayed, %0d poisoned sent",
+                     link, partners[link].injected, partners[link].rx_faults_injected,
+                     partners[link].replayed_packets, partners[link].poisoned_sent));
+      if (partners[link].injected == 0 || partners[link].rx_faults_injected == 0 ||
+          partners[link].retries_received == 0 || partners[link].replayed_packets == 0)
+        error($sformatf("link %0d saw no retry in one direction", link));
+      u_reg_host.read(link_errors(link), value);
+      if (value[15:0] != 16'(partners[link].injected))
+        error($sformatf("LINK_ERRORS(%0d) counts %0d errors, %0d were injected", link, value[15:0],
+                        partners[link].injected));
+      if (value[31:16] != 16'(partners[link].poisoned_sent))
+        error($sformatf("LINK_ERRORS(%0d) counts %0d poisoned packets, %0d were sent", link, value[31:16],
+                        partners[link].poisoned_sent));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Partner withholds tokens while the block owes it tokens
+  // --------------------------------------------------------------------------
+  // Link 0's partner stops freeing its buffer and returning tokens, so the
+  // block's tokens for link 0 run out while the other links go on.
+  task automatic hold_link0(int cycles);
+    longint earlier [LINKS];
+    longint later   [LINKS];
+    partners[0].hold_tokens = 1;
+    partners[0].free_rate = 0;
+    for (int link = 0; link < LINKS; link++)
+      earlier[link] = partners[link].rsp_flits;
+    lclk_cycles(cycles);
+    for (int link = 0; link < LINKS; link++)
+      later[link] = partners[link].rsp_flits;
+    note($sformatf("during the hold: link 0 tokens %0d, %0d TRETs while short of tokens, responses %0d %0d %0d %0d",
+                   partners[0].tokens, partners[0].trets_starved, later[0] - earlier[0],
+                   later[1] - earlier[1], later[2] - earlier[2], later[3] - earlier[3]));
+    for (int link = 2; link < LINKS; link++)
+      if (later[link] - earlier[link] < 100)
+        error($sformatf("link %0d stalled while link 0 withheld tokens", link));
+    partners[0].hold_tokens = 0;
+    partners[0].free_rate = 1000;
+  endtask
+
+  task automatic run_token_withhold();
+    mix_t   mix;
+    longint sent;
+    int     returned;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 80);
+    set_partners(1000, 0);
+    set_mix(only("read64"));
+    mix = only("mixed");
+    mix.pass_request = 2;
+    mixes[1] = mix;
+    fork
+      traffic(1 << 30);
+      begin
+        // Requests of link 0 that wait for link 0's own responses
+        lclk_cycles(400);
+        hold_link0(1200);
+        lclk_cycles(600);
+
+        // Requests of link 0 that leave by link 2, so the block frees
+        // buffer entries and owes tokens that only a TRET can carry, while
+        // link 1 uses up the block's tokens for link 0
+        mix = only("none");
+        mix.pass_request = 1;
+        mix.one_cube = 1;
+        mix.pass_cube = 3'd6;
+        mixes[0] = mix;
+        mix.pass_cube = 3'd4;
+        mixes[1] = mix;
+        for (int waited = 0; waited < 3000 && model.local_rsp[0].size() > 0; waited++)
+          @(posedge lclk);
+        lclk_cycles(50);
+        sent = partners[0].new_data_flits;
+        hold_link0(1200);
+        sent = partners[0].new_data_flits - sent;
+        note($sformatf("link 0 partner sent %0d flits during the hold, the block holds at most %0d tokens",
+                       sent, partners[0].granted - partners[0].consumed));
+        if (sent < 128 || partners[0].granted - partners[0].consumed >= 9)
+          error("the block did not return tokens by TRET while its own credit was spent");
+
+        // The same with a replay of the block's packets pending: a TRET
+        // cannot enter the replay, so the block returns tokens by PRET.
+        // Link 1 sends 9-flit packets to link 0, so that the block's last
+        // packet leaves it too few tokens for its replay.
+        mixes[1].pass_long = 1;
+        lclk_cycles(600);
+        returned = partners[0].pret_returns;
+        partners[0].corrupt_next = 1;
+        hold_link0(1200);
+        note($sformatf("link 0 partner got %0d tokens by PRET during the hold",
+                       partners[0].pret_returns - returned));
+        if (partners[0].pret_returns == returned)
+          error("the block returned no tokens by PRET while its replay waited for tokens");
+        mixes[0] = only("read64");
+        mix = only("mixed");
+        mix.pass_request = 2;
+        mixes[1] = mix;
+        lclk_cycles(600);
+        generation_stop = 1;
+      end
+    join
+    drain();
+    check_idle_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Valid dropped inside a cut-through packet
+  // --------------------------------------------------------------------------
+  task automatic run_valid_drop();
+    packet   target;
+    packet   local_target;
+    longint  earlier [LINKS];
+    mix_t    mix;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_rx_timeout(40);
+    set_quads(90, 5, 4, 80);
+    set_partners(1000, 5);
+    set_mix(only("read64"));
+    mix = only("mixed");
+    mix.pass_request = 4;
+    mixes[0] = mix;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    fork
+      traffic(scaled(500));
+      begin
+        lclk_cycles(600);
+
+        // A 9-flit write to cube 5, routed to link 1, cut after five flits
+        target = make_packet(6'h0F, 9, tag_next[0]++, 2'd0, 3'd5, {$urandom, 2'($urandom)});
+        fill(target);
+        partners[0].drop_target = target;
+        partners[0].drop_after = 5;
+        partners[0].drop_cycles = 120;
+        partners[0].add_first(target);
+        while (partners[0].drop_left == 0)
+          @(posedge lclk);
+        for (int link = 0; link < LINKS; link++)
+          earlier[link] = partners[link].rsp_flits;
+        while (partners[0].drop_left > 0)
+          @(posedge lclk);
+        note($sformatf("during the drop: responses %0d %0d %0d", partners[1].rsp_flits - earlier[1],
+                       partners[2].rsp_flits - earlier[2], partners[3].rsp_flits - earlier[3]));
+        for (int link = 2; link < LINKS; link++)
+          if (partners[link].rsp_flits - earlier[link] < 40)
+            error($sformatf("link %0d stalled while link 0 was cut off", link));
+
+        // A local 9-flit write cut the same way on link 2
+        lclk_cycles(300);
+        local_target = local_request(2, 6'h0F);
+        partners[2].drop_target = local_target;
+        partners[2].drop_after = 4;
+        partners[2].drop_cycles = 90;
+        partners[2].add_first(local_target);
+        while (partners[2].drop_left == 0)
+          @(posedge lclk);
+      end
+    join
+    drain();
+    for (int link = 0; link < LINKS; link += 2) begin
+      bit [31:0] value;
+      u_reg_host.read(link_errors(link), value);
+      if (value[15:0] != 0)
+        error($sformatf("LINK_ERRORS(%0d) counts %0d errors after a timeout alone", link, value[15:0]));
+    end
+    if (sb.poisoned_copies[1] < 1)
+      error("the cut packet did not reach link 1 poisoned");
+    if (partners[1].poisoned_received < 1)
+      error("link 1 partner received no poisoned packet");
+    check_idle_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets of one domain in mid-traffic
+  // --------------------------------------------------------------------------
+  function automatic void tolerate_link_faults(bit on);
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].lenient = on;
+      partners[link].expect_clean = !on;
+    end
+  endfunction
+
+  // lrst_n low for 60 cycles; partner 0 sends a request in the first cycle
+  // after, which the receiver must discard until INIT
+  realtime   status_time = 0;
+  bit [31:0] status_value = 0;
+
+  task automatic link_reset_event();
+    packet     early;
+    realtime   release_time;
+    int      inits [LINKS];
+    partners[0].paused = 1;
+    lclk_cycles(20);
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    note("lrst_n low");
+    model.lose_all();
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].ignore_rx = 1;
+      inits[link] = partners[link].inits;
+    end
+    // A status read that waits for the domain to leave reset
+    status_time = 0;
+    fork
+      begin
+        u_reg_host.read(link_status(1), status_value);
+        status_time = $realtime;
+      end
+    join_none
+    lclk_cycles(60);
+
+    early = local_request(0, 6'h33);
+    early.set_link_fields(8'hFF, 8'h00, 0);
+    early.seal(0);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    note("lrst_n high");
+    release_time = $realtime;
+    partners[0].raw_next = early;
+    partners[0].paused = 0;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 0;
+    lclk_cycles(4);
+    if (!early.must_lose || early.t_first > release_time + 2.0 * lclk_period)
+      error("the request for the closed port was not sent in the first cycle");
+
+    wait_links_up();
+    lclk_cycles(100);
+    while (status_time == 0)
+      @(posedge lclk);
+    if (status_time < release_time)
+      error($sformatf("LINK_STATUS(1) was answered at %0t, inside the lclk reset", status_time));
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].expect_clean = 0;
+      if (partners[link].inits - inits[link] < 1 || partners[link].inits - inits[link] > 2)
+        error($sformatf("link %0d initialized %0d times after the reset", link, partners[link].inits - inits[link]));
+    end
+  endtask
+
+  task automatic run_reset_link();
+    mix_t mix;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(80, 5, 4, 112);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 3;
+    set_mix(mix);
+    fork
+      traffic(scaled(600));
+      for (int i = 0; i < 3; i++) begin
+        lclk_cycles(500 + $urandom % 400);
+        link_reset_event();
+      end
+    join
+    drain();
+    check_idle_status();
+  endtask
+
+  // crst_n low for 40 cclk cycles; partner 0 sends a request in the first
+  // lclk cycle after, which is answered once or not at all
+  task automatic core_reset_event();
+    packet     early;
+    realtime   release_time;
+    partners[0].paused = 1;
+    lclk_cycles(200);
+    @(negedge cclk);
+    crst_n = 1'b0;
+    note("crst_n low");
+    model.lose_all();
+    sb.core_reset();
+    sb.lose_new = 1;
+    status_time = 0;
+    fork
+      begin
+        u_reg_host.read(REG_CORE_STATUS, status_value);
+        status_time = $realtime;
+      end
+    join_none
+    repeat (40) @(posedge cclk);
+
+    early = local_request(0, 6'h33);
+    partners[0].add_first(early);
+    @(negedge cclk);
+    crst_n = 1'b1;
+    note("crst_n high");
+    @(negedge lclk);
+    release_time = $realtime;
+    partners[0].send_now = 1;
+    partners[0].paused = 0;
+    lclk_cycles(4);
+    if (early.t_first == 0 || early.t_first > release_time + 2.0 * lclk_period)
+      error("the request after the cclk reset was not sent in the first cycle");
+    lclk_cycles(60);
+    sb.lose_new = 0;
+    u_reg_host.expect_value(REG_ROUTE, {16'h0, routes(0, 1, 2, 3, 0, 1, 2, 3)});
+    while (status_time == 0)
+      @(posedge lclk);
+    if (status_time < release_time)
+      error($sformatf("CORE_STATUS was answered at %0t, inside the cclk reset", status_time));
+  endtask
+
+  task automatic run_reset_core();
+    mix_t mix;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(80, 5, 4, 112);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 3;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    fork
+      traffic(scaled(600));
+      for (int i = 0; i < 3; i++) begin
+        lclk_cycles(400 + $urandom % 400);
+        core_reset_event();
+      end
+    join
+    drain();
+    check_idle_status();
+  endtask
+
+  task automatic run_reset_reg();
+    bit [31:0] value;
+    configure(3'd0, 2'd0, 4'b0001, 16'h0000);
+    set_quads(80, 5, 4, 112);
+    set_partners(1000, 5);
+    set_mix(only("mixed"));
+    fork
+      traffic(scaled(300));
+      begin
+        u_reg_host.write(REG_ROUTE, 32'h0000_9C63);
+        set_rx_timeout(50);
+        u_reg_host.write(REG_CONFIG, CONFIG_RESET | 32'h0000_0020);
+        lclk_cycles(400);
+        @(negedge rclk);
+        rrst_n = 1'b0;
+        repeat (6) @(posedge rclk);
+        @(negedge rclk);
+        rrst_n = 1'b1;
+
+        // An access in the first cycle after the reset
+        u_reg_host.access(0, REG_CONFIG, '0, value, 1);
+        if (value != CONFIG_RESET)
+          error($sformatf("CONFIG reads %08h after the rclk reset, expected %08h", value, CONFIG_RESET));
+        u_reg_host.expect_value(REG_ROUTE, 32'h0);
+        u_reg_host.expect_value(REG_RX_TIMEOUT, 32'd32);
+        u_reg_host.expect_value(REG_ID, ID_VALUE);
+        for (int link = 0; link < LINKS; link++)
+          partners[link].rx_timeout = 32;
+      end
+    join
+    drain();
+    check_idle_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Many laps of the tag circle
+  // --------------------------------------------------------------------------
+  task automatic run_tag_wrap();
+    mix_t      mix;
+    bit [31:0] value;
+    int        highest = 0;
+    configure(3'd0, 2'd0, 4'b0001, 16'h0000);
+    set_quads(100, 0, 2, 24);
+    set_partners(2000, 0);
+    mix = only("none");
+    mix.read16 = 3;
+    mix.write16 = 2;
+    mix.read_any = 1;
+    set_mix(mix);
+    fork
+      traffic(scaled(1600));
+      begin
+        for (int i = 0; i < 6; i++) begin
+          lclk_cycles(300);
+          u_reg_host.read(REG_CORE_STATUS, value);
+          for (int link = 0; link < LINKS; link++) begin
+            if (value[8*link +: 8] > highest)
+              highest = value[8*link +: 8];
+            if (value[8*link +: 8] > 96)
+              error($sformatf("CORE_STATUS shows %0d tags in use on link %0d", value[8*link +: 8], link));
+          end
+        end
+        // Slow quadrants for a while, so responses return out of order
+        set_quads(100, 0, 2, 200);
+        lclk_cycles(600);
+        set_quads(100, 0, 2, 24);
+      end
+    join
+    drain();
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("link %0d: %0d local requests over a circle of %0d slots", link,
+                     sb.local_responses[link], sb.slot_highest[link] + 1));
+      if (sb.local_responses[link] < 8 * 96)
+        error($sformatf("link %0d: %0d local requests, fewer than eight laps of 96 tags", link,
+                        sb.local_responses[link]));
+    end
+    note($sformatf("most tags in use seen in CORE_STATUS: %0d", highest));
+    check_idle_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pass-through in the upstream and the host-facing cube
+  // --------------------------------------------------------------------------
+  task automatic run_passthrough();
+    mix_t mix;
+    set_quads(80, 5, 4, 60);
+    set_partners(1000, 5);
+
+    // Cube 1 behind the host, upstream on link 2, no host links
+    configure(3'd1, 2'd2, 4'b0000, routes(2, 1, 3, 0, 3, 3, 1, 3));
+    mix = only("mixed");
+    mix.pass_request = 6;
+    mix.other = 1;
+    mixes[2] = mix;
+    mix.pass_response = 8;
+    mixes[0] = mix;
+    mixes[1] = mix;
+    mixes[3] = mix;
+    traffic(scaled(250));
+    drain();
+
+    // Host-facing cube 0 with host links 0 and 1
+    configure(3'd0, 2'd3, 4'b0011, routes(0, 2, 3, 2, 2, 3, 3, 2));
+    mix = only("mixed");
+    mix.pass_request = 6;
+    mixes[0] = mix;
+    mixes[1] = mix;
+    mix.pass_response = 8;
+    mixes[2] = mix;
+    mixes[3] = mix;
+    traffic(scaled(250));
+    drain();
+    for (int link = 0; link < LINKS; link++)
+      if (sb.pass_packets[link] == 0)
+        error($sformatf("nothing passed through to link %0d", link));
+    check_idle_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register port under traffic
+  // --------------------------------------------------------------------------
+  task automatic run_registers();
+    bit [31:0] value;
+    bit [15:0] address;
+    packet     p;
+
+    // Reset values
+    u_reg_host.expect_value(REG_ID, ID_VALUE);
+    u_reg_host.expect_value(REG_CONFIG, CONFIG_RESET);
+    u_reg_host.expect_value(REG_ROUTE, 32'h0);
+    u_reg_host.expect_value(REG_RX_TIMEOUT, 32'd32);
+    u_reg_host.expect_value(REG_CORE_STATUS, 32'h0);
+
+    set_quads(80, 5, 4, 112);
+    set_partners(1000, 5);
+    set_mix(only("mixed"));
+    fork
+      traffic(scaled(250));
+      begin
+        // Reserved bits read zero; unused addresses ignore writes
+        u_reg_host.write(REG_CONFIG, 32'hFFFF_F1F8);
+        u_reg_host.expect_value(REG_CONFIG, 32'h0000_0130);
+        u_reg_host.write(REG_ROUTE, 32'hFFFF_5A5A);
+        u_reg_host.expect_value(REG_ROUTE, 32'h0000_5A5A);
+        u_reg_host.write(REG_ROUTE, 32'h0000_A5A5);
+        u_reg_host.expect_value(REG_ROUTE, 32'h0000_A5A5);
+        u_reg_host.write(REG_RX_TIMEOUT, 32'hFFFF_FF3C);
+        u_reg_host.expect_value(REG_RX_TIMEOUT, 32'h0000_003C);
+        u_reg_host.write(REG_ID, 32'h0);
+        u_reg_host.expect_value(REG_ID, ID_VALUE);
+        for (int bit_index = 2; bit_index < 16; bit_index++) begin
+          address = 16'h1 << bit_index;
+          if (address inside {REG_CONFIG, REG_ROUTE, 16'h0100, 16'h0200})
+            continue;
+          u_reg_host.write(address, 32'hFFFF_FFFF);
+          u_reg_host.expect_value(address, 32'h0);
+        end
+        foreach (unused_addresses[i]) begin
+          u_reg_host.write(unused_addresses[i], 32'hFFFF_FFFF);
+          u_reg_host.expect_value(unused_addresses[i], 32'h0);
+        end
+        u_reg_host.expect_value(REG_CONFIG, 32'h0000_0130);
+        u_reg_host.expect_value(REG_ROUTE, 32'h0000_A5A5);
+        u_reg_host.expect_value(REG_RX_TIMEOUT, 32'h0000_003C);
+
+        // Status under traffic
+        for (int link = 0; link < LINKS; link++) begin
+          u_reg_host.read(link_status(link), value);
+          if (value[7:0] > 64 || !value[17] || value[31:18] != '0)
+            error($sformatf("LINK_STATUS(%0d) reads %08h under traffic", link, value));
+          u_reg_host.read(link_flits(link), value);
+          if (value == 0 || value > partners[link].flits_seen)
+            error($sformatf("LINK_FLITS(%0d) reads %0d, partner has seen %0d", link, value, partners[link].flits_seen));
+        end
+        u_reg_host.read(REG_CORE_STATUS, value);
+        for (int link = 0; link < LINKS; link++)
+          if (value[8*link +: 8] > 96)
+            error($sformatf("CORE_STATUS reads %08h under traffic", value));
+
+        // Poisoned packets are counted
+        for (int i = 0; i < 3; i++) begin
+          p = local_request(1, 6'h30);
+          p.poison = 1;
+          partners[1].add(p);
+        end
+        u_reg_host.write(REG_CONFIG, CONFIG_RESET);
+        u_reg_host.write(REG_RX_TIMEOUT, 32'd32);
+      end
+    join
+    drain();
+    check_idle_status();
+
+    // Counters against the partners, with the links quiet
+    for (int link = 0; link < LINKS; link++) begin
+      u_reg_host.read(link_flits(link), value);
+      if (value != 32'(partners[link].flits_seen))
+        error($sformatf("LINK_FLITS(%0d) reads %0d, partner received %0d", link, value, partners[link].flits_seen));
+      u_reg_host.read(link_errors(link), value);
+      if (value != {16'(partners[link].poisoned_sent), 16'h0})
+        error($sformatf("LINK_ERRORS(%0d) reads %08h, expected %0d poisoned and no errors", link, value,
+                        partners[link].poisoned_sent));
+    end
+
+    // A new cube ID and route table take effect
+    configure(3'd5, 2'd1, 4'b0110, routes(3, 0, 0, 0, 0, 0, 0, 0));
+    set_mix(only("mixed"));
+    mixes[0].pass_request = 2;
+    for (int i = 0; i < 3; i++)
+      partners[0].add(pass_request(0, 3'd0));
+    traffic(scaled(120));
+    drain();
+    if (sb.pass_packets[3] == 0)
+      error("no request for cube 0 was routed to link 3");
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  // Open expectations and model queues, after a failure
+  task automatic dump_state();
+    bit [31:0] value;
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("link %0d: %0d local responses open, requests open at quadrants %0d %0d %0d %0d, passing to links %0d %0d %0d %0d",
+                     link, model.local_rsp[link].size(), model.quad_req[link][0].size(),
+                     model.quad_req[link][1].size(), model.quad_req[link][2].size(), model.quad_req[link][3].size(),
+                     model.pass[link][0].size(), model.pass[link][1].size(), model.pass[link][2].size(),
+                     model.pass[link][3].size()));
+      note($sformatf("link %0d partner state: %s", link, partners[link].state()));
+    end
+    for (int quad = 0; quad < QUADS; quad++)
+      note($sformatf("quadrant %0d: %0d pending, queues %0d %0d %0d %0d, offer %0d to link %0d at flit %0d, qd_rsp_ready %b",
+                     quad, quads[quad].pending.size(), quads[quad].queue[0].size(),
+                     quads[quad].queue[1].size(), quads[quad].queue[2].size(), quads[quad].queue[3].size(),
+                     quads[quad].offer_valid, quads[quad].offer_link, quads[quad].offer_index,
+                     quads[quad].ready_seen));
+    fork
+      begin
+        for (int link = 0; link < LINKS; link++) begin
+          u_reg_host.read(link_status(link), value);
+          note($sformatf("LINK_STATUS(%0d) %08h", link, value));
+        end
+        u_reg_host.read(REG_CORE_STATUS, value);
+        note($sformatf("CORE_STATUS %08h", value));
+      end
+      #2000;
+    join_any
+  endtask
+
+  task automatic finish_run();
+    if (finishing)
+      return;
+    finishing = 1;
+    if (error_count > 0)
+      dump_state();
+    if (!stop_requested)
+      sb.final_check();
+    sb.summary();
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("link %0d partner: %0d flits seen, %0d response flits, %0d retries asked by the block, %0d by the partner, %0d tokens by PRET, %0d packets closed",
+                     link, partners[link].flits_seen, partners[link].rsp_flits, partners[link].retries_received,
+                     partners[link].retry_requests_sent, partners[link].pret_returns, partners[link].closed_packets));
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors in %s", error_count, test_name);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  initial begin : main
+    start_models();
+    note($sformatf("test %s, lclk %0.4f ns", test_name, lclk_period));
+    apply_reset();
+    wait_links_up();
+    case (test_name)
+      "workload":       run_workload();
+      "read16":         run_read16();
+      "write64":        run_write64();
+      "crc_errors":     run_crc_errors();
+      "token_withhold": run_token_withhold();
+      "valid_drop":     run_valid_drop();
+      "reset_link":     run_reset_link();
+      "reset_core":     run_reset_core();
+      "reset_reg":      run_reset_reg();
+      "tag_wrap":       run_tag_wrap();
+      "passthrough":    run_passthrough();
+      "registers":      run_registers();
+      default:          error($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog and error limit
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 40.0;
+    fork
+      #(limit_us * 1000.0);
+      wait (stop_requested);
+    join_any
+    if (!stop_requested)
+      error($sformatf("watchdog: %0.1f us passed", limit_us));
+    finish_run();
+  end
+
+endmodule
