@@ -199,7 +199,8 @@ WR_RS      39           1     yes          Write response
 ERR_RS     3E           1-9   yes          Error response, as long as the response it replaces
 =========  ===========  ====  ===========  ======================================
 
-A read of D data flits gets a response of D + 1 flits, so a 64-byte read (RD
+A request with a CMD that is neither a read nor a write gets a one-flit
+ERR_RS. A read of D data flits gets a response of D + 1 flits, so a 64-byte read (RD
 with CMD 33) gets a 5-flit response and a 16-byte read a 2-flit response. The
 block routes any other CMD value as a request. A header whose LNG is 0 or over
 9 is a CRC error (section 4.3).
@@ -344,6 +345,11 @@ Addr    Name              Access  Contents
 ======  ================  ======  ================================================
 
 Link registers of link N are at the address plus 10 (hexadecimal) times N.
+Reserved bits read zero. LINK_ERRORS counts one error for each failed packet
+outside error abort, and each poisoned packet once. LINK_FLITS counts every
+flit sent since the lclk reset. The configuration in effect in the lclk and
+cclk domains is copied again from these registers after a reset of either
+domain, so it stays as programmed.
 
 8 Resets
 ========
@@ -358,6 +364,11 @@ The quadrant controllers are on cclk and are reset by ``crst_n`` together with
 the block's cclk domain, so a cclk reset loses every outstanding request and
 response. A quadrant controller returns exactly one response, of the length
 that the request implies, for every request that it takes.
+
+Requests and responses outstanding at an lclk or cclk reset may be lost,
+but every packet that survives is exact. A request that arrives in the first
+cycle after an lclk reset ends is discarded, because the link is not yet
+initialized. After a cclk reset a request is answered once or not at all.
 
 An lclk reset can cut a local request that is already being sent to a
 quadrant. The block then ends it with zero flits and a poisoned tail. The
