@@ -34,6 +34,7 @@ set_case_analysis 0 [get_pins -hierarchical *u_or/B]
 # Ports and crossings
 # ----------------------------------------------------------------------------
 set constraints_dir [file dirname [info script]]
+set scan_shifts 0
 source $constraints_dir/environment.sdc
 source /opt/signoff/sdc.tcl
 source $constraints_dir/ports.sdc
@@ -44,7 +45,11 @@ source $constraints_dir/async_inputs.sdc
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+# scan_in reaches only the unselected scan input of each chain's first
+# flop, so it is bounded like an asynchronous input to keep that pin checked
+set_max_delay 400 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+
 # scan_en is low, so the chains do not shift and their ends carry nothing
 # that the test controller samples in this mode
-set_false_path -from [get_ports scan_in*]
 set_false_path -to   [get_ports scan_out*]

@@ -34,6 +34,7 @@ set_case_analysis 0 [get_pins -hierarchical *u_or/A]
 # Ports and crossings
 # ----------------------------------------------------------------------------
 set constraints_dir [file dirname [info script]]
+set scan_shifts 1
 source $constraints_dir/environment.sdc
 source /opt/signoff/sdc.tcl
 source $constraints_dir/test_ports.sdc
