@@ -45,3 +45,23 @@ include tools/tools.mk
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_DIR    := $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-flow ci-equiv ci-early
+ci: ci-function ci-flow ci-equiv ci-early floorplan-check-selftest
+
+ci-function:
+	$(SIGNOFF) run signoff/truckee.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+
+ci-flow: flow-ci
+
+ci-equiv: ci-flow
+	$(MAKE) equiv NETLIST=$(FLOW_DIR)/4_place_global.v
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/truckee.toml --early $(FLOW_DIR)/4_place_global.def --out $(CI_DIR)/early

@@ -1,0 +1,42 @@
+# ============================================================================
+# place_global.tcl : global placement and scan stitching
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 3_taps_scan.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# A timing-driven run that does not converge is repeated without timing.
+set placed 0
+if {$timing_driven} {
+  if {[catch {global_placement -timing_driven -density $place_density} message]} {
+    puts "Timing-driven placement failed: $message"
+  } else {
+    set placed 1
+  }
+}
+if {!$placed} {
+  global_placement -density $place_density
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+global_connect
+check_supplies
+check_macros
+check_grid 4_place_global floorplan
+check_constraints 4_place_global
+estimate_parasitics -placement
+
+save_stage 4_place_global
+report_stage 4_place_global

@@ -1,0 +1,286 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains by domain and location
+# ============================================================================
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Clock domain of each flop
+# ----------------------------------------------------------------------------
+# The clock pin is traced back through buffers, inverters and clock gates to
+# the cell that drives the root of a tree. Flops clocked straight from a port
+# are the clock controllers' own, which scan cannot shift.
+proc clock_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        return $iterm
+      }
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc clock_domain {flop} {
+  set iterm [$flop findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    foreach {domain pattern} $::clock_sources {
+      if {[string match $pattern [$driver getName]]} {
+        return $domain
+      }
+    }
+    set iterm [clock_input $driver]
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set domain_flops [dict create]
+set loose {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set domain [clock_domain $inst]
+  if {$domain eq ""} {
+    lappend loose $inst
+  } else {
+    dict lappend domain_flops $domain $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chains
+# ----------------------------------------------------------------------------
+# A domain is cut into as many vertical stripes as it needs chains. Each
+# chain runs down the west half of its stripe and back up the east half, so
+# that both its ends lie near the scan ports on the north edge.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc by_place {insts axis order} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [lindex [centre $inst] $axis] $inst]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $order $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+proc first_stage {inst} {
+  foreach pattern $::sync_first_stage {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set chains {}
+set report {}
+foreach domain [dict keys $::clock_sources] {
+  if {![dict exists $domain_flops $domain]} {
+    flow_error "no flop is clocked from the $domain tree"
+  }
+  set flops [by_place [dict get $domain_flops $domain] 0 -increasing]
+  set count [expr {([llength $flops] + $chain_limit - 1) / $chain_limit}]
+  lappend report [format "%-6s %6d flops %4d chains" $domain [llength $flops] $count]
+  for {set k 0} {$k < $count} {incr k} {
+    set first [expr {$k * [llength $flops] / $count}]
+    set last [expr {($k + 1) * [llength $flops] / $count - 1}]
+    set stripe [lrange $flops $first $last]
+    set middle [expr {[llength $stripe] / 2}]
+    set chain [concat [by_place [lrange $stripe 0 [expr {$middle - 1}]] 1 -decreasing] \
+                 [by_place [lrange $stripe $middle end] 1 -increasing]]
+
+    # No chain ends on a synchronizer's first stage
+    if {[first_stage [lindex $chain end]]} {
+      for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
+        if {![first_stage [lindex $chain $i]]} {
+          set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+          break
+        }
+      }
+    }
+    lappend chains [list $domain $chain]
+  }
+}
+
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
+  incr ports
+}
+lappend report "[llength $chains] chains for $ports scan port pairs"
+puts [join $report \n]
+if {[llength $chains] > $ports} {
+  flow_error "[llength $chains] chains need as many scan ports, the design has $ports"
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The scan outputs are tied low in the RTL. Once a port is taken off its net,
+# the tie cell and buffers that served it alone are removed.
+proc drop_unread {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} {
+      return
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+}
+
+proc free_output {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    $bterm disconnect
+    drop_unread $net
+  }
+  return $bterm
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set listing [open $flow_dir/scan_chains.txt w]
+set index 0
+foreach entry $chains {
+  lassign $entry domain chain
+  set net [port_net "scan_in\[$index\]"]
+  puts $listing "chain $index $domain [llength $chain]"
+  foreach flop $chain {
+    [$flop findITerm SI] connect $net
+    set net [output_net $flop]
+    puts $listing "  [$flop getName]"
+  }
+  [free_output "scan_out\[$index\]"] connect $net
+  incr index
+}
+close $listing
+
+# Flops outside every chain hold their scan inputs low
+set tie_master [$db findMaster [lindex $tie_low_cell 0]]
+foreach flop $loose {
+  set name "[$flop getName]_scan_tie"
+  set tie [odb::dbInst_create $block $tie_master $name]
+  lassign [centre $flop] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  [$tie findITerm [lindex $tie_low_cell 1]] connect $net
+  [$flop findITerm SI] connect $net
+  [$flop findITerm SE] connect $net
+}
+lappend report "[llength $loose] flops outside the chains, scan inputs tied low"
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# Loads are grouped in chain order, so each buffer serves flops that lie
+# together, and each level is grouped again until the port can drive it.
+set loads {}
+foreach entry $chains {
+  foreach flop [lindex $entry 1] {
+    lappend loads [$flop findITerm SE]
+  }
+}
+set buffer_master [$db findMaster $scan_buffer]
+set level 0
+while {[llength $loads] > $scan_fanout} {
+  set drivers {}
+  for {set first 0} {$first < [llength $loads]} {incr first $scan_fanout} {
+    set group [lrange $loads $first [expr {$first + $scan_fanout - 1}]]
+    set name "scan_en_tree_${level}_[llength $drivers]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      $iterm connect $net
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend drivers [$buffer findITerm A]
+  }
+  set loads $drivers
+  incr level
+}
+set net [port_net scan_en]
+foreach iterm $loads {
+  $iterm connect $net
+}
+lappend report "scan_en tree of $level levels"
+puts [join [lrange $report end-1 end] \n]
+
+set file [open $report_dir/scan_chains.rpt w]
+puts $file [join $report \n]
+close $file

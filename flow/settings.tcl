@@ -1,0 +1,144 @@
+# ============================================================================
+# settings.tcl : layout settings by stage
+# ============================================================================
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------------
+# Design, kit and run
+# ----------------------------------------------------------------------------
+set root          [flow_env ROOT [file normalize [file join [file dirname [info script]] ..]]]
+set design_top    truckee
+set netlist       [flow_env FLOW_NETLIST $root/build/synth/truckee.v]
+set sdc_files     [flow_env FLOW_SDC $root/constraints/func.sdc]
+set flow_dir      [flow_env FLOW_DIR $root/build/flow]
+set report_dir    $flow_dir/reports
+set threads       [flow_env THREADS 8]
+
+set platform_dir  [flow_env FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours   {R L SL}
+set lib_corner    SS
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128}
+set site_name     asap7sc7p5t
+set rc_script     $platform_dir/setRC.tcl
+
+set supply_net    VDD
+set ground_net    VSS
+
+# ----------------------------------------------------------------------------
+# 1 Floorplan
+# ----------------------------------------------------------------------------
+# Utilization counts standard cells and macros over the core, as synthesized.
+set utilization   0.52
+set aspect_ratio  1.6
+set core_margin   2.16
+
+# Macros are placed on a 2.16 um grid in y, the common multiple of the row
+# height and the M4 pitch, so that their M4 pins sit on tracks.
+set macro_grid_x  0.054
+set macro_grid_y  2.16
+set macro_halo    {1.08 2.16}
+set central_width 40.0
+set channel_width 10.0
+
+# Each link's macros are found under its instance, by master
+set link_instance  {g_link\[%d\].*}
+set retry_master   fakeram_256x128
+set reorder_master fakeregfile_128x64
+set request_master fakeregfile_64x64
+
+# Unit regions, by instance pattern. A region is sized from the area of its
+# cells at the given density, and never shorter than its least height.
+set region_type        INCLUSIVE
+set region_density     0.6
+set register_port      u_reg_port.*
+set register_min_height 8.64
+set lclk_controller    u_lclk_ctrl.*
+set cclk_controller    u_cclk_ctrl.*
+set controller_width   6.0
+set controller_height  4.32
+
+# Pins, west to east on the south edge and on the north edge
+set south_ports {}
+foreach n {0 1 2 3} {
+  lappend south_ports lnk${n}_rx_flit lnk${n}_rx_valid lnk${n}_tx_flit lnk${n}_tx_valid
+  lappend south_ports qd${n}_req_flit qd${n}_req_valid qd${n}_req_ready
+  lappend south_ports qd${n}_rsp_flit qd${n}_rsp_valid qd${n}_rsp_ready
+}
+set north_west_ports {reg_req reg_wr reg_addr reg_wdata reg_ack reg_rdata rclk rrst_n lrst_n}
+set north_centre_ports {lclk cclk}
+set north_east_ports {crst_n sclk scan_mode scan_en occ_lclk_en occ_cclk_en scan_in scan_out}
+set pin_layers    {M5 M7}
+set north_span    80.0
+
+# ----------------------------------------------------------------------------
+# 2 Power grid
+# ----------------------------------------------------------------------------
+set rail_width    0.018
+set row_pitch     0.54
+set m5_strap      {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap      {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap      {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
+set m8_strap      {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
+set m9_strap      {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
+
+# Default vias between M6 and M7 and between M8 and M9 break the cut spacing
+# rules of the kit's deck, so they get an explicit cut pitch.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# M8 and M9 have no resistance in the platform, so drop analysis stops.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Bumps of each supply sit on a 40 um grid, the two supplies offset by half a
+# pitch in x and y. The M9 pitch of 8 um then puts a strap of the right net
+# under the centre of every bump.
+set bump_pitch    40.0
+set bump_pad      16.0
+set bump_points   5
+
+# ----------------------------------------------------------------------------
+# 3 Taps and scan flops
+# ----------------------------------------------------------------------------
+set tap_master    TAPCELL_ASAP7_75t_R
+set tap_distance  25
+set scan_twins {
+  DFFHQNx1_ASAP7_75t SDFHx1_ASAP7_75t
+  DFFHQNx2_ASAP7_75t SDFHx2_ASAP7_75t
+  DFFHQNx3_ASAP7_75t SDFHx3_ASAP7_75t
+  DFFLQNx1_ASAP7_75t SDFLx1_ASAP7_75t
+  DFFLQNx2_ASAP7_75t SDFLx2_ASAP7_75t
+  DFFLQNx3_ASAP7_75t SDFLx3_ASAP7_75t
+}
+
+# ----------------------------------------------------------------------------
+# 4 Placement and scan chains
+# ----------------------------------------------------------------------------
+set place_density 0.62
+set timing_driven 1
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# Clock domains by the cell that drives the root of each tree
+set clock_sources {
+  lclk u_lclk_ctrl.*
+  cclk u_cclk_ctrl.*
+  rclk u_rclk_mux.*
+}
+set chain_limit   450
+set sync_first_stage {*stage1*}
+set scan_buffer   BUFx4_ASAP7_75t_R
+set scan_fanout   24
+set tie_low_cell  {TIELOx1_ASAP7_75t_R L}
+set congestion_layer_adjustment 0.25
+
+# Clock nets have no tree yet, so the congestion route leaves them out.
+set congestion_fanout_limit 1000
