@@ -228,23 +228,31 @@ tags still outstanding.
 6.1 Tags and cells
 ------------------
 
-TAGS, the outstanding tags per link, is planned at 64 and accepted from 32 to
-96. It is set after the first synthesis to bring the placed cell count nearest
-50,000, and the design must work at any value in that range.
+TAGS, the outstanding tags per link, was planned at 64 and is accepted from 32
+to 96. It is set after the first synthesis to bring the placed cell count
+nearest 50,000, and the design must work at any value in that range. The
+first synthesis gave 89,710 cells at TAGS 64, so TAGS is 32, the value nearest
+the planned size, which gave 79,303 cells and 86,356 placed cells (run
+records s1, s2 and p1).
 
-The planned cell count by unit is given below, as an estimate.
+The planned cell count by unit is given below with the count of the first
+synthesis at TAGS 64.
 
-=========================================  =====  ==========  ===========
-Unit                                       Count  Cells each  Total cells
-=========================================  =====  ==========  ===========
-``link_rx``                                4      2,000       8,000
-``req_buffer``                             4      800         3,200
-``xbar``                                   1      5,600       5,600
-``rsp_return`` at 64 tags                  4      3,500       14,000
-``link_tx`` with pass-through FIFO         4      3,600       14,400
-``reg_port``, controllers, synchronizers   1      2,500       2,500
-Total before repair and clock buffers                         47,700
-=========================================  =====  ==========  ===========
+=========================================  =====  ==========  ===========  ===============
+Unit                                       Count  Cells each  Total cells  Synthesis, each
+=========================================  =====  ==========  ===========  ===============
+``link_rx``                                4      2,000       8,000        2,550
+``req_buffer``                             4      800         3,200        1,200
+``xbar``                                   1      5,600       5,600        10,291
+``rsp_return`` at 64 tags                  4      3,500       14,000       6,700
+``link_tx`` with pass-through FIFO         4      3,600       14,400       8,201
+``reg_port``, controllers, synchronizers   1      2,500       2,500        1,160
+Total before repair and clock buffers                         47,700       89,710
+=========================================  =====  ==========  ===========  ===============
+
+The plan did not count the pass-through FIFO's 1,024 data flops in each
+transmitter, the two CRC-32 trees of each link over 128 bits a cycle, or the
+crossbar's registered quadrant inputs and spare output registers.
 
 6.2 Throughput
 --------------
@@ -255,8 +263,9 @@ the block plus up to 100 in the quadrant, so a link can send one response flit
 per cycle.
 
 A 16-byte read returns 2 flits, and TAGS binds instead at 2 x TAGS flits per
-round trip. At TAGS of 64 that is 128 flits, about one flit per cycle for
-round trips under 128 lclk cycles.
+round trip. At TAGS of 32 that is 64 flits, about half a flit per cycle for a
+round trip of 125 lclk cycles. The reorder buffer would bind 16-byte reads at
+64 responses, so a TAGS above 64 would not raise this figure.
 
 Sustained 64-byte writes over all quadrants are limited near 0.7 flit per lclk
 cycle by head-of-line blocking in each link's single request queue. This is
