@@ -73,7 +73,10 @@ module link_pass_fifo
   // never takes a backward step of the pointer for new entries. After a reset
   // the side stays shut for a few cycles, until the other side's pointer has
   // crossed. A packet that the crossbar began during the reset is taken and
-  // dropped to its last flit.
+  // dropped to its last flit. Both resets are registered here first, so
+  // their trees start at this side and act a cycle after the domain.
+  logic       write_core_reset;
+  logic       write_link_reset;
   logic       write_reset;
   logic       reset_seen;
   logic       reset_held;
@@ -91,13 +94,18 @@ module link_pass_fifo
 
   // Ready comes from a register and promises room for one flit. A header
   // taken while the drop flag still stands is dropped with its packet.
+  always_ff @(posedge write_clk) begin
+    write_core_reset <= write_rst;
+    write_link_reset <= write_link_rst;
+  end
+
   always_comb begin
-    write_reset = write_rst || write_link_rst;
+    write_reset = write_core_reset || write_link_reset;
     pointer_clear = (write_reset && reset_held) || (!write_reset && reset_seen);
     take = write_valid && write_ready;
     write_enable = take && !write_reset && !drop;
 
-    if (write_rst)
+    if (write_core_reset)
       in_packet_next = 1'b0;
     else if (take)
       in_packet_next = !write_last;
@@ -140,9 +148,33 @@ module link_pass_fifo
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
-  logic [2:0] read_settle;
-  pointer_t   read_used;
-  pointer_t   read_next;
+  // The head flit and the length behind it are reloaded every cycle into
+  // registers after the read mux, so each crossing path ends at a flop. An
+  // entry counts once its pointer is through both synchronizer flops, and it
+  // was written before the first, so its register has settled by then. Each
+  // word of the flit has its own one-hot copy of the read pointer.
+  localparam int WORDS = FLIT_BITS / 32;
+
+  typedef logic [PASS_FLITS-1:0] select_t;
+
+  function automatic select_t rotate(input select_t value, input int steps);
+    select_t result;
+    for (int i = 0; i < PASS_FLITS; i++)
+      result[(i + steps) % PASS_FLITS] = value[i];
+    return result;
+  endfunction
+
+  logic [2:0]            read_settle;
+  pointer_t              read_used;
+  pointer_t              read_next;
+  select_t [WORDS-1:0]   word_select;
+  select_t               length_select;
+  flit_t                 head_held;
+  flit_t                 head_behind;
+  logic [3:0]            length_held;
+  logic [3:0]            length_behind;
+  flit_t                 head_flit;
+  logic [3:0]            head_next_length;
 
   always_comb begin
     read_used = gray_to_binary(write_gray_at_read) - read_pointer;
@@ -150,19 +182,53 @@ module link_pass_fifo
     if ((read_settle == 3'd0) && (read_used <= pointer_t'(PASS_FLITS)))
       read_count = read_used;
     read_next = read_pointer + 1'b1;
-    read_flit = store[read_pointer[ADDRESS_BITS-1:0]];
-    read_next_length = hdr_lng(store[read_next[ADDRESS_BITS-1:0]]);
+
+    // Entries at the pointer and one on, and lengths one and two on
+    head_held = '0;
+    head_behind = '0;
+    length_held = '0;
+    length_behind = '0;
+    for (int i = 0; i < PASS_FLITS; i++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        if (word_select[w][i])
+          head_held[w*32 +: 32] |= store[i][w*32 +: 32];
+        if (rotate(word_select[w], 1)[i])
+          head_behind[w*32 +: 32] |= store[i][w*32 +: 32];
+      end
+      if (rotate(length_select, 1)[i])
+        length_held |= hdr_lng(store[i]);
+      if (rotate(length_select, 2)[i])
+        length_behind |= hdr_lng(store[i]);
+    end
   end
+
+  always_ff @(posedge read_clk) begin
+    if (read_take) begin
+      head_flit <= head_behind;
+      head_next_length <= length_behind;
+    end else begin
+      head_flit <= head_held;
+      head_next_length <= length_held;
+    end
+  end
+
+  assign read_flit = head_flit;
+  assign read_next_length = head_next_length;
 
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
       read_pointer <= '0;
       read_gray <= '0;
       read_settle <= SETTLE_CYCLES;
+      word_select <= {WORDS{select_t'(1)}};
+      length_select <= select_t'(1);
     end else begin
       if (read_take) begin
         read_pointer <= read_next;
         read_gray <= binary_to_gray(read_next);
+        for (int w = 0; w < WORDS; w++)
+          word_select[w] <= rotate(word_select[w], 1);
+        length_select <= rotate(length_select, 1);
       end
       if (read_settle != 3'd0)
         read_settle <= read_settle - 3'd1;

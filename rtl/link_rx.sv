@@ -27,21 +27,46 @@ module link_rx
   localparam logic [7:0]  POINTER_START    = 8'hFF;
 
   // --------------------------------------------------------------------------
-  // Port register
+  // Local resets
   // --------------------------------------------------------------------------
-  flit_t port_flit;
-  logic  port_valid;
+  // Each reset is registered here so that its tree starts at this unit. Every
+  // register below takes the local copies, one cycle after the domain.
+  logic link_reset;
+  logic core_reset;
 
   always_ff @(posedge clk) begin
-    port_flit <= rx_flit;
-    if (rst)
-      port_valid <= 1'b0;
-    else
-      port_valid <= rx_valid;
+    link_reset <= rst;
+    core_reset <= core_rst;
   end
 
   // --------------------------------------------------------------------------
-  // Framing, open packet timeout and CRC term
+  // Port register and CRC terms
+  // --------------------------------------------------------------------------
+  // The terms of the two parts of a flit are formed before the framing is
+  // known, since the CRC field counts only in a flit that is no tail.
+  flit_t       port_flit;
+  logic        port_valid;
+  flit_t       stage1_flit;
+  logic        stage1_valid;
+  logic [31:0] stage1_low_term;
+  logic [31:0] stage1_high_term;
+
+  always_ff @(posedge clk) begin
+    port_flit <= rx_flit;
+    stage1_flit <= port_flit;
+    stage1_low_term <= link_pkg::crc_term({32'd0, port_flit[95:0]});
+    stage1_high_term <= link_pkg::crc_term({port_flit[127:96], 96'd0});
+    if (link_reset) begin
+      port_valid <= 1'b0;
+      stage1_valid <= 1'b0;
+    end else begin
+      port_valid <= rx_valid;
+      stage1_valid <= port_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Framing and open packet timeout
   // --------------------------------------------------------------------------
   logic [3:0] remaining;
   logic [5:0] packet_command;
@@ -49,165 +74,146 @@ module link_rx
   logic       packet_length_ok;
   logic       absorbing;
   logic [7:0] idle_count;
-  logic [7:0] idle_limit;
+  logic [7:0] idle_next;
+  logic       idle_reached;
+  logic [7:0] idle_limit_less;
+  logic       idle_limit_zero;
   logic [3:0] fill_left;
   logic       hunting;
-  logic       hunt_restart;
+  logic [3:0] remaining_next;
+  logic       absorbing_next;
+  logic       at_header;
+  logic       at_last;
 
   logic       linked;
   logic       write_active;
 
-  logic       port_header;
-  logic [3:0] port_lng;
-  logic       port_lng_ok;
-  logic       init_like;
+  logic [3:0] stage1_lng;
+  logic       stage1_lng_ok;
+  logic       init_good;
   logic       absorb_exit;
+  logic       header;
   logic [5:0] frame_command;
   logic [3:0] frame_length;
   logic       frame_length_ok;
-  logic       port_tail;
-  logic       port_take;
+  logic       tail;
+  logic       take;
   logic       mid_packet;
   logic       timeout;
   logic       fill_start;
   logic       fill_now;
   logic       fill_tail;
 
-  // The setting is static, copied near its use
+  // The setting is static, copied near its use as the count before the limit
   always_ff @(posedge clk) begin
-    if (rst)
-      idle_limit <= CONFIG_LINK_RESET.rx_timeout;
-    else
-      idle_limit <= config_link.rx_timeout;
+    if (link_reset) begin
+      idle_limit_less <= CONFIG_LINK_RESET.rx_timeout - 8'd1;
+      idle_limit_zero <= (CONFIG_LINK_RESET.rx_timeout == 8'd0);
+    end else begin
+      idle_limit_less <= config_link.rx_timeout - 8'd1;
+      idle_limit_zero <= (config_link.rx_timeout == 8'd0);
+    end
   end
 
   // Until the link is up every flit is framed alone, so that an INIT is found
-  // whatever the framing of the flits around it. A flit that looks like an
-  // INIT also ends the absorbing of a closed packet.
+  // whatever the framing of the flits around it. Only a whole INIT with a
+  // good CRC ends the absorbing of a closed packet, because a data flit of
+  // the late rest may look like one. An absorbed flit is framed as a header,
+  // and the check gates only the take.
   always_comb begin
-    port_lng = hdr_lng(port_flit);
-    port_lng_ok = (port_lng != 4'd0) && (port_lng <= 4'(MAX_FLITS));
-    init_like = (hdr_cmd(port_flit) == CMD_INIT) && (port_lng == 4'd1);
-    absorb_exit = absorbing && init_like && (fill_left == 4'd0);
-    port_header = (remaining == 4'd0) || absorb_exit;
+    stage1_lng = hdr_lng(stage1_flit);
+    stage1_lng_ok = (stage1_lng != 4'd0) && (stage1_lng <= 4'(MAX_FLITS));
+    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1)
+                && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
+    absorb_exit = absorbing && init_good && (fill_left == 4'd0);
+    header = at_header;
     frame_command = packet_command;
     frame_length = packet_length;
     frame_length_ok = packet_length_ok;
-    if (port_header) begin
-      frame_command = hdr_cmd(port_flit);
-      frame_length = (port_lng_ok && !hunting) ? port_lng : 4'd1;
-      frame_length_ok = port_lng_ok;
+    if (header) begin
+      frame_command = hdr_cmd(stage1_flit);
+      frame_length = (stage1_lng_ok && !hunting) ? stage1_lng : 4'd1;
+      frame_length_ok = stage1_lng_ok;
     end
-    port_tail = port_header ? (frame_length == 4'd1) : (remaining == 4'd1);
-    port_take = port_valid && (!absorbing || absorb_exit);
+    tail = header ? (frame_length == 4'd1) : at_last;
+    take = stage1_valid && (!absorbing || absorb_exit);
 
     // A packet cut off for too long is closed with filler flits. The late
     // rest of it, if it comes, is absorbed so that framing holds.
-    mid_packet = (remaining != 4'd0) && !absorbing;
-    timeout = mid_packet && !port_valid && (idle_count >= idle_limit);
+    mid_packet = !at_header;
+    timeout = mid_packet && !stage1_valid && idle_reached;
     fill_start = timeout && (linked || write_active);
     fill_now = fill_start || (fill_left != 4'd0);
     fill_tail = fill_start ? (remaining == 4'd1) : (fill_left == 4'd1);
+
+    // The compare with the limit is registered beside the count
+    if (stage1_valid || !mid_packet)
+      idle_next = '0;
+    else if (idle_count != 8'hFF)
+      idle_next = idle_count + 8'd1;
+    else
+      idle_next = idle_count;
+
+    remaining_next = remaining;
+    absorbing_next = absorbing;
+    if (take) begin
+      if (absorb_exit)
+        absorbing_next = 1'b0;
+      remaining_next = header ? (frame_length - 4'd1) : (remaining - 4'd1);
+    end else if (stage1_valid && absorbing) begin
+      remaining_next = remaining - 4'd1;
+      if (remaining == 4'd1)
+        absorbing_next = 1'b0;
+    end else if (timeout) begin
+      if (fill_start)
+        absorbing_next = 1'b1;
+      else
+        remaining_next = '0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset) begin
       remaining <= '0;
+      absorbing <= 1'b0;
+      at_header <= 1'b1;
+      at_last <= 1'b0;
       packet_command <= '0;
       packet_length <= 4'd1;
       packet_length_ok <= 1'b0;
-      absorbing <= 1'b0;
       idle_count <= '0;
+      idle_reached <= 1'b0;
       fill_left <= '0;
       hunting <= 1'b1;
-    end else if (hunt_restart) begin
-      remaining <= '0;
-      absorbing <= 1'b0;
-      idle_count <= '0;
-      hunting <= 1'b1;
     end else begin
+      remaining <= remaining_next;
+      absorbing <= absorbing_next;
+      at_header <= (remaining_next == 4'd0) || absorbing_next;
+      at_last <= (remaining_next == 4'd1);
+
       // The packet in progress keeps its framing when hunting starts
       if (tx_to_rx.reinitialize)
         hunting <= 1'b1;
-      else if (port_take && port_header && init_like)
+      else if (take && header && init_good)
         hunting <= 1'b0;
 
-      if (port_take) begin
-        if (absorb_exit)
-          absorbing <= 1'b0;
-        if (port_header) begin
-          packet_command <= frame_command;
-          packet_length <= frame_length;
-          packet_length_ok <= frame_length_ok;
-          remaining <= frame_length - 4'd1;
-        end else
-          remaining <= remaining - 4'd1;
-      end else if (port_valid && absorbing) begin
-        remaining <= remaining - 4'd1;
-        if (remaining == 4'd1)
-          absorbing <= 1'b0;
-      end else if (timeout) begin
-        if (fill_start)
-          absorbing <= 1'b1;
-        else
-          remaining <= '0;
+      if (take && header) begin
+        packet_command <= frame_command;
+        packet_length <= frame_length;
+        packet_length_ok <= frame_length_ok;
       end
 
-      if (port_valid || !mid_packet)
-        idle_count <= '0;
-      else if (idle_count != 8'hFF)
-        idle_count <= idle_count + 8'd1;
+      idle_count <= idle_next;
+      if (stage1_valid || !mid_packet)
+        idle_reached <= idle_limit_zero;
+      else
+        idle_reached <= idle_limit_zero || (idle_count >= idle_limit_less);
 
       if (fill_start)
         fill_left <= remaining - 4'd1;
       else if (fill_left != 4'd0)
         fill_left <= fill_left - 4'd1;
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 1, flit term
-  // --------------------------------------------------------------------------
-  flit_t       stage1_flit;
-  logic        stage1_valid;
-  logic        stage1_header;
-  logic        stage1_tail;
-  logic        stage1_filler;
-  logic [5:0]  stage1_command;
-  logic        stage1_length_ok;
-  logic [3:0]  stage1_length;
-  logic [31:0] stage1_term;
-  logic        stage1_candidate;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage1_valid <= 1'b0;
-      stage1_candidate <= 1'b0;
-    end else begin
-      stage1_valid <= port_take || fill_now;
-      stage1_candidate <= port_take && port_header && hunting && init_like && !fill_now;
-    end
-
-    if (fill_now) begin
-      stage1_flit <= '0;
-      stage1_header <= 1'b0;
-      stage1_tail <= fill_tail;
-      stage1_filler <= 1'b1;
-      stage1_command <= packet_command;
-      stage1_length_ok <= packet_length_ok;
-    end else begin
-      stage1_flit <= port_flit;
-      stage1_header <= port_header;
-      stage1_tail <= port_tail;
-      stage1_filler <= 1'b0;
-      stage1_command <= frame_command;
-      stage1_length_ok <= frame_length_ok;
-    end
-
-    // The CRC field of a tail counts as zero, so its term is left out there
-    stage1_length <= frame_length;
-    stage1_term <= link_pkg::crc_term({32'd0, port_flit[95:0]})
-                   ^ (port_tail ? 32'd0 : link_pkg::crc_term({port_flit[127:96], 96'd0}));
   end
 
   // --------------------------------------------------------------------------
@@ -221,36 +227,78 @@ module link_rx
   logic [5:0]  stage2_command;
   logic        stage2_length_ok;
   logic [7:0]  stage2_sequence_base;
-  logic        stage2_candidate;
+  logic        stage2_crc_good;
+  logic        stage2_crc_poison;
   logic [31:0] crc;
+  logic [31:0] crc_continued;
+  logic [31:0] crc_started;
+  logic [31:0] crc_next;
+  logic [31:0] stage1_crc_field;
+  logic [7:0]  stage1_frp;
+  logic [7:0]  base_continued;
+  logic [7:0]  base_single;
+  logic [7:0]  base_header;
+
+  // The framing enters only the last levels of the update. The CRC verdicts
+  // and the sequence base are formed here for either framing, so stage 2
+  // takes them from registers.
+  always_comb begin
+    crc_continued = link_pkg::crc_advance(crc) ^ stage1_low_term;
+    crc_started = link_pkg::CRC_START ^ stage1_low_term;
+    crc_next = (header ? crc_started : crc_continued) ^ (tail ? 32'd0 : stage1_high_term);
+    stage1_crc_field = stage1_flit[TAIL_CRC_LSB +: 32];
+
+    stage1_frp = stage1_flit[TAIL_FRP_LSB +: 8];
+    base_continued = stage1_frp - {4'd0, packet_length};
+    base_single = stage1_frp - 8'd1;
+    base_header = stage1_frp - {4'd0, stage1_lng};
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset)
       stage2_valid <= 1'b0;
-      stage2_candidate <= 1'b0;
+    else
+      stage2_valid <= take || fill_now;
+
+    if (fill_now) begin
+      stage2_flit <= '0;
+      stage2_header <= 1'b0;
+      stage2_tail <= fill_tail;
+      stage2_filler <= 1'b1;
+      stage2_command <= packet_command;
+      stage2_length_ok <= packet_length_ok;
     end else begin
-      stage2_valid <= stage1_valid;
-      stage2_candidate <= stage1_candidate;
+      stage2_flit <= stage1_flit;
+      stage2_header <= header;
+      stage2_tail <= tail;
+      stage2_filler <= 1'b0;
+      stage2_command <= frame_command;
+      stage2_length_ok <= frame_length_ok;
     end
 
-    stage2_flit <= stage1_flit;
-    stage2_header <= stage1_header;
-    stage2_tail <= stage1_tail;
-    stage2_filler <= stage1_filler;
-    stage2_command <= stage1_command;
-    stage2_length_ok <= stage1_length_ok;
-
     // Expected FRP less the length gives the last good pointer to match
-    stage2_sequence_base <= stage1_flit[TAIL_FRP_LSB +: 8] - {4'd0, stage1_length};
+    if (!header)
+      stage2_sequence_base <= base_continued;
+    else if (stage1_lng_ok && !hunting)
+      stage2_sequence_base <= base_header;
+    else
+      stage2_sequence_base <= base_single;
 
-    if (stage1_valid && !stage1_filler)
-      crc <= (stage1_header ? link_pkg::CRC_START : link_pkg::crc_advance(crc)) ^ stage1_term;
+    if (header) begin
+      stage2_crc_good <= (crc_started == stage1_crc_field);
+      stage2_crc_poison <= (crc_started == ~stage1_crc_field);
+    end else begin
+      stage2_crc_good <= (crc_continued == stage1_crc_field);
+      stage2_crc_poison <= (crc_continued == ~stage1_crc_field);
+    end
+
+    if (take && !fill_now)
+      crc <= crc_next;
   end
 
   // --------------------------------------------------------------------------
   // Packet checks
   // --------------------------------------------------------------------------
-  logic [31:0] crc_field;
   logic        data_packet;
   logic        sequenced;
   logic        crc_good;
@@ -273,14 +321,12 @@ module link_rx
   logic [8:0]  retry_timer;
 
   always_comb begin
-    crc_field = stage2_flit[TAIL_CRC_LSB +: 32];
-
     // Every control packet is one flit long, so a longer one is data whatever
     // its command says
     data_packet = !is_control(stage2_command) || !(stage2_header && stage2_tail);
     sequenced = is_sequenced(stage2_command);
-    crc_good = (crc == crc_field);
-    crc_poison = (~crc == crc_field);
+    crc_good = stage2_crc_good;
+    crc_poison = stage2_crc_poison;
     packet_end = stage2_valid && stage2_tail;
 
     packet_good = !stage2_filler && stage2_length_ok && (crc_good || crc_poison)
@@ -301,38 +347,43 @@ module link_rx
     pret_seen = control_accept && (stage2_command == CMD_PRET);
     pret_delta = stage2_flit[TAIL_RTC_LSB +: 7] - pret_tokens;
     retry_request = failure || (error_abort && (retry_timer == RETRY_PERIOD_END));
-
-    // The flit taken for an INIT was not one, so framing starts over
-    hunt_restart = stage2_valid && stage2_candidate && !linked && !init_seen;
   end
 
   // --------------------------------------------------------------------------
-  // Request buffer write
+  // Request buffer write, registered
   // --------------------------------------------------------------------------
-  logic write_header;
-  logic write_now;
-  logic discard_now;
-  logic poison_mark;
+  logic  write_header;
+  logic  write_now;
+  logic  discard_now;
+  logic  poison_mark;
+  flit_t write_flit;
 
   // A one-flit packet has its verdict in time and is written only when good,
   // because a flit error may have turned a control command into a data one.
   // Its token is returned as for any discarded data flit.
   always_comb begin
-    write_header = linked && !error_abort && !core_rst && data_packet && stage2_length_ok
+    write_header = linked && !error_abort && !core_reset && data_packet && stage2_length_ok
                    && (!stage2_tail || packet_good);
-    write_now = stage2_valid && !core_rst && (stage2_header ? write_header : write_active);
+    write_now = stage2_valid && !core_reset && (stage2_header ? write_header : write_active);
     discard_now = stage2_valid && linked && data_packet && stage2_length_ok && !write_now;
 
     // The CRC field is not kept inside the block, all ones marks poison
     poison_mark = stage2_filler || !packet_good || crc_poison || !linked;
-    buf_flit = stage2_flit;
+    write_flit = stage2_flit;
     if (stage2_tail)
-      buf_flit[TAIL_CRC_LSB +: 32] = poison_mark ? CRC_POISON_MARK : '0;
-    buf_valid = write_now;
+      write_flit[TAIL_CRC_LSB +: 32] = poison_mark ? CRC_POISON_MARK : '0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || core_rst)
+    buf_flit <= write_flit;
+    if (link_reset)
+      buf_valid <= 1'b0;
+    else
+      buf_valid <= write_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_reset || core_reset)
       write_active <= 1'b0;
     else if (stage2_valid)
       write_active <= stage2_header ? (write_header && !stage2_tail) : (write_active && !stage2_tail);
@@ -342,7 +393,7 @@ module link_rx
   // Link state and error abort
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst || tx_to_rx.reinitialize) begin
+    if (link_reset || tx_to_rx.reinitialize) begin
       linked <= 1'b0;
       error_abort <= 1'b0;
       last_good <= POINTER_START;
@@ -375,24 +426,54 @@ module link_rx
   // --------------------------------------------------------------------------
   // Counters, saturating
   // --------------------------------------------------------------------------
-  logic count_error;
-  logic count_poisoned;
+  // Each count is kept in bytes. The upper byte steps, and the count stops,
+  // on flags set a step ahead, so no carry or compare spans 16 bits.
+  localparam int COUNTERS = 2;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      count_error <= 1'b0;
-      count_poisoned <= 1'b0;
-      crc_errors <= '0;
-      poisoned <= '0;
-    end else begin
-      count_error <= failure && !stage2_filler;
-      count_poisoned <= poisoned_accept;
-      if (count_error && (crc_errors != 16'hFFFF))
-        crc_errors <= crc_errors + 16'd1;
-      if (count_poisoned && (poisoned != 16'hFFFF))
-        poisoned <= poisoned + 16'd1;
+  logic [COUNTERS-1:0]      count_step;
+  logic [COUNTERS-1:0][7:0] count_low;
+  logic [COUNTERS-1:0][7:0] count_high;
+  logic [COUNTERS-1:0]      count_low_full;
+  logic [COUNTERS-1:0]      count_full;
+  logic [COUNTERS-1:0][7:0] low_next;
+  logic [COUNTERS-1:0][7:0] high_next;
+  logic [COUNTERS-1:0]      low_full_next;
+  logic [COUNTERS-1:0]      full_next;
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      low_next[i] = count_low[i];
+      high_next[i] = count_high[i];
+      low_full_next[i] = count_low_full[i];
+      full_next[i] = count_full[i];
+      if (count_step[i] && !count_full[i]) begin
+        low_next[i] = count_low[i] + 8'd1;
+        low_full_next[i] = (count_low[i] == 8'hFE);
+        if (count_low_full[i])
+          high_next[i] = count_high[i] + 8'd1;
+        full_next[i] = (count_low[i] == 8'hFE) && (count_high[i] == 8'hFF);
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (link_reset) begin
+      count_step <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      count_low_full <= '0;
+      count_full <= '0;
+    end else begin
+      count_step <= {poisoned_accept, failure && !stage2_filler};
+      count_low <= low_next;
+      count_high <= high_next;
+      count_low_full <= low_full_next;
+      count_full <= full_next;
+    end
+  end
+
+  assign crc_errors = {count_high[0], count_low[0]};
+  assign poisoned = {count_high[1], count_low[1]};
 
   // --------------------------------------------------------------------------
   // To the transmitter
@@ -407,7 +488,7 @@ module link_rx
   logic       retry_pulse;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset) begin
       ack_valid <= 1'b0;
       retry_received <= 1'b0;
       tokens_valid <= 1'b0;
@@ -423,7 +504,10 @@ module link_rx
       retry_pulse <= retry_request;
     end
     rrp <= stage2_flit[TAIL_RRP_LSB +: 8];
-    rtc <= pret_seen ? pret_delta : stage2_flit[TAIL_RTC_LSB +: 7];
+    if (stage2_command == CMD_PRET)
+      rtc <= pret_delta;
+    else
+      rtc <= stage2_flit[TAIL_RTC_LSB +: 7];
   end
 
   assign rx_to_tx.ack_valid = ack_valid;
@@ -441,8 +525,8 @@ module link_rx
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst)
-      assert (!(fill_now && port_take))
+    if (!link_reset)
+      assert (!(fill_now && take))
         else $error("link %0d: filler and received flit in one cycle", LINK);
   end
 

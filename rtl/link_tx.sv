@@ -42,7 +42,6 @@ module link_tx
   localparam logic [7:0]  TRET_BATCH      = 8'd8;
   localparam logic [7:0]  RTC_LIMIT       = 8'd64;
   localparam logic [7:0]  STARVE_LIMIT    = 8'hFF;
-  localparam logic [8:0]  LONGEST         = 9'(MAX_FLITS);
 
   typedef enum logic [1:0] {
     SOURCE_NONE,
@@ -67,6 +66,19 @@ module link_tx
   endfunction
 
   // --------------------------------------------------------------------------
+  // Local resets
+  // --------------------------------------------------------------------------
+  // Each reset is registered here so that its tree starts at this unit. Every
+  // register below takes the local copies, one cycle after the domain.
+  logic link_reset;
+  logic core_reset;
+
+  always_ff @(posedge clk) begin
+    link_reset <= rst;
+    core_reset <= core_rst;
+  end
+
+  // --------------------------------------------------------------------------
   // Pass-through FIFO
   // --------------------------------------------------------------------------
   logic       pass_read_rst;
@@ -75,7 +87,7 @@ module link_tx
   flit_t      pass_head;
   logic [3:0] pass_next_lng;
 
-  assign pass_read_rst = rst || core_rst;
+  assign pass_read_rst = link_reset || core_reset;
 
   link_pass_fifo u_pass_fifo (
     .write_clk        (pass_clk),
@@ -112,7 +124,10 @@ module link_tx
   logic [7:0]  token_count;
   logic [3:0]  token_pending;
   logic [6:0]  token_returned;
-  logic [7:0]  token_available;
+  logic [15:0] pending_one;
+  logic [31:0] token_at_least;
+  logic [16:0] token_enough;
+  logic [17:0] room_enough;
   logic [7:0]  owed;
   logic [6:0]  freed;
   logic        discarded;
@@ -126,7 +141,10 @@ module link_tx
   logic        pointer_unsent;
   logic [4:0]  pret_timer;
   logic [7:0]  starve_timer;
+  logic        starve_full;
   logic [6:0]  pret_tokens;
+  logic [6:0]  pret_offer;
+  logic [6:0]  pret_amount;
 
   // Replay
   logic        replay_active;
@@ -167,13 +185,39 @@ module link_tx
   // --------------------------------------------------------------------------
   // Acknowledge and retry requests, one cycle after the receiver
   // --------------------------------------------------------------------------
+  // The RRP lies in the retry window when its distances from the acknowledge
+  // pointer and to the write pointer add up without a wrap. Each such sum
+  // that may stand in the next cycle is registered with the RRP, so the check
+  // only selects. The entry written last is counted off a cycle late.
+  function automatic logic fits_window(input logic [7:0] offset, input logic [7:0] gap, input logic extra);
+    return ({1'b0, offset} + {1'b0, ~gap} + {8'd0, extra}) <= 9'd255;
+  endfunction
+
   logic       ack_valid;
   logic       retry_received;
   logic [7:0] rrp;
+  logic [7:0] rrp_gap;
   logic [7:0] last_good;
+  logic       ack_taken;
+  logic       restart;
+  logic       entry_pending;
+  logic [7:0] gap_next;
+  logic [1:0] window_acked;
+  logic [1:0] window_held;
+  logic [1:0] window_start;
+  logic       window_from_rrp;
+  logic       window_from_start;
+  logic       rrp_in_window;
+
+  always_comb begin
+    if (link_reset || restart)
+      gap_next = rx_to_tx.rrp;
+    else
+      gap_next = rx_to_tx.rrp - write_pointer;
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset) begin
       ack_valid <= 1'b0;
       retry_received <= 1'b0;
       last_good <= POINTER_START;
@@ -183,22 +227,41 @@ module link_tx
       last_good <= rx_to_tx.last_good;
     end
     rrp <= rx_to_tx.rrp;
+    rrp_gap <= gap_next;
+
+    for (int extra = 0; extra < 2; extra++) begin
+      window_acked[extra] <= fits_window(rx_to_tx.rrp - rrp, rx_to_tx.rrp - write_pointer, 1'(extra));
+      window_held[extra] <= fits_window(rx_to_tx.rrp - ack_pointer, rx_to_tx.rrp - write_pointer, 1'(extra));
+      window_start[extra] <= fits_window(rx_to_tx.rrp - POINTER_START, rx_to_tx.rrp, 1'(extra));
+    end
+    window_from_start <= link_reset || restart;
+    window_from_rrp <= ack_taken;
+  end
+
+  always_comb begin
+    if (window_from_start)
+      rrp_in_window = window_start[entry_pending];
+    else if (window_from_rrp)
+      rrp_in_window = window_acked[entry_pending];
+    else
+      rrp_in_window = window_held[entry_pending];
   end
 
   // --------------------------------------------------------------------------
   // Retry window and returned tokens
   // --------------------------------------------------------------------------
-  logic [7:0] used;
-  logic       rrp_in_window;
   logic [6:0] rtc_send;
 
   always_comb begin
-    used = ~free;
-    rrp_in_window = (rrp - ack_pointer) <= used;
     rtc_send = (owed > RTC_LIMIT) ? RTC_LIMIT[6:0] : owed[6:0];
 
-    // Tokens taken by the last header are counted off one cycle late
-    token_available = token_count - {4'd0, token_pending};
+    // Tokens taken by the last header are counted off a cycle late. The
+    // thresholds of the count are registered with it, and the one-hot
+    // pending count picks the one that stands, so no subtraction comes first.
+    for (int count = 0; count <= 16; count++)
+      token_enough[count] = |(pending_one & token_at_least[count +: 16]);
+    for (int count = 0; count <= 17; count++)
+      room_enough[count] = entry_pending ? (free >= 8'(count + 1)) : (free >= 8'(count));
   end
 
   // --------------------------------------------------------------------------
@@ -213,6 +276,7 @@ module link_tx
   logic       sequenced_now;
   logic [3:0] length_now;
   logic       poison_now;
+  logic       control_now;
   logic       init_transfer;
   logic       clear_transfer;
   logic       pret_transfer;
@@ -261,11 +325,13 @@ module link_tx
     header_now = transfer && expecting_header;
     length_now = (source == SOURCE_CONTROL) ? 4'd1 : packet_length(source_flit);
     last_now = transfer && (expecting_header ? (length_now == 4'd1) : (remaining == 4'd1));
-    sequenced_now = transfer && (data_source || ((source == SOURCE_CONTROL) && (control_kind == CONTROL_TRET)));
-    init_transfer = transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_INIT);
-    pret_transfer = transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_PRET);
-    clear_transfer = transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_CLEAR_ERROR);
-    token_pret = pret_transfer && (starve_timer == STARVE_LIMIT);
+    // A link control packet is one flit that leaves as soon as granted
+    control_now = (source == SOURCE_CONTROL) && expecting_header;
+    sequenced_now = (transfer && data_source) || (control_now && (control_kind == CONTROL_TRET));
+    init_transfer = control_now && (control_kind == CONTROL_INIT);
+    pret_transfer = control_now && (control_kind == CONTROL_PRET);
+    clear_transfer = control_now && (control_kind == CONTROL_CLEAR_ERROR);
+    token_pret = pret_transfer && starve_full;
     poison_now = last_now && data_source && (filling || (source_flit[TAIL_CRC_LSB +: 32] == CRC_POISON_MARK));
     pass_take = transfer && (source == SOURCE_PASS) && !filling;
 
@@ -286,7 +352,7 @@ module link_tx
     else if (init_transfer)
       tail_fields[TAIL_RTC_LSB - 64 +: 7] = buf_free_entries;
     else if (pret_transfer)
-      tail_fields[TAIL_RTC_LSB - 64 +: 7] = pret_tokens + (token_pret ? rtc_send : 7'd0);
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = token_pret ? pret_offer : pret_tokens;
     tail_fields[TAIL_FRP_LSB - 64 +: 8] = sequenced_now ? write_pointer : 8'd0;
     tail_fields[TAIL_RRP_LSB - 64 +: 8] = last_good;
 
@@ -341,8 +407,8 @@ module link_tx
     peek_data = !is_control(hdr_cmd(ram_read_data));
 
     at_header = replay_active && (unread == 4'd0) && (replay_address != replay_end);
-    header_fast = peek_valid && ({1'b0, token_available} >= LONGEST);
-    header_fits = header_known && (!header_data || (token_available >= {4'd0, header_length}));
+    header_fast = peek_valid && token_enough[MAX_FLITS];
+    header_fits = header_known && (!header_data || token_enough[{1'b0, header_length}]);
     header_go = at_header && !hold && !write_pending && (header_fast || header_fits);
     peek = at_header && !peek_valid && !header_known && !write_pending;
     body = replay_active && (unread != 4'd0) && !write_pending;
@@ -351,7 +417,7 @@ module link_tx
 
     replay_take = read_valid;
     replay_boundary = replay_active && (unread == 4'd0);
-    replay_starved = at_header && header_known && header_data && (token_available < {4'd0, header_length});
+    replay_starved = at_header && header_known && header_data && !token_enough[{1'b0, header_length}];
   end
 
   // --------------------------------------------------------------------------
@@ -362,11 +428,12 @@ module link_tx
   logic       want_clear;
   logic       want_pret;
   logic       pret_pending;
+  logic       pret_sending;
   logic       replay_busy;
   logic       boundary;
   logic       grant_allowed;
-  logic [8:0] token_deduct;
-  logic [8:0] entry_deduct;
+  logic       token_deduct;
+  logic       entry_deduct;
   logic [15:0] fits;
   logic [3:0] response_length;
   logic       response_exact;
@@ -382,12 +449,17 @@ module link_tx
   logic       grant;
 
   always_comb begin
+    // An INIT carries the free request buffer entries, unknown while the core
+    // side is in reset, so it waits for the reset's end. No INIT of the wait
+    // is granted as the partner's INIT ends the wait, because it would then
+    // leave as if it were an answer.
     pret_pending = initialized && pointer_unsent;
-    want_init = init_answer || (!initialized && init_due);
+    want_init = (init_answer || (!initialized && init_due && !rx_to_tx.init_received)) && !core_reset;
     want_start = initialized && start_retry_pending && rx_to_tx.error_abort;
     want_clear = initialized && retry_pending;
-    want_pret = (pret_pending && (pret_timer == PRET_DELAY))
-                || (initialized && (starve_timer == STARVE_LIMIT) && (owed != 8'd0));
+    pret_sending = (source == SOURCE_CONTROL) && (control_kind == CONTROL_PRET) && expecting_header;
+    want_pret = !pret_sending && ((pret_pending && (pret_timer == PRET_DELAY))
+                                  || (initialized && starve_full && (owed != 8'd0)));
     control_wanted = want_init || want_start || want_clear || want_pret;
 
     // The replay starts as its IRTRY leaves, and owns the link from then on.
@@ -398,22 +470,20 @@ module link_tx
 
     // A header that leaves now at a boundary is a one-flit packet whose
     // token and retry entry are not yet taken from the counts
-    token_deduct = {8'd0, header_now && data_source};
-    entry_deduct = {8'd0, sequenced_now};
+    token_deduct = header_now && data_source;
+    entry_deduct = sequenced_now;
 
     // Room for each packet length, so that a header's LNG only selects
     for (int length = 0; length < 16; length++)
-      fits[length] = ({1'b0, token_available} >= 9'(length) + token_deduct)
-                     && ({1'b0, free} >= 9'(length) + 9'd1 + entry_deduct);
+      fits[length] = (token_deduct ? token_enough[length + 1] : token_enough[length])
+                     && (entry_deduct ? room_enough[length + 2] : room_enough[length + 1]);
 
     // A response that follows one from the same source is granted before its
     // header shows, with room for the longest packet
     response_length = packet_length(rel_flit);
     response_exact = rel_valid && !((source == SOURCE_RESPONSE) && transfer) && fits[response_length];
-    response_speculative = (source == SOURCE_RESPONSE) && last_now && !filling
-                           && ({1'b0, token_available} >= LONGEST + token_deduct)
-                           && ({1'b0, free} >= LONGEST + 9'd1 + entry_deduct);
-    response_ok = initialized && !replay_busy && !core_rst && (response_exact || response_speculative);
+    response_speculative = (source == SOURCE_RESPONSE) && last_now && !filling && fits[MAX_FLITS];
+    response_ok = initialized && !replay_busy && !core_reset && (response_exact || response_speculative);
 
     pass_moving = pass_take;
     pass_after = pass_count - {3'd0, pass_moving};
@@ -425,7 +495,7 @@ module link_tx
 
     tret_ok = initialized && !replay_busy && (owed != 8'd0)
               && ((owed >= TRET_BATCH) || (owed_age == TRET_DELAY))
-              && ({1'b0, free} >= 9'd1 + entry_deduct)
+              && (entry_deduct ? room_enough[2] : room_enough[1])
               && !(transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_TRET));
 
     // The kind of link control packet does not wait on the data sources
@@ -461,12 +531,10 @@ module link_tx
   logic       answer_grant;
   logic       start_grant;
   logic       clear_grant;
-  logic       pret_grant;
   logic       retry_good;
   logic       retry_bad;
   logic       init_in_wait;
   logic       init_in_run;
-  logic       restart;
   logic [6:0] restart_tokens;
 
   always_comb begin
@@ -474,7 +542,6 @@ module link_tx
     answer_grant = init_grant && init_answer;
     start_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_START_RETRY);
     clear_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_CLEAR_ERROR);
-    pret_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_PRET);
     retry_good = retry_received && initialized && rrp_in_window;
     retry_bad = retry_received && initialized && !rrp_in_window;
     init_in_wait = rx_to_tx.init_received && !initialized;
@@ -489,26 +556,66 @@ module link_tx
   // --------------------------------------------------------------------------
   // Token arithmetic
   // --------------------------------------------------------------------------
-  logic [9:0] token_sum;
-  logic [9:0] owed_sum;
-  logic [3:0] send_deduct;
-  logic [3:0] replay_deduct;
+  function automatic logic [7:0] saturate(input logic [9:0] sum);
+    if (sum[9])
+      return '0;
+    if (sum[8])
+      return 8'hFF;
+    return sum[7:0];
+  endfunction
+
+  logic [9:0]  token_sum;
+  logic [8:0]  token_gross;
+  logic [46:0] gross_at_least;
+  logic [31:0] at_least_next;
+  logic [7:0]  token_count_next;
+  logic [3:0]  pending_next;
+  logic [9:0]  owed_plus;
+  logic [9:0]  owed_less;
+  logic [7:0]  owed_kept;
+  logic [7:0]  owed_returned;
+  logic        owed_sent;
+  logic [3:0]  send_deduct;
+  logic [3:0]  replay_deduct;
 
   always_comb begin
     send_deduct = (header_now && data_source) ? length_now : 4'd0;
     replay_deduct = (replay_take && read_header && header_data) ? header_length : 4'd0;
     token_sum = {2'd0, token_count} + {3'd0, token_returned} - {6'd0, token_pending};
-    owed_sum = {2'd0, owed}
-               + {3'd0, freed}
-               + {9'd0, discarded}
-               - (((sequenced_now && last_now) || token_pret) ? {3'd0, rtc_send} : 10'd0);
+    if (restart) begin
+      token_count_next = {1'b0, restart_tokens};
+      pending_next = '0;
+    end else begin
+      token_count_next = retry_bad ? 8'd0 : saturate(token_sum);
+      pending_next = send_deduct | replay_deduct;
+    end
+
+    // Thresholds of the next count, less the pending tokens
+    token_gross = {1'b0, token_count} + {2'd0, token_returned};
+    for (int value = 0; value < 47; value++)
+      gross_at_least[value] = token_gross >= 9'(value);
+    for (int count = 0; count < 32; count++) begin
+      if (restart)
+        at_least_next[count] = {1'b0, restart_tokens} >= 8'(count);
+      else if (retry_bad)
+        at_least_next[count] = (count == 0);
+      else
+        at_least_next[count] = (count == 0) || |(pending_one & gross_at_least[count +: 16]);
+    end
+
+    // Both sums of owed tokens are formed before the transfer picks one
+    owed_plus = {2'd0, owed} + {3'd0, freed} + {9'd0, discarded};
+    owed_less = owed_plus - {3'd0, (token_pret ? pret_amount : rtc_send)};
+    owed_kept = saturate(owed_plus);
+    owed_returned = saturate(owed_less);
+    owed_sent = (sequenced_now && last_now) || token_pret;
   end
 
   // --------------------------------------------------------------------------
   // Link state registers
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset) begin
       initialized <= 1'b0;
       init_due <= 1'b1;
       init_timer <= '0;
@@ -540,14 +647,16 @@ module link_tx
     end
   end
 
-  // Free retry entries are kept in a register, from the pointers' next
-  // values. Both differences are formed before the window check picks one.
-  logic       ack_taken;
-  logic [7:0] free_base;
+  // Free retry entries are kept in a register, from the acknowledge
+  // pointer's next value and the write pointer as it stands
+  logic [7:0] free_next;
 
   always_comb begin
     ack_taken = ack_valid && initialized && rrp_in_window;
-    free_base = ack_taken ? (rrp - write_pointer) : (ack_pointer - write_pointer);
+    if (ack_taken)
+      free_next = rrp_gap - {7'd0, entry_pending};
+    else
+      free_next = free - {7'd0, entry_pending};
     if (restart) begin
       write_next = '0;
       ack_next = POINTER_START;
@@ -558,43 +667,39 @@ module link_tx
   end
 
   always_ff @(posedge clk) begin
-    if (rst || restart) begin
+    if (link_reset || restart) begin
       write_pointer <= '0;
       ack_pointer <= POINTER_START;
       free <= 8'hFF;
+      entry_pending <= 1'b0;
     end else begin
       write_pointer <= write_next;
       ack_pointer <= ack_next;
-      free <= free_base - {7'd0, sequenced_now};
+      free <= free_next;
+      entry_pending <= sequenced_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset) begin
       token_count <= '0;
       token_pending <= '0;
+      token_at_least <= 32'd1;
+      pending_one <= 16'd1;
       token_returned <= '0;
       owed <= '0;
       freed <= '0;
       discarded <= 1'b0;
       owed_age <= '0;
     end else begin
-      if (restart) begin
-        token_count <= {1'b0, restart_tokens};
-        token_pending <= '0;
+      token_count <= token_count_next;
+      token_pending <= pending_next;
+      token_at_least <= at_least_next;
+      pending_one <= 16'd1 << pending_next;
+      if (restart)
         token_returned <= '0;
-      end else begin
-        if (retry_bad)
-          token_count <= '0;
-        else if (token_sum[9])
-          token_count <= '0;
-        else if (token_sum[8])
-          token_count <= 8'hFF;
-        else
-          token_count <= token_sum[7:0];
-        token_pending <= send_deduct | replay_deduct;
+      else
         token_returned <= (rx_to_tx.tokens_valid && initialized) ? rx_to_tx.rtc : 7'd0;
-      end
 
       // The RTC of an INIT stands for every token owed until then
       if (init_transfer) begin
@@ -607,12 +712,8 @@ module link_tx
 
       if (init_transfer)
         owed <= '0;
-      else if (owed_sum[9])
-        owed <= '0;
-      else if (owed_sum[8])
-        owed <= 8'hFF;
       else
-        owed <= owed_sum[7:0];
+        owed <= owed_sent ? owed_returned : owed_kept;
 
       if ((owed == 8'd0) || (sequenced_now && last_now) || token_pret)
         owed_age <= '0;
@@ -622,7 +723,7 @@ module link_tx
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset) begin
       start_retry_pending <= 1'b0;
       retry_pending <= 1'b0;
       retry_pointer <= '0;
@@ -630,6 +731,7 @@ module link_tx
       pointer_unsent <= 1'b0;
       pret_timer <= '0;
       starve_timer <= '0;
+      starve_full <= 1'b0;
       pret_tokens <= '0;
     end else begin
       if (restart || !initialized)
@@ -655,8 +757,9 @@ module link_tx
         rrp_sent <= last_good;
       pointer_unsent <= (last_good != rrp_sent) && !last_now && !(replay_take && read_tail);
 
-      // Any tail that leaves carries every move of the pointer until then
-      if (!pret_pending || pret_grant || last_now)
+      // Any tail that leaves carries every move of the pointer until then,
+      // and the timer restarts as it enters the tail stage
+      if (!pret_pending || (stage_valid && stage_tail))
         pret_timer <= '0;
       else if (pret_timer != PRET_DELAY)
         pret_timer <= pret_timer + 5'd1;
@@ -667,21 +770,30 @@ module link_tx
       // PRET loses nothing.
       if (!replay_starved || token_pret)
         starve_timer <= '0;
-      else if (starve_timer != STARVE_LIMIT)
+      else if (!starve_full)
         starve_timer <= starve_timer + 8'd1;
+      starve_full <= replay_starved && !token_pret && !restart && (starve_timer >= STARVE_LIMIT - 8'd1);
 
       if (restart)
         pret_tokens <= '0;
       else if (token_pret)
-        pret_tokens <= pret_tokens + rtc_send;
+        pret_tokens <= pret_offer;
     end
+  end
+
+  // A PRET's total and returned tokens are formed a cycle ahead. That is
+  // safe because a starved replay sends no sequenced tail in between, and
+  // two PRETs never leave back to back.
+  always_ff @(posedge clk) begin
+    pret_offer <= pret_tokens + rtc_send;
+    pret_amount <= rtc_send;
   end
 
   // --------------------------------------------------------------------------
   // Replay registers
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst || restart || (replay_boundary && !initialized)) begin
+    if (link_reset || restart || (replay_boundary && !initialized)) begin
       replay_active <= 1'b0;
       read_valid <= 1'b0;
       read_header <= 1'b0;
@@ -737,7 +849,7 @@ module link_tx
   // Transfer registers
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (link_reset) begin
       source <= SOURCE_NONE;
       control_kind <= CONTROL_PRET;
       expecting_header <= 1'b0;
@@ -750,7 +862,7 @@ module link_tx
         expecting_header <= 1'b0;
 
       // A source that resets in mid-packet leaves the rest to filler flits
-      filling <= data_source && (remaining_next != 4'd0) && (filling || core_rst);
+      filling <= data_source && (remaining_next != 4'd0) && (filling || core_reset);
 
       if (grant_allowed) begin
         source <= grant_source;
@@ -768,7 +880,7 @@ module link_tx
   // Tail stage
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst)
+    if (link_reset)
       stage_valid <= 1'b0;
     else
       stage_valid <= transfer || replay_take;
@@ -815,22 +927,37 @@ module link_tx
     end
   end
 
+  // The count of flits sent is kept in halves. The upper half steps on a
+  // flag set as the lower one reaches all ones, so no carry runs through
+  // all 32 bits in one cycle.
+  logic [15:0] sent_low;
+  logic [15:0] sent_high;
+  logic        sent_low_full;
+
   always_ff @(posedge clk) begin
     if (stage_valid && !stage_raw)
       crc <= crc_next;
     tx_flit <= output_flit;
     output_address <= stage_address;
-    if (rst) begin
+    if (link_reset) begin
       tx_valid <= 1'b0;
       output_write <= 1'b0;
-      flits_sent <= '0;
+      sent_low <= '0;
+      sent_high <= '0;
+      sent_low_full <= 1'b0;
     end else begin
       tx_valid <= stage_valid;
       output_write <= stage_valid && stage_write;
-      if (tx_valid)
-        flits_sent <= flits_sent + 32'd1;
+      if (tx_valid) begin
+        sent_low <= sent_low + 16'd1;
+        sent_low_full <= (sent_low == 16'hFFFE);
+        if (sent_low_full)
+          sent_high <= sent_high + 16'd1;
+      end
     end
   end
+
+  assign flits_sent = {sent_high, sent_low};
 
   // --------------------------------------------------------------------------
   // Retry buffer
@@ -856,7 +983,7 @@ module link_tx
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!link_reset) begin
       assert (!(transfer && replay_take))
         else $error("link %0d: replay flit and new flit in one cycle", LINK);
       assert (!(transfer && (source == SOURCE_RESPONSE) && !filling && (rel_last != last_now)))

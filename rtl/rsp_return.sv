@@ -50,6 +50,22 @@ module rsp_return
   // ==========================================================================
   // Resets
   // ==========================================================================
+  // Each domain takes its resets through a flop of its own, so that the
+  // reset tree of the unit starts here, and the reset is applied as the last
+  // gate before the registers rather than inside their arithmetic.
+  logic wr_reset;        // cclk reset
+  logic wr_any_reset;    // cclk or lclk reset, as seen on cclk
+  logic rd_any_reset;    // lclk or cclk reset, as seen on lclk
+
+  always_ff @(posedge wr_clk) begin
+    wr_reset     <= wr_rst;
+    wr_any_reset <= wr_rst || wr_link_rst;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_any_reset <= rd_rst || rd_core_rst;
+  end
+
   logic core_flag;
   logic core_closed;
   logic core_clear;
@@ -60,7 +76,7 @@ module rsp_return
 
   req_side_reset u_core_reset (
     .clk       (wr_clk),
-    .reset     (wr_rst || wr_link_rst),
+    .reset     (wr_any_reset),
     .hold      (draining),
     .peer_flag (link_flag),
     .flag      (core_flag),
@@ -70,7 +86,7 @@ module rsp_return
 
   req_side_reset u_link_reset (
     .clk       (rd_clk),
-    .reset     (rd_rst || rd_core_rst),
+    .reset     (rd_any_reset),
     .hold      (1'b0),
     .peer_flag (core_flag),
     .flag      (link_flag),
@@ -101,11 +117,14 @@ module rsp_return
   // ==========================================================================
   // Reservation
   // ==========================================================================
+  // Room for the next cycle is registered, with and without this cycle's
+  // reservation, so that the handshake only compares and selects. The free
+  // space is kept as the release count plus the registered complement of
+  // the allocation count, with the request's length taken off beforehand.
   logic [INDEX_BITS-1:0] alloc_slot;
   logic [7:0]            alloc_addr;
-  logic [7:0]            alloc_addr_next;
+  logic [7:0]            alloc_room;      // ROB_DEPTH - alloc_addr
   logic [7:0]            reserved_count;
-  logic [7:0]            reserved_count_next;
   logic                  tag_room;
   logic [7:0]            space_free;
   logic                  reserve;
@@ -114,45 +133,46 @@ module rsp_return
   logic [3:0]          table_lng  [TAGS];
   logic [TAG_BITS-1:0] table_tag  [TAGS];
 
-  assign rsv_ready = !core_closed && tag_room && space_free >= {4'd0, rsv_lng};
+  assign rsv_ready = !core_closed && tag_room && (space_free >= {4'd0, rsv_lng});
   assign rsv_slot  = SLOT_BITS'(alloc_slot);
   assign reserve   = rsv_valid && rsv_ready;
 
-  always_comb begin
-    alloc_addr_next     = alloc_addr + (reserve ? {4'd0, rsv_lng} : 8'd0);
-    reserved_count_next = reserved_count + 8'(reserve);
-    if (core_clear) begin
-      alloc_addr_next     = '0;
-      reserved_count_next = '0;
-    end
-  end
-
-  // Room for the next cycle, with and without this cycle's reservation, so
-  // that the handshake only selects
   logic [7:0] in_use_now;
+  logic [7:0] room_after;
   logic [7:0] free_now;
+  logic [7:0] free_after;
 
-  assign in_use_now = reserved_count - released_seen;
-  assign free_now   = ROB_DEPTH - (alloc_addr - release_seen);
-
-  always_ff @(posedge wr_clk) begin
-    if (core_clear) begin
-      alloc_slot <= '0;
-      tag_room   <= 1'b1;
-      space_free <= ROB_DEPTH;
-    end else begin
-      if (reserve)
-        alloc_slot <= next_slot(alloc_slot);
-      tag_room   <= reserve ? in_use_now < TAG_LIMIT - 8'd1 : in_use_now < TAG_LIMIT;
-      space_free <= reserve ? free_now - {4'd0, rsv_lng} : free_now;
-    end
-    alloc_addr     <= alloc_addr_next;
-    reserved_count <= reserved_count_next;
-    tags_in_use    <= core_closed ? 8'd0 : in_use_now;
+  always_comb begin
+    in_use_now = reserved_count - released_seen;
+    room_after = alloc_room - {4'd0, rsv_lng};
+    free_now   = release_seen + alloc_room;
+    free_after = release_seen + room_after;
   end
 
   always_ff @(posedge wr_clk) begin
     if (reserve) begin
+      alloc_slot     <= next_slot(alloc_slot);
+      alloc_addr     <= alloc_addr + {4'd0, rsv_lng};
+      alloc_room     <= room_after;
+      reserved_count <= reserved_count + 8'd1;
+    end
+    tag_room   <= reserve ? (in_use_now < TAG_LIMIT - 8'd1) : (in_use_now < TAG_LIMIT);
+    space_free <= reserve ? free_after : free_now;
+    tags_in_use <= core_closed ? 8'd0 : in_use_now;
+    if (core_clear) begin
+      alloc_slot     <= '0;
+      alloc_addr     <= '0;
+      alloc_room     <= ROB_DEPTH;
+      reserved_count <= '0;
+      tag_room       <= 1'b1;
+      space_free     <= ROB_DEPTH;
+    end
+  end
+
+  // The slot at the allocation pointer is free whenever tags are left, so
+  // it is written on any request then, reserved or not
+  always_ff @(posedge wr_clk) begin
+    if (rsv_valid && tag_room) begin
       table_base[alloc_slot] <= alloc_addr[6:0];
       table_lng[alloc_slot]  <= rsv_lng;
       table_tag[alloc_slot]  <= rsv_tag;
@@ -163,74 +183,64 @@ module rsp_return
   // Outstanding responses
   // ==========================================================================
   logic [7:0] outstanding;
-  logic [7:0] outstanding_next;
   logic       arrive;
 
-  assign arrive = in_valid && in_last && outstanding != 8'd0;
-
-  always_comb begin
-    outstanding_next = outstanding;
-    if (reserve && !arrive)
-      outstanding_next = outstanding + 8'd1;
-    else if (arrive && !reserve)
-      outstanding_next = outstanding - 8'd1;
-  end
+  assign arrive = in_valid && in_last && (outstanding != 8'd0);
 
   // After a link reset the circle stays closed until every response owed
-  // by the quadrants has arrived, so no slot is reused while one is due
+  // by the quadrants has arrived, so no slot is reused while one is due.
+  // No reservation is taken while the circle is closed.
   always_ff @(posedge wr_clk) begin
-    if (wr_rst) begin
+    if (reserve && !arrive) begin
+      outstanding <= outstanding + 8'd1;
+    end else if (arrive && !reserve) begin
+      outstanding <= outstanding - 8'd1;
+    end
+    draining <= core_closed && !((outstanding == 8'd0) || ((outstanding == 8'd1) && arrive));
+    if (wr_reset) begin
       outstanding <= '0;
       draining    <= 1'b0;
-    end else begin
-      outstanding <= outstanding_next;
-      draining    <= core_closed && outstanding_next != 8'd0;
     end
   end
 
   // ==========================================================================
   // Response input and tag lookup
   // ==========================================================================
+  // The crossbar delivers one packet at a time. The table is read with the
+  // slot of each header straight from the crossbar's output register and
+  // held for the rest of the packet, so the lookup and the reorder buffer
+  // write are the two cclk stages.
   logic                  in_packet;
-  logic [INDEX_BITS-1:0] in_slot;
-  logic [3:0]            in_index;
   logic                  in_head;
   logic [SLOT_BITS-1:0]  flit_slot;
-  logic [INDEX_BITS-1:0] packet_slot;
-  logic                  slot_valid;
-  logic                  in_slot_valid;
-  logic [3:0]            packet_index;
+  logic                  flit_slot_valid;
+  logic [3:0]            in_index;
 
-  assign in_head      = !in_packet;
-  assign flit_slot    = in_flit[HDR_TAG_LSB +: SLOT_BITS];
-  assign packet_slot  = in_head ? flit_slot[INDEX_BITS-1:0] : in_slot;
-  assign slot_valid   = in_head ? flit_slot <= SLOT_BITS'(TAGS - 1) : in_slot_valid;
-  assign packet_index = in_head ? 4'd0 : in_index;
+  assign in_head         = !in_packet;
+  assign flit_slot       = in_flit[HDR_TAG_LSB +: SLOT_BITS];
+  assign flit_slot_valid = flit_slot <= SLOT_BITS'(TAGS - 1);
 
   always_ff @(posedge wr_clk) begin
-    if (wr_rst) begin
+    if (in_valid) begin
+      in_packet <= !in_last;
+      in_index  <= in_head ? 4'd1 : (in_index == 4'hF ? in_index : in_index + 4'd1);
+    end
+    if (wr_reset) begin
       in_packet <= 1'b0;
-    end else if (in_valid) begin
-      in_packet     <= !in_last;
-      in_slot       <= packet_slot;
-      in_slot_valid <= slot_valid;
-      in_index      <= packet_index == 4'hF ? packet_index : packet_index + 4'd1;
     end
   end
 
   // The crossbar delivers only responses whose tag names this link
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst && in_valid && in_head)
+    if (!wr_reset && in_valid && in_head)
       assert (in_flit[HDR_TAG_LSB + SLOT_BITS +: 2] == LINK_ID);
   end
 
-  // Tag lookup
-  // The slot is taken straight from the crossbar's output register, so the
-  // lookup and the reorder buffer write are the two cclk stages
   logic                  place_valid;
   flit_t                 place_flit;
   logic                  place_last;
   logic                  place_head;
+  logic                  place_slot_valid;
   logic [INDEX_BITS-1:0] place_slot;
   logic [3:0]            place_index;
   logic [6:0]            place_base;
@@ -238,16 +248,19 @@ module rsp_return
   logic [TAG_BITS-1:0]   place_tag;
 
   always_ff @(posedge wr_clk) begin
-    place_valid <= in_valid && !core_closed && slot_valid;
+    place_valid <= in_valid && (in_head ? flit_slot_valid : place_slot_valid) && !core_closed;
     if (in_valid) begin
       place_flit  <= in_flit;
       place_last  <= in_last;
       place_head  <= in_head;
-      place_slot  <= packet_slot;
-      place_index <= packet_index;
-      place_base  <= table_base[packet_slot];
-      place_lng   <= table_lng[packet_slot];
-      place_tag   <= table_tag[packet_slot];
+      place_index <= in_head ? 4'd0 : in_index;
+    end
+    if (in_valid && in_head) begin
+      place_slot_valid <= flit_slot_valid;
+      place_slot       <= flit_slot[INDEX_BITS-1:0];
+      place_base       <= table_base[flit_slot[INDEX_BITS-1:0]];
+      place_lng        <= table_lng[flit_slot[INDEX_BITS-1:0]];
+      place_tag        <= table_tag[flit_slot[INDEX_BITS-1:0]];
     end
   end
 
@@ -260,7 +273,7 @@ module rsp_return
   flit_t      rob_wr_data;
 
   always_comb begin
-    rob_wr_en   = place_valid && place_index < place_lng;
+    rob_wr_en   = place_valid && (place_index < place_lng);
     rob_wr_addr = place_base + {3'd0, place_index};
     rob_wr_data = place_flit;
     if (place_head) begin
@@ -272,47 +285,103 @@ module rsp_return
   // ==========================================================================
   // Completion
   // ==========================================================================
+  // Slots complete in their circle's order, one flit a cycle. A slot whose
+  // whole response is written is marked done. The slot being written
+  // completes as its flits are written, so a packet that the others wait for
+  // is released as it arrives. The completion pointer counts flits and
+  // crosses to lclk in Gray code.
   logic [TAGS-1:0]       done;
-  logic [INDEX_BITS-1:0] complete_slot;
-  logic [7:0]            complete_addr;
-  logic [7:0]            complete_addr_next;
-  logic [3:0]            complete_remaining;
+  logic [TAGS-1:0]       complete_onehot;      // slot being completed
+  logic                  complete_inside;      // part of its flits completed
+  logic [3:0]            complete_index;       // next flit of the slot
+  logic [3:0]            complete_lng;         // its reserved length
   logic [7:0]            complete_gray;
-  logic                  complete_start;
-  logic                  complete_step;
+  logic [7:0]            complete_gray_step;   // the Gray count one further
+  logic [7:0]            complete_count_step;  // the binary count one further
 
-  assign complete_start = !core_closed && complete_remaining == 4'd0 && done[complete_slot];
-  assign complete_step  = !core_closed && (complete_remaining != 4'd0 || complete_start);
+  // Flits of the packet being written, by slot
+  logic [TAGS-1:0]       writing_onehot;
+  logic [3:0]            written;
+
+  always_ff @(posedge wr_clk) begin
+    if (place_valid) begin
+      writing_onehot <= '0;
+      writing_onehot[place_slot] <= 1'b1;
+      written        <= (place_index < place_lng) ? place_index + 4'd1 : place_lng;
+    end
+    if (place_valid && place_last) begin
+      writing_onehot <= '0;
+    end
+    if (wr_reset || core_clear) begin
+      writing_onehot <= '0;
+    end
+  end
+
+  logic       head_done;
+  logic       head_writing;
+  logic       complete_step;
+  logic       complete_finish;
+  logic [3:0] head_lng;
 
   always_comb begin
-    complete_addr_next = complete_addr + 8'(complete_step);
-    if (core_clear)
-      complete_addr_next = '0;
+    head_done    = (done & complete_onehot) != '0;
+    head_writing = (writing_onehot & complete_onehot) != '0;
+    head_lng     = '0;
+    for (int slot = 0; slot < TAGS; slot++) begin
+      head_lng = head_lng | (complete_onehot[slot] ? table_lng[slot] : 4'd0);
+    end
+    complete_step   = !core_closed
+                   && (head_done || (head_writing && (written > complete_index)));
+    complete_finish = complete_step
+                   && (complete_inside ? (complete_index + 4'd1 >= complete_lng)
+                                       : (head_lng <= 4'd1));
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_rst || core_clear) begin
+    if (complete_finish) begin
+      done <= done & ~complete_onehot;
+    end
+    if (place_valid && place_last) begin
+      done[place_slot] <= 1'b1;
+    end
+    if (wr_reset || core_clear) begin
       done <= '0;
-    end else begin
-      if (complete_start)
-        done[complete_slot] <= 1'b0;
-      if (place_valid && place_last)
-        done[place_slot] <= 1'b1;
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    if (core_clear) begin
-      complete_slot      <= '0;
-      complete_remaining <= '0;
-    end else if (complete_start) begin
-      complete_slot      <= next_slot(complete_slot);
-      complete_remaining <= table_lng[complete_slot] - 4'd1;
+    if (complete_finish) begin
+      complete_onehot <= {complete_onehot[TAGS-2:0], complete_onehot[TAGS-1]};
+      complete_inside <= 1'b0;
+      complete_index  <= '0;
     end else if (complete_step) begin
-      complete_remaining <= complete_remaining - 4'd1;
+      complete_inside <= 1'b1;
+      complete_index  <= complete_index + 4'd1;
     end
-    complete_addr <= complete_addr_next;
-    complete_gray <= gray(complete_addr_next);
+    if (complete_step && !complete_inside) begin
+      complete_lng <= head_lng;
+    end
+    if (complete_step) begin
+      complete_gray      <= complete_gray_step;
+      complete_gray_step <= gray(complete_count_step + 8'd1);
+    end
+    if (core_clear) begin
+      complete_onehot    <= TAGS'(1);
+      complete_inside    <= 1'b0;
+      complete_index     <= '0;
+      complete_gray      <= '0;
+      complete_gray_step <= gray(8'd1);
+    end
+  end
+
+  // The binary count of the next step, for the next Gray value
+  always_ff @(posedge wr_clk) begin
+    if (complete_step) begin
+      complete_count_step <= complete_count_step + 8'd1;
+    end
+    if (core_clear) begin
+      complete_count_step <= 8'd1;
+    end
   end
 
   // ==========================================================================
@@ -336,77 +405,84 @@ module rsp_return
   // ==========================================================================
   // Release
   // ==========================================================================
-  logic [7:0] complete_count;
-  logic [7:0] complete_seen;
+  // Flits are read up to the completion pointer, compared in Gray code, into
+  // the memory's output register and then the output register. The space of
+  // a flit returns to cclk once it is read, and its tag once the packet's
+  // last flit enters the output register.
+  logic [7:0] complete_synced;
   logic [7:0] read_ptr;
+  logic [7:0] read_gray;
   logic [7:0] release_addr;
-  logic [7:0] release_addr_next;
   logic [7:0] released_tags;
-  logic [7:0] released_tags_next;
   logic       stage_valid;
   logic       out_full;
   logic [3:0] remaining;
   logic [3:0] lng;
+  logic       stage_last;
   logic       out_free;
   logic       stage_move;
   logic       transfer;
 
-  req_gray_sync #(.WIDTH(8)) u_complete_sync (
-    .clk   (rd_clk),
-    .gray  (complete_gray),
-    .count (complete_count)
+  cell_sync #(.WIDTH(8)) u_complete_sync (
+    .clk (rd_clk),
+    .d   (complete_gray),
+    .q   (complete_synced)
   );
 
-  assign lng        = hdr_lng(rob_rd_data) == 4'd0 ? 4'd1 : hdr_lng(rob_rd_data);
-  assign out_valid  = out_full && !link_closed;
-  assign transfer   = out_valid && out_ready;
-  assign out_free   = !out_full || transfer;
-  assign stage_move = !link_closed && stage_valid && out_free;
-  assign rob_rd_en  = !link_closed && read_ptr != complete_seen && (!stage_valid || out_free);
+  assign lng         = hdr_lng(rob_rd_data) == 4'd0 ? 4'd1 : hdr_lng(rob_rd_data);
+  assign stage_last  = (remaining == 4'd0) ? (lng == 4'd1) : (remaining == 4'd1);
+  assign out_valid   = out_full && !link_closed;
+  assign transfer    = out_valid && out_ready;
+  assign out_free    = !out_full || out_ready;
+  assign stage_move  = stage_valid && out_free;
+  assign rob_rd_en   = !link_closed && (read_gray != complete_synced) && (!stage_valid || out_free);
   assign rob_rd_addr = read_ptr[6:0];
 
-  always_comb begin
-    release_addr_next  = release_addr + 8'(transfer);
-    released_tags_next = released_tags + 8'(transfer && out_last);
-    if (link_clear) begin
-      release_addr_next  = '0;
-      released_tags_next = '0;
-    end
-  end
-
   always_ff @(posedge rd_clk) begin
-    complete_seen <= complete_count;
-    if (link_clear)
-      read_ptr <= '0;
-    else if (rob_rd_en)
-      read_ptr <= read_ptr + 8'd1;
-    release_addr  <= release_addr_next;
-    released_tags <= released_tags_next;
-    release_gray  <= gray(release_addr_next);
-    released_gray <= gray(released_tags_next);
+    if (rob_rd_en) begin
+      read_ptr      <= read_ptr + 8'd1;
+      read_gray     <= gray(read_ptr + 8'd1);
+      release_addr  <= release_addr + 8'd1;
+      release_gray  <= gray(release_addr + 8'd1);
+    end
+    if (stage_move && stage_last && !link_closed) begin
+      released_tags <= released_tags + 8'd1;
+      released_gray <= gray(released_tags + 8'd1);
+    end
+    if (link_clear) begin
+      read_ptr      <= '0;
+      read_gray     <= '0;
+      release_addr  <= '0;
+      release_gray  <= '0;
+      released_tags <= '0;
+      released_gray <= '0;
+    end
   end
 
   // Read stage and output register
   always_ff @(posedge rd_clk) begin
+    if (rob_rd_en) begin
+      stage_valid <= 1'b1;
+    end else if (stage_move) begin
+      stage_valid <= 1'b0;
+    end
+    if (stage_move) begin
+      out_full  <= 1'b1;
+      remaining <= (remaining == 4'd0) ? lng - 4'd1 : remaining - 4'd1;
+    end else if (out_ready) begin
+      out_full  <= 1'b0;
+    end
     if (link_closed) begin
       stage_valid <= 1'b0;
       out_full    <= 1'b0;
       remaining   <= '0;
-    end else begin
-      stage_valid <= rob_rd_en || (stage_valid && !stage_move);
-      if (stage_move) begin
-        out_full  <= 1'b1;
-        remaining <= remaining == 4'd0 ? lng - 4'd1 : remaining - 4'd1;
-      end else if (transfer) begin
-        out_full  <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge rd_clk) begin
     if (stage_move) begin
       out_flit <= rob_rd_data;
-      out_last <= remaining == 4'd0 ? lng == 4'd1 : remaining == 4'd1;
+      out_last <= stage_last;
     end
   end
 

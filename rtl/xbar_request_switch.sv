@@ -24,12 +24,65 @@ module xbar_request_switch
   output logic  [LINKS-1:0]      pass_valid,
   output flit_t [LINKS-1:0]      pass_flit,
   output logic  [LINKS-1:0]      pass_last,
-  input  logic  [LINKS-1:0]      pass_ready
+  input  logic  [LINKS-1:0]      pass_ready,
+
+  // A request header entered the queue of each quadrant, by input link, and
+  // the slot in its tag
+  output logic  [QUADS-1:0][LINKS-1:0] request_sent,
+  output logic  [QUADS-1:0][SLOT_BITS-1:0] request_slot
 );
 
   // Outputs 0 to 3 are the quadrants and 4 to 7 the pass-through FIFOs, so an
   // output number equals the destination code of the request buffer.
   localparam int OUTPUTS = QUADS + LINKS;
+
+  // --------------------------------------------------------------------------
+  // Input skid registers
+  // --------------------------------------------------------------------------
+  // in_ready comes from a register: an input is ready while its skid
+  // register is empty. A flit offered then that the switch does not take
+  // waits in the skid register and is offered to the switch from there,
+  // ahead of the input, so the allocation never reaches the request buffer.
+  logic  [LINKS-1:0]      skid_valid;
+  flit_t [LINKS-1:0]      skid_flit;
+  logic  [LINKS-1:0][2:0] skid_dest;
+  logic  [LINKS-1:0]      skid_last;
+  logic  [LINKS-1:0]      source_valid;
+  flit_t [LINKS-1:0]      source_flit;
+  logic  [LINKS-1:0][2:0] source_dest;
+  logic  [LINKS-1:0]      source_last;
+  logic  [LINKS-1:0]      source_ready;
+
+  assign in_ready = ~skid_valid;
+
+  always_comb begin
+    for (int input_index = 0; input_index < LINKS; input_index++) begin
+      source_valid[input_index] = skid_valid[input_index] || in_valid[input_index];
+      source_flit[input_index]  = skid_valid[input_index] ? skid_flit[input_index] : in_flit[input_index];
+      source_dest[input_index]  = skid_valid[input_index] ? skid_dest[input_index] : in_dest[input_index];
+      source_last[input_index]  = skid_valid[input_index] ? skid_last[input_index] : in_last[input_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= '0;
+    end else begin
+      skid_valid <= source_valid & ~source_ready;
+    end
+  end
+
+  // The skid register loads whenever it is empty, which keeps the
+  // allocation off its enable
+  always_ff @(posedge clk) begin
+    for (int input_index = 0; input_index < LINKS; input_index++) begin
+      if (!skid_valid[input_index]) begin
+        skid_flit[input_index] <= in_flit[input_index];
+        skid_dest[input_index] <= in_dest[input_index];
+        skid_last[input_index] <= in_last[input_index];
+      end
+    end
+  end
 
   logic [OUTPUTS-1:0]            space;
   logic [OUTPUTS-1:0]            out_busy;
@@ -57,9 +110,9 @@ module xbar_request_switch
     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
       out_open[output_index] = !out_busy[output_index] && space[output_index];
       for (int input_index = 0; input_index < LINKS; input_index++) begin
-        request[output_index][input_index] = in_valid[input_index]
+        request[output_index][input_index] = source_valid[input_index]
                                             && !in_busy[input_index]
-                                            && (in_dest[input_index] == 3'(output_index));
+                                            && (source_dest[input_index] == 3'(output_index));
         take[output_index][input_index]    = out_busy[output_index]
                                             && out_owner[output_index][input_index]
                                             && space[output_index];
@@ -82,15 +135,15 @@ module xbar_request_switch
     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
       header[output_index] = (grant[output_index] != '0) && out_open[output_index];
       move[output_index]   = header[output_index]
-                          || ((take[output_index] & in_valid) != '0);
+                          || ((take[output_index] & source_valid) != '0);
     end
   end
 
   always_comb begin
     for (int input_index = 0; input_index < LINKS; input_index++) begin
-      in_ready[input_index] = 1'b0;
+      source_ready[input_index] = 1'b0;
       for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
-        in_ready[input_index] = in_ready[input_index]
+        source_ready[input_index] = source_ready[input_index]
                               || (grant[output_index][input_index] && out_open[output_index])
                               || take[output_index][input_index];
       end
@@ -107,8 +160,8 @@ module xbar_request_switch
       move_last[output_index] = 1'b0;
       for (int input_index = 0; input_index < LINKS; input_index++) begin
         if (select[output_index][input_index]) begin
-          move_flit[output_index] = move_flit[output_index] | in_flit[input_index];
-          move_last[output_index] = move_last[output_index] | in_last[input_index];
+          move_flit[output_index] = move_flit[output_index] | source_flit[input_index];
+          move_last[output_index] = move_last[output_index] | source_last[input_index];
         end
       end
     end
@@ -142,10 +195,17 @@ module xbar_request_switch
       in_busy <= '0;
     end else begin
       for (int input_index = 0; input_index < LINKS; input_index++) begin
-        if (in_valid[input_index] && in_ready[input_index]) begin
-          in_busy[input_index] <= !in_last[input_index];
+        if (source_valid[input_index] && source_ready[input_index]) begin
+          in_busy[input_index] <= !source_last[input_index];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int quad = 0; quad < QUADS; quad++) begin
+      request_sent[quad] = header[quad] ? grant[quad] : '0;
+      request_slot[quad] = move_flit[quad][HDR_TAG_LSB +: SLOT_BITS];
     end
   end
 

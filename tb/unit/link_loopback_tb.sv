@@ -22,8 +22,14 @@ module link_loopback_tb;
   localparam int LINK_RESET_AT = 9500;
   localparam int QUIET_FROM    = 12000;
   localparam int QUIET_TO      = 13000;
+  localparam int STARVE_AT     = 13200;
+  localparam int STARVE_TO     = 14400;
   localparam int STOP_AT       = 15000;
-  localparam int END_AT        = 19000;
+  localparam int RACE_AT       = 17000;
+  localparam int RACE_TRIALS   = 80;
+  localparam int RACE_CYCLES   = 360;
+  localparam int END_AT        = RACE_AT + RACE_TRIALS * RACE_CYCLES + 2000;
+  localparam int CORE_LATE     = 40;
   localparam int SOURCES       = 4;
 
   // --------------------------------------------------------------------------
@@ -191,6 +197,16 @@ module link_loopback_tb;
   int  max_tokens [ENDS];
   bit  sources_on = 1'b0;
   bit  withhold = 1'b0;
+  bit  starve_armed = 1'b0;
+  bit  long_only = 1'b0;
+  bit  [ENDS-1:0] corrupt_next = '0;
+  int  pret_returns [ENDS];
+  logic [6:0] pret_total [ENDS];
+  int  trial_inits [ENDS];
+  int  settled_inits [ENDS];
+  int  false_inits = 0;
+  bit  monitor_data [ENDS];
+  int  monitor_length [ENDS];
   bit  stream = 1'b0;
   int  stream_flits [ENDS];
 
@@ -217,6 +233,10 @@ module link_loopback_tb;
       injected[e] = 0;
       occupancy[e] = 0;
       max_tokens[e] = 0;
+      pret_returns[e] = 0;
+      pret_total[e] = '0;
+      monitor_data[e] = 1'b0;
+      monitor_length[e] = 0;
     end
   end
 
@@ -237,12 +257,16 @@ module link_loopback_tb;
     core_rst <= core_sync1;
   end
 
+  // The core side of end 0 leaves reset well after its link side, so that
+  // its first INIT waits for the free entries to be known
   initial begin
     rst = '1;
     pass_rst = '1;
     repeat (12) @(posedge lclk);
     rst <= '0;
-    pass_rst <= '0;
+    pass_rst[1] <= 1'b0;
+    repeat (CORE_LATE) @(posedge lclk);
+    pass_rst[0] <= 1'b0;
     repeat (100) @(posedge lclk);
     sources_on = 1'b1;
   end
@@ -270,8 +294,68 @@ module link_loopback_tb;
       withhold = 1'b1;
     if (cycle == WITHHOLD_TO)
       withhold = 1'b0;
+
+    // Both ends replay while their credit is spent, so each must return
+    // its owed tokens in a PRET. Packets of the longest kind make sure that
+    // a replayed one needs more tokens than are left.
+    if (cycle == STARVE_AT) begin
+      withhold = 1'b1;
+      long_only = 1'b1;
+      starve_armed = 1'b1;
+      for (int e = 0; e < ENDS; e++)
+        pret_returns[e] = 0;
+    end
+    if (starve_armed) begin
+      starve_armed = 1'b0;
+      corrupt_next = '1;
+    end
+    if (cycle == STARVE_AT + 700) begin
+      withhold = 1'b0;
+      long_only = 1'b0;
+    end
+    if (cycle == STARVE_TO) begin
+      for (int e = 0; e < ENDS; e++) begin
+        $display("end %0d: %0d tokens returned by PRET in the starved replay", e, pret_returns[e]);
+        if (pret_returns[e] == 0 || error_abort[e]) begin
+          $display("ERROR %0d: end %0d returned no tokens by PRET, or is still in error abort", cycle, e);
+          errors++;
+        end
+      end
+    end
+
     if (cycle == STOP_AT)
       sources_on = 1'b0;
+
+    // Both ends reset, end 1 released later by one more cycle each trial, so
+    // that an INIT from the partner meets every phase of the INIT timer
+    if (cycle >= RACE_AT && cycle < RACE_AT + RACE_TRIALS * RACE_CYCLES) begin
+      int trial;
+      int step;
+      trial = (cycle - RACE_AT) / RACE_CYCLES;
+      step = (cycle - RACE_AT) % RACE_CYCLES;
+      if (step == 0) begin
+        rst <= '1;
+        for (int e = 0; e < ENDS; e++)
+          trial_inits[e] = count_init[e];
+      end
+      if (step == 10)
+        rst[0] <= 1'b0;
+      if (step == 10 + trial)
+        rst[1] <= 1'b0;
+      if (step == RACE_CYCLES - 100)
+        for (int e = 0; e < ENDS; e++)
+          settled_inits[e] = count_init[e];
+      if (step == RACE_CYCLES - 1) begin
+        for (int e = 0; e < ENDS; e++) begin
+          if (!initialized[e] || error_abort[e] || tokens[e] != 8'(BUF_FLITS)
+              || count_init[e] != settled_inits[e] || count_init[e] - trial_inits[e] > 3) begin
+            $display("ERROR %0d: INIT race %0d: end %0d initialized %0d, tokens %0d, %0d INITs",
+                     cycle, trial, e, initialized[e], tokens[e], count_init[e] - trial_inits[e]);
+            errors++;
+          end
+        end
+      end
+    end
     end
   end
 
@@ -306,7 +390,7 @@ module link_loopback_tb;
             && (stream || ($urandom % 3 == 0))) begin
           rel_active[e] = 1'b1;
           rel_index[e] = 0;
-          rel_length[e] = stream ? 5 : 1 + $urandom % MAX_FLITS;
+          rel_length[e] = stream ? 5 : long_only ? MAX_FLITS : 1 + $urandom % MAX_FLITS;
           rel_serial[e] = next_serial[2*e];
           rel_poison[e] = !stream && (($urandom % 40) == 0);
           if (rel_poison[e])
@@ -354,7 +438,7 @@ module link_loopback_tb;
         if (!pass_active[e] && sources_on && !stream && ($urandom % 4 == 0)) begin
           pass_active[e] = 1'b1;
           pass_index[e] = 0;
-          pass_length[e] = 1 + $urandom % MAX_FLITS;
+          pass_length[e] = long_only ? MAX_FLITS : 1 + $urandom % MAX_FLITS;
           pass_serial[e] = next_serial[2*e+1];
           next_serial[2*e+1]++;
         end
@@ -460,7 +544,10 @@ module link_loopback_tb;
       if (fault_lose_tokens && freed > 0 && ($urandom % 50 == 0))
         freed = freed - 1;
       buf_freed[e] <= 7'(freed);
-      buf_free_entries[e] <= 7'(BUF_FLITS - occupancy[e]);
+      if (core_rst[e])
+        buf_free_entries[e] <= 'x;
+      else
+        buf_free_entries[e] <= 7'(BUF_FLITS - occupancy[e]);
     end
   end
 
@@ -500,6 +587,10 @@ module link_loopback_tb;
       // Transmit monitor of end e, before errors are injected
       if (rst[e])
         monitor_left[e] = 0;
+      if (!rst[e] && (tx_valid[e] === 1'b1) && $isunknown(tx_flit[e])) begin
+        $display("ERROR %0d: end %0d sent a flit with unknown bits", cycle, e);
+        errors++;
+      end
       if (tx_valid[e] && !rst[e]) begin
         header = (monitor_left[e] == 0);
         if (header) begin
@@ -516,6 +607,14 @@ module link_loopback_tb;
             if (latency > latency_most)
               latency_most = latency;
           end
+        monitor_data[e] = !is_control(tx_flit[e][5:0]) || (length != 1);
+        monitor_length[e] = length;
+        if (tx_flit[e][5:0] == CMD_INIT)
+          pret_total[e] = '0;
+        if (tx_flit[e][5:0] == CMD_PRET && tx_flit[e][TAIL_RTC_LSB +: 7] != pret_total[e]) begin
+          pret_returns[e] += int'(7'(tx_flit[e][TAIL_RTC_LSB +: 7] - pret_total[e]));
+          pret_total[e] = tx_flit[e][TAIL_RTC_LSB +: 7];
+        end
         case (tx_flit[e][5:0])
             CMD_INIT:  count_init[e]++;
             CMD_PRET:  count_pret[e]++;
@@ -549,6 +648,13 @@ module link_loopback_tb;
           item.flit[error_bit] = !item.flit[error_bit];
           injected[e]++;
         end
+        // A data packet that holds more tokens than its end has left, so
+        // that its replay must wait for tokens
+        if (corrupt_next[e] && tail && monitor_data[e] && (monitor_length[e] > int'(tokens[e]))) begin
+          corrupt_next[e] = 1'b0;
+          item.flit[TAIL_CRC_LSB] = !item.flit[TAIL_CRC_LSB];
+          injected[e]++;
+        end
         channel[e].push_back(item);
       end
 
@@ -557,10 +663,14 @@ module link_loopback_tb;
         pause_armed[e] = 1'b1;
       if (stream && cycle >= 1000 && cycle < 11000 && tx_valid[e])
         stream_flits[e]++;
+      // The first flit of the late rest is given the command and length of
+      // an INIT, which the receiver must still absorb
       if (pause_armed[e] && channel[e].size() > 0 && !channel[e][0].header
           && channel[e][0].arrival + LATENCY <= cycle) begin
         pause_armed[e] = 1'b0;
         pause_until[e] = cycle + PAUSE_CYCLES;
+        channel[e][0].flit[9:0] = {4'd1, CMD_INIT};
+        false_inits++;
       end
       if (cycle >= pause_until[e] && channel[e].size() > 0 && channel[e][0].arrival + LATENCY <= cycle) begin
         item = channel[e].pop_front();
@@ -587,8 +697,10 @@ module link_loopback_tb;
       $display("end %0d: injected %0d, CRC errors %0d, poisoned received %0d, delivered poisoned %0d, tokens %0d (most %0d), occupancy %0d",
                e, injected[e], crc_errors[e], poisoned[e], delivered_poisoned[e], tokens[e], max_tokens[e], occupancy[e]);
     end
-    if (!stream)
+    if (!stream) begin
       $display("pass-through header, FIFO write to link output: %0.2f to %0.2f ns", latency_least, latency_most);
+      $display("late rests that began with a false INIT: %0d", false_inits);
+    end
     for (int s = 0; s < SOURCES; s++)
       $display("source %0d: %0d packets made, %0d delivered good, %0d lost in resets",
                s, next_serial[s] - 1, delivered_good[s], losses[s]);

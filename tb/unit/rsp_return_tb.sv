@@ -141,10 +141,18 @@ module rsp_return_tb;
   // ==========================================================================
   // Reservations, cclk
   // ==========================================================================
+  // The unit takes each reset through a flop of its own, so its halves
+  // follow the reset inputs one cycle late
+  logic wr_reset_seen = 1'b1;
+  logic rd_reset_seen = 1'b1;
+
+  always @(posedge cclk) wr_reset_seen <= wr_rst || wr_link_rst;
+  always @(posedge lclk) rd_reset_seen <= rd_rst || rd_core_rst;
+
   always @(posedge cclk) begin
     core_cycle <= core_cycle + 1;
 
-    if ((wr_rst || wr_link_rst) && rsv_ready)
+    if ((wr_rst || wr_link_rst) && wr_reset_seen && rsv_ready)
       fail("rsv_ready while the cclk half is in reset");
     if (tags_in_use > 8'(TAGS))
       fail($sformatf("tags_in_use %0d over %0d", tags_in_use, TAGS));
@@ -157,9 +165,13 @@ module rsp_return_tb;
       automatic int seq = reserved % HISTORY;
       if (owed_after_reset != 0)
         fail("reservation accepted while responses are owed after a link reset");
-      if (current_count(1'b0) >= TAGS)
+      // A flit's space returns once it is read, and its packet's tag once
+      // the last flit is in the output register, so the output register and
+      // the memory's output register hold up to two flits and one packet
+      // beyond the buffer and the tags
+      if (current_count(1'b0) >= TAGS + 1)
         fail("more than TAGS reservations outstanding");
-      if (current_count(1'b1) + int'(rsv_lng) > ROB_FLITS)
+      if (current_count(1'b1) + int'(rsv_lng) > ROB_FLITS + 2)
         fail("reorder space overbooked");
       exp_lng[seq]      = int'(rsv_lng);
       exp_tag[seq]      = rsv_tag;
@@ -259,7 +271,7 @@ module rsp_return_tb;
   endfunction
 
   always @(posedge lclk) begin
-    if ((rd_rst || rd_core_rst) && out_valid)
+    if ((rd_rst || rd_core_rst) && rd_reset_seen && out_valid)
       fail("out_valid while the lclk half is in reset");
 
     // A packet cut by the closure of the lclk half is lost
