@@ -17,4 +17,6 @@ Truckee-LSW interface datasheet   ``interface.rst``         Ports, packets, link
 Truckee-LSW clock controller      ``clock_controller.rst``  Clock controller pins and test sequences
 datasheet
 Truckee-LSW design review         ``design_review.rst``     Faults found in the plan and their cover
+Truckee-LSW protocol models       ``protocol_model.rst``    Murphi models of the link protocol and the
+                                                            response return, and their findings
 ================================  ========================  ==============================================
