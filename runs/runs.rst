@@ -19,4 +19,5 @@ s1     6031ab3   synthesis   89,710     -209        -87,821     n/a       n/a   
 s2     5f0a29d   synthesis   79,303     -121        -34,239     n/a       n/a        n/a    21,138       synth_tags.rst
 p0     trial     placement   n/a        -115        n/a         n/a       2,206      n/a    n/a          place_fence.rst
 p1     0903517   placement   86,356     -152        -16,353     -6.6      218        n/a    23,496       place_p1.rst
+s3     7bdf4b0   synthesis   94,683     -123        n/a         n/a       n/a        n/a    23,410       synth_s3.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
