@@ -8,6 +8,9 @@ SYNTH         ?= gatesyn
 PNR           ?= laypnr
 # Event simulation in four states
 SIM           ?= poppy sim
+# Gate netlists with the kit's cell models, whose specify blocks are left out
+SIM_THREADS   ?= 2
+SIM_NETLIST   ?= $(SIM) -nospecify --threads $(SIM_THREADS)
 # Cycle simulation, also used by the sign-off bench
 VERILATOR     ?= verilator
 # Equivalence
