@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : clock controller and reset checks
+# checks.mk : the project's own checks beside sign-off
 # ============================================================================
 
 KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -8,3 +8,4 @@ export KIT_CELLS
 
 include scripts/occ.mk
 include scripts/reset.mk
+include scripts/scan.mk
