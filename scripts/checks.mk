@@ -9,3 +9,4 @@ export KIT_CELLS
 include scripts/occ.mk
 include scripts/reset.mk
 include scripts/scan.mk
+include scripts/vt.mk
