@@ -10,3 +10,36 @@ include scripts/occ.mk
 include scripts/reset.mk
 include scripts/scan.mk
 include scripts/vt.mk
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layout
+# ----------------------------------------------------------------------------
+OWN_BUILD   := $(BUILD)/own
+OWN_STAGE   ?= final
+OWN_NETLIST  = $(FLOW_DIR)/$(OWN_STAGE).v
+OWN_DEF      = $(FLOW_DIR)/$(OWN_STAGE).def
+OWN_CHECKS  := occ-check reset-check scan-shift vt-share floorplan-check-final clock-report
+
+.PHONY: own-checks floorplan-check-final
+
+floorplan-check-final:
+	python3 scripts/floorplan_check.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(OWN_DEF)
+
+# Every check runs even after another has failed, each with its own log
+own-checks:
+	@mkdir -p $(OWN_BUILD)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  log=$(OWN_BUILD)/$$check.log; \
+	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(OWN_NETLIST) VT_DESIGN=$(OWN_DEF) \
+	       CLOCK_STAGE=$(OWN_STAGE) > $$log 2>&1; then \
+	    result=PASS; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-22s %-5s %s\n' $$check $$result "$$(grep -v '^make' $$log | tail -n 1)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
