@@ -163,8 +163,9 @@ module xcheck_tb;
   // --------------------------------------------------------------------------
   // Control outputs must be known from the release of the resets on. A data
   // output may be unknown only while its valid is low.
-  bit checking = 1'b0;
-  int errors   = 0;
+  bit checking   = 1'b0;
+  int errors     = 0;
+  int link_flits = 0;
 
   function automatic void report_unknown(input string port, input logic [127:0] value);
     errors++;
@@ -205,6 +206,9 @@ module xcheck_tb;
   always @(negedge lclk) begin
     if (checking) begin
       check_outputs();
+      for (int index = 0; index < LINKS; index++) begin
+        link_flits += (lnk_tx_valid[index] === 1'b1);
+      end
     end
   end
 
@@ -231,7 +235,8 @@ module xcheck_tb;
     checking = 1'b1;
     #(RUN_TIME);
     if (errors == 0) begin
-      $display("xcheck: top: PASS, no unknown control output in %0.0f ns after reset", RUN_TIME / 1000.0);
+      $display("xcheck: top: PASS, no unknown control output in %0.0f ns after reset, %0d link flits sent",
+               RUN_TIME / 1000.0, link_flits);
     end else begin
       $display("xcheck: top: FAIL, %0d unknown samples", errors);
       $error("unknown control outputs after reset");
