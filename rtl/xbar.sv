@@ -39,9 +39,6 @@ module xbar
 
   // Request buffers reach only quadrants and pass-through FIFOs, and
   // quadrants reach only response returns, so the two halves share nothing.
-  logic [QUADS-1:0][LINKS-1:0]     request_sent;
-  logic [QUADS-1:0][SLOT_BITS-1:0] request_slot;
-
   xbar_request_switch u_request (
     .clk          (clk),
     .rst          (rst),
@@ -56,9 +53,7 @@ module xbar
     .pass_valid   (pass_valid),
     .pass_flit    (pass_flit),
     .pass_last    (pass_last),
-    .pass_ready   (pass_ready),
-    .request_sent (request_sent),
-    .request_slot (request_slot)
+    .pass_ready   (pass_ready)
   );
 
   xbar_response_switch u_response (
@@ -67,8 +62,6 @@ module xbar
     .qd_rsp_flit  (qd_rsp_flit),
     .qd_rsp_valid (qd_rsp_valid),
     .qd_rsp_ready (qd_rsp_ready),
-    .request_sent (request_sent),
-    .request_slot (request_slot),
     .rsp_valid    (rsp_valid),
     .rsp_flit     (rsp_flit),
     .rsp_last     (rsp_last)

@@ -24,12 +24,7 @@ module xbar_request_switch
   output logic  [LINKS-1:0]      pass_valid,
   output flit_t [LINKS-1:0]      pass_flit,
   output logic  [LINKS-1:0]      pass_last,
-  input  logic  [LINKS-1:0]      pass_ready,
-
-  // A request header entered the queue of each quadrant, by input link, and
-  // the slot in its tag
-  output logic  [QUADS-1:0][LINKS-1:0] request_sent,
-  output logic  [QUADS-1:0][SLOT_BITS-1:0] request_slot
+  input  logic  [LINKS-1:0]      pass_ready
 );
 
   // Outputs 0 to 3 are the quadrants and 4 to 7 the pass-through FIFOs, so an
@@ -199,13 +194,6 @@ module xbar_request_switch
           in_busy[input_index] <= !source_last[input_index];
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int quad = 0; quad < QUADS; quad++) begin
-      request_sent[quad] = header[quad] ? grant[quad] : '0;
-      request_slot[quad] = move_flit[quad][HDR_TAG_LSB +: SLOT_BITS];
     end
   end
 

@@ -643,21 +643,8 @@ module xbar_tb;
     limit = cycle + DRAIN_LIMIT;
     while (received_packets != sent_packets && cycle < limit) begin
       step();
-      if (cycle > limit - 8) begin
-        $display("cycle %0d: ready %b %b %b %b valid %b offered %0d %0d %0d %0d hold %b busy %b cap %b show %b avail %b hinted %b free %b", cycle,
-                 qd_rsp_ready[0], qd_rsp_ready[1], qd_rsp_ready[2], qd_rsp_ready[3], qd_rsp_valid,
-                 quad_offered[0], quad_offered[1], quad_offered[2], quad_offered[3],
-                 dut.u_response.hold_valid, dut.u_response.busy, dut.u_response.capture_valid, dut.u_response.showing,
-                 dut.u_response.available, dut.u_response.hinted, dut.u_response.free);
-      end
     end
     if (received_packets != sent_packets) begin
-      for (int quad = 0; quad < QUADS; quad++) begin
-        $display("quadrant %0d: queues %0d %0d %0d %0d, busy %0d link %0d, offered %0d, ready %b", quad,
-                 response_queue[quad][0].size(), response_queue[quad][1].size(),
-                 response_queue[quad][2].size(), response_queue[quad][3].size(),
-                 quad_busy[quad], quad_link[quad], quad_offered[quad], qd_rsp_ready[quad]);
-      end
       $error("%s: %0d of %0d packets arrived", name, received_packets, sent_packets);
       errors++;
     end else begin
