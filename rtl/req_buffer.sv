@@ -21,6 +21,7 @@ module req_buffer
   input  logic                 rd_rst,
   input  logic                 rd_link_rst,
   input  config_core_t         config_core,
+  input  logic [LINKS-1:0]     link_up,
   output logic                 rsv_valid,
   output logic [3:0]           rsv_lng,
   output logic [TAG_BITS-1:0]  rsv_tag,
@@ -284,6 +285,38 @@ module req_buffer
       head_flit[HDR_SLID_LSB +: 2] = LINK_ID;
   end
 
+  // Blocked outputs
+  // A packet for a link that is not initialized, or for the link it came
+  // in on, is dropped as it is read, so that a header whose cube ID was
+  // corrupted can neither stall the buffer behind a link that never takes
+  // it nor circulate between two cubes. The masks are registered, so only a
+  // select follows the memory read.
+  logic [LINKS-1:0] link_blocked;
+  logic [CUBES-1:0] cube_blocked;
+  logic             response_blocked;
+  logic             blocked;
+
+  always_ff @(posedge rd_clk) begin
+    for (int out = 0; out < LINKS; out++) begin
+      link_blocked[out] <= !link_up[out] || out == LINK;
+    end
+    for (int cube = 0; cube < CUBES; cube++) begin
+      cube_blocked[cube] <= link_blocked[config_core.route[2 * cube +: 2]];
+    end
+    response_blocked <= link_blocked[config_core.upstream];
+  end
+
+  always_comb begin
+    if (local_request)
+      blocked = 1'b0;
+    else if (response && config_core.host_links != '0)
+      blocked = link_blocked[hdr_slid(buf_rd_data)];
+    else if (response)
+      blocked = response_blocked;
+    else
+      blocked = cube_blocked[cub];
+  end
+
   // Flow control
   logic stream;
   logic out_free;
@@ -300,6 +333,9 @@ module req_buffer
   logic reserved;
   logic close_start;
   logic filler;
+  logic discarding;
+  logic skip;
+  logic skip_move;
 
   assign stream      = state == STATE_STREAM && !core_closed;
   assign transfer    = out_valid && out_ready;
@@ -307,12 +343,15 @@ module req_buffer
   assign available   = fetch_ptr != write_seen;
   assign whole       = (write_seen - head_ptr) >= {3'd0, head_lng};
 
-  // A poisoned one-flit local request leaves the stage without being loaded
-  assign stage_move  = stream && stage_valid && out_free;
+  // A poisoned one-flit local request leaves the stage without being
+  // loaded, and a dropped packet leaves it without the output register
   assign stage_head  = remaining == 4'd0;
+  assign skip        = stage_head ? blocked : discarding;
+  assign stage_move  = stream && stage_valid && (out_free || skip);
+  assign skip_move   = stage_move && skip;
   assign park        = stage_move && stage_head && local_request && !(lng == 4'd1 && poisoned);
   assign park_long   = park && lng != 4'd1;
-  assign offer       = stage_move && !(stage_head && local_request);
+  assign offer       = stage_move && !skip && !(stage_head && local_request);
   assign drop_probe  = state == STATE_PROBE && !core_closed && poisoned;
   assign reserved    = rsv_valid && rsv_ready;
   assign filler      = closing && remaining != 4'd0 && out_free;
@@ -320,7 +359,7 @@ module req_buffer
   // A packet whose header has been offered is always finished, because the
   // crossbar may already hold an output for it
   assign close_start = core_closed && !rd_rst && !closing && state == STATE_STREAM
-                    && (remaining != 4'd0 || out_full);
+                    && ((remaining != 4'd0 && !discarding) || out_full);
 
   // Memory reads
   // The crossbar's ready comes late, so it does not enter the read enable.
@@ -349,6 +388,8 @@ module req_buffer
       remaining <= '0;
     end else if (close_start) begin
       state     <= STATE_CLOSE;
+      if (discarding)
+        remaining <= '0;
     end else if (core_closed && !closing) begin
       state     <= STATE_STREAM;
       remaining <= '0;
@@ -359,7 +400,7 @@ module req_buffer
             state <= STATE_WAIT;
           else if (park)
             state <= STATE_RESERVE;
-          if (offer || park)
+          if (offer || park || skip_move)
             remaining <= stage_head ? lng - 4'd1 : remaining - 4'd1;
         end
         STATE_WAIT: begin
@@ -387,6 +428,13 @@ module req_buffer
         default: state <= STATE_STREAM;
       endcase
     end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst || core_closed)
+      discarding <= 1'b0;
+    else if (skip_move)
+      discarding <= stage_head ? lng != 4'd1 : remaining != 4'd1;
   end
 
   // Read pointers

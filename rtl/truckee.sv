@@ -234,6 +234,22 @@ module truckee
   );
 
   // --------------------------------------------------------------------------
+  // Initialized links, as seen by the request buffers
+  // --------------------------------------------------------------------------
+  logic [LINKS-1:0] link_initialized;
+  logic [LINKS-1:0] link_up;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_initialized
+    assign link_initialized[link] = status_link[link].initialized;
+  end
+
+  cell_sync #(.WIDTH(LINKS)) u_link_up_sync (
+    .clk (core_clk),
+    .d   (link_initialized),
+    .q   (link_up)
+  );
+
+  // --------------------------------------------------------------------------
   // Links
   // --------------------------------------------------------------------------
   for (genvar link = 0; link < LINKS; link++) begin : g_link
@@ -283,6 +299,7 @@ module truckee
       .rd_rst           (core_rst),
       .rd_link_rst      (link_rst_at_core),
       .config_core      (config_core),
+      .link_up          (link_up),
       .rsv_valid        (rsv_valid),
       .rsv_lng          (rsv_lng),
       .rsv_tag          (rsv_tag),

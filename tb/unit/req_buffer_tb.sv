@@ -42,6 +42,7 @@ module req_buffer_tb;
   logic [6:0]           wr_freed;
   logic [6:0]           wr_free_entries;
   config_core_t         config_core = CONFIG_CORE_RESET;
+  logic [LINKS-1:0]     link_up = '1;
   logic                 rsv_valid;
   logic [3:0]           rsv_lng;
   logic [TAG_BITS-1:0]  rsv_tag;
@@ -65,6 +66,7 @@ module req_buffer_tb;
     .rd_rst          (core_reset),
     .rd_link_rst     (link_to_core[1]),
     .config_core     (config_core),
+    .link_up         (link_up),
     .rsv_valid       (rsv_valid),
     .rsv_lng         (rsv_lng),
     .rsv_tag         (rsv_tag),
@@ -86,6 +88,8 @@ module req_buffer_tb;
   int    delivered;
   int    closed_packets;      // packets ended with fillers
   int    dropped_poisoned;
+  int    dropped_blocked;
+  int    closed_local;
   int    lost_packets;
   int    link_epoch;          // closures of the lclk half
   int    core_epoch;          // closures of the cclk half
@@ -94,6 +98,7 @@ module req_buffer_tb;
   logic  exp_damaged   [HISTORY];
   logic  exp_local     [HISTORY];
   logic  exp_drop      [HISTORY];
+  logic  exp_blocked   [HISTORY];
   logic  exp_complete  [HISTORY];
   logic [2:0] exp_dest [HISTORY];
   flit_t exp_flit      [HISTORY][9];
@@ -135,6 +140,9 @@ module req_buffer_tb;
   logic pause = 1'b0;
   logic long_pass = 1'b0;
   logic pass_only = 1'b0;
+  logic long_local = 1'b0;
+  int   script_kind [$];      // packets forced by a directed test
+  logic [2:0] script_cub [$];
   int   slow_count;
   int   gap_percent = 20;
   int   limit = PACKETS;
@@ -153,8 +161,12 @@ module req_buffer_tb;
     logic [2:0] cub;
     flit_t      header;
     logic       poisoned;
-    kind = long_pass ? 1 : pass_only ? 2 : int'($urandom_range(0, 5));
-    data = long_pass ? 7 : int'($urandom_range(0, 7));
+    kind = long_pass || long_local ? 1 : pass_only ? 2 : int'($urandom_range(0, 5));
+    data = long_pass || long_local ? 7 : int'($urandom_range(0, 7));
+    if (script_kind.size() != 0) begin
+      kind = script_kind.pop_front();
+      data = 7;
+    end
     cub  = 3'($urandom);
     unique case (kind)
       0, 1: cub = config_core.cube_id;
@@ -163,6 +175,8 @@ module req_buffer_tb;
     endcase
     if (long_pass && cub == config_core.cube_id)
       cub = cub + 3'd1;
+    if (script_cub.size() != 0)
+      cub = script_cub.pop_front();
     unique case (kind)
       0, 2: begin cmd = 6'(CMD_RD + 6'(data)); lng = 1; end
       1:    begin cmd = 6'(CMD_WR + 6'(data)); lng = data + 2; end
@@ -179,7 +193,7 @@ module req_buffer_tb;
     header[23:21] = cub;
     header[63:58] = '0;
     exp_flit[seq][0] = header;
-    poisoned = $urandom_range(0, 9) == 0;
+    poisoned = !long_local && $urandom_range(0, 9) == 0;
     if (poisoned)
       exp_flit[seq][lng - 1][127:96] = CRC_POISON_MARK;
     else if (exp_flit[seq][lng - 1][127:96] == CRC_POISON_MARK)
@@ -189,8 +203,9 @@ module req_buffer_tb;
     exp_damaged[seq] = 1'b0;
     exp_complete[seq] = 1'b0;
     exp_local[seq]   = !is_response(cmd) && cub == config_core.cube_id;
-    exp_drop[seq]    = exp_local[seq] && poisoned;
     exp_dest[seq]    = route(header);
+    exp_blocked[seq] = exp_dest[seq][2] && (exp_dest[seq][1:0] == 2'(LINK) || !link_up[exp_dest[seq][1:0]]);
+    exp_drop[seq]    = (exp_local[seq] && poisoned) || exp_blocked[seq];
   endtask
 
   always @(posedge lclk) begin
@@ -317,7 +332,9 @@ module req_buffer_tb;
                && (exp_drop[checked % HISTORY]
                    || out_flit[63:19] != expected_flit(checked, 0, 7'd0)[63:19]
                    || out_flit[9:0] != expected_flit(checked, 0, 7'd0)[9:0])) begin
-          if (exp_drop[checked % HISTORY])
+          if (exp_blocked[checked % HISTORY])
+            dropped_blocked++;
+          else if (exp_drop[checked % HISTORY])
             dropped_poisoned++;
           else
             lost_packets++;
@@ -361,6 +378,8 @@ module req_buffer_tb;
       if (out_last != (out_index == exp_lng[checked % HISTORY] - 1))
         fail($sformatf("out_last on flit %0d of packet %0d", out_index, checked));
       if (out_last) begin
+        if (filling && exp_local[checked % HISTORY])
+          closed_local++;
         if (filling)
           closed_packets++;
         else
@@ -411,7 +430,9 @@ module req_buffer_tb;
       fail($sformatf("after drain tokens %0d, free entries %0d", tokens, wr_free_entries));
     // Dropped and lost packets at the end of the stream leave no trace
     while (checked < written && may_be_lost(checked)) begin
-      if (exp_drop[checked % HISTORY])
+      if (exp_blocked[checked % HISTORY])
+        dropped_blocked++;
+      else if (exp_drop[checked % HISTORY])
         dropped_poisoned++;
       else
         lost_packets++;
@@ -450,6 +471,55 @@ module req_buffer_tb;
     long_pass   = 1'b0;
     pause = 1'b1;
     drain();
+  endtask
+
+  // Nine-flit writes for a link with no partner and for the link they came
+  // in on, and a response for that link too. Each must be dropped with its
+  // tokens returned, and the local read behind them must still pass.
+  task automatic blocked_outputs();
+    int start_count;
+    drain();
+    start_count = dropped_blocked;
+    link_up     = '1;
+    link_up[(LINK + 1) % LINKS] = 1'b0;
+    config_core = '{cube_id: 3'd0, upstream: 2'(LINK), host_links: 4'b0000,
+                    route: {2'((LINK + 2) % LINKS), 2'((LINK + 1) % LINKS), 2'(LINK), 10'(0)}};
+    script_kind = '{1, 1, 1, 1, 3, 0};
+    script_cub  = '{3'd6, 3'd6, 3'd6, 3'd5, 3'd0, 3'd0};
+    traffic(6);
+    drain();
+    if (dropped_blocked - start_count != 5)
+      fail($sformatf("%0d of 5 packets for blocked links dropped", dropped_blocked - start_count));
+    link_up = '1;
+  endtask
+
+  // A nine-flit local write whose sending is cut by a link reset must end
+  // with fillers and a poisoned tail, so that the quadrant never takes the
+  // next header as data
+  task automatic local_write_reset();
+    int guard;
+    int start_count;
+    drain();
+    start_count   = closed_local;
+    ready_percent = 15;
+    long_local    = 1'b1;
+    limit         = written + 1;
+    guard         = 0;
+    while (!(out_index >= 2) && guard < 10000) begin
+      link_cycles(1);
+      guard++;
+    end
+    long_local = 1'b0;
+    link_reset <= 1'b1;
+    link_cycles(4);
+    link_reset <= 1'b0;
+    link_init();
+    link_cycles(100);
+    ready_percent = 50;
+    pause = 1'b1;
+    drain();
+    if (closed_local == start_count)
+      fail("the local write cut by a link reset did not end with fillers");
   endtask
 
   task automatic traffic(input int packets);
@@ -551,9 +621,11 @@ module req_buffer_tb;
     if (closed_packets == 0)
       fail("no packet was closed with fillers");
     cut_through_reset(1'b1);
+    blocked_outputs();
+    local_write_reset();
 
-    $display("req_buffer_tb: %0d packets, %0d delivered, %0d closed with fillers, %0d poisoned dropped, %0d lost to resets, %0d errors",
-             written, delivered, closed_packets, dropped_poisoned, lost_packets, errors);
+    $display("req_buffer_tb: %0d packets, %0d delivered, %0d closed with fillers (%0d local), %0d poisoned dropped, %0d for blocked links dropped, %0d lost to resets, %0d errors",
+             written, delivered, closed_packets, closed_local, dropped_poisoned, dropped_blocked, lost_packets, errors);
     $display("full speed: %0d flits out in %0d cclk cycles", rate_flits, rate_cycles);
     $display("kinds: local read %0d, local write %0d, pass request %0d, read response %0d, short response %0d, other %0d",
              kinds[0], kinds[1], kinds[2], kinds[3], kinds[4], kinds[5]);
