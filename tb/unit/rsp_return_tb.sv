@@ -200,6 +200,7 @@ module rsp_return_tb;
   // Quadrants and crossbar, cclk
   // ==========================================================================
   logic sending = 1'b0;
+  logic hold_responses = 1'b0;
   int   send_seq;
   int   send_index;
 
@@ -210,7 +211,7 @@ module rsp_return_tb;
       pending.delete();
       owed_after_reset = 0;
     end else begin
-      if (!sending && pending.size() != 0) begin
+      if (!sending && !hold_responses && pending.size() != 0) begin
         automatic int quad = int'($urandom_range(0, 3));
         automatic int choices[$];
         foreach (pending[index])
@@ -344,6 +345,46 @@ module rsp_return_tb;
     link_reset <= 1'b0;
   endtask
 
+  // A response kept by its quadrant through a link reset must be dropped
+  // before its slot is given to a new request, or the old data would leave
+  // under the new request's tag
+  task automatic held_response_reset();
+    int old_slot;
+    int waiting;
+    drain();
+    link_reset_pulse(10);
+    core_cycles(100);
+    hold_responses = 1'b1;
+    limit = reserved + 1;
+    while (reserved < limit)
+      core_cycles(1);
+    old_slot = int'(exp_slot[(reserved - 1) % HISTORY]);
+    if (old_slot != 0)
+      fail("the held request did not take slot 0");
+    core_cycles(20);
+    link_reset_pulse(10);
+    core_cycles(100);
+    limit   = reserved + 1;
+    waiting = 0;
+    while (waiting < 300) begin
+      core_cycles(1);
+      waiting++;
+      if (reserved == limit)
+        break;
+    end
+    if (reserved == limit)
+      fail("a new request was reserved while a response was owed after a link reset");
+    hold_responses = 1'b0;
+    while (reserved < limit)
+      core_cycles(1);
+    if (int'(exp_slot[(reserved - 1) % HISTORY]) != 0)
+      fail("the circle did not restart at slot 0 after the link reset");
+    $display("held response in slot %0d dropped, new request in slot %0d", old_slot,
+             int'(exp_slot[(reserved - 1) % HISTORY]));
+    limit = RESERVATIONS + 1000;
+    drain();
+  endtask
+
   task automatic core_reset_pulse(input int length);
     @(posedge cclk);
     core_reset = 1'b1;
@@ -415,6 +456,8 @@ module rsp_return_tb;
     while (reserved < limit)
       core_cycles(100);
     drain();
+
+    held_response_reset();
 
     $display("rsp_return_tb TAGS=%0d: %0d reservations, %0d released, %0d lost to resets, %0d errors",
              TAGS, reserved, released_packets, lost_packets, errors);
