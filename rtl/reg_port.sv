@@ -276,12 +276,20 @@ module reg_port
 
   assign {link_config_held, link_select} = link_data;
 
-  // The select is held by the channel while the request is high, and the
-  // word is taken only then
+  // The select is copied into the link clock on every cycle, so that the
+  // status mux is timed in that clock and not in the crossing. The channel
+  // holds the select from before its request rises, so the copy has settled
+  // by the time the synchronized request takes the word.
+  logic [3:0] link_select_copy;
+
+  always_ff @(posedge link_clk) begin
+    link_select_copy <= link_select;
+  end
+
   always_comb begin
     status_link_t status;
-    status = status_link[link_select[3:2]];
-    case (link_select[1:0])
+    status = status_link[link_select_copy[3:2]];
+    case (link_select_copy[1:0])
       2'd0:    link_word_value = {14'd0, status.initialized, status.error_abort, status.last_good, status.tokens};
       2'd1:    link_word_value = {status.poisoned, status.crc_errors};
       default: link_word_value = status.flits_sent;
