@@ -317,6 +317,14 @@ SLID. A local request is sent to its quadrant only when it is wholly in the
 request buffer, and is dropped if poisoned. A request or response for another
 link is cut through as soon as its header is in the buffer.
 
+A request or response whose output link is not initialized, or is the link on
+which it arrived, is dropped as it is read, and its tokens are returned. A
+header whose CUB was corrupted on the link is routed before its CRC is known,
+and this rule keeps such a packet from holding the request buffer behind a
+link without a partner, or from passing to and fro between two cubes. A link
+counts as initialized from the end of its INIT exchange to its next lclk
+reset, as seen in cclk two or three cycles later.
+
 6 Ordering
 ==========
 
@@ -366,7 +374,12 @@ response. A quadrant controller returns exactly one response, of the length
 that the request implies, for every request that it takes.
 
 Requests and responses outstanding at an lclk or cclk reset may be lost,
-but every packet that survives is exact. A request that arrives in the first
+but every packet that survives is exact. After an lclk reset the tag slots of
+each link stay allocated until every response owed for the earlier requests
+has arrived, and those responses are dropped. Allocation then restarts at slot
+0, so a late response never takes the place of a new request's. A quadrant
+may hold such a response as long as it needs, and the link's local requests
+wait in the request buffer meanwhile. A request that arrives in the first
 cycle after an lclk reset ends is discarded, because the link is not yet
 initialized. After a cclk reset a request is answered once or not at all.
 
