@@ -3,7 +3,7 @@
 # ============================================================================
 
 UNIT_BUILD := $(BUILD)/unit
-UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style
+UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 UNIT_XBAR_FILES := rtl/truckee_pkg.sv rtl/xbar_arbiter.sv rtl/xbar_output_queue.sv \
                    rtl/xbar_request_switch.sv rtl/xbar_response_switch.sv rtl/xbar.sv \
