@@ -258,9 +258,43 @@ crossbar's registered quadrant inputs and spare output registers.
 --------------
 
 A 64-byte read returns 5 flits, so the 128-flit reorder buffer holds 25
-responses, 125 flits per round trip. A round trip is about 25 lclk cycles in
-the block plus up to 100 in the quadrant, so a link can send one response flit
-per cycle.
+responses. A link sends 950 response flits per 1,000 lclk cycles only if the
+space of a response returns on average within 125 / 0.95 = 132 lclk cycles
+(117 ns) of its reservation. The plan counted about 25 lclk cycles in the
+block and up to 100 in the quadrant, which holds for each response alone. It
+left out two waits that the workload adds.
+
+* Each quadrant answers a quarter of the reads of every link, so at the goal
+  each quadrant response port carries 4 x 0.95 x 1.125 / 4 / 1.25 = 0.855
+  flit per cclk cycle, and responses queue there.
+* Space is freed in request order, so a response waits for the slowest
+  earlier response of its link. With quadrant latencies spread from 4 to 112
+  cclk cycles, this wait is the largest term of the loop.
+
+The loop measured in the workload run, averaged over about 3,400 responses
+of all four links, is given below.
+
+==============================================  =======
+Stage                                           ns
+==============================================  =======
+Reservation to the quadrant request port        1.8
+Quadrant latency                                47.5
+Wait at the quadrant response port              19.2
+Port to the reorder buffer, 5 flits written     5.7
+Wait for earlier responses                      54.4
+Completion to release of the last flit          9.3
+Reservation to release                          137.8
+==============================================  =======
+
+The release pointer takes about 4 cclk cycles more to free the space for the
+next reservation, so 25 responses take about 142 ns, which gives the measured
+797 flits per 1,000 lclk cycles. A closed-loop estimate of the same traffic
+gives 980 with no queueing at the quadrant ports, 858 for a switch that sees
+every quadrant queue, and 883 when that switch also serves the oldest
+response of each link first. The locked goal of 950 is therefore not reached
+with the specified reorder buffer. The same estimate needs about 160 flits of
+reorder buffer per link for 950 with an oldest-first switch, and about 180
+without one.
 
 A 16-byte read returns 2 flits, and TAGS binds instead at 2 x TAGS flits per
 round trip. At TAGS of 32 that is 64 flits, about half a flit per cycle for a
