@@ -5,57 +5,97 @@
 module xbar_response_switch
   import truckee_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst,
+  input  logic                        clk,
+  input  logic                        rst,
 
   // Quadrant response ports
-  input  flit_t [QUADS-1:0]            qd_rsp_flit,
-  input  logic  [QUADS-1:0]            qd_rsp_valid,
+  input  flit_t [QUADS-1:0]           qd_rsp_flit,
+  input  logic  [QUADS-1:0]           qd_rsp_valid,
   output logic  [QUADS-1:0][LINKS-1:0] qd_rsp_ready,
 
   // Response returns of links 0 to 3
-  output logic  [LINKS-1:0]            rsp_valid,
-  output flit_t [LINKS-1:0]            rsp_flit,
-  output logic  [LINKS-1:0]            rsp_last
+  output logic  [LINKS-1:0]           rsp_valid,
+  output flit_t [LINKS-1:0]           rsp_flit,
+  output logic  [LINKS-1:0]           rsp_last
 );
 
-  // The offers of the next cycle are chosen from the packet state and the
-  // headers seen one cycle before, and are then corrected from the port
-  // itself, so that a link is never offered away from a quadrant that has
-  // just started or not yet ended a packet on it. With each link offered to
-  // one quadrant at a time, every flit that moves has its output free.
+  // An output is offered to one quadrant at a time, and the offer is the
+  // registered qd_rsp_ready bit. Only the quadrant holding the offer can start
+  // a packet on the output, so flits of two quadrants never meet there. The
+  // flit that moved in the last cycle is seen one cycle late in the capture
+  // register, so an offer that is moved away can still bring in a header. Such
+  // a header waits in the capture register with every ready of its quadrant
+  // low until the output is offered to it again.
 
   // --------------------------------------------------------------------------
-  // Port decode
+  // State
   // --------------------------------------------------------------------------
-  logic [QUADS-1:0]            busy;
-  logic [QUADS-1:0][1:0]       link;
-  logic [QUADS-1:0][3:0]       left;
-  logic [QUADS-1:0][LINKS-1:0] ready;
+  logic  [QUADS-1:0]            capture_valid;
+  flit_t [QUADS-1:0]            capture_flit;
+  logic  [QUADS-1:0]            hold;
+  logic  [QUADS-1:0]            hold_last;
+  logic  [QUADS-1:0]            busy;
+  logic  [QUADS-1:0][1:0]       link;
+  logic  [QUADS-1:0][3:0]       left;
+  logic  [LINKS-1:0][QUADS-1:0] offer;
+  logic  [LINKS-1:0][QUADS-1:0] offer_previous;
+  logic  [LINKS-1:0][QUADS-1:0] active;
+  logic  [LINKS-1:0]            guess;
 
-  logic [QUADS-1:0][1:0]       port_link;
-  logic [QUADS-1:0][3:0]       port_lng;
-  logic [QUADS-1:0]            moved;
-  logic [QUADS-1:0]            tail;
-  logic [QUADS-1:0]            busy_next;
-  logic [QUADS-1:0][1:0]       link_next;
-  logic [QUADS-1:0][3:0]       left_next;
-  logic [QUADS-1:0]            shown;
+  // --------------------------------------------------------------------------
+  // Capture decode
+  // --------------------------------------------------------------------------
+  logic  [QUADS-1:0][1:0]       header_link;
+  logic  [QUADS-1:0][3:0]       header_lng;
+  logic  [QUADS-1:0][1:0]       flit_link;
+  logic  [QUADS-1:0]            is_header;
+  logic  [QUADS-1:0]            is_last;
+  logic  [QUADS-1:0]            moved;
+  logic  [QUADS-1:0]            pending;
+  logic  [QUADS-1:0]            hint;
 
   always_comb begin
     for (int quad = 0; quad < QUADS; quad++) begin
-      port_link[quad] = busy[quad] ? link[quad] : qd_rsp_flit[quad][HDR_TAG_LSB + 7 +: 2];
-      port_lng[quad]  = hdr_lng(qd_rsp_flit[quad]);
-      moved[quad]     = qd_rsp_valid[quad] && ready[quad][port_link[quad]];
-      tail[quad]      = moved[quad] && (busy[quad] ? left[quad] == 4'd1 : port_lng[quad] <= 4'd1);
-      busy_next[quad] = (busy[quad] || moved[quad]) && !tail[quad];
-      link_next[quad] = port_link[quad];
-      left_next[quad] = left[quad];
-      if (moved[quad]) begin
-        left_next[quad] = busy[quad] ? left[quad] - 4'd1 : port_lng[quad] - 4'd1;
+      header_link[quad] = capture_flit[quad][HDR_TAG_LSB + 7 +: 2];
+      header_lng[quad]  = hdr_lng(capture_flit[quad]);
+      flit_link[quad]   = (hold[quad] || busy[quad]) ? link[quad] : header_link[quad];
+      is_header[quad]   = hold[quad] || !busy[quad];
+
+      if (hold[quad]) begin
+        is_last[quad] = hold_last[quad];
+      end else if (busy[quad]) begin
+        is_last[quad] = left[quad] == 4'd1;
+      end else begin
+        is_last[quad] = header_lng[quad] <= 4'd1;
       end
-      // A header offered between packets that did not move
-      shown[quad] = qd_rsp_valid[quad] && !busy[quad] && !moved[quad];
+
+      // A captured flit moved if its link was ready in the capture cycle
+      moved[quad]   = !hold[quad] && capture_valid[quad] && offer_previous[flit_link[quad]][quad];
+      pending[quad] = hold[quad] || moved[quad];
+      hint[quad]    = !hold[quad] && !busy[quad] && capture_valid[quad] && !moved[quad];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet state of each quadrant, as seen by its controller
+  // --------------------------------------------------------------------------
+  logic  [QUADS-1:0]            busy_next;
+  logic  [QUADS-1:0][1:0]       link_next;
+  logic  [QUADS-1:0][3:0]       left_next;
+
+  always_comb begin
+    for (int quad = 0; quad < QUADS; quad++) begin
+      busy_next[quad] = busy[quad];
+      link_next[quad] = link[quad];
+      left_next[quad] = left[quad];
+      if (moved[quad] && is_header[quad]) begin
+        busy_next[quad] = header_lng[quad] > 4'd1;
+        link_next[quad] = header_link[quad];
+        left_next[quad] = (header_lng[quad] == 4'd0) ? 4'd0 : header_lng[quad] - 4'd1;
+      end else if (moved[quad]) begin
+        busy_next[quad] = left[quad] != 4'd1;
+        left_next[quad] = left[quad] - 4'd1;
+      end
     end
   end
 
@@ -70,189 +110,369 @@ module xbar_response_switch
   always_ff @(posedge clk) begin
     link <= link_next;
     left <= left_next;
-  end
-
-  // --------------------------------------------------------------------------
-  // Capture and output registers
-  // --------------------------------------------------------------------------
-  flit_t [QUADS-1:0]            capture_flit;
-  logic  [LINKS-1:0][QUADS-1:0] capture_to;
-  logic  [QUADS-1:0]            capture_last;
-  logic  [QUADS-1:0][LINKS-1:0] wanted;
-
-  always_ff @(posedge clk) begin
-    capture_flit <= qd_rsp_flit;
-    capture_last <= tail;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int out = 0; out < LINKS; out++) begin
-      for (int quad = 0; quad < QUADS; quad++) begin
-        capture_to[out][quad] <= !rst && moved[quad] && (port_link[quad] == 2'(out));
-        wanted[quad][out]     <= !rst && shown[quad] && (port_link[quad] == 2'(out));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int out = 0; out < LINKS; out++) begin
-      rsp_valid[out] <= !rst && (capture_to[out] != '0);
-      rsp_flit[out]  <= '0;
-      rsp_last[out]  <= 1'b0;
-      for (int quad = 0; quad < QUADS; quad++) begin
-        if (capture_to[out][quad]) begin
-          rsp_flit[out] <= capture_flit[quad];
-          rsp_last[out] <= capture_last[quad];
-        end
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Allocation for the next cycle
-  // --------------------------------------------------------------------------
-  // A quadrant whose last flit is offered now is taken to end its packet,
-  // and the correction below keeps its link if the flit does not move.
-  logic [QUADS-1:0]            free_soon;
-  logic [LINKS-1:0]            held;
-  logic [LINKS-1:0]            fresh;
-  logic [LINKS-1:0][QUADS-1:0] holder;
-  logic [LINKS-1:0][QUADS-1:0] request;
-  logic [LINKS-1:0][QUADS-1:0] grant;
-  logic [LINKS-1:0][QUADS-1:0] spare;
-  logic [LINKS-1:0][QUADS-1:0] offer;
-  logic [LINKS-1:0][QUADS-1:0] fallback;
-  logic [LINKS-1:0]            granted;
-  logic [LINKS-1:0][1:0]       turn;
-  logic [LINKS-1:0]            spare_used;
-
-  always_comb begin
-    held = '0;
     for (int quad = 0; quad < QUADS; quad++) begin
-      free_soon[quad] = !busy[quad] || (left[quad] == 4'd1);
-      if (busy[quad] && (left[quad] != 4'd1)) begin
-        held[link[quad]] = 1'b1;
-      end
-    end
-    for (int out = 0; out < LINKS; out++) begin
-      for (int quad = 0; quad < QUADS; quad++) begin
-        holder[out][quad]  = ready[quad][out] && free_soon[quad];
-        request[out][quad] = wanted[quad][out] && free_soon[quad];
+      if (moved[quad] && is_header[quad]) begin
+        hold_last[quad] <= is_last[quad];
       end
     end
   end
 
-  for (genvar out = 0; out < LINKS; out++) begin : g_arbiter
-    xbar_arbiter #(.WIDTH(QUADS)) u_arbiter (
-      .clk     (clk),
-      .rst     (rst),
-      .request (request[out]),
-      .grant   (grant[out]),
-      .advance ((grant[out] & offer[out]) != '0),
-      .winner  (grant[out])
-    );
-  end
+  // --------------------------------------------------------------------------
+  // Forwarding
+  // --------------------------------------------------------------------------
+  // A header goes out on a free output offered to its quadrant, and the rest
+  // of the packet follows the header.
+  logic  [QUADS-1:0]            forward;
+  logic  [QUADS-1:0]            hold_next;
+  logic  [LINKS-1:0][QUADS-1:0] forward_to;
+  logic  [LINKS-1:0][QUADS-1:0] active_next;
 
-  // A link that no header asks for goes to the next free quadrant in its own
-  // turn. The turns start apart, so the links spread over the quadrants.
   always_comb begin
-    for (int out = 0; out < LINKS; out++) begin
-      spare[out] = '0;
-      for (int step = QUADS - 1; step >= 0; step--) begin
-        if (free_soon[2'(step) + turn[out]]) begin
-          spare[out] = '0;
-          spare[out][2'(step) + turn[out]] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // A link granted to a header stays a second cycle with its quadrant, so
-  // that a controller that chooses its header from the readies of the cycle
-  // before can still use it. The fallback takes the link if the quadrant
-  // chosen has started another packet meanwhile.
-  always_comb begin
-    for (int out = 0; out < LINKS; out++) begin
-      granted[out]    = 1'b0;
-      spare_used[out] = 1'b0;
-      if (held[out]) begin
-        offer[out] = '0;
-      end else if (fresh[out] && (holder[out] != '0)) begin
-        offer[out] = holder[out];
-      end else if (request[out] != '0) begin
-        offer[out]   = grant[out];
-        granted[out] = 1'b1;
+    for (int quad = 0; quad < QUADS; quad++) begin
+      if (is_header[quad]) begin
+        forward[quad] = pending[quad]
+                     && (active[flit_link[quad]] == '0)
+                     && offer[flit_link[quad]][quad];
       end else begin
-        offer[out]      = spare[out];
-        spare_used[out] = 1'b1;
+        forward[quad] = pending[quad] && active[flit_link[quad]][quad];
       end
-      if ((holder[out] & ~offer[out]) != '0) begin
-        fallback[out] = holder[out];
-      end else begin
-        fallback[out] = spare[out] & ~offer[out];
-      end
+      hold_next[quad] = pending[quad] && !forward[quad];
     end
-  end
 
-  always_ff @(posedge clk) begin
     for (int out = 0; out < LINKS; out++) begin
-      if (rst) begin
-        turn[out] <= 2'(out);
-      end else if (spare_used[out]) begin
-        turn[out] <= turn[out] + 2'd1;
+      for (int quad = 0; quad < QUADS; quad++) begin
+        forward_to[out][quad] = forward[quad] && (flit_link[quad] == 2'(out));
       end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Correction from the port, and the ready registers
-  // --------------------------------------------------------------------------
-  logic [LINKS-1:0]            taken;
-  logic [LINKS-1:0]            lost;
-  logic [QUADS-1:0][LINKS-1:0] ready_next;
-
-  always_comb begin
-    taken = '0;
-    lost  = '0;
-    for (int quad = 0; quad < QUADS; quad++) begin
-      if (busy_next[quad]) begin
-        taken[link_next[quad]] = 1'b1;
-      end
-      for (int out = 0; out < LINKS; out++) begin
-        if (offer[out][quad] && busy_next[quad] && (link_next[quad] != 2'(out))) begin
-          lost[out] = 1'b1;
-        end
-      end
-    end
-    for (int quad = 0; quad < QUADS; quad++) begin
-      for (int out = 0; out < LINKS; out++) begin
-        if (busy_next[quad]) begin
-          ready_next[quad][out] = link_next[quad] == 2'(out);
-        end else begin
-          ready_next[quad][out] = !taken[out] && (offer[out][quad] || (lost[out] && fallback[out][quad]));
-        end
+      if (forward_to[out] != '0) begin
+        active_next[out] = forward_to[out] & ~is_last;
+      end else begin
+        active_next[out] = active[out];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready <= '0;
-      fresh <= '0;
+      hold   <= '0;
+      active <= '0;
     end else begin
-      ready <= ready_next;
-      for (int out = 0; out < LINKS; out++) begin
-        logic [QUADS-1:0] now;
-        logic [QUADS-1:0] next;
-        for (int quad = 0; quad < QUADS; quad++) begin
-          now[quad]  = ready[quad][out];
-          next[quad] = ready_next[quad][out];
+      hold   <= hold_next;
+      active <= active_next;
+    end
+  end
+
+  // Capture registers load the port in every cycle unless they hold a flit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= '0;
+    end else begin
+      for (int quad = 0; quad < QUADS; quad++) begin
+        if (!hold_next[quad]) begin
+          capture_valid[quad] <= qd_rsp_valid[quad];
         end
-        fresh[out] <= granted[out] && (next != '0) && (next != now);
       end
     end
   end
 
-  assign qd_rsp_ready = ready;
+  always_ff @(posedge clk) begin
+    for (int quad = 0; quad < QUADS; quad++) begin
+      if (!hold_next[quad]) begin
+        capture_flit[quad] <= qd_rsp_flit[quad];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= '0;
+    end else begin
+      for (int out = 0; out < LINKS; out++) begin
+        rsp_valid[out] <= forward_to[out] != '0;
+      end
+    end
+  end
+
+  // A flit can only come from the quadrant whose packet is on the output or,
+  // between packets, from the one holding the offer. Both are registers, so
+  // the data select skips the forwarding decision, which drives only the
+  // valid bit.
+  logic  [LINKS-1:0][QUADS-1:0] source;
+
+  always_comb begin
+    for (int out = 0; out < LINKS; out++) begin
+      source[out] = (active[out] != '0) ? active[out] : offer[out];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int out = 0; out < LINKS; out++) begin
+      rsp_flit[out] <= '0;
+      rsp_last[out] <= 1'b0;
+      for (int quad = 0; quad < QUADS; quad++) begin
+        if (source[out][quad]) begin
+          rsp_flit[out] <= capture_flit[quad];
+          rsp_last[out] <= is_last[quad];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Offer classes
+  // --------------------------------------------------------------------------
+  logic  [QUADS-1:0]            idle;
+  logic  [QUADS-1:0]            ending;
+  logic  [QUADS-1:0]            spare;
+  logic  [LINKS-1:0][QUADS-1:0] held_for;
+  logic  [LINKS-1:0][QUADS-1:0] hint_for;
+  logic  [LINKS-1:0]            used;
+  logic  [LINKS-1:0]            stale;
+
+  always_comb begin
+    for (int quad = 0; quad < QUADS; quad++) begin
+      logic [LINKS-1:0] owned;
+      for (int out = 0; out < LINKS; out++) begin
+        owned[out] = offer[out][quad];
+      end
+      if (busy_next[quad]) begin
+        owned[link_next[quad]] = 1'b0;
+      end
+      idle[quad]   = !busy_next[quad] && !hold_next[quad];
+      ending[quad] = busy_next[quad] && !hold_next[quad]
+                  && (left_next[quad] == 4'd1)
+                  && offer[link_next[quad]][quad];
+      spare[quad]  = owned == '0;
+    end
+
+    for (int out = 0; out < LINKS; out++) begin
+      used[out] = 1'b0;
+      for (int quad = 0; quad < QUADS; quad++) begin
+        held_for[out][quad] = hold_next[quad] && (flit_link[quad] == 2'(out));
+        hint_for[out][quad] = hint[quad] && (header_link[quad] == 2'(out));
+        used[out]           = used[out] || (moved[quad] && (flit_link[quad] == 2'(out)));
+      end
+      // The holder had the offer for a whole cycle and sent nothing on it
+      stale[out] = ((offer[out] & offer_previous[out]) != '0) && !used[out];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Demand: held headers first, then headers offered at the port
+  // --------------------------------------------------------------------------
+  logic  [LINKS-1:0][QUADS-1:0] demand_request;
+  logic  [LINKS-1:0][QUADS-1:0] demand_grant;
+  logic  [LINKS-1:0]            demand_use;
+
+  always_comb begin
+    for (int out = 0; out < LINKS; out++) begin
+      if (active_next[out] != '0) begin
+        demand_request[out] = hint_for[out];
+      end else if (held_for[out] != '0) begin
+        demand_request[out] = held_for[out];
+      end else begin
+        demand_request[out] = hint_for[out];
+      end
+    end
+  end
+
+  // Pointers and the guess flags move a cycle late, which only delays the
+  // turn of the next quadrant, to keep them off the path to the ready
+  // registers
+  logic  [LINKS-1:0]            demand_used;
+  logic  [LINKS-1:0][QUADS-1:0] demand_winner;
+
+  for (genvar out = 0; out < LINKS; out++) begin : g_demand
+    xbar_arbiter #(.WIDTH(QUADS)) u_arbiter (
+      .clk     (clk),
+      .rst     (rst),
+      .request (demand_request[out]),
+      .grant   (demand_grant[out]),
+      .advance (demand_used[out]),
+      .winner  (demand_winner[out])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Speculative offers of free outputs, one iSLIP iteration
+  // --------------------------------------------------------------------------
+  // With no header in view, a free output is offered to a quadrant that is
+  // idle or sending its tail and holds no other offer.
+  logic  [LINKS-1:0]            speculate;
+  logic  [LINKS-1:0][QUADS-1:0] speculative_candidate;
+  logic  [LINKS-1:0][QUADS-1:0] speculative_request;
+  logic  [LINKS-1:0][QUADS-1:0] speculative_grant;
+  logic  [QUADS-1:0][LINKS-1:0] grant_to_quad;
+  logic  [QUADS-1:0][LINKS-1:0] accept;
+  logic  [LINKS-1:0][QUADS-1:0] speculative_offer;
+
+  always_comb begin
+    for (int out = 0; out < LINKS; out++) begin
+      speculate[out] = (active_next[out] == '0)
+                    && (held_for[out] == '0)
+                    && (hint_for[out] == '0)
+                    && ((offer[out] == '0) || stale[out]);
+      for (int quad = 0; quad < QUADS; quad++) begin
+        speculative_candidate[out][quad] = speculate[out]
+                                        && !offer[out][quad]
+                                        && (idle[quad] || ending[quad]);
+      end
+      if ((speculative_candidate[out] & spare) != '0) begin
+        speculative_request[out] = speculative_candidate[out] & spare;
+      end else begin
+        speculative_request[out] = speculative_candidate[out];
+      end
+    end
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int out = 0; out < LINKS; out++) begin
+        grant_to_quad[quad][out]     = speculative_grant[out][quad];
+        speculative_offer[out][quad] = accept[quad][out];
+      end
+    end
+  end
+
+  logic  [LINKS-1:0][QUADS-1:0] speculative_winner;
+  logic  [QUADS-1:0][LINKS-1:0] accept_winner;
+
+  for (genvar out = 0; out < LINKS; out++) begin : g_grant
+    xbar_arbiter #(.WIDTH(QUADS)) u_arbiter (
+      .clk     (clk),
+      .rst     (rst),
+      .request (speculative_request[out]),
+      .grant   (speculative_grant[out]),
+      .advance (speculative_winner[out] != '0),
+      .winner  (speculative_winner[out])
+    );
+  end
+
+  for (genvar quad = 0; quad < QUADS; quad++) begin : g_accept
+    xbar_arbiter #(.WIDTH(LINKS)) u_arbiter (
+      .clk     (clk),
+      .rst     (rst),
+      .request (grant_to_quad[quad]),
+      .grant   (accept[quad]),
+      .advance (accept_winner[quad] != '0),
+      .winner  (accept_winner[quad])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Offer for the next cycle
+  // --------------------------------------------------------------------------
+  logic  [LINKS-1:0][QUADS-1:0] offer_next;
+  logic  [LINKS-1:0]            speculative_use;
+
+  always_comb begin
+    for (int out = 0; out < LINKS; out++) begin
+      demand_use[out]      = 1'b0;
+      speculative_use[out] = 1'b0;
+      if ((active_next[out] & ending) != '0) begin
+        // The tail may move in this cycle, so the output is handed over now.
+        // A late tail takes the offer back, and a header that moved meanwhile
+        // waits in its capture register. A waiting header cannot take an
+        // offer before the tail is out, and the sender loses its offer so
+        // that it cannot start another packet in front of that header.
+        if (held_for[out] != '0) begin
+          offer_next[out] = '0;
+        end else if (hint_for[out] != '0) begin
+          offer_next[out] = demand_grant[out];
+          demand_use[out] = 1'b1;
+        end else begin
+          offer_next[out] = active_next[out];
+        end
+      end else if (active_next[out] != '0) begin
+        offer_next[out] = active_next[out];
+      end else if (held_for[out] != '0) begin
+        offer_next[out] = demand_grant[out];
+        demand_use[out] = 1'b1;
+      end else if ((hint_for[out] != '0) && ((offer[out] == '0) || stale[out] || guess[out])) begin
+        offer_next[out] = demand_grant[out];
+        demand_use[out] = 1'b1;
+      end else if ((offer[out] != '0) && !stale[out]) begin
+        offer_next[out] = offer[out];
+      end else begin
+        // An unused offer goes round the idle quadrants
+        offer_next[out]      = speculative_offer[out];
+        speculative_use[out] = 1'b1;
+      end
+    end
+  end
+
+  // A one-flit packet ends its quadrant's packet at once, so while its header
+  // waits in the capture register any ready of that quadrant could bring in
+  // a flit with nowhere to go. Every offer of a quadrant is therefore
+  // withdrawn when its waiting header is not offered its output, and when an
+  // idle quadrant loses an offer that it may have used in this cycle.
+  logic  [QUADS-1:0]            withdraw;
+  logic  [LINKS-1:0][QUADS-1:0] offer_kept;
+
+  always_comb begin
+    for (int quad = 0; quad < QUADS; quad++) begin
+      logic [LINKS-1:0] now;
+      logic [LINKS-1:0] next;
+      for (int out = 0; out < LINKS; out++) begin
+        now[out]  = offer[out][quad];
+        next[out] = offer_next[out][quad];
+      end
+      withdraw[quad] = (hold_next[quad] && !next[flit_link[quad]])
+                    || (idle[quad] && ((now & ~next) != '0));
+    end
+    for (int out = 0; out < LINKS; out++) begin
+      offer_kept[out] = offer_next[out] & ~withdraw;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer          <= '0;
+      offer_previous <= '0;
+    end else begin
+      offer          <= offer_kept;
+      offer_previous <= offer;
+    end
+  end
+
+  // An offer made without a header in view gives way to one
+  logic  [LINKS-1:0] offer_guessed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_guessed      <= '0;
+      demand_used        <= '0;
+      speculative_winner <= '0;
+      accept_winner      <= '0;
+    end else begin
+      offer_guessed      <= speculative_use;
+      demand_used        <= demand_use;
+      speculative_winner <= speculative_offer;
+      accept_winner      <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    demand_winner <= demand_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guess <= '0;
+    end else begin
+      for (int out = 0; out < LINKS; out++) begin
+        if (offer[out] != offer_previous[out]) begin
+          guess[out] <= offer_guessed[out];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int out = 0; out < LINKS; out++) begin
+        qd_rsp_ready[quad][out] = offer[out][quad];
+      end
+    end
+  end
 
 endmodule
