@@ -278,17 +278,17 @@ of all four links, is given below.
 Stage                                           ns
 ==============================================  =======
 Reservation to the quadrant request port        1.8
-Quadrant latency                                47.5
-Wait at the quadrant response port              19.2
+Quadrant latency                                47.3
+Wait at the quadrant response port              20.1
 Port to the reorder buffer, 5 flits written     5.7
-Wait for earlier responses                      54.4
-Completion to release of the last flit          9.3
-Reservation to release                          137.8
+Wait for earlier responses                      55.1
+Completion to release of the last flit          9.2
+Reservation to release                          139.1
 ==============================================  =======
 
 The release pointer takes about 4 cclk cycles more to free the space for the
-next reservation, so 25 responses take about 142 ns, which gives the measured
-797 flits per 1,000 lclk cycles. A closed-loop estimate of the same traffic
+next reservation, so 25 responses take about 143 ns, which gives the measured
+789 flits per 1,000 lclk cycles. A closed-loop estimate of the same traffic
 gives 980 with no queueing at the quadrant ports, 858 for a switch that sees
 every quadrant queue, and 883 when that switch also serves the oldest
 response of each link first. The locked goal of 950 is therefore not reached
