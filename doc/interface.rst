@@ -317,13 +317,13 @@ SLID. A local request is sent to its quadrant only when it is wholly in the
 request buffer, and is dropped if poisoned. A request or response for another
 link is cut through as soon as its header is in the buffer.
 
-A request or response whose output link is not initialized, or is the link on
-which it arrived, is dropped as it is read, and its tokens are returned. A
-header whose CUB was corrupted on the link is routed before its CRC is known,
-and this rule keeps such a packet from holding the request buffer behind a
-link without a partner, or from passing to and fro between two cubes. A link
+A request or response whose output link is not initialized is dropped as it
+is read, and its tokens are returned. A header whose CUB was corrupted on the
+link is routed before its CRC is known, and this rule keeps such a packet
+from holding the request buffer behind a link without a partner. A link
 counts as initialized from the end of its INIT exchange to its next lclk
-reset, as seen in cclk two or three cycles later.
+reset, as seen in cclk two or three cycles later. A packet may leave on the
+link on which it arrived.
 
 6 Ordering
 ==========
