@@ -291,7 +291,7 @@ next reservation, so 25 responses take about 143 ns, which gives the measured
 789 flits per 1,000 lclk cycles. A closed-loop estimate of the same traffic
 gives 980 with no queueing at the quadrant ports, 858 for a switch that sees
 every quadrant queue, and 883 when that switch also serves the oldest
-response of each link first. The locked goal of 950 is therefore not reached
+response of each link first. The goal of 950 is therefore not reached
 with the specified reorder buffer. The same estimate needs about 160 flits of
 reorder buffer per link for 950 with an oldest-first switch, and about 180
 without one.
@@ -432,8 +432,8 @@ responses over 2 flits. Each counterexample becomes a testbench run.
 ------------
 
 ``make signoff`` runs the sign-off command on ``signoff/truckee.toml``, which
-includes the locked limits, in the func, shift and capture modes at the SS
-(0.63 V, 100 C), TT and FF corners. The locked limits are listed below.
+includes the limits of the specification, in the func, shift and capture modes at the SS
+(0.63 V, 100 C), TT and FF corners. These limits are listed below.
 
 ==============================  ==============
 Limit                           Value
