@@ -10,17 +10,22 @@ const
   MAX_LNG  : 2;   -- data packet length in flits
   PTRS     : 4;   -- sequence pointer values
   RETRY    : 3;   -- retry buffer flits, one less than the pointer values
-  TOTALS   : 4;   -- RTC values, above DEPTH
+  TOTALS   : 3;   -- values of the control packets' token total, above DEPTH
   CHAN     : 1;   -- packets in flight in each direction
   IDS      : 2;   -- data packet numbers kept for the order check
-  FAULTS   : 1;   -- resets, CRC errors and poisoned packets in one run
+  FAULTS   : 2;   -- faults in one run, the second only with KIND 4
+  KIND     : 0;   -- faults: 0 none, 1 a CRC error, 2 an lclk reset,
+                  -- 3 misframing or a lost packet, 4 a CRC error and
+                  -- another in the replay that follows
+  RECLAIM  : 0;   -- 1 takes back every entry after RRP, replayed or not
 
 type
-  end_t   : 0..1;
+  end_t   : scalarset(2);
   ptr_t   : 0..PTRS-1;
   tok_t   : 0..DEPTH;
   total_t : 0..TOTALS-1;
   lng_t   : 1..MAX_LNG;
+  framed_t : 0..MAX_LNG;
   id_t    : 0..IDS-1;
   slot_t  : 0..CHAN-1;
 
@@ -33,18 +38,19 @@ type
     lng    : lng_t;
     frp    : ptr_t;
     rrp    : ptr_t;
-    rtc    : total_t;   -- INIT: free entries
+    rtc    : total_t;   -- DATA: tokens returned, INIT: free entries, else the total
     start  : boolean;   -- IRTRY START_RETRY
     finish : boolean;   -- IRTRY CLEAR_ERROR, INIT answer
     id     : id_t;
-    poison : boolean;
     bad    : boolean;   -- CRC fails at the receiver
+    framed : framed_t;  -- bad packet: request buffer entries the receiver writes
+    absorbs : boolean;  -- bad packet: takes the next packet in as its own flits
   end;
 
   held_t : record       -- retry buffer, at the packet's first pointer
     lng    : lng_t;
     id     : id_t;
-    poison : boolean;
+    rtc    : tok_t;
   end;
 
   link_end_t : record
@@ -60,32 +66,47 @@ type
     answer    : boolean;   -- INIT answer owed to the partner
     hold      : boolean;   -- answered, partner not yet heard out of INIT
     next_id   : id_t;
+    owed      : tok_t;     -- tokens freed and not yet sent
+    total     : total_t;   -- tokens returned in PRET and TRET
     -- receiver
     state     : rx_t;
     last_good : ptr_t;
-    seen      : total_t;   -- last RTC total received
     expect    : id_t;
     loss_ok   : boolean;   -- a re-initialization may have lost packets
     -- request buffer
     used      : tok_t;
-    returned  : total_t;   -- running total of tokens returned
-    report    : boolean;   -- total moved, not yet sent
+    withheld  : tok_t;     -- entries of a failed packet, newest in the buffer
+    returned  : total_t;   -- tokens freed since the INIT exchange began,
+                           -- kept only while an INIT may still be sent
   end;
 
   channel_t : record
-    count : 0..CHAN;
-    pkt   : array [slot_t] of packet_t;
+    count   : 0..CHAN;
+    pkt     : array [slot_t] of packet_t;
+    swallow : boolean;     -- the next packet is taken into a misframed one
   end;
 
 var
   node    : array [end_t] of link_end_t;
   chan    : array [end_t] of channel_t;   -- chan[e] carries packets from e
   faults  : 0..FAULTS;                    -- left in this run
-  faulted : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Pointers and the retry buffer
 -- ----------------------------------------------------------------------------
+-- The ends form a scalarset, so that states that differ only by swapping
+-- them are explored once
+function other(e : end_t) : end_t;
+var result : end_t;
+begin
+  for o : end_t do
+    if o != e then
+      result := o;
+    end;
+  end;
+  return result;
+end;
+
 function dist(low : ptr_t; high : ptr_t) : ptr_t;
 begin
   return (high + PTRS - low) % PTRS;
@@ -116,7 +137,7 @@ begin
       undefine node[e].held[p];
       p := (p + n) % PTRS;
     end;
-    if node[e].mode != SENDING
+    if node[e].mode != SENDING & rrp != node[e].ack
        & dist((node[e].ack + 1) % PTRS, node[e].rptr)
          <= dist((node[e].ack + 1) % PTRS, rrp) then
       node[e].rptr := (rrp + 1) % PTRS;
@@ -146,15 +167,13 @@ end;
 function error_in_flight() : boolean;
 begin
   for e : end_t do
+    if chan[e].swallow then
+      return true;
+    end;
     for i : slot_t do
       if i < chan[e].count then
         if chan[e].pkt[i].bad then
           return true;
-        end;
-        if chan[e].pkt[i].kind = DATA then
-          if chan[e].pkt[i].poison then
-            return true;
-          end;
         end;
       end;
     end;
@@ -176,10 +195,24 @@ begin
   return false;
 end;
 
--- no request, CLEAR_ERROR or replay under way for the receiver of e
+function data_in_channel(e : end_t) : boolean;
+begin
+  for i : slot_t do
+    if i < chan[e].count then
+      if chan[e].pkt[i].kind = DATA then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- No request, CLEAR_ERROR or replay under way for the receiver of e. The
+-- repeat interval is longer than a round trip and a replay, so the timer
+-- fires only then.
 function retry_lost(e : end_t) : boolean;
 begin
-  if node[1 - e].mode != SENDING then
+  if node[other(e)].mode != SENDING then
     return false;
   end;
   for i : slot_t do
@@ -188,8 +221,8 @@ begin
         return false;
       end;
     end;
-    if i < chan[1 - e].count then
-      if chan[1 - e].pkt[i].kind = IRTRY & chan[1 - e].pkt[i].finish then
+    if i < chan[other(e)].count then
+      if chan[other(e)].pkt[i].kind = IRTRY & chan[other(e)].pkt[i].finish then
         return false;
       end;
     end;
@@ -210,8 +243,11 @@ begin
   node[e].retry_req := false;
   node[e].ack_due := false;
   node[e].last_good := PTRS - 1;
+  node[e].withheld := 0;
+  node[e].owed := 0;
+  node[e].total := 0;
   node[e].loss_ok := true;
-  node[1 - e].loss_ok := true;
+  node[other(e)].loss_ok := true;
 end;
 
 procedure enter_wait(e : end_t);
@@ -220,8 +256,6 @@ begin
   node[e].state := WAIT;
   node[e].tokens := 0;
   node[e].returned := 0;
-  node[e].report := false;
-  undefine node[e].seen;
   node[e].answer := false;
   node[e].hold := false;
 end;
@@ -232,28 +266,63 @@ begin
   node[e].retry_req := true;
 end;
 
+-- The entries of a failed packet are kept, as the newest in the buffer, and
+-- return no token. A misframed packet may be longer than the room that its
+-- tokens paid for, and the buffer drops what does not fit.
+procedure write_failed(e : end_t; framed : framed_t);
+var written : tok_t;
+begin
+  if node[e].used + framed <= DEPTH then
+    written := framed;
+  else
+    written := DEPTH - node[e].used;
+  end;
+  node[e].used := node[e].used + written;
+  node[e].withheld := written;
+end;
+
+-- Entries written for a failed packet framed as sent. A packet of one flit
+-- has its verdict before it is written.
+function as_sent(p : packet_t) : framed_t;
+begin
+  if p.kind = DATA & p.lng > 1 then
+    return p.lng;
+  end;
+  return 0;
+end;
+
 procedure write_buffer(e : end_t; lng : lng_t);
 begin
   assert node[e].used + lng <= DEPTH "request buffer overflow";
   node[e].used := node[e].used + lng;
 end;
 
-procedure return_tokens(e : end_t; count : tok_t);
+procedure take_tokens(e : end_t; count : tok_t);
 begin
-  node[e].returned := (node[e].returned + count) % TOTALS;
-  node[e].report := true;
+  assert node[e].tokens + count <= DEPTH "tokens above the buffer depth";
+  node[e].tokens := node[e].tokens + count;
 end;
 
-procedure count_tokens(e : end_t; rtc : total_t);
-var delta : total_t;
+-- The receiver's last total is kept at zero by moving the partner's total
+-- and those in flight, which saves a factor in the states.
+procedure take_total(e : end_t; rtc : total_t);
+var o : end_t;
 begin
-  delta := (rtc + TOTALS - node[e].seen) % TOTALS;
-  assert node[e].tokens + delta <= DEPTH "tokens above the buffer depth";
-  node[e].tokens := node[e].tokens + delta;
-  node[e].seen := rtc;
+  o := other(e);
+  assert rtc <= DEPTH "token total moved by more than the depth";
+  take_tokens(e, rtc);
+  node[o].total := (node[o].total + TOTALS - rtc) % TOTALS;
+  for i : slot_t do
+    if i < chan[o].count then
+      if chan[o].pkt[i].kind != DATA & chan[o].pkt[i].kind != INIT then
+        chan[o].pkt[i].rtc := (chan[o].pkt[i].rtc + TOTALS - rtc) % TOTALS;
+      end;
+    end;
+  end;
 end;
 
--- every packet but INIT carries RRP and the RTC total
+-- Every packet but INIT carries RRP, and every link control packet the
+-- total, so that an IRTRY exchange after a lost TRET brings its tokens.
 function stamped(e : end_t; kind : kind_t) : packet_t;
 var p : packet_t;
 begin
@@ -261,17 +330,16 @@ begin
   p.kind := kind;
   p.lng := 1;
   p.rrp := node[e].last_good;
-  p.rtc := node[e].returned;
+  p.rtc := node[e].total;
   p.bad := false;
   node[e].ack_due := false;
-  node[e].report := false;
   return p;
 end;
 
--- Entries freed since the exchange began are left out of RTC and counted
--- in the total, so that any one of several INITs sets the partner right.
--- Once the partner sends data it no longer takes an INIT, so an answer
--- that would go below zero carries zero.
+-- Entries freed since the exchange began are left out of RTC and sent as
+-- tokens, so that any one of several INITs sets the partner right. Once
+-- the partner sends data it no longer takes an INIT, so an answer that
+-- would go below zero carries zero.
 procedure send_init(e : end_t; answer : boolean);
 var p : packet_t;
 begin
@@ -291,10 +359,21 @@ end;
 -- ----------------------------------------------------------------------------
 -- Receiver
 -- ----------------------------------------------------------------------------
+-- Flits after RRP that cost tokens since the last replay began come back,
+-- because the partner returns none for them and they cost tokens again as
+-- they are replayed. A replay cut short by a new request has sent only
+-- part of the buffer again.
 procedure retry_request(e : end_t; rrp : ptr_t);
+var sent : ptr_t;
 begin
   if in_window(e, rrp) then
     take_ack(e, rrp);
+    if node[e].mode = SENDING | RECLAIM = 1 then
+      sent := node[e].wptr;
+    else
+      sent := node[e].rptr;
+    end;
+    take_tokens(e, dist((rrp + 1) % PTRS, sent));
     node[e].mode := CLEARING;
     node[e].rptr := (rrp + 1) % PTRS;
   else
@@ -309,6 +388,9 @@ begin
   if !p.bad & p.kind != INIT then
     node[e].hold := false;
     node[e].answer := false;
+    if node[e].state != WAIT then
+      undefine node[e].returned;
+    end;
   end;
 
   -- INIT request
@@ -317,10 +399,8 @@ begin
       clear_link(e);
       node[e].state := RUN;
       node[e].returned := 0;
-      node[e].report := false;
     end;
     node[e].tokens := p.rtc;
-    node[e].seen := 0;
     node[e].answer := true;
     node[e].hold := true;
     return;
@@ -330,22 +410,21 @@ begin
   if node[e].state = WAIT then
     if !p.bad & p.kind = INIT then
       node[e].tokens := p.rtc;
-      node[e].seen := 0;
-      node[e].state := RUN;
+        node[e].state := RUN;
       node[e].ack_due := true;
+      if !node[e].hold then
+        undefine node[e].returned;
+      end;
     end;
     return;
   end;
 
-  -- CRC error
+  -- CRC error, or a packet framed wrongly after a flit error
   if p.bad then
     if node[e].state = RUN then
-      if p.kind = DATA then
-        write_buffer(e, p.lng);
-      end;
+      assert node[e].withheld = 0 "second failed packet in the buffer";
+      write_failed(e, p.framed);
       enter_abort(e);
-    elsif p.kind = DATA then
-      return_tokens(e, p.lng);
     end;
     return;
   end;
@@ -355,39 +434,40 @@ begin
     return;
   end;
 
-  -- tokens and acknowledge, from every packet with a good CRC
-  count_tokens(e, p.rtc);
-  if p.kind = IRTRY & p.start then
-    retry_request(e, p.rrp);
+  -- link control
+  if p.kind = PRET | p.kind = TRET then
+    take_total(e, p.rtc);
+    take_ack(e, p.rrp);
     return;
   end;
-  take_ack(e, p.rrp);
-
-  -- link control
   if p.kind = IRTRY then
+    take_total(e, p.rtc);
+    if p.start then
+      retry_request(e, p.rrp);
+      return;
+    end;
+    take_ack(e, p.rrp);
     if node[e].state = ABORT then
       node[e].state := RUN;
       node[e].retry_req := false;
     end;
     return;
   end;
-  if p.kind != DATA then
-    return;
-  end;
 
-  -- data
+  -- data, discarded in error abort without a token
   if node[e].state = ABORT then
-    return_tokens(e, p.lng);
     return;
   end;
   if p.frp != (node[e].last_good + p.lng) % PTRS then
-    write_buffer(e, p.lng);
+    write_failed(e, p.lng);
     enter_abort(e);
     return;
   end;
   node[e].last_good := p.frp;
   node[e].ack_due := true;
   write_buffer(e, p.lng);
+  take_tokens(e, p.rtc);
+  take_ack(e, p.rrp);
   if !node[e].loss_ok then
     assert p.id = node[e].expect "data packet lost, repeated or out of order";
   end;
@@ -398,34 +478,47 @@ end;
 -- ----------------------------------------------------------------------------
 -- Ownership
 -- ----------------------------------------------------------------------------
-function data_in_flight(e : end_t) : 0..CHAN*MAX_LNG;
-var sum : 0..CHAN*MAX_LNG;
-begin
-  sum := 0;
-  for i : slot_t do
-    if i < chan[e].count then
-      if chan[e].pkt[i].kind = DATA then
-        sum := sum + chan[e].pkt[i].lng;
-      end;
-    end;
-  end;
-  return sum;
-end;
-
 function settled() : boolean;
 begin
-  return node[0].state != WAIT & node[1].state != WAIT
-         & !node[0].answer & !node[1].answer
+  return (forall e : end_t do node[e].state != WAIT & !node[e].answer end)
          & !init_in_flight();
+end;
+
+-- Flits after the partner's last good pointer that cost e a token, sent
+-- and not yet taken back
+function spent(e : end_t) : ptr_t;
+var o : end_t;
+begin
+  o := other(e);
+  if node[e].mode = SENDING then
+    return dist(node[o].last_good, node[e].wptr) - 1;
+  end;
+  return dist(node[o].last_good, node[e].rptr) - 1;
+end;
+
+-- Tokens in e's retry buffer that the partner has not yet counted, because
+-- the packets carrying them are on their way, lost or due for replay
+function pending_rtc(e : end_t) : 0..RETRY*DEPTH;
+var sum : 0..RETRY*DEPTH;
+    p   : ptr_t;
+begin
+  sum := 0;
+  p := (node[other(e)].last_good + 1) % PTRS;
+  while p != node[e].wptr do
+    sum := sum + node[e].held[p].rtc;
+    p := (p + node[e].held[p].lng) % PTRS;
+  end;
+  return sum;
 end;
 
 -- tokens held by e for the partner's buffer
 function tokens_balance(e : end_t) : boolean;
 var o : end_t;
 begin
-  o := 1 - e;
-  return node[e].tokens + data_in_flight(e) + node[o].used
-         + (node[o].returned + TOTALS - node[e].seen) % TOTALS = DEPTH;
+  o := other(e);
+  return node[e].tokens + spent(e)
+         + node[o].used - node[o].withheld + node[o].owed + pending_rtc(o)
+         + node[o].total = DEPTH;
 end;
 
 function quiet() : boolean;
@@ -433,10 +526,20 @@ begin
   return forall e : end_t do
     chan[e].count = 0 & node[e].state = RUN & node[e].mode = SENDING
     & !node[e].retry_req & !node[e].answer & !node[e].ack_due
-    & !node[e].report & !node[e].hold
+    & node[e].owed = 0 & !node[e].hold
     & node[e].used = 0 & node[e].tokens = DEPTH
     & node[e].ack = (node[e].wptr + PTRS - 1) % PTRS
   end;
+end;
+
+-- A data packet of one flit lost after the last data is found only by the
+-- next data packet, so new data counts as a step then.
+function loss_found_by_data(e : end_t) : boolean;
+begin
+  return node[e].mode = SENDING & node[other(e)].state = RUN
+         & !data_in_channel(e)
+         & node[other(e)].last_good != (node[e].wptr + PTRS - 1) % PTRS
+         & node[e].tokens >= 1 & retry_used(e) + 1 <= RETRY & room(e);
 end;
 
 -- a step other than new data or a fault
@@ -447,11 +550,13 @@ begin
     | node[e].used > 0
     | (room(e) & (node[e].state = WAIT | node[e].answer))
     | (room(e) & node[e].state != WAIT & !node[e].answer
-       & (node[e].ack_due | node[e].report | node[e].retry_req
+       & (node[e].ack_due | node[e].owed > 0
+          | (node[e].retry_req & node[e].withheld = 0)
           | node[e].mode = CLEARING
           | (node[e].mode = REPLAYING & !node[e].hold
              & node[e].tokens >= node[e].held[node[e].rptr].lng)))
     | (node[e].state = ABORT & !node[e].retry_req & retry_lost(e))
+    | loss_found_by_data(e)
   end;
 end;
 
@@ -461,12 +566,11 @@ end;
 ruleset e : end_t do
 
   -- transmitter
-  ruleset lng : lng_t; poison : boolean do
+  ruleset lng : lng_t do
   rule "send data"
     node[e].state != WAIT & !node[e].answer & !node[e].hold
     & node[e].mode = SENDING & node[e].tokens >= lng
     & retry_used(e) + lng <= RETRY & room(e)
-    & (!poison | (faults > 0 & !error_in_flight()))
   ==>
   var p : packet_t;
   begin
@@ -474,35 +578,40 @@ ruleset e : end_t do
     p.lng := lng;
     p.frp := (node[e].wptr + lng - 1) % PTRS;
     p.id := node[e].next_id;
-    p.poison := poison;
+    p.rtc := node[e].owed;
     node[e].held[node[e].wptr].lng := lng;
     node[e].held[node[e].wptr].id := node[e].next_id;
-    node[e].held[node[e].wptr].poison := poison;
+    node[e].held[node[e].wptr].rtc := node[e].owed;
+    node[e].owed := 0;
     node[e].wptr := (node[e].wptr + lng) % PTRS;
     node[e].tokens := node[e].tokens - lng;
     node[e].next_id := (node[e].next_id + 1) % IDS;
-    if poison then
-      faults := faults - 1;
-      faulted := true;
-    end;
     push(e, p);
   end;
   end;
 
   rule "send PRET or TRET"
     node[e].state != WAIT & !node[e].answer
-    & (node[e].ack_due | node[e].report) & room(e)
+    & (node[e].ack_due | node[e].owed > 0) & room(e)
   ==>
+  var p : packet_t;
   begin
-    if node[e].report then
-      push(e, stamped(e, TRET));
+    if node[e].owed > 0 then
+      p := stamped(e, TRET);
     else
-      push(e, stamped(e, PRET));
+      p := stamped(e, PRET);
     end;
+    node[e].total := (node[e].total + node[e].owed) % TOTALS;
+    node[e].owed := 0;
+    p.rtc := node[e].total;
+    push(e, p);
   end;
 
+  -- The request waits until the read side has freed every entry of the
+  -- failed packet, whose tokens the partner takes back itself.
   rule "send IRTRY START_RETRY"
-    node[e].state != WAIT & !node[e].answer & node[e].retry_req & room(e)
+    node[e].state != WAIT & !node[e].answer & node[e].retry_req
+    & node[e].withheld = 0 & room(e)
   ==>
   var p : packet_t;
   begin
@@ -513,17 +622,10 @@ ruleset e : end_t do
     node[e].retry_req := false;
   end;
 
-  -- The repeat interval is longer than a round trip, so a repeat comes
-  -- early only as a fault.
   rule "retry timer"
-    node[e].state = ABORT & !node[e].retry_req
-    & (retry_lost(e) | faults > 0)
+    node[e].state = ABORT & !node[e].retry_req & retry_lost(e)
   ==>
   begin
-    if !retry_lost(e) then
-      faults := faults - 1;
-      faulted := true;
-    end;
     node[e].retry_req := true;
   end;
 
@@ -558,7 +660,7 @@ ruleset e : end_t do
     p.lng := h.lng;
     p.frp := (node[e].rptr + h.lng - 1) % PTRS;
     p.id := h.id;
-    p.poison := h.poison;
+    p.rtc := h.rtc;
     node[e].tokens := node[e].tokens - h.lng;
     node[e].rptr := (node[e].rptr + h.lng) % PTRS;
     if node[e].rptr = node[e].wptr then
@@ -584,66 +686,103 @@ ruleset e : end_t do
     node[e].ack_due := true;
   end;
 
-  -- request buffer read side
+  -- request buffer read side, oldest entry first
   rule "free a buffer entry"
     node[e].used > 0
   ==>
   begin
+    if node[e].used > node[e].withheld then
+      node[e].owed := node[e].owed + 1;
+      if !isundefined(node[e].returned) then
+        node[e].returned := (node[e].returned + 1) % TOTALS;
+      end;
+    else
+      node[e].withheld := node[e].withheld - 1;
+    end;
     node[e].used := node[e].used - 1;
-    return_tokens(e, 1);
   end;
 
   -- receiver
   rule "receive"
-    chan[1 - e].count > 0
+    chan[other(e)].count > 0
   ==>
   var p : packet_t;
   begin
-    p := chan[1 - e].pkt[0];
+    p := chan[other(e)].pkt[0];
     for i : slot_t do
-      if i + 1 < chan[1 - e].count then
-        chan[1 - e].pkt[i] := chan[1 - e].pkt[i + 1];
+      if i + 1 < chan[other(e)].count then
+        chan[other(e)].pkt[i] := chan[other(e)].pkt[i + 1];
       end;
     end;
-    chan[1 - e].count := chan[1 - e].count - 1;
-    undefine chan[1 - e].pkt[chan[1 - e].count];
-    receive(e, p);
+    chan[other(e)].count := chan[other(e)].count - 1;
+    undefine chan[other(e)].pkt[chan[other(e)].count];
+    if chan[other(e)].swallow then
+      chan[other(e)].swallow := false;
+    else
+      if p.bad then
+        chan[other(e)].swallow := p.absorbs;
+      end;
+      receive(e, p);
+    end;
   end;
 
   -- faults
   -- The reset lasts longer than a round trip, so every packet in flight
   -- either way is taken or dropped before the first INIT leaves.
   rule "lclk reset"
-    faults > 0 & chan[e].count = 0 & !node[1 - e].answer
+    KIND = 2 & faults = FAULTS & chan[e].count = 0 & !node[other(e)].answer
   ==>
   begin
     faults := faults - 1;
-    faulted := true;
-    chan[1 - e].count := 0;
-    undefine chan[1 - e].pkt;
+    chan[other(e)].count := 0;
+    undefine chan[other(e)].pkt;
+    chan[other(e)].swallow := false;
     enter_wait(e);
     node[e].used := 0;
+    node[e].withheld := 0;
     send_init(e, false);
   end;
 
-  ruleset i : slot_t do
+  -- A flit error fails the CRC. It may also change the LNG of the header,
+  -- so that the receiver writes a different number of entries and takes
+  -- the next packet into this one.
+  ruleset i : slot_t; framed : framed_t; swallow : boolean do
   rule "CRC error"
-    faults > 0 & i < chan[e].count & !error_in_flight()
+    i < chan[e].count & !error_in_flight()
+    & ((KIND = 1 | KIND = 4) & faults = FAULTS & !swallow
+       & framed = as_sent(chan[e].pkt[i])
+       | KIND = 3 & faults = FAULTS & (framed = 0 | framed = MAX_LNG)
+       | KIND = 4 & faults = FAULTS - 1 & !swallow
+         & framed = as_sent(chan[e].pkt[i])
+         & chan[e].pkt[i].kind = DATA & node[e].mode = REPLAYING)
   ==>
   begin
     faults := faults - 1;
-    faulted := true;
     chan[e].pkt[i].bad := true;
+    chan[e].pkt[i].framed := framed;
+    chan[e].pkt[i].absorbs := swallow;
   end;
   end;
 
-end;
+  -- A lost flit of a longer packet ends as a CRC error or a timeout, so
+  -- only data packets of one flit vanish whole.
+  ruleset i : slot_t do
+  rule "lost packet"
+    KIND = 3 & faults = FAULTS & i < chan[e].count & !error_in_flight()
+    & chan[e].pkt[i].kind = DATA & chan[e].pkt[i].lng = 1
+  ==>
+  begin
+    faults := faults - 1;
+    for j : slot_t do
+      if j >= i & j + 1 < chan[e].count then
+        chan[e].pkt[j] := chan[e].pkt[j + 1];
+      end;
+    end;
+    chan[e].count := chan[e].count - 1;
+    undefine chan[e].pkt[chan[e].count];
+  end;
+  end;
 
-rule "no more faults"
-  faults > 0
-==>
-begin
-  faults := 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -660,30 +799,33 @@ begin
     node[e].answer := false;
     node[e].hold := false;
     node[e].next_id := 0;
-    node[e].seen := 0;
     node[e].expect := 0;
     node[e].used := 0;
-    node[e].returned := 0;
-    node[e].report := false;
     chan[e].count := 0;
+    chan[e].swallow := false;
   end;
   for e : end_t do
     node[e].loss_ok := false;
   end;
   faults := FAULTS;
-  faulted := false;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Properties
 -- ----------------------------------------------------------------------------
-invariant "tokens held, in flight, owed and in use add up to the depth"
-  settled() -> (tokens_balance(0) & tokens_balance(1));
+invariant "tokens held, spent, in use and owed add up to the depth"
+  settled() -> forall e : end_t do tokens_balance(e) end;
+
+invariant "a replay never waits for tokens"
+  forall e : end_t do
+    (settled() & node[e].mode = REPLAYING)
+    -> node[e].tokens >= node[e].held[node[e].rptr].lng
+  end;
 
 -- Draining is proved for runs without faults. After a fault, every state
--- with work pending must have a step that moves it on.
+-- with work pending must have a step other than new data that moves it on.
 liveness "channels drain and every token returns"
-  faulted | quiet();
+  KIND != 0 | quiet();
 
 invariant "work pending can move on"
   quiet() | can_move();

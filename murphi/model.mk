@@ -11,9 +11,13 @@ MODEL_CC      ?= cc -O2 -mcx16
 
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.m
 
-.PHONY: model model-link model-rsp model-link-retry-full model-rsp-gray-tags
+# One link run for each kind of fault, so that each stays within the limit
+LINK_KINDS := 0 1 2 3 4
+LINK_RUNS  := $(addprefix link_kind,$(LINK_KINDS))
 
-model: model-link model-rsp model-link-retry-full model-rsp-gray-tags
+.PHONY: model model-link model-rsp model-link-reclaim-all model-rsp-gray-tags $(addprefix model-,$(LINK_RUNS))
+
+model: model-link model-rsp model-link-reclaim-all model-rsp-gray-tags
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -25,20 +29,22 @@ $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
 
-$(MODEL_DIR)/link.m: murphi/link.m
+$(MODEL_DIR)/link_kind%.m: murphi/link.m
 	@mkdir -p $(@D)
-	cp $< $@
+	sed 's/^  KIND     : [0-9]*;/  KIND     : $*;/' $< > $@
+	grep -q '^  KIND     : $*;' $@
 
 $(MODEL_DIR)/rsp_return.m: murphi/rsp_return.m
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The wrong designs: a retry buffer as large as the pointer space, and a
-# Gray-coded tag count modulo twice TAGS.
-$(MODEL_DIR)/link_retry_full.m: murphi/link.m
+# The wrong designs: a replay cut short by a new request that takes back
+# the tokens of the whole retry buffer, and a Gray-coded tag count modulo
+# twice TAGS.
+$(MODEL_DIR)/link_reclaim_all.m: murphi/link.m
 	@mkdir -p $(@D)
-	sed 's/^  RETRY    : [0-9]*;/  RETRY    : 4;/' $< > $@
-	grep -q '^  RETRY    : 4;' $@
+	sed 's/^  KIND     : [0-9]*;/  KIND     : 4;/; s/^  RECLAIM  : [0-9]*;/  RECLAIM  : 1;/' $< > $@
+	grep -q '^  RECLAIM  : 1;' $@
 
 $(MODEL_DIR)/rsp_gray_tags.m: murphi/rsp_return.m
 	@mkdir -p $(@D)
@@ -69,14 +75,16 @@ define model_fail
 	  grep -A 2 'error trace for' $(MODEL_DIR)/$(1).log
 endef
 
-model-link: $(MODEL_DIR)/link
-	$(call model_pass,link)
+model-link: $(addprefix model-,$(LINK_RUNS))
+
+$(addprefix model-,$(LINK_RUNS)): model-%: $(MODEL_DIR)/%
+	$(call model_pass,$*)
 
 model-rsp: $(MODEL_DIR)/rsp_return
 	$(call model_pass,rsp_return)
 
-model-link-retry-full: $(MODEL_DIR)/link_retry_full
-	$(call model_fail,link_retry_full,error trace for)
+model-link-reclaim-all: $(MODEL_DIR)/link_reclaim_all
+	$(call model_fail,link_reclaim_all,tokens above the buffer depth)
 
 model-rsp-gray-tags: $(MODEL_DIR)/rsp_gray_tags
 	$(call model_fail,rsp_gray_tags,free tags seen on cclk never exceed the truth)
