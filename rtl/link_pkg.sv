@@ -56,7 +56,8 @@ package link_pkg;
   // Receiver to transmitter, registered in the receiver
   // --------------------------------------------------------------------------
   // rrp and rtc are the fields of the packet that raised the flags beside
-  // them in the same cycle.
+  // them in the same cycle. The packet verdicts and dropped entries line up
+  // with the request buffer write a cycle later.
   typedef struct packed {
     logic       ack_valid;       // rrp acknowledges the retry buffer
     logic       retry_received;  // IRTRY START_RETRY, replay from rrp + 1
@@ -64,8 +65,10 @@ package link_pkg;
     logic       tokens_valid;    // rtc returns tokens
     logic       init_received;   // INIT, rtc is the partner's credit
     logic [6:0] rtc;
-    logic       discard_token;   // one data flit discarded, its token is owed
-    logic       retry_request;   // send IRTRY START_RETRY
+    logic       packet_good;     // data packet passed its checks
+    logic       packet_failed;   // packet failed, its entries return no token
+    logic       entry_dropped;   // data flit not written, counts as freed
+    logic       retry_repeat;    // START_RETRY is due again
     logic       error_abort;
     logic [7:0] last_good;
   } rx_to_tx_t;
@@ -75,6 +78,7 @@ package link_pkg;
   // --------------------------------------------------------------------------
   typedef struct packed {
     logic       reinitialize;    // link state dropped, discard until INIT
+    logic       retry_sent;      // START_RETRY left, the repeat timer restarts
   } tx_to_rx_t;
 
 endpackage

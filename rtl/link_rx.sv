@@ -314,17 +314,17 @@ module link_rx
   logic        poisoned_accept;
   logic        clear_seen;
   logic        start_seen;
-  logic        pret_seen;
-  logic [6:0]  pret_delta;
-  logic [6:0]  pret_tokens;
-  logic        retry_request;
+  logic        total_seen;
+  logic [6:0]  total_delta;
+  logic [6:0]  total_last;
+  logic        retry_repeat;
   logic [8:0]  retry_timer;
 
   always_comb begin
     // Every control packet is one flit long, so a longer one is data whatever
     // its command says
     data_packet = !is_control(stage2_command) || !(stage2_header && stage2_tail);
-    sequenced = is_sequenced(stage2_command);
+    sequenced = data_packet;
     crc_good = stage2_crc_good;
     crc_poison = stage2_crc_poison;
     packet_end = stage2_valid && stage2_tail;
@@ -336,17 +336,19 @@ module link_rx
 
     init_seen = packet_end && control_good && (stage2_command == CMD_INIT);
     sequenced_accept = packet_end && normal && packet_good && sequenced;
-    control_accept = packet_end && linked && control_good
-                     && ((stage2_command == CMD_PRET) || (stage2_command == CMD_IRTRY));
+    control_accept = packet_end && linked && control_good && !data_packet
+                     && ((stage2_command == CMD_PRET) || (stage2_command == CMD_TRET)
+                         || (stage2_command == CMD_IRTRY));
     failure = packet_end && normal && !packet_good;
     poisoned_accept = packet_end && normal && packet_good && crc_poison;
     clear_seen = control_accept && (stage2_command == CMD_IRTRY) && stage2_flit[TAIL_CLEAR_ERROR];
     start_seen = control_accept && (stage2_command == CMD_IRTRY) && stage2_flit[TAIL_START_RETRY];
 
-    // RTC of a PRET is a running total of tokens returned that way
-    pret_seen = control_accept && (stage2_command == CMD_PRET);
-    pret_delta = stage2_flit[TAIL_RTC_LSB +: 7] - pret_tokens;
-    retry_request = failure || (error_abort && (retry_timer == RETRY_PERIOD_END));
+    // RTC of a link control packet is a running total of the tokens
+    // returned in PRET and TRET, so a lost one loses nothing
+    total_seen = control_accept;
+    total_delta = stage2_flit[TAIL_RTC_LSB +: 7] - total_last;
+    retry_repeat = error_abort && (retry_timer == RETRY_PERIOD_END);
   end
 
   // --------------------------------------------------------------------------
@@ -360,7 +362,6 @@ module link_rx
 
   // A one-flit packet has its verdict in time and is written only when good,
   // because a flit error may have turned a control command into a data one.
-  // Its token is returned as for any discarded data flit.
   always_comb begin
     write_header = linked && !error_abort && !core_reset && data_packet && stage2_length_ok
                    && (!stage2_tail || packet_good);
@@ -398,26 +399,29 @@ module link_rx
       error_abort <= 1'b0;
       last_good <= POINTER_START;
       retry_timer <= '0;
-      pret_tokens <= '0;
+      total_last <= '0;
     end else if (init_seen) begin
       linked <= 1'b1;
       error_abort <= 1'b0;
       last_good <= POINTER_START;
       retry_timer <= '0;
-      pret_tokens <= '0;
+      total_last <= '0;
     end else begin
       if (sequenced_accept)
         last_good <= stage2_flit[TAIL_FRP_LSB +: 8];
-      if (pret_seen)
-        pret_tokens <= stage2_flit[TAIL_RTC_LSB +: 7];
+      if (total_seen)
+        total_last <= stage2_flit[TAIL_RTC_LSB +: 7];
 
+      // The repeat period counts from the request that left
       if (failure) begin
         error_abort <= 1'b1;
         retry_timer <= '0;
       end else begin
         if (clear_seen)
           error_abort <= 1'b0;
-        if (error_abort)
+        if (tx_to_rx.retry_sent)
+          retry_timer <= '0;
+        else if (error_abort)
           retry_timer <= retry_timer + 9'd1;
       end
     end
@@ -484,30 +488,39 @@ module link_rx
   logic       tokens_valid;
   logic       init_received;
   logic [6:0] rtc;
-  logic       discard_token;
+  logic       packet_accepted;
+  logic       packet_failed;
+  logic       entry_dropped;
   logic       retry_pulse;
 
+  // A data flit that the receiver does not write while running counts as
+  // written and freed at once, so that a good packet cut by a cclk reset
+  // still returns its tokens. Flits discarded in error abort count as none.
   always_ff @(posedge clk) begin
     if (link_reset) begin
       ack_valid <= 1'b0;
       retry_received <= 1'b0;
       tokens_valid <= 1'b0;
       init_received <= 1'b0;
-      discard_token <= 1'b0;
+      packet_accepted <= 1'b0;
+      packet_failed <= 1'b0;
+      entry_dropped <= 1'b0;
       retry_pulse <= 1'b0;
     end else begin
       ack_valid <= sequenced_accept || control_accept;
       retry_received <= start_seen;
-      tokens_valid <= sequenced_accept || (pret_seen && (pret_delta != 7'd0));
+      tokens_valid <= sequenced_accept || (total_seen && (total_delta != 7'd0));
       init_received <= init_seen;
-      discard_token <= discard_now;
-      retry_pulse <= retry_request;
+      packet_accepted <= sequenced_accept;
+      packet_failed <= failure;
+      entry_dropped <= discard_now && !error_abort;
+      retry_pulse <= retry_repeat;
     end
     rrp <= stage2_flit[TAIL_RRP_LSB +: 8];
-    if (stage2_command == CMD_PRET)
-      rtc <= pret_delta;
-    else
+    if (data_packet || (stage2_command == CMD_INIT))
       rtc <= stage2_flit[TAIL_RTC_LSB +: 7];
+    else
+      rtc <= total_delta;
   end
 
   assign rx_to_tx.ack_valid = ack_valid;
@@ -516,8 +529,10 @@ module link_rx
   assign rx_to_tx.tokens_valid = tokens_valid;
   assign rx_to_tx.init_received = init_received;
   assign rx_to_tx.rtc = rtc;
-  assign rx_to_tx.discard_token = discard_token;
-  assign rx_to_tx.retry_request = retry_pulse;
+  assign rx_to_tx.packet_good = packet_accepted;
+  assign rx_to_tx.packet_failed = packet_failed;
+  assign rx_to_tx.entry_dropped = entry_dropped;
+  assign rx_to_tx.retry_repeat = retry_pulse;
   assign rx_to_tx.error_abort = error_abort;
   assign rx_to_tx.last_good = last_good;
 

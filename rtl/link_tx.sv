@@ -41,7 +41,6 @@ module link_tx
   localparam logic [4:0]  TRET_DELAY      = 5'd31;
   localparam logic [7:0]  TRET_BATCH      = 8'd8;
   localparam logic [7:0]  RTC_LIMIT       = 8'd64;
-  localparam logic [7:0]  STARVE_LIMIT    = 8'hFF;
 
   typedef enum logic [1:0] {
     SOURCE_NONE,
@@ -122,15 +121,11 @@ module link_tx
   logic [7:0]  write_next;
   logic [7:0]  ack_next;
   logic [7:0]  token_count;
-  logic [3:0]  token_pending;
-  logic [6:0]  token_returned;
-  logic [15:0] pending_one;
-  logic [31:0] token_at_least;
+  logic [7:0]  token_returned;
   logic [16:0] token_enough;
   logic [17:0] room_enough;
   logic [7:0]  owed;
-  logic [6:0]  freed;
-  logic        discarded;
+  logic [6:0]  owed_gain;
   logic [4:0]  owed_age;
 
   // Link control requests
@@ -140,11 +135,10 @@ module link_tx
   logic [7:0]  rrp_sent;
   logic        pointer_unsent;
   logic [4:0]  pret_timer;
-  logic [7:0]  starve_timer;
-  logic        starve_full;
-  logic [6:0]  pret_tokens;
-  logic [6:0]  pret_offer;
-  logic [6:0]  pret_amount;
+  logic [6:0]  control_total;
+  logic [6:0]  control_offer;
+  logic [6:0]  control_amount;
+  logic        owed_stale;
 
   // Replay
   logic        replay_active;
@@ -255,11 +249,8 @@ module link_tx
   always_comb begin
     rtc_send = (owed > RTC_LIMIT) ? RTC_LIMIT[6:0] : owed[6:0];
 
-    // Tokens taken by the last header are counted off a cycle late. The
-    // thresholds of the count are registered with it, and the one-hot
-    // pending count picks the one that stands, so no subtraction comes first.
     for (int count = 0; count <= 16; count++)
-      token_enough[count] = |(pending_one & token_at_least[count +: 16]);
+      token_enough[count] = token_count >= 8'(count);
     for (int count = 0; count <= 17; count++)
       room_enough[count] = entry_pending ? (free >= 8'(count + 1)) : (free >= 8'(count));
   end
@@ -280,7 +271,8 @@ module link_tx
   logic       init_transfer;
   logic       clear_transfer;
   logic       pret_transfer;
-  logic       token_pret;
+  logic       control_tokens;
+  logic       start_transfer;
   logic [5:0] control_command;
   flit_t      control_flit;
   flit_t      source_flit;
@@ -327,11 +319,16 @@ module link_tx
     last_now = transfer && (expecting_header ? (length_now == 4'd1) : (remaining == 4'd1));
     // A link control packet is one flit that leaves as soon as granted
     control_now = (source == SOURCE_CONTROL) && expecting_header;
-    sequenced_now = (transfer && data_source) || (control_now && (control_kind == CONTROL_TRET));
+    sequenced_now = transfer && data_source;
     init_transfer = control_now && (control_kind == CONTROL_INIT);
     pret_transfer = control_now && (control_kind == CONTROL_PRET);
     clear_transfer = control_now && (control_kind == CONTROL_CLEAR_ERROR);
-    token_pret = pret_transfer && starve_full;
+    start_transfer = control_now && (control_kind == CONTROL_START_RETRY);
+
+    // PRET and TRET return the owed tokens in a running total, whose sum is
+    // formed a cycle ahead. After a send the sum is stale, and the packet
+    // then carries the total alone.
+    control_tokens = (pret_transfer || (control_now && (control_kind == CONTROL_TRET))) && !owed_stale;
     poison_now = last_now && data_source && (filling || (source_flit[TAIL_CRC_LSB +: 32] == CRC_POISON_MARK));
     pass_take = transfer && (source == SOURCE_PASS) && !filling;
 
@@ -351,8 +348,10 @@ module link_tx
       tail_fields[TAIL_RTC_LSB - 64 +: 7] = rtc_send;
     else if (init_transfer)
       tail_fields[TAIL_RTC_LSB - 64 +: 7] = buf_free_entries;
-    else if (pret_transfer)
-      tail_fields[TAIL_RTC_LSB - 64 +: 7] = token_pret ? pret_offer : pret_tokens;
+    else if (control_tokens)
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = control_offer;
+    else
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = control_total;
     tail_fields[TAIL_FRP_LSB - 64 +: 8] = sequenced_now ? write_pointer : 8'd0;
     tail_fields[TAIL_RRP_LSB - 64 +: 8] = last_good;
 
@@ -395,7 +394,6 @@ module link_tx
   logic       issue;
   logic       replay_take;
   logic       replay_boundary;
-  logic       replay_starved;
 
   always_comb begin
     ram_write = output_write;
@@ -417,7 +415,6 @@ module link_tx
 
     replay_take = read_valid;
     replay_boundary = replay_active && (unread == 4'd0);
-    replay_starved = at_header && header_known && header_data && !token_enough[{1'b0, header_length}];
   end
 
   // --------------------------------------------------------------------------
@@ -455,11 +452,10 @@ module link_tx
     // leave as if it were an answer.
     pret_pending = initialized && pointer_unsent;
     want_init = (init_answer || (!initialized && init_due && !rx_to_tx.init_received)) && !core_reset;
-    want_start = initialized && start_retry_pending && rx_to_tx.error_abort;
+    want_start = initialized && start_retry_pending && rx_to_tx.error_abort && !held_failed;
     want_clear = initialized && retry_pending;
     pret_sending = (source == SOURCE_CONTROL) && (control_kind == CONTROL_PRET) && expecting_header;
-    want_pret = !pret_sending && ((pret_pending && (pret_timer == PRET_DELAY))
-                                  || (initialized && starve_full && (owed != 8'd0)));
+    want_pret = !pret_sending && pret_pending && (pret_timer == PRET_DELAY);
     control_wanted = want_init || want_start || want_clear || want_pret;
 
     // The replay starts as its IRTRY leaves, and owns the link from then on.
@@ -476,7 +472,7 @@ module link_tx
     // Room for each packet length, so that a header's LNG only selects
     for (int length = 0; length < 16; length++)
       fits[length] = (token_deduct ? token_enough[length + 1] : token_enough[length])
-                     && (entry_deduct ? room_enough[length + 2] : room_enough[length + 1]);
+                     && (entry_deduct ? room_enough[length + 1] : room_enough[length]);
 
     // A response that follows one from the same source is granted before its
     // header shows, with room for the longest packet
@@ -495,7 +491,6 @@ module link_tx
 
     tret_ok = initialized && !replay_busy && (owed != 8'd0)
               && ((owed >= TRET_BATCH) || (owed_age == TRET_DELAY))
-              && (entry_deduct ? room_enough[2] : room_enough[1])
               && !(transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_TRET));
 
     // The kind of link control packet does not wait on the data sources
@@ -554,6 +549,25 @@ module link_tx
   end
 
   // --------------------------------------------------------------------------
+  // Returned and reclaimed tokens
+  // --------------------------------------------------------------------------
+  // Every flit after the replay's start cost a token, and the partner
+  // returns none for them, so they come back as the CLEAR_ERROR leaves. A
+  // replay cut short by a new request has sent them again only up to its
+  // read address.
+  logic [7:0] reclaim_end;
+  logic [7:0] reclaimed;
+  logic [7:0] returned_next;
+
+  always_comb begin
+    reclaim_end = replay_active ? replay_address : write_pointer;
+    reclaimed = clear_transfer ? (reclaim_end - retry_pointer - 8'd1) : 8'd0;
+    returned_next = reclaimed;
+    if (rx_to_tx.tokens_valid && initialized)
+      returned_next = reclaimed + {1'b0, rx_to_tx.rtc};
+  end
+
+  // --------------------------------------------------------------------------
   // Token arithmetic
   // --------------------------------------------------------------------------
   function automatic logic [7:0] saturate(input logic [9:0] sum);
@@ -565,11 +579,7 @@ module link_tx
   endfunction
 
   logic [9:0]  token_sum;
-  logic [8:0]  token_gross;
-  logic [46:0] gross_at_least;
-  logic [31:0] at_least_next;
   logic [7:0]  token_count_next;
-  logic [3:0]  pending_next;
   logic [9:0]  owed_plus;
   logic [9:0]  owed_less;
   logic [7:0]  owed_kept;
@@ -581,34 +591,20 @@ module link_tx
   always_comb begin
     send_deduct = (header_now && data_source) ? length_now : 4'd0;
     replay_deduct = (replay_take && read_header && header_data) ? header_length : 4'd0;
-    token_sum = {2'd0, token_count} + {3'd0, token_returned} - {6'd0, token_pending};
-    if (restart) begin
+    token_sum = {2'd0, token_count} + {2'd0, token_returned} - {6'd0, send_deduct | replay_deduct};
+    if (restart)
       token_count_next = {1'b0, restart_tokens};
-      pending_next = '0;
-    end else begin
-      token_count_next = retry_bad ? 8'd0 : saturate(token_sum);
-      pending_next = send_deduct | replay_deduct;
-    end
-
-    // Thresholds of the next count, less the pending tokens
-    token_gross = {1'b0, token_count} + {2'd0, token_returned};
-    for (int value = 0; value < 47; value++)
-      gross_at_least[value] = token_gross >= 9'(value);
-    for (int count = 0; count < 32; count++) begin
-      if (restart)
-        at_least_next[count] = {1'b0, restart_tokens} >= 8'(count);
-      else if (retry_bad)
-        at_least_next[count] = (count == 0);
-      else
-        at_least_next[count] = (count == 0) || |(pending_one & gross_at_least[count +: 16]);
-    end
+    else if (retry_bad)
+      token_count_next = '0;
+    else
+      token_count_next = saturate(token_sum);
 
     // Both sums of owed tokens are formed before the transfer picks one
-    owed_plus = {2'd0, owed} + {3'd0, freed} + {9'd0, discarded};
-    owed_less = owed_plus - {3'd0, (token_pret ? pret_amount : rtc_send)};
+    owed_plus = {2'd0, owed} + {3'd0, owed_gain};
+    owed_less = owed_plus - {3'd0, (control_tokens ? control_amount : rtc_send)};
     owed_kept = saturate(owed_plus);
     owed_returned = saturate(owed_less);
-    owed_sent = (sequenced_now && last_now) || token_pret;
+    owed_sent = (sequenced_now && last_now) || control_tokens;
   end
 
   // --------------------------------------------------------------------------
@@ -683,39 +679,25 @@ module link_tx
   always_ff @(posedge clk) begin
     if (link_reset) begin
       token_count <= '0;
-      token_pending <= '0;
-      token_at_least <= 32'd1;
-      pending_one <= 16'd1;
       token_returned <= '0;
       owed <= '0;
-      freed <= '0;
-      discarded <= 1'b0;
       owed_age <= '0;
+      owed_stale <= 1'b0;
     end else begin
       token_count <= token_count_next;
-      token_pending <= pending_next;
-      token_at_least <= at_least_next;
-      pending_one <= 16'd1 << pending_next;
       if (restart)
         token_returned <= '0;
       else
-        token_returned <= (rx_to_tx.tokens_valid && initialized) ? rx_to_tx.rtc : 7'd0;
+        token_returned <= returned_next;
 
       // The RTC of an INIT stands for every token owed until then
-      if (init_transfer) begin
-        freed <= '0;
-        discarded <= 1'b0;
-      end else begin
-        freed <= buf_freed;
-        discarded <= rx_to_tx.discard_token;
-      end
-
       if (init_transfer)
         owed <= '0;
       else
         owed <= owed_sent ? owed_returned : owed_kept;
+      owed_stale <= owed_sent || init_transfer;
 
-      if ((owed == 8'd0) || (sequenced_now && last_now) || token_pret)
+      if ((owed == 8'd0) || owed_sent)
         owed_age <= '0;
       else if (owed_age != TRET_DELAY)
         owed_age <= owed_age + 5'd1;
@@ -730,13 +712,11 @@ module link_tx
       rrp_sent <= POINTER_START;
       pointer_unsent <= 1'b0;
       pret_timer <= '0;
-      starve_timer <= '0;
-      starve_full <= 1'b0;
-      pret_tokens <= '0;
+      control_total <= '0;
     end else begin
       if (restart || !initialized)
         start_retry_pending <= 1'b0;
-      else if (rx_to_tx.retry_request)
+      else if (verdict_failed[1] || rx_to_tx.retry_repeat)
         start_retry_pending <= 1'b1;
       else if (start_grant || !rx_to_tx.error_abort)
         start_retry_pending <= 1'b0;
@@ -764,29 +744,92 @@ module link_tx
       else if (pret_timer != PRET_DELAY)
         pret_timer <= pret_timer + 5'd1;
 
-      // Two replays that wait for each other's owed tokens would never end,
-      // because a replay cannot take a TRET in. A starved replay therefore
-      // returns its owed tokens in a PRET, as a running total so that a lost
-      // PRET loses nothing.
-      if (!replay_starved || token_pret)
-        starve_timer <= '0;
-      else if (!starve_full)
-        starve_timer <= starve_timer + 8'd1;
-      starve_full <= replay_starved && !token_pret && !restart && (starve_timer >= STARVE_LIMIT - 8'd1);
-
       if (restart)
-        pret_tokens <= '0;
-      else if (token_pret)
-        pret_tokens <= pret_offer;
+        control_total <= '0;
+      else if (control_tokens)
+        control_total <= control_offer;
     end
   end
 
-  // A PRET's total and returned tokens are formed a cycle ahead. That is
-  // safe because a starved replay sends no sequenced tail in between, and
-  // two PRETs never leave back to back.
   always_ff @(posedge clk) begin
-    pret_offer <= pret_tokens + rtc_send;
-    pret_amount <= rtc_send;
+    control_offer <= control_total + rtc_send;
+    control_amount <= rtc_send;
+  end
+
+  // --------------------------------------------------------------------------
+  // Tokens of freed request buffer entries
+  // --------------------------------------------------------------------------
+  // A packet's entries return tokens only once it has passed its checks, and
+  // those of a failed packet never do. Entries leave the buffer oldest first,
+  // so the packet without a verdict holds the newest entries, and whatever of
+  // it has left is the part not in the buffer. The verdicts are delayed here
+  // to meet the buffer's counts of the same flits.
+  logic [1:0] verdict_good;
+  logic [1:0] verdict_failed;
+  logic [1:0] verdict_dropped;
+  logic [6:0] freed_seen;
+  logic [6:0] occupancy;
+  logic [6:0] occupancy_last;
+  logic [3:0] held_entries;
+  logic [3:0] held_freed;
+  logic       held_failed;
+  logic [6:0] arrived;
+  logic [3:0] entries_now;
+  logic [3:0] entries_in_buffer;
+  logic [3:0] entries_freed;
+  logic [6:0] good_freed;
+  logic       held_clear;
+  logic       init_sent;
+
+  always_comb begin
+    arrived = occupancy - occupancy_last + freed_seen;
+    entries_now = held_entries + arrived[3:0] + {3'd0, verdict_dropped[1]};
+    entries_in_buffer = (occupancy >= {3'd0, entries_now}) ? entries_now : occupancy[3:0];
+    entries_freed = entries_now - entries_in_buffer;
+    good_freed = freed_seen + {6'd0, verdict_dropped[1]} - {3'd0, entries_freed - held_freed};
+    if (verdict_good[1])
+      good_freed = good_freed + {3'd0, entries_freed};
+    held_clear = verdict_good[1] || ((verdict_failed[1] || held_failed) && (entries_in_buffer == 4'd0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_reset) begin
+      verdict_good <= '0;
+      verdict_failed <= '0;
+      verdict_dropped <= '0;
+      freed_seen <= '0;
+      occupancy <= '0;
+      occupancy_last <= '0;
+    end else begin
+      verdict_good <= {verdict_good[0], rx_to_tx.packet_good};
+      verdict_failed <= {verdict_failed[0], rx_to_tx.packet_failed};
+      verdict_dropped <= {verdict_dropped[0], rx_to_tx.entry_dropped};
+      freed_seen <= buf_freed;
+      occupancy <= core_reset ? 7'd0 : 7'(BUF_FLITS) - buf_free_entries;
+      occupancy_last <= occupancy;
+    end
+
+    // The RTC of an INIT counts the entries freed up to its own cycle
+    init_sent <= init_transfer;
+    if (link_reset || init_transfer || init_sent)
+      owed_gain <= '0;
+    else
+      owed_gain <= good_freed;
+
+    if (link_reset || init_transfer) begin
+      held_entries <= '0;
+      held_freed <= '0;
+      held_failed <= 1'b0;
+    end else begin
+      if (held_clear) begin
+        held_entries <= '0;
+        held_freed <= '0;
+      end else begin
+        held_entries <= entries_now;
+        held_freed <= entries_freed;
+      end
+      held_failed <= (verdict_failed[1] || held_failed) && !held_clear;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -978,6 +1021,7 @@ module link_tx
   // --------------------------------------------------------------------------
   assign tokens = token_count;
   assign tx_to_rx.reinitialize = reinitialize;
+  assign tx_to_rx.retry_sent = start_transfer;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -988,6 +1032,8 @@ module link_tx
         else $error("link %0d: replay flit and new flit in one cycle", LINK);
       assert (!(transfer && (source == SOURCE_RESPONSE) && !filling && (rel_last != last_now)))
         else $error("link %0d: response length and last flag disagree", LINK);
+      assert (!(initialized && at_header && header_known && header_data && !token_enough[{1'b0, header_length}]))
+        else $error("link %0d: replay waits for tokens", LINK);
     end
   end
 

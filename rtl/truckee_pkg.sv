@@ -31,7 +31,7 @@ package truckee_pkg;
   // Commands
   // --------------------------------------------------------------------------
   localparam logic [5:0] CMD_PRET   = 6'h01;  // acknowledge, not sequenced
-  localparam logic [5:0] CMD_TRET   = 6'h02;  // token return, sequenced
+  localparam logic [5:0] CMD_TRET   = 6'h02;  // token return, not sequenced
   localparam logic [5:0] CMD_IRTRY  = 6'h03;  // retry request or replay start
   localparam logic [5:0] CMD_INIT   = 6'h04;  // link re-initialization
   localparam logic [5:0] CMD_WR     = 6'h08;  // 6'h08 to 6'h0F: write of 1 to 8 data flits
@@ -150,10 +150,6 @@ package truckee_pkg;
 
   function automatic logic is_control(input logic [5:0] cmd);
     return (cmd == CMD_PRET) || (cmd == CMD_TRET) || (cmd == CMD_IRTRY) || (cmd == CMD_INIT);
-  endfunction
-
-  function automatic logic is_sequenced(input logic [5:0] cmd);
-    return !((cmd == CMD_PRET) || (cmd == CMD_IRTRY) || (cmd == CMD_INIT));
   endfunction
 
   // Response length in flits for a request: one flit for a write, header and
