@@ -41,6 +41,7 @@ include tools/tools.mk
 -include constraints/constraints.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include tb/unit/link.mk
 
 .PHONY: clean
 clean:

@@ -24,8 +24,11 @@ module link_loopback_tb;
   localparam int QUIET_TO      = 13000;
   localparam int STARVE_AT     = 13200;
   localparam int STARVE_TO     = 14400;
-  localparam int STOP_AT       = 15000;
-  localparam int RACE_AT       = 17000;
+  localparam int CASES_AT      = 15000;
+  localparam int CASE_CYCLES   = 1000;
+  localparam int CASES         = 12;
+  localparam int STOP_AT       = CASES_AT + CASES * CASE_CYCLES;
+  localparam int RACE_AT       = STOP_AT + 2000;
   localparam int RACE_TRIALS   = 80;
   localparam int RACE_CYCLES   = 360;
   localparam int END_AT        = RACE_AT + RACE_TRIALS * RACE_CYCLES + 2000;
@@ -200,8 +203,6 @@ module link_loopback_tb;
   bit  starve_armed = 1'b0;
   bit  long_only = 1'b0;
   bit  [ENDS-1:0] corrupt_next = '0;
-  int  pret_returns [ENDS];
-  logic [6:0] pret_total [ENDS];
   int  trial_inits [ENDS];
   int  settled_inits [ENDS];
   int  false_inits = 0;
@@ -233,12 +234,130 @@ module link_loopback_tb;
       injected[e] = 0;
       occupancy[e] = 0;
       max_tokens[e] = 0;
-      pret_returns[e] = 0;
-      pret_total[e] = '0;
       monitor_data[e] = 1'b0;
       monitor_length[e] = 0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Directed cases
+  // --------------------------------------------------------------------------
+  // Each flag acts on the next matching packet from its end, on the link
+  typedef enum int {
+    FAULT_DATA_CRC,     // CRC of a data packet
+    FAULT_TRET_CRC,     // CRC of a TRET
+    FAULT_START_CRC,    // CRC of an IRTRY with START_RETRY
+    FAULT_CLEAR_CRC,    // CRC of an IRTRY with CLEAR_ERROR
+    FAULT_LONGER,       // LNG of a short data header raised to 9, new data stops
+    FAULT_SHORTER,      // LNG of a longer data header cut to 1
+    FAULT_LOSE_PACKET,  // a one-flit data packet vanishes
+    FAULT_LOSE_FLIT,    // the second flit of a data packet vanishes
+    FAULT_CUT_PASS,     // cclk reset alone after four flits of a 9-flit pass-through packet
+    FAULT_KINDS
+  } fault_t;
+
+  bit  drain = 1'b0;
+  bit  trickle = 1'b0;
+  bit  replay_hit = 1'b0;
+  bit  armed [ENDS][FAULT_KINDS];
+  int  case_poisoned [ENDS];
+  bit  cut_open = 1'b0;
+  bit  cut_request = 1'b0;
+  int  cut_flits = 0;
+  int  cut_release = 0;
+
+  initial begin
+    for (int e = 0; e < ENDS; e++)
+      for (int f = 0; f < FAULT_KINDS; f++)
+        armed[e][f] = 1'b0;
+  end
+
+  function automatic string case_name(input int number);
+    case (number)
+      0:       return "corrupted data packet";
+      1:       return "corrupted data packet, then a corrupted TRET the other way";
+      2:       return "data header made longer, absorbing the packets behind it";
+      3:       return "data header made shorter";
+      4:       return "one-flit data packet lost";
+      5:       return "flit of a longer data packet lost";
+      6:       return "corrupted data packet and corrupted START_RETRY";
+      7:       return "corrupted data packets both ways at once";
+      8:       return "corrupted data packet each way, the second during the first replay";
+      9:       return "corrupted data packet and corrupted CLEAR_ERROR";
+      10:      return "cclk reset alone cuts a pass-through packet being sent";
+      default: return "corrupted TRET";
+    endcase
+  endfunction
+
+  task automatic arm_case(input int number);
+    for (int e = 0; e < ENDS; e++)
+      case_poisoned[e] = count_poisoned_sent[e];
+    case (number)
+      0:  armed[0][FAULT_DATA_CRC] = 1'b1;
+      1:  begin
+            armed[0][FAULT_DATA_CRC] = 1'b1;
+            armed[1][FAULT_TRET_CRC] = 1'b1;
+          end
+      2:  armed[0][FAULT_LONGER] = 1'b1;
+      3:  armed[1][FAULT_SHORTER] = 1'b1;
+      4:  armed[0][FAULT_LOSE_PACKET] = 1'b1;
+      5:  armed[1][FAULT_LOSE_FLIT] = 1'b1;
+      6:  begin
+            armed[0][FAULT_DATA_CRC] = 1'b1;
+            armed[1][FAULT_START_CRC] = 1'b1;
+          end
+      7:  begin
+            armed[0][FAULT_DATA_CRC] = 1'b1;
+            armed[1][FAULT_DATA_CRC] = 1'b1;
+          end
+      8:  begin
+            armed[0][FAULT_DATA_CRC] = 1'b1;
+            replay_hit = 1'b1;
+          end
+      9:  begin
+            armed[0][FAULT_DATA_CRC] = 1'b1;
+            armed[0][FAULT_CLEAR_CRC] = 1'b1;
+          end
+      10: begin
+            long_only = 1'b1;
+            trickle = 1'b1;
+            loss_window = 1'b1;
+            armed[0][FAULT_CUT_PASS] = 1'b1;
+          end
+      default: armed[0][FAULT_TRET_CRC] = 1'b1;
+    endcase
+  endtask
+
+  task automatic check_case(input int number);
+    bit fine;
+    fine = 1'b1;
+    for (int e = 0; e < ENDS; e++) begin
+      for (int f = 0; f < FAULT_KINDS; f++) begin
+        if (armed[e][f]) begin
+          $display("ERROR %0d: case %0d: fault %0d of end %0d never met its packet", cycle, number, f, e);
+          fine = 1'b0;
+          armed[e][f] = 1'b0;
+        end
+      end
+      if (tokens[e] != 8'(BUF_FLITS) || occupancy[e] != 0 || error_abort[e] || !initialized[e]) begin
+        $display("ERROR %0d: case %0d: end %0d holds %0d tokens, %0d flits in its buffer, error abort %0d",
+                 cycle, number, e, tokens[e], occupancy[e], error_abort[e]);
+        fine = 1'b0;
+      end
+    end
+    if (number == 8 && replay_hit) begin
+      $display("ERROR %0d: case 8: no replay met a second error", cycle);
+      fine = 1'b0;
+    end
+    if (number == 10 && (cut_open || count_poisoned_sent[0] == case_poisoned[0])) begin
+      $display("ERROR %0d: case 10: the cut packet did not end poisoned", cycle);
+      fine = 1'b0;
+    end
+    if (fine)
+      $display("case %0d: %s: tokens back, both ends running", number, case_name(number));
+    else
+      errors++;
+  endtask
 
   // --------------------------------------------------------------------------
   // Resets
@@ -290,20 +409,25 @@ module link_loopback_tb;
       rst[0] <= 1'b0;
     if ((cycle == CORE_RESET_AT + 2000) || (cycle == LINK_RESET_AT + 2000))
       loss_window = 1'b0;
+    if (cut_request) begin
+      cut_request = 1'b0;
+      cut_release = cycle + 80;
+      pass_rst[0] <= 1'b1;
+    end
+    if (cycle == cut_release)
+      pass_rst[0] <= 1'b0;
     if (cycle == WITHHOLD_FROM)
       withhold = 1'b1;
     if (cycle == WITHHOLD_TO)
       withhold = 1'b0;
 
-    // Both ends replay while their credit is spent, so each must return
-    // its owed tokens in a PRET. Packets of the longest kind make sure that
-    // a replayed one needs more tokens than are left.
+    // Both ends replay while their credit is spent. Packets of the longest
+    // kind make sure that a replayed one needs more tokens than are left,
+    // which the tokens taken back at the replay's start must cover.
     if (cycle == STARVE_AT) begin
       withhold = 1'b1;
       long_only = 1'b1;
       starve_armed = 1'b1;
-      for (int e = 0; e < ENDS; e++)
-        pret_returns[e] = 0;
     end
     if (starve_armed) begin
       starve_armed = 1'b0;
@@ -315,11 +439,30 @@ module link_loopback_tb;
     end
     if (cycle == STARVE_TO) begin
       for (int e = 0; e < ENDS; e++) begin
-        $display("end %0d: %0d tokens returned by PRET in the starved replay", e, pret_returns[e]);
-        if (pret_returns[e] == 0 || error_abort[e]) begin
-          $display("ERROR %0d: end %0d returned no tokens by PRET, or is still in error abort", cycle, e);
+        if (error_abort[e]) begin
+          $display("ERROR %0d: end %0d is still in error abort after the replays without credit", cycle, e);
           errors++;
         end
+      end
+    end
+
+    // Directed cases, each followed by a drain after which every token
+    // must be back and no end in error abort
+    if (cycle >= CASES_AT && cycle < STOP_AT) begin
+      int number;
+      int step;
+      number = (cycle - CASES_AT) / CASE_CYCLES;
+      step = (cycle - CASES_AT) % CASE_CYCLES;
+      if (step == 100)
+        arm_case(number);
+      if (step == CASE_CYCLES / 2)
+        drain = 1'b1;
+      if (step == CASE_CYCLES - 1) begin
+        check_case(number);
+        drain = 1'b0;
+        long_only = 1'b0;
+        trickle = 1'b0;
+        loss_window = 1'b0;
       end
     end
 
@@ -386,7 +529,7 @@ module link_loopback_tb;
           if (rel_index[e] == rel_length[e])
             rel_active[e] = 1'b0;
         end
-        if (!rel_active[e] && sources_on && !(cycle >= QUIET_FROM && cycle < QUIET_TO)
+        if (!rel_active[e] && sources_on && !drain && !(cycle >= QUIET_FROM && cycle < QUIET_TO)
             && (stream || ($urandom % 3 == 0))) begin
           rel_active[e] = 1'b1;
           rel_index[e] = 0;
@@ -435,14 +578,14 @@ module link_loopback_tb;
           if (pass_index[e] == pass_length[e])
             pass_active[e] = 1'b0;
         end
-        if (!pass_active[e] && sources_on && !stream && ($urandom % 4 == 0)) begin
+        if (!pass_active[e] && sources_on && !drain && !stream && ($urandom % 4 == 0)) begin
           pass_active[e] = 1'b1;
           pass_index[e] = 0;
           pass_length[e] = long_only ? MAX_FLITS : 1 + $urandom % MAX_FLITS;
           pass_serial[e] = next_serial[2*e+1];
           next_serial[2*e+1]++;
         end
-        pass_valid[e] <= pass_active[e] && ($urandom % 6 != 0);
+        pass_valid[e] <= pass_active[e] && (trickle ? ($urandom % 6 == 0) : ($urandom % 6 != 0));
         pass_flit[e] <= make_flit(2*e+1, pass_serial[e], pass_index[e], pass_length[e], 1'b0);
         pass_last[e] <= pass_index[e] == pass_length[e] - 1;
       end
@@ -518,7 +661,9 @@ module link_loopback_tb;
         occupancy[e] = 0;
         got_flits[e].delete();
       end else if (core_rst[e]) begin
-        freed = occupancy[e];
+        // As in the request buffer, a flit written while the core side is
+        // in reset is dropped and its token returned at once
+        freed = occupancy[e] + (buf_valid[e] ? 1 : 0);
         occupancy[e] = 0;
         got_flits[e].delete();
       end else begin
@@ -562,6 +707,7 @@ module link_loopback_tb;
 
   wire_flit_t channel [ENDS][$];
   int         monitor_left [ENDS];
+  int         monitor_source [ENDS];
   logic [31:0] monitor_crc [ENDS];
   int         pause_until [ENDS];
   bit         pause_armed [ENDS];
@@ -583,6 +729,7 @@ module link_loopback_tb;
       int         length;
       bit         header;
       bit         tail;
+      bit         drop;
 
       // Transmit monitor of end e, before errors are injected
       if (rst[e])
@@ -609,12 +756,7 @@ module link_loopback_tb;
           end
         monitor_data[e] = !is_control(tx_flit[e][5:0]) || (length != 1);
         monitor_length[e] = length;
-        if (tx_flit[e][5:0] == CMD_INIT)
-          pret_total[e] = '0;
-        if (tx_flit[e][5:0] == CMD_PRET && tx_flit[e][TAIL_RTC_LSB +: 7] != pret_total[e]) begin
-          pret_returns[e] += int'(7'(tx_flit[e][TAIL_RTC_LSB +: 7] - pret_total[e]));
-          pret_total[e] = tx_flit[e][TAIL_RTC_LSB +: 7];
-        end
+        monitor_source[e] = int'(tx_flit[e][18:10]);
         case (tx_flit[e][5:0])
             CMD_INIT:  count_init[e]++;
             CMD_PRET:  count_pret[e]++;
@@ -649,13 +791,76 @@ module link_loopback_tb;
           injected[e]++;
         end
         // A data packet that holds more tokens than its end has left, so
-        // that its replay must wait for tokens
+        // that its replay needs tokens that it can only take back
         if (corrupt_next[e] && tail && monitor_data[e] && (monitor_length[e] > int'(tokens[e]))) begin
           corrupt_next[e] = 1'b0;
           item.flit[TAIL_CRC_LSB] = !item.flit[TAIL_CRC_LSB];
           injected[e]++;
         end
-        channel[e].push_back(item);
+
+        // Directed faults
+        drop = 1'b0;
+        if (tail && monitor_data[e] && armed[e][FAULT_DATA_CRC]) begin
+          armed[e][FAULT_DATA_CRC] = 1'b0;
+          item.flit[TAIL_CRC_LSB + 3] = !item.flit[TAIL_CRC_LSB + 3];
+        end
+        if (header && !monitor_data[e]) begin
+          if ((tx_flit[e][5:0] == CMD_TRET && armed[e][FAULT_TRET_CRC])
+              || (tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_START_RETRY] && armed[e][FAULT_START_CRC])
+              || (tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR] && armed[e][FAULT_CLEAR_CRC])) begin
+            armed[e][FAULT_TRET_CRC] = armed[e][FAULT_TRET_CRC] && (tx_flit[e][5:0] != CMD_TRET);
+            armed[e][FAULT_START_CRC] = armed[e][FAULT_START_CRC] && !tx_flit[e][TAIL_START_RETRY];
+            armed[e][FAULT_CLEAR_CRC] = armed[e][FAULT_CLEAR_CRC] && !tx_flit[e][TAIL_CLEAR_ERROR];
+            item.flit[TAIL_CRC_LSB + 5] = !item.flit[TAIL_CRC_LSB + 5];
+          end
+          if (e == 0 && replay_hit && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
+              && !armed[e][FAULT_DATA_CRC]) begin
+            replay_hit = 1'b0;
+            armed[e][FAULT_DATA_CRC] = 1'b1;
+          end
+        end
+        if (header && monitor_data[e] && length <= 4 && armed[e][FAULT_LONGER]) begin
+          armed[e][FAULT_LONGER] = 1'b0;
+          item.flit[9:6] = 4'd9;
+          drain = 1'b1;
+        end
+        if (header && monitor_data[e] && length >= 3 && armed[e][FAULT_SHORTER]) begin
+          armed[e][FAULT_SHORTER] = 1'b0;
+          item.flit[9:6] = 4'd1;
+        end
+        if (header && monitor_data[e] && length == 1 && armed[e][FAULT_LOSE_PACKET]) begin
+          armed[e][FAULT_LOSE_PACKET] = 1'b0;
+          drop = 1'b1;
+        end
+        if (!header && monitor_data[e] && monitor_left[e] == monitor_length[e] - 2
+            && armed[e][FAULT_LOSE_FLIT]) begin
+          armed[e][FAULT_LOSE_FLIT] = 1'b0;
+          drop = 1'b1;
+        end
+
+        // The cclk reset follows the fourth flit of a 9-flit pass-through
+        // packet of end 0, while the rest is still to come from the FIFO
+        if (e == 0 && armed[0][FAULT_CUT_PASS]) begin
+          if (header)
+            cut_flits = 0;
+          if (monitor_length[0] == MAX_FLITS && monitor_source[0] == 1)
+            cut_flits++;
+          if (cut_flits == 4) begin
+            armed[0][FAULT_CUT_PASS] = 1'b0;
+            cut_open = 1'b1;
+            cut_request = 1'b1;
+          end
+        end
+        if (e == 0 && cut_open && tail) begin
+          cut_open = 1'b0;
+          if (tx_flit[e][127:96] != ~monitor_crc[e]) begin
+            $display("ERROR %0d: the pass-through packet cut by the cclk reset ended with a good CRC", cycle);
+            errors++;
+          end
+        end
+
+        if (!drop)
+          channel[e].push_back(item);
       end
 
       // Channel to the other end, with a pause in the middle of a packet
@@ -680,8 +885,11 @@ module link_loopback_tb;
         rx_valid[1-e] <= 1'b0;
       end
 
-      if (tokens[e] > 8'(max_tokens[e]))
+      if (tokens[e] > 8'(max_tokens[e])) begin
         max_tokens[e] = int'(tokens[e]);
+        if (max_tokens[e] > BUF_FLITS)
+          $display("ERROR %0d: end %0d holds %0d tokens", cycle, e, max_tokens[e]);
+      end
     end
   end
 
