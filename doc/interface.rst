@@ -188,8 +188,8 @@ request buffer and cost no tokens.
 =========  ===========  ====  ===========  ======================================
 Command    CMD          LNG   Sequenced    Use
 =========  ===========  ====  ===========  ======================================
-PRET       01           1     no           Acknowledge, carries RRP only
-TRET       02           1     yes          Token return
+PRET       01           1     no           Acknowledge, with the token total
+TRET       02           1     no           Token return
 IRTRY      03           1     no           Retry request or replay start
 INIT       04           1     no           Link re-initialization
 WR         08 to 0F     2-9   yes          Write of CMD - 07 data flits
@@ -215,95 +215,163 @@ response, and the block restores the host's tag before the response leaves.
 4.1 Sequence and acknowledge
 ----------------------------
 
-Every transmitter keeps an 8-bit write pointer. Each flit of a sequenced packet
-is stored in the retry buffer at that pointer, which then steps by one, and the
-packet's FRP is the pointer of its last flit. A receiver keeps the FRP of the
-last good sequenced packet (its last good pointer), and expects the next
-sequenced packet of length L to carry FRP equal to that pointer plus L, modulo
-256. After initialization the last good pointer is FF and the write pointer 0.
+Only data packets are sequenced: requests and responses, ERR_RS and
+poisoned packets included. Every transmitter keeps an 8-bit write pointer.
+Each flit of a data packet is stored in the retry buffer at that pointer,
+which then steps by one, and the packet's FRP is the pointer of its last
+flit. PRET, TRET, IRTRY and INIT take no retry buffer entry and carry FRP 0,
+so every flit in a retry buffer cost a token. A receiver keeps the FRP of the
+last data packet that passed its checks (its last good pointer), and expects
+the next data packet of length L to carry FRP equal to that pointer plus L,
+modulo 256. After initialization the last good pointer is FF and the write
+pointer 0.
 
 Each tail carries in RRP the sender's last good pointer for the other
-direction, replayed tails included, whose RRP and CRC are brought up to date as
-they leave. The transmitter frees its retry buffer up to and including RRP, and
-ignores an RRP outside its unacknowledged window. A PRET is sent when the last
-good pointer has moved and no tail has carried it for 16 cycles. A transmitter sends a data packet only while the retry
-buffer has room for it and one flit more, which is kept for a TRET.
+direction. A replayed tail leaves with the current RRP and its CRC brought up
+to date. RRP is taken from every data packet accepted in sequence and from
+every PRET, TRET and IRTRY with a good CRC. The transmitter frees its retry
+buffer up to and including RRP, and ignores an RRP outside its unacknowledged
+window, which runs from the last acknowledged pointer to the write pointer
+less one. A PRET is sent when the last good pointer has moved and no tail has
+carried it for 16 cycles.
+
+A transmitter holds at most 255 unacknowledged flits, one less than the
+pointer space, so that a full retry buffer never reads as empty. It sends a
+data packet of L flits only while the flits held plus L are at most 255. No
+entry is kept in reserve for link control packets.
 
 4.2 Tokens
 ----------
 
 A transmitter holds one token for each free entry of the partner's 64-flit
 request buffer, and sends a data packet of L flits only while it holds L
-tokens. The receiver returns a token for every request buffer entry that the
-read side frees, and at once for every flit of a data packet that it discards.
-Returned tokens travel in RTC, at most 64 in one tail, in any sequenced packet,
-or in a TRET once 8 tokens are owed or any have been owed for 31 cycles. A replayed packet costs tokens like a new one.
-RTC is counted only from a packet that passes its CRC and sequence checks
-(poisoned packets included), so tokens in a lost packet return with its
-replay. Link control packets need no tokens, so a cube that owes tokens can
-always send them.
+tokens. A replayed packet costs tokens like a new one. Link control packets
+need no tokens, so a cube that owes tokens can always send them.
 
-A TRET cannot enter a replay, so two ends that both replay and both wait for
-tokens would stall. A transmitter that has waited 255 cycles for tokens
-therefore returns what it owes in a PRET. The RTC of a PRET holds the running
-total, modulo 128, of the tokens returned by PRET since initialization, and the
-receiver credits the difference from the total it last saw, so a lost PRET
-loses nothing. The total stays 0 while this never happens.
+A receiver returns a token only when its request buffer's read side frees an
+entry of a data packet that passed its checks: a CRC that is right, or the
+complement for a packet poisoned at the source, an FRP in sequence and an LNG
+in range. Entries of a packet whose verdict is still to come are held back,
+even when a cut-through read has already freed them. The receiver returns no
+token for a flit that it discards, and none for an entry of a failed packet
+that it kept and closed poisoned, whether it failed its checks, was closed
+with filler flits after RX_TIMEOUT or was cut by a cclk reset. A data flit
+that arrives while the core side is in reset is not written and counts as
+written and freed at once, so a packet that passes its checks returns all
+its tokens.
+
+Returned tokens travel in RTC in two ways, given in the following table.
+
+==================  =========================================================
+Packet              RTC
+==================  =========================================================
+Data packet         Tokens returned in this packet, at most 64. The
+                    receiver counts them only when it accepts the packet in
+                    sequence. A replayed packet carries its first RTC, so
+                    each count is taken exactly once.
+PRET, TRET, IRTRY   Running total, modulo 128, of the tokens returned in
+                    PRET and TRET since the link was initialized. The
+                    receiver credits the difference from the last total it
+                    has seen, from every such packet with a good CRC in any
+                    receiver state, so a lost one loses nothing.
+INIT                Free request buffer entries (section 4.4)
+==================  =========================================================
+
+Owed tokens leave in the next data tail. A TRET is sent when 8 tokens are
+owed, or any have been owed for 31 cycles, and no data packet takes them
+first. A PRET also returns the tokens owed when it leaves.
 
 4.3 Errors and replay
 ---------------------
 
-A sequenced packet fails when its CRC is neither right nor the complement, its
-FRP is not the expected one, or its LNG is out of range. The receiver then:
+A data packet fails when its CRC is neither right nor the complement, its
+FRP is not the expected one, or its LNG is out of range. A link control
+packet with a CRC or LNG failure also fails. The receiver frames packets by
+the header as received, and a packet longer than one flit counts as data
+whatever its CMD. A receiver in the normal state that sees a failed packet:
 
-1. keeps the flits of the failed packet that it has already written and marks
-   its tail poisoned, so that a packet cut through to another link still ends;
-2. enters error abort and asks its own transmitter for an IRTRY with
-   START_RETRY set and RRP at its last good pointer;
-3. discards every later flit, returning tokens for those of data packets, until
-   an IRTRY with CLEAR_ERROR arrives with a good CRC;
-4. repeats the request every 512 cycles while it stays in error abort.
+1. keeps the flits of the packet that it has already written and marks its
+   tail poisoned, so that a packet cut through to another link still ends.
+   A failed packet of one flit is not written;
+2. enters error abort at once and discards every later flit, returning no
+   token for it, until an IRTRY with CLEAR_ERROR arrives with a good CRC;
+3. sends an IRTRY with START_RETRY and RRP at its last good pointer once the
+   read side has freed every entry of the failed packet;
+4. repeats the request 512 cycles after it left, and every 512 cycles after
+   that, while it stays in error abort.
 
-A transmitter that receives a retry request finishes the packet in progress,
-sends an IRTRY with CLEAR_ERROR, and replays from RRP plus one up to its write
-pointer. A retry request whose RRP lies outside the transmitter's
-unacknowledged window starts re-initialization instead (section 4.4). A packet
-that arrives poisoned with good sequence updates the pointers and tokens like a
-good one, is counted, and is dropped without a retry.
+PRET, TRET, IRTRY and INIT with a good CRC are acted on in every receiver
+state, so a retry request is served while the receiver itself discards. Two
+errors, one in each direction or one in a request and one in the packet that
+caused it, therefore end in two independent replays.
 
-Any CRC or LNG failure in the normal state starts error abort, on an
-unsequenced packet too. A failed packet of one flit is not written, and returns
-a token if its received CMD is a data command. A packet longer than one flit
-counts as data whatever its CMD, so that a corrupted command cannot overrun
-the buffer. PRET, IRTRY and INIT are acted on in every receiver state when
-their CRC is right. A flit error can change a header's LNG. The receiver frames packets by
-the header as received, so a control packet absorbed into a misframed packet is
-counted as data and its flit is returned as a token. The partner's count is
-then high by the number of such flits until the next re-initialization.
+A transmitter that receives a START_RETRY with RRP = P inside its window
+finishes the packet in progress. It then adds to its tokens the flits that it
+has sent after P since the last replay began, which is (write pointer - P - 1)
+modulo 256, or (replay read address - P - 1) modulo 256 when a new request
+cuts a replay short. It sends an IRTRY with CLEAR_ERROR and replays from
+P + 1 up to its write pointer. The tokens taken back cover the whole replay,
+so a replay never waits for tokens. A START_RETRY whose RRP lies outside the
+window starts re-initialization instead (section 4.4).
+
+A data packet that arrives poisoned with good sequence updates the pointers
+and tokens like a good one, is counted in LINK_ERRORS, and is dropped without
+a retry.
 
 4.4 Re-initialization
 ---------------------
 
-After the lclk reset ends, each link's transmitter sends INIT every 64 cycles
-and its receiver takes every flit as a packet of its own and discards all but
-an INIT. An INIT received in this state is not answered. A block that receives
-an INIT outside this state resets its link state for that link and answers with
-one INIT. On either side the exchange resets the write pointer to 0, the last
-good pointer to FF, the retry buffer and error state, and sets the transmitter's
-tokens to the RTC of the INIT received. The RTC of an INIT is the number of free
-request buffer entries, and tokens not yet returned are dropped from the count.
-Packets held in a retry buffer at that time are lost.
+After the lclk reset ends, each link's transmitter sends INIT every 64
+cycles, once its core side is out of reset, and its receiver takes every
+flit as a packet of its own and discards all but an INIT with a good CRC.
+The RTC of an INIT is the number of free request buffer entries. An INIT
+received in this state ends the exchange and is not answered: the write
+pointer goes to 0, the last good pointer to FF, the retry buffer and error
+state are cleared, the token total restarts at 0, and the transmitter takes
+its tokens from the RTC received.
+
+An INIT received while the link runs is a request. The receiver resets its
+link state and the transmitter answers with one INIT. As the answer leaves,
+the transmitter clears its sequence, retry buffer and owed tokens in the same
+way and takes its tokens from the request's RTC. Tokens not yet returned are
+dropped, because the RTC of the INIT counts their entries as free. Packets
+held in a retry buffer at that time are lost.
 
 4.5 Open packets
 ----------------
 
-If ``lnkN_rx_valid`` stays low for more than RX_TIMEOUT cycles in the middle of
-a packet, or the receiver's logic goes into reset, the receiver writes filler
-flits of zeros and a poisoned tail to close the packet. It then enters error
-abort and asks for a replay, and takes the late rest of the packet, if it comes,
-without writing it or returning tokens for it. A transmitter whose source
-closes the same way sends the packet to its end, poisoned. Timeouts are not
-counted in LINK_ERRORS.
+If ``lnkN_rx_valid`` stays low for more than RX_TIMEOUT cycles in the middle
+of a packet, the receiver writes filler flits of zeros and a poisoned tail to
+close the packet. It then enters error abort and asks for a replay as in
+section 4.3, and takes the late rest of the packet, if it comes, without
+writing it. A transmitter whose source, a pass-through FIFO or the response
+release, is reset by a cclk reset in the middle of a packet sends the rest of
+the packet as filler flits of zeros with an inverted CRC. The packet thus
+ends poisoned, and the transmitter goes on to serve retry requests and new
+packets. Timeouts are not counted in LINK_ERRORS.
+
+4.6 Requirements on the link
+----------------------------
+
+The protocol relies on the link partner and the channel as given in the
+following table. Round trips are counted from a packet leaving one end to
+the other end's answer arriving back, in lclk cycles.
+
+=================================  ==========================================
+Requirement                        Reason
+=================================  ==========================================
+An lclk reset lasts longer than    Every packet in flight either way when it
+a round trip                       starts is taken or dropped before it ends
+A round trip is under 400 cycles   The CLEAR_ERROR that answers a retry
+                                   request arrives within the 512-cycle
+                                   repeat period with room for the packet in
+                                   progress and the longest replay, 64 flits,
+                                   so a repeated request means a lost request
+                                   or CLEAR_ERROR and never crosses a replay
+A round trip is under 64 cycles    No INIT sent during the wait arrives after
+                                   the partner has ended its exchange, which
+                                   would start the exchange again
+=================================  ==========================================
 
 5 Routing
 =========

@@ -17,21 +17,23 @@ cycle. Both are kept at the smallest sizes at which requests collide, and
 every size is a constant at the top of its model.
 
 ``make model`` generates each verifier, compiles it and runs it with four
-threads and a limit of 300 s. It also runs one wrong design of each model,
-which must fail, so that a check that has stopped working is noticed. The
-targets are listed below.
+threads and a limit of 300 s for each run. It also runs one wrong design of
+each model, which must fail, so that a check that has stopped working is
+noticed. The targets are listed below.
 
-=========================  ====================================================
-Target                     Run
-=========================  ====================================================
-``model-link``             Link model, must find no error
-``model-rsp``              Response-return model, must find no error
-``model-link-retry-full``  Link model with a retry buffer as large as the
-                           pointer space, must fail
-``model-rsp-gray-tags``    Response-return model with the released-tag count
-                           Gray-coded modulo 2 x TAGS, must fail
-``model``                  All four
-=========================  ====================================================
+==========================  ===================================================
+Target                      Run
+==========================  ===================================================
+``model-link``              Link model, one run for each kind of fault
+                            (section 2.2), each must find no error
+``model-rsp``               Response-return model, must find no error
+``model-link-reclaim-all``  Link model whose transmitter takes back the tokens
+                            of the whole retry buffer when a new request cuts
+                            a replay short, must fail
+``model-rsp-gray-tags``     Response-return model with the released-tag count
+                            Gray-coded modulo 2 x TAGS, must fail
+``model``                   All of them
+==========================  ===================================================
 
 A field that holds nothing (an empty retry buffer entry, a free reorder
 buffer cell, an idle pipeline stage, an unused packet field) is made
@@ -46,42 +48,55 @@ states. rumur has no command-line option for this.
 
 Each of the two ends A and B has a transmitter, a receiver and a request
 buffer, and each direction has a FIFO channel. A message that a state does
-not expect is an error (an assertion, or a read of an undefined field).
+not expect is an error (an assertion, or a read of an undefined field). The
+two ends form a scalarset, so that states that differ only by swapping them
+are explored once.
 
 The transmitter keeps the write pointer, the last acknowledged pointer, a
-retry buffer entry for each unacknowledged data packet, its tokens, and a
-mode (sending, CLEAR_ERROR due, or replaying). The receiver keeps its state
-(INIT wait, running, error abort), its last good pointer and the last RTC
-total it has seen. The request buffer is a count of used flits, freed one
-flit at a time by its read side in any step, and each freed flit adds one to
-the running total of tokens returned.
+retry buffer entry for each unacknowledged data packet with the RTC it
+carried, its tokens, the tokens it owes, the running total of tokens sent in
+link control packets, and a mode (sending, CLEAR_ERROR due, or replaying).
+The receiver keeps its state (INIT wait, running, error abort) and its last
+good pointer. The request buffer is a count of used flits and a count of the
+newest of them that belong to a failed packet. Its read side frees the
+oldest flit in any step, and only a flit of a good packet adds a token to
+those owed.
 
-Data packets are 1 or 2 flits long, cost tokens, and may be poisoned at the
-source. PRET, TRET, IRTRY and INIT cost no tokens. Every data packet carries a
-number, and the receiver checks that good packets arrive exactly once and in
-order, except that packets may be lost once across a re-initialization.
+Data packets are 1 or 2 flits long, cost tokens, and carry in RTC the tokens
+owed when they leave. PRET, TRET and IRTRY carry the running total, and INIT
+the free entries. The receiver's last total is kept at zero by moving the
+partner's total and those in flight by the same amount, which leaves every
+difference as it is and saves a factor of the states. Every data packet
+carries a number, and the receiver checks that good packets arrive exactly
+once and in order, except that packets may be lost across a
+re-initialization.
 
 2.2 Faults
 ----------
 
-A run may contain one fault, chosen at any step. The faults are listed below.
+Each run of ``model-link`` allows one kind of fault, chosen at any step. The
+kinds are listed below.
 
-=======================  ======================================================
-Fault                    Effect in the model
-=======================  ======================================================
-CRC error                A packet in a channel fails its CRC at the receiver,
-                         while no other damaged packet is in flight
-Poisoned packet          The source sends a data packet poisoned
-lclk reset of one end    The end loses its link state and its request buffer
-                         and sends an INIT request
-Early retry repeat       START_RETRY is repeated while the request, its
-                         CLEAR_ERROR or the replay is still on its way
-=======================  ======================================================
+====  =====================================================================
+Kind  Faults in a run
+====  =====================================================================
+0     None. Draining is checked as a liveness property.
+1     One CRC error on any packet in a channel. A failed data packet keeps
+      its flits in the buffer if it is longer than one flit.
+2     One lclk reset of one end, which loses its link state and its request
+      buffer and sends an INIT request.
+3     One misframing or one lost packet. A misframed packet fails its CRC,
+      writes 0 or 2 entries whatever it was, and may take the next packet
+      in the channel into itself. A lost packet is a data packet of one flit
+      that vanishes, found by the sequence of the next one.
+4     One CRC error, and a second on a data packet while its sender replays,
+      so that a new retry request cuts the replay short.
+====  =====================================================================
 
-The 512-cycle retry timer fires without a fault only when the request or its
-CLEAR_ERROR has been lost. An INIT request may be repeated in INIT wait at any
-step. A rule that ends the run's faults can fire in any state, so every state
-after a fault is also checked with no fault to come.
+The 512-cycle retry timer fires only when the request or its CLEAR_ERROR has
+been lost and the partner's replay has ended, which the link's round trip
+guarantees (the interface datasheet, section 4.6). An INIT request may be
+repeated in INIT wait at any step.
 
 2.3 Sizes
 ---------
@@ -96,9 +111,9 @@ Request buffer (tokens)       2 flits  64 flits
 Data packet length            1, 2     1 to 9
 Sequence pointer values       4        256
 Retry buffer                  3 flits  255 flits
-RTC total modulus             4        128
+Token total modulus           3        128
 Packets in flight each way    1        latency
-Faults in one run             1        any
+Faults in one run             1 or 2   any
 ============================  =======  =========
 
 2.4 Properties
@@ -111,42 +126,52 @@ Property            Check
 ==================  ===========================================================
 Ownership           A request buffer never holds more than its depth, and a
                     transmitter never holds more tokens than the depth
-Token balance       Outside a re-initialization, tokens held + data flits in
-                    flight + flits in the partner's buffer + tokens returned
-                    but not yet counted = depth, in each direction
+Token balance       Outside a re-initialization, in each direction: tokens
+                    held, flits after the partner's last good pointer that
+                    cost tokens and were not taken back, good flits in the
+                    partner's buffer, tokens it owes, RTC in its retry buffer
+                    not yet counted, and its total not yet counted add up to
+                    the depth
+Replay              A replay never waits for tokens
 Data and order      Every good data packet is written exactly once and in
                     order, except for loss across a re-initialization
 Retry buffer        No acknowledge ends inside a packet, and no replay reads
                     a freed entry
 Deadlock            rumur's deadlock check, and in every state with work
-                    pending some step other than new data can fire
+                    pending some step other than new data can fire, or new
+                    data finds a lost packet
 Liveness            In runs without a fault, from every state the channels
                     drain, every token returns and the retry buffers empty
 ==================  ===========================================================
 
 Liveness across faults is covered by the deadlock check and the token
-balance, because rumur's liveness check over the 18 million states after a
-fault takes far longer than the limit.
+balance.
 
 2.5 What is left out
 --------------------
 
 The model leaves out the following, each of which needs its own test.
 
-* A flit error that changes a header's CMD or LNG. The receiver is assumed to
-  frame every packet as sent, so misframing and the token excess that the
-  interface datasheet allows after it (section 4.3) are not checked. A
-  request buffer that receives more than its depth must drop the excess,
-  which the model does not show.
 * Packets of 3 to 9 flits, channels holding more than one packet each way,
-  and runs with two faults (section 5.1).
+  and runs with two faults other than kind 4.
+* A misframed packet that writes more entries than the room its tokens paid
+  for. The request buffer drops the excess, and the model caps the entries
+  written at the free room.
+* A lost link control packet. A lost TRET is made good by the next PRET,
+  TRET or IRTRY, but nothing sends one while the partner waits for it.
 * A cclk reset alone. It frees the whole request buffer, which the read side
-  in the model can also do.
-* Open packets closed by RX_TIMEOUT, routing, the request buffer's contents,
-  and the status registers.
+  in the model can also do, and the flits that arrive during it count as
+  freed at once.
+* Poisoned packets, open packets closed by RX_TIMEOUT, routing, the request
+  buffer's contents, and the status registers.
 * Cycle timing. The 16-cycle PRET rule, the 64-cycle INIT repeat and the
   512-cycle retry repeat are reduced to conditions under which a step may
   fire.
+* The INIT exchange of the RTL. The model's exchange marks the answer with
+  CLEAR_ERROR and holds an end that has answered until its partner's first
+  other packet (section 4.1). The RTL answers an INIT received while
+  running, takes none received in the wait as a request, and relies instead
+  on a round trip shorter than the INIT period.
 
 3 Response-return model
 =======================
@@ -248,63 +273,83 @@ Counterexample              Failure
                             a packet that ends its hold
 ``model_init_negative``     An INIT answer owed after the partner's data has
                             arrived goes below zero
+``model_reclaim_all``       A second error during a replay, and the
+                            transmitter takes back the tokens of the whole
+                            retry buffer although the replay had sent only
+                            part of it again, so it holds more tokens than
+                            the partner's buffer
 ==========================  =================================================
 
-The last two failed intermediate versions of the INIT rules below. Each
-decision that follows is needed for the link model to pass, and each goes
-into the interface datasheet.
+The token rules of the RTL were later changed, because the receiver returned
+tokens for every flit it discarded and for the entries of failed packets.
+After a misframed packet that took in link control flits, or a lost flit,
+the partner's count drifted from the free entries by a few tokens each time.
+The model was extended with misframing and lost packets (kind 3) and with the
+token balance of the new rules, and ``model_reclaim_all`` is the failure of
+the first version of the rule for taking tokens back. The decisions below
+are needed for the link model to pass, and each goes into the interface
+datasheet.
 
-#. **Retry buffer.** A transmitter holds at most 255 unacknowledged flits,
-   one less than the pointer space, and sends a data packet of L flits only
-   while held flits plus L are at most 255. With TRET unsequenced no entry is
-   kept in reserve.
-#. **Token returns.** RTC carries the running total of tokens returned,
-   modulo 128, in every packet but INIT, and each receiver adds the
-   difference from the last total it has seen. The total is taken from every
-   packet with a good CRC outside INIT wait, poisoned, discarded and
-   out-of-sequence packets included. TRET is not sequenced and takes no
-   retry buffer entry. A TRET or PRET is sent when the total or the last good
-   pointer has moved and no other packet carries it within 16 cycles.
-#. **Replay fields.** A replayed packet carries the current RRP and RTC, and
-   its CRC is computed afresh.
-#. **Acknowledge during a replay.** An RRP that passes the replay read pointer
-   moves it to RRP plus one, and the replay ends when it reaches the write
-   pointer. RRP is taken from every packet with a good CRC outside INIT wait
-   when it lies between the last acknowledged pointer and the write pointer
-   less one, and is ignored otherwise.
+#. **Sequence.** Only data packets are sequenced and take retry buffer
+   entries, so every entry is a flit that cost a token. A transmitter holds
+   at most 255 unacknowledged flits, one less than the pointer space. No
+   entry is kept in reserve. Because every packet that returns tokens also
+   carries RRP, the retry buffer cannot fill under these rules at the model's
+   size, and the limit stays as a backstop.
+#. **Token returns.** A receiver returns a token only for an entry of a data
+   packet that passed its checks, as its read side frees it. It returns none
+   for a discarded flit or for an entry of a failed packet.
+#. **Retry request.** After a failure the receiver enters error abort at
+   once, and sends START_RETRY only once the read side has freed every entry
+   of the failed packet, because the partner takes their tokens back itself.
+#. **Taking tokens back.** A transmitter that acts on a START_RETRY with RRP
+   = P adds the flits that it has sent after P since the last replay began,
+   up to its write pointer, or up to the replay's next flit when the request
+   cuts a replay short, and then replays from P + 1. Replayed flits cost
+   tokens again, and the replay never waits for them, so a TRET is never
+   needed inside a replay and the starved-replay PRET is not needed.
+#. **RTC.** A data packet carries the tokens returned in it, and a replay
+   carries them again unchanged, so they are counted once, when the packet
+   is accepted. PRET, TRET and IRTRY carry the running total of tokens
+   returned in PRET and TRET, modulo 128, taken from every such packet with
+   a good CRC. A TRET lost to a CRC error starts an IRTRY exchange whose
+   packets carry the total.
+#. **Replay fields.** A replayed packet carries the current RRP, and its CRC
+   is computed afresh.
+#. **Acknowledge during a replay.** An RRP that newly acknowledges the
+   replay's next entry moves the replay on. RRP is taken from data packets
+   accepted in sequence and from PRET, TRET and IRTRY with a good CRC, when
+   it lies between the last acknowledged pointer and the write pointer less
+   one, and is ignored otherwise.
 #. **CRC errors.** A receiver in the running state that receives any packet
-   with a failed CRC enters error abort, whatever its CMD says. The failed
-   packet's flits are kept only if it was framed as data.
-#. **INIT request and answer.** An INIT with CLEAR_ERROR set is an answer,
-   and any other INIT is a request. The first request leaves when the lclk
-   reset ends and is repeated every 64 cycles in INIT wait. An end leaves
-   INIT wait only on an answer, takes its tokens from that answer's RTC, and
-   then sends a PRET. Answers received outside INIT wait are ignored. In
-   INIT wait only INIT is acted on.
-#. **Hold.** An end that receives a request answers it and enters hold, and
-   sends a PRET after the answer. A request received outside INIT wait and
-   outside hold first resets the link state. In INIT wait or in hold it only
-   sets the tokens and is answered again. Hold ends with the first packet
-   from the partner that has a good CRC and is not an INIT, which also
-   cancels an answer not yet sent. No data packet and no replay is sent in
+   with a failed CRC enters error abort, whatever its CMD says.
+#. **Retry repeat.** The request repeats 512 cycles after it left, and the
+   round trip is short enough that the CLEAR_ERROR and the replay it starts
+   come within that time. A repeated request therefore means that the
+   request or its CLEAR_ERROR was lost, and never crosses a replay.
+#. **INIT request and answer (model).** An INIT with CLEAR_ERROR set is an
+   answer, and any other INIT is a request. The first request leaves when
+   the lclk reset ends and is repeated every 64 cycles in INIT wait. An end
+   leaves INIT wait only on an answer, takes its tokens from that answer's
+   RTC, and then sends a PRET. Answers received outside INIT wait are
+   ignored. In INIT wait only INIT is acted on.
+#. **Hold (model).** An end that receives a request answers it and enters
+   hold. A request received outside INIT wait and outside hold first resets
+   the link state. In INIT wait or in hold it only sets the tokens and is
+   answered again. Hold ends with the first packet from the partner that has
+   a good CRC and is not an INIT. No data packet and no replay is sent in
    hold.
 #. **INIT RTC.** The RTC of an INIT is the number of free request buffer
-   entries less the tokens returned since the exchange began, or zero if
-   that is below zero. The running total restarts at zero when the exchange
-   begins, so tokens freed after any one of several INITs are still
-   returned.
+   entries less the tokens freed since the exchange began, or zero if that
+   is below zero. The total restarts at zero when the exchange begins.
 #. **Length of an lclk reset.** An lclk reset lasts longer than a link round
    trip, so that every packet in flight either way when it starts is taken
-   or dropped before it ends. Where the reset input cannot promise this, the
-   receiver must drop every packet, INIT included, for a round trip after the
-   reset ends.
-#. **Discarded data.** Data dropped in INIT wait returns no tokens, because
-   the exchange sets the count afresh. Data dropped in error abort returns
-   its tokens at once.
+   or dropped before it ends.
 #. **Retry request outside the window.** A START_RETRY whose RRP lies outside
-   the unacknowledged window starts re-initialization. With 255 flits held
-   every RRP lies inside it, so this check is a backup to the INIT exchange
-   and cannot detect a stale RRP on its own.
+   the unacknowledged window starts re-initialization.
+
+The two INIT decisions marked (model) were not carried into the RTL, whose
+exchange the interface datasheet, section 4.4, describes.
 
 4.2 Response return
 -------------------
@@ -332,35 +377,36 @@ as none. The decisions for the specification are as follows.
 5.1 Runs
 --------
 
-The runs below were made on a 15-core machine with a load average near 20,
-at four threads, with rumur 2025.02.02. Times are wall-clock and include
-generation of the verifier's state space and, where it applies, the liveness
-check.
+The runs below were made with ``make model MODEL_THREADS=3`` on a 15-core
+machine shared with other work, with rumur 2025.02.02. Times are wall-clock
+and include generation of the verifier's state space and, where it applies,
+the liveness check.
 
-=========================  ===========  ============  ======  ============
-Run                        States       Rules fired   Time    Result
-=========================  ===========  ============  ======  ============
-``model-link``             18,421,180   53,708,864    212 s   no error
-``model-rsp``              1,023,359    4,684,385     120 s   no error
-``model-link-retry-full``  55,702       117,137       1 s     error found
-``model-rsp-gray-tags``    69,855       288,430       2 s     error found
-=========================  ===========  ============  ======  ============
+==========================  ===========  ============  ======  ============
+Run                         States       Rules fired   Time    Result
+==========================  ===========  ============  ======  ============
+``link_kind0``              172,964      486,424       6 s     no error
+``link_kind1``              1,987,336    5,608,184     32 s    no error
+``link_kind2``              411,137      1,251,184     5 s     no error
+``link_kind3``              5,672,328    17,126,432    84 s    no error
+``link_kind4``              2,267,564    6,374,416     37 s    no error
+``link_reclaim_all``        6,481        12,306        0 s     error found
+``model-rsp``               1,023,359    4,684,385     120 s   no error
+``model-rsp-gray-tags``     69,855       288,430       2 s     error found
+==========================  ===========  ============  ======  ============
 
-The two wrong designs stop at their first error, so their counts vary from
-run to run with the order in which the threads reach it.
-
-The link model was also run once, outside ``make model``, with two faults in
-a run. It found the failures ``model_init_hold`` and ``model_init_negative``,
-and after the fixes it explored 145 million states in 20 minutes without an
-error and without finishing. Runs with more flits in the request buffer or
-more packets in flight need more than the five-minute limit even without
-faults, so they have not been checked.
+The wrong designs stop at their first error, so their counts vary from run
+to run with the order in which the threads reach it. The response-return
+figures are from the earlier four-thread run.
 
 5.2 What the testbench must cover
 ---------------------------------
 
 Every counterexample in section 4 becomes a directed test in which the
 testbench plays the link partner. The model does not check the cycle timing
-of the RTL, misframing after a flit error, packets longer than 2 flits, or
-more than one fault at a time, and those are left to the testbench runs with
-injected CRC errors, partner resets and token withholding.
+of the RTL, packets longer than 2 flits, more than one fault at a time other
+than a second error in a replay, or the RTL's INIT exchange. The link
+loopback bench covers misframing, lost packets and flits, corrupted TRET,
+START_RETRY and CLEAR_ERROR packets, errors in both directions and in a
+replay, and a cclk reset that cuts a pass-through packet, each followed by a
+check that every token has returned.
