@@ -579,23 +579,27 @@ module link_tx
   endfunction
 
   logic [9:0]  token_sum;
+  logic [9:0]  token_sum_header;
   logic [7:0]  token_count_next;
   logic [9:0]  owed_plus;
   logic [9:0]  owed_less;
   logic [7:0]  owed_kept;
   logic [7:0]  owed_returned;
   logic        owed_sent;
-  logic [3:0]  send_deduct;
   logic [3:0]  replay_deduct;
 
   always_comb begin
-    send_deduct = (header_now && data_source) ? length_now : 4'd0;
     replay_deduct = (replay_take && read_header && header_data) ? header_length : 4'd0;
-    token_sum = {2'd0, token_count} + {2'd0, token_returned} - {6'd0, send_deduct | replay_deduct};
+    // The count less a new header is formed beside the count less a replayed
+    // one, so that the transfer, which comes late, only selects
+    token_sum = {2'd0, token_count} + {2'd0, token_returned} - {6'd0, replay_deduct};
+    token_sum_header = {2'd0, token_count} + {2'd0, token_returned} - {6'd0, data_source ? length_now : 4'd0};
     if (restart)
       token_count_next = {1'b0, restart_tokens};
     else if (retry_bad)
       token_count_next = '0;
+    else if (header_now)
+      token_count_next = saturate(token_sum_header);
     else
       token_count_next = saturate(token_sum);
 
@@ -769,27 +773,31 @@ module link_tx
   logic [1:0] verdict_dropped;
   logic [6:0] freed_seen;
   logic [6:0] occupancy;
-  logic [6:0] occupancy_last;
+  logic [6:0] occupancy_next;
+  logic [3:0] arrived;
   logic [3:0] held_entries;
   logic [3:0] held_freed;
   logic       held_failed;
-  logic [6:0] arrived;
   logic [3:0] entries_now;
-  logic [3:0] entries_in_buffer;
+  logic [7:0] entries_over;
   logic [3:0] entries_freed;
-  logic [6:0] good_freed;
+  logic [6:0] freed_total;
+  logic [6:0] gain_total;
+  logic [3:0] gain_held;
   logic       held_clear;
-  logic       init_sent;
 
+  // Each flit taken by the buffer is seen as a step of the occupancy or as
+  // a freed entry. It is formed from the buffer's counts before they are
+  // registered here, so the held entries need a single sum.
   always_comb begin
-    arrived = occupancy - occupancy_last + freed_seen;
-    entries_now = held_entries + arrived[3:0] + {3'd0, verdict_dropped[1]};
-    entries_in_buffer = (occupancy >= {3'd0, entries_now}) ? entries_now : occupancy[3:0];
-    entries_freed = entries_now - entries_in_buffer;
-    good_freed = freed_seen + {6'd0, verdict_dropped[1]} - {3'd0, entries_freed - held_freed};
-    if (verdict_good[1])
-      good_freed = good_freed + {3'd0, entries_freed};
-    held_clear = verdict_good[1] || ((verdict_failed[1] || held_failed) && (entries_in_buffer == 4'd0));
+    occupancy_next = core_reset ? 7'd0 : 7'(BUF_FLITS) - buf_free_entries;
+
+    entries_now = held_entries + arrived + {3'd0, verdict_dropped[1]};
+    entries_over = {4'd0, entries_now} - {1'b0, occupancy};
+    entries_freed = entries_over[7] ? 4'd0 : entries_over[3:0];
+    freed_total = freed_seen + {6'd0, verdict_dropped[1]} + {3'd0, held_freed};
+    held_clear = verdict_good[1]
+                 || ((verdict_failed[1] || held_failed) && ((occupancy == 7'd0) || (entries_now == 4'd0)));
   end
 
   always_ff @(posedge clk) begin
@@ -799,22 +807,29 @@ module link_tx
       verdict_dropped <= '0;
       freed_seen <= '0;
       occupancy <= '0;
-      occupancy_last <= '0;
+      arrived <= '0;
     end else begin
       verdict_good <= {verdict_good[0], rx_to_tx.packet_good};
       verdict_failed <= {verdict_failed[0], rx_to_tx.packet_failed};
       verdict_dropped <= {verdict_dropped[0], rx_to_tx.entry_dropped};
-      freed_seen <= buf_freed;
-      occupancy <= core_reset ? 7'd0 : 7'(BUF_FLITS) - buf_free_entries;
-      occupancy_last <= occupancy;
+      occupancy <= occupancy_next;
+      arrived <= 4'(occupancy_next - occupancy + buf_freed);
     end
 
-    // The RTC of an INIT counts the entries freed up to its own cycle
-    init_sent <= init_transfer;
-    if (link_reset || init_transfer || init_sent)
+    // The gain is taken in two steps to keep the held entries' sums short.
+    // The RTC of an INIT counts every entry freed up to its own cycle, so
+    // what is on its way to the owed tokens then is dropped.
+    if (link_reset || init_transfer) begin
+      freed_seen <= '0;
+      gain_total <= '0;
+      gain_held <= '0;
       owed_gain <= '0;
-    else
-      owed_gain <= good_freed;
+    end else begin
+      freed_seen <= buf_freed;
+      gain_total <= freed_total;
+      gain_held <= verdict_good[1] ? 4'd0 : entries_freed;
+      owed_gain <= gain_total - {3'd0, gain_held};
+    end
 
     if (link_reset || init_transfer) begin
       held_entries <= '0;
