@@ -344,9 +344,11 @@ module link_rx
     clear_seen = control_accept && (stage2_command == CMD_IRTRY) && stage2_flit[TAIL_CLEAR_ERROR];
     start_seen = control_accept && (stage2_command == CMD_IRTRY) && stage2_flit[TAIL_START_RETRY];
 
-    // RTC of a link control packet is a running total of the tokens
-    // returned in PRET and TRET, so a lost one loses nothing
-    total_seen = control_accept;
+    // RTC is a running total of the tokens returned, so it is taken from every
+    // packet whose CRC holds, even one discarded in error abort, and a lost
+    // packet loses nothing
+    total_seen = packet_end && linked && !stage2_filler && stage2_length_ok
+                 && (data_packet ? (crc_good || crc_poison) : control_accept);
     total_delta = stage2_flit[TAIL_RTC_LSB +: 7] - total_last;
     retry_repeat = error_abort && (retry_timer == RETRY_PERIOD_END);
   end
@@ -509,7 +511,7 @@ module link_rx
     end else begin
       ack_valid <= sequenced_accept || control_accept;
       retry_received <= start_seen;
-      tokens_valid <= sequenced_accept || (total_seen && (total_delta != 7'd0));
+      tokens_valid <= total_seen && (total_delta != 7'd0);
       init_received <= init_seen;
       packet_accepted <= sequenced_accept;
       packet_failed <= failure;
@@ -517,7 +519,7 @@ module link_rx
       retry_pulse <= retry_repeat;
     end
     rrp <= stage2_flit[TAIL_RRP_LSB +: 8];
-    if (data_packet || (stage2_command == CMD_INIT))
+    if (stage2_command == CMD_INIT)
       rtc <= stage2_flit[TAIL_RTC_LSB +: 7];
     else
       rtc <= total_delta;

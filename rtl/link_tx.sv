@@ -135,9 +135,9 @@ module link_tx
   logic [7:0]  rrp_sent;
   logic        pointer_unsent;
   logic [4:0]  pret_timer;
-  logic [6:0]  control_total;
-  logic [6:0]  control_offer;
-  logic [6:0]  control_amount;
+  logic [6:0]  token_total;
+  logic [6:0]  token_offer;
+  logic [6:0]  token_amount;
   logic        owed_stale;
 
   // Replay
@@ -271,7 +271,7 @@ module link_tx
   logic       init_transfer;
   logic       clear_transfer;
   logic       pret_transfer;
-  logic       control_tokens;
+  logic       token_tail;
   logic       start_transfer;
   logic [5:0] control_command;
   flit_t      control_flit;
@@ -325,10 +325,10 @@ module link_tx
     clear_transfer = control_now && (control_kind == CONTROL_CLEAR_ERROR);
     start_transfer = control_now && (control_kind == CONTROL_START_RETRY);
 
-    // PRET and TRET return the owed tokens in a running total, whose sum is
-    // formed a cycle ahead. After a send the sum is stale, and the packet
-    // then carries the total alone.
-    control_tokens = (pret_transfer || (control_now && (control_kind == CONTROL_TRET))) && !owed_stale;
+    // Every tail but an INIT returns the owed tokens in a running total,
+    // whose sum is formed a cycle ahead. After a send the sum is stale, and
+    // the tail then carries the total alone.
+    token_tail = last_now && !init_transfer && !owed_stale;
     poison_now = last_now && data_source && (filling || (source_flit[TAIL_CRC_LSB +: 32] == CRC_POISON_MARK));
     pass_take = transfer && (source == SOURCE_PASS) && !filling;
 
@@ -344,14 +344,12 @@ module link_tx
     tail_fields = '0;
     tail_fields[TAIL_CLEAR_ERROR - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_CLEAR_ERROR);
     tail_fields[TAIL_START_RETRY - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_START_RETRY);
-    if (sequenced_now)
-      tail_fields[TAIL_RTC_LSB - 64 +: 7] = rtc_send;
-    else if (init_transfer)
+    if (init_transfer)
       tail_fields[TAIL_RTC_LSB - 64 +: 7] = buf_free_entries;
-    else if (control_tokens)
-      tail_fields[TAIL_RTC_LSB - 64 +: 7] = control_offer;
+    else if (token_tail)
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = token_offer;
     else
-      tail_fields[TAIL_RTC_LSB - 64 +: 7] = control_total;
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = token_total;
     tail_fields[TAIL_FRP_LSB - 64 +: 8] = sequenced_now ? write_pointer : 8'd0;
     tail_fields[TAIL_RRP_LSB - 64 +: 8] = last_good;
 
@@ -605,10 +603,10 @@ module link_tx
 
     // Both sums of owed tokens are formed before the transfer picks one
     owed_plus = {2'd0, owed} + {3'd0, owed_gain};
-    owed_less = owed_plus - {3'd0, (control_tokens ? control_amount : rtc_send)};
+    owed_less = owed_plus - {3'd0, token_amount};
     owed_kept = saturate(owed_plus);
     owed_returned = saturate(owed_less);
-    owed_sent = (sequenced_now && last_now) || control_tokens;
+    owed_sent = token_tail;
   end
 
   // --------------------------------------------------------------------------
@@ -716,7 +714,7 @@ module link_tx
       rrp_sent <= POINTER_START;
       pointer_unsent <= 1'b0;
       pret_timer <= '0;
-      control_total <= '0;
+      token_total <= '0;
     end else begin
       if (restart || !initialized)
         start_retry_pending <= 1'b0;
@@ -749,15 +747,15 @@ module link_tx
         pret_timer <= pret_timer + 5'd1;
 
       if (restart)
-        control_total <= '0;
-      else if (control_tokens)
-        control_total <= control_offer;
+        token_total <= '0;
+      else if (token_tail)
+        token_total <= token_offer;
     end
   end
 
   always_ff @(posedge clk) begin
-    control_offer <= control_total + rtc_send;
-    control_amount <= rtc_send;
+    token_offer <= token_total + rtc_send;
+    token_amount <= rtc_send;
   end
 
   // --------------------------------------------------------------------------
@@ -968,20 +966,24 @@ module link_tx
   logic [31:0] crc_next;
   flit_t       output_flit;
 
-  // A replayed tail takes the current RRP, and its CRC, poisoned or not,
-  // changes by the term of the difference, since CRC-32 is linear
+  // A replayed tail takes the current RRP and token total, and its CRC,
+  // poisoned or not, changes by the term of the difference, since CRC-32 is
+  // linear
   logic [7:0]  rrp_change;
+  logic [6:0]  total_change;
 
   always_comb begin
     crc_next = (stage_header ? link_pkg::CRC_START : link_pkg::crc_advance(crc)) ^ stage_term;
     rrp_change = stage_flit[TAIL_RRP_LSB +: 8] ^ last_good;
+    total_change = stage_flit[TAIL_RTC_LSB +: 7] ^ token_total;
     output_flit = stage_flit;
     if (stage_tail && !stage_raw)
       output_flit[TAIL_CRC_LSB +: 32] = stage_poison ? ~crc_next : crc_next;
     if (stage_tail && stage_raw) begin
       output_flit[TAIL_RRP_LSB +: 8] = last_good;
+      output_flit[TAIL_RTC_LSB +: 7] = token_total;
       output_flit[TAIL_CRC_LSB +: 32] = stage_flit[TAIL_CRC_LSB +: 32]
-                                        ^ link_pkg::crc_term({56'd0, rrp_change, 64'd0});
+                                        ^ link_pkg::crc_term({41'd0, total_change, 8'd0, rrp_change, 64'd0});
     end
   end
 
