@@ -38,7 +38,7 @@ type
     lng    : lng_t;
     frp    : ptr_t;
     rrp    : ptr_t;
-    rtc    : total_t;   -- DATA: tokens returned, INIT: free entries, else the total
+    rtc    : total_t;   -- INIT: free entries, else the token total
     start  : boolean;   -- IRTRY START_RETRY
     finish : boolean;   -- IRTRY CLEAR_ERROR, INIT answer
     id     : id_t;
@@ -50,7 +50,6 @@ type
   held_t : record       -- retry buffer, at the packet's first pointer
     lng    : lng_t;
     id     : id_t;
-    rtc    : tok_t;
   end;
 
   link_end_t : record
@@ -67,7 +66,7 @@ type
     hold      : boolean;   -- answered, partner not yet heard out of INIT
     next_id   : id_t;
     owed      : tok_t;     -- tokens freed and not yet sent
-    total     : total_t;   -- tokens returned in PRET and TRET
+    total     : total_t;   -- tokens returned, running total
     -- receiver
     state     : rx_t;
     last_good : ptr_t;
@@ -314,15 +313,15 @@ begin
   node[o].total := (node[o].total + TOTALS - rtc) % TOTALS;
   for i : slot_t do
     if i < chan[o].count then
-      if chan[o].pkt[i].kind != DATA & chan[o].pkt[i].kind != INIT then
+      if chan[o].pkt[i].kind != INIT then
         chan[o].pkt[i].rtc := (chan[o].pkt[i].rtc + TOTALS - rtc) % TOTALS;
       end;
     end;
   end;
 end;
 
--- Every packet but INIT carries RRP, and every link control packet the
--- total, so that an IRTRY exchange after a lost TRET brings its tokens.
+-- Every packet but INIT carries RRP and returns the owed tokens in the
+-- running total, replayed packets included.
 function stamped(e : end_t; kind : kind_t) : packet_t;
 var p : packet_t;
 begin
@@ -330,6 +329,8 @@ begin
   p.kind := kind;
   p.lng := 1;
   p.rrp := node[e].last_good;
+  node[e].total := (node[e].total + node[e].owed) % TOTALS;
+  node[e].owed := 0;
   p.rtc := node[e].total;
   p.bad := false;
   node[e].ack_due := false;
@@ -434,14 +435,15 @@ begin
     return;
   end;
 
+  -- the token total, from every packet whose CRC holds
+  take_total(e, p.rtc);
+
   -- link control
   if p.kind = PRET | p.kind = TRET then
-    take_total(e, p.rtc);
     take_ack(e, p.rrp);
     return;
   end;
   if p.kind = IRTRY then
-    take_total(e, p.rtc);
     if p.start then
       retry_request(e, p.rrp);
       return;
@@ -466,7 +468,6 @@ begin
   node[e].last_good := p.frp;
   node[e].ack_due := true;
   write_buffer(e, p.lng);
-  take_tokens(e, p.rtc);
   take_ack(e, p.rrp);
   if !node[e].loss_ok then
     assert p.id = node[e].expect "data packet lost, repeated or out of order";
@@ -496,28 +497,13 @@ begin
   return dist(node[o].last_good, node[e].rptr) - 1;
 end;
 
--- Tokens in e's retry buffer that the partner has not yet counted, because
--- the packets carrying them are on their way, lost or due for replay
-function pending_rtc(e : end_t) : 0..RETRY*DEPTH;
-var sum : 0..RETRY*DEPTH;
-    p   : ptr_t;
-begin
-  sum := 0;
-  p := (node[other(e)].last_good + 1) % PTRS;
-  while p != node[e].wptr do
-    sum := sum + node[e].held[p].rtc;
-    p := (p + node[e].held[p].lng) % PTRS;
-  end;
-  return sum;
-end;
-
 -- tokens held by e for the partner's buffer
 function tokens_balance(e : end_t) : boolean;
 var o : end_t;
 begin
   o := other(e);
   return node[e].tokens + spent(e)
-         + node[o].used - node[o].withheld + node[o].owed + pending_rtc(o)
+         + node[o].used - node[o].withheld + node[o].owed
          + node[o].total = DEPTH;
 end;
 
@@ -578,11 +564,8 @@ ruleset e : end_t do
     p.lng := lng;
     p.frp := (node[e].wptr + lng - 1) % PTRS;
     p.id := node[e].next_id;
-    p.rtc := node[e].owed;
     node[e].held[node[e].wptr].lng := lng;
     node[e].held[node[e].wptr].id := node[e].next_id;
-    node[e].held[node[e].wptr].rtc := node[e].owed;
-    node[e].owed := 0;
     node[e].wptr := (node[e].wptr + lng) % PTRS;
     node[e].tokens := node[e].tokens - lng;
     node[e].next_id := (node[e].next_id + 1) % IDS;
@@ -594,17 +577,12 @@ ruleset e : end_t do
     node[e].state != WAIT & !node[e].answer
     & (node[e].ack_due | node[e].owed > 0) & room(e)
   ==>
-  var p : packet_t;
   begin
     if node[e].owed > 0 then
-      p := stamped(e, TRET);
+      push(e, stamped(e, TRET));
     else
-      p := stamped(e, PRET);
+      push(e, stamped(e, PRET));
     end;
-    node[e].total := (node[e].total + node[e].owed) % TOTALS;
-    node[e].owed := 0;
-    p.rtc := node[e].total;
-    push(e, p);
   end;
 
   -- The request waits until the read side has freed every entry of the
@@ -660,7 +638,6 @@ ruleset e : end_t do
     p.lng := h.lng;
     p.frp := (node[e].rptr + h.lng - 1) % PTRS;
     p.id := h.id;
-    p.rtc := h.rtc;
     node[e].tokens := node[e].tokens - h.lng;
     node[e].rptr := (node[e].rptr + h.lng) % PTRS;
     if node[e].rptr = node[e].wptr then
