@@ -322,7 +322,6 @@ module link_loopback_tb;
             long_only = 1'b1;
             trickle = 1'b1;
             loss_window = 1'b1;
-            armed[0][FAULT_CUT_PASS] = 1'b1;
           end
       default: armed[0][FAULT_TRET_CRC] = 1'b1;
     endcase
@@ -455,6 +454,11 @@ module link_loopback_tb;
       step = (cycle - CASES_AT) % CASE_CYCLES;
       if (step == 100)
         arm_case(number);
+
+      // Packets queued before the pass-through flits slowed down are gone
+      // by then, so the reset meets a packet whose rest is still to come
+      if (number == 10 && step == 300)
+        armed[0][FAULT_CUT_PASS] = 1'b1;
       if (step == CASE_CYCLES / 2)
         drain = 1'b1;
       if (step == CASE_CYCLES - 1) begin
@@ -585,7 +589,7 @@ module link_loopback_tb;
           pass_serial[e] = next_serial[2*e+1];
           next_serial[2*e+1]++;
         end
-        pass_valid[e] <= pass_active[e] && (trickle ? ($urandom % 6 == 0) : ($urandom % 6 != 0));
+        pass_valid[e] <= pass_active[e] && (trickle ? ($urandom % 3 == 0) : ($urandom % 6 != 0));
         pass_flit[e] <= make_flit(2*e+1, pass_serial[e], pass_index[e], pass_length[e], 1'b0);
         pass_last[e] <= pass_index[e] == pass_length[e] - 1;
       end
