@@ -158,7 +158,7 @@ Bits     Field        Meaning
 =======  ===========  ======================================================
 71:64    RRP          Last good sequence pointer received from the partner
 79:72    FRP          Sequence pointer of this packet's last flit
-86:80    RTC          Tokens returned to the partner
+86:80    RTC          Running total of tokens returned to the partner
 87       -            Reserved, zero
 88       START_RETRY  IRTRY only: retry request
 89       CLEAR_ERROR  IRTRY only: the replay starts after this packet
@@ -188,7 +188,7 @@ request buffer and cost no tokens.
 =========  ===========  ====  ===========  ======================================
 Command    CMD          LNG   Sequenced    Use
 =========  ===========  ====  ===========  ======================================
-PRET       01           1     no           Acknowledge, with the token total
+PRET       01           1     no           Acknowledge
 TRET       02           1     no           Token return
 IRTRY      03           1     no           Retry request or replay start
 INIT       04           1     no           Link re-initialization
@@ -260,26 +260,20 @@ that arrives while the core side is in reset is not written and counts as
 written and freed at once, so a packet that passes its checks returns all
 its tokens.
 
-Returned tokens travel in RTC in two ways, given in the following table.
+The RTC of every packet but INIT holds the running total, modulo 128, of the
+tokens returned since the link was initialized. Each tail that leaves adds
+the tokens owed then, at most 64, and a replayed tail leaves with the current
+total and its CRC brought up to date. The receiver credits the difference
+from the last total it has seen. It takes the total from every packet whose
+CRC is right, or the complement for a data packet, in any receiver state,
+data discarded in error abort and out of sequence included, so a lost or
+discarded packet loses no tokens. The RTC of an INIT is the number of free
+request buffer entries (section 4.4).
 
-==================  =========================================================
-Packet              RTC
-==================  =========================================================
-Data packet         Tokens returned in this packet, at most 64. The
-                    receiver counts them only when it accepts the packet in
-                    sequence. A replayed packet carries its first RTC, so
-                    each count is taken exactly once.
-PRET, TRET, IRTRY   Running total, modulo 128, of the tokens returned in
-                    PRET and TRET since the link was initialized. The
-                    receiver credits the difference from the last total it
-                    has seen, from every such packet with a good CRC in any
-                    receiver state, so a lost one loses nothing.
-INIT                Free request buffer entries (section 4.4)
-==================  =========================================================
-
-Owed tokens leave in the next data tail. A TRET is sent when 8 tokens are
-owed, or any have been owed for 31 cycles, and no data packet takes them
-first. A PRET also returns the tokens owed when it leaves.
+Owed tokens leave in the next tail. A TRET is sent when 8 tokens are owed, or
+any have been owed for 31 cycles, and no other packet takes them first. A
+tail that follows another in the next cycle carries the total unchanged, and
+its tokens wait for the tail after it.
 
 4.3 Errors and replay
 ---------------------

@@ -53,18 +53,20 @@ two ends form a scalarset, so that states that differ only by swapping them
 are explored once.
 
 The transmitter keeps the write pointer, the last acknowledged pointer, a
-retry buffer entry for each unacknowledged data packet with the RTC it
-carried, its tokens, the tokens it owes, the running total of tokens sent in
-link control packets, and a mode (sending, CLEAR_ERROR due, or replaying).
+retry buffer entry for each unacknowledged data packet, its tokens, the
+tokens it owes, the running total of tokens returned, and a mode (sending,
+CLEAR_ERROR due, or replaying).
 The receiver keeps its state (INIT wait, running, error abort) and its last
 good pointer. The request buffer is a count of used flits and a count of the
 newest of them that belong to a failed packet. Its read side frees the
 oldest flit in any step, and only a flit of a good packet adds a token to
 those owed.
 
-Data packets are 1 or 2 flits long, cost tokens, and carry in RTC the tokens
-owed when they leave. PRET, TRET and IRTRY carry the running total, and INIT
-the free entries. The receiver's last total is kept at zero by moving the
+Data packets are 1 or 2 flits long and cost tokens. Every packet but INIT
+returns the tokens owed when it leaves and carries the running total in RTC,
+replayed packets included, and INIT carries the free entries. The receiver
+takes the total from every packet with a good CRC outside INIT wait. Its last
+total is kept at zero by moving the
 partner's total and those in flight by the same amount, which leaves every
 difference as it is and saves a factor of the states. Every data packet
 carries a number, and the receiver checks that good packets arrive exactly
@@ -129,9 +131,8 @@ Ownership           A request buffer never holds more than its depth, and a
 Token balance       Outside a re-initialization, in each direction: tokens
                     held, flits after the partner's last good pointer that
                     cost tokens and were not taken back, good flits in the
-                    partner's buffer, tokens it owes, RTC in its retry buffer
-                    not yet counted, and its total not yet counted add up to
-                    the depth
+                    partner's buffer, tokens it owes and its total not yet
+                    counted add up to the depth
 Replay              A replay never waits for tokens
 Data and order      Every good data packet is written exactly once and in
                     order, except for loss across a re-initialization
@@ -157,8 +158,11 @@ The model leaves out the following, each of which needs its own test.
 * A misframed packet that writes more entries than the room its tokens paid
   for. The request buffer drops the excess, and the model caps the entries
   written at the free room.
-* A lost link control packet. A lost TRET is made good by the next PRET,
-  TRET or IRTRY, but nothing sends one while the partner waits for it.
+* A lost link control packet. A lost TRET is made good by the next packet
+  from the same end, but nothing sends one while the partner waits for it.
+* A request buffer whose read side waits for the link's own transmitter,
+  as a local request does for reorder space. The read side in the model
+  frees entries at any step.
 * A cclk reset alone. It frees the whole request buffer, which the read side
   in the model can also do, and the flits that arrive during it count as
   freed at once.
@@ -308,12 +312,17 @@ datasheet.
    cuts a replay short, and then replays from P + 1. Replayed flits cost
    tokens again, and the replay never waits for them, so a TRET is never
    needed inside a replay and the starved-replay PRET is not needed.
-#. **RTC.** A data packet carries the tokens returned in it, and a replay
-   carries them again unchanged, so they are counted once, when the packet
-   is accepted. PRET, TRET and IRTRY carry the running total of tokens
-   returned in PRET and TRET, modulo 128, taken from every such packet with
-   a good CRC. A TRET lost to a CRC error starts an IRTRY exchange whose
-   packets carry the total.
+#. **RTC.** Every packet but INIT carries the running total of tokens
+   returned, modulo 128, replayed packets included, and the receiver takes
+   it from every packet with a good CRC, discarded and out-of-sequence data
+   included. A TRET lost to a CRC error starts an IRTRY exchange whose
+   packets carry the total. The RTL first carried a count in data packets,
+   taken only from a packet accepted in sequence. A top-level run with a
+   link partner that follows these rules then stalled a link: tokens rode
+   in data discarded during error abort, the replay that would bring them
+   waited for the request buffer to drain, and the buffer's local requests
+   waited for reorder space that only responses sent with those tokens
+   could free.
 #. **Replay fields.** A replayed packet carries the current RRP, and its CRC
    is computed afresh.
 #. **Acknowledge during a replay.** An RRP that newly acknowledges the
@@ -385,11 +394,11 @@ the liveness check.
 ==========================  ===========  ============  ======  ============
 Run                         States       Rules fired   Time    Result
 ==========================  ===========  ============  ======  ============
-``link_kind0``              172,964      486,424       6 s     no error
-``link_kind1``              1,987,336    5,608,184     32 s    no error
-``link_kind2``              411,137      1,251,184     5 s     no error
-``link_kind3``              5,672,328    17,126,432    84 s    no error
-``link_kind4``              2,267,564    6,374,416     37 s    no error
+``link_kind0``              103,428      299,504       4 s     no error
+``link_kind1``              1,227,720    3,600,312     19 s    no error
+``link_kind2``              254,865      788,544       4 s     no error
+``link_kind3``              3,256,072    10,155,576    47 s    no error
+``link_kind4``              1,433,932    4,162,984     21 s    no error
 ``link_reclaim_all``        6,481        12,306        0 s     error found
 ``model-rsp``               1,023,359    4,684,385     120 s   no error
 ``model-rsp-gray-tags``     69,855       288,430       2 s     error found
