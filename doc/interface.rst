@@ -254,11 +254,11 @@ complement for a packet poisoned at the source, an FRP in sequence and an LNG
 in range. Entries of a packet whose verdict is still to come are held back,
 even when a cut-through read has already freed them. The receiver returns no
 token for a flit that it discards, and none for an entry of a failed packet
-that it kept and closed poisoned, whether it failed its checks, was closed
-with filler flits after RX_TIMEOUT or was cut by a cclk reset. A data flit
-that arrives while the core side is in reset is not written and counts as
-written and freed at once, so a packet that passes its checks returns all
-its tokens.
+that it kept and closed poisoned, whether it failed its checks or was closed
+with filler flits after RX_TIMEOUT. A data flit that arrives while the core
+side is in reset is not written and counts as written and freed at once, so
+a packet that passes its checks on the link returns all its tokens even when
+a cclk reset cuts it.
 
 The RTC of every packet but INIT holds the running total, modulo 128, of the
 tokens returned since the link was initialized. Each tail that leaves adds
