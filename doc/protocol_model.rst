@@ -394,19 +394,19 @@ the liveness check.
 ==========================  ===========  ============  ======  ============
 Run                         States       Rules fired   Time    Result
 ==========================  ===========  ============  ======  ============
-``link_kind0``              103,428      299,504       4 s     no error
-``link_kind1``              1,227,720    3,600,312     19 s    no error
-``link_kind2``              254,865      788,544       4 s     no error
-``link_kind3``              3,256,072    10,155,576    47 s    no error
-``link_kind4``              1,433,932    4,162,984     21 s    no error
+``link_kind0``              103,428      299,504       3 s     no error
+``link_kind1``              1,227,720    3,600,312     16 s    no error
+``link_kind2``              254,865      788,544       3 s     no error
+``link_kind3``              3,256,072    10,155,576    48 s    no error
+``link_kind4``              1,433,932    4,162,984     22 s    no error
 ``link_reclaim_all``        6,481        12,306        0 s     error found
-``model-rsp``               1,023,359    4,684,385     120 s   no error
-``model-rsp-gray-tags``     69,855       288,430       2 s     error found
+``rsp_return``              1,023,359    4,684,385     106 s   no error
+``rsp_gray_tags``           69,855       288,430       2 s     error found
 ==========================  ===========  ============  ======  ============
 
 The wrong designs stop at their first error, so their counts vary from run
-to run with the order in which the threads reach it. The response-return
-figures are from the earlier four-thread run.
+to run with the order in which the threads reach it. The whole of ``make
+model`` took 3.5 minutes, compilation included.
 
 5.2 What the testbench must cover
 ---------------------------------
