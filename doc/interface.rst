@@ -384,8 +384,10 @@ is read, and its tokens are returned. A header whose CUB was corrupted on the
 link is routed before its CRC is known, and this rule keeps such a packet
 from holding the request buffer behind a link without a partner. A link
 counts as initialized from the end of its INIT exchange to its next lclk
-reset, as seen in cclk two or three cycles later. A packet may leave on the
-link on which it arrived.
+reset, as seen in cclk two or three cycles later. A request or response whose
+output link is the link on which it arrived is dropped in the same way,
+because in a chain such a route can only come from a corrupted header, and
+forwarding it would let the packet pass back and forth between two cubes.
 
 6 Ordering
 ==========

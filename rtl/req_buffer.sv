@@ -286,10 +286,11 @@ module req_buffer
   end
 
   // Blocked outputs
-  // A packet for a link that is not initialized is dropped as it is read,
-  // so that a header whose cube ID was corrupted cannot stall the buffer
-  // behind a link that never takes it. The masks are registered, so only a
-  // select follows the memory read.
+  // A packet for a link that is not initialized, or for the link it came in
+  // on, is dropped as it is read, so that a header whose cube ID was
+  // corrupted can neither stall the buffer behind a link that never takes it
+  // nor travel back and forth between two cubes. The masks are registered,
+  // so only a select follows the memory read.
   logic [LINKS-1:0] link_blocked;
   logic [CUBES-1:0] cube_blocked;
   logic             response_blocked;
@@ -297,7 +298,7 @@ module req_buffer
 
   always_ff @(posedge rd_clk) begin
     for (int out = 0; out < LINKS; out++) begin
-      link_blocked[out] <= !link_up[out];
+      link_blocked[out] <= !link_up[out] || out == LINK;
     end
     for (int cube = 0; cube < CUBES; cube++) begin
       cube_blocked[cube] <= link_blocked[config_core.route[2 * cube +: 2]];

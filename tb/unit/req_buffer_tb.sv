@@ -204,7 +204,7 @@ module req_buffer_tb;
     exp_complete[seq] = 1'b0;
     exp_local[seq]   = !is_response(cmd) && cub == config_core.cube_id;
     exp_dest[seq]    = route(header);
-    exp_blocked[seq] = exp_dest[seq][2] && !link_up[exp_dest[seq][1:0]];
+    exp_blocked[seq] = exp_dest[seq][2] && (!link_up[exp_dest[seq][1:0]] || exp_dest[seq][1:0] == 2'(LINK));
     exp_drop[seq]    = (exp_local[seq] && poisoned) || exp_blocked[seq];
   endtask
 
@@ -473,9 +473,9 @@ module req_buffer_tb;
     drain();
   endtask
 
-  // Nine-flit writes for a link with no partner must be dropped with their
-  // tokens returned, while a write and a response back out of their own
-  // link pass, and the local read behind them must still pass
+  // Nine-flit writes for a link with no partner, and a write and a response
+  // routed back out of their own link, must be dropped with their tokens
+  // returned, and the local read behind them must still pass
   task automatic blocked_outputs();
     int start_count;
     drain();
@@ -488,8 +488,8 @@ module req_buffer_tb;
     script_cub  = '{3'd6, 3'd6, 3'd6, 3'd5, 3'd0, 3'd0};
     traffic(6);
     drain();
-    if (dropped_blocked - start_count != 3)
-      fail($sformatf("%0d of 3 packets for blocked links dropped", dropped_blocked - start_count));
+    if (dropped_blocked - start_count != 5)
+      fail($sformatf("%0d of 5 packets for blocked links dropped", dropped_blocked - start_count));
     link_up = '1;
   endtask
 
