@@ -13,9 +13,11 @@ The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across clocks and corners, the clock and power plans, and the
 design's own hazards. Each fault below was shown with a failing case and was
-fixed in the plan or accepted with a reason. The last column names the test or
-run that covers the row, and the status says whether that cover has run and
-passed at the commit that carries this table.
+fixed in the plan or accepted with a reason. Rows R14 to R18 come from a
+second review of the plan, made the same way while the RTL was being written.
+The last column names the test or run that covers the row, and the status
+says whether that cover has run and passed at the commit that carries this
+table.
 
 2 Faults
 ========
@@ -25,9 +27,9 @@ The faults are listed in the following table.
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 Row   Failing case                                             Severity  Fix or reason for none                                Covered by                                  Status
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
-R1    Both ends of a cube-to-cube link out of tokens while     High      Link control packets are consumed by the receiver     Link protocol model; bench run              See 3
-      each owes tokens; token returns need tokens, so                    and cost no tokens; one retry entry is kept for a     token_withhold
-      neither side sends again                                           token return
+R1    Both ends of a cube-to-cube link out of tokens while     High      Link control packets are consumed by the receiver,    Link protocol model; bench run              See 3
+      each owes tokens; token returns need tokens, so                    cost no tokens and take no retry buffer entry, and    token_withhold
+      neither side sends again                                           every tail carries the running token total
 R2    One queue per quadrant response port blocks a response   High      One ready per destination link on each response       Bench run workload, figure                  See 3
       for an idle link behind one for a busy link, capping               port and an iSLIP-style allocator                     rsp_flits_per_kcycle against the locked
       a link near 0.72 flit per cycle                                                                                          goal of 950
@@ -38,8 +40,10 @@ R4    A response routed by cube ID at cube 0 goes back         Medium    Source-
       toward cube 1, where it came from                                  and copied into the response; upstream link register  configurations
 R5    Reads to cube 1 then cube 0 on one link return in the    Medium    Order is specified for one link's requests to this    Bench scoreboard (order per link for        See 3
       other order                                                        cube; the host matches others by tag                  local responses)
-R6    A CRC error on P loses the tokens of the discarded Q     High      Tokens of discarded flits are returned at once, and   Link protocol model with error injection;   See 3
-      and R, or lets replays overrun the 64-entry buffer                 replays cost tokens like new packets                  bench run crc_errors
+R6    A CRC error on P loses the tokens of the discarded Q     High      The transmitter takes back the tokens of the flits    Link protocol model with error injection;   See 3
+      and R, or lets replays overrun the 64-entry buffer                 it replays, and replays cost tokens like new packets  bench run crc_errors
+                                                                         (the plan's return of discarded tokens was replaced,
+                                                                         see R14)
 R7    Valid drops mid-packet during cut-through, and the       High      The receiver closes an open packet with filler        Bench run valid_drop                        See 3
       other link's transmitter waits for a tail forever                  flits and a poisoned tail after RX_TIMEOUT cycles
                                                                          or on its reset
@@ -58,6 +62,24 @@ R12   Cell area of 8,000 um2 left 0.075 um2 for each cell      Medium    Area co
       other than a flop                                                  the first synthesis                                   density map
 R13   Writes over all quadrants are limited by head-of-line    Medium,   No fix: one buffer per link holds the far end's       Bench run write64                           See 3
       blocking in the single request queue                     accepted  whole credit
+R14   A corrupted LNG absorbs a token return into a data       High      The receiver returns tokens only for entries of       Link protocol model with lost and           See 3
+      packet, whose discarded flits are all returned, so the             packets that passed their checks and asks for the     misframed packets; link unit cases 0 to 5
+      far end holds 65 tokens for 64 entries; a flit lost on             replay once the failed packet has left its buffer;    and 9; bench run link_tokens
+      the link is never returned and repeated losses stop the            the transmitter takes back the tokens of every flit
+      link                                                               after the retry pointer
+R15   A retry request is itself corrupted, both receivers      High      No change: an IRTRY with a good CRC is acted on in    Link unit cases 6 to 8; bench run           See 3
+      discard while waiting for a replay, and neither                    every receiver state, and the request is repeated     retry_loss
+      transmitter replays                                                every 512 cycles
+R16   A cube ID corrupted on the link routes a packet to a     High      A packet whose output link is not initialized, or     Request buffer unit test blocked_outputs;   See 3
+      link without a partner, which stalls the request                   is the link it came in on, is dropped as it is read   bench run cube_error
+      buffer, or back up the chain, where it can circulate               and its tokens are returned
+R17   After an lclk reset alone, a quadrant's old response     High      Tag slots stay allocated through an lclk reset until  Response return unit test                   See 3
+      matches a new request's link and slot and is delivered             their owed responses have arrived, and those          held_response_reset; bench run
+      with good CRC                                                      responses are dropped                                 stale_response
+R18   A reset of one domain cuts a packet that the other       High      The transmitter ends a pass-through packet cut by a   Link unit case 10; request buffer unit      See 3
+      domain is sending: a transmitter waits for a tail                  cclk reset with fillers and an inverted CRC, and the  test local_write_reset; bench run
+      forever, or a quadrant takes the next header as write              request buffer ends a local write cut by an lclk      cut_packets
+      data                                                               reset with fillers and a poisoned tail
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status
