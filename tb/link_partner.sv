@@ -11,6 +11,13 @@ package link_partner_pkg;
   localparam int BUFFER_FLITS = 64;
   localparam int RETRY_ROOM   = 255;
 
+  // Token and retry rule of both ends. Rule T is the default: only data
+  // packets are sequenced, a receiver returns tokens only as it frees entries
+  // of packets that passed, and a transmitter takes back the tokens of every
+  // retry entry after the RRP of a retry request. The earlier rule returns a
+  // token for every discarded flit and sequences TRET (+link_rule=old).
+  bit rule_t = 1;
+
   class retry_entry;
     packet  p;        // as first sent, link fields included
     longint start;    // sequence count of its first flit
@@ -46,6 +53,21 @@ package link_partner_pkg;
     packet raw_next;              // sent as it stands, outside the link state
     bit    trace;                 // print every packet both ways
 
+    // Directed faults toward the block, each on the next new data packet
+    bit    corrupt_then_tret;     // CRC broken, then a TRET right behind it
+    int    wrong_lng;             // header LNG on the wire, 0 for none
+    int    lose_flit = -1;        // index of a flit left out, valid low in its place
+    bit    wrong_cube;            // CUB bit 2 flipped on the wire, CRC kept
+    bit    corrupt_retry_out;     // own next START_RETRY sent with a bad CRC
+    int    retry_delay;           // cycles an own retry request is held back
+
+    // Directed faults on the block's packets, as received
+    int    rx_wrong_lng;          // next data header taken with this LNG
+    int    rx_lose_flit = -1;     // index of a flit of the next data packet not seen
+    bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
+    int    lose_inits;            // block's INITs not seen
+    bit    excuse;                // errors follow from a directed fault until recovery
+
     // ------------------------------------------------------------------------
     // Transmit state
     // ------------------------------------------------------------------------
@@ -70,6 +92,8 @@ package link_partner_pkg;
     flit_t      outgoing[$];
     int         outgoing_index;
     bit         outgoing_drop;
+    int         outgoing_lose = -1;
+    bit         tret_now;
     int         drop_left;
     int         settled;          // cycles since the last fault or recovery
 
@@ -87,6 +111,11 @@ package link_partner_pkg;
     int         free_credit;
     bit [6:0]   pret_seen;        // the far end's PRET total last seen
     int         late_rest;        // flits of a closed packet still to swallow
+    bit         held[$];          // buffer entries in order, 1 where the token returns
+    int         dead;             // entries of failed packets still held
+    int         rx_lose_at = -1;  // the packet being received loses this flit
+    int         retry_wait;
+    int         since_good;       // data flits from the block since the last good packet
 
     // ------------------------------------------------------------------------
     // Counts
@@ -110,6 +139,11 @@ package link_partner_pkg;
     int     trets_starved;        // TRETs while the block had no tokens for 9 flits
     int     closed_packets;
     int     pret_returns;         // tokens returned by PRET after a long wait
+    int     tokens_restored;      // tokens taken back at retry requests
+    int     held_most;            // most unacknowledged flits seen from the block
+    int     lost_inits;
+    int     inits_seen;           // INITs from the block since initialization
+    int     overruns;
 
     function new(int link, packet_sink sink);
       this.link = link;
@@ -132,6 +166,33 @@ package link_partner_pkg;
     // A packet longer than one flit counts as data whatever its command
     function bit counts_as_data(bit [5:0] cmd, int size);
       return size > 1 || !is_control(cmd);
+    endfunction
+
+    function bit sequenced(bit [5:0] cmd);
+      return rule_t ? !is_control(cmd) : is_sequenced(cmd);
+    endfunction
+
+    // Entries taken in the own request buffer; those of a failed packet
+    // return no token under rule T
+    function void hold_entries(int count, bit returns);
+      for (int i = 0; i < count; i++) begin
+        if (occupancy >= BUFFER_FLITS) begin
+          if (returns)
+            fault($sformatf("token overrun: more than %0d flits in the buffer", BUFFER_FLITS));
+          overruns++;
+          return;
+        end
+        held.push_back(returns);
+        occupancy++;
+        if (!returns)
+          dead++;
+      end
+    endfunction
+
+    // Flits that the block paid for and that are not kept
+    function void discard_tokens(int count);
+      if (!rule_t)
+        owed += count;
     endfunction
 
     function flit_t flip_crc_bit(flit_t tail);
@@ -177,6 +238,8 @@ package link_partner_pkg;
     function void tick();
       if (init_timer > 0)
         init_timer--;
+      if (retry_wait > 0)
+        retry_wait--;
       if (error_abort && retry_request_timer > 0) begin
         retry_request_timer--;
         if (retry_request_timer == 0)
@@ -209,7 +272,10 @@ package link_partner_pkg;
       free_credit += free_rate;
       while (free_credit >= 1000 && occupancy > 0) begin
         occupancy--;
-        owed++;
+        if (held.pop_front())
+          owed++;
+        else
+          dead--;
         free_credit -= 1000;
       end
       if (occupancy == 0 && free_credit > 1000)
@@ -234,12 +300,27 @@ package link_partner_pkg;
       pret_seen = 0;
       token_wait = 0;
       late_rest = 0;
+      since_good = 0;
+      inits_seen = 0;
     endfunction
 
     function void enter_abort();
       error_abort = 1;
       retry_request_due = 1;
       retry_request_timer = 512;
+      retry_wait = retry_delay;
+      retry_delay = 0;
+    endfunction
+
+    // A packet that failed its checks in the normal state
+    function void fail_packet(bit [5:0] cmd, int size);
+      if (counts_as_data(cmd, size)) begin
+        if (rule_t && size > 1)
+          hold_entries(size, 0);
+        else
+          discard_tokens(size);
+      end
+      enter_abort();
     endfunction
 
     // Frees the retry buffer up to RRP. Returns 0 when RRP is not the last
@@ -288,8 +369,22 @@ package link_partner_pkg;
       if (!initialized) begin
         p = new();
         p.flit.push_back(flit);
-        if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD)
-          take_init(p);
+        if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD) begin
+          if (lose_inits > 0) begin
+            lose_inits--;
+            lost_inits++;
+            show("in ", p, " lost");
+          end
+          else
+            take_init(p);
+        end
+        return;
+      end
+
+      // A flit lost on the wire is an idle cycle
+      if (rx_flits.size() > 0 && rx_flits.size() == rx_lose_at) begin
+        rx_lose_at = -1;
+        rx_idle = 1;
         return;
       end
 
@@ -308,17 +403,32 @@ package link_partner_pkg;
 
       if (rx_flits.size() == 0) begin
         rx_time = $realtime;
+        if (!error_abort && !is_control(flit[5:0]) && int'(flit[9:6]) > 1) begin
+          if (rx_wrong_lng > 0) begin
+            flit[9:6] = 4'(rx_wrong_lng);
+            rx_wrong_lng = 0;
+            excuse = 1;
+            rx_faults_injected++;
+          end
+          else if (rx_lose_flit > 0 && rx_lose_flit < int'(flit[9:6])) begin
+            rx_lose_at = rx_lose_flit;
+            rx_lose_flit = -1;
+            excuse = 1;
+            rx_faults_injected++;
+          end
+        end
         rx_length = int'(flit[9:6]);
         if (rx_length == 0 || rx_length > 9) begin
           if (!error_abort) begin
-            fault($sformatf("header with LNG %0d: %016h", rx_length, flit[63:0]));
+            if (!excuse)
+              fault($sformatf("header with LNG %0d: %016h", rx_length, flit[63:0]));
             errors_detected++;
-            enter_abort();
+            fail_packet(flit[5:0], 1);
           end
-          if (!is_control(flit[5:0])) begin
-            owed++;
+          else if (!is_control(flit[5:0]))
+            discard_tokens(1);
+          if (!is_control(flit[5:0]))
             consumed++;
-          end
           return;
         end
       end
@@ -341,15 +451,16 @@ package link_partner_pkg;
       rx_flits.delete();
       if (!initialized)
         return;
-      fault("the block stopped sending inside a packet");
-      if (counts_as_data(cmd, rx_length)) begin
-        owed += rx_length;
+      if (!excuse)
+        fault("the block stopped sending inside a packet");
+      if (counts_as_data(cmd, rx_length))
         consumed += rx_length;
-      end
       if (!error_abort) begin
         errors_detected++;
-        enter_abort();
+        fail_packet(cmd, rx_length);
       end
+      else if (counts_as_data(cmd, rx_length))
+        discard_tokens(rx_length);
     endfunction
 
     function void show(string direction, packet p, string remark);
@@ -389,18 +500,28 @@ package link_partner_pkg;
       show("in ", p, crc == CRC_GOOD ? "" : crc == CRC_POISONED ? " poisoned" :
                      injected_here ? " bad, injected" : " bad");
 
-      if (p.flit[0][63:58] != '0)
+      if (crc != CRC_BAD && p.flit[0][63:58] != '0)
         fault($sformatf("reserved header bits set in %s", p.describe()));
       if (crc != CRC_BAD && (p.flit[p.last()][87] || p.flit[p.last()][95:90] != '0))
         fault($sformatf("reserved tail bits set in %s", p.describe()));
       if (crc != CRC_BAD && cmd != IRTRY && p.flit[p.last()][89:88] != '0)
         fault($sformatf("retry bits set in %s", p.describe()));
 
+      // The block's retry request, corrupted on the wire
+      if (corrupt_retry_in && cmd == IRTRY && p.size() == 1 && p.start_retry() && crc == CRC_GOOD) begin
+        corrupt_retry_in = 0;
+        injected_here = 1;
+        rx_faults_injected++;
+        p.flit[0] = flip_crc_bit(p.flit[0]);
+        crc = CRC_BAD;
+        show("in ", p, " retry request, corrupted");
+      end
+
       // Link control that is not sequenced; a failure starts error abort
-      if (!is_sequenced(cmd) && p.size() == 1) begin
+      if (!sequenced(cmd) && p.size() == 1) begin
         if (crc != CRC_GOOD) begin
           if (!error_abort) begin
-            if (!injected_here)
+            if (!injected_here && !excuse)
               fault($sformatf("control packet with a bad CRC: %s", p.describe()));
             errors_detected++;
             enter_abort();
@@ -411,33 +532,40 @@ package link_partner_pkg;
           take_init(p);
         else if (cmd == IRTRY)
           take_irtry(p);
+        else if (cmd == TRET)
+          take_tret(p);
         else
           take_pret(p);
         return;
       end
 
-      if (counts_as_data(cmd, p.size()))
+      if (counts_as_data(cmd, p.size())) begin
         consumed += p.size();
+        since_good += p.size();
+        if (since_good > held_most)
+          held_most = since_good;
+        if (since_good > RETRY_ROOM)
+          fault($sformatf("the block sent %0d flits past the last good pointer %02h", since_good, last_good));
+      end
 
       // Discard until the replay starts
       if (error_abort) begin
         if (counts_as_data(cmd, p.size()))
-          owed += p.size();
+          discard_tokens(p.size());
         return;
       end
 
       if (crc == CRC_BAD || p.frp() != 8'(last_good + p.size())) begin
-        if (!injected_here)
+        if (!injected_here && !excuse)
           fault($sformatf("%s error in %s, FRP %02h, expected %02h",
                           crc == CRC_BAD ? "CRC" : "sequence", p.describe(), p.frp(),
                           8'(last_good + p.size())));
         errors_detected++;
-        if (counts_as_data(cmd, p.size()))
-          owed += p.size();
-        enter_abort();
+        fail_packet(cmd, p.size());
         return;
       end
 
+      since_good = 0;
       last_good = p.frp();
       if (!take_rrp(p.rrp()))
         fault($sformatf("RRP %02h is not the last good pointer of a packet in the window: %s", p.rrp(),
@@ -452,17 +580,29 @@ package link_partner_pkg;
       if (cmd == TRET)
         return;
 
-      occupancy += p.size();
-      if (occupancy > BUFFER_FLITS)
-        fault($sformatf("token overrun: %0d flits in a buffer of %0d", occupancy, BUFFER_FLITS));
       if (crc == CRC_POISONED) begin
         poisoned_received++;
-        occupancy -= p.size();
+        if (occupancy + p.size() > BUFFER_FLITS)
+          fault($sformatf("token overrun: %0d flits in a buffer of %0d", occupancy + p.size(), BUFFER_FLITS));
         owed += p.size();
       end
-      else if (is_response(cmd))
-        rsp_flits += p.size();
+      else begin
+        hold_entries(p.size(), 1);
+        if (is_response(cmd))
+          rsp_flits += p.size();
+      end
       sink.received(link, p, crc == CRC_POISONED);
+    endfunction
+
+    // Under rule T a TRET is link control, taken in every receiver state
+    // when its CRC is right
+    function void take_tret(packet p);
+      if (!take_rrp(p.rrp()))
+        fault($sformatf("TRET with RRP %02h outside the window", p.rrp()));
+      trets_received++;
+      if (granted - consumed < 9)
+        trets_starved++;
+      take_tokens(p.rtc());
     endfunction
 
     // A PRET acknowledges, and its RTC is the far end's running total of
@@ -510,6 +650,18 @@ package link_partner_pkg;
           sink.reinit(link);
           return;
         end
+        // Every retry entry after the RRP cost a token that the block
+        // does not return
+        if (rule_t) begin
+          int restored;
+          restored = 0;
+          foreach (retry[i])
+            restored += retry[i].p.size();
+          tokens += restored;
+          tokens_restored += restored;
+          if (tokens > BUFFER_FLITS)
+            fault($sformatf("holds %0d tokens after taking back %0d at a retry request", tokens, restored));
+        end
         replay_pending = 1;
         replaying = 0;
       end
@@ -518,6 +670,7 @@ package link_partner_pkg;
       if (p.clear_error() && error_abort) begin
         error_abort = 0;
         retry_request_due = 0;
+        excuse = 0;
       end
     endfunction
 
@@ -533,9 +686,15 @@ package link_partner_pkg;
       p.flit[0][88] = start_retry;
       p.flit[0][89] = clear_error;
       p.seal(0);
+      if (start_retry && corrupt_retry_out) begin
+        corrupt_retry_out = 0;
+        p.flit[0] = flip_crc_bit(p.flit[0]);
+        injected++;
+      end
       outgoing = p.flit;
       outgoing_index = 0;
       outgoing_drop = 0;
+      outgoing_lose = -1;
       show("out", p, "");
       rrp_sent = last_good;
       rrp_age = 0;
@@ -572,7 +731,31 @@ package link_partner_pkg;
         tokens -= p.size();
 
       on_wire = p.copy();
-      if (!is_control(p.cmd()) && !p.poison) begin
+      outgoing_lose = -1;
+      if (!is_control(p.cmd()) && !replay && (corrupt_then_tret || wrong_cube ||
+                                             (wrong_lng > 0 && p.size() > 1) ||
+                                             (lose_flit > 0 && lose_flit < p.size()))) begin
+        injected++;
+        settled = 0;
+        if (corrupt_then_tret) begin
+          corrupt_then_tret = 0;
+          on_wire.flit[on_wire.last()] = flip_crc_bit(on_wire.flit[on_wire.last()]);
+          tret_now = 1;
+        end
+        else if (wrong_cube) begin
+          wrong_cube = 0;
+          on_wire.flit[0][23] = !on_wire.flit[0][23];
+        end
+        else if (wrong_lng > 0) begin
+          on_wire.flit[0][9:6] = 4'(wrong_lng);
+          wrong_lng = 0;
+        end
+        else begin
+          outgoing_lose = lose_flit;
+          lose_flit = -1;
+        end
+      end
+      else if (!is_control(p.cmd()) && !p.poison) begin
         if (may_inject(crc_error_permille)) begin
           on_wire.flit[on_wire.last()] = flip_crc_bit(on_wire.flit[on_wire.last()]);
           injected++;
@@ -592,6 +775,30 @@ package link_partner_pkg;
       rrp_age = 0;
     endfunction
 
+    // Under rule T a TRET is neither sequenced nor kept for a replay
+    function void put_tret();
+      packet p;
+      int    rtc;
+      rtc = 0;
+      if (!hold_tokens) begin
+        rtc = (owed > BUFFER_FLITS) ? BUFFER_FLITS : owed;
+        owed -= rtc;
+        granted += rtc;
+        if (owed == 0)
+          owed_age = 0;
+      end
+      p = make_control(TRET);
+      p.set_link_fields(last_good, 8'h00, rtc);
+      p.seal(0);
+      outgoing = p.flit;
+      outgoing_index = 0;
+      outgoing_drop = 0;
+      outgoing_lose = -1;
+      show("out", p, "");
+      rrp_sent = last_good;
+      rrp_age = 0;
+    endfunction
+
     function bit waiting_for_tokens();
       if (replaying && replay_index < retry.size())
         return !is_control(retry[replay_index].p.cmd()) && tokens < retry[replay_index].p.size();
@@ -603,7 +810,7 @@ package link_partner_pkg;
       if (queue.size() == 0 || paused)
         return 0;
       p = queue[0];
-      return tokens >= p.size() && (sent_count - acked_count) + p.size() + 1 <= RETRY_ROOM;
+      return tokens >= p.size() && (sent_count - acked_count) + p.size() + (rule_t ? 0 : 1) <= RETRY_ROOM;
     endfunction
 
     function void transmit(output bit out_valid, output flit_t out_flit);
@@ -622,6 +829,11 @@ package link_partner_pkg;
           drop_target = null;
           return;
         end
+        if (outgoing_index == outgoing_lose) begin
+          outgoing_lose = -1;
+          outgoing_index++;
+          return;
+        end
         out_valid = 1;
         out_flit = outgoing[outgoing_index++];
         return;
@@ -637,6 +849,7 @@ package link_partner_pkg;
         outgoing = raw_next.flit;
         outgoing_index = 0;
         outgoing_drop = 0;
+        outgoing_lose = -1;
         raw_next = null;
       end
       else if (!choose())
@@ -664,7 +877,9 @@ package link_partner_pkg;
         owed = 0;
         return 1;
       end
-      if (error_abort && retry_request_due) begin
+      // Under rule T the request waits until the failed packet's entries
+      // are freed
+      if (error_abort && retry_request_due && retry_wait == 0 && (!rule_t || dead == 0)) begin
         retry_request_due = 0;
         retry_request_timer = 512;
         retry_requests_sent++;
@@ -713,9 +928,13 @@ package link_partner_pkg;
       if (idle_percent > 0 && ($urandom % 100) < idle_percent)
         return pret_due();
 
-      if (!hold_tokens && owed > 0 && !data_ready() && (owed >= 8 || owed_age >= 31) &&
-          (sent_count - acked_count) + 1 <= RETRY_ROOM) begin
-        put_sequenced(make_control(TRET), 0);
+      if (tret_now || (!hold_tokens && owed > 0 && !data_ready() && (owed >= 8 || owed_age >= 31) &&
+                       (rule_t || (sent_count - acked_count) + 1 <= RETRY_ROOM))) begin
+        tret_now = 0;
+        if (rule_t)
+          put_tret();
+        else
+          put_sequenced(make_control(TRET), 0);
         return 1;
       end
 
@@ -750,6 +969,13 @@ package link_partner_pkg;
   endclass
 
   partner_engine partners [LINKS];
+
+  function automatic void select_link_rule();
+    string rule;
+    if ($value$plusargs("link_rule=%s", rule))
+      rule_t = (rule != "old");
+    note($sformatf("link rule %s", rule_t ? "T" : "old"));
+  endfunction
 
 endpackage
 

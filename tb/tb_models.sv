@@ -148,6 +148,7 @@ module tb_models;
   initial begin
     int waited = 0;
     sink = new();
+    select_link_rule();
     partners[0] = new(0, sink);
     partners[1] = new(1, sink);
     quads[2] = new(2, sink);
@@ -224,6 +225,39 @@ module tb_models;
         error($sformatf("side %0d detected %0d errors, %0d were injected", side, partners[side].errors_detected,
                         partners[side ^ 1].injected + partners[side].rx_faults_injected));
     end
+
+    // Directed faults one at a time, each followed by a full recovery with
+    // the credit back at 64 on both sides
+    for (int side = 0; side < 2; side++)
+      partners[side].lenient = 0;
+    for (int fault = 0; fault < 10; fault++) begin
+      case (fault % 5)
+        0: partners[0].corrupt_then_tret = 1;
+        1: partners[0].wrong_lng = 2 + fault;
+        2: partners[0].lose_flit = 1 + fault % 3;
+        3: partners[1].rx_wrong_lng = 9 - fault % 4;
+        default: partners[1].rx_lose_flit = 1;
+      endcase
+      if (fault == 4)
+        partners[1].corrupt_retry_in = 1;
+      if (fault == 9)
+        partners[0].corrupt_retry_out = 1;
+      partners[1].excuse = (fault % 5) < 3 || fault == 9;
+      fork
+        traffic(0, 40);
+        traffic(1, 40);
+      join
+      waited = 0;
+      while (!settled() && waited < 10000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!settled())
+        error($sformatf("directed fault %0d did not settle: %s / %s", fault, partners[0].state(),
+                        partners[1].state()));
+    end
+    note($sformatf("directed faults: %0d and %0d retries, %0d and %0d tokens taken back", partners[0].retries_received,
+                   partners[1].retries_received, partners[0].tokens_restored, partners[1].tokens_restored));
 
     // Quadrant model: every request answered once, with its length
     for (int i = 0; i < 200; i++) begin

@@ -371,6 +371,7 @@ module tb_truckee;
     void'($value$plusargs("scale=%d", scale));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    select_link_rule();
     model = new();
     sb = new(model);
     if ($test$plusargs("corrupt_expected"))
@@ -786,10 +787,12 @@ module tb_truckee;
         if (sent < 128 || partners[0].granted - partners[0].consumed >= 9)
           error("the block did not return tokens by TRET while its own credit was spent");
 
-        // The same with a replay of the block's packets pending: a TRET
-        // cannot enter the replay, so the block returns tokens by PRET.
-        // Link 1 sends 9-flit packets to link 0, so that the block's last
-        // packet leaves it too few tokens for its replay.
+        // The same with a replay of the block's packets pending. Link 1
+        // sends 9-flit packets to link 0, so that the block's last packet
+        // leaves it too few tokens for its replay. Under the earlier rule a
+        // TRET cannot enter the replay, so the block returns tokens by PRET.
+        // Under rule T the replay takes back its own tokens and must finish
+        // once the partner has freed the failed packet and asked for it.
         mixes[1].pass_long = 1;
         lclk_cycles(600);
         returned = partners[0].pret_returns;
@@ -797,8 +800,12 @@ module tb_truckee;
         hold_link0(1200);
         note($sformatf("link 0 partner got %0d tokens by PRET during the hold",
                        partners[0].pret_returns - returned));
-        if (partners[0].pret_returns == returned)
+        if (!rule_t && partners[0].pret_returns == returned)
           error("the block returned no tokens by PRET while its replay waited for tokens");
+        for (int waited = 0; waited < 3000 && partners[0].error_abort; waited++)
+          @(posedge lclk);
+        if (partners[0].error_abort)
+          error("link 0 stayed in error abort after the hold");
         mixes[0] = only("read64");
         mix = only("mixed");
         mix.pass_request = 2;
