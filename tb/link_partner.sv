@@ -33,6 +33,7 @@ package link_partner_pkg;
     // Settings
     // ------------------------------------------------------------------------
     bit    enabled;
+    bit    absent;                // no partner on this link, its port stays idle
     bit    check_outputs;         // the block's outputs are judged
     bit    ignore_rx;             // the block's lclk domain is in reset
     bit    lenient;               // faults of the block are expected for now
@@ -54,16 +55,18 @@ package link_partner_pkg;
     bit    trace;                 // print every packet both ways
 
     // Directed faults toward the block, each on the next new data packet
+    bit    corrupt_out;           // CRC broken
     bit    corrupt_then_tret;     // CRC broken, then a TRET right behind it
     int    wrong_lng;             // header LNG on the wire, 0 for none
     int    lose_flit = -1;        // index of a flit left out, valid low in its place
-    bit    wrong_cube;            // CUB bit 2 flipped on the wire, CRC kept
+    packet wrong_cube;            // this packet leaves with CUB bit 2 flipped, CRC kept
     bit    corrupt_retry_out;     // own next START_RETRY sent with a bad CRC
     int    retry_delay;           // cycles an own retry request is held back
 
     // Directed faults on the block's packets, as received
     int    rx_wrong_lng;          // next data header taken with this LNG
     int    rx_lose_flit = -1;     // index of a flit of the next data packet not seen
+    bit    rx_corrupt;            // next data packet taken with a bad CRC
     bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
     int    lose_inits;            // block's INITs not seen
     bit    excuse;                // errors follow from a directed fault until recovery
@@ -405,7 +408,7 @@ package link_partner_pkg;
         rx_time = $realtime;
         if (!error_abort && !is_control(flit[5:0]) && int'(flit[9:6]) > 1) begin
           if (rx_wrong_lng > 0) begin
-            flit[9:6] = 4'(rx_wrong_lng);
+            flit[9:6] = 4'(rx_wrong_lng == int'(flit[9:6]) ? rx_wrong_lng - 1 : rx_wrong_lng);
             rx_wrong_lng = 0;
             excuse = 1;
             rx_faults_injected++;
@@ -484,8 +487,11 @@ package link_partner_pkg;
       if (corrupt_next && initialized && !error_abort && !is_control(cmd) &&
           granted - consumed - p.size() < p.size())
         force_fault = 1;
+      if (rx_corrupt && initialized && !error_abort && !is_control(cmd))
+        force_fault = 1;
       if (initialized && !error_abort && !is_control(cmd) && (force_fault || may_inject(rx_error_permille))) begin
         corrupt_next = 0;
+        rx_corrupt = 0;
         injected_here = 1;
         rx_faults_injected++;
         if ($urandom % 2)
@@ -732,22 +738,23 @@ package link_partner_pkg;
 
       on_wire = p.copy();
       outgoing_lose = -1;
-      if (!is_control(p.cmd()) && !replay && (corrupt_then_tret || wrong_cube ||
+      if (!is_control(p.cmd()) && !replay && (corrupt_out || corrupt_then_tret || wrong_cube == p ||
                                              (wrong_lng > 0 && p.size() > 1) ||
                                              (lose_flit > 0 && lose_flit < p.size()))) begin
         injected++;
         settled = 0;
-        if (corrupt_then_tret) begin
+        if (corrupt_out || corrupt_then_tret) begin
+          tret_now = corrupt_then_tret;
+          corrupt_out = 0;
           corrupt_then_tret = 0;
           on_wire.flit[on_wire.last()] = flip_crc_bit(on_wire.flit[on_wire.last()]);
-          tret_now = 1;
         end
-        else if (wrong_cube) begin
-          wrong_cube = 0;
+        else if (wrong_cube == p) begin
+          wrong_cube = null;
           on_wire.flit[0][23] = !on_wire.flit[0][23];
         end
         else if (wrong_lng > 0) begin
-          on_wire.flit[0][9:6] = 4'(wrong_lng);
+          on_wire.flit[0][9:6] = 4'(wrong_lng == p.size() ? wrong_lng - 1 : wrong_lng);
           wrong_lng = 0;
         end
         else begin

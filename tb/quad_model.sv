@@ -29,6 +29,7 @@ package quad_model_pkg;
     int latency_min = 4;           // cclk cycles from request to response
     int latency_max = 112;
     int stall_limit = 3000;        // cclk cycles a response may wait for its ready
+    bit hold_responses;            // responses wait, unreset, until this falls
 
     // ------------------------------------------------------------------------
     // State
@@ -196,7 +197,7 @@ package quad_model_pkg;
         end
       end
 
-      for (int i = 0; i < pending.size(); i++) begin
+      for (int i = 0; i < pending.size() && !hold_responses; i++) begin
         if (pending[i].due <= cycle) begin
           queue[pending[i].link].push_back(pending[i].p);
           pending.delete(i);

@@ -114,7 +114,8 @@ package scoreboard_pkg;
           model.lose(model.pass[in][link][i]);
     endfunction
 
-    function void core_reset();
+    // Quadrants may still hold requests under slots that a reset freed
+    function void clear_slots();
       for (int link = 0; link < LINKS; link++)
         for (int slot = 0; slot < 128; slot++)
           slot_busy[link][slot] = 0;

@@ -403,7 +403,7 @@ module tb_truckee;
     rrst_n = 1'b0;
     #150.3 lrst_n = 1'b1;
     for (int link = 0; link < LINKS; link++)
-      partners[link].enabled = 1;
+      partners[link].enabled = !partners[link].absent;
     #1.37 crst_n = 1'b1;
     #2.9 rrst_n = 1'b1;
     for (int link = 0; link < LINKS; link++)
@@ -423,14 +423,15 @@ module tb_truckee;
       waited++;
       quiet++;
       for (int link = 0; link < LINKS; link++) begin
-        if (!partners[link].initialized || partners[link].inits != inits[link])
+        if (!partners[link].absent && (!partners[link].initialized || partners[link].inits != inits[link]))
           quiet = 0;
         inits[link] = partners[link].inits;
       end
     end
     if (quiet < 200)
       for (int link = 0; link < LINKS; link++)
-        error($sformatf("link %0d not initialized: %s", link, partners[link].state()));
+        if (!partners[link].absent)
+          error($sformatf("link %0d not initialized: %s", link, partners[link].state()));
   endtask
 
   task automatic configure(bit [2:0] cube_id, bit [1:0] upstream, bit [3:0] host_links, bit [15:0] route);
@@ -477,7 +478,7 @@ module tb_truckee;
     if (model.outstanding(0) != 0)
       return 0;
     for (int link = 0; link < LINKS; link++)
-      if (!partners[link].idle())
+      if (!partners[link].absent && !partners[link].idle())
         return 0;
     for (int quad = 0; quad < QUADS; quad++)
       if (quads[quad].busy())
@@ -508,6 +509,8 @@ module tb_truckee;
   task automatic check_idle_status();
     bit [31:0] value;
     for (int link = 0; link < LINKS; link++) begin
+      if (partners[link].absent)
+        continue;
       u_reg_host.read(link_status(link), value);
       if (value[7:0] != 8'd64)
         error($sformatf("LINK_STATUS(%0d) tokens %0d after the drain, expected 64", link, value[7:0]));
@@ -985,7 +988,7 @@ module tb_truckee;
     crst_n = 1'b0;
     note("crst_n low");
     model.lose_all();
-    sb.core_reset();
+    sb.clear_slots();
     sb.lose_new = 1;
     status_time = 0;
     fork
@@ -1255,6 +1258,357 @@ module tb_truckee;
     check_idle_status();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Ports of links without a partner carry INIT alone
+  // --------------------------------------------------------------------------
+  always @(posedge lclk) begin
+    logic [127:0] flits [LINKS];
+    logic         valids [LINKS];
+    packet        p;
+    flits = '{lnk0_tx_flit, lnk1_tx_flit, lnk2_tx_flit, lnk3_tx_flit};
+    valids = '{lnk0_tx_valid, lnk1_tx_valid, lnk2_tx_valid, lnk3_tx_valid};
+    for (int link = 0; link < LINKS; link++)
+      if (partners[link] != null && partners[link].absent && lrst_n && valids[link] === 1'b1) begin
+        p = new();
+        p.flit.push_back(flits[link]);
+        if (p.cmd() != INIT || p.lng() != 1 || p.check_crc() != CRC_GOOD)
+          error($sformatf("link %0d has no partner and sent %s", link, p.describe()));
+      end
+  end
+
+  // ==========================================================================
+  // Link faults and resets, directed
+  // ==========================================================================
+  task automatic reset_link_alone(int cycles);
+    lclk_cycles(5);
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    note("lrst_n low");
+    model.lose_all();
+    sb.clear_slots();
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 1;
+    lclk_cycles(cycles);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    note("lrst_n high");
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 0;
+    wait_links_up();
+    lclk_cycles(100);
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+  endtask
+
+  task automatic reset_core_alone(int cycles);
+    @(negedge cclk);
+    crst_n = 1'b0;
+    note("crst_n low");
+    model.lose_all();
+    sb.clear_slots();
+    repeat (cycles) @(posedge cclk);
+    @(negedge cclk);
+    crst_n = 1'b1;
+    note("crst_n high");
+  endtask
+
+  // Waits for a retry request from the block on a link, or for a request
+  // at a quadrant
+  task automatic wait_retry(int link, int earlier, int limit);
+    for (int waited = 0; waited < limit && partners[link].retries_received == earlier; waited++)
+      @(posedge lclk);
+    if (partners[link].retries_received == earlier)
+      error($sformatf("no retry request from the block on link %0d in %0d cycles", link, limit));
+  endtask
+
+  task automatic wait_quad(int quad, int earlier, int limit);
+    for (int waited = 0; waited < limit && quads[quad].requests == earlier; waited++)
+      @(posedge lclk);
+    if (quads[quad].requests == earlier)
+      error($sformatf("quadrant %0d took no request in %0d cycles", quad, limit));
+  endtask
+
+  // Tokens on both sides back at 64 once traffic drains after a recovery
+  task automatic recovered(string what);
+    drain();
+    check_idle_status();
+    note($sformatf("recovered from %s", what));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Credit after link errors, both directions
+  // --------------------------------------------------------------------------
+  task automatic run_link_tokens();
+    mix_t  mix;
+    string what;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    for (int step = 0; step < 14 && !stop_requested; step++) begin
+      int link;
+      link = step % LINKS;
+      fork
+        traffic(scaled(40));
+        begin
+          lclk_cycles(120);
+          case (step % 7)
+            0: begin partners[link].corrupt_then_tret = 1; what = "a corrupted packet and a TRET"; end
+            1: begin partners[link].wrong_lng = 9; what = "a header LNG too long"; end
+            2: begin partners[link].wrong_lng = 1 + step % 2; what = "a header LNG too short"; end
+            3: begin partners[link].lose_flit = 1 + step % 3; what = "a flit lost toward the block"; end
+            4: begin partners[link].rx_corrupt = 1; what = "a corrupted packet of the block's"; end
+            5: begin partners[link].rx_wrong_lng = 9 - step % 3; what = "a wrong LNG in a header of the block's"; end
+            default: begin partners[link].rx_lose_flit = 1 + step % 2; what = "a flit of the block's lost"; end
+          endcase
+        end
+      join
+      recovered($sformatf("%s on link %0d", what, link));
+    end
+    for (int link = 0; link < LINKS; link++)
+      note($sformatf("link %0d: %0d retries asked by the block, %0d by the partner, %0d tokens taken back, most held %0d",
+                     link, partners[link].retries_received, partners[link].retry_requests_sent,
+                     partners[link].tokens_restored, partners[link].held_most));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A retry request lost, and errors both ways in one round trip
+  // --------------------------------------------------------------------------
+  task automatic run_retry_loss();
+    mix_t mix;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    for (int step = 0; step < 6 && !stop_requested; step++) begin
+      int link;
+      link = (step * 3) % LINKS;
+      fork
+        traffic(scaled(50));
+        begin
+          lclk_cycles(150);
+          case (step % 3)
+            0: begin
+              partners[link].corrupt_out = 1;
+              partners[link].corrupt_retry_in = 1;
+            end
+            1: begin
+              partners[link].rx_corrupt = 1;
+              partners[link].corrupt_retry_out = 1;
+            end
+            default: begin
+              partners[link].corrupt_out = 1;
+              partners[link].rx_corrupt = 1;
+            end
+          endcase
+        end
+      join
+      recovered($sformatf("%s on link %0d", step % 3 == 0 ? "the block's retry request corrupted" :
+                          step % 3 == 1 ? "the partner's retry request corrupted" : "errors both ways", link));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A bit error in the cube ID of a long write
+  // --------------------------------------------------------------------------
+  // Link 3 has no partner in this run. Cube 6 routes first to link 3, then
+  // back to the arrival link, where a copy may leave only poisoned.
+  task automatic corrupt_cube(bit expect_copy);
+    packet      p;
+    packet      want;
+    expectation copy;
+    int         earlier;
+    p = local_request(0, 6'h0F);
+    if (expect_copy) begin
+      want = p.copy();
+      want.flit[0][23] = !want.flit[0][23];
+      want.set_slid(2'd0);
+      copy = new();
+      copy.want = want;
+      copy.source = 0;
+      copy.target = int'(model.route[12 +: 2]);
+      copy.poisoned = 1;
+      copy.may_lose = 1;
+      copy.check_data = 0;
+      model.pass[0][copy.target].push_back(copy);
+    end
+    partners[0].wrong_cube = p;
+    earlier = partners[0].retries_received;
+    partners[0].add_first(p);
+    wait_retry(0, earlier, 4000);
+  endtask
+
+  task automatic run_cube_error();
+    mix_t      mix;
+    bit [31:0] value;
+    configure(3'd2, 2'd0, 4'b0001, routes(0, 1, 1, 2, 2, 0, 3, 1));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 1;
+    set_mix(mix);
+    mixes[3] = only("none");
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    fork
+      traffic(scaled(150));
+      begin
+        lclk_cycles(300);
+        corrupt_cube(0);
+        lclk_cycles(200);
+        corrupt_cube(0);
+      end
+    join
+    recovered("two cube ID errors routed to a link without a partner");
+
+    configure(3'd2, 2'd0, 4'b0001, routes(0, 1, 1, 2, 2, 0, 0, 1));
+    fork
+      traffic(scaled(150));
+      begin
+        lclk_cycles(300);
+        corrupt_cube(1);
+        lclk_cycles(200);
+        corrupt_cube(1);
+      end
+    join
+    recovered("two cube ID errors routed back to the arrival link");
+    u_reg_host.read(link_errors(0), value);
+    if (value[15:0] != 16'(partners[0].injected))
+      error($sformatf("LINK_ERRORS(0) counts %0d errors, %0d were injected", value[15:0], partners[0].injected));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A quadrant response older than an lclk reset
+  // --------------------------------------------------------------------------
+  task automatic run_stale_response();
+    packet old;
+    packet fresh;
+    int    earlier;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 20, 40);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    for (int round = 0; round < 2 && !stop_requested; round++) begin
+      quads[2].hold_responses = 1;
+      old = local_request(0, 6'h33, 2);
+      earlier = quads[2].requests;
+      partners[0].add(old);
+      wait_quad(2, earlier, 2000);
+      if (round == 1)
+        fork
+          begin
+            while (lrst_n)
+              @(posedge lclk);
+            while (!lrst_n)
+              @(posedge lclk);
+            quads[2].hold_responses = 0;
+          end
+        join_none
+      reset_link_alone(60);
+
+      // The old response must never reach the host
+      foreach (model.local_rsp[0][i])
+        if (model.local_rsp[0][i].request_id == old.id)
+          model.local_rsp[0][i].must_lose = 1;
+
+      // The block may hold the new read until the old response is gone
+      fresh = local_request(0, 6'h33, 1);
+      earlier = quads[1].requests;
+      partners[0].add(fresh);
+      for (int waited = 0; waited < 400 && quads[1].requests == earlier; waited++)
+        @(posedge lclk);
+      note($sformatf("the new read %s quadrant 1 before the old response was offered",
+                     quads[1].requests == earlier ? "waited for" : "reached"));
+      lclk_cycles(10);
+      quads[2].hold_responses = 0;
+      lclk_cycles(400);
+      set_mix(only("mixed"));
+      traffic(scaled(40));
+      set_mix(only("none"));
+      recovered("a response held over an lclk reset");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Packets cut by a reset of one domain
+  // --------------------------------------------------------------------------
+  task automatic run_cut_packets();
+    packet   target;
+    mix_t    mix;
+    int      earlier;
+    int      poisoned;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_rx_timeout(250);
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    // A 9-flit write to cube 5, routed to link 1, stops after five flits
+    // while crst_n is low alone
+    fork
+      traffic(scaled(60));
+      begin
+        lclk_cycles(300);
+        target = make_packet(6'h0F, 9, tag_next[0]++, 2'd0, 3'd5, {$urandom, 2'($urandom)});
+        fill(target);
+        partners[0].drop_target = target;
+        partners[0].drop_after = 5;
+        partners[0].drop_cycles = 200;
+        poisoned = partners[1].poisoned_received;
+        partners[0].add_first(target);
+        while (partners[0].drop_left == 0)
+          @(posedge lclk);
+        lclk_cycles(60);
+        reset_core_alone(40);
+        lclk_cycles(400);
+        if (partners[1].poisoned_received == poisoned)
+          error("the pass-through packet cut by the cclk reset did not end poisoned on link 1");
+      end
+    join
+    recovered("a pass-through packet cut by a cclk reset");
+
+    // A 9-flit local write cut on its way into quadrant 2 by lrst_n alone,
+    // then another request to the same quadrant
+    set_mix(only("none"));
+    quads[2].ready_percent = 4;
+    target = local_request(0, 6'h0F, 2);
+    earlier = sb.poisoned_requests;
+    partners[0].add(target);
+    begin
+      int waited = 0;
+      while ((quads[2].req_flits.size() < 2 || quads[2].req_flits[0][9:6] != 4'd9) && waited < 4000) begin
+        @(posedge lclk);
+        waited++;
+      end
+      if (quads[2].req_flits.size() < 2)
+        error("the write did not start into quadrant 2");
+    end
+    reset_link_alone(40);
+    partners[0].add(local_request(0, 6'h33, 2));
+    partners[0].add(local_request(0, 6'h0B, 2));
+    lclk_cycles(300);
+    quads[2].ready_percent = 90;
+    set_mix(mix);
+    traffic(scaled(40));
+    recovered("a local write cut by an lclk reset");
+    if (sb.poisoned_requests == earlier)
+      error("quadrant 2 did not see the cut write end poisoned");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1315,6 +1669,8 @@ module tb_truckee;
   initial begin : main
     start_models();
     note($sformatf("test %s, lclk %0.4f ns", test_name, lclk_period));
+    if (test_name == "cube_error")
+      partners[3].absent = 1;
     apply_reset();
     wait_links_up();
     case (test_name)
@@ -1330,6 +1686,11 @@ module tb_truckee;
       "tag_wrap":       run_tag_wrap();
       "passthrough":    run_passthrough();
       "registers":      run_registers();
+      "link_tokens":    run_link_tokens();
+      "retry_loss":     run_retry_loss();
+      "cube_error":     run_cube_error();
+      "stale_response": run_stale_response();
+      "cut_packets":    run_cut_packets();
       default:          error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
