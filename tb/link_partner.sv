@@ -372,15 +372,8 @@ package link_partner_pkg;
       if (!initialized) begin
         p = new();
         p.flit.push_back(flit);
-        if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD) begin
-          if (lose_inits > 0) begin
-            lose_inits--;
-            lost_inits++;
-            show("in ", p, " lost");
-          end
-          else
-            take_init(p);
-        end
+        if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD)
+          init_arrived(p);
         return;
       end
 
@@ -397,7 +390,7 @@ package link_partner_pkg;
         p.flit.push_back(flit);
         if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD) begin
           late_rest = 0;
-          take_init(p);
+          init_arrived(p);
         end
         else
           late_rest--;
@@ -535,7 +528,7 @@ package link_partner_pkg;
           return;
         end
         if (cmd == INIT)
-          take_init(p);
+          init_arrived(p);
         else if (cmd == IRTRY)
           take_irtry(p);
         else if (cmd == TRET)
@@ -623,6 +616,16 @@ package link_partner_pkg;
         pret_returns += returned;
         take_tokens(returned);
       end
+    endfunction
+
+    function void init_arrived(packet p);
+      if (lose_inits > 0) begin
+        lose_inits--;
+        lost_inits++;
+        show("in ", p, " lost");
+      end
+      else
+        take_init(p);
     endfunction
 
     function void take_init(packet p);

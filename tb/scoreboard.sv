@@ -347,4 +347,18 @@ package scoreboard_pkg;
 
   endclass
 
+  // Takes the models' reports while the block runs in a test mode
+  class quiet_sink extends packet_sink;
+    virtual function void sent(int link, packet p);
+    endfunction
+    virtual function void received(int link, packet p, bit poisoned);
+    endfunction
+    virtual function void reinit(int link);
+    endfunction
+    virtual function void quad_request(int quad, packet p);
+    endfunction
+    virtual function void quad_response(int quad, packet p);
+    endfunction
+  endclass
+
 endpackage

@@ -23,6 +23,11 @@ module tb_truckee;
   logic cclk = 1'b0;
   logic rclk = 1'b0;
   logic sclk = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic occ_lclk_en = 1'b0;
+  logic occ_cclk_en = 1'b0;
+  bit   sclk_running = 0;
   logic lrst_n = 1'b0;
   logic crst_n = 1'b0;
   logic rrst_n = 1'b0;
@@ -42,6 +47,16 @@ module tb_truckee;
   initial begin
     #1.737;
     forever #(rclk_period / 2.0) rclk = ~rclk;
+  end
+
+  // sclk stops only while low
+  initial begin
+    #3.1;
+    forever begin
+      #5.0;
+      if (sclk_running || sclk)
+        sclk = ~sclk;
+    end
   end
 
   // ==========================================================================
@@ -115,12 +130,12 @@ module tb_truckee;
     .reg_wdata     (reg_wdata),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .scan_in       ('0),
     .scan_out      (),
-    .occ_lclk_en   (1'b0),
-    .occ_cclk_en   (1'b0)
+    .occ_lclk_en   (occ_lclk_en),
+    .occ_cclk_en   (occ_cclk_en)
   );
 
   // ==========================================================================
@@ -411,6 +426,7 @@ module tb_truckee;
     for (int quad = 0; quad < QUADS; quad++)
       quads[quad].check_outputs = 1;
     u_reg_host.check_outputs = 1;
+    edge_checks = 1;
   endtask
 
   // All four links initialized and no INIT for a while
@@ -544,6 +560,58 @@ module tb_truckee;
       if ({lnk3_tx_valid, lnk2_tx_valid, lnk1_tx_valid, lnk0_tx_valid} !== 4'b0000)
         error("a link transmits while lrst_n is low");
   end
+
+  // ==========================================================================
+  // Output timing
+  // ==========================================================================
+  // Outputs change only on a rising edge of their own clock, or of sclk from
+  // the rise of scan_en on. The fast clocks stop within four of their cycles
+  // after scan_mode rises, so until then, and until scan_en rises, either
+  // edge may move them.
+  realtime   lclk_rise = 0;
+  realtime   cclk_rise = 0;
+  realtime   rclk_rise = 0;
+  realtime   sclk_rise = 0;
+  bit        edge_checks = 0;
+  bit        steady_shift = 0;
+  realtime   fast_grace_end = 0;
+  bit        capture_window = 0;
+  int        capture_changes [3];
+  int        shift_changes [3];
+  realtime   capture_last [3];
+  wire [515:0] link_outputs = {lnk3_tx_valid, lnk3_tx_flit, lnk2_tx_valid, lnk2_tx_flit,
+                               lnk1_tx_valid, lnk1_tx_flit, lnk0_tx_valid, lnk0_tx_flit};
+  wire [531:0] quad_outputs = {qd3_req_valid, qd3_req_flit, qd3_rsp_ready, qd2_req_valid, qd2_req_flit,
+                               qd2_rsp_ready, qd1_req_valid, qd1_req_flit, qd1_rsp_ready,
+                               qd0_req_valid, qd0_req_flit, qd0_rsp_ready};
+  wire [32:0]  reg_outputs = {reg_ack, reg_rdata};
+
+  always @(posedge lclk) lclk_rise = $realtime;
+  always @(posedge cclk) cclk_rise = $realtime;
+  always @(posedge rclk) rclk_rise = $realtime;
+  always @(posedge sclk) sclk_rise = $realtime;
+
+  function automatic void edge_check(int domain, string ports, realtime own_rise);
+    bit at_own;
+    bit at_sclk;
+    if (!edge_checks)
+      return;
+    at_own = ($realtime - own_rise) < 0.001;
+    at_sclk = ($realtime - sclk_rise) < 0.001;
+    if (steady_shift)
+      shift_changes[domain]++;
+    if (capture_window && capture_last[domain] != $realtime) begin
+      capture_changes[domain]++;
+      capture_last[domain] = $realtime;
+    end
+    if (steady_shift ? !(at_sclk || (at_own && $realtime < fast_grace_end)) : scan_mode ? !(at_own || at_sclk) : !at_own)
+      error($sformatf("%s outputs changed at %0t, off the rising edge of %s", ports, $realtime,
+                      steady_shift ? "sclk" : "their clock"));
+  endfunction
+
+  always @(link_outputs) edge_check(0, "link", lclk_rise);
+  always @(quad_outputs) edge_check(1, "quadrant", cclk_rise);
+  always @(reg_outputs) edge_check(2, "register", scan_mode ? sclk_rise : rclk_rise);
 
   // Each link is offered to one quadrant at most in a cycle
   always @(posedge cclk) begin
@@ -906,8 +974,10 @@ module tb_truckee;
   task automatic link_reset_event();
     packet     early;
     realtime   release_time;
+    int        lost;
     int      inits [LINKS];
     partners[0].paused = 1;
+    lost = partners[0].lost_inits;
     lclk_cycles(20);
     @(negedge lclk);
     lrst_n = 1'b0;
@@ -937,6 +1007,7 @@ module tb_truckee;
     release_time = $realtime;
     partners[0].raw_next = early;
     partners[0].paused = 0;
+    partners[0].lose_inits = 1;
     for (int link = 0; link < LINKS; link++)
       partners[link].ignore_rx = 0;
     lclk_cycles(4);
@@ -944,6 +1015,8 @@ module tb_truckee;
       error("the request for the closed port was not sent in the first cycle");
 
     wait_links_up();
+    if (partners[0].lost_inits == lost)
+      error("link 0 partner missed no INIT of the block's");
     lclk_cycles(100);
     while (status_time == 0)
       @(posedge lclk);
@@ -1609,6 +1682,137 @@ module tb_truckee;
       error("quadrant 2 did not see the cut write end poisoned");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scan shift and capture, then back to function
+  // --------------------------------------------------------------------------
+  task automatic new_models();
+    model = new();
+    sb = new(model);
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link] = new(link, sb);
+      partners[link].period_ns = lclk_period;
+    end
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad] = new(quad, sb);
+  endtask
+
+  // Test pins change while sclk is low
+  task automatic at_sclk_low(int cycles = 1);
+    repeat (cycles) @(posedge sclk);
+    @(negedge sclk);
+  endtask
+
+  task automatic capture(bit on_lclk);
+    at_sclk_low();
+    occ_lclk_en = on_lclk;
+    occ_cclk_en = !on_lclk;
+    at_sclk_low();
+    capture_changes = '{default: 0};
+    capture_last = '{default: -1.0};
+    capture_window = 1;
+    steady_shift = 0;
+    scan_en = 1'b0;
+    at_sclk_low(4);
+    capture_window = 0;
+    if (capture_changes[on_lclk ? 1 : 0] != 0)
+      error($sformatf("%s outputs moved in a capture on %s", on_lclk ? "quadrant" : "link",
+                      on_lclk ? "lclk" : "cclk"));
+    if (capture_changes[on_lclk ? 0 : 1] > 2)
+      error($sformatf("%s outputs moved at %0d times in one capture", on_lclk ? "link" : "quadrant",
+                      capture_changes[on_lclk ? 0 : 1]));
+    scan_en = 1'b1;
+    steady_shift = 1;
+    at_sclk_low(4);
+  endtask
+
+  task automatic run_scan_modes();
+    quiet_sink quiet;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("read64"));
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].hold_responses = 1;
+    traffic(scaled(12));
+    lclk_cycles(300);
+
+    // The models stop judging, and the links start again without partners
+    // so that their transmitters send INIT every 64 cycles
+    quiet = new();
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].sink = quiet;
+      partners[link].lenient = 1;
+      partners[link].check_outputs = 0;
+      partners[link].enabled = 0;
+    end
+    for (int quad = 0; quad < QUADS; quad++) begin
+      quads[quad].sink = quiet;
+      quads[quad].check_outputs = 0;
+      quads[quad].stall_limit = 1 << 30;
+    end
+    u_reg_host.check_outputs = 0;
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    lclk_cycles(20);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+
+    // Shift entered with scan_mode and scan_en together and both capture
+    // enables high, while the quadrants offer responses
+    sclk_running = 1;
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].hold_responses = 0;
+    at_sclk_low(3);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    occ_lclk_en = 1'b1;
+    occ_cclk_en = 1'b1;
+    steady_shift = 1;
+    fast_grace_end = $realtime + 5.0 * lclk_period;
+    at_sclk_low(150);
+    note($sformatf("output changes in shift: link %0d, quadrant %0d, register %0d", shift_changes[0],
+                   shift_changes[1], shift_changes[2]));
+    if (shift_changes[0] == 0 || shift_changes[1] == 0)
+      error("link or quadrant outputs did not move in shift, so their clock was not judged");
+
+    capture(1);
+    at_sclk_low(20);
+    capture(0);
+    at_sclk_low(20);
+
+    // Out to func mode and in again by the usual sequence
+    steady_shift = 0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    at_sclk_low(4);
+    scan_mode = 1'b1;
+    at_sclk_low(3);
+    scan_en = 1'b1;
+    steady_shift = 1;
+    at_sclk_low(20);
+
+    // Back to function through a full reset
+    steady_shift = 0;
+    scan_en = 1'b0;
+    occ_lclk_en = 1'b0;
+    occ_cclk_en = 1'b0;
+    at_sclk_low(3);
+    scan_mode = 1'b0;
+    at_sclk_low(3);
+    sclk_running = 0;
+    edge_checks = 0;
+    new_models();
+    apply_reset();
+    wait_links_up();
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    set_mix(only("mixed"));
+    traffic(scaled(60));
+    drain();
+    check_idle_status();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1691,6 +1895,7 @@ module tb_truckee;
       "cube_error":     run_cube_error();
       "stale_response": run_stale_response();
       "cut_packets":    run_cut_packets();
+      "scan_modes":     run_scan_modes();
       default:          error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
