@@ -99,7 +99,7 @@ input_ns = [5.0, 9.0]
 output_ns = [0.0, 1.0]
 
 # ----------------------------------------------------------------------------
-# Directed link, routing, reset and test mode cases
+# Directed cases: link faults, routing, resets, test modes, model counterexamples
 # ----------------------------------------------------------------------------
 [[extra_bench]]
 top       = "tb_truckee"
@@ -107,4 +107,5 @@ files     = ["tb/tb_pkg.sv", "tb/ref_model.sv", "tb/scoreboard.sv", "tb/link_par
              "tb/quad_model.sv", "tb/reg_host.sv", "tb/tb_truckee.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test=stale_response",
-             "+test=cut_packets", "+test=scan_modes"]
+             "+test=cut_packets", "+test=scan_modes", "+test=model_link", "+test=model_init_repeat",
+             "+test=model_init_lost", "+test=model_init_hold", "+test=model_init_negative"]

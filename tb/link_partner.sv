@@ -69,6 +69,10 @@ package link_partner_pkg;
     bit    rx_corrupt;            // next data packet taken with a bad CRC
     bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
     int    lose_inits;            // block's INITs not seen
+    int    init_burst;            // extra INIT requests right behind the first after a restart
+    bit    corrupt_init;          // own next INIT request sent with a bad CRC
+    int    retry_repeat_gap;      // own START_RETRY repeated this many cycles later
+    bit    ack_at_once;           // a PRET follows every good data packet
     bit    excuse;                // errors follow from a directed fault until recovery
 
     // ------------------------------------------------------------------------
@@ -118,6 +122,10 @@ package link_partner_pkg;
     int         dead;             // entries of failed packets still held
     int         rx_lose_at = -1;  // the packet being received loses this flit
     int         retry_wait;
+    int         burst_left;
+    int         repeat_timer;
+    bit [7:0]   repeat_rrp;
+    bit         pret_now;
     int         since_good;       // data flits from the block since the last good packet
 
     // ------------------------------------------------------------------------
@@ -145,6 +153,10 @@ package link_partner_pkg;
     int     tokens_restored;      // tokens taken back at retry requests
     int     held_most;            // most unacknowledged flits seen from the block
     int     lost_inits;
+    int     block_inits;          // INITs taken or lost from the block
+    int     answers_ignored;      // INIT answers that came while running
+    longint acks_sent_at [int];   // cycle of the PRET that acknowledged a pointer
+    longint cycle;
     int     inits_seen;           // INITs from the block since initialization
     int     overruns;
 
@@ -241,8 +253,11 @@ package link_partner_pkg;
     function void tick();
       if (init_timer > 0)
         init_timer--;
+      cycle++;
       if (retry_wait > 0)
         retry_wait--;
+      if (repeat_timer > 0)
+        repeat_timer--;
       if (error_abort && retry_request_timer > 0) begin
         retry_request_timer--;
         if (retry_request_timer == 0)
@@ -503,7 +518,7 @@ package link_partner_pkg;
         fault($sformatf("reserved header bits set in %s", p.describe()));
       if (crc != CRC_BAD && (p.flit[p.last()][87] || p.flit[p.last()][95:90] != '0))
         fault($sformatf("reserved tail bits set in %s", p.describe()));
-      if (crc != CRC_BAD && cmd != IRTRY && p.flit[p.last()][89:88] != '0)
+      if (crc != CRC_BAD && !(cmd == IRTRY || (cmd == INIT && !p.flit[p.last()][88])) && p.flit[p.last()][89:88] != '0)
         fault($sformatf("retry bits set in %s", p.describe()));
 
       // The block's retry request, corrupted on the wire
@@ -555,6 +570,9 @@ package link_partner_pkg;
       end
 
       if (crc == CRC_BAD || p.frp() != 8'(last_good + p.size())) begin
+        if (crc != CRC_BAD && acks_sent_at.exists(int'(p.frp())) && cycle - acks_sent_at[int'(p.frp())] > 40)
+          error($sformatf("link %0d: the block resent %s, acknowledged %0d cycles before", link, p.describe(),
+                          cycle - acks_sent_at[int'(p.frp())]));
         if (!injected_here && !excuse)
           fault($sformatf("%s error in %s, FRP %02h, expected %02h",
                           crc == CRC_BAD ? "CRC" : "sequence", p.describe(), p.frp(),
@@ -566,6 +584,10 @@ package link_partner_pkg;
 
       since_good = 0;
       last_good = p.frp();
+      if (ack_at_once) begin
+        pret_now = 1;
+        acks_sent_at[int'(p.frp())] = cycle;
+      end
       if (!take_rrp(p.rrp()))
         fault($sformatf("RRP %02h is not the last good pointer of a packet in the window: %s", p.rrp(),
                         p.describe()));
@@ -618,14 +640,39 @@ package link_partner_pkg;
       end
     endfunction
 
+    // An INIT with CLEAR_ERROR set answers a request, and one that comes
+    // while the link is up is ignored
     function void init_arrived(packet p);
+      block_inits++;
       if (lose_inits > 0) begin
         lose_inits--;
         lost_inits++;
         show("in ", p, " lost");
       end
+      else if (initialized && p.clear_error())
+        answers_ignored++;
       else
         take_init(p);
+    endfunction
+
+    // The partner's own lclk reset: its buffer and link state are lost
+    function void restart();
+      reset_link_state();
+      initialized = 0;
+      init_timer = 0;
+      answer_init = 0;
+      held.delete();
+      occupancy = 0;
+      dead = 0;
+      owed = 0;
+      rx_flits.delete();
+      outgoing.delete();
+      outgoing_index = 0;
+      replaying = 0;
+      replay_pending = 0;
+      burst_left = init_burst;
+      init_burst = 0;
+      sink.reinit(link);
     endfunction
 
     function void take_init(packet p);
@@ -873,9 +920,15 @@ package link_partner_pkg;
       packet p;
 
       if (!initialized) begin
-        if (init_timer == 0) begin
+        if (init_timer == 0 || burst_left > 0) begin
+          if (init_timer != 0)
+            burst_left--;
           init_timer = 64;
           put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
+          if (corrupt_init) begin
+            corrupt_init = 0;
+            outgoing[0] = flip_crc_bit(outgoing[0]);
+          end
           owed = 0;
           return 1;
         end
@@ -883,14 +936,39 @@ package link_partner_pkg;
       end
       if (answer_init) begin
         answer_init = 0;
-        put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
+        pret_now = 1;
+        put_control(INIT, BUFFER_FLITS - occupancy, 0, 1);
         owed = 0;
+        return 1;
+      end
+      if (pret_now) begin
+        pret_now = 0;
+        put_control(PRET, 0, 0, 0);
+        return 1;
+      end
+      if (repeat_timer == 1) begin
+        repeat_timer = 0;
+        put_control(IRTRY, 0, 1, 0);
+        outgoing[0][71:64] = repeat_rrp;
+        outgoing[0][127:96] = '0;
+        begin
+          packet again;
+          again = new();
+          again.flit = outgoing;
+          again.seal(0);
+          outgoing = again.flit;
+        end
         return 1;
       end
       // Under rule T the request waits until the failed packet's entries
       // are freed
       if (error_abort && retry_request_due && retry_wait == 0 && (!rule_t || dead == 0)) begin
         retry_request_due = 0;
+        if (retry_repeat_gap > 0) begin
+          repeat_timer = retry_repeat_gap + 1;
+          repeat_rrp = last_good;
+          retry_repeat_gap = 0;
+        end
         retry_request_timer = 512;
         retry_requests_sent++;
         put_control(IRTRY, 0, 1, 0);

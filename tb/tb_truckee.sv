@@ -332,6 +332,11 @@ module tb_truckee;
   endfunction
 
   task automatic generate_link(int link, int count);
+    mix_t mix;
+    mix = mixes[link];
+    if (mix.read64 + mix.read16 + mix.read_any + mix.write64 + mix.write16 + mix.write_any + mix.other +
+        mix.pass_request + mix.pass_response == 0)
+      return;
     for (int i = 0; i < count && !generation_stop; i++) begin
       while (partners[link].queue.size() >= 4 && !generation_stop)
         @(posedge lclk);
@@ -1181,6 +1186,14 @@ module tb_truckee;
         set_quads(100, 0, 2, 200);
         lclk_cycles(600);
         set_quads(100, 0, 2, 24);
+
+        // The released-tag count crosses at other clock ratios, cclk at
+        // 0.71 and then 1.69 times lclk
+        cclk_period = 1.25;
+        lclk_cycles(700);
+        cclk_period = 0.525;
+        lclk_cycles(700);
+        cclk_period = 0.8;
       end
     join
     drain();
@@ -1683,6 +1696,189 @@ module tb_truckee;
   endtask
 
   // --------------------------------------------------------------------------
+  // Counterexamples of the link model, retry and replay
+  // --------------------------------------------------------------------------
+  // Links 1 to 3 send 9-flit writes to cube 4, which leave by link 0
+  task automatic feed_link0(int count);
+    mix_t mix;
+    mix = only("none");
+    mix.pass_request = 1;
+    mix.one_cube = 1;
+    mix.pass_cube = 3'd4;
+    mix.pass_long = 1;
+    mixes[0] = only("none");
+    for (int link = 1; link < LINKS; link++)
+      mixes[link] = mix;
+    traffic(count);
+  endtask
+
+  task automatic run_model_link();
+    int returned;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    // Retry buffer full: the partner discards the block's packets after a
+    // failed one and keeps RRP at its last good pointer for a long time
+    partners[0].rx_corrupt = 1;
+    partners[0].retry_delay = 1500;
+    partners[0].held_most = 0;
+    fork
+      feed_link0(scaled(80));
+    join
+    recovered("a retry request held back for 1500 cycles");
+    note($sformatf("the block held up to %0d unacknowledged flits", partners[0].held_most));
+    if (!rule_t && partners[0].held_most < 240)
+      error($sformatf("the block held only %0d flits while its tokens came back", partners[0].held_most));
+
+    // Repeated retry request: the second leaves 20 cycles after the first,
+    // and every replayed packet is acknowledged at once
+    for (int round = 0; round < 3 && !stop_requested; round++) begin
+      partners[0].rx_corrupt = 1;
+      partners[0].retry_repeat_gap = 20;
+      partners[0].ack_at_once = 1;
+      partners[0].lenient = 1;
+      feed_link0(scaled(30));
+      recovered("a retry request repeated after 20 cycles");
+      partners[0].ack_at_once = 0;
+      partners[0].lenient = 0;
+      partners[0].acks_sent_at.delete();
+    end
+
+    // Both ends replay: the partner spends its tokens, the block spends its
+    // own on link 0, one packet fails each way and the partner withholds
+    // its tokens until the block's replay waits for them
+    fork
+      feed_link0(scaled(40));
+      begin
+        lclk_cycles(200);
+        returned = partners[0].pret_returns;
+        partners[0].hold_tokens = 1;
+        partners[0].free_rate = 0;
+        partners[0].corrupt_next = 1;
+        for (int i = 0; i < 24; i++)
+          partners[0].add(local_request(0, 6'h0B));
+        lclk_cycles(300);
+        partners[0].corrupt_out = 1;
+        lclk_cycles(900);
+        partners[0].hold_tokens = 0;
+        partners[0].free_rate = 1000;
+      end
+    join
+    recovered("replays both ways with the tokens withheld");
+    note($sformatf("link 0 partner got %0d tokens by PRET", partners[0].pret_returns - returned));
+    if (!rule_t && partners[0].pret_returns == returned)
+      error("the block returned no tokens by PRET while its replay waited for them");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counterexamples of the link model, re-initialization
+  // --------------------------------------------------------------------------
+  // The partner's own lclk reset on link 0, with its INIT handling set
+  // before the call
+  task automatic partner_restart(string what, bit with_block);
+    int block_inits;
+    block_inits = partners[0].block_inits;
+    if (with_block) begin
+      @(negedge lclk);
+      lrst_n = 1'b0;
+      model.lose_all();
+      sb.clear_slots();
+      tolerate_link_faults(1);
+      for (int link = 0; link < LINKS; link++)
+        partners[link].ignore_rx = 1;
+      lclk_cycles(40);
+      @(negedge lclk);
+      lrst_n = 1'b1;
+      for (int link = 0; link < LINKS; link++)
+        partners[link].ignore_rx = 0;
+    end
+    partners[0].restart();
+    wait_links_up();
+    lclk_cycles(300);
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    note($sformatf("%s: the block sent %0d INITs on link 0", what, partners[0].block_inits - block_inits));
+  endtask
+
+  task automatic poll_tokens(int cycles);
+    bit [31:0] value;
+    for (int i = 0; i < cycles / 100; i++) begin
+      u_reg_host.read(link_status(0), value);
+      if (value[7:0] > 64)
+        error($sformatf("LINK_STATUS(0) shows %0d tokens", value[7:0]));
+    end
+  endtask
+
+  task automatic run_model_init(string scenario);
+    mix_t  mix;
+    int    block_inits;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    traffic(scaled(30));
+    block_inits = partners[0].block_inits;
+    case (scenario)
+      // Two INIT requests back to back, then data and a token return: the
+      // block answers twice, resets its link state once and never counts
+      // more than 64 tokens
+      "repeat": begin
+        partners[0].init_burst = 1;
+        fork
+          partner_restart("two INIT requests", 0);
+          poll_tokens(1500);
+        join
+      end
+
+      // Both ends reset and the partner's first INIT is lost on the wire
+      "lost": begin
+        partners[0].corrupt_init = 1;
+        partner_restart("a lost INIT after both ends reset", 1);
+      end
+
+      // Both ends reset, and the partner then sends only the PRET that
+      // follows its answer while other links send to it
+      "hold": begin
+        partners[0].paused = 1;
+        partner_restart("a partner that sends nothing after the exchange", 1);
+        feed_link0(scaled(20));
+        partners[0].paused = 0;
+        set_mix(mix);
+      end
+
+      // A repeated INIT request and a corrupted first data packet while
+      // the block's buffer holds the partner's earlier data
+      "negative": begin
+        quads[0].ready_percent = 5;
+        quads[1].ready_percent = 5;
+        traffic(scaled(10));
+        partners[0].init_burst = 1;
+        partners[0].corrupt_out = 1;
+        fork
+          partner_restart("a repeated INIT with the buffer in use", 0);
+          poll_tokens(1500);
+        join
+        set_quads(90, 5, 4, 60);
+      end
+
+      default: error($sformatf("no case named %s", scenario));
+    endcase
+    if (partners[0].block_inits - block_inits > 2)
+      error($sformatf("the block sent %0d INITs on link 0 for one exchange", partners[0].block_inits - block_inits));
+    traffic(scaled(40));
+    recovered($sformatf("the INIT case %s", scenario));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Scan shift and capture, then back to function
   // --------------------------------------------------------------------------
   task automatic new_models();
@@ -1878,25 +2074,30 @@ module tb_truckee;
     apply_reset();
     wait_links_up();
     case (test_name)
-      "workload":       run_workload();
-      "read16":         run_read16();
-      "write64":        run_write64();
-      "crc_errors":     run_crc_errors();
-      "token_withhold": run_token_withhold();
-      "valid_drop":     run_valid_drop();
-      "reset_link":     run_reset_link();
-      "reset_core":     run_reset_core();
-      "reset_reg":      run_reset_reg();
-      "tag_wrap":       run_tag_wrap();
-      "passthrough":    run_passthrough();
-      "registers":      run_registers();
-      "link_tokens":    run_link_tokens();
-      "retry_loss":     run_retry_loss();
-      "cube_error":     run_cube_error();
-      "stale_response": run_stale_response();
-      "cut_packets":    run_cut_packets();
-      "scan_modes":     run_scan_modes();
-      default:          error($sformatf("no test named %s", test_name));
+      "workload":            run_workload();
+      "read16":              run_read16();
+      "write64":             run_write64();
+      "crc_errors":          run_crc_errors();
+      "token_withhold":      run_token_withhold();
+      "valid_drop":          run_valid_drop();
+      "reset_link":          run_reset_link();
+      "reset_core":          run_reset_core();
+      "reset_reg":           run_reset_reg();
+      "tag_wrap":            run_tag_wrap();
+      "passthrough":         run_passthrough();
+      "registers":           run_registers();
+      "link_tokens":         run_link_tokens();
+      "retry_loss":          run_retry_loss();
+      "cube_error":          run_cube_error();
+      "stale_response":      run_stale_response();
+      "cut_packets":         run_cut_packets();
+      "scan_modes":          run_scan_modes();
+      "model_link":          run_model_link();
+      "model_init_repeat":   run_model_init("repeat");
+      "model_init_lost":     run_model_init("lost");
+      "model_init_hold":     run_model_init("hold");
+      "model_init_negative": run_model_init("negative");
+      default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
   end
