@@ -73,6 +73,7 @@ package link_partner_pkg;
     bit    corrupt_init;          // own next INIT request sent with a bad CRC
     int    retry_repeat_gap;      // own START_RETRY repeated this many cycles later
     bit    ack_at_once;           // a PRET follows every good data packet
+    bit    stale_retry;           // a retry request with an RRP half the pointer space ahead
     bit    excuse;                // errors follow from a directed fault until recovery
 
     // ------------------------------------------------------------------------
@@ -682,7 +683,6 @@ package link_partner_pkg;
       initialized = 1;
       inits++;
       tokens = p.rtc();
-      granted = p.rtc();
       if (p.rtc() > BUFFER_FLITS)
         fault($sformatf("INIT with RTC %0d", p.rtc()));
       if (was_initialized) begin
@@ -738,6 +738,8 @@ package link_partner_pkg;
       p = make_control(cmd);
       if (cmd == PRET)
         rtc = int'(pret_total);
+      if (cmd == INIT)
+        granted = rtc;
       p.set_link_fields(last_good, 8'h00, rtc);
       p.flit[0][88] = start_retry;
       p.flit[0][89] = clear_error;
@@ -944,6 +946,20 @@ package link_partner_pkg;
       if (pret_now) begin
         pret_now = 0;
         put_control(PRET, 0, 0, 0);
+        return 1;
+      end
+      if (stale_retry) begin
+        packet request;
+        stale_retry = 0;
+        request = make_control(IRTRY);
+        request.set_link_fields(last_good + 8'd128, 8'h00, 0);
+        request.flit[0][88] = 1'b1;
+        request.seal(0);
+        outgoing = request.flit;
+        outgoing_index = 0;
+        outgoing_drop = 0;
+        outgoing_lose = -1;
+        show("out", request, " stale");
         return 1;
       end
       if (repeat_timer == 1) begin

@@ -1714,6 +1714,8 @@ module tb_truckee;
 
   task automatic run_model_link();
     int returned;
+    int toward_block;
+    int toward_partner;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
     set_quads(90, 5, 4, 60);
     set_partners(1000, 0);
@@ -1747,6 +1749,30 @@ module tb_truckee;
       partners[0].acks_sent_at.delete();
     end
 
+    // A retry request whose RRP lies outside the block's window starts
+    // re-initialization
+    fork
+      feed_link0(scaled(30));
+      begin
+        int block_inits;
+        lclk_cycles(300);
+        block_inits = partners[0].block_inits;
+        tolerate_link_faults(1);
+        model.lose_all();
+        partners[0].stale_retry = 1;
+        for (int waited = 0; waited < 400 && partners[0].block_inits == block_inits; waited++)
+          @(posedge lclk);
+        if (partners[0].block_inits == block_inits)
+          error("no INIT from the block after a retry request outside its window");
+        wait_links_up();
+        lclk_cycles(100);
+        tolerate_link_faults(0);
+        for (int link = 0; link < LINKS; link++)
+          partners[link].expect_clean = 0;
+      end
+    join
+    recovered("a retry request outside the window");
+
     // Both ends replay: the partner spends its tokens, the block spends its
     // own on link 0, one packet fails each way and the partner withholds
     // its tokens until the block's replay waits for them
@@ -1755,20 +1781,23 @@ module tb_truckee;
       begin
         lclk_cycles(200);
         returned = partners[0].pret_returns;
+        toward_block = partners[0].injected;
+        toward_partner = partners[0].rx_faults_injected;
         partners[0].hold_tokens = 1;
         partners[0].free_rate = 0;
         partners[0].corrupt_next = 1;
+        partners[0].corrupt_out = 1;
         for (int i = 0; i < 24; i++)
           partners[0].add(local_request(0, 6'h0B));
-        lclk_cycles(300);
-        partners[0].corrupt_out = 1;
-        lclk_cycles(900);
+        lclk_cycles(1200);
         partners[0].hold_tokens = 0;
         partners[0].free_rate = 1000;
       end
     join
     recovered("replays both ways with the tokens withheld");
     note($sformatf("link 0 partner got %0d tokens by PRET", partners[0].pret_returns - returned));
+    if (partners[0].injected == toward_block || partners[0].rx_faults_injected == toward_partner)
+      error("the replays both ways did not both start");
     if (!rule_t && partners[0].pret_returns == returned)
       error("the block returned no tokens by PRET while its replay waited for them");
   endtask
