@@ -114,7 +114,8 @@ package scoreboard_pkg;
           model.lose(model.pass[in][link][i]);
     endfunction
 
-    function void core_reset();
+    // Quadrants may still hold requests under slots that a reset freed
+    function void clear_slots();
       for (int link = 0; link < LINKS; link++)
         for (int slot = 0; slot < 128; slot++)
           slot_busy[link][slot] = 0;
@@ -344,6 +345,20 @@ package scoreboard_pkg;
                      poisoned_requests, model.dropped, lost_packets));
     endfunction
 
+  endclass
+
+  // Takes the models' reports while the block runs in a test mode
+  class quiet_sink extends packet_sink;
+    virtual function void sent(int link, packet p);
+    endfunction
+    virtual function void received(int link, packet p, bit poisoned);
+    endfunction
+    virtual function void reinit(int link);
+    endfunction
+    virtual function void quad_request(int quad, packet p);
+    endfunction
+    virtual function void quad_response(int quad, packet p);
+    endfunction
   endclass
 
 endpackage

@@ -23,6 +23,11 @@ module tb_truckee;
   logic cclk = 1'b0;
   logic rclk = 1'b0;
   logic sclk = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic occ_lclk_en = 1'b0;
+  logic occ_cclk_en = 1'b0;
+  bit   sclk_running = 0;
   logic lrst_n = 1'b0;
   logic crst_n = 1'b0;
   logic rrst_n = 1'b0;
@@ -42,6 +47,16 @@ module tb_truckee;
   initial begin
     #1.737;
     forever #(rclk_period / 2.0) rclk = ~rclk;
+  end
+
+  // sclk stops only while low
+  initial begin
+    #3.1;
+    forever begin
+      #5.0;
+      if (sclk_running || sclk)
+        sclk = ~sclk;
+    end
   end
 
   // ==========================================================================
@@ -115,12 +130,12 @@ module tb_truckee;
     .reg_wdata     (reg_wdata),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .scan_in       ('0),
     .scan_out      (),
-    .occ_lclk_en   (1'b0),
-    .occ_cclk_en   (1'b0)
+    .occ_lclk_en   (occ_lclk_en),
+    .occ_cclk_en   (occ_cclk_en)
   );
 
   // ==========================================================================
@@ -317,6 +332,11 @@ module tb_truckee;
   endfunction
 
   task automatic generate_link(int link, int count);
+    mix_t mix;
+    mix = mixes[link];
+    if (mix.read64 + mix.read16 + mix.read_any + mix.write64 + mix.write16 + mix.write_any + mix.other +
+        mix.pass_request + mix.pass_response == 0)
+      return;
     for (int i = 0; i < count && !generation_stop; i++) begin
       while (partners[link].queue.size() >= 4 && !generation_stop)
         @(posedge lclk);
@@ -371,6 +391,7 @@ module tb_truckee;
     void'($value$plusargs("scale=%d", scale));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    select_link_rule();
     model = new();
     sb = new(model);
     if ($test$plusargs("corrupt_expected"))
@@ -402,7 +423,7 @@ module tb_truckee;
     rrst_n = 1'b0;
     #150.3 lrst_n = 1'b1;
     for (int link = 0; link < LINKS; link++)
-      partners[link].enabled = 1;
+      partners[link].enabled = !partners[link].absent;
     #1.37 crst_n = 1'b1;
     #2.9 rrst_n = 1'b1;
     for (int link = 0; link < LINKS; link++)
@@ -410,6 +431,7 @@ module tb_truckee;
     for (int quad = 0; quad < QUADS; quad++)
       quads[quad].check_outputs = 1;
     u_reg_host.check_outputs = 1;
+    edge_checks = 1;
   endtask
 
   // All four links initialized and no INIT for a while
@@ -422,14 +444,15 @@ module tb_truckee;
       waited++;
       quiet++;
       for (int link = 0; link < LINKS; link++) begin
-        if (!partners[link].initialized || partners[link].inits != inits[link])
+        if (!partners[link].absent && (!partners[link].initialized || partners[link].inits != inits[link]))
           quiet = 0;
         inits[link] = partners[link].inits;
       end
     end
     if (quiet < 200)
       for (int link = 0; link < LINKS; link++)
-        error($sformatf("link %0d not initialized: %s", link, partners[link].state()));
+        if (!partners[link].absent)
+          error($sformatf("link %0d not initialized: %s", link, partners[link].state()));
   endtask
 
   task automatic configure(bit [2:0] cube_id, bit [1:0] upstream, bit [3:0] host_links, bit [15:0] route);
@@ -476,7 +499,7 @@ module tb_truckee;
     if (model.outstanding(0) != 0)
       return 0;
     for (int link = 0; link < LINKS; link++)
-      if (!partners[link].idle())
+      if (!partners[link].absent && !partners[link].idle())
         return 0;
     for (int quad = 0; quad < QUADS; quad++)
       if (quads[quad].busy())
@@ -507,6 +530,8 @@ module tb_truckee;
   task automatic check_idle_status();
     bit [31:0] value;
     for (int link = 0; link < LINKS; link++) begin
+      if (partners[link].absent)
+        continue;
       u_reg_host.read(link_status(link), value);
       if (value[7:0] != 8'd64)
         error($sformatf("LINK_STATUS(%0d) tokens %0d after the drain, expected 64", link, value[7:0]));
@@ -540,6 +565,58 @@ module tb_truckee;
       if ({lnk3_tx_valid, lnk2_tx_valid, lnk1_tx_valid, lnk0_tx_valid} !== 4'b0000)
         error("a link transmits while lrst_n is low");
   end
+
+  // ==========================================================================
+  // Output timing
+  // ==========================================================================
+  // Outputs change only on a rising edge of their own clock, or of sclk from
+  // the rise of scan_en on. The fast clocks stop within four of their cycles
+  // after scan_mode rises, so until then, and until scan_en rises, either
+  // edge may move them.
+  realtime   lclk_rise = 0;
+  realtime   cclk_rise = 0;
+  realtime   rclk_rise = 0;
+  realtime   sclk_rise = 0;
+  bit        edge_checks = 0;
+  bit        steady_shift = 0;
+  realtime   fast_grace_end = 0;
+  bit        capture_window = 0;
+  int        capture_changes [3];
+  int        shift_changes [3];
+  realtime   capture_last [3];
+  wire [515:0] link_outputs = {lnk3_tx_valid, lnk3_tx_flit, lnk2_tx_valid, lnk2_tx_flit,
+                               lnk1_tx_valid, lnk1_tx_flit, lnk0_tx_valid, lnk0_tx_flit};
+  wire [531:0] quad_outputs = {qd3_req_valid, qd3_req_flit, qd3_rsp_ready, qd2_req_valid, qd2_req_flit,
+                               qd2_rsp_ready, qd1_req_valid, qd1_req_flit, qd1_rsp_ready,
+                               qd0_req_valid, qd0_req_flit, qd0_rsp_ready};
+  wire [32:0]  reg_outputs = {reg_ack, reg_rdata};
+
+  always @(posedge lclk) lclk_rise = $realtime;
+  always @(posedge cclk) cclk_rise = $realtime;
+  always @(posedge rclk) rclk_rise = $realtime;
+  always @(posedge sclk) sclk_rise = $realtime;
+
+  function automatic void edge_check(int domain, string ports, realtime own_rise);
+    bit at_own;
+    bit at_sclk;
+    if (!edge_checks)
+      return;
+    at_own = ($realtime - own_rise) < 0.001;
+    at_sclk = ($realtime - sclk_rise) < 0.001;
+    if (steady_shift)
+      shift_changes[domain]++;
+    if (capture_window && capture_last[domain] != $realtime) begin
+      capture_changes[domain]++;
+      capture_last[domain] = $realtime;
+    end
+    if (steady_shift ? !(at_sclk || (at_own && $realtime < fast_grace_end)) : scan_mode ? !(at_own || at_sclk) : !at_own)
+      error($sformatf("%s outputs changed at %0t, off the rising edge of %s", ports, $realtime,
+                      steady_shift ? "sclk" : "their clock"));
+  endfunction
+
+  always @(link_outputs) edge_check(0, "link", lclk_rise);
+  always @(quad_outputs) edge_check(1, "quadrant", cclk_rise);
+  always @(reg_outputs) edge_check(2, "register", scan_mode ? sclk_rise : rclk_rise);
 
   // Each link is offered to one quadrant at most in a cycle
   always @(posedge cclk) begin
@@ -786,10 +863,12 @@ module tb_truckee;
         if (sent < 128 || partners[0].granted - partners[0].consumed >= 9)
           error("the block did not return tokens by TRET while its own credit was spent");
 
-        // The same with a replay of the block's packets pending: a TRET
-        // cannot enter the replay, so the block returns tokens by PRET.
-        // Link 1 sends 9-flit packets to link 0, so that the block's last
-        // packet leaves it too few tokens for its replay.
+        // The same with a replay of the block's packets pending. Link 1
+        // sends 9-flit packets to link 0, so that the block's last packet
+        // leaves it too few tokens for its replay. Under the earlier rule a
+        // TRET cannot enter the replay, so the block returns tokens by PRET.
+        // Under rule T the replay takes back its own tokens and must finish
+        // once the partner has freed the failed packet and asked for it.
         mixes[1].pass_long = 1;
         lclk_cycles(600);
         returned = partners[0].pret_returns;
@@ -797,8 +876,12 @@ module tb_truckee;
         hold_link0(1200);
         note($sformatf("link 0 partner got %0d tokens by PRET during the hold",
                        partners[0].pret_returns - returned));
-        if (partners[0].pret_returns == returned)
+        if (!rule_t && partners[0].pret_returns == returned)
           error("the block returned no tokens by PRET while its replay waited for tokens");
+        for (int waited = 0; waited < 3000 && partners[0].error_abort; waited++)
+          @(posedge lclk);
+        if (partners[0].error_abort)
+          error("link 0 stayed in error abort after the hold");
         mixes[0] = only("read64");
         mix = only("mixed");
         mix.pass_request = 2;
@@ -896,8 +979,10 @@ module tb_truckee;
   task automatic link_reset_event();
     packet     early;
     realtime   release_time;
+    int        lost;
     int      inits [LINKS];
     partners[0].paused = 1;
+    lost = partners[0].lost_inits;
     lclk_cycles(20);
     @(negedge lclk);
     lrst_n = 1'b0;
@@ -927,6 +1012,7 @@ module tb_truckee;
     release_time = $realtime;
     partners[0].raw_next = early;
     partners[0].paused = 0;
+    partners[0].lose_inits = 1;
     for (int link = 0; link < LINKS; link++)
       partners[link].ignore_rx = 0;
     lclk_cycles(4);
@@ -934,6 +1020,8 @@ module tb_truckee;
       error("the request for the closed port was not sent in the first cycle");
 
     wait_links_up();
+    if (partners[0].lost_inits == lost)
+      error("link 0 partner missed no INIT of the block's");
     lclk_cycles(100);
     while (status_time == 0)
       @(posedge lclk);
@@ -978,7 +1066,7 @@ module tb_truckee;
     crst_n = 1'b0;
     note("crst_n low");
     model.lose_all();
-    sb.core_reset();
+    sb.clear_slots();
     sb.lose_new = 1;
     status_time = 0;
     fork
@@ -1098,6 +1186,14 @@ module tb_truckee;
         set_quads(100, 0, 2, 200);
         lclk_cycles(600);
         set_quads(100, 0, 2, 24);
+
+        // The released-tag count crosses at other clock ratios, cclk at
+        // 0.71 and then 1.69 times lclk
+        cclk_period = 1.25;
+        lclk_cycles(700);
+        cclk_period = 0.525;
+        lclk_cycles(700);
+        cclk_period = 0.8;
       end
     join
     drain();
@@ -1248,6 +1344,700 @@ module tb_truckee;
     check_idle_status();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Ports of links without a partner carry INIT alone
+  // --------------------------------------------------------------------------
+  always @(posedge lclk) begin
+    logic [127:0] flits [LINKS];
+    logic         valids [LINKS];
+    packet        p;
+    flits = '{lnk0_tx_flit, lnk1_tx_flit, lnk2_tx_flit, lnk3_tx_flit};
+    valids = '{lnk0_tx_valid, lnk1_tx_valid, lnk2_tx_valid, lnk3_tx_valid};
+    for (int link = 0; link < LINKS; link++)
+      if (partners[link] != null && partners[link].absent && lrst_n && valids[link] === 1'b1) begin
+        p = new();
+        p.flit.push_back(flits[link]);
+        if (p.cmd() != INIT || p.lng() != 1 || p.check_crc() != CRC_GOOD)
+          error($sformatf("link %0d has no partner and sent %s", link, p.describe()));
+      end
+  end
+
+  // ==========================================================================
+  // Link faults and resets, directed
+  // ==========================================================================
+  task automatic reset_link_alone(int cycles);
+    lclk_cycles(5);
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    note("lrst_n low");
+    model.lose_all();
+    sb.clear_slots();
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 1;
+    lclk_cycles(cycles);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    note("lrst_n high");
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 0;
+    wait_links_up();
+    lclk_cycles(100);
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+  endtask
+
+  task automatic reset_core_alone(int cycles);
+    @(negedge cclk);
+    crst_n = 1'b0;
+    note("crst_n low");
+    model.lose_all();
+    sb.clear_slots();
+    repeat (cycles) @(posedge cclk);
+    @(negedge cclk);
+    crst_n = 1'b1;
+    note("crst_n high");
+  endtask
+
+  // Waits for a retry request from the block on a link, or for a request
+  // at a quadrant
+  task automatic wait_retry(int link, int earlier, int limit);
+    for (int waited = 0; waited < limit && partners[link].retries_received == earlier; waited++)
+      @(posedge lclk);
+    if (partners[link].retries_received == earlier)
+      error($sformatf("no retry request from the block on link %0d in %0d cycles", link, limit));
+  endtask
+
+  task automatic wait_quad(int quad, int earlier, int limit);
+    for (int waited = 0; waited < limit && quads[quad].requests == earlier; waited++)
+      @(posedge lclk);
+    if (quads[quad].requests == earlier)
+      error($sformatf("quadrant %0d took no request in %0d cycles", quad, limit));
+  endtask
+
+  // Tokens on both sides back at 64 once traffic drains after a recovery
+  task automatic recovered(string what);
+    drain();
+    check_idle_status();
+    note($sformatf("recovered from %s", what));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Credit after link errors, both directions
+  // --------------------------------------------------------------------------
+  task automatic run_link_tokens();
+    mix_t  mix;
+    string what;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    for (int step = 0; step < 14 && !stop_requested; step++) begin
+      int link;
+      link = step % LINKS;
+      fork
+        traffic(scaled(40));
+        begin
+          lclk_cycles(120);
+          case (step % 7)
+            0: begin partners[link].corrupt_then_tret = 1; what = "a corrupted packet and a TRET"; end
+            1: begin partners[link].wrong_lng = 9; what = "a header LNG too long"; end
+            2: begin partners[link].wrong_lng = 1 + step % 2; what = "a header LNG too short"; end
+            3: begin partners[link].lose_flit = 1 + step % 3; what = "a flit lost toward the block"; end
+            4: begin partners[link].rx_corrupt = 1; what = "a corrupted packet of the block's"; end
+            5: begin partners[link].rx_wrong_lng = 9 - step % 3; what = "a wrong LNG in a header of the block's"; end
+            default: begin partners[link].rx_lose_flit = 1 + step % 2; what = "a flit of the block's lost"; end
+          endcase
+        end
+      join
+      recovered($sformatf("%s on link %0d", what, link));
+    end
+    for (int link = 0; link < LINKS; link++)
+      note($sformatf("link %0d: %0d retries asked by the block, %0d by the partner, %0d tokens taken back, most held %0d",
+                     link, partners[link].retries_received, partners[link].retry_requests_sent,
+                     partners[link].tokens_restored, partners[link].held_most));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A retry request lost, and errors both ways in one round trip
+  // --------------------------------------------------------------------------
+  task automatic run_retry_loss();
+    mix_t mix;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    for (int step = 0; step < 6 && !stop_requested; step++) begin
+      int link;
+      link = (step * 3) % LINKS;
+      fork
+        traffic(scaled(50));
+        begin
+          lclk_cycles(150);
+          case (step % 3)
+            0: begin
+              partners[link].corrupt_out = 1;
+              partners[link].corrupt_retry_in = 1;
+            end
+            1: begin
+              partners[link].rx_corrupt = 1;
+              partners[link].corrupt_retry_out = 1;
+            end
+            default: begin
+              partners[link].corrupt_out = 1;
+              partners[link].rx_corrupt = 1;
+            end
+          endcase
+        end
+      join
+      recovered($sformatf("%s on link %0d", step % 3 == 0 ? "the block's retry request corrupted" :
+                          step % 3 == 1 ? "the partner's retry request corrupted" : "errors both ways", link));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A bit error in the cube ID of a long write
+  // --------------------------------------------------------------------------
+  // Link 3 has no partner in this run. Cube 6 routes first to link 3, then
+  // back to the arrival link, where a copy may leave only poisoned.
+  task automatic corrupt_cube(bit expect_copy);
+    packet      p;
+    packet      want;
+    expectation copy;
+    int         earlier;
+    p = local_request(0, 6'h0F);
+    if (expect_copy) begin
+      want = p.copy();
+      want.flit[0][23] = !want.flit[0][23];
+      want.set_slid(2'd0);
+      copy = new();
+      copy.want = want;
+      copy.source = 0;
+      copy.target = int'(model.route[12 +: 2]);
+      copy.poisoned = 1;
+      copy.may_lose = 1;
+      copy.check_data = 0;
+      model.pass[0][copy.target].push_back(copy);
+    end
+    partners[0].wrong_cube = p;
+    earlier = partners[0].retries_received;
+    partners[0].add_first(p);
+    wait_retry(0, earlier, 4000);
+  endtask
+
+  task automatic run_cube_error();
+    mix_t      mix;
+    bit [31:0] value;
+    configure(3'd2, 2'd0, 4'b0001, routes(0, 1, 1, 2, 2, 0, 3, 1));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 1;
+    set_mix(mix);
+    mixes[3] = only("none");
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    fork
+      traffic(scaled(150));
+      begin
+        lclk_cycles(300);
+        corrupt_cube(0);
+        lclk_cycles(200);
+        corrupt_cube(0);
+      end
+    join
+    recovered("two cube ID errors routed to a link without a partner");
+
+    configure(3'd2, 2'd0, 4'b0001, routes(0, 1, 1, 2, 2, 0, 0, 1));
+    fork
+      traffic(scaled(150));
+      begin
+        lclk_cycles(300);
+        corrupt_cube(1);
+        lclk_cycles(200);
+        corrupt_cube(1);
+      end
+    join
+    recovered("two cube ID errors routed back to the arrival link");
+    u_reg_host.read(link_errors(0), value);
+    if (value[15:0] != 16'(partners[0].injected))
+      error($sformatf("LINK_ERRORS(0) counts %0d errors, %0d were injected", value[15:0], partners[0].injected));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A quadrant response older than an lclk reset
+  // --------------------------------------------------------------------------
+  task automatic run_stale_response();
+    packet old;
+    packet fresh;
+    int    earlier;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 20, 40);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    for (int round = 0; round < 2 && !stop_requested; round++) begin
+      quads[2].hold_responses = 1;
+      old = local_request(0, 6'h33, 2);
+      earlier = quads[2].requests;
+      partners[0].add(old);
+      wait_quad(2, earlier, 2000);
+      if (round == 1)
+        fork
+          begin
+            while (lrst_n)
+              @(posedge lclk);
+            while (!lrst_n)
+              @(posedge lclk);
+            quads[2].hold_responses = 0;
+          end
+        join_none
+      reset_link_alone(60);
+
+      // The old response must never reach the host
+      foreach (model.local_rsp[0][i])
+        if (model.local_rsp[0][i].request_id == old.id)
+          model.local_rsp[0][i].must_lose = 1;
+
+      // The block may hold the new read until the old response is gone
+      fresh = local_request(0, 6'h33, 1);
+      earlier = quads[1].requests;
+      partners[0].add(fresh);
+      for (int waited = 0; waited < 400 && quads[1].requests == earlier; waited++)
+        @(posedge lclk);
+      note($sformatf("the new read %s quadrant 1 before the old response was offered",
+                     quads[1].requests == earlier ? "waited for" : "reached"));
+      lclk_cycles(10);
+      quads[2].hold_responses = 0;
+      lclk_cycles(400);
+      set_mix(only("mixed"));
+      traffic(scaled(40));
+      set_mix(only("none"));
+      recovered("a response held over an lclk reset");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Packets cut by a reset of one domain
+  // --------------------------------------------------------------------------
+  task automatic run_cut_packets();
+    packet   target;
+    mix_t    mix;
+    int      earlier;
+    int      poisoned;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_rx_timeout(250);
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    // A 9-flit write to cube 5, routed to link 1, stops after five flits
+    // while crst_n is low alone
+    fork
+      traffic(scaled(60));
+      begin
+        lclk_cycles(300);
+        target = make_packet(6'h0F, 9, tag_next[0]++, 2'd0, 3'd5, {$urandom, 2'($urandom)});
+        fill(target);
+        partners[0].drop_target = target;
+        partners[0].drop_after = 5;
+        partners[0].drop_cycles = 200;
+        poisoned = partners[1].poisoned_received;
+        partners[0].add_first(target);
+        while (partners[0].drop_left == 0)
+          @(posedge lclk);
+        lclk_cycles(60);
+        reset_core_alone(40);
+        lclk_cycles(400);
+        if (partners[1].poisoned_received == poisoned)
+          error("the pass-through packet cut by the cclk reset did not end poisoned on link 1");
+      end
+    join
+    recovered("a pass-through packet cut by a cclk reset");
+
+    // A 9-flit local write cut on its way into quadrant 2 by lrst_n alone,
+    // then another request to the same quadrant
+    set_mix(only("none"));
+    quads[2].ready_percent = 4;
+    target = local_request(0, 6'h0F, 2);
+    earlier = sb.poisoned_requests;
+    partners[0].add(target);
+    begin
+      int waited = 0;
+      while ((quads[2].req_flits.size() < 2 || quads[2].req_flits[0][9:6] != 4'd9) && waited < 4000) begin
+        @(posedge lclk);
+        waited++;
+      end
+      if (quads[2].req_flits.size() < 2)
+        error("the write did not start into quadrant 2");
+    end
+    reset_link_alone(40);
+    partners[0].add(local_request(0, 6'h33, 2));
+    partners[0].add(local_request(0, 6'h0B, 2));
+    lclk_cycles(300);
+    quads[2].ready_percent = 90;
+    set_mix(mix);
+    traffic(scaled(40));
+    recovered("a local write cut by an lclk reset");
+    if (sb.poisoned_requests == earlier)
+      error("quadrant 2 did not see the cut write end poisoned");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counterexamples of the link model, retry and replay
+  // --------------------------------------------------------------------------
+  // Links 1 to 3 send 9-flit writes to cube 4, which leave by link 0
+  task automatic feed_link0(int count);
+    mix_t mix;
+    mix = only("none");
+    mix.pass_request = 1;
+    mix.one_cube = 1;
+    mix.pass_cube = 3'd4;
+    mix.pass_long = 1;
+    mixes[0] = only("none");
+    for (int link = 1; link < LINKS; link++)
+      mixes[link] = mix;
+    traffic(count);
+  endtask
+
+  task automatic run_model_link();
+    int returned;
+    int toward_block;
+    int toward_partner;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    // Retry buffer full: the partner discards the block's packets after a
+    // failed one and keeps RRP at its last good pointer for a long time
+    partners[0].rx_corrupt = 1;
+    partners[0].retry_delay = 1500;
+    partners[0].held_most = 0;
+    fork
+      feed_link0(scaled(80));
+    join
+    recovered("a retry request held back for 1500 cycles");
+    note($sformatf("the block held up to %0d unacknowledged flits", partners[0].held_most));
+    if (!rule_t && partners[0].held_most < 240)
+      error($sformatf("the block held only %0d flits while its tokens came back", partners[0].held_most));
+
+    // Repeated retry request: the second leaves 20 cycles after the first,
+    // and every replayed packet is acknowledged at once
+    for (int round = 0; round < 3 && !stop_requested; round++) begin
+      partners[0].rx_corrupt = 1;
+      partners[0].retry_repeat_gap = 20;
+      partners[0].ack_at_once = 1;
+      partners[0].lenient = 1;
+      feed_link0(scaled(30));
+      recovered("a retry request repeated after 20 cycles");
+      partners[0].ack_at_once = 0;
+      partners[0].lenient = 0;
+      partners[0].acks_sent_at.delete();
+    end
+
+    // A retry request whose RRP lies outside the block's window starts
+    // re-initialization
+    fork
+      feed_link0(scaled(30));
+      begin
+        int block_inits;
+        lclk_cycles(300);
+        block_inits = partners[0].block_inits;
+        tolerate_link_faults(1);
+        model.lose_all();
+        partners[0].stale_retry = 1;
+        for (int waited = 0; waited < 400 && partners[0].block_inits == block_inits; waited++)
+          @(posedge lclk);
+        if (partners[0].block_inits == block_inits)
+          error("no INIT from the block after a retry request outside its window");
+        wait_links_up();
+        lclk_cycles(100);
+        tolerate_link_faults(0);
+        for (int link = 0; link < LINKS; link++)
+          partners[link].expect_clean = 0;
+      end
+    join
+    recovered("a retry request outside the window");
+
+    // Both ends replay: the partner spends its tokens, the block spends its
+    // own on link 0, one packet fails each way and the partner withholds
+    // its tokens until the block's replay waits for them
+    fork
+      feed_link0(scaled(40));
+      begin
+        lclk_cycles(200);
+        returned = partners[0].pret_returns;
+        toward_block = partners[0].injected;
+        toward_partner = partners[0].rx_faults_injected;
+        partners[0].hold_tokens = 1;
+        partners[0].free_rate = 0;
+        partners[0].corrupt_next = 1;
+        partners[0].corrupt_out = 1;
+        for (int i = 0; i < 24; i++)
+          partners[0].add(local_request(0, 6'h0B));
+        lclk_cycles(1200);
+        partners[0].hold_tokens = 0;
+        partners[0].free_rate = 1000;
+      end
+    join
+    recovered("replays both ways with the tokens withheld");
+    note($sformatf("link 0 partner got %0d tokens by PRET", partners[0].pret_returns - returned));
+    if (partners[0].injected == toward_block || partners[0].rx_faults_injected == toward_partner)
+      error("the replays both ways did not both start");
+    if (!rule_t && partners[0].pret_returns == returned)
+      error("the block returned no tokens by PRET while its replay waited for them");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counterexamples of the link model, re-initialization
+  // --------------------------------------------------------------------------
+  // The partner's own lclk reset on link 0, with its INIT handling set
+  // before the call
+  task automatic partner_restart(string what, bit with_block);
+    int block_inits;
+    block_inits = partners[0].block_inits;
+    if (with_block) begin
+      @(negedge lclk);
+      lrst_n = 1'b0;
+      model.lose_all();
+      sb.clear_slots();
+      tolerate_link_faults(1);
+      for (int link = 0; link < LINKS; link++)
+        partners[link].ignore_rx = 1;
+      lclk_cycles(40);
+      @(negedge lclk);
+      lrst_n = 1'b1;
+      for (int link = 0; link < LINKS; link++)
+        partners[link].ignore_rx = 0;
+    end
+    partners[0].restart();
+    wait_links_up();
+    lclk_cycles(300);
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    note($sformatf("%s: the block sent %0d INITs on link 0", what, partners[0].block_inits - block_inits));
+  endtask
+
+  task automatic poll_tokens(int cycles);
+    bit [31:0] value;
+    for (int i = 0; i < cycles / 100; i++) begin
+      u_reg_host.read(link_status(0), value);
+      if (value[7:0] > 64)
+        error($sformatf("LINK_STATUS(0) shows %0d tokens", value[7:0]));
+    end
+  endtask
+
+  task automatic run_model_init(string scenario);
+    mix_t  mix;
+    int    block_inits;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    traffic(scaled(30));
+    block_inits = partners[0].block_inits;
+    case (scenario)
+      // Two INIT requests back to back, then data and a token return: the
+      // block answers twice, resets its link state once and never counts
+      // more than 64 tokens
+      "repeat": begin
+        partners[0].init_burst = 1;
+        fork
+          partner_restart("two INIT requests", 0);
+          poll_tokens(1500);
+        join
+      end
+
+      // Both ends reset and the partner's first INIT is lost on the wire
+      "lost": begin
+        partners[0].corrupt_init = 1;
+        partner_restart("a lost INIT after both ends reset", 1);
+      end
+
+      // Both ends reset, and the partner then sends only the PRET that
+      // follows its answer while other links send to it
+      "hold": begin
+        partners[0].paused = 1;
+        partner_restart("a partner that sends nothing after the exchange", 1);
+        feed_link0(scaled(20));
+        partners[0].paused = 0;
+        set_mix(mix);
+      end
+
+      // A repeated INIT request and a corrupted first data packet while
+      // the block's buffer holds the partner's earlier data
+      "negative": begin
+        quads[0].ready_percent = 5;
+        quads[1].ready_percent = 5;
+        traffic(scaled(10));
+        partners[0].init_burst = 1;
+        partners[0].corrupt_out = 1;
+        fork
+          partner_restart("a repeated INIT with the buffer in use", 0);
+          poll_tokens(1500);
+        join
+        set_quads(90, 5, 4, 60);
+      end
+
+      default: error($sformatf("no case named %s", scenario));
+    endcase
+    if (partners[0].block_inits - block_inits > 2)
+      error($sformatf("the block sent %0d INITs on link 0 for one exchange", partners[0].block_inits - block_inits));
+    traffic(scaled(40));
+    recovered($sformatf("the INIT case %s", scenario));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan shift and capture, then back to function
+  // --------------------------------------------------------------------------
+  task automatic new_models();
+    model = new();
+    sb = new(model);
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link] = new(link, sb);
+      partners[link].period_ns = lclk_period;
+    end
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad] = new(quad, sb);
+  endtask
+
+  // Test pins change while sclk is low
+  task automatic at_sclk_low(int cycles = 1);
+    repeat (cycles) @(posedge sclk);
+    @(negedge sclk);
+  endtask
+
+  task automatic capture(bit on_lclk);
+    at_sclk_low();
+    occ_lclk_en = on_lclk;
+    occ_cclk_en = !on_lclk;
+    at_sclk_low();
+    capture_changes = '{default: 0};
+    capture_last = '{default: -1.0};
+    capture_window = 1;
+    steady_shift = 0;
+    scan_en = 1'b0;
+    at_sclk_low(4);
+    capture_window = 0;
+    if (capture_changes[on_lclk ? 1 : 0] != 0)
+      error($sformatf("%s outputs moved in a capture on %s", on_lclk ? "quadrant" : "link",
+                      on_lclk ? "lclk" : "cclk"));
+    if (capture_changes[on_lclk ? 0 : 1] > 2)
+      error($sformatf("%s outputs moved at %0d times in one capture", on_lclk ? "link" : "quadrant",
+                      capture_changes[on_lclk ? 0 : 1]));
+    scan_en = 1'b1;
+    steady_shift = 1;
+    at_sclk_low(4);
+  endtask
+
+  task automatic run_scan_modes();
+    quiet_sink quiet;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("read64"));
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].hold_responses = 1;
+    traffic(scaled(12));
+    lclk_cycles(300);
+
+    // The models stop judging, and the links start again without partners
+    // so that their transmitters send INIT every 64 cycles
+    quiet = new();
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].sink = quiet;
+      partners[link].lenient = 1;
+      partners[link].check_outputs = 0;
+      partners[link].enabled = 0;
+    end
+    for (int quad = 0; quad < QUADS; quad++) begin
+      quads[quad].sink = quiet;
+      quads[quad].check_outputs = 0;
+      quads[quad].stall_limit = 1 << 30;
+    end
+    u_reg_host.check_outputs = 0;
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    lclk_cycles(20);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+
+    // Shift entered with scan_mode and scan_en together and both capture
+    // enables high, while the quadrants offer responses
+    sclk_running = 1;
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].hold_responses = 0;
+    at_sclk_low(3);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    occ_lclk_en = 1'b1;
+    occ_cclk_en = 1'b1;
+    steady_shift = 1;
+    fast_grace_end = $realtime + 5.0 * lclk_period;
+    at_sclk_low(150);
+    note($sformatf("output changes in shift: link %0d, quadrant %0d, register %0d", shift_changes[0],
+                   shift_changes[1], shift_changes[2]));
+    if (shift_changes[0] == 0 || shift_changes[1] == 0)
+      error("link or quadrant outputs did not move in shift, so their clock was not judged");
+
+    capture(1);
+    at_sclk_low(20);
+    capture(0);
+    at_sclk_low(20);
+
+    // Out to func mode and in again by the usual sequence
+    steady_shift = 0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    at_sclk_low(4);
+    scan_mode = 1'b1;
+    at_sclk_low(3);
+    scan_en = 1'b1;
+    steady_shift = 1;
+    at_sclk_low(20);
+
+    // Back to function through a full reset
+    steady_shift = 0;
+    scan_en = 1'b0;
+    occ_lclk_en = 1'b0;
+    occ_cclk_en = 1'b0;
+    at_sclk_low(3);
+    scan_mode = 1'b0;
+    at_sclk_low(3);
+    sclk_running = 0;
+    edge_checks = 0;
+    new_models();
+    apply_reset();
+    wait_links_up();
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    set_mix(only("mixed"));
+    traffic(scaled(60));
+    drain();
+    check_idle_status();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1308,22 +2098,35 @@ module tb_truckee;
   initial begin : main
     start_models();
     note($sformatf("test %s, lclk %0.4f ns", test_name, lclk_period));
+    if (test_name == "cube_error")
+      partners[3].absent = 1;
     apply_reset();
     wait_links_up();
     case (test_name)
-      "workload":       run_workload();
-      "read16":         run_read16();
-      "write64":        run_write64();
-      "crc_errors":     run_crc_errors();
-      "token_withhold": run_token_withhold();
-      "valid_drop":     run_valid_drop();
-      "reset_link":     run_reset_link();
-      "reset_core":     run_reset_core();
-      "reset_reg":      run_reset_reg();
-      "tag_wrap":       run_tag_wrap();
-      "passthrough":    run_passthrough();
-      "registers":      run_registers();
-      default:          error($sformatf("no test named %s", test_name));
+      "workload":            run_workload();
+      "read16":              run_read16();
+      "write64":             run_write64();
+      "crc_errors":          run_crc_errors();
+      "token_withhold":      run_token_withhold();
+      "valid_drop":          run_valid_drop();
+      "reset_link":          run_reset_link();
+      "reset_core":          run_reset_core();
+      "reset_reg":           run_reset_reg();
+      "tag_wrap":            run_tag_wrap();
+      "passthrough":         run_passthrough();
+      "registers":           run_registers();
+      "link_tokens":         run_link_tokens();
+      "retry_loss":          run_retry_loss();
+      "cube_error":          run_cube_error();
+      "stale_response":      run_stale_response();
+      "cut_packets":         run_cut_packets();
+      "scan_modes":          run_scan_modes();
+      "model_link":          run_model_link();
+      "model_init_repeat":   run_model_init("repeat");
+      "model_init_lost":     run_model_init("lost");
+      "model_init_hold":     run_model_init("hold");
+      "model_init_negative": run_model_init("negative");
+      default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
   end
