@@ -11,13 +11,6 @@ package link_partner_pkg;
   localparam int BUFFER_FLITS = 64;
   localparam int RETRY_ROOM   = 255;
 
-  // Token and retry rule of both ends. Rule T is the default: only data
-  // packets are sequenced, a receiver returns tokens only as it frees entries
-  // of packets that passed, and a transmitter takes back the tokens of every
-  // retry entry after the RRP of a retry request. The earlier rule returns a
-  // token for every discarded flit and sequences TRET (+link_rule=old).
-  bit rule_t = 1;
-
   class retry_entry;
     packet  p;        // as first sent, link fields included
     longint start;    // sequence count of its first flit
@@ -69,7 +62,6 @@ package link_partner_pkg;
     bit    rx_corrupt;            // next data packet taken with a bad CRC
     bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
     int    lose_inits;            // block's INITs not seen
-    int    init_burst;            // extra INIT requests right behind the first after a restart
     bit    corrupt_init;          // own next INIT request sent with a bad CRC
     int    retry_repeat_gap;      // own START_RETRY repeated this many cycles later
     bit    ack_at_once;           // a PRET follows every good data packet
@@ -90,13 +82,13 @@ package link_partner_pkg;
     bit         replay_pending;
     bit         replaying;
     int         replay_index;
+    longint     replay_cut = -1;  // replay's next flit when a retry request cut it
     bit         retry_request_due;
     int         retry_request_timer;
     bit [7:0]   rrp_sent = 8'hFF;
     int         rrp_age;
     int         owed_age;
-    int         token_wait;       // cycles a data packet has waited for tokens
-    bit [6:0]   pret_total;       // tokens returned by PRET since initialization
+    bit [6:0]   rtc_total;        // tokens returned since initialization
     flit_t      outgoing[$];
     int         outgoing_index;
     bit         outgoing_drop;
@@ -117,17 +109,19 @@ package link_partner_pkg;
     int         occupancy;
     int         owed;
     int         free_credit;
-    bit [6:0]   pret_seen;        // the far end's PRET total last seen
+    bit [6:0]   rtc_seen;         // the block's token total last seen
     int         late_rest;        // flits of a closed packet still to swallow
     bit         held[$];          // buffer entries in order, 1 where the token returns
     int         dead;             // entries of failed packets still held
     int         rx_lose_at = -1;  // the packet being received loses this flit
     int         retry_wait;
-    int         burst_left;
     int         repeat_timer;
     bit [7:0]   repeat_rrp;
     bit         pret_now;
     int         since_good;       // data flits from the block since the last good packet
+    int         since_replay;     // of which sent since the block's last replay began
+    bit [7:0]   replay_goal;      // block's last FRP seen when the retry request left
+    longint     lost_retry_at = -1;
 
     // ------------------------------------------------------------------------
     // Counts
@@ -138,6 +132,7 @@ package link_partner_pkg;
     longint write_flits;          // of which write requests
     longint granted;              // tokens given to the block since initialization
     longint consumed;             // data flits of the block since initialization
+    longint reclaimed;            // tokens the block took back at retry requests
     int     inits;
     int     injected;             // faults the block must count
     int     poisoned_sent;
@@ -150,8 +145,8 @@ package link_partner_pkg;
     int     trets_received;
     int     trets_starved;        // TRETs while the block had no tokens for 9 flits
     int     closed_packets;
-    int     pret_returns;         // tokens returned by PRET after a long wait
     int     tokens_restored;      // tokens taken back at retry requests
+    int     retry_repeats;        // block's retry requests repeated after a loss
     int     held_most;            // most unacknowledged flits seen from the block
     int     lost_inits;
     int     block_inits;          // INITs taken or lost from the block
@@ -184,12 +179,13 @@ package link_partner_pkg;
       return size > 1 || !is_control(cmd);
     endfunction
 
-    function bit sequenced(bit [5:0] cmd);
-      return rule_t ? !is_control(cmd) : is_sequenced(cmd);
+    // Tokens the block can hold at most, as the partner counts them
+    function longint block_credit();
+      return granted - consumed + reclaimed;
     endfunction
 
     // Entries taken in the own request buffer; those of a failed packet
-    // return no token under rule T
+    // return no token
     function void hold_entries(int count, bit returns);
       for (int i = 0; i < count; i++) begin
         if (occupancy >= BUFFER_FLITS) begin
@@ -203,12 +199,6 @@ package link_partner_pkg;
         if (!returns)
           dead++;
       end
-    endfunction
-
-    // Flits that the block paid for and that are not kept
-    function void discard_tokens(int count);
-      if (!rule_t)
-        owed += count;
     endfunction
 
     function flit_t flip_crc_bit(flit_t tail);
@@ -267,10 +257,6 @@ package link_partner_pkg;
       rrp_age++;
       if (owed > 0)
         owed_age++;
-      if (waiting_for_tokens())
-        token_wait++;
-      else
-        token_wait = 0;
       if (error_abort || replaying || replay_pending)
         settled = 0;
       else
@@ -313,13 +299,16 @@ package link_partner_pkg;
       error_abort = 0;
       replay_pending = 0;
       replaying = 0;
+      replay_cut = -1;
       retry_request_due = 0;
       consumed = 0;
-      pret_total = 0;
-      pret_seen = 0;
-      token_wait = 0;
+      reclaimed = 0;
+      rtc_total = 0;
+      rtc_seen = 0;
       late_rest = 0;
       since_good = 0;
+      since_replay = 0;
+      lost_retry_at = -1;
       inits_seen = 0;
     endfunction
 
@@ -333,12 +322,8 @@ package link_partner_pkg;
 
     // A packet that failed its checks in the normal state
     function void fail_packet(bit [5:0] cmd, int size);
-      if (counts_as_data(cmd, size)) begin
-        if (rule_t && size > 1)
-          hold_entries(size, 0);
-        else
-          discard_tokens(size);
-      end
+      if (counts_as_data(cmd, size) && size > 1)
+        hold_entries(size, 0);
       enter_abort();
     endfunction
 
@@ -360,10 +345,15 @@ package link_partner_pkg;
       return 0;
     endfunction
 
-    function void take_tokens(int rtc);
-      if (rtc > BUFFER_FLITS)
-        fault($sformatf("RTC of %0d in one tail", rtc));
-      tokens += rtc;
+    // The block's running total; the difference from the last one seen is
+    // credited
+    function void take_total(packet p);
+      bit [6:0] returned;
+      returned = 7'(p.rtc()) - rtc_seen;
+      rtc_seen = 7'(p.rtc());
+      if (returned > BUFFER_FLITS)
+        fault($sformatf("RTC total moved by %0d: %s", returned, p.describe()));
+      tokens += int'(returned);
       if (tokens > BUFFER_FLITS)
         fault($sformatf("holds %0d tokens, more than the block's buffer", tokens));
     endfunction
@@ -437,10 +427,8 @@ package link_partner_pkg;
             errors_detected++;
             fail_packet(flit[5:0], 1);
           end
-          else if (!is_control(flit[5:0]))
-            discard_tokens(1);
           if (!is_control(flit[5:0]))
-            consumed++;
+            block_data(1);
           return;
         end
       end
@@ -466,13 +454,17 @@ package link_partner_pkg;
       if (!excuse)
         fault("the block stopped sending inside a packet");
       if (counts_as_data(cmd, rx_length))
-        consumed += rx_length;
+        block_data(rx_length);
       if (!error_abort) begin
         errors_detected++;
         fail_packet(cmd, rx_length);
       end
-      else if (counts_as_data(cmd, rx_length))
-        discard_tokens(rx_length);
+    endfunction
+
+    // Data flits that the block paid for
+    function void block_data(int count);
+      consumed += count;
+      since_replay += count;
     endfunction
 
     function void show(string direction, packet p, string remark);
@@ -494,7 +486,7 @@ package link_partner_pkg;
       // Fault injection on the block's packets. The forced fault waits for a
       // packet after which the block holds fewer tokens than its replay needs.
       if (corrupt_next && initialized && !error_abort && !is_control(cmd) &&
-          granted - consumed - p.size() < p.size())
+          block_credit() - p.size() < p.size())
         force_fault = 1;
       if (rx_corrupt && initialized && !error_abort && !is_control(cmd))
         force_fault = 1;
@@ -529,11 +521,12 @@ package link_partner_pkg;
         rx_faults_injected++;
         p.flit[0] = flip_crc_bit(p.flit[0]);
         crc = CRC_BAD;
+        lost_retry_at = cycle;
         show("in ", p, " retry request, corrupted");
       end
 
-      // Link control that is not sequenced; a failure starts error abort
-      if (!sequenced(cmd) && p.size() == 1) begin
+      // Link control, acted on in every state; a failure starts error abort
+      if (is_control(cmd) && p.size() == 1) begin
         if (crc != CRC_GOOD) begin
           if (!error_abort) begin
             if (!injected_here && !excuse)
@@ -543,6 +536,10 @@ package link_partner_pkg;
           end
           return;
         end
+        if (p.frp() != 8'h00)
+          fault($sformatf("control packet with FRP %02h: %s", p.frp(), p.describe()));
+        if (cmd != INIT)
+          take_total(p);
         if (cmd == INIT)
           init_arrived(p);
         else if (cmd == IRTRY)
@@ -554,21 +551,21 @@ package link_partner_pkg;
         return;
       end
 
-      if (counts_as_data(cmd, p.size())) begin
-        consumed += p.size();
-        since_good += p.size();
-        if (since_good > held_most)
-          held_most = since_good;
-        if (since_good > RETRY_ROOM)
-          fault($sformatf("the block sent %0d flits past the last good pointer %02h", since_good, last_good));
-      end
+      // Data, whatever its command
+      block_data(p.size());
+      since_good += p.size();
+      if (since_good > held_most)
+        held_most = since_good;
+      if (since_good > RETRY_ROOM)
+        fault($sformatf("the block sent %0d flits past the last good pointer %02h", since_good, last_good));
+
+      // The token total counts in every state, out of sequence too
+      if (crc != CRC_BAD)
+        take_total(p);
 
       // Discard until the replay starts
-      if (error_abort) begin
-        if (counts_as_data(cmd, p.size()))
-          discard_tokens(p.size());
+      if (error_abort)
         return;
-      end
 
       if (crc == CRC_BAD || p.frp() != 8'(last_good + p.size())) begin
         if (crc != CRC_BAD && acks_sent_at.exists(int'(p.frp())) && cycle - acks_sent_at[int'(p.frp())] > 40)
@@ -584,6 +581,7 @@ package link_partner_pkg;
       end
 
       since_good = 0;
+      since_replay = 0;
       last_good = p.frp();
       if (ack_at_once) begin
         pret_now = 1;
@@ -592,15 +590,6 @@ package link_partner_pkg;
       if (!take_rrp(p.rrp()))
         fault($sformatf("RRP %02h is not the last good pointer of a packet in the window: %s", p.rrp(),
                         p.describe()));
-      // The block holds at most granted - consumed tokens
-      if (cmd == TRET) begin
-        trets_received++;
-        if (granted - consumed < 9)
-          trets_starved++;
-      end
-      take_tokens(p.rtc());
-      if (cmd == TRET)
-        return;
 
       if (crc == CRC_POISONED) begin
         poisoned_received++;
@@ -616,29 +605,17 @@ package link_partner_pkg;
       sink.received(link, p, crc == CRC_POISONED);
     endfunction
 
-    // Under rule T a TRET is link control, taken in every receiver state
-    // when its CRC is right
     function void take_tret(packet p);
       if (!take_rrp(p.rrp()))
         fault($sformatf("TRET with RRP %02h outside the window", p.rrp()));
       trets_received++;
-      if (granted - consumed < 9)
+      if (block_credit() < 9)
         trets_starved++;
-      take_tokens(p.rtc());
     endfunction
 
-    // A PRET acknowledges, and its RTC is the far end's running total of
-    // tokens returned by PRET
     function void take_pret(packet p);
-      bit [6:0] returned;
       if (!take_rrp(p.rrp()))
         fault($sformatf("PRET with RRP %02h outside the window", p.rrp()));
-      returned = 7'(p.rtc()) - pret_seen;
-      pret_seen = 7'(p.rtc());
-      if (returned != 0) begin
-        pret_returns += returned;
-        take_tokens(returned);
-      end
     endfunction
 
     // An INIT with CLEAR_ERROR set answers a request, and one that comes
@@ -671,8 +648,6 @@ package link_partner_pkg;
       outgoing_index = 0;
       replaying = 0;
       replay_pending = 0;
-      burst_left = init_burst;
-      init_burst = 0;
       sink.reinit(link);
     endfunction
 
@@ -685,19 +660,37 @@ package link_partner_pkg;
       tokens = p.rtc();
       if (p.rtc() > BUFFER_FLITS)
         fault($sformatf("INIT with RTC %0d", p.rtc()));
-      if (was_initialized) begin
+      if (was_initialized)
         answer_init = 1;
+
+      // What the block sent during the wait was lost with its retry buffer
+      if (inits > 1)
         sink.reinit(link);
-      end
     endfunction
 
     function void take_irtry(packet p);
+      longint cut;
       if (!initialized)
         return;
       if (p.start_retry()) begin
         retries_received++;
         if (expect_clean)
           fault($sformatf("retry request with RRP %02h", p.rrp()));
+
+        // The block's request after one lost on the wire
+        if (lost_retry_at >= 0) begin
+          retry_repeats++;
+          note($sformatf("link %0d: retry request repeated %0d cycles after the lost one", link,
+                         cycle - lost_retry_at));
+          if (cycle - lost_retry_at < 512 || cycle - lost_retry_at > 530)
+            fault($sformatf("retry request repeated %0d cycles after the lost one, expected 512",
+                            cycle - lost_retry_at));
+          lost_retry_at = -1;
+        end
+
+        cut = -1;
+        if (replaying)
+          cut = (replay_index < retry.size()) ? retry[replay_index].start : sent_count;
         if (!take_rrp(p.rrp())) begin
           fault($sformatf("retry request with RRP %02h outside the window; initializing", p.rrp()));
           initialized = 0;
@@ -706,23 +699,21 @@ package link_partner_pkg;
           sink.reinit(link);
           return;
         end
-        // Every retry entry after the RRP cost a token that the block
-        // does not return
-        if (rule_t) begin
-          int restored;
-          restored = 0;
-          foreach (retry[i])
-            restored += retry[i].p.size();
-          tokens += restored;
-          tokens_restored += restored;
-          if (tokens > BUFFER_FLITS)
-            fault($sformatf("holds %0d tokens after taking back %0d at a retry request", tokens, restored));
-        end
+        // Tokens come back as the CLEAR_ERROR leaves
+        if (cut >= 0 && replay_cut < 0)
+          replay_cut = cut;
         replay_pending = 1;
         replaying = 0;
       end
       else if (!take_rrp(p.rrp()))
         fault($sformatf("IRTRY with RRP %02h outside the window", p.rrp()));
+
+      // The block took back the tokens of what it sent since its last replay
+      // began, after the last good pointer
+      if (p.clear_error()) begin
+        reclaimed += since_replay;
+        since_replay = 0;
+      end
       if (p.clear_error() && error_abort) begin
         error_abort = 0;
         retry_request_due = 0;
@@ -730,16 +721,36 @@ package link_partner_pkg;
       end
     endfunction
 
+    // The block's replay has reached the last flit seen before the request
+    function bit replay_done();
+      return initialized && !error_abort && last_good == replay_goal;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Transmit
     // ------------------------------------------------------------------------
+    // Owed tokens join the running total as a tail leaves
+    function int tail_total();
+      int returned;
+      if (!hold_tokens) begin
+        returned = (owed > BUFFER_FLITS) ? BUFFER_FLITS : owed;
+        owed -= returned;
+        granted += returned;
+        rtc_total += 7'(returned);
+        if (owed == 0)
+          owed_age = 0;
+      end
+      return int'(rtc_total);
+    endfunction
+
+    // The RTC of an INIT is the free entries, of the others the total
     function void put_control(bit [5:0] cmd, int rtc, bit start_retry, bit clear_error);
       packet p;
       p = make_control(cmd);
-      if (cmd == PRET)
-        rtc = int'(pret_total);
       if (cmd == INIT)
         granted = rtc;
+      else
+        rtc = tail_total();
       p.set_link_fields(last_good, 8'h00, rtc);
       p.flit[0][88] = start_retry;
       p.flit[0][89] = clear_error;
@@ -762,17 +773,9 @@ package link_partner_pkg;
     function void put_sequenced(packet p, bit replay);
       packet      on_wire;
       retry_entry entry;
-      int         rtc;
 
       if (!replay) begin
-        if (!hold_tokens) begin
-          rtc = (owed > BUFFER_FLITS) ? BUFFER_FLITS : owed;
-          owed -= rtc;
-          granted += rtc;
-          if (owed == 0)
-            owed_age = 0;
-        end
-        p.set_link_fields(last_good, 8'(sent_count + p.size() - 1), rtc);
+        p.set_link_fields(last_good, 8'(sent_count + p.size() - 1), tail_total());
         p.seal(p.poison);
         entry = new();
         entry.p = p;
@@ -782,11 +785,13 @@ package link_partner_pkg;
       end
       else begin
         p.flit[p.last()][71:64] = last_good;
+        p.flit[p.last()][86:80] = 7'(tail_total());
         p.seal(p.poison);
         replayed_packets++;
       end
-      if (!is_control(p.cmd()))
-        tokens -= p.size();
+      if (tokens < p.size())
+        error($sformatf("link %0d partner sends %0d flits with %0d tokens", link, p.size(), tokens));
+      tokens -= p.size();
 
       on_wire = p.copy();
       outgoing_lose = -1;
@@ -834,20 +839,10 @@ package link_partner_pkg;
       rrp_age = 0;
     endfunction
 
-    // Under rule T a TRET is neither sequenced nor kept for a replay
     function void put_tret();
       packet p;
-      int    rtc;
-      rtc = 0;
-      if (!hold_tokens) begin
-        rtc = (owed > BUFFER_FLITS) ? BUFFER_FLITS : owed;
-        owed -= rtc;
-        granted += rtc;
-        if (owed == 0)
-          owed_age = 0;
-      end
       p = make_control(TRET);
-      p.set_link_fields(last_good, 8'h00, rtc);
+      p.set_link_fields(last_good, 8'h00, tail_total());
       p.seal(0);
       outgoing = p.flit;
       outgoing_index = 0;
@@ -858,18 +853,12 @@ package link_partner_pkg;
       rrp_age = 0;
     endfunction
 
-    function bit waiting_for_tokens();
-      if (replaying && replay_index < retry.size())
-        return !is_control(retry[replay_index].p.cmd()) && tokens < retry[replay_index].p.size();
-      return queue.size() > 0 && !paused && tokens < queue[0].size();
-    endfunction
-
     function bit data_ready();
       packet p;
       if (queue.size() == 0 || paused)
         return 0;
       p = queue[0];
-      return tokens >= p.size() && (sent_count - acked_count) + p.size() + (rule_t ? 0 : 1) <= RETRY_ROOM;
+      return tokens >= p.size() && (sent_count - acked_count) + p.size() <= RETRY_ROOM;
     endfunction
 
     function void transmit(output bit out_valid, output flit_t out_flit);
@@ -922,9 +911,7 @@ package link_partner_pkg;
       packet p;
 
       if (!initialized) begin
-        if (init_timer == 0 || burst_left > 0) begin
-          if (init_timer != 0)
-            burst_left--;
+        if (init_timer == 0) begin
           init_timer = 64;
           put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
           if (corrupt_init) begin
@@ -952,7 +939,7 @@ package link_partner_pkg;
         packet request;
         stale_retry = 0;
         request = make_control(IRTRY);
-        request.set_link_fields(last_good + 8'd128, 8'h00, 0);
+        request.set_link_fields(last_good + 8'd128, 8'h00, int'(rtc_total));
         request.flit[0][88] = 1'b1;
         request.seal(0);
         outgoing = request.flit;
@@ -976,10 +963,10 @@ package link_partner_pkg;
         end
         return 1;
       end
-      // Under rule T the request waits until the failed packet's entries
-      // are freed
-      if (error_abort && retry_request_due && retry_wait == 0 && (!rule_t || dead == 0)) begin
+      // The request waits until the failed packet's entries are freed
+      if (error_abort && retry_request_due && retry_wait == 0 && dead == 0) begin
         retry_request_due = 0;
+        replay_goal = 8'(last_good + since_good);
         if (retry_repeat_gap > 0) begin
           repeat_timer = retry_repeat_gap + 1;
           repeat_rrp = last_good;
@@ -990,22 +977,20 @@ package link_partner_pkg;
         put_control(IRTRY, 0, 1, 0);
         return 1;
       end
+      // Tokens of the flits sent after the RRP since the last replay began
+      // return, so the replay never waits for tokens
       if (replay_pending) begin
+        int restored;
+        restored = int'(((replay_cut >= 0) ? replay_cut : sent_count) - acked_count);
+        tokens += restored;
+        tokens_restored += restored;
+        if (tokens > BUFFER_FLITS)
+          fault($sformatf("holds %0d tokens after taking back %0d at a retry request", tokens, restored));
+        replay_cut = -1;
         replay_pending = 0;
         replaying = 1;
         replay_index = 0;
         put_control(IRTRY, 0, 0, 1);
-        return 1;
-      end
-      // Tokens owed return in a PRET after a long wait for tokens, because a
-      // TRET cannot enter a replay
-      if (token_wait >= 255 && owed > 0 && !hold_tokens) begin
-        pret_total += 7'(owed);
-        granted += owed;
-        owed = 0;
-        owed_age = 0;
-        token_wait = 0;
-        put_control(PRET, 0, 0, 0);
         return 1;
       end
 
@@ -1014,12 +999,9 @@ package link_partner_pkg;
           replaying = 0;
         else begin
           p = retry[replay_index].p;
-          if (is_control(p.cmd()) || tokens >= p.size()) begin
-            replay_index++;
-            put_sequenced(p.copy(), 1);
-            return 1;
-          end
-          return pret_due();
+          replay_index++;
+          put_sequenced(p.copy(), 1);
+          return 1;
         end
       end
 
@@ -1032,13 +1014,9 @@ package link_partner_pkg;
       if (idle_percent > 0 && ($urandom % 100) < idle_percent)
         return pret_due();
 
-      if (tret_now || (!hold_tokens && owed > 0 && !data_ready() && (owed >= 8 || owed_age >= 31) &&
-                       (rule_t || (sent_count - acked_count) + 1 <= RETRY_ROOM))) begin
+      if (tret_now || (!hold_tokens && owed > 0 && !data_ready() && (owed >= 8 || owed_age >= 31))) begin
         tret_now = 0;
-        if (rule_t)
-          put_tret();
-        else
-          put_sequenced(make_control(TRET), 0);
+        put_tret();
         return 1;
       end
 
@@ -1073,13 +1051,6 @@ package link_partner_pkg;
   endclass
 
   partner_engine partners [LINKS];
-
-  function automatic void select_link_rule();
-    string rule;
-    if ($value$plusargs("link_rule=%s", rule))
-      rule_t = (rule != "old");
-    note($sformatf("link rule %s", rule_t ? "T" : "old"));
-  endfunction
 
 endpackage
 

@@ -148,7 +148,6 @@ module tb_models;
   initial begin
     int waited = 0;
     sink = new();
-    select_link_rule();
     partners[0] = new(0, sink);
     partners[1] = new(1, sink);
     quads[2] = new(2, sink);

@@ -26,10 +26,6 @@ package tb_pkg;
     return cmd inside {PRET, TRET, IRTRY, INIT};
   endfunction
 
-  function automatic bit is_sequenced(bit [5:0] cmd);
-    return !(cmd inside {PRET, IRTRY, INIT});
-  endfunction
-
   function automatic bit is_response(bit [5:0] cmd);
     return cmd inside {RD_RS, WR_RS, ERR_RS};
   endfunction

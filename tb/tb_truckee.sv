@@ -391,7 +391,6 @@ module tb_truckee;
     void'($value$plusargs("scale=%d", scale));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    select_link_rule();
     model = new();
     sb = new(model);
     if ($test$plusargs("corrupt_expected"))
@@ -823,10 +822,35 @@ module tb_truckee;
     partners[0].free_rate = 1000;
   endtask
 
+  // A packet of the block's fails on link 0 once its credit is spent. The
+  // partner then frees its buffer, so that its retry request leaves, but
+  // still returns no tokens, and the replay must run on the tokens that the
+  // block takes back.
+  task automatic starved_replay(int cycles);
+    int waited;
+    partners[0].hold_tokens = 1;
+    partners[0].free_rate = 0;
+    partners[0].corrupt_next = 1;
+    for (waited = 0; waited < cycles && !partners[0].error_abort; waited++)
+      @(posedge lclk);
+    if (!partners[0].error_abort)
+      error("no packet of the block's failed on link 0 while its credit was spent");
+    partners[0].corrupt_next = 0;
+    partners[0].free_rate = 1000;
+    for (waited = 0; waited < 3000 && !partners[0].replay_done(); waited++)
+      @(posedge lclk);
+    if (partners[0].replay_done())
+      note($sformatf("link 0: the block's replay ended %0d cycles after the partner freed its buffer, with no tokens returned",
+                     waited));
+    else
+      error($sformatf("the block's replay on link 0 did not end while the partner withheld tokens: %s",
+                      partners[0].state()));
+    partners[0].hold_tokens = 0;
+  endtask
+
   task automatic run_token_withhold();
     mix_t   mix;
     longint sent;
-    int     returned;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
     set_quads(90, 5, 4, 80);
     set_partners(1000, 0);
@@ -859,25 +883,16 @@ module tb_truckee;
         hold_link0(1200);
         sent = partners[0].new_data_flits - sent;
         note($sformatf("link 0 partner sent %0d flits during the hold, the block holds at most %0d tokens",
-                       sent, partners[0].granted - partners[0].consumed));
-        if (sent < 128 || partners[0].granted - partners[0].consumed >= 9)
+                       sent, partners[0].block_credit()));
+        if (sent < 128 || partners[0].block_credit() >= 9)
           error("the block did not return tokens by TRET while its own credit was spent");
 
         // The same with a replay of the block's packets pending. Link 1
         // sends 9-flit packets to link 0, so that the block's last packet
-        // leaves it too few tokens for its replay. Under the earlier rule a
-        // TRET cannot enter the replay, so the block returns tokens by PRET.
-        // Under rule T the replay takes back its own tokens and must finish
-        // once the partner has freed the failed packet and asked for it.
+        // leaves it too few tokens to send it again.
         mixes[1].pass_long = 1;
         lclk_cycles(600);
-        returned = partners[0].pret_returns;
-        partners[0].corrupt_next = 1;
-        hold_link0(1200);
-        note($sformatf("link 0 partner got %0d tokens by PRET during the hold",
-                       partners[0].pret_returns - returned));
-        if (!rule_t && partners[0].pret_returns == returned)
-          error("the block returned no tokens by PRET while its replay waited for tokens");
+        starved_replay(1200);
         for (int waited = 0; waited < 3000 && partners[0].error_abort; waited++)
           @(posedge lclk);
         if (partners[0].error_abort)
@@ -1478,7 +1493,9 @@ module tb_truckee;
       partners[link].expect_clean = 0;
     for (int step = 0; step < 6 && !stop_requested; step++) begin
       int link;
+      int repeats;
       link = (step * 3) % LINKS;
+      repeats = partners[link].retry_repeats;
       fork
         traffic(scaled(50));
         begin
@@ -1497,10 +1514,19 @@ module tb_truckee;
               partners[link].rx_corrupt = 1;
             end
           endcase
+
+          // The step's traffic may end before the faults find a packet
+          while (partners[link].corrupt_out || partners[link].rx_corrupt) begin
+            if (partners[link].queue.size() == 0)
+              partners[link].add(local_request(link, 6'h33));
+            @(posedge lclk);
+          end
         end
       join
       recovered($sformatf("%s on link %0d", step % 3 == 0 ? "the block's retry request corrupted" :
                           step % 3 == 1 ? "the partner's retry request corrupted" : "errors both ways", link));
+      if (step % 3 == 0 && partners[link].retry_repeats == repeats)
+        error($sformatf("the block did not repeat its lost retry request on link %0d", link));
     end
   endtask
 
@@ -1713,7 +1739,6 @@ module tb_truckee;
   endtask
 
   task automatic run_model_link();
-    int returned;
     int toward_block;
     int toward_partner;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
@@ -1732,8 +1757,6 @@ module tb_truckee;
     join
     recovered("a retry request held back for 1500 cycles");
     note($sformatf("the block held up to %0d unacknowledged flits", partners[0].held_most));
-    if (!rule_t && partners[0].held_most < 240)
-      error($sformatf("the block held only %0d flits while its tokens came back", partners[0].held_most));
 
     // Repeated retry request: the second leaves 20 cycles after the first,
     // and every replayed packet is acknowledged at once
@@ -1774,32 +1797,23 @@ module tb_truckee;
     recovered("a retry request outside the window");
 
     // Both ends replay: the partner spends its tokens, the block spends its
-    // own on link 0, one packet fails each way and the partner withholds
-    // its tokens until the block's replay waits for them
+    // own on link 0, one packet fails each way, and both replays run while
+    // the partner withholds its tokens
     fork
       feed_link0(scaled(40));
       begin
         lclk_cycles(200);
-        returned = partners[0].pret_returns;
         toward_block = partners[0].injected;
         toward_partner = partners[0].rx_faults_injected;
-        partners[0].hold_tokens = 1;
-        partners[0].free_rate = 0;
-        partners[0].corrupt_next = 1;
         partners[0].corrupt_out = 1;
         for (int i = 0; i < 24; i++)
           partners[0].add(local_request(0, 6'h0B));
-        lclk_cycles(1200);
-        partners[0].hold_tokens = 0;
-        partners[0].free_rate = 1000;
+        starved_replay(1200);
       end
     join
     recovered("replays both ways with the tokens withheld");
-    note($sformatf("link 0 partner got %0d tokens by PRET", partners[0].pret_returns - returned));
     if (partners[0].injected == toward_block || partners[0].rx_faults_injected == toward_partner)
       error("the replays both ways did not both start");
-    if (!rule_t && partners[0].pret_returns == returned)
-      error("the block returned no tokens by PRET while its replay waited for them");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1857,15 +1871,19 @@ module tb_truckee;
     traffic(scaled(30));
     block_inits = partners[0].block_inits;
     case (scenario)
-      // Two INIT requests back to back, then data and a token return: the
-      // block answers twice, resets its link state once and never counts
-      // more than 64 tokens
+      // The block's answer is lost, so the partner's INIT request repeats
+      // 64 cycles later and reaches a block whose exchange has ended: the
+      // block answers twice and never counts more than 64 tokens. Two
+      // requests within one round trip would make each end take the
+      // other's answer as a request, which the link rules exclude.
       "repeat": begin
-        partners[0].init_burst = 1;
+        partners[0].lose_inits = 1;
         fork
-          partner_restart("two INIT requests", 0);
+          partner_restart("a repeated INIT request", 0);
           poll_tokens(1500);
         join
+        if (partners[0].block_inits - block_inits != 2)
+          error($sformatf("the block answered %0d of two INIT requests", partners[0].block_inits - block_inits));
       end
 
       // Both ends reset and the partner's first INIT is lost on the wire
@@ -1884,13 +1902,14 @@ module tb_truckee;
         set_mix(mix);
       end
 
-      // A repeated INIT request and a corrupted first data packet while
-      // the block's buffer holds the partner's earlier data
+      // A repeated INIT request, after a lost answer, and a corrupted first
+      // data packet while the block's buffer holds the partner's earlier
+      // data
       "negative": begin
         quads[0].ready_percent = 5;
         quads[1].ready_percent = 5;
         traffic(scaled(10));
-        partners[0].init_burst = 1;
+        partners[0].lose_inits = 1;
         partners[0].corrupt_out = 1;
         fork
           partner_restart("a repeated INIT with the buffer in use", 0);
@@ -2081,9 +2100,9 @@ module tb_truckee;
       sb.final_check();
     sb.summary();
     for (int link = 0; link < LINKS; link++) begin
-      note($sformatf("link %0d partner: %0d flits seen, %0d response flits, %0d retries asked by the block, %0d by the partner, %0d tokens by PRET, %0d packets closed",
+      note($sformatf("link %0d partner: %0d flits seen, %0d response flits, %0d retries asked by the block, %0d by the partner, %0d tokens taken back, %0d packets closed",
                      link, partners[link].flits_seen, partners[link].rsp_flits, partners[link].retries_received,
-                     partners[link].retry_requests_sent, partners[link].pret_returns, partners[link].closed_packets));
+                     partners[link].retry_requests_sent, partners[link].tokens_restored, partners[link].closed_packets));
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
