@@ -8,7 +8,7 @@ package ref_model_pkg;
 
   import tb_pkg::*;
 
-  typedef enum int {ROUTE_LOCAL, ROUTE_PASS, ROUTE_DROP} route_t;
+  typedef enum int {ROUTE_LOCAL, ROUTE_PASS, ROUTE_DROP, ROUTE_BACK, ROUTE_DOWN} route_t;
 
   // --------------------------------------------------------------------------
   // One packet expected at an output
@@ -37,6 +37,7 @@ package ref_model_pkg;
     bit [1:0]  upstream;
     bit [3:0]  host_links = 4'b0001;
     bit [15:0] route;
+    bit [3:0]  links_up = 4'b1111;     // links with a partner
 
     // Expected outputs, each queue in the order that the block must keep
     expectation local_rsp [LINKS][$];
@@ -47,7 +48,12 @@ package ref_model_pkg;
     flit_t memory    [longint];
     bit    uncertain [longint];
 
+    // Packets dropped because they would leave by the link they came in on
+    packet routed_back [LINKS][$];
+
     int dropped;
+    int dropped_back;
+    int dropped_down;
 
     function void set_config(bit [2:0] cube_id, bit [1:0] upstream, bit [3:0] host_links,
                              bit [15:0] route);
@@ -83,16 +89,25 @@ package ref_model_pkg;
     // ------------------------------------------------------------------------
     // Routing
     // ------------------------------------------------------------------------
+    // Output link of a response, or of a request for another cube
+    function int output_link(packet p);
+      if (is_response(p.cmd()))
+        return (host_links != 0) ? int'(p.slid()) : int'(upstream);
+      return int'(route[2 * p.cub() +: 2]);
+    endfunction
+
+    // A packet for the link it came in on, or for a link that is not
+    // initialized, is dropped as it is read
     function route_t decide(int link, packet p, output int target);
-      if (is_response(p.cmd())) begin
-        target = (host_links != 0) ? int'(p.slid()) : int'(upstream);
-        return ROUTE_PASS;
-      end
-      if (p.cub() == cube_id) begin
+      if (!is_response(p.cmd()) && p.cub() == cube_id) begin
         target = p.quad();
         return p.poison ? ROUTE_DROP : ROUTE_LOCAL;
       end
-      target = int'(route[2 * p.cub() +: 2]);
+      target = output_link(p);
+      if (target == link)
+        return ROUTE_BACK;
+      if (!links_up[target])
+        return ROUTE_DOWN;
       return ROUTE_PASS;
     endfunction
 
@@ -140,6 +155,15 @@ package ref_model_pkg;
 
       if (decision == ROUTE_DROP) begin
         dropped++;
+        return;
+      end
+      if (decision == ROUTE_BACK) begin
+        dropped_back++;
+        routed_back[link].push_back(want);
+        return;
+      end
+      if (decision == ROUTE_DOWN) begin
+        dropped_down++;
         return;
       end
 

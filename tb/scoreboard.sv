@@ -269,6 +269,11 @@ package scoreboard_pkg;
         end
       end
       if (found_in < 0) begin
+        for (int i = 0; i < model.routed_back[link].size(); i++)
+          if (p.flit[0][63:0] == model.routed_back[link][i].flit[0][63:0]) begin
+            error($sformatf("link %0d sent %s back out of the link it came in on", link, p.describe()));
+            return;
+          end
         why = "";
         for (int in = 0; in < LINKS; in++)
           if (model.pass[in][link].size() > 0)
@@ -343,6 +348,8 @@ package scoreboard_pkg;
       note($sformatf("quadrant requests %0d %0d %0d %0d (%0d cut by resets), %0d dropped poisoned, %0d lost to resets",
                      quad_requests[0], quad_requests[1], quad_requests[2], quad_requests[3],
                      poisoned_requests, model.dropped, lost_packets));
+      note($sformatf("dropped by route: %0d back to their own link, %0d to links without a partner",
+                     model.dropped_back, model.dropped_down));
     endfunction
 
   endclass

@@ -268,6 +268,20 @@ module tb_truckee;
     return cube;
   endfunction
 
+  // A cube that the route table places behind another link than the one a
+  // request comes in on, as in a chain
+  function automatic bit [2:0] forward_cube(int link);
+    bit [2:0] candidates[$];
+    for (int cube = 0; cube < 8; cube++)
+      if (3'(cube) != model.cube_id && int'(model.route[2 * cube +: 2]) != link)
+        candidates.push_back(3'(cube));
+    if (candidates.size() == 0) begin
+      error($sformatf("no cube lies behind a link other than %0d", link));
+      return other_cube();
+    end
+    return candidates[$urandom % candidates.size()];
+  endfunction
+
   function automatic packet pass_request(int link, bit [2:0] cube, bit long_write = 0);
     bit [5:0] cmd;
     packet    p;
@@ -323,7 +337,7 @@ module tb_truckee;
     else if ((pick -= mix.other) < 0)
       p = local_request(link, ($urandom % 2) ? 6'h05 : 6'h20);
     else if ((pick -= mix.pass_request) < 0)
-      p = pass_request(link, mix.one_cube ? mix.pass_cube : other_cube(), mix.pass_long);
+      p = pass_request(link, mix.one_cube ? mix.pass_cube : forward_cube(link), mix.pass_long);
     else
       p = pass_response(link);
     if (is_request(p.cmd()) && ($urandom % 100) < mix.poison)
@@ -1226,6 +1240,34 @@ module tb_truckee;
   // --------------------------------------------------------------------------
   // Pass-through in the upstream and the host-facing cube
   // --------------------------------------------------------------------------
+  // Requests and responses whose output link is the one they came in on,
+  // which must be dropped with their tokens returned
+  task automatic send_routed_back();
+    int    earlier;
+    int    count;
+    packet p;
+    earlier = model.dropped_back;
+    count = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      for (int cube = 0; cube < 8; cube++)
+        if (3'(cube) != model.cube_id && int'(model.route[2 * cube +: 2]) == link) begin
+          partners[link].add(pass_request(link, 3'(cube)));
+          count++;
+        end
+      if (model.host_links != 0 || link == int'(model.upstream)) begin
+        p = pass_response(link);
+        p.set_slid(2'(link));
+        partners[link].add(p);
+        count++;
+      end
+    end
+    drain();
+    note($sformatf("%0d packets routed back to their own link", count));
+    if (count == 0 || model.dropped_back - earlier != count)
+      error($sformatf("%0d packets were sent back to their own link, the model dropped %0d", count,
+                      model.dropped_back - earlier));
+  endtask
+
   task automatic run_passthrough();
     mix_t mix;
     set_quads(80, 5, 4, 60);
@@ -1243,6 +1285,7 @@ module tb_truckee;
     mixes[3] = mix;
     traffic(scaled(250));
     drain();
+    send_routed_back();
 
     // Host-facing cube 0 with host links 0 and 1
     configure(3'd0, 2'd3, 4'b0011, routes(0, 2, 3, 2, 2, 3, 3, 2));
@@ -1255,6 +1298,7 @@ module tb_truckee;
     mixes[3] = mix;
     traffic(scaled(250));
     drain();
+    send_routed_back();
     for (int link = 0; link < LINKS; link++)
       if (sb.pass_packets[link] == 0)
         error($sformatf("nothing passed through to link %0d", link));
@@ -1534,26 +1578,17 @@ module tb_truckee;
   // A bit error in the cube ID of a long write
   // --------------------------------------------------------------------------
   // Link 3 has no partner in this run. Cube 6 routes first to link 3, then
-  // back to the arrival link, where a copy may leave only poisoned.
-  task automatic corrupt_cube(bit expect_copy);
-    packet      p;
-    packet      want;
-    expectation copy;
-    int         earlier;
+  // back to the arrival link, and either way no copy may leave.
+  task automatic corrupt_cube();
+    packet p;
+    packet want;
+    int    earlier;
     p = local_request(0, 6'h0F);
-    if (expect_copy) begin
-      want = p.copy();
-      want.flit[0][23] = !want.flit[0][23];
-      want.set_slid(2'd0);
-      copy = new();
-      copy.want = want;
-      copy.source = 0;
-      copy.target = int'(model.route[12 +: 2]);
-      copy.poisoned = 1;
-      copy.may_lose = 1;
-      copy.check_data = 0;
-      model.pass[0][copy.target].push_back(copy);
-    end
+    want = p.copy();
+    want.flit[0][23] = !want.flit[0][23];
+    want.set_slid(2'd0);
+    if (model.output_link(want) == 0)
+      model.routed_back[0].push_back(want);
     partners[0].wrong_cube = p;
     earlier = partners[0].retries_received;
     partners[0].add_first(p);
@@ -1576,9 +1611,9 @@ module tb_truckee;
       traffic(scaled(150));
       begin
         lclk_cycles(300);
-        corrupt_cube(0);
+        corrupt_cube();
         lclk_cycles(200);
-        corrupt_cube(0);
+        corrupt_cube();
       end
     join
     recovered("two cube ID errors routed to a link without a partner");
@@ -1588,9 +1623,9 @@ module tb_truckee;
       traffic(scaled(150));
       begin
         lclk_cycles(300);
-        corrupt_cube(1);
+        corrupt_cube();
         lclk_cycles(200);
-        corrupt_cube(1);
+        corrupt_cube();
       end
     join
     recovered("two cube ID errors routed back to the arrival link");
@@ -2119,6 +2154,8 @@ module tb_truckee;
     note($sformatf("test %s, lclk %0.4f ns", test_name, lclk_period));
     if (test_name == "cube_error")
       partners[3].absent = 1;
+    for (int link = 0; link < LINKS; link++)
+      model.links_up[link] = !partners[link].absent;
     apply_reset();
     wait_links_up();
     case (test_name)
