@@ -813,11 +813,14 @@ package link_partner_pkg;
         else if (wrong_lng > 0) begin
           on_wire.flit[0][9:6] = 4'(wrong_lng == p.size() ? wrong_lng - 1 : wrong_lng);
           wrong_lng = 0;
+          p.mangled = 1;
         end
         else begin
           outgoing_lose = lose_flit;
           lose_flit = -1;
+          p.mangled = 1;
         end
+        p.wire_header = on_wire.flit[0][63:0];
       end
       else if (!is_control(p.cmd()) && !p.poison) begin
         if (may_inject(crc_error_permille)) begin

@@ -149,8 +149,10 @@ package ref_model_pkg;
       bit         data_certain;
 
       want = p.copy();
-      if (is_request(p.cmd()) && host_links[link])
+      if (is_request(p.cmd()) && host_links[link]) begin
         want.set_slid(2'(link));
+        want.wire_header[20:19] = 2'(link);
+      end
       decision = decide(link, p, target);
 
       if (decision == ROUTE_DROP) begin

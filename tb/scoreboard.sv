@@ -259,7 +259,8 @@ package scoreboard_pkg;
       for (int in = 0; in < LINKS && found_in < 0; in++) begin
         for (int i = 0; i < model.pass[in][link].size(); i++) begin
           e = model.pass[in][link][i];
-          if (p.flit[0][63:0] == e.want.flit[0][63:0]) begin
+          if (p.flit[0][63:0] == e.want.flit[0][63:0] ||
+              (poisoned && e.want.mangled && p.flit[0][63:0] == e.want.wire_header)) begin
             if (poisoned || differ(p, e.want, e.check_data, 0, 0) == "") begin
               found_in = in;
               found = i;
@@ -286,8 +287,9 @@ package scoreboard_pkg;
 
       e = model.pass[found_in][link][found];
       if (poisoned && !e.poisoned) begin
-        // A copy cut short or failed upstream; the good copy follows
-        why = differ(p, e.want, e.check_data, 0, 1);
+        // A copy cut short or failed upstream; the good copy follows. One
+        // whose flits were lost or misframed on the wire carries others.
+        why = e.want.mangled ? "" : differ(p, e.want, e.check_data, 0, 1);
         if (why != "")
           error($sformatf("link %0d poisoned copy of %s: %s", link, p.describe(), why));
         e.poisoned_copies++;

@@ -138,6 +138,8 @@ package tb_pkg;
     realtime t_first;      // first flit at the port
     bit      measure;      // latency of this one is wanted
     bit      must_lose;    // sent while the block's port was closed
+    bit      mangled;      // its framing or flits changed on the wire
+    bit [63:0] wire_header;
     static int next_id;
 
     function new();
@@ -152,6 +154,8 @@ package tb_pkg;
       result.t_first = t_first;
       result.measure = measure;
       result.must_lose = must_lose;
+      result.mangled = mangled;
+      result.wire_header = wire_header;
       return result;
     endfunction
 
