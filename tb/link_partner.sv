@@ -26,6 +26,7 @@ package link_partner_pkg;
     // Settings
     // ------------------------------------------------------------------------
     bit    enabled;
+    bit    absent;                // no partner on this link, its port stays idle
     bit    check_outputs;         // the block's outputs are judged
     bit    ignore_rx;             // the block's lclk domain is in reset
     bit    lenient;               // faults of the block are expected for now
@@ -46,6 +47,27 @@ package link_partner_pkg;
     packet raw_next;              // sent as it stands, outside the link state
     bit    trace;                 // print every packet both ways
 
+    // Directed faults toward the block, each on the next new data packet
+    bit    corrupt_out;           // CRC broken
+    bit    corrupt_then_tret;     // CRC broken, then a TRET right behind it
+    int    wrong_lng;             // header LNG on the wire, 0 for none
+    int    lose_flit = -1;        // index of a flit left out, valid low in its place
+    packet wrong_cube;            // this packet leaves with CUB bit 2 flipped, CRC kept
+    bit    corrupt_retry_out;     // own next START_RETRY sent with a bad CRC
+    int    retry_delay;           // cycles an own retry request is held back
+
+    // Directed faults on the block's packets, as received
+    int    rx_wrong_lng;          // next data header taken with this LNG
+    int    rx_lose_flit = -1;     // index of a flit of the next data packet not seen
+    bit    rx_corrupt;            // next data packet taken with a bad CRC
+    bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
+    int    lose_inits;            // block's INITs not seen
+    bit    corrupt_init;          // own next INIT request sent with a bad CRC
+    int    retry_repeat_gap;      // own START_RETRY repeated this many cycles later
+    bit    ack_at_once;           // a PRET follows every good data packet
+    bit    stale_retry;           // a retry request with an RRP half the pointer space ahead
+    bit    excuse;                // errors follow from a directed fault until recovery
+
     // ------------------------------------------------------------------------
     // Transmit state
     // ------------------------------------------------------------------------
@@ -60,16 +82,18 @@ package link_partner_pkg;
     bit         replay_pending;
     bit         replaying;
     int         replay_index;
+    longint     replay_cut = -1;  // replay's next flit when a retry request cut it
     bit         retry_request_due;
     int         retry_request_timer;
     bit [7:0]   rrp_sent = 8'hFF;
     int         rrp_age;
     int         owed_age;
-    int         token_wait;       // cycles a data packet has waited for tokens
-    bit [6:0]   pret_total;       // tokens returned by PRET since initialization
+    bit [6:0]   rtc_total;        // tokens returned since initialization
     flit_t      outgoing[$];
     int         outgoing_index;
     bit         outgoing_drop;
+    int         outgoing_lose = -1;
+    bit         tret_now;
     int         drop_left;
     int         settled;          // cycles since the last fault or recovery
 
@@ -85,8 +109,19 @@ package link_partner_pkg;
     int         occupancy;
     int         owed;
     int         free_credit;
-    bit [6:0]   pret_seen;        // the far end's PRET total last seen
+    bit [6:0]   rtc_seen;         // the block's token total last seen
     int         late_rest;        // flits of a closed packet still to swallow
+    bit         held[$];          // buffer entries in order, 1 where the token returns
+    int         dead;             // entries of failed packets still held
+    int         rx_lose_at = -1;  // the packet being received loses this flit
+    int         retry_wait;
+    int         repeat_timer;
+    bit [7:0]   repeat_rrp;
+    bit         pret_now;
+    int         since_good;       // data flits from the block since the last good packet
+    int         since_replay;     // of which sent since the block's last replay began
+    bit [7:0]   replay_goal;      // block's last FRP seen when the retry request left
+    longint     lost_retry_at = -1;
 
     // ------------------------------------------------------------------------
     // Counts
@@ -97,6 +132,7 @@ package link_partner_pkg;
     longint write_flits;          // of which write requests
     longint granted;              // tokens given to the block since initialization
     longint consumed;             // data flits of the block since initialization
+    longint reclaimed;            // tokens the block took back at retry requests
     int     inits;
     int     injected;             // faults the block must count
     int     poisoned_sent;
@@ -109,7 +145,16 @@ package link_partner_pkg;
     int     trets_received;
     int     trets_starved;        // TRETs while the block had no tokens for 9 flits
     int     closed_packets;
-    int     pret_returns;         // tokens returned by PRET after a long wait
+    int     tokens_restored;      // tokens taken back at retry requests
+    int     retry_repeats;        // block's retry requests repeated after a loss
+    int     held_most;            // most unacknowledged flits seen from the block
+    int     lost_inits;
+    int     block_inits;          // INITs taken or lost from the block
+    int     answers_ignored;      // INIT answers that came while running
+    longint acks_sent_at [int];   // cycle of the PRET that acknowledged a pointer
+    longint cycle;
+    int     inits_seen;           // INITs from the block since initialization
+    int     overruns;
 
     function new(int link, packet_sink sink);
       this.link = link;
@@ -132,6 +177,28 @@ package link_partner_pkg;
     // A packet longer than one flit counts as data whatever its command
     function bit counts_as_data(bit [5:0] cmd, int size);
       return size > 1 || !is_control(cmd);
+    endfunction
+
+    // Tokens the block can hold at most, as the partner counts them
+    function longint block_credit();
+      return granted - consumed + reclaimed;
+    endfunction
+
+    // Entries taken in the own request buffer; those of a failed packet
+    // return no token
+    function void hold_entries(int count, bit returns);
+      for (int i = 0; i < count; i++) begin
+        if (occupancy >= BUFFER_FLITS) begin
+          if (returns)
+            fault($sformatf("token overrun: more than %0d flits in the buffer", BUFFER_FLITS));
+          overruns++;
+          return;
+        end
+        held.push_back(returns);
+        occupancy++;
+        if (!returns)
+          dead++;
+      end
     endfunction
 
     function flit_t flip_crc_bit(flit_t tail);
@@ -177,6 +244,11 @@ package link_partner_pkg;
     function void tick();
       if (init_timer > 0)
         init_timer--;
+      cycle++;
+      if (retry_wait > 0)
+        retry_wait--;
+      if (repeat_timer > 0)
+        repeat_timer--;
       if (error_abort && retry_request_timer > 0) begin
         retry_request_timer--;
         if (retry_request_timer == 0)
@@ -185,10 +257,6 @@ package link_partner_pkg;
       rrp_age++;
       if (owed > 0)
         owed_age++;
-      if (waiting_for_tokens())
-        token_wait++;
-      else
-        token_wait = 0;
       if (error_abort || replaying || replay_pending)
         settled = 0;
       else
@@ -209,7 +277,10 @@ package link_partner_pkg;
       free_credit += free_rate;
       while (free_credit >= 1000 && occupancy > 0) begin
         occupancy--;
-        owed++;
+        if (held.pop_front())
+          owed++;
+        else
+          dead--;
         free_credit -= 1000;
       end
       if (occupancy == 0 && free_credit > 1000)
@@ -228,18 +299,32 @@ package link_partner_pkg;
       error_abort = 0;
       replay_pending = 0;
       replaying = 0;
+      replay_cut = -1;
       retry_request_due = 0;
       consumed = 0;
-      pret_total = 0;
-      pret_seen = 0;
-      token_wait = 0;
+      reclaimed = 0;
+      rtc_total = 0;
+      rtc_seen = 0;
       late_rest = 0;
+      since_good = 0;
+      since_replay = 0;
+      lost_retry_at = -1;
+      inits_seen = 0;
     endfunction
 
     function void enter_abort();
       error_abort = 1;
       retry_request_due = 1;
       retry_request_timer = 512;
+      retry_wait = retry_delay;
+      retry_delay = 0;
+    endfunction
+
+    // A packet that failed its checks in the normal state
+    function void fail_packet(bit [5:0] cmd, int size);
+      if (counts_as_data(cmd, size) && size > 1)
+        hold_entries(size, 0);
+      enter_abort();
     endfunction
 
     // Frees the retry buffer up to RRP. Returns 0 when RRP is not the last
@@ -260,10 +345,15 @@ package link_partner_pkg;
       return 0;
     endfunction
 
-    function void take_tokens(int rtc);
-      if (rtc > BUFFER_FLITS)
-        fault($sformatf("RTC of %0d in one tail", rtc));
-      tokens += rtc;
+    // The block's running total; the difference from the last one seen is
+    // credited
+    function void take_total(packet p);
+      bit [6:0] returned;
+      returned = 7'(p.rtc()) - rtc_seen;
+      rtc_seen = 7'(p.rtc());
+      if (returned > BUFFER_FLITS)
+        fault($sformatf("RTC total moved by %0d: %s", returned, p.describe()));
+      tokens += int'(returned);
       if (tokens > BUFFER_FLITS)
         fault($sformatf("holds %0d tokens, more than the block's buffer", tokens));
     endfunction
@@ -289,7 +379,14 @@ package link_partner_pkg;
         p = new();
         p.flit.push_back(flit);
         if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD)
-          take_init(p);
+          init_arrived(p);
+        return;
+      end
+
+      // A flit lost on the wire is an idle cycle
+      if (rx_flits.size() > 0 && rx_flits.size() == rx_lose_at) begin
+        rx_lose_at = -1;
+        rx_idle = 1;
         return;
       end
 
@@ -299,7 +396,7 @@ package link_partner_pkg;
         p.flit.push_back(flit);
         if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD) begin
           late_rest = 0;
-          take_init(p);
+          init_arrived(p);
         end
         else
           late_rest--;
@@ -308,17 +405,30 @@ package link_partner_pkg;
 
       if (rx_flits.size() == 0) begin
         rx_time = $realtime;
+        if (!error_abort && !is_control(flit[5:0]) && int'(flit[9:6]) > 1) begin
+          if (rx_wrong_lng > 0) begin
+            flit[9:6] = 4'(rx_wrong_lng == int'(flit[9:6]) ? rx_wrong_lng - 1 : rx_wrong_lng);
+            rx_wrong_lng = 0;
+            excuse = 1;
+            rx_faults_injected++;
+          end
+          else if (rx_lose_flit > 0 && rx_lose_flit < int'(flit[9:6])) begin
+            rx_lose_at = rx_lose_flit;
+            rx_lose_flit = -1;
+            excuse = 1;
+            rx_faults_injected++;
+          end
+        end
         rx_length = int'(flit[9:6]);
         if (rx_length == 0 || rx_length > 9) begin
           if (!error_abort) begin
-            fault($sformatf("header with LNG %0d: %016h", rx_length, flit[63:0]));
+            if (!excuse)
+              fault($sformatf("header with LNG %0d: %016h", rx_length, flit[63:0]));
             errors_detected++;
-            enter_abort();
+            fail_packet(flit[5:0], 1);
           end
-          if (!is_control(flit[5:0])) begin
-            owed++;
-            consumed++;
-          end
+          if (!is_control(flit[5:0]))
+            block_data(1);
           return;
         end
       end
@@ -341,15 +451,20 @@ package link_partner_pkg;
       rx_flits.delete();
       if (!initialized)
         return;
-      fault("the block stopped sending inside a packet");
-      if (counts_as_data(cmd, rx_length)) begin
-        owed += rx_length;
-        consumed += rx_length;
-      end
+      if (!excuse)
+        fault("the block stopped sending inside a packet");
+      if (counts_as_data(cmd, rx_length))
+        block_data(rx_length);
       if (!error_abort) begin
         errors_detected++;
-        enter_abort();
+        fail_packet(cmd, rx_length);
       end
+    endfunction
+
+    // Data flits that the block paid for
+    function void block_data(int count);
+      consumed += count;
+      since_replay += count;
     endfunction
 
     function void show(string direction, packet p, string remark);
@@ -371,10 +486,13 @@ package link_partner_pkg;
       // Fault injection on the block's packets. The forced fault waits for a
       // packet after which the block holds fewer tokens than its replay needs.
       if (corrupt_next && initialized && !error_abort && !is_control(cmd) &&
-          granted - consumed - p.size() < p.size())
+          block_credit() - p.size() < p.size())
+        force_fault = 1;
+      if (rx_corrupt && initialized && !error_abort && !is_control(cmd))
         force_fault = 1;
       if (initialized && !error_abort && !is_control(cmd) && (force_fault || may_inject(rx_error_permille))) begin
         corrupt_next = 0;
+        rx_corrupt = 0;
         injected_here = 1;
         rx_faults_injected++;
         if ($urandom % 2)
@@ -389,94 +507,148 @@ package link_partner_pkg;
       show("in ", p, crc == CRC_GOOD ? "" : crc == CRC_POISONED ? " poisoned" :
                      injected_here ? " bad, injected" : " bad");
 
-      if (p.flit[0][63:58] != '0)
+      if (crc != CRC_BAD && p.flit[0][63:58] != '0)
         fault($sformatf("reserved header bits set in %s", p.describe()));
       if (crc != CRC_BAD && (p.flit[p.last()][87] || p.flit[p.last()][95:90] != '0))
         fault($sformatf("reserved tail bits set in %s", p.describe()));
-      if (crc != CRC_BAD && cmd != IRTRY && p.flit[p.last()][89:88] != '0)
+      if (crc != CRC_BAD && !(cmd == IRTRY || (cmd == INIT && !p.flit[p.last()][88])) && p.flit[p.last()][89:88] != '0)
         fault($sformatf("retry bits set in %s", p.describe()));
 
-      // Link control that is not sequenced; a failure starts error abort
-      if (!is_sequenced(cmd) && p.size() == 1) begin
+      // The block's retry request, corrupted on the wire
+      if (corrupt_retry_in && cmd == IRTRY && p.size() == 1 && p.start_retry() && crc == CRC_GOOD) begin
+        corrupt_retry_in = 0;
+        injected_here = 1;
+        rx_faults_injected++;
+        p.flit[0] = flip_crc_bit(p.flit[0]);
+        crc = CRC_BAD;
+        lost_retry_at = cycle;
+        show("in ", p, " retry request, corrupted");
+      end
+
+      // Link control, acted on in every state; a failure starts error abort
+      if (is_control(cmd) && p.size() == 1) begin
         if (crc != CRC_GOOD) begin
           if (!error_abort) begin
-            if (!injected_here)
+            if (!injected_here && !excuse)
               fault($sformatf("control packet with a bad CRC: %s", p.describe()));
             errors_detected++;
             enter_abort();
           end
           return;
         end
+        if (p.frp() != 8'h00)
+          fault($sformatf("control packet with FRP %02h: %s", p.frp(), p.describe()));
+        if (cmd != INIT)
+          take_total(p);
         if (cmd == INIT)
-          take_init(p);
+          init_arrived(p);
         else if (cmd == IRTRY)
           take_irtry(p);
+        else if (cmd == TRET)
+          take_tret(p);
         else
           take_pret(p);
         return;
       end
 
-      if (counts_as_data(cmd, p.size()))
-        consumed += p.size();
+      // Data, whatever its command
+      block_data(p.size());
+      since_good += p.size();
+      if (since_good > held_most)
+        held_most = since_good;
+      if (since_good > RETRY_ROOM)
+        fault($sformatf("the block sent %0d flits past the last good pointer %02h", since_good, last_good));
+
+      // The token total counts in every state, out of sequence too
+      if (crc != CRC_BAD)
+        take_total(p);
 
       // Discard until the replay starts
-      if (error_abort) begin
-        if (counts_as_data(cmd, p.size()))
-          owed += p.size();
+      if (error_abort)
         return;
-      end
 
       if (crc == CRC_BAD || p.frp() != 8'(last_good + p.size())) begin
-        if (!injected_here)
+        if (crc != CRC_BAD && acks_sent_at.exists(int'(p.frp())) && cycle - acks_sent_at[int'(p.frp())] > 40)
+          error($sformatf("link %0d: the block resent %s, acknowledged %0d cycles before", link, p.describe(),
+                          cycle - acks_sent_at[int'(p.frp())]));
+        if (!injected_here && !excuse)
           fault($sformatf("%s error in %s, FRP %02h, expected %02h",
                           crc == CRC_BAD ? "CRC" : "sequence", p.describe(), p.frp(),
                           8'(last_good + p.size())));
         errors_detected++;
-        if (counts_as_data(cmd, p.size()))
-          owed += p.size();
-        enter_abort();
+        fail_packet(cmd, p.size());
         return;
       end
 
+      since_good = 0;
+      since_replay = 0;
       last_good = p.frp();
+      if (ack_at_once) begin
+        pret_now = 1;
+        acks_sent_at[int'(p.frp())] = cycle;
+      end
       if (!take_rrp(p.rrp()))
         fault($sformatf("RRP %02h is not the last good pointer of a packet in the window: %s", p.rrp(),
                         p.describe()));
-      // The block holds at most granted - consumed tokens
-      if (cmd == TRET) begin
-        trets_received++;
-        if (granted - consumed < 9)
-          trets_starved++;
-      end
-      take_tokens(p.rtc());
-      if (cmd == TRET)
-        return;
 
-      occupancy += p.size();
-      if (occupancy > BUFFER_FLITS)
-        fault($sformatf("token overrun: %0d flits in a buffer of %0d", occupancy, BUFFER_FLITS));
       if (crc == CRC_POISONED) begin
         poisoned_received++;
-        occupancy -= p.size();
+        if (occupancy + p.size() > BUFFER_FLITS)
+          fault($sformatf("token overrun: %0d flits in a buffer of %0d", occupancy + p.size(), BUFFER_FLITS));
         owed += p.size();
       end
-      else if (is_response(cmd))
-        rsp_flits += p.size();
+      else begin
+        hold_entries(p.size(), 1);
+        if (is_response(cmd))
+          rsp_flits += p.size();
+      end
       sink.received(link, p, crc == CRC_POISONED);
     endfunction
 
-    // A PRET acknowledges, and its RTC is the far end's running total of
-    // tokens returned by PRET
+    function void take_tret(packet p);
+      if (!take_rrp(p.rrp()))
+        fault($sformatf("TRET with RRP %02h outside the window", p.rrp()));
+      trets_received++;
+      if (block_credit() < 9)
+        trets_starved++;
+    endfunction
+
     function void take_pret(packet p);
-      bit [6:0] returned;
       if (!take_rrp(p.rrp()))
         fault($sformatf("PRET with RRP %02h outside the window", p.rrp()));
-      returned = 7'(p.rtc()) - pret_seen;
-      pret_seen = 7'(p.rtc());
-      if (returned != 0) begin
-        pret_returns += returned;
-        take_tokens(returned);
+    endfunction
+
+    // An INIT with CLEAR_ERROR set answers a request, and one that comes
+    // while the link is up is ignored
+    function void init_arrived(packet p);
+      block_inits++;
+      if (lose_inits > 0) begin
+        lose_inits--;
+        lost_inits++;
+        show("in ", p, " lost");
       end
+      else if (initialized && p.clear_error())
+        answers_ignored++;
+      else
+        take_init(p);
+    endfunction
+
+    // The partner's own lclk reset: its buffer and link state are lost
+    function void restart();
+      reset_link_state();
+      initialized = 0;
+      init_timer = 0;
+      answer_init = 0;
+      held.delete();
+      occupancy = 0;
+      dead = 0;
+      owed = 0;
+      rx_flits.delete();
+      outgoing.delete();
+      outgoing_index = 0;
+      replaying = 0;
+      replay_pending = 0;
+      sink.reinit(link);
     endfunction
 
     function void take_init(packet p);
@@ -486,22 +658,39 @@ package link_partner_pkg;
       initialized = 1;
       inits++;
       tokens = p.rtc();
-      granted = p.rtc();
       if (p.rtc() > BUFFER_FLITS)
         fault($sformatf("INIT with RTC %0d", p.rtc()));
-      if (was_initialized) begin
+      if (was_initialized)
         answer_init = 1;
+
+      // What the block sent during the wait was lost with its retry buffer
+      if (inits > 1)
         sink.reinit(link);
-      end
     endfunction
 
     function void take_irtry(packet p);
+      longint cut;
       if (!initialized)
         return;
       if (p.start_retry()) begin
         retries_received++;
         if (expect_clean)
           fault($sformatf("retry request with RRP %02h", p.rrp()));
+
+        // The block's request after one lost on the wire
+        if (lost_retry_at >= 0) begin
+          retry_repeats++;
+          note($sformatf("link %0d: retry request repeated %0d cycles after the lost one", link,
+                         cycle - lost_retry_at));
+          if (cycle - lost_retry_at < 512 || cycle - lost_retry_at > 530)
+            fault($sformatf("retry request repeated %0d cycles after the lost one, expected 512",
+                            cycle - lost_retry_at));
+          lost_retry_at = -1;
+        end
+
+        cut = -1;
+        if (replaying)
+          cut = (replay_index < retry.size()) ? retry[replay_index].start : sent_count;
         if (!take_rrp(p.rrp())) begin
           fault($sformatf("retry request with RRP %02h outside the window; initializing", p.rrp()));
           initialized = 0;
@@ -510,32 +699,71 @@ package link_partner_pkg;
           sink.reinit(link);
           return;
         end
+        // Tokens come back as the CLEAR_ERROR leaves
+        if (cut >= 0 && replay_cut < 0)
+          replay_cut = cut;
         replay_pending = 1;
         replaying = 0;
       end
       else if (!take_rrp(p.rrp()))
         fault($sformatf("IRTRY with RRP %02h outside the window", p.rrp()));
+
+      // The block took back the tokens of what it sent since its last replay
+      // began, after the last good pointer
+      if (p.clear_error()) begin
+        reclaimed += since_replay;
+        since_replay = 0;
+      end
       if (p.clear_error() && error_abort) begin
         error_abort = 0;
         retry_request_due = 0;
+        excuse = 0;
       end
+    endfunction
+
+    // The block's replay has reached the last flit seen before the request
+    function bit replay_done();
+      return initialized && !error_abort && last_good == replay_goal;
     endfunction
 
     // ------------------------------------------------------------------------
     // Transmit
     // ------------------------------------------------------------------------
+    // Owed tokens join the running total as a tail leaves
+    function int tail_total();
+      int returned;
+      if (!hold_tokens) begin
+        returned = (owed > BUFFER_FLITS) ? BUFFER_FLITS : owed;
+        owed -= returned;
+        granted += returned;
+        rtc_total += 7'(returned);
+        if (owed == 0)
+          owed_age = 0;
+      end
+      return int'(rtc_total);
+    endfunction
+
+    // The RTC of an INIT is the free entries, of the others the total
     function void put_control(bit [5:0] cmd, int rtc, bit start_retry, bit clear_error);
       packet p;
       p = make_control(cmd);
-      if (cmd == PRET)
-        rtc = int'(pret_total);
+      if (cmd == INIT)
+        granted = rtc;
+      else
+        rtc = tail_total();
       p.set_link_fields(last_good, 8'h00, rtc);
       p.flit[0][88] = start_retry;
       p.flit[0][89] = clear_error;
       p.seal(0);
+      if (start_retry && corrupt_retry_out) begin
+        corrupt_retry_out = 0;
+        p.flit[0] = flip_crc_bit(p.flit[0]);
+        injected++;
+      end
       outgoing = p.flit;
       outgoing_index = 0;
       outgoing_drop = 0;
+      outgoing_lose = -1;
       show("out", p, "");
       rrp_sent = last_good;
       rrp_age = 0;
@@ -545,17 +773,9 @@ package link_partner_pkg;
     function void put_sequenced(packet p, bit replay);
       packet      on_wire;
       retry_entry entry;
-      int         rtc;
 
       if (!replay) begin
-        if (!hold_tokens) begin
-          rtc = (owed > BUFFER_FLITS) ? BUFFER_FLITS : owed;
-          owed -= rtc;
-          granted += rtc;
-          if (owed == 0)
-            owed_age = 0;
-        end
-        p.set_link_fields(last_good, 8'(sent_count + p.size() - 1), rtc);
+        p.set_link_fields(last_good, 8'(sent_count + p.size() - 1), tail_total());
         p.seal(p.poison);
         entry = new();
         entry.p = p;
@@ -565,14 +785,44 @@ package link_partner_pkg;
       end
       else begin
         p.flit[p.last()][71:64] = last_good;
+        p.flit[p.last()][86:80] = 7'(tail_total());
         p.seal(p.poison);
         replayed_packets++;
       end
-      if (!is_control(p.cmd()))
-        tokens -= p.size();
+      if (tokens < p.size())
+        error($sformatf("link %0d partner sends %0d flits with %0d tokens", link, p.size(), tokens));
+      tokens -= p.size();
 
       on_wire = p.copy();
-      if (!is_control(p.cmd()) && !p.poison) begin
+      outgoing_lose = -1;
+      if (!is_control(p.cmd()) && !replay && (corrupt_out || corrupt_then_tret || wrong_cube == p ||
+                                             (wrong_lng > 0 && p.size() > 1) ||
+                                             (lose_flit > 0 && lose_flit < p.size()))) begin
+        injected++;
+        settled = 0;
+        if (corrupt_out || corrupt_then_tret) begin
+          tret_now = corrupt_then_tret;
+          corrupt_out = 0;
+          corrupt_then_tret = 0;
+          on_wire.flit[on_wire.last()] = flip_crc_bit(on_wire.flit[on_wire.last()]);
+        end
+        else if (wrong_cube == p) begin
+          wrong_cube = null;
+          on_wire.flit[0][23] = !on_wire.flit[0][23];
+        end
+        else if (wrong_lng > 0) begin
+          on_wire.flit[0][9:6] = 4'(wrong_lng == p.size() ? wrong_lng - 1 : wrong_lng);
+          wrong_lng = 0;
+          p.mangled = 1;
+        end
+        else begin
+          outgoing_lose = lose_flit;
+          lose_flit = -1;
+          p.mangled = 1;
+        end
+        p.wire_header = on_wire.flit[0][63:0];
+      end
+      else if (!is_control(p.cmd()) && !p.poison) begin
         if (may_inject(crc_error_permille)) begin
           on_wire.flit[on_wire.last()] = flip_crc_bit(on_wire.flit[on_wire.last()]);
           injected++;
@@ -592,10 +842,18 @@ package link_partner_pkg;
       rrp_age = 0;
     endfunction
 
-    function bit waiting_for_tokens();
-      if (replaying && replay_index < retry.size())
-        return !is_control(retry[replay_index].p.cmd()) && tokens < retry[replay_index].p.size();
-      return queue.size() > 0 && !paused && tokens < queue[0].size();
+    function void put_tret();
+      packet p;
+      p = make_control(TRET);
+      p.set_link_fields(last_good, 8'h00, tail_total());
+      p.seal(0);
+      outgoing = p.flit;
+      outgoing_index = 0;
+      outgoing_drop = 0;
+      outgoing_lose = -1;
+      show("out", p, "");
+      rrp_sent = last_good;
+      rrp_age = 0;
     endfunction
 
     function bit data_ready();
@@ -603,7 +861,7 @@ package link_partner_pkg;
       if (queue.size() == 0 || paused)
         return 0;
       p = queue[0];
-      return tokens >= p.size() && (sent_count - acked_count) + p.size() + 1 <= RETRY_ROOM;
+      return tokens >= p.size() && (sent_count - acked_count) + p.size() <= RETRY_ROOM;
     endfunction
 
     function void transmit(output bit out_valid, output flit_t out_flit);
@@ -622,6 +880,11 @@ package link_partner_pkg;
           drop_target = null;
           return;
         end
+        if (outgoing_index == outgoing_lose) begin
+          outgoing_lose = -1;
+          outgoing_index++;
+          return;
+        end
         out_valid = 1;
         out_flit = outgoing[outgoing_index++];
         return;
@@ -637,6 +900,7 @@ package link_partner_pkg;
         outgoing = raw_next.flit;
         outgoing_index = 0;
         outgoing_drop = 0;
+        outgoing_lose = -1;
         raw_next = null;
       end
       else if (!choose())
@@ -653,6 +917,10 @@ package link_partner_pkg;
         if (init_timer == 0) begin
           init_timer = 64;
           put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
+          if (corrupt_init) begin
+            corrupt_init = 0;
+            outgoing[0] = flip_crc_bit(outgoing[0]);
+          end
           owed = 0;
           return 1;
         end
@@ -660,33 +928,72 @@ package link_partner_pkg;
       end
       if (answer_init) begin
         answer_init = 0;
-        put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
+        pret_now = 1;
+        put_control(INIT, BUFFER_FLITS - occupancy, 0, 1);
         owed = 0;
         return 1;
       end
-      if (error_abort && retry_request_due) begin
+      if (pret_now) begin
+        pret_now = 0;
+        put_control(PRET, 0, 0, 0);
+        return 1;
+      end
+      if (stale_retry) begin
+        packet request;
+        stale_retry = 0;
+        request = make_control(IRTRY);
+        request.set_link_fields(last_good + 8'd128, 8'h00, int'(rtc_total));
+        request.flit[0][88] = 1'b1;
+        request.seal(0);
+        outgoing = request.flit;
+        outgoing_index = 0;
+        outgoing_drop = 0;
+        outgoing_lose = -1;
+        show("out", request, " stale");
+        return 1;
+      end
+      if (repeat_timer == 1) begin
+        repeat_timer = 0;
+        put_control(IRTRY, 0, 1, 0);
+        outgoing[0][71:64] = repeat_rrp;
+        outgoing[0][127:96] = '0;
+        begin
+          packet again;
+          again = new();
+          again.flit = outgoing;
+          again.seal(0);
+          outgoing = again.flit;
+        end
+        return 1;
+      end
+      // The request waits until the failed packet's entries are freed
+      if (error_abort && retry_request_due && retry_wait == 0 && dead == 0) begin
         retry_request_due = 0;
+        replay_goal = 8'(last_good + since_good);
+        if (retry_repeat_gap > 0) begin
+          repeat_timer = retry_repeat_gap + 1;
+          repeat_rrp = last_good;
+          retry_repeat_gap = 0;
+        end
         retry_request_timer = 512;
         retry_requests_sent++;
         put_control(IRTRY, 0, 1, 0);
         return 1;
       end
+      // Tokens of the flits sent after the RRP since the last replay began
+      // return, so the replay never waits for tokens
       if (replay_pending) begin
+        int restored;
+        restored = int'(((replay_cut >= 0) ? replay_cut : sent_count) - acked_count);
+        tokens += restored;
+        tokens_restored += restored;
+        if (tokens > BUFFER_FLITS)
+          fault($sformatf("holds %0d tokens after taking back %0d at a retry request", tokens, restored));
+        replay_cut = -1;
         replay_pending = 0;
         replaying = 1;
         replay_index = 0;
         put_control(IRTRY, 0, 0, 1);
-        return 1;
-      end
-      // Tokens owed return in a PRET after a long wait for tokens, because a
-      // TRET cannot enter a replay
-      if (token_wait >= 255 && owed > 0 && !hold_tokens) begin
-        pret_total += 7'(owed);
-        granted += owed;
-        owed = 0;
-        owed_age = 0;
-        token_wait = 0;
-        put_control(PRET, 0, 0, 0);
         return 1;
       end
 
@@ -695,12 +1002,9 @@ package link_partner_pkg;
           replaying = 0;
         else begin
           p = retry[replay_index].p;
-          if (is_control(p.cmd()) || tokens >= p.size()) begin
-            replay_index++;
-            put_sequenced(p.copy(), 1);
-            return 1;
-          end
-          return pret_due();
+          replay_index++;
+          put_sequenced(p.copy(), 1);
+          return 1;
         end
       end
 
@@ -713,9 +1017,9 @@ package link_partner_pkg;
       if (idle_percent > 0 && ($urandom % 100) < idle_percent)
         return pret_due();
 
-      if (!hold_tokens && owed > 0 && !data_ready() && (owed >= 8 || owed_age >= 31) &&
-          (sent_count - acked_count) + 1 <= RETRY_ROOM) begin
-        put_sequenced(make_control(TRET), 0);
+      if (tret_now || (!hold_tokens && owed > 0 && !data_ready() && (owed >= 8 || owed_age >= 31))) begin
+        tret_now = 0;
+        put_tret();
         return 1;
       end
 

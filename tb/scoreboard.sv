@@ -114,7 +114,8 @@ package scoreboard_pkg;
           model.lose(model.pass[in][link][i]);
     endfunction
 
-    function void core_reset();
+    // Quadrants may still hold requests under slots that a reset freed
+    function void clear_slots();
       for (int link = 0; link < LINKS; link++)
         for (int slot = 0; slot < 128; slot++)
           slot_busy[link][slot] = 0;
@@ -258,7 +259,8 @@ package scoreboard_pkg;
       for (int in = 0; in < LINKS && found_in < 0; in++) begin
         for (int i = 0; i < model.pass[in][link].size(); i++) begin
           e = model.pass[in][link][i];
-          if (p.flit[0][63:0] == e.want.flit[0][63:0]) begin
+          if (p.flit[0][63:0] == e.want.flit[0][63:0] ||
+              (poisoned && e.want.mangled && p.flit[0][63:0] == e.want.wire_header)) begin
             if (poisoned || differ(p, e.want, e.check_data, 0, 0) == "") begin
               found_in = in;
               found = i;
@@ -268,6 +270,11 @@ package scoreboard_pkg;
         end
       end
       if (found_in < 0) begin
+        for (int i = 0; i < model.routed_back[link].size(); i++)
+          if (p.flit[0][63:0] == model.routed_back[link][i].flit[0][63:0]) begin
+            error($sformatf("link %0d sent %s back out of the link it came in on", link, p.describe()));
+            return;
+          end
         why = "";
         for (int in = 0; in < LINKS; in++)
           if (model.pass[in][link].size() > 0)
@@ -280,8 +287,9 @@ package scoreboard_pkg;
 
       e = model.pass[found_in][link][found];
       if (poisoned && !e.poisoned) begin
-        // A copy cut short or failed upstream; the good copy follows
-        why = differ(p, e.want, e.check_data, 0, 1);
+        // A copy cut short or failed upstream; the good copy follows. One
+        // whose flits were lost or misframed on the wire carries others.
+        why = e.want.mangled ? "" : differ(p, e.want, e.check_data, 0, 1);
         if (why != "")
           error($sformatf("link %0d poisoned copy of %s: %s", link, p.describe(), why));
         e.poisoned_copies++;
@@ -342,8 +350,24 @@ package scoreboard_pkg;
       note($sformatf("quadrant requests %0d %0d %0d %0d (%0d cut by resets), %0d dropped poisoned, %0d lost to resets",
                      quad_requests[0], quad_requests[1], quad_requests[2], quad_requests[3],
                      poisoned_requests, model.dropped, lost_packets));
+      note($sformatf("dropped by route: %0d back to their own link, %0d to links without a partner",
+                     model.dropped_back, model.dropped_down));
     endfunction
 
+  endclass
+
+  // Takes the models' reports while the block runs in a test mode
+  class quiet_sink extends packet_sink;
+    virtual function void sent(int link, packet p);
+    endfunction
+    virtual function void received(int link, packet p, bit poisoned);
+    endfunction
+    virtual function void reinit(int link);
+    endfunction
+    virtual function void quad_request(int quad, packet p);
+    endfunction
+    virtual function void quad_response(int quad, packet p);
+    endfunction
   endclass
 
 endpackage

@@ -26,10 +26,6 @@ package tb_pkg;
     return cmd inside {PRET, TRET, IRTRY, INIT};
   endfunction
 
-  function automatic bit is_sequenced(bit [5:0] cmd);
-    return !(cmd inside {PRET, IRTRY, INIT});
-  endfunction
-
   function automatic bit is_response(bit [5:0] cmd);
     return cmd inside {RD_RS, WR_RS, ERR_RS};
   endfunction
@@ -142,6 +138,8 @@ package tb_pkg;
     realtime t_first;      // first flit at the port
     bit      measure;      // latency of this one is wanted
     bit      must_lose;    // sent while the block's port was closed
+    bit      mangled;      // its framing or flits changed on the wire
+    bit [63:0] wire_header;
     static int next_id;
 
     function new();
@@ -156,6 +154,8 @@ package tb_pkg;
       result.t_first = t_first;
       result.measure = measure;
       result.must_lose = must_lose;
+      result.mangled = mangled;
+      result.wire_header = wire_header;
       return result;
     endfunction
 
