@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] settings.tcl]
 file mkdir $flow_dir $report_dir
 set_thread_count $threads
 
+# Options that only the layout tool takes
+set extraction_fault_options {}
+if {[file exists $root/tools/layout.tcl]} {
+  source $root/tools/layout.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -13,7 +19,9 @@ proc vt_name {flavour} {
   return [dict get {R RVT L LVT SL SLVT} $flavour]
 }
 
-proc read_libraries {} {
+# With more than one corner, every library is read for each, and the macros'
+# typical views serve both.
+proc read_libraries {{corners {}}} {
   global tech_lef platform_dir vt_flavours lib_corner macro_masters
   read_lef $tech_lef
   foreach flavour $vt_flavours {
@@ -23,25 +31,42 @@ proc read_libraries {} {
     read_lef $platform_dir/lef/$macro.lef
   }
 
+  set option {}
+  if {[llength $corners] == 0} {
+    set corners [list $lib_corner]
+  } else {
+    define_corners {*}$corners
+  }
+
   # Cell libraries first, since the first one sets the time unit of the SDC
   set lib_dir $platform_dir/lib/NLDM
-  foreach flavour $vt_flavours {
-    set vt [vt_name $flavour]
-    foreach pattern [list AO_${vt}_${lib_corner}_* INVBUF_${vt}_${lib_corner}_* \
-                          OA_${vt}_${lib_corner}_* SIMPLE_${vt}_${lib_corner}_* \
-                          SEQ_${vt}_${lib_corner}_*] {
-      foreach file [lsort [glob $lib_dir/asap7sc7p5t_$pattern]] {
-        if {[string match *_250407* $file]} {
-          continue
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set option [list -corner $corner]
+    }
+    foreach flavour $vt_flavours {
+      set vt [vt_name $flavour]
+      foreach pattern [list AO_${vt}_${corner}_* INVBUF_${vt}_${corner}_* \
+                            OA_${vt}_${corner}_* SIMPLE_${vt}_${corner}_* \
+                            SEQ_${vt}_${corner}_*] {
+        foreach file [lsort [glob $lib_dir/asap7sc7p5t_$pattern]] {
+          if {[string match *_250407* $file]} {
+            continue
+          }
+          read_liberty {*}$option $file
         }
-        read_liberty $file
       }
     }
   }
 
   # The kit's macros have a typical view only
-  foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set option [list -corner $corner]
+    }
+    foreach macro $macro_masters {
+      read_liberty {*}$option $lib_dir/$macro.lib
+    }
   }
 }
 
@@ -49,21 +74,28 @@ proc read_libraries {} {
 # Constraints
 # ----------------------------------------------------------------------------
 # An SDC line whose object matches nothing is only a warning in the timer, so
-# its output is kept and any warning stops the stage.
+# its output is kept and any warning stops the stage. The fast corner's RVT
+# library groups the XOR arcs apart from the slow one's, and the timer's note
+# of that (STA-1122) can fall within the first read.
+proc read_checked_sdc {sdc mode} {
+  tee -variable sdc_output -quiet [list read_sdc -mode $mode $sdc]
+  puts -nonewline $sdc_output
+  set sdc_output [regsub -all -line {^.*STA-1122.*$} $sdc_output ""]
+  set faults [regexp -all -line -nocase {^\[?(warning|error)} $sdc_output]
+  if {$faults > 0} {
+    flow_error "$faults warnings while reading $sdc"
+  }
+}
+
 proc read_constraints {} {
-  global sdc_files
-  foreach sdc $sdc_files {
-    tee -variable sdc_output -quiet [list read_sdc $sdc]
-    puts -nonewline $sdc_output
-    set faults [regexp -all -line -nocase {^\[?(warning|error)} $sdc_output]
-    if {$faults > 0} {
-      flow_error "$faults warnings while reading $sdc"
-    }
+  foreach sdc $::sdc_files {
+    read_checked_sdc $sdc func
   }
   source $::rc_script
   set_layer_rc -layer M8 -resistance $::m8_resistance
   set_layer_rc -layer M9 -resistance $::m9_resistance
   set_dont_use $::dont_use_cells
+  unset_dont_use [get_lib_cells $::hold_cells]
 }
 
 # The timer counts an endpoint that only a set_max_delay bounds, such as a
@@ -113,10 +145,40 @@ proc flow_error {message} {
   exit 1
 }
 
-proc open_stage {odb} {
-  read_libraries
+# Behind the tree the SDC takes its port budgets from the registers' mean
+# clock arrival, which it finds only with the tree built and propagated.
+proc open_stage {odb {corners {}} {tree 0} {modes {}}} {
+  read_libraries $corners
   read_db $::flow_dir/$odb
+  if {$tree} {
+    set ::clock_tree_built 1
+  }
   read_constraints
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
+  read_modes $modes $corners
+}
+
+# Further modes are timed beside func, each in a scene of its own at every
+# corner, so that repairs see them all. Commands then go back to func.
+set mode_scenes {}
+proc read_modes {modes corners} {
+  foreach mode $modes {
+    if {$mode eq "func"} {
+      continue
+    }
+    read_checked_sdc $::root/constraints/$mode.sdc $mode
+    foreach corner $corners {
+      set libraries [lmap library [get_libs [list *_${corner}_* {*}$::macro_masters]] {get_name $library}]
+      define_scene ${mode}_$corner -mode $mode -liberty [lsort -unique $libraries]
+      lappend ::mode_scenes ${mode}_$corner
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
 }
 
 proc save_stage {stage} {
@@ -210,8 +272,111 @@ proc check_macros {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+# A clock pin is traced back through buffers, inverters and clock gates to
+# the cell that drives the root of a tree.
+proc clock_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        return $iterm
+      }
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc clock_domain {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    foreach {domain pattern} $::clock_sources {
+      if {[string match $pattern [$driver getName]]} {
+        return $domain
+      }
+    }
+    set iterm [clock_input $driver]
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The net that the cell at the root of a domain's tree drives
+proc tree_root_net {iterm domain} {
+  set pattern [dict get $::clock_sources $domain]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match $pattern [$driver getName]]} {
+      return $net
+    }
+    set iterm [clock_input $driver]
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Nets named in the router's violations
+proc violating_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {all name} [regexp -all -inline -line {net:(\S+)} [read $file]] {
+      if {$name ni [list $::supply_net $::ground_net] && $name ni $nets} {
+        lappend nets $name
+      }
+    }
+    close $file
+  }
+  return $nets
+}
+
 proc area_figures {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -234,12 +399,13 @@ proc area_figures {} {
 }
 
 # Each clock's endpoints are its own path group in the timer.
-proc report_slack_by_clock {} {
+proc report_slack_by_clock {{delay max} {corner ""}} {
   set lines {}
+  set scene [expr {$corner eq "" ? {} : [list -scenes $corner]}]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    tee -variable text -quiet [list report_checks -path_delay max -path_group $name -format end \
-      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    tee -variable text -quiet [list report_checks -path_delay $delay -path_group $name -format end \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint {*}$scene]
     set count 0
     set worst ""
     set total 0.0
@@ -263,12 +429,23 @@ proc report_slack_by_clock {} {
   return [join $lines \n]
 }
 
+proc worst_slack {delay scene} {
+  tee -variable text -quiet [list report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1]
+  set worst ""
+  foreach {all slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:VIOLATED|MET)\)\s*$} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : "$worst ps"}]
+}
+
 proc tool_report {command} {
   tee -variable text -quiet $command
   return [string trimright $text]
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {corners {}}} {
   lassign [area_figures] cells cell_area macro_area core_area
   set lines {}
   lappend lines "Stage $stage"
@@ -276,8 +453,20 @@ proc report_stage {stage} {
                    $cells $cell_area $macro_area $core_area]
   lappend lines [format "  utilization %.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
   lappend lines [tool_report report_design_area]
-  lappend lines "Setup at $::lib_corner by clock"
-  lappend lines [report_slack_by_clock]
+  if {[llength $corners] == 0} {
+    lappend lines "Setup at $::lib_corner by clock"
+    lappend lines [report_slack_by_clock]
+  }
+  foreach corner $corners {
+    lappend lines "Setup at $corner by clock"
+    lappend lines [report_slack_by_clock max $corner]
+    lappend lines "Hold at $corner by clock"
+    lappend lines [report_slack_by_clock min $corner]
+  }
+  foreach scene $::mode_scenes {
+    lappend lines [format "Scene %s, worst setup %s, worst hold %s" $scene \
+      [worst_slack max $scene] [worst_slack min $scene]]
+  }
   lappend lines "Whole design, setup then hold"
   lappend lines [tool_report {report_worst_slack -max -digits 1}]
   lappend lines [tool_report {report_tns -max -digits 1}]

@@ -48,8 +48,16 @@ puts [format "Cells %d, %.1f um2; macros %.1f um2; utilization %.2f %%" $cells $
 # Each link has a column with the retry RAM on its outer side, a channel, and
 # the reorder pair stacked over the request pair. Pins face the central
 # column, so west columns are mirrored (MY) and east ones are not.
-proc snap {value grid} {
-  return [expr {round($value / $grid) * $grid}]
+# The pins face east under MY and west under R0
+proc align_macro {x width orientation} {
+  global macro_track_pitch macro_track_offset macro_pin_clearance
+  if {$orientation eq "MY"} {
+    set edge [expr {$x + $width + $macro_pin_clearance - $macro_track_offset}]
+    set edge [expr {$macro_track_offset - $macro_pin_clearance + round($edge / $macro_track_pitch) * $macro_track_pitch}]
+    return [format %.3f [expr {$edge - $width}]]
+  }
+  set edge [expr {$x - $macro_pin_clearance - $macro_track_offset}]
+  return [format %.3f [expr {$macro_track_offset + $macro_pin_clearance + round($edge / $macro_track_pitch) * $macro_track_pitch}]]
 }
 
 proc snap_down {value grid} {
@@ -93,18 +101,21 @@ foreach link {0 1 2 3} {
   set stack_width [expr {double([[[lindex $stack 0] getMaster] getWidth]) / $dbu}]
 
   if {$link < 2} {
-    set column_llx [expr {$core_llx + $link * $column_width}]
-    set retry_x [snap $column_llx $macro_grid_x]
-    set stack_x [snap [expr {$retry_x + $retry_width + $channel_width}] $macro_grid_x]
     set orientation MY
-  } else {
-    set column_urx [expr {$core_urx - (3 - $link) * $column_width}]
-    set retry_x [snap [expr {$column_urx - $retry_width}] $macro_grid_x]
-    if {$retry_x + $retry_width > $core_urx} {
-      set retry_x [snap_down [expr {$core_urx - $retry_width}] $macro_grid_x]
+    set column_llx [expr {$core_llx + $link * $column_width}]
+    set retry_x [align_macro $column_llx $retry_width $orientation]
+    if {$retry_x < $core_llx} {
+      set retry_x [align_macro [expr {$column_llx + $macro_track_pitch}] $retry_width $orientation]
     }
-    set stack_x [snap [expr {$retry_x - $channel_width - $stack_width}] $macro_grid_x]
+    set stack_x [align_macro [expr {$retry_x + $retry_width + $channel_width}] $stack_width $orientation]
+  } else {
     set orientation R0
+    set column_urx [expr {$core_urx - (3 - $link) * $column_width}]
+    set retry_x [align_macro [expr {$column_urx - $retry_width}] $retry_width $orientation]
+    if {$retry_x + $retry_width > $core_urx} {
+      set retry_x [align_macro [expr {$column_urx - $retry_width - $macro_track_pitch}] $retry_width $orientation]
+    }
+    set stack_x [align_macro [expr {$retry_x - $channel_width - $stack_width}] $stack_width $orientation]
   }
   place_column $retry $retry_x $orientation $core_ury
   place_column $stack $stack_x $orientation $core_ury
@@ -259,6 +270,153 @@ foreach bterm [$block getBTerms] {
 if {$unplaced > 0} {
   flow_error "$unplaced pins are not placed"
 }
+
+# ----------------------------------------------------------------------------
+# South strip
+# ----------------------------------------------------------------------------
+# A cell with one input and one output is a buffer or an inverter, and costs
+# no depth. The search stops at a second register, since such a bit has no
+# register of its own.
+proc signal_iterms {inst direction} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc port_register {bterm} {
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set facing [expr {$forward ? "in" : "out"}]
+  set onward [expr {$forward ? "out" : "in"}]
+  set found [dict create]
+  set seen [dict create]
+  set queue [list [list [$bterm getNet] 0]]
+  while {[llength $queue] > 0 && [dict size $found] < 2} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact [signal_iterms [$iterm getInst] $facing] $iterm] < 0} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      set single [expr {[llength [signal_iterms $inst in]] == 1 && [llength [signal_iterms $inst out]] == 1}]
+      set next [expr {$depth + ($single ? 0 : 1)}]
+      if {$next > $::strip_gate_depth} {
+        continue
+      }
+      foreach other [signal_iterms $inst $onward] {
+        lappend queue [list [$other getNet] $next]
+      }
+    }
+  }
+  if {[dict size $found] != 1} {
+    return ""
+  }
+  set register [lindex [dict values $found] 0]
+  if {!$forward && ![drives_only_ports $register]} {
+    return ""
+  }
+  return $register
+}
+
+# An output register that also feeds logic, such as an arbiter's offer, stays
+# with that logic. Loads on macros, such as the retry RAM's write data, may
+# lie far off, and so may a hold mux back into the register itself.
+proc feeds_only {inst register} {
+  foreach output [signal_iterms $inst out] {
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $register} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc drives_only_ports {register} {
+  set queue [signal_iterms $register out]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue output]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {$inst eq $register || [feeds_only $inst $register]} {
+        continue
+      }
+      if {[llength [signal_iterms $inst in]] != 1 || [llength [signal_iterms $inst out]] != 1} {
+        return 0
+      }
+      lappend queue {*}[signal_iterms $inst out]
+    }
+  }
+  return 1
+}
+
+proc pin_centre_x {bterm} {
+  set box [$bterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+}
+
+# Ports are grouped by interface (lnk0_rx, qd0_req), and each group gets an
+# inclusive region over its pins, from half a pin pitch beyond its outer pins.
+set strip_groups [dict create]
+foreach port $south_ports {
+  dict lappend strip_groups [regsub {_(flit|valid|ready)$} $port ""] $port
+}
+set strip_bottom $core_margin
+set strip_top [expr {$core_margin + $strip_height}]
+set strip_count 0
+foreach group [dict keys $strip_groups] {
+  set xs {}
+  set insts {}
+  foreach pin [port_bits [dict get $strip_groups $group]] {
+    set bterm [$block findBTerm $pin]
+    lappend xs [pin_centre_x $bterm]
+    set inst [port_register $bterm]
+    if {$inst ne "" && [$inst getGroup] eq "NULL" && [lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  if {[llength $insts] == 0} {
+    flow_error "no port of $group has a register of its own"
+  }
+  set xs [lsort -real $xs]
+  set llx [expr {max($core_llx, [lindex $xs 0] - $south_pitch / 2.0)}]
+  set urx [expr {min($core_urx, [lindex $xs end] + $south_pitch / 2.0)}]
+  set rows [expr {ceil([cell_area $insts] / ($urx - $llx) / $strip_density / $row_height)}]
+  set top [expr {min($strip_top, $strip_bottom + $rows * $row_height)}]
+  region strip_$group $insts $region_type $llx $strip_bottom $urx $top
+  incr strip_count [llength $insts]
+}
+puts "South strip: $strip_count port registers in [dict size $strip_groups] regions"
 
 save_stage 1_floorplan
 report_stage 1_floorplan

@@ -81,7 +81,10 @@ set supply_points [feed_points $supply_bumps]
 set ground_points [feed_points $ground_bumps]
 
 set file [open $flow_dir/power_sources.toml w]
-puts $file "# Bump feed points on the M9 straps, from the layout's own grid"
+puts $file "# [string repeat = 76]"
+puts $file "# truckee.power.toml : bump feed points, written by flow/power_sources.tcl"
+puts $file "# [string repeat = 76]"
+puts $file ""
 puts $file "\[power.sources\]"
 puts $file "$supply_net = \[\n  [join $supply_points ",\n  "],\n\]"
 puts $file "$ground_net = \[\n  [join $ground_points ",\n  "],\n\]"

@@ -40,9 +40,14 @@ set aspect_ratio  1.6
 set core_margin   2.16
 
 # Macros are placed on a 2.16 um grid in y, the common multiple of the row
-# height and the M4 pitch, so that their M4 pins sit on tracks.
-set macro_grid_x  0.054
-set macro_grid_y  2.16
+# height and the M4 pitch, so that their M4 pins sit on tracks. In x an M5
+# track must pass 12 nm outside each macro's pin edge. A track over the pins
+# themselves drew the router's vias past the pins into the macro, where their
+# M4 ends broke spacing to the macro's supply bars.
+set macro_grid_y        2.16
+set macro_track_pitch   0.048
+set macro_track_offset  0.012
+set macro_pin_clearance 0.012
 set macro_halo    {1.08 2.16}
 set central_width 40.0
 set channel_width 10.0
@@ -76,6 +81,17 @@ set north_centre_ports {lclk cclk}
 set north_east_ports {crst_n sclk scan_mode scan_en occ_lclk_en occ_cclk_en scan_in scan_out}
 set pin_layers    {M5 M7}
 set north_span    80.0
+
+# Each south port's registers stand over its own pins in a strip along the
+# south edge. A port's register is the one register that a bit reaches
+# through buffers, inverters and at most strip_gate_depth gates (an enable's
+# mux or a valid's reset gate), so a bit that fans out to many, such as a
+# ready, is left to the placer. The placer keeps every other cell out of a
+# region, so each region is only as tall as its registers need. The density
+# counts plain flops, which grow by a quarter in the scan swap.
+set strip_height      25.0
+set strip_density     0.5
+set strip_gate_depth  1
 
 # ----------------------------------------------------------------------------
 # 2 Power grid
@@ -124,8 +140,12 @@ set scan_twins {
 set place_density 0.62
 set timing_driven 1
 set signal_layers M2-M7
-set clock_layers  M4-M7
+set clock_layers  M5-M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# The delay cells fall under *xp* but are freed for hold repair, since one
+# takes the place of two or three small buffers.
+set hold_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Clock domains by the cell that drives the root of each tree
 set clock_sources {
@@ -138,7 +158,73 @@ set sync_first_stage {*stage1*}
 set scan_buffer   BUFx4_ASAP7_75t_R
 set scan_fanout   24
 set tie_low_cell  {TIELOx1_ASAP7_75t_R L}
-set congestion_layer_adjustment 0.25
+
+# Global routing keeps more of each layer in hand the lower it is, where pin
+# access and vias take tracks. Over the macros only M5 to M7 are free, and
+# the inner links' stacks are crossed on M6 alone. With 0.20 on M4 and 0.10
+# on M6 two edges stayed one track over their reserve, with tracks free.
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.15}
 
 # Clock nets have no tree yet, so the congestion route leaves them out.
 set congestion_fanout_limit 1000
+
+# ----------------------------------------------------------------------------
+# 6 Clock trees and repair
+# ----------------------------------------------------------------------------
+# From the tree on, timing is repaired and reported at both corners, in the
+# func mode and in shift, where every register takes sclk through its own
+# tree.
+set timing_corners {SS FF}
+set timing_modes   {func shift}
+
+# The platform prices clock wires at 51 ohm/um, and the trees run on M5 at 19.
+set clock_wire_layer        M5
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer       BUFx16f_ASAP7_75t_L
+
+# Clock nets take twice the width and spacing on M5 to M7, where the trunks
+# run, against resistance and coupling over about 270 um.
+set clock_ndr_layers        M5:M7
+set clock_ndr_scale         *2
+
+# The tree's skew bound keeps a reserve under the 80 ps limit for routing.
+set tree_skew               60
+set macro_clock_pins        {clk wclk rclk}
+set macro_clock_buffer      BUFx4_ASAP7_75t_L
+set macro_clock_buffer_pins {A Y}
+set hold_margin             5
+
+# The rclk tree is delayed by buffers at its root until its mean arrival in
+# shift is within the tolerance of the fast trees', in ps
+set rclk_delay_buffer       BUFx4_ASAP7_75t_L
+set rclk_delay_tolerance    10
+set rclk_delay_limit        40
+set setup_margin            0
+
+# Limits of the clock report, in ps
+set insertion_limit         350
+set skew_limit              80
+
+# ----------------------------------------------------------------------------
+# 7 Routing
+# ----------------------------------------------------------------------------
+# Detailed routing starts only from a global route within this overflow.
+set route_bottom_layer   M2
+set route_top_layer      M7
+set route_overflow_limit [flow_env ROUTE_OVERFLOW_LIMIT 0]
+
+# ----------------------------------------------------------------------------
+# 8 Fill
+# ----------------------------------------------------------------------------
+# Each gap takes fill of its neighbours' threshold implant
+set filler_cells {}
+foreach flavour $vt_flavours {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# ----------------------------------------------------------------------------
+# 9 Final views and GDS
+# ----------------------------------------------------------------------------
+set layer_tech      $platform_dir/KLayout/asap7.lyt
+set cell_gds        [lmap flavour $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_ ${flavour} _220121a.gds}]
+set gds_allow_empty {fake.*}
