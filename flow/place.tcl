@@ -8,6 +8,23 @@ open_stage 4_place_global.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# The inclusive regions have placed the port registers and the register port,
+# and they would keep repair and hold buffers away from those registers, so
+# they are dropped here. The controllers' exclusive regions stay.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  if {$region ne "NULL" && [$region getRegionType] ne "EXCLUSIVE"} {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -33,7 +50,9 @@ report_stage 5_place
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
-set_global_routing_layer_adjustment $signal_layers $congestion_layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 tee -variable route_output -quiet [list global_route -allow_congestion -verbose \
   -skip_large_fanout_nets $congestion_fanout_limit \
   -guide_file $flow_dir/5_place.guide -congestion_report_file $report_dir/5_place.congestion.rpt]

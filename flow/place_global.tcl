@@ -10,17 +10,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own. They are added ahead of the
+# placement, which then makes room for them along the south edge.
+buffer_ports
+
 # A timing-driven run that does not converge is repeated without timing.
+# Both look at the congestion of trial routes, since the port buffers and
+# registers crowd the south edge where the crossbar's quadrant buses leave.
 set placed 0
 if {$timing_driven} {
-  if {[catch {global_placement -timing_driven -density $place_density} message]} {
+  if {[catch {global_placement -timing_driven -routability_driven -density $place_density} message]} {
     puts "Timing-driven placement failed: $message"
   } else {
     set placed 1
   }
 }
 if {!$placed} {
-  global_placement -density $place_density
+  global_placement -routability_driven -density $place_density
 }
 
 # ----------------------------------------------------------------------------

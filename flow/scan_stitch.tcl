@@ -8,55 +8,8 @@ set db [ord::get_db]
 # ----------------------------------------------------------------------------
 # Clock domain of each flop
 # ----------------------------------------------------------------------------
-# The clock pin is traced back through buffers, inverters and clock gates to
-# the cell that drives the root of a tree. Flops clocked straight from a port
-# are the clock controllers' own, which scan cannot shift.
-proc clock_input {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        return $iterm
-      }
-      lappend inputs $iterm
-    }
-  }
-  if {[llength $inputs] == 1} {
-    return [lindex $inputs 0]
-  }
-  return ""
-}
-
-proc clock_domain {flop} {
-  set iterm [$flop findITerm CLK]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-        break
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    foreach {domain pattern} $::clock_sources {
-      if {[string match $pattern [$driver getName]]} {
-        return $domain
-      }
-    }
-    set iterm [clock_input $driver]
-    if {$iterm eq ""} {
-      return ""
-    }
-  }
-  return ""
-}
-
+# Flops clocked straight from a port are the clock controllers' own, which
+# scan cannot shift.
 set domain_flops [dict create]
 set loose {}
 foreach inst [$block getInsts] {
@@ -64,7 +17,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential] || [$inst findITerm SI] eq "NULL"} {
     continue
   }
-  set domain [clock_domain $inst]
+  set domain [clock_domain [$inst findITerm CLK]]
   if {$domain eq ""} {
     lappend loose $inst
   } else {
@@ -104,19 +57,69 @@ proc first_stage {inst} {
   return 0
 }
 
-set chains {}
-set report {}
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
+  incr ports
+}
+
+# Each domain first gets the chains that its flops need at the limit. Where
+# the ports are fewer than that, the domain whose chains grow least gives up
+# one, until the chains fit the ports, so that the layout can go on while the
+# RTL has too few ports. The floorplan check then fails on each chain over
+# the limit.
+set chain_counts [dict create]
 foreach domain [dict keys $::clock_sources] {
   if {![dict exists $domain_flops $domain]} {
     flow_error "no flop is clocked from the $domain tree"
   }
+  set flops [llength [dict get $domain_flops $domain]]
+  dict set chain_counts $domain [expr {($flops + $chain_limit - 1) / $chain_limit}]
+}
+set needed [tcl::mathop::+ {*}[dict values $chain_counts]]
+while {[tcl::mathop::+ {*}[dict values $chain_counts]] > $ports} {
+  set best ""
+  foreach domain [dict keys $chain_counts] {
+    set count [dict get $chain_counts $domain]
+    if {$count < 2} {
+      continue
+    }
+    set length [expr {double([llength [dict get $domain_flops $domain]]) / ($count - 1)}]
+    if {$best eq "" || $length < $shortest} {
+      set best $domain
+      set shortest $length
+    }
+  }
+  if {$best eq ""} {
+    flow_error "$needed chains cannot share $ports scan ports"
+  }
+  dict incr chain_counts $best -1
+}
+
+# Spare ports go to the domains with the longest chains, to shorten shift
+while {[tcl::mathop::+ {*}[dict values $chain_counts]] < $ports} {
+  set best ""
+  foreach domain [dict keys $chain_counts] {
+    set length [expr {double([llength [dict get $domain_flops $domain]]) / [dict get $chain_counts $domain]}]
+    if {$best eq "" || $length > $longest} {
+      set best $domain
+      set longest $length
+    }
+  }
+  dict incr chain_counts $best
+}
+
+set chains {}
+set report {}
+set longest 0
+foreach domain [dict keys $::clock_sources] {
   set flops [by_place [dict get $domain_flops $domain] 0 -increasing]
-  set count [expr {([llength $flops] + $chain_limit - 1) / $chain_limit}]
+  set count [dict get $chain_counts $domain]
   lappend report [format "%-6s %6d flops %4d chains" $domain [llength $flops] $count]
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * [llength $flops] / $count}]
     set last [expr {($k + 1) * [llength $flops] / $count - 1}]
     set stripe [lrange $flops $first $last]
+    set longest [expr {max($longest, [llength $stripe])}]
     set middle [expr {[llength $stripe] / 2}]
     set chain [concat [by_place [lrange $stripe 0 [expr {$middle - 1}]] 1 -decreasing] \
                  [by_place [lrange $stripe $middle end] 1 -increasing]]
@@ -134,15 +137,11 @@ foreach domain [dict keys $::clock_sources] {
   }
 }
 
-set ports 0
-while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
-  incr ports
+lappend report "[llength $chains] chains for $ports scan port pairs, longest $longest flops"
+if {$needed > $ports} {
+  lappend report "WARNING: $needed chains are needed at $chain_limit flops, longest chain $longest"
 }
-lappend report "[llength $chains] chains for $ports scan port pairs"
 puts [join $report \n]
-if {[llength $chains] > $ports} {
-  flow_error "[llength $chains] chains need as many scan ports, the design has $ports"
-}
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -207,18 +206,37 @@ proc output_net {inst} {
   return $net
 }
 
+# The scan ports switch in shift mode, so each gets a buffer at its pin as
+# the other ports do.
+set buffer_master [$db findMaster $scan_buffer]
+proc port_buffer {name bterm input} {
+  set buffer [odb::dbInst_create $::block $::buffer_master ${name}_buffer]
+  set output [odb::dbNet_create $::block ${name}_buffered]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set pin [$bterm getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$::buffer_master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$::buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 set listing [open $flow_dir/scan_chains.txt w]
 set index 0
 foreach entry $chains {
   lassign $entry domain chain
-  set net [port_net "scan_in\[$index\]"]
+  set port "scan_in\[$index\]"
+  set net [port_buffer scan_in_$index [$block findBTerm $port] [port_net $port]]
   puts $listing "chain $index $domain [llength $chain]"
   foreach flop $chain {
     [$flop findITerm SI] connect $net
     set net [output_net $flop]
     puts $listing "  [$flop getName]"
   }
-  [free_output "scan_out\[$index\]"] connect $net
+  set port [free_output "scan_out\[$index\]"]
+  $port connect [port_buffer scan_out_$index $port $net]
   incr index
 }
 close $listing
@@ -226,12 +244,11 @@ close $listing
 # Flops outside every chain hold their scan inputs low
 set tie_master [$db findMaster [lindex $tie_low_cell 0]]
 foreach flop $loose {
-  set name "[$flop getName]_scan_tie"
-  set tie [odb::dbInst_create $block $tie_master $name]
+  set tie [odb::dbInst_create $block $tie_master "[$flop getName]_scan_tie"]
   lassign [centre $flop] x y
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "[$flop getName]_scan_low"]
   [$tie findITerm [lindex $tie_low_cell 1]] connect $net
   [$flop findITerm SI] connect $net
   [$flop findITerm SE] connect $net
@@ -249,15 +266,14 @@ foreach entry $chains {
     lappend loads [$flop findITerm SE]
   }
 }
-set buffer_master [$db findMaster $scan_buffer]
 set level 0
 while {[llength $loads] > $scan_fanout} {
   set drivers {}
   for {set first 0} {$first < [llength $loads]} {incr first $scan_fanout} {
     set group [lrange $loads $first [expr {$first + $scan_fanout - 1}]]
-    set name "scan_en_tree_${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set name "${level}_[llength $drivers]"
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_tree_$name]
+    set net [odb::dbNet_create $block scan_en_net_$name]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0

@@ -27,9 +27,11 @@ PIN_LAYERS = {"M5", "M7"}
 SOUTH_PORT = re.compile(r"^(lnk\d_(rx|tx)_(flit|valid)|qd\d_(req|rsp)_(flit|valid|ready))(\[\d+\])?$")
 
 SETTINGS = [
-    "utilization", "aspect_ratio", "macro_halo", "macro_grid_x", "macro_grid_y",
+    "utilization", "aspect_ratio", "macro_halo", "macro_grid_y",
+    "macro_track_pitch", "macro_track_offset", "macro_pin_clearance",
     "signal_layers", "clock_layers", "chain_limit", "clock_sources", "sync_first_stage",
     "platform_dir", "vt_flavours", "macro_masters", "south_ports", "pin_layers",
+    "strip_height", "strip_gate_depth", "scan_fanout",
 ]
 
 
@@ -163,10 +165,12 @@ def read_def(path):
 
     for words in statements(sections.get("PINS", [])):
         name = unescape(words[1])
-        pin = {"layer": None, "at": None, "net": None}
+        pin = {"layer": None, "at": None, "net": None, "direction": None}
         for i, word in enumerate(words):
             if word == "NET":
                 pin["net"] = unescape(words[i + 1])
+            elif word == "DIRECTION":
+                pin["direction"] = words[i + 1]
             elif word == "LAYER" and pin["layer"] is None:
                 pin["layer"] = words[i + 1]
             elif word in ("PLACED", "FIXED") and words[i + 1] == "(":
@@ -298,7 +302,9 @@ def check_macros(check, design, masters, settings):
     die = design["die"]
     centre = (die[0] + die[2]) / 2
     llx, lly, urx, ury = core_box(design)
-    grid_x = round(float(settings["macro_grid_x"]) * dbu)
+    pitch = round(float(settings["macro_track_pitch"]) * dbu)
+    track_offset = round(float(settings["macro_track_offset"]) * dbu)
+    clearance = round(float(settings["macro_pin_clearance"]) * dbu)
     grid_y = round(float(settings["macro_grid_y"]) * dbu)
     halo_x, halo_y = [round(float(h) * dbu) for h in tcl_list(settings["macro_halo"])]
     orientation = []
@@ -312,11 +318,13 @@ def check_macros(check, design, masters, settings):
         boxes[name] = box
         if component["status"] not in ("FIXED", "COVER"):
             grid.append("%s is %s, not fixed" % (name, component["status"]))
-        if (box[0] - llx) % grid_x or box[1] % grid_y:
-            grid.append("%s at (%d %d) is off the %d x %d nm macro grid" % (name, box[0], box[1], grid_x, grid_y))
+        east = pins_face_east(component, masters)
+        track = box[2] + clearance if east else box[0] - clearance
+        if (track - track_offset) % pitch or box[1] % grid_y:
+            grid.append("%s at (%d %d) has no M5 track %d nm outside its pins, or is off the %d nm grid in y" %
+                        (name, box[0], box[1], clearance, grid_y))
         if box[0] < llx or box[1] < lly or box[2] > urx or box[3] > ury:
             grid.append("%s lies outside the core" % name)
-        east = pins_face_east(component, masters)
         west_half = (box[0] + box[2]) / 2 < centre
         if east != west_half:
             orientation.append("%s (%s) has its pins facing %s, away from the centre" %
@@ -489,6 +497,7 @@ def check_chains(check, design, masters, settings):
         if chain:
             chains.append((index, chain, end))
         index += 1
+    ports = index
 
     counts = {}
     for index, chain, end in chains:
@@ -507,8 +516,163 @@ def check_chains(check, design, masters, settings):
             faults.append("chain %d ends on the synchronizer stage %s" % (index, chain[-1]))
     if not chains:
         faults.append("no scan chain is stitched")
+    elif len(chains) != ports:
+        faults.append("%d chains for %d scan port pairs" % (len(chains), ports))
     summary = ", ".join("%s %d chains of %d flops" % (d, c[0], c[1]) for d, c in sorted(counts.items()))
     check.rule("scan chains", faults, summary)
+
+
+def check_scan_enable(check, design, masters, settings):
+    """scan_en reaches every chained flop through a tree of buffers."""
+    nets = design["nets"]
+    components = design["components"]
+    limit = int(settings["scan_fanout"])
+    connections = {}
+    for net_name, net in nets.items():
+        for member in net["members"]:
+            connections[member] = net_name
+
+    faults = []
+    reached = {}
+    levels = 0
+    queue = [(design["pins"]["scan_en"]["net"], 0, 0)]
+    seen = set()
+    while queue:
+        net_name, inversions, depth = queue.pop(0)
+        if net_name is None or net_name in seen or net_name not in nets:
+            continue
+        seen.add(net_name)
+        levels = max(levels, depth)
+        loads = [(c, p) for c, p in nets[net_name]["members"] if c != "PIN"
+                 and masters[components[c]["master"]]["pins"].get(p, {}).get("direction") == "INPUT"]
+        if len(loads) > limit:
+            faults.append("%s drives %d loads, over %d" % (net_name, len(loads), limit))
+        for component, pin in loads:
+            master = components[component]["master"]
+            if pin == "SE":
+                reached[component] = inversions
+            elif re.match(r"^(BUF|INV)", master):
+                outputs = [p for p, info in masters[master]["pins"].items() if info["direction"] == "OUTPUT"]
+                step = 1 if master.startswith("INV") else 0
+                queue += [(connections.get((component, p)), inversions + step, depth + 1) for p in outputs]
+
+    chained = set()
+    for net_name, net in nets.items():
+        for component, pin in net["members"]:
+            if pin == "SI" and component != "PIN" and not net_name.endswith("_scan_low"):
+                chained.add(component)
+    missing = sorted(chained - set(reached))
+    if missing:
+        faults.append("%d chained flops get no scan_en from the tree, such as %s" % (len(missing), missing[0]))
+    inverted = sorted(c for c, parity in reached.items() if parity % 2)
+    if inverted:
+        faults.append("%d flops get an inverted scan_en, such as %s" % (len(inverted), inverted[0]))
+    check.rule("scan enable", faults, "%d flops on a tree of %d levels, at most %d loads a net" %
+               (len(reached), levels, limit))
+
+
+def check_strip(check, design, masters, settings):
+    """Each south port's own register stands in the strip over its port's pins."""
+    dbu = design["dbu"]
+    nets = design["nets"]
+    components = design["components"]
+    strip_top = core_box(design)[1] + round(float(settings["strip_height"]) * dbu)
+    depth_limit = int(settings["strip_gate_depth"])
+    scan_pins = {"SI", "SE"}
+    connections = {}
+    for net_name, net in nets.items():
+        for member in net["members"]:
+            connections[member] = net_name
+
+    def signal_pins(component, direction):
+        pins = masters[components[component]["master"]]["pins"]
+        return [pin for pin, info in pins.items() if info["direction"] == direction and
+                info["use"] == "SIGNAL" and pin not in scan_pins]
+
+    def kind(component):
+        master = masters[components[component]["master"]]
+        if master["class"].startswith("BLOCK"):
+            return "block"
+        return "register" if "CLK" in master["pins"] else "logic"
+
+    def loads(net_name, skip=None):
+        return [(c, p) for c, p in nets.get(net_name, {"members": []})["members"]
+                if c != "PIN" and c != skip and p in signal_pins(c, "INPUT")]
+
+    def drives_only_ports(register):
+        queue = [connections.get((register, pin)) for pin in signal_pins(register, "OUTPUT")]
+        seen = set()
+        while queue:
+            net_name = queue.pop()
+            if net_name is None or net_name in seen:
+                continue
+            seen.add(net_name)
+            for component, pin in loads(net_name):
+                if component == register or kind(component) == "block":
+                    continue
+                outputs = [connections.get((component, out)) for out in signal_pins(component, "OUTPUT")]
+                if all(c == register for out in outputs for c, _ in loads(out)):
+                    continue
+                if len(signal_pins(component, "INPUT")) != 1 or len(outputs) != 1:
+                    return False
+                queue += outputs
+        return True
+
+    def register_of(port):
+        forward = design["pins"][port]["direction"] == "INPUT"
+        found = set()
+        queue = [(design["pins"][port]["net"], 0)]
+        seen = set()
+        while queue and len(found) < 2:
+            net_name, depth = queue.pop(0)
+            if net_name is None or net_name in seen or net_name not in nets:
+                continue
+            seen.add(net_name)
+            for component, pin in nets[net_name]["members"]:
+                if component == "PIN" or pin not in signal_pins(component, "INPUT" if forward else "OUTPUT"):
+                    continue
+                if kind(component) == "block":
+                    continue
+                if kind(component) == "register":
+                    found.add(component)
+                    continue
+                inputs = signal_pins(component, "INPUT")
+                outputs = signal_pins(component, "OUTPUT")
+                step = depth + (0 if len(inputs) == 1 and len(outputs) == 1 else 1)
+                if step <= depth_limit:
+                    queue += [(connections.get((component, p)), step) for p in (outputs if forward else inputs)]
+        if len(found) != 1:
+            return None
+        register = found.pop()
+        if not forward and not drives_only_ports(register):
+            return None
+        return register
+
+    groups = {}
+    for name, pin in design["pins"].items():
+        if SOUTH_PORT.match(name) and pin["at"] is not None:
+            group = re.sub(r"_(flit|valid|ready)(\[\d+\])?$", "", name)
+            groups.setdefault(group, []).append(name)
+
+    faults = []
+    placed = 0
+    for group, ports in sorted(groups.items()):
+        xs = sorted(design["pins"][port]["at"][0] for port in ports)
+        pitch = min(b - a for a, b in zip(xs, xs[1:])) if len(xs) > 1 else 0
+        low, high = xs[0] - pitch, xs[-1] + pitch
+        registers = {register_of(port) for port in ports} - {None}
+        if not registers:
+            faults.append("no port of %s has a register of its own" % group)
+        for register in sorted(registers):
+            x, y = components[register]["at"]
+            width = round(masters[components[register]["master"]]["size"][0] * dbu)
+            if y >= strip_top or x + width < low or x > high:
+                faults.append("%s of %s stands at (%.1f %.1f), outside the strip over its pins" %
+                              (register, group, x / dbu, y / dbu))
+            else:
+                placed += 1
+    check.rule("south strip", faults, "%d port registers over their own pins, %d um strip" %
+               (placed, round(float(settings["strip_height"]))))
 
 
 def run_checks(floorplan_def, placed_def, settings, masters):
@@ -521,6 +685,8 @@ def run_checks(floorplan_def, placed_def, settings, masters):
     check_pins(check, placed, settings)
     check_routing_layers(check, placed)
     check_chains(check, placed, masters, settings)
+    check_scan_enable(check, placed, masters, settings)
+    check_strip(check, placed, masters, settings)
     return check
 
 
@@ -546,11 +712,22 @@ def damage(path, target, rule):
     elif rule == "utilization":
         text = re.sub(r"(ROW ROW_0 \S+ \d+ \d+ \S+ DO )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) * 2),
                       text, count=1)
+    elif rule == "south strip":
+        # Move the first link's first receive register to the middle of the core
+        text = re.sub(r"(- g_link\\\[0\\\]\.u_link_rx\.port_flit\\\[0\\\]\S* \S+ \+ PLACED \( )-?\d+ -?\d+",
+                      r"\g<1>120000 80000", text, count=1)
     elif rule == "scan chains":
         # Join chains 0 and 1 into one, over the flop limit
         first = re.search(r"- scan_in\[1\] \( PIN scan_in\[1\] \) \( (\S+) SI \)", text).group(1)
         text = text.replace("( PIN scan_in[1] ) ( %s SI )" % first, "( PIN scan_in[1] )", 1)
         text = text.replace("( PIN scan_out[0] )", "( %s SI )" % first, 1)
+    elif rule == "scan enable":
+        # Hang the loads of the first tree buffer on the port itself
+        match = re.search(r"^\s*- scan_en_net_0_0 ((?:\( \S+ \S+ \) )+)", text, flags=re.M)
+        loads = " ".join(m for m in re.findall(r"\( \S+ \S+ \)", match.group(1)) if not m.endswith(" Y )"))
+        text = text.replace(match.group(0), match.group(0).replace(match.group(1), ""), 1)
+        text = re.sub(r"^(\s*- scan_en \( PIN scan_en \) )", lambda m: m.group(1) + loads + " ", text,
+                      count=1, flags=re.M)
     with open(target, "w") as file:
         file.write(text)
 
@@ -564,7 +741,7 @@ def selftest(floorplan_def, placed_def, settings, masters):
     missed = []
     try:
         for rule in ("pin sides", "pin layers", "macro orientation", "macro placement",
-                     "macro keep-out", "utilization", "scan chains"):
+                     "macro keep-out", "utilization", "scan chains", "scan enable", "south strip"):
             source = floorplan_def if rule == "utilization" else placed_def
             target = os.path.join(folder, "damaged.def")
             damage(source, target, rule)
