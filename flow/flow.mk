@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : layout stages from floorplan to placement
+# flow.mk : layout stages from floorplan to GDS
 # ============================================================================
 
 FLOW_DIR      := $(BUILD)/flow
@@ -7,16 +7,24 @@ FLOW_LOGS     := $(FLOW_DIR)/logs
 FLOW_NETLIST  ?= $(BUILD)/synth/truckee.v
 FLOW_SDC      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["flow"]["sdc"]))' 2>/dev/null)
 FLOW_THREADS  ?= 8
-FLOW_COMMON   := flow/settings.tcl flow/common.tcl
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl $(wildcard tools/layout.tcl)
 FLOW_SDC_ALL   = $(sort $(FLOW_SDC) $(foreach sdc,$(FLOW_SDC),$(wildcard $(dir $(sdc))*.sdc)))
+FLOW_STAMP    := $(notdir $(FLOW_DIR))
+FLOW_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 export FLOW_NETLIST FLOW_SDC FLOW_DIR
 
-.PHONY: floorplan pdn place pictures flow-ci floorplan-check floorplan-check-selftest
+.PHONY: floorplan pdn place cts route eco final gds pictures flow-ci floorplan-check floorplan-check-selftest \
+        clock-report clock-report-selftest
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/5_place.odb
+cts: $(FLOW_DIR)/6_cts.odb
+route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/8_eco.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 flow-ci: $(FLOW_DIR)/4_place_global.odb floorplan-check
 
 # ----------------------------------------------------------------------------
@@ -32,32 +40,140 @@ define flow_stage
 @cat $(FLOW_DIR)/reports/$(2).rpt
 endef
 
-STAMP_VARS_flow_floorplan := $(FLOW_THREADS)
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) $(call stamp,flow_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC_ALL))
+STAMP_VARS_$(FLOW_STAMP)_floorplan := $(FLOW_THREADS)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) $(call stamp,$(FLOW_STAMP)_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC_ALL))
 	$(call flow_stage,floorplan,1_floorplan)
 
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(call stamp,flow_pdn,flow/pdn.tcl flow/power_sources.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(call stamp,$(FLOW_STAMP)_pdn,flow/pdn.tcl flow/power_sources.tcl $(FLOW_COMMON))
 	$(call flow_stage,pdn,2_pdn)
 
-$(FLOW_DIR)/3_taps_scan.odb: $(FLOW_DIR)/2_pdn.odb $(call stamp,flow_taps_scan,flow/taps_scan.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/3_taps_scan.odb: $(FLOW_DIR)/2_pdn.odb $(call stamp,$(FLOW_STAMP)_taps_scan,flow/taps_scan.tcl $(FLOW_COMMON))
 	$(call flow_stage,taps_scan,3_taps_scan)
 
-$(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/3_taps_scan.odb $(call stamp,flow_place_global,flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/3_taps_scan.odb $(call stamp,$(FLOW_STAMP)_place_global,flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call flow_stage,place_global,4_place_global)
 
-$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_place_global.odb $(call stamp,flow_place,flow/place.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_place_global.odb $(call stamp,$(FLOW_STAMP)_place,flow/place.tcl $(FLOW_COMMON))
 	$(call flow_stage,place,5_place)
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/5_place.odb $(call stamp,$(FLOW_STAMP)_cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL))
+	$(call flow_stage,cts,6_cts)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/6_cts.odb $(call stamp,$(FLOW_STAMP)_route,flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL))
+	$(call flow_stage,route,7_route)
+
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb $(call stamp,$(FLOW_STAMP)_eco,flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL))
+	$(call flow_stage,eco,8_eco)
+
+$(FLOW_DIR)/9_fill.odb: $(FLOW_DIR)/8_eco.odb $(call stamp,$(FLOW_STAMP)_fill,flow/fill.tcl $(FLOW_COMMON))
+	$(call flow_stage,fill,9_fill)
+
+# The final stage writes final.odb, final.def and final.v beside its own
+# 10_final files, under the names that sign-off reads.
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_fill.odb $(call stamp,$(FLOW_STAMP)_final,flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL))
+	$(call flow_stage,final,10_final)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py flow/settings.tcl
+	@echo "layout: GDS"
+	@$(FLOW_PYTHON) flow/gds_merge.py --settings flow/settings.tcl --def $(FLOW_DIR)/final.def \
+	  --out $(FLOW_DIR)/final.gds > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/gds.log; rm -f $(FLOW_DIR)/final.gds; exit 1; }
+	@tail -2 $(FLOW_LOGS)/gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each timing view and each mode's constraints come from a session of their
+# own, with one corner loaded.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift capture
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/truckee,.gds .lef .v .spef) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/truckee_$(corner).lib) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/truckee_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+define handoff_view
+@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+@echo "hand-off: $(1) $(2) $(3)"
+@THREADS=$(FLOW_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
+  $(PNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(FLOW_LOGS)/view_$(1)_$(2)_$(3).log 2>&1 || \
+  { tail -20 $(FLOW_LOGS)/view_$(1)_$(2)_$(3).log; rm -f $@; exit 1; }
+endef
+
+$(HANDOFF_DIR)/truckee_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl
+	$(call handoff_view,lib,$*,func)
+
+$(HANDOFF_DIR)/truckee_%.sdc: $(FLOW_DIR)/final.odb flow/views.tcl
+	$(call handoff_view,sdc,SS,$*)
+
+$(HANDOFF_DIR)/truckee.lef: $(FLOW_DIR)/final.odb flow/views.tcl
+	$(call handoff_view,lef,SS,func)
+
+$(HANDOFF_DIR)/truckee.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/truckee.v: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.v $@
+
+$(HANDOFF_DIR)/truckee.spef: $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/10_final.spef $@
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+# Insertion delay and skew by clock, mode and corner on the tree stage or a
+# later one. The self-test damages the loaded design once for each limit and
+# must see each run fail.
+CLOCK_STAGE ?= 6_cts
+CLOCK_MODES := func shift capture
+CLOCK_CHECKS := insertion skew
+
+define clock_report
+THREADS=$(FLOW_THREADS) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$(1) CLOCK_DAMAGE=$(2) \
+  $(PNR) -threads $(FLOW_THREADS) -exit flow/clock_report.tcl > $(FLOW_LOGS)/clock_$(1)$(if $(2),_$(2)).log 2>&1
+endef
+
+clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@failed=0; for mode in $(CLOCK_MODES); do \
+	  $(call clock_report,$$mode,) || failed=1; \
+	  cat $(FLOW_DIR)/reports/clock_$$mode.rpt; \
+	done; exit $$failed
+
+# A damaged run passes the self-test only if it fails and its report names
+# the broken limit, so a crash counts as a miss.
+clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+	@missed=""; for check in $(CLOCK_CHECKS); do \
+	  rm -f $(FLOW_DIR)/reports/clock_func_$$check.rpt; \
+	  if $(call clock_report,func,$$check); then missed="$$missed $$check"; \
+	  elif ! grep -q "^FAIL .* $$check " $(FLOW_DIR)/reports/clock_func_$$check.rpt 2>/dev/null; then missed="$$missed $$check"; \
+	  else echo "clock report: a design damaged for $$check fails on $$check, as it must"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "clock report self-test failed: no fault found for$$missed"; exit 1; fi; \
+	echo "clock report self-test passed"
 
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-pictures: $(FLOW_DIR)/5_place.layout.png
+# PICTURE_STAGE names the stage drawn, such as 6_cts or 10_final. The
+# congestion map comes with the placed stages only.
+PICTURE_STAGE ?= 5_place
 
-$(FLOW_DIR)/5_place.layout.png: $(FLOW_DIR)/5_place.odb flow/pictures.tcl
-	@echo "layout: pictures"
-	@PICTURE_STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit flow/pictures.tcl \
-	  > $(FLOW_LOGS)/pictures.log 2>&1 || { tail -20 $(FLOW_LOGS)/pictures.log; exit 1; }
-	@ls $(FLOW_DIR)/5_place.*.png
+pictures: $(FLOW_DIR)/$(PICTURE_STAGE).layout.png
+
+$(FLOW_DIR)/%.layout.png: $(FLOW_DIR)/%.def flow/pictures.tcl
+	@echo "layout: pictures of $*"
+	@PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -no_splash -gui -exit flow/pictures.tcl \
+	  > $(FLOW_LOGS)/pictures_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/pictures_$*.log; exit 1; }
+	@ls $(FLOW_DIR)/$*.*.png
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan rules

@@ -71,9 +71,11 @@ gui::set_display_controls "Heat Maps/Placement Density" visible false
 
 # The congestion map comes from a route of this session, with the layers and
 # capacity of the flow's own congestion route.
-if {$stage in {4_place_global 5_place}} {
+if {$stage in {4_place_global 5_place 6_cts}} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $congestion_layer_adjustment
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -allow_congestion -skip_large_fanout_nets $congestion_fanout_limit
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
