@@ -65,3 +65,25 @@ ci-equiv: ci-flow
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/truckee.toml --early $(FLOW_DIR)/4_place_global.def --out $(CI_DIR)/early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off of the routed block, then the project's own checks. Both
+# always run, and a failure of either fails the target. The drop analysis
+# feeds the grid at the bumps of the committed power sources, which must be
+# those of the layout signed off.
+SIGNOFF_LOG   := $(BUILD)/signoff.log
+POWER_SOURCES := signoff/truckee.power.toml
+
+.PHONY: signoff own-checks
+signoff: $(FLOW_DIR)/final.gds
+	@diff -q $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) > /dev/null || \
+	  { echo "$(POWER_SOURCES) differs from the grid's bumps in $(FLOW_DIR)/power_sources.toml"; exit 1; }
+	@status=0; $(SIGNOFF) run signoff/truckee.toml > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
+	tail -n 40 $(SIGNOFF_LOG); $(MAKE) own-checks || status=1; exit $$status
+
+# own-checks runs the project's own scripts, which cover what the sign-off
+# command does not measure
+own-checks: occ-check reset-check floorplan-check
+	$(MAKE) clock-report CLOCK_STAGE=10_final

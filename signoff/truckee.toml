@@ -2,7 +2,7 @@
 # truckee.toml : sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/truckee.limits.toml"
+include = ["signoff/truckee.limits.toml", "signoff/truckee.power.toml"]
 design  = "design.json"
 patience = 2
 
