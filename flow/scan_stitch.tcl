@@ -207,7 +207,8 @@ proc output_net {inst} {
 }
 
 # The scan ports switch in shift mode, so each gets a buffer at its pin as
-# the other ports do.
+# the other ports do. Repairs take out buffers made by hand where they gain
+# nothing, so these are kept untouched.
 set buffer_master [$db findMaster $scan_buffer]
 proc port_buffer {name bterm input} {
   set buffer [odb::dbInst_create $::block $::buffer_master ${name}_buffer]
@@ -220,6 +221,7 @@ proc port_buffer {name bterm input} {
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$::buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $output
 }
 
