@@ -74,13 +74,14 @@ proc read_libraries {{corners {}}} {
 # Constraints
 # ----------------------------------------------------------------------------
 # An SDC line whose object matches nothing is only a warning in the timer, so
-# its output is kept and any warning stops the stage. The fast corner's RVT
-# library groups the XOR arcs apart from the slow one's, and the timer's note
-# of that (STA-1122) can fall within the first read.
+# its output is kept and any warning stops the stage. Two notes pass: the
+# fast corner's RVT library groups the XOR arcs apart from the slow one's
+# (STA-1122), and with two corners a command that names no scene takes the
+# slow one (STA-1556), which suits the mean clock arrivals of the budgets.
 proc read_checked_sdc {sdc mode} {
   tee -variable sdc_output -quiet [list read_sdc -mode $mode $sdc]
   puts -nonewline $sdc_output
-  set sdc_output [regsub -all -line {^.*STA-1122.*$} $sdc_output ""]
+  set sdc_output [regsub -all -line {^.*STA-(1122|1556).*$} $sdc_output ""]
   set faults [regexp -all -line -nocase {^\[?(warning|error)} $sdc_output]
   if {$faults > 0} {
     flow_error "$faults warnings while reading $sdc"
@@ -162,20 +163,22 @@ proc open_stage {odb {corners {}} {tree 0} {modes {}}} {
 }
 
 # Further modes are timed beside func, each in a scene of its own at every
-# corner, so that repairs see them all. Commands then go back to func.
+# corner, so that repairs see them all. Commands then go back to func. The
+# scenes stand before the mode's SDC is read, since its port budgets take
+# the mean clock arrival of the mode's own scenes.
 set mode_scenes {}
 proc read_modes {modes corners} {
   foreach mode $modes {
     if {$mode eq "func"} {
       continue
     }
-    read_checked_sdc $::root/constraints/$mode.sdc $mode
+    set_mode $mode
     foreach corner $corners {
       set libraries [lmap library [get_libs [list *_${corner}_* {*}$::macro_masters]] {get_name $library}]
       define_scene ${mode}_$corner -mode $mode -liberty [lsort -unique $libraries]
       lappend ::mode_scenes ${mode}_$corner
     }
-    set_mode $mode
+    read_checked_sdc $::root/constraints/$mode.sdc $mode
     set_propagated_clock [all_clocks]
   }
   set_mode func

@@ -185,9 +185,9 @@ while {[set arrival [mean_arrival $slow_sinks $scene]] < $target - $rclk_delay_t
   if {$index >= $rclk_delay_limit} {
     flow_error [format "rclk tree still %.1f ps ahead after %d buffers" [expr {$target - $arrival}] $index]
   }
-  insert_buffer -net [$root getName] -buffer_cell [lindex [get_lib_cells */$rclk_delay_buffer] 0] \
-    -buffer_name rclk_delay_$index -net_name rclk_delay_net_$index
-  set root [$block findNet rclk_delay_net_$index]
+  set buffer [insert_buffer -net [$root getName] -buffer_cell [lindex [get_lib_cells */$rclk_delay_buffer] 0] \
+    -buffer_name rclk_delay_$index -net_name rclk_delay_net_$index]
+  set root [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
   incr index
 }
 puts [format "rclk tree: %d delay buffers, shift arrival %.1f ps against %.1f ps at %s" $index $arrival $target $scene]
