@@ -34,15 +34,19 @@ foreach inst $locked {
 }
 
 # Nets that the router left with violations are routed afresh
-set rerouted 0
-foreach name [violating_nets $report_dir/7_route.drc.rpt] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+proc unroute {report} {
+  set count 0
+  foreach name [violating_nets $report] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
+  puts "Nets routed afresh for router violations: $count"
 }
-puts "Nets routed afresh for router violations: $rerouted"
+
+unroute $report_dir/7_route.drc.rpt
 global_route -end_incremental
 global_connect
 
@@ -57,6 +61,16 @@ if {[regexp -nocase {violation|error} $placement_check]} {
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $report_dir/8_eco.drc.rpt \
   -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+
+# A net routed afresh at a macro's pins can take the track inside the macro
+# again, so violations left are routed afresh for up to three more rounds.
+for {set round 0} {$round < 3 && [router_violations $report_dir/8_eco.drc.rpt] > 0} {incr round} {
+  global_route -start_incremental
+  unroute $report_dir/8_eco.drc.rpt
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/8_eco.drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+}
 save_stage 8_eco
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extraction_fault_options
