@@ -306,19 +306,22 @@ and the CRC-32 state update. The tag lookup takes two cclk stages.
 -----------------------
 
 The outline is a 1.6:1 rectangle at 52% utilization, counted as cell and macro
-area over core area. About 14,100 scan flops at 0.36 um2 and about 38,000 other
-cells come to about 9,500 um2. With 9,738 um2 of macros the core is
-19,240 / 0.52 = 37,000 um2, about 243 x 152 um, recomputed from the first
-synthesis.
+area over core area at the floorplan. The plan counted about 14,100 scan flops
+at 0.36 um2 and about 38,000 other cells, 9,500 um2 in all, for a core of about
+243 x 152 um. The outline is recomputed from each synthesis. The synthesis of
+today's RTL has 13,871 um2 of cells and 9,738 um2 of macros, so the core is
+23,609 / 0.52 = 45,400 um2, or 269.6 x 168.5 um.
 
 The crossbar's 16 buses of 129 wires (about 2,070) must meet in one place.
 Along a horizontal band, 1,030 of them would cross every column, against about
-1,090 tracks of M4 and M6 in 30 um. The crossbar therefore sits in a central
-column about 40 um wide. Each side brings the buses of two links, about 520
-wires, over 60 um or more of height, under a quarter of the 2,190 M4 and M6
-tracks there. The quadrant buses enter from the south strip.
+1,090 tracks of M4 and M6 in 30 um. The crossbar therefore sits between the
+link columns, about 40 um wide in the plan. Each side brings the buses of two
+links, about 520 wires, over 60 um or more of height, under a quarter of the
+2,190 M4 and M6 tracks there. The quadrant buses enter from the south strip.
+A fence that held the crossbar to the column overflowed along its sides, so
+the crossbar is left to the placer between the link columns (run record p0).
 
-The regions are given below. Links 0 and 1 lie west of the column.
+The regions are given below. Links 0 and 1 lie west of the crossbar.
 
 ====================  =========================================================
 Region                Contents
@@ -332,24 +335,107 @@ South strip, 25 um    Receiver and transmitter pin stages and quadrant port
                       registers, each over its own pins
 ====================  =========================================================
 
-A link column is (243 - 40) / 4 = 51 um wide, of which the macros and channel
-take 16.72 + 10 + 8.36 = 35.1 um.
+A link column is (269.6 - 40) / 4 = 57.4 um wide, of which the macros and
+channel take 16.72 + 10 + 8.36 = 35.1 um.
 
-7.2 Pins, clock trees and power
--------------------------------
+7.2 Macros
+----------
+
+The macros stand from the north edge down, on a 2.16 um grid in y, the common
+multiple of the row height and the M4 pitch, so that their M4 pins lie on
+tracks. Their pins face the crossbar, so the west columns are mirrored. In x
+each macro is placed so that an M5 track passes 12 nm outside its pin edge.
+Where a track passed over the pins themselves, the router's vias reached into
+the macro and broke spacing to its M4 supply bars (run record p2). Rows stop
+1.08 um beside and 2.16 um above and below each macro.
+
+7.3 Pins and the south strip
+----------------------------
 
 The 2,084 flit pins sit on the south edge in the order link 0, quadrant 0,
 link 1 and so on to quadrant 3, each port in the order of its PCS lanes or
-controller bits. Register, clock, reset and test pins are on the north edge.
-Pins use the vertical layers M5 and M7, and signals route on M1 to M7.
+controller bits, alternately on M5 and M7. Register, clock, reset and test
+pins are on the north edge within 80 um of the clock pins.
 
-Each tree is built from its controller with a non-default rule on M5 to M7 and
-LVT clock cells, because the farthest sinks are about 270 um (122 + 152) from
-the clock pins.
+A south port's register is the one register that each of its bits reaches
+through buffers, inverters and at most one gate, and that drives nothing but
+the port. Each interface's registers are held in a region over its own pins,
+at 50% density and at most 25 um tall, during global placement. The regions
+are then dropped, so that repair and hold buffers can stand beside the
+registers. Every port that switches gets a buffer at its pin ahead of global
+placement, the scan ports at stitching.
 
-The power grid has M1 rails, M2 and M5/M6 straps, and an M7 to M9 mesh. Bumps
-on a 40 um pitch land on M9. Static drop is planned within 2%, with SRAMs at
-3 mW for each 256x128 and 2 mW for each two-clock macro, 44 mW in all.
+7.4 Scan chains
+---------------
+
+Flops are swapped for their scan twins after the floorplan, and chained by
+location after global placement. Each domain's flops are cut into vertical
+stripes, one a chain, which runs down one half of its stripe and up the other,
+so that both ends lie near the north edge. No chain ends on a synchronizer's
+first stage. ``scan_en`` reaches the flops through a tree of buffers with at
+most 24 loads each. The 30 flops of the controllers stay off the chains with
+their scan inputs tied low.
+
+The RTL has 48 scan port pairs. Today's RTL has 21,539 chained flops, which
+need 49 chains at 450 flops, as listed below. The cclk domain then takes 30
+chains of up to 463 flops, and the floorplan check fails on those chains.
+
+======  ======  ======================  ===============
+Domain  Flops   Chains at 450 flops     Chains used
+======  ======  ======================  ===============
+lclk    7,499   17                      17
+cclk    13,882  31                      30
+rclk    158     1                       1
+======  ======  ======================  ===============
+
+7.5 Clock trees
+---------------
+
+Each of lclk and cclk is built from its controller's output, and rclk from
+its select, with LVT buffers (BUFx4 to BUFx12f, a BUFx16f at the root) and a
+skew bound of 60 ps, which keeps 20 ps of the 80 ps limit for routing. Clock
+nets take twice the width and spacing on M5 to M7, where the trunks run,
+because the farthest sinks are about 270 um from the clock pins.
+
+The SRAM clock pins are taken off before the trees are built, because the
+tree builder would put every SRAM on one tree of its own, clocked well ahead
+of the registers. Each pin then gets a buffer of its own, driven from the net
+that feeds the leaf buffer of the nearest register of its domain. Each
+two-clock macro is so on both trees.
+
+In shift every register takes sclk, the fast trees through their controllers
+and the rclk registers through the rclk select. The rclk tree alone would
+clock its registers about 300 ps ahead of the lclk and cclk registers that
+they feed, and of the test controller's mean arrival. Buffers at the rclk
+root therefore delay that tree until its mean shift arrival at SS is within
+10 ps of the fast trees'. rclk runs at 10 ns and its crossings are bounded
+without clock latency, so the delay costs rclk nothing.
+
+Timing is repaired at SS and FF together, in the func and shift modes, from
+the tree on. Hold repair keeps 5 ps in hand, and the delay cells (HB1 to HB4)
+are free for it, since one takes the place of two or three buffers.
+
+7.6 Routing
+-----------
+
+Signals route on M2 to M7, with M1 for pin access, and clock trunks on M5 to
+M7. Global routing keeps 30% of M2, 25% of M3, 15% of M4, M5 and M7 and 5% of
+M6 in hand. Over the macros only M5 to M7 are free, so the inner stacks are
+crossed on M6 alone. Detailed routing starts only from a global route without
+overflow. An ECO stage then repairs slew, capacitance, setup and hold on
+extracted wires, with the standing cells locked, and routes afresh each net
+that the router left with a violation.
+
+7.7 Power
+---------
+
+The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7
+straps at 10.8 um and an M8 and M9 mesh at 8 um. The macros' M4 supply bars
+join the M5 straps over them. The bumps of each supply stand on a 40 um grid,
+the two supplies offset by half a pitch, each over the M9 straps of its net.
+Static drop is planned within 2%, with SRAMs at 3 mW for each 256x128 and
+2 mW for each two-clock macro, 44 mW in all. The sign-off feeds each rail at
+five points along each strap under each bump (``signoff/truckee.power.toml``).
 
 8 Test
 ======

@@ -175,6 +175,18 @@ $(FLOW_DIR)/%.layout.png: $(FLOW_DIR)/%.def flow/pictures.tcl
 	  > $(FLOW_LOGS)/pictures_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/pictures_$*.log; exit 1; }
 	@ls $(FLOW_DIR)/$*.*.png
 
+# The documents' figures are the final layout and the congestion behind the
+# tree, at half size with a palette, named after the run that made them.
+FIGURE_RUN ?= p4
+MAGICK     ?= magick
+
+.PHONY: figures
+figures:
+	$(MAKE) pictures PICTURE_STAGE=10_final
+	$(MAKE) pictures PICTURE_STAGE=6_cts
+	$(MAGICK) $(FLOW_DIR)/10_final.layout.png -resize 800x -colors 64 PNG8:doc/figures/layout_$(FIGURE_RUN).png
+	$(MAGICK) $(FLOW_DIR)/6_cts.congestion.png -resize 800x -colors 128 PNG8:doc/figures/congestion_$(FIGURE_RUN).png
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan rules
 # ----------------------------------------------------------------------------

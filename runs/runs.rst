@@ -9,8 +9,11 @@ Truckee-LSW run table
 Each run that decided something is listed below with the commit of its
 sources, the stage it reached and its figures at the slow corner. Slacks
 before the clock tree are with ideal clocks, 5% derates and the specified
-uncertainty. Area is standard cells and macros. A record of each run is in
-this folder, named in the last column.
+uncertainty. From the clock tree on, WNS and TNS are setup in func mode at
+SS, and hold is the worst over the timed modes at FF. Area is standard cells
+and macros. Runs p2 and p3 ran on the sources from which commits 6a3abd5 to
+0cb3827 were made (6a3abd5^ with the flow of the work tree). A record of each
+run is in this folder, named in the last column.
 
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
 Run    Commit    Stage       Cells      WNS (ps)    TNS (ps)    Hold      Overflow   DRC    Area (um2)   Record
@@ -19,4 +22,9 @@ s1     6031ab3   synthesis   89,710     -209        -87,821     n/a       n/a   
 s2     5f0a29d   synthesis   79,303     -121        -34,239     n/a       n/a        n/a    21,138       synth_tags.rst
 p0     trial     placement   n/a        -115        n/a         n/a       2,206      n/a    n/a          place_fence.rst
 p1     0903517   placement   86,356     -152        -16,353     -6.6      218        n/a    23,496       place_p1.rst
+s3     7bdf4b0   synthesis   94,683     -350        -75,147     n/a       n/a        n/a    23,411       route_p2.rst
+p2     6a3abd5^  routing     113,192    3.2         0           5.4       0          1,060  26,789       route_p2.rst
+p3     6a3abd5^  GDS         113,052    19.7        0           7.4       1          0      26,757       layout_p3.rst
+so1    6a3abd5^  sign-off    113,052    23          0           -188      n/a        0      26,757       layout_p3.rst
+p4     c53e56a   GDS         115,093    25.1        0           -5.0      0          0      26,810       layout_p4.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
