@@ -77,14 +77,10 @@ ci-early: ci-flow
 SIGNOFF_LOG   := $(BUILD)/signoff.log
 POWER_SOURCES := signoff/truckee.power.toml
 
-.PHONY: signoff own-checks
+.PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	@diff -q $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) > /dev/null || \
 	  { echo "$(POWER_SOURCES) differs from the grid's bumps in $(FLOW_DIR)/power_sources.toml"; exit 1; }
 	@status=0; $(SIGNOFF) run signoff/truckee.toml > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
 	tail -n 40 $(SIGNOFF_LOG); $(MAKE) own-checks || status=1; exit $$status
 
-# own-checks runs the project's own scripts, which cover what the sign-off
-# command does not measure
-own-checks: occ-check reset-check floorplan-check
-	$(MAKE) clock-report CLOCK_STAGE=10_final
