@@ -508,6 +508,30 @@ Run                 Checks
 ``registers``       Register map and reset values
 ==================  ======================================================
 
+The directed runs below use the same testbench as a second bench, so that
+they count for mutants and coverage beside the twelve runs above.
+
+=======================  ==================================================
+Run                      Checks
+=======================  ==================================================
+``link_tokens``          Corrupted, misframed and lost flits both ways,
+                         credit equal to free entries after each recovery
+``retry_loss``           A corrupted retry request, and errors both ways
+                         within one round trip
+``cube_error``           A corrupted cube ID routed to a link without a
+                         partner or back to its own link
+``stale_response``       A quadrant response held through an lclk reset
+``cut_packets``          A pass-through packet cut by a cclk reset, and a
+                         local write cut by an lclk reset
+``scan_modes``           Scan shift and capture through the controllers
+``model_link``           Link model counterexamples on retry and replay
+``model_init_repeat``    Link model counterexample, repeated INIT
+``model_init_lost``      Link model counterexample, lost INIT
+``model_init_hold``      Link model counterexample, hold after a double
+                         reset
+``model_init_negative``  Link model counterexample, INIT answer owed
+=======================  ==================================================
+
 Two Murphi models run with ``make model``. One covers the link protocol
 (sequence, acknowledge, retry, tokens and re-initialization) with error
 injection. The other steps the response-return pipeline cycle by cycle at 3
