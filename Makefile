@@ -33,7 +33,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 MACRO_MODELS := models/fakeregfile_64x64.sv models/fakeregfile_128x64.sv models/fakeram_256x128.sv
 
 .PHONY: all
-all: test
+all: bench
 
 include tools/tools.mk
 -include tb/bench.mk
@@ -42,6 +42,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include tb/unit/link.mk
+-include tb/unit/unit.mk
 
 .PHONY: clean
 clean:

@@ -11,8 +11,8 @@ UNIT_XBAR_FILES := rtl/truckee_pkg.sv rtl/xbar_arbiter.sv rtl/xbar_output_queue.
 UNIT_REG_FILES  := rtl/truckee_pkg.sv rtl/cell_sync.sv rtl/reg_channel.sv rtl/reg_domain.sv \
                    rtl/reg_port.sv tb/unit/reg_port_tb.sv
 
-.PHONY: unit unit-xbar unit-reg-port
-unit: unit-xbar unit-reg-port
+.PHONY: unit unit-xbar unit-reg-port unit-req-rsp
+unit: unit-xbar unit-reg-port unit-link unit-req-rsp
 
 # A run passes only on its own PASS line
 unit-xbar:
@@ -28,3 +28,6 @@ unit-reg-port:
 	$(VERILATOR) $(UNIT_FLAGS) --top-module reg_port_tb -Mdir $(UNIT_BUILD)/reg_port $(UNIT_REG_FILES)
 	$(UNIT_BUILD)/reg_port/Vreg_port_tb | tee $(UNIT_BUILD)/reg_port.log
 	grep -q '^PASS reg_port$$' $(UNIT_BUILD)/reg_port.log
+
+unit-req-rsp:
+	bash tb/unit/run_req_rsp.sh
