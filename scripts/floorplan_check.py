@@ -718,9 +718,15 @@ def damage(path, target, rule):
                       r"\g<1>120000 80000", text, count=1)
     elif rule == "scan chains":
         # Join chains 0 and 1 into one, over the flop limit
-        first = re.search(r"- scan_in\[1\] \( PIN scan_in\[1\] \) \( (\S+) SI \)", text).group(1)
-        text = text.replace("( PIN scan_in[1] ) ( %s SI )" % first, "( PIN scan_in[1] )", 1)
-        text = text.replace("( PIN scan_out[0] )", "( %s SI )" % first, 1)
+        # The first flop hangs on the port's net, or behind the port's buffer
+        head = re.search(r"- scan_in\[1\] \( PIN scan_in\[1\] \) \( (\S+) (\S+) \)", text)
+        if head.group(2) == "SI":
+            start = "( PIN scan_in[1] )"
+        else:
+            start = "( %s Y )" % head.group(1)
+        first = re.search(re.escape(start) + r" \( (\S+) SI \)", text).group(1)
+        text = text.replace("%s ( %s SI )" % (start, first), start, 1)
+        text = text.replace("( PIN scan_out[0] )", "( PIN scan_out[0] ) ( %s SI )" % first, 1)
     elif rule == "scan enable":
         # Hang the loads of the first tree buffer on the port itself
         match = re.search(r"^\s*- scan_en_net_0_0 ((?:\( \S+ \S+ \) )+)", text, flags=re.M)
