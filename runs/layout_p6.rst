@@ -77,8 +77,24 @@ drive more than 24 loads after repair, and 78 port registers of the link
 transmitters (such as ``g_link[0].u_link_tx.tx_flit[120]``) stand outside
 the south strip over their pins after the ECO's legalization.
 
-4 Not run
-=========
+4 Sign-off slack and electrical checks
+======================================
 
-The whole sign-off was not run on this layout. Its slack and electrical
-checks are recorded in the run table when they finish.
+The sign-off command's slack and electrical checks (run so3, with its own
+extraction, in func, shift and capture at SS, TT and FF) gave the following:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 2828 s
+           fail slew/func/SS: 1 pins over; worst hold21431/Y 0.3437 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst hold21431/Y 0.3437 ns (at most 0.32)
+           fail slew/capture/SS: 1 pins over; worst hold21431/Y 0.3437 ns (at most 0.32)
+   PASS  slack        54 of 54 items passed, 2832 s
+   figures: period_ns=0.8888 setup_slack_ns=0.038245 hold_slack_ns=0.00697
+
+Setup and hold are therefore met in all three modes at every corner by the
+sign-off timing, with 38.2 ps of setup and 7.0 ps of hold to spare. The
+flow's own hold figure of -9.0 ps in shift at FF comes from its estimate of
+the parasitics, which the sign-off extraction does not repeat. One hold
+buffer that the ECO added drives a slew of 344 ps against the limit of 320 ps
+at SS. The whole sign-off was not run on this layout.

@@ -29,4 +29,5 @@ so1    6a3abd5^  sign-off    113,052    23          0           -188      n/a   
 p4     c53e56a   GDS         115,093    25.1        0           -5.0      0          0      26,810       layout_p4.rst
 s4     544a907   synthesis   85,497     -160        -17,903     n/a       n/a        n/a    22,338       synth_s3.rst
 p6     1d47ab6   GDS         104,104    35.2        0           -9.0      8          0      25,703       layout_p6.rst
+so3    1d47ab6   sign-off    104,104    38.2        0           7.0       n/a       n/a    25,703       layout_p6.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
