@@ -195,6 +195,60 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# SRAM clock level
+# ----------------------------------------------------------------------------
+# An SRAM clock pin hung below the leaf level came up to 40 ps after the
+# registers of its tree, at the end of its own wire and with its pin's load,
+# which cost hold at the retry RAMs' 50 ps data hold. Each SRAM buffer moves
+# up the tree a level at a time while its pin stays over 10 ps after the
+# mean of the registers, which also gives the single-cycle RAM reads time.
+set register_pins [dict create]
+set sampled 0
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {[[$inst getMaster] isBlock] || $clock eq "NULL"} {
+    continue
+  }
+  set domain [clock_domain $clock]
+  if {$domain in {lclk cclk} && [incr sampled] % 10 == 0} {
+    dict lappend register_pins $domain [clock_pin $inst]
+  }
+}
+set corner [lindex $timing_corners 0]
+set register_mean [dict create]
+foreach domain [dict keys $register_pins] {
+  dict set register_mean $domain [mean_arrival [dict get $register_pins $domain] $corner]
+}
+
+set raised 0
+set index 0
+foreach entry $macro_clocks {
+  lassign $entry iterm domain
+  set buffer [$block findInst macro_clock_buffer_$index]
+  set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  for {set level 0} {$level < 2} {incr level} {
+    set late [expr {[mean_arrival [list $pin] $corner] - [dict get $register_mean $domain]}]
+    if {$late <= 10.0} {
+      break
+    }
+    set input [$buffer findITerm A]
+    set driver [driver_of [$input getNet]]
+    if {$driver eq "" || [string match [dict get $clock_sources $domain] [[$driver getInst] getName]]} {
+      break
+    }
+    set parent [[clock_input [$driver getInst]] getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    incr raised
+  }
+  puts [format "%-60s %-5s %6.1f ps after the registers' mean" [get_full_name $pin] $domain \
+          [expr {[mean_arrival [list $pin] $corner] - [dict get $register_mean $domain]}]]
+  incr index
+}
+puts "SRAM clock buffers raised by $raised levels in all"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 repair_design
