@@ -269,6 +269,7 @@ foreach entry $chains {
   }
 }
 set level 0
+set tree_buffers {}
 while {[llength $loads] > $scan_fanout} {
   set drivers {}
   for {set first 0} {$first < [llength $loads]} {incr first $scan_fanout} {
@@ -288,6 +289,7 @@ while {[llength $loads] > $scan_fanout} {
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     lappend drivers [$buffer findITerm A]
+    lappend tree_buffers $buffer
   }
   set loads $drivers
   incr level
@@ -295,6 +297,12 @@ while {[llength $loads] > $scan_fanout} {
 set net [port_net scan_en]
 foreach iterm $loads {
   $iterm connect $net
+}
+
+# Setup repair took out tree buffers and left nets of up to 30 loads, since
+# scan_en is constant in func and capture. The tree is kept as built.
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
 }
 lappend report "scan_en tree of $level levels"
 puts [join [lrange $report end-1 end] \n]
