@@ -28,6 +28,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers come last, and one drove its wire at 363 ps against the
+# limit of 320 ps in the sign-off's extraction, so limits are repaired once
+# more with a tenth in hand.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -44,12 +44,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------
-# The macros' supply pins are horizontal M4 bars across the whole macro, and
-# the core's M5 straps pass over them, so vias from M4 to M5 join them.
+# The macros' supply pins are thin horizontal M4 bars across the whole
+# macro. The core's M5 straps alone crossed each register file once a net,
+# and the drop at the request RAMs reached 3.3%, so the macros get M5 straps
+# of their own at a quarter of the core's pitch, joined to the bars and to
+# the core's M6 straps.
 lassign $macro_halo halo_x halo_y
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
+strap macros M5 $macro_m5_strap
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

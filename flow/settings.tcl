@@ -99,6 +99,7 @@ set strip_gate_depth  1
 set rail_width    0.018
 set row_pitch     0.54
 set m5_strap      {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.300}
 set m6_strap      {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap      {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
 set m8_strap      {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
