@@ -373,7 +373,7 @@ location after global placement. Each domain's flops are cut into vertical
 stripes, one a chain, which runs down one half of its stripe and up the other,
 so that both ends lie near the north edge. No chain ends on a synchronizer's
 first stage. ``scan_en`` reaches the flops through a tree of buffers with at
-most 24 loads each. The 30 flops of the controllers stay off the chains with
+most 24 loads each, which the repairs leave as built. The 30 flops of the controllers stay off the chains with
 their scan inputs tied low.
 
 The RTL has 48 scan port pairs. Today's RTL has 21,539 chained flops, which
@@ -430,8 +430,10 @@ that the router left with a violation.
 ---------
 
 The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7
-straps at 10.8 um and an M8 and M9 mesh at 8 um. The macros' M4 supply bars
-join the M5 straps over them. The bumps of each supply stand on a 40 um grid,
+straps at 10.8 um and an M8 and M9 mesh at 8 um. The macros' thin M4 supply
+bars join M5 straps of their own at a quarter of that pitch, which join the
+M6 straps, because one core strap a net over each register file left 3.3%
+of drop at the request RAMs (run record p4). The bumps of each supply stand on a 40 um grid,
 the two supplies offset by half a pitch, each over the M9 straps of its net.
 Static drop is planned within 2%, with SRAMs at 3 mW for each 256x128 and
 2 mW for each two-clock macro, 44 mW in all. The sign-off feeds each rail at

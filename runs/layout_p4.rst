@@ -87,3 +87,30 @@ Synthesis gives 94,683, port buffers and scan add about 3,400, the trees
 The SRAM clock buffers are to be fed from one level higher, so that the
 macros are clocked no later than their registers. That also gives the retry
 RAM's read, a single-cycle path, the time that its write data loses.
+
+5 Sign-off so2
+==============
+
+The whole sign-off ran on this layout with 6 cores. Every setup and hold
+check passed in the three modes at SS, TT and FF (54 of 54 items), as did
+parasitics, corners, routing, DRC (all 84,660 markers in rules that stock
+blocks break too), LVS, grid, placement, macros, power, equivalence and the
+gate-level simulation. The lines of the layout's misses are below.
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 2607 s
+           fail slew/func/SS: 1 pins over; worst hold24844/Y 0.363 ns (at most 0.32)
+   FAIL  ir           0 of 2 items passed, 2692 s
+           fail drop/VDD: 3.2853 % (at most 2), 23 mV at
+           g_link[3].u_req_buffer.u_ram.g_half[0].u_ram (240.844, 87.36)
+           fail drop/VSS: 2.9353 % (at most 2), 20.5 mV at
+           g_link[3].u_req_buffer.u_ram.g_half[0].u_ram (240.844, 87.36)
+
+The drop's current map shows each register file fed by one M5 strap of each
+net, the core's, at 2.1 to 2.5 mA through each of its vias onto M6. The
+cells a few um from the worst RAM read 5 mV of drop, so the rest lies
+between the grid and the macro's thin M4 bars. Both misses are taken up in
+run p7. The other misses (unread inputs, crossings without an entry, the
+rtl check on 16 crossbar registers, mutants) are not the layout's and stand
+in the pending list.

@@ -27,4 +27,7 @@ p2     6a3abd5^  routing     113,192    3.2         0           5.4       0     
 p3     6a3abd5^  GDS         113,052    19.7        0           7.4       1          0      26,757       layout_p3.rst
 so1    6a3abd5^  sign-off    113,052    23          0           -188      n/a        0      26,757       layout_p3.rst
 p4     c53e56a   GDS         115,093    25.1        0           -5.0      0          0      26,810       layout_p4.rst
+so2    c53e56a   sign-off    115,093    9.5         0           5.4       n/a        0      26,810       layout_p4.rst
+p5     d6a8bfe   GDS         114,658    19.5        0           5.1       0          0      26,762       layout_p5.rst
+p7     ba1b17e   GDS         115,229    15.4        0           6.1       1          0      26,884       layout_p7.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
