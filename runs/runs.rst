@@ -27,7 +27,10 @@ p2     6a3abd5^  routing     113,192    3.2         0           5.4       0     
 p3     6a3abd5^  GDS         113,052    19.7        0           7.4       1          0      26,757       layout_p3.rst
 so1    6a3abd5^  sign-off    113,052    23          0           -188      n/a        0      26,757       layout_p3.rst
 p4     c53e56a   GDS         115,093    25.1        0           -5.0      0          0      26,810       layout_p4.rst
+so2    c53e56a   sign-off    115,093    9.5         0           5.4       n/a        0      26,810       layout_p4.rst
+p5     d6a8bfe   GDS         114,658    19.5        0           5.1       0          0      26,762       layout_p5.rst
 s4     544a907   synthesis   85,497     -160        -17,903     n/a       n/a        n/a    22,338       synth_s3.rst
 p6     1d47ab6   GDS         104,104    35.2        0           -9.0      8          0      25,703       layout_p6.rst
-so3    1d47ab6   sign-off    104,104    38.2        0           7.0       n/a       n/a    25,703       layout_p6.rst
+so3    1d47ab6   sign-off    104,104    38.2        0           7.0       n/a        n/a    25,703       layout_p6.rst
+p7     ba1b17e   GDS         115,229    15.4        0           6.1       1          0      26,884       layout_p7.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
