@@ -22,6 +22,7 @@ module reg_host (
   int timeout_cycles = 400;
   int accesses = 0;
   int reset_cycles = 0;
+  int ack_cycles = 0;
 
   initial begin
     reg_req = 1'b0;
@@ -77,6 +78,7 @@ module reg_host (
       @(negedge clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < timeout_cycles);
+    ack_cycles = waited;
     if (reg_ack !== 1'b1)
       error($sformatf("no reg_ack for the %s of %04h", write ? "write" : "read", address));
     else if (!write) begin

@@ -173,6 +173,10 @@ module tb_truckee;
   localparam bit [31:0] ID_VALUE        = 32'h5452_4B01;
   localparam bit [31:0] CONFIG_RESET    = 32'h0000_0100;
 
+  // A status read on a quiet port takes about seven rclk cycles. The bound
+  // allows one more for the phase of the domain clocks against rclk.
+  localparam int STATUS_READ_CYCLES = 8;
+
   // Route table from the link of each cube, cube 0 first
   function automatic bit [15:0] routes(int c0, int c1, int c2, int c3, int c4, int c5, int c6, int c7);
     return {2'(c7), 2'(c6), 2'(c5), 2'(c4), 2'(c3), 2'(c2), 2'(c1), 2'(c0)};
@@ -1388,6 +1392,21 @@ module tb_truckee;
       if (value != {16'(partners[link].poisoned_sent), 16'h0})
         error($sformatf("LINK_ERRORS(%0d) reads %08h, expected %0d poisoned and no errors", link, value,
                         partners[link].poisoned_sent));
+    end
+
+    // Status read time on a quiet port
+    begin
+      int slowest = 0;
+      for (int i = 0; i < 12; i++) begin
+        u_reg_host.read(i % 4 == 3 ? REG_CORE_STATUS : link_status(i % 4), value);
+        if (u_reg_host.ack_cycles > slowest)
+          slowest = u_reg_host.ack_cycles;
+        repeat (i % 5) @(negedge rclk);
+      end
+      note($sformatf("slowest status read on a quiet port took %0d rclk cycles", slowest));
+      if (slowest > STATUS_READ_CYCLES)
+        error($sformatf("a status read on a quiet port took %0d rclk cycles, over %0d", slowest,
+                        STATUS_READ_CYCLES));
     end
 
     // A new cube ID and route table take effect
