@@ -55,3 +55,24 @@ Utilization is 59.19%. The worst setup path outside the lclk and cclk
 groups reads -0.9 ps after the ECO stage, against 0.1 ps in run p5 and
 5.2 ps in run p4. The rclk tree took 10 delay buffers and the SRAM clock
 buffers were raised by 51 levels.
+
+4 Sign-off
+==========
+
+A run of the sign-off's slack, electrical and drop checks alone was started
+on this layout with 2 cores while the whole sign-off of run p4 still ran.
+By the end of the session it had timed func at SS and FF and shift at SS,
+and had not reached the drop. Its slacks so far are below, in ps.
+
+======  ======  =====  =====
+Mode    Corner  Setup  Hold
+======  ======  =====  =====
+func    SS      3.2    20.8
+func    FF      186.6  6.9
+shift   SS      213.3  20.8
+======  ======  =====  =====
+
+The worst setup path is the bounded crossing from lclk's register snapshot
+into rclk's read data (400 ps, without clock latency), which the flow read
+at -0.9 ps. Whether the macros' straps bring the drop within 2% is not yet
+known, so the drop rows stay in the pending list.
