@@ -476,11 +476,13 @@ five points along each strap under each bump (``signoff/truckee.power.toml``).
 8 Test
 ======
 
-All registers are scan flops except those of the clock controllers. A chain
+All registers are scan flops except the 30 of the clock controllers. A chain
 stays within one domain (lclk, cclk or rclk) and holds at most 450 flops. The
-14,100 flops need at least 32 chains, and the split by domain gives about 35
-to 45. The number is fixed after trial synthesis, and the RTL carries
-SCAN_CHAINS = 40 ports now. ``scan_en`` is a buffered tree. The controllers'
+RTL carries SCAN_CHAINS = 48 port pairs, fixed after synthesis. At commit
+544a907 the 20,377 chained flops take 17 lclk chains (7,447 flops), 30 cclk
+chains (12,772) and one rclk chain (158), the longest 439 flops, so the
+cclk domain has room for about 730 more flops before a 49th pair is needed.
+``scan_en`` is a buffered tree. The controllers'
 pin description is the clock controller datasheet.
 
 9 Verification and sign-off
