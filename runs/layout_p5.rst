@@ -2,9 +2,9 @@
 .. layout_p5.rst : SRAM clock pins raised to their registers' arrival
 .. ============================================================================
 
-==================================================
+===================================================
 Run p5: SRAM clock pins at their registers' arrival
-==================================================
+===================================================
 
 1 Run
 =====

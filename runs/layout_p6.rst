@@ -2,9 +2,9 @@
 .. layout_p6.rst : the merged RTL taken to GDS
 .. ============================================================================
 
-==========================================
+===========================================
 Run p6: merged RTL of commit 544a907 to GDS
-==========================================
+===========================================
 
 1 Run
 =====

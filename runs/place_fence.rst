@@ -2,9 +2,9 @@
 .. place_fence.rst : crossbar fence against free placement
 .. ============================================================================
 
-==========================================
+============================================
 Run p0: crossbar fenced in the centre column
-==========================================
+============================================
 
 1 Cause
 =======

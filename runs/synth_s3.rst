@@ -22,17 +22,17 @@ three Vt flavours, as in s2.
 The cell and flop counts by unit are given below, from the synthesis reports
 (``build/synth/units.txt``), against run s2.
 
-=================  ==========  ==========  ==========  ==========
-Unit               s2 cells    s2 flops    s3 cells    s3 flops
-=================  ==========  ==========  ==========  ==========
-link_tx, each      8,201       1,624       9,421       1,881
-rsp_return, each   about 3,800 about 1,170 4,630       1,240
-link_rx, each      2,550       604         2,880       761
-req_buffer, each   1,200       292         1,230       292
-xbar               10,291      2,852       18,208      4,558
-reg_port           972         255         1,011       255
-Whole block        79,303      17,887      94,683      21,569
-=================  ==========  ==========  ==========  ==========
+=================  ===========  ===========  ==========  ==========
+Unit               s2 cells     s2 flops     s3 cells    s3 flops
+=================  ===========  ===========  ==========  ==========
+link_tx, each      8,201        1,624        9,421       1,881
+rsp_return, each   about 3,800  about 1,170  4,630       1,240
+link_rx, each      2,550        604          2,880       761
+req_buffer, each   1,200        292          1,230       292
+xbar               10,291       2,852        18,208      4,558
+reg_port           972          255          1,011       255
+Whole block        79,303       17,887       94,683      21,569
+=================  ===========  ===========  ==========  ==========
 
 The estimate of the layout misses cclk by 123 ps and lclk by 46 ps. The worst
 cclk paths run inside the new response switch, from its held flits and
