@@ -85,22 +85,48 @@ R18   A reset of one domain cuts a packet that the other       High      The tra
 3 Status
 ========
 
-The status of each cover at this commit is given below.
+The status of each cover at commit ca5a627 is given below. Bench runs were
+run by the sign-off command in the cycle simulator and by ``make
+bench-poppy`` in the four-state simulator, the models by ``make model``, and
+the layout figures come from runs p6 and so3 (records in ``runs/``).
 
-====  ====================================================================
+====  ============================================================================
 Row   Status
-====  ====================================================================
-R1    Open: model and bench run not yet run on the RTL
-R2    Open: bench run not yet run on the RTL
-R3    Open: model and bench runs not yet run on the RTL
-R4    Open: bench run not yet run on the RTL
-R5    Open: bench scoreboard not yet run on the RTL
-R6    Open: model and bench run not yet run on the RTL
-R7    Open: bench run not yet run on the RTL
-R8    Open: model and bench runs not yet run on the RTL
-R9    Open: constraints not yet written
-R10   Open: no placed run yet
-R11   Open: no clock tree yet
-R12   Open: no synthesis yet
-R13   Open: bench run not yet run on the RTL
-====  ====================================================================
+====  ============================================================================
+R1    Passes: the link model and the bench run token_withhold
+R2    Open: the workload gives 780 response flits per 1,000 cycles against 950;
+      the specification's throughput section gives the cause (reorder buffer
+      space held about 143 ns by in-order release)
+R3    Passes: the response-return model at 3 slots (its Gray-coded wrong design
+      fails), the bench runs tag_wrap and read16, and the unit test at TAGS 48
+      and 96
+R4    Passes: the bench run passthrough in both configurations
+R5    Passes: the scoreboard in every run
+R6    Passes: the link model with error injection and the bench run crc_errors
+R7    Passes: the bench run valid_drop
+R8    Passes: the link model and the bench runs reset_link, reset_core and
+      reset_reg. The RTL's INIT exchange still differs from the model's request
+      and answer scheme and relies on a round trip under 64 cycles (interface
+      datasheet, section 4.6)
+R9    Passes: the sdc and constrained checks of the early sign-off in CI; the
+      whole sign-off's run of these checks did not finish
+R10   Passes in part: the congestion route after placement overflows on 2
+      edges and the global route on 8 single tracks, which detailed routing
+      clears with no violation (run p6)
+R11   Passes at SS and FF in run p6: insertion 332.2 ps (lclk) and 317.0 ps
+      (cclk) at SS, skew at most 53.7 ps; the sign-off's clocks check did not
+      finish in run so2
+R12   Open: the area is counted and the density map committed, but the block
+      has 104,104 cells after routing against the ceiling of 100,000
+R13   Measured: 527 flits per 1,000 cycles for 64-byte writes, stated in the
+      specification
+R14   Passes: the link model with lost and misframed packets, link unit cases 0
+      to 5 and 9, and the bench run link_tokens
+R15   Passes: link unit cases 6 to 8 and the bench run retry_loss
+R16   Passes: the request buffer unit test blocked_outputs and the bench run
+      cube_error
+R17   Passes: the response return unit test held_response_reset and the bench
+      run stale_response
+R18   Passes: link unit case 10, the request buffer unit test
+      local_write_reset and the bench run cut_packets
+====  ============================================================================

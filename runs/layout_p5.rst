@@ -29,18 +29,18 @@ The figures of run p4 and this run are compared below. Setup is at SS in
 func mode, hold at FF, and the trees' figures are from the clock report at
 SS in func mode.
 
-=============================  ==========  ==========
-Figure                         p4          p5
-=============================  ==========  ==========
-Cells                          115,093     114,658
-lclk setup WNS (ps)            25.1        31.0
-cclk setup WNS (ps)            26.4        19.5
-Hold WNS, func at FF (ps)      7.2         7.2
-Hold WNS, shift at FF (ps)     -5.0        5.1
-lclk insertion, skew (ps)      334.9, 60.0 342.3, 64.4
-cclk insertion, skew (ps)      322.2, 42.9 303.4, 28.4
-Router violations after ECO    0           0
-=============================  ==========  ==========
+=============================  ============  ============
+Figure                         p4            p5
+=============================  ============  ============
+Cells                          115,093       114,658
+lclk setup WNS (ps)            25.1          31.0
+cclk setup WNS (ps)            26.4          19.5
+Hold WNS, func at FF (ps)      7.2           7.2
+Hold WNS, shift at FF (ps)     -5.0          5.1
+lclk insertion, skew (ps)      334.9, 60.0   342.3, 64.4
+cclk insertion, skew (ps)      322.2, 42.9   303.4, 28.4
+Router violations after ECO    0             0
+=============================  ============  ============
 
 Every hold check of the two modes is met at both corners. The latest lclk
 sinks are now registers of the link receivers, and the earliest sinks of both

@@ -59,17 +59,17 @@ Run s4 is the synthesis of commit 544a907, with the response switch of run
 s2, the link units' new token rules and the blocked-link drop. The table
 gives the units that changed.
 
-=================  ==========  ==========
-Unit               s4 cells    s4 flops
-=================  ==========  ==========
-link_tx, each      9,014       1,865
+=================  =================  ==========
+Unit               s4 cells           s4 flops
+=================  =================  ==========
+link_tx, each      9,014              1,865
 rsp_return, each   about 4,420 1,240
 link_rx, each      about 2,830 763
 req_buffer, each   about 1,330 306
-xbar               11,614      3,384
-reg_port           924         259
-Whole block        85,497      20,407
-=================  ==========  ==========
+xbar               11,614             3,384
+reg_port           924                259
+Whole block        85,497             20,407
+=================  =================  ==========
 
 The estimate of the layout now misses cclk by 51 ps, in the request buffer's
 read side (head pointer to stage pointer), and lclk by 35 ps. The ideal-clock
