@@ -158,7 +158,6 @@ package link_partner_pkg;
     int     answers_ignored;      // INIT answers that came while running
     longint acks_sent_at [int];   // cycle of the PRET that acknowledged a pointer
     longint cycle;
-    int     inits_seen;           // INITs from the block since initialization
     int     overruns;
 
     function new(int link, packet_sink sink);
@@ -320,7 +319,6 @@ package link_partner_pkg;
       token_wait = 0;
       late_rest = 0;
       since_good = 0;
-      inits_seen = 0;
     endfunction
 
     function void enter_abort();

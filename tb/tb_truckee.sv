@@ -1830,7 +1830,8 @@ module tb_truckee;
     tolerate_link_faults(0);
     for (int link = 0; link < LINKS; link++)
       partners[link].expect_clean = 0;
-    note($sformatf("%s: the block sent %0d INITs on link 0", what, partners[0].block_inits - block_inits));
+    note($sformatf("%s: the block sent %0d INITs on link 0, %0d answers came while the link was up", what,
+                   partners[0].block_inits - block_inits, partners[0].answers_ignored));
   endtask
 
   task automatic poll_tokens(int cycles);
