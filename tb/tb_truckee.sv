@@ -1540,8 +1540,11 @@ module tb_truckee;
     configure(3'd2, 2'd0, 4'b0001, routes(0, 1, 1, 2, 2, 0, 3, 1));
     set_quads(90, 5, 4, 60);
     set_partners(1000, 5);
+    // Pass-through traffic only to cube 4, on link 2
     mix = only("mixed");
     mix.pass_request = 1;
+    mix.one_cube = 1;
+    mix.pass_cube = 3'd4;
     set_mix(mix);
     mixes[3] = only("none");
     for (int link = 0; link < LINKS; link++)
