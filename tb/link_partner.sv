@@ -153,7 +153,6 @@ package link_partner_pkg;
     int     answers_ignored;      // INIT answers that came while running
     longint acks_sent_at [int];   // cycle of the PRET that acknowledged a pointer
     longint cycle;
-    int     inits_seen;           // INITs from the block since initialization
     int     overruns;
 
     function new(int link, packet_sink sink);
@@ -309,7 +308,6 @@ package link_partner_pkg;
       since_good = 0;
       since_replay = 0;
       lost_retry_at = -1;
-      inits_seen = 0;
     endfunction
 
     function void enter_abort();

@@ -1620,8 +1620,11 @@ module tb_truckee;
     configure(3'd2, 2'd0, 4'b0001, routes(0, 1, 1, 2, 2, 0, 3, 1));
     set_quads(90, 5, 4, 60);
     set_partners(1000, 5);
+    // Pass-through traffic only to cube 4, on link 2
     mix = only("mixed");
     mix.pass_request = 1;
+    mix.one_cube = 1;
+    mix.pass_cube = 3'd4;
     set_mix(mix);
     mixes[3] = only("none");
     for (int link = 0; link < LINKS; link++)
@@ -1898,7 +1901,8 @@ module tb_truckee;
     tolerate_link_faults(0);
     for (int link = 0; link < LINKS; link++)
       partners[link].expect_clean = 0;
-    note($sformatf("%s: the block sent %0d INITs on link 0", what, partners[0].block_inits - block_inits));
+    note($sformatf("%s: the block sent %0d INITs on link 0, %0d answers came while the link was up", what,
+                   partners[0].block_inits - block_inits, partners[0].answers_ignored));
   endtask
 
   task automatic poll_tokens(int cycles);
