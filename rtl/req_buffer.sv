@@ -255,6 +255,10 @@ module req_buffer
   logic        out_full;
   logic        ready_before;
 
+  // Route table as the blocked masks see it
+  logic [15:0] route_used;
+  logic [1:0]  upstream_used;
+
   // Header at the read stage
   logic [5:0]  cmd;
   logic [3:0]  lng;
@@ -274,11 +278,11 @@ module req_buffer
     poisoned      = buf_rd_data[TAIL_CRC_LSB +: 32] == CRC_POISON_MARK;
 
     if (response)
-      dest = {1'b1, config_core.host_links != '0 ? hdr_slid(buf_rd_data) : config_core.upstream};
+      dest = {1'b1, config_core.host_links != '0 ? hdr_slid(buf_rd_data) : upstream_used};
     else if (local_request)
       dest = {1'b0, hdr_quad(buf_rd_data)};
     else
-      dest = {1'b1, config_core.route[{cub, 1'b0} +: 2]};
+      dest = {1'b1, route_used[{cub, 1'b0} +: 2]};
 
     head_flit = buf_rd_data;
     if (!response && config_core.host_links[LINK])
@@ -290,7 +294,9 @@ module req_buffer
   // on, is dropped as it is read, so that a header whose cube ID was
   // corrupted can neither stall the buffer behind a link that never takes it
   // nor travel back and forth between two cubes. The masks are registered,
-  // so only a select follows the memory read.
+  // so only a select follows the memory read. The route and upstream fields
+  // that pick the output are registered with them, so that a header read
+  // just after a register write sees the old or the new table, never a mix.
   logic [LINKS-1:0] link_blocked;
   logic [CUBES-1:0] cube_blocked;
   logic             response_blocked;
@@ -304,6 +310,8 @@ module req_buffer
       cube_blocked[cube] <= link_blocked[config_core.route[2 * cube +: 2]];
     end
     response_blocked <= link_blocked[config_core.upstream];
+    route_used       <= config_core.route;
+    upstream_used    <= config_core.upstream;
   end
 
   always_comb begin
