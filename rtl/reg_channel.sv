@@ -38,23 +38,28 @@ module reg_channel #(
     .q   (acknowledge_sync)
   );
 
-  assign idle    = (state == CHANNEL_IDLE) && !acknowledge_sync;
-  assign done    = (state == CHANNEL_REQUEST) && acknowledge_sync;
-  assign request = state == CHANNEL_REQUEST;
+  assign idle = (state == CHANNEL_IDLE) && !acknowledge_sync;
+  assign done = (state == CHANNEL_REQUEST) && acknowledge_sync;
 
+  // The request is a flop of its own, set and cleared with the state, so
+  // that the domain's synchronizer never sees a decode of two state bits
+  // that could glitch.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= CHANNEL_IDLE;
+      state   <= CHANNEL_IDLE;
+      request <= 1'b0;
     end else begin
       case (state)
         CHANNEL_IDLE: begin
           if (start && idle) begin
-            state <= CHANNEL_REQUEST;
+            state   <= CHANNEL_REQUEST;
+            request <= 1'b1;
           end
         end
         CHANNEL_REQUEST: begin
           if (acknowledge_sync) begin
-            state <= CHANNEL_RELEASE;
+            state   <= CHANNEL_RELEASE;
+            request <= 1'b0;
           end
         end
         default: begin
