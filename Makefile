@@ -52,13 +52,14 @@ clean:
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_DIR    := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CORES  ?= 6
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early
 ci: ci-function ci-flow ci-equiv ci-early floorplan-check-selftest
 
 ci-function:
-	$(SIGNOFF) run signoff/truckee.toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/truckee.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_DIR)/function
 
 ci-flow: flow-ci
 
