@@ -51,6 +51,86 @@ stage  = "layout"
 reason = "scan flops are swapped in and chained by location in the layout"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has bits above 15, and reserved bits ignore writes"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Each chain's last flop drives scan_out in every mode, but the chip test
+# controller reads scan_out only in shift mode, where every register is on sclk
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "capture"]
+reason = "scan_out is read only in shift mode, with every register on sclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["occ_lclk_en", "occ_cclk_en"]
+reason = "capture triggers from the chip test controller, synchronised in each clock controller"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lrst_n", "crst_n", "rrst_n"]
+reason = "domain resets, asserted asynchronously and released through a reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_req_buffer.write_gray", "g_link[*].u_req_buffer.free_gray",
+          "g_link[*].u_rsp_return.complete_gray", "g_link[*].u_rsp_return.release_gray",
+          "g_link[*].u_rsp_return.released_gray",
+          "g_link[*].u_link_tx.u_pass_fifo.write_gray", "g_link[*].u_link_tx.u_pass_fifo.read_gray"]
+reason = "Gray-coded pointers and counts that move by one per source cycle, bounded at 400 ps"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_link_tx.initialized", "g_link[*].u_req_buffer.link_flag",
+          "g_link[*].u_req_buffer.u_core_reset.flag", "g_link[*].u_rsp_return.u_core_reset.flag",
+          "g_link[*].u_rsp_return.u_link_reset.flag", "u_reset_ctrl.core_hold_link",
+          "u_reset_ctrl.core_hold_reg", "u_reset_ctrl.link_hold_core", "u_reset_ctrl.link_hold_reg",
+          "u_lclk_ctrl.functional", "u_cclk_ctrl.functional"]
+reason = "level flags (link up, reset handshakes, clock controller idle) that hold until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.u_link_channel.request", "u_reg_port.u_core_channel.request",
+          "u_reg_port.u_link_domain.acknowledge", "u_reg_port.u_core_domain.acknowledge"]
+reason = "four-phase request and acknowledge of the register port's domain handshakes"
+
+# The status select is copied every lclk cycle. The channel holds it from
+# before its request rises, and the word it picks is taken only on the
+# synchronised request, two lclk cycles or more after it has settled.
+[[crossing]]
+scheme = "other"
+from   = ["u_reg_port.u_link_channel.data"]
+to     = ["u_reg_port.link_select_copy"]
+reason = "status select held by the register clock from before the request, settled before the synchronised request takes its word"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.u_link_channel.data", "u_reg_port.u_core_channel.data"]
+reason = "configuration held by the register clock from request to acknowledge, taken on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.u_link_domain.snapshot", "u_reg_port.u_core_domain.snapshot"]
+reason = "status snapshot held by the domain from acknowledge to release, read on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_link[*].u_link_tx.u_pass_fifo.store"]
+reason = "pass-through FIFO words, read only behind the synchronised Gray write pointer"
+
+# ----------------------------------------------------------------------------
 # Clocks and ports outside the specification's modes
 # ----------------------------------------------------------------------------
 # The clock controllers keep two registers on the raw sclk and thirteen on the
