@@ -573,3 +573,11 @@ Utilization                   52% at the floorplan
 SLVT share                    35% of cells or less
 Floorplan and scan rules      Pin sides, macro orientation, chains
 ============================  ===================================================
+
+9.3 RTL freeze
+--------------
+
+The RTL is frozen at commit 08bf324. From then on an RTL change needs a
+reason from a sign-off or run report, a review finding or a failing test,
+and coverage of lines and branches (90% each) runs in CI with the other
+function checks.
