@@ -8,11 +8,17 @@ module req_buffer_tb;
   import truckee_pkg::*;
 
   parameter int CROSS_RESETS = 1;
-  parameter int LINK    = 2;
-  parameter int PACKETS = 1500;
+  parameter int LINK         = 2;
+  parameter int PACKETS      = 1500;
+  parameter int ROUTE_CUBE   = 5;
 
-  localparam int    HISTORY     = 1 << 15;
-  localparam flit_t POISON_TAIL = {CRC_POISON_MARK, 96'h0};
+  localparam int    HISTORY        = 1 << 15;
+  localparam flit_t POISON_TAIL    = {CRC_POISON_MARK, 96'h0};
+  localparam int    CHANGE_OFFSETS = 13;
+  localparam int    CHANGE_ROUNDS  = 8;
+
+  // Mostly one-flit pass reads and responses, so that headers follow closely
+  localparam int    ROUTE_KINDS [8] = '{2, 2, 2, 4, 4, 4, 1, 3};
 
   // ==========================================================================
   // Clocks and resets
@@ -101,6 +107,9 @@ module req_buffer_tb;
   logic  exp_blocked   [HISTORY];
   logic  exp_complete  [HISTORY];
   logic [2:0] exp_dest [HISTORY];
+  logic [2:0] exp_other_dest [HISTORY];
+  logic  exp_other_blocked [HISTORY];
+  int    exp_changes   [HISTORY];
   flit_t exp_flit      [HISTORY][9];
   int    exp_kind      [HISTORY];
   int    kinds         [6];
@@ -108,6 +117,11 @@ module req_buffer_tb;
   int    rate_cycles;
   logic  measure = 1'b0;
   int    most_held;
+
+  // Table changes while packets are in flight
+  config_core_t config_other = CONFIG_CORE_RESET;
+  int           config_changes;
+  logic         route_mix = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -120,16 +134,41 @@ module req_buffer_tb;
   endfunction
 
   // Routing as the interface datasheet gives it
-  function automatic logic [2:0] route(input flit_t header);
+  function automatic logic [2:0] route(input flit_t header, input config_core_t registers);
     logic [5:0] cmd;
     logic [2:0] cub;
     cmd = header[5:0];
     cub = header[23:21];
     if (cmd == CMD_RD_RS || cmd == CMD_WR_RS || cmd == CMD_ERR_RS)
-      return {1'b1, config_core.host_links != 4'd0 ? header[20:19] : config_core.upstream};
-    if (cub == config_core.cube_id)
+      return {1'b1, registers.host_links != 4'd0 ? header[20:19] : registers.upstream};
+    if (cub == registers.cube_id)
       return {1'b0, header[31:30]};
-    return {1'b1, config_core.route[2 * cub +: 2]};
+    return {1'b1, registers.route[2 * cub +: 2]};
+  endfunction
+
+  function automatic logic output_blocked(input logic [2:0] dest);
+    return dest[2] && (!link_up[dest[1:0]] || dest[1:0] == 2'(LINK));
+  endfunction
+
+  // A packet in the buffer across a table change may take either outcome
+  function automatic logic table_moved(input int seq);
+    return exp_changes[seq % HISTORY] != config_changes;
+  endfunction
+
+  function automatic logic may_drop(input int seq);
+    return exp_drop[seq % HISTORY] || (table_moved(seq) && exp_other_blocked[seq % HISTORY]);
+  endfunction
+
+  function automatic logic must_drop(input int seq);
+    return exp_drop[seq % HISTORY]
+        && !(exp_blocked[seq % HISTORY] && table_moved(seq) && !exp_other_blocked[seq % HISTORY]);
+  endfunction
+
+  function automatic logic dest_allowed(input int seq, input logic [2:0] dest);
+    if (!table_moved(seq))
+      return dest == exp_dest[seq % HISTORY];
+    return (dest == exp_dest[seq % HISTORY] && !exp_blocked[seq % HISTORY])
+        || (dest == exp_other_dest[seq % HISTORY] && !exp_other_blocked[seq % HISTORY]);
   endfunction
 
   // ==========================================================================
@@ -167,6 +206,8 @@ module req_buffer_tb;
       kind = script_kind.pop_front();
       data = 7;
     end
+    if (route_mix)
+      kind = ROUTE_KINDS[$urandom_range(0, 7)];
     cub  = 3'($urandom);
     unique case (kind)
       0, 1: cub = config_core.cube_id;
@@ -177,6 +218,8 @@ module req_buffer_tb;
       cub = cub + 3'd1;
     if (script_cub.size() != 0)
       cub = script_cub.pop_front();
+    if (route_mix)
+      cub = 3'(ROUTE_CUBE);
     unique case (kind)
       0, 2: begin cmd = 6'(CMD_RD + 6'(data)); lng = 1; end
       1:    begin cmd = 6'(CMD_WR + 6'(data)); lng = data + 2; end
@@ -203,9 +246,12 @@ module req_buffer_tb;
     exp_damaged[seq] = 1'b0;
     exp_complete[seq] = 1'b0;
     exp_local[seq]   = !is_response(cmd) && cub == config_core.cube_id;
-    exp_dest[seq]    = route(header);
-    exp_blocked[seq] = exp_dest[seq][2] && (!link_up[exp_dest[seq][1:0]] || exp_dest[seq][1:0] == 2'(LINK));
+    exp_dest[seq]    = route(header, config_core);
+    exp_blocked[seq] = output_blocked(exp_dest[seq]);
     exp_drop[seq]    = (exp_local[seq] && poisoned) || exp_blocked[seq];
+    exp_changes[seq] = config_changes;
+    exp_other_dest[seq]    = route(header, route_mix ? config_other : config_core);
+    exp_other_blocked[seq] = output_blocked(exp_other_dest[seq]);
   endtask
 
   always @(posedge lclk) begin
@@ -294,8 +340,17 @@ module req_buffer_tb;
 
   // A packet may be missing when it was damaged or written before a closure
   function automatic logic may_be_lost(input int seq);
-    return exp_damaged[seq % HISTORY] || exp_epoch[seq % HISTORY] < link_epoch || exp_drop[seq % HISTORY];
+    return exp_damaged[seq % HISTORY] || exp_epoch[seq % HISTORY] < link_epoch || may_drop(seq);
   endfunction
+
+  task automatic count_missing(input int seq);
+    if (exp_blocked[seq % HISTORY] || (table_moved(seq) && exp_other_blocked[seq % HISTORY]))
+      dropped_blocked++;
+    else if (exp_drop[seq % HISTORY])
+      dropped_poisoned++;
+    else
+      lost_packets++;
+  endtask
 
   always @(posedge cclk) begin
     core_closed_before <= dut.core_closed;
@@ -306,6 +361,8 @@ module req_buffer_tb;
       fail("rsv_valid while the read side is in reset");
     if (core_reset && out_valid)
       fail("out_valid while the cclk half is in reset");
+    if (out_valid && out_dest == {1'b1, 2'(LINK)})
+      fail($sformatf("flit %h offered toward its own arrival link %0d", out_flit, LINK));
 
     // A cclk reset cuts the packet in progress and loses every reservation
     if (core_reset) begin
@@ -329,15 +386,10 @@ module req_buffer_tb;
       if (out_index == 0) begin
         // Skip packets dropped as poisoned or lost to a reset
         while (checked < written && may_be_lost(checked)
-               && (exp_drop[checked % HISTORY]
+               && (must_drop(checked)
                    || out_flit[63:19] != expected_flit(checked, 0, 7'd0)[63:19]
                    || out_flit[9:0] != expected_flit(checked, 0, 7'd0)[9:0])) begin
-          if (exp_blocked[checked % HISTORY])
-            dropped_blocked++;
-          else if (exp_drop[checked % HISTORY])
-            dropped_poisoned++;
-          else
-            lost_packets++;
+          count_missing(checked);
           checked = checked + 1;
         end
         header_epoch = dut.core_closed ? core_epoch - 1 : core_epoch;
@@ -373,7 +425,7 @@ module req_buffer_tb;
           filling = 1'b1;
         end
       end
-      if (out_dest != exp_dest[checked % HISTORY])
+      if (!dest_allowed(checked, out_dest))
         fail($sformatf("out_dest %0d of packet %0d, want %0d", out_dest, checked, exp_dest[checked % HISTORY]));
       if (out_last != (out_index == exp_lng[checked % HISTORY] - 1))
         fail($sformatf("out_last on flit %0d of packet %0d", out_index, checked));
@@ -430,12 +482,7 @@ module req_buffer_tb;
       fail($sformatf("after drain tokens %0d, free entries %0d", tokens, wr_free_entries));
     // Dropped and lost packets at the end of the stream leave no trace
     while (checked < written && may_be_lost(checked)) begin
-      if (exp_blocked[checked % HISTORY])
-        dropped_blocked++;
-      else if (exp_drop[checked % HISTORY])
-        dropped_poisoned++;
-      else
-        lost_packets++;
+      count_missing(checked);
       checked = checked + 1;
     end
     if (checked != written || out_index != 0)
@@ -520,6 +567,74 @@ module req_buffer_tb;
     drain();
     if (closed_local == start_count)
       fail("the local write cut by a link reset did not end with fillers");
+  endtask
+
+  // Requests to one cube and responses stream while that cube's ROUTE entry
+  // and the UPSTREAM field swap together between a live link and the arrival
+  // link. Each swap lands a chosen number of cclk cycles after a packet
+  // starts, so that over the rounds a swap falls in every cycle around a
+  // header read, in both directions.
+  task automatic route_change(input int ready);
+    config_core_t live;
+    config_core_t back;
+    config_core_t swap;
+    int start_written;
+    int start_delivered;
+    int start_dropped;
+    int start_lost;
+    int start_changes;
+    drain();
+    live = '{cube_id: 3'd0, upstream: 2'((LINK + 1) % LINKS), host_links: 4'b0000,
+             route: {8{2'((LINK + 1) % LINKS)}}};
+    back = live;
+    back.upstream = 2'(LINK);
+    back.route[2 * ROUTE_CUBE +: 2] = 2'(LINK);
+    link_up       = '1;
+    config_core   = live;
+    config_other  = back;
+    ready_percent = ready;
+    gap_percent   = 0;
+    start_written   = written;
+    start_delivered = delivered;
+    start_dropped   = dropped_blocked;
+    start_lost      = lost_packets + dropped_poisoned + closed_packets;
+    start_changes   = config_changes;
+    route_mix       = 1'b1;
+    limit           = written + 100000;
+
+    // Swaps are written 1 ps after the edge, as a register output would
+    // change. The simulator applies nonblocking writes from this task one
+    // after the other, which would copy a value instead of swapping it.
+    for (int round = 0; round < CHANGE_ROUNDS; round++) begin
+      for (int offset = 0; offset < CHANGE_OFFSETS; offset++) begin
+        @(written);
+        repeat (offset + 1) @(posedge cclk);
+        #1;
+        swap           = config_core;
+        config_core    = config_other;
+        config_other   = swap;
+        config_changes = config_changes + 1;
+      end
+    end
+
+    limit     = written;
+    route_mix = 1'b0;
+    drain();
+
+    // Every packet delivered or dropped for its table, none lost
+    if (delivered - start_delivered + dropped_blocked - start_dropped != written - start_written)
+      fail($sformatf("route changes: %0d packets, %0d delivered, %0d dropped", written - start_written,
+                     delivered - start_delivered, dropped_blocked - start_dropped));
+    if (lost_packets + dropped_poisoned + closed_packets != start_lost)
+      fail("route changes: packets lost or closed with no reset");
+    if (delivered == start_delivered || dropped_blocked == start_dropped)
+      fail("route changes: no packet delivered or none dropped");
+    $display("route changes at %0d%% ready: %0d swaps, %0d packets, %0d delivered, %0d dropped",
+             ready, config_changes - start_changes, written - start_written,
+             delivered - start_delivered, dropped_blocked - start_dropped);
+    config_core   = live;
+    ready_percent = 50;
+    gap_percent   = 20;
   endtask
 
   task automatic traffic(input int packets);
@@ -622,6 +737,8 @@ module req_buffer_tb;
       fail("no packet was closed with fillers");
     cut_through_reset(1'b1);
     blocked_outputs();
+    route_change(100);
+    route_change(60);
     local_write_reset();
 
     $display("req_buffer_tb: %0d packets, %0d delivered, %0d closed with fillers (%0d local), %0d poisoned dropped, %0d for blocked links dropped, %0d lost to resets, %0d errors",
