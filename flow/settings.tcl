@@ -161,10 +161,13 @@ set scan_fanout   24
 set tie_low_cell  {TIELOx1_ASAP7_75t_R L}
 
 # Global routing keeps more of each layer in hand the lower it is, where pin
-# access and vias take tracks. Over the macros only M5 to M7 are free, and
-# the inner links' stacks are crossed on M6 alone. With 0.20 on M4 and 0.10
-# on M6 two edges stayed one track over their reserve, with tracks free.
-set layer_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.05 M7 0.15}
+# access and vias take tracks. The router takes a reserve in whole tracks of
+# each 0.57 um gcell, rounded down, and a gcell holds only nine M6 or M7
+# tracks, so 0.05 on M6 cost one track in nine (12%) and 0.15 on M7 two
+# (22%). Over the macros only M5 to M7 are free, and the inner links' stacks
+# are crossed on M6 alone, where no cell pin needs room. M6 therefore keeps
+# no reserve and M7 one track.
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.10}
 
 # Clock nets have no tree yet, so the congestion route leaves them out.
 set congestion_fanout_limit 1000
