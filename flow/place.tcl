@@ -10,6 +10,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
+# The port registers are legalized inside their strip regions and fixed
+# there. Left free, the later legalizations pushed 78 of them sideways out
+# of the strip, where the transmit groups abut the receive and quadrant ones.
+detailed_placement
+set strip_fixed 0
+foreach group [[ord::get_db_block] getGroups] {
+  if {[string match strip_* [$group getName]]} {
+    foreach inst [$group getInsts] {
+      $inst setPlacementStatus FIRM
+      incr strip_fixed
+    }
+  }
+}
+puts "Port registers fixed in the south strip: $strip_fixed"
+
 # The inclusive regions have placed the port registers and the register port,
 # and they would keep repair and hold buffers away from those registers, so
 # they are dropped here. The controllers' exclusive regions stay.
