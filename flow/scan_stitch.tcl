@@ -243,7 +243,9 @@ foreach entry $chains {
 }
 close $listing
 
-# Flops outside every chain hold their scan inputs low
+# Flops outside every chain hold their scan inputs low. The tie and its net
+# are kept whole, since repair gave the scan input a tie of its own, which
+# reads as a chained flop without scan_en.
 set tie_master [$db findMaster [lindex $tie_low_cell 0]]
 foreach flop $loose {
   set tie [odb::dbInst_create $block $tie_master "[$flop getName]_scan_tie"]
@@ -254,6 +256,8 @@ foreach flop $loose {
   [$tie findITerm [lindex $tie_low_cell 1]] connect $net
   [$flop findITerm SI] connect $net
   [$flop findITerm SE] connect $net
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
 }
 lappend report "[llength $loose] flops outside the chains, scan inputs tied low"
 
