@@ -443,6 +443,16 @@ proc worst_slack {delay scene} {
   return [expr {$worst eq "" ? "none" : "$worst ps"}]
 }
 
+# Pins over their slew, capacitance or fanout limit, worst over all scenes
+proc limit_violations {} {
+  set counts {}
+  foreach kind {slew capacitance fanout} {
+    tee -variable text -quiet [list report_check_types -violators -max_$kind]
+    lappend counts "$kind [regexp -all -line {\(VIOLATED\)\s*$} $text]"
+  }
+  return [join $counts ", "]
+}
+
 proc tool_report {command} {
   tee -variable text -quiet $command
   return [string trimright $text]
@@ -470,6 +480,7 @@ proc report_stage {stage {corners {}}} {
     lappend lines [format "Scene %s, worst setup %s, worst hold %s" $scene \
       [worst_slack max $scene] [worst_slack min $scene]]
   }
+  lappend lines "Limit violations: [limit_violations]"
   lappend lines "Whole design, setup then hold"
   lappend lines [tool_report {report_worst_slack -max -digits 1}]
   lappend lines [tool_report {report_tns -max -digits 1}]
