@@ -286,44 +286,4 @@ VSS = [
   ["M9", 228.160, 160.000],
   ["M9", 228.160, 163.200],
   ["M9", 228.160, 166.400],
-  ["M9", 260.160, 33.600],
-  ["M9", 260.160, 36.800],
-  ["M9", 260.160, 40.000],
-  ["M9", 260.160, 43.200],
-  ["M9", 260.160, 46.400],
-  ["M9", 268.160, 33.600],
-  ["M9", 268.160, 36.800],
-  ["M9", 268.160, 40.000],
-  ["M9", 268.160, 43.200],
-  ["M9", 268.160, 46.400],
-  ["M9", 260.160, 73.600],
-  ["M9", 260.160, 76.800],
-  ["M9", 260.160, 80.000],
-  ["M9", 260.160, 83.200],
-  ["M9", 260.160, 86.400],
-  ["M9", 268.160, 73.600],
-  ["M9", 268.160, 76.800],
-  ["M9", 268.160, 80.000],
-  ["M9", 268.160, 83.200],
-  ["M9", 268.160, 86.400],
-  ["M9", 260.160, 113.600],
-  ["M9", 260.160, 116.800],
-  ["M9", 260.160, 120.000],
-  ["M9", 260.160, 123.200],
-  ["M9", 260.160, 126.400],
-  ["M9", 268.160, 113.600],
-  ["M9", 268.160, 116.800],
-  ["M9", 268.160, 120.000],
-  ["M9", 268.160, 123.200],
-  ["M9", 268.160, 126.400],
-  ["M9", 260.160, 153.600],
-  ["M9", 260.160, 156.800],
-  ["M9", 260.160, 160.000],
-  ["M9", 260.160, 163.200],
-  ["M9", 260.160, 166.400],
-  ["M9", 268.160, 153.600],
-  ["M9", 268.160, 156.800],
-  ["M9", 268.160, 160.000],
-  ["M9", 268.160, 163.200],
-  ["M9", 268.160, 166.400],
 ]
