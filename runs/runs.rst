@@ -33,4 +33,5 @@ s4     544a907   synthesis   85,497     -160        -17,903     n/a       n/a   
 p6     1d47ab6   GDS         104,104    35.2        0           -9.0      8          0      25,703       layout_p6.rst
 so3    1d47ab6   sign-off    104,104    38.2        0           7.0       n/a        n/a    25,703       layout_p6.rst
 p7     ba1b17e   GDS         115,229    15.4        0           6.1       1          0      26,884       layout_p7.rst
+p8     e4ac4bd   GDS         102,098    42.1        0           4.4       0          0      25,439       layout_p8.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
