@@ -394,8 +394,9 @@ pins are on the north edge within 80 um of the clock pins.
 A south port's register is the one register that each of its bits reaches
 through buffers, inverters and at most one gate, and that drives nothing but
 the port. Each interface's registers are held in a region over its own pins,
-at 50% density and at most 25 um tall, during global placement. The regions
-are then dropped, so that repair and hold buffers can stand beside the
+at 50% density and at most 25 um tall, during global placement. The
+registers are then legalized inside their regions and fixed there, and the
+regions are dropped, so that repair and hold buffers can stand beside the
 registers. Every port that switches gets a buffer at its pin ahead of global
 placement, the scan ports at stitching.
 
@@ -410,15 +411,15 @@ first stage. ``scan_en`` reaches the flops through a tree of buffers with at
 most 24 loads each, which the repairs leave as built. The 30 flops of the controllers stay off the chains with
 their scan inputs tied low.
 
-The RTL has 48 scan port pairs. Today's RTL has 21,539 chained flops, which
-need 49 chains at 450 flops, as listed below. The cclk domain then takes 30
-chains of up to 463 flops, and the floorplan check fails on those chains.
+The RTL has 48 scan port pairs. The RTL of commit 935e756 has 20,449
+chained flops, which need 47 chains at 450 flops, as listed below. The 48
+chains of run p8 hold at most 439 flops each.
 
 ======  ======  ======================  ===============
 Domain  Flops   Chains at 450 flops     Chains used
 ======  ======  ======================  ===============
-lclk    7,499   17                      17
-cclk    13,882  31                      30
+lclk    7,447   17                      17
+cclk    12,844  29                      30
 rclk    158     1                       1
 ======  ======  ======================  ===============
 
@@ -453,9 +454,11 @@ are free for it, since one takes the place of two or three buffers.
 -----------
 
 Signals route on M2 to M7, with M1 for pin access, and clock trunks on M5 to
-M7. Global routing keeps 30% of M2, 25% of M3, 15% of M4, M5 and M7 and 5% of
-M6 in hand. Over the macros only M5 to M7 are free, so the inner stacks are
-crossed on M6 alone. Detailed routing starts only from a global route without
+M7. Global routing keeps 30% of M2, 25% of M3, 15% of M4 and M5 and 10% of M7
+in hand, and nothing of M6. A reserve is taken in whole tracks of a 0.57 um
+gcell, which holds nine M6 or M7 tracks, so 10% keeps one of them. Over the
+macros only M5 to M7 are free, so the inner stacks are crossed on M6 alone,
+where no cell pin needs room. Detailed routing starts only from a global route without
 overflow. An ECO stage then repairs slew, capacitance, setup and hold on
 extracted wires, with the standing cells locked, and routes afresh each net
 that the router left with a violation.
