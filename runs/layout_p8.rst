@@ -160,7 +160,9 @@ The die is 267.8 x 169.0 um, and the sign-off configuration now holds its
 bump feed points, since those committed before belonged to an older, wider
 die. Antenna violations are 0 and the SLVT share is
 5.48%. Every stage from the tree on reports no pin over its slew,
-capacitance or fanout limit at SS or FF. The 48 chains hold 7,447 lclk
+capacitance or fanout limit at SS or FF. On the tree stage's database, with
+the limits cut to 60 ps, 2 fF and 4 loads, the same count gave 163,003,
+46,566 and 10,476 pins. The 48 chains hold 7,447 lclk
 flops in 17, 12,844 cclk flops in 30 and 158 rclk flops in 1, the longest
 439 flops. The clock report gives the following for func mode in ps.
 
@@ -227,8 +229,9 @@ the strip lies at the far end of the trees from the clock pins on the north
 edge. The SRAMs ask 50 ps of data hold at every corner. Sign-off times
 both in the same way, so neither is a margin beyond its need, and the hold
 margin of 5 ps was left as it is. The SRAM clocks that the tree stage
-raised past the registers' mean help their write hold, and no hold buffer
-follows an SRAM output.
+raised past the registers' mean help their write hold. None of 60 hold
+chains drawn at random from the ECO's database starts at an SRAM, so no
+SRAM clocked early costs hold on its read data.
 
 The placement's own buffers are not spare either. A trial with timing-driven
 placement kept from buffering saved 5,320 cells at global placement, but left
@@ -242,7 +245,10 @@ later repairs put most of those buffers back.
 
 - The cell count stays over the ceiling. Clocking the port registers no
   later than the mean of their trees would spare most of their hold
-  buffers, and was not tried.
+  buffers, and was not tried. Clocking the SRAMs' write clocks earlier
+  would spare write data hold buffers, and write setup at SS has at least
+  140 ps to spare, but the SRAM pins count in the trees' skew, and lclk's is
+  77.8 ps of its 80.
 - The sign-off command was not run on this layout. Its slew at the ECO's
   hold buffers is therefore not known, only that of the flow's extraction.
 - The figures that describe the faults in sections 2 and 3 come from the
