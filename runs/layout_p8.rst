@@ -124,8 +124,8 @@ stage's DEF of the first pass, found every port register in the strip after
 global placement and 34 outside it after the placement stage, all of them
 PLACED and so free to move. The transmit groups' regions are 62% full and
 lie between the receive and quadrant groups, and legalization pushed their
-outer registers 1 to 2 um sideways. Run p7 gave 33 at placement and at the
-final layout, and the later stages of run p6 took its count to 78.
+outer registers 1 to 2 um sideways. Run p6 had 45 outside after placement and
+78 on its final layout, and run p7 33 at both.
 
 The placement stage now legalizes every cell with the regions still in
 force, then sets the 2,205 strip members FIRM before it drops the regions.
@@ -205,7 +205,42 @@ Placed cells                     104,104 (p6)        102,098
 Router DRC, antenna              0, 0 (p6)           0, 0
 ===============================  ==================  ===============
 
-5 Cell count
+5 Sign-off slack and electrical checks
+======================================
+
+The sign-off command's slack and electrical checks alone (run so4, with its
+own extraction, in func, shift and capture at SS, TT and FF) gave the
+following:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 3024 s
+           fail pending/slew/*: nothing fails under the pending row truckee:electrical:slew/*: remove the row
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        54 of 54 items passed, 3032 s
+   figures: period_ns=0.8888 setup_slack_ns=0.030932 hold_slack_ns=0.006889
+
+No pin is over its slew or capacitance limit in any mode or corner. The
+worst slew is 274 ps at SS, at the input of a hold buffer, against 320 ps,
+and the worst load 11.7 fF against 23.04 fF. The one failure asks for the
+pending row of the slew misses to go, and the row is removed with this run.
+Setup and hold are met in all three modes at every corner, as the table
+gives in ps.
+
+=======  ======  ======  =====
+Mode     Corner  Setup   Hold
+=======  ======  ======  =====
+func     SS      30.9    21.8
+func     FF      217.4   6.9
+shift    SS      224.0   21.8
+shift    FF      318.0   6.9
+capture  SS      30.9    21.8
+capture  FF      217.4   6.9
+=======  ======  ======  =====
+
+The flow read hold at 4.4 ps in shift at FF, 2.5 ps under the sign-off's.
+
+6 Cell count
 ============
 
 Placed cells are 2% over the specification's ceiling of 100,000. The table
@@ -240,7 +275,7 @@ The tree stage's repair then brought it to +14.1 ps with 97,417 cells, 713
 fewer than run p8 at that stage but with 9.5 ps less setup slack, so the
 later repairs put most of those buffers back.
 
-6 Not done or not checked
+7 Not done or not checked
 =========================
 
 - The cell count stays over the ceiling. Clocking the port registers no
@@ -249,7 +284,7 @@ later repairs put most of those buffers back.
   would spare write data hold buffers, and write setup at SS has at least
   140 ps to spare, but the SRAM pins count in the trees' skew, and lclk's is
   77.8 ps of its 80.
-- The sign-off command was not run on this layout. Its slew at the ECO's
-  hold buffers is therefore not known, only that of the flow's extraction.
+- Only the sign-off command's slack and electrical checks ran on this
+  layout. The drop, DRC, LVS and the rest were left to the whole sign-off.
 - The figures that describe the faults in sections 2 and 3 come from the
   first pass, and the rest from run p8.
