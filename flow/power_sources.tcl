@@ -19,7 +19,8 @@ proc m9_straps {net} {
         continue
       }
       lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+                        [expr {double([$box xMax] - [$box xMin]) / $dbu}]]
     }
   }
   return [lsort -real -index 0 $straps]
@@ -31,9 +32,11 @@ if {[llength $supply_straps] == 0 || [llength $ground_straps] == 0} {
   flow_error "no M9 straps to feed"
 }
 
-# Supply bumps start on the first supply strap, ground bumps half a pitch
-# further in x and y
-set first_x [lindex $supply_straps 0 0]
+# Each bump is centred between two straps of its net, so that its pad covers
+# both whole. Supply bumps start after the first supply strap, ground bumps
+# half a bump pitch further in x and y.
+set same_net_pitch [expr {[lindex $supply_straps 1 0] - [lindex $supply_straps 0 0]}]
+set first_x [expr {[lindex $supply_straps 0 0] + $same_net_pitch / 2.0}]
 set first_y [expr {$bump_pitch / 2.0}]
 set half [expr {$bump_pitch / 2.0}]
 
@@ -45,7 +48,8 @@ proc bumps {straps x0 y0} {
     for {set by $y0} {$by < $die_height} {set by [expr {$by + $bump_pitch}]} {
       set under {}
       foreach strap $straps {
-        if {abs([lindex $strap 0] - $bx) < $bump_pad / 2.0} {
+        lassign $strap x low high width
+        if {abs($x - $bx) + $width / 2.0 <= $bump_pad / 2.0 + 1e-6} {
           lappend under $strap
         }
       }
@@ -63,7 +67,7 @@ proc feed_points {bumps} {
   foreach bump $bumps {
     lassign $bump bx by straps
     foreach strap $straps {
-      lassign $strap x low high
+      lassign $strap x low high width
       for {set k 0} {$k < $bump_points} {incr k} {
         set y [expr {$by - $bump_pad / 2.0 + ($k + 0.5) * $bump_pad / $bump_points}]
         if {$y > $low && $y < $high} {

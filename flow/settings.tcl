@@ -98,10 +98,14 @@ set strip_gate_depth  1
 # ----------------------------------------------------------------------------
 set rail_width    0.018
 set row_pitch     0.54
+# A request RAM is 8.36 um wide, so M7 straps at a pitch of 10.8 um left some
+# RAMs with none of a net above them, and their current ran sideways on M6 to
+# the next, with the drop reaching 2.1% there. M7 straps now stand every
+# 5.4 um, and the macro M5 straps are 0.216 um wide.
 set m5_strap      {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
-set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.35 offset 0.300}
+set macro_m5_strap {width 0.216 spacing 0.072 pitch 1.35 offset 0.300}
 set m6_strap      {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap      {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
+set m7_strap      {width 0.544 spacing 0.544 pitch 5.4 offset 1.0}
 set m8_strap      {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
 set m9_strap      {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
 
@@ -115,8 +119,8 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # Bumps of each supply sit on a 40 um grid, the two supplies offset by half a
-# pitch in x and y. The M9 pitch of 8 um then puts a strap of the right net
-# under the centre of every bump.
+# pitch in x and y. Straps of one net are 8 um apart on M9, so a 16 um pad
+# centred between two of them covers both.
 set bump_pitch    40.0
 set bump_pad      16.0
 set bump_points   5
