@@ -19,14 +19,16 @@ buffer_ports
 # registers crowd the south edge where the crossbar's quadrant buses leave.
 set placed 0
 if {$timing_driven} {
-  if {[catch {global_placement -timing_driven -routability_driven -density $place_density} message]} {
+  if {[catch {global_placement -timing_driven -routability_driven -density $place_density \
+                -routability_target_rc_metric $place_routing_aim} message]} {
     puts "Timing-driven placement failed: $message"
   } else {
     set placed 1
   }
 }
 if {!$placed} {
-  global_placement -routability_driven -density $place_density
+  global_placement -routability_driven -density $place_density \
+    -routability_target_rc_metric $place_routing_aim
 }
 
 # ----------------------------------------------------------------------------

@@ -144,6 +144,11 @@ set scan_twins {
 # ----------------------------------------------------------------------------
 set place_density 0.62
 set timing_driven 1
+
+# The tightest spots of the global route (the receivers beside the crossbar
+# and the south strip) reached 120% of what detailed routing can fill, so the
+# placer swells cells until a spot's demand is 90% of its capacity, not 100%.
+set place_routing_aim 0.9
 set signal_layers M2-M7
 set clock_layers  M5-M7
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
@@ -170,8 +175,10 @@ set tie_low_cell  {TIELOx1_ASAP7_75t_R L}
 # tracks, so 0.05 on M6 cost one track in nine (12%) and 0.15 on M7 two
 # (22%). Over the macros only M5 to M7 are free, and the inner links' stacks
 # are crossed on M6 alone, where no cell pin needs room. M6 therefore keeps
-# no reserve and M7 one track.
-set layer_adjustments {M2 0.30 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.10}
+# no reserve and M7 one track. A gcell holds 15 M2 tracks, of which 0.30
+# kept five and 0.25 keeps four, which left single M2 tracks over at the
+# receivers of run p9's first pass with five.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.10}
 
 # Clock nets have no tree yet, so the congestion route leaves them out.
 set congestion_fanout_limit 1000
