@@ -78,11 +78,13 @@ ci-early: ci-flow
 # those of the layout signed off.
 SIGNOFF_LOG   := $(BUILD)/signoff.log
 POWER_SOURCES := signoff/truckee.power.toml
+SIGNOFF_CORES ?= 6
+SIGNOFF_ARGS  ?=
 
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	@diff -q $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) > /dev/null || \
 	  { echo "$(POWER_SOURCES) differs from the grid's bumps in $(FLOW_DIR)/power_sources.toml"; exit 1; }
-	@status=0; $(SIGNOFF) run signoff/truckee.toml > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
+	@status=0; $(SIGNOFF) run signoff/truckee.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
 	tail -n 40 $(SIGNOFF_LOG); $(MAKE) own-checks || status=1; exit $$status
 
