@@ -156,7 +156,8 @@ Stage           Cells     lclk, cclk  Hold       Overflow  DRC    Utilization
 10_final        102,098   42.1, 44.4  4.4        n/a       0      58.61%
 ==============  ========  ==========  =========  ========  =====  ===========
 
-The die is 267.8 x 169.0 um, and the sign-off configuration now holds its
+A second ``make gds`` from the placement stage on gave the same DEF and
+netlist, bit for bit. The die is 267.8 x 169.0 um, and the sign-off configuration now holds its
 bump feed points, since those committed before belonged to an older, wider
 die. Antenna violations are 0 and the SLVT share is
 5.48%. Every stage from the tree on reports no pin over its slew,
