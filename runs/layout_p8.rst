@@ -68,7 +68,7 @@ M7      0.15      22.5%           2 of 9
 M7      0.10      12.0%           1 of 9
 ======  ========  ==============  ==============
 
-The change of M6 from 0.10 to 0.05 after run p3 therefore gave no track
+The change of M6 from 0.10 to 0.05 in run p3 therefore gave no track
 back. The reserve is there for pin access and vias, and over the stacks M6
 carries neither, so the crossing lost a ninth of its capacity for nothing.
 
@@ -129,12 +129,13 @@ outer registers 1 to 2 um sideways. Run p6 had 45 outside after placement and
 
 The placement stage now legalizes every cell with the regions still in
 force, then sets the 2,205 strip members FIRM before it drops the regions.
-The strip rule passes at every stage of run p8.
+The strip and scan enable rules pass on the DEF of every stage of run p8
+from placement on.
 
 The 140 scan enable nets over 24 loads of run p6 do not recur, since the
-tree is kept as built. The check found another fault instead, in both
-passes and in run p7: 29 flops outside the chains read as chained flops
-without scan_en. Repair had given their scan inputs a tie of their own,
+tree is kept as built. The check found another fault instead, in the
+first pass (29 flops) and in runs p6 and p7 (30): flops outside the chains
+read as chained flops without scan_en. Repair had given their scan inputs a tie of their own,
 away from the tie shared with the scan enable. The stitching now keeps each
 such tie and its net whole, and the scan enable rule passes.
 
