@@ -158,15 +158,19 @@ Stage           Cells     lclk, cclk  Hold       Overflow  DRC    Utilization
 ==============  ========  ==========  =========  ========  =====  ===========
 
 A second ``make gds`` from the placement stage on gave the same DEF and
-netlist, bit for bit. The die is 267.8 x 169.0 um, and the sign-off configuration now holds its
-bump feed points, since those committed before belonged to an older, wider
-die. Antenna violations are 0 and the SLVT share is
-5.48%. Every stage from the tree on reports no pin over its slew,
-capacitance or fanout limit at SS or FF. On the tree stage's database, with
-the limits cut to 60 ps, 2 fF and 4 loads, the same count gave 163,003,
-46,566 and 10,476 pins. The 48 chains hold 7,447 lclk
-flops in 17, 12,844 cclk flops in 30 and 158 rclk flops in 1, the longest
-439 flops. The clock report gives the following for func mode in ps.
+netlist, bit for bit. The die is 267.8 x 169.0 um, and the sign-off
+configuration now holds its bump feed points, since those committed before
+belonged to an older, wider die. Antenna violations are 0 and the SLVT share
+is 5.48%.
+
+Every stage from the tree on reports no pin over its slew or capacitance
+limit at SS or FF. No limit of fanout is set by Liberty or the SDC, so that
+count is 0 by default. On the tree stage's database, with the limits cut to
+60 ps, 2 fF and 4 loads, the same counts gave 163,003, 46,566 and 10,476
+pins.
+
+The 48 chains hold 7,447 lclk flops in 17, 12,844 cclk flops in 30 and 158
+rclk flops in 1, the longest 439 flops. The clock report gives the following for func mode in ps.
 
 =====  =========  ====  =========  ====
 Tree   Insertion  Skew  Insertion  Skew
