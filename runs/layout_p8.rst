@@ -170,7 +170,8 @@ count is 0 by default. On the tree stage's database, with the limits cut to
 pins.
 
 The 48 chains hold 7,447 lclk flops in 17, 12,844 cclk flops in 30 and 158
-rclk flops in 1, the longest 439 flops. The clock report gives the following for func mode in ps.
+rclk flops in 1, the longest 439 flops. The clock report gives the following
+for func mode in ps.
 
 =====  =========  ====  =========  ====
 Tree   Insertion  Skew  Insertion  Skew
