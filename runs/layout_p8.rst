@@ -133,11 +133,11 @@ The strip and scan enable rules pass on the DEF of every stage of run p8
 from placement on.
 
 The 140 scan enable nets over 24 loads of run p6 do not recur, since the
-tree is kept as built. The check found another fault instead, in the
-first pass (29 flops) and in runs p6 and p7 (30): flops outside the chains
-read as chained flops without scan_en. Repair had given their scan inputs a tie of their own,
-away from the tie shared with the scan enable. The stitching now keeps each
-such tie and its net whole, and the scan enable rule passes.
+tree is kept as built. The check found another fault instead, in the first
+pass (29 flops) and in runs p6 and p7 (30): flops outside the chains read as
+chained flops without scan_en. Repair had given their scan inputs a tie of
+their own, away from the tie shared with the scan enable. The stitching now
+keeps each such tie and its net whole, and the scan enable rule passes.
 
 4 Results
 =========
@@ -265,15 +265,15 @@ ECO           2,033     2,030 hold buffers
 
 Of the 5,782 hold buffers, 1,974 lead to the port registers of the link
 receive and quadrant response inputs, and 2,159 to SRAM pins, 2,007 of them
-at write data and 1,365 of those added in the ECO. The port budgets count from the mean clock
-arrival of all the clock's registers, with a minimum input delay of 0, and
-the strip lies at the far end of the trees from the clock pins on the north
-edge. The SRAMs ask 50 ps of data hold at every corner. Sign-off times
-both in the same way, so neither is a margin beyond its need, and the hold
-margin of 5 ps was left as it is. The SRAM clocks that the tree stage
-raised past the registers' mean help their write hold. None of 60 hold
-chains drawn at random from the ECO's database starts at an SRAM, so no
-SRAM clocked early costs hold on its read data.
+at write data and 1,365 of those added in the ECO. The port budgets count
+from the mean clock arrival of all the clock's registers, with a minimum
+input delay of 0, and the strip lies at the far end of the trees from the
+clock pins on the north edge. The SRAMs ask 50 ps of data hold at every
+corner. Sign-off times both in the same way, so neither is a margin beyond
+its need, and the hold margin of 5 ps was left as it is. The SRAM clocks
+that the tree stage raised past the registers' mean help their write hold.
+None of 60 hold chains drawn at random from the ECO's database starts at an
+SRAM, so no SRAM clocked early costs hold on its read data.
 
 The placement's own buffers are not spare either. A trial with timing-driven
 placement kept from buffering saved 5,320 cells at global placement, but left
