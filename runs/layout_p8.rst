@@ -68,7 +68,7 @@ M7      0.15      22.5%           2 of 9
 M7      0.10      12.0%           1 of 9
 ======  ========  ==============  ==============
 
-The change of M6 from 0.10 to 0.05 after run p3 therefore gave no track
+The change of M6 from 0.10 to 0.05 in run p3 therefore gave no track
 back. The reserve is there for pin access and vias, and over the stacks M6
 carries neither, so the crossing lost a ninth of its capacity for nothing.
 
@@ -129,14 +129,15 @@ outer registers 1 to 2 um sideways. Run p6 had 45 outside after placement and
 
 The placement stage now legalizes every cell with the regions still in
 force, then sets the 2,205 strip members FIRM before it drops the regions.
-The strip rule passes at every stage of run p8.
+The strip and scan enable rules pass on the DEF of every stage of run p8
+from placement on.
 
 The 140 scan enable nets over 24 loads of run p6 do not recur, since the
-tree is kept as built. The check found another fault instead, in both
-passes and in run p7: 29 flops outside the chains read as chained flops
-without scan_en. Repair had given their scan inputs a tie of their own,
-away from the tie shared with the scan enable. The stitching now keeps each
-such tie and its net whole, and the scan enable rule passes.
+tree is kept as built. The check found another fault instead, in the first
+pass (29 flops) and in runs p6 and p7 (30): flops outside the chains read as
+chained flops without scan_en. Repair had given their scan inputs a tie of
+their own, away from the tie shared with the scan enable. The stitching now
+keeps each such tie and its net whole, and the scan enable rule passes.
 
 4 Results
 =========
@@ -156,15 +157,21 @@ Stage           Cells     lclk, cclk  Hold       Overflow  DRC    Utilization
 10_final        102,098   42.1, 44.4  4.4        n/a       0      58.61%
 ==============  ========  ==========  =========  ========  =====  ===========
 
-The die is 267.8 x 169.0 um, and the sign-off configuration now holds its
-bump feed points, since those committed before belonged to an older, wider
-die. Antenna violations are 0 and the SLVT share is
-5.48%. Every stage from the tree on reports no pin over its slew,
-capacitance or fanout limit at SS or FF. On the tree stage's database, with
-the limits cut to 60 ps, 2 fF and 4 loads, the same count gave 163,003,
-46,566 and 10,476 pins. The 48 chains hold 7,447 lclk
-flops in 17, 12,844 cclk flops in 30 and 158 rclk flops in 1, the longest
-439 flops. The clock report gives the following for func mode in ps.
+A second ``make gds`` from the placement stage on gave the same DEF and
+netlist, bit for bit. The die is 267.8 x 169.0 um, and the sign-off
+configuration now holds its bump feed points, since those committed before
+belonged to an older, wider die. Antenna violations are 0 and the SLVT share
+is 5.48%.
+
+Every stage from the tree on reports no pin over its slew or capacitance
+limit at SS or FF. No limit of fanout is set by Liberty or the SDC, so that
+count is 0 by default. On the tree stage's database, with the limits cut to
+60 ps, 2 fF and 4 loads, the same counts gave 163,003, 46,566 and 10,476
+pins.
+
+The 48 chains hold 7,447 lclk flops in 17, 12,844 cclk flops in 30 and 158
+rclk flops in 1, the longest 439 flops. The clock report gives the following
+for func mode in ps.
 
 =====  =========  ====  =========  ====
 Tree   Insertion  Skew  Insertion  Skew
@@ -258,15 +265,15 @@ ECO           2,033     2,030 hold buffers
 
 Of the 5,782 hold buffers, 1,974 lead to the port registers of the link
 receive and quadrant response inputs, and 2,159 to SRAM pins, 2,007 of them
-at write data and 1,365 of those added in the ECO. The port budgets count from the mean clock
-arrival of all the clock's registers, with a minimum input delay of 0, and
-the strip lies at the far end of the trees from the clock pins on the north
-edge. The SRAMs ask 50 ps of data hold at every corner. Sign-off times
-both in the same way, so neither is a margin beyond its need, and the hold
-margin of 5 ps was left as it is. The SRAM clocks that the tree stage
-raised past the registers' mean help their write hold. None of 60 hold
-chains drawn at random from the ECO's database starts at an SRAM, so no
-SRAM clocked early costs hold on its read data.
+at write data and 1,365 of those added in the ECO. The port budgets count
+from the mean clock arrival of all the clock's registers, with a minimum
+input delay of 0, and the strip lies at the far end of the trees from the
+clock pins on the north edge. The SRAMs ask 50 ps of data hold at every
+corner. Sign-off times both in the same way, so neither is a margin beyond
+its need, and the hold margin of 5 ps was left as it is. The SRAM clocks
+that the tree stage raised past the registers' mean help their write hold.
+None of 60 hold chains drawn at random from the ECO's database starts at an
+SRAM, so no SRAM clocked early costs hold on its read data.
 
 The placement's own buffers are not spare either. A trial with timing-driven
 placement kept from buffering saved 5,320 cells at global placement, but left
