@@ -35,4 +35,5 @@ so3    1d47ab6   sign-off    104,104    38.2        0           7.0       n/a   
 p7     ba1b17e   GDS         115,229    15.4        0           6.1       1          0      26,884       layout_p7.rst
 p8     e4ac4bd   GDS         102,098    42.1        0           4.4       0          0      25,439       layout_p8.rst
 so4    e4ac4bd   sign-off    102,098    30.9        0           6.9       n/a        n/a    25,439       layout_p8.rst
+p9     fe97bea   GDS         103,020    14.7        0           4.9       0          0      25,431       layout_p9.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================

@@ -1,0 +1,138 @@
+.. ============================================================================
+.. layout_p9.rst : frozen RTL to GDS with the drop fixes
+.. ============================================================================
+
+=========================================================
+Run p9: the frozen RTL to GDS, with the grid for the drop
+=========================================================
+
+1 Run
+=====
+
+The RTL of commit 08bf324, at which the RTL is frozen, was synthesized and
+taken through every stage by ``make gds`` with 8 threads, on the flow of
+commit fe97bea. That flow holds the fixes of run p8 and three more, each
+judged on trials that this record gives: bumps centred between two straps of
+their net, M7 straps at half the pitch with wider macro M5 straps, and a
+placement and M2 reserve that leave the route stage's global route with no
+overflow.
+
+A first pass, on the flow of commit 11c0b15 with 6 threads, stopped at the
+route stage's own gate with 7 single tracks over. A second, with the fixes
+of run p8 and the new grid, stopped there with 6.
+
+2 Global route overflow
+=======================
+
+2.1 Cause
+---------
+
+Both stopped passes had their overflow in one place, on M2 and M4 where
+link 2's receiver meets the crossbar's request queues of quadrants 2 and 3,
+just east of the central column and at the top of the south strip:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     comment: capacity:20 usage:21 congestion:1
+     bbox = (159.0300, 21.6600) - (159.6000, 22.2300) on Layer -
+   [INFO GRT-9011] Tightest area (176.7, 69.5) (179.0, 71.8) um: 122% of what detailed routing can fill; 1.9% of the die is above 100%.
+
+Run p8, whose netlist differs only by the register port's request flops,
+routed with no overflow there. The spots are single tracks at places where
+the global route reaches 120 to 122% of what detailed routing can fill, and
+which of them overflow moves with the placement. The placer swelled cells
+until a spot's demand came to its capacity, so the tightest spots kept no
+margin, and the M2 reserve of 0.30 kept five of a gcell's fifteen tracks
+(33.5% of the layer in the route's own table).
+
+2.2 Trials
+----------
+
+Each trial ran the route stage's global route, with its corners, modes and
+layers, on a tree database of the second pass (T) or on one placed afresh
+from its scan-stitched database (P), in a session of its own with 2 or 4
+threads.
+
+=====  ==============================================  ========
+Trial  Change                                          Overflow
+=====  ==============================================  ========
+T0     none (M2 0.30, M4 0.15)                         6
+T1     M2 0.25                                         1
+T2     M4 0.10                                         4
+T3     M2 0.25, M4 0.10                                1
+P1     placer aims at 90% of routing capacity          3
+P2     placer seed 2, as a measure of the draw         2
+P1     placer at 90%, and M2 0.25                      0
+P2     placer seed 2, and M2 0.25                      2
+=====  ==============================================  ========
+
+Either change alone left 1 to 3 tracks over, and a new draw of the placer
+moved the count by as much. Together they left none, so both went into the
+flow: ``place_routing_aim`` of 0.9 for the placer's cell swelling, and an
+M2 reserve of 0.25, four tracks of fifteen. Run p9 then gave 0 at the
+route stage's gate and 1 at the placement stage's own congestion route,
+which has no gate.
+
+3 Drop
+======
+
+The drop check fails on the request RAMs. Its figures are below, all from
+the sign-off command's drop check with the workload's power, on layouts
+routed to GDS.
+
+=====================================  =========  =====  =====
+Grid and feed points                   Layout     VDD    VSS
+=====================================  =========  =====  =====
+core M5 straps only at the macros      p4         3.29%  2.94%
+macros' own M5 straps                  p7         2.58%  2.11%
+as p7, each bump over two straps       p8         2.09%  2.12%
+=====================================  =========  =====  =====
+
+Two causes were read from these runs and the grid:
+
+- A VDD bump was centred on one VDD strap, while a VSS bump, half a bump
+  pitch away, fell between two VSS straps. The feed points therefore gave
+  VSS twice the M9 straps of VDD. Each bump is now centred between two
+  straps of its net, so its 16 um pad covers both.
+- A request RAM is 8.36 um wide, and the M7 straps, a pair every 10.8 um,
+  left some RAMs with no M7 strap of a net above them. Their current then
+  ran sideways on M6, 0.288 um wide, to the next. M7 straps now stand every
+  5.4 um, and the macros' own M5 straps are 0.216 um wide in place of 0.12.
+
+The drop of run p9, with both fixes, is measured by the whole sign-off of
+run so5.
+
+4 Results
+=========
+
+The stage reports give the following. Setup is the design's worst at SS,
+hold the worst over func and shift at FF, both from the flow's own
+estimate of the parasitics.
+
+==============  ========  =========  =========  ========  =====  ===========
+Stage           Cells     Setup      Hold       Overflow  DRC    Utilization
+                          (ps)       (ps)
+==============  ========  =========  =========  ========  =====  ===========
+1_floorplan     85,822    -26.0      ideal      n/a       n/a    51.99%
+5_place         95,745    -17.9      ideal      1         n/a    57.14%
+6_cts           98,443    21.8       5.1        n/a       n/a    57.93%
+7_route         100,915   14.7       4.0        0         0      58.30%
+8_eco           103,020   14.7       6.8        n/a       0      58.59%
+10_final        103,020   14.7       4.9        n/a       0      58.59%
+==============  ========  =========  =========  ========  =====  ===========
+
+The die is 267.8 x 169.0 um with 12,826 um2 of cells and 9,738 um2 of
+macros at the floorplan. Antenna violations are 0, and no stage reports a
+pin over its slew or capacitance limit. With the M7 straps at half the
+pitch, the route stage's global route used 25.6% of M7 and 28.6% of all
+layers, and its tightest spot came to 127% of what detailed routing can
+fill:
+
+.. code-block:: text
+
+   Total          6045672       1728629           28.59%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (175.6, 90.1) (177.8, 92.3) um: 127% of what detailed routing can fill; 2.0% of the die is above 100%.
+
+Detailed routing left no violation, and neither did the ECO stage's route of
+its hold buffers.
