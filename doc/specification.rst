@@ -454,11 +454,13 @@ are free for it, since one takes the place of two or three buffers.
 -----------
 
 Signals route on M2 to M7, with M1 for pin access, and clock trunks on M5 to
-M7. Global routing keeps 30% of M2, 25% of M3, 15% of M4 and M5 and 10% of M7
+M7. Global routing keeps 25% of M2 and M3, 15% of M4 and M5 and 10% of M7
 in hand, and nothing of M6. A reserve is taken in whole tracks of a 0.57 um
-gcell, which holds nine M6 or M7 tracks, so 10% keeps one of them. Over the
-macros only M5 to M7 are free, so the inner stacks are crossed on M6 alone,
-where no cell pin needs room. Detailed routing starts only from a global route without
+gcell, which holds 15 M2 tracks and nine M6 or M7 tracks, so 25% keeps four
+M2 tracks and 10% one M7 track. Over the macros only M5 to M7 are free, so
+the inner stacks are crossed on M6 alone, where no cell pin needs room. The
+placer swells cells in congested spots until their routing demand is 90%
+of capacity. Detailed routing starts only from a global route without
 overflow. An ECO stage then repairs slew, capacitance, setup and hold on
 extracted wires, with the standing cells locked, and routes afresh each net
 that the router left with a violation.
@@ -467,14 +469,18 @@ that the router left with a violation.
 ---------
 
 The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7
-straps at 10.8 um and an M8 and M9 mesh at 8 um. The macros' thin M4 supply
-bars join M5 straps of their own at a quarter of that pitch, which join the
-M6 straps, because one core strap a net over each register file left 3.3%
-of drop at the request RAMs (run record p4). The bumps of each supply stand on a 40 um grid,
-the two supplies offset by half a pitch, each over the M9 straps of its net.
-Static drop is planned within 2%, with SRAMs at 3 mW for each 256x128 and
-2 mW for each two-clock macro, 44 mW in all. The sign-off feeds each rail at
-five points along each strap under each bump (``signoff/truckee.power.toml``).
+straps at 5.4 um and an M8 and M9 mesh at 8 um. The macros' thin M4 supply
+bars join M5 straps of their own, 0.216 um wide at a quarter of the core's
+pitch, which join the M6 straps. One core strap a net over each register
+file left 3.3% of drop at the request RAMs (run record p4), and M7 straps
+at 10.8 um left some of those 8.36 um wide RAMs with no M7 strap of a net
+above them (run record p9). The bumps of each supply stand on a 40 um grid,
+the two supplies offset by half a pitch. Straps of one net are 8 um apart on
+M9, and each bump is centred between two of them, so that its 16 um pad
+covers both. Static drop is planned within 2%, with SRAMs at 3 mW for each
+256x128 and 2 mW for each two-clock macro, 44 mW in all. The sign-off feeds
+each rail at five points along each strap under each bump
+(``signoff/truckee.power.toml``).
 
 8 Test
 ======
