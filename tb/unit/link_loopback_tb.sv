@@ -26,13 +26,17 @@ module link_loopback_tb;
   localparam int STARVE_TO     = 14400;
   localparam int CASES_AT      = 15000;
   localparam int CASE_CYCLES   = 1000;
-  localparam int CASES         = 12;
+  localparam int CASES         = 13;
   localparam int STOP_AT       = CASES_AT + CASES * CASE_CYCLES;
   localparam int RACE_AT       = STOP_AT + 2000;
   localparam int RACE_TRIALS   = 80;
   localparam int RACE_CYCLES   = 360;
   localparam int END_AT        = RACE_AT + RACE_TRIALS * RACE_CYCLES + 2000;
   localparam int CORE_LATE     = 40;
+  localparam int TRIALS_AT     = 150;
+  localparam int TRIAL_CYCLES  = 80;
+  localparam int TRIALS        = 10;
+  localparam int OFFER_FIRST   = 5;
   localparam int SOURCES       = 4;
 
   // --------------------------------------------------------------------------
@@ -246,6 +250,7 @@ module link_loopback_tb;
   typedef enum int {
     FAULT_DATA_CRC,     // CRC of a data packet
     FAULT_TRET_CRC,     // CRC of a TRET
+    FAULT_PRET_CRC,     // CRC of a PRET
     FAULT_START_CRC,    // CRC of an IRTRY with START_RETRY
     FAULT_CLEAR_CRC,    // CRC of an IRTRY with CLEAR_ERROR
     FAULT_LONGER,       // LNG of a short data header raised to 9, new data stops
@@ -266,10 +271,25 @@ module link_loopback_tb;
   int  cut_flits = 0;
   int  cut_release = 0;
 
+  // Replay range of end 0
+  bit         replay_watch = 1'b0;
+  bit         replay_open = 1'b0;
+  logic [7:0] replay_from = '0;
+  logic [7:0] replay_last = '0;
+  logic [7:0] retry_rrp = '0;
+  logic [7:0] sent_frp = 8'hFF;
+  int         sent_frp_cycle = 0;
+  int         replay_edges = 0;
+  int         replay_misses = 0;
+  int         offer_delay = 1;
+  int         offer_at [ENDS];
+
   initial begin
-    for (int e = 0; e < ENDS; e++)
+    for (int e = 0; e < ENDS; e++) begin
+      offer_at[e] = -1;
       for (int f = 0; f < FAULT_KINDS; f++)
         armed[e][f] = 1'b0;
+    end
   end
 
   function automatic string case_name(input int number);
@@ -285,7 +305,8 @@ module link_loopback_tb;
       8:       return "corrupted data packet each way, the second during the first replay";
       9:       return "corrupted data packet and corrupted CLEAR_ERROR";
       10:      return "cclk reset alone cuts a pass-through packet being sent";
-      default: return "corrupted TRET";
+      11:      return "corrupted TRET";
+      default: return "corrupted PRET, a one-flit packet just ahead of the CLEAR_ERROR";
     endcase
   endfunction
 
@@ -323,7 +344,12 @@ module link_loopback_tb;
             trickle = 1'b1;
             loss_window = 1'b1;
           end
-      default: armed[0][FAULT_TRET_CRC] = 1'b1;
+      11: armed[0][FAULT_TRET_CRC] = 1'b1;
+      default: begin
+            drain = 1'b1;
+            replay_watch = 1'b1;
+            replay_edges = 0;
+          end
     endcase
   endtask
 
@@ -351,6 +377,23 @@ module link_loopback_tb;
     if (number == 10 && (cut_open || count_poisoned_sent[0] == case_poisoned[0])) begin
       $display("ERROR %0d: case 10: the cut packet did not end poisoned", cycle);
       fine = 1'b0;
+    end
+    if (number == 12) begin
+      replay_watch = 1'b0;
+      if (replay_open) begin
+        $display("ERROR %0d: case 12: end 0 replayed from FRP %h but never reached FRP %h",
+                 cycle, 8'(replay_from + 1), replay_last);
+        fine = 1'b0;
+      end
+      if (replay_edges == 0) begin
+        $display("ERROR %0d: case 12: no data packet left in the cycle before a CLEAR_ERROR", cycle);
+        fine = 1'b0;
+      end
+      if (replay_misses != 0)
+        fine = 1'b0;
+      if (fine)
+        $display("case 12: %0d replays began with the packet sent just ahead of their CLEAR_ERROR",
+                 replay_edges);
     end
     if (fine)
       $display("case %0d: %s: tokens back, both ends running", number, case_name(number));
@@ -455,6 +498,24 @@ module link_loopback_tb;
       if (step == 100)
         arm_case(number);
 
+      // Each trial of case 12 sends end 0 a one-flit packet, whose PRET is
+      // corrupted on its way back. End 0 is then offered a one-flit packet
+      // one cycle later in each trial, counted from the START_RETRY leaving
+      // end 1, so that one trial puts it on the wire in the cycle before
+      // the CLEAR_ERROR.
+      if (number == 12 && step >= TRIALS_AT && step < TRIALS_AT + TRIALS * TRIAL_CYCLES
+          && (step - TRIALS_AT) % TRIAL_CYCLES == 0) begin
+        if (replay_open) begin
+          $display("ERROR %0d: case 12: end 0 replayed from FRP %h but never reached FRP %h",
+                   cycle, 8'(replay_from + 1), replay_last);
+          replay_misses++;
+          replay_open = 1'b0;
+        end
+        offer_delay = OFFER_FIRST + (step - TRIALS_AT) / TRIAL_CYCLES;
+        offer_at[1] = cycle + 1;
+        armed[0][FAULT_PRET_CRC] = 1'b1;
+      end
+
       // Packets queued before the pass-through flits slowed down are gone
       // by then, so the reset meets a packet whose rest is still to come
       if (number == 10 && step == 300)
@@ -514,10 +575,12 @@ module link_loopback_tb;
   int rel_serial [ENDS];
   bit rel_poison [ENDS];
   bit rel_active [ENDS];
+  bit rel_steady [ENDS];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
       rel_active[e] = 1'b0;
+      rel_steady[e] = 1'b0;
       rel_valid[e] = 1'b0;
     end
   end
@@ -530,9 +593,23 @@ module link_loopback_tb;
       end else begin
         if (rel_valid[e] && rel_ready[e]) begin
           rel_index[e]++;
-          if (rel_index[e] == rel_length[e])
+          if (rel_index[e] == rel_length[e]) begin
             rel_active[e] = 1'b0;
+            rel_steady[e] = 1'b0;
+          end
         end
+
+        // Offered one-flit packet, valid in every cycle until taken
+        if (!rel_active[e] && cycle == offer_at[e]) begin
+          rel_active[e] = 1'b1;
+          rel_steady[e] = 1'b1;
+          rel_index[e] = 0;
+          rel_length[e] = 1;
+          rel_serial[e] = next_serial[2*e];
+          rel_poison[e] = 1'b0;
+          next_serial[2*e]++;
+        end
+
         if (!rel_active[e] && sources_on && !drain && !(cycle >= QUIET_FROM && cycle < QUIET_TO)
             && (stream || ($urandom % 3 == 0))) begin
           rel_active[e] = 1'b1;
@@ -544,7 +621,7 @@ module link_loopback_tb;
             poisoned_serial[2*e][rel_serial[e]] = 1'b1;
           next_serial[2*e]++;
         end
-        rel_valid[e] <= rel_active[e] && (stream || ($urandom % 8 != 0));
+        rel_valid[e] <= rel_active[e] && (stream || rel_steady[e] || ($urandom % 8 != 0));
         rel_flit[e] <= make_flit(2*e, rel_serial[e], rel_index[e], rel_length[e], rel_poison[e]);
         rel_last[e] <= rel_index[e] == rel_length[e] - 1;
       end
@@ -786,6 +863,40 @@ module link_loopback_tb;
           end
         end
 
+        // Replay range of end 0, from the RRP of the START_RETRY that end 1
+        // sent to the last FRP that end 0 sent before its CLEAR_ERROR
+        if (replay_watch && header && tx_flit[e][5:0] == CMD_IRTRY) begin
+          if (e == 1 && tx_flit[e][TAIL_START_RETRY]) begin
+            retry_rrp = tx_flit[e][TAIL_RRP_LSB +: 8];
+            offer_at[0] = cycle + offer_delay;
+          end
+          if (e == 0 && tx_flit[e][TAIL_CLEAR_ERROR]) begin
+            replay_from = retry_rrp;
+            replay_last = sent_frp;
+            replay_open = (sent_frp != retry_rrp);
+            if (replay_open && sent_frp_cycle == cycle - 1)
+              replay_edges++;
+          end
+        end
+        if (e == 0 && tail && monitor_data[e]) begin
+          logic [7:0] frp;
+          frp = tx_flit[e][TAIL_FRP_LSB +: 8];
+          if (replay_open) begin
+            if (8'(frp - replay_from) > 8'(replay_last - replay_from)) begin
+              $display("ERROR %0d: case 12: end 0 sent FRP %h before its replay reached FRP %h",
+                       cycle, frp, replay_last);
+              replay_misses++;
+              replay_open = 1'b0;
+              sent_frp = frp;
+            end else if (frp == replay_last) begin
+              replay_open = 1'b0;
+            end
+          end else begin
+            sent_frp = frp;
+          end
+          sent_frp_cycle = cycle;
+        end
+
         item.flit = tx_flit[e];
         item.arrival = cycle;
         item.header = header;
@@ -810,9 +921,11 @@ module link_loopback_tb;
         end
         if (header && !monitor_data[e]) begin
           if ((tx_flit[e][5:0] == CMD_TRET && armed[e][FAULT_TRET_CRC])
+              || (tx_flit[e][5:0] == CMD_PRET && armed[e][FAULT_PRET_CRC])
               || (tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_START_RETRY] && armed[e][FAULT_START_CRC])
               || (tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR] && armed[e][FAULT_CLEAR_CRC])) begin
             armed[e][FAULT_TRET_CRC] = armed[e][FAULT_TRET_CRC] && (tx_flit[e][5:0] != CMD_TRET);
+            armed[e][FAULT_PRET_CRC] = armed[e][FAULT_PRET_CRC] && (tx_flit[e][5:0] != CMD_PRET);
             armed[e][FAULT_START_CRC] = armed[e][FAULT_START_CRC] && !tx_flit[e][TAIL_START_RETRY];
             armed[e][FAULT_CLEAR_CRC] = armed[e][FAULT_CLEAR_CRC] && !tx_flit[e][TAIL_CLEAR_ERROR];
             item.flit[TAIL_CRC_LSB + 5] = !item.flit[TAIL_CRC_LSB + 5];
