@@ -416,6 +416,10 @@ testbench plays the link partner. The model does not check the cycle timing
 of the RTL, packets longer than 2 flits, more than one fault at a time other
 than a second error in a replay, or the RTL's INIT exchange. The link
 loopback bench covers misframing, lost packets and flits, corrupted TRET,
-START_RETRY and CLEAR_ERROR packets, errors in both directions and in a
-replay, and a cclk reset that cuts a pass-through packet, each followed by a
-check that every token has returned.
+PRET, START_RETRY and CLEAR_ERROR packets, errors in both directions and in
+a replay, and a cclk reset that cuts a pass-through packet, each followed by
+a check that every token has returned. In the case of the corrupted PRET, a
+one-flit packet is offered one cycle later in each trial, so that one of
+them leaves just ahead of the CLEAR_ERROR, and every replay must cover the
+range from the RRP of the retry request to the last FRP sent before the
+CLEAR_ERROR.
