@@ -85,10 +85,11 @@ R18   A reset of one domain cuts a packet that the other       High      The tra
 3 Status
 ========
 
-The status of each cover at commit ca5a627 is given below. Bench runs were
-run by the sign-off command in the cycle simulator and by ``make
-bench-poppy`` in the four-state simulator, the models by ``make model``, and
-the layout figures come from runs p6 and so3 (records in ``runs/``).
+The status of each cover at the RTL freeze (commit 08bf324) is given below.
+Bench runs were run by the sign-off command in the cycle simulator and by
+``make bench-poppy`` in the four-state simulator, the models by ``make
+model``, and the layout figures come from runs p9 and so5 (records in
+``runs/``).
 
 ====  ============================================================================
 Row   Status
@@ -108,23 +109,22 @@ R8    Passes: the link model and the bench runs reset_link, reset_core and
       reset_reg. The RTL's INIT exchange still differs from the model's request
       and answer scheme and relies on a round trip under 64 cycles (interface
       datasheet, section 4.6)
-R9    Passes: the sdc and constrained checks of the early sign-off in CI; the
-      whole sign-off's run of these checks did not finish
-R10   Passes in part: the congestion route after placement overflows on 2
-      edges and the global route on 8 single tracks, which detailed routing
-      clears with no violation (run p6)
-R11   Passes at SS and FF in run p6: insertion 332.2 ps (lclk) and 317.0 ps
-      (cclk) at SS, skew at most 53.7 ps; the sign-off's clocks check did not
-      finish in run so2
+R9    Passes: the sdc and constrained checks of the early sign-off in CI and of
+      the whole sign-off of run p9 (run so5)
+R10   Passes: the route stage's global route has no overflow and detailed
+      routing no violation (run p9)
+R11   Passes at SS and FF in run p9: insertion 317.9 ps (lclk) and 300.9 ps
+      (cclk) at SS, skew at most 49.3 ps, and the sign-off's clocks check
+      passes (run so5)
 R12   Open: the area is counted and the density map committed, but the block
-      has 104,104 cells after routing against the ceiling of 100,000
+      has 103,020 cells after routing against the ceiling of 100,000
 R13   Measured: 527 flits per 1,000 cycles for 64-byte writes, stated in the
       specification
 R14   Passes: the link model with lost and misframed packets, link unit cases 0
       to 5 and 9, and the bench run link_tokens
 R15   Passes: link unit cases 6 to 8 and the bench run retry_loss
-R16   Passes: the request buffer unit test blocked_outputs and the bench run
-      cube_error
+R16   Passes: the request buffer unit tests blocked_outputs and route_change
+      and the bench run cube_error
 R17   Passes: the response return unit test held_response_reset and the bench
       run stale_response
 R18   Passes: link unit case 10, the request buffer unit test

@@ -87,6 +87,7 @@ Grid and feed points                   Layout     VDD    VSS
 core M5 straps only at the macros      p4         3.29%  2.94%
 macros' own M5 straps                  p7         2.58%  2.11%
 as p7, each bump over two straps       p8         2.09%  2.12%
+as p8, M7 at 5.4 um, wider macro M5    p9         1.56%  1.36%
 =====================================  =========  =====  =====
 
 Two causes were read from these runs and the grid:
@@ -100,8 +101,9 @@ Two causes were read from these runs and the grid:
   ran sideways on M6, 0.288 um wide, to the next. M7 straps now stand every
   5.4 um, and the macros' own M5 straps are 0.216 um wide in place of 0.12.
 
-The drop of run p9, with both fixes, is measured by the whole sign-off of
-run so5.
+With both fixes the drop of run p9 is 1.56% on VDD, at a macro clock buffer
+beside link 3's request RAMs, and 1.36% on VSS, at one of link 1's request
+RAM (run so5).
 
 4 Results
 =========
@@ -136,3 +138,87 @@ fill:
 
 Detailed routing left no violation, and neither did the ECO stage's route of
 its hold buffers.
+
+5 Own checks
+============
+
+The project's own checks all pass on the final layout. The clock report
+gives the following in func mode, in ps, the same in capture mode.
+
+=====  =========  ====  =========  ====
+Tree   Insertion  Skew  Insertion  Skew
+       at SS      SS    at FF      FF
+=====  =========  ====  =========  ====
+lclk   317.9      49.3  193.8      33.9
+cclk   300.9      26.5  184.1      24.2
+rclk   376.1      1.3   220.6      1.4
+=====  =========  ====  =========  ====
+
+In shift mode sclk reaches the fast trees 445.9 ps (lclk) and 429.0 ps
+(cclk) after its pin at SS. The 48 chains hold 7,459 lclk flops, 12,852
+cclk flops and 160 rclk flops, the longest 439 flops, and each shifts its
+pattern through. The SLVT share is 4.02%. The clock controller simulation,
+the four-state reset check and the floorplan and scan rules on the final
+DEF pass as well.
+
+6 Sign-off
+==========
+
+The whole sign-off command ran on this layout with 8 cores and
+``--record`` (run so5, 2 hours 8 minutes, most of it in the timing audit of
+the three modes). Its last lines:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 4 items passed, 3231 s
+           fail pending/drop/VDD: nothing fails under the pending row truckee:ir:drop/VDD: remove the row
+           fail pending/drop/VSS: nothing fails under the pending row truckee:ir:drop/VSS: remove the row
+   PASS  mutants      2 of 2 items passed, 3246 s
+   PASS  exceptions   3 of 3 items passed, 7462 s
+   PASS  clocks       27 of 27 items passed, 7464 s
+   PASS  constrained  26 of 26 items passed, 7466 s
+   PASS  sdc          35 of 35 items passed, 7471 s
+   PASS  routing      5 of 5 items passed, 7686 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_rsp_flits_per_kcycle: 780 (at least 950) [open: ...]
+   SIGNOFF FAIL truckee (not signed off): 26 passed; failed: ir; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that judges the design passed: lock, size, structure, design,
+equiv, grid, crossings, bench, rtl, coverage, placement, gatesim, lvs,
+macros, parasitics, electrical, slack, corners, power, drc, mutants,
+exceptions, clocks, constrained, sdc and routing. The drop itself passed on
+both rails. The ir check failed only because the pending list still held
+the two drop rows of run p8, and the command fails a row under which
+nothing fails. The rows were removed after the run, and the drop check
+alone, run again on the same layout with the new list (run so5b), passed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1604 s
+   figures: ir_drop_pct=1.556 ir_drop_mv=10.895
+
+The throughput goal is the one item left open, as listed. The run wrote its
+figures to ``runs/signoff.csv``, against which the record check compares
+later runs. Setup and hold slack in ps are below, from the command's own
+extraction.
+
+=======  ======  ======  =====
+Mode     Corner  Setup   Hold
+=======  ======  ======  =====
+func     SS      18.7    21.3
+func     TT      147.8   12.9
+func     FF      213.2   7.1
+shift    SS      216.1   67.7
+shift    TT      280.0   41.5
+shift    FF      314.8   28.7
+capture  SS      18.7    21.3
+capture  TT      147.8   12.9
+capture  FF      213.2   7.1
+=======  ======  ======  =====
+
+The worst setup path in func and capture mode is the 400 ps bound on the
+pass-through FIFO's words from cclk into lclk. The DRC deck ran on 92 of
+the die's 459 windows and found 121,220 markers, all in 13 rules that stock
+blocks also break. The workload's power is 221.4 mW at TT. Mutants were
+caught at 93.3% over all modules and 80.0% in control logic, with
+survivors 17, 93, 103, 107 and 110 (README, section 2).

@@ -36,4 +36,6 @@ p7     ba1b17e   GDS         115,229    15.4        0           6.1       1     
 p8     e4ac4bd   GDS         102,098    42.1        0           4.4       0          0      25,439       layout_p8.rst
 so4    e4ac4bd   sign-off    102,098    30.9        0           6.9       n/a        n/a    25,439       layout_p8.rst
 p9     fe97bea   GDS         103,020    14.7        0           4.9       0          0      25,431       layout_p9.rst
+so5    fe97bea   sign-off    103,020    18.7        0           7.1       n/a        0      25,431       layout_p9.rst
+so5b   fe97bea   drop only   103,020    n/a         n/a         n/a       n/a        n/a    25,431       layout_p9.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
