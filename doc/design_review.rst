@@ -87,7 +87,7 @@ R18   A reset of one domain cuts a packet that the other       High      The tra
 
 The status of each cover at the RTL freeze (commit 08bf324) is given below.
 Bench runs were run by the sign-off command in the cycle simulator and by
-``make bench-poppy`` in the four-state simulator, the models by ``make
+``make bench-fourstate`` in the four-state simulator, the models by ``make
 model``, and the layout figures come from runs p9 and so5 (records in
 ``runs/``).
 

@@ -18,7 +18,7 @@ BENCH_DIR    := $(BUILD)/bench
 BENCH_BIN    := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 BENCH_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES)
 
-.PHONY: bench bench-poppy bench-run bench-models
+.PHONY: bench bench-fourstate bench-run bench-models
 
 # ----------------------------------------------------------------------------
 # Judging a run
@@ -80,15 +80,15 @@ bench-run: $(BENCH_BIN)
 # ----------------------------------------------------------------------------
 # Event simulator, four states
 # ----------------------------------------------------------------------------
-$(BENCH_DIR)/poppy.f: $(call stamp,bench_poppy,$(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES))
+$(BENCH_DIR)/fourstate.f: $(call stamp,bench_fourstate,$(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES))
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(BENCH_SOURCES) > $@
 
-bench-poppy: $(BENCH_DIR)/poppy.f
-	@rm -rf $(BENCH_DIR)/poppy
-	@$(call bench_launch,$(SIM) -f $(BENCH_DIR)/poppy.f --top $(BENCH_TOP) --timescale 1ns/1ps \
-	  --threads 1 --cache $(BENCH_DIR)/poppy-cache,$(BENCH_DIR)/poppy)
-	@$(call bench_judge,$(BENCH_RUNS),$(BENCH_DIR)/poppy)
+bench-fourstate: $(BENCH_DIR)/fourstate.f
+	@rm -rf $(BENCH_DIR)/fourstate
+	@$(call bench_launch,$(SIM) -f $(BENCH_DIR)/fourstate.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	  --threads 1 --cache $(BENCH_DIR)/fourstate-cache,$(BENCH_DIR)/fourstate)
+	@$(call bench_judge,$(BENCH_RUNS),$(BENCH_DIR)/fourstate)
 
 # ----------------------------------------------------------------------------
 # Self-test of the link partner and quadrant models, back to back
