@@ -7,7 +7,6 @@ SHELL       := /bin/bash
 ROOT        := $(CURDIR)
 BUILD       := build
 THREADS     ?= 8
-TAGS        ?= 64
 
 export ROOT BUILD THREADS
 

@@ -31,8 +31,8 @@ R1    Both ends of a cube-to-cube link out of tokens while     High      Link co
       each owes tokens; token returns need tokens, so                    cost no tokens and take no retry buffer entry, and    token_withhold
       neither side sends again                                           every tail carries the running token total
 R2    One queue per quadrant response port blocks a response   High      One ready per destination link on each response       Bench run workload, figure                  See 3
-      for an idle link behind one for a busy link, capping               port and an iSLIP-style allocator                     rsp_flits_per_kcycle against the locked
-      a link near 0.72 flit per cycle                                                                                          goal of 950
+      for an idle link behind one for a busy link, capping               port and an iSLIP-style allocator                     rsp_flits_per_kcycle against the
+      a link near 0.72 flit per cycle                                                                                          specification's goal of 950
 R3    A Gray count modulo a TAGS that is not a power of two    Medium    Only free-running power-of-two counters cross         Response-return model at 3 slots; bench     See 3
       wraps with several bits changing (95 to 0), and a                  clocks; the slot index runs modulo TAGS on each       runs tag_wrap and read16
       sample frees tags still outstanding                                side; the 16-byte read figure is stated

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 placed cells
+cells = 100000                 # planned cells; synthesis is held to 1.5 times this
 
 [limits]
 ir_drop_pct = 2                # static drop on each rail
@@ -92,3 +92,10 @@ min = 950
 [[goal]]
 figure = "bench_pass_latency_ps"
 max = 18000
+
+# Outline at RTL freeze: 52% utilization at 1.6:1 (43,402 um2 core, 267.8 x 169.0 um die)
+
+[[goal]]
+figure = "die_area_um2"
+min = 44800
+max = 45800
