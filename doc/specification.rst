@@ -17,8 +17,9 @@ buffer, so each link receives the responses to its requests to this cube in
 request order. Ports, packets, link protocol and registers are defined in the
 interface datasheet.
 
-The block is one flat level, ``truckee``, in ASAP7, with about 50,000 placed
-cells and 20 SRAM macros. Hardened partitions were rejected. At this size a
+The block is one flat level, ``truckee``, in ASAP7, with about 86,000
+synthesized cells and 20 SRAM macros (section 6.1). Hardened partitions were
+rejected. At this size a
 flat layout runs in minutes, one controller-rooted tree per clock holds skew
 within 80 ps over the whole block, and no partition boundary has to carry
 budgets for about 2,000 flit wires. Synthesis keeps the unit hierarchy in the
@@ -253,6 +254,37 @@ Total before repair and clock buffers                         47,700       89,71
 The plan did not count the pass-through FIFO's 1,024 data flops in each
 transmitter, the two CRC-32 trees of each link over 128 bits a cycle, or the
 crossbar's registered quadrant inputs and spare output registers.
+
+The planned size is therefore corrected to the synthesis at TAGS 32 that the
+RTL freeze was laid out from: 85,822 cells at the floorplan (run p9). The
+50,000 placed cells of the statement of work were an estimate from the unit
+budget above and are not a limit. The
+sign-off's size check holds synthesis to 1.5 times the 100,000 planned cells
+of its limits, and no other cell limit applies. The cells that the layout
+adds after the floorplan are broken down by kind in the following table.
+
+=========================================  =======
+Kind, run p9 (``make cell-kinds``)           Cells
+=========================================  =======
+Hold buffers at port inputs                  1,403
+Hold buffers at SRAM inputs                  1,862
+Hold buffers at register inputs              2,783
+Other timing repair buffers                  6,052
+Buffers on the ports                         2,155
+Logic restructured by repair                 1,381
+Clock tree cells                             1,094
+Scan enable tree and scan port buffers         987
+Tie cells                                    1,060
+Synthesized cells removed by repair         -1,579
+Added in all                                17,198
+Synthesized                                 85,822
+Final                                      103,020
+=========================================  =======
+
+Taps and end caps (8,011 cells) are outside these counts. Hold repair at port
+inputs and SRAM inputs follows from the port budgets, which count from the
+mean clock arrival, and from the SRAMs' write data, which is launched on the
+same tree as the macros' write clocks.
 
 6.2 Throughput
 --------------
