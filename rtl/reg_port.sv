@@ -243,7 +243,7 @@ module reg_port
       core_due <= 1'b1;
     end else begin
       link_due <= (link_due && !(link_start && link_idle))
-               || (write_now && select_timeout)
+               || (write_now && (select_config || select_timeout))
                || (link_reset_seen && !link_rst_at_reg);
       core_due <= (core_due && !(core_start && core_idle))
                || (write_now && (select_config || select_route))
@@ -260,6 +260,7 @@ module reg_port
   config_link_t              link_config_now;
   config_link_t              link_config_held;
 
+  assign link_config_now.cube_id    = cube_id;
   assign link_config_now.rx_timeout = rx_timeout;
 
   reg_channel #(.DATA_BITS(LINK_DATA_BITS)) u_link_channel (

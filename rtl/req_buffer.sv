@@ -25,6 +25,8 @@ module req_buffer
   output logic                 rsv_valid,
   output logic [3:0]           rsv_lng,
   output logic [TAG_BITS-1:0]  rsv_tag,
+  output logic [1:0]           rsv_slid,
+  output logic                 rsv_error,
   input  logic                 rsv_ready,
   input  logic [SLOT_BITS-1:0] rsv_slot,
   output logic                 out_valid,
@@ -506,8 +508,10 @@ module req_buffer
     if (park) begin
       head_ptr <= stage_ptr;
       head_lng <= lng;
-      rsv_lng  <= rsp_lng(cmd);
-      rsv_tag  <= hdr_tag(buf_rd_data);
+      rsv_lng   <= rsp_lng(cmd);
+      rsv_tag   <= hdr_tag(buf_rd_data);
+      rsv_slid  <= head_flit[HDR_SLID_LSB +: 2];
+      rsv_error <= !is_request(cmd);
     end
   end
 

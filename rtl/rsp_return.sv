@@ -3,8 +3,11 @@
 // ============================================================================
 
 module rsp_return
-  import truckee_pkg::flit_t, truckee_pkg::TAG_BITS, truckee_pkg::SLOT_BITS;
-  import truckee_pkg::ROB_FLITS, truckee_pkg::HDR_TAG_LSB, truckee_pkg::HDR_LNG_LSB, truckee_pkg::hdr_lng;
+  import truckee_pkg::flit_t, truckee_pkg::TAG_BITS, truckee_pkg::SLOT_BITS, truckee_pkg::ROB_FLITS;
+  import truckee_pkg::HDR_CMD_LSB, truckee_pkg::HDR_LNG_LSB, truckee_pkg::HDR_TAG_LSB;
+  import truckee_pkg::HDR_SLID_LSB, truckee_pkg::HDR_CUB_LSB, truckee_pkg::TAIL_CRC_LSB;
+  import truckee_pkg::CMD_RD_RS, truckee_pkg::CMD_WR_RS, truckee_pkg::CMD_ERR_RS;
+  import truckee_pkg::CRC_POISON_MARK, truckee_pkg::hdr_cmd;
 #(
   parameter int LINK = 0,
   parameter int TAGS = truckee_pkg::TAGS
@@ -16,17 +19,21 @@ module rsp_return
   input  logic                 rsv_valid,
   input  logic [3:0]           rsv_lng,
   input  logic [TAG_BITS-1:0]  rsv_tag,
+  input  logic [1:0]           rsv_slid,
+  input  logic                 rsv_error,
   output logic                 rsv_ready,
   output logic [SLOT_BITS-1:0] rsv_slot,
   input  logic                 in_valid,
   input  flit_t                in_flit,
   input  logic                 in_last,
+  output logic [SLOT_BITS-1:0] oldest_slot,
   output logic [7:0]           tags_in_use,
 
   // Release, lclk
   input  logic                 rd_clk,
   input  logic                 rd_rst,
   input  logic                 rd_core_rst,
+  input  logic [2:0]           cube_id,
   output logic                 out_valid,
   output flit_t                out_flit,
   output logic                 out_last,
@@ -45,6 +52,11 @@ module rsp_return
 
   function automatic logic [7:0] gray(input logic [7:0] count);
     return count ^ (count >> 1);
+  endfunction
+
+  // A response of L flits stores its L - 1 data flits, a write response none
+  function automatic logic [3:0] entries(input logic [3:0] lng);
+    return lng > 4'd1 ? lng - 4'd1 : 4'd0;
   endfunction
 
   // ==========================================================================
@@ -120,7 +132,7 @@ module rsp_return
   // Room for the next cycle is registered, with and without this cycle's
   // reservation, so that the handshake only compares and selects. The free
   // space is kept as the release count plus the registered complement of
-  // the allocation count, with the request's length taken off beforehand.
+  // the allocation count, with the request's entries taken off beforehand.
   logic [INDEX_BITS-1:0] alloc_slot;
   logic [7:0]            alloc_addr;
   logic [7:0]            alloc_room;      // ROB_DEPTH - alloc_addr
@@ -128,14 +140,19 @@ module rsp_return
   logic                  tag_room;
   logic [7:0]            space_free;
   logic                  reserve;
+  logic [3:0]            rsv_entries;
 
-  logic [6:0]          table_base [TAGS];
-  logic [3:0]          table_lng  [TAGS];
-  logic [TAG_BITS-1:0] table_tag  [TAGS];
+  logic [6:0]          table_base   [TAGS];
+  logic [3:0]          table_lng    [TAGS];
+  logic [TAG_BITS-1:0] table_tag    [TAGS];
+  logic [1:0]          table_slid   [TAGS];
+  logic                table_error  [TAGS];
+  logic                table_poison [TAGS];
 
-  assign rsv_ready = !core_closed && tag_room && (space_free >= {4'd0, rsv_lng});
-  assign rsv_slot  = SLOT_BITS'(alloc_slot);
-  assign reserve   = rsv_valid && rsv_ready;
+  assign rsv_entries = entries(rsv_lng);
+  assign rsv_ready   = !core_closed && tag_room && (space_free >= {4'd0, rsv_entries});
+  assign rsv_slot    = SLOT_BITS'(alloc_slot);
+  assign reserve     = rsv_valid && rsv_ready;
 
   logic [7:0] in_use_now;
   logic [7:0] room_after;
@@ -144,7 +161,7 @@ module rsp_return
 
   always_comb begin
     in_use_now = reserved_count - released_seen;
-    room_after = alloc_room - {4'd0, rsv_lng};
+    room_after = alloc_room - {4'd0, rsv_entries};
     free_now   = release_seen + alloc_room;
     free_after = release_seen + room_after;
   end
@@ -152,7 +169,7 @@ module rsp_return
   always_ff @(posedge wr_clk) begin
     if (reserve) begin
       alloc_slot     <= next_slot(alloc_slot);
-      alloc_addr     <= alloc_addr + {4'd0, rsv_lng};
+      alloc_addr     <= alloc_addr + {4'd0, rsv_entries};
       alloc_room     <= room_after;
       reserved_count <= reserved_count + 8'd1;
     end
@@ -166,16 +183,6 @@ module rsp_return
       reserved_count <= '0;
       tag_room       <= 1'b1;
       space_free     <= ROB_DEPTH;
-    end
-  end
-
-  // The slot at the allocation pointer is free whenever tags are left, so
-  // it is written on any request then, reserved or not
-  always_ff @(posedge wr_clk) begin
-    if (rsv_valid && tag_room) begin
-      table_base[alloc_slot] <= alloc_addr[6:0];
-      table_lng[alloc_slot]  <= rsv_lng;
-      table_tag[alloc_slot]  <= rsv_tag;
     end
   end
 
@@ -243,63 +250,93 @@ module rsp_return
   logic                  place_slot_valid;
   logic [INDEX_BITS-1:0] place_slot;
   logic [3:0]            place_index;
-  logic [6:0]            place_base;
   logic [3:0]            place_lng;
-  logic [TAG_BITS-1:0]   place_tag;
+  logic [6:0]            place_upper_addr;
+  logic [6:0]            place_lower_addr;
 
   always_ff @(posedge wr_clk) begin
     place_valid <= in_valid && (in_head ? flit_slot_valid : place_slot_valid) && !core_closed;
     if (in_valid) begin
-      place_flit  <= in_flit;
-      place_last  <= in_last;
-      place_head  <= in_head;
-      place_index <= in_head ? 4'd0 : in_index;
+      place_flit       <= in_flit;
+      place_last       <= in_last;
+      place_head       <= in_head;
+      place_index      <= in_head ? 4'd0 : in_index;
+      place_upper_addr <= place_upper_addr + 7'd1;
+      place_lower_addr <= place_upper_addr;
     end
     if (in_valid && in_head) begin
       place_slot_valid <= flit_slot_valid;
       place_slot       <= flit_slot[INDEX_BITS-1:0];
-      place_base       <= table_base[flit_slot[INDEX_BITS-1:0]];
+      place_upper_addr <= table_base[flit_slot[INDEX_BITS-1:0]];
       place_lng        <= table_lng[flit_slot[INDEX_BITS-1:0]];
-      place_tag        <= table_tag[flit_slot[INDEX_BITS-1:0]];
     end
   end
 
   // Reorder buffer write
-  // The header gets the host's tag back, and its LNG is set to the reserved
-  // length so that release framing holds even for a response of the wrong
-  // length. Flits beyond the reserved length are not written.
-  logic       rob_wr_en;
-  logic [6:0] rob_wr_addr;
-  flit_t      rob_wr_data;
+  // Flit k of a response keeps its upper half at base + k and its lower half
+  // at base + k - 1, so the header and tail take no entry and release needs
+  // no realignment. Halves beyond the reserved length are not written.
+  logic [1:0]      rob_wr_en;
+  logic [1:0][6:0] rob_wr_addr;
+  flit_t           rob_wr_data;
 
   always_comb begin
-    rob_wr_en   = place_valid && (place_index < place_lng);
-    rob_wr_addr = place_base + {3'd0, place_index};
-    rob_wr_data = place_flit;
-    if (place_head) begin
-      rob_wr_data[HDR_TAG_LSB +: TAG_BITS] = place_tag;
-      rob_wr_data[HDR_LNG_LSB +: 4]        = place_lng;
+    rob_wr_en[1]   = place_valid && (place_index + 4'd1 < place_lng);
+    rob_wr_en[0]   = place_valid && (place_index != 4'd0) && (place_index < place_lng);
+    rob_wr_addr[1] = place_upper_addr;
+    rob_wr_addr[0] = place_lower_addr;
+    rob_wr_data    = place_flit;
+  end
+
+  // Header fields of the response
+  // The slot's error bit is also set by a request that no quadrant command
+  // serves, at reservation, so an ERR_RS of either source leaves as one.
+  logic place_error;
+  logic place_poison;
+
+  assign place_error  = place_valid && place_head && (hdr_cmd(place_flit) == CMD_ERR_RS);
+  assign place_poison = place_valid && place_last && (place_flit[TAIL_CRC_LSB +: 32] == CRC_POISON_MARK);
+
+  // The slot at the allocation pointer is free whenever tags are left, so
+  // it is written on any request then, reserved or not
+  always_ff @(posedge wr_clk) begin
+    if (place_error) begin
+      table_error[place_slot] <= 1'b1;
+    end
+    if (place_poison) begin
+      table_poison[place_slot] <= 1'b1;
+    end
+    if (rsv_valid && tag_room) begin
+      table_base[alloc_slot]   <= alloc_addr[6:0];
+      table_lng[alloc_slot]    <= rsv_lng;
+      table_tag[alloc_slot]    <= rsv_tag;
+      table_slid[alloc_slot]   <= rsv_slid;
+      table_error[alloc_slot]  <= rsv_error;
+      table_poison[alloc_slot] <= 1'b0;
     end
   end
 
   // ==========================================================================
   // Completion
   // ==========================================================================
-  // Slots complete in their circle's order, one flit a cycle. A slot whose
-  // whole response is written is marked done. The slot being written
-  // completes as its flits are written, so a packet that the others wait for
-  // is released as it arrives. The completion pointer counts flits and
-  // crosses to lclk in Gray code.
+  // Slots complete in their circle's order. The entries of the slot at the
+  // head complete one a cycle as both their halves are written, and the
+  // slot itself once its last flit is written, in the cycle of its last
+  // entry at the earliest. Entries and slots are counted apart and both
+  // counts cross to lclk in Gray code, so a response without entries is
+  // released in its turn.
   logic [TAGS-1:0]       done;
-  logic [TAGS-1:0]       complete_onehot;      // slot being completed
-  logic                  complete_inside;      // part of its flits completed
-  logic [3:0]            complete_index;       // next flit of the slot
-  logic [3:0]            complete_lng;         // its reserved length
+  logic [TAGS-1:0]       complete_onehot;      // slot at the head
+  logic [INDEX_BITS-1:0] complete_slot;
+  logic [3:0]            complete_index;       // entries of the head completed
   logic [7:0]            complete_gray;
   logic [7:0]            complete_gray_step;   // the Gray count one further
   logic [7:0]            complete_count_step;  // the binary count one further
+  logic [7:0]            slot_gray;
+  logic [7:0]            slot_gray_step;
+  logic [7:0]            slot_count_step;
 
-  // Flits of the packet being written, by slot
+  // Entries of the packet being written, by slot
   logic [TAGS-1:0]       writing_onehot;
   logic [3:0]            written;
 
@@ -307,7 +344,7 @@ module rsp_return
     if (place_valid) begin
       writing_onehot <= '0;
       writing_onehot[place_slot] <= 1'b1;
-      written        <= (place_index < place_lng) ? place_index + 4'd1 : place_lng;
+      written        <= (place_index < place_lng) ? place_index : entries(place_lng);
     end
     if (place_valid && place_last) begin
       writing_onehot <= '0;
@@ -319,9 +356,10 @@ module rsp_return
 
   logic       head_done;
   logic       head_writing;
-  logic       complete_step;
-  logic       complete_finish;
   logic [3:0] head_lng;
+  logic [3:0] head_entries;
+  logic       entry_step;
+  logic       slot_step;
 
   always_comb begin
     head_done    = (done & complete_onehot) != '0;
@@ -330,15 +368,16 @@ module rsp_return
     for (int slot = 0; slot < TAGS; slot++) begin
       head_lng = head_lng | (complete_onehot[slot] ? table_lng[slot] : 4'd0);
     end
-    complete_step   = !core_closed
-                   && (head_done || (head_writing && (written > complete_index)));
-    complete_finish = complete_step
-                   && (complete_inside ? (complete_index + 4'd1 >= complete_lng)
-                                       : (head_lng <= 4'd1));
+    head_entries = entries(head_lng);
+    entry_step   = !core_closed
+                && (complete_index < head_entries)
+                && (head_done || (head_writing && (written > complete_index)));
+    slot_step    = !core_closed && head_done
+                && (head_entries - complete_index <= 4'd1);
   end
 
   always_ff @(posedge wr_clk) begin
-    if (complete_finish) begin
+    if (slot_step) begin
       done <= done & ~complete_onehot;
     end
     if (place_valid && place_last) begin
@@ -350,46 +389,55 @@ module rsp_return
   end
 
   always_ff @(posedge wr_clk) begin
-    if (complete_finish) begin
+    if (slot_step) begin
       complete_onehot <= {complete_onehot[TAGS-2:0], complete_onehot[TAGS-1]};
-      complete_inside <= 1'b0;
+      complete_slot   <= next_slot(complete_slot);
       complete_index  <= '0;
-    end else if (complete_step) begin
-      complete_inside <= 1'b1;
+    end else if (entry_step) begin
       complete_index  <= complete_index + 4'd1;
     end
-    if (complete_step && !complete_inside) begin
-      complete_lng <= head_lng;
-    end
-    if (complete_step) begin
+    if (entry_step) begin
       complete_gray      <= complete_gray_step;
       complete_gray_step <= gray(complete_count_step + 8'd1);
     end
+    if (slot_step) begin
+      slot_gray      <= slot_gray_step;
+      slot_gray_step <= gray(slot_count_step + 8'd1);
+    end
     if (core_clear) begin
       complete_onehot    <= TAGS'(1);
-      complete_inside    <= 1'b0;
+      complete_slot      <= '0;
       complete_index     <= '0;
       complete_gray      <= '0;
       complete_gray_step <= gray(8'd1);
+      slot_gray          <= '0;
+      slot_gray_step     <= gray(8'd1);
     end
   end
 
-  // The binary count of the next step, for the next Gray value
+  // The binary counts of the next steps, for the next Gray values
   always_ff @(posedge wr_clk) begin
-    if (complete_step) begin
+    if (entry_step) begin
       complete_count_step <= complete_count_step + 8'd1;
+    end
+    if (slot_step) begin
+      slot_count_step <= slot_count_step + 8'd1;
     end
     if (core_clear) begin
       complete_count_step <= 8'd1;
+      slot_count_step     <= 8'd1;
     end
   end
+
+  // The response switch serves first the response nearest after this slot
+  assign oldest_slot = SLOT_BITS'(complete_slot);
 
   // ==========================================================================
   // Storage
   // ==========================================================================
-  logic       rob_rd_en;
-  logic [6:0] rob_rd_addr;
-  flit_t      rob_rd_data;
+  logic [1:0]      rob_rd_en;
+  logic [1:0][6:0] rob_rd_addr;
+  flit_t           rob_rd_data;
 
   ram_rob u_ram (
     .wr_clk  (wr_clk),
@@ -405,23 +453,14 @@ module rsp_return
   // ==========================================================================
   // Release
   // ==========================================================================
-  // Flits are read up to the completion pointer, compared in Gray code, into
-  // the memory's output register and then the output register. The space of
-  // a flit returns to cclk once it is read, and its tag once the packet's
-  // last flit enters the output register.
+  // A packet starts once the slot count shows its slot complete. Its header
+  // fields are then taken from the table, and each flit is read into the
+  // memory's output register and then the output register, the upper half
+  // of flit k only once the entry count shows entry k complete. An entry's
+  // space returns to cclk once its lower half is read, and the slot's tag
+  // once the packet's last flit is read.
   logic [7:0] complete_synced;
-  logic [7:0] read_ptr;
-  logic [7:0] read_gray;
-  logic [7:0] release_addr;
-  logic [7:0] released_tags;
-  logic       stage_valid;
-  logic       out_full;
-  logic [3:0] remaining;
-  logic [3:0] lng;
-  logic       stage_last;
-  logic       out_free;
-  logic       stage_move;
-  logic       transfer;
+  logic [7:0] slot_synced;
 
   cell_sync #(.WIDTH(8)) u_complete_sync (
     .clk (rd_clk),
@@ -429,23 +468,100 @@ module rsp_return
     .q   (complete_synced)
   );
 
-  assign lng         = hdr_lng(rob_rd_data) == 4'd0 ? 4'd1 : hdr_lng(rob_rd_data);
-  assign stage_last  = (remaining == 4'd0) ? (lng == 4'd1) : (remaining == 4'd1);
-  assign out_valid   = out_full && !link_closed;
-  assign transfer    = out_valid && out_ready;
-  assign out_free    = !out_full || out_ready;
-  assign stage_move  = stage_valid && out_free;
-  assign rob_rd_en   = !link_closed && (read_gray != complete_synced) && (!stage_valid || out_free);
-  assign rob_rd_addr = read_ptr[6:0];
+  cell_sync #(.WIDTH(8)) u_slot_sync (
+    .clk (rd_clk),
+    .d   (slot_gray),
+    .q   (slot_synced)
+  );
+
+  // Packet being read
+  logic [INDEX_BITS-1:0] release_slot;
+  logic [7:0]            slot_read_count;
+  logic [7:0]            slot_read_gray;
+  logic                  packet_active;
+  logic [3:0]            packet_index;
+  logic [3:0]            packet_lng;
+  logic [TAG_BITS-1:0]   packet_tag;
+  logic [1:0]            packet_slid;
+  logic                  packet_error;
+  logic                  packet_poison;
+
+  logic [7:0] read_ptr;
+  logic [7:0] read_gray;
+  logic [7:0] release_addr;
+  logic [7:0] released_tags;
+  logic       stage_valid;
+  logic       out_full;
+  logic       out_free;
+  logic       stage_move;
+  logic       read_upper;
+  logic       read_lower;
+  logic       read_last;
+  logic       issue;
+  logic       setup;
+
+  assign out_valid = out_full && !link_closed;
+  assign out_free  = !out_full || out_ready;
+  assign stage_move = stage_valid && out_free;
+
+  always_comb begin
+    read_upper = packet_index + 4'd1 < packet_lng;
+    read_lower = packet_index != 4'd0;
+    read_last  = !read_upper;
+    issue      = !link_closed && packet_active && (!stage_valid || out_free)
+              && (!read_upper || (read_gray != complete_synced));
+    setup      = !link_closed && (slot_read_gray != slot_synced)
+              && (!packet_active || (issue && read_last));
+    rob_rd_en[1]   = issue && read_upper;
+    rob_rd_en[0]   = issue && read_lower;
+    rob_rd_addr[1] = read_ptr[6:0];
+    rob_rd_addr[0] = release_addr[6:0];
+  end
+
+  // The table fields of a slot are stable from its completion until its tag
+  // returns, and are taken only once the synchronized slot count covers it
+  always_ff @(posedge rd_clk) begin
+    if (setup) begin
+      packet_lng    <= table_lng[release_slot];
+      packet_tag    <= table_tag[release_slot];
+      packet_slid   <= table_slid[release_slot];
+      packet_error  <= table_error[release_slot];
+      packet_poison <= table_poison[release_slot];
+    end
+  end
 
   always_ff @(posedge rd_clk) begin
-    if (rob_rd_en) begin
+    if (setup) begin
+      packet_active   <= 1'b1;
+      packet_index    <= '0;
+      release_slot    <= next_slot(release_slot);
+      slot_read_count <= slot_read_count + 8'd1;
+      slot_read_gray  <= gray(slot_read_count + 8'd1);
+    end else if (issue && read_last) begin
+      packet_active   <= 1'b0;
+    end else if (issue) begin
+      packet_index    <= packet_index + 4'd1;
+    end
+    if (link_closed) begin
+      packet_active   <= 1'b0;
+    end
+    if (link_clear) begin
+      release_slot    <= '0;
+      slot_read_count <= '0;
+      slot_read_gray  <= '0;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rob_rd_en[1]) begin
       read_ptr      <= read_ptr + 8'd1;
       read_gray     <= gray(read_ptr + 8'd1);
+    end
+    if (rob_rd_en[0]) begin
       release_addr  <= release_addr + 8'd1;
       release_gray  <= gray(release_addr + 8'd1);
     end
-    if (stage_move && stage_last && !link_closed) begin
+    if (issue && read_last) begin
       released_tags <= released_tags + 8'd1;
       released_gray <= gray(released_tags + 8'd1);
     end
@@ -459,30 +575,78 @@ module rsp_return
     end
   end
 
-  // Read stage and output register
+  // Read stage
+  logic                stage_first;
+  logic                stage_last;
+  logic [3:0]          stage_lng;
+  logic [TAG_BITS-1:0] stage_tag;
+  logic [1:0]          stage_slid;
+  logic                stage_error;
+  logic                stage_poison;
+
   always_ff @(posedge rd_clk) begin
-    if (rob_rd_en) begin
+    if (issue) begin
       stage_valid <= 1'b1;
     end else if (stage_move) begin
       stage_valid <= 1'b0;
     end
-    if (stage_move) begin
-      out_full  <= 1'b1;
-      remaining <= (remaining == 4'd0) ? lng - 4'd1 : remaining - 4'd1;
-    end else if (out_ready) begin
-      out_full  <= 1'b0;
-    end
     if (link_closed) begin
       stage_valid <= 1'b0;
-      out_full    <= 1'b0;
-      remaining   <= '0;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (issue) begin
+      stage_first  <= !read_lower;
+      stage_last   <= read_last;
+      stage_lng    <= packet_lng;
+      stage_tag    <= packet_tag;
+      stage_slid   <= packet_slid;
+      stage_error  <= packet_error;
+      stage_poison <= packet_poison;
+    end
+  end
+
+  // Header and tail formed at release
+  // The tail carries only the poison mark, since the transmitter fills in
+  // its other fields and the CRC.
+  logic [63:0] header;
+  logic [63:0] tail;
+
+  always_comb begin
+    header = '0;
+    if (stage_error) begin
+      header[HDR_CMD_LSB +: 6] = CMD_ERR_RS;
+    end else if (stage_lng == 4'd1) begin
+      header[HDR_CMD_LSB +: 6] = CMD_WR_RS;
+    end else begin
+      header[HDR_CMD_LSB +: 6] = CMD_RD_RS;
+    end
+    header[HDR_LNG_LSB +: 4]         = stage_lng;
+    header[HDR_TAG_LSB +: TAG_BITS]  = stage_tag;
+    header[HDR_SLID_LSB +: 2]        = stage_slid;
+    header[HDR_CUB_LSB +: 3]         = cube_id;
+    tail = '0;
+    tail[TAIL_CRC_LSB - 64 +: 32]    = stage_poison ? CRC_POISON_MARK : 32'd0;
+  end
+
+  // Output register
+  always_ff @(posedge rd_clk) begin
+    if (stage_move) begin
+      out_full <= 1'b1;
+    end else if (out_ready) begin
+      out_full <= 1'b0;
+    end
+    if (link_closed) begin
+      out_full <= 1'b0;
     end
   end
 
   always_ff @(posedge rd_clk) begin
     if (stage_move) begin
-      out_flit <= rob_rd_data;
-      out_last <= stage_last;
+      out_flit[63:0]   <= stage_first ? header : rob_rd_data[63:0];
+      out_flit[127:64] <= stage_last ? tail : rob_rd_data[127:64];
+      out_last         <= stage_last;
     end
   end
 

@@ -261,6 +261,8 @@ module truckee
     logic                  rsv_valid;
     logic [3:0]            rsv_lng;
     logic [TAG_BITS-1:0]   rsv_tag;
+    logic [1:0]            rsv_slid;
+    logic                  rsv_error;
     logic                  rsv_ready;
     logic [SLOT_BITS-1:0]  rsv_slot;
     logic                  rel_valid;
@@ -303,6 +305,8 @@ module truckee
       .rsv_valid        (rsv_valid),
       .rsv_lng          (rsv_lng),
       .rsv_tag          (rsv_tag),
+      .rsv_slid         (rsv_slid),
+      .rsv_error        (rsv_error),
       .rsv_ready        (rsv_ready),
       .rsv_slot         (rsv_slot),
       .out_valid        (xin_valid[link]),
@@ -319,15 +323,19 @@ module truckee
       .rsv_valid        (rsv_valid),
       .rsv_lng          (rsv_lng),
       .rsv_tag          (rsv_tag),
+      .rsv_slid         (rsv_slid),
+      .rsv_error        (rsv_error),
       .rsv_ready        (rsv_ready),
       .rsv_slot         (rsv_slot),
       .in_valid         (xrsp_valid[link]),
       .in_flit          (xrsp_flit[link]),
       .in_last          (xrsp_last[link]),
+      .oldest_slot      (),
       .tags_in_use      (status_core.tags_in_use[link]),
       .rd_clk           (link_clk),
       .rd_rst           (link_rst),
       .rd_core_rst      (core_rst_at_link),
+      .cube_id          (config_link.cube_id),
       .out_valid        (rel_valid),
       .out_flit         (rel_flit),
       .out_last         (rel_last),

@@ -13,7 +13,7 @@ package truckee_pkg;
   localparam int FLIT_BITS   = 128;
   localparam int MAX_FLITS   = 9;
   localparam int BUF_FLITS   = 64;   // request buffer depth, the far end's credit
-  localparam int ROB_FLITS   = 128;  // reorder buffer depth
+  localparam int ROB_FLITS   = 128;  // reorder buffer depth, data flits only
   localparam int RETRY_FLITS = 256;  // retry buffer depth
   localparam int PASS_FLITS  = 8;    // pass-through FIFO depth
   localparam int CUBES       = 8;
@@ -82,6 +82,7 @@ package truckee_pkg;
   // Configuration and status between the register port and the units
   // --------------------------------------------------------------------------
   typedef struct packed {
+    logic [2:0] cube_id;
     logic [7:0] rx_timeout;
   } config_link_t;
 
@@ -92,7 +93,7 @@ package truckee_pkg;
     logic [15:0] route;
   } config_core_t;
 
-  localparam config_link_t CONFIG_LINK_RESET = '{rx_timeout: 8'd32};
+  localparam config_link_t CONFIG_LINK_RESET = '{cube_id: 3'd0, rx_timeout: 8'd32};
   localparam config_core_t CONFIG_CORE_RESET = '{cube_id: 3'd0, upstream: 2'd0, host_links: 4'b0001, route: 16'h0000};
 
   typedef struct packed {

@@ -49,12 +49,16 @@ module rsp_return_tb;
   logic                 rsv_valid = 1'b0;
   logic [3:0]           rsv_lng;
   logic [TAG_BITS-1:0]  rsv_tag;
+  logic [1:0]           rsv_slid;
+  logic                 rsv_error = 1'b0;
   logic                 rsv_ready;
   logic [SLOT_BITS-1:0] rsv_slot;
   logic                 in_valid = 1'b0;
   flit_t                in_flit;
   logic                 in_last;
+  logic [SLOT_BITS-1:0] oldest_slot;
   logic [7:0]           tags_in_use;
+  logic [2:0]           cube_id = 3'd5;
   logic                 out_valid;
   flit_t                out_flit;
   logic                 out_last;
@@ -67,15 +71,19 @@ module rsp_return_tb;
     .rsv_valid   (rsv_valid),
     .rsv_lng     (rsv_lng),
     .rsv_tag     (rsv_tag),
+    .rsv_slid    (rsv_slid),
+    .rsv_error   (rsv_error),
     .rsv_ready   (rsv_ready),
     .rsv_slot    (rsv_slot),
     .in_valid    (in_valid),
     .in_flit     (in_flit),
     .in_last     (in_last),
+    .oldest_slot (oldest_slot),
     .tags_in_use (tags_in_use),
     .rd_clk      (lclk),
     .rd_rst      (rd_rst),
     .rd_core_rst (rd_core_rst),
+    .cube_id     (cube_id),
     .out_valid   (out_valid),
     .out_flit    (out_flit),
     .out_last    (out_last),
@@ -94,6 +102,10 @@ module rsp_return_tb;
   int        link_lost_from;    // first reservation that a link reset may lose
   int        exp_lng      [HISTORY];
   logic [8:0] exp_tag     [HISTORY];
+  logic [1:0] exp_slid    [HISTORY];
+  logic      exp_error    [HISTORY];    // unknown command, at reservation
+  logic      exp_err_rs   [HISTORY];    // ERR_RS header from the quadrant
+  logic      exp_poison   [HISTORY];
   logic [6:0] exp_slot    [HISTORY];
   int        exp_closures [HISTORY];
   longint    exp_ready_at [HISTORY];
@@ -115,6 +127,16 @@ module rsp_return_tb;
   int        rate_cycles;
   logic      measure = 1'b0;
   int        gap_percent = 20;
+  int        forced_lng[$];      // lengths of the next reservations, in order
+  int        error_percent = 3;
+  int        wraps;              // reservations whose entries wrap the buffer end
+  int        stall_seq = -1;     // response stopped after its first flits
+  logic      stall_hit = 1'b0;
+  logic      cancel = 1'b0;      // withdraws the request waiting at the unit
+
+  function automatic int entry_count(input int lng);
+    return lng > 1 ? lng - 1 : 0;
+  endfunction
 
   function automatic flit_t random_flit();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -126,9 +148,9 @@ module rsp_return_tb;
     total = 0;
     for (int index = released; index < reserved; index++)
       if (exp_closures[index % HISTORY] == closures)
-        total += flits ? exp_lng[index % HISTORY] : 1;
-    if (flits && released < reserved && exp_closures[released % HISTORY] == closures)
-      total -= release_index;
+        total += flits ? entry_count(exp_lng[index % HISTORY]) : 1;
+    if (flits && released < reserved && exp_closures[released % HISTORY] == closures && release_index > 1)
+      total -= release_index - 1;
     return total;
   endfunction
 
@@ -165,16 +187,22 @@ module rsp_return_tb;
       automatic int seq = reserved % HISTORY;
       if (owed_after_reset != 0)
         fail("reservation accepted while responses are owed after a link reset");
-      // A flit's space returns once it is read, and its packet's tag once
-      // the last flit is in the output register, so the output register and
-      // the memory's output register hold up to two flits and one packet
-      // beyond the buffer and the tags
-      if (current_count(1'b0) >= TAGS + 1)
+      // An entry's space returns once its lower half is read, and its
+      // packet's tag once the last flit is read, so the read stage and the
+      // output register hold up to two entries and two packets beyond the
+      // buffer and the tags
+      if (current_count(1'b0) >= TAGS + 2)
         fail("more than TAGS reservations outstanding");
-      if (current_count(1'b1) + int'(rsv_lng) > ROB_FLITS + 2)
+      if (current_count(1'b1) + entry_count(int'(rsv_lng)) > ROB_FLITS + 2)
         fail("reorder space overbooked");
+      if (int'(dut.alloc_addr[6:0]) + entry_count(int'(rsv_lng)) > ROB_FLITS)
+        wraps++;
       exp_lng[seq]      = int'(rsv_lng);
       exp_tag[seq]      = rsv_tag;
+      exp_slid[seq]     = rsv_slid;
+      exp_error[seq]    = rsv_error;
+      exp_err_rs[seq]   = $urandom_range(0, 99) < error_percent;
+      exp_poison[seq]   = $urandom_range(0, 99) < error_percent;
       exp_slot[seq]     = rsv_slot;
       exp_closures[seq] = closures;
       exp_ready_at[seq] = core_cycle + 4 + longint'($urandom_range(0, latency_max));
@@ -186,6 +214,14 @@ module rsp_return_tb;
       pending.push_back(reserved);
       reserved = reserved + 1;
       rsv_valid <= 1'b0;
+    end else if (rsv_valid && cancel) begin
+      rsv_valid <= 1'b0;
+    end else if (!rsv_valid && !pause && forced_lng.size() != 0) begin
+      rsv_valid <= 1'b1;
+      rsv_lng   <= 4'(forced_lng.pop_front());
+      rsv_tag   <= 9'($urandom);
+      rsv_slid  <= 2'($urandom);
+      rsv_error <= 1'b0;
     end else if (!rsv_valid && !pause && reserved < limit && $urandom_range(0, 99) < 60) begin
       rsv_valid <= 1'b1;
       if (short_only)
@@ -193,6 +229,13 @@ module rsp_return_tb;
       else
         rsv_lng <= $urandom_range(0, 3) == 0 ? 4'd1 : 4'(2 + $urandom_range(0, 7));
       rsv_tag   <= 9'($urandom);
+      rsv_slid  <= 2'($urandom);
+      rsv_error <= 1'b0;
+      // A request of no known command reserves a one-flit error response
+      if ($urandom_range(0, 99) < error_percent) begin
+        rsv_lng   <= 4'd1;
+        rsv_error <= 1'b1;
+      end
     end
   end
 
@@ -225,11 +268,17 @@ module rsp_return_tb;
           pending.delete(pick);
         end
       end
-      if (sending && $urandom_range(0, 99) >= gap_percent) begin
+      if (sending && send_seq == stall_seq && send_index == exp_lng[send_seq % HISTORY] / 2) begin
+        stall_hit = 1'b1;
+      end else if (sending && $urandom_range(0, 99) >= gap_percent) begin
         automatic int    seq = send_seq % HISTORY;
         automatic flit_t flit = exp_flit[seq][send_index];
-        if (send_index == 0)
+        if (send_index == 0) begin
           flit[HDR_TAG_LSB +: TAG_BITS] = {2'(LINK), exp_slot[seq]};
+          flit[HDR_CMD_LSB +: 6] = exp_err_rs[seq] ? CMD_ERR_RS : flit[HDR_CMD_LSB +: 6];
+        end
+        if (send_index == exp_lng[seq] - 1)
+          flit[TAIL_CRC_LSB +: 32] = exp_poison[seq] ? CRC_POISON_MARK : 32'h0123_4567;
         in_valid <= 1'b1;
         in_flit  <= flit;
         in_last  <= send_index == exp_lng[seq] - 1;
@@ -264,11 +313,31 @@ module rsp_return_tb;
   // ==========================================================================
   // Release, lclk
   // ==========================================================================
-  function automatic logic header_matches(input int seq, input flit_t flit);
+  // The header is formed from the slot's fields, and the tail carries only
+  // the poison mark
+  function automatic flit_t expected_flit(input int seq, input int index);
     flit_t expected;
-    expected = exp_flit[seq % HISTORY][0];
-    expected[HDR_TAG_LSB +: TAG_BITS] = exp_tag[seq % HISTORY];
-    return flit == expected;
+    int    lng;
+    lng      = exp_lng[seq % HISTORY];
+    expected = exp_flit[seq % HISTORY][index];
+    if (index == 0) begin
+      expected[63:0] = '0;
+      if (exp_error[seq % HISTORY] || exp_err_rs[seq % HISTORY])
+        expected[HDR_CMD_LSB +: 6] = CMD_ERR_RS;
+      else
+        expected[HDR_CMD_LSB +: 6] = lng == 1 ? CMD_WR_RS : CMD_RD_RS;
+      expected[HDR_LNG_LSB +: 4]        = 4'(lng);
+      expected[HDR_TAG_LSB +: TAG_BITS] = exp_tag[seq % HISTORY];
+      expected[HDR_SLID_LSB +: 2]       = exp_slid[seq % HISTORY];
+      expected[HDR_CUB_LSB +: 3]        = cube_id;
+    end
+    if (index == lng - 1)
+      expected[127:64] = {exp_poison[seq % HISTORY] ? CRC_POISON_MARK : 32'h0, 32'h0};
+    return expected;
+  endfunction
+
+  function automatic logic header_matches(input int seq, input flit_t flit);
+    return flit == expected_flit(seq, 0);
   endfunction
 
   always @(posedge lclk) begin
@@ -294,7 +363,7 @@ module rsp_return_tb;
           fail("release with no reservation outstanding");
         else if (!header_matches(released, out_flit))
           fail($sformatf("header of reservation %0d: got %h", released, out_flit));
-      end else if (out_flit != exp_flit[released % HISTORY][release_index]) begin
+      end else if (out_flit != expected_flit(released, release_index)) begin
         fail($sformatf("flit %0d of reservation %0d: got %h", release_index, released, out_flit));
       end
       if (out_last != (release_index == exp_lng[released % HISTORY] - 1))
@@ -392,6 +461,84 @@ module rsp_return_tb;
     core_reset <= 1'b0;
   endtask
 
+  // Write responses, which take no entry, ahead of and behind 9-flit reads
+  task automatic write_read_mix();
+    int pattern[10] = '{1, 9, 1, 1, 9, 9, 1, 9, 9, 1};
+    drain();
+    for (int round = 0; round < 20; round++)
+      foreach (pattern[index])
+        forced_lng.push_back(pattern[index]);
+    while (forced_lng.size() != 0)
+      core_cycles(10);
+    drain();
+  endtask
+
+  // More write responses than tags, alone, so that every one must be
+  // released by the slot count without moving the release pointer
+  task automatic writes_only();
+    logic [7:0] release_before;
+    logic [7:0] released_before;
+    drain();
+    release_before  = dut.release_gray;
+    released_before = dut.released_gray;
+    repeat (3 * TAGS)
+      forced_lng.push_back(1);
+    while (forced_lng.size() != 0)
+      core_cycles(10);
+    drain();
+    if (dut.release_gray != release_before)
+      fail("write responses moved the release pointer");
+    if (dut.released_gray == released_before)
+      fail("write responses did not move the released-tag count");
+    $display("%0d write responses alone released", 3 * TAGS);
+  endtask
+
+  // The buffer full of data, and write responses that still find tags
+  task automatic full_then_writes();
+    int reserved_before;
+    drain();
+    hold_responses = 1'b1;
+    repeat (ROB_FLITS / 8)
+      forced_lng.push_back(9);
+    while (forced_lng.size() != 0)
+      core_cycles(10);
+    core_cycles(20);
+    reserved_before = reserved;
+    forced_lng.push_back(2);
+    core_cycles(100);
+    if (reserved != reserved_before)
+      fail("a read was reserved into a full buffer");
+    cancel = 1'b1;
+    core_cycles(2);
+    cancel = 1'b0;
+    repeat (8)
+      forced_lng.push_back(1);
+    core_cycles(100);
+    if (reserved != reserved_before + 8)
+      fail($sformatf("%0d of 8 write responses reserved into a full buffer", reserved - reserved_before));
+    hold_responses = 1'b0;
+    drain();
+  endtask
+
+  // A cclk reset while a 9-flit response is half written
+  task automatic core_reset_half_written();
+    drain();
+    stall_seq = reserved;
+    forced_lng.push_back(9);
+    while (!stall_hit)
+      core_cycles(1);
+    core_cycles(5);
+    core_reset_pulse(3);
+    stall_seq = -1;
+    stall_hit = 1'b0;
+    core_cycles(400);
+    limit = reserved + 300;
+    while (reserved < limit)
+      core_cycles(100);
+    limit = 0;
+    drain();
+  endtask
+
   initial begin
     int target;
     repeat (20) @(posedge cclk);
@@ -457,6 +604,12 @@ module rsp_return_tb;
       core_cycles(100);
     drain();
 
+    limit = 0;
+    write_read_mix();
+    writes_only();
+    full_then_writes();
+    core_reset_half_written();
+
     held_response_reset();
 
     $display("rsp_return_tb TAGS=%0d: %0d reservations, %0d released, %0d lost to resets, %0d errors",
@@ -468,6 +621,9 @@ module rsp_return_tb;
       fail("the tag or reorder space limit was never reached");
     if (most_owed == 0)
       fail("no link reset found responses owed");
+    if (wraps == 0)
+      fail("no response wrapped the buffer end");
+    $display("%0d responses wrapped the buffer end", wraps);
     if (errors != 0 || released_packets < RESERVATIONS / 2)
       $fatal(1, "FAIL");
     $display("PASS");
