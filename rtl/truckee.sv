@@ -209,6 +209,7 @@ module truckee
   flit_t [LINKS-1:0]       xpass_flit;
   logic  [LINKS-1:0]       xpass_last;
   logic  [LINKS-1:0]       xpass_ready;
+  logic  [LINKS-1:0][SLOT_BITS-1:0] oldest_slot;
 
   xbar u_xbar (
     .clk          (core_clk),
@@ -227,6 +228,7 @@ module truckee
     .rsp_valid    (xrsp_valid),
     .rsp_flit     (xrsp_flit),
     .rsp_last     (xrsp_last),
+    .oldest_slot  (oldest_slot),
     .pass_valid   (xpass_valid),
     .pass_flit    (xpass_flit),
     .pass_last    (xpass_last),
@@ -330,7 +332,7 @@ module truckee
       .in_valid         (xrsp_valid[link]),
       .in_flit          (xrsp_flit[link]),
       .in_last          (xrsp_last[link]),
-      .oldest_slot      (),
+      .oldest_slot      (oldest_slot[link]),
       .tags_in_use      (status_core.tags_in_use[link]),
       .rd_clk           (link_clk),
       .rd_rst           (link_rst),

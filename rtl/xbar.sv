@@ -29,6 +29,7 @@ module xbar
   output logic  [LINKS-1:0]           rsp_valid,
   output flit_t [LINKS-1:0]           rsp_flit,
   output logic  [LINKS-1:0]           rsp_last,
+  input  logic  [LINKS-1:0][SLOT_BITS-1:0] oldest_slot,
 
   // Pass-through FIFOs of links 0 to 3
   output logic  [LINKS-1:0]           pass_valid,
@@ -64,7 +65,8 @@ module xbar
     .qd_rsp_ready (qd_rsp_ready),
     .rsp_valid    (rsp_valid),
     .rsp_flit     (rsp_flit),
-    .rsp_last     (rsp_last)
+    .rsp_last     (rsp_last),
+    .oldest_slot  (oldest_slot)
   );
 
 endmodule

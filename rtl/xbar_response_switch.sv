@@ -4,7 +4,9 @@
 
 module xbar_response_switch
   import truckee_pkg::*;
-(
+#(
+  parameter int TAGS = truckee_pkg::TAGS
+) (
   input  logic                        clk,
   input  logic                        rst,
 
@@ -16,7 +18,10 @@ module xbar_response_switch
   // Response returns of links 0 to 3
   output logic  [LINKS-1:0]           rsp_valid,
   output flit_t [LINKS-1:0]           rsp_flit,
-  output logic  [LINKS-1:0]           rsp_last
+  output logic  [LINKS-1:0]           rsp_last,
+
+  // Slot at each link's completion pointer
+  input  logic  [LINKS-1:0][SLOT_BITS-1:0] oldest_slot
 );
 
   // An output is offered to one quadrant at a time, and the offer is the
@@ -260,11 +265,51 @@ module xbar_response_switch
   end
 
   // --------------------------------------------------------------------------
+  // Age of each captured header
+  // --------------------------------------------------------------------------
+  // A header's age is the distance of its slot after the oldest slot that
+  // its link still waits for. The order of each pair of quadrants is
+  // registered, so it lags the capture registers by a cycle. A header
+  // waits there for its output several cycles as a rule, and a stale order
+  // can only misplace a choice, never a flit.
+  logic  [LINKS-1:0][SLOT_BITS-1:0] oldest;
+  logic  [QUADS-1:0][7:0]           age;
+  logic  [QUADS-1:0][QUADS-1:0]     older;
+  logic  [QUADS-1:0][QUADS-1:0]     older_next;
+
+  always_comb begin
+    for (int quad = 0; quad < QUADS; quad++) begin
+      logic [7:0] slot;
+      logic [7:0] base;
+      slot = 8'(capture_flit[quad][HDR_TAG_LSB +: SLOT_BITS]);
+      base = 8'(oldest[header_link[quad]]);
+      age[quad] = (slot >= base) ? slot - base : slot + 8'(TAGS) - base;
+    end
+    for (int first = 0; first < QUADS; first++) begin
+      for (int second = 0; second < QUADS; second++) begin
+        older_next[first][second] = (age[first] < age[second])
+                                 || ((age[first] == age[second]) && (first < second));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest <= '0;
+      older  <= '0;
+    end else begin
+      oldest <= oldest_slot;
+      older  <= older_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Demand: held headers first, then headers offered at the port
   // --------------------------------------------------------------------------
+  // Among the quadrants that ask for an output, the one with the oldest
+  // header wins.
   logic  [LINKS-1:0][QUADS-1:0] demand_request;
   logic  [LINKS-1:0][QUADS-1:0] demand_grant;
-  logic  [LINKS-1:0]            demand_use;
 
   always_comb begin
     for (int out = 0; out < LINKS; out++) begin
@@ -275,24 +320,15 @@ module xbar_response_switch
       end else begin
         demand_request[out] = hint_for[out];
       end
+      for (int quad = 0; quad < QUADS; quad++) begin
+        logic [QUADS-1:0] ahead;
+        for (int other = 0; other < QUADS; other++) begin
+          ahead[other] = (other != quad) && older[other][quad];
+        end
+        demand_grant[out][quad] = demand_request[out][quad]
+                               && ((demand_request[out] & ahead) == '0);
+      end
     end
-  end
-
-  // Pointers and the guess flags move a cycle late, which only delays the
-  // turn of the next quadrant, to keep them off the path to the ready
-  // registers
-  logic  [LINKS-1:0]            demand_used;
-  logic  [LINKS-1:0][QUADS-1:0] demand_winner;
-
-  for (genvar out = 0; out < LINKS; out++) begin : g_demand
-    xbar_arbiter #(.WIDTH(QUADS)) u_arbiter (
-      .clk     (clk),
-      .rst     (rst),
-      .request (demand_request[out]),
-      .grant   (demand_grant[out]),
-      .advance (demand_used[out]),
-      .winner  (demand_winner[out])
-    );
   end
 
   // --------------------------------------------------------------------------
@@ -366,7 +402,6 @@ module xbar_response_switch
 
   always_comb begin
     for (int out = 0; out < LINKS; out++) begin
-      demand_use[out]      = 1'b0;
       speculative_use[out] = 1'b0;
       if ((active_next[out] & ending) != '0) begin
         // The tail may move in this cycle, so the output is handed over now.
@@ -378,7 +413,6 @@ module xbar_response_switch
           offer_next[out] = '0;
         end else if (hint_for[out] != '0) begin
           offer_next[out] = demand_grant[out];
-          demand_use[out] = 1'b1;
         end else begin
           offer_next[out] = active_next[out];
         end
@@ -386,10 +420,8 @@ module xbar_response_switch
         offer_next[out] = active_next[out];
       end else if (held_for[out] != '0) begin
         offer_next[out] = demand_grant[out];
-        demand_use[out] = 1'b1;
       end else if ((hint_for[out] != '0) && ((offer[out] == '0) || stale[out] || guess[out])) begin
         offer_next[out] = demand_grant[out];
-        demand_use[out] = 1'b1;
       end else if ((offer[out] != '0) && !stale[out]) begin
         offer_next[out] = offer[out];
       end else begin
@@ -440,19 +472,13 @@ module xbar_response_switch
   always_ff @(posedge clk) begin
     if (rst) begin
       offer_guessed      <= '0;
-      demand_used        <= '0;
       speculative_winner <= '0;
       accept_winner      <= '0;
     end else begin
       offer_guessed      <= speculative_use;
-      demand_used        <= demand_use;
       speculative_winner <= speculative_offer;
       accept_winner      <= accept;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    demand_winner <= demand_grant;
   end
 
   always_ff @(posedge clk) begin

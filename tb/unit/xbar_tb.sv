@@ -48,6 +48,7 @@ module xbar_tb;
   flit_t [LINKS-1:0]             pass_flit;
   logic  [LINKS-1:0]             pass_last;
   logic  [LINKS-1:0]             pass_ready;
+  logic  [LINKS-1:0][SLOT_BITS-1:0] oldest_slot = '0;
 
   xbar dut (
     .clk          (clk),
@@ -66,6 +67,7 @@ module xbar_tb;
     .rsp_valid    (rsp_valid),
     .rsp_flit     (rsp_flit),
     .rsp_last     (rsp_last),
+    .oldest_slot  (oldest_slot),
     .pass_valid   (pass_valid),
     .pass_flit    (pass_flit),
     .pass_last    (pass_last),
@@ -86,6 +88,7 @@ module xbar_tb;
     int number;
     int length;
     int born;
+    int slot;                      // tag slot of a response, or -1 for random
   } packet_t;
 
   function automatic flit_t make_flit(packet_t packet, int index);
@@ -99,6 +102,9 @@ module xbar_tb;
     if (index == 0) begin
       flit[HDR_LNG_LSB +: 4]     = 4'(packet.length);
       flit[HDR_TAG_LSB + 7 +: 2] = 2'(packet.target - 8);
+      if (packet.slot >= 0) begin
+        flit[HDR_TAG_LSB +: SLOT_BITS] = SLOT_BITS'(packet.slot);
+      end
     end
     return flit;
   endfunction
@@ -125,6 +131,7 @@ module xbar_tb;
   int      expect_number [PORTS][12];
   int      sent_packets;
   int      received_packets;
+  int      header_slots [LINKS][$];  // slots of the response headers delivered
 
   // Closed-loop reads, one queue of due times for each quadrant and link
   int      read_outstanding [LINKS];
@@ -444,6 +451,9 @@ module xbar_tb;
         errors++;
       end
       expect_number[source][out]++;
+      if (out >= 8) begin
+        header_slots[out - 8].push_back(int'(flit[HDR_TAG_LSB +: SLOT_BITS]));
+      end
       receive_busy[out]     = 1'b1;
       receive_source[out]   = source;
       receive_number[out] = number;
@@ -513,18 +523,20 @@ module xbar_tb;
     packet.number = next_number[link][target];
     packet.length   = length;
     packet.born     = cycle;
+    packet.slot     = -1;
     next_number[link][target]++;
     request_queue[link].push_back(packet);
     sent_packets++;
   endtask
 
-  task automatic add_response(int quad, int link, int length);
+  task automatic add_response(int quad, int link, int length, int slot = -1);
     packet_t packet;
     packet.source   = LINKS + quad;
     packet.target   = 8 + link;
     packet.number = next_number[LINKS + quad][8 + link];
     packet.length   = length;
     packet.born     = cycle;
+    packet.slot     = slot;
     next_number[LINKS + quad][8 + link]++;
     response_queue[quad][link].push_back(packet);
     sent_packets++;
@@ -690,6 +702,66 @@ module xbar_tb;
     $display("");
   endtask
 
+  // A nine-flit response holds one link's output while one more response
+  // for that link waits at each other quadrant. These must leave in age
+  // order, nearest after the link's oldest slot first. The order lags the
+  // capture registers by a cycle, so the waiting headers come in after the
+  // first one has started, and the first one's quadrant sends nothing more,
+  // since its next header would be seen only after the choice.
+  task automatic oldest_first(int rounds);
+    int checked;
+    checked = 0;
+    set_policy(POLICY_ROTATE);
+    for (int round = 0; round < rounds; round++) begin
+      int link;
+      int base;
+      int slots [QUADS + 1];
+      int ages [$];
+      link = round % LINKS;
+      base = $urandom_range(TAGS - 1);
+      slots[QUADS] = base;
+      for (int quad = 0; quad < QUADS; quad++) begin
+        bit fresh;
+        do begin
+          slots[quad] = $urandom_range(TAGS - 1);
+          fresh = 1'b1;
+          for (int other = 0; other <= QUADS; other++) begin
+            fresh = fresh && (other == quad || slots[other] != slots[quad]);
+          end
+        end while (!fresh);
+      end
+      oldest_slot       = '0;
+      oldest_slot[link] = SLOT_BITS'(base);
+      repeat (3) step();
+      header_slots[link].delete();
+      add_response(round % QUADS, link, MAX_FLITS, base);
+      repeat (4) step();
+      for (int quad = 0; quad < QUADS; quad++) begin
+        if (quad != round % QUADS) begin
+          add_response(quad, link, 1 + $urandom_range(MAX_FLITS - 1), slots[quad]);
+        end
+      end
+      drain("oldest-first round");
+      foreach (header_slots[link][index]) begin
+        ages.push_back((header_slots[link][index] - base + TAGS) % TAGS);
+      end
+      if (ages.size() != QUADS || ages[0] != 0) begin
+        $error("link %0d: %0d responses, the first of slot %0d", link, ages.size(), header_slots[link][0]);
+        errors++;
+      end
+      for (int index = 2; index < ages.size(); index++) begin
+        checked++;
+        if (ages[index] < ages[index - 1]) begin
+          $error("link %0d: slot %0d left after slot %0d, oldest %0d", link,
+                 header_slots[link][index], header_slots[link][index - 1], base);
+          errors++;
+        end
+      end
+    end
+    oldest_slot = '0;
+    $display("oldest-first choice: %0d rounds, %0d choices checked", rounds, checked);
+  endtask
+
   task automatic set_policy(int policy);
     for (int quad = 0; quad < QUADS; quad++) begin
       phase_policy[quad] = policy;
@@ -796,6 +868,8 @@ module xbar_tb;
     rst = 1'b0;
     repeat (5000) step();
     drain("traffic after a reset");
+
+    oldest_first(40);
 
     // Responses of five flits, every queue full
     set_policy(POLICY_ROTATE);
