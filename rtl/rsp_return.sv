@@ -332,9 +332,8 @@ module rsp_return
   logic [7:0]            complete_gray;
   logic [7:0]            complete_gray_step;   // the Gray count one further
   logic [7:0]            complete_count_step;  // the binary count one further
+  logic [7:0]            slot_count;
   logic [7:0]            slot_gray;
-  logic [7:0]            slot_gray_step;
-  logic [7:0]            slot_count_step;
 
   // Entries of the packet being written, by slot
   logic [TAGS-1:0]       writing_onehot;
@@ -401,8 +400,8 @@ module rsp_return
       complete_gray_step <= gray(complete_count_step + 8'd1);
     end
     if (slot_step) begin
-      slot_gray      <= slot_gray_step;
-      slot_gray_step <= gray(slot_count_step + 8'd1);
+      slot_count <= slot_count + 8'd1;
+      slot_gray  <= gray(slot_count + 8'd1);
     end
     if (core_clear) begin
       complete_onehot    <= TAGS'(1);
@@ -410,22 +409,18 @@ module rsp_return
       complete_index     <= '0;
       complete_gray      <= '0;
       complete_gray_step <= gray(8'd1);
+      slot_count         <= '0;
       slot_gray          <= '0;
-      slot_gray_step     <= gray(8'd1);
     end
   end
 
-  // The binary counts of the next steps, for the next Gray values
+  // The binary count of the next step, for the next Gray value
   always_ff @(posedge wr_clk) begin
     if (entry_step) begin
       complete_count_step <= complete_count_step + 8'd1;
     end
-    if (slot_step) begin
-      slot_count_step <= slot_count_step + 8'd1;
-    end
     if (core_clear) begin
       complete_count_step <= 8'd1;
-      slot_count_step     <= 8'd1;
     end
   end
 
@@ -454,11 +449,11 @@ module rsp_return
   // Release
   // ==========================================================================
   // A packet starts once the slot count shows its slot complete. Its header
-  // fields are then taken from the table, and each flit is read into the
-  // memory's output register and then the output register, the upper half
-  // of flit k only once the entry count shows entry k complete. An entry's
-  // space returns to cclk once its lower half is read, and the slot's tag
-  // once the packet's last flit is read.
+  // fields are then taken from the table, which frees its tag, and each
+  // flit is read into the memory's output register and then the output
+  // register, the upper half of flit k only once the entry count shows
+  // entry k complete. An entry's space returns to cclk once its lower half
+  // is read.
   logic [7:0] complete_synced;
   logic [7:0] slot_synced;
 
@@ -476,8 +471,6 @@ module rsp_return
 
   // Packet being read
   logic [INDEX_BITS-1:0] release_slot;
-  logic [7:0]            slot_read_count;
-  logic [7:0]            slot_read_gray;
   logic                  packet_active;
   logic [3:0]            packet_index;
   logic [3:0]            packet_lng;
@@ -491,6 +484,9 @@ module rsp_return
   logic [7:0] release_addr;
   logic [7:0] released_tags;
   logic       stage_valid;
+  logic       stage_first;
+  logic       stage_last;
+  logic       stage_poison;
   logic       out_full;
   logic       out_free;
   logic       stage_move;
@@ -510,8 +506,9 @@ module rsp_return
     read_last  = !read_upper;
     issue      = !link_closed && packet_active && (!stage_valid || out_free)
               && (!read_upper || (read_gray != complete_synced));
-    setup      = !link_closed && (slot_read_gray != slot_synced)
-              && (!packet_active || (issue && read_last));
+    setup      = !link_closed && (released_gray != slot_synced)
+              && (!packet_active || (issue && read_last && read_lower))
+              && (!stage_valid || !stage_first || out_free);
     rob_rd_en[1]   = issue && read_upper;
     rob_rd_en[0]   = issue && read_lower;
     rob_rd_addr[1] = read_ptr[6:0];
@@ -519,7 +516,10 @@ module rsp_return
   end
 
   // The table fields of a slot are stable from its completion until its tag
-  // returns, and are taken only once the synchronized slot count covers it
+  // returns, and are taken only once the synchronized slot count covers it.
+  // They stay here until the packet's first flit has left the read stage,
+  // so a packet of one flit is set up only after it and the next waits a
+  // cycle.
   always_ff @(posedge rd_clk) begin
     if (setup) begin
       packet_lng    <= table_lng[release_slot];
@@ -535,8 +535,8 @@ module rsp_return
       packet_active   <= 1'b1;
       packet_index    <= '0;
       release_slot    <= next_slot(release_slot);
-      slot_read_count <= slot_read_count + 8'd1;
-      slot_read_gray  <= gray(slot_read_count + 8'd1);
+      released_tags   <= released_tags + 8'd1;
+      released_gray   <= gray(released_tags + 8'd1);
     end else if (issue && read_last) begin
       packet_active   <= 1'b0;
     end else if (issue) begin
@@ -547,8 +547,8 @@ module rsp_return
     end
     if (link_clear) begin
       release_slot    <= '0;
-      slot_read_count <= '0;
-      slot_read_gray  <= '0;
+      released_tags   <= '0;
+      released_gray   <= '0;
     end
   end
 
@@ -561,29 +561,15 @@ module rsp_return
       release_addr  <= release_addr + 8'd1;
       release_gray  <= gray(release_addr + 8'd1);
     end
-    if (issue && read_last) begin
-      released_tags <= released_tags + 8'd1;
-      released_gray <= gray(released_tags + 8'd1);
-    end
     if (link_clear) begin
       read_ptr      <= '0;
       read_gray     <= '0;
       release_addr  <= '0;
       release_gray  <= '0;
-      released_tags <= '0;
-      released_gray <= '0;
     end
   end
 
   // Read stage
-  logic                stage_first;
-  logic                stage_last;
-  logic [3:0]          stage_lng;
-  logic [TAG_BITS-1:0] stage_tag;
-  logic [1:0]          stage_slid;
-  logic                stage_error;
-  logic                stage_poison;
-
   always_ff @(posedge rd_clk) begin
     if (issue) begin
       stage_valid <= 1'b1;
@@ -599,10 +585,6 @@ module rsp_return
     if (issue) begin
       stage_first  <= !read_lower;
       stage_last   <= read_last;
-      stage_lng    <= packet_lng;
-      stage_tag    <= packet_tag;
-      stage_slid   <= packet_slid;
-      stage_error  <= packet_error;
       stage_poison <= packet_poison;
     end
   end
@@ -615,16 +597,16 @@ module rsp_return
 
   always_comb begin
     header = '0;
-    if (stage_error) begin
+    if (packet_error) begin
       header[HDR_CMD_LSB +: 6] = CMD_ERR_RS;
-    end else if (stage_lng == 4'd1) begin
+    end else if (packet_lng == 4'd1) begin
       header[HDR_CMD_LSB +: 6] = CMD_WR_RS;
     end else begin
       header[HDR_CMD_LSB +: 6] = CMD_RD_RS;
     end
-    header[HDR_LNG_LSB +: 4]         = stage_lng;
-    header[HDR_TAG_LSB +: TAG_BITS]  = stage_tag;
-    header[HDR_SLID_LSB +: 2]        = stage_slid;
+    header[HDR_LNG_LSB +: 4]         = packet_lng;
+    header[HDR_TAG_LSB +: TAG_BITS]  = packet_tag;
+    header[HDR_SLID_LSB +: 2]        = packet_slid;
     header[HDR_CUB_LSB +: 3]         = cube_id;
     tail = '0;
     tail[TAIL_CRC_LSB - 64 +: 32]    = stage_poison ? CRC_POISON_MARK : 32'd0;

@@ -272,7 +272,6 @@ module xbar_response_switch
   // registered, so it lags the capture registers by a cycle. A header
   // waits there for its output several cycles as a rule, and a stale order
   // can only misplace a choice, never a flit.
-  logic  [LINKS-1:0][SLOT_BITS-1:0] oldest;
   logic  [QUADS-1:0][7:0]           age;
   logic  [QUADS-1:0][QUADS-1:0]     older;
   logic  [QUADS-1:0][QUADS-1:0]     older_next;
@@ -282,7 +281,7 @@ module xbar_response_switch
       logic [7:0] slot;
       logic [7:0] base;
       slot = 8'(capture_flit[quad][HDR_TAG_LSB +: SLOT_BITS]);
-      base = 8'(oldest[header_link[quad]]);
+      base = 8'(oldest_slot[header_link[quad]]);
       age[quad] = (slot >= base) ? slot - base : slot + 8'(TAGS) - base;
     end
     for (int first = 0; first < QUADS; first++) begin
@@ -295,11 +294,9 @@ module xbar_response_switch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      oldest <= '0;
-      older  <= '0;
+      older <= '0;
     end else begin
-      oldest <= oldest_slot;
-      older  <= older_next;
+      older <= older_next;
     end
   end
 

@@ -188,10 +188,10 @@ module rsp_return_tb;
       if (owed_after_reset != 0)
         fail("reservation accepted while responses are owed after a link reset");
       // An entry's space returns once its lower half is read, and its
-      // packet's tag once the last flit is read, so the read stage and the
-      // output register hold up to two entries and two packets beyond the
-      // buffer and the tags
-      if (current_count(1'b0) >= TAGS + 2)
+      // packet's tag once the packet is set up for release, so the packet
+      // registers, the read stage and the output register hold up to two
+      // entries and three packets beyond the buffer and the tags
+      if (current_count(1'b0) >= TAGS + 3)
         fail("more than TAGS reservations outstanding");
       if (current_count(1'b1) + entry_count(int'(rsv_lng)) > ROB_FLITS + 2)
         fail("reorder space overbooked");
