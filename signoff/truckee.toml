@@ -87,7 +87,7 @@ reason = "domain resets, asserted asynchronously and released through a reset sy
 scheme = "synchroniser"
 from   = ["g_link[*].u_req_buffer.write_gray", "g_link[*].u_req_buffer.free_gray",
           "g_link[*].u_rsp_return.complete_gray", "g_link[*].u_rsp_return.release_gray",
-          "g_link[*].u_rsp_return.released_gray",
+          "g_link[*].u_rsp_return.released_gray", "g_link[*].u_rsp_return.slot_gray",
           "g_link[*].u_link_tx.u_pass_fifo.write_gray", "g_link[*].u_link_tx.u_pass_fifo.read_gray"]
 reason = "Gray-coded pointers and counts that move by one per source cycle, bounded at 400 ps"
 
@@ -129,6 +129,17 @@ reason = "status snapshot held by the domain from acknowledge to release, read o
 scheme = "qualified"
 from   = ["g_link[*].u_link_tx.u_pass_fifo.store"]
 reason = "pass-through FIFO words, read only behind the synchronised Gray write pointer"
+
+# A slot's fields are written at its reservation and as its response
+# arrives, and no longer once the slot is complete. The release takes them
+# only for a slot that the synchronised slot count shows complete, and the
+# slot is not reserved again until the release has returned its tag.
+[[crossing]]
+scheme = "qualified"
+from   = ["g_link[*].u_rsp_return.table_lng", "g_link[*].u_rsp_return.table_tag",
+          "g_link[*].u_rsp_return.table_slid", "g_link[*].u_rsp_return.table_error",
+          "g_link[*].u_rsp_return.table_poison"]
+reason = "tag table fields of a completed slot, held until its tag returns, taken only behind the synchronised Gray slot count"
 
 # ----------------------------------------------------------------------------
 # Clocks and ports outside the specification's modes
