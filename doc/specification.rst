@@ -37,7 +37,7 @@ Unit            Count  Clock         Function
 ``req_buffer``  4      lclk, cclk    64-flit buffer, parsing, tag and reorder
                                      reservation, crossbar request
 ``xbar``        1      cclk          8x8 crossbar, iSLIP-style allocator
-``rsp_return``  4      cclk, lclk    Tag table, 128-flit reorder buffer, release
+``rsp_return``  4      cclk, lclk    Tag table, 128-entry reorder buffer, release
 ``link_tx``     4      lclk          Arbiter, pass-through FIFO, CRC-32, retry buffer
 ``reg_port``    1      rclk          Register port, configuration and status
 ``clock_ctrl``  2      lclk, cclk    Clock switch and capture pulses
@@ -75,12 +75,67 @@ requests the crossbar. Tokens return as the read side frees entries, so the
 2.2 Response path
 -----------------
 
-``rsp_return`` writes each response flit at the base address reserved for its
-slot plus its index, and restores the host tag. Slots and space are allocated
-in a circle in request order and freed in the same order, so no free list is
-needed. A completion pointer crosses to lclk, where whole packets up to it are
-released to ``link_tx``, and the release pointer and a released-tag count
-return to cclk.
+``rsp_return`` keeps only the data of each response in the reorder buffer
+and forms its header and tail at release from the tag table. A response of L
+flits carries L - 1 data flits and takes as many reorder entries, so a
+64-byte read takes 4 entries, a 16-byte read 1 and a write response none.
+With 128 entries, 32 responses to 64-byte reads fit, as many as the 32 tags
+allow. Slots and entries are allocated in a circle in request order and
+freed in the same order, so no free list is needed.
+
+Each slot of the tag table holds the fields listed below.
+
+=============  =====  ==========================================================
+Field          Bits   Written
+=============  =====  ==========================================================
+Base           7      At reservation, the first entry of the response
+Length         4      At reservation, the response length in flits
+Tag            9      At reservation, the host's tag
+SLID           2      At reservation, from the request as sent to the quadrant
+Error          1      At reservation for a request of no known command, and set
+                      when the quadrant's header is ERR_RS
+Poison         1      Cleared at reservation, set when the quadrant's tail is
+                      poisoned
+=============  =====  ==========================================================
+
+Flit k of a response keeps its upper half at entry base + k of the upper
+register file and its lower half at entry base + k - 1 of the lower one, and
+halves beyond the reserved length are not written. The header and tail thus
+take no entry, and the first and last flits need no realignment at release.
+
+Slots complete in circle order. The entries of the slot at the head complete
+one per cclk cycle as both their halves are written, and the slot itself
+completes once its last flit is written, at the earliest in the cycle of its
+last entry. A count of completed entries and a count of completed slots both
+cross to lclk in Gray code. A packet starts only when the slot count covers
+its slot, and the upper half of each flit is read only when the entry count
+covers its entry. A write response is therefore released in its turn, and a
+write response that shares its base with a read never releases the read's
+entry early. The slot's fields are copied at the start, which returns its
+tag to cclk, and each entry returns once its lower half is read.
+
+The header is formed as given below, and the other header bits are zero. The
+tail carries all ones in its CRC field for a poisoned response and zero
+otherwise, and the transmitter fills in its other fields.
+
+=====  ===============================================================
+Field  Value
+=====  ===============================================================
+CMD    ERR_RS if the error bit is set, else WR_RS for a length of 1 and
+       RD_RS otherwise
+LNG    The reserved length
+TAG    The host's tag
+SLID   The slot's SLID
+CUB    The configured cube ID
+=====  ===============================================================
+
+The response switch offers each link to the quadrant whose header for that
+link is the oldest. Among the quadrants that offer a header for link L, it
+picks the one whose slot is nearest after the slot at L's completion pointer,
+which ``rsp_return`` gives on cclk. The order of each pair of quadrants is
+registered, so it follows the capture registers one cycle late. A header that
+a spare offer has already brought in still goes out first, as the interface
+datasheet's rules for the quadrant response port require.
 
 2.3 Transmit path
 -----------------
@@ -107,9 +162,11 @@ Retry buffer    ``fakeram_256x128``     16.72 x 84.0  4      lclk         lclk
 
 Two register files hold the halves of a flit, so each link has five macros,
 8 x 234.1 + 8 x 280.9 + 4 x 1,404.5 = 9,738 um2 in all. Pins are on one edge on
-M4, and M5 to M7 route over the macros. The kit's models of the two-clock
-register files have the wrong ports, so the project writes its own behavioural
-models. The kit has only a typical Liberty view, so sign-off derates the macros
+M4, and M5 to M7 route over the macros. A reorder entry holds 16 bytes of
+response data and never a header or tail, and each of its two register files
+has its own write and read addresses (section 2.2). The kit's models of the
+two-clock register files have the wrong ports, so the project writes its own
+behavioural models. The kit has only a typical Liberty view, so sign-off derates the macros
 by 10% and figures that rest on them are estimates.
 
 4 Clocks, resets and modes
@@ -204,7 +261,9 @@ Crossing                            Direction      Scheme
 ==================================  =============  ======================================
 Request buffer write pointer        lclk to cclk   Gray, one step per flit
 Request buffer read pointer         cclk to lclk   Gray
-Reorder completion pointer          cclk to lclk   Gray, one step per cclk cycle
+Reorder completed entries           cclk to lclk   Gray, one step per cclk cycle
+Reorder completed slots             cclk to lclk   Gray, one step per cclk cycle
+Tag table fields of a slot          cclk to lclk   Held, taken behind the slot count
 Release pointer, released tags      lclk to cclk   Gray of free-running counters
 Pass-through FIFO, 8 flits          cclk to lclk   Gray pointers qualify flop data
 Configuration and status            rclk and back  Toggle handshake, data held
@@ -218,7 +277,10 @@ period less the skew of both trees, 800 - 2 x 80 = 640 ps for cclk. The 400 ps
 bound leaves 240 ps for the synchronizer's setup and further margin.
 
 Only free-running power-of-two counters cross, and the slot index runs modulo
-TAGS on each side. A Gray count modulo 96 would wrap from 95 to 0 (1110000 to
+TAGS on each side. The fields of a slot are written at its reservation and as
+its response arrives, and are read on lclk only once the completed-slot count
+covers the slot. They do not change again until the released-tag count has
+returned the slot to cclk. A Gray count modulo 96 would wrap from 95 to 0 (1110000 to
 0000000) with three bits changing, and a sample taken mid-change could free
 tags still outstanding.
 
@@ -590,3 +652,13 @@ The RTL is frozen at commit 08bf324. From then on an RTL change needs a
 reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
+
+One change has been made since the freeze, to the response return and the
+response switch. The workload run of sign-off run so5 gave 780 response flits
+per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
+of the 128 reorder entries and only 25 responses fitted (section 6.2). The
+reorder buffer now holds response data alone, each slot keeps SLID, an error
+bit and a poison bit for the formed header, a completed-slot count crosses
+beside the entry count, and the response switch serves each link's oldest
+response first (section 2.2). The change follows the design review's rows
+R19, R20 and R22, and the goal of 950 stands.
