@@ -551,8 +551,11 @@ All registers are scan flops except the 30 of the clock controllers. A chain
 stays within one domain (lclk, cclk or rclk) and holds at most 450 flops. The
 RTL carries SCAN_CHAINS = 48 port pairs, fixed after synthesis. At commit
 544a907 the 20,377 chained flops take 17 lclk chains (7,447 flops), 30 cclk
-chains (12,772) and one rclk chain (158), the longest 439 flops, so the
-cclk domain has room for about 730 more flops before a 49th pair is needed.
+chains (12,772) and one rclk chain (158), the longest 439 flops. The
+data-only reorder buffer and the oldest-first switch add 171 lclk, 560 cclk
+and 3 rclk flops to the chained flops of run p9, which gives 7,630, 13,412 and
+163. These still fit 17, 30 and one chain of 450, with room for 20 more lclk
+flops and 88 more cclk flops before a 49th pair is needed.
 ``scan_en`` is a buffered tree. The controllers'
 pin description is the clock controller datasheet.
 
