@@ -517,9 +517,9 @@ module rsp_return
 
   // The table fields of a slot are stable from its completion until its tag
   // returns, and are taken only once the synchronized slot count covers it.
-  // They stay here until the packet's first flit has left the read stage,
-  // so a packet of one flit is set up only after it and the next waits a
-  // cycle.
+  // The header is formed from these registers, so the next packet is set up
+  // only once the first flit has left the read stage. After a packet of one
+  // flit that costs a cycle.
   always_ff @(posedge rd_clk) begin
     if (setup) begin
       packet_lng    <= table_lng[release_slot];
