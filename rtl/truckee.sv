@@ -209,6 +209,7 @@ module truckee
   flit_t [LINKS-1:0]       xpass_flit;
   logic  [LINKS-1:0]       xpass_last;
   logic  [LINKS-1:0]       xpass_ready;
+  logic  [LINKS-1:0][SLOT_BITS-1:0] oldest_slot;
 
   xbar u_xbar (
     .clk          (core_clk),
@@ -227,6 +228,7 @@ module truckee
     .rsp_valid    (xrsp_valid),
     .rsp_flit     (xrsp_flit),
     .rsp_last     (xrsp_last),
+    .oldest_slot  (oldest_slot),
     .pass_valid   (xpass_valid),
     .pass_flit    (xpass_flit),
     .pass_last    (xpass_last),
@@ -261,6 +263,8 @@ module truckee
     logic                  rsv_valid;
     logic [3:0]            rsv_lng;
     logic [TAG_BITS-1:0]   rsv_tag;
+    logic [1:0]            rsv_slid;
+    logic                  rsv_error;
     logic                  rsv_ready;
     logic [SLOT_BITS-1:0]  rsv_slot;
     logic                  rel_valid;
@@ -303,6 +307,8 @@ module truckee
       .rsv_valid        (rsv_valid),
       .rsv_lng          (rsv_lng),
       .rsv_tag          (rsv_tag),
+      .rsv_slid         (rsv_slid),
+      .rsv_error        (rsv_error),
       .rsv_ready        (rsv_ready),
       .rsv_slot         (rsv_slot),
       .out_valid        (xin_valid[link]),
@@ -319,15 +325,19 @@ module truckee
       .rsv_valid        (rsv_valid),
       .rsv_lng          (rsv_lng),
       .rsv_tag          (rsv_tag),
+      .rsv_slid         (rsv_slid),
+      .rsv_error        (rsv_error),
       .rsv_ready        (rsv_ready),
       .rsv_slot         (rsv_slot),
       .in_valid         (xrsp_valid[link]),
       .in_flit          (xrsp_flit[link]),
       .in_last          (xrsp_last[link]),
+      .oldest_slot      (oldest_slot[link]),
       .tags_in_use      (status_core.tags_in_use[link]),
       .rd_clk           (link_clk),
       .rd_rst           (link_rst),
       .rd_core_rst      (core_rst_at_link),
+      .cube_id          (config_link.cube_id),
       .out_valid        (rel_valid),
       .out_flit         (rel_flit),
       .out_last         (rel_last),
