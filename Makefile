@@ -43,6 +43,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include tb/unit/link.mk
 -include tb/unit/unit.mk
+-include tb/unit/estimate.mk
 
 .PHONY: clean
 clean:

@@ -1,0 +1,691 @@
+// ============================================================================
+// rsp_loop_tb.sv : closed-loop estimate of 64-byte read throughput
+// ============================================================================
+
+module rsp_loop_tb;
+
+  import truckee_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+  localparam int LATENCY_MIN    = 4;     // quadrant latency in cclk cycles
+  localparam int LATENCY_MAX    = 112;
+  localparam int REQUEST_READY  = 90;    // percent of cycles a request port is ready
+  localparam int REQUEST_DELAY  = 2;     // cclk, reservation to the request port
+  localparam int SWITCH_DELAY   = 2;     // cclk, capture and output registers
+  localparam int WRITE_DELAY    = 2;     // cclk, crossbar output to the write
+  localparam int RESPONSE_FLITS = 5;
+  localparam int HISTORY        = 4096;  // responses kept for each link
+
+  // Switches:
+  //   free         no queueing at the quadrant ports
+  //   every        a matcher that sees every quadrant queue, random order
+  //   oldest       the same matcher, oldest outstanding response of a link first
+  //   port         readies at the port, random order
+  //   port_oldest  readies at the port, oldest outstanding response first
+  //   present      the crossbar's response switch with the testbench's quadrants
+  string  switch_kind;
+  int     entries;         // reorder entries per response, 5 stored flits or 4 data entries
+  int     rob_size;
+  int     tags;
+  int     limit;           // outstanding responses per link
+  int     warmup;          // lclk cycles
+  int     window;
+  int     seed;
+
+  // --------------------------------------------------------------------------
+  // Clocks and the crossbar
+  // --------------------------------------------------------------------------
+  logic cclk = 1'b0;
+  logic lclk = 1'b0;
+  logic rst  = 1'b1;
+
+  always #0.4    cclk = !cclk;
+  always #0.4444 lclk = !lclk;
+
+  logic  [LINKS-1:0]             in_valid     = '0;
+  flit_t [LINKS-1:0]             in_flit      = '0;
+  logic  [LINKS-1:0][2:0]        in_dest      = '0;
+  logic  [LINKS-1:0]             in_last      = '0;
+  logic  [LINKS-1:0]             in_ready;
+  flit_t [QUADS-1:0]             qd_req_flit;
+  logic  [QUADS-1:0]             qd_req_valid;
+  logic  [QUADS-1:0]             qd_req_ready = '0;
+  flit_t [QUADS-1:0]             qd_rsp_flit  = '0;
+  logic  [QUADS-1:0]             qd_rsp_valid = '0;
+  logic  [QUADS-1:0][LINKS-1:0]  qd_rsp_ready;
+  logic  [LINKS-1:0]             rsp_valid;
+  flit_t [LINKS-1:0]             rsp_flit;
+  logic  [LINKS-1:0]             rsp_last;
+  logic  [LINKS-1:0]             pass_valid;
+  flit_t [LINKS-1:0]             pass_flit;
+  logic  [LINKS-1:0]             pass_last;
+  logic  [LINKS-1:0]             pass_ready   = '0;
+
+  xbar u_xbar (
+    .clk          (cclk),
+    .rst          (rst),
+    .in_valid     (in_valid),
+    .in_flit      (in_flit),
+    .in_dest      (in_dest),
+    .in_last      (in_last),
+    .in_ready     (in_ready),
+    .qd_req_flit  (qd_req_flit),
+    .qd_req_valid (qd_req_valid),
+    .qd_req_ready (qd_req_ready),
+    .qd_rsp_flit  (qd_rsp_flit),
+    .qd_rsp_valid (qd_rsp_valid),
+    .qd_rsp_ready (qd_rsp_ready),
+    .rsp_valid    (rsp_valid),
+    .rsp_flit     (rsp_flit),
+    .rsp_last     (rsp_last),
+    .pass_valid   (pass_valid),
+    .pass_flit    (pass_flit),
+    .pass_last    (pass_last),
+    .pass_ready   (pass_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Responses
+  // --------------------------------------------------------------------------
+  typedef struct {
+    int     link;
+    int     number;     // reservation order within the link
+    int     quad;
+    longint ready;      // cclk cycle it may enter the request port
+    longint due;
+  } response_t;
+
+  typedef struct {
+    longint at;
+    int     link;
+    int     number;
+  } write_t;
+
+  longint    cycle;                            // cclk
+  longint    lcycle;                           // lclk
+  response_t requests [LINKS][$];
+  response_t pending [QUADS][$];
+  response_t waiting [QUADS][LINKS][$];
+  write_t    writes [$];
+  int        written [LINKS][HISTORY];
+  longint    reserved_at [LINKS][HISTORY];     // lclk cycle of the reservation
+
+  // --------------------------------------------------------------------------
+  // cclk side of each link
+  // --------------------------------------------------------------------------
+  int      reserved [LINKS];          // responses, free-running
+  int      alloc_entries [LINKS];
+  int      comp_number [LINKS];       // response being completed
+  int      comp_index [LINKS];        // its next entry
+  int      comp_entries [LINKS];
+  int      comp_slots [LINKS];
+  int      entries_back [LINKS][3];   // release pointer through two flops and a register
+  int      slots_back [LINKS][3];
+
+  // --------------------------------------------------------------------------
+  // lclk side of each link
+  // --------------------------------------------------------------------------
+  int      entries_seen [LINKS][2];   // completion through two flops
+  int      slots_seen [LINKS][2];
+  int      read_entries [LINKS];      // release pointer
+  int      released [LINKS];          // released responses
+  int      release_number [LINKS];    // response being released
+  int      release_flit [LINKS];      // its next flit
+  bit      stage_valid [LINKS];
+  bit      stage_last [LINKS];
+  longint  flits_sent [LINKS];
+  longint  loop_total [LINKS];
+  longint  loop_count [LINKS];
+
+  function automatic void add_write(int link, int number, int delay);
+    write_t item;
+    item.at     = cycle + delay;
+    item.link   = link;
+    item.number = number;
+    writes.push_back(item);
+  endfunction
+
+  // Reservation on the counts seen, then the request goes to its quadrant
+  task automatic reserve();
+    for (int link = 0; link < LINKS; link++) begin
+      int in_use;
+      int space;
+      in_use = reserved[link] - slots_back[link][2];
+      space  = alloc_entries[link] - entries_back[link][2];
+      if (in_use < tags && in_use < limit && space + entries <= rob_size) begin
+        response_t item;
+        item.link   = link;
+        item.number = reserved[link];
+        item.quad   = $urandom_range(QUADS - 1);
+        item.ready  = cycle + REQUEST_DELAY;
+        written[link][item.number % HISTORY]     = 0;
+        reserved_at[link][item.number % HISTORY] = lcycle;
+        requests[link].push_back(item);
+        reserved[link]++;
+        alloc_entries[link] += entries;
+      end
+    end
+  endtask
+
+  // One request a cycle into each ready quadrant port, links in turn
+  task automatic send_requests();
+    bit taken [QUADS];
+    int first;
+    for (int quad = 0; quad < QUADS; quad++) begin
+      taken[quad] = $urandom_range(99) >= REQUEST_READY;
+    end
+    first = $urandom_range(LINKS - 1);
+    for (int step = 0; step < LINKS; step++) begin
+      int link;
+      link = (first + step) % LINKS;
+      if (requests[link].size() != 0 && requests[link][0].ready <= cycle && !taken[requests[link][0].quad]) begin
+        response_t item;
+        item = requests[link].pop_front();
+        taken[item.quad] = 1'b1;
+        item.due = cycle + $urandom_range(LATENCY_MIN, LATENCY_MAX);
+        pending[item.quad].push_back(item);
+      end
+    end
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int index = 0; index < pending[quad].size(); index++) begin
+        if (pending[quad][index].due <= cycle) begin
+          waiting[quad][pending[quad][index].link].push_back(pending[quad][index]);
+          pending[quad].delete(index);
+          index--;
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Matching switches
+  // --------------------------------------------------------------------------
+  int      port_left [QUADS];
+  int      port_link [QUADS];
+  int      port_number [QUADS];
+  bit      output_busy [LINKS];
+  response_t free_queue [LINKS][$];
+  int      free_left [LINKS];
+
+  task automatic switch_free();
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        while (waiting[quad][link].size() != 0) begin
+          free_queue[link].push_back(waiting[quad][link].pop_front());
+        end
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (free_left[link] == 0 && free_queue[link].size() != 0) begin
+        free_left[link] = RESPONSE_FLITS;
+      end
+      if (free_left[link] != 0) begin
+        add_write(link, free_queue[link][0].number, SWITCH_DELAY + WRITE_DELAY);
+        free_left[link]--;
+        if (free_left[link] == 0) begin
+          void'(free_queue[link].pop_front());
+        end
+      end
+    end
+  endtask
+
+  // Responses ahead of the head of a quadrant's queue in its link's order
+  function automatic int age(int pair);
+    int quad;
+    int link;
+    quad = pair / LINKS;
+    link = pair % LINKS;
+    return waiting[quad][link][0].number - released[link];
+  endfunction
+
+  task automatic switch_match(bit oldest);
+    for (int quad = 0; quad < QUADS; quad++) begin
+      if (port_left[quad] != 0) begin
+        output_busy[port_link[quad]] = 1'b1;
+      end
+    end
+
+    // Start packets on free ports and free outputs, one pair at a time
+    forever begin
+      int candidates [$];
+      int choice;
+      for (int quad = 0; quad < QUADS; quad++) begin
+        for (int link = 0; link < LINKS; link++) begin
+          if (port_left[quad] == 0 && !output_busy[link] && waiting[quad][link].size() != 0) begin
+            candidates.push_back(quad * LINKS + link);
+          end
+        end
+      end
+      if (candidates.size() == 0) begin
+        break;
+      end
+      candidates.shuffle();
+      choice = candidates[0];
+      if (oldest) begin
+        foreach (candidates[k]) begin
+          if (age(candidates[k]) < age(choice)) begin
+            choice = candidates[k];
+          end
+        end
+      end
+      begin
+        int quad;
+        int link;
+        quad = choice / LINKS;
+        link = choice % LINKS;
+        port_left[quad]   = RESPONSE_FLITS;
+        port_link[quad]   = link;
+        port_number[quad] = waiting[quad][link].pop_front().number;
+        output_busy[link] = 1'b1;
+      end
+    end
+
+    for (int quad = 0; quad < QUADS; quad++) begin
+      if (port_left[quad] != 0) begin
+        add_write(port_link[quad], port_number[quad], SWITCH_DELAY + WRITE_DELAY);
+        port_left[quad]--;
+        if (port_left[quad] == 0) begin
+          output_busy[port_link[quad]] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Quadrants at the crossbar's response switch
+  // --------------------------------------------------------------------------
+  // As in the workload run: a quadrant keeps its offered header while that
+  // link is ready or no other is, else moves to a ready link, and sends a
+  // packet without gaps.
+  bit      offer_valid [QUADS];
+  int      offer_link [QUADS];
+  int      offer_index [QUADS];
+  int      offer_number [QUADS];
+
+  function automatic flit_t make_flit(int link, int number, int index);
+    flit_t flit;
+    flit = '0;
+    flit[127:96] = 32'(number);
+    flit[95:92]  = 4'(index);
+    if (index == 0) begin
+      flit[HDR_LNG_LSB +: 4]     = 4'(RESPONSE_FLITS);
+      flit[HDR_TAG_LSB + 7 +: 2] = 2'(link);
+    end
+    return flit;
+  endfunction
+
+  // Offers for the next edge on the readies that it samples, then the
+  // transfers at that edge
+  task automatic quadrant_ports(bit ready [QUADS][LINKS], output bit moved [QUADS]);
+    for (int quad = 0; quad < QUADS; quad++) begin
+      if (offer_index[quad] == 0) begin
+        int  choices [$];
+        int  preferred [$];
+        bit  keep;
+        for (int link = 0; link < LINKS; link++) begin
+          if (waiting[quad][link].size() != 0) begin
+            choices.push_back(link);
+            if (ready[quad][link]) begin
+              preferred.push_back(link);
+            end
+          end
+        end
+        keep = offer_valid[quad] && waiting[quad][offer_link[quad]].size() != 0
+            && waiting[quad][offer_link[quad]][0].number == offer_number[quad]
+            && (ready[quad][offer_link[quad]] || preferred.size() == 0);
+        if (!keep) begin
+          if (preferred.size() != 0) begin
+            offer_link[quad] = preferred[$urandom_range(preferred.size() - 1)];
+          end else if (choices.size() != 0) begin
+            offer_link[quad] = choices[$urandom_range(choices.size() - 1)];
+          end
+        end
+        offer_valid[quad] = choices.size() != 0;
+        if (offer_valid[quad]) begin
+          offer_number[quad] = waiting[quad][offer_link[quad]][0].number;
+        end
+      end
+      qd_rsp_valid[quad] = offer_valid[quad];
+      qd_rsp_flit[quad]  = offer_valid[quad] ? make_flit(offer_link[quad], offer_number[quad], offer_index[quad]) : '0;
+
+      moved[quad] = offer_valid[quad] && ready[quad][offer_link[quad]];
+      if (moved[quad]) begin
+        if (offer_index[quad] == 0) begin
+          void'(waiting[quad][offer_link[quad]].pop_front());
+        end
+        offer_index[quad]++;
+        if (offer_index[quad] == RESPONSE_FLITS) begin
+          offer_valid[quad] = 1'b0;
+          offer_index[quad] = 0;
+        end
+      end
+    end
+  endtask
+
+  task automatic switch_present();
+    bit ready [QUADS][LINKS];
+    bit moved [QUADS];
+    for (int link = 0; link < LINKS; link++) begin
+      if (rsp_valid[link]) begin
+        add_write(link, int'(rsp_flit[link][127:96]), WRITE_DELAY);
+      end
+    end
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        ready[quad][link] = qd_rsp_ready[quad][link];
+      end
+    end
+    quadrant_ports(ready, moved);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A switch at the port
+  // --------------------------------------------------------------------------
+  // Readies are registered and a header is seen a cycle after it is offered,
+  // as in the crossbar. A free output is offered to a quadrant whose header
+  // for it is in view, else to a quadrant that may have one. With oldest
+  // set, the choice is the oldest response of the link in both cases, the
+  // second by the quadrant that its request went to.
+  bit      port_ready [QUADS][LINKS];
+  int      port_seen [QUADS];            // link of the header in view, or -1
+  int      port_seen_number [QUADS];
+  int      active_quad [LINKS];
+
+  function automatic int unsent_quad(int link);
+    int best;
+    int quad;
+    best = -1;
+    quad = -1;
+    for (int q = 0; q < QUADS; q++) begin
+      foreach (pending[q][k]) begin
+        if (pending[q][k].link == link && (best < 0 || pending[q][k].number < best)) begin
+          best = pending[q][k].number;
+          quad = q;
+        end
+      end
+      if (waiting[q][link].size() != 0 && (best < 0 || waiting[q][link][0].number < best)) begin
+        best = waiting[q][link][0].number;
+        quad = q;
+      end
+    end
+    if (requests[link].size() != 0 && (best < 0 || requests[link][0].number < best)) begin
+      quad = requests[link][0].quad;
+    end
+    return quad;
+  endfunction
+
+  task automatic switch_port(bit oldest);
+    bit moved [QUADS];
+    bit next [QUADS][LINKS];
+    bit idle [QUADS];
+
+    quadrant_ports(port_ready, moved);
+
+    for (int quad = 0; quad < QUADS; quad++) begin
+      if (moved[quad]) begin
+        add_write(offer_link[quad], offer_number[quad], SWITCH_DELAY + WRITE_DELAY);
+        active_quad[offer_link[quad]] = (offer_index[quad] == 0) ? -1 : quad;
+      end
+      idle[quad] = offer_index[quad] == 0;
+      for (int link = 0; link < LINKS; link++) begin
+        next[quad][link] = 1'b0;
+      end
+    end
+
+    for (int link = 0; link < LINKS; link++) begin
+      int in_view [$];
+      int choice;
+      if (active_quad[link] >= 0) begin
+        next[active_quad[link]][link] = 1'b1;
+        continue;
+      end
+      for (int quad = 0; quad < QUADS; quad++) begin
+        if (port_seen[quad] == link && idle[quad]) begin
+          in_view.push_back(quad);
+        end
+      end
+      choice = -1;
+      if (in_view.size() != 0) begin
+        in_view.shuffle();
+        choice = in_view[0];
+        if (oldest) begin
+          foreach (in_view[k]) begin
+            if (port_seen_number[in_view[k]] < port_seen_number[choice]) begin
+              choice = in_view[k];
+            end
+          end
+        end
+      end else if (oldest) begin
+        choice = unsent_quad(link);
+      end else begin
+        choice = $urandom_range(QUADS - 1);
+      end
+      if (choice >= 0) begin
+        next[choice][link] = 1'b1;
+      end
+    end
+
+    for (int quad = 0; quad < QUADS; quad++) begin
+      port_seen[quad] = (offer_valid[quad] && offer_index[quad] == 0) ? offer_link[quad] : -1;
+      port_seen_number[quad] = offer_number[quad];
+    end
+    port_ready = next;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Writes and completion
+  // --------------------------------------------------------------------------
+  // Completion moves one entry a cycle over written entries in response
+  // order. With 4 data entries, entry k is whole once flit k + 1 is written,
+  // and the slot completes with its last entry.
+  task automatic complete();
+    while (writes.size() != 0 && writes[0].at <= cycle) begin
+      write_t item;
+      item = writes.pop_front();
+      written[item.link][item.number % HISTORY]++;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      int number;
+      int have;
+      number = comp_number[link];
+      if (number == reserved[link]) begin
+        continue;
+      end
+      have = written[link][number % HISTORY];
+      if (entries != RESPONSE_FLITS && have != 0) begin
+        have--;
+      end
+      if (comp_index[link] < have) begin
+        comp_index[link]++;
+        comp_entries[link]++;
+      end
+      if (comp_index[link] == entries) begin
+        comp_slots[link]++;
+        comp_number[link]++;
+        comp_index[link] = 0;
+      end
+    end
+  endtask
+
+  task automatic cclk_step();
+    for (int link = 0; link < LINKS; link++) begin
+      entries_back[link][2] = entries_back[link][1];
+      entries_back[link][1] = entries_back[link][0];
+      entries_back[link][0] = read_entries[link];
+      slots_back[link][2]   = slots_back[link][1];
+      slots_back[link][1]   = slots_back[link][0];
+      slots_back[link][0]   = released[link];
+    end
+    complete();
+    case (switch_kind)
+      "free":    switch_free();
+      "every":   switch_match(1'b0);
+      "oldest":  switch_match(1'b1);
+      "port":    switch_port(1'b0);
+      "port_oldest": switch_port(1'b1);
+      "present": switch_present();
+      default:   $fatal(1, "unknown switch %s", switch_kind);
+    endcase
+    send_requests();
+    reserve();
+    cycle++;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Release
+  // --------------------------------------------------------------------------
+  // Stored flits stream out as they complete. Data entries wait until the
+  // slot and all its entries are seen complete, and the 5 flits of the
+  // packet then free one entry each after the header.
+  task automatic lclk_step();
+    for (int link = 0; link < LINKS; link++) begin
+      bit read;
+      entries_seen[link][1] = entries_seen[link][0];
+      entries_seen[link][0] = comp_entries[link];
+      slots_seen[link][1]   = slots_seen[link][0];
+      slots_seen[link][0]   = comp_slots[link];
+
+      if (stage_valid[link]) begin
+        flits_sent[link]++;
+        if (stage_last[link]) begin
+          loop_total[link] += lcycle - reserved_at[link][released[link] % HISTORY];
+          loop_count[link]++;
+          released[link]++;
+        end
+      end
+
+      read = 1'b0;
+      if (entries == RESPONSE_FLITS) begin
+        if (read_entries[link] != entries_seen[link][1]) begin
+          read = 1'b1;
+          read_entries[link]++;
+        end
+      end else if (release_flit[link] != 0) begin
+        read = 1'b1;
+        read_entries[link]++;
+      end else if (slots_seen[link][1] != release_number[link]
+                   && entries_seen[link][1] - read_entries[link] >= entries) begin
+        read = 1'b1;
+      end
+      stage_valid[link] = read;
+      if (read) begin
+        release_flit[link]++;
+        stage_last[link] = release_flit[link] == RESPONSE_FLITS;
+        if (stage_last[link]) begin
+          release_flit[link] = 0;
+          release_number[link]++;
+        end
+      end
+    end
+    lcycle++;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+  initial begin
+    longint start [LINKS];
+    longint loop_start_total [LINKS];
+    longint loop_start_count [LINKS];
+    int     fewest;
+    int     sum;
+    longint loop_responses;
+    longint loop_cycles;
+
+    if (!$value$plusargs("switch=%s", switch_kind)) switch_kind = "present";
+    if (!$value$plusargs("entries=%d", entries))    entries = 4;
+    if (!$value$plusargs("rob=%d", rob_size))       rob_size = ROB_FLITS;
+    if (!$value$plusargs("tags=%d", tags))          tags = TAGS;
+    if (!$value$plusargs("limit=%d", limit))        limit = 1000;
+    if (!$value$plusargs("warmup=%d", warmup))      warmup = 5000;
+    if (!$value$plusargs("window=%d", window))      window = 100000;
+    if ($value$plusargs("seed=%d", seed))           void'($urandom(seed));
+
+    cycle  = 0;
+    lcycle = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      reserved[link]       = 0;
+      alloc_entries[link]  = 0;
+      comp_number[link]    = 0;
+      comp_index[link]     = 0;
+      comp_entries[link]   = 0;
+      comp_slots[link]     = 0;
+      read_entries[link]   = 0;
+      released[link]       = 0;
+      release_number[link] = 0;
+      release_flit[link]   = 0;
+      stage_valid[link]    = 1'b0;
+      stage_last[link]     = 1'b0;
+      flits_sent[link]     = 0;
+      loop_total[link]     = 0;
+      loop_count[link]     = 0;
+      output_busy[link]    = 1'b0;
+      free_left[link]      = 0;
+      active_quad[link]    = -1;
+      for (int k = 0; k < 3; k++) begin
+        entries_back[link][k] = 0;
+        slots_back[link][k]   = 0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        entries_seen[link][k] = 0;
+        slots_seen[link][k]   = 0;
+      end
+    end
+    for (int quad = 0; quad < QUADS; quad++) begin
+      port_left[quad]   = 0;
+      port_seen[quad]   = -1;
+      for (int link = 0; link < LINKS; link++) begin
+        port_ready[quad][link] = 1'b0;
+      end
+      offer_valid[quad] = 1'b0;
+      offer_index[quad] = 0;
+      offer_link[quad]  = 0;
+    end
+
+    repeat (4) @(posedge cclk);
+    rst = 1'b0;
+    fork
+      forever begin
+        @(negedge cclk);
+        cclk_step();
+      end
+      forever begin
+        @(negedge lclk);
+        lclk_step();
+      end
+    join_none
+
+    repeat (warmup) @(posedge lclk);
+    for (int link = 0; link < LINKS; link++) begin
+      start[link]            = flits_sent[link];
+      loop_start_total[link] = loop_total[link];
+      loop_start_count[link] = loop_count[link];
+    end
+    repeat (window) @(posedge lclk);
+
+    fewest      = window;
+    sum         = 0;
+    loop_responses       = 0;
+    loop_cycles = 0;
+    $write("switch %s, %0d entries, rob %0d, tags %0d, limit %0d: flits per 1000 lclk cycles",
+           switch_kind, entries, rob_size, tags, limit);
+    for (int link = 0; link < LINKS; link++) begin
+      int rate;
+      rate = int'((flits_sent[link] - start[link]) * 1000 / window);
+      $write(" %0d", rate);
+      sum += rate;
+      if (rate < fewest) begin
+        fewest = rate;
+      end
+      loop_responses       += loop_count[link] - loop_start_count[link];
+      loop_cycles += loop_total[link] - loop_start_total[link];
+    end
+    $display(", fewest %0d, mean %0d, loop %0.1f ns", fewest, sum / LINKS,
+             0.8888 * real'(loop_cycles) / real'(loop_responses));
+    $display("ESTIMATE %s %0d %0d %0d %0d %0d", switch_kind, entries, rob_size, tags, limit, fewest);
+    $finish;
+  end
+
+endmodule
