@@ -257,12 +257,16 @@ crossbar's registered quadrant inputs and spare output registers.
 6.2 Throughput
 --------------
 
-A 64-byte read returns 5 flits, so the 128-flit reorder buffer holds 25
-responses. A link sends 950 response flits per 1,000 lclk cycles only if the
-space of a response returns on average within 125 / 0.95 = 132 lclk cycles
-(117 ns) of its reservation. The plan counted about 25 lclk cycles in the
-block and up to 100 in the quadrant, which holds for each response alone. It
-left out two waits that the workload adds.
+The reorder buffer stores only response data, and the header and tail of each
+response are formed at release from its tag slot. A 64-byte read takes 4 of
+the 128 entries, a 16-byte read 1 and a write response none, so the buffer
+holds 32 responses of 64-byte reads, as many as TAGS of 32 allows. A link
+sends 950 response flits per 1,000 lclk cycles only if the slot and space of
+a response return on average within 32 x 5 / 0.95 = 168 lclk cycles (150 ns)
+of its reservation. With the header stored as well, 25 responses fitted and
+the loop had to close within 132 lclk cycles (117 ns).
+
+Two waits add to the round trip of a response alone.
 
 * Each quadrant answers a quarter of the reads of every link, so at the goal
   each quadrant response port carries 4 x 0.95 x 1.125 / 4 / 1.25 = 0.855
@@ -271,8 +275,9 @@ left out two waits that the workload adds.
   earlier response of its link. With quadrant latencies spread from 4 to 112
   cclk cycles, this wait is the largest term of the loop.
 
-The loop measured in the workload run, averaged over about 3,400 responses
-of all four links, is given below.
+The loop below was measured in the workload run on the RTL of run so5, before
+the storage change, with 25 responses of 5 flits. It is averaged over about
+3,400 responses of all four links.
 
 ==============================================  =======
 Stage                                           ns
@@ -288,22 +293,70 @@ Reservation to release                          139.1
 
 The release pointer takes about 4 cclk cycles more to free the space for the
 next reservation, so 25 responses take about 143 ns, which gives the measured
-789 flits per 1,000 lclk cycles. A closed-loop estimate of the same traffic
-gives 980 with no queueing at the quadrant ports, 858 for a switch that sees
-every quadrant queue, and 883 when that switch also serves the oldest
-response of each link first. The goal of 950 is therefore not reached
-with the specified reorder buffer. The same estimate needs about 160 flits of
-reorder buffer per link for 950 with an oldest-first switch, and about 180
-without one.
+789 flits per 1,000 lclk cycles.
+
+A closed-loop estimate (``make estimate``) runs the traffic of the workload
+at both clocks. Each link reserves while the counts seen on cclk allow, its
+requests go to random quadrants whose request ports are ready 90% of the
+time, and each response returns after a latency spread evenly from 4 to 112
+cclk cycles. Completion moves one entry per cclk cycle in request order, the
+counts cross through two flops each way, and release sends one flit per lclk
+cycle. With the stored header, a response is released as its flits complete.
+With data entries, it waits until its slot and all 4 entries are seen
+complete. The present switch is the crossbar's RTL with the quadrant
+controllers of the testbench. The matcher starts a packet in any cycle in
+which a quadrant port and a link output are both free. With the storage of run
+so5 and the present switch, the estimate gives 805 flits and a loop of
+138.5 ns against the 789 and 139.1 ns measured, so it reads about 2% high.
+
+The estimate gives the figures below, as the fewest response flits of any
+link per 1,000 lclk cycles over 200,000 cycles.
+
+==============================================  ==============  ===============
+Switch                                          25 responses    32 responses
+                                                of 5 flits      of 4 entries
+==============================================  ==============  ===============
+No queueing at the quadrant ports               992             1,000
+Matcher, random order                           881             929
+Matcher, oldest response of each link first     912             960
+Present switch                                  805             849
+==============================================  ==============  ===============
+
+On the storage of run so5 the estimate gives 992, 881 and 912 for the three
+designs that the first estimate put at 980, 858 and 883.
+
+With neither tags nor space binding, the estimate needs 31 outstanding
+64-byte responses per link for 950 with the oldest-first matcher, 36 with the
+random matcher and 57 with the present switch. The storage change therefore
+reaches the goal only together with an oldest-first switch, and then with
+about 1% of margin, less than the estimate's own error of about 2%. The
+oldest-first figure also assumes that the switch can start any waiting
+response at once. A switch that sees only the header each quadrant offers, a
+cycle late, and steers the quadrants through their readies gave 853 in the
+same estimate, no more than the present switch.
+
+The attempts on this goal and their figures are listed below.
+
+================================================  =============================  ====================
+Attempt                                           Figure                         Source
+================================================  =============================  ====================
+Specified buffer, present switch                  789 measured, 780 in so5       Workload run, so5
+Switch that corrects its offers from the port     785 measured, taken back       Run s3
+Specified buffer, no queueing at the ports        980 estimated                  First estimate
+Specified buffer, matcher that sees every queue   858 estimated                  First estimate
+Same matcher, oldest response first               883 estimated                  First estimate
+Data-only storage, oldest-first switch            960 estimated, not measured    Closed-loop estimate
+================================================  =============================  ====================
 
 A 16-byte read returns 2 flits, and TAGS binds instead at 2 x TAGS flits per
 round trip. At TAGS of 32 that is 64 flits, about half a flit per cycle for a
 round trip of 125 lclk cycles. The reorder buffer would bind 16-byte reads at
-64 responses, so a TAGS above 64 would not raise this figure.
+128 responses, so a TAGS up to 128 would raise this figure.
 
 Sustained 64-byte writes over all quadrants are limited near 0.7 flit per lclk
 cycle by head-of-line blocking in each link's single request queue. This is
-accepted, because one buffer per link holds the far end's whole credit.
+accepted, because one buffer per link holds the far end's whole credit. A write
+response takes a tag slot and no entry.
 
 6.3 Pass-through latency
 ------------------------
