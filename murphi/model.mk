@@ -11,13 +11,17 @@ MODEL_CC      ?= cc -O2 -mcx16
 
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.m
 
-# One link run for each kind of fault, so that each stays within the limit
+# One link run for each kind of fault and one response-return run for each
+# kind of reset, so that each stays within the limit
 LINK_KINDS := 0 1 2 3 4
 LINK_RUNS  := $(addprefix link_kind,$(LINK_KINDS))
+RSP_RESETS := 0 1 2
+RSP_RUNS   := $(addprefix rsp_reset,$(RSP_RESETS))
 
-.PHONY: model model-link model-rsp model-link-reclaim-all model-rsp-gray-tags $(addprefix model-,$(LINK_RUNS))
+.PHONY: model model-link model-rsp model-link-reclaim-all model-rsp-gray-tags model-rsp-entries-only
+.PHONY: $(addprefix model-,$(LINK_RUNS)) $(addprefix model-,$(RSP_RUNS))
 
-model: model-link model-rsp model-link-reclaim-all model-rsp-gray-tags
+model: model-link model-rsp model-link-reclaim-all model-rsp-gray-tags model-rsp-entries-only
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -34,13 +38,14 @@ $(MODEL_DIR)/link_kind%.m: murphi/link.m
 	sed 's/^  KIND     : [0-9]*;/  KIND     : $*;/' $< > $@
 	grep -q '^  KIND     : $*;' $@
 
-$(MODEL_DIR)/rsp_return.m: murphi/rsp_return.m
+$(MODEL_DIR)/rsp_reset%.m: murphi/rsp_return.m
 	@mkdir -p $(@D)
-	cp $< $@
+	sed 's/^  RESET    : [0-9]*;/  RESET    : $*;/' $< > $@
+	grep -q '^  RESET    : $*;' $@
 
 # The wrong designs: a replay cut short by a new request that takes back
-# the tokens of the whole retry buffer, and a Gray-coded tag count modulo
-# twice TAGS.
+# the tokens of the whole retry buffer, slot counts Gray-coded modulo twice
+# TAGS, and release that waits for completed entries alone.
 $(MODEL_DIR)/link_reclaim_all.m: murphi/link.m
 	@mkdir -p $(@D)
 	sed 's/^  KIND     : [0-9]*;/  KIND     : 4;/; s/^  RECLAIM  : [0-9]*;/  RECLAIM  : 1;/' $< > $@
@@ -50,6 +55,10 @@ $(MODEL_DIR)/rsp_gray_tags.m: murphi/rsp_return.m
 	@mkdir -p $(@D)
 	sed 's/^  CNT_MOD  : [0-9]*;/  CNT_MOD  : 6;/' $< > $@
 	grep -q '^  CNT_MOD  : 6;' $@
+
+$(MODEL_DIR)/rsp_entries_only.m: murphi/rsp_return.m tests/cases/rsp_entries_only.patch
+	@mkdir -p $(@D)
+	patch -s -o - $< tests/cases/rsp_entries_only.patch > $@
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -80,11 +89,16 @@ model-link: $(addprefix model-,$(LINK_RUNS))
 $(addprefix model-,$(LINK_RUNS)): model-%: $(MODEL_DIR)/%
 	$(call model_pass,$*)
 
-model-rsp: $(MODEL_DIR)/rsp_return
-	$(call model_pass,rsp_return)
+model-rsp: $(addprefix model-,$(RSP_RUNS))
+
+$(addprefix model-,$(RSP_RUNS)): model-%: $(MODEL_DIR)/%
+	$(call model_pass,$*)
 
 model-link-reclaim-all: $(MODEL_DIR)/link_reclaim_all
 	$(call model_fail,link_reclaim_all,tokens above the buffer depth)
 
 model-rsp-gray-tags: $(MODEL_DIR)/rsp_gray_tags
-	$(call model_fail,rsp_gray_tags,free tags seen on cclk never exceed the truth)
+	$(call model_fail,rsp_gray_tags,count code changed in more than one bit)
+
+model-rsp-entries-only: $(MODEL_DIR)/rsp_entries_only
+	$(call model_fail,rsp_entries_only,deadlock)

@@ -7,11 +7,12 @@
 -- ----------------------------------------------------------------------------
 const
   TAGS     : 3;   -- tag slots, not a power of two
-  ROB      : 4;   -- reorder buffer flits
-  PTR_MOD  : 8;   -- reorder pointers, free-running
-  CNT_MOD  : 4;   -- released-tag counter, free-running
+  ROB      : 2;   -- reorder buffer entries
+  PTR_MOD  : 4;   -- entry pointers, free-running
+  CNT_MOD  : 4;   -- slot counts, free-running
   GHOSTS   : 4;   -- request numbers kept for the order check
-  MAX_LNG  : 2;   -- response length in flits
+  MAX_LNG  : 2;   -- response data in entries
+  RESET    : 0;   -- 0 none, 1 one lclk reset, 2 one cclk reset
 
 type
   slot_t  : 0..TAGS-1;
@@ -19,9 +20,10 @@ type
   ptr_t   : 0..PTR_MOD-1;
   cnt_t   : 0..CNT_MOD-1;
   code_t  : 0..7;
-  ghost_t : 0..GHOSTS-1;
-  lng_t   : 1..MAX_LNG;
-  idx_t   : 0..MAX_LNG-1;
+  ghost_t : 0..GHOSTS;       -- GHOSTS marks a request from before a reset
+  lng_t   : 0..MAX_LNG;      -- entries of a response
+  idx_t   : 0..MAX_LNG;      -- flit of a response, 0 the header
+  part_t  : 0..MAX_LNG-1;    -- entry of a response
 
   -- a Gray-coded register and its two-flop synchronizer
   crossing_t : record
@@ -31,12 +33,13 @@ type
     sync2 : code_t;
   end;
 
-  entry_t : record
+  slot_entry_t : record
     base    : ptr_t;
     lng     : lng_t;
     req     : ghost_t;
-    arrived : 0..MAX_LNG;
-    queued  : boolean;  -- response not yet started by its quadrant
+    arrived : 0..MAX_LNG+1;  -- flits written
+    answer  : ghost_t;       -- fields taken from the response (error, poison)
+    queued  : boolean;       -- response not yet started by its quadrant
   end;
 
   flit_t : record
@@ -47,43 +50,49 @@ type
   end;
 
   cell_t : record
-    req : ghost_t;
-    idx : idx_t;
-    lng : lng_t;       -- header flit only
+    req  : ghost_t;
+    part : part_t;
   end;
 
 var
   -- reservation, write and completion on cclk
-  alloc_ptr  : ptr_t;
-  alloc_slot : slot_t;
-  alloc_cnt  : cnt_t;
-  next_ghost : ghost_t;
-  table      : array [slot_t] of entry_t;
-  in_slot    : slot_t;     -- packet in progress at the crossbar output
-  in_idx     : idx_t;
-  stage1     : flit_t;
-  stage2     : flit_t;
-  comp_ptr   : ptr_t;
-  comp_slot  : slot_t;
+  alloc_ptr   : ptr_t;
+  alloc_slot  : slot_t;
+  alloc_cnt   : cnt_t;
+  next_ghost  : ghost_t;
+  table       : array [slot_t] of slot_entry_t;
+  in_slot     : slot_t;     -- packet in progress at the crossbar output
+  in_idx      : idx_t;
+  stage1      : flit_t;
+  stage2      : flit_t;
+  comp_ptr    : ptr_t;
+  comp_cnt    : cnt_t;
+  comp_slot   : slot_t;
 
-  rob        : array [addr_t] of cell_t;
+  rob         : array [addr_t] of cell_t;
 
   -- release on lclk
-  rel_ptr    : ptr_t;
-  rel_cnt    : cnt_t;
-  rel_idx    : idx_t;      -- next flit of the packet being released
-  rel_lng    : lng_t;
-  rel_ghost  : ghost_t;
-  rel_slot   : slot_t;
+  rel_ptr     : ptr_t;
+  rel_cnt     : cnt_t;
+  rel_idx     : idx_t;      -- next flit of the packet being released
+  rel_lng     : lng_t;
+  rel_ghost   : ghost_t;
+  rel_slot    : slot_t;
 
   -- crossings
-  comp_x     : crossing_t;
-  relp_x     : crossing_t;
-  relc_x     : crossing_t;
+  comp_x      : crossing_t;
+  compc_x     : crossing_t;
+  relp_x      : crossing_t;
+  relc_x      : crossing_t;
+
+  -- resets
+  resets_left : 0..1;
+  core_closed : boolean;
+  link_closed : boolean;
 
   -- reference state for the checks
-  owner      : array [addr_t] of ghost_t;
-  busy       : array [slot_t] of boolean;
+  owner       : array [addr_t] of ghost_t;
+  busy        : array [slot_t] of boolean;
 
 -- ----------------------------------------------------------------------------
 -- Gray code
@@ -129,15 +138,15 @@ begin
   undefine x.prev;
 end;
 
--- A pointer moves by one, so its code changes in one bit and the sample
--- is either the old or the new value.
+-- A count moves by one, so its code changes in one bit and the sample is
+-- either the old or the new value.
 procedure sample_step(var x : crossing_t; now : 0..7; take_new : boolean);
 var diff : 0..7;
 begin
   x.sync2 := x.sync1;
   if x.fresh & !take_new then
     diff := now ^ x.prev;
-    assert diff = 1 | diff = 2 | diff = 4 "pointer code changed in more than one bit";
+    assert diff = 1 | diff = 2 | diff = 4 "count code changed in more than one bit";
     x.sync1 := x.prev;
   else
     x.sync1 := now;
@@ -157,8 +166,16 @@ begin
   end;
 end;
 
+procedure clear_crossing(var x : crossing_t);
+begin
+  x.fresh := false;
+  undefine x.prev;
+  x.sync1 := 0;
+  x.sync2 := 0;
+end;
+
 -- ----------------------------------------------------------------------------
--- Counts seen on cclk and the truth
+-- Counts seen on each side and the truth
 -- ----------------------------------------------------------------------------
 function tags_used_seen() : 0..2*CNT_MOD;
 var released : code_t;
@@ -189,52 +206,101 @@ begin
   return binary(comp_x.sync2);
 end;
 
+function comp_cnt_seen() : cnt_t;
+begin
+  return binary(compc_x.sync2);
+end;
+
+function entries_seen() : 0..PTR_MOD;
+begin
+  return (comp_seen() + PTR_MOD - rel_ptr) % PTR_MOD;
+end;
+
+-- A packet leaves only when its slot and all its entries are seen complete
+function packet_ready() : boolean;
+begin
+  if comp_cnt_seen() = rel_cnt then
+    return false;
+  end;
+  return entries_seen() >= table[rel_slot].lng;
+end;
+
+-- Responses that the quadrants still owe, as counted on cclk
+function owed() : 0..TAGS;
+var count : 0..TAGS;
+begin
+  count := 0;
+  for s : slot_t do
+    if table[s].queued then
+      count := count + 1;
+    end;
+  end;
+  if !isundefined(in_slot) then
+    count := count + 1;
+  end;
+  return count;
+end;
+
 -- ----------------------------------------------------------------------------
 -- cclk edge
 -- ----------------------------------------------------------------------------
--- req: length of a new request's response, 0 for none
+-- req: 0 for no request, else one whose response holds req - 1 entries
 -- src: slot whose response flit enters this cycle, TAGS for none
-ruleset req : 0..MAX_LNG; src : 0..TAGS; np : boolean; mc : code_t do
+ruleset req : 0..MAX_LNG+1; src : 0..TAGS; np : boolean; mc : code_t do
 rule "cclk"
   (np | relp_x.fresh)
   & mask_ok(relc_x, gray(rel_cnt), mc)
-  & (req = 0 | (tags_used_seen() < TAGS & space_used_seen() + req <= ROB))
+  & (req = 0
+     | (!core_closed & tags_used_seen() < TAGS & space_used_seen() + req - 1 <= ROB))
   & (src = TAGS
      | (!isundefined(in_slot) & src = in_slot)
      | (isundefined(in_slot) & table[src].queued))
 ==>
 var
   old_comp : ptr_t;
+  old_cnt  : cnt_t;
   offset   : ptr_t;
   addr     : addr_t;
+  lng      : lng_t;
 begin
   old_comp := comp_ptr;
+  old_cnt := comp_cnt;
 
-  -- completion, on the counts before this edge's write
-  if comp_ptr != alloc_ptr & table[comp_slot].arrived = table[comp_slot].lng then
+  -- completion, on the state before this edge's write: one entry a cycle,
+  -- and the slot with its last entry
+  if !core_closed & comp_cnt != alloc_cnt
+     & table[comp_slot].arrived = table[comp_slot].lng + 1 then
     offset := (comp_ptr + PTR_MOD - table[comp_slot].base) % PTR_MOD;
-    comp_ptr := (comp_ptr + 1) % PTR_MOD;
-    if offset + 1 = table[comp_slot].lng then
+    if offset < table[comp_slot].lng then
+      comp_ptr := (comp_ptr + 1) % PTR_MOD;
+      offset := offset + 1;
+    end;
+    if offset = table[comp_slot].lng then
+      comp_cnt := (comp_cnt + 1) % CNT_MOD;
       comp_slot := (comp_slot + 1) % TAGS;
     end;
   end;
 
-  -- write stage
-  if !isundefined(stage2.slot) then
-    assert owner[stage2.addr] = stage2.req "write outside the response's space";
-    rob[stage2.addr].req := stage2.req;
-    rob[stage2.addr].idx := stage2.idx;
-    if stage2.idx = 0 then
-      rob[stage2.addr].lng := table[stage2.slot].lng;
+  -- write stage, dropped while closed
+  if !isundefined(stage2.slot) & !core_closed then
+    if stage2.idx > 0 then
+      assert owner[stage2.addr] = stage2.req "write outside the response's space";
+      rob[stage2.addr].req := stage2.req;
+      rob[stage2.addr].part := stage2.idx - 1;
     end;
     table[stage2.slot].arrived := table[stage2.slot].arrived + 1;
+    if stage2.idx = table[stage2.slot].lng then
+      table[stage2.slot].answer := stage2.req;
+    end;
   end;
 
   -- tag lookup
   if !isundefined(stage1.slot) then
     assert table[stage1.slot].req = stage1.req "slot holds another request";
     stage2 := stage1;
-    stage2.addr := (table[stage1.slot].base + stage1.idx) % ROB;
+    if stage1.idx > 0 then
+      stage2.addr := (table[stage1.slot].base + stage1.idx - 1) % ROB;
+    end;
   else
     undefine stage2;
   end;
@@ -252,7 +318,7 @@ begin
     stage1.idx := in_idx;
     stage1.req := table[in_slot].req;
     undefine stage1.addr;
-    if in_idx + 1 = table[in_slot].lng then
+    if in_idx = table[in_slot].lng then
       undefine in_slot;
       undefine in_idx;
     else
@@ -262,9 +328,10 @@ begin
 
   -- reservation
   if req > 0 then
+    lng := req - 1;
     assert !busy[alloc_slot] "slot reserved twice";
     for i := 0 to MAX_LNG - 1 do
-      if i < req then
+      if i < lng then
         addr := (alloc_ptr + i) % ROB;
         assert isundefined(owner[addr]) "space reserved before release";
         owner[addr] := next_ghost;
@@ -272,11 +339,12 @@ begin
     end;
     busy[alloc_slot] := true;
     table[alloc_slot].base := alloc_ptr;
-    table[alloc_slot].lng := req;
+    table[alloc_slot].lng := lng;
     table[alloc_slot].req := next_ghost;
     table[alloc_slot].arrived := 0;
+    undefine table[alloc_slot].answer;
     table[alloc_slot].queued := true;
-    alloc_ptr := (alloc_ptr + req) % PTR_MOD;
+    alloc_ptr := (alloc_ptr + lng) % PTR_MOD;
     alloc_slot := (alloc_slot + 1) % TAGS;
     alloc_cnt := (alloc_cnt + 1) % CNT_MOD;
     next_ghost := (next_ghost + 1) % GHOSTS;
@@ -284,6 +352,7 @@ begin
 
   -- crossings
   source_edge(comp_x, gray(old_comp), gray(comp_ptr));
+  source_edge(compc_x, gray(old_cnt), gray(comp_cnt));
   sample_step(relp_x, gray(rel_ptr), np);
   sample_bits(relc_x, gray(rel_cnt), mc);
 end;
@@ -292,10 +361,23 @@ end;
 -- ----------------------------------------------------------------------------
 -- lclk edge
 -- ----------------------------------------------------------------------------
+-- last flit of a packet, slot freed
+procedure finish_packet();
+begin
+  busy[rel_slot] := false;
+  undefine table[rel_slot];
+  table[rel_slot].queued := false;
+  rel_idx := 0;
+  undefine rel_lng;
+  rel_slot := (rel_slot + 1) % TAGS;
+  rel_ghost := (rel_ghost + 1) % GHOSTS;
+  rel_cnt := (rel_cnt + 1) % CNT_MOD;
+end;
+
 -- go: the transmitter takes a flit in this cycle
-ruleset go : boolean; nc : boolean do
+ruleset go : boolean; nc : boolean; ns : boolean do
 rule "lclk"
-  nc | comp_x.fresh
+  (nc | comp_x.fresh) & (ns | compc_x.fresh)
 ==>
 var
   old_ptr : ptr_t;
@@ -305,27 +387,33 @@ begin
   old_ptr := rel_ptr;
   old_cnt := rel_cnt;
 
-  -- release
-  if go & rel_ptr != comp_seen() then
-    addr := rel_ptr % ROB;
-    assert !isundefined(rob[addr].req) "release of an empty entry";
-    assert rob[addr].req = rel_ghost "response out of order or with foreign data";
-    assert rob[addr].idx = rel_idx "flit out of order";
+  -- header and tail formed from the slot, data read from the entries
+  if go & !link_closed then
     if rel_idx = 0 then
-      rel_lng := rob[addr].lng;
-    end;
-    undefine rob[addr];
-    undefine owner[addr];
-    rel_ptr := (rel_ptr + 1) % PTR_MOD;
-    if rel_idx + 1 = rel_lng then
-      rel_idx := 0;
-      undefine rel_lng;
-      busy[rel_slot] := false;
-      rel_slot := (rel_slot + 1) % TAGS;
-      rel_ghost := (rel_ghost + 1) % GHOSTS;
-      rel_cnt := (rel_cnt + 1) % CNT_MOD;
+      if packet_ready() then
+        assert table[rel_slot].req = rel_ghost "slot holds another request at release";
+        assert !isundefined(table[rel_slot].answer) "header formed before its response arrived";
+        assert table[rel_slot].answer = rel_ghost "header fields of another response";
+        if table[rel_slot].lng = 0 then
+          finish_packet();
+        else
+          rel_idx := 1;
+          rel_lng := table[rel_slot].lng;
+        end;
+      end;
     else
-      rel_idx := rel_idx + 1;
+      addr := rel_ptr % ROB;
+      assert !isundefined(rob[addr].req) "release of an empty entry";
+      assert rob[addr].req = rel_ghost "response out of order or with foreign data";
+      assert rob[addr].part = rel_idx - 1 "entry out of order";
+      undefine rob[addr];
+      undefine owner[addr];
+      rel_ptr := (rel_ptr + 1) % PTR_MOD;
+      if rel_idx = rel_lng then
+        finish_packet();
+      else
+        rel_idx := rel_idx + 1;
+      end;
     end;
   end;
 
@@ -333,11 +421,113 @@ begin
   source_edge(relp_x, gray(old_ptr), gray(rel_ptr));
   source_edge(relc_x, gray(old_cnt), gray(rel_cnt));
   sample_step(comp_x, gray(comp_ptr), nc);
+  sample_step(compc_x, gray(comp_cnt), ns);
 end;
 end;
 
 -- ----------------------------------------------------------------------------
--- Reset
+-- Resets
+-- ----------------------------------------------------------------------------
+-- Either reset closes both sides of the crossing. The handshake holds each
+-- side's counts clear until the other side has seen them clear, so the
+-- counts and their synchronizers restart from zero together.
+procedure close_both();
+begin
+  core_closed := true;
+  link_closed := true;
+  alloc_ptr := 0;
+  alloc_slot := 0;
+  alloc_cnt := 0;
+  comp_ptr := 0;
+  comp_cnt := 0;
+  comp_slot := 0;
+  rel_ptr := 0;
+  rel_cnt := 0;
+  rel_idx := 0;
+  undefine rel_lng;
+  rel_slot := 0;
+  rel_ghost := 0;
+  next_ghost := 0;
+  undefine rob;
+  undefine owner;
+  for s : slot_t do
+    busy[s] := false;
+  end;
+  clear_crossing(comp_x);
+  clear_crossing(compc_x);
+  clear_crossing(relp_x);
+  clear_crossing(relc_x);
+end;
+
+-- The quadrants keep working through an lclk reset, and the slots of the
+-- responses they still owe are kept until those arrive.
+rule "lclk reset"
+  RESET = 1 & resets_left > 0
+==>
+var keep : boolean;
+begin
+  resets_left := 0;
+  close_both();
+  for s : slot_t do
+    keep := table[s].queued
+         | (!isundefined(in_slot) & in_slot = s)
+         | (!isundefined(stage1.slot) & stage1.slot = s)
+         | (!isundefined(stage2.slot) & stage2.slot = s);
+    if keep then
+      table[s].req := GHOSTS;
+      undefine table[s].arrived;
+      undefine table[s].answer;
+    else
+      undefine table[s];
+      table[s].queued := false;
+    end;
+  end;
+  if !isundefined(stage1.slot) then
+    stage1.req := GHOSTS;
+  end;
+  if !isundefined(stage2.slot) then
+    stage2.req := GHOSTS;
+  end;
+end;
+
+-- The quadrants are reset with cclk and lose every response.
+rule "cclk reset"
+  RESET = 2 & resets_left > 0
+==>
+begin
+  resets_left := 0;
+  close_both();
+  undefine table;
+  for s : slot_t do
+    table[s].queued := false;
+  end;
+  undefine in_slot;
+  undefine in_idx;
+  undefine stage1;
+  undefine stage2;
+end;
+
+-- cclk opens once every owed response has arrived and left the pipeline
+rule "cclk side opens"
+  core_closed & owed() = 0 & isundefined(stage1.slot) & isundefined(stage2.slot)
+==>
+begin
+  core_closed := false;
+  undefine table;
+  for s : slot_t do
+    table[s].queued := false;
+  end;
+end;
+
+rule "lclk side opens"
+  link_closed
+==>
+begin
+  link_closed := false;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Start
 -- ----------------------------------------------------------------------------
 startstate
 begin
@@ -346,6 +536,7 @@ begin
   alloc_cnt := 0;
   next_ghost := 0;
   comp_ptr := 0;
+  comp_cnt := 0;
   comp_slot := 0;
   rel_ptr := 0;
   rel_cnt := 0;
@@ -364,12 +555,17 @@ begin
     busy[s] := false;
     table[s].queued := false;
   end;
-  comp_x.fresh := false;
-  undefine comp_x.prev;
-  comp_x.sync1 := 0;
-  comp_x.sync2 := 0;
-  relp_x := comp_x;
-  relc_x := comp_x;
+  clear_crossing(comp_x);
+  clear_crossing(compc_x);
+  clear_crossing(relp_x);
+  clear_crossing(relc_x);
+  if RESET = 0 then
+    resets_left := 0;
+  else
+    resets_left := 1;
+  end;
+  core_closed := false;
+  link_closed := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -385,5 +581,9 @@ invariant "release never reads past completion"
   (comp_seen() + PTR_MOD - rel_ptr) % PTR_MOD
     <= (comp_ptr + PTR_MOD - rel_ptr) % PTR_MOD;
 
+invariant "lclk never sees a slot complete ahead of the truth"
+  (comp_cnt_seen() + CNT_MOD - rel_cnt) % CNT_MOD
+    <= (comp_cnt + CNT_MOD - rel_cnt) % CNT_MOD;
+
 liveness "every reserved response can be released"
-  rel_ptr = alloc_ptr & rel_cnt = alloc_cnt;
+  rel_ptr = alloc_ptr & rel_cnt = alloc_cnt & !core_closed & !link_closed;
