@@ -17,21 +17,24 @@ cycle. Both are kept at the smallest sizes at which requests collide, and
 every size is a constant at the top of its model.
 
 ``make model`` generates each verifier, compiles it and runs it with four
-threads and a limit of 300 s for each run. It also runs one wrong design of
-each model, which must fail, so that a check that has stopped working is
-noticed. The targets are listed below.
+threads and a limit of 300 s for each run. It also runs wrong designs of each
+model, which must fail, so that a check that has stopped working is noticed.
+The targets are listed below.
 
 ==========================  ===================================================
 Target                      Run
 ==========================  ===================================================
 ``model-link``              Link model, one run for each kind of fault
                             (section 2.2), each must find no error
-``model-rsp``               Response-return model, must find no error
+``model-rsp``               Response-return model, one run for each kind of
+                            reset (section 3.2), each must find no error
 ``model-link-reclaim-all``  Link model whose transmitter takes back the tokens
                             of the whole retry buffer when a new request cuts
                             a replay short, must fail
-``model-rsp-gray-tags``     Response-return model with the released-tag count
+``model-rsp-gray-tags``     Response-return model with the slot counts
                             Gray-coded modulo 2 x TAGS, must fail
+``model-rsp-entries-only``  Response-return model whose release waits for
+                            completed entries alone, must fail
 ``model``                   All of them
 ==========================  ===================================================
 
@@ -183,42 +186,67 @@ The model leaves out the following, each of which needs its own test.
 3.1 Structure
 -------------
 
-The model follows one link's ``rsp_return``. A cclk step and an lclk step
-can interleave in any order and any ratio, and every register of a domain
-updates in its own step.
+The model follows one link's ``rsp_return`` with a reorder buffer that holds
+only response data. A cclk step and an lclk step can interleave in any order
+and any ratio, and every register of a domain updates in its own step.
 
-On cclk a request reserves the next tag slot (modulo TAGS) and its response
-length in the reorder buffer, in request order, while the free counts seen
-on cclk allow it. Responses return from the quadrants in any order, several
-outstanding, one packet at a time through the crossbar output with gaps
-between flits. Each flit passes the input register and the tag lookup and is
-written at base plus index two cclk steps after it arrives, and the slot's
-arrived count rises with the write. The completion pointer moves by one flit
-in each cclk step over responses that have fully arrived.
+On cclk a request reserves the next tag slot (modulo TAGS) and one reorder
+entry for each data entry of its response, none for a write response, in
+request order, while the free counts seen on cclk allow it. Responses return
+from the quadrants in any order, several outstanding, one packet at a time
+through the crossbar output with gaps between flits. A response is a header
+flit and one flit for each data entry. Each flit passes the input register
+and the tag lookup and is written two cclk steps after it arrives. A data
+flit goes into its entry at the slot's base plus its index, and the last flit
+also writes the slot's fields from which the header and tail are formed. The
+slot's arrived count rises with every write.
 
-On lclk the release side reads from its release pointer up to the completion
-pointer and hands out one flit in each step in which the transmitter takes
-one. Releasing a packet's last flit adds one to the released-tag count.
+Completion walks the slots in request order. Over a slot whose response has
+fully arrived it moves the completed-entry count by one in each cclk step,
+and the completed-slot count moves with the slot's last entry, or at once for
+a slot without data.
 
-The completion pointer crosses to lclk, and the release pointer and the
-released-tag count cross to cclk, each as a Gray code through two flops. A
-sample taken in the step after the source changed reads each changed bit as
-either its old or its new value.
+On lclk a packet starts only when the completed-slot count seen on lclk is
+past the release slot and the completed-entry count seen covers all of that
+slot's entries. Its first flit is formed from the slot, and each further flit
+reads one entry, in the steps in which the transmitter takes a flit. The last
+flit frees the slot and adds one to the released-slot count.
 
-3.2 Sizes
----------
+Four counts cross, each as a Gray code through two flops: the completed-entry
+and completed-slot counts to lclk, and the release pointer and the
+released-slot count to cclk. A sample taken in the step after the source
+changed reads each changed bit as either its old or its new value.
+
+An lclk or a cclk reset closes both sides and clears every count and
+synchronizer in one step, as the reset handshake of the crossing guarantees
+(the specification, sections 4.2 and 5). The quadrants keep the responses
+that they owe through an lclk reset. Those responses still pass the
+pipeline, their writes are dropped, and cclk stays closed until none is owed
+and the pipeline is empty. A cclk reset also resets the quadrants, which then owe nothing. The
+two sides then open at any step, in either order.
+
+3.2 Sizes and runs
+------------------
 
 The sizes of the response-return model are given in the following table.
 
-====================================  =======  ========================
-Quantity                              Model    Full size
-====================================  =======  ========================
-Tag slots (TAGS)                      3        64, from 32 to 96
-Reorder buffer                        4 flits  128 flits
-Reorder pointers, free-running        mod 8    mod 256
-Released-tag counter, free-running    mod 4    mod 128
-Response length                       1, 2     1 to 9
-====================================  =======  ========================
+====================================  ==========  ========================
+Quantity                              Model       Full size
+====================================  ==========  ========================
+Tag slots (TAGS)                      3           32, from 32 to 96
+Reorder buffer                        2 entries   128 entries
+Entry pointers, free-running          mod 4       mod 256
+Slot counts, free-running             mod 4       mod 128
+Response data, entries                0 to 2      0 to 8
+Resets in a run                       0 or 1      any
+====================================  ==========  ========================
+
+The reorder buffer is the smallest at which a response of 2 entries and one
+of 1 cannot both be reserved and a response can wrap around its end. With 4
+entries the run without resets explored 3.4 million states in 590 s on two
+threads, past the limit. ``model-rsp`` makes three runs, which differ in the
+constant ``RESET``: no reset, one lclk reset at any step, and one cclk reset
+at any step.
 
 3.3 Properties
 --------------
@@ -233,21 +261,36 @@ Tag slots            A slot is never reserved while its response is
                      request in the slot
 Reorder space        Space is reserved only after its release, and a flit is
                      written only into its own response's space
-Order and data       Packets leave in request order, header first, each flit
-                     with its own request's data
+Order and data       Packets leave in request order, each header formed from
+                     its own response's fields after they are written, and
+                     each entry with its own request's data and in order
 Free counts          Free tags and free space seen on cclk never exceed the
-                     truth, and lclk never sees completion ahead of the truth
-Gray codes           A pointer's code changes in one bit per step
-Deadlock, liveness   From every state every reserved response can be released
+                     truth, and lclk never sees completed entries or slots
+                     ahead of the truth
+Gray codes           A count's code changes in one bit per step
+Resets               A response owed from before an lclk reset is never
+                     written into the slot or space of a later request (the
+                     checks above, with the old request marked)
+Deadlock, liveness   rumur's deadlock check, and from every state every
+                     reserved response can be released with both sides open
 ===================  ==========================================================
 
 3.4 What is left out
 --------------------
 
-The request side beyond the reservation, the quadrants' own queues, the host
-tag restore (only the request identity is carried), resets, and the
-transmitter's arbitration (shown only as a step in which it takes no flit)
-are left out.
+The model leaves out the following.
+
+* The request side beyond the reservation, the quadrants' own queues, and
+  the transmitter's arbitration, which is shown only as a step in which it
+  takes no flit.
+* The host tag, SLID, error and poison bits. The slot's fields are one value,
+  the identity of the response that wrote them.
+* The half-flit offset of the data in a response. Each data flit stands for
+  one entry, written when it arrives and read by one released flit.
+* The cycles of the reset handshake. Closing takes one step on both sides,
+  and the cclk side opens only with the pipeline empty, which the handshake's
+  hold of 8 cycles after the last owed response covers.
+* More than one reset in a run, and responses of more than 2 entries.
 
 4 Findings and decisions
 ========================
@@ -363,22 +406,51 @@ exchange the interface datasheet, section 4.4, describes.
 4.2 Response return
 -------------------
 
-The response-return model passes as planned. Its wrong design, with the
-released-tag count Gray-coded modulo 2 x TAGS (``model_gray_tags``), fails in
-40 steps. When the count wraps from 5 to 0 all three bits change, a cclk
-sample reads the code 100, which decodes to 7, and cclk sees one tag in use
-as none. The decisions for the specification are as follows.
+The model of the first reorder buffer, which stored every flit of a
+response, passed as planned. The model of the data-only buffer passes in all
+three runs. Its two wrong designs fail as listed below, and each failure has
+a counterexample among the test cases.
+
+==========================  =================================================
+Counterexample              Failure
+==========================  =================================================
+``model_entries_only``      Release waits for completed entries alone. Three
+                            write responses take every tag and no entry, the
+                            entry count never moves, and nothing is released
+                            again (deadlock, 9 steps)
+``model_gray_tags``         The slot counts are Gray-coded modulo 6. The
+                            completed-slot count wraps from 5 to 0, all three
+                            bits change, and lclk may sample any count
+                            (24 steps)
+==========================  =================================================
+
+The decisions for the specification are as follows.
 
 #. Only free-running counters of a power-of-two modulus cross between cclk
-   and lclk. The released-tag count runs modulo 128 (any TAGS up to 127),
-   and the release and completion pointers modulo 256 over the 128-flit
-   reorder buffer, which must therefore be a power of two in size. The slot
-   index runs modulo TAGS on each side.
-#. A response flit is counted as arrived when it is written. Counting it one
-   stage earlier, at the tag lookup, still passes because the completion
-   pointer takes two flops to reach lclk. Counting it at the input register
-   lets lclk release a cell before it is written, which the model shows in
-   7 steps.
+   and lclk. The slot counts run modulo 128 (any TAGS up to 127), and the
+   entry pointers modulo 256 over the 128-entry reorder buffer, which must
+   therefore be a power of two in size. The slot index runs modulo TAGS on
+   each side.
+#. Completion counts slots as well as entries. The completed-slot count
+   moves with the last entry of its slot, or alone for a slot without data,
+   and crosses to lclk beside the entry count. A packet starts only when its
+   slot and all its entries are seen complete.
+#. Release gated by the completed-slot count alone also passes the run
+   without resets, because a slot is counted only with its last entry, after
+   that entry's write. The entry count at release therefore guards only
+   against a slot count that can move ahead of its entries.
+#. The fields from which the header and tail are formed (SLID, error and
+   poison) are written into the slot when the response arrives, before its
+   completion, so a released header never carries another response's fields.
+#. After an lclk reset the slots of owed responses stay allocated and the
+   cclk side stays closed until every owed response has arrived and left the
+   pipeline. Those responses are dropped, and allocation restarts at slot 0.
+   A cclk reset leaves no response owed.
+#. A response flit is counted as arrived when it is written. On the first
+   buffer, counting it one stage earlier, at the tag lookup, still passed
+   because the completion pointer takes two flops to reach lclk, and counting
+   it at the input register let lclk release a cell before it was written
+   (7 steps).
 
 5 Results
 =========
@@ -386,7 +458,7 @@ as none. The decisions for the specification are as follows.
 5.1 Runs
 --------
 
-The runs below were made with ``make model MODEL_THREADS=3`` on a 15-core
+The runs below were made with ``make model MODEL_THREADS=2`` on a 15-core
 machine shared with other work, with rumur 2025.02.02. Times are wall-clock
 and include generation of the verifier's state space and, where it applies,
 the liveness check.
@@ -394,19 +466,23 @@ the liveness check.
 ==========================  ===========  ============  ======  ============
 Run                         States       Rules fired   Time    Result
 ==========================  ===========  ============  ======  ============
-``link_kind0``              103,428      299,504       3 s     no error
-``link_kind1``              1,227,720    3,600,312     16 s    no error
-``link_kind2``              254,865      788,544       3 s     no error
-``link_kind3``              3,256,072    10,155,576    48 s    no error
-``link_kind4``              1,433,932    4,162,984     22 s    no error
-``link_reclaim_all``        6,481        12,306        0 s     error found
-``rsp_return``              1,023,359    4,684,385     106 s   no error
-``rsp_gray_tags``           69,855       288,430       2 s     error found
+``link_kind0``              103,428      299,504       5 s     no error
+``link_kind1``              1,227,720    3,600,312     27 s    no error
+``link_kind2``              254,865      788,544       5 s     no error
+``link_kind3``              3,256,072    10,155,576    78 s    no error
+``link_kind4``              1,433,932    4,162,984     34 s    no error
+``link_reclaim_all``        4,221        7,563         0 s     error found
+``rsp_reset0``              405,696      1,842,864     58 s    no error
+``rsp_reset1``              839,937      4,222,268     135 s   no error
+``rsp_reset2``              815,249      4,112,812     107 s   no error
+``rsp_gray_tags``           12,483       45,076        1 s     error found
+``rsp_entries_only``        4,588        18,039        0 s     error found
 ==========================  ===========  ============  ======  ============
 
 The wrong designs stop at their first error, so their counts vary from run
 to run with the order in which the threads reach it. The whole of ``make
-model`` took 3.5 minutes, compilation included.
+model`` took 9 minutes, compilation included, of which the response-return
+runs took 5.
 
 5.2 What the testbench must cover
 ---------------------------------
@@ -423,3 +499,10 @@ one-flit packet is offered one cycle later in each trial, so that one of
 them leaves just ahead of the CLEAR_ERROR, and every replay must cover the
 range from the RRP of the retry request to the last FRP sent before the
 CLEAR_ERROR.
+
+The response-return counterexamples are covered at the top level by the
+write64 run, by a burst of reads that ends on a write response, after which
+every tag must be free, and by runs of each reset alone in mid-traffic. The
+model does not check responses of more than 2 entries, the offset of the
+data in the response flits, or the header fields themselves, which need
+directed runs with an error response of each length and a poisoned response.
