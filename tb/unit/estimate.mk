@@ -10,7 +10,7 @@ ESTIMATE_FILES := rtl/truckee_pkg.sv rtl/xbar_arbiter.sv rtl/xbar_output_queue.s
 # switch:entries per response:reorder entries:tags:outstanding limit
 ESTIMATE_RUNS := free:5:128:32:1000 every:5:128:32:1000 oldest:5:128:32:1000 \
                  present:5:128:32:1000 present:4:128:32:1000 oldest:4:128:32:1000 \
-                 every:4:128:32:1000 port_oldest:4:128:32:1000 \
+                 every:4:128:32:1000 port_oldest:4:128:32:1000 port_pending:4:128:32:1000 \
                  oldest:4:100000:1000:30 oldest:4:100000:1000:31 \
                  every:4:100000:1000:35 every:4:100000:1000:36 \
                  present:4:100000:1000:56 present:4:100000:1000:57

@@ -22,8 +22,8 @@ module rsp_loop_tb;
   //   free         no queueing at the quadrant ports
   //   every        a matcher that sees every quadrant queue, random order
   //   oldest       the same matcher, oldest outstanding response of a link first
-  //   port         readies at the port, random order
   //   port_oldest  readies at the port, oldest outstanding response first
+  //   port_pending the same, told which links each quadrant holds responses for
   //   present      the crossbar's response switch with the testbench's quadrants
   string  switch_kind;
   int     entries;         // reorder entries per response, 5 stored flits or 4 data entries
@@ -384,10 +384,10 @@ module rsp_loop_tb;
   // A switch at the port
   // --------------------------------------------------------------------------
   // Readies are registered and a header is seen a cycle after it is offered,
-  // as in the crossbar. A free output is offered to a quadrant whose header
-  // for it is in view, else to a quadrant that may have one. With oldest
-  // set, the choice is the oldest response of the link in both cases, the
-  // second by the quadrant that its request went to.
+  // as in the crossbar. A free output is offered to the quadrant with the
+  // oldest header in view for it, else to the quadrant that the link's
+  // oldest unsent request went to, or with pending set to the quadrant
+  // with the oldest response waiting for the link.
   bit      port_ready [QUADS][LINKS];
   int      port_seen [QUADS];            // link of the header in view, or -1
   int      port_seen_number [QUADS];
@@ -416,7 +416,7 @@ module rsp_loop_tb;
     return quad;
   endfunction
 
-  task automatic switch_port(bit oldest);
+  task automatic switch_port(bit pending);
     bit moved [QUADS];
     bit next [QUADS][LINKS];
     bit idle [QUADS];
@@ -448,19 +448,21 @@ module rsp_loop_tb;
       end
       choice = -1;
       if (in_view.size() != 0) begin
-        in_view.shuffle();
         choice = in_view[0];
-        if (oldest) begin
-          foreach (in_view[k]) begin
-            if (port_seen_number[in_view[k]] < port_seen_number[choice]) begin
-              choice = in_view[k];
-            end
+        foreach (in_view[k]) begin
+          if (port_seen_number[in_view[k]] < port_seen_number[choice]) begin
+            choice = in_view[k];
           end
         end
-      end else if (oldest) begin
-        choice = unsent_quad(link);
+      end else if (pending) begin
+        for (int quad = 0; quad < QUADS; quad++) begin
+          if (idle[quad] && waiting[quad][link].size() != 0
+              && (choice < 0 || waiting[quad][link][0].number < waiting[choice][link][0].number)) begin
+            choice = quad;
+          end
+        end
       end else begin
-        choice = $urandom_range(QUADS - 1);
+        choice = unsent_quad(link);
       end
       if (choice >= 0) begin
         next[choice][link] = 1'b1;
@@ -523,8 +525,8 @@ module rsp_loop_tb;
       "free":    switch_free();
       "every":   switch_match(1'b0);
       "oldest":  switch_match(1'b1);
-      "port":    switch_port(1'b0);
-      "port_oldest": switch_port(1'b1);
+      "port_oldest":  switch_port(1'b0);
+      "port_pending": switch_port(1'b1);
       "present": switch_present();
       default:   $fatal(1, "unknown switch %s", switch_kind);
     endcase
