@@ -332,8 +332,10 @@ reaches the goal only together with an oldest-first switch, and then with
 about 1% of margin, less than the estimate's own error of about 2%. The
 oldest-first figure also assumes that the switch can start any waiting
 response at once. A switch that sees only the header each quadrant offers, a
-cycle late, and steers the quadrants through their readies gave 853 in the
-same estimate, no more than the present switch.
+cycle late, serves the oldest of those headers and otherwise offers a free
+output to the quadrant of the link's oldest outstanding request gave 852 in
+the same estimate, no more than the present switch. Told also which links
+each quadrant holds responses for, the same switch gave 931.
 
 The attempts on this goal and their figures are listed below.
 
@@ -345,7 +347,8 @@ Switch that corrects its offers from the port     785 measured, taken back      
 Specified buffer, no queueing at the ports        980 estimated                  First estimate
 Specified buffer, matcher that sees every queue   858 estimated                  First estimate
 Same matcher, oldest response first               883 estimated                  First estimate
-Data-only storage, oldest-first switch            960 estimated, not measured    Closed-loop estimate
+Data-only storage, oldest-first matcher           960 estimated                  Closed-loop estimate
+Data-only storage, oldest-first at the port       852 estimated, not measured    Closed-loop estimate
 ================================================  =============================  ====================
 
 A 16-byte read returns 2 flits, and TAGS binds instead at 2 x TAGS flits per
