@@ -327,15 +327,16 @@ designs that the first estimate put at 980, 858 and 883.
 
 With neither tags nor space binding, the estimate needs 31 outstanding
 64-byte responses per link for 950 with the oldest-first matcher, 36 with the
-random matcher and 57 with the present switch. The storage change therefore
-reaches the goal only together with an oldest-first switch, and then with
-about 1% of margin, less than the estimate's own error of about 2%. The
-oldest-first figure also assumes that the switch can start any waiting
-response at once. A switch that sees only the header each quadrant offers, a
-cycle late, serves the oldest of those headers and otherwise offers a free
-output to the quadrant of the link's oldest outstanding request gave 852 in
-the same estimate, no more than the present switch. Told also which links
-each quadrant holds responses for, the same switch gave 931.
+random matcher and 57 with the present switch. The 32 responses of the
+changed storage therefore reach the goal only with the oldest-first matcher,
+and then with about 1% of margin, less than the estimate's own error of about
+2%. The matcher can start any waiting response at once, which the quadrant
+port does not allow as it stands. A switch that sees only the header each
+quadrant offers, a cycle late, serves the oldest of those headers and
+otherwise offers a free output to the quadrant of the link's oldest
+outstanding request gave 852 in the same estimate, no more than the present
+switch. Told also which links each quadrant holds responses for, the same
+switch gave 931.
 
 The attempts on this goal and their figures are listed below.
 
