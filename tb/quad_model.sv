@@ -9,9 +9,10 @@ package quad_model_pkg;
   import tb_pkg::*;
 
   class pending_response;
-    packet  p;
-    int     link;
-    longint due;
+    packet     p;
+    int        link;
+    longint    due;
+    bit [33:0] adrs;
   endclass
 
   class quad_engine;
@@ -30,6 +31,14 @@ package quad_model_pkg;
     int latency_max = 112;
     int stall_limit = 3000;        // cclk cycles a response may wait for its ready
     bit hold_responses;            // responses wait, unreset, until this falls
+
+    // Directed responses, by request address
+    bit         error_for   [bit [33:0]];  // answered by an ERR_RS of the implied length
+    bit         poison_for  [bit [33:0]];  // answered with a poisoned tail
+    int         latency_for [bit [33:0]];  // cclk cycles, in place of a random latency
+    bit         hold_for    [bit [33:0]];  // kept back while the entry exists
+    int         stall_for   [bit [33:0]];  // valid falls after this many flits while the entry exists
+    int         scramble_percent;          // share of responses with random values in the fields the block ignores
 
     // ------------------------------------------------------------------------
     // State
@@ -52,6 +61,9 @@ package quad_model_pkg;
     realtime         waiting_since [LINKS];
     bit              stall_reported;
     bit              in_reset_now;
+    packet           stall_packet;
+    bit [33:0]       stall_adrs;
+    bit              stall_reached;  // the stalled response has moved up to its stall
 
     // ------------------------------------------------------------------------
     // Counts
@@ -79,6 +91,7 @@ package quad_model_pkg;
       offer_held = 0;
       offer_index = 0;
       ready_seen = '0;
+      stall_packet = null;
     endfunction
 
     function bit busy();
@@ -103,22 +116,26 @@ package quad_model_pkg;
       pending_response item;
       packet           response;
       bit [5:0]        cmd;
+      bit [5:0]        answer;
+      bit [33:0]       adrs;
       longint          index;
 
       requests++;
       sink.quad_request(quad, request);
       cmd = request.cmd();
-      index = longint'(request.adrs() >> 4);
+      adrs = request.adrs();
+      index = longint'(adrs >> 4);
 
       // A poisoned request is not executed and gets an ERR_RS of its length
       if (request.crc_field() == '1) begin
         poisoned++;
         response = make_packet(ERR_RS, response_length(cmd), request.tag(), request.slid(),
-                               request.cub(), request.adrs());
+                               request.cub(), '0);
       end
       else begin
-        response = make_packet(response_command(cmd), response_length(cmd), request.tag(),
-                               request.slid(), request.cub(), request.adrs());
+        answer = error_for.exists(adrs) ? ERR_RS : response_command(cmd);
+        response = make_packet(answer, response_length(cmd), request.tag(), request.slid(),
+                               request.cub(), '0);
         if (is_read(cmd))
           for (int k = 0; k < response.size() - 1; k++)
             response.set_data(k, read(index + k));
@@ -126,12 +143,44 @@ package quad_model_pkg;
           for (int k = 0; k < request.size() - 1; k++)
             memory[index + k] = request.data(k);
       end
+      if (poison_for.exists(adrs))
+        response.flit[response.last()][127:96] = '1;
+      if (($urandom % 100) < scramble_percent)
+        scramble(response, !is_read(cmd) && !is_write(cmd));
+      if (stall_for.exists(adrs)) begin
+        stall_packet = response;
+        stall_adrs = adrs;
+        stall_reached = 0;
+      end
 
       item = new();
       item.p = response;
       item.link = int'(request.tag()[8:7]);
-      item.due = cycle + latency_min + (latency_max > latency_min ? $urandom % (latency_max - latency_min + 1) : 0);
+      item.adrs = adrs;
+      if (latency_for.exists(adrs))
+        item.due = cycle + latency_for[adrs];
+      else
+        item.due = cycle + latency_min + (latency_max > latency_min ? $urandom % (latency_max - latency_min + 1) : 0);
       pending.push_back(item);
+    endfunction
+
+    // Header and tail fields that the block does not take from a response.
+    // The answer to a request that is neither a read nor a write may carry
+    // any response command.
+    function void scramble(packet response, bit unknown_request);
+      bit [63:0] tail;
+      if (response.cmd() != ERR_RS || unknown_request)
+        response.flit[0][5:0] = ($urandom % 2) ? RD_RS : WR_RS;
+      response.flit[0][23:19] = 5'($urandom);
+      response.flit[0][63:24] = {$urandom, 8'($urandom)};
+      tail = response.flit[response.last()][127:64];
+      tail[31:0] = $urandom;
+      if (tail[63:32] != '1) begin
+        tail[63:32] = $urandom;
+        if (tail[63:32] == '1)
+          tail[63:32] = '0;
+      end
+      response.flit[response.last()][127:64] = tail;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -198,7 +247,7 @@ package quad_model_pkg;
       end
 
       for (int i = 0; i < pending.size() && !hold_responses; i++) begin
-        if (pending[i].due <= cycle) begin
+        if (pending[i].due <= cycle && !hold_for.exists(pending[i].adrs)) begin
           queue[pending[i].link].push_back(pending[i].p);
           pending.delete(i);
           i--;
@@ -225,6 +274,11 @@ package quad_model_pkg;
       // only before a flit is first offered
       if (offer != null && offer_index > 0) begin
         offer_valid = offer_held || !(gap_percent > 0 && ($urandom % 100) < gap_percent);
+        if (offer == stall_packet && !offer_held && stall_for.exists(stall_adrs) &&
+            offer_index == stall_for[stall_adrs]) begin
+          offer_valid = 0;
+          stall_reached = 1;
+        end
         offer_held = offer_valid;
       end
       else begin
