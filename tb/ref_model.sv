@@ -51,6 +51,10 @@ package ref_model_pkg;
     // Packets dropped because they would leave by the link they came in on
     packet routed_back [LINKS][$];
 
+    // Local requests whose quadrant answers with an ERR_RS or poisoned, by address
+    bit error_at  [bit [33:0]];
+    bit poison_at [bit [33:0]];
+
     int dropped;
     int dropped_back;
     int dropped_down;
@@ -111,19 +115,21 @@ package ref_model_pkg;
       return ROUTE_PASS;
     endfunction
 
-    // Response of a local request, with the host's tag. Reads and writes act
-    // on the model memory in the order of the requests.
+    // Response of a local request as the block forms it: the host's tag and
+    // SLID, this cube's ID, and a command from the length and the error bit.
+    // Reads and writes act on the model memory in the order of the requests.
     function packet respond(packet request, output bit data_certain);
       packet     response;
       bit [5:0]  cmd;
+      bit [5:0]  answer;
       longint    index;
       int        quad;
       cmd = request.cmd();
       quad = request.quad();
       index = longint'(request.adrs() >> 4);
       data_certain = 1;
-      response = make_packet(response_command(cmd), response_length(cmd), request.tag(),
-                             request.slid(), request.cub(), request.adrs());
+      answer = error_at.exists(request.adrs()) ? ERR_RS : response_command(cmd);
+      response = make_packet(answer, response_length(cmd), request.tag(), request.slid(), cube_id, '0);
       if (is_read(cmd)) begin
         for (int k = 0; k < response_length(cmd) - 1; k++) begin
           response.set_data(k, read(quad, index + k));
@@ -198,6 +204,7 @@ package ref_model_pkg;
       found.target = link;
       found.request_id = p.id;
       found.check_data = data_certain;
+      found.poisoned = poison_at.exists(p.adrs());
       found.t_sent = p.t_first;
       found.must_lose = p.must_lose;
       local_rsp[link].push_back(found);

@@ -30,6 +30,12 @@ package scoreboard_pkg;
     bit      corrupt_expected;  // deliberate fault to prove the checks
     bit      lose_new;          // new packets meet a block in reset
 
+    // Local responses by kind, and copies of them while keep_local is set
+    int      error_responses    [LINKS];
+    int      poisoned_responses [LINKS];
+    bit      keep_local;
+    packet   kept_local [LINKS][$];
+
     function new(ref_model model);
       this.model = model;
       for (int link = 0; link < LINKS; link++)
@@ -229,8 +235,11 @@ package scoreboard_pkg;
       e = model.local_rsp[link].pop_front();
       if (e.must_lose)
         error($sformatf("link %0d answered a request sent while closed: %s", link, p.describe()));
+      if (!poisoned && e.poisoned && !e.may_lose)
+        error($sformatf("link %0d sent %s good, but its quadrant poisoned it", link, p.describe()));
+
       // A response cut by a reset ends poisoned, and the request is lost
-      if (poisoned) begin
+      if (poisoned && !e.poisoned) begin
         if (!e.may_lose)
           error($sformatf("link %0d sent a poisoned response %s", link, p.describe()));
         lost_packets++;
@@ -238,6 +247,10 @@ package scoreboard_pkg;
         return;
       end
       local_responses[link]++;
+      error_responses[link] += (p.cmd() == ERR_RS);
+      poisoned_responses[link] += poisoned;
+      if (keep_local)
+        kept_local[link].push_back(p.copy());
       if (corrupt_expected && local_responses[link] == 20 && e.want.size() > 1) begin
         note($sformatf("expected data of response %s corrupted on purpose", e.want.describe()));
         e.want.set_data(0, ~e.want.data(0));
