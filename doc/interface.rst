@@ -206,8 +206,39 @@ block routes any other CMD value as a request. A header whose LNG is 0 or over
 9 is a CRC error (section 4.3).
 
 The block replaces the TAG of a local request by the link number in bits 8:7
-and the tag slot in bits 6:0. The quadrant copies TAG, SLID and CUB into its
-response, and the block restores the host's tag before the response leaves.
+and the tag slot in bits 6:0, and the quadrant copies TAG into its response.
+The block forms the header and tail of the response that leaves (section 3.5).
+
+3.5 Local responses
+-------------------
+
+The tag slot of a local request keeps its TAG, SLID and response length, and
+the block forms the header of the response as it releases it. The header
+fields of a local response are given in the following table.
+
+======  ======================================================================
+Field   Value
+======  ======================================================================
+CMD     ERR_RS if the request's CMD is neither a read nor a write, or if the
+        quadrant answered with ERR_RS. Otherwise RD_RS for a response of
+        more than one flit and WR_RS for a response of one flit.
+LNG     The length that the request implies
+TAG     The request's TAG as it arrived
+SLID    The request's SLID as sent to the quadrant
+CUB     The cube ID in CONFIG
+ADRS    Zero
+======  ======================================================================
+
+The data flits are those of the quadrant's response, unchanged, and an ERR_RS
+of more than one flit carries its data too. The response leaves poisoned when
+the quadrant's response was poisoned. The link fields of the tail are the
+transmitter's own (section 4).
+
+Of a quadrant's response the block takes the TAG, the LNG, whether CMD is
+ERR_RS, the data and whether the CRC field is all ones. It ignores CUB, SLID,
+ADRS, the reserved header bits, any other command value and tail bits 95:64,
+so a quadrant may leave them at any value. LNG frames the packet on the
+response port and must be the length that the request implies (section 8).
 
 4 Link protocol
 ===============
