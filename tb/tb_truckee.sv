@@ -2116,6 +2116,377 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Response return, directed
+  // ==========================================================================
+  localparam int TAGS      = 32;
+  localparam int ROB_FLITS = 128;
+
+  function automatic void answer_error(packet p);
+    model.error_at[p.adrs()] = 1;
+    quads[p.quad()].error_for[p.adrs()] = 1;
+  endfunction
+
+  function automatic void answer_poisoned(packet p);
+    model.poison_at[p.adrs()] = 1;
+    quads[p.quad()].poison_for[p.adrs()] = 1;
+  endfunction
+
+  function automatic void answer_after(packet p, int cycles);
+    quads[p.quad()].latency_for[p.adrs()] = cycles;
+  endfunction
+
+  function automatic void hold_answer(packet p);
+    quads[p.quad()].hold_for[p.adrs()] = 1;
+  endfunction
+
+  function automatic void free_answer(packet p);
+    quads[p.quad()].hold_for.delete(p.adrs());
+    quads[p.quad()].stall_for.delete(p.adrs());
+  endfunction
+
+  function automatic bit expected_in(expectation queue[$], packet p);
+    foreach (queue[i])
+      if (queue[i].request_id == p.id)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit at_quadrant(int link, packet p);
+    return p.t_first != 0 && !expected_in(model.quad_req[link][p.quad()], p);
+  endfunction
+
+  function automatic bit answered(int link, packet p);
+    return p.t_first != 0 && !expected_in(model.local_rsp[link], p);
+  endfunction
+
+  // The response of a request taken before a reset must never leave
+  function automatic void never_answer(int link, packet p);
+    foreach (model.local_rsp[link][i])
+      if (model.local_rsp[link][i].request_id == p.id)
+        model.local_rsp[link][i].must_lose = 1;
+  endfunction
+
+  task automatic wait_at_quadrant(int link, packet p, int limit, string what);
+    for (int waited = 0; waited < limit && !at_quadrant(link, p); waited++)
+      @(posedge lclk);
+    if (!at_quadrant(link, p))
+      error($sformatf("%s: %s did not reach quadrant %0d in %0d cycles", what, p.describe(), p.quad(), limit));
+  endtask
+
+  task automatic wait_answered(int link, packet p, int limit, string what);
+    for (int waited = 0; waited < limit && !answered(link, p); waited++)
+      @(posedge lclk);
+    if (!answered(link, p))
+      error($sformatf("%s: no response to %s in %0d cycles", what, p.describe(), limit));
+  endtask
+
+  task automatic send_all(int link, packet list[$]);
+    foreach (list[i]) begin
+      while (partners[link].queue.size() >= 4)
+        @(posedge lclk);
+      partners[link].add(list[i]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Header and tail formed at release
+  // --------------------------------------------------------------------------
+  task automatic run_response_fields();
+    mix_t      mix;
+    packet     p;
+    packet     list[$];
+    bit [5:0]  lengths [4] = '{6'h08, 6'h30, 6'h33, 6'h37};
+    bit [5:0]  kinds [5] = '{6'h33, 6'h08, 6'h30, 6'h0B, 6'h35};
+    int        errors;
+    int        poisoned;
+    int        received;
+    int        passed;
+    unique_addresses = 1;
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].scramble_percent = 100;
+
+    // Host-facing cube 3 with host links 0 and 1, while every quadrant
+    // response carries random values in the fields the block ignores
+    configure(3'd3, 2'd2, 4'b0011, routes(2, 2, 2, 0, 2, 2, 2, 2));
+    mix = only("mixed");
+    mix.other = 1;
+    set_mix(mix);
+    traffic(scaled(120));
+    drain();
+    for (int link = 0; link < LINKS; link++)
+      if (sb.error_responses[link] == 0)
+        error($sformatf("link %0d returned no ERR_RS to a request of unknown command", link));
+
+    // An ERR_RS of each length, poisoned responses and one that is both, on link 1
+    set_mix(only("none"));
+    errors = sb.error_responses[1];
+    poisoned = sb.poisoned_responses[1];
+    received = partners[1].poisoned_received;
+    foreach (lengths[i]) begin
+      p = local_request(1, lengths[i]);
+      answer_error(p);
+      list.push_back(p);
+      list.push_back(local_request(1, 6'h31));
+    end
+    for (int i = 0; i < 3; i++) begin
+      p = local_request(1, i == 1 ? 6'h0B : lengths[i + 1]);
+      answer_poisoned(p);
+      list.push_back(p);
+    end
+    p = local_request(1, 6'h30);
+    answer_error(p);
+    answer_poisoned(p);
+    list.push_back(p);
+    send_all(1, list);
+    drain();
+    errors = sb.error_responses[1] - errors;
+    poisoned = sb.poisoned_responses[1] - poisoned;
+    received = partners[1].poisoned_received - received;
+    note($sformatf("link 1: %0d ERR_RS and %0d poisoned responses", errors, poisoned));
+    if (errors != 5 || poisoned != 4 || received != 4)
+      error($sformatf("link 1 returned %0d ERR_RS and %0d poisoned responses (%0d at the partner), expected 5 and 4",
+                      errors, poisoned, received));
+
+    // Cube 1 behind cube 0, upstream on link 0. Requests from cube 0 carry
+    // the SLID of one of its host links, and responses of cube 2 pass through.
+    configure(3'd1, 2'd0, 4'b0000, routes(0, 0, 1, 1, 1, 1, 1, 1));
+    mix = only("none");
+    mix.pass_response = 1;
+    set_mix(only("none"));
+    mixes[1] = mix;
+    list.delete();
+    for (int i = 0; i < 30; i++) begin
+      p = local_request(0, kinds[i % 5]);
+      p.set_slid(2'(i % 2));
+      if (i == 7)
+        answer_error(p);
+      if (i == 12)
+        answer_poisoned(p);
+      list.push_back(p);
+    end
+    passed = sb.pass_packets[0];
+    sb.keep_local = 1;
+    fork
+      traffic(scaled(30));
+      send_all(0, list);
+    join
+    drain();
+    sb.keep_local = 0;
+    if (sb.kept_local[0].size() != list.size())
+      error($sformatf("cube 1 answered %0d of %0d requests from cube 0", sb.kept_local[0].size(), list.size()));
+    if (sb.pass_packets[0] == passed)
+      error("no response of cube 2 passed through cube 1 to its upstream link");
+    check_idle_status();
+
+    // Cube 0 with host links 0 and 1 and cube 1 behind link 2. Cube 1's
+    // responses, as it sent them, reach the host link in their SLID.
+    configure(3'd0, 2'd2, 4'b0011, routes(0, 2, 2, 2, 2, 2, 2, 2));
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].scramble_percent = 0;
+    passed = sb.pass_packets[0] + sb.pass_packets[1];
+    list.delete();
+    foreach (sb.kept_local[0][i]) begin
+      p = sb.kept_local[0][i].copy();
+      p.poison = p.check_crc() == CRC_POISONED;
+      list.push_back(p);
+    end
+    send_all(2, list);
+    drain();
+    if (sb.pass_packets[0] + sb.pass_packets[1] - passed != list.size())
+      error($sformatf("%0d of cube 1's %0d responses reached a host link", sb.pass_packets[0] + sb.pass_packets[1] - passed,
+                      list.size()));
+    check_idle_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Release order, buffer limits and resets around held responses
+  // --------------------------------------------------------------------------
+  task automatic run_response_order();
+    packet     p;
+    packet     write_first;
+    packet     read_held;
+    packet     wrapping;
+    packet     late_write;
+    packet     reads[$];
+    packet     writes[$];
+    packet     fresh[$];
+    packet     list[$];
+    bit [5:0]  kinds_held [8] = '{6'h33, 6'h08, 6'h08, 6'h0B, 6'h30, 6'h08, 6'h37, 6'h0B};
+    bit [31:0] value;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 40);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+
+    // Link 1's first requests take 15 x 8 + 6 = 126 entries of data, so
+    // that the next 9-flit read wraps the buffer's end. It answers last,
+    // behind a write and a 16-byte read answered at once.
+    for (int i = 0; i < 15; i++)
+      list.push_back(local_request(1, 6'h37));
+    list.push_back(local_request(1, 6'h35));
+    wrapping = local_request(1, 6'h37);
+    answer_after(wrapping, 150);
+    list.push_back(wrapping);
+    p = local_request(1, 6'h08);
+    answer_after(p, 4);
+    list.push_back(p);
+    p = local_request(1, 6'h30);
+    answer_after(p, 4);
+    list.push_back(p);
+    send_all(1, list);
+    drain();
+
+    // A write answered while the 9-flit read behind it is held, then a write
+    // answered early that waits behind a held read
+    write_first = local_request(0, 6'h08, 1);
+    answer_after(write_first, 4);
+    read_held = local_request(0, 6'h37, 2);
+    hold_answer(read_held);
+    partners[0].add(write_first);
+    partners[0].add(read_held);
+    wait_at_quadrant(0, read_held, 1000, "read behind a write");
+    wait_answered(0, write_first, 1000, "write ahead of a held read");
+    free_answer(read_held);
+    wait_answered(0, read_held, 1000, "held read");
+
+    read_held = local_request(0, 6'h37, 3);
+    hold_answer(read_held);
+    late_write = local_request(0, 6'h0B, 0);
+    answer_after(late_write, 4);
+    partners[0].add(read_held);
+    partners[0].add(late_write);
+    wait_at_quadrant(0, late_write, 1000, "write behind a held read");
+    lclk_cycles(300);
+    if (answered(0, late_write))
+      error("a write response left ahead of the held read before it");
+    free_answer(read_held);
+    wait_answered(0, late_write, 1000, "write behind a released read");
+
+    // Writes and 9-flit reads alternating, answered out of order
+    list.delete();
+    for (int i = 0; i < 12; i++) begin
+      p = local_request(0, i % 2 ? 6'h37 : 6'h08);
+      answer_after(p, (i * 37) % 90 + 4);
+      list.push_back(p);
+    end
+    send_all(0, list);
+    drain();
+
+    // Bursts that end on a write, answered first and then last
+    list.delete();
+    for (int i = 0; i < 24; i++)
+      list.push_back(local_request(2, 6'h33));
+    p = local_request(2, 6'h08);
+    answer_after(p, 2);
+    list.push_back(p);
+    send_all(2, list);
+    wait_answered(2, p, 3000, "write at the end of a burst, answered first");
+    list.delete();
+    for (int i = 0; i < 10; i++)
+      list.push_back(local_request(2, 6'h33));
+    p = local_request(2, 6'h0B);
+    answer_after(p, 200);
+    list.push_back(p);
+    send_all(2, list);
+    wait_answered(2, p, 3000, "write at the end of a burst, answered last");
+    drain();
+
+    // Link 3 fills the buffer with sixteen held 9-flit reads. Sixteen writes
+    // then take the remaining tags without entries, and a 16-byte read waits.
+    for (int i = 0; i < ROB_FLITS / 8; i++) begin
+      p = local_request(3, 6'h37);
+      hold_answer(p);
+      reads.push_back(p);
+    end
+    for (int i = 0; i < TAGS - ROB_FLITS / 8; i++) begin
+      p = local_request(3, 6'h08);
+      answer_after(p, 4);
+      writes.push_back(p);
+    end
+    p = local_request(3, 6'h30);
+    list = reads;
+    foreach (writes[i])
+      list.push_back(writes[i]);
+    list.push_back(p);
+    fork
+      send_all(3, list);
+    join_none
+    foreach (writes[i])
+      wait_at_quadrant(3, writes[i], 2000, "write with the buffer full of data");
+    lclk_cycles(200);
+    u_reg_host.read(REG_CORE_STATUS, value);
+    note($sformatf("CORE_STATUS %08h with the buffer full and every tag of link 3 taken", value));
+    if (value[31:24] != 8'(TAGS))
+      error($sformatf("CORE_STATUS shows %0d tags in use on link 3, expected %0d", value[31:24], TAGS));
+    if (at_quadrant(3, p))
+      error("a 16-byte read reached its quadrant with the buffer full and no tag left");
+    if (sb.local_responses[3] != 0)
+      error("link 3 released a response while the oldest was held");
+    foreach (reads[i])
+      free_answer(reads[i]);
+    drain();
+
+    // Slots held over an lclk reset: reads and writes whose responses come
+    // after it and must be dropped, then new requests answered exactly
+    list.delete();
+    foreach (kinds_held[i]) begin
+      p = local_request(i % 2 ? 2 : 0, kinds_held[i]);
+      hold_answer(p);
+      list.push_back(p);
+    end
+    foreach (list[i])
+      partners[i % 2 ? 2 : 0].add(list[i]);
+    foreach (list[i])
+      wait_at_quadrant(i % 2 ? 2 : 0, list[i], 2000, "request to be held over an lclk reset");
+    reset_link_alone(60);
+    foreach (list[i])
+      never_answer(i % 2 ? 2 : 0, list[i]);
+    for (int i = 0; i < 4; i++) begin
+      fresh.push_back(local_request(0, i % 2 ? 6'h0B : 6'h33));
+      partners[0].add(fresh[i]);
+    end
+    lclk_cycles(300);
+    note($sformatf("%s new request of link 0 reached a quadrant while the old responses were held",
+                   at_quadrant(0, fresh[0]) ? "a" : "no"));
+    foreach (list[i])
+      free_answer(list[i]);
+    foreach (fresh[i])
+      wait_answered(0, fresh[i], 2000, "request after an lclk reset");
+    recovered("an lclk reset with tag slots held");
+
+    // A 9-flit response stopped after four flits, with a read and a write
+    // held behind it, when crst_n falls alone
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    list.delete();
+    p = local_request(1, 6'h37, 2);
+    quads[2].stall_for[p.adrs()] = 4;
+    list.push_back(p);
+    for (int i = 0; i < 2; i++) begin
+      list.push_back(local_request(1, i ? 6'h0B : 6'h33, 3));
+      hold_answer(list[i + 1]);
+    end
+    send_all(1, list);
+    for (int waited = 0; waited < 2000 && !quads[2].stall_reached; waited++)
+      @(posedge lclk);
+    if (!quads[2].stall_reached)
+      error("the 9-flit response did not reach its stall");
+    lclk_cycles(20);
+    reset_core_alone(40);
+    foreach (list[i]) begin
+      never_answer(1, list[i]);
+      free_answer(list[i]);
+    end
+    lclk_cycles(100);
+    set_mix(only("mixed"));
+    traffic(scaled(40));
+    recovered("a cclk reset with a response half written");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -2205,6 +2576,8 @@ module tb_truckee;
       "model_init_lost":     run_model_init("lost");
       "model_init_hold":     run_model_init("hold");
       "model_init_negative": run_model_init("negative");
+      "response_fields":     run_response_fields();
+      "response_order":      run_response_order();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
