@@ -145,7 +145,7 @@ package quad_model_pkg;
       end
       if (poison_for.exists(adrs))
         response.flit[response.last()][127:96] = '1;
-      if (($urandom % 100) < scramble_percent)
+      if (scramble_percent > 0 && ($urandom % 100) < scramble_percent)
         scramble(response, !is_read(cmd) && !is_write(cmd));
       if (stall_for.exists(adrs)) begin
         stall_packet = response;
