@@ -63,7 +63,10 @@ package link_pkg;
     logic       retry_received;  // IRTRY START_RETRY, replay from rrp + 1
     logic [7:0] rrp;
     logic       tokens_valid;    // rtc returns tokens
-    logic       init_received;   // INIT, rtc is the partner's credit
+    logic       init_request;    // INIT request, rtc is the partner's credit
+    logic       init_restart;    // the request found the link running
+    logic       init_answer;     // INIT answer in INIT wait, rtc as above
+    logic       init_hold;       // request answered, partner still in INIT wait
     logic [6:0] rtc;
     logic       packet_good;     // data packet passed its checks
     logic       packet_failed;   // packet failed, its entries return no token

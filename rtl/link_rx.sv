@@ -308,6 +308,11 @@ module link_rx
   logic        control_good;
   logic        normal;
   logic        init_seen;
+  logic        request_seen;
+  logic        link_up;
+  logic        link_restart;
+  logic        partner_heard;
+  logic        init_hold;
   logic        sequenced_accept;
   logic        control_accept;
   logic        failure;
@@ -334,7 +339,15 @@ module link_rx
     control_good = !stage2_filler && stage2_length_ok && crc_good;
     normal = linked && !error_abort;
 
-    init_seen = packet_end && control_good && (stage2_command == CMD_INIT);
+    // An INIT with CLEAR_ERROR answers a request. An answer counts only in
+    // INIT wait, and a request resets a running link unless it repeats one
+    // already answered.
+    init_seen = packet_end && control_good && !data_packet && (stage2_command == CMD_INIT);
+    request_seen = init_seen && !stage2_flit[TAIL_CLEAR_ERROR];
+    link_up = init_seen && stage2_flit[TAIL_CLEAR_ERROR] && !linked;
+    link_restart = request_seen && linked && !init_hold;
+    partner_heard = packet_end && !stage2_filler && stage2_length_ok
+                    && (data_packet ? (crc_good || crc_poison) : (crc_good && (stage2_command != CMD_INIT)));
     sequenced_accept = packet_end && normal && packet_good && sequenced;
     control_accept = packet_end && linked && control_good && !data_packet
                      && ((stage2_command == CMD_PRET) || (stage2_command == CMD_TRET)
@@ -402,7 +415,7 @@ module link_rx
       last_good <= POINTER_START;
       retry_timer <= '0;
       total_last <= '0;
-    end else if (init_seen) begin
+    end else if (link_up || link_restart) begin
       linked <= 1'b1;
       error_abort <= 1'b0;
       last_good <= POINTER_START;
@@ -427,6 +440,17 @@ module link_rx
           retry_timer <= retry_timer + 9'd1;
       end
     end
+  end
+
+  // The end that answered a request sends neither data nor a replay until
+  // the partner shows that it has left INIT wait
+  always_ff @(posedge clk) begin
+    if (link_reset || tx_to_rx.reinitialize)
+      init_hold <= 1'b0;
+    else if (request_seen)
+      init_hold <= 1'b1;
+    else if (partner_heard)
+      init_hold <= 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -488,7 +512,9 @@ module link_rx
   logic       retry_received;
   logic [7:0] rrp;
   logic       tokens_valid;
-  logic       init_received;
+  logic       init_request;
+  logic       init_restart;
+  logic       init_answer;
   logic [6:0] rtc;
   logic       packet_accepted;
   logic       packet_failed;
@@ -503,7 +529,9 @@ module link_rx
       ack_valid <= 1'b0;
       retry_received <= 1'b0;
       tokens_valid <= 1'b0;
-      init_received <= 1'b0;
+      init_request <= 1'b0;
+      init_restart <= 1'b0;
+      init_answer <= 1'b0;
       packet_accepted <= 1'b0;
       packet_failed <= 1'b0;
       entry_dropped <= 1'b0;
@@ -512,7 +540,9 @@ module link_rx
       ack_valid <= sequenced_accept || control_accept;
       retry_received <= start_seen;
       tokens_valid <= total_seen && (total_delta != 7'd0);
-      init_received <= init_seen;
+      init_request <= request_seen;
+      init_restart <= link_restart;
+      init_answer <= link_up;
       packet_accepted <= sequenced_accept;
       packet_failed <= failure;
       entry_dropped <= discard_now && !error_abort;
@@ -529,7 +559,10 @@ module link_rx
   assign rx_to_tx.retry_received = retry_received;
   assign rx_to_tx.rrp = rrp;
   assign rx_to_tx.tokens_valid = tokens_valid;
-  assign rx_to_tx.init_received = init_received;
+  assign rx_to_tx.init_request = init_request;
+  assign rx_to_tx.init_restart = init_restart;
+  assign rx_to_tx.init_answer = init_answer;
+  assign rx_to_tx.init_hold = init_hold;
   assign rx_to_tx.rtc = rtc;
   assign rx_to_tx.packet_good = packet_accepted;
   assign rx_to_tx.packet_failed = packet_failed;

@@ -51,6 +51,7 @@ module link_tx
 
   typedef enum logic [2:0] {
     CONTROL_INIT,
+    CONTROL_ANSWER,
     CONTROL_START_RETRY,
     CONTROL_CLEAR_ERROR,
     CONTROL_PRET,
@@ -111,7 +112,11 @@ module link_tx
   logic        init_due;
   logic [5:0]  init_timer;
   logic        init_answer;
+  logic        init_clear;
   logic [6:0]  init_tokens;
+  logic        credit_held;
+  logic [6:0]  init_credit;
+  logic        pret_forced;
   logic        reinitialize;
 
   // Sequence, acknowledge and tokens
@@ -269,6 +274,8 @@ module link_tx
   logic       poison_now;
   logic       control_now;
   logic       init_transfer;
+  logic       answer_transfer;
+  logic       credit_take;
   logic       clear_transfer;
   logic       pret_transfer;
   logic       token_tail;
@@ -287,6 +294,7 @@ module link_tx
   always_comb begin
     case (control_kind)
       CONTROL_INIT:        control_command = CMD_INIT;
+      CONTROL_ANSWER:      control_command = CMD_INIT;
       CONTROL_START_RETRY: control_command = CMD_IRTRY;
       CONTROL_CLEAR_ERROR: control_command = CMD_IRTRY;
       CONTROL_PRET:        control_command = CMD_PRET;
@@ -320,7 +328,9 @@ module link_tx
     // A link control packet is one flit that leaves as soon as granted
     control_now = (source == SOURCE_CONTROL) && expecting_header;
     sequenced_now = transfer && data_source;
-    init_transfer = control_now && (control_kind == CONTROL_INIT);
+    init_transfer = control_now && ((control_kind == CONTROL_INIT) || (control_kind == CONTROL_ANSWER));
+    answer_transfer = control_now && (control_kind == CONTROL_ANSWER);
+    credit_take = init_transfer && !credit_held;
     pret_transfer = control_now && (control_kind == CONTROL_PRET);
     clear_transfer = control_now && (control_kind == CONTROL_CLEAR_ERROR);
     start_transfer = control_now && (control_kind == CONTROL_START_RETRY);
@@ -342,10 +352,11 @@ module link_tx
     // Every tail leaves with fresh RRP, FRP and RTC, and a zero CRC field
     // until the CRC stage fills it
     tail_fields = '0;
-    tail_fields[TAIL_CLEAR_ERROR - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_CLEAR_ERROR);
+    tail_fields[TAIL_CLEAR_ERROR - 64] = (source == SOURCE_CONTROL)
+                                         && ((control_kind == CONTROL_CLEAR_ERROR) || (control_kind == CONTROL_ANSWER));
     tail_fields[TAIL_START_RETRY - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_START_RETRY);
     if (init_transfer)
-      tail_fields[TAIL_RTC_LSB - 64 +: 7] = buf_free_entries;
+      tail_fields[TAIL_RTC_LSB - 64 +: 7] = credit_held ? init_credit : buf_free_entries;
     else if (token_tail)
       tail_fields[TAIL_RTC_LSB - 64 +: 7] = token_offer;
     else
@@ -397,7 +408,7 @@ module link_tx
     ram_write = output_write;
     write_pending = (stage_valid && stage_write) || output_write;
     control_busy = (source == SOURCE_CONTROL) && packet_open;
-    hold = control_wanted || control_busy || !initialized;
+    hold = control_wanted || control_busy || !initialized || rx_to_tx.init_hold;
 
     peek_length = packet_length(ram_read_data);
     peek_data = !is_control(hdr_cmd(ram_read_data));
@@ -418,6 +429,9 @@ module link_tx
   // --------------------------------------------------------------------------
   // Arbiter
   // --------------------------------------------------------------------------
+  logic       init_ready;
+  logic       want_request;
+  logic       want_answer;
   logic       want_init;
   logic       want_start;
   logic       want_clear;
@@ -444,16 +458,22 @@ module link_tx
   logic       grant;
 
   always_comb begin
-    // An INIT carries the free request buffer entries, unknown while the core
-    // side is in reset, so it waits for the reset's end. No INIT of the wait
-    // is granted as the partner's INIT ends the wait, because it would then
-    // leave as if it were an answer.
-    pret_pending = initialized && pointer_unsent;
-    want_init = (init_answer || (!initialized && init_due && !rx_to_tx.init_received)) && !core_reset;
+    // The first INIT of an exchange carries the free request buffer entries,
+    // unknown while the core side is in reset, so it waits for the reset's
+    // end. Later ones repeat its RTC.
+    init_ready = credit_held || !core_reset;
+    want_request = !initialized && init_due && !rx_to_tx.init_answer && init_ready;
+    want_answer = init_answer && init_ready;
+    want_init = want_request || want_answer;
     want_start = initialized && start_retry_pending && rx_to_tx.error_abort && !held_failed;
     want_clear = initialized && retry_pending;
+
+    // A PRET follows each answer, and the end of INIT wait, so that an end
+    // in hold hears from its partner even when no data comes
+    pret_pending = initialized && pointer_unsent;
     pret_sending = (source == SOURCE_CONTROL) && (control_kind == CONTROL_PRET) && expecting_header;
-    want_pret = !pret_sending && pret_pending && (pret_timer == PRET_DELAY);
+    want_pret = !pret_sending && initialized && !init_answer
+                && (pret_forced || (pret_pending && (pret_timer == PRET_DELAY)));
     control_wanted = want_init || want_start || want_clear || want_pret;
 
     // The replay starts as its IRTRY leaves, and owns the link from then on.
@@ -477,7 +497,8 @@ module link_tx
     response_length = packet_length(rel_flit);
     response_exact = rel_valid && !((source == SOURCE_RESPONSE) && transfer) && fits[response_length];
     response_speculative = (source == SOURCE_RESPONSE) && last_now && !filling && fits[MAX_FLITS];
-    response_ok = initialized && !replay_busy && !core_reset && (response_exact || response_speculative);
+    response_ok = initialized && !rx_to_tx.init_hold && !replay_busy && !core_reset
+                  && (response_exact || response_speculative);
 
     pass_moving = pass_take;
     pass_after = pass_count - {3'd0, pass_moving};
@@ -485,14 +506,16 @@ module link_tx
       pass_length = (pass_next_lng == 4'd0) ? 4'd1 : pass_next_lng;
     else
       pass_length = packet_length(pass_head);
-    pass_ok = initialized && !replay_busy && (pass_after != 4'd0) && fits[pass_length];
+    pass_ok = initialized && !rx_to_tx.init_hold && !replay_busy && (pass_after != 4'd0) && fits[pass_length];
 
     tret_ok = initialized && !replay_busy && (owed != 8'd0)
               && ((owed >= TRET_BATCH) || (owed_age == TRET_DELAY))
               && !(transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_TRET));
 
     // The kind of link control packet does not wait on the data sources
-    if (want_init)
+    if (want_answer)
+      grant_kind = CONTROL_ANSWER;
+    else if (want_request)
       grant_kind = CONTROL_INIT;
     else if (want_start)
       grant_kind = CONTROL_START_RETRY;
@@ -520,30 +543,31 @@ module link_tx
   // --------------------------------------------------------------------------
   // Link events
   // --------------------------------------------------------------------------
-  logic       init_grant;
+  logic       request_grant;
   logic       answer_grant;
   logic       start_grant;
   logic       clear_grant;
   logic       retry_good;
   logic       retry_bad;
   logic       init_in_wait;
-  logic       init_in_run;
+  logic       token_set;
   logic [6:0] restart_tokens;
 
   always_comb begin
-    init_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_INIT);
-    answer_grant = init_grant && init_answer;
+    request_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_INIT);
+    answer_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_ANSWER);
     start_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_START_RETRY);
     clear_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_CLEAR_ERROR);
     retry_good = retry_received && initialized && rrp_in_window;
     retry_bad = retry_received && initialized && !rrp_in_window;
-    init_in_wait = rx_to_tx.init_received && !initialized;
-    init_in_run = rx_to_tx.init_received && initialized;
+    init_in_wait = rx_to_tx.init_answer && !initialized;
 
-    // Either end of the INIT exchange sets the sequence and credit afresh.
-    // Every INIT sent while running is an answer.
-    restart = init_in_wait || (init_transfer && initialized);
+    // Either end of the INIT exchange sets the sequence and credit afresh,
+    // the waiting end on the answer and the running end as its answer
+    // leaves. A request in INIT wait or in hold only sets the tokens.
+    restart = init_in_wait || (answer_transfer && init_clear);
     restart_tokens = init_in_wait ? rx_to_tx.rtc : init_tokens;
+    token_set = rx_to_tx.init_request && !rx_to_tx.init_restart;
   end
 
   // --------------------------------------------------------------------------
@@ -596,6 +620,8 @@ module link_tx
       token_count_next = {1'b0, restart_tokens};
     else if (retry_bad)
       token_count_next = '0;
+    else if (token_set)
+      token_count_next = {1'b0, rx_to_tx.rtc};
     else if (header_now)
       token_count_next = saturate(token_sum_header);
     else
@@ -618,11 +644,15 @@ module link_tx
       init_due <= 1'b1;
       init_timer <= '0;
       init_answer <= 1'b0;
+      init_clear <= 1'b0;
       init_tokens <= '0;
+      credit_held <= 1'b0;
+      pret_forced <= 1'b0;
       reinitialize <= 1'b0;
     end else begin
       reinitialize <= retry_bad;
 
+      // Requests repeat every 64 cycles until an answer arrives
       if (retry_bad) begin
         initialized <= 1'b0;
         init_due <= 1'b1;
@@ -632,17 +662,45 @@ module link_tx
         init_due <= 1'b0;
       end else if (!initialized) begin
         init_timer <= init_timer + 6'd1;
-        init_due <= (init_due && !init_grant) || (init_timer == INIT_PERIOD_END);
+        init_due <= (init_due && !request_grant) || (init_timer == INIT_PERIOD_END);
       end
 
+      // Every request is answered. An answer still owed when the partner's
+      // first other packet arrives is dropped, since the partner has left
+      // INIT wait.
       if (retry_bad)
         init_answer <= 1'b0;
-      else if (init_in_run) begin
+      else if (rx_to_tx.init_request)
         init_answer <= 1'b1;
-        init_tokens <= rx_to_tx.rtc;
-      end else if (answer_grant)
+      else if (answer_grant || !rx_to_tx.init_hold)
         init_answer <= 1'b0;
+
+      if (rx_to_tx.init_request)
+        init_tokens <= rx_to_tx.rtc;
+
+      if (retry_bad)
+        init_clear <= 1'b0;
+      else if (rx_to_tx.init_restart)
+        init_clear <= 1'b1;
+      else if (answer_transfer)
+        init_clear <= 1'b0;
+
+      // The RTC of the exchange's first INIT is kept for every later one
+      if (retry_bad || rx_to_tx.init_restart)
+        credit_held <= 1'b0;
+      else if (init_transfer)
+        credit_held <= 1'b1;
+
+      if (init_in_wait || answer_transfer)
+        pret_forced <= 1'b1;
+      else if (last_now && !init_transfer)
+        pret_forced <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (credit_take)
+      init_credit <= buf_free_entries;
   end
 
   // Free retry entries are kept in a register, from the acknowledge
@@ -692,8 +750,9 @@ module link_tx
       else
         token_returned <= returned_next;
 
-      // The RTC of an INIT stands for every token owed until then
-      if (init_transfer)
+      // The RTC of an exchange's first INIT stands for every token owed
+      // until then
+      if (credit_take)
         owed <= '0;
       else
         owed <= owed_sent ? owed_returned : owed_kept;
@@ -815,9 +874,9 @@ module link_tx
     end
 
     // The gain is taken in two steps to keep the held entries' sums short.
-    // The RTC of an INIT counts every entry freed up to its own cycle, so
-    // what is on its way to the owed tokens then is dropped.
-    if (link_reset || init_transfer) begin
+    // The RTC of an exchange's first INIT counts every entry freed up to its
+    // own cycle, so what is on its way to the owed tokens then is dropped.
+    if (link_reset || credit_take) begin
       freed_seen <= '0;
       gain_total <= '0;
       gain_held <= '0;
@@ -829,7 +888,7 @@ module link_tx
       owed_gain <= gain_total - {3'd0, gain_held};
     end
 
-    if (link_reset || init_transfer) begin
+    if (link_reset || credit_take) begin
       held_entries <= '0;
       held_freed <= '0;
       held_failed <= 1'b0;
