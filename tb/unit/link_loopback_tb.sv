@@ -11,7 +11,6 @@ module link_loopback_tb;
   // Run plan, in lclk cycles
   // --------------------------------------------------------------------------
   localparam int ENDS          = 2;
-  localparam int LATENCY       = 4;
   localparam int ERRORS_FROM   = 500;
   localparam int ERRORS_TO     = 5500;
   localparam int PAUSE_AT      = 2000;
@@ -24,20 +23,38 @@ module link_loopback_tb;
   localparam int QUIET_TO      = 13000;
   localparam int STARVE_AT     = 13200;
   localparam int STARVE_TO     = 14400;
+  localparam int RESET_WINDOW  = 1000;
   localparam int CASES_AT      = 15000;
-  localparam int CASE_CYCLES   = 1000;
   localparam int CASES         = 13;
-  localparam int STOP_AT       = CASES_AT + CASES * CASE_CYCLES;
-  localparam int RACE_AT       = STOP_AT + 2000;
   localparam int RACE_TRIALS   = 80;
-  localparam int RACE_CYCLES   = 360;
-  localparam int END_AT        = RACE_AT + RACE_TRIALS * RACE_CYCLES + 2000;
   localparam int CORE_LATE     = 40;
   localparam int TRIALS_AT     = 150;
-  localparam int TRIAL_CYCLES  = 80;
   localparam int TRIALS        = 10;
-  localparam int OFFER_FIRST   = 5;
   localparam int SOURCES       = 4;
+
+  // The wire delay each way comes from +latency, and the steps that wait
+  // for a round trip grow with it. An lclk reset outlasts a round trip.
+  int latency = 4;
+  int link_reset_cycles;
+  int case_cycles;
+  int trial_cycles;
+  int offer_first;
+  int race_cycles;
+  int stop_at;
+  int race_at;
+  int end_at;
+
+  initial begin
+    void'($value$plusargs("latency=%d", latency));
+    link_reset_cycles = 2 * latency + 40;
+    trial_cycles = 80 + 4 * ((latency > 4) ? latency - 4 : 0);
+    offer_first = latency + 1;
+    case_cycles = TRIALS_AT + TRIALS * trial_cycles + 50 + 4 * ((latency > 4) ? latency - 4 : 0);
+    race_cycles = 360 + 4 * latency;
+    stop_at = CASES_AT + CASES * case_cycles;
+    race_at = stop_at + 2000;
+    end_at = race_at + RACE_TRIALS * race_cycles + 2000;
+  end
 
   // --------------------------------------------------------------------------
   // Clocks and cycle count
@@ -194,6 +211,7 @@ module link_loopback_tb;
   int  losses [SOURCES];
   int  packets_sent [ENDS];
   int  count_init [ENDS];
+  int  count_answer [ENDS];
   int  count_start [ENDS];
   int  count_clear [ENDS];
   int  count_pret [ENDS];
@@ -207,8 +225,13 @@ module link_loopback_tb;
   bit  starve_armed = 1'b0;
   bit  long_only = 1'b0;
   bit  [ENDS-1:0] corrupt_next = '0;
-  int  trial_inits [ENDS];
+  int  trial_requests [ENDS];
+  int  trial_answers [ENDS];
   int  settled_inits [ENDS];
+  int  request_first [ENDS];
+  bit  timing_init [ENDS];
+  int  round_trip_least = 1 << 30;
+  int  round_trip_most = 0;
   int  false_inits = 0;
   bit  monitor_data [ENDS];
   int  monitor_length [ENDS];
@@ -230,6 +253,9 @@ module link_loopback_tb;
       delivered_poisoned[e] = 0;
       packets_sent[e] = 0;
       count_init[e] = 0;
+      count_answer[e] = 0;
+      request_first[e] = -1;
+      timing_init[e] = 1'b0;
       count_start[e] = 0;
       count_clear[e] = 0;
       count_pret[e] = 0;
@@ -269,6 +295,7 @@ module link_loopback_tb;
   bit  cut_open = 1'b0;
   bit  cut_request = 1'b0;
   int  cut_flits = 0;
+  int  cut_serial = 0;
   int  cut_release = 0;
 
   // Replay range of end 0
@@ -401,6 +428,36 @@ module link_loopback_tb;
       errors++;
   endtask
 
+  // The reset end sends requests until an answer is back, one more at most
+  // for each 64 cycles of round trip, and the partner sends no request
+  task automatic check_reset(input int reset_end);
+    int partner;
+    int requests [ENDS];
+    int answers [ENDS];
+    bit fine;
+    partner = 1 - reset_end;
+    fine = 1'b1;
+    for (int e = 0; e < ENDS; e++) begin
+      requests[e] = count_init[e] - count_answer[e] - trial_requests[e];
+      answers[e] = count_answer[e] - trial_answers[e];
+      if (!initialized[e] || count_init[e] != settled_inits[e])
+        fine = 1'b0;
+    end
+    if (requests[reset_end] == 0 || requests[reset_end] > (4 * latency + 40) / 64 + 2
+        || requests[partner] != 0 || answers[reset_end] != 0
+        || answers[partner] == 0 || answers[partner] > requests[reset_end] || timing_init[reset_end])
+      fine = 1'b0;
+    if (fine) begin
+      $display("lclk reset of end %0d alone: %0d requests, %0d answers, both ends running",
+               reset_end, requests[reset_end], answers[partner]);
+    end else begin
+      $display("ERROR %0d: lclk reset of end %0d: requests %0d and %0d, answers %0d and %0d, initialized %b, INITs after the exchange %0d",
+               cycle, reset_end, requests[0], requests[1], answers[0], answers[1], initialized,
+               count_init[0] + count_init[1] - settled_inits[0] - settled_inits[1]);
+      errors++;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -434,7 +491,7 @@ module link_loopback_tb;
 
   always @(posedge lclk) begin
     if (stream) begin
-      if (cycle == STOP_AT)
+      if (cycle == stop_at)
         sources_on = 1'b0;
     end else begin
     if (cycle == CORE_RESET_AT) begin
@@ -443,14 +500,34 @@ module link_loopback_tb;
     end
     if (cycle == CORE_RESET_AT + 80)
       pass_rst[0] <= 1'b0;
-    if (cycle == LINK_RESET_AT) begin
-      loss_window = 1'b1;
-      rst[0] <= 1'b1;
-    end
-    if (cycle == LINK_RESET_AT + 20)
-      rst[0] <= 1'b0;
-    if ((cycle == CORE_RESET_AT + 2000) || (cycle == LINK_RESET_AT + 2000))
+    if ((cycle == CORE_RESET_AT + 2000) || (cycle == LINK_RESET_AT + 3 * RESET_WINDOW))
       loss_window = 1'b0;
+
+    // Each end alone takes an lclk reset in traffic. The partner must
+    // answer without sending a request, the exchange must end within the
+    // window, and no INIT may follow.
+    for (int e = 0; e < ENDS; e++) begin
+      int step;
+      step = cycle - (LINK_RESET_AT + e * RESET_WINDOW);
+      if (step == 0) begin
+        loss_window = 1'b1;
+        rst[e] <= 1'b1;
+        for (int end_index = 0; end_index < ENDS; end_index++) begin
+          trial_requests[end_index] = count_init[end_index] - count_answer[end_index];
+          trial_answers[end_index] = count_answer[end_index];
+        end
+      end
+      if (step == link_reset_cycles) begin
+        rst[e] <= 1'b0;
+        request_first[e] = -1;
+        timing_init[e] = 1'b1;
+      end
+      if (step == RESET_WINDOW - 300)
+        for (int end_index = 0; end_index < ENDS; end_index++)
+          settled_inits[end_index] = count_init[end_index];
+      if (step == RESET_WINDOW - 1)
+        check_reset(e);
+    end
     if (cut_request) begin
       cut_request = 1'b0;
       cut_release = cycle + 80;
@@ -490,11 +567,11 @@ module link_loopback_tb;
 
     // Directed cases, each followed by a drain after which every token
     // must be back and no end in error abort
-    if (cycle >= CASES_AT && cycle < STOP_AT) begin
+    if (cycle >= CASES_AT && cycle < stop_at) begin
       int number;
       int step;
-      number = (cycle - CASES_AT) / CASE_CYCLES;
-      step = (cycle - CASES_AT) % CASE_CYCLES;
+      number = (cycle - CASES_AT) / case_cycles;
+      step = (cycle - CASES_AT) % case_cycles;
       if (step == 100)
         arm_case(number);
 
@@ -503,15 +580,15 @@ module link_loopback_tb;
       // one cycle later in each trial, counted from the START_RETRY leaving
       // end 1, so that one trial puts it on the wire in the cycle before
       // the CLEAR_ERROR.
-      if (number == 12 && step >= TRIALS_AT && step < TRIALS_AT + TRIALS * TRIAL_CYCLES
-          && (step - TRIALS_AT) % TRIAL_CYCLES == 0) begin
+      if (number == 12 && step >= TRIALS_AT && step < TRIALS_AT + TRIALS * trial_cycles
+          && (step - TRIALS_AT) % trial_cycles == 0) begin
         if (replay_open) begin
           $display("ERROR %0d: case 12: end 0 replayed from FRP %h but never reached FRP %h",
                    cycle, 8'(replay_from + 1), replay_last);
           replay_misses++;
           replay_open = 1'b0;
         end
-        offer_delay = OFFER_FIRST + (step - TRIALS_AT) / TRIAL_CYCLES;
+        offer_delay = offer_first + (step - TRIALS_AT) / trial_cycles;
         offer_at[1] = cycle + 1;
         armed[0][FAULT_PRET_CRC] = 1'b1;
       end
@@ -520,9 +597,9 @@ module link_loopback_tb;
       // by then, so the reset meets a packet whose rest is still to come
       if (number == 10 && step == 300)
         armed[0][FAULT_CUT_PASS] = 1'b1;
-      if (step == CASE_CYCLES / 2)
+      if (step == case_cycles / 2)
         drain = 1'b1;
-      if (step == CASE_CYCLES - 1) begin
+      if (step == case_cycles - 1) begin
         check_case(number);
         drain = 1'b0;
         long_only = 1'b0;
@@ -531,34 +608,45 @@ module link_loopback_tb;
       end
     end
 
-    if (cycle == STOP_AT)
+    if (cycle == stop_at)
       sources_on = 1'b0;
 
     // Both ends reset, end 1 released later by one more cycle each trial, so
-    // that an INIT from the partner meets every phase of the INIT timer
-    if (cycle >= RACE_AT && cycle < RACE_AT + RACE_TRIALS * RACE_CYCLES) begin
+    // that an INIT from the partner meets every phase of the INIT timer.
+    // Requests repeat every 64 cycles until an answer is back, and each
+    // end answers no more requests than its partner sent.
+    if (cycle >= race_at && cycle < race_at + RACE_TRIALS * race_cycles) begin
       int trial;
       int step;
-      trial = (cycle - RACE_AT) / RACE_CYCLES;
-      step = (cycle - RACE_AT) % RACE_CYCLES;
+      trial = (cycle - race_at) / race_cycles;
+      step = (cycle - race_at) % race_cycles;
       if (step == 0) begin
         rst <= '1;
-        for (int e = 0; e < ENDS; e++)
-          trial_inits[e] = count_init[e];
+        for (int e = 0; e < ENDS; e++) begin
+          trial_requests[e] = count_init[e] - count_answer[e];
+          trial_answers[e] = count_answer[e];
+        end
       end
       if (step == 10)
         rst[0] <= 1'b0;
       if (step == 10 + trial)
         rst[1] <= 1'b0;
-      if (step == RACE_CYCLES - 100)
+      if (step == race_cycles - 100)
         for (int e = 0; e < ENDS; e++)
           settled_inits[e] = count_init[e];
-      if (step == RACE_CYCLES - 1) begin
+      if (step == race_cycles - 1) begin
         for (int e = 0; e < ENDS; e++) begin
+          int requests;
+          int answers;
+          int partner_requests;
+          requests = count_init[e] - count_answer[e] - trial_requests[e];
+          answers = count_answer[e] - trial_answers[e];
+          partner_requests = count_init[1-e] - count_answer[1-e] - trial_requests[1-e];
           if (!initialized[e] || error_abort[e] || tokens[e] != 8'(BUF_FLITS)
-              || count_init[e] != settled_inits[e] || count_init[e] - trial_inits[e] > 3) begin
-            $display("ERROR %0d: INIT race %0d: end %0d initialized %0d, tokens %0d, %0d INITs",
-                     cycle, trial, e, initialized[e], tokens[e], count_init[e] - trial_inits[e]);
+              || count_init[e] != settled_inits[e]
+              || requests > (trial + 4 * latency + 40) / 64 + 2 || answers > partner_requests) begin
+            $display("ERROR %0d: INIT race %0d: end %0d initialized %0d, tokens %0d, %0d requests, %0d answers",
+                     cycle, trial, e, initialized[e], tokens[e], requests, answers);
             errors++;
           end
         end
@@ -839,7 +927,13 @@ module link_loopback_tb;
         monitor_length[e] = length;
         monitor_source[e] = int'(tx_flit[e][18:10]);
         case (tx_flit[e][5:0])
-            CMD_INIT:  count_init[e]++;
+            CMD_INIT: begin
+              count_init[e]++;
+              if (tx_flit[e][TAIL_CLEAR_ERROR])
+                count_answer[e]++;
+              else if (request_first[e] < 0)
+                request_first[e] = cycle;
+            end
             CMD_PRET:  count_pret[e]++;
             CMD_TRET:  count_tret[e]++;
             CMD_IRTRY: begin
@@ -956,13 +1050,18 @@ module link_loopback_tb;
         end
 
         // The cclk reset follows the fourth flit of a 9-flit pass-through
-        // packet of end 0, while the rest is still to come from the FIFO
+        // packet of end 0, while the rest is still to come from the FIFO. A
+        // packet whose source has written all but one flit is let go, since
+        // the FIFO may then hold the rest before the reset takes effect.
         if (e == 0 && armed[0][FAULT_CUT_PASS]) begin
-          if (header)
+          if (header) begin
             cut_flits = 0;
+            cut_serial = int'(tx_flit[e][55:24]);
+          end
           if (monitor_length[0] == MAX_FLITS && monitor_source[0] == 1)
             cut_flits++;
-          if (cut_flits == 4) begin
+          if (cut_flits == 4 && pass_active[0] && pass_serial[0] == cut_serial
+              && pass_index[0] <= MAX_FLITS - 2) begin
             armed[0][FAULT_CUT_PASS] = 1'b0;
             cut_open = 1'b1;
             cut_request = 1'b1;
@@ -988,14 +1087,27 @@ module link_loopback_tb;
       // The first flit of the late rest is given the command and length of
       // an INIT, which the receiver must still absorb
       if (pause_armed[e] && channel[e].size() > 0 && !channel[e][0].header
-          && channel[e][0].arrival + LATENCY <= cycle) begin
+          && channel[e][0].arrival + latency <= cycle) begin
         pause_armed[e] = 1'b0;
         pause_until[e] = cycle + PAUSE_CYCLES;
         channel[e][0].flit[9:0] = {4'd1, CMD_INIT};
         false_inits++;
       end
-      if (cycle >= pause_until[e] && channel[e].size() > 0 && channel[e][0].arrival + LATENCY <= cycle) begin
+      if (cycle >= pause_until[e] && channel[e].size() > 0 && channel[e][0].arrival + latency <= cycle) begin
         item = channel[e].pop_front();
+
+        // Round trip of an exchange after a reset, from the first request
+        // leaving to the answer arriving back
+        if (item.header && item.flit[5:0] == CMD_INIT && item.flit[TAIL_CLEAR_ERROR]
+            && timing_init[1-e] && request_first[1-e] >= 0) begin
+          int round_trip;
+          round_trip = cycle + 1 - request_first[1-e];
+          timing_init[1-e] = 1'b0;
+          if (round_trip < round_trip_least)
+            round_trip_least = round_trip;
+          if (round_trip > round_trip_most)
+            round_trip_most = round_trip;
+        end
         rx_flit[1-e] <= item.flit;
         rx_valid[1-e] <= 1'b1;
       end else begin
@@ -1014,7 +1126,7 @@ module link_loopback_tb;
   // End of run
   // --------------------------------------------------------------------------
   initial begin
-    wait (cycle == END_AT);
+    wait (cycle == end_at);
     for (int e = 0; e < ENDS; e++) begin
       $display("end %0d: sent %0d data packets, %0d poisoned, flits %0d, INIT %0d, START_RETRY %0d, CLEAR_ERROR %0d, PRET %0d, TRET %0d",
                e, packets_sent[e], count_poisoned_sent[e], flits_sent[e], count_init[e], count_start[e],
@@ -1023,6 +1135,13 @@ module link_loopback_tb;
                e, injected[e], crc_errors[e], poisoned[e], delivered_poisoned[e], tokens[e], max_tokens[e], occupancy[e]);
     end
     if (!stream) begin
+      if (round_trip_most == 0) begin
+        $display("ERROR: wire delay %0d cycles each way, no INIT answer came back after a reset", latency);
+        errors++;
+      end else begin
+        $display("wire delay %0d cycles each way, INIT round trip %0d to %0d cycles",
+                 latency, round_trip_least, round_trip_most);
+      end
       $display("pass-through header, FIFO write to link output: %0.2f to %0.2f ns", latency_least, latency_most);
       $display("late rests that began with a false INIT: %0d", false_inits);
     end
