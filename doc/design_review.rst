@@ -105,10 +105,10 @@ R4    Passes: the bench run passthrough in both configurations
 R5    Passes: the scoreboard in every run
 R6    Passes: the link model with error injection and the bench run crc_errors
 R7    Passes: the bench run valid_drop
-R8    Passes: the link model and the bench runs reset_link, reset_core and
-      reset_reg. The RTL's INIT exchange still differs from the model's request
-      and answer scheme and relies on a round trip under 64 cycles (interface
-      datasheet, section 4.6)
+R8    Passes: the link model, the bench runs reset_link, reset_core and
+      reset_reg, and the link loopback bench, which resets each end at INIT
+      round trips of 10 to 150 cycles. The RTL takes the model's request and
+      answer exchange (interface datasheet, section 4.4)
 R9    Passes: the sdc and constrained checks of the early sign-off in CI and of
       the whole sign-off of run p9 (run so5)
 R10   Passes: the route stage's global route has no overflow and detailed

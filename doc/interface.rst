@@ -161,7 +161,7 @@ Bits     Field        Meaning
 86:80    RTC          Running total of tokens returned to the partner
 87       -            Reserved, zero
 88       START_RETRY  IRTRY only: retry request
-89       CLEAR_ERROR  IRTRY only: the replay starts after this packet
+89       CLEAR_ERROR  IRTRY: the replay starts after this packet. INIT: answer
 95:90    -            Reserved, zero
 127:96   CRC          CRC-32 of the packet
 =======  ===========  ======================================================
@@ -315,21 +315,53 @@ a retry.
 4.4 Re-initialization
 ---------------------
 
-After the lclk reset ends, each link's transmitter sends INIT every 64
-cycles, once its core side is out of reset, and its receiver takes every
-flit as a packet of its own and discards all but an INIT with a good CRC.
-The RTC of an INIT is the number of free request buffer entries. An INIT
-received in this state ends the exchange and is not answered: the write
-pointer goes to 0, the last good pointer to FF, the retry buffer and error
-state are cleared, the token total restarts at 0, and the transmitter takes
-its tokens from the RTC received.
+A link is initialized by an exchange of an INIT request and an INIT answer.
+An INIT with CLEAR_ERROR set is an answer, and any other INIT is a request.
+An end enters INIT wait when its lclk reset ends, and when a START_RETRY
+arrives whose RRP lies outside its unacknowledged window (section 4.3). In
+INIT wait the receiver takes every flit as a packet of its own and acts on
+INIT alone, and the transmitter sends a request at once and every 64 cycles
+after it until an answer arrives. An end answers every request it receives.
+The action on an INIT with a good CRC is given in the following table.
 
-An INIT received while the link runs is a request. The receiver resets its
-link state and the transmitter answers with one INIT. As the answer leaves,
-the transmitter clears its sequence, retry buffer and owed tokens in the same
-way and takes its tokens from the request's RTC. Tokens not yet returned are
-dropped, because the RTC of the INIT counts their entries as free. Packets
-held in a retry buffer at that time are lost.
+=================================  =====================================  ===================
+State of the receiving end         Request                                Answer
+=================================  =====================================  ===================
+INIT wait                          Tokens taken from its RTC, answered,   Ends INIT wait
+                                   hold entered
+Running, in hold                   Tokens taken from its RTC, answered    Ignored
+Running, not in hold               Link state reset, answered, hold       Ignored
+                                   entered
+=================================  =====================================  ===================
+
+An end that leaves INIT wait on an answer sets its write pointer to 0 and its
+last good pointer to FF, clears its retry buffer and error state, restarts
+its token total at 0, takes its tokens from the answer's RTC and then sends a
+PRET. A request that finds the link running outside hold resets the link
+state in the same way. The receiver does so at once, and the transmitter
+finishes the packet in progress and resets as its answer leaves, taking its
+tokens from the request's RTC. Packets held in the retry buffer then are
+lost.
+
+An end that has answered a request is in hold. It sends link control
+packets but no data packet and no replay, and sends a PRET as soon as its
+answer has left. Hold ends with the first packet from the partner that is
+not an INIT and has a good CRC, or the complement of its CRC for a data
+packet. A packet with a bad CRC does not end hold. An answer still owed
+when hold ends is not sent, because the partner has left INIT wait.
+
+An exchange begins at an end when it enters INIT wait or takes a request
+outside hold. The first INIT that the end sends in the exchange waits until
+its core side is out of reset, and its RTC is the number of free request
+buffer entries in that cycle. Every later INIT of the exchange, a repeated
+request or answer, carries the same RTC. Tokens owed when the first INIT
+leaves are dropped, because its RTC counts their entries as free, and
+entries freed after it return their tokens in the running total.
+
+The partner sends nothing but INIT until it has an answer, so its repeated
+requests arrive ahead of its first other packet and find the answering end
+still in hold. A request may therefore be repeated any number of times, and
+the exchange holds for any round trip.
 
 4.5 Open packets
 ----------------
@@ -362,9 +394,6 @@ A round trip is under 400 cycles   The CLEAR_ERROR that answers a retry
                                    progress and the longest replay, 64 flits,
                                    so a repeated request means a lost request
                                    or CLEAR_ERROR and never crosses a replay
-A round trip is under 64 cycles    No INIT sent during the wait arrives after
-                                   the partner has ended its exchange, which
-                                   would start the exchange again
 =================================  ==========================================
 
 5 Routing

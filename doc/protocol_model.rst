@@ -98,7 +98,8 @@ Kind  Faults in a run
 The 512-cycle retry timer fires only when the request or its CLEAR_ERROR has
 been lost and the partner's replay has ended, which the link's round trip
 guarantees (the interface datasheet, section 4.6). An INIT request may be
-repeated in INIT wait at any step.
+repeated in INIT wait at any step. The model thus covers any round trip,
+however many 64-cycle INIT periods pass before the answer returns.
 
 2.3 Sizes
 ---------
@@ -171,11 +172,6 @@ The model leaves out the following, each of which needs its own test.
 * Cycle timing. The 16-cycle PRET rule, the 64-cycle INIT repeat and the
   512-cycle retry repeat are reduced to conditions under which a step may
   fire.
-* The INIT exchange of the RTL. The model's exchange marks the answer with
-  CLEAR_ERROR and holds an end that has answered until its partner's first
-  other packet (section 4.1). The RTL answers an INIT received while
-  running, takes none received in the wait as a request, and relies instead
-  on a round trip shorter than the INIT period.
 
 3 Response-return model
 =======================
@@ -336,13 +332,13 @@ datasheet.
    round trip is short enough that the CLEAR_ERROR and the replay it starts
    come within that time. A repeated request therefore means that the
    request or its CLEAR_ERROR was lost, and never crosses a replay.
-#. **INIT request and answer (model).** An INIT with CLEAR_ERROR set is an
+#. **INIT request and answer.** An INIT with CLEAR_ERROR set is an
    answer, and any other INIT is a request. The first request leaves when
    the lclk reset ends and is repeated every 64 cycles in INIT wait. An end
    leaves INIT wait only on an answer, takes its tokens from that answer's
    RTC, and then sends a PRET. Answers received outside INIT wait are
    ignored. In INIT wait only INIT is acted on.
-#. **Hold (model).** An end that receives a request answers it and enters
+#. **Hold.** An end that receives a request answers it and enters
    hold. A request received outside INIT wait and outside hold first resets
    the link state. In INIT wait or in hold it only sets the tokens and is
    answered again. Hold ends with the first packet from the partner that has
@@ -357,8 +353,11 @@ datasheet.
 #. **Retry request outside the window.** A START_RETRY whose RRP lies outside
    the unacknowledged window starts re-initialization.
 
-The two INIT decisions marked (model) were not carried into the RTL, whose
-exchange the interface datasheet, section 4.4, describes.
+The RTL takes the INIT decisions as the interface datasheet, section 4.4,
+gives them. Its INIT RTC is the free entries when the exchange's first INIT
+leaves, repeated in every later INIT of the exchange, and tokens owed then
+are dropped. Because no data enters the buffer during the exchange, this
+gives the partner the same tokens as the model's rule.
 
 4.2 Response return
 -------------------
@@ -414,12 +413,12 @@ model`` took 3.5 minutes, compilation included.
 Every counterexample in section 4 becomes a directed test in which the
 testbench plays the link partner. The model does not check the cycle timing
 of the RTL, packets longer than 2 flits, more than one fault at a time other
-than a second error in a replay, or the RTL's INIT exchange. The link
-loopback bench covers misframing, lost packets and flits, corrupted TRET,
+than a second error in a replay. The link loopback bench covers misframing, lost packets and flits, corrupted TRET,
 PRET, START_RETRY and CLEAR_ERROR packets, errors in both directions and in
 a replay, and a cclk reset that cuts a pass-through packet, each followed by
 a check that every token has returned. In the case of the corrupted PRET, a
 one-flit packet is offered one cycle later in each trial, so that one of
 them leaves just ahead of the CLEAR_ERROR, and every replay must cover the
 range from the RRP of the retry request to the last FRP sent before the
-CLEAR_ERROR.
+CLEAR_ERROR. The same bench resets each end alone in traffic and both ends
+together, at INIT round trips of 10, 18, 70 and 150 cycles.

@@ -590,3 +590,11 @@ The RTL is frozen at commit 08bf324. From then on an RTL change needs a
 reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
+
+The link ends' INIT exchange was changed after the freeze to the request
+and answer exchange of the link model (the interface datasheet, section
+4.4). The frozen exchange took any INIT received while running as a request,
+so with a round trip over the 64-cycle INIT period the second request of an
+end leaving reset arrived after the exchange had ended. The two ends then
+answered each other once per round trip and lost both retry buffers each
+time. A chained link through two PCS can exceed that round trip.
