@@ -1126,7 +1126,7 @@ module link_loopback_tb;
   // End of run
   // --------------------------------------------------------------------------
   initial begin
-    wait (cycle == end_at);
+    wait (end_at != 0 && cycle == end_at);
     for (int e = 0; e < ENDS; e++) begin
       $display("end %0d: sent %0d data packets, %0d poisoned, flits %0d, INIT %0d, START_RETRY %0d, CLEAR_ERROR %0d, PRET %0d, TRET %0d",
                e, packets_sent[e], count_poisoned_sent[e], flits_sent[e], count_init[e], count_start[e],
