@@ -319,9 +319,9 @@ A link is initialized by an exchange of an INIT request and an INIT answer.
 An INIT with CLEAR_ERROR set is an answer, and any other INIT is a request.
 An end enters INIT wait when its lclk reset ends, and when a START_RETRY
 arrives whose RRP lies outside its unacknowledged window (section 4.3). In
-INIT wait the receiver takes every flit as a packet of its own and acts on
-INIT alone, and the transmitter sends a request at once and every 64 cycles
-after it until an answer arrives. An end answers every request it receives.
+INIT wait the receiver acts on INIT alone, and takes every flit as a packet
+of its own until the first INIT with a good CRC. The transmitter sends a
+request at once and every 64 cycles after it until an answer arrives. An end answers every request it receives.
 The action on an INIT with a good CRC is given in the following table.
 
 =================================  =====================================  ===================
