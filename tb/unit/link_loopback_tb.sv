@@ -283,7 +283,7 @@ module link_loopback_tb;
     FAULT_SHORTER,      // LNG of a longer data header cut to 1
     FAULT_LOSE_PACKET,  // a one-flit data packet vanishes
     FAULT_LOSE_FLIT,    // the second flit of a data packet vanishes
-    FAULT_CUT_PASS,     // cclk reset alone after four flits of a 9-flit pass-through packet
+    FAULT_CUT_PASS,     // cclk reset alone after two to four flits of a 9-flit pass-through packet
     FAULT_KINDS
   } fault_t;
 
@@ -599,13 +599,18 @@ module link_loopback_tb;
         armed[0][FAULT_CUT_PASS] = 1'b1;
       if (step == case_cycles / 2)
         drain = 1'b1;
+      // A packet lost to the cclk reset of case 10 may be found only by the
+      // first packets of the next case
       if (step == case_cycles - 1) begin
         check_case(number);
         drain = 1'b0;
         long_only = 1'b0;
         trickle = 1'b0;
-        loss_window = 1'b0;
+        if (number != 10)
+          loss_window = 1'b0;
       end
+      if (number == 11 && step == 300)
+        loss_window = 1'b0;
     end
 
     if (cycle == stop_at)
@@ -1049,10 +1054,11 @@ module link_loopback_tb;
           drop = 1'b1;
         end
 
-        // The cclk reset follows the fourth flit of a 9-flit pass-through
-        // packet of end 0, while the rest is still to come from the FIFO. A
-        // packet whose source has written all but one flit is let go, since
-        // the FIFO may then hold the rest before the reset takes effect.
+        // The cclk reset follows the second to fourth flit of a 9-flit
+        // pass-through packet of end 0, while the rest is still to come from
+        // the FIFO. A packet whose source has fewer than four flits left is
+        // let go, since two cclk edges can fall in one lclk cycle and the
+        // FIFO takes a flit in the cycle that the reset arrives.
         if (e == 0 && armed[0][FAULT_CUT_PASS]) begin
           if (header) begin
             cut_flits = 0;
@@ -1060,8 +1066,8 @@ module link_loopback_tb;
           end
           if (monitor_length[0] == MAX_FLITS && monitor_source[0] == 1)
             cut_flits++;
-          if (cut_flits == 4 && pass_active[0] && pass_serial[0] == cut_serial
-              && pass_index[0] <= MAX_FLITS - 2) begin
+          if (cut_flits >= 2 && cut_flits <= 4 && pass_active[0] && pass_serial[0] == cut_serial
+              && pass_index[0] <= MAX_FLITS - 4) begin
             armed[0][FAULT_CUT_PASS] = 1'b0;
             cut_open = 1'b1;
             cut_request = 1'b1;
