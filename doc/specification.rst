@@ -745,12 +745,19 @@ reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
 
-One change has been made since the freeze, to the response return and the
-response switch. The workload run of sign-off run so5 gave 780 response flits
-per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
+Two changes have been made since the freeze. The first is to the response
+return and the response switch. The workload run of sign-off run so5 gave
+780 response flits per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
 of the 128 reorder entries and only 25 responses fitted (section 6.2). The
 reorder buffer now holds response data alone, each slot keeps SLID, an error
 bit and a poison bit for the formed header, a completed-slot count crosses
 beside the entry count, and the response switch serves each link's oldest
 response first (section 2.2). The change follows the design review's rows
 R19, R20 and R22, and the goal of 950 stands.
+
+The second changed the link ends' INIT exchange to the request and answer
+exchange of the link model (the interface datasheet, section 4.4). The frozen exchange took any INIT received while running as a request,
+so with a round trip over the 64-cycle INIT period the second request of an
+end leaving reset arrived after the exchange had ended. The two ends then
+answered each other once per round trip and lost both retry buffers each
+time. A chained link through two PCS can exceed that round trip.
