@@ -161,6 +161,21 @@ clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	echo "clock report self-test passed"
 
 # ----------------------------------------------------------------------------
+# Cells added by the layout
+# ----------------------------------------------------------------------------
+# Cells of a stage that synthesis did not give, by kind, against the
+# floorplan's netlist
+CELL_STAGE  ?= final
+CELL_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+CELL_LEFS   := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+               $(foreach macro,$(CELL_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: cell-kinds
+cell-kinds: $(FLOW_DIR)/$(CELL_STAGE).odb
+	@python3 scripts/cell_kinds.py --synthesized $(FLOW_DIR)/1_floorplan.def --final $(FLOW_DIR)/$(CELL_STAGE).def \
+	  --lef $(CELL_LEFS) --report $(FLOW_DIR)/reports/cell_kinds_$(CELL_STAGE).rpt
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 # PICTURE_STAGE names the stage drawn, such as 6_cts or 10_final. The
