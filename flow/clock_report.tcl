@@ -79,6 +79,14 @@ switch $damage {
     $sink disconnect
     $sink connect $root
   }
+  sclk_leg {
+    set gate [get_pins u_lclk_ctrl.u_slow_gate.u_icg/CLK]
+    set buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+    for {set index 0} {$index < 12} {incr index} {
+      insert_buffer -load_pins $gate -buffer_cell $buffer \
+        -buffer_name damage_sclk_$index -net_name damage_sclk_net_$index
+    }
+  }
   default {
     flow_error "unknown damage $damage"
   }
@@ -97,8 +105,9 @@ if {[file exists $flow_dir/$stage.spef]} {
 # ----------------------------------------------------------------------------
 # Insertion is the latest late arrival at a sink. Skew is the spread of the
 # sinks' mean arrivals, early and late averaged, as the port budgets take them.
-# The insertion limit holds each fast clock on its own tree. In shift mode
-# sclk comes to the controllers from its own pin, and its insertion is shown.
+# Both limits hold on the lclk and cclk trees for whichever clock passes the
+# controller in the mode, sclk in shift. The rclk tree passes no controller,
+# so its figures are shown without a limit.
 set figures [dict create]
 foreach sink [tree_sinks] {
   lassign $sink pin iterm tree
@@ -128,17 +137,19 @@ foreach sink [tree_sinks] {
 set lines {}
 set faults {}
 lappend lines "Clock trees of $stage in $mode mode[expr {$damage eq "" ? "" : ", damaged for $damage"}]"
-lappend lines [format "  %-5s %-6s %-6s %7s %15s %10s" tree clock corner sinks "insertion (ps)" "skew (ps)"]
+lappend lines [format "  %-5s %-6s %-6s %7s %15s %10s %7s" tree clock corner sinks "insertion (ps)" "skew (ps)" limits]
 set extremes {}
 foreach key [lsort [dict keys $figures]] {
   lassign $key tree clock corner
   lassign [dict get $figures $key] latest low high count first last
   set skew [expr {$high - $low}]
-  lappend lines [format "  %-5s %-6s %-6s %7d %15.1f %10.1f" $tree $clock $corner $count $latest $skew]
+  set limited [expr {$tree in {lclk cclk}}]
+  lappend lines [format "  %-5s %-6s %-6s %7d %15.1f %10.1f %7s" $tree $clock $corner $count $latest $skew \
+    [expr {$limited ? "$insertion_limit/$skew_limit" : "none"}]]
   lappend extremes [format "  %-5s %-6s %-6s earliest %6.1f ps %s" $tree $clock $corner $low $first]
   lappend extremes [format "  %-5s %-6s %-6s latest   %6.1f ps %s" $tree $clock $corner $high $last]
-  if {$tree in {lclk cclk}} {
-    if {$clock eq $tree && $latest > $insertion_limit} {
+  if {$limited} {
+    if {$latest > $insertion_limit} {
       lappend faults [format "%s tree on %s at %s: insertion %.1f ps over %d" $tree $clock $corner $latest $insertion_limit]
     }
     if {$skew > $skew_limit} {

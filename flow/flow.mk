@@ -131,11 +131,12 @@ $(HANDOFF_DIR)/truckee.spef: $(FLOW_DIR)/final.odb
 # Clock report
 # ----------------------------------------------------------------------------
 # Insertion delay and skew by clock, mode and corner on the tree stage or a
-# later one. The self-test damages the loaded design once for each limit and
-# must see each run fail.
-CLOCK_STAGE ?= 6_cts
-CLOCK_MODES := func shift capture
-CLOCK_CHECKS := insertion skew
+# later one. The self-test damages the loaded design once for each entry of
+# mode, damage and the limit that it breaks, and must see each run fail. The
+# sclk leg damage delays sclk ahead of one controller, which only shift sees.
+CLOCK_STAGE   ?= 6_cts
+CLOCK_MODES   := func shift capture
+CLOCK_DAMAGES := func:insertion:insertion func:skew:skew shift:sclk_leg:insertion
 
 define clock_report
 THREADS=$(FLOW_THREADS) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$(1) CLOCK_DAMAGE=$(2) \
@@ -151,11 +152,13 @@ clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 # A damaged run passes the self-test only if it fails and its report names
 # the broken limit, so a crash counts as a miss.
 clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
-	@missed=""; for check in $(CLOCK_CHECKS); do \
-	  rm -f $(FLOW_DIR)/reports/clock_func_$$check.rpt; \
-	  if $(call clock_report,func,$$check); then missed="$$missed $$check"; \
-	  elif ! grep -q "^FAIL .* $$check " $(FLOW_DIR)/reports/clock_func_$$check.rpt 2>/dev/null; then missed="$$missed $$check"; \
-	  else echo "clock report: a design damaged for $$check fails on $$check, as it must"; fi; \
+	@missed=""; for entry in $(CLOCK_DAMAGES); do \
+	  mode=$${entry%%:*}; damage=$${entry#*:}; check=$${damage#*:}; damage=$${damage%%:*}; \
+	  report=$(FLOW_DIR)/reports/clock_$${mode}_$$damage.rpt; \
+	  rm -f $$report; \
+	  if $(call clock_report,$$mode,$$damage); then missed="$$missed $$entry"; \
+	  elif ! grep -q "^FAIL .* $$check " $$report 2>/dev/null; then missed="$$missed $$entry"; \
+	  else echo "clock report: a design damaged for $$damage in $$mode mode fails on $$check, as it must"; fi; \
 	done; \
 	if [ -n "$$missed" ]; then echo "clock report self-test failed: no fault found for$$missed"; exit 1; fi; \
 	echo "clock report self-test passed"
