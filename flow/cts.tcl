@@ -42,6 +42,78 @@ create_ndr -name clock_trunk -width [list $clock_ndr_layers $clock_ndr_scale] \
   -spacing [list $clock_ndr_layers $clock_ndr_scale]
 assign_ndr -ndr clock_trunk -all_clocks
 
+# ----------------------------------------------------------------------------
+# sclk branches
+# ----------------------------------------------------------------------------
+# The tree builder balances the controllers' sclk gates against the rclk
+# select and the rclk tree behind it, and so strings four buffers ahead of
+# both gates, about 110 ps at SS that every fast register takes in shift.
+# Every sink of sclk is therefore hung on its root buffer, which moves
+# beside the pin, and the buffers left without a load are removed.
+set sclk_net [[$block findBTerm sclk] getNet]
+set sclk_root ""
+foreach iterm [$sclk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set sclk_root [$iterm getInst]
+  }
+}
+if {$sclk_root eq "" || [[$sclk_root getMaster] getName] ne $clock_root_buffer} {
+  flow_error "sclk has no root buffer"
+}
+set sclk_root_net [[$sclk_root findITerm Y] getNet]
+
+set sinks {}
+set removed {}
+set nets [list $sclk_root_net]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $clock_buffers} {
+      lappend removed $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {$net ne $sclk_root_net} {
+      lappend sinks $iterm
+    }
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $sclk_root_net
+}
+foreach inst $removed {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+set pin_box [[$block findBTerm sclk] getBBox]
+set root_width [[$sclk_root getMaster] getWidth]
+set root_y [expr {[[$block getCoreArea] yMax] - round($controller_height * $dbu) \
+  - [[$sclk_root getMaster] getHeight]}]
+$sclk_root setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - $root_width) / 2}] $root_y
+puts [format "sclk: %d sinks moved to the root buffer, %d tree buffers removed" \
+  [llength $sinks] [llength $removed]]
+
+# Each sclk gate takes the cell of the fast gate beside it, since repair
+# sizes only the fast one, which func mode times at speed.
+foreach controller [list $lclk_controller $cclk_controller] {
+  set prefix [string trimright $controller .*]
+  set fast [$block findInst $prefix.u_fast_gate.u_icg]
+  set slow [$block findInst $prefix.u_slow_gate.u_icg]
+  if {$fast eq "NULL" || $slow eq "NULL"} {
+    flow_error "no clock gates found in $prefix"
+  }
+  $slow swapMaster [$fast getMaster]
+  puts "[$slow getName]: [[$slow getMaster] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock buffers
+# ----------------------------------------------------------------------------
 # Each SRAM clock pin gets a buffer of its own beside the pin, driven from the
 # net that feeds the leaf buffer of the nearest register of its domain. The
 # pin then sits one buffer below that level, as the registers do, and no leaf
