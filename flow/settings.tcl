@@ -69,9 +69,7 @@ set cclk_controller    u_cclk_ctrl.*
 set controller_width   6.0
 set controller_height  4.32
 
-# Pins, west to east on the south edge and on the north edge. sclk stands
-# between lclk and cclk, over the seam of the two controllers, so that its
-# branch to each controller's sclk gate is as short as the fast clock's.
+# Pins, west to east on the south edge and on the north edge
 set south_ports {}
 foreach n {0 1 2 3} {
   lappend south_ports lnk${n}_rx_flit lnk${n}_rx_valid lnk${n}_tx_flit lnk${n}_tx_valid
@@ -79,8 +77,8 @@ foreach n {0 1 2 3} {
   lappend south_ports qd${n}_rsp_flit qd${n}_rsp_valid qd${n}_rsp_ready
 }
 set north_west_ports {reg_req reg_wr reg_addr reg_wdata reg_ack reg_rdata rclk rrst_n lrst_n}
-set north_centre_ports {lclk sclk cclk}
-set north_east_ports {crst_n scan_mode scan_en occ_lclk_en occ_cclk_en scan_in scan_out}
+set north_centre_ports {lclk cclk}
+set north_east_ports {crst_n sclk scan_mode scan_en occ_lclk_en occ_cclk_en scan_in scan_out}
 set pin_layers    {M5 M7}
 set north_span    80.0
 
