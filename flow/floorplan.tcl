@@ -26,10 +26,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# Width over height is the aspect ratio, and both are whole sites and rows.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# The core is the outline frozen in the settings, whole sites and rows.
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  flow_error "core $core_width x $core_height um is not whole sites and rows"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -35,8 +35,12 @@ set ground_net    VSS
 # 1 Floorplan
 # ----------------------------------------------------------------------------
 # Utilization counts standard cells and macros over the core, as synthesized.
+# The outline was fixed at the RTL freeze to 52% of run p9's synthesis at
+# 1.6:1, in whole sites and rows, and later changes must fit that die.
 set utilization   0.52
 set aspect_ratio  1.6
+set core_width    263.520
+set core_height   164.700
 set core_margin   2.16
 
 # Macros are placed on a 2.16 um grid in y, the common multiple of the row
