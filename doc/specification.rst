@@ -562,16 +562,16 @@ first stage. ``scan_en`` reaches the flops through a tree of buffers with at
 most 24 loads each, which the repairs leave as built. The 30 flops of the controllers stay off the chains with
 their scan inputs tied low.
 
-The RTL has 48 scan port pairs. The RTL of commit 935e756 has 20,449
-chained flops, which need 47 chains at 450 flops, as listed below. The 48
-chains of run p8 hold at most 439 flops each.
+The RTL has 49 scan port pairs. After the response storage change and the
+new INIT exchange, the RTL has 21,257 chained flops, which need 49 chains at
+450 flops, as listed below (run p10).
 
 ======  ======  ======================  ===============
 Domain  Flops   Chains at 450 flops     Chains used
 ======  ======  ======================  ===============
-lclk    7,447   17                      17
-cclk    12,844  29                      30
-rclk    158     1                       1
+lclk    7,682   18                      18
+cclk    13,412  30                      30
+rclk    163     1                       1
 ======  ======  ======================  ===============
 
 7.5 Clock trees
@@ -638,15 +638,12 @@ each rail at five points along each strap under each bump
 
 All registers are scan flops except the 30 of the clock controllers. A chain
 stays within one domain (lclk, cclk or rclk) and holds at most 450 flops. The
-RTL carries SCAN_CHAINS = 48 port pairs, fixed after synthesis. At commit
-544a907 the 20,377 chained flops take 17 lclk chains (7,447 flops), 30 cclk
-chains (12,772) and one rclk chain (158), the longest 439 flops. The
-data-only reorder buffer and the oldest-first switch add 171 lclk, 560 cclk
-and 3 rclk flops to the chained flops of run p9, which gives 7,630, 13,412 and
-163. These still fit 17, 30 and one chain of 450, with room for 20 more lclk
-flops and 88 more cclk flops before a 49th pair is needed.
-``scan_en`` is a buffered tree. The controllers'
-pin description is the clock controller datasheet.
+RTL carries SCAN_CHAINS = 49 port pairs, fixed after synthesis. The RTL of
+the freeze had 48, for 17 lclk, 30 cclk and one rclk chain. The data-only
+reorder buffer, the oldest-first switch and the new INIT exchange bring the
+chained flops to 7,682 lclk, 13,412 cclk and 163 rclk, and the lclk flops
+then need an 18th chain (section 7.4). ``scan_en`` is a buffered tree. The
+controllers' pin description is the clock controller datasheet.
 
 9 Verification and sign-off
 ===========================
