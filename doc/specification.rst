@@ -93,16 +93,19 @@ Base           7      At reservation, the first entry of the response
 Length         4      At reservation, the response length in flits
 Tag            9      At reservation, the host's tag
 SLID           2      At reservation, from the request as sent to the quadrant
-Error          1      At reservation for a request of no known command, and set
-                      when the quadrant's header is ERR_RS
+Error          1      At reservation, set for a request of no known command and
+                      cleared otherwise; set when the quadrant's header is ERR_RS
 Poison         1      Cleared at reservation, set when the quadrant's tail is
                       poisoned
 =============  =====  ==========================================================
 
-Flit k of a response keeps its upper half at entry base + k of the upper
-register file and its lower half at entry base + k - 1 of the lower one, and
-halves beyond the reserved length are not written. The header and tail thus
-take no entry, and the first and last flits need no realignment at release.
+Flit k of a response of L flits keeps its upper half at entry base + k of
+the upper register file and its lower half at entry base + k - 1 of the lower
+one. Only the upper halves of flits 0 to L - 2 and the lower halves of flits
+1 to L - 1 are written, so the header half of flit 0 and the tail half of the
+last flit take no entry, and the first and last flits need no realignment at
+release. The error and poison bits are written no later than the cycle in
+which the slot completes.
 
 Slots complete in circle order. The entries of the slot at the head complete
 one per cclk cycle as both their halves are written, and the slot itself
@@ -202,8 +205,17 @@ together, and a port stays closed until both halves behind it are out of
 reset. In ``reset_ctrl`` the copy of an lclk or cclk reset sent to the other
 fast clock is held for 5 source cycles after the reset ends, and the copy sent
 to rclk for 41. With a cclk source that is 4.0 ns against three lclk periods
-(2.67 ns), and 32.8 ns against three rclk periods (30 ns). The receiving synchronizer
-adds 2 to 3 receiving cycles.
+(2.67 ns), and 32.8 ns against three rclk periods (30 ns). The receiving
+synchronizer adds 2 to 3 receiving cycles.
+
+At each crossing of ``req_buffer`` and ``rsp_return`` the half whose domain
+enters reset closes at once and raises a flag to the other half. Its crossing
+counters neither step nor clear while it is in reset. The other half closes 2
+to 3 of its own cycles after the flag rises. Both halves clear their counters
+only from the second cycle after the reset ends, while the flag still stands,
+and the flag falls 8 cycles after the reset ends. The far half therefore never
+samples a count that jumps, and what it does before it closes rests on counts
+that were true when it acted.
 
 The outcome of a reset of one domain alone is given below.
 
