@@ -481,10 +481,11 @@ Reserved bits read zero and ignore writes, so no register takes
 ``reg_wdata`` bits 31:16. LINK_ERRORS counts one error for each failed packet
 outside error abort, and each poisoned packet once. CORE_STATUS counts for
 each link the tags reserved by local requests and not yet returned. A tag
-returns when its response starts to leave the reorder buffer. LINK_FLITS counts every
-flit sent since the lclk reset. The configuration in effect in the lclk and
-cclk domains is copied again from these registers after a reset of either
-domain, so it stays as programmed.
+returns when its response starts to leave the reorder buffer. LINK_FLITS
+counts every flit sent since the lclk reset. The configuration in effect in
+the lclk and cclk domains is a copy of these registers. A reset of either
+domain alone keeps its copy as programmed, and only ``rrst_n`` returns the
+copies to the reset values.
 
 8 Resets
 ========

@@ -8,6 +8,7 @@ module reg_domain #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   copy_rst,
 
   // Crossing from the register clock
   input  logic                   request,
@@ -32,10 +33,10 @@ module reg_domain #(
   // snapshot in one cycle, then acknowledges both. A reset keeps an
   // acknowledge that the register clock has not yet released, so that a
   // request is served once and its snapshot stays still while it is read.
-  // The register clock refreshes the copy again once the reset has ended.
+  // The copy returns to its reset value only with the register reset, so a
+  // reset of this domain alone keeps the configuration as programmed.
   always_ff @(posedge clk) begin
     if (rst) begin
-      config_copy <= CONFIG_RESET;
       if (!request_sync) begin
         acknowledge <= 1'b0;
       end
@@ -44,6 +45,9 @@ module reg_domain #(
       config_copy <= config_data;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
+    end
+    if (copy_rst) begin
+      config_copy <= CONFIG_RESET;
     end
   end
 

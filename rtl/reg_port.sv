@@ -14,6 +14,8 @@ module reg_port
   input  logic                     core_rst,
   input  logic                     link_rst_at_reg,
   input  logic                     core_rst_at_reg,
+  input  logic                     reg_rst_at_link,
+  input  logic                     reg_rst_at_core,
 
   // Register port
   input  logic                     reg_req,
@@ -303,6 +305,7 @@ module reg_port
   ) u_link_domain (
     .clk         (link_clk),
     .rst         (link_rst),
+    .copy_rst    (reg_rst_at_link),
     .request     (link_request),
     .config_data (link_config_held),
     .acknowledge (link_acknowledge),
@@ -340,6 +343,7 @@ module reg_port
   ) u_core_domain (
     .clk         (core_clk),
     .rst         (core_rst),
+    .copy_rst    (reg_rst_at_core),
     .request     (core_request),
     .config_data (core_data),
     .acknowledge (core_acknowledge),

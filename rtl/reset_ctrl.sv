@@ -15,7 +15,9 @@ module reset_ctrl (
   output logic core_rst_at_link,
   output logic link_rst_at_core,
   output logic link_rst_at_reg,
-  output logic core_rst_at_reg
+  output logic core_rst_at_reg,
+  output logic reg_rst_at_link,
+  output logic reg_rst_at_core
 );
 
   // A crossing reset is held for this many source cycles after the source
@@ -100,6 +102,23 @@ module reset_ctrl (
     .clk (reg_clk),
     .d   ({core_hold_reg, link_hold_reg}),
     .q   ({core_rst_at_reg, link_rst_at_reg})
+  );
+
+  // --------------------------------------------------------------------------
+  // Register reset in the fast domains
+  // --------------------------------------------------------------------------
+  // The configuration copies in lclk and cclk follow the register reset
+  // alone, so that a reset of their own domain keeps the configuration.
+  cell_reset_sync u_reg_at_link_sync (
+    .clk   (link_clk),
+    .rst_n (rrst_n),
+    .rst   (reg_rst_at_link)
+  );
+
+  cell_reset_sync u_reg_at_core_sync (
+    .clk   (core_clk),
+    .rst_n (rrst_n),
+    .rst   (reg_rst_at_core)
   );
 
 endmodule

@@ -148,6 +148,8 @@ module truckee
   logic link_rst_at_core;
   logic link_rst_at_reg;
   logic core_rst_at_reg;
+  logic reg_rst_at_link;
+  logic reg_rst_at_core;
 
   reset_ctrl u_reset_ctrl (
     .link_clk         (link_clk),
@@ -162,7 +164,9 @@ module truckee
     .core_rst_at_link (core_rst_at_link),
     .link_rst_at_core (link_rst_at_core),
     .link_rst_at_reg  (link_rst_at_reg),
-    .core_rst_at_reg  (core_rst_at_reg)
+    .core_rst_at_reg  (core_rst_at_reg),
+    .reg_rst_at_link  (reg_rst_at_link),
+    .reg_rst_at_core  (reg_rst_at_core)
   );
 
   // --------------------------------------------------------------------------
@@ -182,6 +186,8 @@ module truckee
     .core_rst         (core_rst),
     .link_rst_at_reg  (link_rst_at_reg),
     .core_rst_at_reg  (core_rst_at_reg),
+    .reg_rst_at_link  (reg_rst_at_link),
+    .reg_rst_at_core  (reg_rst_at_core),
     .reg_req          (reg_req),
     .reg_wr           (reg_wr),
     .reg_addr         (reg_addr),

@@ -25,6 +25,8 @@ module reg_port_tb;
   logic                     core_rst = 1'b1;
   logic                     link_rst_at_reg;
   logic                     core_rst_at_reg;
+  logic                     reg_rst_at_link;
+  logic                     reg_rst_at_core;
   logic                     reg_req   = 1'b0;
   logic                     reg_wr    = 1'b0;
   logic [15:0]              reg_addr  = '0;
@@ -45,6 +47,8 @@ module reg_port_tb;
     .core_rst        (core_rst),
     .link_rst_at_reg (link_rst_at_reg),
     .core_rst_at_reg (core_rst_at_reg),
+    .reg_rst_at_link (reg_rst_at_link),
+    .reg_rst_at_core (reg_rst_at_core),
     .reg_req         (reg_req),
     .reg_wr          (reg_wr),
     .reg_addr        (reg_addr),
@@ -68,6 +72,21 @@ module reg_port_tb;
 
   assign link_rst_at_reg = link_reset_stages[1];
   assign core_rst_at_reg = core_reset_stages[1];
+
+  // Register reset as seen on the link and core clocks
+  logic [1:0] reg_at_link_stages = 2'b11;
+  logic [1:0] reg_at_core_stages = 2'b11;
+
+  always_ff @(posedge link_clk) begin
+    reg_at_link_stages <= {reg_at_link_stages[0], reg_rst};
+  end
+
+  always_ff @(posedge core_clk) begin
+    reg_at_core_stages <= {reg_at_core_stages[0], reg_rst};
+  end
+
+  assign reg_rst_at_link = reg_at_link_stages[1];
+  assign reg_rst_at_core = reg_at_core_stages[1];
 
   // --------------------------------------------------------------------------
   // Status sources
@@ -140,23 +159,35 @@ module reg_port_tb;
     errors++;
   endtask
 
-  // A copy in reset must hold the reset value
+  // A copy takes its reset value with the register reset, and keeps its
+  // configuration through a reset of its own domain alone
+  config_link_t link_copy_before;
+  config_core_t core_copy_before;
+  logic         link_reg_reset_before;
+  logic         core_reg_reset_before;
+
   always @(posedge link_clk) begin
-    if (link_rst && config_link != CONFIG_LINK_RESET && $time > 20) begin
-      #0.1;
-      if (link_rst && config_link != CONFIG_LINK_RESET) begin
-        fail("link copy not at its reset value during reset");
-      end
+    if ($time > 20 && link_reg_reset_before && config_link != CONFIG_LINK_RESET) begin
+      fail("link copy not at its reset value after the register reset");
     end
+    if ($time > 20 && link_rst && !reg_rst_at_link && !link_reg_reset_before &&
+        config_link != link_copy_before) begin
+      fail("link copy changed during a link reset alone");
+    end
+    link_copy_before      <= config_link;
+    link_reg_reset_before <= reg_rst_at_link;
   end
 
   always @(posedge core_clk) begin
-    if (core_rst && config_core != CONFIG_CORE_RESET && $time > 20) begin
-      #0.1;
-      if (core_rst && config_core != CONFIG_CORE_RESET) begin
-        fail("core copy not at its reset value during reset");
-      end
+    if ($time > 20 && core_reg_reset_before && config_core != CONFIG_CORE_RESET) begin
+      fail("core copy not at its reset value after the register reset");
     end
+    if ($time > 20 && core_rst && !reg_rst_at_core && !core_reg_reset_before &&
+        config_core != core_copy_before) begin
+      fail("core copy changed during a core reset alone");
+    end
+    core_copy_before      <= config_core;
+    core_reg_reset_before <= reg_rst_at_core;
   end
 
   // The acknowledge stays low while the register clock is in reset
