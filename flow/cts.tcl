@@ -274,8 +274,6 @@ estimate_parasitics -placement
 # which cost hold at the retry RAMs' 50 ps data hold. Each SRAM buffer moves
 # up the tree a level at a time while its pin stays over 10 ps after the
 # mean of the registers, which also gives the single-cycle RAM reads time.
-# A level that would put the pin further ahead of the mean than it was behind
-# is given back, since such a pin alone set the tree's skew.
 set register_pins [dict create]
 set sampled 0
 foreach inst [$block getInsts] {
@@ -310,18 +308,10 @@ foreach entry $macro_clocks {
     if {$driver eq "" || [string match [dict get $clock_sources $domain] [[$driver getInst] getName]]} {
       break
     }
-    set feed [$input getNet]
     set parent [[clock_input [$driver getInst]] getNet]
     $input disconnect
     $input connect $parent
     estimate_parasitics -placement
-    set early [expr {[dict get $register_mean $domain] - [mean_arrival [list $pin] $corner]}]
-    if {$early > $late} {
-      $input disconnect
-      $input connect $feed
-      estimate_parasitics -placement
-      break
-    }
     incr raised
   }
   puts [format "%-60s %-5s %6.1f ps after the registers' mean" [get_full_name $pin] $domain \
