@@ -171,6 +171,14 @@ pulses. The first comes on the 5th fast rising edge after ``scan_en`` falls,
 or the 6th when the synchronizer resolves late. rclk registers take sclk while
 ``scan_mode`` is high.
 
+sclk enters on the north edge 0.8 um east of the cclk pin, over the cclk
+controller and about 1.3 um from the lclk pin. One root buffer beside the
+pin drives both sclk gates, the controllers' sclk synchronizers and the
+rclk select, and each sclk gate is the same cell as the fast gate beside it.
+The sclk leg through a controller is therefore within about 10 ps of the
+fast clock's leg, and shift mode has nearly the insertion delay of func
+mode.
+
 The 15 flops of each controller are left off the scan chains. The test pins
 must change only while sclk is low, ``scan_en`` must rise at least 3 sclk
 cycles after ``scan_mode``, and sclk must run 2 cycles with ``scan_mode`` low
@@ -191,8 +199,11 @@ capture  1              0            lclk or cclk at full rate, one per pattern,
 =======  =============  ===========  ==================================================
 
 Insertion delay, from the clock pin through the controller to each sink, is
-limited to 350 ps and skew within each fast clock to 80 ps. Each two-clock
-SRAM is a sink of both fast trees.
+limited to 350 ps in every mode, for lclk and cclk in func and capture and
+for sclk into both fast trees in shift. Skew within each fast tree is
+limited to 80 ps in every mode. The rclk tree passes no controller, and its
+insertion is reported without a limit. Each two-clock SRAM is a sink of both
+fast trees.
 
 5 Crossings
 ===========
@@ -438,13 +449,25 @@ of the registers. Each pin then gets a buffer of its own, driven from the net
 that feeds the leaf buffer of the nearest register of its domain. Each
 two-clock macro is so on both trees.
 
+sclk gets no tree beyond its root buffer. The tree builder balances every
+branch behind a gate against the rest of its clock, and in run p9 it strung
+four buffers ahead of the controllers' sclk gates to match the rclk select
+and the rclk tree behind it, which cost 108 ps at SS in shift. Every sclk
+sink (both sclk gates, the four synchronizer flops of the controllers and
+the rclk select) is therefore hung on the root buffer once the trees are
+built, the root buffer stands just below the controllers under the sclk
+pin, and the buffers left without a load are removed.
+
 In shift every register takes sclk, the fast trees through their controllers
 and the rclk registers through the rclk select. The rclk tree alone would
-clock its registers about 300 ps ahead of the lclk and cclk registers that
+clock its registers about 110 ps ahead of the lclk and cclk registers that
 they feed, and of the test controller's mean arrival. Buffers at the rclk
 root therefore delay that tree until its mean shift arrival at SS is within
 10 ps of the fast trees'. rclk runs at 10 ns and its crossings are bounded
 without clock latency, so the delay costs rclk nothing.
+
+The clock report gives insertion and skew by tree, clock, mode and corner,
+and fails a fast tree over either limit in any mode.
 
 Timing is repaired at SS and FF together, in the func and shift modes, from
 the tree on. Hold repair keeps 5 ps in hand, and the delay cells (HB1 to HB4)
