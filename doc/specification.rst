@@ -460,7 +460,7 @@ pin, and the buffers left without a load are removed.
 
 In shift every register takes sclk, the fast trees through their controllers
 and the rclk registers through the rclk select. The rclk tree alone would
-clock its registers about 110 ps ahead of the lclk and cclk registers that
+clock its registers about 150 ps ahead of the lclk and cclk registers that
 they feed, and of the test controller's mean arrival. Buffers at the rclk
 root therefore delay that tree until its mean shift arrival at SS is within
 10 ps of the fast trees'. rclk runs at 10 ns and its crossings are bounded

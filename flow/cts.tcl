@@ -203,7 +203,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # In shift every register takes sclk, the fast trees through their
 # controllers and the rclk registers through the rclk select. The short rclk
-# tree then clocks its registers about 300 ps ahead of those they feed, and
+# tree then clocks its registers about 150 ps ahead of those they feed, and
 # of the test controller's mean, so buffers at its root bring its shift
 # arrival up to the fast trees'. rclk runs at 10 ns and its crossings are
 # bounded without clock latency, so the delay costs it nothing.
