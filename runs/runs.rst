@@ -38,4 +38,5 @@ so4    e4ac4bd   sign-off    102,098    30.9        0           6.9       n/a   
 p9     fe97bea   GDS         103,020    14.7        0           4.9       0          0      25,431       layout_p9.rst
 so5    fe97bea   sign-off    103,020    18.7        0           7.1       n/a        0      25,431       layout_p9.rst
 so5b   fe97bea   drop only   103,020    n/a         n/a         n/a       n/a        n/a    25,431       layout_p9.rst
+p10    eb984d9   GDS         102,729    17.7        0           6.8       2          0      25,430       layout_p10.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
