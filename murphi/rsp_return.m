@@ -54,6 +54,12 @@ type
     part : part_t;
   end;
 
+  -- a response that a quadrant owes from before an lclk reset
+  late_t : record
+    queued : boolean;
+    lng    : lng_t;
+  end;
+
 var
   -- reservation, write and completion on cclk
   alloc_ptr   : ptr_t;
@@ -63,6 +69,8 @@ var
   table       : array [slot_t] of slot_entry_t;
   in_slot     : slot_t;     -- packet in progress at the crossbar output
   in_idx      : idx_t;
+  in_late     : boolean;    -- that packet is owed from before an lclk reset
+  late        : array [slot_t] of late_t;
   stage1      : flit_t;
   stage2      : flit_t;
   comp_ptr    : ptr_t;
@@ -211,18 +219,16 @@ begin
   return binary(compc_x.sync2);
 end;
 
-function entries_seen() : 0..PTR_MOD;
-begin
-  return (comp_seen() + PTR_MOD - rel_ptr) % PTR_MOD;
-end;
-
--- A packet leaves only when its slot and all its entries are seen complete
+-- A packet starts once its slot is seen complete, and each data flit once
+-- its entry is seen complete
 function packet_ready() : boolean;
 begin
-  if comp_cnt_seen() = rel_cnt then
-    return false;
-  end;
-  return entries_seen() >= table[rel_slot].lng;
+  return comp_cnt_seen() != rel_cnt;
+end;
+
+function entry_ready() : boolean;
+begin
+  return comp_seen() != rel_ptr;
 end;
 
 -- Responses that the quadrants still owe, as counted on cclk
@@ -231,7 +237,7 @@ var count : 0..TAGS;
 begin
   count := 0;
   for s : slot_t do
-    if table[s].queued then
+    if table[s].queued | late[s].queued then
       count := count + 1;
     end;
   end;
@@ -246,15 +252,18 @@ end;
 -- ----------------------------------------------------------------------------
 -- req: 0 for no request, else one whose response holds req - 1 entries
 -- src: slot whose response flit enters this cycle, TAGS for none
-ruleset req : 0..MAX_LNG+1; src : 0..TAGS; np : boolean; mc : code_t do
+-- old: that response is owed from before an lclk reset
+ruleset req : 0..MAX_LNG+1; src : 0..TAGS; old : boolean; np : boolean; mc : code_t do
 rule "cclk"
   (np | relp_x.fresh)
   & mask_ok(relc_x, gray(rel_cnt), mc)
   & (req = 0
      | (!core_closed & tags_used_seen() < TAGS & space_used_seen() + req - 1 <= ROB))
   & (src = TAGS
-     | (!isundefined(in_slot) & src = in_slot)
-     | (isundefined(in_slot) & table[src].queued))
+     ? !old
+     : (!isundefined(in_slot) & src = in_slot & old = in_late)
+       | (isundefined(in_slot) & !old & table[src].queued)
+       | (isundefined(in_slot) & old & late[src].queued))
 ==>
 var
   old_comp : ptr_t;
@@ -294,12 +303,15 @@ begin
     end;
   end;
 
-  -- tag lookup
+  -- tag lookup, unused while closed
   if !isundefined(stage1.slot) then
-    assert table[stage1.slot].req = stage1.req "slot holds another request";
     stage2 := stage1;
-    if stage1.idx > 0 then
-      stage2.addr := (table[stage1.slot].base + stage1.idx - 1) % ROB;
+    if !core_closed then
+      assert !isundefined(table[stage1.slot].req) & table[stage1.slot].req = stage1.req
+        "response for a slot that holds another request or none";
+      if stage1.idx > 0 then
+        stage2.addr := (table[stage1.slot].base + stage1.idx - 1) % ROB;
+      end;
     end;
   else
     undefine stage2;
@@ -312,15 +324,31 @@ begin
     if isundefined(in_slot) then
       in_slot := src;
       in_idx := 0;
-      table[src].queued := false;
+      in_late := old;
+      if old then
+        late[src].queued := false;
+      else
+        table[src].queued := false;
+      end;
     end;
     stage1.slot := in_slot;
     stage1.idx := in_idx;
-    stage1.req := table[in_slot].req;
     undefine stage1.addr;
-    if in_idx = table[in_slot].lng then
+    if in_late then
+      stage1.req := GHOSTS;
+      lng := late[in_slot].lng;
+    else
+      stage1.req := table[in_slot].req;
+      lng := table[in_slot].lng;
+    end;
+    if in_idx = lng then
+      if in_late then
+        undefine late[in_slot];
+        late[in_slot].queued := false;
+      end;
       undefine in_slot;
       undefine in_idx;
+      undefine in_late;
     else
       in_idx := in_idx + 1;
     end;
@@ -361,17 +389,21 @@ end;
 -- ----------------------------------------------------------------------------
 -- lclk edge
 -- ----------------------------------------------------------------------------
--- last flit of a packet, slot freed
-procedure finish_packet();
+-- header fields taken from the slot, which frees its tag
+procedure take_slot();
 begin
   busy[rel_slot] := false;
   undefine table[rel_slot];
   table[rel_slot].queued := false;
+  rel_slot := (rel_slot + 1) % TAGS;
+  rel_cnt := (rel_cnt + 1) % CNT_MOD;
+end;
+
+procedure end_packet();
+begin
   rel_idx := 0;
   undefine rel_lng;
-  rel_slot := (rel_slot + 1) % TAGS;
   rel_ghost := (rel_ghost + 1) % GHOSTS;
-  rel_cnt := (rel_cnt + 1) % CNT_MOD;
 end;
 
 -- go: the transmitter takes a flit in this cycle
@@ -394,14 +426,15 @@ begin
         assert table[rel_slot].req = rel_ghost "slot holds another request at release";
         assert !isundefined(table[rel_slot].answer) "header formed before its response arrived";
         assert table[rel_slot].answer = rel_ghost "header fields of another response";
-        if table[rel_slot].lng = 0 then
-          finish_packet();
+        rel_lng := table[rel_slot].lng;
+        take_slot();
+        if rel_lng = 0 then
+          end_packet();
         else
           rel_idx := 1;
-          rel_lng := table[rel_slot].lng;
         end;
       end;
-    else
+    elsif entry_ready() then
       addr := rel_ptr % ROB;
       assert !isundefined(rob[addr].req) "release of an empty entry";
       assert rob[addr].req = rel_ghost "response out of order or with foreign data";
@@ -410,7 +443,7 @@ begin
       undefine owner[addr];
       rel_ptr := (rel_ptr + 1) % PTR_MOD;
       if rel_idx = rel_lng then
-        finish_packet();
+        end_packet();
       else
         rel_idx := rel_idx + 1;
       end;
@@ -459,28 +492,26 @@ begin
   clear_crossing(relc_x);
 end;
 
--- The quadrants keep working through an lclk reset, and the slots of the
--- responses they still owe are kept until those arrive.
+-- The quadrants keep working through an lclk reset and still owe the
+-- responses of the slots that it clears.
 rule "lclk reset"
   RESET = 1 & resets_left > 0
 ==>
-var keep : boolean;
 begin
   resets_left := 0;
   close_both();
   for s : slot_t do
-    keep := table[s].queued
-         | (!isundefined(in_slot) & in_slot = s)
-         | (!isundefined(stage1.slot) & stage1.slot = s)
-         | (!isundefined(stage2.slot) & stage2.slot = s);
-    if keep then
-      table[s].req := GHOSTS;
-      undefine table[s].arrived;
-      undefine table[s].answer;
-    else
-      undefine table[s];
-      table[s].queued := false;
+    if table[s].queued | (!isundefined(in_slot) & in_slot = s) then
+      late[s].queued := table[s].queued;
+      late[s].lng := table[s].lng;
     end;
+  end;
+  if !isundefined(in_slot) then
+    in_late := true;
+  end;
+  undefine table;
+  for s : slot_t do
+    table[s].queued := false;
   end;
   if !isundefined(stage1.slot) then
     stage1.req := GHOSTS;
@@ -501,8 +532,13 @@ begin
   for s : slot_t do
     table[s].queued := false;
   end;
+  undefine late;
+  for s : slot_t do
+    late[s].queued := false;
+  end;
   undefine in_slot;
   undefine in_idx;
+  undefine in_late;
   undefine stage1;
   undefine stage2;
 end;
@@ -513,10 +549,6 @@ rule "cclk side opens"
 ==>
 begin
   core_closed := false;
-  undefine table;
-  for s : slot_t do
-    table[s].queued := false;
-  end;
 end;
 
 rule "lclk side opens"
@@ -547,6 +579,8 @@ begin
   undefine table;
   undefine in_slot;
   undefine in_idx;
+  undefine in_late;
+  undefine late;
   undefine stage1;
   undefine stage2;
   undefine rob;
@@ -554,6 +588,7 @@ begin
   for s : slot_t do
     busy[s] := false;
     table[s].queued := false;
+    late[s].queued := false;
   end;
   clear_crossing(comp_x);
   clear_crossing(compc_x);
@@ -585,5 +620,9 @@ invariant "lclk never sees a slot complete ahead of the truth"
   (comp_cnt_seen() + CNT_MOD - rel_cnt) % CNT_MOD
     <= (comp_cnt + CNT_MOD - rel_cnt) % CNT_MOD;
 
+-- Both sides reopen after a reset into the start state of the run without
+-- resets, where liveness is checked, so the reset runs rely on the deadlock
+-- check alone.
 liveness "every reserved response can be released"
-  rel_ptr = alloc_ptr & rel_cnt = alloc_cnt & !core_closed & !link_closed;
+  RESET != 0
+  | (rel_ptr = alloc_ptr & rel_cnt = alloc_cnt & !core_closed & !link_closed);
