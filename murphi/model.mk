@@ -19,9 +19,11 @@ RSP_RESETS := 0 1 2
 RSP_RUNS   := $(addprefix rsp_reset,$(RSP_RESETS))
 
 .PHONY: model model-link model-rsp model-link-reclaim-all model-rsp-gray-tags model-rsp-entries-only
+.PHONY: model-rsp-no-drain
 .PHONY: $(addprefix model-,$(LINK_RUNS)) $(addprefix model-,$(RSP_RUNS))
 
-model: model-link model-rsp model-link-reclaim-all model-rsp-gray-tags model-rsp-entries-only
+model: model-link model-rsp model-link-reclaim-all model-rsp-gray-tags model-rsp-entries-only \
+       model-rsp-no-drain
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -45,7 +47,8 @@ $(MODEL_DIR)/rsp_reset%.m: murphi/rsp_return.m
 
 # The wrong designs: a replay cut short by a new request that takes back
 # the tokens of the whole retry buffer, slot counts Gray-coded modulo twice
-# TAGS, and release that waits for completed entries alone.
+# TAGS, release that waits for completed entries alone, and a cclk side that
+# opens after an lclk reset before the responses owed have arrived.
 $(MODEL_DIR)/link_reclaim_all.m: murphi/link.m
 	@mkdir -p $(@D)
 	sed 's/^  KIND     : [0-9]*;/  KIND     : 4;/; s/^  RECLAIM  : [0-9]*;/  RECLAIM  : 1;/' $< > $@
@@ -59,6 +62,11 @@ $(MODEL_DIR)/rsp_gray_tags.m: murphi/rsp_return.m
 $(MODEL_DIR)/rsp_entries_only.m: murphi/rsp_return.m tests/cases/rsp_entries_only.patch
 	@mkdir -p $(@D)
 	patch -s -o - $< tests/cases/rsp_entries_only.patch > $@
+
+$(MODEL_DIR)/rsp_no_drain.m: murphi/rsp_return.m tests/cases/rsp_no_drain.patch
+	@mkdir -p $(@D)
+	patch -s -o - $< tests/cases/rsp_no_drain.patch | sed 's/^  RESET    : [0-9]*;/  RESET    : 1;/' > $@
+	grep -q '^  RESET    : 1;' $@
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -102,3 +110,6 @@ model-rsp-gray-tags: $(MODEL_DIR)/rsp_gray_tags
 
 model-rsp-entries-only: $(MODEL_DIR)/rsp_entries_only
 	$(call model_fail,rsp_entries_only,deadlock)
+
+model-rsp-no-drain: $(MODEL_DIR)/rsp_no_drain
+	$(call model_fail,rsp_no_drain,response for a slot that holds another request or none)
