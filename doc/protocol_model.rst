@@ -35,6 +35,9 @@ Target                      Run
                             Gray-coded modulo 2 x TAGS, must fail
 ``model-rsp-entries-only``  Response-return model whose release waits for
                             completed entries alone, must fail
+``model-rsp-no-drain``      Response-return model whose cclk side opens after
+                            an lclk reset before the owed responses arrive,
+                            must fail
 ``model``                   All of them
 ==========================  ===================================================
 
@@ -206,11 +209,12 @@ fully arrived it moves the completed-entry count by one in each cclk step,
 and the completed-slot count moves with the slot's last entry, or at once for
 a slot without data.
 
-On lclk a packet starts only when the completed-slot count seen on lclk is
-past the release slot and the completed-entry count seen covers all of that
-slot's entries. Its first flit is formed from the slot, and each further flit
-reads one entry, in the steps in which the transmitter takes a flit. The last
-flit frees the slot and adds one to the released-slot count.
+On lclk a packet starts once the completed-slot count seen on lclk is past
+the release slot. Its first flit is formed from the slot's fields, which
+frees the slot and adds one to the released-slot count. Each further flit
+reads one entry once the completed-entry count seen on lclk covers it, and
+frees that entry. A flit leaves only in a step in which the transmitter takes
+one.
 
 Four counts cross, each as a Gray code through two flops: the completed-entry
 and completed-slot counts to lclk, and the release pointer and the
@@ -220,10 +224,11 @@ changed reads each changed bit as either its old or its new value.
 An lclk or a cclk reset closes both sides and clears every count and
 synchronizer in one step, as the reset handshake of the crossing guarantees
 (the specification, sections 4.2 and 5). The quadrants keep the responses
-that they owe through an lclk reset. Those responses still pass the
-pipeline, their writes are dropped, and cclk stays closed until none is owed
-and the pipeline is empty. A cclk reset also resets the quadrants, which then owe nothing. The
-two sides then open at any step, in either order.
+that they owe through an lclk reset, while the tag table restarts empty.
+Those responses still pass the pipeline, their lookups and writes are
+dropped, and cclk stays closed until none is owed and the pipeline is empty.
+A cclk reset also resets the quadrants, which then owe nothing. The two sides
+then open at any step, in either order.
 
 3.2 Sizes and runs
 ------------------
@@ -246,7 +251,9 @@ of 1 cannot both be reserved and a response can wrap around its end. With 4
 entries the run without resets explored 3.4 million states in 590 s on two
 threads, past the limit. ``model-rsp`` makes three runs, which differ in the
 constant ``RESET``: no reset, one lclk reset at any step, and one cclk reset
-at any step.
+at any step. After a reset both sides reopen into the start state of the run
+without resets, so liveness is checked in that run only, and the reset runs
+rely on rumur's deadlock check for the closed states.
 
 3.3 Properties
 --------------
@@ -268,11 +275,11 @@ Free counts          Free tags and free space seen on cclk never exceed the
                      truth, and lclk never sees completed entries or slots
                      ahead of the truth
 Gray codes           A count's code changes in one bit per step
-Resets               A response owed from before an lclk reset is never
-                     written into the slot or space of a later request (the
-                     checks above, with the old request marked)
-Deadlock, liveness   rumur's deadlock check, and from every state every
-                     reserved response can be released with both sides open
+Resets               A response owed from before an lclk reset never meets
+                     the slot of a later request, since every flit looked up
+                     on an open cclk side must find its own request
+Deadlock, liveness   rumur's deadlock check, and from every state of the run
+                     without resets every reserved response can be released
 ===================  ==========================================================
 
 3.4 What is left out
@@ -408,20 +415,25 @@ exchange the interface datasheet, section 4.4, describes.
 
 The model of the first reorder buffer, which stored every flit of a
 response, passed as planned. The model of the data-only buffer passes in all
-three runs. Its two wrong designs fail as listed below, and each failure has
-a counterexample among the test cases.
+three runs. Its three wrong designs fail as listed below, and each failure
+has a counterexample among the test cases.
 
 ==========================  =================================================
 Counterexample              Failure
 ==========================  =================================================
-``model_entries_only``      Release waits for completed entries alone. Three
+``model_entries_only``      Release waits for completed entries alone, and a
+                            packet without entries for a later entry. Three
                             write responses take every tag and no entry, the
                             entry count never moves, and nothing is released
                             again (deadlock, 9 steps)
 ``model_gray_tags``         The slot counts are Gray-coded modulo 6. The
                             completed-slot count wraps from 5 to 0, all three
                             bits change, and lclk may sample any count
-                            (24 steps)
+                            (26 steps)
+``model_no_drain``          The cclk side opens after an lclk reset as soon
+                            as its pipeline is empty. A response owed from
+                            before the reset then reaches a slot that holds
+                            no request or a new one (5 steps)
 ==========================  =================================================
 
 The decisions for the specification are as follows.
@@ -433,12 +445,17 @@ The decisions for the specification are as follows.
    each side.
 #. Completion counts slots as well as entries. The completed-slot count
    moves with the last entry of its slot, or alone for a slot without data,
-   and crosses to lclk beside the entry count. A packet starts only when its
-   slot and all its entries are seen complete.
-#. Release gated by the completed-slot count alone also passes the run
-   without resets, because a slot is counted only with its last entry, after
-   that entry's write. The entry count at release therefore guards only
-   against a slot count that can move ahead of its entries.
+   and crosses to lclk beside the entry count. A packet starts when its slot
+   is seen complete, and each data flit waits until its entry is seen
+   complete.
+#. A slot's tag returns when its packet starts, since the header and tail
+   fields are then held in the release registers. A new request may take the
+   slot while the old response's entries are still being read.
+#. Data flits read without waiting for the entry count also pass the run
+   without resets, with the same states, because the slot count moves with
+   the last entry and the entry count is seen on lclk by the time the header
+   has left. The entry count is needed where a flit carries data together
+   with the header, which the model leaves out (section 3.4).
 #. The fields from which the header and tail are formed (SLID, error and
    poison) are written into the slot when the response arrives, before its
    completion, so a released header never carries another response's fields.
@@ -459,30 +476,32 @@ The decisions for the specification are as follows.
 --------
 
 The runs below were made with ``make model MODEL_THREADS=2`` on a 15-core
-machine shared with other work, with rumur 2025.02.02. Times are wall-clock
-and include generation of the verifier's state space and, where it applies,
-the liveness check.
+machine shared with other work, with rumur 2025.02.02, at a load average of
+about 21. Times are wall-clock and include generation of the verifier's state
+space and, where it applies, the liveness check.
 
 ==========================  ===========  ============  ======  ============
 Run                         States       Rules fired   Time    Result
 ==========================  ===========  ============  ======  ============
-``link_kind0``              103,428      299,504       5 s     no error
-``link_kind1``              1,227,720    3,600,312     27 s    no error
-``link_kind2``              254,865      788,544       5 s     no error
-``link_kind3``              3,256,072    10,155,576    78 s    no error
+``link_kind0``              103,428      299,504       4 s     no error
+``link_kind1``              1,227,720    3,600,312     29 s    no error
+``link_kind2``              254,865      788,544       6 s     no error
+``link_kind3``              3,256,072    10,155,576    70 s    no error
 ``link_kind4``              1,433,932    4,162,984     34 s    no error
-``link_reclaim_all``        4,221        7,563         0 s     error found
-``rsp_reset0``              405,696      1,842,864     58 s    no error
-``rsp_reset1``              839,937      4,222,268     135 s   no error
-``rsp_reset2``              815,249      4,112,812     107 s   no error
-``rsp_gray_tags``           12,483       45,076        1 s     error found
-``rsp_entries_only``        4,588        18,039        0 s     error found
+``link_reclaim_all``        83,222       185,586       2 s     error found
+``rsp_reset0``              780,000      3,534,960     222 s   no error
+``rsp_reset1``              1,565,215    7,877,531     164 s   no error
+``rsp_reset2``              1,563,857    7,871,308     174 s   no error
+``rsp_gray_tags``           47,246       187,424       5 s     error found
+``rsp_entries_only``        6,852        24,179        0 s     error found
+``rsp_no_drain``            707          1,597         0 s     error found
 ==========================  ===========  ============  ======  ============
 
 The wrong designs stop at their first error, so their counts vary from run
 to run with the order in which the threads reach it. The whole of ``make
-model`` took 9 minutes, compilation included, of which the response-return
-runs took 5.
+model`` took 14 minutes, compilation included, of which the response-return
+runs took 10. On a quieter machine ``rsp_reset0`` took 133 s, and two thirds
+of its time is the liveness check.
 
 5.2 What the testbench must cover
 ---------------------------------
@@ -502,7 +521,9 @@ CLEAR_ERROR.
 
 The response-return counterexamples are covered at the top level by the
 write64 run, by a burst of reads that ends on a write response, after which
-every tag must be free, and by runs of each reset alone in mid-traffic. The
-model does not check responses of more than 2 entries, the offset of the
-data in the response flits, or the header fields themselves, which need
-directed runs with an error response of each length and a poisoned response.
+every tag must be free, by runs of each reset alone in mid-traffic, and by an
+lclk reset with quadrant responses held past it and new requests in the
+first cycle after the link is up again. The model does not check responses
+of more than 2 entries, the offset of the data in the response flits, or the
+header fields themselves, which need directed runs with an error response of
+each length and a poisoned response.
