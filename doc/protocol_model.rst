@@ -248,8 +248,9 @@ Resets in a run                       0 or 1      any
 
 The reorder buffer is the smallest at which a response of 2 entries and one
 of 1 cannot both be reserved and a response can wrap around its end. With 4
-entries the run without resets explored 3.4 million states in 590 s on two
-threads, past the limit. ``model-rsp`` makes three runs, which differ in the
+entries an earlier form of the run without resets, which returned the tag
+after the last flit, explored 3.4 million states in 590 s on two threads,
+past the limit. ``model-rsp`` makes three runs, which differ in the
 constant ``RESET``: no reset, one lclk reset at any step, and one cclk reset
 at any step. After a reset both sides reopen into the start state of the run
 without resets, so liveness is checked in that run only, and the reset runs
