@@ -145,8 +145,11 @@ package quad_model_pkg;
       end
       if (poison_for.exists(adrs))
         response.flit[response.last()][127:96] = '1;
-      if (($urandom % 100) < scramble_percent)
-        scramble(response, !is_read(cmd) && !is_write(cmd));
+      // The simulator evaluates both sides of && here, so the draw sits in
+      // an if of its own and the runs that never scramble keep their stimulus
+      if (scramble_percent > 0)
+        if (($urandom % 100) < scramble_percent)
+          scramble(response, !is_read(cmd) && !is_write(cmd));
       if (stall_for.exists(adrs)) begin
         stall_packet = response;
         stall_adrs = adrs;
