@@ -412,13 +412,14 @@ model`` took 3.5 minutes, compilation included.
 
 Every counterexample in section 4 becomes a directed test in which the
 testbench plays the link partner. The model does not check the cycle timing
-of the RTL, packets longer than 2 flits, more than one fault at a time other
-than a second error in a replay. The link loopback bench covers misframing, lost packets and flits, corrupted TRET,
-PRET, START_RETRY and CLEAR_ERROR packets, errors in both directions and in
-a replay, and a cclk reset that cuts a pass-through packet, each followed by
-a check that every token has returned. In the case of the corrupted PRET, a
-one-flit packet is offered one cycle later in each trial, so that one of
-them leaves just ahead of the CLEAR_ERROR, and every replay must cover the
-range from the RRP of the retry request to the last FRP sent before the
-CLEAR_ERROR. The same bench resets each end alone in traffic and both ends
-together, at INIT round trips of 10, 18, 70 and 150 cycles.
+of the RTL, packets longer than 2 flits, or more than one fault at a time
+other than a second error in a replay. The link loopback bench covers
+misframing, lost packets and flits, corrupted TRET, PRET, START_RETRY and
+CLEAR_ERROR packets, errors in both directions and in a replay, and a cclk
+reset that cuts a pass-through packet, each followed by a check that every
+token has returned. In the case of the corrupted PRET, a one-flit packet is
+offered one cycle later in each trial, so that one of them leaves just ahead
+of the CLEAR_ERROR, and every replay must cover the range from the RRP of
+the retry request to the last FRP sent before the CLEAR_ERROR. The same
+bench resets each end alone in traffic and both ends together, at INIT
+round trips of 10, 18, 70 and 150 cycles.
