@@ -42,7 +42,7 @@ package link_partner_pkg;
     packet drop_target;           // valid falls inside this packet
     int    drop_after;            // flits sent before valid falls
     int    drop_cycles = 100;
-    bit    send_now;              // the next data packet goes ahead of idles and TRETs
+    bit    send_now;              // the next data packet goes ahead of idles and TRETs, paused or not
     bit    corrupt_next;          // corrupt the first block data packet it cannot afford to replay
     packet raw_next;              // sent as it stands, outside the link state
     bit    trace;                 // print every packet both ways
@@ -61,12 +61,16 @@ package link_partner_pkg;
     int    rx_lose_flit = -1;     // index of a flit of the next data packet not seen
     bit    rx_corrupt;            // next data packet taken with a bad CRC
     bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
+    bit    corrupt_control_in;    // block's next PRET or TRET taken as corrupted
     int    lose_inits;            // block's INITs not seen
     bit    corrupt_init;          // own next INIT request sent with a bad CRC
     int    retry_repeat_gap;      // own START_RETRY repeated this many cycles later
     bit    ack_at_once;           // a PRET follows every good data packet
     bit    stale_retry;           // a retry request with an RRP half the pointer space ahead
     bit    excuse;                // errors follow from a directed fault until recovery
+    bit    marked_answers;        // INIT exchange with answers marked by CLEAR_ERROR and a hold
+    int    delay_to_block;        // channel cycles toward the block
+    int    delay_from_block;      // channel cycles from the block
 
     // ------------------------------------------------------------------------
     // Transmit state
@@ -75,6 +79,8 @@ package link_partner_pkg;
     bit         initialized;
     int         init_timer;
     bit         answer_init;
+    bit         holding;          // answered a request, no data until the block's next packet
+    int         exchange_rtc = -1;  // RTC of every INIT of the exchange, once the first has left
     int         tokens;
     longint     sent_count;
     longint     acked_count;
@@ -122,6 +128,12 @@ package link_partner_pkg;
     int         since_replay;     // of which sent since the block's last replay began
     bit [7:0]   replay_goal;      // block's last FRP seen when the retry request left
     longint     lost_retry_at = -1;
+    bit [7:0]   last_frp;         // of the block's last data packet, discarded or not
+    int         last_frp_size;
+    longint     last_frp_cycle = -1;
+    bit         replay_watch;     // the replay must reach replay_last
+    bit [7:0]   replay_from;
+    bit [7:0]   replay_last;
 
     // ------------------------------------------------------------------------
     // Counts
@@ -151,9 +163,17 @@ package link_partner_pkg;
     int     lost_inits;
     int     block_inits;          // INITs taken or lost from the block
     int     answers_ignored;      // INIT answers that came while running
+    int     block_requests;       // unmarked INITs taken from the block
+    int     block_answers;        // marked INITs taken from the block
+    int     requests_sent;        // own INITs, unmarked
+    int     answers_sent;         // own INITs, marked
+    longint request_cycle = -1;   // own first request of the exchange
+    longint init_cycle = -1;      // last INIT either way
+    int     round_trip;           // from that request to the block's answer
     longint acks_sent_at [int];   // cycle of the PRET that acknowledged a pointer
     longint cycle;
     int     overruns;
+    int     replays_after_one_flit;  // CLEAR_ERROR right behind a one-flit data packet
 
     function new(int link, packet_sink sink);
       this.link = link;
@@ -217,7 +237,8 @@ package link_partner_pkg;
     function bit idle();
       return queue.size() == 0 && !replaying && !replay_pending && acked_count == sent_count &&
              occupancy == 0 && owed == 0 && tokens == BUFFER_FLITS && !error_abort &&
-             rx_flits.size() == 0 && outgoing_index >= outgoing.size() && initialized && !answer_init;
+             rx_flits.size() == 0 && outgoing_index >= outgoing.size() && initialized && !answer_init &&
+             !holding;
     endfunction
 
     function string state();
@@ -234,7 +255,7 @@ package link_partner_pkg;
       out_flit = '0;
       if (!enabled)
         return;
-      receive(in_valid && !ignore_rx, in_flit);
+      receive(in_valid, in_flit);
       release_buffer();
       tick();
       transmit(out_valid, out_flit);
@@ -308,6 +329,8 @@ package link_partner_pkg;
       since_good = 0;
       since_replay = 0;
       lost_retry_at = -1;
+      last_frp_cycle = -1;
+      replay_watch = 0;
     endfunction
 
     function void enter_abort();
@@ -523,6 +546,22 @@ package link_partner_pkg;
         show("in ", p, " retry request, corrupted");
       end
 
+      // An answer still owed is dropped, because the block has left its wait
+      if (holding && cmd != INIT && (crc == CRC_GOOD || (crc == CRC_POISONED && counts_as_data(cmd, p.size())))) begin
+        holding = 0;
+        answer_init = 0;
+      end
+
+      if (corrupt_control_in && initialized && !error_abort && (cmd == PRET || cmd == TRET) &&
+          p.size() == 1 && crc == CRC_GOOD) begin
+        corrupt_control_in = 0;
+        injected_here = 1;
+        rx_faults_injected++;
+        p.flit[0] = flip_crc_bit(p.flit[0]);
+        crc = CRC_BAD;
+        show("in ", p, " control packet, corrupted");
+      end
+
       // Link control, acted on in every state; a failure starts error abort
       if (is_control(cmd) && p.size() == 1) begin
         if (crc != CRC_GOOD) begin
@@ -550,6 +589,8 @@ package link_partner_pkg;
       end
 
       // Data, whatever its command
+      if (crc != CRC_BAD)
+        watch_replay(p);
       block_data(p.size());
       since_good += p.size();
       if (since_good > held_most)
@@ -620,15 +661,70 @@ package link_partner_pkg;
     // while the link is up is ignored
     function void init_arrived(packet p);
       block_inits++;
+      init_cycle = cycle;
       if (lose_inits > 0) begin
         lose_inits--;
         lost_inits++;
         show("in ", p, " lost");
       end
+      else if (marked_answers)
+        take_marked(p);
       else if (initialized && p.clear_error())
         answers_ignored++;
       else
         take_init(p);
+    endfunction
+
+    // An answer ends the wait and is ignored after it. A request is answered
+    // in every state, and resets the link state only when it finds the link
+    // running outside a hold.
+    function void take_marked(packet p);
+      if (p.rtc() > BUFFER_FLITS)
+        fault($sformatf("INIT with RTC %0d", p.rtc()));
+      if (p.clear_error()) begin
+        block_answers++;
+        if (initialized) begin
+          answers_ignored++;
+          return;
+        end
+        initialized = 1;
+        inits++;
+        tokens = p.rtc();
+        pret_now = 1;
+        if (request_cycle >= 0)
+          round_trip = int'(cycle - request_cycle);
+        request_cycle = -1;
+        if (inits > 1)
+          sink.reinit(link);
+        return;
+      end
+
+      block_requests++;
+      if (initialized && !holding) begin
+        begin_exchange();
+        inits++;
+        sink.reinit(link);
+      end
+      tokens = p.rtc();
+      answer_init = 1;
+      holding = 1;
+    endfunction
+
+    function void begin_exchange();
+      reset_link_state();
+      exchange_rtc = -1;
+    endfunction
+
+    // The first INIT of an exchange carries the free entries and drops the
+    // owed tokens, whose entries it counts as free. Entries freed after it
+    // return in the running total.
+    function int init_rtc();
+      if (exchange_rtc < 0) begin
+        exchange_rtc = BUFFER_FLITS - occupancy;
+        owed = 0;
+        owed_age = 0;
+      end
+      return exchange_rtc;
     endfunction
 
     // The partner's own lclk reset: its buffer and link state are lost
@@ -637,6 +733,8 @@ package link_partner_pkg;
       initialized = 0;
       init_timer = 0;
       answer_init = 0;
+      holding = 0;
+      exchange_rtc = -1;
       held.delete();
       occupancy = 0;
       dead = 0;
@@ -693,6 +791,8 @@ package link_partner_pkg;
           fault($sformatf("retry request with RRP %02h outside the window; initializing", p.rrp()));
           initialized = 0;
           init_timer = 0;
+          holding = 0;
+          exchange_rtc = -1;
           reset_link_state();
           sink.reinit(link);
           return;
@@ -711,12 +811,40 @@ package link_partner_pkg;
       if (p.clear_error()) begin
         reclaimed += since_replay;
         since_replay = 0;
+        replay_starts();
       end
       if (p.clear_error() && error_abort) begin
         error_abort = 0;
         retry_request_due = 0;
         excuse = 0;
       end
+    endfunction
+
+    // Every replay must run from the retry request's RRP to the last data
+    // packet sent before its CLEAR_ERROR
+    function void replay_starts();
+      if (!error_abort || last_frp_cycle < 0 || last_frp == last_good)
+        return;
+      if (last_frp_cycle == cycle - 1 && last_frp_size == 1)
+        replays_after_one_flit++;
+      replay_watch = 1;
+      replay_from = last_good;
+      replay_last = last_frp;
+    endfunction
+
+    function void watch_replay(packet p);
+      if (replay_watch && !error_abort) begin
+        if (8'(p.frp() - replay_from) > 8'(replay_last - replay_from)) begin
+          error($sformatf("link %0d: the block's replay from FRP %02h sent FRP %02h before reaching FRP %02h",
+                          link, 8'(replay_from + 1), p.frp(), replay_last));
+          replay_watch = 0;
+        end
+        else if (p.frp() == replay_last)
+          replay_watch = 0;
+      end
+      last_frp = p.frp();
+      last_frp_size = p.size();
+      last_frp_cycle = cycle;
     endfunction
 
     // The block's replay has reached the last flit seen before the request
@@ -745,8 +873,14 @@ package link_partner_pkg;
     function void put_control(bit [5:0] cmd, int rtc, bit start_retry, bit clear_error);
       packet p;
       p = make_control(cmd);
-      if (cmd == INIT)
+      if (cmd == INIT) begin
         granted = rtc;
+        init_cycle = cycle;
+        if (clear_error)
+          answers_sent++;
+        else
+          requests_sent++;
+      end
       else
         rtc = tail_total();
       p.set_link_fields(last_good, 8'h00, rtc);
@@ -855,8 +989,12 @@ package link_partner_pkg;
     endfunction
 
     function bit data_ready();
+      return !paused && next_fits();
+    endfunction
+
+    function bit next_fits();
       packet p;
-      if (queue.size() == 0 || paused)
+      if (queue.size() == 0)
         return 0;
       p = queue[0];
       return tokens >= p.size() && (sent_count - acked_count) + p.size() <= RETRY_ROOM;
@@ -910,8 +1048,13 @@ package link_partner_pkg;
     // Picks the next packet; returns 0 for an idle cycle
     function bit choose();
       packet p;
+      bit    sent;
 
-      if (!initialized) begin
+      if (marked_answers) begin
+        if (exchange_turn(sent))
+          return sent;
+      end
+      else if (!initialized) begin
         if (init_timer == 0) begin
           init_timer = 64;
           put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
@@ -1006,7 +1149,7 @@ package link_partner_pkg;
         end
       end
 
-      if (send_now && data_ready()) begin
+      if (send_now && next_fits()) begin
         send_now = 0;
         send_new();
         return 1;
@@ -1026,6 +1169,43 @@ package link_partner_pkg;
         return 1;
       end
       return pret_due();
+    endfunction
+
+    // Requests repeat every 64 cycles in the wait, answers leave in any
+    // state, and a hold lets only link control leave. Returns 1 when the
+    // exchange takes the cycle, sent or idle.
+    function bit exchange_turn(output bit sent);
+      sent = 1;
+      if (answer_init) begin
+        answer_init = 0;
+        put_control(INIT, init_rtc(), 0, 1);
+        pret_now = initialized;
+        return 1;
+      end
+      if (!initialized) begin
+        sent = 0;
+        if (init_timer == 0) begin
+          init_timer = 64;
+          if (request_cycle < 0)
+            request_cycle = cycle;
+          put_control(INIT, init_rtc(), 0, 0);
+          if (corrupt_init) begin
+            corrupt_init = 0;
+            outgoing[0] = flip_crc_bit(outgoing[0]);
+          end
+          sent = 1;
+        end
+        return 1;
+      end
+      if (!holding)
+        return 0;
+      if (pret_now) begin
+        pret_now = 0;
+        put_control(PRET, 0, 0, 0);
+      end
+      else
+        sent = pret_due();
+      return 1;
     endfunction
 
     function void send_new();
@@ -1071,6 +1251,15 @@ module link_partner #(
   import tb_pkg::*;
   import link_partner_pkg::*;
 
+  typedef struct {
+    bit    valid;
+    flit_t flit;
+  } wire_cycle_t;
+
+  // Channel delay lines, one entry per cycle in flight
+  wire_cycle_t line_to_block [$];
+  wire_cycle_t line_from_block [$];
+
   initial begin
     to_block = '0;
     to_block_valid = 1'b0;
@@ -1078,24 +1267,37 @@ module link_partner #(
 
   always @(posedge clk) begin
     partner_engine engine;
-    bit            valid;
-    flit_t         flit;
-    bit            out_valid;
-    flit_t         out_flit;
+    wire_cycle_t   arriving;
+    wire_cycle_t   leaving;
 
     engine = partners[LINK];
     if (engine != null) begin
-      valid = (from_block_valid === 1'b1);
-      flit = from_block;
+      arriving.valid = (from_block_valid === 1'b1) && !engine.ignore_rx;
+      arriving.flit = from_block;
       if (engine.enabled && engine.check_outputs && !engine.ignore_rx) begin
         if ($isunknown(from_block_valid))
           error($sformatf("lnk%0d_tx_valid is unknown", LINK));
         else if (from_block_valid && $isunknown(from_block))
           error($sformatf("lnk%0d_tx_flit is unknown while valid", LINK));
       end
-      engine.step(valid, flit, out_valid, out_flit);
-      to_block_valid <= out_valid;
-      to_block <= out_flit;
+
+      line_from_block.push_back(arriving);
+      while (line_from_block.size() > engine.delay_from_block + 1)
+        void'(line_from_block.pop_front());
+      while (line_from_block.size() < engine.delay_from_block + 1)
+        line_from_block.push_front('{valid: 0, flit: '0});
+      arriving = line_from_block.pop_front();
+
+      engine.step(arriving.valid, arriving.flit, leaving.valid, leaving.flit);
+
+      line_to_block.push_back(leaving);
+      while (line_to_block.size() > engine.delay_to_block + 1)
+        void'(line_to_block.pop_front());
+      while (line_to_block.size() < engine.delay_to_block + 1)
+        line_to_block.push_front('{valid: 0, flit: '0});
+      leaving = line_to_block.pop_front();
+      to_block_valid <= leaving.valid;
+      to_block <= leaving.flit;
     end
   end
 
