@@ -543,6 +543,10 @@ Run                      Checks
 ``model_init_hold``      Link model counterexample, hold after a double
                          reset
 ``model_init_negative``  Link model counterexample, INIT answer owed
+``reinit_long``          An lclk reset and restarts of every far end over a
+                         150-cycle round trip, INITs bounded each way
+``retry_control``        Replays after a corrupted PRET or TRET, one of
+                         them right behind a one-flit packet
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

@@ -188,4 +188,5 @@ files     = ["tb/tb_pkg.sv", "tb/ref_model.sv", "tb/scoreboard.sv", "tb/link_par
 timescale = "1ns/1ps"
 plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test=stale_response",
              "+test=cut_packets", "+test=scan_modes", "+test=model_link", "+test=model_init_repeat",
-             "+test=model_init_lost", "+test=model_init_hold", "+test=model_init_negative"]
+             "+test=model_init_lost", "+test=model_init_hold", "+test=model_init_negative",
+             "+test=reinit_long", "+test=retry_control"]

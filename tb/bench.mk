@@ -9,7 +9,8 @@ BENCH_CELLS  := tb/sim_cells.sv
 BENCH_MAIN   := workload read16 write64 crc_errors token_withhold valid_drop \
                 reset_link reset_core reset_reg tag_wrap passthrough registers
 BENCH_CASES  := link_tokens retry_loss cube_error stale_response cut_packets scan_modes \
-                model_link model_init_repeat model_init_lost model_init_hold model_init_negative
+                model_link model_init_repeat model_init_lost model_init_hold model_init_negative \
+                reinit_long retry_control
 BENCH_RUNS   := $(BENCH_MAIN) $(BENCH_CASES)
 BENCH_PERIOD := 0.8888
 BENCH_JOBS   ?= 4

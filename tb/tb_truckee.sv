@@ -2116,6 +2116,153 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Re-initialization over long channels
+  // ==========================================================================
+  // 70 cycles each way give a round trip of about 150 cycles, over twice the
+  // INIT repeat period
+  localparam int LONG_CHANNEL = 70;
+
+  int exchange_start [LINKS][4];
+
+  task automatic long_channels();
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].delay_to_block = LONG_CHANNEL;
+      partners[link].delay_from_block = LONG_CHANNEL;
+      partners[link].marked_answers = 1;
+    end
+  endtask
+
+  function automatic void mark_exchange();
+    for (int link = 0; link < LINKS; link++)
+      exchange_start[link] = '{partners[link].block_requests, partners[link].block_answers,
+                               partners[link].requests_sent, partners[link].answers_sent};
+  endfunction
+
+  // Each end repeats its request until the answer is back, and answers each
+  // request once, so neither count can pass one round trip's worth of
+  // repeats
+  task automatic check_exchange(string what);
+    int limit;
+    int counts [4];
+    for (int link = 0; link < LINKS; link++) begin
+      limit = LONG_CHANNEL * 3 / 64 + 2;
+      counts = '{partners[link].block_requests - exchange_start[link][0],
+                 partners[link].block_answers - exchange_start[link][1],
+                 partners[link].requests_sent - exchange_start[link][2],
+                 partners[link].answers_sent - exchange_start[link][3]};
+      note($sformatf("%s, link %0d: block %0d requests and %0d answers, partner %0d and %0d, round trip %0d cycles",
+                     what, link, counts[0], counts[1], counts[2], counts[3], partners[link].round_trip));
+      if (counts[0] > limit || counts[1] > limit || counts[2] > limit || counts[3] > limit)
+        error($sformatf("%s: the INIT exchange on link %0d did not end, %0d and %0d INITs from the block",
+                        what, link, counts[0], counts[1]));
+      if (!partners[link].initialized || partners[link].holding)
+        error($sformatf("%s: link %0d is not up: %s", what, link, partners[link].state()));
+    end
+  endtask
+
+  // Waits for the link to come up and then for a whole round trip more, in
+  // which a looping exchange would show
+  task automatic settle_exchange(string what);
+    wait_links_up();
+    lclk_cycles(4 * LONG_CHANNEL + 200);
+    check_exchange(what);
+    mark_exchange();
+  endtask
+
+  // The far end restarts between its own packets
+  task automatic partner_restart_alone(int link);
+    while (partners[link].outgoing_index < partners[link].outgoing.size() || partners[link].drop_left > 0)
+      @(posedge lclk);
+    partners[link].restart();
+  endtask
+
+  task automatic run_reinit_long();
+    mix_t mix;
+    unique_addresses = 1;
+    check_exchange("the first exchange");
+    mark_exchange();
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    fork
+      traffic(scaled(150));
+      begin
+        lclk_cycles(700);
+        reset_link_alone(3 * LONG_CHANNEL);
+        settle_exchange("after the lclk reset");
+
+        lclk_cycles(500);
+        tolerate_link_faults(1);
+        fork
+          partner_restart_alone(0);
+          partner_restart_alone(1);
+          partner_restart_alone(2);
+          partner_restart_alone(3);
+        join
+        settle_exchange("after the far ends restarted");
+        tolerate_link_faults(0);
+        for (int link = 0; link < LINKS; link++)
+          partners[link].expect_clean = 0;
+      end
+    join
+    drain();
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // Replay after a corrupted link control packet
+  // ==========================================================================
+  // Partner 1 takes a PRET or TRET of the block's as corrupted while the
+  // block streams one-flit write responses on link 1. Its retry request is
+  // held back one cycle longer in each trial, so that some CLEAR_ERROR
+  // leaves right behind a one-flit packet, which the replay must include.
+  task automatic run_retry_control();
+    mix_t mix;
+    int   trials = 24;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 8);
+    set_partners(1000, 0);
+    mix = only("none");
+    mix.write16 = 1;
+    set_mix(only("none"));
+    mixes[1] = mix;
+    partners[1].expect_clean = 0;
+    for (int trial = 0; trial < trials && !stop_requested; trial++) begin
+      int requests;
+      requests = partners[1].retry_requests_sent;
+
+      // A request passed on to link 2 gets no response on link 1, so a PRET
+      // follows it, and then write responses stream
+      partners[1].corrupt_control_in = 1;
+      partners[1].retry_delay = 40 + trial;
+      partners[1].add(pass_request(1, 3'd6));
+      for (int waited = 0; waited < 400 && partners[1].corrupt_control_in; waited++)
+        @(posedge lclk);
+      if (partners[1].corrupt_control_in) begin
+        error("no PRET or TRET from the block on link 1 to corrupt");
+        partners[1].corrupt_control_in = 0;
+      end
+      fork
+        traffic(24);
+        for (int waited = 0; waited < 600 && partners[1].retry_requests_sent == requests; waited++)
+          @(posedge lclk);
+      join
+      lclk_cycles(100);
+    end
+    drain();
+    check_idle_status();
+    note($sformatf("link 1: %0d of %0d replays began right behind a one-flit packet", partners[1].replays_after_one_flit,
+                   trials));
+    if (partners[1].replays_after_one_flit == 0)
+      error("no CLEAR_ERROR on link 1 left right behind a one-flit data packet");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -2177,6 +2324,8 @@ module tb_truckee;
     note($sformatf("test %s, lclk %0.4f ns", test_name, lclk_period));
     if (test_name == "cube_error")
       partners[3].absent = 1;
+    if (test_name == "reinit_long")
+      long_channels();
     for (int link = 0; link < LINKS; link++)
       model.links_up[link] = !partners[link].absent;
     apply_reset();
@@ -2205,6 +2354,8 @@ module tb_truckee;
       "model_init_lost":     run_model_init("lost");
       "model_init_hold":     run_model_init("hold");
       "model_init_negative": run_model_init("negative");
+      "reinit_long":         run_reinit_long();
+      "retry_control":       run_retry_control();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
