@@ -433,6 +433,36 @@ the other side of every crossing that it touches, and both halves of each
 crossing FIFO reset together. A port whose logic is behind such a crossing
 stays closed until both halves are out of reset.
 
+The first transfer that each port takes after a reset ends is given in the
+following table. Edges are rising edges of the named clock, counted from the
+first edge at which the reset input is high. A transfer offered earlier is
+not taken, and a register port request held from the release waits for the
+edge given.
+
+=======  ==============================  ==============================================
+Reset    Port                            First transfer taken
+=======  ==============================  ==============================================
+lrst_n   Link receive                    Flit sampled at the fourth lclk edge
+crst_n   Link receive, data written      Flit sampled at the first lclk edge after the
+         into the request buffer         seventh cclk edge
+crst_n   Quadrant response               Flit moving at the fourth cclk edge, with
+                                         ``qdN_rsp_ready`` raised after the third
+crst_n   Quadrant request                Offered at the 32nd or 33rd cclk edge, never
+                                         earlier
+rrst_n   Register port                   ``reg_req`` sampled at the third rclk edge,
+                                         ``reg_ack`` raised after the fourth
+=======  ==============================  ==============================================
+
+Each reset input passes a two-flop synchronizer, so its domain acts from the
+third edge. The link receiver and the register port register their inputs
+once more, which gives the fourth edge for the link and the acknowledge. A
+cclk reset reaches lclk as a pulse held for four cclk cycles after the
+domain's reset and through a two-flop synchronizer in lclk, and the receiver
+registers it again, so data written on a link depends on the phase of lclk
+against cclk. A local request also waits for the response return of its link
+to reopen, which crosses to lclk and back, so its first offer to a quadrant
+varies by one cycle with that phase.
+
 The quadrant controllers are on cclk and are reset by ``crst_n`` together with
 the block's cclk domain, so a cclk reset loses every outstanding request and
 response. A quadrant controller returns exactly one response, of the length

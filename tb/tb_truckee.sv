@@ -1068,6 +1068,49 @@ module tb_truckee;
     end
   endtask
 
+  // lrst_n low alone while partner 0 restarts with it. Partner 0's first
+  // INIT is placed so that the port samples it at the given lclk edge after
+  // the release, counted from the first edge that sees lrst_n high. Taken,
+  // it ends the exchange without a repeated INIT either way.
+  localparam int LINK_FIRST_EDGE = 4;
+
+  task automatic link_reset_first_edge(int edge_number);
+    longint release_cycle;
+    bit     taken;
+    lclk_cycles(20);
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    note($sformatf("lrst_n low, partner 0 restarts with its INIT at edge %0d", edge_number));
+    model.lose_all();
+    sb.clear_slots();
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 1;
+    partners[0].restart();
+    partners[0].init_timer = 1 << 20;
+    lclk_cycles(60);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 0;
+    release_cycle = partners[0].cycle + 1;
+    repeat (edge_number - 2)
+      @(posedge lclk);
+    @(negedge lclk);
+    partners[0].init_timer = 0;
+
+    lclk_cycles(300);
+    taken = partners[0].init_cycle - release_cycle <= 40;
+    if (taken != (edge_number >= LINK_FIRST_EDGE))
+      error($sformatf("the INIT at lclk edge %0d after lrst_n rose was %s, last INIT %0d cycles after the release",
+                      edge_number, taken ? "taken" : "not taken", partners[0].init_cycle - release_cycle));
+    wait_links_up();
+    lclk_cycles(100);
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+  endtask
+
   task automatic run_reset_link();
     mix_t mix;
     unique_addresses = 1;
@@ -1082,6 +1125,13 @@ module tb_truckee;
       for (int i = 0; i < 3; i++) begin
         lclk_cycles(500 + $urandom % 400);
         link_reset_event();
+      end
+    join
+    fork
+      traffic(scaled(200));
+      begin
+        link_reset_first_edge(LINK_FIRST_EDGE - 1);
+        link_reset_first_edge(LINK_FIRST_EDGE);
       end
     join
     drain();
@@ -1131,6 +1181,107 @@ module tb_truckee;
       error($sformatf("CORE_STATUS was answered at %0t, inside the cclk reset", status_time));
   endtask
 
+  // After crst_n the link writes data again from the first lclk edge after
+  // the seventh cclk edge that sees crst_n high, the quadrant response port
+  // takes a flit from the fourth cclk edge, and the request port offers
+  // nothing before the 32nd
+  localparam int CORE_LINK_CCLK    = 7;
+  localparam int CORE_READY_EDGE   = 4;
+  localparam int CORE_REQUEST_EDGE = 32;
+
+  bit      core_watch = 0;
+  int      core_edge = 0;
+  int      core_ready_edge = 0;
+  int      core_request_edge = 0;
+
+  always @(posedge cclk) begin
+    if (!crst_n) begin
+      core_edge = 0;
+      core_ready_edge = 0;
+      core_request_edge = 0;
+    end
+    else if (core_watch) begin
+      core_edge++;
+      if (core_ready_edge == 0 && {qd0_rsp_ready, qd1_rsp_ready, qd2_rsp_ready, qd3_rsp_ready} != '0)
+        core_ready_edge = core_edge;
+      if (core_request_edge == 0 && (qd0_req_valid || qd1_req_valid || qd2_req_valid || qd3_req_valid))
+        core_request_edge = core_edge;
+    end
+  end
+
+  // crst_n low for 40 cclk cycles. Partner 0 sends one read that reaches the
+  // link port at the first lclk edge that takes data again, or at the edge
+  // before, where it must be dropped.
+  task automatic core_reset_first_edge(bit early_edge);
+    packet      early;
+    realtime    period;
+    realtime    seventh;
+    realtime    first_edge;
+    partners[0].paused = 1;
+    lclk_cycles(200);
+    @(negedge cclk);
+    crst_n = 1'b0;
+    core_watch = 1;
+    note($sformatf("crst_n low, a read placed at the %s lclk edge that takes data", early_edge ? "one before the first" : "first"));
+    model.lose_all();
+    sb.clear_slots();
+    sb.lose_new = 1;
+    status_time = 0;
+    fork
+      begin
+        u_reg_host.read(REG_CORE_STATUS, status_value);
+        status_time = $realtime;
+      end
+    join_none
+    @(posedge lclk);
+    period = $realtime;
+    @(posedge lclk);
+    period = $realtime - period;
+    repeat (40) @(posedge cclk);
+
+    early = local_request(0, 6'h33);
+    early.must_lose = early_edge;
+    partners[0].add_first(early);
+    @(negedge cclk);
+    crst_n = 1'b1;
+    seventh = $realtime + cclk_period * (CORE_LINK_CCLK - 0.5);
+    first_edge = lclk_rise + period * $ceil((seventh - lclk_rise) / period);
+    if (early_edge)
+      first_edge -= period;
+
+    // The partner puts the header out at the edge before the one that samples it
+    #(first_edge - 1.5 * period - $realtime);
+    partners[0].send_now = 1;
+    lclk_cycles(3);
+    if (early.t_first == 0 || early.t_first > first_edge + 0.01 || early.t_first < first_edge - 0.01)
+      error($sformatf("the read reached the link port at %0t, not at %0t", early.t_first, first_edge));
+
+    // Only link 0 may lose nothing sent from here on
+    if (!early_edge)
+      foreach (model.quad_req[0][quad])
+        foreach (model.quad_req[0][quad][i])
+          if (model.quad_req[0][quad][i].request_id == early.id) begin
+            model.quad_req[0][quad][i].may_lose = 0;
+            foreach (model.local_rsp[0][k])
+              if (model.local_rsp[0][k].request_id == early.id)
+                model.local_rsp[0][k].may_lose = 0;
+          end
+    lclk_cycles(100);
+    sb.lose_new = 0;
+    partners[0].paused = 0;
+    core_watch = 0;
+    while (status_time == 0)
+      @(posedge lclk);
+    if (core_ready_edge != CORE_READY_EDGE)
+      error($sformatf("qd_rsp_ready first rose before cclk edge %0d after crst_n, expected %0d", core_ready_edge,
+                      CORE_READY_EDGE));
+    if (core_request_edge < CORE_REQUEST_EDGE || core_request_edge > CORE_REQUEST_EDGE + 1)
+      error($sformatf("the first request after crst_n was offered at cclk edge %0d, expected %0d or %0d",
+                      core_request_edge, CORE_REQUEST_EDGE, CORE_REQUEST_EDGE + 1));
+    note($sformatf("after crst_n: qd_rsp_ready at cclk edge %0d, first request offered at cclk edge %0d",
+                   core_ready_edge, core_request_edge));
+  endtask
+
   task automatic run_reset_core();
     mix_t mix;
     unique_addresses = 1;
@@ -1149,9 +1300,18 @@ module tb_truckee;
         core_reset_event();
       end
     join
+    fork
+      traffic(scaled(200));
+      begin
+        core_reset_first_edge(1);
+        core_reset_first_edge(0);
+      end
+    join
     drain();
     check_idle_status();
   endtask
+
+  localparam int REG_ACK_EDGE = 4;
 
   task automatic run_reset_reg();
     bit [31:0] value;
@@ -1172,8 +1332,12 @@ module tb_truckee;
         @(negedge rclk);
         rrst_n = 1'b1;
 
-        // An access in the first cycle after the reset
+        // An access from the release on is sampled at the third rclk edge
+        // and acknowledged at the fourth, seen on the falling edge after it
         u_reg_host.access(0, REG_CONFIG, '0, value, 1);
+        if (u_reg_host.ack_cycles != REG_ACK_EDGE)
+          error($sformatf("reg_ack rose at rclk edge %0d after rrst_n, expected %0d", u_reg_host.ack_cycles,
+                          REG_ACK_EDGE));
         if (value != CONFIG_RESET)
           error($sformatf("CONFIG reads %08h after the rclk reset, expected %08h", value, CONFIG_RESET));
         u_reg_host.expect_value(REG_ROUTE, 32'h0);
