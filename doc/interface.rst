@@ -479,7 +479,9 @@ cycle after an lclk reset ends is discarded, because the link is not yet
 initialized. After a cclk reset a request is answered once or not at all.
 
 An lclk reset can cut a local request that is already being sent to a
-quadrant. The block then ends it with zero flits and a poisoned tail. The
+quadrant. The block then ends it with zero flits and a poisoned tail, offered
+at one flit per cclk cycle, so that with ``qdN_req_ready`` high they move in
+consecutive cycles. The
 quadrant controller must not execute a poisoned request and answers it with an
 ERR_RS of the implied length, which the block drops. No other poisoned request
 reaches a quadrant.

@@ -1875,6 +1875,30 @@ module tb_truckee;
   // --------------------------------------------------------------------------
   // Packets cut by a reset of one domain
   // --------------------------------------------------------------------------
+  // Filler flits at quadrant 2, from the first zero flit to the poisoned
+  // tail, and cycles between them in which the quadrant was ready
+  bit filler_watch = 0;
+  bit filler_open = 0;
+  int filler_flits = 0;
+  int filler_gaps = 0;
+
+  always @(posedge cclk) begin
+    if (filler_watch) begin
+      if (qd2_req_valid && qd2_req_ready) begin
+        if (qd2_req_flit == '0) begin
+          filler_open = 1;
+          filler_flits++;
+        end
+        else if (filler_open && qd2_req_flit == {32'hFFFF_FFFF, 96'h0}) begin
+          filler_open = 0;
+          filler_flits++;
+        end
+      end
+      else if (filler_open && qd2_req_ready)
+        filler_gaps++;
+    end
+  end
+
   task automatic run_cut_packets();
     packet   target;
     mix_t    mix;
@@ -1930,7 +1954,21 @@ module tb_truckee;
       if (quads[2].req_flits.size() < 2)
         error("the write did not start into quadrant 2");
     end
-    reset_link_alone(40);
+    fork
+      reset_link_alone(40);
+      begin
+        wait (lrst_n == 1'b0);
+        filler_watch = 1;
+        repeat (20) @(posedge cclk);
+        quads[2].ready_percent = 100;
+      end
+    join
+    filler_watch = 0;
+    note($sformatf("quadrant 2 took %0d filler flits with %0d idle cycles between them", filler_flits, filler_gaps));
+    if (filler_flits < 2)
+      error($sformatf("the cut write ended with %0d filler flits at quadrant 2", filler_flits));
+    if (filler_gaps != 0)
+      error($sformatf("the filler flits of the cut write left %0d idle cycles at quadrant 2", filler_gaps));
     partners[0].add(local_request(0, 6'h33, 2));
     partners[0].add(local_request(0, 6'h0B, 2));
     lclk_cycles(300);
