@@ -113,7 +113,7 @@ reason = "four-phase request and acknowledge of the register port's domain hands
 scheme = "other"
 from   = ["u_reg_port.u_link_channel.data"]
 to     = ["u_reg_port.link_select_copy"]
-reason = "status select held by the register clock from before the request, settled before the synchronised request takes its word"
+reason = "status select held by the register clock from before the request until the acknowledge, checked by the bench assertion status_select_held"
 
 [[crossing]]
 scheme = "qualified"

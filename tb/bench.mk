@@ -4,7 +4,7 @@
 
 BENCH_TOP    := tb_truckee
 BENCH_FILES  := tb/tb_pkg.sv tb/ref_model.sv tb/scoreboard.sv tb/link_partner.sv \
-                tb/quad_model.sv tb/reg_host.sv tb/tb_truckee.sv
+                tb/quad_model.sv tb/reg_host.sv tb/tb_truckee.sv tb/reg_select_check.sv
 BENCH_CELLS  := tb/sim_cells.sv
 BENCH_MAIN   := workload read16 write64 crc_errors token_withhold valid_drop \
                 reset_link reset_core reset_reg tag_wrap passthrough registers
@@ -19,7 +19,7 @@ BENCH_DIR    := $(BUILD)/bench
 BENCH_BIN    := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 BENCH_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES)
 
-.PHONY: bench bench-fourstate bench-run bench-models
+.PHONY: bench bench-fourstate bench-run bench-models bench-selftest
 
 # ----------------------------------------------------------------------------
 # Judging a run
@@ -103,3 +103,29 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 	  || { tail -40 $(BENCH_DIR)/models/build.log; exit 1; }
 	$(BENCH_DIR)/models/tb_models > $(BENCH_DIR)/models/run.log 2>&1; echo $$? > $(BENCH_DIR)/models/run.log.rc
 	@$(call bench_judge,run,$(BENCH_DIR)/models)
+
+# ----------------------------------------------------------------------------
+# Self-test of the bench's assertions on broken copies of the RTL
+# ----------------------------------------------------------------------------
+# Each case is a patch, a run that must fail and the assertion that must
+# report it. A copy that fails to build fails the target.
+BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held
+
+bench-selftest:
+	@for item in $(BENCH_SELFTEST_CASES); do \
+	  IFS=: read -r case run assertion <<< "$$item"; \
+	  copy=$(BENCH_DIR)/selftest/$$case; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r rtl models tb design.json $$copy/; \
+	  patch -s -d $$copy -p1 < tests/cases/$$case.patch; \
+	  ( cd $$copy && $(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) \
+	      --top-module $(BENCH_TOP) --Mdir verilator -o $(BENCH_TOP) $(BENCH_SOURCES) ) \
+	    > $$copy/build.log 2>&1 || { tail -20 $$copy/build.log; echo "bench-selftest: $$case did not build"; exit 1; }; \
+	  $$copy/verilator/$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) > $$copy/$$run.log 2>&1 \
+	    && { echo "bench-selftest: $$case passed run $$run, expected a failure"; exit 1; }; \
+	  grep -q "$$assertion" $$copy/$$run.log \
+	    || { tail -5 $$copy/$$run.log; echo "bench-selftest: $$case failed run $$run, but not on $$assertion"; exit 1; }; \
+	  echo "bench-selftest: $$case fails $$assertion in run $$run as it should"; \
+	done
+	@echo "bench-selftest: PASS"
