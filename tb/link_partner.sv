@@ -11,6 +11,11 @@ package link_partner_pkg;
   localparam int BUFFER_FLITS = 64;
   localparam int RETRY_ROOM   = 255;
 
+  // INIT exchange of every partner but those a run sets: 1 for answers marked
+  // by CLEAR_ERROR with a hold, 0 for the exchange of the frozen RTL, which
+  // answers no INIT received in its wait
+  localparam bit MARKED_ANSWERS = 0;
+
   class retry_entry;
     packet  p;        // as first sent, link fields included
     longint start;    // sequence count of its first flit
@@ -68,7 +73,7 @@ package link_partner_pkg;
     bit    ack_at_once;           // a PRET follows every good data packet
     bit    stale_retry;           // a retry request with an RRP half the pointer space ahead
     bit    excuse;                // errors follow from a directed fault until recovery
-    bit    marked_answers;        // INIT exchange with answers marked by CLEAR_ERROR and a hold
+    bit    marked_answers = MARKED_ANSWERS;
     int    delay_to_block;        // channel cycles toward the block
     int    delay_from_block;      // channel cycles from the block
 
@@ -588,8 +593,9 @@ package link_partner_pkg;
         return;
       end
 
-      // Data, whatever its command
-      if (crc != CRC_BAD)
+      // Data, whatever its command. A sequence error injected here leaves a
+      // good CRC on an FRP that the block never sent.
+      if (crc != CRC_BAD && !injected_here)
         watch_replay(p);
       block_data(p.size());
       since_good += p.size();
