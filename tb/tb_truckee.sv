@@ -2419,29 +2419,27 @@ module tb_truckee;
   // ==========================================================================
   // Replay after a corrupted link control packet
   // ==========================================================================
-  // Partner 1 takes a PRET or TRET of the block's as corrupted while the
-  // block streams one-flit write responses on link 1. Its retry request is
-  // held back one cycle longer in each trial, so that some CLEAR_ERROR
-  // leaves right behind a one-flit packet, which the replay must include.
+  // Partner 1 takes the block's PRET as corrupted and holds its retry
+  // request back for RETRY_HOLD cycles, while link 1 is otherwise quiet.
+  // It then sends a 16-byte write, one cycle later in each trial over 16
+  // cycles and three rounds, whose one-flit response comes back after a
+  // fixed quadrant latency. In some trials the response leaves just ahead
+  // of the CLEAR_ERROR and is the whole replay.
+  localparam int RETRY_HOLD = 60;
+
   task automatic run_retry_control();
-    mix_t mix;
-    int   trials = 24;
+    int trials = 48;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
-    set_quads(100, 0, 4, 8);
+    set_quads(100, 0, 6, 6);
     set_partners(1000, 0);
-    mix = only("none");
-    mix.write16 = 1;
     set_mix(only("none"));
-    mixes[1] = mix;
     partners[1].expect_clean = 0;
     for (int trial = 0; trial < trials && !stop_requested; trial++) begin
-      int requests;
-      requests = partners[1].retry_requests_sent;
 
-      // A request passed on to link 2 gets no response on link 1, so a PRET
-      // follows it, and then write responses stream
+      // A request passed on to link 2 gets no response on link 1, so the
+      // block acknowledges it with a PRET
       partners[1].corrupt_control_in = 1;
-      partners[1].retry_delay = 40 + trial;
+      partners[1].retry_delay = RETRY_HOLD;
       partners[1].add(pass_request(1, 3'd6));
       for (int waited = 0; waited < 400 && partners[1].corrupt_control_in; waited++)
         @(posedge lclk);
@@ -2449,17 +2447,21 @@ module tb_truckee;
         error("no PRET or TRET from the block on link 1 to corrupt");
         partners[1].corrupt_control_in = 0;
       end
-      fork
-        traffic(24);
-        for (int waited = 0; waited < 600 && partners[1].retry_requests_sent == requests; waited++)
-          @(posedge lclk);
-      join
-      lclk_cycles(100);
+
+      lclk_cycles(24 + trial % 16);
+      partners[1].add_first(local_request(1, 6'h08));
+      partners[1].send_now = 1;
+      lclk_cycles(300);
+      if (partners[1].replay_watch) begin
+        error($sformatf("the block's replay on link 1 from FRP %02h never reached FRP %02h",
+                        8'(partners[1].replay_from + 1), partners[1].replay_last));
+        partners[1].replay_watch = 0;
+      end
     end
     drain();
     check_idle_status();
-    note($sformatf("link 1: %0d of %0d replays began right behind a one-flit packet", partners[1].replays_after_one_flit,
-                   trials));
+    note($sformatf("link 1: %0d of %0d replays began right behind a one-flit packet",
+                   partners[1].replays_after_one_flit, trials));
     if (partners[1].replays_after_one_flit == 0)
       error("no CLEAR_ERROR on link 1 left right behind a one-flit data packet");
   endtask
