@@ -2320,9 +2320,9 @@ module tb_truckee;
   // ==========================================================================
   // Re-initialization over long channels
   // ==========================================================================
-  // 70 cycles each way give a round trip of about 150 cycles, over twice the
-  // INIT repeat period
-  localparam int LONG_CHANNEL = 70;
+  // 71 cycles each way and the ends' own turnaround give a round trip of 150
+  // cycles, over twice the INIT repeat period
+  localparam int LONG_CHANNEL = 71;
 
   int exchange_start [LINKS][4];
 
@@ -2340,14 +2340,14 @@ module tb_truckee;
                                partners[link].requests_sent, partners[link].answers_sent};
   endfunction
 
-  // Each end repeats its request until the answer is back, and answers each
-  // request once, so neither count can pass one round trip's worth of
-  // repeats
+  // Each end repeats its request every 64 cycles until the answer is back,
+  // and answers each request once, so neither count can pass one round
+  // trip's repeats and one more
   task automatic check_exchange(string what);
     int limit;
     int counts [4];
     for (int link = 0; link < LINKS; link++) begin
-      limit = LONG_CHANNEL * 3 / 64 + 2;
+      limit = (2 * LONG_CHANNEL + 8) / 64 + 2;
       counts = '{partners[link].block_requests - exchange_start[link][0],
                  partners[link].block_answers - exchange_start[link][1],
                  partners[link].requests_sent - exchange_start[link][2],
@@ -2380,6 +2380,7 @@ module tb_truckee;
 
   task automatic run_reinit_long();
     mix_t mix;
+    bit   traffic_done = 0;
     unique_addresses = 1;
     check_exchange("the first exchange");
     mark_exchange();
@@ -2392,13 +2393,18 @@ module tb_truckee;
     for (int link = 0; link < LINKS; link++)
       partners[link].expect_clean = 0;
     fork
-      traffic(scaled(150));
+      begin
+        traffic(scaled(400));
+        traffic_done = 1;
+      end
       begin
         lclk_cycles(700);
         reset_link_alone(3 * LONG_CHANNEL);
         settle_exchange("after the lclk reset");
 
         lclk_cycles(500);
+        if (traffic_done)
+          error("the traffic ended before the far ends restarted");
         tolerate_link_faults(1);
         fork
           partner_restart_alone(0);
