@@ -1954,6 +1954,9 @@ module tb_truckee;
       if (quads[2].req_flits.size() < 2)
         error("the write did not start into quadrant 2");
     end
+
+    // The rest of the write is still in the block when the reset cuts it
+    quads[2].ready_percent = 0;
     fork
       reset_link_alone(40);
       begin
@@ -1965,7 +1968,7 @@ module tb_truckee;
     join
     filler_watch = 0;
     note($sformatf("quadrant 2 took %0d filler flits with %0d idle cycles between them", filler_flits, filler_gaps));
-    if (filler_flits < 2)
+    if (filler_flits < 3)
       error($sformatf("the cut write ended with %0d filler flits at quadrant 2", filler_flits));
     if (filler_gaps != 0)
       error($sformatf("the filler flits of the cut write left %0d idle cycles at quadrant 2", filler_gaps));
