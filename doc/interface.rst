@@ -442,13 +442,13 @@ edge given.
 =======  ==============================  ==============================================
 Reset    Port                            First transfer taken
 =======  ==============================  ==============================================
-lrst_n   Link receive                    Flit sampled at the fourth lclk edge
+lrst_n   Link receive                    INIT sampled at the fourth lclk edge
 crst_n   Link receive, data written      Flit sampled at the first lclk edge after the
          into the request buffer         seventh cclk edge
 crst_n   Quadrant response               Flit moving at the fourth cclk edge, with
                                          ``qdN_rsp_ready`` raised after the third
-crst_n   Quadrant request                Offered at the 32nd or 33rd cclk edge, never
-                                         earlier
+crst_n   Quadrant request                A waiting request offered at the 32nd or 33rd
+                                         cclk edge, never earlier
 rrst_n   Register port                   ``reg_req`` sampled at the third rclk edge,
                                          ``reg_ack`` raised after the fourth
 =======  ==============================  ==============================================
@@ -456,12 +456,14 @@ rrst_n   Register port                   ``reg_req`` sampled at the third rclk e
 Each reset input passes a two-flop synchronizer, so its domain acts from the
 third edge. The link receiver and the register port register their inputs
 once more, which gives the fourth edge for the link and the acknowledge. A
-cclk reset reaches lclk as a pulse held for four cclk cycles after the
-domain's reset and through a two-flop synchronizer in lclk, and the receiver
-registers it again, so data written on a link depends on the phase of lclk
-against cclk. A local request also waits for the response return of its link
+cclk reset reaches lclk as a copy that is held four cycles after the
+domain's reset and falls at the seventh cclk edge. It passes a two-flop
+synchronizer in lclk and the receiver's own register, and a flit sampled at
+the link port takes as many edges to reach the request buffer, so the first
+flit written is the one sampled at the first lclk edge after the seventh
+cclk edge. A local request also waits for the response return of its link
 to reopen, which crosses to lclk and back, so its first offer to a quadrant
-varies by one cycle with that phase.
+varies by one cycle with the phase of lclk against cclk.
 
 The quadrant controllers are on cclk and are reset by ``crst_n`` together with
 the block's cclk domain, so a cclk reset loses every outstanding request and
@@ -481,10 +483,9 @@ initialized. After a cclk reset a request is answered once or not at all.
 An lclk reset can cut a local request that is already being sent to a
 quadrant. The block then ends it with zero flits and a poisoned tail, offered
 at one flit per cclk cycle, so that with ``qdN_req_ready`` high they move in
-consecutive cycles. The
-quadrant controller must not execute a poisoned request and answers it with an
-ERR_RS of the implied length, which the block drops. No other poisoned request
-reaches a quadrant.
+consecutive cycles. The quadrant controller must not execute a poisoned
+request and answers it with an ERR_RS of the implied length, which the block
+drops. No other poisoned request reaches a quadrant.
 
 9 Test modes
 ============
