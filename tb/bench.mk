@@ -108,8 +108,10 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # Self-test of the bench's assertions on broken copies of the RTL
 # ----------------------------------------------------------------------------
 # Each case is a patch, a run that must fail and the assertion that must
-# report it. A copy that fails to build fails the target.
+# report it. A copy that fails to build fails the target. The copies are
+# built without optimization, because each runs once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held
+BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:
 	@for item in $(BENCH_SELFTEST_CASES); do \
@@ -120,7 +122,7 @@ bench-selftest:
 	  cp -r rtl models tb design.json $$copy/; \
 	  patch -s -d $$copy -p1 < tests/cases/$$case.patch; \
 	  ( cd $$copy && $(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_JOBS) \
-	      --top-module $(BENCH_TOP) --Mdir verilator -o $(BENCH_TOP) $(BENCH_SOURCES) ) \
+	      $(BENCH_SELFTEST_OPT) --top-module $(BENCH_TOP) --Mdir verilator -o $(BENCH_TOP) $(BENCH_SOURCES) ) \
 	    > $$copy/build.log 2>&1 || { tail -20 $$copy/build.log; echo "bench-selftest: $$case did not build"; exit 1; }; \
 	  $$copy/verilator/$(BENCH_TOP) +test=$$run +period_ns=$(BENCH_PERIOD) > $$copy/$$run.log 2>&1 \
 	    && { echo "bench-selftest: $$case passed run $$run, expected a failure"; exit 1; }; \
