@@ -1256,7 +1256,9 @@ module tb_truckee;
     if (early.t_first == 0 || early.t_first > first_edge + 0.01 || early.t_first < first_edge - 0.01)
       error($sformatf("the read reached the link port at %0t, not at %0t", early.t_first, first_edge));
 
-    // Only link 0 may lose nothing sent from here on
+    // A read taken at the first edge must reach its quadrant and be answered,
+    // although the reset still excuses losses on the other links. Partner 0
+    // stays paused, so no later packet of link 0 excuses it again.
     if (!early_edge)
       foreach (model.quad_req[0][quad])
         foreach (model.quad_req[0][quad][i])
