@@ -2423,6 +2423,9 @@ module tb_truckee;
           partners[link].expect_clean = 0;
       end
     join
+    for (int link = 0; link < LINKS; link++)
+      if (partners[link].round_trip < 150)
+        error($sformatf("link %0d: round trip of %0d cycles, expected 150 or more", link, partners[link].round_trip));
     drain();
     check_idle_status();
   endtask
