@@ -79,7 +79,8 @@
       "tb/link_partner.sv",
       "tb/quad_model.sv",
       "tb/reg_host.sv",
-      "tb/tb_truckee.sv"
+      "tb/tb_truckee.sv",
+      "tb/reg_select_check.sv"
     ],
     "inc": [],
     "data": [],

@@ -113,7 +113,7 @@ reason = "four-phase request and acknowledge of the register port's domain hands
 scheme = "other"
 from   = ["u_reg_port.u_link_channel.data"]
 to     = ["u_reg_port.link_select_copy"]
-reason = "status select held by the register clock from before the request, settled before the synchronised request takes its word"
+reason = "status select held by the register clock from before the request until the acknowledge, checked by the bench assertion status_select_held"
 
 [[crossing]]
 scheme = "qualified"
@@ -195,9 +195,10 @@ output_ns = [0.0, 1.0]
 [[extra_bench]]
 top       = "tb_truckee"
 files     = ["tb/tb_pkg.sv", "tb/ref_model.sv", "tb/scoreboard.sv", "tb/link_partner.sv",
-             "tb/quad_model.sv", "tb/reg_host.sv", "tb/tb_truckee.sv"]
+             "tb/quad_model.sv", "tb/reg_host.sv", "tb/tb_truckee.sv", "tb/reg_select_check.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test=stale_response",
              "+test=cut_packets", "+test=scan_modes", "+test=model_link", "+test=model_init_repeat",
              "+test=model_init_lost", "+test=model_init_hold", "+test=model_init_negative",
-             "+test=response_fields", "+test=response_order"]
+             "+test=response_fields", "+test=response_order",
+             "+test=reinit_long", "+test=retry_control"]

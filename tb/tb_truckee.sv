@@ -1068,6 +1068,49 @@ module tb_truckee;
     end
   endtask
 
+  // lrst_n low alone while partner 0 restarts with it. Partner 0's first
+  // INIT is placed so that the port samples it at the given lclk edge after
+  // the release, counted from the first edge that sees lrst_n high. Taken,
+  // it ends the exchange without a repeated INIT either way.
+  localparam int LINK_FIRST_EDGE = 4;
+
+  task automatic link_reset_first_edge(int edge_number);
+    longint release_cycle;
+    bit     taken;
+    lclk_cycles(20);
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    note($sformatf("lrst_n low, partner 0 restarts with its INIT at edge %0d", edge_number));
+    model.lose_all();
+    sb.clear_slots();
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 1;
+    partners[0].restart();
+    partners[0].init_timer = 1 << 20;
+    lclk_cycles(60);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 0;
+    release_cycle = partners[0].cycle + 1;
+    repeat (edge_number - 2)
+      @(posedge lclk);
+    @(negedge lclk);
+    partners[0].init_timer = 0;
+
+    lclk_cycles(300);
+    taken = partners[0].init_cycle - release_cycle <= 40;
+    if (taken != (edge_number >= LINK_FIRST_EDGE))
+      error($sformatf("the INIT at lclk edge %0d after lrst_n rose was %s, last INIT %0d cycles after the release",
+                      edge_number, taken ? "taken" : "not taken", partners[0].init_cycle - release_cycle));
+    wait_links_up();
+    lclk_cycles(100);
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+  endtask
+
   task automatic run_reset_link();
     mix_t mix;
     unique_addresses = 1;
@@ -1082,6 +1125,13 @@ module tb_truckee;
       for (int i = 0; i < 3; i++) begin
         lclk_cycles(500 + $urandom % 400);
         link_reset_event();
+      end
+    join
+    fork
+      traffic(scaled(200));
+      begin
+        link_reset_first_edge(LINK_FIRST_EDGE - 1);
+        link_reset_first_edge(LINK_FIRST_EDGE);
       end
     join
     drain();
@@ -1131,6 +1181,109 @@ module tb_truckee;
       error($sformatf("CORE_STATUS was answered at %0t, inside the cclk reset", status_time));
   endtask
 
+  // After crst_n the link writes data again from the first lclk edge after
+  // the seventh cclk edge that sees crst_n high, the quadrant response port
+  // takes a flit from the fourth cclk edge, and the request port offers
+  // nothing before the 32nd
+  localparam int CORE_LINK_CCLK    = 7;
+  localparam int CORE_READY_EDGE   = 4;
+  localparam int CORE_REQUEST_EDGE = 32;
+
+  bit      core_watch = 0;
+  int      core_edge = 0;
+  int      core_ready_edge = 0;
+  int      core_request_edge = 0;
+
+  always @(posedge cclk) begin
+    if (!crst_n) begin
+      core_edge = 0;
+      core_ready_edge = 0;
+      core_request_edge = 0;
+    end
+    else if (core_watch) begin
+      core_edge++;
+      if (core_ready_edge == 0 && {qd0_rsp_ready, qd1_rsp_ready, qd2_rsp_ready, qd3_rsp_ready} != '0)
+        core_ready_edge = core_edge;
+      if (core_request_edge == 0 && (qd0_req_valid || qd1_req_valid || qd2_req_valid || qd3_req_valid))
+        core_request_edge = core_edge;
+    end
+  end
+
+  // crst_n low for 40 cclk cycles. Partner 0 sends one read that reaches the
+  // link port at the first lclk edge that takes data again, or at the edge
+  // before, where it must be dropped.
+  task automatic core_reset_first_edge(bit early_edge);
+    packet      early;
+    realtime    period;
+    realtime    seventh;
+    realtime    first_edge;
+    partners[0].paused = 1;
+    lclk_cycles(200);
+    @(negedge cclk);
+    crst_n = 1'b0;
+    core_watch = 1;
+    note($sformatf("crst_n low, a read placed at the %s lclk edge that takes data", early_edge ? "one before the first" : "first"));
+    model.lose_all();
+    sb.clear_slots();
+    sb.lose_new = 1;
+    status_time = 0;
+    fork
+      begin
+        u_reg_host.read(REG_CORE_STATUS, status_value);
+        status_time = $realtime;
+      end
+    join_none
+    @(posedge lclk);
+    period = $realtime;
+    @(posedge lclk);
+    period = $realtime - period;
+    repeat (40) @(posedge cclk);
+
+    early = local_request(0, 6'h33);
+    early.must_lose = early_edge;
+    partners[0].add_first(early);
+    @(negedge cclk);
+    crst_n = 1'b1;
+    seventh = $realtime + cclk_period * (CORE_LINK_CCLK - 0.5);
+    first_edge = lclk_rise + period * $ceil((seventh - lclk_rise) / period);
+    if (early_edge)
+      first_edge -= period;
+
+    // The partner puts the header out at the edge before the one that samples it
+    #(first_edge - 1.5 * period - $realtime);
+    partners[0].send_now = 1;
+    lclk_cycles(3);
+    if (early.t_first == 0 || early.t_first > first_edge + 0.01 || early.t_first < first_edge - 0.01)
+      error($sformatf("the read reached the link port at %0t, not at %0t", early.t_first, first_edge));
+
+    // A read taken at the first edge must reach its quadrant and be answered,
+    // although the reset still excuses losses on the other links. Partner 0
+    // stays paused, so no later packet of link 0 excuses it again.
+    if (!early_edge)
+      foreach (model.quad_req[0][quad])
+        foreach (model.quad_req[0][quad][i])
+          if (model.quad_req[0][quad][i].request_id == early.id) begin
+            model.quad_req[0][quad][i].may_lose = 0;
+            foreach (model.local_rsp[0][k])
+              if (model.local_rsp[0][k].request_id == early.id)
+                model.local_rsp[0][k].may_lose = 0;
+          end
+    lclk_cycles(100);
+    sb.lose_new = 0;
+    partners[0].paused = 0;
+    core_watch = 0;
+    while (status_time == 0)
+      @(posedge lclk);
+    if (core_ready_edge != CORE_READY_EDGE)
+      error($sformatf("qd_rsp_ready first rose before cclk edge %0d after crst_n, expected %0d", core_ready_edge,
+                      CORE_READY_EDGE));
+    if (core_request_edge < CORE_REQUEST_EDGE || core_request_edge > CORE_REQUEST_EDGE + 1)
+      error($sformatf("the first request after crst_n was offered at cclk edge %0d, expected %0d or %0d",
+                      core_request_edge, CORE_REQUEST_EDGE, CORE_REQUEST_EDGE + 1));
+    note($sformatf("after crst_n: qd_rsp_ready at cclk edge %0d, first request offered at cclk edge %0d",
+                   core_ready_edge, core_request_edge));
+  endtask
+
   task automatic run_reset_core();
     mix_t mix;
     unique_addresses = 1;
@@ -1149,9 +1302,18 @@ module tb_truckee;
         core_reset_event();
       end
     join
+    fork
+      traffic(scaled(200));
+      begin
+        core_reset_first_edge(1);
+        core_reset_first_edge(0);
+      end
+    join
     drain();
     check_idle_status();
   endtask
+
+  localparam int REG_ACK_EDGE = 4;
 
   task automatic run_reset_reg();
     bit [31:0] value;
@@ -1172,8 +1334,12 @@ module tb_truckee;
         @(negedge rclk);
         rrst_n = 1'b1;
 
-        // An access in the first cycle after the reset
+        // An access from the release on is sampled at the third rclk edge
+        // and acknowledged at the fourth, seen on the falling edge after it
         u_reg_host.access(0, REG_CONFIG, '0, value, 1);
+        if (u_reg_host.ack_cycles != REG_ACK_EDGE)
+          error($sformatf("reg_ack rose at rclk edge %0d after rrst_n, expected %0d", u_reg_host.ack_cycles,
+                          REG_ACK_EDGE));
         if (value != CONFIG_RESET)
           error($sformatf("CONFIG reads %08h after the rclk reset, expected %08h", value, CONFIG_RESET));
         u_reg_host.expect_value(REG_ROUTE, 32'h0);
@@ -1711,6 +1877,30 @@ module tb_truckee;
   // --------------------------------------------------------------------------
   // Packets cut by a reset of one domain
   // --------------------------------------------------------------------------
+  // Filler flits at quadrant 2, from the first zero flit to the poisoned
+  // tail, and cycles between them in which the quadrant was ready
+  bit filler_watch = 0;
+  bit filler_open = 0;
+  int filler_flits = 0;
+  int filler_gaps = 0;
+
+  always @(posedge cclk) begin
+    if (filler_watch) begin
+      if (qd2_req_valid && qd2_req_ready) begin
+        if (qd2_req_flit == '0) begin
+          filler_open = 1;
+          filler_flits++;
+        end
+        else if (filler_open && qd2_req_flit == {32'hFFFF_FFFF, 96'h0}) begin
+          filler_open = 0;
+          filler_flits++;
+        end
+      end
+      else if (filler_open && qd2_req_ready)
+        filler_gaps++;
+    end
+  end
+
   task automatic run_cut_packets();
     packet   target;
     mix_t    mix;
@@ -1766,7 +1956,24 @@ module tb_truckee;
       if (quads[2].req_flits.size() < 2)
         error("the write did not start into quadrant 2");
     end
-    reset_link_alone(40);
+
+    // The rest of the write is still in the block when the reset cuts it
+    quads[2].ready_percent = 0;
+    fork
+      reset_link_alone(40);
+      begin
+        wait (lrst_n == 1'b0);
+        filler_watch = 1;
+        repeat (20) @(posedge cclk);
+        quads[2].ready_percent = 100;
+      end
+    join
+    filler_watch = 0;
+    note($sformatf("quadrant 2 took %0d filler flits with %0d idle cycles between them", filler_flits, filler_gaps));
+    if (filler_flits < 3)
+      error($sformatf("the cut write ended with %0d filler flits at quadrant 2", filler_flits));
+    if (filler_gaps != 0)
+      error($sformatf("the filler flits of the cut write left %0d idle cycles at quadrant 2", filler_gaps));
     partners[0].add(local_request(0, 6'h33, 2));
     partners[0].add(local_request(0, 6'h0B, 2));
     lclk_cycles(300);
@@ -2487,6 +2694,164 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Re-initialization over long channels
+  // ==========================================================================
+  // 71 cycles each way and the ends' own turnaround give a round trip of 150
+  // cycles, over twice the INIT repeat period
+  localparam int LONG_CHANNEL = 71;
+
+  int exchange_start [LINKS][4];
+
+  task automatic long_channels();
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].delay_to_block = LONG_CHANNEL;
+      partners[link].delay_from_block = LONG_CHANNEL;
+      partners[link].marked_answers = 1;
+    end
+  endtask
+
+  function automatic void mark_exchange();
+    for (int link = 0; link < LINKS; link++)
+      exchange_start[link] = '{partners[link].block_requests, partners[link].block_answers,
+                               partners[link].requests_sent, partners[link].answers_sent};
+  endfunction
+
+  // Each end repeats its request every 64 cycles until the answer is back,
+  // and answers each request once, so neither count can pass one round
+  // trip's repeats and one more
+  task automatic check_exchange(string what);
+    int limit;
+    int counts [4];
+    for (int link = 0; link < LINKS; link++) begin
+      limit = (2 * LONG_CHANNEL + 8) / 64 + 2;
+      counts = '{partners[link].block_requests - exchange_start[link][0],
+                 partners[link].block_answers - exchange_start[link][1],
+                 partners[link].requests_sent - exchange_start[link][2],
+                 partners[link].answers_sent - exchange_start[link][3]};
+      note($sformatf("%s, link %0d: block %0d requests and %0d answers, partner %0d and %0d, round trip %0d cycles",
+                     what, link, counts[0], counts[1], counts[2], counts[3], partners[link].round_trip));
+      if (counts[0] > limit || counts[1] > limit || counts[2] > limit || counts[3] > limit)
+        error($sformatf("%s: the INIT exchange on link %0d did not end, %0d and %0d INITs from the block",
+                        what, link, counts[0], counts[1]));
+      if (!partners[link].initialized || partners[link].holding)
+        error($sformatf("%s: link %0d is not up: %s", what, link, partners[link].state()));
+    end
+  endtask
+
+  // Waits for the link to come up and then for a whole round trip more, in
+  // which a looping exchange would show
+  task automatic settle_exchange(string what);
+    wait_links_up();
+    lclk_cycles(4 * LONG_CHANNEL + 200);
+    check_exchange(what);
+    mark_exchange();
+  endtask
+
+  // The far end restarts between its own packets
+  task automatic partner_restart_alone(int link);
+    while (partners[link].outgoing_index < partners[link].outgoing.size() || partners[link].drop_left > 0)
+      @(posedge lclk);
+    partners[link].restart();
+  endtask
+
+  task automatic run_reinit_long();
+    mix_t mix;
+    bit   traffic_done = 0;
+    unique_addresses = 1;
+    check_exchange("the first exchange");
+    mark_exchange();
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    fork
+      begin
+        traffic(scaled(400));
+        traffic_done = 1;
+      end
+      begin
+        lclk_cycles(700);
+        reset_link_alone(3 * LONG_CHANNEL);
+        settle_exchange("after the lclk reset");
+
+        lclk_cycles(500);
+        if (traffic_done)
+          error("the traffic ended before the far ends restarted");
+        tolerate_link_faults(1);
+        fork
+          partner_restart_alone(0);
+          partner_restart_alone(1);
+          partner_restart_alone(2);
+          partner_restart_alone(3);
+        join
+        settle_exchange("after the far ends restarted");
+        tolerate_link_faults(0);
+        for (int link = 0; link < LINKS; link++)
+          partners[link].expect_clean = 0;
+      end
+    join
+    for (int link = 0; link < LINKS; link++)
+      if (partners[link].round_trip < 150)
+        error($sformatf("link %0d: round trip of %0d cycles, expected 150 or more", link, partners[link].round_trip));
+    drain();
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // Replay after a corrupted link control packet
+  // ==========================================================================
+  // Partner 1 takes the block's PRET as corrupted and holds its retry
+  // request back for RETRY_HOLD cycles, while link 1 is otherwise quiet.
+  // It then sends a 16-byte write, one cycle later in each trial over 16
+  // cycles and three rounds, whose one-flit response comes back after a
+  // fixed quadrant latency. In some trials the response leaves just ahead
+  // of the CLEAR_ERROR and is the whole replay.
+  localparam int RETRY_HOLD = 60;
+
+  task automatic run_retry_control();
+    int trials = 48;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 6, 6);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[1].expect_clean = 0;
+    for (int trial = 0; trial < trials && !stop_requested; trial++) begin
+
+      // A request passed on to link 2 gets no response on link 1, so the
+      // block acknowledges it with a PRET
+      partners[1].corrupt_control_in = 1;
+      partners[1].retry_delay = RETRY_HOLD;
+      partners[1].add(pass_request(1, 3'd6));
+      for (int waited = 0; waited < 400 && partners[1].corrupt_control_in; waited++)
+        @(posedge lclk);
+      if (partners[1].corrupt_control_in) begin
+        error("no PRET or TRET from the block on link 1 to corrupt");
+        partners[1].corrupt_control_in = 0;
+      end
+
+      lclk_cycles(24 + trial % 16);
+      partners[1].add_first(local_request(1, 6'h08));
+      partners[1].send_now = 1;
+      lclk_cycles(300);
+      if (partners[1].replay_watch) begin
+        error($sformatf("the block's replay on link 1 from FRP %02h never reached FRP %02h",
+                        8'(partners[1].replay_from + 1), partners[1].replay_last));
+        partners[1].replay_watch = 0;
+      end
+    end
+    drain();
+    check_idle_status();
+    note($sformatf("link 1: %0d of %0d replays began right behind a one-flit packet",
+                   partners[1].replays_after_one_flit, trials));
+    if (partners[1].replays_after_one_flit == 0)
+      error("no CLEAR_ERROR on link 1 left right behind a one-flit data packet");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -2548,6 +2913,8 @@ module tb_truckee;
     note($sformatf("test %s, lclk %0.4f ns", test_name, lclk_period));
     if (test_name == "cube_error")
       partners[3].absent = 1;
+    if (test_name == "reinit_long")
+      long_channels();
     for (int link = 0; link < LINKS; link++)
       model.links_up[link] = !partners[link].absent;
     apply_reset();
@@ -2578,6 +2945,8 @@ module tb_truckee;
       "model_init_negative": run_model_init("negative");
       "response_fields":     run_response_fields();
       "response_order":      run_response_order();
+      "reinit_long":         run_reinit_long();
+      "retry_control":       run_retry_control();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
