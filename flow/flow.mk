@@ -86,46 +86,59 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py flow/settings.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each timing view and each mode's constraints come from a session of their
-# own, with one corner loaded.
-HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift capture
-HANDOFF_VIEWS   := $(addprefix $(HANDOFF_DIR)/truckee,.gds .lef .v .spef) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/truckee_$(corner).lib) \
-                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/truckee_$(mode).sdc)
+# Every view comes from the final database in HANDOFF_SOURCE, the layout
+# flow's own by default. Each timing view and each mode's constraints come
+# from a session of their own, with one corner loaded. The parasitics are the
+# sign-off's where it has run, and are extracted here otherwise.
+HANDOFF_DIR        := $(BUILD)/handoff
+HANDOFF_SOURCE     ?= $(FLOW_DIR)
+HANDOFF_PARASITICS ?= $(BUILD)/signoff/truckee/parasitics
+HANDOFF_LABEL      ?= database of commit $(shell git rev-parse --short HEAD 2>/dev/null)
+HANDOFF_CORNERS    := SS TT FF
+HANDOFF_MODES      := func shift capture
+HANDOFF_LOGS       := $(HANDOFF_DIR)/logs
+HANDOFF_VIEWS      := $(addprefix $(HANDOFF_DIR)/truckee,.gds .lef .v) \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/truckee_$(corner).lib) \
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/truckee_$(corner).spef) \
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/truckee_$(mode).sdc)
+
+export HANDOFF_SOURCE HANDOFF_LABEL
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
 
 define handoff_view
-@mkdir -p $(HANDOFF_DIR) $(FLOW_LOGS)
+@mkdir -p $(HANDOFF_LOGS)
 @echo "hand-off: $(1) $(2) $(3)"
-@THREADS=$(FLOW_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) \
-  $(PNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(FLOW_LOGS)/view_$(1)_$(2)_$(3).log 2>&1 || \
-  { tail -20 $(FLOW_LOGS)/view_$(1)_$(2)_$(3).log; rm -f $@; exit 1; }
+@THREADS=$(FLOW_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) $(4) \
+  $(PNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 || \
+  { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; rm -f $@; exit 1; }
 endef
 
-$(HANDOFF_DIR)/truckee_%.lib: $(FLOW_DIR)/final.odb flow/views.tcl
+$(HANDOFF_DIR)/truckee_%.spef: $(HANDOFF_SOURCE)/final.odb flow/views.tcl
+	$(call handoff_view,spef,$*,func,VIEW_PARASITICS=$(wildcard $(HANDOFF_PARASITICS)/$*.spef))
+
+$(HANDOFF_DIR)/truckee_%.lib: $(HANDOFF_DIR)/truckee_%.spef $(HANDOFF_SOURCE)/final.odb flow/views.tcl
 	$(call handoff_view,lib,$*,func)
 
-$(HANDOFF_DIR)/truckee_%.sdc: $(FLOW_DIR)/final.odb flow/views.tcl
+# The constraints name registers of the routed netlist, chosen at SS
+$(HANDOFF_DIR)/truckee_func.sdc $(HANDOFF_DIR)/truckee_shift.sdc $(HANDOFF_DIR)/truckee_capture.sdc: \
+  $(HANDOFF_DIR)/truckee_%.sdc: $(HANDOFF_DIR)/truckee_SS.spef $(HANDOFF_SOURCE)/final.odb flow/views.tcl constraints/%.sdc
 	$(call handoff_view,sdc,SS,$*)
 
-$(HANDOFF_DIR)/truckee.lef: $(FLOW_DIR)/final.odb flow/views.tcl
+$(HANDOFF_DIR)/truckee.lef: $(HANDOFF_SOURCE)/final.odb flow/views.tcl
 	$(call handoff_view,lef,SS,func)
 
-$(HANDOFF_DIR)/truckee.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/truckee.gds: $(HANDOFF_SOURCE)/final.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/truckee.v: $(FLOW_DIR)/final.odb
+$(HANDOFF_DIR)/truckee.v: $(HANDOFF_SOURCE)/final.odb
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.v $@
-
-$(HANDOFF_DIR)/truckee.spef: $(FLOW_DIR)/final.odb
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/10_final.spef $@
+	{ echo "// Block truckee, $(HANDOFF_LABEL)"; \
+	  echo "// Gate netlist of the routed block, without fill and tap cells"; \
+	  cat $(HANDOFF_SOURCE)/final.v; } > $@
 
 # ----------------------------------------------------------------------------
 # Clock report
