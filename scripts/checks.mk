@@ -10,6 +10,7 @@ include scripts/occ.mk
 include scripts/reset.mk
 include scripts/scan.mk
 include scripts/vt.mk
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layout

@@ -1,0 +1,78 @@
+# ============================================================================
+# handoff.mk : read-back of the hand-off views
+# ============================================================================
+
+STA               ?= sta
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+HANDOFF_SIGNOFF   ?= $(BUILD)/signoff/truckee/timing
+HANDOFF_TOLERANCE ?= 5.0
+HANDOFF_RUNS      ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
+HANDOFF_JOBS      ?= 2
+
+.PHONY: handoff-check handoff-check-views handoff-check-selftest
+
+# ----------------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------------
+# The abstract and timing views go into a small top in OpenROAD, and the
+# netlist with its parasitics and constraints into OpenSTA, one session for
+# each mode and corner. Every session runs before the results are judged.
+handoff-check: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check-views
+
+handoff-check-views:
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/handoff_reference.py --def $(HANDOFF_SOURCE)/final.def --out $(HANDOFF_CHECK_DIR)/reference.txt
+	@HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) CHECK_REFERENCE=$(HANDOFF_CHECK_DIR)/reference.txt \
+	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff_abstract.tcl \
+	  > $(HANDOFF_CHECK_DIR)/abstract.log 2>&1 || true
+	@grep -h '^FAULT\|^handoff abstract' $(HANDOFF_CHECK_DIR)/abstract.log || true
+	@printf '%s\n' $(HANDOFF_RUNS) | tr ':' ' ' | xargs -P $(HANDOFF_JOBS) -L 1 bash -c \
+	  'HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$$0 CHECK_CORNER=$$1 CHECK_RESULT=$(HANDOFF_CHECK_DIR)/timing_$$0_$$1.txt \
+	   $(STA) -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl \
+	   > $(HANDOFF_CHECK_DIR)/timing_$$0_$$1.log 2>&1; echo "read-back: $$0 at $$1 exit $$?"'
+	python3 scripts/handoff_compare.py --check-dir $(HANDOFF_CHECK_DIR) --signoff $(HANDOFF_SIGNOFF) \
+	  --runs "$(HANDOFF_RUNS)" --tolerance $(HANDOFF_TOLERANCE)
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+# Each damaged copy of the views must fail the read-back: a pin moved by one
+# M5 pitch in the abstract, the SS and FF timing views swapped, and the shift
+# constraints given as func. The large views are linked, not copied.
+HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
+HANDOFF_DAMAGES  := moved_pin swapped_corners swapped_modes
+
+handoff-check-selftest: $(HANDOFF_VIEWS)
+	@for damage in $(HANDOFF_DAMAGES); do \
+	  copy=$(HANDOFF_SELFTEST)/$$damage; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  for view in $(notdir $(HANDOFF_VIEWS)); do \
+	    ln -s $(abspath $(HANDOFF_DIR))/$$view $$copy/$$view; \
+	  done; \
+	  case $$damage in \
+	    moved_pin) \
+	      rm $$copy/truckee.lef; \
+	      awk '/^  PIN lnk2_rx_flit\[7\]$$/ {pin = 1} pin && /RECT/ {$$2 += 0.048; $$4 += 0.048; pin = 0} {print}' \
+	        $(HANDOFF_DIR)/truckee.lef > $$copy/truckee.lef ;; \
+	    swapped_corners) \
+	      rm $$copy/truckee_SS.lib $$copy/truckee_FF.lib; \
+	      sed 's/truckee_FF/truckee_SS/' $(HANDOFF_DIR)/truckee_FF.lib > $$copy/truckee_SS.lib; \
+	      sed 's/truckee_SS/truckee_FF/' $(HANDOFF_DIR)/truckee_SS.lib > $$copy/truckee_FF.lib ;; \
+	    swapped_modes) \
+	      rm $$copy/truckee_func.sdc; \
+	      ln -s $(abspath $(HANDOFF_DIR))/truckee_shift.sdc $$copy/truckee_func.sdc ;; \
+	  esac; \
+	  status=0; \
+	  $(MAKE) --no-print-directory handoff-check-views HANDOFF_DIR=$$copy HANDOFF_CHECK_DIR=$$copy/check \
+	    HANDOFF_RUNS=func:SS > $$copy/check.log 2>&1 || status=$$?; \
+	  grep '^FAULT' $$copy/check.log | head -n 3; \
+	  if [ $$status -eq 0 ] || ! grep -q '^handoff check: FAIL' $$copy/check.log; then \
+	    echo "handoff-check-selftest: $$damage passed the read-back"; \
+	    exit 1; \
+	  fi; \
+	  echo "handoff-check-selftest: $$damage fails the read-back as it should"; \
+	done
+	@echo "handoff-check-selftest: PASS"
