@@ -19,8 +19,7 @@ file mkdir $handoff_dir
 # ----------------------------------------------------------------------------
 set corner_conditions {SS {0.63 V, 100 C} TT {0.70 V, 25 C} FF {0.77 V, 0 C}}
 set sram_note "SRAM timing from the kit's typical views (TT, 0.70 V, 25 C) at\
-  every corner, derated by 0.90 early and 1.10 late, so every figure that\
-  passes through an SRAM is an estimate"
+  every corner, so every figure that passes through an SRAM is an estimate"
 
 proc header_lines {lines} {
   global label
@@ -171,7 +170,7 @@ if {$view eq "lib"} {
     "Constraints: constraints/$mode.sdc without set_driving_cell" \
     "Parasitics: ${design_top}_$corner.spef" \
     "ESTIMATE: $sram_note" \
-    "Arcs count from the clock pins and include the block's 5% derate"]]
+    "Arcs count from the clock pins and carry no derate, so the chip's own derate applies"]]
   set out [open $target w]
   puts $out "/*"
   foreach line $lines {
