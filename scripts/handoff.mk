@@ -38,9 +38,10 @@ handoff-check-views:
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-# Each damaged copy of the views must fail the read-back: a pin moved by one
-# M5 pitch in the abstract, the SS and FF timing views swapped, and the shift
-# constraints given as func. The large views are linked, not copied.
+# Each damaged copy of the views must fail the read-back on its own fault,
+# so a crash counts as a miss: a pin moved by one M5 pitch in the abstract,
+# the SS and FF timing views swapped, and the shift constraints given as
+# func. The large views are linked, not copied.
 HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
 HANDOFF_DAMAGES  := moved_pin swapped_corners swapped_modes
 
@@ -54,14 +55,17 @@ handoff-check-selftest: $(HANDOFF_VIEWS)
 	  done; \
 	  case $$damage in \
 	    moved_pin) \
+	      expected='pin lnk2_rx_flit\[7\] is'; \
 	      rm $$copy/truckee.lef; \
-	      awk '/^  PIN lnk2_rx_flit\[7\]$$/ {pin = 1} pin && /RECT/ {$$2 += 0.048; $$4 += 0.048; pin = 0} {print}' \
+	      awk '/^  PIN lnk2_rx_flit\[7\]$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 0.048; $$4 += 0.048; pin = 0} {print}' \
 	        $(HANDOFF_DIR)/truckee.lef > $$copy/truckee.lef ;; \
 	    swapped_corners) \
+	      expected='do not fall from SS to TT to FF'; \
 	      rm $$copy/truckee_SS.lib $$copy/truckee_FF.lib; \
 	      sed 's/truckee_FF/truckee_SS/' $(HANDOFF_DIR)/truckee_FF.lib > $$copy/truckee_SS.lib; \
 	      sed 's/truckee_SS/truckee_FF/' $(HANDOFF_DIR)/truckee_SS.lib > $$copy/truckee_FF.lib ;; \
 	    swapped_modes) \
+	      expected='func at SS: setup'; \
 	      rm $$copy/truckee_func.sdc; \
 	      ln -s $(abspath $(HANDOFF_DIR))/truckee_shift.sdc $$copy/truckee_func.sdc ;; \
 	  esac; \
@@ -69,8 +73,8 @@ handoff-check-selftest: $(HANDOFF_VIEWS)
 	  $(MAKE) --no-print-directory handoff-check-views HANDOFF_DIR=$$copy HANDOFF_CHECK_DIR=$$copy/check \
 	    HANDOFF_RUNS=func:SS > $$copy/check.log 2>&1 || status=$$?; \
 	  grep '^FAULT' $$copy/check.log | head -n 3; \
-	  if [ $$status -eq 0 ] || ! grep -q '^handoff check: FAIL' $$copy/check.log; then \
-	    echo "handoff-check-selftest: $$damage passed the read-back"; \
+	  if [ $$status -eq 0 ] || ! grep -q "^FAULT .*$$expected" $$copy/check.log; then \
+	    echo "handoff-check-selftest: $$damage was not found by the read-back"; \
 	    exit 1; \
 	  fi; \
 	  echo "handoff-check-selftest: $$damage fails the read-back as it should"; \
