@@ -1,0 +1,432 @@
+.. ============================================================================
+.. integration.rst : hand-off views, pins, budgets, resets, test and power
+.. ============================================================================
+
+=============================
+Truckee-LSW integration notes
+=============================
+
+1 Design
+========
+
+Truckee-LSW is delivered as one hard block, ``truckee``, 267.84 x 169.02 um,
+for the base die of the memory cube. It holds about 103,000 placed cells and
+20 SRAM macros, routes its signals on M2 to M7 and carries its own power grid
+up to M9, where the chip's bumps land. Its four links face the PCS and its
+four quadrant ports face the quadrant controllers, all on the south edge. The
+register port, clocks, resets and test pins are on the north edge.
+
+The figures in this datasheet are those of run p9 (RTL of commit 08bf324,
+layout flow of commit fe97bea) and of its sign-off, run so5, unless another
+run is named. The block is not signed off (README, section 2). Every timing
+figure that passes through an SRAM rests on the kit's typical-only SRAM
+views, derated by 10% at every corner in the block's own timing, and is an
+estimate.
+
+``make handoff`` writes the views below into ``build/handoff``, all from the
+final database of one run. ``HANDOFF_SOURCE`` names a folder that holds
+another run's ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``,
+and ``HANDOFF_LABEL`` the run that the headers name.
+
+========================  ===========================================================
+File                      Contents
+========================  ===========================================================
+``truckee.gds``           Layout of the block, cells and macros merged
+``truckee.lef``           Abstract: size, pins on their layers, obstructions, supply
+                          straps
+``truckee_SS.lib``        Timing model at SS (0.63 V, 100 C), func mode
+``truckee_TT.lib``        Timing model at TT (0.70 V, 25 C), func mode
+``truckee_FF.lib``        Timing model at FF (0.77 V, 0 C), func mode
+``truckee.v``             Gate netlist, without fill and tap cells
+``truckee_SS.spef``       Parasitics for SS, and likewise for TT and FF
+``truckee_func.sdc``      Constraints of func mode, and likewise shift and capture
+========================  ===========================================================
+
+Each timing model is written in a session with only its own corner loaded,
+from the func constraints without the port drivers, so that neither the slow
+corner's delays nor the slow library's clock driver enter a faster view. Each
+file's header names the run, corner, mode, constraints and SRAM views that it
+rests on, and every timing model is marked as an estimate. The parasitics are
+the sign-off's own extraction when ``build/signoff`` holds it, and are
+otherwise extracted with the kit's rules, which the header then says. The
+kit's extraction rules have a single corner, so the three SPEF files hold the
+same values.
+
+2 Pins
+======
+
+2.1 South edge
+--------------
+
+The 2,084 flit pins stand on the south edge in the order of the table below,
+west to east. Within each port the bits run from bit 0 in the west to the
+highest bit in the east, followed by the port's valid and ready pins.
+Counting from the west, even pins are on M5 and odd pins on M7, so that
+neighbours are on different layers. The mean pitch is 0.126 um. Each pin is
+on a track of its layer, so successive M5 pins are 0.240 or 0.288 um apart
+and successive M7 pins 0.192 or 0.256 um. An M5 pin is 0.024 um wide and
+0.084 um deep, an M7 pin 0.032 um wide and 0.070 um deep.
+
+============  ==============================================  =======  ========  ========
+Port          Pins, west to east                              Pins     From x    To x
+                                                                       (um)      (um)
+============  ==============================================  =======  ========  ========
+Link 0 in     ``lnk0_rx_flit[0..127]``, ``lnk0_rx_valid``     129      2.220     18.396
+Link 0 out    ``lnk0_tx_flit[0..127]``, ``lnk0_tx_valid``     129      18.512    34.704
+Quad 0 req    ``qd0_req_flit[0..127]``, ``qd0_req_valid``,    130      34.860    51.152
+              ``qd0_req_ready``
+Quad 0 rsp    ``qd0_rsp_flit[0..127]``, ``qd0_rsp_valid``,    133      51.276    67.980
+              ``qd0_rsp_ready[0..3]``
+Link 1 in     ``lnk1_rx_flit[0..127]``, ``lnk1_rx_valid``     129      68.112    84.304
+Link 1 out    ``lnk1_tx_flit[0..127]``, ``lnk1_tx_valid``     129      84.396    100.620
+Quad 1 req    ``qd1_req_flit[0..127]``, ``qd1_req_valid``,    130      100.752   117.036
+              ``qd1_req_ready``
+Quad 1 rsp    ``qd1_rsp_flit[0..127]``, ``qd1_rsp_valid``,    133      117.136   133.840
+              ``qd1_rsp_ready[0..3]``
+Link 2 in     ``lnk2_rx_flit[0..127]``, ``lnk2_rx_valid``     129      133.980   150.156
+Link 2 out    ``lnk2_tx_flit[0..127]``, ``lnk2_tx_valid``     129      150.288   166.480
+Quad 2 req    ``qd2_req_flit[0..127]``, ``qd2_req_valid``,    130      166.620   182.928
+              ``qd2_req_ready``
+Quad 2 rsp    ``qd2_rsp_flit[0..127]``, ``qd2_rsp_valid``,    133      183.036   199.740
+              ``qd2_rsp_ready[0..3]``
+Link 3 in     ``lnk3_rx_flit[0..127]``, ``lnk3_rx_valid``     129      199.888   216.080
+Link 3 out    ``lnk3_tx_flit[0..127]``, ``lnk3_tx_valid``     129      216.156   232.380
+Quad 3 req    ``qd3_req_flit[0..127]``, ``qd3_req_valid``,    130      232.464   248.796
+              ``qd3_req_ready``
+Quad 3 rsp    ``qd3_rsp_flit[0..127]``, ``qd3_rsp_valid``,    133      248.912   265.616
+              ``qd3_rsp_ready[0..3]``
+============  ==============================================  =======  ========  ========
+
+The x positions are pin centres from the block's lower left corner. Every
+south pin must abut the row of PCS and quadrant controllers along the TSV
+array. Link N's pins face the PCS of link N and quadrant N's pins face
+quadrant controller N, each partner with its pins at the same x positions and
+in the same order, so that each wire runs straight south on its pin's layer.
+The port budgets in section 3.2 leave no room for a wire that jogs across
+its neighbours.
+
+2.2 North edge
+--------------
+
+The 190 pins of the north edge lie between x = 97.500 and 177.104 um, at a
+mean pitch of 0.421 um, alternating between M5 and M7 from ``reg_req`` on M5.
+Their order, west to east, is given below. None of them abuts a fixed
+partner, but the clock pins stand over the clock controllers, and a clock
+wire that reaches them from afar adds to the insertion delay of section 3.1.
+
+=====================================  ======  ==========  ==========
+Pins, west to east                     Pins    From x      To x
+                                               (um)        (um)
+=====================================  ======  ==========  ==========
+``reg_req``, ``reg_wr``                2       97.500      97.936
+``reg_addr[0..15]``                    16      98.364      104.656
+``reg_wdata[0..31]``                   32      105.084     118.160
+``reg_ack``                            1       118.572     118.572
+``reg_rdata[0..31]``                   32      118.992     132.012
+``rclk``, ``rrst_n``, ``lrst_n``       3       132.432     133.264
+``lclk``, ``cclk``, ``crst_n``         3       133.692     134.556
+``sclk``, ``scan_mode``, ``scan_en``   3       134.992     135.824
+``occ_lclk_en``, ``occ_cclk_en``       2       136.236     136.656
+``scan_in[0..47]``                     48      137.100     156.880
+``scan_out[0..47]``                    48      157.308     177.104
+=====================================  ======  ==========  ==========
+
+2.3 Supplies
+------------
+
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide and running the
+full height of the core (y = 2.151 to 166.869 um). Straps alternate between
+the nets every 4 um, so each net has a strap every 8 um, 33 of each. The
+abstract closes M1 to M7 over the whole block and M8 under the grid's
+horizontal straps (37.7% of the area), and leaves M8 between the straps and
+M9 between the supply pins to the chip.
+
+3 Timing
+========
+
+3.1 Clocks
+----------
+
+The block's timing was closed with the clocks below. The uncertainty stands
+for the jitter of each source and for any error of the chip's distribution
+up to the block's pin, so the chip must deliver each clock within it.
+
+=====  ==========  ======================  ============  ============  ================
+Clock  Period      Source                  Setup         Hold          Insertion, SS
+                                           uncertainty   uncertainty   and FF (ps)
+=====  ==========  ======================  ============  ============  ================
+lclk   888.8 ps    Link PLL through the    30 ps         8 ps          317.9, 193.8
+                   PCS
+cclk   800 ps      Memory PLL              30 ps         8 ps          300.9, 184.1
+rclk   10 ns       Register clock          200 ps        8 ps          376.1, 220.6
+sclk   10 ns       Chip test controller    200 ps        8 ps          445.9, 263.3
+=====  ==========  ======================  ============  ============  ================
+
+Insertion is from the pin to the latest register, from the clock report of
+run p9. The sclk figures are those of shift mode, where sclk reaches the
+lclk tree through its controller, and exceed the specification's 350 ps
+limit. lclk, cclk, rclk and sclk are mutually asynchronous, and the block
+needs no phase relation between any two of them. Every path between them
+ends in a synchronizer or is data qualified by one, and is bounded inside the
+block at 400 ps without clock latency, with hold cut. A flat chip timing run
+must keep those bounds and must not time the crossings as synchronous paths.
+
+3.2 Port budgets
+----------------
+
+The port budgets below are the delays outside the block, counted from the
+mean clock arrival at the block's port registers. An input budget is the
+latest arrival at the pin after that clock edge, and an output budget is the
+time that the partner needs before the next edge. The minimum on every port
+is 0 ps, so an input must not change before that mean arrival, and no
+output of the block changes before it.
+
+==================  =====  ==========  ==========
+Interface           Clock  Input       Output
+==================  =====  ==========  ==========
+Links               lclk   400 ps      360 ps
+Quadrant ports      cclk   360 ps      320 ps
+Register port       rclk   5 ns        5 ns
+==================  =====  ==========  ==========
+
+The mean clock arrival at the port registers is given below for each
+corner, read back from the hand-off netlist and parasitics (section 3.3). The
+partner's registers should be clocked at the same arrival, so that the
+budgets apply as they stand.
+
+=================  =====  =========  =========  =========  ================
+Port registers     Clock  SS (ps)    TT (ps)    FF (ps)    Spread at SS
+                                                           (ps)
+=================  =====  =========  =========  =========  ================
+Link inputs        lclk   276.9      206.6      168.4      266.1 to 287.8
+Link outputs       lclk   280.6      209.1      170.5      267.1 to 289.1
+Quadrant inputs    cclk   258.1      192.2      156.3      250.9 to 262.9
+Quadrant outputs   cclk   257.9      192.0      156.0      250.7 to 262.5
+Register inputs    rclk   349.9      258.9      205.9      349.5 to 350.3
+Register outputs   rclk   349.5      258.5      205.4      348.7 to 350.0
+=================  =====  =========  =========  =========  ================
+
+The constraints name, for each clock, the one register whose arrival lies
+nearest the mean of all its registers (``-reference_pin``), so that the
+budgets follow the layout. The hand-off constraints name the register
+chosen at SS.
+
+Each input was timed as driven by ``BUFx4_ASAP7_75t_R`` and each output as
+loaded with 5 fF. Every switching port has a buffer of its own at its pin
+inside the block, mostly ``HB1xp67_ASAP7_75t_R``, so a data input presents
+0.5 to 3.4 fF at SS. ``scan_en`` presents 24.4 fF and ``scan_mode`` 5.0 fF,
+since they reach the scan enable tree and the clock selects.
+
+3.3 Read-back of the views
+--------------------------
+
+``make handoff-check`` reads the views back as a chip team would, and fails
+if any figure is off. OpenROAD reads the technology, the cells, the abstract
+and all three timing models, builds a small top with the block as a macro at
+(19.2, 19.2) um, and checks the size, each pin's layer, shape and place
+against the routed DEF, the obstructions over every macro, the supply
+straps, the pins of each timing model, and that each output's arrival falls
+from SS to TT to FF. OpenSTA reads the netlist with each corner's parasitics
+and each mode's constraints, one session for each of the nine, and its worst
+setup and hold must be within 5 ps of the sign-off's own (``HANDOFF_SIGNOFF``
+names the sign-off's timing folder). The same sessions give the clock
+arrivals of section 3.2 and the test pin figures of the clock controller
+datasheet, section 2. ``make handoff-check-selftest`` runs the check on
+copies with a pin moved by one M5 pitch, the SS and FF models swapped, and
+the shift constraints given as func, and passes only if each copy fails on
+its own fault.
+
+On the views of run p9 the check passes. Its slack against that of run so5
+is given below, in ps.
+
+=======  ======  =========  =========  =========  =========
+Mode     Corner  Setup      Setup,     Hold       Hold,
+                            so5                   so5
+=======  ======  =========  =========  =========  =========
+func     SS      18.7       18.7       21.3       21.3
+func     TT      147.8      147.8      12.9       12.9
+func     FF      210.2      213.2      7.1        7.1
+shift    SS      216.1      216.1      21.3       21.3
+shift    TT      280.0      280.0      12.9       12.9
+shift    FF      314.8      314.8      7.1        7.1
+capture  SS      18.7       18.7       21.3       21.3
+capture  TT      147.8      147.8      12.9       12.9
+capture  FF      210.2      213.2      7.1        7.1
+=======  ======  =========  =========  =========  =========
+
+Three figures differ from what the records give.
+
+- Setup in func and capture mode at FF is 3.0 ps worse than the sign-off's.
+  The hand-off constraints name the reference registers chosen at SS, while
+  the sign-off chooses them again at each corner. At FF the worst path
+  becomes the input ``qd3_req_ready``, which counts from that register.
+- Hold in shift mode is 21.3, 12.9 and 7.1 ps at SS, TT and FF, on scan
+  paths into link 2's response return, the same as in func mode. The
+  record of run p9 (section 6) lists 67.7, 41.5 and 28.7 ps for shift mode.
+  Those are the first paths of the sign-off's hold report, which belong to
+  the clock controllers' cclk paths, and not the worst of the mode.
+- The timing models give each output 20 to 44 ps earlier than the netlist
+  does, as listed below. The models are written without the port drivers
+  and without derates, while the netlist's constraints put a
+  ``BUFx4_ASAP7_75t_R`` on each clock pin and derate cells and wires by 5%.
+  At the chip the real clock driver and the chip's derate take their place.
+
+=================  ======  ===========  ===========  ==========
+Outputs            Corner  Netlist      Timing       Model less
+                           (ps)         model (ps)   netlist
+=================  ======  ===========  ===========  ==========
+Links              SS      612.5        572.1        -40.4
+Links              TT      425.7        398.2        -27.5
+Links              FF      326.4        306.0        -20.4
+Quadrant ports     SS      581.3        541.6        -39.7
+Quadrant ports     TT      419.4        391.6        -27.8
+Quadrant ports     FF      327.9        307.0        -20.9
+Register port      SS      658.3        614.6        -43.7
+Register port      TT      457.2        427.4        -29.8
+Register port      FF      343.4        321.6        -21.8
+=================  ======  ===========  ===========  ==========
+
+The figures are the latest arrival at any pin of the interface, from the
+clock's edge at its pin. The abstract matched the routed layout in size
+(267.840 x 169.020 um), in all 2,274 signal pins (2,084 south, 190 north),
+in 33 M9 straps of each supply and over all 20 macros.
+
+4 Resets
+========
+
+Each domain has its own active-low reset, which may be asserted at any time
+and is released through a two-stage synchronizer in its own domain. The
+registers have synchronous resets, so the domain's clock must run while its
+reset is low, and a reset must stay low for at least three cycles of its own
+clock to reach every register. Each reset is carried into the other domains,
+and the ports behind a crossing stay closed until both sides are out of
+reset, so the three resets can be released in any order and at any time.
+
+===========  =====  ========================================================
+Reset        Clock  Chip's part
+===========  =====  ========================================================
+``lrst_n``   lclk   The link partners re-initialize with the block after
+                    it. It must last longer than a link round trip
+                    (interface datasheet, section 4.6).
+``crst_n``   cclk   The quadrant controllers must be reset by the same
+                    signal, at the same time, because a cclk reset of the
+                    block loses every outstanding request and response.
+``rrst_n``   rclk   None beyond the register host's own reset.
+===========  =====  ========================================================
+
+The reset pins are bounded at 400 ps to their synchronizers and need no
+timing to any clock at the chip. After a test, the chip must assert all
+three resets before the block is used (clock controller datasheet, section
+4.4). The outcome of a reset of one domain alone is stated in the interface
+datasheet, section 8.
+
+5 Test
+======
+
+All registers are scan flops except the 30 of the two clock controllers.
+The 48 chains each stay within one domain, and chain N runs from
+``scan_in[N]`` to ``scan_out[N]``, as listed below. ASAP7's scan flops have
+an inverting output, so a chain with an odd number of flops delivers the
+complement of what was shifted in.
+
+============  ======  ======  =============  ========
+Chains        Domain  Chains  Flops each     Inverted
+============  ======  ======  =============  ========
+0 to 15       lclk    16      438            no
+16            lclk    1       439            yes
+17 to 46      cclk    30      428, except    24, 31,
+                              24, 31, 39     39, 46
+                              and 46 (429)
+47            rclk    1       160            no
+============  ======  ======  =============  ========
+
+The chains hold 7,447 lclk, 12,844 cclk and 160 rclk flops. A full load
+takes 439 sclk cycles, 4.39 us at 10 ns.
+
+The chip test controller drives ``sclk``, ``scan_mode``, ``scan_en``,
+``occ_lclk_en`` and ``occ_cclk_en`` directly, and the link and memory PLLs
+must keep lclk and cclk running in every capture that pulses them. The
+pins, their timing to sclk and the sequences of each mode are given in the
+clock controller datasheet, and ``constraints/test_controller.sdc`` holds
+the same timing for the test controller's side.
+
+6 Power
+=======
+
+The drop analysis fed the grid from bumps on a 40 um pitch for each net, the
+two nets offset by half a pitch in x and y. Each bump has a 16 um pad centred
+between two M9 straps of its net, and was modelled as five feed points along
+each of those straps under the pad (``flow/power_sources.tcl``, written to
+``signoff/truckee.power.toml``). The bump centres in block coordinates are
+listed below. The chip's bumps must stand at these places for the drop
+figures to hold.
+
+=====  =====  =======================================  ======================
+Net    Bumps  x (um)                                   y (um)
+=====  =====  =======================================  ======================
+VDD    28     12.16, 52.16, 92.16, 132.16, 172.16,     20, 60, 100, 140
+              212.16, 252.16
+VSS    24     32.16, 72.16, 112.16, 152.16, 192.16,    40, 80, 120, 160
+              232.16
+=====  =====  =======================================  ======================
+
+The power and drop figures of run so5 (drop of run so5b) are below. The
+drop was computed at TT, 0.70 V, with the workload's power, and counts from
+the feed points, so the bumps and everything above them come on top.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+Workload power, TT                     221.4 mW, about 316 mA for each rail
+Current per bump                       11.3 mA on VDD, 13.2 mA on VSS, mean
+SRAM power                             3 mW for each of 4 retry RAMs and 2 mW
+                                       for each of 16 two-clock register
+                                       files, 44 mW in all
+Static drop, VDD                       1.56% (10.9 mV), at a macro clock buffer
+                                       beside link 3's request RAMs
+Static drop, VSS                       1.36% (9.5 mV), at link 1's request RAMs
+Block's share of the drop budget       2% of each rail
+=====================================  ==========================================
+
+The drops of the levels add, so the chip's drop budget for each rail is
+shared between the block and the levels above it. The block uses 1.56 of
+its 2 points on VDD and 1.36 on VSS, which leaves 0.44 and 0.64 points of
+that share unused. The bumps, the package and the board must fit in what
+the chip's budget leaves after the block's 2%, or after its 1.56% and 1.36%
+if the chip takes the measured figures.
+
+7 What the views leave out
+==========================
+
+The views do not model the following.
+
+- The timing models are of func mode only. Shift and capture are given by
+  their constraints, for flat timing with the netlist.
+- The timing model's arcs count from the clock pins, with the block's own
+  insertion inside. The budgets of section 3.2 count from the mean arrival
+  at the port registers instead, so at the chip an input budget of B on
+  lclk is an input delay of B plus that arrival from the lclk pin.
+- The timing models leave out exceptions that name ``-to`` or
+  ``-through`` points, so the false path to ``scan_out`` is timed in them.
+  They give ``crst_n``, ``lrst_n``, ``rrst_n``, ``scan_in`` and the capture
+  enables setup arcs from their 400 ps bounds, which the chip should not
+  time against a clock, and ``scan_en`` and ``scan_mode`` no arcs at all,
+  since func mode holds them low.
+- The timing models carry no derate. The block was closed with 5% on cells
+  and wires and 10% on the SRAMs, so the chip should derate the models'
+  arcs as it derates its own cells.
+- Every figure through an SRAM rests on the kit's typical-only views.
+- The parasitics are of one extraction corner, and their coupling
+  capacitance was timed as grounded. No view carries crosstalk, dynamic
+  drop or current density, and the kit has no current limits.
+- The abstract carries no antenna figures for its pins. Nets of the chip
+  that end on a block pin are not protected by it.
+
+The following was not checked: the GDS beyond what sign-off reads (it is a
+copy of the layout's own), the block abutted against the PCS and quadrant
+controller rows, the drop with the chip's own bumps and package, and the
+timing models against the netlist inside a chip's flat timing. The sign-off
+covers func, shift and capture at SS, TT and FF. ``scan_en`` is held by
+case analysis in every mode, so its way to the flops is not timed by the
+sign-off and was measured by the read-back instead (clock controller
+datasheet, section 2).
