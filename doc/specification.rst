@@ -174,7 +174,7 @@ or the 6th when the synchronizer resolves late. rclk registers take sclk while
 The 15 flops of each controller are left off the scan chains. The test pins
 must change only while sclk is low, ``scan_en`` must rise at least 3 sclk
 cycles after ``scan_mode``, and sclk must run 2 cycles with ``scan_mode`` low
-after power-up (the clock controller datasheet, section 5).
+after power-up (the clock controller datasheet, section 6).
 
 4.4 Modes
 ---------
