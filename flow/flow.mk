@@ -102,8 +102,6 @@ HANDOFF_VIEWS      := $(addprefix $(HANDOFF_DIR)/truckee,.gds .lef .v) \
                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/truckee_$(corner).spef) \
                       $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/truckee_$(mode).sdc)
 
-export HANDOFF_SOURCE HANDOFF_LABEL
-
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
@@ -111,7 +109,8 @@ handoff: $(HANDOFF_VIEWS)
 define handoff_view
 @mkdir -p $(HANDOFF_LOGS)
 @echo "hand-off: $(1) $(2) $(3)"
-@THREADS=$(FLOW_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) $(4) \
+@THREADS=$(FLOW_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_LABEL="$(HANDOFF_LABEL)" \
+  VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) $(4) \
   $(PNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 || \
   { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log; rm -f $@; exit 1; }
 endef
