@@ -226,15 +226,17 @@ and all three timing models, builds a small top with the block as a macro at
 (19.2, 19.2) um, and checks the size, each pin's layer, shape and place
 against the routed DEF, the obstructions over every macro, the supply
 straps, the pins of each timing model, and that each output's arrival falls
-from SS to TT to FF. OpenSTA reads the netlist with each corner's parasitics
-and each mode's constraints, one session for each of the nine, and its worst
-setup and hold must be within 5 ps of the sign-off's own (``HANDOFF_SIGNOFF``
-names the sign-off's timing folder). The same sessions give the clock
+from SS to TT to FF. KLayout reads the GDS and checks its outline and that
+every pin has its shape and label on its layer (M5, M7 and M9 on datatype
+251, labels on datatype 2). OpenSTA reads the netlist with each corner's
+parasitics and each mode's constraints, one session for each of the nine,
+and its worst setup and hold must be within 5 ps of the sign-off's own
+(``HANDOFF_SIGNOFF`` names the sign-off's timing folder). The same sessions give the clock
 arrivals of section 3.2 and the test pin figures of the clock controller
 datasheet, section 2. ``make handoff-check-selftest`` runs the check on
-copies with a pin moved by one M5 pitch, the SS and FF models swapped, and
-the shift constraints given as func, and passes only if each copy fails on
-its own fault.
+copies with a pin moved by one M7 pitch, the SS and FF models swapped, the
+shift constraints given as func and a GDS of the outline alone, and passes
+only if each copy fails on its own fault.
 
 On the views of run p9 the check passes. Its slack against that of run so5
 is given below, in ps.
@@ -289,7 +291,8 @@ Register port      FF      343.4        321.6        -21.8
 The figures are the latest arrival at any pin of the interface, from the
 clock's edge at its pin. The abstract matched the routed layout in size
 (267.840 x 169.020 um), in all 2,274 signal pins (2,084 south, 190 north),
-in 33 M9 straps of each supply and over all 20 macros.
+in 33 M9 straps of each supply and over all 20 macros, and the GDS in its
+outline and in the shape and label of every pin.
 
 4 Resets
 ========
@@ -422,8 +425,9 @@ The views do not model the following.
 - The abstract carries no antenna figures for its pins. Nets of the chip
   that end on a block pin are not protected by it.
 
-The following was not checked: the GDS beyond what sign-off reads (it is a
-copy of the layout's own), the block abutted against the PCS and quadrant
+The following was not checked: the GDS beyond its outline and pins (it is
+a copy of the layout's own, which the sign-off's DRC and LVS read), the
+block abutted against the PCS and quadrant
 controller rows, the drop with the chip's own bumps and package, and the
 timing models against the netlist inside a chip's flat timing. The sign-off
 covers func, shift and capture at SS, TT and FF. ``scan_en`` is held by

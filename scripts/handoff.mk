@@ -14,9 +14,10 @@ HANDOFF_JOBS      ?= 2
 # ----------------------------------------------------------------------------
 # Read-back
 # ----------------------------------------------------------------------------
-# The abstract and timing views go into a small top in OpenROAD, and the
-# netlist with its parasitics and constraints into OpenSTA, one session for
-# each mode and corner. Every session runs before the results are judged.
+# The abstract and timing views go into a small top in OpenROAD, the GDS's
+# outline and pin labels are read in KLayout, and the netlist with its
+# parasitics and constraints goes into OpenSTA, one session for each mode and
+# corner. Every session runs before the results are judged.
 handoff-check: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check-views
 
@@ -28,6 +29,8 @@ handoff-check-views:
 	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/handoff_abstract.tcl \
 	  > $(HANDOFF_CHECK_DIR)/abstract.log 2>&1 || true
 	@grep -h '^FAULT\|^handoff abstract' $(HANDOFF_CHECK_DIR)/abstract.log || true
+	@$(FLOW_PYTHON) scripts/handoff_gds.py --gds $(HANDOFF_DIR)/truckee.gds --reference $(HANDOFF_CHECK_DIR)/reference.txt \
+	  --out $(HANDOFF_CHECK_DIR)/gds.txt || true
 	@printf '%s\n' $(HANDOFF_RUNS) | tr ':' ' ' | xargs -P $(HANDOFF_JOBS) -L 1 bash -c \
 	  'HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$$0 CHECK_CORNER=$$1 CHECK_RESULT=$(HANDOFF_CHECK_DIR)/timing_$$0_$$1.txt \
 	   $(STA) -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl \
@@ -39,11 +42,11 @@ handoff-check-views:
 # Self-test
 # ----------------------------------------------------------------------------
 # Each damaged copy of the views must fail the read-back on its own fault,
-# so a crash counts as a miss: a pin moved by one M5 pitch in the abstract,
-# the SS and FF timing views swapped, and the shift constraints given as
-# func. The large views are linked, not copied.
+# so a crash counts as a miss: a pin moved by one M7 pitch in the abstract,
+# the SS and FF timing views swapped, the shift constraints given as func,
+# and a GDS of the outline alone. The large views are linked, not copied.
 HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
-HANDOFF_DAMAGES  := moved_pin swapped_corners swapped_modes
+HANDOFF_DAMAGES  := moved_pin swapped_corners swapped_modes bare_gds
 
 handoff-check-selftest: $(HANDOFF_VIEWS)
 	@for damage in $(HANDOFF_DAMAGES); do \
@@ -57,7 +60,7 @@ handoff-check-selftest: $(HANDOFF_VIEWS)
 	    moved_pin) \
 	      expected='pin lnk2_rx_flit\[7\] is'; \
 	      rm $$copy/truckee.lef; \
-	      awk '/^  PIN lnk2_rx_flit\[7\]$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 0.048; $$4 += 0.048; pin = 0} {print}' \
+	      awk '/^  PIN lnk2_rx_flit\[7\]$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 0.064; $$4 += 0.064; pin = 0} {print}' \
 	        $(HANDOFF_DIR)/truckee.lef > $$copy/truckee.lef ;; \
 	    swapped_corners) \
 	      expected='do not fall from SS to TT to FF'; \
@@ -68,6 +71,12 @@ handoff-check-selftest: $(HANDOFF_VIEWS)
 	      expected='func at SS: setup'; \
 	      rm $$copy/truckee_func.sdc; \
 	      ln -s $(abspath $(HANDOFF_DIR))/truckee_shift.sdc $$copy/truckee_func.sdc ;; \
+	    bare_gds) \
+	      expected='has no label on'; \
+	      rm $$copy/truckee.gds; \
+	      $(FLOW_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.dbu = 0.00025; \
+	        cell = layout.create_cell('truckee'); cell.shapes(layout.layer(235, 0)).insert(db.Box(0, 0, 1071360, 676080)); \
+	        layout.write('$$copy/truckee.gds')" ;; \
 	  esac; \
 	  status=0; \
 	  $(MAKE) --no-print-directory handoff-check-views HANDOFF_DIR=$$copy HANDOFF_CHECK_DIR=$$copy/check \

@@ -100,9 +100,16 @@ set top_height [expr {2 * $offset + double([$master getHeight]) / $dbu}]
 initialize_floorplan -die_area [list 0 0 $top_width $top_height] \
   -core_area [list 2.16 2.16 [expr {$top_width - 2.16}] [expr {$top_height - 2.16}]] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
-place_macro -macro_name u_block -location [list $offset $offset] -orientation R0
 set block [ord::get_db_block]
 set instance [$block findInst u_block]
+
+# A pin off the tracks stops the macro placer. The block is then placed
+# directly, so that the remaining checks still run.
+if {[catch {place_macro -macro_name u_block -location [list $offset $offset] -orientation R0} message]} {
+  fault "the block does not place on the top's tracks: $message"
+  $instance setOrigin [expr {round($offset * $dbu)}] [expr {round($offset * $dbu)}]
+  $instance setPlacementStatus FIRM
+}
 if {[$instance getPlacementStatus] ni {FIRM LOCKED FIXED PLACED}} {
   fault "the block is not placed in the top"
 }

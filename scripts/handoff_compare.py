@@ -11,7 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--check-dir", required=True)
 parser.add_argument("--signoff", required=True, help="the sign-off's timing folder")
 parser.add_argument("--runs", required=True, help="MODE:CORNER pairs")
-parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
+parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
 args = parser.parse_args()
 
 faults = []
@@ -128,6 +128,17 @@ else:
     for words in abstract:
         if words[0] == "faults" and words[1] != "0":
             faults.append(f"the abstract read-back found {words[1]} faults")
+
+gds = read_results("gds.txt")
+if gds is None:
+    faults.append("the GDS read-back gave no result")
+else:
+    lines.append("")
+    for words in gds:
+        if words[1] == "fault":
+            faults.append(" ".join(words[2:]))
+        else:
+            lines.append(" ".join(words))
 
 lines.append("")
 if faults:
