@@ -81,7 +81,7 @@ handoff-check-selftest: $(HANDOFF_VIEWS)
 	  status=0; \
 	  $(MAKE) --no-print-directory handoff-check-views HANDOFF_DIR=$$copy HANDOFF_CHECK_DIR=$$copy/check \
 	    HANDOFF_RUNS=func:SS > $$copy/check.log 2>&1 || status=$$?; \
-	  grep '^FAULT' $$copy/check.log | head -n 3; \
+	  grep -m 3 '^FAULT' $$copy/check.log || true; \
 	  if [ $$status -eq 0 ] || ! grep -q "^FAULT .*$$expected" $$copy/check.log; then \
 	    echo "handoff-check-selftest: $$damage was not found by the read-back"; \
 	    exit 1; \
