@@ -47,10 +47,13 @@ from the func constraints without the port drivers, so that neither the slow
 corner's delays nor the slow library's clock driver enter a faster view. Each
 file's header names the run, corner, mode, constraints and SRAM views that it
 rests on, and every timing model is marked as an estimate. The parasitics are
-the sign-off's own extraction when ``build/signoff`` holds it, and are
-otherwise extracted with the kit's rules, which the header then says. The
-kit's extraction rules have a single corner, so the three SPEF files hold the
-same values.
+the sign-off's own extraction when ``build/signoff`` holds it, and must then
+be that of the same layout. Otherwise the block is extracted afresh with the
+kit's rules, without the sign-off's via resistances, which the header then
+says. On run p9 such an extraction gave 15.0 ps of setup and 21.4 ps of
+hold in func mode at SS, against 18.7 and 21.3 ps from the sign-off's. The
+kit's extraction rules have a single corner, so the three SPEF files hold
+the same values.
 
 2 Pins
 ======
