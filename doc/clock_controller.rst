@@ -36,9 +36,10 @@ the one timing rule that the test controller must keep (section 6).
 ======
 
 The test pins are listed below with the clock that each is timed to. Setup
-and hold count from the sclk rising edge at the block's ``sclk`` pin, and
-hold for every pin that the test controller drives, including those that
-the block synchronizes, so that every change falls in the low half of sclk.
+and hold count from the sclk rising edge at the block's ``sclk`` pin. They
+apply to every pin that the test controller drives, the synchronized
+capture enables included, so that every change falls in the low half of
+sclk.
 
 ==================  =========  ==============  ==========  ==========  ====================
 Pin                 Direction  Timed to        Setup       Hold        Constraint in the
