@@ -208,13 +208,17 @@ Mode     Corner  Setup   Hold
 func     SS      18.7    21.3
 func     TT      147.8   12.9
 func     FF      213.2   7.1
-shift    SS      216.1   67.7
-shift    TT      280.0   41.5
-shift    FF      314.8   28.7
+shift    SS      216.1   21.3
+shift    TT      280.0   12.9
+shift    FF      314.8   7.1
 capture  SS      18.7    21.3
 capture  TT      147.8   12.9
 capture  FF      213.2   7.1
 =======  ======  ======  =====
+
+Shift hold was first entered here as 67.7, 41.5 and 28.7 ps, the slack of
+the first path in the report rather than the worst. The figures above are
+the worst, as the command's figures line gives them.
 
 The worst setup path in func and capture mode is the 400 ps bound on the
 pass-through FIFO's words from cclk into lclk. The DRC deck ran on 92 of
