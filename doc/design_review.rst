@@ -15,6 +15,11 @@ timing budgets across clocks and corners, the clock and power plans, and the
 design's own hazards. Each fault below was shown with a failing case and was
 fixed in the plan or accepted with a reason. Rows R14 to R18 come from a
 second review of the plan, made the same way while the RTL was being written.
+Rows R19 to R23 come from a review of the corrections after the first whole
+sign-off, and rows R24 to R28 from a review of the data-only reorder buffer,
+made against the requirements and the changed specification alone, with the
+cases of its wrap, its zero-entry responses, its formed header and its
+resets of either domain worked through it.
 The last column names the test or run that covers the row, and the status
 says whether that cover has run and passed at the commit that carries this
 table.
@@ -80,6 +85,50 @@ R18   A reset of one domain cuts a packet that the other       High      The tra
       domain is sending: a transmitter waits for a tail                  cclk reset with fillers and an inverted CRC, and the  test local_write_reset; bench run
       forever, or a quadrant takes the next header as write              request buffer ends a local write cut by an lclk      cut_packets
       data                                                               reset with fillers and a poisoned tail
+R19   A write response stores no data, so completion counted   High      A count of completed slots crosses into lclk beside   Bench runs write64 and response_order;      See 3
+      in entries alone never releases it: a link sending only            the count of completed entries, and a packet is       response-return model with responses of 0
+      writes holds every tag after 32 and stops, and a write             released only when its slot and its entries are       to 2 entries
+      beside a read at the same base frees the read's entry              complete
+      before its data is written
+R20   A header formed from base, length and host tag loses     High      Each slot also keeps SLID, an error bit and a poison  Bench runs response_fields and passthrough  See 3
+      SLID, the quadrant's error command and poison: a cube-1            bit; CUB comes from the configured cube ID, and CMD   (upstream configuration)
+      response reaches the wrong host link, an ERR_RS leaves             from the length and the error bit
+      as RD_RS or WR_RS, and a poisoned response leaves with
+      a good CRC
+R21   With a link round trip longer than the INIT repeat       High      The link ends take the link model's request and       Bench run reinit_long at a 150-cycle round  See 3
+      period, each end takes the other's repeated INIT as a              answer exchange, whose answer is marked and whose     trip; link loopback bench at round trips
+      new request, and the two ends answer each other once               answering end holds until its partner's first other   of 10, 18, 70 and 150 cycles
+      per round trip, losing both retry buffers each time                packet
+R22   The data-only buffer with the present response switch    Medium    The response switch serves each link's oldest         Closed-loop estimate (make estimate);       See 3
+      cannot reach 950 flits per 1,000 cycles, since TAGS of             outstanding response first; the workload is           bench run workload
+      32 caps a link at 32 outstanding responses, and the                estimated before the change and measured after it
+      estimate needs about 36 with a random matcher and 57
+      with the present switch
+R23   In shift, sclk reaches the lclk and cclk trees through   Medium    Once the trees are built, every sink of sclk hangs    Own clock report and its check, by clock,   See 3
+      the controllers 446 and 429 ps after its pin at SS,                on the sclk root buffer, placed under the sclk pin,   mode and corner
+      against the limit of 350 ps                                        and each sclk gate takes the cell of the fast gate
+                                                                         beside it
+R24   The oldest-first switch acts at the quadrant response    High,     No fix in this release: a switch that sees every      Closed-loop estimate with the port as it    See 3
+      port, which offers only the header at the head of each   accepted  waiting response needs the quadrant port to offer     stands (852); bench run workload
+      quadrant's queue, a cycle late, so it serves the oldest            more than its head. The miss stays listed with its
+      of four offered headers and not the link's oldest                  measured figure and cause
+      outstanding response
+R25   The slot's error bit, if written only for a request of   Medium    The error bit is written at every reservation, set    Bench run response_fields, an ERR_RS        See 3
+      no known command and by an ERR_RS header, stays set                for an unknown command and cleared otherwise, and     answer and a good read in the same slot
+      from an earlier error response when the slot is reused,            set again by an ERR_RS header
+      and a good read leaves as an error
+R26   The specification gave no order between the two halves   High      The half in reset raises a flag at once and freezes   Bench runs reset_link, reset_core,          See 3
+      of a crossing at reset, so the far half could sample a             its counters; the far half closes within 3 of its     stale_response and a core reset with a
+      completion or release count that jumps to zero while it            cycles, and both clear their counters only after      write at the head of release; response-
+      still runs, and release or free space twice                        both are closed                                       return model with resets of either domain
+R27   The response-return model held responses of one entry    Medium    The model allocates entries by response data length,  Response-return model (make model) and its  See 3
+      at most, so the wrap of a multi-entry response, the                from 0 to 2 entries, and checks order, data and       wrong designs
+      zero-entry write beside a read and release on slot and             deadlock; three wrong designs fail
+      entries together were not checked
+R28   The write rule did not exclude the header's half of      Medium    Only the upper halves of flits 0 to L - 2 and the     Bench runs read16, workload and             See 3
+      flit 0 and the tail's half of the last flit, so a                  lower halves of flits 1 to L - 1 are written          response_order with wrapping responses
+      response could overwrite the next response's first
+      entry
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status

@@ -455,6 +455,17 @@ outstanding request gave 852 in the same estimate, no more than the present
 switch. Told also which links each quadrant holds responses for, the same
 switch gave 931.
 
+The RTL takes the data-only storage and the oldest-first switch at the
+quadrant port as it stands. Its workload run gives 832 response flits per
+1,000 lclk cycles, against the 852 estimated, so the goal of 950 is not
+met. The port offers one header per quadrant, and a response whose link
+output is busy holds the other responses of its quadrant behind it, so the
+switch cannot start the link's oldest response when that response waits
+behind another link's. Reaching the goal needs a quadrant port that tells
+the switch which links its queue holds responses for (931 estimated) or that
+offers every waiting response (960 estimated), which changes the quadrant
+controller's interface.
+
 The attempts on this goal and their figures are listed below.
 
 ================================================  =============================  ====================
@@ -466,7 +477,7 @@ Specified buffer, no queueing at the ports        980 estimated                 
 Specified buffer, matcher that sees every queue   858 estimated                  First estimate
 Same matcher, oldest response first               883 estimated                  First estimate
 Data-only storage, oldest-first matcher           960 estimated                  Closed-loop estimate
-Data-only storage, oldest-first at the port       852 estimated, not measured    Closed-loop estimate
+Data-only storage, oldest-first at the port       852 estimated, 832 measured    Estimate, so6
 ================================================  =============================  ====================
 
 A 16-byte read returns 2 flits, and TAGS binds instead at 2 x TAGS flits per
@@ -587,7 +598,7 @@ their scan inputs tied low.
 
 The RTL has 49 scan port pairs. After the response storage change and the
 new INIT exchange, the RTL has 21,257 chained flops, which need 49 chains at
-450 flops, as listed below (run p10).
+450 flops, as listed below (run so6).
 
 ======  ======  ======================  ===============
 Domain  Flops   Chains at 450 flops     Chains used
