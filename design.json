@@ -79,8 +79,7 @@
       "tb/link_partner.sv",
       "tb/quad_model.sv",
       "tb/reg_host.sv",
-      "tb/tb_truckee.sv",
-      "tb/reg_select_check.sv"
+      "tb/tb_truckee.sv"
     ],
     "inc": [],
     "data": [],

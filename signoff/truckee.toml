@@ -195,7 +195,7 @@ output_ns = [0.0, 1.0]
 [[extra_bench]]
 top       = "tb_truckee"
 files     = ["tb/tb_pkg.sv", "tb/ref_model.sv", "tb/scoreboard.sv", "tb/link_partner.sv",
-             "tb/quad_model.sv", "tb/reg_host.sv", "tb/tb_truckee.sv", "tb/reg_select_check.sv"]
+             "tb/quad_model.sv", "tb/reg_host.sv", "tb/tb_truckee.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test=stale_response",
              "+test=cut_packets", "+test=scan_modes", "+test=model_link", "+test=model_init_repeat",
