@@ -482,10 +482,7 @@ Reserved bits read zero and ignore writes, so no register takes
 outside error abort, and each poisoned packet once. CORE_STATUS counts for
 each link the tags reserved by local requests and not yet returned. A tag
 returns when its response starts to leave the reorder buffer. LINK_FLITS
-counts every flit sent since the lclk reset. The configuration in effect in
-the lclk and cclk domains is a copy of these registers. A reset of either
-domain alone keeps its copy as programmed, and only ``rrst_n`` returns the
-copies to the reset values.
+counts every flit sent since the lclk reset.
 
 8 Resets
 ========
@@ -495,6 +492,12 @@ through a synchronizer in its domain. Each reset is carried, synchronized, into
 the other side of every crossing that it touches, and both halves of each
 crossing FIFO reset together. A port whose logic is behind such a crossing
 stays closed until both halves are out of reset.
+
+The configuration in effect in the lclk and cclk domains is a copy of the
+registers (section 7). A reset of either domain alone keeps its copy as
+programmed, so packets after it are routed and answered by the programmed
+configuration without a register access. Only ``rrst_n`` returns the copies
+to the reset values.
 
 The first transfer that each port takes after a reset ends is given in the
 following table. Edges are rising edges of the named clock, counted from the
