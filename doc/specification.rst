@@ -733,6 +733,12 @@ Run                      Checks
                          150-cycle round trip, INITs bounded each way
 ``retry_control``        Replays after a corrupted PRET or TRET, one of
                          them right behind a one-flit packet
+``config_kept``          Routing and response CUB right after a cclk and
+                         an lclk reset alone, with no register access
+``error_reuse``          A good response in the tag slot of an earlier
+                         ERR_RS leaves as RD_RS or WR_RS
+``core_write_head``      A cclk reset with a held write at the head of
+                         release, tokens, tags and traffic after it
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

@@ -201,4 +201,5 @@ plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test
              "+test=cut_packets", "+test=scan_modes", "+test=model_link", "+test=model_init_repeat",
              "+test=model_init_lost", "+test=model_init_hold", "+test=model_init_negative",
              "+test=response_fields", "+test=response_order",
-             "+test=reinit_long", "+test=retry_control"]
+             "+test=reinit_long", "+test=retry_control", "+test=config_kept",
+             "+test=error_reuse", "+test=core_write_head"]

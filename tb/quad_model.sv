@@ -39,6 +39,7 @@ package quad_model_pkg;
     bit         hold_for    [bit [33:0]];  // kept back while the entry exists
     int         stall_for   [bit [33:0]];  // valid falls after this many flits while the entry exists
     int         scramble_percent;          // share of responses with random values in the fields the block ignores
+    bit [8:0]   tag_for     [bit [33:0]];  // TAG of the request taken, slot in 6:0
 
     // ------------------------------------------------------------------------
     // State
@@ -124,6 +125,7 @@ package quad_model_pkg;
       sink.quad_request(quad, request);
       cmd = request.cmd();
       adrs = request.adrs();
+      tag_for[adrs] = request.tag();
       index = longint'(adrs >> 4);
 
       // A poisoned request is not executed and gets an ERR_RS of its length

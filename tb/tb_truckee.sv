@@ -2852,6 +2852,272 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Configuration through a reset of one fast domain
+  // ==========================================================================
+  // Cube 5, upstream on link 2 and no host links. The reset values would take
+  // the requests for cube 0 as local, send those for cube 5 to link 0 and
+  // return responses by their SLID, and would put cube 0 in the local
+  // responses' CUB.
+  localparam bit [2:0] KEPT_CUBE = 3'd5;
+
+  // Directed packets into a block whose domain has just left reset, with no
+  // register access since: local reads and pass requests for cube 0 from
+  // link 1, and responses of another cube from link 0
+  int inits_before [LINKS];
+
+  // After an lclk reset, until the link has been initialized again
+  task automatic wait_link_ready(int link);
+    for (int waited = 0; waited < 1000; waited++) begin
+      if (partners[link].inits != inits_before[link] && partners[link].initialized && !partners[link].holding)
+        return;
+      @(posedge lclk);
+    end
+    error($sformatf("kept_routing: link %0d did not come up again: %s", link, partners[link].state()));
+  endtask
+
+  task automatic send_after_reset(string what);
+    int    passed_link3;
+    int    passed_link2;
+    int    answered_link1;
+    packet p;
+    packet reads[$];
+    passed_link3 = sb.pass_packets[3];
+    passed_link2 = sb.pass_packets[2];
+    answered_link1 = sb.local_responses[1];
+    wait_link_ready(1);
+    for (int i = 0; i < 2; i++) begin
+      p = local_request(1, 6'h30);
+      reads.push_back(p);
+      partners[1].add(p);
+    end
+
+    // A packet for a link that is not yet up would be dropped
+    for (int link = 0; link < LINKS; link++)
+      wait_link_ready(link);
+    for (int i = 0; i < 3; i++)
+      partners[1].add(pass_request(1, 3'd0));
+    for (int i = 0; i < 2; i++) begin
+      p = pass_response(0);
+      p.set_slid(2'd1);
+      partners[0].add(p);
+    end
+    foreach (reads[i])
+      wait_answered(1, reads[i], 1000, $sformatf("kept_routing after %s", what));
+    drain();
+    note($sformatf("after %s: %0d pass requests at link 3, %0d responses at link 2, %0d local responses at link 1",
+                   what, sb.pass_packets[3] - passed_link3, sb.pass_packets[2] - passed_link2,
+                   sb.local_responses[1] - answered_link1));
+    if (sb.pass_packets[3] - passed_link3 != 3 || sb.pass_packets[2] - passed_link2 != 2 ||
+        sb.local_responses[1] - answered_link1 != 2)
+      error($sformatf("kept_routing: after %s the block routed as if unconfigured, %0d of 3 requests for cube 0 at link 3, %0d of 2 responses at upstream link 2, %0d of 2 responses of cube %0d at link 1",
+                      what, sb.pass_packets[3] - passed_link3, sb.pass_packets[2] - passed_link2,
+                      sb.local_responses[1] - answered_link1, KEPT_CUBE));
+  endtask
+
+  task automatic run_config_kept();
+    mix_t mix;
+    unique_addresses = 1;
+    configure(KEPT_CUBE, 2'd2, 4'b0000, routes(3, 1, 3, 1, 3, 3, 3, 1));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    mix = only("mixed");
+    mix.pass_request = 3;
+    set_mix(mix);
+    mixes[0].pass_response = 3;
+    traffic(scaled(60));
+    drain();
+    set_mix(only("none"));
+
+    // cclk reset alone, packets from the first cycles that take data
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    // The links stay up through a cclk reset
+    for (int link = 0; link < LINKS; link++)
+      inits_before[link] = partners[link].inits - 1;
+    reset_core_alone(40);
+    repeat (10) @(posedge cclk);
+    send_after_reset("crst_n alone");
+
+    // lclk reset alone, packets queued to leave as soon as the links are up
+    fork
+      reset_link_alone(60);
+      begin
+        wait (lrst_n == 1'b0);
+        for (int link = 0; link < LINKS; link++)
+          inits_before[link] = partners[link].inits;
+        wait (lrst_n == 1'b1);
+        send_after_reset("lrst_n alone");
+      end
+    join
+
+    set_mix(mix);
+    traffic(scaled(40));
+    drain();
+    check_idle_status();
+    u_reg_host.expect_value(REG_CONFIG, {20'h0, 4'b0000, 2'b00, 2'd2, 1'b0, KEPT_CUBE});
+    u_reg_host.expect_value(REG_ROUTE, {16'h0, routes(3, 1, 3, 1, 3, 3, 3, 1)});
+  endtask
+
+  // ==========================================================================
+  // Error bit of a reused tag slot
+  // ==========================================================================
+  // A request answered with ERR_RS, then TAGS - 1 16-byte reads, so that the
+  // next request of link 1 takes the same slot. Its own response is good and
+  // must leave as RD_RS or WR_RS.
+  task automatic run_error_reuse();
+    bit [5:0] kinds [4] = '{6'h33, 6'h30, 6'h0B, 6'h37};
+    packet    failed;
+    packet    later;
+    packet    list[$];
+    packet    seen;
+    int       errors;
+    int       answered;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 30);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    foreach (kinds[i]) begin
+      failed = local_request(1, kinds[i]);
+      answer_error(failed);
+      later = local_request(1, kinds[(i + 1) % 4]);
+      list.delete();
+      list.push_back(failed);
+      for (int k = 0; k < TAGS - 1; k++)
+        list.push_back(local_request(1, 6'h30));
+      list.push_back(later);
+      errors = sb.error_responses[1];
+      answered = sb.local_responses[1];
+      sb.kept_local[1].delete();
+      sb.keep_local = 1;
+      send_all(1, list);
+      wait_answered(1, later, 4000, "error_reuse");
+      drain();
+      sb.keep_local = 0;
+
+      // Same slot, read back from the TAG that the quadrant took
+      if (!quads[failed.quad()].tag_for.exists(failed.adrs()) || !quads[later.quad()].tag_for.exists(later.adrs()))
+        error("error_reuse: a request of the pair never reached its quadrant");
+      else if (quads[failed.quad()].tag_for[failed.adrs()][6:0] != quads[later.quad()].tag_for[later.adrs()][6:0])
+        error($sformatf("error_reuse: the pair took slots %0d and %0d, not one slot",
+                        quads[failed.quad()].tag_for[failed.adrs()][6:0], quads[later.quad()].tag_for[later.adrs()][6:0]));
+
+      // Judged at link 1
+      seen = null;
+      foreach (sb.kept_local[1][k])
+        if (sb.kept_local[1][k].tag() == later.tag())
+          seen = sb.kept_local[1][k];
+      if (seen == null)
+        error($sformatf("error_reuse: no response with TAG %0d left link 1", later.tag()));
+      else begin
+        note($sformatf("slot %0d: %s answered ERR_RS, then %s left as %s", quads[later.quad()].tag_for[later.adrs()][6:0],
+                       failed.describe(), later.describe(), seen.describe()));
+        if (seen.cmd() != response_command(later.cmd()))
+          error($sformatf("error_reuse: %s left link 1 as %s after an ERR_RS in its slot", later.describe(),
+                          seen.describe()));
+      end
+      if (sb.error_responses[1] - errors != 1 || sb.local_responses[1] - answered != TAGS + 1)
+        error($sformatf("error_reuse: link 1 returned %0d ERR_RS in %0d responses, expected 1 in %0d",
+                        sb.error_responses[1] - errors, sb.local_responses[1] - answered, TAGS + 1));
+    end
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // Core reset with a write at the head of release
+  // ==========================================================================
+  // A 64-byte write to quadrant 0 is held at the quadrant, and reads of the
+  // other quadrants behind it have all been answered into the block, so the
+  // write is the oldest response owed on its link. crst_n then falls alone.
+  task automatic run_core_write_head();
+    packet     held;
+    packet     p;
+    packet     list[$];
+    packet     fresh[$];
+    int        moved [QUADS];
+    int        owed [QUADS];
+    int        released;
+    int        survived;
+    bit [31:0] value;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 12);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    for (int link = 0; link < LINKS; link += 2) begin
+      list.delete();
+      held = local_request(link, 6'h0B, 0);
+      hold_answer(held);
+      list.push_back(held);
+      owed = '{default: 0};
+      for (int quad = 1; quad < QUADS; quad++) begin
+        list.push_back(local_request(link, 6'h33, quad));
+        list.push_back(local_request(link, 6'h30, quad));
+        owed[quad] = 2;
+      end
+      for (int quad = 0; quad < QUADS; quad++)
+        moved[quad] = quads[quad].responses;
+      released = sb.local_responses[link];
+      send_all(link, list);
+      wait_at_quadrant(link, held, 2000, "core_write_head");
+      for (int waited = 0; waited < 2000; waited++) begin
+        bit done = 1;
+        for (int quad = 1; quad < QUADS; quad++)
+          if (quads[quad].responses - moved[quad] < owed[quad])
+            done = 0;
+        if (done)
+          break;
+        @(posedge lclk);
+      end
+      for (int quad = 1; quad < QUADS; quad++)
+        if (quads[quad].responses - moved[quad] != owed[quad])
+          error($sformatf("core_write_head: quadrant %0d passed %0d of %0d responses into the block", quad,
+                          quads[quad].responses - moved[quad], owed[quad]));
+      lclk_cycles(60);
+      if (sb.local_responses[link] != released)
+        error($sformatf("core_write_head: link %0d released a response ahead of the held write", link));
+      u_reg_host.read(REG_CORE_STATUS, value);
+      note($sformatf("link %0d: write held at the head, CORE_STATUS %08h", link, value));
+      if (value[8*link +: 8] != 8'(list.size()))
+        error($sformatf("core_write_head: CORE_STATUS shows %0d tags in use on link %0d, expected %0d",
+                        value[8*link +: 8], link, list.size()));
+
+      // Each old request answered once or not at all, and exactly
+      for (int other = 0; other < LINKS; other++)
+        partners[other].expect_clean = 0;
+      reset_core_alone(40);
+      foreach (list[i])
+        free_answer(list[i]);
+      drain();
+      survived = sb.local_responses[link] - released;
+      note($sformatf("link %0d: %0d of %0d responses owed at the cclk reset left afterwards", link, survived,
+                     list.size()));
+      if (partners[link].tokens != BUFFER_FLITS)
+        error($sformatf("core_write_head: link %0d partner holds %0d tokens after the cclk reset, expected %0d",
+                        link, partners[link].tokens, BUFFER_FLITS));
+      u_reg_host.read(REG_CORE_STATUS, value);
+      if (value != 32'h0)
+        error($sformatf("core_write_head: CORE_STATUS reads %08h after the cclk reset and the drain", value));
+      check_idle_status();
+
+      // New requests to every quadrant, the held write's among them
+      fresh.delete();
+      fresh.push_back(local_request(link, 6'h0B, 0));
+      for (int quad = 0; quad < QUADS; quad++)
+        fresh.push_back(local_request(link, 6'h33, quad));
+      released = sb.local_responses[link];
+      send_all(link, fresh);
+      foreach (fresh[i])
+        wait_answered(link, fresh[i], 2000, "core_write_head after the cclk reset");
+      drain();
+      if (sb.local_responses[link] - released != fresh.size())
+        error($sformatf("core_write_head: link %0d returned %0d of %0d responses after the cclk reset", link,
+                        sb.local_responses[link] - released, fresh.size()));
+      check_idle_status();
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -2947,6 +3213,9 @@ module tb_truckee;
       "response_order":      run_response_order();
       "reinit_long":         run_reinit_long();
       "retry_control":       run_retry_control();
+      "config_kept":         run_config_kept();
+      "error_reuse":         run_error_reuse();
+      "core_write_head":     run_core_write_head();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
