@@ -111,7 +111,8 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # Each case is a patch, a run that must fail and the assertion that must
 # report it. A copy that fails to build fails the target. The copies are
 # built without optimization, because each runs once and briefly.
-BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held
+BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
+                        bench_copy_domain_reset:config_kept:kept_routing
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:
