@@ -2860,9 +2860,6 @@ module tb_truckee;
   // responses' CUB.
   localparam bit [2:0] KEPT_CUBE = 3'd5;
 
-  // Directed packets into a block whose domain has just left reset, with no
-  // register access since: local reads and pass requests for cube 0 from
-  // link 1, and responses of another cube from link 0
   int inits_before [LINKS];
 
   // After an lclk reset, until the link has been initialized again
@@ -2875,6 +2872,9 @@ module tb_truckee;
     error($sformatf("kept_routing: link %0d did not come up again: %s", link, partners[link].state()));
   endtask
 
+  // Directed packets into a block whose domain has just left reset, with no
+  // register access since: local reads and pass requests for cube 0 from
+  // link 1, and responses of another cube from link 0
   task automatic send_after_reset(string what);
     int    passed_link3;
     int    passed_link2;
