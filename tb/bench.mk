@@ -11,7 +11,7 @@ BENCH_MAIN   := workload read16 write64 crc_errors token_withhold valid_drop \
 BENCH_CASES  := link_tokens retry_loss cube_error stale_response cut_packets scan_modes \
                 model_link model_init_repeat model_init_lost model_init_hold model_init_negative \
                 response_fields response_order \
-                reinit_long retry_control
+                reinit_long retry_control config_kept error_reuse core_write_head
 BENCH_RUNS   := $(BENCH_MAIN) $(BENCH_CASES)
 BENCH_PERIOD := 0.8888
 BENCH_JOBS   ?= 4
@@ -111,7 +111,8 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # Each case is a patch, a run that must fail and the assertion that must
 # report it. A copy that fails to build fails the target. The copies are
 # built without optimization, because each runs once and briefly.
-BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held
+BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
+                        bench_copy_domain_reset:config_kept:kept_routing
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:
