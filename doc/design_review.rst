@@ -19,7 +19,8 @@ Rows R19 to R23 come from a review of the corrections after the first whole
 sign-off, and rows R24 to R28 from a review of the data-only reorder buffer,
 made against the requirements and the changed specification alone, with the
 cases of its wrap, its zero-entry responses, its formed header and its
-resets of either domain worked through it.
+resets of either domain worked through it. Row R29 was found by the
+testbench in the four-state simulator.
 The last column names the test or run that covers the row, and the status
 says whether that cover has run and passed at the commit that carries this
 table.
@@ -129,6 +130,11 @@ R28   The write rule did not exclude the header's half of      Medium    Only th
       flit 0 and the tail's half of the last flit, so a                  lower halves of flits 1 to L - 1 are written          response_order with wrapping responses
       response could overwrite the next response's first
       entry
+R29   A data header whose LNG is wrong but in range fails,     High      From the flit after a failed packet, the receiver     Bench run link_tokens in the four-state     See 3
+      and the flit after it is framed as a header by data                frames each flit alone until it finds an IRTRY with   simulator, which failed before the fix;
+      bits; the receiver stays misframed in error abort,                 CLEAR_ERROR and a good CRC                            link unit cases 0 to 5
+      every replay's IRTRY with CLEAR_ERROR falls inside a
+      misframed packet, and the link never leaves error abort
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status

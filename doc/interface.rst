@@ -313,7 +313,11 @@ A data packet fails when its CRC is neither right nor the complement, its
 FRP is not the expected one, or its LNG is out of range. A link control
 packet with a CRC or LNG failure also fails. The receiver frames packets by
 the header as received, and a packet longer than one flit counts as data
-whatever its CMD. A receiver in the normal state that sees a failed packet:
+whatever its CMD. The LNG of a failed packet may itself be wrong, so from
+the flit after a failed packet the receiver frames each flit alone, until
+it finds an IRTRY with CLEAR_ERROR and a good CRC. The flit after that
+IRTRY is framed by its header again. A receiver in the normal state that
+sees a failed packet:
 
 1. keeps the flits of the packet that it has already written and marks its
    tail poisoned, so that a packet cut through to another link still ends.

@@ -80,6 +80,7 @@ module link_rx
   logic       idle_limit_zero;
   logic [3:0] fill_left;
   logic       hunting;
+  logic       seeking_clear;
   logic [3:0] remaining_next;
   logic       absorbing_next;
   logic       at_header;
@@ -91,6 +92,7 @@ module link_rx
   logic [3:0] stage1_lng;
   logic       stage1_lng_ok;
   logic       init_good;
+  logic       clear_good;
   logic       absorb_exit;
   logic       header;
   logic [5:0] frame_command;
@@ -125,14 +127,16 @@ module link_rx
     stage1_lng_ok = (stage1_lng != 4'd0) && (stage1_lng <= 4'(MAX_FLITS));
     init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1)
                 && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
+    clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && (stage1_lng == 4'd1) && stage1_flit[TAIL_CLEAR_ERROR]
+                 && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
     absorb_exit = absorbing && init_good && (fill_left == 4'd0);
-    header = at_header;
+    header = at_header || seeking_clear;
     frame_command = packet_command;
     frame_length = packet_length;
     frame_length_ok = packet_length_ok;
     if (header) begin
       frame_command = hdr_cmd(stage1_flit);
-      frame_length = (stage1_lng_ok && !hunting) ? stage1_lng : 4'd1;
+      frame_length = (stage1_lng_ok && !hunting && !seeking_clear) ? stage1_lng : 4'd1;
       frame_length_ok = stage1_lng_ok;
     end
     tail = header ? (frame_length == 4'd1) : at_last;
@@ -279,7 +283,7 @@ module link_rx
     // Expected FRP less the length gives the last good pointer to match
     if (!header)
       stage2_sequence_base <= base_continued;
-    else if (stage1_lng_ok && !hunting)
+    else if (stage1_lng_ok && !hunting && !seeking_clear)
       stage2_sequence_base <= base_header;
     else
       stage2_sequence_base <= base_single;
@@ -440,6 +444,19 @@ module link_rx
           retry_timer <= retry_timer + 9'd1;
       end
     end
+  end
+
+  // A failed packet leaves the framing in doubt, since its LNG may be wrong,
+  // so from the cycle after the failure every flit is framed alone until a
+  // whole IRTRY with CLEAR_ERROR and a good CRC is found. Framing by LNG
+  // could otherwise swallow that IRTRY in every replay.
+  always_ff @(posedge clk) begin
+    if (link_reset || tx_to_rx.reinitialize || link_up || link_restart)
+      seeking_clear <= 1'b0;
+    else if (take && header && clear_good)
+      seeking_clear <= 1'b0;
+    else if (failure)
+      seeking_clear <= 1'b1;
   end
 
   // The end that answered a request sends neither data nor a replay until
