@@ -798,7 +798,7 @@ reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
 
-Two changes have been made since the freeze. The first is to the response
+Five changes have been made since the freeze. The first is to the response
 return and the response switch. The workload run of sign-off run so5 gave
 780 response flits per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
 of the 128 reorder entries and only 25 responses fitted (section 6.2). The
@@ -806,7 +806,8 @@ reorder buffer now holds response data alone, each slot keeps SLID, an error
 bit and a poison bit for the formed header, a completed-slot count crosses
 beside the entry count, and the response switch serves each link's oldest
 response first (section 2.2). The change follows the design review's rows
-R19, R20 and R22, and the goal of 950 stands.
+R19, R20 and R22. It raised the workload to 832 flits, and the goal of 950
+is still missed (section 6.2, review row R24).
 
 The second changed the link ends' INIT exchange to the request and answer
 exchange of the link model (the interface datasheet, section 4.4). The frozen exchange took any INIT received while running as a request,
@@ -814,3 +815,21 @@ so with a round trip over the 64-cycle INIT period the second request of an
 end leaving reset arrived after the exchange had ended. The two ends then
 answered each other once per round trip and lost both retry buffers each
 time. A chained link through two PCS can exceed that round trip.
+
+The third keeps the configuration copies in the lclk and cclk domains
+through a reset of their own domain, so that only rrst_n returns them to
+their reset values (interface datasheet, section 8). A top-level run showed
+that after crst_n alone the core routed with the reset configuration for
+about 75 ns, until the register port sent its copy again.
+
+The fourth adds a 49th scan port pair. The response storage change and the
+new INIT exchange brought the lclk domain to 7,682 chained flops, which
+need 18 chains at 450 flops (section 7.4).
+
+The fifth makes a link receiver frame each flit alone from the flit after a
+failed packet until it finds an IRTRY with CLEAR_ERROR and a good CRC
+(interface datasheet, section 4.3). The link_tokens run in the four-state
+simulator left a link in error abort for good, because a failed header
+whose LNG was wrong but in range let the next flit be framed as a header,
+and every replay's IRTRY then fell inside the misframed packet (review row
+R29).
