@@ -526,5 +526,7 @@ every tag must be free, by runs of each reset alone in mid-traffic, and by an
 lclk reset with quadrant responses held past it and new requests in the
 first cycle after the link is up again. The model does not check responses
 of more than 2 entries, the offset of the data in the response flits, or the
-header fields themselves, which need directed runs with an error response of
-each length and a poisoned response.
+header fields themselves. The directed runs response_fields and error_reuse
+check those fields with error responses of each length, a poisoned response
+and a slot reused after an error, and response_order and core_write_head
+check release behind a write response and across a core reset.

@@ -740,6 +740,10 @@ Run                      Checks
 ``model_init_hold``      Link model counterexample, hold after a double
                          reset
 ``model_init_negative``  Link model counterexample, INIT answer owed
+``response_fields``      Formed headers of error responses of each length,
+                         a poisoned response and random ignored fields
+``response_order``       Release in request order behind write responses
+                         and across the buffer's end
 ``reinit_long``          An lclk reset and restarts of every far end over a
                          150-cycle round trip, INITs bounded each way
 ``retry_control``        Replays after a corrupted PRET or TRET, one of
