@@ -651,8 +651,9 @@ are free for it, since one takes the place of two or three buffers.
 -----------
 
 Signals route on M2 to M7, with M1 for pin access, and clock trunks on M5 to
-M7. Global routing keeps 25% of M2 and M3, 15% of M4 and M5 and 10% of M7
-in hand, and nothing of M6. A reserve is taken in whole tracks of a 0.57 um
+M7. Global routing keeps 25% of M2 and M3, 15% of M4, 10% of M5 and M7
+in hand, and nothing of M6. The placer's congestion estimate keeps 15% of
+M5, the value at which placement and the tree were settled. A reserve is taken in whole tracks of a 0.57 um
 gcell, which holds 15 M2 tracks and nine M6 or M7 tracks, so 25% keeps four
 M2 tracks and 10% one M7 track. Over the macros only M5 to M7 are free, so
 the inner stacks are crossed on M6 alone, where no cell pin needs room. The

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 6_cts.odb $timing_corners 1 $timing_modes
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -184,6 +184,13 @@ set tie_low_cell  {TIELOx1_ASAP7_75t_R L}
 # receivers of run p9's first pass with five.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.0 M7 0.10}
 
+# The route stage keeps 0.10 of M5 in place of the placer's 0.15. The macros'
+# own M5 straps already take the tracks over the register files, and with
+# the link receiver's change one M5 edge at the corner of link 1's request
+# RAM ran a track over, while the layer as a whole was 30% used. The placer
+# keeps 0.15, so that placement and the tree are unchanged.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.0 M7 0.10}
+
 # Clock nets have no tree yet, so the congestion route leaves them out.
 set congestion_fanout_limit 1000
 
