@@ -330,24 +330,23 @@ datasheet, section 8.
 ======
 
 All registers are scan flops except the 30 of the two clock controllers.
-The 48 chains each stay within one domain, and chain N runs from
-``scan_in[N]`` to ``scan_out[N]``, as listed below. ASAP7's scan flops have
-an inverting output, so a chain with an odd number of flops delivers the
-complement of what was shifted in.
+The 49 chains each stay within one domain, and chain N runs from
+``scan_in[N]`` to ``scan_out[N]``, as listed below for the layout of run
+so6. ASAP7's scan flops have an inverting output, so a chain with an odd
+number of flops delivers the complement of what was shifted in.
 
-============  ======  ======  =============  ========
-Chains        Domain  Chains  Flops each     Inverted
-============  ======  ======  =============  ========
-0 to 15       lclk    16      438            no
-16            lclk    1       439            yes
-17 to 46      cclk    30      428, except    24, 31,
-                              24, 31, 39     39, 46
-                              and 46 (429)
-47            rclk    1       160            no
-============  ======  ======  =============  ========
+============  ======  ======  ==============  ===========================
+Chains        Domain  Chains  Flops each      Inverted
+============  ======  ======  ==============  ===========================
+0 to 17       lclk    18      426 or 427      2, 4, 6, 8, 11, 13, 15, 17
+                                              (427 flops)
+18 to 47      cclk    30      446 or 447      all but 18, 25, 33 and 40
+                                              (446 flops)
+48            rclk    1       163             yes
+============  ======  ======  ==============  ===========================
 
-The chains hold 7,447 lclk, 12,844 cclk and 160 rclk flops. A full load
-takes 439 sclk cycles, 4.39 us at 10 ns.
+The chains hold 7,676 lclk, 13,406 cclk and 163 rclk flops. A full load
+takes 447 sclk cycles, 4.47 us at 10 ns.
 
 The chip test controller drives ``sclk``, ``scan_mode``, ``scan_en``,
 ``occ_lclk_en`` and ``occ_cclk_en`` directly, and the link and memory PLLs

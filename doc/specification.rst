@@ -597,16 +597,16 @@ most 24 loads each, which the repairs leave as built. The 30 flops of the contro
 their scan inputs tied low.
 
 The RTL has 49 scan port pairs. After the response storage change and the
-new INIT exchange, the RTL has 21,257 chained flops, which need 49 chains at
-450 flops, as listed below (run so6).
+new INIT exchange, the layout of run so6 chains 21,245 flops in 49 chains of
+at most 450 flops, as listed below.
 
-======  ======  ======================  ===============
-Domain  Flops   Chains at 450 flops     Chains used
-======  ======  ======================  ===============
-lclk    7,682   18                      18
-cclk    13,412  30                      30
-rclk    163     1                       1
-======  ======  ======================  ===============
+======  ======  ======================  ===============  ============
+Domain  Flops   Chains at 450 flops     Chains used      Flops each
+======  ======  ======================  ===============  ============
+lclk    7,676   18                      18               426 or 427
+cclk    13,406  30                      30               446 or 447
+rclk    163     1                       1                163
+======  ======  ======================  ===============  ============
 
 7.5 Clock trees
 ---------------
@@ -688,7 +688,7 @@ stays within one domain (lclk, cclk or rclk) and holds at most 450 flops. The
 RTL carries SCAN_CHAINS = 49 port pairs, fixed after synthesis. The RTL of
 the freeze had 48, for 17 lclk, 30 cclk and one rclk chain. The data-only
 reorder buffer, the oldest-first switch and the new INIT exchange bring the
-chained flops to 7,682 lclk, 13,412 cclk and 163 rclk, and the lclk flops
+chained flops to 7,676 lclk, 13,406 cclk and 163 rclk in run so6, and the lclk flops
 then need an 18th chain (section 7.4). ``scan_en`` is a buffered tree. The
 controllers' pin description is the clock controller datasheet.
 
@@ -828,7 +828,7 @@ that after crst_n alone the core routed with the reset configuration for
 about 75 ns, until the register port sent its copy again.
 
 The fourth adds a 49th scan port pair. The response storage change and the
-new INIT exchange brought the lclk domain to 7,682 chained flops, which
+new INIT exchange brought the lclk domain to 7,676 chained flops, which
 need 18 chains at 450 flops (section 7.4).
 
 The fifth makes a link receiver frame each flit alone from the flit after a
