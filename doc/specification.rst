@@ -345,26 +345,28 @@ RTL freeze was laid out from: 85,822 cells at the floorplan (run p9). The
 50,000 placed cells of the statement of work were an estimate from the unit
 budget above and are not a limit. The
 sign-off's size check holds synthesis to 1.5 times the 100,000 planned cells
-of its limits, and no other cell limit applies. The cells that the layout
-adds after the floorplan are broken down by kind in the following table.
+of its limits, and no other cell limit applies. The RTL after the changes of
+section 9.3 gives 89,192 cells at the floorplan (run so6). The cells that
+the layout adds after the floorplan are broken down by kind in the
+following table.
 
-=========================================  =======
-Kind, run p9 (``make cell-kinds``)           Cells
-=========================================  =======
-Hold buffers at port inputs                  1,403
-Hold buffers at SRAM inputs                  1,862
-Hold buffers at register inputs              2,783
-Other timing repair buffers                  6,052
-Buffers on the ports                         2,155
-Logic restructured by repair                 1,381
-Clock tree cells                             1,094
-Scan enable tree and scan port buffers         987
-Tie cells                                    1,060
-Synthesized cells removed by repair         -1,579
-Added in all                                17,198
-Synthesized                                 85,822
-Final                                      103,020
-=========================================  =======
+=========================================  =======  =======
+Kind (``make cell-kinds``)                   Run p9  Run so6
+=========================================  =======  =======
+Hold buffers at port inputs                  1,403    1,154
+Hold buffers at SRAM inputs                  1,862    2,228
+Hold buffers at register inputs              2,783    3,049
+Other timing repair buffers                  6,052    6,127
+Buffers on the ports                         2,155    2,150
+Logic restructured by repair                 1,381      918
+Clock tree cells                             1,094    1,143
+Scan enable tree and scan port buffers         987    1,023
+Tie cells                                    1,060    1,060
+Synthesized cells removed by repair         -1,579   -1,129
+Added less removed                          17,198   17,723
+Synthesized                                 85,822   89,192
+Final                                      103,020  106,915
+=========================================  =======  =======
 
 Taps and end caps (8,011 cells) are outside these counts. Hold repair at port
 inputs and SRAM inputs follows from the port budgets, which count from the
