@@ -711,7 +711,8 @@ Run                 Checks
 ``token_withhold``  Partner withholds tokens while owed tokens
 ``valid_drop``      Valid lost mid-packet
 ``reset_link``      lclk reset in traffic, access right after it
-``reset_core``      cclk reset in traffic, access right after it
+``reset_core``      cclk reset in traffic, access right after it, lclk
+                    reset inside a cclk reset
 ``reset_reg``       rclk reset in traffic, access right after it
 ``tag_wrap``        Many laps of the tag circle
 ``passthrough``     Responses upstream and at the host-facing cube

@@ -112,7 +112,8 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # report it. A copy that fails to build fails the target. The copies are
 # built without optimization, because each runs once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
-                        bench_copy_domain_reset:config_kept:kept_routing
+                        bench_copy_domain_reset:config_kept:kept_routing \
+                        tx_init_in_core_reset:reset_core:init_after_core
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:

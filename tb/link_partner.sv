@@ -168,6 +168,7 @@ package link_partner_pkg;
     int     held_most;            // most unacknowledged flits seen from the block
     int     lost_inits;
     int     block_inits;          // INITs taken or lost from the block
+    int     block_init_rtc = -1;  // RTC of the block's last INIT
     int     answers_ignored;      // INIT answers that came while running
     int     block_requests;       // unmarked INITs taken from the block
     int     block_answers;        // marked INITs taken from the block
@@ -668,6 +669,7 @@ package link_partner_pkg;
     // while the link is up is ignored
     function void init_arrived(packet p);
       block_inits++;
+      block_init_rtc = p.rtc();
       init_cycle = cycle;
       if (lose_inits > 0) begin
         lose_inits--;

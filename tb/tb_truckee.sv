@@ -1284,6 +1284,55 @@ module tb_truckee;
                    core_ready_edge, core_request_edge));
   endtask
 
+  // lrst_n low and high again inside a long cclk reset. The first INIT of
+  // each exchange must wait for the core side, and then count the whole
+  // request buffer as free.
+  localparam int CORE_HELD_CYCLES = 120;
+
+  task automatic link_reset_in_core_reset();
+    int inits [LINKS];
+    lclk_cycles(200);
+    @(negedge cclk);
+    crst_n = 1'b0;
+    note("crst_n low, lrst_n low and high inside it");
+    model.lose_all();
+    sb.clear_slots();
+    sb.lose_new = 1;
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 1;
+    lclk_cycles(20);
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    lclk_cycles(60);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].ignore_rx = 0;
+      inits[link] = partners[link].block_inits;
+    end
+
+    lclk_cycles(CORE_HELD_CYCLES);
+    for (int link = 0; link < LINKS; link++)
+      if (partners[link].block_inits != inits[link])
+        error($sformatf("init_after_core: link %0d sent %0d INITs while crst_n was low", link,
+                        partners[link].block_inits - inits[link]));
+    @(negedge cclk);
+    crst_n = 1'b1;
+    note("crst_n high");
+
+    wait_links_up();
+    for (int link = 0; link < LINKS; link++)
+      if (partners[link].block_init_rtc != BUFFER_FLITS)
+        error($sformatf("init_after_core: link %0d INIT carried RTC %0d with the request buffer empty", link,
+                        partners[link].block_init_rtc));
+    lclk_cycles(100);
+    sb.lose_new = 0;
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+  endtask
+
   task automatic run_reset_core();
     mix_t mix;
     unique_addresses = 1;
@@ -1308,6 +1357,10 @@ module tb_truckee;
         core_reset_first_edge(1);
         core_reset_first_edge(0);
       end
+    join
+    fork
+      traffic(scaled(100));
+      link_reset_in_core_reset();
     join
     drain();
     check_idle_status();
