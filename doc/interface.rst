@@ -517,7 +517,7 @@ crst_n   Link receive, data written      Flit sampled at the first lclk edge aft
          into the request buffer         seventh cclk edge
 crst_n   Quadrant response               Flit moving at the fourth cclk edge, with
                                          ``qdN_rsp_ready`` raised after the third
-crst_n   Quadrant request                A waiting request offered at the 32nd or 33rd
+crst_n   Quadrant request                A waiting request offered at the 32nd to 35th
                                          cclk edge, never earlier
 rrst_n   Register port                   ``reg_req`` sampled at the third rclk edge,
                                          ``reg_ack`` raised after the fourth
@@ -532,8 +532,10 @@ synchronizer in lclk and the receiver's own register, and a flit sampled at
 the link port takes as many edges to reach the request buffer, so the first
 flit written is the one sampled at the first lclk edge after the seventh
 cclk edge. A local request also waits for the response return of its link
-to reopen, which crosses to lclk and back, so its first offer to a quadrant
-varies by one cycle with the phase of lclk against cclk.
+to reopen, which crosses to lclk and back. Each of the two crossings can
+take one cycle more of its receiving clock with the phase of lclk against
+cclk, up to 1.69 ns in all, so the first offer to a quadrant falls in a
+range of four cclk edges.
 
 The quadrant controllers are on cclk and are reset by ``crst_n`` together with
 the block's cclk domain, so a cclk reset loses every outstanding request and

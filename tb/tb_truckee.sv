@@ -1183,11 +1183,13 @@ module tb_truckee;
 
   // After crst_n the link writes data again from the first lclk edge after
   // the seventh cclk edge that sees crst_n high, the quadrant response port
-  // takes a flit from the fourth cclk edge, and the request port offers
-  // nothing before the 32nd
-  localparam int CORE_LINK_CCLK    = 7;
-  localparam int CORE_READY_EDGE   = 4;
-  localparam int CORE_REQUEST_EDGE = 32;
+  // takes a flit from the fourth cclk edge, and the request port offers its
+  // first request at the 32nd to 35th, since two crossings each add up to a
+  // cycle with the phase of lclk against cclk
+  localparam int CORE_LINK_CCLK      = 7;
+  localparam int CORE_READY_EDGE     = 4;
+  localparam int CORE_REQUEST_EDGE   = 32;
+  localparam int CORE_REQUEST_SPREAD = 3;
 
   bit      core_watch = 0;
   int      core_edge = 0;
@@ -1277,9 +1279,9 @@ module tb_truckee;
     if (core_ready_edge != CORE_READY_EDGE)
       error($sformatf("qd_rsp_ready first rose before cclk edge %0d after crst_n, expected %0d", core_ready_edge,
                       CORE_READY_EDGE));
-    if (core_request_edge < CORE_REQUEST_EDGE || core_request_edge > CORE_REQUEST_EDGE + 1)
-      error($sformatf("the first request after crst_n was offered at cclk edge %0d, expected %0d or %0d",
-                      core_request_edge, CORE_REQUEST_EDGE, CORE_REQUEST_EDGE + 1));
+    if (core_request_edge < CORE_REQUEST_EDGE || core_request_edge > CORE_REQUEST_EDGE + CORE_REQUEST_SPREAD)
+      error($sformatf("the first request after crst_n was offered at cclk edge %0d, expected %0d to %0d",
+                      core_request_edge, CORE_REQUEST_EDGE, CORE_REQUEST_EDGE + CORE_REQUEST_SPREAD));
     note($sformatf("after crst_n: qd_rsp_ready at cclk edge %0d, first request offered at cclk edge %0d",
                    core_ready_edge, core_request_edge));
   endtask
