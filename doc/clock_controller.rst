@@ -54,10 +54,10 @@ Pin                 Direction  Timed to        Setup       Hold        Constrain
                                to lclk                                 synchronizer
 ``occ_cclk_en``     in         synchronized    1.0 ns      5.5 ns      400 ps to the
                                to cclk                                 synchronizer
-``scan_in[47:0]``   in         sclk            1.0 ns      5.5 ns      sclk in shift, 400
+``scan_in[48:0]``   in         sclk            1.0 ns      5.5 ns      sclk in shift, 400
                                                                        ps in func and
                                                                        capture
-``scan_out[47:0]``  out        sclk            1.0 ns      0.2 ns      sclk in shift, not
+``scan_out[48:0]``  out        sclk            1.0 ns      0.2 ns      sclk in shift, not
                                                                        read otherwise
 ==================  =========  ==============  ==========  ==========  ====================
 
@@ -133,7 +133,7 @@ registers.
 ---------
 
 With ``scan_mode`` and ``scan_en`` high, every sclk rising edge clocks every
-register of the block. A full load or unload takes 439 sclk cycles, the
+register of the block. A full load or unload takes 447 sclk cycles, the
 length of the longest chain (integration notes, section 5). ``scan_in``
 changes after each edge, and ``scan_out`` is sampled at the next edge.
 ``occ_lclk_en`` and ``occ_cclk_en`` are set for the next capture during the

@@ -10,18 +10,18 @@ Truckee-LSW integration notes
 ========
 
 Truckee-LSW is delivered as one hard block, ``truckee``, 267.84 x 169.02 um,
-for the base die of the memory cube. It holds about 103,000 placed cells and
+for the base die of the memory cube. It holds about 107,000 placed cells and
 20 SRAM macros, routes its signals on M2 to M7 and carries its own power grid
 up to M9, where the chip's bumps land. Its four links face the PCS and its
 four quadrant ports face the quadrant controllers, all on the south edge. The
 register port, clocks, resets and test pins are on the north edge.
 
-The figures in this datasheet are those of run p9 (RTL of commit 08bf324,
-layout flow of commit fe97bea) and of its sign-off, run so5, unless another
-run is named. The block is not signed off (README, section 2). Every timing
-figure that passes through an SRAM rests on the kit's typical-only SRAM
-views, derated by 10% at every corner in the block's own timing, and is an
-estimate.
+The figures in this datasheet are those of run so6, the layout of the RTL
+and layout flow of commit 7241a72, and of the sign-off of that layout,
+unless another run is named. The block is not signed off (README, section
+2). Every timing figure that passes through an SRAM rests on the kit's
+typical-only SRAM views, derated by 10% at every corner in the block's own
+timing, and is an estimate.
 
 ``make handoff`` writes the views below into ``build/handoff``, all from the
 final database of one run. ``HANDOFF_SOURCE`` names a folder that holds
@@ -111,8 +111,8 @@ its neighbours.
 2.2 North edge
 --------------
 
-The 190 pins of the north edge lie between x = 97.500 and 177.104 um, at a
-mean pitch of 0.421 um, alternating between M5 and M7 from ``reg_req`` on M5.
+The 192 pins of the north edge lie between x = 97.884 and 177.488 um, at a
+mean pitch of 0.417 um, alternating between M5 and M7 from ``reg_req`` on M5.
 Their order, west to east, is given below. None of them abuts a fixed
 partner, but the clock pins stand over the clock controllers, and a clock
 wire that reaches them from afar adds to the insertion delay of section 3.1.
@@ -121,17 +121,17 @@ wire that reaches them from afar adds to the insertion delay of section 3.1.
 Pins, west to east                     Pins    From x      To x
                                                (um)        (um)
 =====================================  ======  ==========  ==========
-``reg_req``, ``reg_wr``                2       97.500      97.936
-``reg_addr[0..15]``                    16      98.364      104.656
-``reg_wdata[0..31]``                   32      105.084     118.160
-``reg_ack``                            1       118.572     118.572
-``reg_rdata[0..31]``                   32      118.992     132.012
+``reg_req``, ``reg_wr``                2       97.884      98.320
+``reg_addr[0..15]``                    16      98.700      104.976
+``reg_wdata[0..31]``                   32      105.372     118.288
+``reg_ack``                            1       118.716     118.716
+``reg_rdata[0..31]``                   32      119.120     132.060
 ``rclk``, ``rrst_n``, ``lrst_n``       3       132.432     133.264
 ``lclk``, ``cclk``, ``crst_n``         3       133.692     134.556
 ``sclk``, ``scan_mode``, ``scan_en``   3       134.992     135.824
-``occ_lclk_en``, ``occ_cclk_en``       2       136.236     136.656
-``scan_in[0..47]``                     48      137.100     156.880
-``scan_out[0..47]``                    48      157.308     177.104
+``occ_lclk_en``, ``occ_cclk_en``       2       136.188     136.656
+``scan_in[0..48]``                     49      137.052     157.068
+``scan_out[0..48]``                    49      157.456     177.488
 =====================================  ======  ==========  ==========
 
 2.3 Supplies
@@ -217,8 +217,11 @@ chosen at SS.
 Each input was timed as driven by ``BUFx4_ASAP7_75t_R`` and each output as
 loaded with 5 fF. Every switching port has a buffer of its own at its pin
 inside the block, mostly ``HB1xp67_ASAP7_75t_R``, so a data input presents
-0.5 to 3.4 fF at SS. ``scan_en`` presents 24.4 fF and ``scan_mode`` 5.0 fF,
-since they reach the scan enable tree and the clock selects.
+0.5 to 3.8 fF at SS. The buffers of ``qd0_rsp_valid`` and ``qd3_rsp_valid``
+are placed about 73 and 49 um along the edge from their pins, and these two
+inputs present 13.9 and 7.4 fF. ``scan_en`` presents 24.9 fF and
+``scan_mode`` 4.9 fF, since they reach the scan enable tree and the clock
+selects.
 
 3.3 Read-back of the views
 --------------------------
