@@ -50,8 +50,8 @@ rests on, and every timing model is marked as an estimate. The parasitics are
 the sign-off's own extraction when ``build/signoff`` holds it, and must then
 be that of the same layout. Otherwise the block is extracted afresh with the
 kit's rules, without the sign-off's via resistances, which the header then
-says. On run p9 such an extraction gave 15.0 ps of setup and 21.4 ps of
-hold in func mode at SS, against 18.7 and 21.3 ps from the sign-off's. The
+says. On run so6 such an extraction gave 18.4 ps of setup and 21.5 ps of
+hold in func mode at SS, against 21.2 and 21.5 ps from the sign-off's. The
 kit's extraction rules have a single corner, so the three SPEF files hold
 the same values.
 
