@@ -62,22 +62,22 @@ Pin                 Direction  Timed to        Setup       Hold        Constrain
 ==================  =========  ==============  ==========  ==========  ====================
 
 For ``scan_out`` the two figures are the latest and the earliest change
-after the sclk rising edge at the pin. The read-back of run p9 gives 0.27 ns
-(FF) to 0.78 ns (SS), so the test controller samples it at the next edge.
+after the sclk rising edge at the pin. The read-back of run so6 gives 0.21 ns
+(FF) to 0.79 ns (SS), so the test controller samples it at the next edge.
 
 Inside the block ``scan_in``, ``scan_en`` and ``scan_mode`` are constrained
 to change between 5.0 ns and 9.0 ns after the sclk rising edge as it reaches
 the registers (``constraints/test_ports.sdc``). In shift mode sclk reaches
-the chain registers 0.23 ns (FF) to 0.39 ns (SS) after the pin on average,
+the chain registers 0.17 ns (FF) to 0.29 ns (SS) after the pin on average,
 so a change between 5.5 ns and 9.0 ns after the edge at the pin lies inside
 that window at every corner. ``constraints/test_controller.sdc`` holds the
 figures of the table as budgets for the test controller's own ports.
 
 Every mode holds ``scan_mode`` and ``scan_en`` constant by case analysis, so
 the sign-off does not time them. ``scan_en`` reaches the scan enables of all
-flops 0.15 ns (FF) to 1.01 ns (SS) after its pin, through a buffer tree of
+flops 0.16 ns (FF) to 0.88 ns (SS) after its pin, through a buffer tree of
 three levels. A rise at 9.0 ns would reach the last scan enable only about
-75 ps ahead of its setup at SS, with the 200 ps uncertainty counted, so
+110 ps ahead of its setup at SS, with the 200 ps uncertainty counted, so
 ``scan_en`` takes a setup of 2.0 ns. A fall reaches every flop long before
 the first capture pulse, which comes at least four fast periods later.
 
