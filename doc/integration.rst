@@ -158,21 +158,22 @@ up to the block's pin, so the chip must deliver each clock within it.
 Clock  Period      Source                  Setup         Hold          Insertion, SS
                                            uncertainty   uncertainty   and FF (ps)
 =====  ==========  ======================  ============  ============  ================
-lclk   888.8 ps    Link PLL through the    30 ps         8 ps          317.9, 193.8
+lclk   888.8 ps    Link PLL through the    30 ps         8 ps          327.6, 201.5
                    PCS
-cclk   800 ps      Memory PLL              30 ps         8 ps          300.9, 184.1
-rclk   10 ns       Register clock          200 ps        8 ps          376.1, 220.6
-sclk   10 ns       Chip test controller    200 ps        8 ps          445.9, 263.3
+cclk   800 ps      Memory PLL              30 ps         8 ps          308.0, 188.8
+rclk   10 ns       Register clock          200 ps        8 ps          272.8, 159.8
+sclk   10 ns       Chip test controller    200 ps        8 ps          335.0, 206.3
 =====  ==========  ======================  ============  ============  ================
 
 Insertion is from the pin to the latest register, from the clock report of
-run p9. The sclk figures are those of shift mode, where sclk reaches the
-lclk tree through its controller, and exceed the specification's 350 ps
-limit. lclk, cclk, rclk and sclk are mutually asynchronous, and the block
-needs no phase relation between any two of them. Every path between them
-ends in a synchronizer or is data qualified by one, and is bounded inside the
-block at 400 ps without clock latency, with hold cut. A flat chip timing run
-must keep those bounds and must not time the crossings as synchronous paths.
+run so6 on its final layout. The sclk figures are those of shift mode, where
+sclk reaches the lclk tree through its controller, and are within the
+specification's 350 ps limit. lclk, cclk, rclk and sclk are mutually
+asynchronous, and the block needs no phase relation between any two of them.
+Every path between them ends in a synchronizer or is data qualified by one,
+and is bounded inside the block at 400 ps without clock latency, with hold
+cut. A flat chip timing run must keep those bounds and must not time the
+crossings as synchronous paths.
 
 3.2 Port budgets
 ----------------
@@ -201,12 +202,12 @@ budgets apply as they stand.
 Port registers     Clock  SS (ps)    TT (ps)    FF (ps)    Spread at SS
                                                            (ps)
 =================  =====  =========  =========  =========  ================
-Link inputs        lclk   276.9      206.6      168.4      266.1 to 287.8
-Link outputs       lclk   280.6      209.1      170.5      267.1 to 289.1
-Quadrant inputs    cclk   258.1      192.2      156.3      250.9 to 262.9
-Quadrant outputs   cclk   257.9      192.0      156.0      250.7 to 262.5
-Register inputs    rclk   349.9      258.9      205.9      349.5 to 350.3
-Register outputs   rclk   349.5      258.5      205.4      348.7 to 350.0
+Link inputs        lclk   270.0      202.5      166.0      267.8 to 273.4
+Link outputs       lclk   270.3      202.8      166.2      265.8 to 302.9
+Quadrant inputs    cclk   266.6      198.8      161.9      261.3 to 271.7
+Quadrant outputs   cclk   266.1      198.3      161.4      261.4 to 270.5
+Register inputs    rclk   252.3      186.4      148.4      251.9 to 252.6
+Register outputs   rclk   252.2      186.2      148.3      251.8 to 252.5
 =================  =====  =========  =========  =========  ================
 
 The constraints name, for each clock, the one register whose arrival lies
