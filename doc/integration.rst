@@ -245,36 +245,35 @@ copies with a pin moved by one M7 pitch, the SS and FF models swapped, the
 shift constraints given as func and a GDS of the outline alone, and passes
 only if each copy fails on its own fault.
 
-On the views of run p9 the check passes. Its slack against that of run so5
-is given below, in ps.
+The read-back was run on the views of run so6, with the sign-off's timing of
+run so6 as its reference. Its slack against the sign-off's is given below,
+in ps. The sign-off of run so6 was stopped before it had timed shift mode
+at SS and FF, so those two rows have no sign-off figure, and the comparison
+fails on them alone. Every other part of the check passes.
 
 =======  ======  =========  =========  =========  =========
 Mode     Corner  Setup      Setup,     Hold       Hold,
-                            so5                   so5
+                            sign-off              sign-off
 =======  ======  =========  =========  =========  =========
-func     SS      18.7       18.7       21.3       21.3
-func     TT      147.8      147.8      12.9       12.9
-func     FF      210.2      213.2      7.1        7.1
-shift    SS      216.1      216.1      21.3       21.3
-shift    TT      280.0      280.0      12.9       12.9
-shift    FF      314.8      314.8      7.1        7.1
-capture  SS      18.7       18.7       21.3       21.3
-capture  TT      147.8      147.8      12.9       12.9
-capture  FF      210.2      213.2      7.1        7.1
+func     SS      21.2       21.2       21.5       21.5
+func     TT      144.0      144.0      12.8       12.8
+func     FF      206.8      206.8      7.0        7.0
+shift    SS      214.5      n/a        21.5       n/a
+shift    TT      277.5      277.5      12.8       12.8
+shift    FF      313.0      n/a        7.0        n/a
+capture  SS      21.2       21.2       21.5       21.5
+capture  TT      144.0      144.0      12.8       12.8
+capture  FF      206.8      206.8      6.1        5.7
 =======  ======  =========  =========  =========  =========
 
-Three figures differ from what the records give.
+Two figures differ from the sign-off's or the netlist's.
 
-- Setup in func and capture mode at FF is 3.0 ps worse than the sign-off's.
-  The hand-off constraints name the reference registers chosen at SS, while
-  the sign-off chooses them again at each corner. At FF the worst path
-  becomes the input ``qd3_req_ready``, which counts from that register.
-- Hold in shift mode is 21.3, 12.9 and 7.1 ps at SS, TT and FF, on scan
-  paths into link 2's response return, the same as in func mode. The
-  record of run p9 (section 6) lists 67.7, 41.5 and 28.7 ps for shift mode.
-  Those are the first paths of the sign-off's hold report, which belong to
-  the clock controllers' cclk paths, and not the worst of the mode.
-- The timing models give each output 20 to 44 ps earlier than the netlist
+- Hold in capture mode at FF is 0.4 ps better than the sign-off's. The
+  hand-off constraints name the reference registers chosen at SS, while the
+  sign-off chooses them again at each corner. At FF the worst hold path is
+  the input ``reg_wdata[14]``, which capture mode times on sclk and which
+  counts from that register.
+- The timing models give each output 19 to 42 ps earlier than the netlist
   does, as listed below. The models are written without the port drivers
   and without derates, while the netlist's constraints put a
   ``BUFx4_ASAP7_75t_R`` on each clock pin and derate cells and wires by 5%.
@@ -284,20 +283,20 @@ Three figures differ from what the records give.
 Outputs            Corner  Netlist      Timing       Model less
                            (ps)         model (ps)   netlist
 =================  ======  ===========  ===========  ==========
-Links              SS      612.5        572.1        -40.4
-Links              TT      425.7        398.2        -27.5
-Links              FF      326.4        306.0        -20.4
-Quadrant ports     SS      581.3        541.6        -39.7
-Quadrant ports     TT      419.4        391.6        -27.8
-Quadrant ports     FF      327.9        307.0        -20.9
-Register port      SS      658.3        614.6        -43.7
-Register port      TT      457.2        427.4        -29.8
-Register port      FF      343.4        321.6        -21.8
+Links              SS      620.3        578.6        -41.7
+Links              TT      433.3        405.0        -28.3
+Links              FF      331.1        309.8        -21.3
+Quadrant ports     SS      612.6        571.0        -41.6
+Quadrant ports     TT      430.4        402.3        -28.1
+Quadrant ports     FF      332.7        311.3        -21.4
+Register port      SS      549.5        510.7        -38.8
+Register port      TT      376.8        351.0        -25.8
+Register port      FF      280.0        261.0        -19.0
 =================  ======  ===========  ===========  ==========
 
 The figures are the latest arrival at any pin of the interface, from the
 clock's edge at its pin. The abstract matched the routed layout in size
-(267.840 x 169.020 um), in all 2,274 signal pins (2,084 south, 190 north),
+(267.840 x 169.020 um), in all 2,276 signal pins (2,084 south, 192 north),
 in 33 M9 straps of each supply and over all 20 macros, and the GDS in its
 outline and in the shape and label of every pin.
 
