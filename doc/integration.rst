@@ -361,13 +361,13 @@ the same timing for the test controller's side.
 6 Power
 =======
 
-The drop analysis fed the grid from bumps on a 40 um pitch for each net, the
-two nets offset by half a pitch in x and y. Each bump has a 16 um pad centred
-between two M9 straps of its net, and was modelled as five feed points along
-each of those straps under the pad (``flow/power_sources.tcl``, written to
-``signoff/truckee.power.toml``). The bump centres in block coordinates are
-listed below. The chip's bumps must stand at these places for the drop
-figures to hold.
+The drop analysis feeds the grid from bumps on a 40 um pitch for each net,
+the two nets offset by half a pitch in x and y. Each bump has a 16 um pad
+centred between two M9 straps of its net, and is modelled as five feed
+points along each of those straps under the pad (``flow/power_sources.tcl``,
+written to ``signoff/truckee.power.toml``). The bump centres of run so6 in
+block coordinates are listed below. The chip's bumps must stand at these
+places for the drop figures to hold.
 
 =====  =====  =======================================  ======================
 Net    Bumps  x (um)                                   y (um)
@@ -378,30 +378,29 @@ VSS    24     32.16, 72.16, 112.16, 152.16, 192.16,    40, 80, 120, 160
               232.16
 =====  =====  =======================================  ======================
 
-The power and drop figures of run so5 (drop of run so5b) are below. The
-drop was computed at TT, 0.70 V, with the workload's power, and counts from
-the feed points, so the bumps and everything above them come on top.
+The sign-off of run so6 was stopped before its power and drop checks had
+finished, so the workload's power, the current per bump and the static drop
+of run so6 are not given. The sign-off computes the drop at TT, 0.70 V,
+with the workload's power, and counts it from the feed points, so the bumps
+and everything above them come on top.
 
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
-Workload power, TT                     221.4 mW, about 316 mA for each rail
-Current per bump                       11.3 mA on VDD, 13.2 mA on VSS, mean
+Workload power, TT                     Not given
+Current per bump                       Not given
 SRAM power                             3 mW for each of 4 retry RAMs and 2 mW
                                        for each of 16 two-clock register
                                        files, 44 mW in all
-Static drop, VDD                       1.56% (10.9 mV), at a macro clock buffer
-                                       beside link 3's request RAMs
-Static drop, VSS                       1.36% (9.5 mV), at link 1's request RAMs
+Static drop, VDD                       Not given
+Static drop, VSS                       Not given
 Block's share of the drop budget       2% of each rail
 =====================================  ==========================================
 
 The drops of the levels add, so the chip's drop budget for each rail is
-shared between the block and the levels above it. The block uses 1.56 of
-its 2 points on VDD and 1.36 on VSS, which leaves 0.44 and 0.64 points of
-that share unused. The bumps, the package and the board must fit in what
-the chip's budget leaves after the block's 2%, or after its 1.56% and 1.36%
-if the chip takes the measured figures.
+shared between the block and the levels above it. The bumps, the package
+and the board must fit in what the chip's budget leaves after the block's
+2%.
 
 7 What the views leave out
 ==========================
@@ -430,12 +429,14 @@ The views do not model the following.
 - The abstract carries no antenna figures for its pins. Nets of the chip
   that end on a block pin are not protected by it.
 
-The following was not checked: the GDS beyond its outline and pins (it is
-a copy of the layout's own, which the sign-off's DRC and LVS read), the
-block abutted against the PCS and quadrant
-controller rows, the drop with the chip's own bumps and package, and the
-timing models against the netlist inside a chip's flat timing. The sign-off
-covers func, shift and capture at SS, TT and FF. ``scan_en`` is held by
-case analysis in every mode, so its way to the flops is not timed by the
-sign-off and was measured by the read-back instead (clock controller
-datasheet, section 2).
+The following was not checked: the GDS beyond its outline and pins (it is a
+copy of the layout's own, which passed the sign-off's LVS, while its DRC had
+not finished when the sign-off of run so6 was stopped), the block abutted
+against the PCS and quadrant controller rows, the power and drop of run so6,
+the drop with the chip's own bumps and package, and the timing models
+against the netlist inside a chip's flat timing. The sign-off of run so6
+timed func and capture mode at SS, TT and FF, and shift mode at TT only,
+because it was stopped before the rest. Shift mode at SS and FF was timed by
+the read-back alone. ``scan_en`` is held by case analysis in every mode, so
+its way to the flops is not timed by the sign-off and was measured by the
+read-back instead (clock controller datasheet, section 2).
