@@ -216,8 +216,8 @@ budgets follow the layout. The hand-off constraints name the register
 chosen at SS.
 
 Each input was timed as driven by ``BUFx4_ASAP7_75t_R`` and each output as
-loaded with 5 fF. Every switching port has a buffer of its own at its pin
-inside the block, mostly ``HB1xp67_ASAP7_75t_R``, so a data input presents
+loaded with 5 fF. Every switching port has a buffer of its own inside the
+block, mostly ``HB1xp67_ASAP7_75t_R`` at its pin, so a data input presents
 0.5 to 3.8 fF at SS. The buffers of ``qd0_rsp_valid`` and ``qd3_rsp_valid``
 are placed about 73 and 49 um along the edge from their pins, and these two
 inputs present 13.9 and 7.4 fF. ``scan_en`` presents 24.9 fF and
