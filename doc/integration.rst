@@ -367,7 +367,7 @@ centred between two M9 straps of its net, and is modelled as five feed
 points along each of those straps under the pad (``flow/power_sources.tcl``,
 written to ``signoff/truckee.power.toml``). The bump centres of run so6 in
 block coordinates are listed below. The chip's bumps must stand at these
-places for the drop figures to hold.
+places for the block's drop analysis to apply.
 
 =====  =====  =======================================  ======================
 Net    Bumps  x (um)                                   y (um)
