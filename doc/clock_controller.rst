@@ -54,30 +54,30 @@ Pin                 Direction  Timed to        Setup       Hold        Constrain
                                to lclk                                 synchronizer
 ``occ_cclk_en``     in         synchronized    1.0 ns      5.5 ns      400 ps to the
                                to cclk                                 synchronizer
-``scan_in[47:0]``   in         sclk            1.0 ns      5.5 ns      sclk in shift, 400
+``scan_in[48:0]``   in         sclk            1.0 ns      5.5 ns      sclk in shift, 400
                                                                        ps in func and
                                                                        capture
-``scan_out[47:0]``  out        sclk            1.0 ns      0.2 ns      sclk in shift, not
+``scan_out[48:0]``  out        sclk            1.0 ns      0.2 ns      sclk in shift, not
                                                                        read otherwise
 ==================  =========  ==============  ==========  ==========  ====================
 
 For ``scan_out`` the two figures are the latest and the earliest change
-after the sclk rising edge at the pin. The read-back of run p9 gives 0.27 ns
-(FF) to 0.78 ns (SS), so the test controller samples it at the next edge.
+after the sclk rising edge at the pin. The read-back of run so6 gives 0.21 ns
+(FF) to 0.79 ns (SS), so the test controller samples it at the next edge.
 
 Inside the block ``scan_in``, ``scan_en`` and ``scan_mode`` are constrained
 to change between 5.0 ns and 9.0 ns after the sclk rising edge as it reaches
 the registers (``constraints/test_ports.sdc``). In shift mode sclk reaches
-the chain registers 0.23 ns (FF) to 0.39 ns (SS) after the pin on average,
+the chain registers 0.17 ns (FF) to 0.29 ns (SS) after the pin on average,
 so a change between 5.5 ns and 9.0 ns after the edge at the pin lies inside
 that window at every corner. ``constraints/test_controller.sdc`` holds the
 figures of the table as budgets for the test controller's own ports.
 
 Every mode holds ``scan_mode`` and ``scan_en`` constant by case analysis, so
 the sign-off does not time them. ``scan_en`` reaches the scan enables of all
-flops 0.15 ns (FF) to 1.01 ns (SS) after its pin, through a buffer tree of
+flops 0.16 ns (FF) to 0.88 ns (SS) after its pin, through a buffer tree of
 three levels. A rise at 9.0 ns would reach the last scan enable only about
-75 ps ahead of its setup at SS, with the 200 ps uncertainty counted, so
+110 ps ahead of its setup at SS, with the 200 ps uncertainty counted, so
 ``scan_en`` takes a setup of 2.0 ns. A fall reaches every flop long before
 the first capture pulse, which comes at least four fast periods later.
 
@@ -133,7 +133,7 @@ registers.
 ---------
 
 With ``scan_mode`` and ``scan_en`` high, every sclk rising edge clocks every
-register of the block. A full load or unload takes 439 sclk cycles, the
+register of the block. A full load or unload takes 447 sclk cycles, the
 length of the longest chain (integration notes, section 5). ``scan_in``
 changes after each edge, and ``scan_out`` is sampled at the next edge.
 ``occ_lclk_en`` and ``occ_cclk_en`` are set for the next capture during the

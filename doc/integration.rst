@@ -10,18 +10,18 @@ Truckee-LSW integration notes
 ========
 
 Truckee-LSW is delivered as one hard block, ``truckee``, 267.84 x 169.02 um,
-for the base die of the memory cube. It holds about 103,000 placed cells and
+for the base die of the memory cube. It holds about 107,000 placed cells and
 20 SRAM macros, routes its signals on M2 to M7 and carries its own power grid
 up to M9, where the chip's bumps land. Its four links face the PCS and its
 four quadrant ports face the quadrant controllers, all on the south edge. The
 register port, clocks, resets and test pins are on the north edge.
 
-The figures in this datasheet are those of run p9 (RTL of commit 08bf324,
-layout flow of commit fe97bea) and of its sign-off, run so5, unless another
-run is named. The block is not signed off (README, section 2). Every timing
-figure that passes through an SRAM rests on the kit's typical-only SRAM
-views, derated by 10% at every corner in the block's own timing, and is an
-estimate.
+The figures in this datasheet are those of run so6, the layout of the RTL
+and layout flow of commit 7241a72, and of the sign-off of that layout,
+unless another run is named. The block is not signed off (README, section
+2). Every timing figure that passes through an SRAM rests on the kit's
+typical-only SRAM views, derated by 10% at every corner in the block's own
+timing, and is an estimate.
 
 ``make handoff`` writes the views below into ``build/handoff``, all from the
 final database of one run. ``HANDOFF_SOURCE`` names a folder that holds
@@ -50,8 +50,8 @@ rests on, and every timing model is marked as an estimate. The parasitics are
 the sign-off's own extraction when ``build/signoff`` holds it, and must then
 be that of the same layout. Otherwise the block is extracted afresh with the
 kit's rules, without the sign-off's via resistances, which the header then
-says. On run p9 such an extraction gave 15.0 ps of setup and 21.4 ps of
-hold in func mode at SS, against 18.7 and 21.3 ps from the sign-off's. The
+says. On run so6 such an extraction gave 18.4 ps of setup and 21.5 ps of
+hold in func mode at SS, against 21.2 and 21.5 ps from the sign-off's. The
 kit's extraction rules have a single corner, so the three SPEF files hold
 the same values.
 
@@ -111,8 +111,8 @@ its neighbours.
 2.2 North edge
 --------------
 
-The 190 pins of the north edge lie between x = 97.500 and 177.104 um, at a
-mean pitch of 0.421 um, alternating between M5 and M7 from ``reg_req`` on M5.
+The 192 pins of the north edge lie between x = 97.884 and 177.488 um, at a
+mean pitch of 0.417 um, alternating between M5 and M7 from ``reg_req`` on M5.
 Their order, west to east, is given below. None of them abuts a fixed
 partner, but the clock pins stand over the clock controllers, and a clock
 wire that reaches them from afar adds to the insertion delay of section 3.1.
@@ -121,17 +121,17 @@ wire that reaches them from afar adds to the insertion delay of section 3.1.
 Pins, west to east                     Pins    From x      To x
                                                (um)        (um)
 =====================================  ======  ==========  ==========
-``reg_req``, ``reg_wr``                2       97.500      97.936
-``reg_addr[0..15]``                    16      98.364      104.656
-``reg_wdata[0..31]``                   32      105.084     118.160
-``reg_ack``                            1       118.572     118.572
-``reg_rdata[0..31]``                   32      118.992     132.012
+``reg_req``, ``reg_wr``                2       97.884      98.320
+``reg_addr[0..15]``                    16      98.700      104.976
+``reg_wdata[0..31]``                   32      105.372     118.288
+``reg_ack``                            1       118.716     118.716
+``reg_rdata[0..31]``                   32      119.120     132.060
 ``rclk``, ``rrst_n``, ``lrst_n``       3       132.432     133.264
 ``lclk``, ``cclk``, ``crst_n``         3       133.692     134.556
 ``sclk``, ``scan_mode``, ``scan_en``   3       134.992     135.824
-``occ_lclk_en``, ``occ_cclk_en``       2       136.236     136.656
-``scan_in[0..47]``                     48      137.100     156.880
-``scan_out[0..47]``                    48      157.308     177.104
+``occ_lclk_en``, ``occ_cclk_en``       2       136.188     136.656
+``scan_in[0..48]``                     49      137.052     157.068
+``scan_out[0..48]``                    49      157.456     177.488
 =====================================  ======  ==========  ==========
 
 2.3 Supplies
@@ -158,21 +158,22 @@ up to the block's pin, so the chip must deliver each clock within it.
 Clock  Period      Source                  Setup         Hold          Insertion, SS
                                            uncertainty   uncertainty   and FF (ps)
 =====  ==========  ======================  ============  ============  ================
-lclk   888.8 ps    Link PLL through the    30 ps         8 ps          317.9, 193.8
+lclk   888.8 ps    Link PLL through the    30 ps         8 ps          327.6, 201.5
                    PCS
-cclk   800 ps      Memory PLL              30 ps         8 ps          300.9, 184.1
-rclk   10 ns       Register clock          200 ps        8 ps          376.1, 220.6
-sclk   10 ns       Chip test controller    200 ps        8 ps          445.9, 263.3
+cclk   800 ps      Memory PLL              30 ps         8 ps          308.0, 188.8
+rclk   10 ns       Register clock          200 ps        8 ps          272.8, 159.8
+sclk   10 ns       Chip test controller    200 ps        8 ps          335.0, 206.3
 =====  ==========  ======================  ============  ============  ================
 
 Insertion is from the pin to the latest register, from the clock report of
-run p9. The sclk figures are those of shift mode, where sclk reaches the
-lclk tree through its controller, and exceed the specification's 350 ps
-limit. lclk, cclk, rclk and sclk are mutually asynchronous, and the block
-needs no phase relation between any two of them. Every path between them
-ends in a synchronizer or is data qualified by one, and is bounded inside the
-block at 400 ps without clock latency, with hold cut. A flat chip timing run
-must keep those bounds and must not time the crossings as synchronous paths.
+run so6 on its final layout. The sclk figures are those of shift mode, where
+sclk reaches the lclk tree through its controller, and are within the
+specification's 350 ps limit. lclk, cclk, rclk and sclk are mutually
+asynchronous, and the block needs no phase relation between any two of them.
+Every path between them ends in a synchronizer or is data qualified by one,
+and is bounded inside the block at 400 ps without clock latency, with hold
+cut. A flat chip timing run must keep those bounds and must not time the
+crossings as synchronous paths.
 
 3.2 Port budgets
 ----------------
@@ -201,12 +202,12 @@ budgets apply as they stand.
 Port registers     Clock  SS (ps)    TT (ps)    FF (ps)    Spread at SS
                                                            (ps)
 =================  =====  =========  =========  =========  ================
-Link inputs        lclk   276.9      206.6      168.4      266.1 to 287.8
-Link outputs       lclk   280.6      209.1      170.5      267.1 to 289.1
-Quadrant inputs    cclk   258.1      192.2      156.3      250.9 to 262.9
-Quadrant outputs   cclk   257.9      192.0      156.0      250.7 to 262.5
-Register inputs    rclk   349.9      258.9      205.9      349.5 to 350.3
-Register outputs   rclk   349.5      258.5      205.4      348.7 to 350.0
+Link inputs        lclk   270.0      202.5      166.0      267.8 to 273.4
+Link outputs       lclk   270.3      202.8      166.2      265.8 to 302.9
+Quadrant inputs    cclk   266.6      198.8      161.9      261.3 to 271.7
+Quadrant outputs   cclk   266.1      198.3      161.4      261.4 to 270.5
+Register inputs    rclk   252.3      186.4      148.4      251.9 to 252.6
+Register outputs   rclk   252.2      186.2      148.3      251.8 to 252.5
 =================  =====  =========  =========  =========  ================
 
 The constraints name, for each clock, the one register whose arrival lies
@@ -215,10 +216,13 @@ budgets follow the layout. The hand-off constraints name the register
 chosen at SS.
 
 Each input was timed as driven by ``BUFx4_ASAP7_75t_R`` and each output as
-loaded with 5 fF. Every switching port has a buffer of its own at its pin
-inside the block, mostly ``HB1xp67_ASAP7_75t_R``, so a data input presents
-0.5 to 3.4 fF at SS. ``scan_en`` presents 24.4 fF and ``scan_mode`` 5.0 fF,
-since they reach the scan enable tree and the clock selects.
+loaded with 5 fF. Every switching port has a buffer of its own inside the
+block, mostly ``HB1xp67_ASAP7_75t_R`` at its pin, so a data input presents
+0.5 to 3.8 fF at SS. The buffers of ``qd0_rsp_valid`` and ``qd3_rsp_valid``
+are placed about 73 and 49 um along the edge from their pins, and these two
+inputs present 13.9 and 7.4 fF. ``scan_en`` presents 24.9 fF and
+``scan_mode`` 4.9 fF, since they reach the scan enable tree and the clock
+selects.
 
 3.3 Read-back of the views
 --------------------------
@@ -241,36 +245,35 @@ copies with a pin moved by one M7 pitch, the SS and FF models swapped, the
 shift constraints given as func and a GDS of the outline alone, and passes
 only if each copy fails on its own fault.
 
-On the views of run p9 the check passes. Its slack against that of run so5
-is given below, in ps.
+The read-back was run on the views of run so6, with the sign-off's timing of
+run so6 as its reference. Its slack against the sign-off's is given below,
+in ps. The sign-off of run so6 was stopped before it had timed shift mode
+at SS and FF, so those two rows have no sign-off figure, and the comparison
+fails on them alone. Every other part of the check passes.
 
 =======  ======  =========  =========  =========  =========
 Mode     Corner  Setup      Setup,     Hold       Hold,
-                            so5                   so5
+                            sign-off              sign-off
 =======  ======  =========  =========  =========  =========
-func     SS      18.7       18.7       21.3       21.3
-func     TT      147.8      147.8      12.9       12.9
-func     FF      210.2      213.2      7.1        7.1
-shift    SS      216.1      216.1      21.3       21.3
-shift    TT      280.0      280.0      12.9       12.9
-shift    FF      314.8      314.8      7.1        7.1
-capture  SS      18.7       18.7       21.3       21.3
-capture  TT      147.8      147.8      12.9       12.9
-capture  FF      210.2      213.2      7.1        7.1
+func     SS      21.2       21.2       21.5       21.5
+func     TT      144.0      144.0      12.8       12.8
+func     FF      206.8      206.8      7.0        7.0
+shift    SS      214.5      n/a        21.5       n/a
+shift    TT      277.5      277.5      12.8       12.8
+shift    FF      313.0      n/a        7.0        n/a
+capture  SS      21.2       21.2       21.5       21.5
+capture  TT      144.0      144.0      12.8       12.8
+capture  FF      206.8      206.8      6.1        5.7
 =======  ======  =========  =========  =========  =========
 
-Three figures differ from what the records give.
+Two figures differ from the sign-off's or the netlist's.
 
-- Setup in func and capture mode at FF is 3.0 ps worse than the sign-off's.
-  The hand-off constraints name the reference registers chosen at SS, while
-  the sign-off chooses them again at each corner. At FF the worst path
-  becomes the input ``qd3_req_ready``, which counts from that register.
-- Hold in shift mode is 21.3, 12.9 and 7.1 ps at SS, TT and FF, on scan
-  paths into link 2's response return, the same as in func mode. The
-  record of run p9 (section 6) lists 67.7, 41.5 and 28.7 ps for shift mode.
-  Those are the first paths of the sign-off's hold report, which belong to
-  the clock controllers' cclk paths, and not the worst of the mode.
-- The timing models give each output 20 to 44 ps earlier than the netlist
+- Hold in capture mode at FF is 0.4 ps better than the sign-off's. The
+  hand-off constraints name the reference registers chosen at SS, while the
+  sign-off chooses them again at each corner. At FF the worst hold path is
+  the input ``reg_wdata[14]``, which capture mode times on sclk and which
+  counts from that register.
+- The timing models give each output 19 to 42 ps earlier than the netlist
   does, as listed below. The models are written without the port drivers
   and without derates, while the netlist's constraints put a
   ``BUFx4_ASAP7_75t_R`` on each clock pin and derate cells and wires by 5%.
@@ -280,20 +283,20 @@ Three figures differ from what the records give.
 Outputs            Corner  Netlist      Timing       Model less
                            (ps)         model (ps)   netlist
 =================  ======  ===========  ===========  ==========
-Links              SS      612.5        572.1        -40.4
-Links              TT      425.7        398.2        -27.5
-Links              FF      326.4        306.0        -20.4
-Quadrant ports     SS      581.3        541.6        -39.7
-Quadrant ports     TT      419.4        391.6        -27.8
-Quadrant ports     FF      327.9        307.0        -20.9
-Register port      SS      658.3        614.6        -43.7
-Register port      TT      457.2        427.4        -29.8
-Register port      FF      343.4        321.6        -21.8
+Links              SS      620.3        578.6        -41.7
+Links              TT      433.3        405.0        -28.3
+Links              FF      331.1        309.8        -21.3
+Quadrant ports     SS      612.6        571.0        -41.6
+Quadrant ports     TT      430.4        402.3        -28.1
+Quadrant ports     FF      332.7        311.3        -21.4
+Register port      SS      549.5        510.7        -38.8
+Register port      TT      376.8        351.0        -25.8
+Register port      FF      280.0        261.0        -19.0
 =================  ======  ===========  ===========  ==========
 
 The figures are the latest arrival at any pin of the interface, from the
 clock's edge at its pin. The abstract matched the routed layout in size
-(267.840 x 169.020 um), in all 2,274 signal pins (2,084 south, 190 north),
+(267.840 x 169.020 um), in all 2,276 signal pins (2,084 south, 192 north),
 in 33 M9 straps of each supply and over all 20 macros, and the GDS in its
 outline and in the shape and label of every pin.
 
@@ -358,13 +361,13 @@ the same timing for the test controller's side.
 6 Power
 =======
 
-The drop analysis fed the grid from bumps on a 40 um pitch for each net, the
-two nets offset by half a pitch in x and y. Each bump has a 16 um pad centred
-between two M9 straps of its net, and was modelled as five feed points along
-each of those straps under the pad (``flow/power_sources.tcl``, written to
-``signoff/truckee.power.toml``). The bump centres in block coordinates are
-listed below. The chip's bumps must stand at these places for the drop
-figures to hold.
+The drop analysis feeds the grid from bumps on a 40 um pitch for each net,
+the two nets offset by half a pitch in x and y. Each bump has a 16 um pad
+centred between two M9 straps of its net, and is modelled as five feed
+points along each of those straps under the pad (``flow/power_sources.tcl``,
+written to ``signoff/truckee.power.toml``). The bump centres of run so6 in
+block coordinates are listed below. The chip's bumps must stand at these
+places for the block's drop analysis to apply.
 
 =====  =====  =======================================  ======================
 Net    Bumps  x (um)                                   y (um)
@@ -375,30 +378,29 @@ VSS    24     32.16, 72.16, 112.16, 152.16, 192.16,    40, 80, 120, 160
               232.16
 =====  =====  =======================================  ======================
 
-The power and drop figures of run so5 (drop of run so5b) are below. The
-drop was computed at TT, 0.70 V, with the workload's power, and counts from
-the feed points, so the bumps and everything above them come on top.
+The sign-off of run so6 was stopped before its power and drop checks had
+finished, so the workload's power, the current per bump and the static drop
+of run so6 are not given. The sign-off computes the drop at TT, 0.70 V,
+with the workload's power, and counts it from the feed points, so the bumps
+and everything above them come on top.
 
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
-Workload power, TT                     221.4 mW, about 316 mA for each rail
-Current per bump                       11.3 mA on VDD, 13.2 mA on VSS, mean
+Workload power, TT                     Not given
+Current per bump                       Not given
 SRAM power                             3 mW for each of 4 retry RAMs and 2 mW
                                        for each of 16 two-clock register
                                        files, 44 mW in all
-Static drop, VDD                       1.56% (10.9 mV), at a macro clock buffer
-                                       beside link 3's request RAMs
-Static drop, VSS                       1.36% (9.5 mV), at link 1's request RAMs
+Static drop, VDD                       Not given
+Static drop, VSS                       Not given
 Block's share of the drop budget       2% of each rail
 =====================================  ==========================================
 
 The drops of the levels add, so the chip's drop budget for each rail is
-shared between the block and the levels above it. The block uses 1.56 of
-its 2 points on VDD and 1.36 on VSS, which leaves 0.44 and 0.64 points of
-that share unused. The bumps, the package and the board must fit in what
-the chip's budget leaves after the block's 2%, or after its 1.56% and 1.36%
-if the chip takes the measured figures.
+shared between the block and the levels above it. The bumps, the package
+and the board must fit in what the chip's budget leaves after the block's
+2%.
 
 7 What the views leave out
 ==========================
@@ -427,12 +429,14 @@ The views do not model the following.
 - The abstract carries no antenna figures for its pins. Nets of the chip
   that end on a block pin are not protected by it.
 
-The following was not checked: the GDS beyond its outline and pins (it is
-a copy of the layout's own, which the sign-off's DRC and LVS read), the
-block abutted against the PCS and quadrant
-controller rows, the drop with the chip's own bumps and package, and the
-timing models against the netlist inside a chip's flat timing. The sign-off
-covers func, shift and capture at SS, TT and FF. ``scan_en`` is held by
-case analysis in every mode, so its way to the flops is not timed by the
-sign-off and was measured by the read-back instead (clock controller
-datasheet, section 2).
+The following was not checked: the GDS beyond its outline and pins (it is a
+copy of the layout's own, which passed the sign-off's LVS, while its DRC had
+not finished when the sign-off of run so6 was stopped), the block abutted
+against the PCS and quadrant controller rows, the power and drop of run so6,
+the drop with the chip's own bumps and package, and the timing models
+against the netlist inside a chip's flat timing. The sign-off of run so6
+timed func and capture mode at SS, TT and FF, and shift mode at TT only,
+because it was stopped before the rest. Shift mode at SS and FF was timed by
+the read-back alone. ``scan_en`` is held by case analysis in every mode, so
+its way to the flops is not timed by the sign-off and was measured by the
+read-back instead (clock controller datasheet, section 2).
