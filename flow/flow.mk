@@ -41,7 +41,10 @@ define flow_stage
 endef
 
 STAMP_VARS_$(FLOW_STAMP)_floorplan := $(FLOW_THREADS)
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) $(call stamp,$(FLOW_STAMP)_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC_ALL))
+# The netlist is a prerequisite by date, not in the stamp: on a clean build
+# the stamp is taken before synthesis writes it, so a later make would see
+# new content and lay the block out again.
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_NETLIST) $(call stamp,$(FLOW_STAMP)_floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL))
 	$(call flow_stage,floorplan,1_floorplan)
 
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb $(call stamp,$(FLOW_STAMP)_pdn,flow/pdn.tcl flow/power_sources.tcl $(FLOW_COMMON))
