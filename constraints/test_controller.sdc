@@ -34,6 +34,6 @@ set_output_delay -clock sclk_at_block -min -5500 [get_ports scan_en]
 # Scan outputs of the block
 # ----------------------------------------------------------------------------
 # scan_out changes 0.21 ns (FF) to 0.79 ns (SS) after the sclk rising edge
-# at the block's pin in run so6, and is given 0.2 to 1.0 ns here
+# at the block's pin in run so7, and is given 0.2 to 1.0 ns here
 set_input_delay -clock sclk_at_block -max 1000 [get_ports scan_out*]
 set_input_delay -clock sclk_at_block -min 200  [get_ports scan_out*]

@@ -62,7 +62,7 @@ Pin                 Direction  Timed to        Setup       Hold        Constrain
 ==================  =========  ==============  ==========  ==========  ====================
 
 For ``scan_out`` the two figures are the latest and the earliest change
-after the sclk rising edge at the pin. The read-back of run so6 gives 0.21 ns
+after the sclk rising edge at the pin. The read-back of run so7 gives 0.21 ns
 (FF) to 0.79 ns (SS), so the test controller samples it at the next edge.
 
 Inside the block ``scan_in``, ``scan_en`` and ``scan_mode`` are constrained

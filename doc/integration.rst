@@ -16,10 +16,10 @@ up to M9, where the chip's bumps land. Its four links face the PCS and its
 four quadrant ports face the quadrant controllers, all on the south edge. The
 register port, clocks, resets and test pins are on the north edge.
 
-The figures in this datasheet are those of run so6, the layout of the RTL
-and layout flow of commit 7241a72, and of the sign-off of that layout,
-unless another run is named. The block is not signed off (README, section
-2). Every timing figure that passes through an SRAM rests on the kit's
+The figures in this datasheet are those of run so7, the layout of the RTL
+and layout flow of commit b55bb39 and its whole sign-off, unless another run
+is named. Run so7's layout is that of run so6 (commit 7241a72), byte for
+byte. The block is not signed off: its sign-off ends SIGNOFF OPEN with the throughput goal as the one open item (README, section 2). Every timing figure that passes through an SRAM rests on the kit's
 typical-only SRAM views, derated by 10% at every corner in the block's own
 timing, and is an estimate.
 
@@ -50,7 +50,7 @@ rests on, and every timing model is marked as an estimate. The parasitics are
 the sign-off's own extraction when ``build/signoff`` holds it, and must then
 be that of the same layout. Otherwise the block is extracted afresh with the
 kit's rules, without the sign-off's via resistances, which the header then
-says. On run so6 such an extraction gave 18.4 ps of setup and 21.5 ps of
+says. On the layout of run so7 such an extraction gave 18.4 ps of setup and 21.5 ps of
 hold in func mode at SS, against 21.2 and 21.5 ps from the sign-off's. The
 kit's extraction rules have a single corner, so the three SPEF files hold
 the same values.
@@ -166,7 +166,7 @@ sclk   10 ns       Chip test controller    200 ps        8 ps          335.0, 20
 =====  ==========  ======================  ============  ============  ================
 
 Insertion is from the pin to the latest register, from the clock report of
-run so6 on its final layout. The sclk figures are those of shift mode, where
+run so7 on its final layout. The sclk figures are those of shift mode, where
 sclk reaches the lclk tree through its controller, and are within the
 specification's 350 ps limit. lclk, cclk, rclk and sclk are mutually
 asynchronous, and the block needs no phase relation between any two of them.
@@ -245,11 +245,9 @@ copies with a pin moved by one M7 pitch, the SS and FF models swapped, the
 shift constraints given as func and a GDS of the outline alone, and passes
 only if each copy fails on its own fault.
 
-The read-back was run on the views of run so6, with the sign-off's timing of
-run so6 as its reference. Its slack against the sign-off's is given below,
-in ps. The sign-off of run so6 was stopped before it had timed shift mode
-at SS and FF, so those two rows have no sign-off figure, and the comparison
-fails on them alone. Every other part of the check passes.
+The read-back was run on the views of run so7, with the sign-off's timing of
+run so7 as its reference, and passes. Its slack against the sign-off's is
+given below, in ps.
 
 =======  ======  =========  =========  =========  =========
 Mode     Corner  Setup      Setup,     Hold       Hold,
@@ -258,9 +256,9 @@ Mode     Corner  Setup      Setup,     Hold       Hold,
 func     SS      21.2       21.2       21.5       21.5
 func     TT      144.0      144.0      12.8       12.8
 func     FF      206.8      206.8      7.0        7.0
-shift    SS      214.5      n/a        21.5       n/a
+shift    SS      214.5      214.5      21.5       21.5
 shift    TT      277.5      277.5      12.8       12.8
-shift    FF      313.0      n/a        7.0        n/a
+shift    FF      313.0      313.0      7.0        7.0
 capture  SS      21.2       21.2       21.5       21.5
 capture  TT      144.0      144.0      12.8       12.8
 capture  FF      206.8      206.8      6.1        5.7
@@ -335,7 +333,7 @@ datasheet, section 8.
 All registers are scan flops except the 30 of the two clock controllers.
 The 49 chains each stay within one domain, and chain N runs from
 ``scan_in[N]`` to ``scan_out[N]``, as listed below for the layout of run
-so6. ASAP7's scan flops have an inverting output, so a chain with an odd
+so7. ASAP7's scan flops have an inverting output, so a chain with an odd
 number of flops delivers the complement of what was shifted in.
 
 ============  ======  ======  ==============  ===========================
@@ -365,7 +363,7 @@ The drop analysis feeds the grid from bumps on a 40 um pitch for each net,
 the two nets offset by half a pitch in x and y. Each bump has a 16 um pad
 centred between two M9 straps of its net, and is modelled as five feed
 points along each of those straps under the pad (``flow/power_sources.tcl``,
-written to ``signoff/truckee.power.toml``). The bump centres of run so6 in
+written to ``signoff/truckee.power.toml``). The bump centres of run so7 in
 block coordinates are listed below. The chip's bumps must stand at these
 places for the block's drop analysis to apply.
 
@@ -378,29 +376,31 @@ VSS    24     32.16, 72.16, 112.16, 152.16, 192.16,    40, 80, 120, 160
               232.16
 =====  =====  =======================================  ======================
 
-The sign-off of run so6 was stopped before its power and drop checks had
-finished, so the workload's power, the current per bump and the static drop
-of run so6 are not given. The sign-off computes the drop at TT, 0.70 V,
-with the workload's power, and counts it from the feed points, so the bumps
-and everything above them come on top.
+The power and drop figures of run so7 are below. The drop was computed at
+TT, 0.70 V, with the workload's power, and counts from the feed points, so
+the bumps and everything above them come on top.
 
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
-Workload power, TT                     Not given
-Current per bump                       Not given
+Workload power, TT                     224 mW, about 320 mA for each rail
+Current per bump                       11.4 mA on VDD, 13.3 mA on VSS, mean
 SRAM power                             3 mW for each of 4 retry RAMs and 2 mW
                                        for each of 16 two-clock register
                                        files, 44 mW in all
-Static drop, VDD                       Not given
-Static drop, VSS                       Not given
+Static drop, VDD                       1.66% (11.6 mV), at a macro clock buffer
+                                       at (229.2, 163.9) um
+Static drop, VSS                       1.65% (11.5 mV), at a macro clock buffer
+                                       at (94.5, 67.0) um
 Block's share of the drop budget       2% of each rail
 =====================================  ==========================================
 
 The drops of the levels add, so the chip's drop budget for each rail is
-shared between the block and the levels above it. The bumps, the package
-and the board must fit in what the chip's budget leaves after the block's
-2%.
+shared between the block and the levels above it. The block uses 1.66 of
+its 2 points on VDD and 1.65 on VSS, which leaves 0.34 and 0.35 points of
+that share unused. The bumps, the package and the board must fit in what
+the chip's budget leaves after the block's 2%, or after its 1.66% and
+1.65% if the chip takes the measured figures.
 
 7 What the views leave out
 ==========================
@@ -430,13 +430,9 @@ The views do not model the following.
   that end on a block pin are not protected by it.
 
 The following was not checked: the GDS beyond its outline and pins (it is a
-copy of the layout's own, which passed the sign-off's LVS, while its DRC had
-not finished when the sign-off of run so6 was stopped), the block abutted
-against the PCS and quadrant controller rows, the power and drop of run so6,
-the drop with the chip's own bumps and package, and the timing models
-against the netlist inside a chip's flat timing. The sign-off of run so6
-timed func and capture mode at SS, TT and FF, and shift mode at TT only,
-because it was stopped before the rest. Shift mode at SS and FF was timed by
-the read-back alone. ``scan_en`` is held by case analysis in every mode, so
+copy of the layout's own, which passed the sign-off's DRC and LVS), the
+block abutted against the PCS and quadrant controller rows, the drop with
+the chip's own bumps and package, and the timing models against the netlist
+inside a chip's flat timing. ``scan_en`` is held by case analysis in every mode, so
 its way to the flops is not timed by the sign-off and was measured by the
 read-back instead (clock controller datasheet, section 2).
