@@ -140,19 +140,20 @@ R29   A data header whose LNG is wrong but in range fails,     High      From th
 3 Status
 ========
 
-The status of each cover at the RTL freeze (commit 08bf324) is given below.
-Bench runs were run by the sign-off command in the cycle simulator and by
+The status of each cover at commit b55bb39 is given below. Bench runs were
+run by the sign-off command in the cycle simulator, by ``make bench`` and by
 ``make bench-fourstate`` in the four-state simulator, the models by ``make
-model``, and the layout figures come from runs p9 and so5 (records in
+model``, the unit tests by ``make unit``, and the layout figures come from
+run so7, the whole sign-off of that commit from a clean checkout (records in
 ``runs/``).
 
 ====  ============================================================================
 Row   Status
 ====  ============================================================================
 R1    Passes: the link model and the bench run token_withhold
-R2    Open: the workload gives 780 response flits per 1,000 cycles against 950;
-      the specification's throughput section gives the cause (reorder buffer
-      space held about 143 ns by in-order release)
+R2    Open: the workload gives 832 response flits per 1,000 cycles against 950.
+      The reorder buffer holds 32 responses of 64-byte reads, and the quadrant
+      port offers one header per quadrant to the oldest-first switch (R24)
 R3    Passes: the response-return model at 3 slots (its Gray-coded wrong design
       fails), the bench runs tag_wrap and read16, and the unit test at TAGS 48
       and 96
@@ -160,28 +161,53 @@ R4    Passes: the bench run passthrough in both configurations
 R5    Passes: the scoreboard in every run
 R6    Passes: the link model with error injection and the bench run crc_errors
 R7    Passes: the bench run valid_drop
-R8    Passes: the link model, the bench runs reset_link, reset_core and
-      reset_reg, and the link loopback bench, which resets each end at INIT
-      round trips of 10 to 150 cycles. The RTL takes the model's request and
-      answer exchange (interface datasheet, section 4.4)
+R8    Passes: the link model, the bench runs reset_link, reset_core, reset_reg
+      and reinit_long, and the link loopback bench, which resets each end at
+      INIT round trips of 10 to 150 cycles
 R9    Passes: the sdc and constrained checks of the early sign-off in CI and of
-      the whole sign-off of run p9 (run so5)
+      run so7
 R10   Passes: the route stage's global route has no overflow and detailed
-      routing no violation (run p9)
-R11   Passes at SS and FF in run p9: insertion 317.9 ps (lclk) and 300.9 ps
-      (cclk) at SS, skew at most 49.3 ps, and the sign-off's clocks check
-      passes (run so5)
-R12   Open: the area is counted and the density map committed, but the block
-      has 103,020 cells after routing against the ceiling of 100,000
-R13   Measured: 527 flits per 1,000 cycles for 64-byte writes, stated in the
+      routing leaves no violation after the ECO stage (run so7)
+R11   Passes at SS and FF in run so7: insertion 327.6 ps (lclk) and 308.0 ps
+      (cclk) at SS, skew at most 45.0 ps, and the sign-off's clocks check
+      passes
+R12   Passes: synthesis gives 89,192 cells against the 100,000 planned, within
+      the size check's 1.5 times; the layout adds 17,723 (106,915 placed), as
+      the specification's section 6.1 breaks down
+R13   Measured: 522 flits per 1,000 cycles for 64-byte writes, stated in the
       specification
 R14   Passes: the link model with lost and misframed packets, link unit cases 0
       to 5 and 9, and the bench run link_tokens
-R15   Passes: link unit cases 6 to 8 and the bench run retry_loss
+R15   Passes: link unit cases 6 to 8 and the bench runs retry_loss and
+      retry_control
 R16   Passes: the request buffer unit tests blocked_outputs and route_change
       and the bench run cube_error
 R17   Passes: the response return unit test held_response_reset and the bench
       run stale_response
 R18   Passes: link unit case 10, the request buffer unit test
       local_write_reset and the bench run cut_packets
+R19   Passes: the bench runs write64 and response_order, and the response-return
+      model with responses of 0 to 2 entries, whose entries-only wrong design
+      fails
+R20   Passes: the bench runs response_fields and passthrough
+R21   Passes: the bench run reinit_long, which failed on the earlier exchange,
+      and the link loopback bench at round trips of 70 and 150 cycles
+R22   Measured: the estimate gave 852 for the oldest-first switch at the port
+      as it stands, and the workload gives 832 (R2, R24)
+R23   Passes in run so7: sclk reaches the lclk and cclk trees 335.0 and
+      314.5 ps after its pin at SS in shift, and the clock report holds the
+      limits on each tree for every clock through a controller in every mode
+R24   Open, accepted for this release: the goal of 950 is missed (832); the
+      estimate gives 931 for a quadrant port that tells the switch which links
+      its queue holds responses for, and 960 for one that offers every waiting
+      response
+R25   Passes: the bench run error_reuse
+R26   Passes: the bench runs reset_link, reset_core, stale_response and
+      core_write_head, and the response-return model with resets of either
+      domain, whose no-drain wrong design fails
+R27   Passes: the response-return model (``make model``) with its three wrong
+      designs failing
+R28   Passes: the bench runs read16, workload and response_order
+R29   Passes: the bench run link_tokens in the four-state simulator, which
+      failed before the fix, and every other run in both simulators
 ====  ============================================================================

@@ -346,27 +346,27 @@ RTL freeze was laid out from: 85,822 cells at the floorplan (run p9). The
 budget above and are not a limit. The
 sign-off's size check holds synthesis to 1.5 times the 100,000 planned cells
 of its limits, and no other cell limit applies. The RTL after the changes of
-section 9.3 gives 89,192 cells at the floorplan (run so6). The cells that
+section 9.3 gives 89,192 cells at the floorplan (run so7). The cells that
 the layout adds after the floorplan are broken down by kind in the
 following table.
 
-=========================================  =======  =======
-Kind (``make cell-kinds``)                   Run p9  Run so6
-=========================================  =======  =======
-Hold buffers at port inputs                  1,403    1,154
-Hold buffers at SRAM inputs                  1,862    2,228
-Hold buffers at register inputs              2,783    3,049
-Other timing repair buffers                  6,052    6,127
-Buffers on the ports                         2,155    2,150
-Logic restructured by repair                 1,381      918
-Clock tree cells                             1,094    1,143
-Scan enable tree and scan port buffers         987    1,023
-Tie cells                                    1,060    1,060
-Synthesized cells removed by repair         -1,579   -1,129
-Added less removed                          17,198   17,723
-Synthesized                                 85,822   89,192
-Final                                      103,020  106,915
-=========================================  =======  =======
+======================================  =======  =======
+Kind (``make cell-kinds``)              Run p9   Run so7
+======================================  =======  =======
+Hold buffers at port inputs             1,403    1,154
+Hold buffers at SRAM inputs             1,862    2,228
+Hold buffers at register inputs         2,783    3,049
+Other timing repair buffers             6,052    6,127
+Buffers on the ports                    2,155    2,150
+Logic restructured by repair            1,381    918
+Clock tree cells                        1,094    1,143
+Scan enable tree and scan port buffers  987      1,023
+Tie cells                               1,060    1,060
+Synthesized cells removed by repair     -1,579   -1,129
+Added less removed                      17,198   17,723
+Synthesized                             85,822   89,192
+Final                                   103,020  106,915
+======================================  =======  =======
 
 Taps and end caps (8,011 cells) are outside these counts. Hold repair at port
 inputs and SRAM inputs follows from the port budgets, which count from the
@@ -459,7 +459,8 @@ switch gave 931.
 
 The RTL takes the data-only storage and the oldest-first switch at the
 quadrant port as it stands. Its workload run gives 832 response flits per
-1,000 lclk cycles, against the 852 estimated, so the goal of 950 is not
+1,000 lclk cycles in ``make bench`` and 833 in the sign-off's run of the
+bench (run so7), against the 852 estimated, so the goal of 950 is not
 met. The port offers one header per quadrant, and a response whose link
 output is busy holds the other responses of its quadrant behind it, so the
 switch cannot start the link's oldest response when that response waits
@@ -479,7 +480,7 @@ Specified buffer, no queueing at the ports        980 estimated                 
 Specified buffer, matcher that sees every queue   858 estimated                  First estimate
 Same matcher, oldest response first               883 estimated                  First estimate
 Data-only storage, oldest-first matcher           960 estimated                  Closed-loop estimate
-Data-only storage, oldest-first at the port       852 estimated, 832 measured    Estimate, so6
+Data-only storage, oldest-first at the port       852 estimated, 833 in so7      Estimate, so7
 ================================================  =============================  ====================
 
 A 16-byte read returns 2 flits, and TAGS binds instead at 2 x TAGS flits per
@@ -599,7 +600,7 @@ most 24 loads each, which the repairs leave as built. The 30 flops of the contro
 their scan inputs tied low.
 
 The RTL has 49 scan port pairs. After the response storage change and the
-new INIT exchange, the layout of run so6 chains 21,245 flops in 49 chains of
+new INIT exchange, the layout of run so7 chains 21,245 flops in 49 chains of
 at most 450 flops, as listed below.
 
 ======  ======  ======================  ===============  ============
@@ -690,7 +691,7 @@ stays within one domain (lclk, cclk or rclk) and holds at most 450 flops. The
 RTL carries SCAN_CHAINS = 49 port pairs, fixed after synthesis. The RTL of
 the freeze had 48, for 17 lclk, 30 cclk and one rclk chain. The data-only
 reorder buffer, the oldest-first switch and the new INIT exchange bring the
-chained flops to 7,676 lclk, 13,406 cclk and 163 rclk in run so6, and the lclk flops
+chained flops to 7,676 lclk, 13,406 cclk and 163 rclk in run so7, and the lclk flops
 then need an 18th chain (section 7.4). ``scan_en`` is a buffered tree. The
 controllers' pin description is the clock controller datasheet.
 

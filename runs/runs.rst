@@ -39,4 +39,7 @@ p9     fe97bea   GDS         103,020    14.7        0           4.9       0     
 so5    fe97bea   sign-off    103,020    18.7        0           7.1       n/a        0      25,431       layout_p9.rst
 so5b   fe97bea   drop only   103,020    n/a         n/a         n/a       n/a        n/a    25,431       layout_p9.rst
 p10    eb984d9   GDS         102,729    17.7        0           6.8       2          0      25,430       layout_p10.rst
+p11    4e4827b   GDS         107,031    15.8        0           6.0       0          0      26,071       signoff_so7.rst
+so6    7241a72   sign-off    106,915    n/a         n/a         n/a       0          n/a    26,090       signoff_so7.rst
+so7    b55bb39   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so7.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
