@@ -25,12 +25,13 @@ module link_loopback_tb;
   localparam int STARVE_TO     = 14400;
   localparam int RESET_WINDOW  = 1000;
   localparam int CASES_AT      = 15000;
-  localparam int CASES         = 13;
+  localparam int CASES         = 14;
   localparam int RACE_TRIALS   = 80;
   localparam int CORE_LATE     = 40;
   localparam int TRIALS_AT     = 150;
   localparam int TRIALS        = 10;
   localparam int SOURCES       = 4;
+  localparam int QUIET_CYCLES  = 64;
 
   // The wire delay each way comes from +latency, and the steps that wait
   // for a round trip grow with it. An lclk reset outlasts a round trip.
@@ -157,7 +158,10 @@ module link_loopback_tb;
   // --------------------------------------------------------------------------
   // Packet contents
   // --------------------------------------------------------------------------
-  // Source 2e is end e's released responses, 2e + 1 its pass-through FIFO
+  // Source 2e is end e's released responses, 2e + 1 its pass-through FIFO.
+  // The data flits of a packet in false_header read as a 9-flit RD_RS header.
+  bit false_header [SOURCES][int];
+
   function automatic logic [31:0] mix(input int a, input int b, input int c, input int d);
     logic [31:0] x;
     x = 32'(a) * 32'h9E37_79B1 ^ 32'(b) * 32'h85EB_CA77 ^ 32'(c) * 32'hC2B2_AE3D ^ 32'(d) * 32'h27D4_EB2F;
@@ -171,6 +175,8 @@ module link_loopback_tb;
     flit_t flit;
     for (int w = 0; w < 4; w++)
       flit[w*32 +: 32] = mix(source, serial, index, w);
+    if (index > 0 && false_header[source].exists(serial))
+      flit[9:0] = {4'd9, CMD_RD_RS};
     if (index == 0) begin
       flit[5:0] = (length == 1) ? CMD_WR_RS : CMD_RD_RS;
       flit[9:6] = 4'(length);
@@ -284,6 +290,7 @@ module link_loopback_tb;
     FAULT_LOSE_PACKET,  // a one-flit data packet vanishes
     FAULT_LOSE_FLIT,    // the second flit of a data packet vanishes
     FAULT_CUT_PASS,     // cclk reset alone after two to four flits of a 9-flit pass-through packet
+    FAULT_MISFRAME,     // LNG of the offered two-flit packet with a false header cut to 1
     FAULT_KINDS
   } fault_t;
 
@@ -310,10 +317,24 @@ module link_loopback_tb;
   int         replay_misses = 0;
   int         offer_delay = 1;
   int         offer_at [ENDS];
+  bit         offer_false [ENDS];
+
+  // Case 13 state. End 1's input is also framed by LNG alone, as the
+  // receiver framed it before it framed each flit alone after a failure.
+  bit  quiet_wait = 1'b0;
+  int  quiet_cycles = 0;
+  int  false_serial = 0;
+  int  case_starts = 0;
+  int  case_failures = 0;
+  bit  lng_framing = 1'b0;
+  int  lng_left = 0;
+  int  lng_length = 0;
+  int  clear_depth = -1;
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
       offer_at[e] = -1;
+      offer_false[e] = 1'b0;
       for (int f = 0; f < FAULT_KINDS; f++)
         armed[e][f] = 1'b0;
     end
@@ -333,7 +354,8 @@ module link_loopback_tb;
       9:       return "corrupted data packet and corrupted CLEAR_ERROR";
       10:      return "cclk reset alone cuts a pass-through packet being sent";
       11:      return "corrupted TRET";
-      default: return "corrupted PRET, a one-flit packet just ahead of the CLEAR_ERROR";
+      12:      return "corrupted PRET, a one-flit packet just ahead of the CLEAR_ERROR";
+      default: return "two-flit data header cut to one, its data flit read as a 9-flit header";
     endcase
   endfunction
 
@@ -372,10 +394,18 @@ module link_loopback_tb;
             loss_window = 1'b1;
           end
       11: armed[0][FAULT_TRET_CRC] = 1'b1;
-      default: begin
+      12: begin
             drain = 1'b1;
             replay_watch = 1'b1;
             replay_edges = 0;
+          end
+      default: begin
+            drain = 1'b1;
+            quiet_wait = 1'b1;
+            armed[0][FAULT_MISFRAME] = 1'b1;
+            case_starts = count_start[1];
+            case_failures = int'(crc_errors[1]);
+            clear_depth = -1;
           end
     endcase
   endtask
@@ -421,6 +451,34 @@ module link_loopback_tb;
       if (fine)
         $display("case 12: %0d replays began with the packet sent just ahead of their CLEAR_ERROR",
                  replay_edges);
+    end
+
+    // Framed by LNG alone, the first CLEAR_ERROR falls inside the packet
+    // that the false header opens. The receiver must still find it, so one
+    // retry request is enough.
+    if (number == 13) begin
+      quiet_wait = 1'b0;
+      lng_framing = 1'b0;
+      if (int'(crc_errors[1]) == case_failures) begin
+        $display("ERROR %0d: case 13: end 1 counted no failed packet", cycle);
+        fine = 1'b0;
+      end
+      if (clear_depth <= 0) begin
+        $display("ERROR %0d: case 13: framed by LNG, no CLEAR_ERROR fell inside a misframed packet", cycle);
+        fine = 1'b0;
+      end
+      if (count_start[1] - case_starts != 1) begin
+        $display("ERROR %0d: case 13: end 1 sent %0d retry requests, one expected",
+                 cycle, count_start[1] - case_starts);
+        fine = 1'b0;
+      end
+      if (expected_serial[0] <= false_serial) begin
+        $display("ERROR %0d: case 13: packet %0d of source 0 not delivered", cycle, false_serial);
+        fine = 1'b0;
+      end
+      if (fine)
+        $display("case 13: framed by LNG, the first CLEAR_ERROR is flit %0d of a %0d-flit packet",
+                 clear_depth + 1, lng_length);
     end
     if (fine)
       $display("case %0d: %s: tokens back, both ends running", number, case_name(number));
@@ -611,6 +669,18 @@ module link_loopback_tb;
       end
       if (number == 11 && step == 300)
         loss_window = 1'b0;
+
+      // Case 13 offers its packet once the wires are idle and every token
+      // is back, so that nothing but the replays follows it to end 1. Framed
+      // by LNG, the data flit then opens a 9-flit packet, and since each
+      // replay is 3 flits, every later CLEAR_ERROR falls inside one too.
+      if (number == 13 && quiet_wait && quiet_cycles >= QUIET_CYCLES
+          && tokens[0] == 8'(BUF_FLITS) && tokens[1] == 8'(BUF_FLITS)
+          && occupancy[0] == 0 && occupancy[1] == 0) begin
+        quiet_wait = 1'b0;
+        offer_false[0] = 1'b1;
+        offer_at[0] = cycle + 1;
+      end
     end
 
     if (cycle == stop_at)
@@ -692,14 +762,20 @@ module link_loopback_tb;
           end
         end
 
-        // Offered one-flit packet, valid in every cycle until taken
+        // Offered packet, valid in every cycle until taken. It has one
+        // flit, or two with a false header in the second.
         if (!rel_active[e] && cycle == offer_at[e]) begin
           rel_active[e] = 1'b1;
           rel_steady[e] = 1'b1;
           rel_index[e] = 0;
-          rel_length[e] = 1;
+          rel_length[e] = offer_false[e] ? 2 : 1;
           rel_serial[e] = next_serial[2*e];
           rel_poison[e] = 1'b0;
+          if (offer_false[e]) begin
+            offer_false[e] = 1'b0;
+            false_header[2*e][rel_serial[e]] = 1'b1;
+            false_serial = rel_serial[e];
+          end
           next_serial[2*e]++;
         end
 
@@ -877,6 +953,7 @@ module link_loopback_tb;
     flit_t flit;
     int    arrival;
     bit    header;
+    bit    altered;
   } wire_flit_t;
 
   wire_flit_t channel [ENDS][$];
@@ -999,6 +1076,7 @@ module link_loopback_tb;
         item.flit = tx_flit[e];
         item.arrival = cycle;
         item.header = header;
+        item.altered = 1'b0;
         if (!stream && cycle >= ERRORS_FROM && cycle < ERRORS_TO && ($urandom % 250 == 0)) begin
           error_bit = 10 + int'($urandom % 118);
           item.flit[error_bit] = !item.flit[error_bit];
@@ -1043,6 +1121,12 @@ module link_loopback_tb;
         if (header && monitor_data[e] && length >= 3 && armed[e][FAULT_SHORTER]) begin
           armed[e][FAULT_SHORTER] = 1'b0;
           item.flit[9:6] = 4'd1;
+        end
+        if (header && monitor_data[e] && armed[e][FAULT_MISFRAME] && monitor_source[e] < SOURCES
+            && false_header[monitor_source[e]].exists(int'(tx_flit[e][55:24]))) begin
+          armed[e][FAULT_MISFRAME] = 1'b0;
+          item.flit[9:6] = 4'd1;
+          item.altered = 1'b1;
         end
         if (header && monitor_data[e] && length == 1 && armed[e][FAULT_LOSE_PACKET]) begin
           armed[e][FAULT_LOSE_PACKET] = 1'b0;
@@ -1114,6 +1198,24 @@ module link_loopback_tb;
           if (round_trip > round_trip_most)
             round_trip_most = round_trip;
         end
+
+        // Case 13 frames end 1's input by LNG from the altered header on
+        if (e == 0 && item.altered) begin
+          lng_framing = 1'b1;
+          lng_left = 0;
+        end
+        if (e == 0 && lng_framing) begin
+          if (lng_left == 0) begin
+            lng_length = (item.flit[9:6] != 4'd0 && item.flit[9:6] <= 4'(MAX_FLITS)) ? int'(item.flit[9:6]) : 1;
+            lng_left = lng_length;
+          end
+          if (item.header && item.flit[5:0] == CMD_IRTRY && item.flit[TAIL_CLEAR_ERROR]) begin
+            lng_framing = 1'b0;
+            clear_depth = lng_length - lng_left;
+          end
+          lng_left--;
+        end
+
         rx_flit[1-e] <= item.flit;
         rx_valid[1-e] <= 1'b1;
       end else begin
@@ -1126,6 +1228,12 @@ module link_loopback_tb;
           $display("ERROR %0d: end %0d holds %0d tokens", cycle, e, max_tokens[e]);
       end
     end
+
+    // Idle wires
+    if (tx_valid != '0 || channel[0].size() != 0 || channel[1].size() != 0)
+      quiet_cycles = 0;
+    else
+      quiet_cycles++;
   end
 
   // --------------------------------------------------------------------------
