@@ -29,3 +29,32 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 	$(LINK_UNIT_BIN) +latency=$* $(LINK_UNIT_ARGS) | tee $(LINK_UNIT_BUILD)/link_loopback_latency_$*.log
 	! grep -qE '%Error|Assertion failed' $(LINK_UNIT_BUILD)/link_loopback_latency_$*.log
 	grep -qE '^[A-Z_ ]*PASS$$' $(LINK_UNIT_BUILD)/link_loopback_latency_$*.log
+
+# ----------------------------------------------------------------------------
+# Self-test on a copy of the RTL that frames by LNG after a failed packet
+# ----------------------------------------------------------------------------
+# The copy must build and finish its run, and case 13 must fail with end 1
+# still in error abort. A patch that does not apply, a failed build, a crash
+# or a run that passes fails the target.
+LINK_SELFTEST_CASE  := rx_misframe_held
+LINK_SELFTEST_DIR   := $(LINK_UNIT_BUILD)/selftest/$(LINK_SELFTEST_CASE)
+LINK_SELFTEST_LINE  := ^ERROR [0-9]+: case 13: end 1 holds [0-9]+ tokens, [0-9]+ flits in its buffer, error abort 1$$
+
+.PHONY: unit-link-selftest
+unit-link-selftest:
+	rm -rf $(LINK_SELFTEST_DIR)
+	mkdir -p $(LINK_SELFTEST_DIR)
+	cp -r rtl models tb $(LINK_SELFTEST_DIR)/
+	patch -s -d $(LINK_SELFTEST_DIR) -p1 --fuzz=0 < tests/cases/$(LINK_SELFTEST_CASE).patch
+	cd $(LINK_SELFTEST_DIR) && $(VERILATOR) $(LINK_UNIT_FLAGS) --top-module link_loopback_tb -Mdir verilator \
+	  $(LINK_UNIT_FILES) tb/unit/link_loopback_tb.sv > build.log 2>&1 \
+	  || { tail -20 build.log; echo "unit-link-selftest: $(LINK_SELFTEST_CASE) did not build"; exit 1; }
+	$(LINK_SELFTEST_DIR)/verilator/Vlink_loopback_tb +latency=4 > $(LINK_SELFTEST_DIR)/run.log 2>&1 \
+	  || { tail -5 $(LINK_SELFTEST_DIR)/run.log; echo "unit-link-selftest: $(LINK_SELFTEST_CASE) did not finish its run"; exit 1; }
+	grep -q '^LOOPBACK FAIL' $(LINK_SELFTEST_DIR)/run.log \
+	  || { tail -5 $(LINK_SELFTEST_DIR)/run.log; echo "unit-link-selftest: $(LINK_SELFTEST_CASE) did not fail the run"; exit 1; }
+	grep -qE '$(LINK_SELFTEST_LINE)' $(LINK_SELFTEST_DIR)/run.log \
+	  || { grep ERROR $(LINK_SELFTEST_DIR)/run.log | head -5; echo "unit-link-selftest: $(LINK_SELFTEST_CASE) failed, but not case 13 in error abort"; exit 1; }
+	@grep -E '$(LINK_SELFTEST_LINE)' $(LINK_SELFTEST_DIR)/run.log
+	@echo "unit-link-selftest: $(LINK_SELFTEST_CASE) fails case 13 as it should"
+	@echo "unit-link-selftest: PASS"
