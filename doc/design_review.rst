@@ -131,9 +131,9 @@ R28   The write rule did not exclude the header's half of      Medium    Only th
       response could overwrite the next response's first
       entry
 R29   A data header whose LNG is wrong but in range fails,     High      From the flit after a failed packet, the receiver     Bench run link_tokens in the four-state     See 3
-      and the flit after it is framed as a header by data                frames each flit alone until it finds an IRTRY with   simulator, which failed before the fix;
-      bits; the receiver stays misframed in error abort,                 CLEAR_ERROR and a good CRC                            link unit cases 0 to 5
-      every replay's IRTRY with CLEAR_ERROR falls inside a
+      and the flit after it is framed as a header by data                frames each flit alone until it finds an IRTRY with   simulator and link unit case 13, both of
+      bits; the receiver stays misframed in error abort,                 CLEAR_ERROR and a good CRC                            which failed before the fix; link unit
+      every replay's IRTRY with CLEAR_ERROR falls inside a                                                                     cases 0 to 5
       misframed packet, and the link never leaves error abort
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
@@ -208,6 +208,13 @@ R26   Passes: the bench runs reset_link, reset_core, stale_response and
 R27   Passes: the response-return model (``make model``) with its three wrong
       designs failing
 R28   Passes: the bench runs read16, workload and response_order
-R29   Passes: the bench run link_tokens in the four-state simulator, which
-      failed before the fix, and every other run in both simulators
+R29   Open: link unit case 13, added after that commit and run on its RTL, passes
+      at wire delays of 0 and 4 cycles and fails at 30 and 70, where end 1 sends 4
+      retry requests. The flit right behind the failed packet is still framed by
+      its LNG, and when the wire then stays idle for RX_TIMEOUT the receiver
+      closes that packet and absorbs the next three replays. On the receiver
+      before the fix the case fails at every wire delay
+      (``make unit-link-selftest``). The bench run link_tokens in the four-state
+      simulator, which failed before the fix, and every other run pass in both
+      simulators
 ====  ============================================================================
