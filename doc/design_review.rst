@@ -20,7 +20,8 @@ sign-off, and rows R24 to R28 from a review of the data-only reorder buffer,
 made against the requirements and the changed specification alone, with the
 cases of its wrap, its zero-entry responses, its formed header and its
 resets of either domain worked through it. Row R29 was found by the
-testbench in the four-state simulator.
+testbench in the four-state simulator, and row R30 by a directed case of the
+link unit bench written for row R29.
 The last column names the test or run that covers the row, and the status
 says whether that cover has run and passed at the commit that carries this
 table.
@@ -135,6 +136,11 @@ R29   A data header whose LNG is wrong but in range fails,     High      From th
       bits; the receiver stays misframed in error abort,                 CLEAR_ERROR and a good CRC                            which failed before the fix; link unit
       every replay's IRTRY with CLEAR_ERROR falls inside a                                                                     cases 0 to 5
       misframed packet, and the link never leaves error abort
+R30   The flit right behind a failed packet is framed by       Medium    While each flit is framed alone after a failure, no   Link unit case 13 at wire delays of 30      See 3
+      its LNG in the cycle of the failure. If the wire then              packet is open, so the idle timeout does not act      and 70 cycles, which failed before the
+      idles for RX_TIMEOUT, the receiver closes that packet                                                                    fix; make unit-link-selftest
+      and absorbs the next replays, so the link needs four
+      retry requests where one serves
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status
@@ -208,13 +214,10 @@ R26   Passes: the bench runs reset_link, reset_core, stale_response and
 R27   Passes: the response-return model (``make model``) with its three wrong
       designs failing
 R28   Passes: the bench runs read16, workload and response_order
-R29   Open: link unit case 13, added after that commit and run on its RTL, passes
-      at wire delays of 0 and 4 cycles and fails at 30 and 70, where end 1 sends 4
-      retry requests. The flit right behind the failed packet is still framed by
-      its LNG, and when the wire then stays idle for RX_TIMEOUT the receiver
-      closes that packet and absorbs the next three replays. On the receiver
-      before the fix the case fails at every wire delay
-      (``make unit-link-selftest``). The bench run link_tokens in the four-state
-      simulator, which failed before the fix, and every other run pass in both
-      simulators
+R29   Passes: the bench run link_tokens in the four-state simulator and link
+      unit case 13, both of which failed before the fix, and every other run in
+      both simulators
+R30   Passes: link unit case 13 at all four wire delays, which failed at 30 and
+      70 cycles before the fix, and ``make unit-link-selftest`` shows it failing
+      on copies of the receiver before either fix
 ====  ============================================================================

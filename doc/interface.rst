@@ -405,7 +405,8 @@ If ``lnkN_rx_valid`` stays low for more than RX_TIMEOUT cycles in the middle
 of a packet, the receiver writes filler flits of zeros and a poisoned tail to
 close the packet. It then enters error abort and asks for a replay as in
 section 4.3, and takes the late rest of the packet, if it comes, without
-writing it. A transmitter whose source, a pass-through FIFO or the response
+writing it. While the receiver frames each flit alone after a failed packet
+(section 4.3), no packet is open and the timeout does not apply. A transmitter whose source, a pass-through FIFO or the response
 release, is reset by a cclk reset in the middle of a packet sends the rest of
 the packet as filler flits of zeros with an inverted CRC. The packet thus
 ends poisoned, and the transmitter goes on to serve retry requests and new

@@ -807,7 +807,7 @@ reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
 
-Five changes have been made since the freeze. The first is to the response
+Six changes have been made since the freeze. The first is to the response
 return and the response switch. The workload run of sign-off run so5 gave
 780 response flits per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
 of the 128 reorder entries and only 25 responses fitted (section 6.2). The
@@ -842,3 +842,13 @@ simulator left a link in error abort for good, because a failed header
 whose LNG was wrong but in range let the next flit be framed as a header,
 and every replay's IRTRY then fell inside the misframed packet (review row
 R29).
+
+The sixth, made after release 1.0, keeps the idle timeout of section 4.5 of
+the interface datasheet from acting while the receiver frames each flit
+alone after a failure. The flit right behind a failed packet is framed in
+the cycle in which the failure is decided, so it could still be framed by
+its LNG. Link unit case 13 sends a two-flit header cut to one flit, whose
+data flit reads as a 9-flit header. With a wire delay of 30 cycles or more
+the wire then idled past RX_TIMEOUT, the receiver closed that false packet
+and absorbed the next three replays, and the link needed four retry
+requests where one serves (review row R30).
