@@ -31,30 +31,38 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 	grep -qE '^[A-Z_ ]*PASS$$' $(LINK_UNIT_BUILD)/link_loopback_latency_$*.log
 
 # ----------------------------------------------------------------------------
-# Self-test on a copy of the RTL that frames by LNG after a failed packet
+# Self-tests on copies of the receiver
 # ----------------------------------------------------------------------------
-# The copy must build and finish its run, and case 13 must fail with end 1
-# still in error abort. A patch that does not apply, a failed build, a crash
-# or a run that passes fails the target.
-LINK_SELFTEST_CASE  := rx_misframe_held
-LINK_SELFTEST_DIR   := $(LINK_UNIT_BUILD)/selftest/$(LINK_SELFTEST_CASE)
-LINK_SELFTEST_LINE  := ^ERROR [0-9]+: case 13: end 1 holds [0-9]+ tokens, [0-9]+ flits in its buffer, error abort 1$$
+# Each copy must build and finish its run, and case 13 must fail with its own
+# line: the receiver before the fix of row R29 frames by LNG after a failed
+# packet and stays in error abort, and one whose idle timeout still acts
+# after a failure absorbs the replays at a long wire delay. A patch that does
+# not apply, a failed build, a crash or a run that passes fails the target.
+LINK_SELFTEST_CASES := rx_misframe_held rx_timeout_after_failure
+LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
-.PHONY: unit-link-selftest
-unit-link-selftest:
-	rm -rf $(LINK_SELFTEST_DIR)
-	mkdir -p $(LINK_SELFTEST_DIR)
-	cp -r rtl models tb $(LINK_SELFTEST_DIR)/
-	patch -s -d $(LINK_SELFTEST_DIR) -p1 --fuzz=0 < tests/cases/$(LINK_SELFTEST_CASE).patch
-	cd $(LINK_SELFTEST_DIR) && $(VERILATOR) $(LINK_UNIT_FLAGS) --top-module link_loopback_tb -Mdir verilator \
-	  $(LINK_UNIT_FILES) tb/unit/link_loopback_tb.sv > build.log 2>&1 \
-	  || { tail -20 build.log; echo "unit-link-selftest: $(LINK_SELFTEST_CASE) did not build"; exit 1; }
-	$(LINK_SELFTEST_DIR)/verilator/Vlink_loopback_tb +latency=4 > $(LINK_SELFTEST_DIR)/run.log 2>&1 \
-	  || { tail -5 $(LINK_SELFTEST_DIR)/run.log; echo "unit-link-selftest: $(LINK_SELFTEST_CASE) did not finish its run"; exit 1; }
-	grep -q '^LOOPBACK FAIL' $(LINK_SELFTEST_DIR)/run.log \
-	  || { tail -5 $(LINK_SELFTEST_DIR)/run.log; echo "unit-link-selftest: $(LINK_SELFTEST_CASE) did not fail the run"; exit 1; }
-	grep -qE '$(LINK_SELFTEST_LINE)' $(LINK_SELFTEST_DIR)/run.log \
-	  || { grep ERROR $(LINK_SELFTEST_DIR)/run.log | head -5; echo "unit-link-selftest: $(LINK_SELFTEST_CASE) failed, but not case 13 in error abort"; exit 1; }
-	@grep -E '$(LINK_SELFTEST_LINE)' $(LINK_SELFTEST_DIR)/run.log
-	@echo "unit-link-selftest: $(LINK_SELFTEST_CASE) fails case 13 as it should"
+rx_misframe_held_LATENCY         := 4
+rx_misframe_held_LINE            := ^ERROR [0-9]+: case 13: end 1 holds [0-9]+ tokens, [0-9]+ flits in its buffer, error abort 1$$
+rx_timeout_after_failure_LATENCY := 30
+rx_timeout_after_failure_LINE    := ^ERROR [0-9]+: case 13: end 1 sent [2-9][0-9]* retry requests, one expected$$
+
+.PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
+unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 	@echo "unit-link-selftest: PASS"
+
+$(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES)): unit-link-selftest-%:
+	rm -rf $(LINK_SELFTEST_ROOT)/$*
+	mkdir -p $(LINK_SELFTEST_ROOT)/$*
+	cp -r rtl models tb $(LINK_SELFTEST_ROOT)/$*/
+	patch -s -d $(LINK_SELFTEST_ROOT)/$* -p1 --fuzz=0 < tests/cases/$*.patch
+	cd $(LINK_SELFTEST_ROOT)/$* && $(VERILATOR) $(LINK_UNIT_FLAGS) --top-module link_loopback_tb -Mdir verilator \
+	  $(LINK_UNIT_FILES) tb/unit/link_loopback_tb.sv > build.log 2>&1 \
+	  || { tail -20 build.log; echo "unit-link-selftest: $* did not build"; exit 1; }
+	$(LINK_SELFTEST_ROOT)/$*/verilator/Vlink_loopback_tb +latency=$($*_LATENCY) > $(LINK_SELFTEST_ROOT)/$*/run.log 2>&1 \
+	  || { tail -5 $(LINK_SELFTEST_ROOT)/$*/run.log; echo "unit-link-selftest: $* did not finish its run"; exit 1; }
+	grep -q '^LOOPBACK FAIL' $(LINK_SELFTEST_ROOT)/$*/run.log \
+	  || { tail -5 $(LINK_SELFTEST_ROOT)/$*/run.log; echo "unit-link-selftest: $* did not fail the run"; exit 1; }
+	grep -qE '$($*_LINE)' $(LINK_SELFTEST_ROOT)/$*/run.log \
+	  || { grep ERROR $(LINK_SELFTEST_ROOT)/$*/run.log | head -5; echo "unit-link-selftest: $* failed, but not on its case 13 line"; exit 1; }
+	@grep -E '$($*_LINE)' $(LINK_SELFTEST_ROOT)/$*/run.log
+	@echo "unit-link-selftest: $* fails case 13 as it should"
