@@ -75,16 +75,20 @@ ci-early: ci-flow
 # The whole sign-off of the routed block, then the project's own checks. Both
 # always run, and a failure of either fails the target. The drop analysis
 # feeds the grid at the bumps of the committed power sources, which must be
-# those of the layout signed off.
-SIGNOFF_LOG   := $(BUILD)/signoff.log
-POWER_SOURCES := signoff/truckee.power.toml
-SIGNOFF_CORES ?= 6
-SIGNOFF_ARGS  ?=
+# those of the layout signed off. The own checks are called on a line of
+# their own, because make runs a line that calls make even under -n.
+SIGNOFF_LOG    := $(BUILD)/signoff.log
+SIGNOFF_STATUS := $(BUILD)/signoff.status
+POWER_SOURCES  := signoff/truckee.power.toml
+SIGNOFF_CORES  ?= 6
+SIGNOFF_ARGS   ?=
 
 .PHONY: signoff
 signoff: $(FLOW_DIR)/final.gds
 	@diff -q $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) > /dev/null || \
 	  { echo "$(POWER_SOURCES) differs from the grid's bumps in $(FLOW_DIR)/power_sources.toml"; exit 1; }
+	@rm -f $(SIGNOFF_STATUS)
 	@status=0; $(SIGNOFF) run signoff/truckee.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
-	tail -n 40 $(SIGNOFF_LOG); $(MAKE) own-checks || status=1; exit $$status
+	tail -n 40 $(SIGNOFF_LOG); echo $$status > $(SIGNOFF_STATUS)
+	@status=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); $(MAKE) own-checks || status=1; exit $$status
 
