@@ -42,4 +42,5 @@ p10    eb984d9   GDS         102,729    17.7        0           6.8       2     
 p11    4e4827b   GDS         107,031    15.8        0           6.0       0          0      26,071       signoff_so7.rst
 so6    7241a72   sign-off    106,915    n/a         n/a         n/a       0          n/a    26,090       signoff_so7.rst
 so7    b55bb39   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so7.rst
+so8    35d5276   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so8.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
