@@ -19,7 +19,11 @@ register port, clocks, resets and test pins are on the north edge.
 The figures in this datasheet are those of run so7, the layout of the RTL
 and layout flow of commit b55bb39 and its whole sign-off, unless another run
 is named. Run so7's layout is that of run so6 (commit 7241a72), byte for
-byte. The block is not signed off: its sign-off ends SIGNOFF OPEN with the throughput goal as the one open item (README, section 2). Every timing figure that passes through an SRAM rests on the kit's
+byte, and run so8, the release run of release 1.0 from a clean checkout,
+gave that layout and the views below again. The block is not signed off:
+its sign-off ends SIGNOFF OPEN with the throughput goal as the one open
+item, and SIGNOFF FAIL on that item under the release bars (README, section
+2). Every timing figure that passes through an SRAM rests on the kit's
 typical-only SRAM views, derated by 10% at every corner in the block's own
 timing, and is an estimate.
 
@@ -246,7 +250,8 @@ shift constraints given as func and a GDS of the outline alone, and passes
 only if each copy fails on its own fault.
 
 The read-back was run on the views of run so7, with the sign-off's timing of
-run so7 as its reference, and passes. Its slack against the sign-off's is
+run so7 as its reference, and passes. It gave the same figures on the views
+of run so8 against that run's sign-off. Its slack against the sign-off's is
 given below, in ps.
 
 =======  ======  =========  =========  =========  =========
