@@ -516,9 +516,13 @@ reset that cuts a pass-through packet, each followed by a check that every
 token has returned. In the case of the corrupted PRET, a one-flit packet is
 offered one cycle later in each trial, so that one of them leaves just ahead
 of the CLEAR_ERROR, and every replay must cover the range from the RRP of
-the retry request to the last FRP sent before the CLEAR_ERROR. The same
-bench resets each end alone in traffic and both ends together, at INIT
-round trips of 10, 18, 70 and 150 cycles.
+the retry request to the last FRP sent before the CLEAR_ERROR. In the case
+of the misframed header, a two-flit header is cut to one flit on an idle
+link, and its data flit reads as a 9-flit header, so that framed by LNG
+every replay's CLEAR_ERROR would fall inside a false packet. One retry
+request must then end the error abort. The same bench resets each end alone
+in traffic and both ends together, at INIT round trips of 10, 18, 70 and
+150 cycles.
 
 The response-return counterexamples are covered at the top level by the
 write64 run, by a burst of reads that ends on a write response, after which
