@@ -524,12 +524,21 @@ module tb_truckee;
     return 1;
   endfunction
 
+  // A response that a reset may have lost is not counted as open, so the
+  // bench can look idle for a few cycles while such a response is still on
+  // its way to its link. The drain therefore waits for the bench to stay
+  // idle for DRAIN_SETTLE cycles, longer than a quadrant's latency and the
+  // block's path back to the link together.
+  localparam int DRAIN_SETTLE = 300;
+
   task automatic drain(int limit = 20000);
     int waited = 0;
+    int settled = 0;
     generation_stop = 1;
-    while (!quiet() && waited < limit && !stop_requested) begin
+    while (settled < DRAIN_SETTLE && waited < limit && !stop_requested) begin
       @(posedge lclk);
       waited++;
+      settled = quiet() ? settled + 1 : 0;
     end
     lclk_cycles(40);
     if (!quiet()) begin
