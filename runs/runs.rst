@@ -43,4 +43,5 @@ p11    4e4827b   GDS         107,031    15.8        0           6.0       0     
 so6    7241a72   sign-off    106,915    n/a         n/a         n/a       0          n/a    26,090       signoff_so7.rst
 so7    b55bb39   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so7.rst
 so8    35d5276   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so8.rst
+so9    0294d42   sign-off    106,737    30.4        0           6.9       0          0      26,051       signoff_so9.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
