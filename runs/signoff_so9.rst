@@ -177,7 +177,7 @@ from this run, since release 1.0 hands over those of runs so7 and so8.
 Paths through the SRAMs rest on the kit's typical-only SRAM views, and the
 DRC deck ran on the command's sample of windows.
 
-In the cycle simulator with random initial values, half of the seeds tried
+In the cycle simulator with random initial values, 7 of the 11 seeds tried
 (1, 3, 6, 7, 9, 10 and 11) stop in the first 3 ns on the RTL's own
 assertions in the receiver and the response return, before the reset
 synchronizers that enable those assertions have been clocked. The gate
