@@ -2,10 +2,13 @@
 # link.mk : link unit benches
 # ============================================================================
 
-LINK_UNIT_BUILD := $(BUILD)/unit
+# LINK_UNIT_RTL names the RTL under test, such as the ECO's patched copy
+LINK_UNIT_RTL   ?= rtl
+LINK_UNIT_BUILD ?= $(BUILD)/unit
 LINK_UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style
-LINK_UNIT_FILES := rtl/truckee_pkg.sv rtl/link_pkg.sv rtl/cell_sync.sv rtl/ram_retry.sv \
-                   models/fakeram_256x128.sv rtl/link_pass_fifo.sv rtl/link_rx.sv rtl/link_tx.sv
+LINK_UNIT_NAMES := truckee_pkg link_pkg cell_sync ram_retry link_pass_fifo link_rx link_tx
+LINK_UNIT_FILES := $(patsubst %,$(LINK_UNIT_RTL)/%.sv,$(filter-out link_pass_fifo link_rx link_tx,$(LINK_UNIT_NAMES))) \
+                   models/fakeram_256x128.sv $(patsubst %,$(LINK_UNIT_RTL)/%.sv,link_pass_fifo link_rx link_tx)
 LINK_UNIT_BIN   := $(LINK_UNIT_BUILD)/link_loopback/Vlink_loopback_tb
 
 # Wire delay each way for each run. The INIT round trips are 18, 10, 70 and
@@ -34,17 +37,20 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # Self-tests on copies of the receiver
 # ----------------------------------------------------------------------------
 # Each copy must build and finish its run, and case 13 must fail with its own
-# line: the receiver before the fix of row R29 frames by LNG after a failed
-# packet and stays in error abort, and one whose idle timeout still acts
-# after a failure absorbs the replays at a long wire delay. A patch that does
-# not apply, a failed build, a crash or a run that passes fails the target.
-LINK_SELFTEST_CASES := rx_misframe_held rx_timeout_after_failure
+# line. The receiver before the fix of row R29 frames by LNG after a failed
+# packet and stays in error abort. The frozen receiver of release 1.0 keeps
+# its idle timeout on after a failure (row R30) and absorbs the replays at a
+# long wire delay, which is its known fault. A patch that does not apply, a
+# failed build, a crash or a run that passes fails the target.
+LINK_SELFTEST_CASES := rx_misframe_held rx_frozen
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
-rx_misframe_held_LATENCY         := 4
-rx_misframe_held_LINE            := ^ERROR [0-9]+: case 13: end 1 holds [0-9]+ tokens, [0-9]+ flits in its buffer, error abort 1$$
-rx_timeout_after_failure_LATENCY := 30
-rx_timeout_after_failure_LINE    := ^ERROR [0-9]+: case 13: end 1 sent [2-9][0-9]* retry requests, one expected$$
+rx_misframe_held_PATCH   := tests/cases/rx_misframe_held.patch
+rx_misframe_held_LATENCY := 4
+rx_misframe_held_LINE    := ^ERROR [0-9]+: case 13: end 1 holds [0-9]+ tokens, [0-9]+ flits in its buffer, error abort 1$$
+rx_frozen_PATCH          :=
+rx_frozen_LATENCY        := 30
+rx_frozen_LINE           := ^ERROR [0-9]+: case 13: end 1 sent [2-9][0-9]* retry requests, one expected$$
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
@@ -54,9 +60,9 @@ $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES)): unit-link-selftest-%:
 	rm -rf $(LINK_SELFTEST_ROOT)/$*
 	mkdir -p $(LINK_SELFTEST_ROOT)/$*
 	cp -r rtl models tb $(LINK_SELFTEST_ROOT)/$*/
-	patch -s -d $(LINK_SELFTEST_ROOT)/$* -p1 --fuzz=0 < tests/cases/$*.patch
+	$(if $($*_PATCH),patch -s -d $(LINK_SELFTEST_ROOT)/$* -p1 --fuzz=0 < $($*_PATCH))
 	cd $(LINK_SELFTEST_ROOT)/$* && $(VERILATOR) $(LINK_UNIT_FLAGS) --top-module link_loopback_tb -Mdir verilator \
-	  $(LINK_UNIT_FILES) tb/unit/link_loopback_tb.sv > build.log 2>&1 \
+	  $(subst $(LINK_UNIT_RTL)/,rtl/,$(LINK_UNIT_FILES)) tb/unit/link_loopback_tb.sv > build.log 2>&1 \
 	  || { tail -20 build.log; echo "unit-link-selftest: $* did not build"; exit 1; }
 	$(LINK_SELFTEST_ROOT)/$*/verilator/Vlink_loopback_tb +latency=$($*_LATENCY) > $(LINK_SELFTEST_ROOT)/$*/run.log 2>&1 \
 	  || { tail -5 $(LINK_SELFTEST_ROOT)/$*/run.log; echo "unit-link-selftest: $* did not finish its run"; exit 1; }
