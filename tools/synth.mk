@@ -4,7 +4,8 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 ASAP7_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_DIR     := $(BUILD)/synth
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_STAMP   ?= synth
 SYNTH_TOP     := truckee
 SYNTH_SDC     := constraints/func.sdc
 SYNTH_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
@@ -30,13 +31,14 @@ SYNTH_LIBS   += $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIBS)/$(macro).lib)
 # ----------------------------------------------------------------------------
 # The stamp follows the sources, the constraints, the script, the libraries
 # named and the version of gatesyn, so that a new date alone never resynthesizes.
+# SYNTH_STAMP names the stamp of another copy of the RTL, such as an ECO's.
 SYNTH_INPUTS     := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
-STAMP_VARS_synth  = $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_LIBS) $(shell $(SYNTH) --version 2>/dev/null)
+STAMP_VARS_$(SYNTH_STAMP) = $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_LIBS) $(shell $(SYNTH) --version 2>/dev/null)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(call stamp,synth,$(SYNTH_INPUTS))
+$(SYNTH_NETLIST): $(call stamp,$(SYNTH_STAMP),$(SYNTH_INPUTS))
 	rm -rf $(SYNTH_DIR).new
 	mkdir -p $(SYNTH_DIR).new
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(SYNTH_DIR).new SYNTH_SDC=$(SYNTH_SDC) \
