@@ -43,6 +43,7 @@ include tools/tools.mk
 -include tb/unit/link.mk
 -include tb/unit/unit.mk
 -include tb/unit/estimate.mk
+-include eco/eco1.mk
 
 .PHONY: clean
 clean:
@@ -72,23 +73,34 @@ ci-early: ci-flow
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off of the routed block, then the project's own checks. Both
-# always run, and a failure of either fails the target. The drop analysis
-# feeds the grid at the bumps of the committed power sources, which must be
-# those of the layout signed off. The own checks are called on a line of
-# their own, because make runs a line that calls make even under -n.
-SIGNOFF_LOG    := $(BUILD)/signoff.log
-SIGNOFF_STATUS := $(BUILD)/signoff.status
-POWER_SOURCES  := signoff/truckee.power.toml
-SIGNOFF_CORES  ?= 6
-SIGNOFF_ARGS   ?=
+# The frozen block and the first ECO are signed off side by side, each with
+# its own configuration, cores and log, and then the project's own checks
+# run on both layouts. Every part always runs, and a failure of any fails the
+# target. The drop analysis feeds the grid at the bumps of the committed
+# power sources, which must be those of the layout signed off. The own checks
+# are called on a line of their own, because make runs a line that calls make
+# even under -n.
+SIGNOFF_CONFIGS := truckee truckee_eco1
+SIGNOFF_STATUS  := $(BUILD)/signoff.status
+POWER_SOURCES   := signoff/truckee.power.toml
+SIGNOFF_CORES   ?= 6
+SIGNOFF_ARGS    ?=
+
+# The frozen block's figures are release 1.0's, which the record check
+# compares. The ECO records its own.
+SIGNOFF_ARGS_truckee_eco1 ?= --record
 
 .PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.gds
 	@diff -q $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) > /dev/null || \
 	  { echo "$(POWER_SOURCES) differs from the grid's bumps in $(FLOW_DIR)/power_sources.toml"; exit 1; }
 	@rm -f $(SIGNOFF_STATUS)
-	@status=0; $(SIGNOFF) run signoff/truckee.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
-	tail -n 40 $(SIGNOFF_LOG); echo $$status > $(SIGNOFF_STATUS)
-	@status=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); $(MAKE) own-checks || status=1; exit $$status
-
+	@status=0; \
+	$(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF) run signoff/$(config).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  $(SIGNOFF_ARGS_$(config)) > $(BUILD)/signoff_$(config).log 2>&1 & ) \
+	for config in $(SIGNOFF_CONFIGS); do wait -n || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do echo "== $$config"; tail -n 40 $(BUILD)/signoff_$$config.log; done; \
+	echo $$status > $(SIGNOFF_STATUS)
+	@status=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); \
+	echo "== own checks, frozen block"; $(MAKE) --no-print-directory own-checks || status=1; \
+	echo "== own checks, ECO 1"; $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
