@@ -89,13 +89,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py flow/settings.tcl
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Every view comes from the final database in HANDOFF_SOURCE, the layout
-# flow's own by default. Each timing view and each mode's constraints come
-# from a session of their own, with one corner loaded. The parasitics are the
-# sign-off's where it has run, and are extracted here otherwise.
+# Every view comes from the final database in HANDOFF_SOURCE, by default the
+# first ECO's, which is release 1.1. Each timing view and each mode's
+# constraints come from a session of their own, with one corner loaded. The
+# parasitics are the sign-off's where it has run, and are extracted here
+# otherwise.
 HANDOFF_DIR        := $(BUILD)/handoff
-HANDOFF_SOURCE     ?= $(FLOW_DIR)
-HANDOFF_PARASITICS ?= $(BUILD)/signoff/truckee/parasitics
+HANDOFF_SOURCE     ?= $(BUILD)/eco1/flow
+HANDOFF_PARASITICS ?= $(BUILD)/signoff/truckee_eco1/parasitics
 HANDOFF_LABEL      ?= database of commit $(shell git rev-parse --short HEAD 2>/dev/null)
 HANDOFF_CORNERS    := SS TT FF
 HANDOFF_MODES      := func shift capture
@@ -158,7 +159,11 @@ THREADS=$(FLOW_THREADS) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$(1) CLOCK_DAMAGE=
   $(PNR) -threads $(FLOW_THREADS) -exit flow/clock_report.tcl > $(FLOW_LOGS)/clock_$(1)$(if $(2),_$(2)).log 2>&1
 endef
 
-clock-report: $(FLOW_DIR)/$(CLOCK_STAGE).odb
+# CLOCK_DB names the database that the report needs built first. The own
+# checks leave it empty, since they run on a layout that is already there.
+CLOCK_DB ?= $(FLOW_DIR)/$(CLOCK_STAGE).odb
+
+clock-report: $(CLOCK_DB)
 	@failed=0; for mode in $(CLOCK_MODES); do \
 	  $(call clock_report,$$mode,) || failed=1; \
 	  cat $(FLOW_DIR)/reports/clock_$$mode.rpt; \

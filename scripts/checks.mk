@@ -15,16 +15,21 @@ include scripts/handoff.mk
 # ----------------------------------------------------------------------------
 # Own checks on the final layout
 # ----------------------------------------------------------------------------
-OWN_BUILD   := $(BUILD)/own
-OWN_STAGE   ?= final
-OWN_NETLIST  = $(FLOW_DIR)/$(OWN_STAGE).v
-OWN_DEF      = $(FLOW_DIR)/$(OWN_STAGE).def
-OWN_CHECKS  := occ-check reset-check scan-shift vt-share floorplan-check-final clock-report
+# OWN_FLOW_DIR and OWN_ROOT name another layout and RTL, such as an ECO's.
+# The floorplan rules compare the placement with the frozen floorplan.
+OWN_BUILD    ?= $(BUILD)/own
+OWN_STAGE    ?= final
+OWN_FLOW_DIR ?= $(FLOW_DIR)
+OWN_ROOT     ?= .
+OWN_NETLIST   = $(OWN_FLOW_DIR)/$(OWN_STAGE).v
+OWN_DEF       = $(OWN_FLOW_DIR)/$(OWN_STAGE).def
+OWN_CHECKS   := occ-check reset-check scan-shift vt-share floorplan-check-final clock-report
+FLOORPLAN_DEF ?= $(FLOW_DIR)/1_floorplan.def
 
 .PHONY: own-checks floorplan-check-final
 
 floorplan-check-final:
-	python3 scripts/floorplan_check.py --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(OWN_DEF)
+	python3 scripts/floorplan_check.py --floorplan $(FLOORPLAN_DEF) --placed $(OWN_DEF)
 
 # Every check runs even after another has failed, each with its own log
 own-checks:
@@ -33,7 +38,9 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  log=$(OWN_BUILD)/$$check.log; \
 	  if $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(OWN_NETLIST) VT_DESIGN=$(OWN_DEF) \
-	       CLOCK_STAGE=$(OWN_STAGE) > $$log 2>&1; then \
+	       CLOCK_STAGE=$(OWN_STAGE) FLOW_DIR=$(OWN_FLOW_DIR) FLOORPLAN_DEF=$(FLOORPLAN_DEF) CLOCK_DB= \
+	       OCC_RTL=$(OWN_ROOT)/rtl XCHECK_ROOT=$(OWN_ROOT) OWN_BUILD=$(OWN_BUILD) \
+	       OCC_BUILD=$(OWN_BUILD)/occ XCHECK_BUILD=$(OWN_BUILD)/xcheck SCAN_BUILD=$(OWN_BUILD)/scan > $$log 2>&1; then \
 	    result=PASS; \
 	    passed=$$((passed + 1)); \
 	  else \

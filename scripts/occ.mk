@@ -2,13 +2,14 @@
 # occ.mk : clock controller simulation and its self-test
 # ============================================================================
 
-OCC_BUILD   := $(BUILD)/occ
+OCC_BUILD   ?= $(BUILD)/occ
+OCC_RTL     ?= rtl
 OCC_CASES   := occ_three_pulses occ_no_sync occ_plain_gate
 
 .PHONY: occ-check occ-check-selftest
 
 occ-check:
-	SIM="$(SIM)" scripts/occ_check.sh rtl $(OCC_BUILD)
+	SIM="$(SIM)" scripts/occ_check.sh $(OCC_RTL) $(OCC_BUILD)
 
 # Each broken copy must fail the check itself, not fail to run
 occ-check-selftest:

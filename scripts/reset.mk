@@ -2,7 +2,8 @@
 # reset.mk : four-state check of the outputs after reset
 # ============================================================================
 
-XCHECK_BUILD := $(BUILD)/xcheck
+XCHECK_BUILD ?= $(BUILD)/xcheck
+XCHECK_ROOT  ?= .
 XCHECK_MODE  ?= top
 XCHECK_CASES := xcheck_no_link_reset
 
@@ -10,7 +11,7 @@ XCHECK_CASES := xcheck_no_link_reset
 
 # The whole top, or the clock and reset units alone with XCHECK_MODE=units
 reset-check:
-	SIM="$(SIM)" scripts/reset_check $(XCHECK_MODE) . $(XCHECK_BUILD)
+	SIM="$(SIM)" scripts/reset_check $(XCHECK_MODE) $(XCHECK_ROOT) $(XCHECK_BUILD)
 
 # Each broken copy must fail the check itself, not fail to run
 reset-check-selftest:

@@ -2,7 +2,7 @@
 # scan.mk : shift simulation through every scan chain
 # ============================================================================
 
-SCAN_BUILD   := $(BUILD)/scan
+SCAN_BUILD   ?= $(BUILD)/scan
 SCAN_NETLIST ?= $(FLOW_DIR)/5_place.v
 SCAN_CHECK   := python3 scripts/scan_shift.py --cells $(KIT_CELLS)
 
