@@ -118,3 +118,16 @@ eco1-own-checks:
 
 eco1-unit-link: $(ECO1_DIR)/design.json
 	@$(MAKE) --no-print-directory unit-link LINK_UNIT_RTL=$(ECO1_RTL) LINK_UNIT_BUILD=$(ECO1_DIR)/unit
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+# The rerouted nets of one receiver drawn over its cells
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_FLOW)/eco1.region.png
+
+$(ECO1_FLOW)/eco1.region.png: $(ECO1_FLOW)/final.odb flow/eco1_picture.tcl
+	@FLOW_DIR=$(ECO1_FLOW) QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(FLOW_THREADS) -no_splash -gui \
+	  -exit flow/eco1_picture.tcl > $(ECO1_LOGS)/picture.log 2>&1 || { tail -20 $(ECO1_LOGS)/picture.log; exit 1; }
+	@ls $@
