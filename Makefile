@@ -52,9 +52,17 @@ clean:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The function checks set the length of a run. Their command counts four
+# cores for each of its five bench builds and starts one only while a core is
+# free in that count, though each build compiles the testbench's one long
+# process on a single core for most of its time. CI_CORES lies above the
+# machine's fifteen so that all five builds start at once. The mutant runs
+# after them are limited by processor time, so a full machine cannot make
+# one look hung.
 CI_DIR    := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_CORES  ?= 6
+CI_CORES  ?= 17
+CI_PLACED := $(FLOW_DIR)/4_place_global
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early
 ci: ci-function ci-flow ci-equiv ci-early floorplan-check-selftest
@@ -64,11 +72,13 @@ ci-function:
 
 ci-flow: flow-ci
 
-ci-equiv: ci-flow
-	$(MAKE) equiv NETLIST=$(FLOW_DIR)/4_place_global.v
+# The equivalence and early checks need only the placed database, and run
+# beside the floorplan check and each other
+ci-equiv: $(CI_PLACED).odb
+	$(MAKE) equiv NETLIST=$(CI_PLACED).v
 
-ci-early: ci-flow
-	$(SIGNOFF) run signoff/truckee.toml --early $(FLOW_DIR)/4_place_global.def --out $(CI_DIR)/early
+ci-early: $(CI_PLACED).odb
+	$(SIGNOFF) run signoff/truckee.toml --early $(CI_PLACED).def --out $(CI_DIR)/early
 
 # ----------------------------------------------------------------------------
 # Sign-off
