@@ -570,3 +570,13 @@ func       0              0            lclk, cclk, rclk
 shift      1              1            sclk on every register
 capture    1              0            two pulses of lclk or cclk, rclk registers on sclk
 =========  =============  ===========  =====================================================
+
+In func mode every output changes only on a rising edge of its own clock.
+When ``scan_mode`` rises, lclk and cclk stop within four of their own cycles,
+also when ``scan_en`` rises in the same sclk cycle. From then until
+``scan_mode`` falls, the link and quadrant outputs change only on sclk rising
+edges while ``scan_en`` is high, and on the two capture pulses of a capture.
+A capture enable (``occ_lclk_en``, ``occ_cclk_en``) that is already high as
+shift is entered gives no pulse before ``scan_en`` falls. The register port's
+outputs change on sclk rising edges whenever ``scan_mode`` is high. The test
+controller's sequences are given in the clock controller datasheet, section 4.
