@@ -84,8 +84,8 @@ R17   After an lclk reset alone, a quadrant's old response     High      Tag slo
       matches a new request's link and slot and is delivered             their owed responses have arrived, and those          held_response_reset; bench run
       with good CRC                                                      responses are dropped                                 stale_response
 R18   A reset of one domain cuts a packet that the other       High      The transmitter ends a pass-through packet cut by a   Link unit case 10; request buffer unit      See 3
-      domain is sending: a transmitter waits for a tail                  cclk reset with fillers and an inverted CRC, and the  test local_write_reset; bench run
-      forever, or a quadrant takes the next header as write              request buffer ends a local write cut by an lclk      cut_packets
+      domain is sending: a transmitter waits for a tail                  cclk reset with fillers and an inverted CRC, and the  test local_write_reset; bench runs
+      forever, or a quadrant takes the next header as write              request buffer ends a local write cut by an lclk      cut_packets and reset_link
       data                                                               reset with fillers and a poisoned tail
 R19   A write response stores no data, so completion counted   High      A count of completed slots crosses into lclk beside   Bench runs write64 and response_order;      See 3
       in entries alone never releases it: a link sending only            the count of completed entries, and a packet is       response-return model with responses of 0
@@ -191,7 +191,7 @@ R16   Passes: the request buffer unit tests blocked_outputs and route_change
 R17   Passes: the response return unit test held_response_reset and the bench
       run stale_response
 R18   Passes: link unit case 10, the request buffer unit test
-      local_write_reset and the bench run cut_packets
+      local_write_reset and the bench runs cut_packets and reset_link
 R19   Passes: the bench runs write64 and response_order, and the response-return
       model with responses of 0 to 2 entries, whose entries-only wrong design
       fails

@@ -714,13 +714,15 @@ Run                 Checks
 ``crc_errors``      Injected CRC errors, credit restored
 ``token_withhold``  Partner withholds tokens while owed tokens
 ``valid_drop``      Valid lost mid-packet
-``reset_link``      lclk reset in traffic, access right after it
+``reset_link``      lclk reset in traffic, access right after it, a local
+                    write cut by an lclk reset
 ``reset_core``      cclk reset in traffic, access right after it, lclk
                     reset inside a cclk reset
 ``reset_reg``       rclk reset in traffic, access right after it
 ``tag_wrap``        Many laps of the tag circle
 ``passthrough``     Responses upstream and at the host-facing cube
-``registers``       Register map and reset values
+``registers``       Register map and reset values, outputs on sclk edges
+                    in shift, reset values after a full reset
 ==================  ======================================================
 
 The directed runs below use the same testbench as a second bench, so that

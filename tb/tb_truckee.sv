@@ -1145,6 +1145,7 @@ module tb_truckee;
     join
     drain();
     check_idle_status();
+    cut_local_write(mix);
   endtask
 
   // crst_n low for 40 cclk cycles; partner 0 sends a request in the first
@@ -1650,6 +1651,23 @@ module tb_truckee;
     if (sb.pass_packets[3] == 0)
       error("no request for cube 0 was routed to link 3");
     check_idle_status();
+
+    // Reset values again after shift and a full reset
+    sb.final_check();
+    enter_shift();
+    leave_test_mode();
+    u_reg_host.expect_value(REG_ID, ID_VALUE);
+    u_reg_host.expect_value(REG_CONFIG, CONFIG_RESET);
+    u_reg_host.expect_value(REG_ROUTE, 32'h0);
+    u_reg_host.expect_value(REG_RX_TIMEOUT, 32'd32);
+    u_reg_host.expect_value(REG_CORE_STATUS, 32'h0);
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(80, 5, 4, 112);
+    set_partners(1000, 5);
+    set_mix(only("mixed"));
+    traffic(scaled(40));
+    drain();
+    check_idle_status();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1965,47 +1983,14 @@ module tb_truckee;
     end
   end
 
-  task automatic run_cut_packets();
-    packet   target;
-    mix_t    mix;
-    int      earlier;
-    int      poisoned;
-    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
-    set_rx_timeout(250);
-    set_quads(90, 5, 4, 60);
-    set_partners(1000, 5);
-    mix = only("mixed");
-    mix.pass_request = 2;
-    set_mix(mix);
-    for (int link = 0; link < LINKS; link++)
-      partners[link].expect_clean = 0;
+  // A 9-flit local write cut on its way into quadrant 2 by lrst_n alone,
+  // then more requests to the same quadrant
+  task automatic cut_local_write(mix_t mix);
+    packet target;
+    int    earlier;
 
-    // A 9-flit write to cube 5, routed to link 1, stops after five flits
-    // while crst_n is low alone
-    fork
-      traffic(scaled(60));
-      begin
-        lclk_cycles(300);
-        target = make_packet(6'h0F, 9, tag_next[0]++, 2'd0, 3'd5, {$urandom, 2'($urandom)});
-        fill(target);
-        partners[0].drop_target = target;
-        partners[0].drop_after = 5;
-        partners[0].drop_cycles = 200;
-        poisoned = partners[1].poisoned_received;
-        partners[0].add_first(target);
-        while (partners[0].drop_left == 0)
-          @(posedge lclk);
-        lclk_cycles(60);
-        reset_core_alone(40);
-        lclk_cycles(400);
-        if (partners[1].poisoned_received == poisoned)
-          error("the pass-through packet cut by the cclk reset did not end poisoned on link 1");
-      end
-    join
-    recovered("a pass-through packet cut by a cclk reset");
-
-    // A 9-flit local write cut on its way into quadrant 2 by lrst_n alone,
-    // then another request to the same quadrant
+    filler_flits = 0;
+    filler_gaps = 0;
     set_mix(only("none"));
     quads[2].ready_percent = 4;
     target = local_request(0, 6'h0F, 2);
@@ -2047,6 +2032,47 @@ module tb_truckee;
     recovered("a local write cut by an lclk reset");
     if (sb.poisoned_requests == earlier)
       error("quadrant 2 did not see the cut write end poisoned");
+  endtask
+
+  task automatic run_cut_packets();
+    packet   target;
+    mix_t    mix;
+    int      poisoned;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_rx_timeout(250);
+    set_quads(90, 5, 4, 60);
+    set_partners(1000, 5);
+    mix = only("mixed");
+    mix.pass_request = 2;
+    set_mix(mix);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    // A 9-flit write to cube 5, routed to link 1, stops after five flits
+    // while crst_n is low alone
+    fork
+      traffic(scaled(60));
+      begin
+        lclk_cycles(300);
+        target = make_packet(6'h0F, 9, tag_next[0]++, 2'd0, 3'd5, {$urandom, 2'($urandom)});
+        fill(target);
+        partners[0].drop_target = target;
+        partners[0].drop_after = 5;
+        partners[0].drop_cycles = 200;
+        poisoned = partners[1].poisoned_received;
+        partners[0].add_first(target);
+        while (partners[0].drop_left == 0)
+          @(posedge lclk);
+        lclk_cycles(60);
+        reset_core_alone(40);
+        lclk_cycles(400);
+        if (partners[1].poisoned_received == poisoned)
+          error("the pass-through packet cut by the cclk reset did not end poisoned on link 1");
+      end
+    join
+    recovered("a pass-through packet cut by a cclk reset");
+
+    cut_local_write(mix);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2298,7 +2324,9 @@ module tb_truckee;
     at_sclk_low(4);
   endtask
 
-  task automatic run_scan_modes();
+  // Shift entered from func mode with held responses on offer, so that
+  // link and quadrant outputs move in shift
+  task automatic enter_shift();
     quiet_sink quiet;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
     set_quads(100, 0, 4, 20);
@@ -2347,7 +2375,26 @@ module tb_truckee;
                    shift_changes[1], shift_changes[2]));
     if (shift_changes[0] == 0 || shift_changes[1] == 0)
       error("link or quadrant outputs did not move in shift, so their clock was not judged");
+  endtask
 
+  // Back to func mode through a full reset, with new models
+  task automatic leave_test_mode();
+    steady_shift = 0;
+    scan_en = 1'b0;
+    occ_lclk_en = 1'b0;
+    occ_cclk_en = 1'b0;
+    at_sclk_low(3);
+    scan_mode = 1'b0;
+    at_sclk_low(3);
+    sclk_running = 0;
+    edge_checks = 0;
+    new_models();
+    apply_reset();
+    wait_links_up();
+  endtask
+
+  task automatic run_scan_modes();
+    enter_shift();
     capture(1);
     at_sclk_low(20);
     capture(0);
@@ -2364,19 +2411,7 @@ module tb_truckee;
     steady_shift = 1;
     at_sclk_low(20);
 
-    // Back to function through a full reset
-    steady_shift = 0;
-    scan_en = 1'b0;
-    occ_lclk_en = 1'b0;
-    occ_cclk_en = 1'b0;
-    at_sclk_low(3);
-    scan_mode = 1'b0;
-    at_sclk_low(3);
-    sclk_running = 0;
-    edge_checks = 0;
-    new_models();
-    apply_reset();
-    wait_links_up();
+    leave_test_mode();
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
     set_quads(90, 5, 4, 60);
     set_partners(1000, 5);
