@@ -108,12 +108,15 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # ----------------------------------------------------------------------------
 # Self-test of the bench's assertions on broken copies of the RTL
 # ----------------------------------------------------------------------------
-# Each case is a patch, a run that must fail and the assertion that must
-# report it. A copy that fails to build fails the target. The copies are
-# built without optimization, because each runs once and briefly.
+# Each case is a patch, a run that must fail and the assertion or message
+# that must report it, with dots for spaces. A copy that fails to build fails
+# the target. The copies are built without optimization, because each runs
+# once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         bench_copy_domain_reset:config_kept:kept_routing \
-                        tx_init_in_core_reset:reset_core:init_after_core
+                        tx_init_in_core_reset:reset_core:init_after_core \
+                        occ_capture_on_entry:registers:quadrant.outputs.changed.at \
+                        req_close_early:reset_link:filler.flits.of.the.cut.write.left
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:
