@@ -138,7 +138,7 @@ R29   A data header whose LNG is wrong but in range fails,     High      From th
       misframed packet, and the link never leaves error abort
 R30   The flit right behind a failed packet is framed by       Medium    While each flit is framed alone after a failure, no   Link unit case 13 at wire delays of 30      See 3
       its LNG in the cycle of the failure. If the wire then              packet is open, so the idle timeout does not act      and 70 cycles, which failed before the
-      idles for RX_TIMEOUT, the receiver closes that packet                                                                    fix; make unit-link-selftest
+      idles for RX_TIMEOUT, the receiver closes that packet              (first ECO, release 1.1)                              fix; make unit-link-selftest
       and absorbs the next replays, so the link needs four
       retry requests where one serves
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
@@ -217,7 +217,9 @@ R28   Passes: the bench runs read16, workload and response_order
 R29   Passes: the bench run link_tokens in the four-state simulator and link
       unit case 13, both of which failed before the fix, and every other run in
       both simulators
-R30   Passes: link unit case 13 at all four wire delays, which failed at 30 and
-      70 cycles before the fix, and ``make unit-link-selftest`` shows it failing
-      on copies of the receiver before either fix
+R30   Fixed in release 1.1 by the first ECO, open in release 1.0, whose RTL
+      stays frozen: link unit case 13 passes at all four wire delays on the
+      ECO's patched RTL (``make eco1-unit-link``), and ``make
+      unit-link-selftest`` shows it failing at 30 cycles on the frozen
+      receiver and on a copy before the fix of R29
 ====  ============================================================================

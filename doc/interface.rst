@@ -406,9 +406,15 @@ of a packet, the receiver writes filler flits of zeros and a poisoned tail to
 close the packet. It then enters error abort and asks for a replay as in
 section 4.3, and takes the late rest of the packet, if it comes, without
 writing it. While the receiver frames each flit alone after a failed packet
-(section 4.3), no packet is open and the timeout does not apply. A transmitter whose source, a pass-through FIFO or the response
-release, is reset by a cclk reset in the middle of a packet sends the rest of
-the packet as filler flits of zeros with an inverted CRC. The packet thus
+(section 4.3), no packet is open and the timeout does not apply. Release 1.0
+lacks this rule, and release 1.1 holds it. In release 1.0 a flit framed by
+its LNG in the cycle of the failure can open a packet that the timeout then
+closes, so that the replays behind it are absorbed and the link needs more
+than one retry request.
+
+A transmitter whose source, a pass-through FIFO or the response release, is
+reset by a cclk reset in the middle of a packet sends the rest of the packet
+as filler flits of zeros with an inverted CRC. The packet thus
 ends poisoned, and the transmitter goes on to serve retry requests and new
 packets. Timeouts are not counted in LINK_ERRORS.
 

@@ -853,4 +853,9 @@ its LNG. Link unit case 13 sends a two-flit header cut to one flit, whose
 data flit reads as a 9-flit header. With a wire delay of 30 cycles or more
 the wire then idled past RX_TIMEOUT, the receiver closed that false packet
 and absorbed the next three replays, and the link needed four retry
-requests where one serves (review row R30).
+requests where one serves (review row R30). The RTL of release 1.0 stays
+frozen, and the change reaches the routed block as its first ECO, which
+gives release 1.1: ``eco/link_rx_timeout.patch`` is applied to a copy of
+the RTL, and the routed netlist moves eight gate inputs, two in each
+receiver, onto nets that already compute the new condition (run record
+e1).
