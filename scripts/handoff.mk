@@ -89,3 +89,16 @@ handoff-check-selftest: $(HANDOFF_VIEWS)
 	  echo "handoff-check-selftest: $$damage fails the read-back as it should"; \
 	done
 	@echo "handoff-check-selftest: PASS"
+
+# ----------------------------------------------------------------------------
+# Views against an earlier release's
+# ----------------------------------------------------------------------------
+# HANDOFF_BEFORE names a folder of the earlier release's views, built by
+# make handoff in a checkout of that release.
+HANDOFF_BEFORE ?=
+
+.PHONY: handoff-diff
+
+handoff-diff: $(HANDOFF_VIEWS)
+	@test -n "$(HANDOFF_BEFORE)" || { echo "handoff-diff: give HANDOFF_BEFORE, the earlier release's views"; exit 1; }
+	$(FLOW_PYTHON) scripts/release_diff.py --before $(HANDOFF_BEFORE) --after $(HANDOFF_DIR)
