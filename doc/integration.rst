@@ -18,7 +18,8 @@ register port, clocks, resets and test pins are on the north edge.
 
 The figures in this datasheet are those of run so7, the layout of the RTL
 and layout flow of commit b55bb39 and its whole sign-off, unless another run
-is named. Run so7's layout is that of run so6 (commit 7241a72), byte for
+is named. They hold for release 1.1 as well, whose views and read-back in
+run so10 gave the same slack in every mode and corner (section 7). Run so7's layout is that of run so6 (commit 7241a72), byte for
 byte, and run so8, the release run of release 1.0 from a clean checkout,
 gave that layout and the views below again. The block is not signed off:
 its sign-off ends SIGNOFF OPEN with the throughput goal as the one open
@@ -407,7 +408,53 @@ that share unused. The bumps, the package and the board must fit in what
 the chip's budget leaves after the block's 2%, or after its 1.66% and
 1.65% if the chip takes the measured figures.
 
-7 What the views leave out
+7 Changes in release 1.1
+========================
+
+Release 1.1 is release 1.0's routed block with one functional ECO, the
+receiver fix of review row R30 (specification, section 9.3). The RTL of
+release 1.0 stays frozen, and ``make`` rebuilds its database byte for byte
+(run so10 gave run so8's final DEF and database again). The ECO moves eight
+gate inputs, two in each link receiver, onto nets that the frozen netlist
+already holds, and reroutes the ten nets whose pins changed. No cell is
+added, removed, resized or moved (run records e1 and so10).
+
+``make handoff-diff HANDOFF_BEFORE=...`` compares the views of two releases
+(``scripts/release_diff.py``). For the chip, release 1.1 differs from
+release 1.0 as follows.
+
+=====================  ==========================================================
+View                   Change from release 1.0
+=====================  ==========================================================
+Abstract, pins         None: the LEF equals release 1.0's but for its comment
+                       lines, with the same 2,278 pins on the same layers and
+                       shapes, and the same size and obstructions
+Timing models          The same 3,342 arcs in each model, with the same pins,
+                       related pins and types. At SS 644 arcs carry other
+                       values, at TT 501 and at FF 456, each by 0.01 ps at
+                       most
+Netlist                The same 106,935 cells with the same masters, and eight
+                       gate inputs on other nets: ``_3013_/A`` and
+                       ``_3815_/B`` of link 0, ``_3187_/A`` and
+                       ``remap12553/B`` of link 1, ``_3129_/A`` and
+                       ``remap13346/A`` of link 2, ``_3044_/A`` and
+                       ``_3256_/B`` of link 3, each under the link's
+                       ``g_link[N].u_link_rx`` but the two ``remap`` cells
+Parasitics             805 of 110,206 nets carry another total capacitance,
+                       the ten rerouted nets and, through their coupling,
+                       nets near them
+Constraints            Unchanged but for the label line
+GDS                    The same cell placements, and the wiring of the ten
+                       rerouted nets only, in the top cell: 88 via placements
+                       and 127 shapes on M2 to M7 in place of 78 and 112
+=====================  ==========================================================
+
+The block's ports behave as section 4.5 of the interface datasheet gives
+for release 1.1. A chip that was closed with release 1.0's views needs no
+new floorplan or routing at the block's edge, and its timing with the new
+models moves by 0.01 ps at most.
+
+8 What the views leave out
 ==========================
 
 The views do not model the following.
