@@ -206,7 +206,12 @@ package quad_model_pkg;
         error($sformatf("qd%0d_req offer changed before it was taken", quad));
       held_valid = req_valid && !ready;
       held_flit = req_flit;
-      if (req_valid && ready) begin
+
+      // With its checks off, as in scan shift, the model takes what is
+      // offered and drops it, since the outputs then carry scan data
+      if (req_valid && ready && !check_outputs)
+        req_flits.delete();
+      else if (req_valid && ready) begin
         req_flits.push_back(req_flit);
         if (req_flits[0][9:6] == 0 || req_flits[0][9:6] > 9) begin
           error($sformatf("qd%0d_req header with LNG %0d", quad, req_flits[0][9:6]));
