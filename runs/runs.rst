@@ -44,4 +44,6 @@ so6    7241a72   sign-off    106,915    n/a         n/a         n/a       0     
 so7    b55bb39   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so7.rst
 so8    35d5276   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so8.rst
 so9    0294d42   sign-off    106,737    30.4        0           6.9       0          0      26,051       signoff_so9.rst
+e1     4acb228   ECO         106,915    17.9        0           3.8       n/a        0      26,090       eco1_e1.rst
+so10   86614d7   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so10.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================

@@ -16,3 +16,20 @@ truckee,setup_slack_ns,0.021186
 truckee,synth_cells,89192
 truckee,timed_endpoints,136280
 truckee,wire_length_um,1.00445e+06
+truckee_eco1,bench_pass_latency_ps,14207
+truckee_eco1,bench_read16_flits_per_kcycle,542
+truckee_eco1,bench_rsp_flits_per_kcycle,833
+truckee_eco1,bench_write64_flits_per_kcycle,529
+truckee_eco1,cell_area_um2,16352.1
+truckee_eco1,core_area_um2,43401.7
+truckee_eco1,die_area_um2,45270.3
+truckee_eco1,excepted_endpoints,4192
+truckee_eco1,exceptions,27
+truckee_eco1,hold_slack_ns,0.005701
+truckee_eco1,max_delays_ns,0.4
+truckee_eco1,period_ns,0.8888
+truckee_eco1,power_mw,223.09
+truckee_eco1,setup_slack_ns,0.021186
+truckee_eco1,synth_cells,89165
+truckee_eco1,timed_endpoints,136280
+truckee_eco1,wire_length_um,1.00445e+06
