@@ -169,3 +169,13 @@ catch mutants 12 and 104 in that bench came after this commit and have not
 run in a whole sign-off (README, section 2). The two sign-offs ran with 4 cores
 each, so they kept at most eight of the machine's fifteen busy, and took
 longer than the memory alone required.
+
+Beside run so10, the gate simulation of the own bench's new checks was run
+alone on the ECO's netlists (``--only gatesim`` of a configuration with the
+runs registers and reset_link only, not committed). reset_link passed. The
+registers run failed on the final netlist from every start, with 626
+errors such as ``qd0_req header with LNG 15``: in scan shift the quadrant
+outputs carry scan data, and the quadrant models took it as requests.
+After commit 38f0dcf, in which a model with its checks off drops what it
+takes, the registers run passed on the synthesized and final netlists.
+

@@ -9,7 +9,7 @@ Run so8: release 1.0 rebuilt and signed off under the release bars
 1 Run
 =====
 
-The commit tagged ``v1.0`` (35d5276) was checked out afresh beside the
+Release 1.0, commit 35d5276, was checked out afresh beside the
 folder that holds the locked limits, with ``build/`` a link to an empty
 folder, and ``make signoff SIGNOFF_CORES=8 SIGNOFF_ARGS=--release`` was run
 there with the layout at 8 threads. The target synthesizes, lays out to
