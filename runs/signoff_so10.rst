@@ -113,7 +113,8 @@ figures (833, 14,207 ps, 542 and 529).
 The six own checks passed on both layouts, with release 1.0's figures. They
 were run in the same checkout once both layouts and views were built, while
 the sign-offs' last timing checks were still running, and ``make signoff``
-runs them again at its end:
+ran them again at its end with the same results. ``make signoff`` exited 0
+after 4 hours 10 minutes:
 
 .. code-block:: text
 
