@@ -63,35 +63,18 @@ CI_DIR    := $(BUILD)/ci
 CI_CORES  ?= 17
 CI_PLACED := $(FLOW_DIR)/4_place_global
 
-# Both configurations run the function checks, the frozen block's on the
-# frozen RTL and the first ECO's on its patched copy. Five bench builds of
-# one configuration take about 20 GB, so the two configurations' mutant
-# checks run first, beside the layout, and their other function checks after
-# them. Each run has its own folder and log, and any failure fails CI.
-CI_CONFIGS := truckee truckee_eco1
-CI_FIRST   ?= mutants
-CI_SECOND  ?= lock,design,bench,coverage
+# The function checks run in one configuration, the first ECO's, whose
+# patched RTL copy is the released block's. The layout, equivalence and early
+# checks below run on the frozen block's placed database, which that ECO
+# keeps.
+CI_CONFIG := truckee_eco1
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-define ci_function
-@mkdir -p $(CI_DIR)
-@status=0; \
-$(foreach config,$(CI_CONFIGS),$(SIGNOFF) run signoff/$(config).toml --only $(1) -j $(CI_CORES) \
-  --out $(CI_DIR)/$(config)_$(2) > $(CI_DIR)/$(config)_$(2).log 2>&1 & ) \
-for config in $(CI_CONFIGS); do wait -n || status=1; done; \
-for config in $(CI_CONFIGS); do grep -E '^(PASS|FAIL|N/A|SIGNOFF)|^ +(fail|note)' $(CI_DIR)/$${config}_$(2).log; done; \
-exit $$status
-endef
-
-.PHONY: ci ci-function ci-function-first ci-function-second ci-flow ci-equiv ci-early
+.PHONY: ci ci-function ci-flow ci-equiv ci-early
 ci: ci-function ci-flow ci-equiv ci-early floorplan-check-selftest
 
-ci-function: ci-function-second
-
-ci-function-first: $(ECO1_DIR)/design.json
-	$(call ci_function,$(CI_FIRST),first)
-
-ci-function-second: ci-function-first
-	$(call ci_function,$(CI_SECOND),second)
+ci-function: $(ECO1_DIR)/design.json
+	$(SIGNOFF) run signoff/$(CI_CONFIG).toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_DIR)/function
 
 ci-flow: flow-ci
 
