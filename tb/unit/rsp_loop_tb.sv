@@ -11,7 +11,6 @@ module rsp_loop_tb;
   // --------------------------------------------------------------------------
   localparam int LATENCY_MIN    = 4;     // quadrant latency in cclk cycles
   localparam int LATENCY_MAX    = 112;
-  localparam int REQUEST_READY  = 90;    // percent of cycles a request port is ready
   localparam int REQUEST_DELAY  = 2;     // cclk, reservation to the request port
   localparam int SWITCH_DELAY   = 2;     // cclk, capture and output registers
   localparam int WRITE_DELAY    = 2;     // cclk, crossbar output to the write
@@ -25,6 +24,7 @@ module rsp_loop_tb;
   //   port_oldest  readies at the port, oldest outstanding response first
   //   port_pending the same, told which links each quadrant holds responses for
   //   present      the crossbar's response switch with the testbench's quadrants
+  //   heads        a matcher on the heads that each quadrant shows for every link
   string  switch_kind;
   int     entries;         // reorder entries per response, 5 stored flits or 4 data entries
   int     rob_size;
@@ -33,6 +33,8 @@ module rsp_loop_tb;
   int     warmup;          // lclk cycles
   int     window;
   int     seed;
+  bit     early_free;      // slot and entries given back when the header is read
+  int     request_ready;   // percent of cycles a request port is ready
 
   // --------------------------------------------------------------------------
   // Clocks and the crossbar
@@ -135,6 +137,7 @@ module rsp_loop_tb;
   int      release_flit [LINKS];      // its next flit
   bit      stage_valid [LINKS];
   bit      stage_last [LINKS];
+  int      freed [LINKS];             // slots given back to reservation
   longint  flits_sent [LINKS];
   longint  loop_total [LINKS];
   longint  loop_count [LINKS];
@@ -174,7 +177,7 @@ module rsp_loop_tb;
     bit taken [QUADS];
     int first;
     for (int quad = 0; quad < QUADS; quad++) begin
-      taken[quad] = $urandom_range(99) >= REQUEST_READY;
+      taken[quad] = $urandom_range(99) >= request_ready;
     end
     first = $urandom_range(LINKS - 1);
     for (int step = 0; step < LINKS; step++) begin
@@ -190,7 +193,11 @@ module rsp_loop_tb;
     end
     for (int quad = 0; quad < QUADS; quad++) begin
       for (int index = 0; index < pending[quad].size(); index++) begin
-        if (pending[quad][index].due <= cycle) begin
+        if (pending[quad][index].due <= cycle && switch_kind == "heads") begin
+          add_waiting(pending[quad][index]);
+          pending[quad].delete(index);
+          index--;
+        end else if (pending[quad][index].due <= cycle) begin
           waiting[quad][pending[quad][index].link].push_back(pending[quad][index]);
           pending[quad].delete(index);
           index--;
@@ -283,7 +290,11 @@ module rsp_loop_tb;
     end
 
     for (int quad = 0; quad < QUADS; quad++) begin
-      if (port_left[quad] != 0) begin
+      if (port_left[quad] != 0 && port_left[quad] != RESPONSE_FLITS) begin
+        flit_held[quad] = flit_held[quad] || gap_percent == 0 || $urandom_range(99) >= gap_percent;
+      end
+      if (port_left[quad] != 0 && (port_left[quad] == RESPONSE_FLITS || flit_held[quad])) begin
+        flit_held[quad] = 1'b0;
         add_write(port_link[quad], port_number[quad], SWITCH_DELAY + WRITE_DELAY);
         port_left[quad]--;
         if (port_left[quad] == 0) begin
@@ -346,6 +357,9 @@ module rsp_loop_tb;
         if (offer_valid[quad]) begin
           offer_number[quad] = waiting[quad][offer_link[quad]][0].number;
         end
+      end else begin
+        flit_held[quad]   = flit_held[quad] || gap_percent == 0 || $urandom_range(99) >= gap_percent;
+        offer_valid[quad] = flit_held[quad];
       end
       qd_rsp_valid[quad] = offer_valid[quad];
       qd_rsp_flit[quad]  = offer_valid[quad] ? make_flit(offer_link[quad], offer_number[quad], offer_index[quad]) : '0;
@@ -355,6 +369,7 @@ module rsp_loop_tb;
         if (offer_index[quad] == 0) begin
           void'(waiting[quad][offer_link[quad]].pop_front());
         end
+        flit_held[quad] = 1'b0;
         offer_index[quad]++;
         if (offer_index[quad] == RESPONSE_FLITS) begin
           offer_valid[quad] = 1'b0;
@@ -477,6 +492,254 @@ module rsp_loop_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Heads at the quadrant ports
+  // --------------------------------------------------------------------------
+  // Each quadrant shows, for every link, the slot of its oldest complete
+  // response whose header is unsent. The switch registers the heads, dates
+  // them against the link's completion pointer in a second register when
+  // head_stages is 2, and matches links to quadrants oldest first. A pair's
+  // ready stays up to the packet's tail, which the switch predicts from the
+  // header's length, so the next offer of the link and of the quadrant comes
+  // up in the cycle after the tail. Flits enter a three-flit skid in front of
+  // each quadrant input, and an output takes a packet whose header reaches
+  // the front of a skid while the output is free.
+  int      head_stages;                  // registers from the port to the match
+  int      gap_percent;                  // flits that a quadrant holds back
+  localparam int SKID   = 3;
+  localparam int IGNORE = 2;             // match cycles that may see a sent head
+
+  bit      head_valid_reg [QUADS][LINKS];
+  int      head_number_reg [QUADS][LINKS];
+  bit      age_valid_reg [QUADS][LINKS];
+  int      age_reg [QUADS][LINKS];
+  int      ignore_left [QUADS][LINKS];
+  bit      pair_ready [QUADS][LINKS];
+  int      held_link [QUADS];            // offer whose header is not in yet, or -1
+  int      packet_link [QUADS];          // packet with flits still to come, or -1
+  int      packet_left [QUADS];
+  int      output_quad [LINKS];          // quadrant whose packet is on the output, or -1
+  int      output_left [LINKS];
+  int      send_link [QUADS];            // quadrant's packet in progress
+  int      send_number [QUADS];
+  int      send_index [QUADS];
+  bit      flit_held [QUADS];
+  typedef struct {
+    int link;
+    int number;
+    int index;
+  } skid_t;
+  skid_t   skid [QUADS][$];
+
+  // The quadrant keeps its complete responses for each link in request order
+  function automatic void add_waiting(response_t item);
+    int place;
+    place = waiting[item.quad][item.link].size();
+    for (int k = 0; k < waiting[item.quad][item.link].size(); k++) begin
+      if (waiting[item.quad][item.link][k].number > item.number) begin
+        place = k;
+        break;
+      end
+    end
+    waiting[item.quad][item.link].insert(place, item);
+  endfunction
+
+  task automatic switch_heads();
+    bit     port_valid [QUADS][LINKS];
+    int     port_number [QUADS][LINKS];
+    bit     sent [QUADS];
+    bit     quad_free [QUADS];
+    bit     link_free [LINKS];
+    int     link_choice [LINKS];
+    bit     next_ready [QUADS][LINKS];
+
+    // Heads at the port in this cycle
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        port_valid[quad][link]  = waiting[quad][link].size() != 0;
+        port_number[quad][link] = port_valid[quad][link] ? waiting[quad][link][0].number : 0;
+      end
+    end
+
+    // Outputs take flits from the front of the skids
+    for (int link = 0; link < LINKS; link++) begin
+      if (output_quad[link] < 0) begin
+        for (int step = 0; step < QUADS; step++) begin
+          int quad;
+          quad = step;
+          if (skid[quad].size() != 0 && skid[quad][0].link == link && skid[quad][0].index == 0) begin
+            output_quad[link] = quad;
+            output_left[link] = RESPONSE_FLITS;
+            break;
+          end
+        end
+      end
+      if (output_quad[link] >= 0 && skid[output_quad[link]].size() != 0
+          && skid[output_quad[link]][0].link == link) begin
+        skid_t item;
+        item = skid[output_quad[link]].pop_front();
+        add_write(link, item.number, 1 + WRITE_DELAY);
+        output_left[link]--;
+        if (output_left[link] == 0) begin
+          output_quad[link] = -1;
+        end
+      end
+    end
+
+    // Quadrants answer the readies: a packet in progress goes on, an idle
+    // quadrant sends its present head for a ready link
+    for (int quad = 0; quad < QUADS; quad++) begin
+      sent[quad] = 1'b0;
+      if (send_index[quad] == 0) begin
+        for (int link = 0; link < LINKS; link++) begin
+          if (pair_ready[quad][link] && waiting[quad][link].size() != 0) begin
+            send_link[quad]   = link;
+            send_number[quad] = waiting[quad][link][0].number;
+            break;
+          end
+        end
+      end
+      // As in the workload run, a gap may come before a data flit is first
+      // offered, and an offered flit stays until it moves
+      if (send_index[quad] != 0) begin
+        flit_held[quad] = flit_held[quad] || gap_percent == 0 || $urandom_range(99) >= gap_percent;
+      end
+      if ((send_index[quad] != 0 ? flit_held[quad] : waiting[quad][send_link[quad]].size() != 0)
+          && pair_ready[quad][send_link[quad]]) begin
+        skid_t item;
+        if (send_index[quad] == 0) begin
+          void'(waiting[quad][send_link[quad]].pop_front());
+        end
+        item.link   = send_link[quad];
+        item.number = send_number[quad];
+        item.index  = send_index[quad];
+        skid[quad].push_back(item);
+        sent[quad] = 1'b1;
+        flit_held[quad] = 1'b0;
+        send_index[quad] = (send_index[quad] == RESPONSE_FLITS - 1) ? 0 : send_index[quad] + 1;
+      end
+    end
+
+    // The switch's view. A packet whose header is in a skid counts down its
+    // flits as they enter, and a ready in this cycle may carry one more. An
+    // offer holds its ready until the header is in. The quadrant and the
+    // link are free for a new offer once the tail may be in flight.
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (ignore_left[quad][link] != 0) begin
+          ignore_left[quad][link]--;
+        end
+        next_ready[quad][link] = 1'b0;
+      end
+    end
+
+    for (int quad = 0; quad < QUADS; quad++) begin
+      quad_free[quad] = held_link[quad] < 0;
+      if (packet_link[quad] >= 0) begin
+        int after;
+        after = packet_left[quad] - (pair_ready[quad][packet_link[quad]] ? 1 : 0);
+        if (after > 0) begin
+          next_ready[quad][packet_link[quad]] = 1'b1;
+          quad_free[quad] = 1'b0;
+        end
+      end
+      if (held_link[quad] >= 0) begin
+        next_ready[quad][held_link[quad]] = 1'b1;
+      end
+    end
+
+    for (int link = 0; link < LINKS; link++) begin
+      link_free[link] = 1'b1;
+      for (int quad = 0; quad < QUADS; quad++) begin
+        if (held_link[quad] == link || packet_link[quad] == link && next_ready[quad][link]) begin
+          link_free[link] = 1'b0;
+        end
+      end
+    end
+
+    // Match: each free link picks the free quadrant with its oldest head,
+    // each quadrant keeps the picking link with the smallest age
+    for (int link = 0; link < LINKS; link++) begin
+      link_choice[link] = -1;
+      if (!link_free[link]) begin
+        continue;
+      end
+      for (int quad = 0; quad < QUADS; quad++) begin
+        if (quad_free[quad] && age_valid_reg[quad][link] && ignore_left[quad][link] == 0
+            && (link_choice[link] < 0 || age_reg[quad][link] < age_reg[link_choice[link]][link])) begin
+          link_choice[link] = quad;
+        end
+      end
+    end
+
+    for (int quad = 0; quad < QUADS; quad++) begin
+      int best;
+      best = -1;
+      for (int link = 0; link < LINKS; link++) begin
+        if (link_choice[link] == quad && (best < 0 || age_reg[quad][link] < age_reg[quad][best])) begin
+          best = link;
+        end
+      end
+      if (best >= 0) begin
+        held_link[quad]       = best;
+        next_ready[quad][best] = 1'b1;
+      end
+    end
+
+    // Skid room: a ready may bring a flit in each of the next two cycles
+    for (int quad = 0; quad < QUADS; quad++) begin
+      int in_flight;
+      in_flight = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        if (pair_ready[quad][link]) begin
+          in_flight = 1;
+        end
+      end
+      if (skid[quad].size() + in_flight >= SKID) begin
+        for (int link = 0; link < LINKS; link++) begin
+          next_ready[quad][link] = 1'b0;
+        end
+      end
+    end
+
+    // This cycle's transfers, seen by the switch in the next cycle
+    for (int quad = 0; quad < QUADS; quad++) begin
+      if (sent[quad]) begin
+        skid_t item;
+        item = skid[quad][skid[quad].size() - 1];
+        if (item.index == 0) begin
+          ignore_left[quad][item.link] = IGNORE + 1;
+          if (held_link[quad] == item.link) begin
+            held_link[quad] = -1;
+          end
+          packet_link[quad] = item.link;
+          packet_left[quad] = RESPONSE_FLITS - 1;
+        end else begin
+          packet_left[quad]--;
+        end
+        if (packet_left[quad] == 0) begin
+          packet_link[quad] = -1;
+        end
+      end
+    end
+    pair_ready = next_ready;
+
+    // Head registers and ages
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (head_stages == 1) begin
+          age_valid_reg[quad][link] = port_valid[quad][link];
+          age_reg[quad][link]       = port_number[quad][link] - comp_number[link];
+        end else begin
+          age_valid_reg[quad][link] = head_valid_reg[quad][link];
+          age_reg[quad][link]       = head_number_reg[quad][link] - comp_number[link];
+        end
+        head_valid_reg[quad][link]  = port_valid[quad][link];
+        head_number_reg[quad][link] = port_number[quad][link];
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Writes and completion
   // --------------------------------------------------------------------------
   // Completion moves one entry a cycle over written entries in response
@@ -518,7 +781,7 @@ module rsp_loop_tb;
       entries_back[link][0] = read_entries[link];
       slots_back[link][2]   = slots_back[link][1];
       slots_back[link][1]   = slots_back[link][0];
-      slots_back[link][0]   = released[link];
+      slots_back[link][0]   = freed[link];
     end
     complete();
     case (switch_kind)
@@ -528,6 +791,7 @@ module rsp_loop_tb;
       "port_oldest":  switch_port(1'b0);
       "port_pending": switch_port(1'b1);
       "present": switch_present();
+      "heads":   switch_heads();
       default:   $fatal(1, "unknown switch %s", switch_kind);
     endcase
     send_requests();
@@ -555,6 +819,9 @@ module rsp_loop_tb;
           loop_total[link] += lcycle - reserved_at[link][released[link] % HISTORY];
           loop_count[link]++;
           released[link]++;
+          if (!early_free) begin
+            freed[link]++;
+          end
         end
       end
 
@@ -566,10 +833,16 @@ module rsp_loop_tb;
         end
       end else if (release_flit[link] != 0) begin
         read = 1'b1;
-        read_entries[link]++;
+        if (!early_free) begin
+          read_entries[link]++;
+        end
       end else if (slots_seen[link][1] != release_number[link]
                    && entries_seen[link][1] - read_entries[link] >= entries) begin
         read = 1'b1;
+        if (early_free) begin
+          read_entries[link] += entries;
+          freed[link]++;
+        end
       end
       stage_valid[link] = read;
       if (read) begin
@@ -603,6 +876,10 @@ module rsp_loop_tb;
     if (!$value$plusargs("limit=%d", limit))        limit = 1000;
     if (!$value$plusargs("warmup=%d", warmup))      warmup = 5000;
     if (!$value$plusargs("window=%d", window))      window = 100000;
+    if (!$value$plusargs("early=%d", early_free))   early_free = 1'b0;
+    if (!$value$plusargs("stages=%d", head_stages)) head_stages = 2;
+    if (!$value$plusargs("gap=%d", gap_percent))    gap_percent = 0;
+    if (!$value$plusargs("ready=%d", request_ready)) request_ready = 90;
     if ($value$plusargs("seed=%d", seed))           void'($urandom(seed));
 
     cycle  = 0;
@@ -616,6 +893,7 @@ module rsp_loop_tb;
       comp_slots[link]     = 0;
       read_entries[link]   = 0;
       released[link]       = 0;
+      freed[link]          = 0;
       release_number[link] = 0;
       release_flit[link]   = 0;
       stage_valid[link]    = 1'b0;
@@ -644,6 +922,21 @@ module rsp_loop_tb;
       offer_valid[quad] = 1'b0;
       offer_index[quad] = 0;
       offer_link[quad]  = 0;
+      held_link[quad]   = -1;
+      packet_link[quad] = -1;
+      packet_left[quad] = 0;
+      send_index[quad]  = 0;
+      flit_held[quad]   = 1'b0;
+      send_link[quad]   = 0;
+      for (int link = 0; link < LINKS; link++) begin
+        head_valid_reg[quad][link] = 1'b0;
+        age_valid_reg[quad][link]  = 1'b0;
+        ignore_left[quad][link]    = 0;
+        pair_ready[quad][link]     = 1'b0;
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      output_quad[link] = -1;
     end
 
     repeat (4) @(posedge cclk);
@@ -671,8 +964,8 @@ module rsp_loop_tb;
     sum         = 0;
     loop_responses       = 0;
     loop_cycles = 0;
-    $write("switch %s, %0d entries, rob %0d, tags %0d, limit %0d: flits per 1000 lclk cycles",
-           switch_kind, entries, rob_size, tags, limit);
+    $write("switch %s, %0d entries, rob %0d, tags %0d, limit %0d, stages %0d, early %0d, gap %0d, ready %0d: flits per 1000 lclk cycles",
+           switch_kind, entries, rob_size, tags, limit, head_stages, early_free, gap_percent, request_ready);
     for (int link = 0; link < LINKS; link++) begin
       int rate;
       rate = int'((flits_sent[link] - start[link]) * 1000 / window);
