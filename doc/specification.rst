@@ -469,6 +469,22 @@ the switch which links its queue holds responses for (931 estimated) or that
 offers every waiting response (960 estimated), which changes the quadrant
 controller's interface.
 
+A fourth attempt estimated such a port: each quadrant shows, for every link,
+the head of its complete responses for that link whose header has not been
+sent and whose request came first, and the response switch matches links to
+quadrants oldest head first, with the heads registered at the port, dated in
+a second stage, a three-flit skid at each quadrant input and a taken head
+ignored for the pipeline's depth. The estimate gives 966 (ten-seed mean
+966.4), and 970.1 with a response's slot and entries given back as its
+header is read. The gate for building it was 970, 950 times the estimate's
+bias against run so7; measured in the same model, where release 1.1's switch
+now gives 851.9, the bias is 1.023 and the gate 972, so both miss it and
+predict 945 and 949 in the bench. The cause is the workload's gap before
+10% of data flits: it keeps each quadrant port and link output busy, and
+with the gaps drawn even a matcher that sees every complete response gives
+about 901 to 907, the same as the heads. The port is not built, and release
+1.1's RTL stands. The record of run t4 lists every variant.
+
 The attempts on this goal and their figures are listed below.
 
 ================================================  =============================  ====================
@@ -481,6 +497,7 @@ Specified buffer, matcher that sees every queue   858 estimated                 
 Same matcher, oldest response first               883 estimated                  First estimate
 Data-only storage, oldest-first matcher           960 estimated                  Closed-loop estimate
 Data-only storage, oldest-first at the port       852 estimated, 833 in so7      Estimate, so7
+Response heads at the ports, oldest-first match   966 estimated, 945 predicted   Estimate, run t4
 ================================================  =============================  ====================
 
 A 16-byte read returns 2 flits, and TAGS binds instead at 2 x TAGS flits per

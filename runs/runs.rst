@@ -47,3 +47,7 @@ so9    0294d42   sign-off    106,737    30.4        0           6.9       0     
 e1     4acb228   ECO         106,915    17.9        0           3.8       n/a        0      26,090       eco1_e1.rst
 so10   86614d7   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so10.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
+
+Run t4 changed no source and reached no stage of the layout: it is the
+closed-loop estimate of a response-head quadrant port, the fourth attempt on
+the throughput goal, at commit b7a473d. Its record is ``estimate_t4.rst``.
