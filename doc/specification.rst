@@ -438,8 +438,12 @@ Switch                                          25 responses    32 responses
 No queueing at the quadrant ports               992             1,000
 Matcher, random order                           881             929
 Matcher, oldest response of each link first     912             960
-Present switch                                  805             849
+Present switch                                  805             854
 ==============================================  ==============  ===============
+
+The figures are those of ``make estimate``, at seed 1 of the model as it
+stands at release 1.1. Over ten seeds the present switch gives 848 to 854
+at 32 responses, 851.9 on average (run t4).
 
 On the storage of run so5 the estimate gives 992, 881 and 912 for the three
 designs that the first estimate put at 980, 858 and 883.
