@@ -51,3 +51,9 @@ so10   86614d7   sign-off    106,915    21.2        0           5.7       0     
 Run t4 changed no source and reached no stage of the layout: it is the
 closed-loop estimate of a response-head quadrant port, the fourth attempt on
 the throughput goal, at commit b7a473d. Its record is ``estimate_t4.rst``.
+
+Run g1 changed no source and reached no stage of the layout: it measured
+release 1.1's power by group and by kind of cell, the load-enable share of
+every register bank in the workload run, and the standard-cell power
+predicted with clock gates on the idle banks (48.1 against 61.9 mW, 22.2%
+less), at commit 5ce5cb8. Its record is ``power_g1.rst``.

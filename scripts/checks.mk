@@ -11,6 +11,7 @@ include scripts/reset.mk
 include scripts/scan.mk
 include scripts/vt.mk
 include scripts/handoff.mk
+include scripts/power.mk
 
 # ----------------------------------------------------------------------------
 # Own checks on the final layout
