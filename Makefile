@@ -43,7 +43,6 @@ include tools/tools.mk
 -include tb/unit/link.mk
 -include tb/unit/unit.mk
 -include tb/unit/estimate.mk
--include eco/eco1.mk
 
 .PHONY: clean
 clean:
@@ -63,17 +62,13 @@ CI_DIR    := $(BUILD)/ci
 CI_CORES  ?= 17
 CI_PLACED := $(FLOW_DIR)/4_place_global
 
-# The function checks run in one configuration, the first ECO's, whose
-# patched RTL copy is the released block's. The layout, equivalence and early
-# checks below run on the frozen block's placed database, which that ECO
-# keeps.
-CI_CONFIG := truckee_eco1
+CI_CONFIG := truckee
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early
 ci: ci-function ci-flow ci-equiv ci-early floorplan-check-selftest
 
-ci-function: $(ECO1_DIR)/design.json
+ci-function:
 	$(SIGNOFF) run signoff/$(CI_CONFIG).toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_DIR)/function
 
 ci-flow: flow-ci
@@ -89,34 +84,26 @@ ci-early: $(CI_PLACED).odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The frozen block and the first ECO are signed off side by side, each with
-# its own configuration, cores and log, and then the project's own checks
-# run on both layouts. Every part always runs, and a failure of any fails the
-# target. The drop analysis feeds the grid at the bumps of the committed
-# power sources, which must be those of the layout signed off. The own checks
-# are called on a line of their own, because make runs a line that calls make
-# even under -n.
-SIGNOFF_CONFIGS := truckee truckee_eco1
-SIGNOFF_STATUS  := $(BUILD)/signoff.status
+# The sign-off command runs on the block, and then the project's own checks
+# on its layout. Both always run, and a failure of either fails the target.
+# The drop analysis feeds the grid at the bumps of the committed power
+# sources, which must be those of the layout signed off. The own checks are
+# called on a line of their own, because make runs a line that calls make
+# even under -n. SIGNOFF_ARGS=--record writes the run's figures to the
+# sign-off record, as a new release's first whole sign-off does.
 POWER_SOURCES   := signoff/truckee.power.toml
-SIGNOFF_CORES   ?= 6
+SIGNOFF_STATUS  := $(BUILD)/signoff.status
+SIGNOFF_CORES   ?= 12
 SIGNOFF_ARGS    ?=
 
-# The frozen block's figures are release 1.0's, which the record check
-# compares. The ECO records its own.
-SIGNOFF_ARGS_truckee_eco1 ?= --record
-
 .PHONY: signoff
-signoff: $(FLOW_DIR)/final.gds $(ECO1_FLOW)/final.gds
+signoff: $(FLOW_DIR)/final.gds
 	@diff -q $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) > /dev/null || \
 	  { echo "$(POWER_SOURCES) differs from the grid's bumps in $(FLOW_DIR)/power_sources.toml"; exit 1; }
 	@rm -f $(SIGNOFF_STATUS)
 	@status=0; \
-	$(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF) run signoff/$(config).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
-	  $(SIGNOFF_ARGS_$(config)) > $(BUILD)/signoff_$(config).log 2>&1 & ) \
-	for config in $(SIGNOFF_CONFIGS); do wait -n || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do echo "== $$config"; tail -n 40 $(BUILD)/signoff_$$config.log; done; \
+	$(SIGNOFF) run signoff/truckee.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff_truckee.log 2>&1 || status=1; \
+	tail -n 40 $(BUILD)/signoff_truckee.log; \
 	echo $$status > $(SIGNOFF_STATUS)
 	@status=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); \
-	echo "== own checks, frozen block"; $(MAKE) --no-print-directory own-checks || status=1; \
-	echo "== own checks, ECO 1"; $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+	echo "== own checks"; $(MAKE) --no-print-directory own-checks || status=1; exit $$status

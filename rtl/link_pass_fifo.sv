@@ -20,7 +20,10 @@ module link_pass_fifo
   input  logic       read_take,
   output logic [3:0] read_count,
   output flit_t      read_flit,
-  output logic [3:0] read_next_length
+  output logic [3:0] read_next_length,
+
+  // Test
+  input  logic       scan_en
 );
 
   localparam int         ADDRESS_BITS = $clog2(PASS_FLITS);
@@ -129,9 +132,22 @@ module link_pass_fifo
     used_next = pointer_next - gray_to_binary(read_gray_at_write);
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable)
-      store[write_pointer[ADDRESS_BITS-1:0]] <= write_flit;
+  // Each word has a clock gate, since pass-through traffic is rare and the
+  // words hold most of the transmitter's flops. The enable comes from
+  // registers of this side and the crossbar's output register.
+  logic [PASS_FLITS-1:0] store_clk;
+
+  for (genvar word = 0; word < PASS_FLITS; word++) begin : g_store
+    cell_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_enable && (write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk[word])
+    );
+
+    always_ff @(posedge store_clk[word]) begin
+      store[word] <= write_flit;
+    end
   end
 
   always_ff @(posedge write_clk) begin

@@ -29,7 +29,8 @@ module link_tx
   output logic                pass_ready,
   output logic [7:0]          tokens,
   output logic                initialized,
-  output logic [31:0]         flits_sent
+  output logic [31:0]         flits_sent,
+  input  logic                scan_en
 );
 
   // --------------------------------------------------------------------------
@@ -102,7 +103,8 @@ module link_tx
     .read_take        (pass_take),
     .read_count       (pass_count),
     .read_flit        (pass_head),
-    .read_next_length (pass_next_lng)
+    .read_next_length (pass_next_lng),
+    .scan_en          (scan_en)
   );
 
   // --------------------------------------------------------------------------

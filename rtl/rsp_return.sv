@@ -37,7 +37,10 @@ module rsp_return
   output logic                 out_valid,
   output flit_t                out_flit,
   output logic                 out_last,
-  input  logic                 out_ready
+  input  logic                 out_ready,
+
+  // Test
+  input  logic                 scan_en
 );
 
   localparam int                    INDEX_BITS = $clog2(TAGS);
@@ -307,12 +310,28 @@ module rsp_return
       table_poison[place_slot] <= 1'b1;
     end
     if (rsv_valid && tag_room) begin
-      table_base[alloc_slot]   <= alloc_addr[6:0];
-      table_lng[alloc_slot]    <= rsv_lng;
-      table_tag[alloc_slot]    <= rsv_tag;
-      table_slid[alloc_slot]   <= rsv_slid;
       table_error[alloc_slot]  <= rsv_error;
       table_poison[alloc_slot] <= 1'b0;
+    end
+  end
+
+  // Each slot's fields load only at its reservation, so each slot has a
+  // clock gate with the same enable
+  logic [TAGS-1:0] slot_clk;
+
+  for (genvar slot = 0; slot < TAGS; slot++) begin : g_slot
+    cell_clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (rsv_valid && tag_room && (alloc_slot == INDEX_BITS'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
+      table_base[slot] <= alloc_addr[6:0];
+      table_lng[slot]  <= rsv_lng;
+      table_tag[slot]  <= rsv_tag;
+      table_slid[slot] <= rsv_slid;
     end
   end
 

@@ -347,7 +347,8 @@ module truckee
       .out_valid        (rel_valid),
       .out_flit         (rel_flit),
       .out_last         (rel_last),
-      .out_ready        (rel_ready)
+      .out_ready        (rel_ready),
+      .scan_en          (scan_en)
     );
 
     link_tx #(.LINK(link)) u_link_tx (
@@ -373,7 +374,8 @@ module truckee
       .pass_ready       (xpass_ready[link]),
       .tokens           (status_link[link].tokens),
       .initialized      (status_link[link].initialized),
-      .flits_sent       (status_link[link].flits_sent)
+      .flits_sent       (status_link[link].flits_sent),
+      .scan_en          (scan_en)
     );
 
   end

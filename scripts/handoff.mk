@@ -4,7 +4,7 @@
 
 STA               ?= sta
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
-HANDOFF_SIGNOFF   ?= $(BUILD)/signoff/truckee_eco1/timing
+HANDOFF_SIGNOFF   ?= $(BUILD)/signoff/truckee/timing
 HANDOFF_TOLERANCE ?= 5.0
 HANDOFF_RUNS      ?= $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
 HANDOFF_JOBS      ?= 2

@@ -109,14 +109,17 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # Self-test of the bench's assertions on broken copies of the RTL
 # ----------------------------------------------------------------------------
 # Each case is a patch, a run that must fail and the assertion or message
-# that must report it, with dots for spaces. A copy that fails to build fails
+# that must report it, with dots for spaces. The last two hold one bank's
+# clock gate shut. A copy that fails to build fails
 # the target. The copies are built without optimization, because each runs
 # once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         bench_copy_domain_reset:config_kept:kept_routing \
                         tx_init_in_core_reset:reset_core:init_after_core \
                         occ_capture_on_entry:registers:quadrant.outputs.changed.at \
-                        req_close_early:reset_link:filler.flits.of.the.cut.write.left
+                        req_close_early:reset_link:filler.flits.of.the.cut.write.left \
+                        gate_shut_store:passthrough:sent.an.unexpected \
+                        gate_shut_slot:workload:header.with.LNG.0
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:

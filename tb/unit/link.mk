@@ -6,9 +6,9 @@
 LINK_UNIT_RTL   ?= rtl
 LINK_UNIT_BUILD ?= $(BUILD)/unit
 LINK_UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style
-LINK_UNIT_NAMES := truckee_pkg link_pkg cell_sync ram_retry link_pass_fifo link_rx link_tx
+LINK_UNIT_NAMES := truckee_pkg link_pkg cell_sync cell_clock_gate ram_retry link_pass_fifo link_rx link_tx
 LINK_UNIT_FILES := $(patsubst %,$(LINK_UNIT_RTL)/%.sv,$(filter-out link_pass_fifo link_rx link_tx,$(LINK_UNIT_NAMES))) \
-                   models/fakeram_256x128.sv $(patsubst %,$(LINK_UNIT_RTL)/%.sv,link_pass_fifo link_rx link_tx)
+                   models/fakeram_256x128.sv tb/sim_cells.sv $(patsubst %,$(LINK_UNIT_RTL)/%.sv,link_pass_fifo link_rx link_tx)
 LINK_UNIT_BIN   := $(LINK_UNIT_BUILD)/link_loopback/Vlink_loopback_tb
 
 # Wire delay each way for each run. The INIT round trips are 18, 10, 70 and
@@ -38,17 +38,18 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # ----------------------------------------------------------------------------
 # Each copy must build and finish its run, and case 13 must fail with its own
 # line. The receiver before the fix of row R29 frames by LNG after a failed
-# packet and stays in error abort. The frozen receiver of release 1.0 keeps
-# its idle timeout on after a failure (row R30) and absorbs the replays at a
-# long wire delay, which is its known fault. A patch that does not apply, a
+# packet and stays in error abort. Release 1.0's receiver keeps its idle
+# timeout on after a failure (row R30) and absorbs the replays at a long
+# wire delay. Each copy is patched back from the present receiver, the first
+# through the second, in the order listed. A patch that does not apply, a
 # failed build, a crash or a run that passes fails the target.
 LINK_SELFTEST_CASES := rx_misframe_held rx_frozen
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
-rx_misframe_held_PATCH   := tests/cases/rx_misframe_held.patch
+rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
 rx_misframe_held_LATENCY := 4
 rx_misframe_held_LINE    := ^ERROR [0-9]+: case 13: end 1 holds [0-9]+ tokens, [0-9]+ flits in its buffer, error abort 1$$
-rx_frozen_PATCH          :=
+rx_frozen_PATCH          := tests/cases/rx_frozen.patch
 rx_frozen_LATENCY        := 30
 rx_frozen_LINE           := ^ERROR [0-9]+: case 13: end 1 sent [2-9][0-9]* retry requests, one expected$$
 
@@ -60,7 +61,7 @@ $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES)): unit-link-selftest-%:
 	rm -rf $(LINK_SELFTEST_ROOT)/$*
 	mkdir -p $(LINK_SELFTEST_ROOT)/$*
 	cp -r rtl models tb $(LINK_SELFTEST_ROOT)/$*/
-	$(if $($*_PATCH),patch -s -d $(LINK_SELFTEST_ROOT)/$* -p1 --fuzz=0 < $($*_PATCH))
+	$(foreach patch,$($*_PATCH),patch -s -d $(LINK_SELFTEST_ROOT)/$* -p1 --fuzz=0 < $(patch) && ) true
 	cd $(LINK_SELFTEST_ROOT)/$* && $(VERILATOR) $(LINK_UNIT_FLAGS) --top-module link_loopback_tb -Mdir verilator \
 	  $(subst $(LINK_UNIT_RTL)/,rtl/,$(LINK_UNIT_FILES)) tb/unit/link_loopback_tb.sv > build.log 2>&1 \
 	  || { tail -20 build.log; echo "unit-link-selftest: $* did not build"; exit 1; }

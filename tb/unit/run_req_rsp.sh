@@ -16,7 +16,7 @@ if ! command -v "$verilator" > /dev/null 2>&1; then
 fi
 
 common="$root/rtl/truckee_pkg.sv $root/rtl/cell_sync.sv $root/rtl/req_gray_sync.sv $root/rtl/req_side_reset.sv"
-rsp_files="$common $root/rtl/ram_rob.sv $root/models/fakeregfile_128x64.sv $root/rtl/rsp_return.sv $root/tb/unit/rsp_return_tb.sv"
+rsp_files="$common $root/rtl/cell_clock_gate.sv $root/tb/sim_cells.sv $root/rtl/ram_rob.sv $root/models/fakeregfile_128x64.sv $root/rtl/rsp_return.sv $root/tb/unit/rsp_return_tb.sv"
 req_files="$common $root/rtl/ram_req.sv $root/models/fakeregfile_64x64.sv $root/rtl/req_buffer.sv $root/tb/unit/req_buffer_tb.sv"
 
 mkdir -p "$out"
