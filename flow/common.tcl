@@ -324,6 +324,57 @@ proc clock_domain {iterm} {
   return ""
 }
 
+# The first clock gate of a register bank above a clock pin, up to the
+# cell at the root of its domain's tree, or "" if there is none
+proc bank_gate_above {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    foreach {domain pattern} $::clock_sources {
+      if {[string match $pattern [$driver getName]]} {
+        return ""
+      }
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set iterm [clock_input $driver]
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# SRAM clocks run free, so no SRAM clock pin may lie below a bank's gate
+proc sram_clock_faults {} {
+  set faults {}
+  foreach inst [macro_insts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni $::macro_clock_pins || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set gate [bank_gate_above $iterm]
+      if {$gate ne ""} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] lies below the clock gate $gate"
+      }
+    }
+  }
+  return $faults
+}
+
 # The net that the cell at the root of a domain's tree drives
 proc tree_root_net {iterm domain} {
   set pattern [dict get $::clock_sources $domain]

@@ -115,7 +115,8 @@ foreach controller [list $lclk_controller $cclk_controller] {
 # SRAM clock buffers
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin gets a buffer of its own beside the pin, driven from the
-# net that feeds the leaf buffer of the nearest register of its domain. The
+# net that feeds the leaf buffer of the nearest register of its domain that
+# no bank's clock gate stops, since the SRAM clocks run free. The
 # pin then sits one buffer below that level, as the registers do, and no leaf
 # takes on the pin's load and wire.
 proc centre_of {inst} {
@@ -143,7 +144,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set domain [clock_domain $clock]
-  if {$domain ne ""} {
+  if {$domain ne "" && [bank_gate_above $clock] eq ""} {
     dict lappend domain_flops $domain [list {*}[centre_of $inst] $clock]
   }
 }
@@ -319,6 +320,12 @@ foreach entry $macro_clocks {
   incr index
 }
 puts "SRAM clock buffers raised by $raised levels in all"
+
+set faults [sram_clock_faults]
+if {[llength $faults] > 0} {
+  flow_error "[llength $faults] SRAM clock pins lie below a bank's clock gate, such as [lindex $faults 0]"
+}
+puts "SRAM clock pins below a bank's clock gate: 0"
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -15,7 +15,7 @@ FLOW_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 export FLOW_NETLIST FLOW_SDC FLOW_DIR
 
 .PHONY: floorplan pdn place cts route eco final gds pictures flow-ci floorplan-check floorplan-check-selftest \
-        clock-report clock-report-selftest
+        clock-report clock-report-selftest sram-clock-check sram-clock-check-selftest
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -90,13 +90,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds_merge.py flow/settings.tcl
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Every view comes from the final database in HANDOFF_SOURCE, by default the
-# first ECO's, which is release 1.1. Each timing view and each mode's
+# block's own. Each timing view and each mode's
 # constraints come from a session of their own, with one corner loaded. The
 # parasitics are the sign-off's where it has run, and are extracted here
 # otherwise.
 HANDOFF_DIR        := $(BUILD)/handoff
-HANDOFF_SOURCE     ?= $(BUILD)/eco1/flow
-HANDOFF_PARASITICS ?= $(BUILD)/signoff/truckee_eco1/parasitics
+HANDOFF_SOURCE     ?= $(FLOW_DIR)
+HANDOFF_PARASITICS ?= $(BUILD)/signoff/truckee/parasitics
 HANDOFF_LABEL      ?= database of commit $(shell git rev-parse --short HEAD 2>/dev/null)
 HANDOFF_CORNERS    := SS TT FF
 HANDOFF_MODES      := func shift capture
@@ -142,6 +142,31 @@ $(HANDOFF_DIR)/truckee.v: $(HANDOFF_SOURCE)/final.odb
 	{ echo "// Block truckee, $(HANDOFF_LABEL)"; \
 	  echo "// Gate netlist of the routed block, without fill and tap cells"; \
 	  cat $(HANDOFF_SOURCE)/final.v; } > $@
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+# The tree stage fails itself if an SRAM clock pin lies below a bank's clock
+# gate. The check also runs alone on any later stage, and its self-test moves
+# one pin below a gate and must see the check fail with that fault.
+SRAM_CLOCK_STAGE ?= 6_cts
+
+define sram_clock_check
+THREADS=$(FLOW_THREADS) SRAM_CLOCK_STAGE=$(SRAM_CLOCK_STAGE) SRAM_CLOCK_DAMAGE=$(1) \
+  $(PNR) -threads $(FLOW_THREADS) -exit flow/sram_clock_check.tcl > $(FLOW_LOGS)/sram_clock_$(1).log 2>&1
+endef
+
+sram-clock-check: $(FLOW_DIR)/$(SRAM_CLOCK_STAGE).odb
+	@$(call sram_clock_check,0) || { tail -5 $(FLOW_LOGS)/sram_clock_0.log; exit 1; }
+	@grep '^PASS' $(FLOW_LOGS)/sram_clock_0.log
+
+sram-clock-check-selftest: $(FLOW_DIR)/$(SRAM_CLOCK_STAGE).odb
+	@if $(call sram_clock_check,1); then \
+	  echo "SRAM clock check self-test failed: a pin moved below a gate passed"; exit 1; fi
+	@grep -q '^FAIL .* lies below the clock gate ' $(FLOW_LOGS)/sram_clock_1.log || \
+	  { tail -5 $(FLOW_LOGS)/sram_clock_1.log; echo "SRAM clock check self-test failed: no fault named"; exit 1; }
+	@grep '^FAIL' $(FLOW_LOGS)/sram_clock_1.log
+	@echo "SRAM clock check self-test passed"
 
 # ----------------------------------------------------------------------------
 # Clock report

@@ -266,12 +266,42 @@ lappend report "[llength $loose] flops outside the chains, scan inputs tied low"
 # ----------------------------------------------------------------------------
 # Loads are grouped in chain order, so each buffer serves flops that lie
 # together, and each level is grouped again until the port can drive it.
+# The test enable of each bank's clock gate joins the tree just ahead of
+# the first flop of its bank, so that every flop is clocked in shift. The
+# controllers' own gates take the raw clocks, which have no domain here.
+set gate_of [dict create]
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [clock_domain [$inst findITerm CLK]] eq ""} {
+    continue
+  }
+  lappend bank_gates $inst
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set gate_of [[$iterm getInst] getName] $inst
+    }
+  }
+}
+
 set loads {}
+set placed_gates [dict create]
 foreach entry $chains {
   foreach flop [lindex $entry 1] {
+    if {[dict exists $gate_of [$flop getName]]} {
+      set gate [dict get $gate_of [$flop getName]]
+      if {![dict exists $placed_gates [$gate getName]]} {
+        dict set placed_gates [$gate getName] 1
+        [$gate findITerm SE] disconnect
+        lappend loads [$gate findITerm SE]
+      }
+    }
     lappend loads [$flop findITerm SE]
   }
 }
+if {[dict size $placed_gates] != [llength $bank_gates]} {
+  flow_error "[expr {[llength $bank_gates] - [dict size $placed_gates]}] bank clock gates clock no chained flop"
+}
+lappend report "[llength $bank_gates] bank clock gates on the scan_en tree"
 set level 0
 set tree_buffers {}
 while {[llength $loads] > $scan_fanout} {
@@ -309,7 +339,7 @@ foreach buffer $tree_buffers {
   $buffer setDoNotTouch 1
 }
 lappend report "scan_en tree of $level levels"
-puts [join [lrange $report end-1 end] \n]
+puts [join [lrange $report end-2 end] \n]
 
 set file [open $report_dir/scan_chains.rpt w]
 puts $file [join $report \n]

@@ -204,9 +204,12 @@ set timing_corners {SS FF}
 set timing_modes   {func shift}
 
 # The platform prices clock wires at 51 ohm/um, and the trees run on M5 at 19.
+# The tree cells are SLVT: with LVT cells the placement of release 1.2 gave
+# lclk 354.5 ps of insertion in shift at SS, over the 350 ps budget, and
+# SLVT cells gave 295.9 ps.
 set clock_wire_layer        M5
-set clock_buffers           {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer       BUFx16f_ASAP7_75t_L
+set clock_buffers           {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer       BUFx16f_ASAP7_75t_SL
 
 # Clock nets take twice the width and spacing on M5 to M7, where the trunks
 # run, against resistance and coupling over about 270 um.

@@ -574,8 +574,24 @@ def check_scan_enable(check, design, masters, settings):
     inverted = sorted(c for c, parity in reached.items() if parity % 2)
     if inverted:
         faults.append("%d flops get an inverted scan_en, such as %s" % (len(inverted), inverted[0]))
-    check.rule("scan enable", faults, "%d flops on a tree of %d levels, at most %d loads a net" %
-               (len(reached), levels, limit))
+
+    # Bank clock gates take scan_en as their test enable; the controllers'
+    # gates have theirs tied low
+    gates = []
+    for component, info in components.items():
+        if not info["master"].startswith("ICG"):
+            continue
+        net_name = connections.get((component, "SE"))
+        drivers = [c for c, p in nets.get(net_name, {"members": []})["members"]
+                   if c != "PIN" and masters[components[c]["master"]]["pins"].get(p, {}).get("direction") == "OUTPUT"]
+        if any(components[c]["master"].startswith("TIELO") for c in drivers):
+            continue
+        gates.append(component)
+    unreached = sorted(set(gates) - set(reached))
+    if unreached:
+        faults.append("%d clock gates get no scan_en from the tree, such as %s" % (len(unreached), unreached[0]))
+    check.rule("scan enable", faults, "%d flops and gates on a tree of %d levels, at most %d loads a net, "
+               "%d bank clock gates" % (len(reached), levels, limit, len(gates)))
 
 
 def check_strip(check, design, masters, settings):
