@@ -93,7 +93,7 @@ ci-early: $(CI_PLACED).odb
 # sign-off record, as a new release's first whole sign-off does.
 POWER_SOURCES   := signoff/truckee.power.toml
 SIGNOFF_STATUS  := $(BUILD)/signoff.status
-SIGNOFF_CORES   ?= 12
+SIGNOFF_CORES   ?= 8
 SIGNOFF_ARGS    ?=
 
 .PHONY: signoff

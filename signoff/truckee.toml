@@ -203,3 +203,14 @@ plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test
              "+test=response_fields", "+test=response_order",
              "+test=reinit_long", "+test=retry_control", "+test=config_kept",
              "+test=error_reuse", "+test=core_write_head"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Standard cells in the workload run at 85% of release 1.1's 61.871 mW at
+# most (run g1). The SRAMs are left out, since their models charge every
+# edge of the free-running SRAM clocks.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 52.59
