@@ -21,7 +21,11 @@ made against the requirements and the changed specification alone, with the
 cases of its wrap, its zero-entry responses, its formed header and its
 resets of either domain worked through it. Row R29 was found by the
 testbench in the four-state simulator, and row R30 by a directed case of the
-link unit bench written for row R29.
+link unit bench written for row R29. Rows R36 to R40 come from a review of the
+plan for release 1.2 (clock gates on idle register banks and hold repair at
+its cause), made against the requirements, the plan and release 1.1's
+specification, constraints, flow scripts, RTL, sign-off records and the
+kit's SRAM Liberty.
 The last column names the test or run that covers the row, and the status
 says whether that cover has run and passed at the commit that carries this
 table.
@@ -138,9 +142,31 @@ R29   A data header whose LNG is wrong but in range fails,     High      From th
       misframed packet, and the link never leaves error abort
 R30   The flit right behind a failed packet is framed by       Medium    While each flit is framed alone after a failure, no   Link unit case 13 at wire delays of 30      See 3
       its LNG in the cycle of the failure. If the wire then              packet is open, so the idle timeout does not act      and 70 cycles, which failed before the
-      idles for RX_TIMEOUT, the receiver closes that packet              (first ECO, release 1.1)                              fix; make unit-link-selftest
+      idles for RX_TIMEOUT, the receiver closes that packet              (first ECO in release 1.1, RTL from release 1.2)      fix; make unit-link-selftest
       and absorbs the next replays, so the link needs four
       retry requests where one serves
+R36   The clock tree stage hangs each SRAM clock pin on the    High      SRAM clock pins hang only below registers with no     The tree stage's check and make             See 3
+      net that feeds the leaf buffer of the nearest register             bank gate above them, and the tree stage fails if     sram-clock-check-selftest, which moves a
+      of its domain. Beside a reorder RAM stand the tag table            any SRAM clock pin has a bank gate in its fan-in      pin below a gate; the gate-level runs of
+      slots, each with its own gate, so the RAM's write clock                                                                  the sign-off
+      would pulse only when one slot is reserved and released
+      responses would carry stale data
+R37   The power split was taken as SRAMs and logic alike, and  High      The statement of work's SRAM figures stand for the    Run g1 (power by group, enable shares,      See 3
+      register gating cannot move the total by 10%: the kit's            SRAMs, their clocks stay free, and the release is     estimate); the power goal of the first
+      SRAM Liberty charges 1.345 pJ on every edge of the 36              judged on the standard cells (power_mw -              whole sign-off
+      free-running SRAM clock pins, about 114 mW of 223.1                macro_power_mw), at least 15% below release 1.1,
+                                                                         estimated first
+R38   Banks that load whenever they are empty (the crossbar's  Medium    A bank is gated only where the workload measures its  The table of banks with their enable        See 3
+      capture, spare, output and pass registers) load in most            enable low in most cycles and the enable comes from   shares in run g1; the placed timing at SS
+      cycles, and a gate on the allocator's grant would put              registered state
+      the cclk path that sets the period onto a gate
+R39   The scan enable tree is built from the chained flops'    Medium    The gates' test-enable pins are stitched into the     The floorplan and scan check (every bank    See 3
+      scan-enable pins only, at most 24 loads a net. The                 built tree beside their banks and counted by the      gate on the tree); the scan shift
+      gates' 160 test enables on the scan_en port break that             fanout rule                                           simulation through every chain
+      rule, and tied low they leave banks unclocked in shift
+R40   The sign-off record holds release 1.1's figures, and     Low       The record is written anew at release 1.2's first     The record check of the first whole         See 3
+      its check allows 2%; the release is to lose 15% of                 whole sign-off, and release 1.1's figures stay in     sign-off after it
+      standard-cell power and the gated banks' multiplexers              that run's record
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status

@@ -617,7 +617,9 @@ location after global placement. Each domain's flops are cut into vertical
 stripes, one a chain, which runs down one half of its stripe and up the other,
 so that both ends lie near the north edge. No chain ends on a synchronizer's
 first stage. ``scan_en`` reaches the flops through a tree of buffers with at
-most 24 loads each, which the repairs leave as built. The 30 flops of the controllers stay off the chains with
+most 24 loads each, which the repairs leave as built. The test enable of each
+bank's clock gate joins that tree just ahead of the first flop of its bank
+in chain order, and counts against the 24 loads. The 30 flops of the controllers stay off the chains with
 their scan inputs tied low.
 
 The RTL has 49 scan port pairs. After the response storage change and the
@@ -644,8 +646,17 @@ because the farthest sinks are about 270 um from the clock pins.
 The SRAM clock pins are taken off before the trees are built, because the
 tree builder would put every SRAM on one tree of its own, clocked well ahead
 of the registers. Each pin then gets a buffer of its own, driven from the net
-that feeds the leaf buffer of the nearest register of its domain. Each
-two-clock macro is so on both trees.
+that feeds the leaf buffer of the nearest register of its domain that no
+bank's clock gate stops. Each two-clock macro is so on both trees. The SRAM
+clocks run free: the tree stage fails if any SRAM clock pin has a bank's
+clock gate in its fan-in (``make sram-clock-check`` runs the same check on a
+later stage, and its self-test moves a pin below a gate).
+
+The 160 bank clock gates stand in the trees as leaf drivers of their banks.
+A gate's clock leads its flops by the tree below it, so each gate takes the
+place of a buffer level and adds none. In func, shift and capture at SS the
+insertion delay through the controller and a gate stays within 350 ps, and
+gated and free sinks are balanced within 80 ps of skew.
 
 sclk gets no tree beyond its root buffer. The tree builder balances every
 branch behind a gate against the rest of its clock, and in run p9 it strung
@@ -703,6 +714,69 @@ covers both. Static drop is planned within 2%, with SRAMs at 3 mW for each
 256x128 and 2 mW for each two-clock macro, 44 mW in all. The sign-off feeds
 each rail at five points along each strap under each bump
 (``signoff/truckee.power.toml``).
+
+7.8 Power and clock gates
+-------------------------
+
+Release 1.1 takes 223.1 mW at TT in the sign-off's workload run (run g1).
+Its split by the sign-off's groups and by kind of cell is given below.
+
+=====================================  =========  ========
+Group                                  Cells      mW
+=====================================  =========  ========
+SRAM macros, Liberty                   20         117.2
+SRAM macros, statement of work         20         44.0
+Registers                              21,275     34.1
+Clock tree, leaf level                 1,013      12.9
+Clock tree, upper levels, controllers  134        2.6
+Synthesized logic                      66,784     8.1
+Timing repair and port buffers         8,277      3.1
+Hold buffers                           6,431      0.9
+Standard cells in all                  106,915    61.9
+=====================================  =========  ========
+
+The kit's SRAM Liberty charges about 1.345 pJ on every edge of each SRAM
+clock pin, read or not, which gives most of the macros' 117.2 mW. That is a
+property of the models, not of the design. The statement of work figures
+SRAM power at 3 mW for each 256x128 and 2 mW for each two-clock macro, 44 mW
+in all, and the sign-off adds these figures to the models'. The SRAM clocks
+therefore run free, and power is judged on the standard cells
+(``power_mw - macro_power_mw``), 61.9 mW in release 1.1. With the SRAMs at the
+statement of work's figures the block takes 105.9 mW.
+
+Every flop takes an edge on each cycle of its clock, and a register with a
+load enable holds its value through a feedback multiplexer. A register bank
+of at least 8 bits on lclk or cclk gets a clock gate only where the workload
+measures its load enable low in most cycles, and only where that enable
+comes from registered state. Synchronizers, the registers they feed, the
+controllers' flops, port registers and the rclk domain are not gated. Banks
+that load whenever they are empty, such as the crossbar's capture, spare,
+output and pass registers, load in most cycles and gain nothing. The banks
+with gates are listed below, with the share of their domain's cycles in
+which the workload loads them (``make enable-shares``, run g1).
+
+=====================================  ======  =====  ======  ======================================  =======
+Bank                                   Clock   Gates  Bits    Enable                                  Share
+=====================================  ======  =====  ======  ======================================  =======
+``u_link_tx.u_pass_fifo.store``,       cclk    32     4,096   FIFO write taken, not in reset or       0.05%
+one gate a word                                               drop, write pointer at the word
+``u_rsp_return`` tag table slot        cclk    128    2,816   reservation taken, tags left,           1.5%
+(base, length, tag, SLID), one gate                           allocation pointer at the slot
+a slot
+=====================================  ======  =====  ======  ======================================  =======
+
+The slots' error and poison bits have enables of their own and stay on the
+free clock. The gate is the kit's latch-based ICG, behind the
+``cell_clock_gate`` wrapper, whose enable is latched while the clock is low.
+Its test enable is ``scan_en``, so every flop shifts in shift mode and the
+functional enables apply in capture. Scan flops have no asynchronous reset,
+so a gated bank whose reset value matters must be enabled while its domain's
+reset is asserted. Neither gated bank has a reset: a FIFO word is read only
+after the write pointer that follows its write has crossed, and a slot's
+fields only after its reservation. Each enable is built from registers with
+a reset and is known in the first cycle after reset. The estimate of run g1
+predicts 48.1 mW for the standard cells with these gates, 22.2% less than
+release 1.1, and the specification's goal is 15% less.
 
 8 Test
 ======
