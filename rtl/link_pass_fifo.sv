@@ -134,7 +134,9 @@ module link_pass_fifo
 
   // Each word has a clock gate, since pass-through traffic is rare and the
   // words hold most of the transmitter's flops. The enable comes from
-  // registers of this side and the crossbar's output register.
+  // registers of this side and the crossbar's output register. Each word is
+  // a register of its own, since one array written under 8 clocks reads as
+  // a memory to the equivalence tools.
   logic [PASS_FLITS-1:0] store_clk;
 
   for (genvar word = 0; word < PASS_FLITS; word++) begin : g_store
@@ -145,9 +147,13 @@ module link_pass_fifo
       .gated_clk   (store_clk[word])
     );
 
+    flit_t flit;
+
     always_ff @(posedge store_clk[word]) begin
-      store[word] <= write_flit;
+      flit <= write_flit;
     end
+
+    assign store[word] = flit;
   end
 
   always_ff @(posedge write_clk) begin

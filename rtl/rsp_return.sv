@@ -316,7 +316,7 @@ module rsp_return
   end
 
   // Each slot's fields load only at its reservation, so each slot has a
-  // clock gate with the same enable
+  // clock gate with the same enable, and registers of its own
   logic [TAGS-1:0] slot_clk;
 
   for (genvar slot = 0; slot < TAGS; slot++) begin : g_slot
@@ -327,12 +327,22 @@ module rsp_return
       .gated_clk   (slot_clk[slot])
     );
 
+    logic [6:0]          base;
+    logic [3:0]          lng;
+    logic [TAG_BITS-1:0] tag;
+    logic [1:0]          slid;
+
     always_ff @(posedge slot_clk[slot]) begin
-      table_base[slot] <= alloc_addr[6:0];
-      table_lng[slot]  <= rsv_lng;
-      table_tag[slot]  <= rsv_tag;
-      table_slid[slot] <= rsv_slid;
+      base <= alloc_addr[6:0];
+      lng  <= rsv_lng;
+      tag  <= rsv_tag;
+      slid <= rsv_slid;
     end
+
+    assign table_base[slot] = base;
+    assign table_lng[slot]  = lng;
+    assign table_tag[slot]  = tag;
+    assign table_slid[slot] = slid;
   end
 
   // ==========================================================================
