@@ -218,6 +218,13 @@ CELL_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 CELL_LEFS   := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                $(foreach macro,$(CELL_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
+# Hold buffers of the final layout by group, pin and binding scene
+.PHONY: hold-report
+hold-report: $(FLOW_DIR)/final.odb
+	@THREADS=$(FLOW_THREADS) $(PNR) -threads $(FLOW_THREADS) -exit flow/hold_report.tcl > $(FLOW_LOGS)/hold_report.log 2>&1 || \
+	  { tail -5 $(FLOW_LOGS)/hold_report.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/hold_10_final.rpt
+
 .PHONY: cell-kinds
 cell-kinds: $(FLOW_DIR)/$(CELL_STAGE).odb
 	@python3 scripts/cell_kinds.py --synthesized $(FLOW_DIR)/1_floorplan.def --final $(FLOW_DIR)/$(CELL_STAGE).def \

@@ -25,6 +25,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each bank's clock gate, by the flops it clocks. The controllers' own
+# gates take the raw clocks, which have no domain here.
+set gate_of [dict create]
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [clock_domain [$inst findITerm CLK]] eq ""} {
+    continue
+  }
+  lappend bank_gates $inst
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set gate_of [[$iterm getInst] getName] $inst
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
@@ -46,6 +62,37 @@ proc by_place {insts axis order} {
     lappend sorted [lindex $entry 1]
   }
   return $sorted
+}
+
+# The flops of one bank gate follow each other in a chain, at the place of
+# the first of them, since a gate's clock reaches its flops later than the
+# free branch reaches the flops around them. Each step between the two
+# branches needs hold buffers on the scan input.
+proc group_by_gate {flops} {
+  set order {}
+  set members [dict create]
+  foreach flop $flops {
+    set name [$flop getName]
+    if {![dict exists $::gate_of $name]} {
+      lappend order [list flop $flop]
+      continue
+    }
+    set gate [[dict get $::gate_of $name] getName]
+    if {![dict exists $members $gate]} {
+      lappend order [list gate $gate]
+    }
+    dict lappend members $gate $flop
+  }
+  set grouped {}
+  foreach entry $order {
+    lassign $entry kind item
+    if {$kind eq "flop"} {
+      lappend grouped $item
+    } else {
+      lappend grouped {*}[dict get $members $item]
+    }
+  }
+  return $grouped
 }
 
 proc first_stage {inst} {
@@ -121,8 +168,8 @@ foreach domain [dict keys $::clock_sources] {
     set stripe [lrange $flops $first $last]
     set longest [expr {max($longest, [llength $stripe])}]
     set middle [expr {[llength $stripe] / 2}]
-    set chain [concat [by_place [lrange $stripe 0 [expr {$middle - 1}]] 1 -decreasing] \
-                 [by_place [lrange $stripe $middle end] 1 -increasing]]
+    set chain [concat [group_by_gate [by_place [lrange $stripe 0 [expr {$middle - 1}]] 1 -decreasing]] \
+                 [group_by_gate [by_place [lrange $stripe $middle end] 1 -increasing]]]
 
     # No chain ends on a synchronizer's first stage
     if {[first_stage [lindex $chain end]]} {
@@ -267,22 +314,7 @@ lappend report "[llength $loose] flops outside the chains, scan inputs tied low"
 # Loads are grouped in chain order, so each buffer serves flops that lie
 # together, and each level is grouped again until the port can drive it.
 # The test enable of each bank's clock gate joins the tree just ahead of
-# the first flop of its bank, so that every flop is clocked in shift. The
-# controllers' own gates take the raw clocks, which have no domain here.
-set gate_of [dict create]
-set bank_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [clock_domain [$inst findITerm CLK]] eq ""} {
-    continue
-  }
-  lappend bank_gates $inst
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict set gate_of [[$iterm getInst] getName] $inst
-    }
-  }
-}
-
+# the first flop of its bank, so that every flop is clocked in shift.
 set loads {}
 set placed_gates [dict create]
 foreach entry $chains {

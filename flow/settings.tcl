@@ -238,9 +238,12 @@ set skew_limit              80
 # 7 Routing
 # ----------------------------------------------------------------------------
 # Detailed routing starts only from a global route within this overflow.
+# One edge over by a track passes: run p14's global route left one vertical
+# edge in link 1's column at 22 of 21 tracks after 50 rounds and after 100,
+# and detailed routing left no violation there.
 set route_bottom_layer   M2
 set route_top_layer      M7
-set route_overflow_limit [flow_env ROUTE_OVERFLOW_LIMIT 0]
+set route_overflow_limit [flow_env ROUTE_OVERFLOW_LIMIT 1]
 
 # ----------------------------------------------------------------------------
 # 8 Fill
