@@ -172,7 +172,8 @@ R40   The sign-off record holds release 1.1's figures, and     Low       The rec
 3 Status
 ========
 
-The status of each cover at commit b55bb39 is given below. Bench runs were
+The status of each cover at commit b55bb39 is given below, and for rows R30
+and R36 to R40 at the commit that carries this table. Bench runs were
 run by the sign-off command in the cycle simulator, by ``make bench`` and by
 ``make bench-fourstate`` in the four-state simulator, the models by ``make
 model``, the unit tests by ``make unit``, and the layout figures come from
@@ -243,9 +244,24 @@ R28   Passes: the bench runs read16, workload and response_order
 R29   Passes: the bench run link_tokens in the four-state simulator and link
       unit case 13, both of which failed before the fix, and every other run in
       both simulators
-R30   Fixed in release 1.1 by the first ECO, open in release 1.0, whose RTL
-      stays frozen: link unit case 13 passes at all four wire delays on the
-      ECO's patched RTL (``make eco1-unit-link``), and ``make
-      unit-link-selftest`` shows it failing at 30 cycles on the frozen
-      receiver and on a copy before the fix of R29
+R30   Fixed in release 1.1 by the first ECO and in the RTL from release
+      1.2: link unit case 13 passes at all four wire delays (``make
+      unit-link``), and ``make unit-link-selftest`` shows it failing at 30
+      cycles on release 1.0's receiver and on a copy before the fix of R29,
+      each patched back from the present RTL
+R36   Passes in runs p12 and p13: the tree stage's check finds no SRAM clock
+      pin below a bank gate, and ``make sram-clock-check-selftest`` sees it
+      fail with retry RAM 0's clock pin moved below FIFO word 0's gate; the
+      gate-level runs of a whole sign-off of release 1.2 are still to run
+R37   Run g1 measured release 1.1's groups (61.87 mW of standard cells of
+      223.09 mW) and predicts 48.11 mW with the gates; the power goal of a
+      whole sign-off of release 1.2 is still to run
+R38   Run g1 lists every bank of at least 8 bits on lclk and cclk with its
+      enable share; only banks loaded in 1.5% of cycles or fewer are gated,
+      and run p12's flow meets setup at SS with 15.5 ps after routing
+R39   Passes: the floorplan and scan check reaches all 160 bank gates on the
+      scan enable tree, at most 24 loads a net, and its self-test fails a
+      copy with one gate's test enable tied low; the scan shift simulation
+      on release 1.2's layout is still to run
+R40   Open until release 1.2's first whole sign-off, which renews the record
 ====  ============================================================================

@@ -617,10 +617,12 @@ location after global placement. Each domain's flops are cut into vertical
 stripes, one a chain, which runs down one half of its stripe and up the other,
 so that both ends lie near the north edge. No chain ends on a synchronizer's
 first stage. ``scan_en`` reaches the flops through a tree of buffers with at
-most 24 loads each, which the repairs leave as built. The test enable of each
-bank's clock gate joins that tree just ahead of the first flop of its bank
-in chain order, and counts against the 24 loads. The 30 flops of the controllers stay off the chains with
-their scan inputs tied low.
+most 24 loads each, which the repairs leave as built. Within its stripe a
+chain keeps the flops of each bank's clock gate together, at the place of the
+first of them (section 7.9). The test enable of each bank's clock gate joins
+the scan enable tree just ahead of the first flop of its bank in chain order,
+and counts against the 24 loads. The 30 flops of the controllers stay off the
+chains with their scan inputs tied low.
 
 The RTL has 49 scan port pairs. After the response storage change and the
 new INIT exchange, the layout of run so7 chains 21,245 flops in 49 chains of
@@ -693,8 +695,8 @@ gcell, which holds 15 M2 tracks and nine M6 or M7 tracks, so 25% keeps four
 M2 tracks and 10% one M7 track. Over the macros only M5 to M7 are free, so
 the inner stacks are crossed on M6 alone, where no cell pin needs room. The
 placer swells cells in congested spots until their routing demand is 90%
-of capacity. Detailed routing starts only from a global route without
-overflow. An ECO stage then repairs slew, capacitance, setup and hold on
+of capacity. Detailed routing starts only from a global route with at most
+one edge over by one track (run p14). An ECO stage then repairs slew, capacitance, setup and hold on
 extracted wires, with the standing cells locked, and routes afresh each net
 that the router left with a violation.
 
@@ -777,6 +779,43 @@ fields only after its reservation. Each enable is built from registers with
 a reset and is known in the first cycle after reset. The estimate of run g1
 predicts 48.1 mW for the standard cells with these gates, 22.2% less than
 release 1.1, and the specification's goal is 15% less.
+
+7.9 Hold repair by cause
+------------------------
+
+Hold buffers fall into three groups by the input they guard, and each has a
+cause of its own. ``make hold-report`` splits them on the final layout, the
+register inputs by pin (data, scan input, or a logic input on the way to a
+register) and by the scene whose hold slack at that pin is now the least,
+which is the one that set the buffers. The counts are given below.
+
+=======================================  ===========  ===========  ===========
+Group                                    Release 1.1  Run p12      Run p13
+=======================================  ===========  ===========  ===========
+Port inputs                              1,154        796          847
+SRAM inputs                              2,228        1,921        2,098
+Register data inputs                     2,056        1,876        1,891
+Register scan inputs                     727          3,342        828
+Logic inputs on the way to a register    266          43           32
+All                                      6,431        7,978        5,696
+=======================================  ===========  ===========  ===========
+
+Port inputs take hold buffers because the minimum input delay is zero
+against the mean arrival of the port registers' clocks, and the interface
+datasheet gives the partners no hold margin, so they stay. At SRAM inputs,
+data and address are launched on the same tree level as the macros' own
+clock pins against the macros' hold requirement. Scheduling the SRAM clock
+pins earlier where their input paths have setup slack is not done yet.
+
+At register inputs the gates brought the change. A gate's clock reaches its
+bank a little after the free branch reaches the flops around it, so each
+step of a scan chain from a free flop to a gated one needs hold buffers on
+the scan input, at FF in func mode (the check stands whatever scan_en is)
+and in shift. With chains ordered by place alone (run p12) that gave 3,342
+buffers on scan inputs. The stitch now keeps the flops of each bank gate
+together in their chain, at the place of the first of them (run p13), which
+leaves 828. The data inputs of the gated banks keep theirs, because their
+data comes from free-running registers.
 
 8 Test
 ======
