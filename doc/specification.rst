@@ -789,16 +789,20 @@ register inputs by pin (data, scan input, or a logic input on the way to a
 register) and by the scene whose hold slack at that pin is now the least,
 which is the one that set the buffers. The counts are given below.
 
-=======================================  ===========  ===========  ===========
-Group                                    Release 1.1  Run p12      Run p13
-=======================================  ===========  ===========  ===========
-Port inputs                              1,154        796          847
-SRAM inputs                              2,228        1,921        2,098
-Register data inputs                     2,056        1,876        1,891
-Register scan inputs                     727          3,342        828
-Logic inputs on the way to a register    266          43           32
-All                                      6,431        7,978        5,696
-=======================================  ===========  ===========  ===========
+=======================================  ===========  ===========  ===========  ===========
+Group                                    Release 1.1  Run p12      Run p13      Run p14
+=======================================  ===========  ===========  ===========  ===========
+Port inputs and outputs                  1,154        796          847          1,459
+SRAM inputs                              2,228        1,921        2,098        1,839
+Register data inputs                     2,056        1,876        1,891        2,174
+Register scan inputs                     727          3,342        828          825
+Logic inputs on the way to a register    266          43           32           42
+All                                      6,431        7,978        5,696        6,339
+=======================================  ===========  ===========  ===========  ===========
+
+Runs p13 and p14 differ only in register names (each gated word became a
+register of its own), which moved the placement. The groups other than the
+scan inputs move by a few hundred buffers between such runs.
 
 Port inputs take hold buffers because the minimum input delay is zero
 against the mean arrival of the port registers' clocks, and the interface
@@ -814,7 +818,7 @@ the scan input, at FF in func mode (the check stands whatever scan_en is)
 and in shift. With chains ordered by place alone (run p12) that gave 3,342
 buffers on scan inputs. The stitch now keeps the flops of each bank gate
 together in their chain, at the place of the first of them (run p13), which
-leaves 828. The data inputs of the gated banks keep theirs, because their
+leaves 828 (825 in run p14). The data inputs of the gated banks keep theirs, because their
 data comes from free-running registers.
 
 8 Test
