@@ -127,7 +127,7 @@ reason = "status snapshot held by the domain from acknowledge to release, read o
 
 [[crossing]]
 scheme = "qualified"
-from   = ["g_link[*].u_link_tx.u_pass_fifo.store"]
+from   = ["g_link[*].u_link_tx.u_pass_fifo.g_store[*].flit"]
 reason = "pass-through FIFO words, read only behind the synchronised Gray write pointer"
 
 # A slot's fields are written at its reservation and as its response
@@ -136,8 +136,8 @@ reason = "pass-through FIFO words, read only behind the synchronised Gray write 
 # slot is not reserved again until the release has returned its tag.
 [[crossing]]
 scheme = "qualified"
-from   = ["g_link[*].u_rsp_return.table_lng", "g_link[*].u_rsp_return.table_tag",
-          "g_link[*].u_rsp_return.table_slid", "g_link[*].u_rsp_return.table_error",
+from   = ["g_link[*].u_rsp_return.g_slot[*].lng", "g_link[*].u_rsp_return.g_slot[*].tag",
+          "g_link[*].u_rsp_return.g_slot[*].slid", "g_link[*].u_rsp_return.table_error",
           "g_link[*].u_rsp_return.table_poison"]
 reason = "tag table fields of a completed slot, held until its tag returns, taken only behind the synchronised Gray slot count"
 
