@@ -947,7 +947,7 @@ reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
 
-Six changes have been made since the freeze. The first is to the response
+Seven changes have been made since the freeze. The first is to the response
 return and the response switch. The workload run of sign-off run so5 gave
 780 response flits per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
 of the 128 reorder entries and only 25 responses fitted (section 6.2). The
@@ -991,9 +991,13 @@ its LNG. Link unit case 13 sends a two-flit header cut to one flit, whose
 data flit reads as a 9-flit header. With a wire delay of 30 cycles or more
 the wire then idled past RX_TIMEOUT, the receiver closed that false packet
 and absorbed the next three replays, and the link needed four retry
-requests where one serves (review row R30). The RTL of release 1.0 stays
-frozen, and the change reaches the routed block as its first ECO, which
-gives release 1.1: ``eco/link_rx_timeout.patch`` is applied to a copy of
-the RTL, and the routed netlist moves eight gate inputs, two in each
-receiver, onto nets that already compute the new condition (run record
-e1).
+requests where one serves (review row R30). The change reached release
+1.0's routed block as its first ECO, which gives release 1.1: the patch was
+applied to a copy of the RTL, and the routed netlist moved eight gate
+inputs, two in each receiver, onto nets that already compute the new
+condition (run record e1). From release 1.2 the change is in the RTL.
+
+The seventh, release 1.2, puts clock gates on the pass-through FIFO's words
+and the tag table's slots (section 7.8). Each word and slot is a register of
+its own in a generate block, clocked through its gate without a load enable,
+and drives the array that the readers use.
