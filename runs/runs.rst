@@ -46,9 +46,10 @@ so8    35d5276   sign-off    106,915    21.2        0           5.7       0     
 so9    0294d42   sign-off    106,737    30.4        0           6.9       0          0      26,051       signoff_so9.rst
 e1     4acb228   ECO         106,915    17.9        0           3.8       n/a        0      26,090       eco1_e1.rst
 so10   86614d7   sign-off    106,915    21.2        0           5.7       0          0      26,090       signoff_so10.rst
-p12    8511090   GDS         96,165     15.5        0           6.4       0          0      25,385       layout_p12.rst
-p13    trial     GDS         93,898     18.3        0           0.1       0          0      25,257       layout_p12.rst
-p14    f7425da   GDS         93,576     21.0        0           7.1       1          0      25,202       layout_p12.rst
+p12    8511090   GDS         96,165     15.5        0           6.4       0          0      25,152       layout_p12.rst
+p13    trial     GDS         93,898     18.3        0           0.1       0          0      25,023       layout_p12.rst
+p14    f7425da   GDS         93,576     21.0        0           7.1       1          0      24,969       layout_p12.rst
+so11   e8d8aa0   sign-off    93,576     21.2        0           6.8       1          0      24,969       signoff_so11.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
 
 Run p12 ran on the flow of commit 4804e1d with the RTL of 8511090, and run
