@@ -249,19 +249,19 @@ R30   Fixed in release 1.1 by the first ECO and in the RTL from release
       unit-link``), and ``make unit-link-selftest`` shows it failing at 30
       cycles on release 1.0's receiver and on a copy before the fix of R29,
       each patched back from the present RTL
-R36   Passes in runs p12 and p13: the tree stage's check finds no SRAM clock
-      pin below a bank gate, and ``make sram-clock-check-selftest`` sees it
-      fail with retry RAM 0's clock pin moved below FIFO word 0's gate; the
-      gate-level runs of a whole sign-off of release 1.2 are still to run
-R37   Run g1 measured release 1.1's groups (61.87 mW of standard cells of
-      223.09 mW) and predicts 48.11 mW with the gates; the power goal of a
-      whole sign-off of release 1.2 is still to run
-R38   Run g1 lists every bank of at least 8 bits on lclk and cclk with its
-      enable share; only banks loaded in 1.5% of cycles or fewer are gated,
-      and run p12's flow meets setup at SS with 15.5 ps after routing
+R36   Passes in runs p12 to p14 and so11: the tree stage's check finds no
+      SRAM clock pin below a bank gate, ``make sram-clock-check-selftest``
+      sees it fail with retry RAM 0's clock pin moved below FIFO word 0's
+      gate, and the gate-level runs of run so11 pass
+R37   Passes: run g1 measured release 1.1's groups (61.87 mW of standard
+      cells of 223.09 mW) and predicted 48.11 mW with the gates, and run so11
+      measured 47.87 mW against the goal of 52.59 mW
+R38   Passes: run g1 lists every bank of at least 8 bits on lclk and cclk
+      with its enable share, only banks loaded in 1.5% of cycles or fewer
+      are gated, and run so11 meets setup at SS in every mode (21.2 ps)
 R39   Passes: the floorplan and scan check reaches all 160 bank gates on the
       scan enable tree, at most 24 loads a net, and its self-test fails a
       copy with one gate's test enable tied low; the scan shift simulation
-      on release 1.2's layout is still to run
-R40   Open until release 1.2's first whole sign-off, which renews the record
+      passes through all 49 chains in run so11
+R40   Passes: run so11 wrote release 1.2's figures to the sign-off record
 ====  ============================================================================

@@ -19,7 +19,10 @@ register port, clocks, resets and test pins are on the north edge.
 The figures in this datasheet are those of run so7, the layout of the RTL
 and layout flow of commit b55bb39 and its whole sign-off, unless another run
 is named. They hold for release 1.1 as well, whose views and read-back in
-run so10 gave the same slack in every mode and corner (section 7). Run so7's layout is that of run so6 (commit 7241a72), byte for
+run so10 gave the same slack in every mode and corner (section 7). Release
+1.2 (run so11) has a new layout: its clocks, power, drop and the changes of
+its views are given in sections 3.1, 6 and 8, and its read-back in run so11
+gave the sign-off's slack in every mode and corner, 0.3 ps off at most. Run so7's layout is that of run so6 (commit 7241a72), byte for
 byte, and run so8, the release run of release 1.0 from a clean checkout,
 gave that layout and the views below again. The block is not signed off:
 its sign-off ends SIGNOFF OPEN with the throughput goal as the one open
@@ -163,15 +166,16 @@ up to the block's pin, so the chip must deliver each clock within it.
 Clock  Period      Source                  Setup         Hold          Insertion, SS
                                            uncertainty   uncertainty   and FF (ps)
 =====  ==========  ======================  ============  ============  ================
-lclk   888.8 ps    Link PLL through the    30 ps         8 ps          327.6, 201.5
+lclk   888.8 ps    Link PLL through the    30 ps         8 ps          302.3, 202.2
                    PCS
-cclk   800 ps      Memory PLL              30 ps         8 ps          308.0, 188.8
-rclk   10 ns       Register clock          200 ps        8 ps          272.8, 159.8
-sclk   10 ns       Chip test controller    200 ps        8 ps          335.0, 206.3
+cclk   800 ps      Memory PLL              30 ps         8 ps          270.3, 175.7
+rclk   10 ns       Register clock          200 ps        8 ps          232.3, 140.6
+sclk   10 ns       Chip test controller    200 ps        8 ps          309.1, 206.7
 =====  ==========  ======================  ============  ============  ================
 
 Insertion is from the pin to the latest register, from the clock report of
-run so7 on its final layout. The sclk figures are those of shift mode, where
+release 1.2's final layout (runs p14 and so11). Release 1.1 gave 327.6,
+308.0, 272.8 and 335.0 ps at SS. The sclk figures are those of shift mode, where
 sclk reaches the lclk tree through its controller, and are within the
 specification's 350 ps limit. lclk, cclk, rclk and sclk are mutually
 asynchronous, and the block needs no phase relation between any two of them.
@@ -382,31 +386,32 @@ VSS    24     32.16, 72.16, 112.16, 152.16, 192.16,    40, 80, 120, 160
               232.16
 =====  =====  =======================================  ======================
 
-The power and drop figures of run so7 are below. The drop was computed at
-TT, 0.70 V, with the workload's power, and counts from the feed points, so
-the bumps and everything above them come on top.
+The power and drop figures of release 1.2 (run so11) are below. The drop
+was computed at TT, 0.70 V, with the workload's power, and counts from the
+feed points, so the bumps and everything above them come on top.
 
 =====================================  ==========================================
 Item                                   Value
 =====================================  ==========================================
-Workload power, TT                     224 mW, about 320 mA for each rail
-Current per bump                       11.4 mA on VDD, 13.3 mA on VSS, mean
+Workload power, TT                     209 mW, about 300 mA for each rail,
+                                       of which 47.9 mW in the standard cells
+Current per bump                       10.7 mA on VDD, 12.4 mA on VSS, mean
 SRAM power                             3 mW for each of 4 retry RAMs and 2 mW
                                        for each of 16 two-clock register
                                        files, 44 mW in all
-Static drop, VDD                       1.66% (11.6 mV), at a macro clock buffer
-                                       at (229.2, 163.9) um
-Static drop, VSS                       1.65% (11.5 mV), at a macro clock buffer
+Static drop, VDD                       1.51% (10.5 mV), at a clock buffer at
+                                       (83.0, 107.2) um
+Static drop, VSS                       1.46% (10.2 mV), at a macro clock buffer
                                        at (94.5, 67.0) um
 Block's share of the drop budget       2% of each rail
 =====================================  ==========================================
 
 The drops of the levels add, so the chip's drop budget for each rail is
-shared between the block and the levels above it. The block uses 1.66 of
-its 2 points on VDD and 1.65 on VSS, which leaves 0.34 and 0.35 points of
+shared between the block and the levels above it. The block uses 1.51 of
+its 2 points on VDD and 1.46 on VSS, which leaves 0.49 and 0.54 points of
 that share unused. The bumps, the package and the board must fit in what
-the chip's budget leaves after the block's 2%, or after its 1.66% and
-1.65% if the chip takes the measured figures.
+the chip's budget leaves after the block's 2%, or after its 1.51% and
+1.46% if the chip takes the measured figures.
 
 7 Changes in release 1.1
 ========================
@@ -454,7 +459,45 @@ for release 1.1. A chip that was closed with release 1.0's views needs no
 new floorplan or routing at the block's edge, and its timing with the new
 models moves by 0.01 ps at most.
 
-8 What the views leave out
+8 Changes in release 1.2
+========================
+
+Release 1.2 keeps the block's ports, pin order and places, outline, clocks,
+modes and port budgets. It changes the following for the chip.
+
+- Power. Clock gates on the pass-through FIFO's words and the tag table's
+  slots, 160 in all, stop the clocks of 6,912 flops while those banks do not
+  load. The standard cells take 47.87 mW at TT in the workload run against
+  release 1.1's 61.87 mW, and the block 91.87 mW with the SRAMs at the
+  statement of work's figures, against 105.87 mW (section 6).
+- The receiver fix of release 1.1's ECO is now in the RTL, so the block's
+  ports behave as section 4.5 of the interface datasheet gives for release
+  1.1.
+- The layout is new: every cell is placed and routed afresh, and the clock
+  trees are of SLVT cells, with less insertion (section 3.1).
+- The scan chains keep their ports, domains and lengths, with the flops of
+  each gate together in their chain. ``scan_en`` also reaches the gates'
+  test enables, so every flop shifts in shift mode.
+
+``make handoff-diff HANDOFF_BEFORE=...`` compares the views with release
+1.1's, built by ``make handoff`` in a checkout of commit 86614d7:
+
+.. code-block:: text
+
+   abstract: equal but for its comment lines; pins 2278 and 2278, 0 differ in shape or layer, 0 added
+   timing model SS: 3342 and 3342 arcs, the same pins, related pins and types; 4472 arcs with other values, largest change 933.10 ps at scan_out[4] from lclk (rising_edge)
+   timing model TT: 3342 and 3342 arcs, the same pins, related pins and types; 4472 arcs with other values, largest change 498.94 ps at scan_out[23] from cclk (rising_edge)
+   timing model FF: 3342 and 3342 arcs, the same pins, related pins and types; 4472 arcs with other values, largest change 385.17 ps at scan_out[7] from lclk (rising_edge)
+   netlist: 106935 and 93596 cells, 29644 added, 42983 removed, 36727 of another master, 285730 pins on another net
+   gds: 1861992 and 1792095 placements in truckee, 1577380 gone, 1507483 new
+
+The largest changes are on the scan outputs, which follow the new chain
+order, and in the output tables at their largest loads (536 ps at SS for
+``reg_rdata[6]``). A chip closed with release 1.1's views needs no new
+floorplan or routing at the block's edge, and its timing must be run again
+with the new models.
+
+9 What the views leave out
 ==========================
 
 The views do not model the following.
