@@ -778,7 +778,10 @@ after the write pointer that follows its write has crossed, and a slot's
 fields only after its reservation. Each enable is built from registers with
 a reset and is known in the first cycle after reset. The estimate of run g1
 predicts 48.1 mW for the standard cells with these gates, 22.2% less than
-release 1.1, and the specification's goal is 15% less.
+release 1.1, and the specification's goal is 15% less. The sign-off of run
+so11 measured 47.9 mW (clock 11.5, sequential 24.0 and combinational 12.4
+mW), 22.6% less, and the block takes 91.9 mW with the SRAMs at the
+statement of work's figures.
 
 7.9 Hold repair by cause
 ------------------------
