@@ -48,21 +48,21 @@ in the flow's estimate. The builder's own estimate put the tree at 263 to
 271 ps. Three trees were built from the same placement, and the clock report
 read each:
 
-=============================================  ===========  ===========  ===========
-Tree (func, shift at SS)                       lclk ins.    lclk skew    cclk ins.
-=============================================  ===========  ===========  ===========
-LVT cells (release 1.1's settings)             347.8, 354.5  76.5         326.3, 332.3
-LVT, at most 60 um between tree cells          353.3, 361.6  60.7         341.8, 348.5
-LVT, builder's wires priced by set_wire_rc     351.2, 358.2  51.0         314.9, 320.2
-SLVT cells                                     288.8, 295.9  35.8         269.8, 276.4
-=============================================  ===========  ===========  ===========
+=============================================  =============  ===========  =============
+Tree (func, shift at SS)                       lclk ins.      lclk skew    cclk ins.
+=============================================  =============  ===========  =============
+LVT cells (release 1.1's settings)             347.8, 354.5   76.5         326.3, 332.3
+LVT, at most 60 um between tree cells          353.3, 361.6   60.7         341.8, 348.5
+LVT, builder's wires priced by set_wire_rc     351.2, 358.2   51.0         314.9, 320.2
+SLVT cells                                     288.8, 295.9   35.8         269.8, 276.4
+=============================================  =============  ===========  =============
 
 Bounding the tree's wires or pricing them as the reports do built deeper
 trees that came out later still. SLVT tree cells took 59 ps off lclk and
 gave 54 ps of margin in shift, with better setup (24.2 against 18.2 ps at
 SS after the tree) and fewer hold buffers at that stage (1,885 against
-2,135). The tree cells, about 1,300, raise the SLVT share by about 1.4
-points. The flow now builds the trees of SLVT cells. After routing, the
+2,135). With them the SLVT share of run so11 is 7.47%, against release
+1.1's 4.08% and the limit of 35%. The flow now builds the trees of SLVT cells. After routing, the
 clock report of run p12 passed in all three modes, and the tree stage's
 check found no SRAM clock pin below a bank gate (``make sram-clock-check``;
 its self-test, which moves retry RAM 0's clock pin below FIFO word 0's

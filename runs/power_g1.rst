@@ -45,7 +45,7 @@ Standard cells                         106,915    61.87
 Clock (sign-off group)                             15.56
 Sequential (sign-off group)                        34.11
 Combinational (sign-off group)                     12.20
-Leakage (sign-off group, in the above)             2.65
+Leakage, within the groups above                  2.65
 Synthesized registers                  21,275     34.11
 Synthesized logic                      66,784     8.14
 Clock tree, leaf level                 1,013      12.91
