@@ -473,6 +473,29 @@ the switch which links its queue holds responses for (931 estimated) or that
 offers every waiting response (960 estimated), which changes the quadrant
 controller's interface.
 
+The figures rest on the quadrant controllers of the testbench, because the
+interface datasheet leaves a controller free to choose which link's header
+it offers between packets, and other legal choices give other figures. In
+the workload run every link partner sends 64-byte reads (RD with CMD 33) to
+random quadrants of this cube with no idle cycle between packets, and frees
+its own buffer entries as fast as flits arrive. Each quadrant controller
+behaves as follows.
+
+* Its request port is ready in 90% of cclk cycles, drawn afresh each cycle.
+* It answers each request after a latency drawn evenly from 4 to 112 cclk
+  cycles, and then holds the response as complete in a queue for its link,
+  in the order of completion.
+* Between packets it offers the oldest complete response of one link. It
+  keeps that header while the link's ready is high, or while no link for
+  which it holds a complete response is ready, and otherwise moves to a link
+  drawn at random from the ready links for which it holds one.
+* Once a header has moved, the response's other flits are offered in
+  consecutive cycles, with no gap, and the offer never changes inside a
+  packet.
+
+The 16-byte read and 64-byte write runs use the same controllers, the write
+run with request ports ready in every cycle.
+
 A fourth attempt estimated such a port: each quadrant shows, for every link,
 the head of its complete responses for that link whose header has not been
 sent and whose request came first, and the response switch matches links to
@@ -483,11 +506,11 @@ ignored for the pipeline's depth. The estimate gives 966 (ten-seed mean
 header is read. The gate for building it was 970, 950 times the estimate's
 bias against run so7; measured in the same model, where release 1.1's switch
 now gives 851.9, the bias is 1.023 and the gate 972, so both miss it and
-predict 945 and 949 in the bench. The cause is the workload's gap before
-10% of data flits: it keeps each quadrant port and link output busy, and
-with the gaps drawn even a matcher that sees every complete response gives
-about 901 to 907, the same as the heads. The port is not built, and release
-1.1's RTL stands. The record of run t4 lists every variant.
+predict 945 and 949 in the bench. The port is not built, and release
+1.1's RTL stands. Run t4 also drew gaps before 10% of data flits and request
+ports ready 75% of cycles, which it took for the workload's traffic. The
+workload run has neither, as listed above, so its figures with gaps do not
+bear on the goal. The record of run t4 lists every variant.
 
 The attempts on this goal and their figures are listed below.
 
@@ -640,7 +663,7 @@ rclk    163     1                       1                163
 ---------------
 
 Each of lclk and cclk is built from its controller's output, and rclk from
-its select, with LVT buffers (BUFx4 to BUFx12f, a BUFx16f at the root) and a
+its select, with SLVT buffers (BUFx4 to BUFx12f, a BUFx16f at the root) and a
 skew bound of 60 ps, which keeps 20 ps of the 80 ps limit for routing. Clock
 nets take twice the width and spacing on M5 to M7, where the trunks run,
 because the farthest sinks are about 270 um from the clock pins.

@@ -129,6 +129,11 @@ error at about 2%. The gap model, which draws the workload's gaps and ready
 share and reads about 4% low against the bench (799 against 833), predicts
 942 for the same switch.
 
+Note that the workload run draws no gaps and keeps its request ports
+ready in 90% of cycles (specification, section 6.2), so the gap rows above
+and the cause given in the next paragraph describe other traffic than the
+workload's. The verdict rests on the rows without gaps.
+
 The cause is the workload's gap before 10% of data flits. It holds each
 quadrant port and each link output for about one cycle in ten of every
 packet, so even the ideal matcher, which sees every complete response at
