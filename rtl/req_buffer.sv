@@ -257,9 +257,8 @@ module req_buffer
   logic        out_full;
   logic        ready_before;
 
-  // Route table as the blocked masks see it
-  logic [15:0] route_used;
-  logic [1:0]  upstream_used;
+  // Configuration as routing sees it
+  config_core_t routing;
 
   // Header at the read stage
   logic [5:0]  cmd;
@@ -276,18 +275,18 @@ module req_buffer
     lng           = hdr_lng(buf_rd_data) == 4'd0 ? 4'd1 : hdr_lng(buf_rd_data);
     cub           = hdr_cub(buf_rd_data);
     response      = is_response(cmd);
-    local_request = !response && cub == config_core.cube_id;
+    local_request = !response && cub == routing.cube_id;
     poisoned      = buf_rd_data[TAIL_CRC_LSB +: 32] == CRC_POISON_MARK;
 
     if (response)
-      dest = {1'b1, config_core.host_links != '0 ? hdr_slid(buf_rd_data) : upstream_used};
+      dest = {1'b1, routing.host_links != '0 ? hdr_slid(buf_rd_data) : routing.upstream};
     else if (local_request)
       dest = {1'b0, hdr_quad(buf_rd_data)};
     else
-      dest = {1'b1, route_used[{cub, 1'b0} +: 2]};
+      dest = {1'b1, routing.route[{cub, 1'b0} +: 2]};
 
     head_flit = buf_rd_data;
-    if (!response && config_core.host_links[LINK])
+    if (!response && routing.host_links[LINK])
       head_flit[HDR_SLID_LSB +: 2] = LINK_ID;
   end
 
@@ -296,9 +295,10 @@ module req_buffer
   // on, is dropped as it is read, so that a header whose cube ID was
   // corrupted can neither stall the buffer behind a link that never takes it
   // nor travel back and forth between two cubes. The masks are registered,
-  // so only a select follows the memory read. The route and upstream fields
-  // that pick the output are registered with them, so that a header read
-  // just after a register write sees the old or the new table, never a mix.
+  // so only a select follows the memory read. Every configuration field that
+  // routing reads is registered at the same edge as the masks, so that a
+  // header read just after a CONFIG or ROUTE write, or an rrst_n, is routed
+  // wholly by the old or wholly by the new copy.
   logic [LINKS-1:0] link_blocked;
   logic [CUBES-1:0] cube_blocked;
   logic             response_blocked;
@@ -312,14 +312,13 @@ module req_buffer
       cube_blocked[cube] <= link_blocked[config_core.route[2 * cube +: 2]];
     end
     response_blocked <= link_blocked[config_core.upstream];
-    route_used       <= config_core.route;
-    upstream_used    <= config_core.upstream;
+    routing          <= config_core;
   end
 
   always_comb begin
     if (local_request)
       blocked = 1'b0;
-    else if (response && config_core.host_links != '0)
+    else if (response && routing.host_links != '0)
       blocked = link_blocked[hdr_slid(buf_rd_data)];
     else if (response)
       blocked = response_blocked;
