@@ -178,7 +178,6 @@ module rsp_return
     end
     tag_room   <= reserve ? (in_use_now < TAG_LIMIT - 8'd1) : (in_use_now < TAG_LIMIT);
     space_free <= reserve ? free_after : free_now;
-    tags_in_use <= core_closed ? 8'd0 : in_use_now;
     if (core_clear) begin
       alloc_slot     <= '0;
       alloc_addr     <= '0;
@@ -199,17 +198,21 @@ module rsp_return
 
   // After a link reset the circle stays closed until every response owed
   // by the quadrants has arrived, so no slot is reused while one is due.
-  // No reservation is taken while the circle is closed.
+  // No reservation is taken while the circle is closed. The status then
+  // counts the responses still owed, because their tags stay reserved until
+  // they arrive.
   always_ff @(posedge wr_clk) begin
     if (reserve && !arrive) begin
       outstanding <= outstanding + 8'd1;
     end else if (arrive && !reserve) begin
       outstanding <= outstanding - 8'd1;
     end
-    draining <= core_closed && !((outstanding == 8'd0) || ((outstanding == 8'd1) && arrive));
+    draining    <= core_closed && !((outstanding == 8'd0) || ((outstanding == 8'd1) && arrive));
+    tags_in_use <= core_closed ? outstanding : in_use_now;
     if (wr_reset) begin
       outstanding <= '0;
       draining    <= 1'b0;
+      tags_in_use <= '0;
     end
   end
 
