@@ -9,6 +9,23 @@ set mode   [flow_env CLOCK_MODE func]
 set damage [flow_env CLOCK_DAMAGE ""]
 set sdc_files [list $root/constraints/$mode.sdc]
 
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Only a stage before routing is priced by the placement estimate. Every
+# later stage, final included, is read with its own extraction, which is
+# looked up before the database so that a missing file stops the report at
+# once.
+set unrouted_stages {1_floorplan 2_pdn 3_taps_scan 4_place_global 5_place 6_cts}
+set extraction $flow_dir/$stage.spef
+if {$stage in $unrouted_stages} {
+  set parasitics "estimated from placement"
+} elseif {[file exists $extraction]} {
+  set parasitics "from extraction [file tail $extraction]"
+} else {
+  flow_error "routed stage $stage has no extraction $extraction"
+}
+
 open_stage $stage.odb $timing_corners 1
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -92,12 +109,12 @@ switch $damage {
   }
 }
 
-if {[file exists $flow_dir/$stage.spef]} {
-  foreach corner $timing_corners {
-    read_spef -corner $corner $flow_dir/$stage.spef
-  }
-} else {
+if {$stage in $unrouted_stages} {
   estimate_parasitics -placement
+} else {
+  foreach corner $timing_corners {
+    read_spef -corner $corner $extraction
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -137,6 +154,7 @@ foreach sink [tree_sinks] {
 set lines {}
 set faults {}
 lappend lines "Clock trees of $stage in $mode mode[expr {$damage eq "" ? "" : ", damaged for $damage"}]"
+lappend lines "Parasitics $parasitics"
 lappend lines [format "  %-5s %-6s %-6s %7s %15s %10s %7s" tree clock corner sinks "insertion (ps)" "skew (ps)" limits]
 set extremes {}
 foreach key [lsort [dict keys $figures]] {

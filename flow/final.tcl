@@ -30,7 +30,9 @@ regexp -nocase {found\s+([0-9]+)\s+net violations} $antenna_output -> antenna_co
 # Views
 # ----------------------------------------------------------------------------
 # Sign-off reads final.def and final.gds, and the netlist leaves out the
-# cells that have no logic.
+# cells that have no logic. An extraction left from an earlier run is
+# deleted first, so that final.spef never stands beside a newer database.
+file delete -force $flow_dir/final.spef
 save_stage 10_final
 file copy -force $flow_dir/10_final.odb $flow_dir/final.odb
 file copy -force $flow_dir/10_final.def $flow_dir/final.def
@@ -41,6 +43,7 @@ write_verilog -remove_cells [concat $filler_cells $tap_master] $flow_dir/final.v
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/10_final.spef
+file copy -force $flow_dir/10_final.spef $flow_dir/final.spef
 foreach corner $timing_corners {
   read_spef -corner $corner $flow_dir/10_final.spef
 }

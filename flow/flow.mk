@@ -15,7 +15,8 @@ FLOW_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 export FLOW_NETLIST FLOW_SDC FLOW_DIR
 
 .PHONY: floorplan pdn place cts route eco final gds pictures flow-ci floorplan-check floorplan-check-selftest \
-        clock-report clock-report-selftest sram-clock-check sram-clock-check-selftest
+        clock-report clock-report-selftest clock-report-extraction-selftest \
+        sram-clock-check sram-clock-check-selftest
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
@@ -71,8 +72,9 @@ $(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/7_route.odb $(call stamp,$(FLOW_STAMP)_eco,fl
 $(FLOW_DIR)/9_fill.odb: $(FLOW_DIR)/8_eco.odb $(call stamp,$(FLOW_STAMP)_fill,flow/fill.tcl $(FLOW_COMMON))
 	$(call flow_stage,fill,9_fill)
 
-# The final stage writes final.odb, final.def and final.v beside its own
-# 10_final files, under the names that sign-off reads.
+# The final stage writes final.odb, final.def, final.v and final.spef beside
+# its own 10_final files, under the names that sign-off and the own checks
+# read.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/9_fill.odb $(call stamp,$(FLOW_STAMP)_final,flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC_ALL))
 	$(call flow_stage,final,10_final)
 
@@ -172,9 +174,11 @@ sram-clock-check-selftest: $(FLOW_DIR)/$(SRAM_CLOCK_STAGE).odb
 # Clock report
 # ----------------------------------------------------------------------------
 # Insertion delay and skew by clock, mode and corner on the tree stage or a
-# later one. The self-test damages the loaded design once for each entry of
-# mode, damage and the limit that it breaks, and must see each run fail. The
-# sclk leg damage delays sclk ahead of one controller, which only shift sees.
+# later one. A routed stage is read with its own extraction, and the tree
+# stage with the placement estimate. The self-test damages the loaded design
+# once for each entry of mode, damage and the limit that it breaks, and must
+# see each run fail. The sclk leg damage delays sclk ahead of one
+# controller, which only shift sees.
 CLOCK_STAGE   ?= 6_cts
 CLOCK_MODES   := func shift capture
 CLOCK_DAMAGES := func:insertion:insertion func:skew:skew shift:sclk_leg:insertion
@@ -188,10 +192,14 @@ endef
 # checks leave it empty, since they run on a layout that is already there.
 CLOCK_DB ?= $(FLOW_DIR)/$(CLOCK_STAGE).odb
 
+# A run that stops before its report shows the end of its log in place of
+# an older report.
 clock-report: $(CLOCK_DB)
 	@failed=0; for mode in $(CLOCK_MODES); do \
+	  report=$(FLOW_DIR)/reports/clock_$$mode.rpt; \
+	  rm -f $$report; \
 	  $(call clock_report,$$mode,) || failed=1; \
-	  cat $(FLOW_DIR)/reports/clock_$$mode.rpt; \
+	  if [ -f $$report ]; then cat $$report; else tail -n 3 $(FLOW_LOGS)/clock_$$mode.log; fi; \
 	done; exit $$failed
 
 # A damaged run passes the self-test only if it fails and its report names
@@ -207,6 +215,22 @@ clock-report-selftest: $(FLOW_DIR)/$(CLOCK_STAGE).odb
 	done; \
 	if [ -n "$$missed" ]; then echo "clock report self-test failed: no fault found for$$missed"; exit 1; fi; \
 	echo "clock report self-test passed"
+
+# The final stage in an empty layout folder stands for a routed stage whose
+# extraction is missing. The report must stop on that before it reads a
+# database, so this self-test needs no layout.
+CLOCK_BARE_DIR := $(BUILD)/clock_extraction_selftest
+
+clock-report-extraction-selftest:
+	@rm -rf $(CLOCK_BARE_DIR)
+	@mkdir -p $(CLOCK_BARE_DIR)
+	@if FLOW_DIR=$(CLOCK_BARE_DIR) THREADS=1 CLOCK_STAGE=final CLOCK_MODE=func \
+	    $(PNR) -threads 1 -exit flow/clock_report.tcl > $(CLOCK_BARE_DIR)/clock_func.log 2>&1; then \
+	  echo "clock report self-test failed: a routed stage without its extraction passed"; exit 1; fi
+	@grep -q '^FLOW ERROR: routed stage final has no extraction ' $(CLOCK_BARE_DIR)/clock_func.log || \
+	  { tail -5 $(CLOCK_BARE_DIR)/clock_func.log; echo "clock report self-test failed: no missing extraction named"; exit 1; }
+	@grep '^FLOW ERROR' $(CLOCK_BARE_DIR)/clock_func.log
+	@echo "clock report extraction self-test passed"
 
 # ----------------------------------------------------------------------------
 # Cells added by the layout
