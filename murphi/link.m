@@ -6,18 +6,26 @@
 -- Sizes
 -- ----------------------------------------------------------------------------
 const
-  DEPTH    : 2;   -- request buffer flits, the partner's tokens
-  MAX_LNG  : 2;   -- data packet length in flits
-  PTRS     : 4;   -- sequence pointer values
-  RETRY    : 3;   -- retry buffer flits, one less than the pointer values
-  TOTALS   : 3;   -- values of the control packets' token total, above DEPTH
-  CHAN     : 1;   -- packets in flight in each direction
-  IDS      : 2;   -- data packet numbers kept for the order check
-  FAULTS   : 2;   -- faults in one run, the second only with KIND 4
-  KIND     : 0;   -- faults: 0 none, 1 a CRC error, 2 an lclk reset,
-                  -- 3 misframing or a lost packet, 4 a CRC error and
-                  -- another in the replay that follows
-  RECLAIM  : 0;   -- 1 takes back every entry after RRP, replayed or not
+  DEPTH       : 2;   -- request buffer flits, the partner's tokens
+  MAX_LNG     : 2;   -- data packet length in flits
+  PTRS        : 4;   -- sequence pointer values
+  RETRY       : 3;   -- retry buffer flits, one less than the pointer values
+  TOTALS      : 3;   -- values of the control packets' token total, above DEPTH
+  CHAN        : 1;   -- packets in flight in each direction
+  IDS         : 2;   -- data packet numbers kept for the order check
+  FAULTS      : 2;   -- faults in one run, the second only with KIND 4
+  KIND        : 0;   -- faults: 0 none, 1 a CRC error, 2 an lclk reset,
+                     -- 3 misframing or a lost packet, 4 a CRC error and
+                     -- another in the replay that follows, 5 bring-up of
+                     -- both ends from lclk reset and one more lclk reset,
+                     -- 6 a START_RETRY outside the window
+
+  -- wrong designs, each 0 in a run that must fail
+  RECLAIM     : 0;   -- 1 takes back every entry after RRP, replayed or not
+  ANSWER_HOLD : 1;   -- 0 leaves INIT wait on an answer without hold
+  FLIT_CHECK  : 1;   -- 0 frames a valid one-flit packet into an open packet
+  ROOM_CHECK  : 1;   -- 0 writes a header longer than the free entries
+  CLOSE_FIRST : 1;   -- 0 lets the first INIT leave before the closure
 
 type
   end_t   : scalarset(2);
@@ -30,7 +38,7 @@ type
   slot_t  : 0..CHAN-1;
 
   kind_t  : enum { DATA, PRET, TRET, IRTRY, INIT };
-  rx_t    : enum { WAIT, RUN, ABORT };
+  rx_t    : enum { OFF, WAIT, RUN, ABORT };
   tx_t    : enum { SENDING, CLEARING, REPLAYING };
 
   packet_t : record
@@ -71,7 +79,12 @@ type
     state     : rx_t;
     last_good : ptr_t;
     expect    : id_t;
-    loss_ok   : boolean;   -- a re-initialization may have lost packets
+    loss_ok   : boolean;   -- packets from before a re-initialization may
+                           -- still arrive, and are not checked
+    reinit    : boolean;   -- in INIT wait after its own lclk reset or an
+                           -- out-of-window START_RETRY
+    closing   : tok_t;     -- entries of the packet open when that
+                           -- START_RETRY arrived, not yet written
     -- request buffer
     used      : tok_t;
     withheld  : tok_t;     -- entries of a failed packet, newest in the buffer
@@ -147,6 +160,11 @@ begin
     end;
     node[e].ack := rrp;
   end;
+end;
+
+function active(e : end_t) : boolean;
+begin
+  return node[e].state = RUN | node[e].state = ABORT;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -245,8 +263,6 @@ begin
   node[e].withheld := 0;
   node[e].owed := 0;
   node[e].total := 0;
-  node[e].loss_ok := true;
-  node[other(e)].loss_ok := true;
 end;
 
 procedure enter_wait(e : end_t);
@@ -259,6 +275,18 @@ begin
   node[e].hold := false;
 end;
 
+-- A re-initialization that an end starts itself may lose the data held in
+-- either retry buffer or in flight. Data from the end that starts it is
+-- expected again from its next packet.
+procedure excuse_loss(e : end_t);
+var o : end_t;
+begin
+  o := other(e);
+  node[o].expect := node[e].next_id;
+  node[o].loss_ok := true;
+  node[e].reinit := true;
+end;
+
 procedure enter_abort(e : end_t);
 begin
   node[e].state := ABORT;
@@ -266,18 +294,12 @@ begin
 end;
 
 -- The entries of a failed packet are kept, as the newest in the buffer, and
--- return no token. A misframed packet may be longer than the room that its
--- tokens paid for, and the buffer drops what does not fit.
+-- return no token.
 procedure write_failed(e : end_t; framed : framed_t);
-var written : tok_t;
 begin
-  if node[e].used + framed <= DEPTH then
-    written := framed;
-  else
-    written := DEPTH - node[e].used;
-  end;
-  node[e].used := node[e].used + written;
-  node[e].withheld := written;
+  assert node[e].used + framed <= DEPTH "request buffer overflow";
+  node[e].used := node[e].used + framed;
+  node[e].withheld := framed;
 end;
 
 -- Entries written for a failed packet framed as sent. A packet of one flit
@@ -303,13 +325,19 @@ begin
 end;
 
 -- The receiver's last total is kept at zero by moving the partner's total
--- and those in flight, which saves a factor in the states.
+-- and those in flight, which saves a factor in the states. A packet that
+-- reaches e after the partner entered INIT wait carries a total from before
+-- the partner restarted its own, and e restarts its last total when it
+-- takes the partner's INIT, so nothing is moved then.
 procedure take_total(e : end_t; rtc : total_t);
 var o : end_t;
 begin
   o := other(e);
   assert rtc <= DEPTH "token total moved by more than the depth";
   take_tokens(e, rtc);
+  if node[o].state = WAIT then
+    return;
+  end;
   node[o].total := (node[o].total + TOTALS - rtc) % TOTALS;
   for i : slot_t do
     if i < chan[o].count then
@@ -364,7 +392,16 @@ end;
 -- because the partner returns none for them and they cost tokens again as
 -- they are replayed. A replay cut short by a new request has sent only
 -- part of the buffer again.
-procedure retry_request(e : end_t; rrp : ptr_t);
+function reinit_request(e : end_t; p : packet_t) : boolean;
+begin
+  return !p.bad & p.kind = IRTRY & p.start & active(e)
+         & !in_window(e, p.rrp);
+end;
+
+-- Re-initialization may find the receiver inside a data packet that the
+-- partner sent after the START_RETRY. Its entries are closed with filler,
+-- and the partner has paid for them.
+procedure retry_request(e : end_t; rrp : ptr_t; closed : framed_t);
 var sent : ptr_t;
 begin
   if in_window(e, rrp) then
@@ -379,11 +416,28 @@ begin
     node[e].rptr := (rrp + 1) % PTRS;
   else
     enter_wait(e);
+    excuse_loss(e);
+    node[e].closing := closed;
+    node[other(e)].tokens := node[other(e)].tokens - closed;
   end;
 end;
 
-procedure receive(e : end_t; p : packet_t);
+procedure receive(e : end_t; p : packet_t; closed : framed_t);
+var o : end_t;
 begin
+  o := other(e);
+
+  -- dropped in lclk reset
+  if node[e].state = OFF then
+    return;
+  end;
+
+  -- Every packet from the partner's side of a re-initialization is ahead
+  -- of its first INIT.
+  if !p.bad & p.kind = INIT then
+    node[e].loss_ok := false;
+  end;
+
   -- The partner sends nothing but INIT until it has our answer, and its
   -- repeated requests all arrive before its first other packet.
   if !p.bad & p.kind != INIT then
@@ -400,6 +454,9 @@ begin
       clear_link(e);
       node[e].state := RUN;
       node[e].returned := 0;
+      if node[o].reinit then
+        node[o].expect := node[e].next_id;
+      end;
     end;
     node[e].tokens := p.rtc;
     node[e].answer := true;
@@ -411,9 +468,12 @@ begin
   if node[e].state = WAIT then
     if !p.bad & p.kind = INIT then
       node[e].tokens := p.rtc;
-        node[e].state := RUN;
+      node[e].state := RUN;
       node[e].ack_due := true;
-      if !node[e].hold then
+      node[e].reinit := false;
+      if ANSWER_HOLD = 1 then
+        node[e].hold := true;
+      elsif !node[e].hold then
         undefine node[e].returned;
       end;
     end;
@@ -445,7 +505,7 @@ begin
   end;
   if p.kind = IRTRY then
     if p.start then
-      retry_request(e, p.rrp);
+      retry_request(e, p.rrp, closed);
       return;
     end;
     take_ack(e, p.rrp);
@@ -471,9 +531,8 @@ begin
   take_ack(e, p.rrp);
   if !node[e].loss_ok then
     assert p.id = node[e].expect "data packet lost, repeated or out of order";
+    node[e].expect := (p.id + 1) % IDS;
   end;
-  node[e].expect := (p.id + 1) % IDS;
-  node[e].loss_ok := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -481,7 +540,7 @@ end;
 -- ----------------------------------------------------------------------------
 function settled() : boolean;
 begin
-  return (forall e : end_t do node[e].state != WAIT & !node[e].answer end)
+  return (forall e : end_t do active(e) & !node[e].answer end)
          & !init_in_flight();
 end;
 
@@ -512,7 +571,7 @@ begin
   return forall e : end_t do
     chan[e].count = 0 & node[e].state = RUN & node[e].mode = SENDING
     & !node[e].retry_req & !node[e].answer & !node[e].ack_due
-    & node[e].owed = 0 & !node[e].hold
+    & node[e].owed = 0 & !node[e].hold & node[e].closing = 0
     & node[e].used = 0 & node[e].tokens = DEPTH
     & node[e].ack = (node[e].wptr + PTRS - 1) % PTRS
   end;
@@ -534,8 +593,10 @@ begin
   return exists e : end_t do
     chan[e].count > 0
     | node[e].used > 0
-    | (room(e) & (node[e].state = WAIT | node[e].answer))
-    | (room(e) & node[e].state != WAIT & !node[e].answer
+    | node[e].closing > 0
+    | (room(e) & (node[e].state = OFF | node[e].state = WAIT
+                  | node[e].answer))
+    | (room(e) & active(e) & !node[e].answer
        & (node[e].ack_due | node[e].owed > 0
           | (node[e].retry_req & node[e].withheld = 0)
           | node[e].mode = CLEARING
@@ -554,7 +615,7 @@ ruleset e : end_t do
   -- transmitter
   ruleset lng : lng_t do
   rule "send data"
-    node[e].state != WAIT & !node[e].answer & !node[e].hold
+    active(e) & !node[e].answer & !node[e].hold
     & node[e].mode = SENDING & node[e].tokens >= lng
     & retry_used(e) + lng <= RETRY & room(e)
   ==>
@@ -574,7 +635,7 @@ ruleset e : end_t do
   end;
 
   rule "send PRET or TRET"
-    node[e].state != WAIT & !node[e].answer
+    active(e) & !node[e].answer
     & (node[e].ack_due | node[e].owed > 0) & room(e)
   ==>
   begin
@@ -588,7 +649,7 @@ ruleset e : end_t do
   -- The request waits until the read side has freed every entry of the
   -- failed packet, whose tokens the partner takes back itself.
   rule "send IRTRY START_RETRY"
-    node[e].state != WAIT & !node[e].answer & node[e].retry_req
+    active(e) & !node[e].answer & node[e].retry_req
     & node[e].withheld = 0 & room(e)
   ==>
   var p : packet_t;
@@ -608,7 +669,7 @@ ruleset e : end_t do
   end;
 
   rule "send IRTRY CLEAR_ERROR"
-    node[e].state != WAIT & !node[e].answer & node[e].mode = CLEARING
+    active(e) & !node[e].answer & node[e].mode = CLEARING
     & room(e)
   ==>
   var p : packet_t;
@@ -626,7 +687,7 @@ ruleset e : end_t do
   end;
 
   rule "replay"
-    node[e].state != WAIT & !node[e].answer & !node[e].hold
+    active(e) & !node[e].answer & !node[e].hold
     & node[e].mode = REPLAYING & room(e)
     & node[e].tokens >= node[e].held[node[e].rptr].lng
   ==>
@@ -647,8 +708,11 @@ ruleset e : end_t do
     push(e, p);
   end;
 
+  -- The first INIT of the exchange waits for the closure, so that its RTC
+  -- counts those entries as taken.
   rule "send INIT"
     node[e].state = WAIT & room(e)
+    & (node[e].closing = 0 | CLOSE_FIRST = 0)
   ==>
   begin
     send_init(e, false);
@@ -661,6 +725,15 @@ ruleset e : end_t do
     send_init(e, true);
     node[e].answer := false;
     node[e].ack_due := true;
+  end;
+
+  rule "close the open packet"
+    node[e].closing > 0
+  ==>
+  begin
+    assert node[e].used + node[e].closing <= DEPTH "request buffer overflow";
+    node[e].used := node[e].used + node[e].closing;
+    node[e].closing := 0;
   end;
 
   -- request buffer read side, oldest entry first
@@ -680,8 +753,13 @@ ruleset e : end_t do
   end;
 
   -- receiver
+  ruleset closed : framed_t do
   rule "receive"
     chan[other(e)].count > 0
+    & (closed = 0
+       | !chan[other(e)].swallow & node[e].state = RUN
+         & reinit_request(e, chan[other(e)].pkt[0])
+         & closed <= node[other(e)].tokens)
   ==>
   var p : packet_t;
   begin
@@ -695,19 +773,41 @@ ruleset e : end_t do
     undefine chan[other(e)].pkt[chan[other(e)].count];
     if chan[other(e)].swallow then
       chan[other(e)].swallow := false;
-    else
-      if p.bad then
-        chan[other(e)].swallow := p.absorbs;
+      if FLIT_CHECK = 1 & p.lng = 1 & !p.bad then
+        receive(e, p, 0);
+      else
+        assert p.lng > 1 | p.bad | p.kind = DATA
+          "control packet written into the request buffer";
       end;
-      receive(e, p);
+    else
+      -- A header longer than the free entries fails as a packet of one
+      -- flit, and the next flit is then framed alone.
+      if p.bad & node[e].state = RUN & p.framed > 0 then
+        if ROOM_CHECK = 1 & p.framed > DEPTH - node[e].used then
+          p.framed := 0;
+        else
+          chan[other(e)].swallow := p.absorbs;
+        end;
+      end;
+      receive(e, p, closed);
     end;
+  end;
+  end;
+
+  rule "leave lclk reset"
+    node[e].state = OFF & room(e)
+  ==>
+  begin
+    node[e].state := WAIT;
+    send_init(e, false);
   end;
 
   -- faults
   -- The reset lasts longer than a round trip, so every packet in flight
-  -- either way is taken or dropped before the first INIT leaves.
+  -- either way is taken or dropped before the end leaves it.
   rule "lclk reset"
-    KIND = 2 & faults = FAULTS & chan[e].count = 0 & !node[other(e)].answer
+    (KIND = 2 | KIND = 5) & faults = FAULTS & node[e].state != OFF
+    & chan[e].count = 0 & !node[other(e)].answer
   ==>
   begin
     faults := faults - 1;
@@ -715,20 +815,25 @@ ruleset e : end_t do
     undefine chan[other(e)].pkt;
     chan[other(e)].swallow := false;
     enter_wait(e);
+    node[e].state := OFF;
     node[e].used := 0;
     node[e].withheld := 0;
-    send_init(e, false);
+    node[e].closing := 0;
+    excuse_loss(e);
   end;
 
-  -- A flit error fails the CRC. It may also change the LNG of the header,
-  -- so that the receiver writes a different number of entries and takes
-  -- the next packet into this one.
+  -- A flit error fails the CRC. In a packet of one flit it may also raise
+  -- the LNG to 2, so that the receiver frames the next flit into the packet
+  -- or closes it after RX_TIMEOUT. In a longer packet it may cut the LNG,
+  -- so that nothing is written.
   ruleset i : slot_t; framed : framed_t; swallow : boolean do
   rule "CRC error"
     i < chan[e].count & !error_in_flight()
     & ((KIND = 1 | KIND = 4) & faults = FAULTS & !swallow
        & framed = as_sent(chan[e].pkt[i])
-       | KIND = 3 & faults = FAULTS & (framed = 0 | framed = MAX_LNG)
+       | KIND = 3 & faults = FAULTS
+         & (framed = 0 & !swallow
+            | framed = MAX_LNG & chan[e].pkt[i].lng = 1)
        | KIND = 4 & faults = FAULTS - 1 & !swallow
          & framed = as_sent(chan[e].pkt[i])
          & chan[e].pkt[i].kind = DATA & node[e].mode = REPLAYING)
@@ -738,6 +843,27 @@ ruleset e : end_t do
     chan[e].pkt[i].bad := true;
     chan[e].pkt[i].framed := framed;
     chan[e].pkt[i].absorbs := swallow;
+  end;
+  end;
+
+  -- An RRP outside the window stands for a partner that has lost its link
+  -- state without an lclk reset. The packet is taken as it is sent, so that
+  -- the window cannot move under it.
+  ruleset rrp : ptr_t; closed : framed_t do
+  rule "START_RETRY outside the window"
+    KIND = 6 & faults = FAULTS & active(e) & !node[e].answer
+    & chan[e].count = 0 & active(other(e)) & !in_window(other(e), rrp)
+    & (closed = 0
+       | node[other(e)].state = RUN & closed <= node[e].tokens)
+  ==>
+  var p : packet_t;
+  begin
+    faults := faults - 1;
+    p := stamped(e, IRTRY);
+    p.rrp := rrp;
+    p.start := true;
+    p.finish := false;
+    receive(other(e), p, closed);
   end;
   end;
 
@@ -763,26 +889,31 @@ ruleset e : end_t do
 end;
 
 -- ----------------------------------------------------------------------------
--- Start, as after an INIT exchange
+-- Start, as after an INIT exchange, or in lclk reset for a bring-up
 -- ----------------------------------------------------------------------------
 startstate
 begin
   undefine node;
   undefine chan;
   for e : end_t do
-    clear_link(e);
-    node[e].state := RUN;
-    node[e].tokens := DEPTH;
-    node[e].answer := false;
-    node[e].hold := false;
+    if KIND = 5 then
+      enter_wait(e);
+      node[e].state := OFF;
+    else
+      clear_link(e);
+      node[e].state := RUN;
+      node[e].tokens := DEPTH;
+      node[e].answer := false;
+      node[e].hold := false;
+    end;
     node[e].next_id := 0;
     node[e].expect := 0;
+    node[e].loss_ok := false;
+    node[e].reinit := false;
+    node[e].closing := 0;
     node[e].used := 0;
     chan[e].count := 0;
     chan[e].swallow := false;
-  end;
-  for e : end_t do
-    node[e].loss_ok := false;
   end;
   faults := FAULTS;
 end;

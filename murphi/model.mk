@@ -13,17 +13,19 @@ MODEL_CC      ?= cc -O2 -mcx16
 
 # One link run for each kind of fault and one response-return run for each
 # kind of reset, so that each stays within the limit
-LINK_KINDS := 0 1 2 3 4
+LINK_KINDS := 0 1 2 3 4 5 6
 LINK_RUNS  := $(addprefix link_kind,$(LINK_KINDS))
 RSP_RESETS := 0 1 2
 RSP_RUNS   := $(addprefix rsp_reset,$(RSP_RESETS))
 
-.PHONY: model model-link model-rsp model-link-reclaim-all model-rsp-gray-tags model-rsp-entries-only
-.PHONY: model-rsp-no-drain
+LINK_WRONG := model-link-reclaim-all model-link-answer-no-hold model-link-flit-framed \
+              model-link-room-unchecked model-link-close-late
+RSP_WRONG  := model-rsp-gray-tags model-rsp-entries-only model-rsp-no-drain
+
+.PHONY: model model-link model-rsp $(LINK_WRONG) $(RSP_WRONG)
 .PHONY: $(addprefix model-,$(LINK_RUNS)) $(addprefix model-,$(RSP_RUNS))
 
-model: model-link model-rsp model-link-reclaim-all model-rsp-gray-tags model-rsp-entries-only \
-       model-rsp-no-drain
+model: model-link model-rsp $(LINK_WRONG) $(RSP_WRONG)
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -35,29 +37,48 @@ $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
 
-$(MODEL_DIR)/link_kind%.m: murphi/link.m
+# $(call model_copy,CONSTANT=VALUE ...) writes the model with those
+# constants changed, and fails if a name is not found.
+model_set   = -e 's/^\(  $(1) *:\) [0-9]*;/\1 $(2);/'
+model_check = grep -q '^  $(1) *: $(2);' $@
+define model_copy
 	@mkdir -p $(@D)
-	sed 's/^  KIND     : [0-9]*;/  KIND     : $*;/' $< > $@
-	grep -q '^  KIND     : $*;' $@
+	sed $(foreach c,$(1),$(call model_set,$(word 1,$(subst =, ,$(c))),$(word 2,$(subst =, ,$(c))))) $< > $@
+	$(foreach c,$(1),$(call model_check,$(word 1,$(subst =, ,$(c))),$(word 2,$(subst =, ,$(c)))) && ) true
+endef
+
+$(MODEL_DIR)/link_kind%.m: murphi/link.m
+	$(call model_copy,KIND=$*)
 
 $(MODEL_DIR)/rsp_reset%.m: murphi/rsp_return.m
-	@mkdir -p $(@D)
-	sed 's/^  RESET    : [0-9]*;/  RESET    : $*;/' $< > $@
-	grep -q '^  RESET    : $*;' $@
+	$(call model_copy,RESET=$*)
 
-# The wrong designs: a replay cut short by a new request that takes back
-# the tokens of the whole retry buffer, slot counts Gray-coded modulo twice
-# TAGS, release that waits for completed entries alone, and a cclk side that
-# opens after an lclk reset before the responses owed have arrived.
+# The wrong designs of the link: a replay cut short by a new request that
+# takes back the tokens of the whole retry buffer, an end that leaves INIT
+# wait on an answer without hold, an open packet that takes in a valid
+# one-flit packet, a header longer than the free entries that is written,
+# and a first INIT that leaves before the open packet is closed.
 $(MODEL_DIR)/link_reclaim_all.m: murphi/link.m
-	@mkdir -p $(@D)
-	sed 's/^  KIND     : [0-9]*;/  KIND     : 4;/; s/^  RECLAIM  : [0-9]*;/  RECLAIM  : 1;/' $< > $@
-	grep -q '^  RECLAIM  : 1;' $@
+	$(call model_copy,KIND=4 RECLAIM=1)
 
+$(MODEL_DIR)/link_answer_no_hold.m: murphi/link.m
+	$(call model_copy,KIND=5 ANSWER_HOLD=0)
+
+$(MODEL_DIR)/link_flit_framed.m: murphi/link.m
+	$(call model_copy,KIND=3 FLIT_CHECK=0)
+
+$(MODEL_DIR)/link_room_unchecked.m: murphi/link.m
+	$(call model_copy,KIND=3 ROOM_CHECK=0)
+
+$(MODEL_DIR)/link_close_late.m: murphi/link.m
+	$(call model_copy,KIND=6 CLOSE_FIRST=0)
+
+# The wrong designs of the response return: slot counts Gray-coded modulo
+# twice TAGS, release that waits for completed entries alone, and a cclk
+# side that opens after an lclk reset before the responses owed have
+# arrived.
 $(MODEL_DIR)/rsp_gray_tags.m: murphi/rsp_return.m
-	@mkdir -p $(@D)
-	sed 's/^  CNT_MOD  : [0-9]*;/  CNT_MOD  : 6;/' $< > $@
-	grep -q '^  CNT_MOD  : 6;' $@
+	$(call model_copy,CNT_MOD=6)
 
 $(MODEL_DIR)/rsp_entries_only.m: murphi/rsp_return.m tests/cases/rsp_entries_only.patch
 	@mkdir -p $(@D)
@@ -65,8 +86,8 @@ $(MODEL_DIR)/rsp_entries_only.m: murphi/rsp_return.m tests/cases/rsp_entries_onl
 
 $(MODEL_DIR)/rsp_no_drain.m: murphi/rsp_return.m tests/cases/rsp_no_drain.patch
 	@mkdir -p $(@D)
-	patch -s -o - $< tests/cases/rsp_no_drain.patch | sed 's/^  RESET    : [0-9]*;/  RESET    : 1;/' > $@
-	grep -q '^  RESET    : 1;' $@
+	patch -s -o - $< tests/cases/rsp_no_drain.patch | sed $(call model_set,RESET,1) > $@
+	$(call model_check,RESET,1)
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -104,6 +125,18 @@ $(addprefix model-,$(RSP_RUNS)): model-%: $(MODEL_DIR)/%
 
 model-link-reclaim-all: $(MODEL_DIR)/link_reclaim_all
 	$(call model_fail,link_reclaim_all,tokens above the buffer depth)
+
+model-link-answer-no-hold: $(MODEL_DIR)/link_answer_no_hold
+	$(call model_fail,link_answer_no_hold,data packet lost)
+
+model-link-flit-framed: $(MODEL_DIR)/link_flit_framed
+	$(call model_fail,link_flit_framed,control packet written into the request buffer)
+
+model-link-room-unchecked: $(MODEL_DIR)/link_room_unchecked
+	$(call model_fail,link_room_unchecked,request buffer overflow)
+
+model-link-close-late: $(MODEL_DIR)/link_close_late
+	$(call model_fail,link_close_late,owed add up to the depth)
 
 model-rsp-gray-tags: $(MODEL_DIR)/rsp_gray_tags
 	$(call model_fail,rsp_gray_tags,count code changed in more than one bit)
