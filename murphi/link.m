@@ -26,6 +26,7 @@ const
   FLIT_CHECK  : 1;   -- 0 frames a valid one-flit packet into an open packet
   ROOM_CHECK  : 1;   -- 0 writes a header longer than the free entries
   CLOSE_FIRST : 1;   -- 0 lets the first INIT leave before the closure
+  INIT_FROZEN : 1;   -- 0 counts a packet failed in the exchange as taken
 
 type
   end_t   : scalarset(2);
@@ -366,17 +367,24 @@ begin
 end;
 
 -- Entries freed since the exchange began are left out of RTC and sent as
--- tokens, so that any one of several INITs sets the partner right. Once
--- the partner sends data it no longer takes an INIT, so an answer that
--- would go below zero carries zero.
+-- tokens, so that any one of several INITs sets the partner right. The
+-- entries of a packet that failed after the first INIT return no token and
+-- count as free, which gives the RTC of the first INIT again. Once the
+-- partner sends data it no longer takes an INIT, so an answer that would go
+-- below zero carries zero.
 procedure send_init(e : end_t; answer : boolean);
 var p : packet_t;
+    taken : 0..2*DEPTH;
 begin
   undefine p;
   p.kind := INIT;
   p.lng := 1;
-  if node[e].used + node[e].returned <= DEPTH then
-    p.rtc := DEPTH - node[e].used - node[e].returned;
+  taken := node[e].used - node[e].withheld + node[e].returned;
+  if INIT_FROZEN = 0 then
+    taken := node[e].used + node[e].returned;
+  end;
+  if taken <= DEPTH then
+    p.rtc := DEPTH - taken;
   else
     p.rtc := 0;
   end;
@@ -829,9 +837,9 @@ ruleset e : end_t do
   ruleset i : slot_t; framed : framed_t; swallow : boolean do
   rule "CRC error"
     i < chan[e].count & !error_in_flight()
-    & ((KIND = 1 | KIND = 4) & faults = FAULTS & !swallow
+    & ((KIND = 1 | KIND = 4 | KIND = 5) & faults = FAULTS & !swallow
        & framed = as_sent(chan[e].pkt[i])
-       | KIND = 3 & faults = FAULTS
+       | (KIND = 3 | KIND = 5) & faults = FAULTS
          & (framed = 0 & !swallow
             | framed = MAX_LNG & chan[e].pkt[i].lng = 1)
        | KIND = 4 & faults = FAULTS - 1 & !swallow
@@ -871,7 +879,7 @@ ruleset e : end_t do
   -- only data packets of one flit vanish whole.
   ruleset i : slot_t do
   rule "lost packet"
-    KIND = 3 & faults = FAULTS & i < chan[e].count & !error_in_flight()
+    (KIND = 3 | KIND = 5) & faults = FAULTS & i < chan[e].count & !error_in_flight()
     & chan[e].pkt[i].kind = DATA & chan[e].pkt[i].lng = 1
   ==>
   begin
@@ -937,3 +945,9 @@ liveness "channels drain and every token returns"
 
 invariant "work pending can move on"
   quiet() | can_move();
+
+invariant "the write side never sees fewer free entries than the partner's tokens"
+  forall e : end_t do
+    (node[e].state = RUN & active(other(e)))
+    -> node[other(e)].tokens <= DEPTH - node[e].used
+  end;

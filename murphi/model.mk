@@ -19,7 +19,7 @@ RSP_RESETS := 0 1 2
 RSP_RUNS   := $(addprefix rsp_reset,$(RSP_RESETS))
 
 LINK_WRONG := model-link-reclaim-all model-link-answer-no-hold model-link-flit-framed \
-              model-link-room-unchecked model-link-close-late
+              model-link-room-unchecked model-link-close-late model-link-init-recount
 RSP_WRONG  := model-rsp-gray-tags model-rsp-entries-only model-rsp-no-drain
 
 .PHONY: model model-link model-rsp $(LINK_WRONG) $(RSP_WRONG)
@@ -57,7 +57,8 @@ $(MODEL_DIR)/rsp_reset%.m: murphi/rsp_return.m
 # takes back the tokens of the whole retry buffer, an end that leaves INIT
 # wait on an answer without hold, an open packet that takes in a valid
 # one-flit packet, a header longer than the free entries that is written,
-# and a first INIT that leaves before the open packet is closed.
+# a first INIT that leaves before the open packet is closed, and INITs
+# whose RTC counts the entries of a packet that failed in the exchange.
 $(MODEL_DIR)/link_reclaim_all.m: murphi/link.m
 	$(call model_copy,KIND=4 RECLAIM=1)
 
@@ -72,6 +73,9 @@ $(MODEL_DIR)/link_room_unchecked.m: murphi/link.m
 
 $(MODEL_DIR)/link_close_late.m: murphi/link.m
 	$(call model_copy,KIND=6 CLOSE_FIRST=0)
+
+$(MODEL_DIR)/link_init_recount.m: murphi/link.m
+	$(call model_copy,KIND=5 INIT_FROZEN=0)
 
 # The wrong designs of the response return: slot counts Gray-coded modulo
 # twice TAGS, release that waits for completed entries alone, and a cclk
@@ -137,6 +141,9 @@ model-link-room-unchecked: $(MODEL_DIR)/link_room_unchecked
 
 model-link-close-late: $(MODEL_DIR)/link_close_late
 	$(call model_fail,link_close_late,owed add up to the depth)
+
+model-link-init-recount: $(MODEL_DIR)/link_init_recount
+	$(call model_fail,link_init_recount,owed add up to the depth)
 
 model-rsp-gray-tags: $(MODEL_DIR)/rsp_gray_tags
 	$(call model_fail,rsp_gray_tags,count code changed in more than one bit)
