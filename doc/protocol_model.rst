@@ -16,30 +16,46 @@ follows one link's tag table, reorder buffer and clock crossings cycle by
 cycle. Both are kept at the smallest sizes at which requests collide, and
 every size is a constant at the top of its model.
 
-``make model`` generates each verifier, compiles it and runs it with four
+``make model`` generates each verifier, compiles it and runs it with three
 threads and a limit of 300 s for each run. It also runs wrong designs of each
 model, which must fail, so that a check that has stopped working is noticed.
 The targets are listed below.
 
-==========================  ===================================================
-Target                      Run
-==========================  ===================================================
-``model-link``              Link model, one run for each kind of fault
-                            (section 2.2), each must find no error
-``model-rsp``               Response-return model, one run for each kind of
-                            reset (section 3.2), each must find no error
-``model-link-reclaim-all``  Link model whose transmitter takes back the tokens
-                            of the whole retry buffer when a new request cuts
-                            a replay short, must fail
-``model-rsp-gray-tags``     Response-return model with the slot counts
-                            Gray-coded modulo 2 x TAGS, must fail
-``model-rsp-entries-only``  Response-return model whose release waits for
-                            completed entries alone, must fail
-``model-rsp-no-drain``      Response-return model whose cclk side opens after
-                            an lclk reset before the owed responses arrive,
-                            must fail
-``model``                   All of them
-==========================  ===================================================
+=============================  ================================================
+Target                         Run
+=============================  ================================================
+``model-link``                 Link model, one run for each kind of fault
+                               (section 2.2), each must find no error
+``model-rsp``                  Response-return model, one run for each kind of
+                               reset (section 3.2), each must find no error
+``model-link-reclaim-all``     Link model whose transmitter takes back the
+                               tokens of the whole retry buffer when a new
+                               request cuts a replay short, must fail
+``model-link-answer-no-hold``  Link model in which an end leaves INIT wait on
+                               an answer without entering hold, must fail
+``model-link-flit-framed``     Link model in which an open packet takes in a
+                               flit that is a valid one-flit packet, must fail
+``model-link-room-unchecked``  Link model that writes a header longer than the
+                               free entries, must fail
+``model-link-close-late``      Link model whose first INIT may leave before
+                               the packet open at a START_RETRY outside the
+                               window is closed, must fail
+``model-link-init-recount``    Link model whose later INITs count a packet
+                               that failed in the exchange as taken, must fail
+``model-rsp-gray-tags``        Response-return model with the slot counts
+                               Gray-coded modulo 2 x TAGS, must fail
+``model-rsp-entries-only``     Response-return model whose release waits for
+                               completed entries alone, must fail
+``model-rsp-no-drain``         Response-return model whose cclk side opens
+                               after an lclk reset before the owed responses
+                               arrive, must fail
+``model``                      All of them
+=============================  ================================================
+
+Each wrong design of the link model is the model with one constant changed
+(``RECLAIM``, ``ANSWER_HOLD``, ``FLIT_CHECK``, ``ROOM_CHECK``,
+``CLOSE_FIRST`` or ``INIT_FROZEN``), so that it shares every other rule with
+the runs that must pass.
 
 A field that holds nothing (an empty retry buffer entry, a free reorder
 buffer cell, an idle pipeline stage, an unused packet field) is made
@@ -62,8 +78,9 @@ The transmitter keeps the write pointer, the last acknowledged pointer, a
 retry buffer entry for each unacknowledged data packet, its tokens, the
 tokens it owes, the running total of tokens returned, and a mode (sending,
 CLEAR_ERROR due, or replaying).
-The receiver keeps its state (INIT wait, running, error abort) and its last
-good pointer. The request buffer is a count of used flits and a count of the
+The receiver keeps its state (lclk reset, INIT wait, running, error abort)
+and its last good pointer. A packet that reaches an end in lclk reset is
+dropped. The request buffer is a count of used flits and a count of the
 newest of them that belong to a failed packet. Its read side frees the
 oldest flit in any step, and only a flit of a good packet adds a token to
 those owed.
@@ -76,8 +93,17 @@ total is kept at zero by moving the
 partner's total and those in flight by the same amount, which leaves every
 difference as it is and saves a factor of the states. Every data packet
 carries a number, and the receiver checks that good packets arrive exactly
-once and in order, except that packets may be lost across a
-re-initialization.
+once and in order.
+
+Packets may be lost only across a re-initialization that an end starts
+itself, by its lclk reset or by a START_RETRY outside the window. It
+excuses the data then held in either retry buffer or in flight, and the
+receiver expects the partner's next packet after it. A plain bring-up and
+a repeated INIT request excuse nothing, so every packet sent after the link
+came up must arrive. A packet that the partner sent before it entered INIT
+wait carries a total from before its own total restarted. The receiver
+credits it, and the model moves no other total then, because the receiver
+restarts its last total when it takes the partner's INIT.
 
 2.2 Faults
 ----------
@@ -92,14 +118,28 @@ Kind  Faults in a run
 1     One CRC error on any packet in a channel. A failed data packet keeps
       its flits in the buffer if it is longer than one flit.
 2     One lclk reset of one end, which loses its link state and its request
-      buffer and sends an INIT request.
-3     One misframing or one lost packet. A misframed packet fails its CRC,
-      writes 0 or 2 entries whatever it was, and may take the next packet
-      in the channel into itself. A lost packet is a data packet of one flit
+      buffer. The end leaves the reset at any later step and sends an INIT
+      request.
+3     One misframing or one lost packet. A flit error may raise the LNG of a
+      packet of one flit to 2. The receiver then writes the header and either
+      frames the first flit of the next packet into it or closes it after
+      RX_TIMEOUT. A flit error in a longer packet may instead cut its LNG, so
+      that nothing is written. A lost packet is a data packet of one flit
       that vanishes, found by the sequence of the next one.
 4     One CRC error, and a second on a data packet while its sender replays,
       so that a new retry request cuts the replay short.
+5     Bring-up. Both ends start in lclk reset and leave it at any step, and
+      one fault of kind 1, 2 or 3 may follow at any step, during the
+      exchange included.
+6     One START_RETRY whose RRP lies outside the partner's window, taken
+      as it is sent. The receiver may be writing a data packet that the
+      partner sent after it, of at most as many flits as the partner holds
+      tokens.
 ====  =====================================================================
+
+No run of kinds 1 to 5 sends a START_RETRY outside the window, so kind 6
+injects one. It stands for a partner that has lost its link state without an
+lclk reset.
 
 The 512-cycle retry timer fires only when the request or its CLEAR_ERROR has
 been lost and the partner's replay has ended, which the link's round trip
@@ -133,8 +173,10 @@ The properties checked by the link model are listed below.
 ==================  ===========================================================
 Property            Check
 ==================  ===========================================================
-Ownership           A request buffer never holds more than its depth, and a
-                    transmitter never holds more tokens than the depth
+Ownership           A request buffer never holds more than its depth, a
+                    transmitter never holds more tokens than the depth, and
+                    while a receiver is in the normal state its free entries
+                    are never fewer than the partner's tokens
 Token balance       Outside a re-initialization, in each direction: tokens
                     held, flits after the partner's last good pointer that
                     cost tokens and were not taken back, good flits in the
@@ -142,7 +184,10 @@ Token balance       Outside a re-initialization, in each direction: tokens
                     counted add up to the depth
 Replay              A replay never waits for tokens
 Data and order      Every good data packet is written exactly once and in
-                    order, except for loss across a re-initialization
+                    order, except for loss across a re-initialization that
+                    an end starts (section 2.1)
+Open packets        No flit that is a valid link control packet of one flit
+                    is written into the request buffer
 Retry buffer        No acknowledge ends inside a packet, and no replay reads
                     a freed entry
 Deadlock            rumur's deadlock check, and in every state with work
@@ -161,10 +206,17 @@ balance.
 The model leaves out the following, each of which needs its own test.
 
 * Packets of 3 to 9 flits, channels holding more than one packet each way,
-  and runs with two faults other than kind 4.
-* A misframed packet that writes more entries than the room its tokens paid
-  for. The request buffer drops the excess, and the model caps the entries
-  written at the free room.
+  and runs with two faults other than kind 4 and a bring-up.
+* An LNG raised above 2. At the model's depth such a header is always longer
+  than the free entries and fails at once, so a false packet framed over
+  several later packets is not reached.
+* The decode of CMD. Every packet of the model longer than one flit is data,
+  and no data flit is itself a valid packet of one flit, so the one-flit
+  condition for link control packets is not checked.
+* A packet written in part. It is shown only by the entries of its closure
+  at a START_RETRY outside the window (kind 6), and the closure after
+  RX_TIMEOUT by the choice not to take in the next packet.
+* The link-up status and the core side's mask of links that are not up.
 * A lost link control packet. A lost TRET is made good by the next packet
   from the same end, but nothing sends one while the partner waits for it.
 * A request buffer whose read side waits for the link's own transmitter,
@@ -173,8 +225,8 @@ The model leaves out the following, each of which needs its own test.
 * A cclk reset alone. It frees the whole request buffer, which the read side
   in the model can also do, and the flits that arrive during it count as
   freed at once.
-* Poisoned packets, open packets closed by RX_TIMEOUT, routing, the request
-  buffer's contents, and the status registers.
+* Poisoned packets, routing, the request buffer's contents, and the status
+  registers.
 * Cycle timing. The 16-cycle PRET rule, the 64-cycle INIT repeat and the
   512-cycle retry repeat are reduced to conditions under which a step may
   fire.
@@ -407,10 +459,81 @@ datasheet.
 The RTL takes the INIT decisions as the interface datasheet, section 4.4,
 gives them. Its INIT RTC is the free entries when the exchange's first INIT
 leaves, repeated in every later INIT of the exchange, and tokens owed then
-are dropped. Because no data enters the buffer during the exchange, this
-gives the partner the same tokens as the model's rule.
+are dropped. The model first recounted the free entries for every INIT,
+which gives the same RTC only while nothing is written during the exchange.
+Since the release 1.3 rules an end in hold can write a failed packet, and
+the model now takes the RTL's rule (section 4.2).
 
-4.2 Response return
+4.2 Link protocol of release 1.3
+--------------------------------
+
+A test at the block's ports found defects in the link rules of release 1.2.
+The link model passed three of them because its data property allowed loss
+across any re-initialization, and because it capped a misframed packet at
+the free room and let it take in any next packet. With the data property of
+section 2.1, the raised LNG of kind 3, the bring-up of kind 5 and the
+START_RETRY of kind 6, each old rule fails as listed below.
+
+===========================  ==================================================
+Counterexample               Failure
+===========================  ==================================================
+``model_bringup_loss``       An end that left INIT wait on an answer sends
+                             data while its partner, whose first request was
+                             dropped in lclk reset, still waits. The partner
+                             discards it, and its repeated request resets the
+                             sender's link state (data lost, 16 steps)
+``model_flit_framed``        An LNG raised to 2 frames the next PRET into the
+                             failed packet, which writes it into the request
+                             buffer (7 steps)
+``model_room_overrun``       An LNG raised to 2 with one free entry writes
+                             past the end of the request buffer (5 steps)
+``model_close_late``         The first INIT after a START_RETRY outside the
+                             window leaves before the open packet is closed,
+                             so its RTC counts the closed entry as free
+                             (tokens above the depth, 8 steps)
+``model_init_recount``       A repeated request whose LNG is raised to 2
+                             reaches an end in hold, which writes it as a
+                             failed packet, and its answer counts those
+                             entries as taken. They never return a token
+                             (tokens below the depth, 11 steps)
+===========================  ==================================================
+
+The model passes every run with the rules below, which the interface
+datasheet, section 4, takes for release 1.3.
+
+#. **Hold after an answer.** An end that leaves INIT wait on an answer
+   enters hold, as an end that answered a request does. It still sends a
+   PRET as it leaves INIT wait and after each answer. A request that reaches
+   an end in hold is answered and its RTC taken without a reset of the link
+   state.
+#. **Flits of an open packet.** In the normal state every flit after the
+   header of an open packet is also checked as a packet of one flit. A valid
+   one fails the open packet and is not written. The packet is closed with
+   filler flits and a poisoned tail, the receiver enters error abort, and the
+   flit is then taken as a packet of its own.
+#. **Header longer than the free entries.** A data header whose LNG is
+   greater than the free entries fails at once as a packet of one flit. It
+   writes nothing, takes no entry, and the retry request leaves at once, as
+   for any failed packet of one flit.
+#. **Closure at a START_RETRY outside the window.** The receiver closes
+   the packet it is writing at once, and the first INIT of the exchange waits
+   for that closure. Its entries return their tokens when they are freed.
+#. **RTC of later INITs.** Every INIT of an exchange carries the RTC of the
+   first. A packet that fails after the first INIT returns no token, so its
+   entries are free for the partner. The partner may then hold more tokens
+   than the free entries, but only while the receiver is in error abort,
+   which writes nothing, and its retry request waits until the read side has
+   freed those entries. The property of section 2.4 holds in the normal
+   state alone for this reason.
+
+The model covers the one-flit failure and the timing of the retry request
+(a failed packet of one flit writes nothing, and the request leaves as soon
+as the read side has freed the failed packet's entries, at once for one
+flit), and the repeat timer runs only after the request has left. It does
+not check the decode of CMD for packets longer than one flit, or the
+link-up status and the mask that goes with it (section 2.5).
+
+4.3 Response return
 -------------------
 
 The model of the first reorder buffer, which stored every flit of a
@@ -509,7 +632,7 @@ of its time is the liveness check.
 Every counterexample in section 4 becomes a directed test in which the
 testbench plays the link partner. The model does not check the cycle timing
 of the RTL, packets longer than 2 flits, or more than one fault at a time
-other than a second error in a replay. The link loopback bench covers
+other than a second error in a replay and a fault during bring-up. The link loopback bench covers
 misframing, lost packets and flits, corrupted TRET, PRET, START_RETRY and
 CLEAR_ERROR packets, errors in both directions and in a replay, and a cclk
 reset that cuts a pass-through packet, each followed by a check that every
@@ -523,6 +646,13 @@ every replay's CLEAR_ERROR would fall inside a false packet. One retry
 request must then end the error abort. The same bench resets each end alone
 in traffic and both ends together, at INIT round trips of 10, 18, 70 and
 150 cycles.
+
+The five counterexamples of section 4.2 become the directed runs
+``model_bringup_loss``, ``model_flit_framed``, ``model_room_overrun``,
+``model_close_late`` and ``model_init_recount``, each described in its
+trace. Those runs check the full-size cases that the model leaves out: an
+LNG raised to 9 over several later packets, a closure of many flits, and
+a one-flit condition decoded from a real CMD field.
 
 The response-return counterexamples are covered at the top level by the
 write64 run, by a burst of reads that ends on a write response, after which

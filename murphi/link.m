@@ -17,10 +17,10 @@ const
   KIND        : 0;   -- faults: 0 none, 1 a CRC error, 2 an lclk reset,
                      -- 3 misframing or a lost packet, 4 a CRC error and
                      -- another in the replay that follows, 5 bring-up of
-                     -- both ends from lclk reset and one more lclk reset,
-                     -- 6 a START_RETRY outside the window
+                     -- both ends from lclk reset with one fault of kind 1,
+                     -- 2 or 3, 6 a START_RETRY outside the window
 
-  -- wrong designs, each 0 in a run that must fail
+  -- wrong designs, each changed in a run that must fail
   RECLAIM     : 0;   -- 1 takes back every entry after RRP, replayed or not
   ANSWER_HOLD : 1;   -- 0 leaves INIT wait on an answer without hold
   FLIT_CHECK  : 1;   -- 0 frames a valid one-flit packet into an open packet

@@ -3,7 +3,7 @@
 # ============================================================================
 
 MODEL_DIR     := $(BUILD)/murphi
-MODEL_THREADS := 4
+MODEL_THREADS := 3
 MODEL_LIMIT   := 300
 
 RUMUR         ?= rumur
