@@ -598,33 +598,42 @@ The decisions for the specification are as follows.
 5.1 Runs
 --------
 
-The runs below were made with ``make model MODEL_THREADS=2`` on a 15-core
-machine shared with other work, with rumur 2025.02.02, at a load average of
-about 21. Times are wall-clock and include generation of the verifier's state
-space and, where it applies, the liveness check.
+The runs below were made with ``make model`` and its default of three
+threads on a 15-core machine shared with other work, with rumur 2025.02.02,
+at a load average of about 5. Times are those reported by the verifier and
+include, where it applies, the liveness check.
 
 ==========================  ===========  ============  ======  ============
 Run                         States       Rules fired   Time    Result
 ==========================  ===========  ============  ======  ============
-``link_kind0``              103,428      299,504       4 s     no error
-``link_kind1``              1,227,720    3,600,312     29 s    no error
-``link_kind2``              254,865      788,544       6 s     no error
-``link_kind3``              3,256,072    10,155,576    70 s    no error
-``link_kind4``              1,433,932    4,162,984     34 s    no error
-``link_reclaim_all``        83,222       185,586       2 s     error found
-``rsp_reset0``              780,000      3,534,960     222 s   no error
-``rsp_reset1``              1,565,215    7,877,531     164 s   no error
-``rsp_reset2``              1,563,857    7,871,308     174 s   no error
-``rsp_gray_tags``           47,246       187,424       5 s     error found
-``rsp_entries_only``        6,852        24,179        0 s     error found
-``rsp_no_drain``            707          1,597         0 s     error found
+``link_kind0``              103,428      299,504       5 s     no error
+``link_kind1``              1,227,720    3,600,312     25 s    no error
+``link_kind2``              257,522      794,688       4 s     no error
+``link_kind3``              2,399,112    7,391,440     48 s    no error
+``link_kind4``              1,433,932    4,162,984     31 s    no error
+``link_kind5``              2,462,363    7,622,713     54 s    no error
+``link_kind6``              524,480      1,590,314     8 s     no error
+``link_reclaim_all``        6,776        12,883        0 s     error found
+``link_answer_no_hold``     1,432        2,927         0 s     error found
+``link_flit_framed``        2,474        4,545         0 s     error found
+``link_room_unchecked``     552          869           0 s     error found
+``link_close_late``         4,555        7,671         0 s     error found
+``link_init_recount``       1,013        2,010         0 s     error found
+``rsp_reset0``              780,000      3,534,960     206 s   no error
+``rsp_reset1``              1,565,215    7,877,531     111 s   no error
+``rsp_reset2``              1,563,857    7,871,308     108 s   no error
+``rsp_gray_tags``           54,433       215,661       3 s     error found
+``rsp_entries_only``        2,023        7,447         0 s     error found
+``rsp_no_drain``            835          1,983         0 s     error found
 ==========================  ===========  ============  ======  ============
 
 The wrong designs stop at their first error, so their counts vary from run
 to run with the order in which the threads reach it. The whole of ``make
-model`` took 14 minutes, compilation included, of which the response-return
-runs took 10. On a quieter machine ``rsp_reset0`` took 133 s, and two thirds
-of its time is the liveness check.
+model`` took 14.6 minutes, compilation included. The link runs took 3
+minutes of it, and ``rsp_reset0`` is the longest single run, two thirds of
+it the liveness check. Kind 3 explores fewer states than before release
+1.3 (3,256,072), because a misframed packet now takes in the next packet
+only where the rules let it.
 
 5.2 What the testbench must cover
 ---------------------------------
