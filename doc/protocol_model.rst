@@ -510,7 +510,9 @@ datasheet, section 4, takes for release 1.3.
    header of an open packet is also checked as a packet of one flit. A valid
    one fails the open packet and is not written. The packet is closed with
    filler flits and a poisoned tail, the receiver enters error abort, and the
-   flit is then taken as a packet of its own.
+   flit is discarded. The model does not give such a flit to legal data, so
+   the rule that lets a replayed packet pass with such a flit in the same
+   place is left to the testbench.
 #. **Header longer than the free entries.** A data header whose LNG is
    greater than the free entries fails at once as a packet of one flit. It
    writes nothing, takes no entry, and the retry request leaves at once, as
@@ -609,9 +611,9 @@ Run                         States       Rules fired   Time    Result
 ``link_kind0``              103,428      299,504       5 s     no error
 ``link_kind1``              1,227,720    3,600,312     25 s    no error
 ``link_kind2``              257,522      794,688       4 s     no error
-``link_kind3``              2,399,112    7,391,440     48 s    no error
+``link_kind3``              2,463,240    7,565,648     49 s    no error
 ``link_kind4``              1,433,932    4,162,984     31 s    no error
-``link_kind5``              2,462,363    7,622,713     54 s    no error
+``link_kind5``              2,520,503    7,779,784     47 s    no error
 ``link_kind6``              524,480      1,590,314     8 s     no error
 ``link_reclaim_all``        6,776        12,883        0 s     error found
 ``link_answer_no_hold``     1,432        2,927         0 s     error found

@@ -782,7 +782,7 @@ ruleset e : end_t do
     if chan[other(e)].swallow then
       chan[other(e)].swallow := false;
       if FLIT_CHECK = 1 & p.lng = 1 & !p.bad then
-        receive(e, p, 0);
+        -- The packet found inside is discarded, not acted on
       else
         assert p.lng > 1 | p.bad | p.kind = DATA
           "control packet written into the request buffer";
