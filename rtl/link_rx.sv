@@ -569,7 +569,7 @@ module link_rx
       retry_pulse <= retry_repeat;
     end
     rrp <= stage2_flit[TAIL_RRP_LSB +: 8];
-    if (stage2_command == CMD_INIT)
+    if (!data_packet && (stage2_command == CMD_INIT))
       rtc <= stage2_flit[TAIL_RTC_LSB +: 7];
     else
       rtc <= total_delta;

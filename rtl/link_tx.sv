@@ -412,8 +412,9 @@ module link_tx
     control_busy = (source == SOURCE_CONTROL) && packet_open;
     hold = control_wanted || control_busy || !initialized || rx_to_tx.init_hold;
 
+    // A stored packet longer than one flit is data whatever its CMD
     peek_length = packet_length(ram_read_data);
-    peek_data = !is_control(hdr_cmd(ram_read_data));
+    peek_data = !is_control(hdr_cmd(ram_read_data)) || (peek_length != 4'd1);
 
     at_header = replay_active && (unread == 4'd0) && (replay_address != replay_end);
     header_fast = peek_valid && token_enough[MAX_FLITS];
