@@ -111,6 +111,7 @@ module link_tx
   // State
   // --------------------------------------------------------------------------
   // Link and INIT exchange
+  logic        running;
   logic        init_due;
   logic [5:0]  init_timer;
   logic        init_answer;
@@ -410,7 +411,7 @@ module link_tx
     ram_write = output_write;
     write_pending = (stage_valid && stage_write) || output_write;
     control_busy = (source == SOURCE_CONTROL) && packet_open;
-    hold = control_wanted || control_busy || !initialized || rx_to_tx.init_hold;
+    hold = control_wanted || control_busy || !running || rx_to_tx.init_hold;
 
     // A stored packet longer than one flit is data whatever its CMD
     peek_length = packet_length(ram_read_data);
@@ -465,17 +466,17 @@ module link_tx
     // unknown while the core side is in reset, so it waits for the reset's
     // end. Later ones repeat its RTC.
     init_ready = credit_held || !core_reset;
-    want_request = !initialized && init_due && !rx_to_tx.init_answer && init_ready;
+    want_request = !running && init_due && !rx_to_tx.init_answer && init_ready;
     want_answer = init_answer && init_ready;
     want_init = want_request || want_answer;
-    want_start = initialized && start_retry_pending && rx_to_tx.error_abort && !held_failed;
-    want_clear = initialized && retry_pending;
+    want_start = running && start_retry_pending && rx_to_tx.error_abort && !held_failed;
+    want_clear = running && retry_pending;
 
     // A PRET follows each answer, and the end of INIT wait, so that an end
     // in hold hears from its partner even when no data comes
-    pret_pending = initialized && pointer_unsent;
+    pret_pending = running && pointer_unsent;
     pret_sending = (source == SOURCE_CONTROL) && (control_kind == CONTROL_PRET) && expecting_header;
-    want_pret = !pret_sending && initialized && !init_answer
+    want_pret = !pret_sending && running && !init_answer
                 && (pret_forced || (pret_pending && (pret_timer == PRET_DELAY)));
     control_wanted = want_init || want_start || want_clear || want_pret;
 
@@ -500,7 +501,7 @@ module link_tx
     response_length = packet_length(rel_flit);
     response_exact = rel_valid && !((source == SOURCE_RESPONSE) && transfer) && fits[response_length];
     response_speculative = (source == SOURCE_RESPONSE) && last_now && !filling && fits[MAX_FLITS];
-    response_ok = initialized && !rx_to_tx.init_hold && !replay_busy && !core_reset
+    response_ok = running && !rx_to_tx.init_hold && !replay_busy && !core_reset
                   && (response_exact || response_speculative);
 
     pass_moving = pass_take;
@@ -509,9 +510,9 @@ module link_tx
       pass_length = (pass_next_lng == 4'd0) ? 4'd1 : pass_next_lng;
     else
       pass_length = packet_length(pass_head);
-    pass_ok = initialized && !rx_to_tx.init_hold && !replay_busy && (pass_after != 4'd0) && fits[pass_length];
+    pass_ok = running && !rx_to_tx.init_hold && !replay_busy && (pass_after != 4'd0) && fits[pass_length];
 
-    tret_ok = initialized && !replay_busy && (owed != 8'd0)
+    tret_ok = running && !replay_busy && (owed != 8'd0)
               && ((owed >= TRET_BATCH) || (owed_age == TRET_DELAY))
               && !(transfer && (source == SOURCE_CONTROL) && (control_kind == CONTROL_TRET));
 
@@ -561,9 +562,9 @@ module link_tx
     answer_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_ANSWER);
     start_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_START_RETRY);
     clear_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_CLEAR_ERROR);
-    retry_good = retry_received && initialized && rrp_in_window;
-    retry_bad = retry_received && initialized && !rrp_in_window;
-    init_in_wait = rx_to_tx.init_answer && !initialized;
+    retry_good = retry_received && running && rrp_in_window;
+    retry_bad = retry_received && running && !rrp_in_window;
+    init_in_wait = rx_to_tx.init_answer && !running;
 
     // Either end of the INIT exchange sets the sequence and credit afresh,
     // the waiting end on the answer and the running end as its answer
@@ -588,7 +589,7 @@ module link_tx
     reclaim_end = replay_active ? replay_address : write_pointer;
     reclaimed = clear_transfer ? (reclaim_end - retry_pointer - 8'd1) : 8'd0;
     returned_next = reclaimed;
-    if (rx_to_tx.tokens_valid && initialized)
+    if (rx_to_tx.tokens_valid && running)
       returned_next = reclaimed + {1'b0, rx_to_tx.rtc};
   end
 
@@ -641,9 +642,18 @@ module link_tx
   // --------------------------------------------------------------------------
   // Link state registers
   // --------------------------------------------------------------------------
+  // Link up, for the status and the core side, holds through a
+  // re-initialization and falls only with the lclk reset
+  always_ff @(posedge clk) begin
+    if (link_reset)
+      initialized <= 1'b0;
+    else if (init_in_wait)
+      initialized <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (link_reset) begin
-      initialized <= 1'b0;
+      running <= 1'b0;
       init_due <= 1'b1;
       init_timer <= '0;
       init_answer <= 1'b0;
@@ -657,13 +667,13 @@ module link_tx
 
       // Requests repeat every 64 cycles until an answer arrives
       if (retry_bad) begin
-        initialized <= 1'b0;
+        running <= 1'b0;
         init_due <= 1'b1;
         init_timer <= '0;
       end else if (init_in_wait) begin
-        initialized <= 1'b1;
+        running <= 1'b1;
         init_due <= 1'b0;
-      end else if (!initialized) begin
+      end else if (!running) begin
         init_timer <= init_timer + 6'd1;
         init_due <= (init_due && !request_grant) || (init_timer == INIT_PERIOD_END);
       end
@@ -711,7 +721,7 @@ module link_tx
   logic [7:0] free_next;
 
   always_comb begin
-    ack_taken = ack_valid && initialized && rrp_in_window;
+    ack_taken = ack_valid && running && rrp_in_window;
     if (ack_taken)
       free_next = rrp_gap - {7'd0, entry_pending};
     else
@@ -778,7 +788,7 @@ module link_tx
       pret_timer <= '0;
       token_total <= '0;
     end else begin
-      if (restart || !initialized)
+      if (restart || !running)
         start_retry_pending <= 1'b0;
       else if (verdict_failed[1] || rx_to_tx.retry_repeat)
         start_retry_pending <= 1'b1;
@@ -911,7 +921,7 @@ module link_tx
   // Replay registers
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (link_reset || restart || (replay_boundary && !initialized)) begin
+    if (link_reset || restart || (replay_boundary && !running)) begin
       replay_active <= 1'b0;
       read_valid <= 1'b0;
       read_header <= 1'b0;
@@ -1111,7 +1121,7 @@ module link_tx
         else $error("link %0d: replay flit and new flit in one cycle", LINK);
       assert (!(transfer && (source == SOURCE_RESPONSE) && !filling && (rel_last != last_now)))
         else $error("link %0d: response length and last flag disagree", LINK);
-      assert (!(initialized && at_header && header_known && header_data && !token_enough[{1'b0, header_length}]))
+      assert (!(running && at_header && header_known && header_data && !token_enough[{1'b0, header_length}]))
         else $error("link %0d: replay waits for tokens", LINK);
     end
   end
