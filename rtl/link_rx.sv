@@ -331,6 +331,7 @@ module link_rx
   logic [6:0]  total_last;
   logic        retry_repeat;
   logic [8:0]  retry_timer;
+  logic        request_left;
 
   always_comb begin
     // Every control packet is one flit long, so a longer one is data whatever
@@ -376,6 +377,7 @@ module link_rx
   // --------------------------------------------------------------------------
   // Request buffer write, registered
   // --------------------------------------------------------------------------
+  logic  single_failed;
   logic  write_header;
   logic  write_now;
   logic  discard_now;
@@ -384,11 +386,13 @@ module link_rx
 
   // A one-flit packet has its verdict in time and is written only when good,
   // because a flit error may have turned a control command into a data one.
+  // A failed one is not counted as dropped either, since it takes no entry.
   always_comb begin
+    single_failed = stage2_header && stage2_tail && !packet_good;
     write_header = linked && !error_abort && !core_reset && data_packet && stage2_length_ok
                    && (!stage2_tail || packet_good);
     write_now = stage2_valid && !core_reset && (stage2_header ? write_header : write_active);
-    discard_now = stage2_valid && linked && data_packet && stage2_length_ok && !write_now;
+    discard_now = stage2_valid && linked && data_packet && stage2_length_ok && !write_now && !single_failed;
 
     // The CRC field is not kept inside the block, all ones marks poison
     poison_mark = stage2_filler || !packet_good || crc_poison || !linked;
@@ -421,12 +425,14 @@ module link_rx
       error_abort <= 1'b0;
       last_good <= POINTER_START;
       retry_timer <= '0;
+      request_left <= 1'b0;
       total_last <= '0;
     end else if (link_up || link_restart) begin
       linked <= 1'b1;
       error_abort <= 1'b0;
       last_good <= POINTER_START;
       retry_timer <= '0;
+      request_left <= 1'b0;
       total_last <= '0;
     end else begin
       if (sequenced_accept)
@@ -434,17 +440,21 @@ module link_rx
       if (total_seen)
         total_last <= stage2_flit[TAIL_RTC_LSB +: 7];
 
-      // The repeat period counts from the request that left
+      // The repeat period counts from the request that left, and stands
+      // while the first request waits for the failed packet's entries
       if (failure) begin
         error_abort <= 1'b1;
         retry_timer <= '0;
+        request_left <= 1'b0;
       end else begin
         if (clear_seen)
           error_abort <= 1'b0;
-        if (tx_to_rx.retry_sent)
+        if (tx_to_rx.retry_sent) begin
           retry_timer <= '0;
-        else if (error_abort)
+          request_left <= 1'b1;
+        end else if (error_abort && request_left) begin
           retry_timer <= retry_timer + 9'd1;
+        end
       end
     end
   end
