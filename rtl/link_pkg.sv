@@ -66,7 +66,7 @@ package link_pkg;
     logic       init_request;    // INIT request, rtc is the partner's credit
     logic       init_restart;    // the request found the link running
     logic       init_answer;     // INIT answer in INIT wait, rtc as above
-    logic       init_hold;       // request answered, partner still in INIT wait
+    logic       init_hold;       // no data, partner may be in INIT wait
     logic [6:0] rtc;
     logic       packet_good;     // data packet passed its checks
     logic       packet_failed;   // packet failed, its entries return no token

@@ -236,6 +236,7 @@ module link_rx
   logic [7:0]  stage2_sequence_base;
   logic        stage2_crc_good;
   logic        stage2_crc_poison;
+  logic        stage2_request;
   logic [31:0] crc;
   logic [31:0] crc_continued;
   logic [31:0] crc_started;
@@ -274,6 +275,7 @@ module link_rx
       stage2_filler <= 1'b1;
       stage2_command <= packet_command;
       stage2_length_ok <= packet_length_ok;
+      stage2_request <= 1'b0;
     end else begin
       stage2_flit <= stage1_flit;
       stage2_header <= header;
@@ -281,6 +283,7 @@ module link_rx
       stage2_filler <= 1'b0;
       stage2_command <= frame_command;
       stage2_length_ok <= frame_length_ok;
+      stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR];
     end
 
     // Expected FRP less the length gives the last good pointer to match
@@ -472,12 +475,13 @@ module link_rx
       seeking_clear <= 1'b1;
   end
 
-  // The end that answered a request sends neither data nor a replay until
-  // the partner shows that it has left INIT wait
+  // An end that answered a request, or left INIT wait on an answer, sends
+  // neither data nor a replay until the partner shows that it has left
+  // INIT wait too
   always_ff @(posedge clk) begin
     if (link_reset || tx_to_rx.reinitialize)
       init_hold <= 1'b0;
-    else if (request_seen)
+    else if (request_seen || link_up)
       init_hold <= 1'b1;
     else if (partner_heard)
       init_hold <= 1'b0;
@@ -592,7 +596,10 @@ module link_rx
   assign rx_to_tx.init_request = init_request;
   assign rx_to_tx.init_restart = init_restart;
   assign rx_to_tx.init_answer = init_answer;
-  assign rx_to_tx.init_hold = init_hold;
+  // An INIT request holds back data from the cycle that it is checked, a
+  // cycle before the flag, so that no data packet is granted after a
+  // request that resets the link state
+  assign rx_to_tx.init_hold = init_hold || (stage2_valid && stage2_request);
   assign rx_to_tx.rtc = rtc;
   assign rx_to_tx.packet_good = packet_accepted;
   assign rx_to_tx.packet_failed = packet_failed;
