@@ -74,6 +74,7 @@ package link_pkg;
     logic       retry_repeat;    // START_RETRY is due again
     logic       error_abort;
     logic [7:0] last_good;
+    logic       writing;         // request buffer writes still to come
   } rx_to_tx_t;
 
   // --------------------------------------------------------------------------

@@ -177,6 +177,13 @@ module link_rx
       else
         remaining_next = '0;
     end
+
+    // Re-initialization drops the framing, so the late rest of an open
+    // packet is taken flit by flit in INIT wait
+    if (tx_to_rx.reinitialize) begin
+      remaining_next = '0;
+      absorbing_next = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -198,7 +205,6 @@ module link_rx
       at_header <= (remaining_next == 4'd0) || absorbing_next;
       at_last <= (remaining_next == 4'd1);
 
-      // The packet in progress keeps its framing when hunting starts
       if (tx_to_rx.reinitialize)
         hunting <= 1'b1;
       else if (take && header && init_good)
@@ -216,7 +222,9 @@ module link_rx
       else
         idle_reached <= idle_limit_zero || (idle_count >= idle_limit_less);
 
-      if (fill_start)
+      if (tx_to_rx.reinitialize)
+        fill_left <= '0;
+      else if (fill_start)
         fill_left <= remaining - 4'd1;
       else if (fill_left != 4'd0)
         fill_left <= fill_left - 4'd1;
@@ -380,12 +388,16 @@ module link_rx
   // --------------------------------------------------------------------------
   // Request buffer write, registered
   // --------------------------------------------------------------------------
-  logic  single_failed;
-  logic  write_header;
-  logic  write_now;
-  logic  discard_now;
-  logic  poison_mark;
-  flit_t write_flit;
+  logic       single_failed;
+  logic       write_header;
+  logic       write_now;
+  logic       discard_now;
+  logic       poison_mark;
+  flit_t      write_flit;
+  logic [3:0] write_left;
+  logic       close_start;
+  logic [3:0] close_left;
+  logic       writes_pending;
 
   // A one-flit packet has its verdict in time and is written only when good,
   // because a flit error may have turned a control command into a data one.
@@ -394,7 +406,7 @@ module link_rx
     single_failed = stage2_header && stage2_tail && !packet_good;
     write_header = linked && !error_abort && !core_reset && data_packet && stage2_length_ok
                    && (!stage2_tail || packet_good);
-    write_now = stage2_valid && !core_reset && (stage2_header ? write_header : write_active);
+    write_now = stage2_valid && !core_reset && (stage2_header ? write_header : (write_active && linked));
     discard_now = stage2_valid && linked && data_packet && stage2_length_ok && !write_now && !single_failed;
 
     // The CRC field is not kept inside the block, all ones marks poison
@@ -404,19 +416,49 @@ module link_rx
       write_flit[TAIL_CRC_LSB +: 32] = poison_mark ? CRC_POISON_MARK : '0;
   end
 
+  // A packet left open by a re-initialization is closed at the buffer with
+  // filler flits of zeros and a poisoned tail, while the checks go on with
+  // the flits that arrive
+  always_comb
+    close_start = write_active && !linked;
+
   always_ff @(posedge clk) begin
-    buf_flit <= write_flit;
+    if (close_left != 4'd0) begin
+      buf_flit <= '0;
+      buf_flit[TAIL_CRC_LSB +: 32] <= (close_left == 4'd1) ? CRC_POISON_MARK : '0;
+    end else begin
+      buf_flit <= write_flit;
+    end
     if (link_reset)
       buf_valid <= 1'b0;
     else
-      buf_valid <= write_now;
+      buf_valid <= write_now || (close_left != 4'd0);
   end
 
   always_ff @(posedge clk) begin
     if (link_reset || core_reset)
       write_active <= 1'b0;
+    else if (close_start)
+      write_active <= 1'b0;
     else if (stage2_valid)
       write_active <= stage2_header ? (write_header && !stage2_tail) : (write_active && !stage2_tail);
+
+    if (write_now)
+      write_left <= stage2_header ? (hdr_lng(stage2_flit) - 4'd1) : (write_left - 4'd1);
+
+    if (link_reset || core_reset)
+      close_left <= '0;
+    else if (close_start)
+      close_left <= write_left;
+    else if (close_left != 4'd0)
+      close_left <= close_left - 4'd1;
+
+    // The first INIT of an exchange counts the free entries only once every
+    // write before it has reached the buffer's count
+    if (link_reset)
+      writes_pending <= 1'b0;
+    else
+      writes_pending <= write_active || (close_left != 4'd0) || write_now || buf_valid;
   end
 
   // --------------------------------------------------------------------------
@@ -606,15 +648,19 @@ module link_rx
   assign rx_to_tx.entry_dropped = entry_dropped;
   assign rx_to_tx.retry_repeat = retry_pulse;
   assign rx_to_tx.error_abort = error_abort;
+  assign rx_to_tx.writing = writes_pending;
   assign rx_to_tx.last_good = last_good;
 
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!link_reset)
+    if (!link_reset) begin
       assert (!(fill_now && take))
         else $error("link %0d: filler and received flit in one cycle", LINK);
+      assert (!(write_now && (close_left != 4'd0)))
+        else $error("link %0d: received flit written while a packet is closed", LINK);
+    end
   end
 
 endmodule

@@ -464,8 +464,10 @@ module link_tx
   always_comb begin
     // The first INIT of an exchange carries the free request buffer entries,
     // unknown while the core side is in reset, so it waits for the reset's
-    // end. Later ones repeat its RTC.
-    init_ready = credit_held || !core_reset;
+    // end. It also waits until the receiver has written every flit taken
+    // before it, the closed packet of a re-initialization included. Later
+    // ones repeat its RTC.
+    init_ready = credit_held || (!core_reset && !reinitialize && !rx_to_tx.writing);
     want_request = !running && init_due && !rx_to_tx.init_answer && init_ready;
     want_answer = init_answer && init_ready;
     want_init = want_request || want_answer;
