@@ -83,6 +83,7 @@ package link_pkg;
   typedef struct packed {
     logic       reinitialize;    // link state dropped, discard until INIT
     logic       retry_sent;      // START_RETRY left, the repeat timer restarts
+    logic [6:0] free_entries;    // request buffer free entries, write side
   } tx_to_rx_t;
 
 endpackage

@@ -33,10 +33,12 @@ module link_rx
   // register below takes the local copies, one cycle after the domain.
   logic link_reset;
   logic core_reset;
+  logic core_reset_last;
 
   always_ff @(posedge clk) begin
     link_reset <= rst;
     core_reset <= core_rst;
+    core_reset_last <= core_reset;
   end
 
   // --------------------------------------------------------------------------
@@ -88,13 +90,19 @@ module link_rx
 
   logic       linked;
   logic       write_active;
+  logic       data_packet;
 
   logic [3:0] stage1_lng;
   logic       stage1_lng_ok;
+  logic       stage1_control;
   logic       init_good;
   logic       clear_good;
   logic       absorb_exit;
   logic       header;
+  logic       frame_by_length;
+  logic [1:0] free_pending;
+  logic       length_over;
+  logic       over;
   logic [5:0] frame_command;
   logic [3:0] frame_length;
   logic       frame_length_ok;
@@ -125,18 +133,33 @@ module link_rx
   always_comb begin
     stage1_lng = hdr_lng(stage1_flit);
     stage1_lng_ok = (stage1_lng != 4'd0) && (stage1_lng <= 4'(MAX_FLITS));
+    stage1_control = is_control(hdr_cmd(stage1_flit)) && (stage1_lng == 4'd1);
     init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1)
                 && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
     clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && (stage1_lng == 4'd1) && stage1_flit[TAIL_CLEAR_ERROR]
                  && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
     absorb_exit = absorbing && init_good && (fill_left == 4'd0);
     header = at_header || seeking_clear;
+    frame_by_length = stage1_lng_ok && !hunting && !seeking_clear;
+
+    // The partner sends a header only while it holds tokens for its whole
+    // length, and a token goes back only after its entry shows as free in
+    // the count from the buffer. That count lags the read side, which can
+    // only raise it, and it misses at most two flits ahead of this header:
+    // the flit written now and a data flit in stage 2, each paid for with a
+    // token. With those taken off it is never below the partner's tokens.
+    // The count is unknown in a cclk reset and the cycle after, when the
+    // buffer is empty anyway.
+    free_pending = {1'b0, buf_valid} + {1'b0, stage2_valid && data_packet};
+    length_over = ({3'd0, stage1_lng} + {5'd0, free_pending}) > tx_to_rx.free_entries;
+    over = header && frame_by_length && !stage1_control && length_over && !core_reset && !core_reset_last;
+
     frame_command = packet_command;
     frame_length = packet_length;
     frame_length_ok = packet_length_ok;
     if (header) begin
       frame_command = hdr_cmd(stage1_flit);
-      frame_length = (stage1_lng_ok && !hunting && !seeking_clear) ? stage1_lng : 4'd1;
+      frame_length = (frame_by_length && !over) ? stage1_lng : 4'd1;
       frame_length_ok = stage1_lng_ok;
     end
     tail = header ? (frame_length == 4'd1) : at_last;
@@ -245,6 +268,7 @@ module link_rx
   logic        stage2_crc_good;
   logic        stage2_crc_poison;
   logic        stage2_request;
+  logic        stage2_over;
   logic [31:0] crc;
   logic [31:0] crc_continued;
   logic [31:0] crc_started;
@@ -284,6 +308,7 @@ module link_rx
       stage2_command <= packet_command;
       stage2_length_ok <= packet_length_ok;
       stage2_request <= 1'b0;
+      stage2_over <= 1'b0;
     end else begin
       stage2_flit <= stage1_flit;
       stage2_header <= header;
@@ -292,12 +317,13 @@ module link_rx
       stage2_command <= frame_command;
       stage2_length_ok <= frame_length_ok;
       stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR];
+      stage2_over <= over;
     end
 
     // Expected FRP less the length gives the last good pointer to match
     if (!header)
       stage2_sequence_base <= base_continued;
-    else if (stage1_lng_ok && !hunting && !seeking_clear)
+    else if (frame_by_length)
       stage2_sequence_base <= base_header;
     else
       stage2_sequence_base <= base_single;
@@ -317,7 +343,6 @@ module link_rx
   // --------------------------------------------------------------------------
   // Packet checks
   // --------------------------------------------------------------------------
-  logic        data_packet;
   logic        sequenced;
   logic        crc_good;
   logic        crc_poison;
@@ -346,15 +371,17 @@ module link_rx
 
   always_comb begin
     // Every control packet is one flit long, so a longer one is data whatever
-    // its command says
-    data_packet = !is_control(stage2_command) || !(stage2_header && stage2_tail);
+    // its command says. A header cut short for want of room stays data.
+    data_packet = !is_control(stage2_command) || !(stage2_header && stage2_tail) || stage2_over;
     sequenced = data_packet;
     crc_good = stage2_crc_good;
     crc_poison = stage2_crc_poison;
     packet_end = stage2_valid && stage2_tail;
 
+    // A header longer than the free entries fails as a packet of one flit
     packet_good = !stage2_filler && stage2_length_ok && (crc_good || crc_poison)
-                  && (!sequenced || (stage2_sequence_base == last_good));
+                  && (!sequenced || (stage2_sequence_base == last_good))
+                  && !stage2_over;
     control_good = !stage2_filler && stage2_length_ok && crc_good;
     normal = linked && !error_abort;
 
@@ -380,7 +407,8 @@ module link_rx
     // packet whose CRC holds, even one discarded in error abort, and a lost
     // packet loses nothing
     total_seen = packet_end && linked && !stage2_filler && stage2_length_ok
-                 && (data_packet ? (crc_good || crc_poison) : control_accept);
+                 && (data_packet ? (crc_good || crc_poison) : control_accept)
+                 && !(stage2_over && (hdr_lng(stage2_flit) != 4'd1));
     total_delta = stage2_flit[TAIL_RTC_LSB +: 7] - total_last;
     retry_repeat = error_abort && (retry_timer == RETRY_PERIOD_END);
   end

@@ -1113,6 +1113,7 @@ module link_tx
   assign tokens = token_count;
   assign tx_to_rx.reinitialize = reinitialize;
   assign tx_to_rx.retry_sent = start_transfer;
+  assign tx_to_rx.free_entries = buf_free_entries;
 
   // --------------------------------------------------------------------------
   // Assertions
