@@ -95,6 +95,9 @@ module link_rx
   logic [3:0] stage1_lng;
   logic       stage1_lng_ok;
   logic       stage1_control;
+  logic [31:0] single_crc;
+  logic       single_good;
+  logic       single_poison;
   logic       init_good;
   logic       clear_good;
   logic       absorb_exit;
@@ -103,6 +106,7 @@ module link_rx
   logic [1:0] free_pending;
   logic       length_over;
   logic       over;
+  logic       lone;
   logic [5:0] frame_command;
   logic [3:0] frame_length;
   logic       frame_length_ok;
@@ -134,10 +138,12 @@ module link_rx
     stage1_lng = hdr_lng(stage1_flit);
     stage1_lng_ok = (stage1_lng != 4'd0) && (stage1_lng <= 4'(MAX_FLITS));
     stage1_control = is_control(hdr_cmd(stage1_flit)) && (stage1_lng == 4'd1);
-    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1)
-                && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
+    single_crc = link_pkg::CRC_START ^ stage1_low_term;
+    single_good = (single_crc == stage1_flit[TAIL_CRC_LSB +: 32]);
+    single_poison = (single_crc == ~stage1_flit[TAIL_CRC_LSB +: 32]);
+    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1) && single_good;
     clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && (stage1_lng == 4'd1) && stage1_flit[TAIL_CLEAR_ERROR]
-                 && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
+                 && single_good;
     absorb_exit = absorbing && init_good && (fill_left == 4'd0);
     header = at_header || seeking_clear;
     frame_by_length = stage1_lng_ok && !hunting && !seeking_clear;
@@ -154,6 +160,11 @@ module link_rx
     length_over = ({3'd0, stage1_lng} + {5'd0, free_pending}) > tx_to_rx.free_entries;
     over = header && frame_by_length && !stage1_control && length_over && !core_reset && !core_reset_last;
 
+    // A flit inside a packet that on its own is a whole packet with a right
+    // CRC ends the packet it is in
+    lone = !header && (stage1_lng == 4'd1)
+           && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
+
     frame_command = packet_command;
     frame_length = packet_length;
     frame_length_ok = packet_length_ok;
@@ -161,6 +172,9 @@ module link_rx
       frame_command = hdr_cmd(stage1_flit);
       frame_length = (frame_by_length && !over) ? stage1_lng : 4'd1;
       frame_length_ok = stage1_lng_ok;
+    end else if (lone) begin
+      frame_command = hdr_cmd(stage1_flit);
+      frame_length_ok = 1'b1;
     end
     tail = header ? (frame_length == 4'd1) : at_last;
     take = stage1_valid && (!absorbing || absorb_exit);
@@ -189,7 +203,12 @@ module link_rx
     if (take) begin
       if (absorb_exit)
         absorbing_next = 1'b0;
-      remaining_next = header ? (frame_length - 4'd1) : (remaining - 4'd1);
+      if (header)
+        remaining_next = frame_length - 4'd1;
+      else if (lone)
+        remaining_next = '0;
+      else
+        remaining_next = remaining - 4'd1;
     end else if (stage1_valid && absorbing) begin
       remaining_next = remaining - 4'd1;
       if (remaining == 4'd1)
@@ -268,6 +287,7 @@ module link_rx
   logic        stage2_crc_good;
   logic        stage2_crc_poison;
   logic        stage2_request;
+  logic        stage2_lone;
   logic        stage2_over;
   logic [31:0] crc;
   logic [31:0] crc_continued;
@@ -308,29 +328,33 @@ module link_rx
       stage2_command <= packet_command;
       stage2_length_ok <= packet_length_ok;
       stage2_request <= 1'b0;
+      stage2_lone <= 1'b0;
       stage2_over <= 1'b0;
     end else begin
       stage2_flit <= stage1_flit;
-      stage2_header <= header;
-      stage2_tail <= tail;
+      stage2_header <= header || lone;
+      stage2_tail <= tail || lone;
       stage2_filler <= 1'b0;
       stage2_command <= frame_command;
       stage2_length_ok <= frame_length_ok;
       stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR];
+      stage2_lone <= lone;
       stage2_over <= over;
     end
 
     // Expected FRP less the length gives the last good pointer to match
-    if (!header)
+    if (lone)
+      stage2_sequence_base <= base_single;
+    else if (!header)
       stage2_sequence_base <= base_continued;
     else if (frame_by_length)
       stage2_sequence_base <= base_header;
     else
       stage2_sequence_base <= base_single;
 
-    if (header) begin
-      stage2_crc_good <= (crc_started == stage1_crc_field);
-      stage2_crc_poison <= (crc_started == ~stage1_crc_field);
+    if (header || lone) begin
+      stage2_crc_good <= single_good;
+      stage2_crc_poison <= single_poison;
     end else begin
       stage2_crc_good <= (crc_continued == stage1_crc_field);
       stage2_crc_poison <= (crc_continued == ~stage1_crc_field);
@@ -378,10 +402,11 @@ module link_rx
     crc_poison = stage2_crc_poison;
     packet_end = stage2_valid && stage2_tail;
 
-    // A header longer than the free entries fails as a packet of one flit
+    // A flit that ended the packet it was in, and a header longer than the
+    // free entries, fail as packets of one flit
     packet_good = !stage2_filler && stage2_length_ok && (crc_good || crc_poison)
                   && (!sequenced || (stage2_sequence_base == last_good))
-                  && !stage2_over;
+                  && !stage2_lone && !stage2_over;
     control_good = !stage2_filler && stage2_length_ok && crc_good;
     normal = linked && !error_abort;
 
@@ -444,11 +469,17 @@ module link_rx
       write_flit[TAIL_CRC_LSB +: 32] = poison_mark ? CRC_POISON_MARK : '0;
   end
 
-  // A packet left open by a re-initialization is closed at the buffer with
-  // filler flits of zeros and a poisoned tail, while the checks go on with
-  // the flits that arrive
-  always_comb
-    close_start = write_active && !linked;
+  // A packet left open by a re-initialization, or ended by a flit that is a
+  // packet of its own, is closed at the buffer with filler flits of zeros and
+  // a poisoned tail, while the checks go on with the flits that arrive. The
+  // failed packet's verdict waits for its last filler.
+  logic lone_failure;
+  logic close_failed;
+
+  always_comb begin
+    lone_failure = stage2_valid && stage2_lone && normal;
+    close_start = write_active && (!linked || lone_failure);
+  end
 
   always_ff @(posedge clk) begin
     if (close_left != 4'd0) begin
@@ -480,6 +511,8 @@ module link_rx
       close_left <= write_left;
     else if (close_left != 4'd0)
       close_left <= close_left - 4'd1;
+    if (close_start)
+      close_failed <= lone_failure;
 
     // The first INIT of an exchange counts the free entries only once every
     // write before it has reached the buffer's count
@@ -541,7 +574,7 @@ module link_rx
       seeking_clear <= 1'b0;
     else if (take && header && clear_good)
       seeking_clear <= 1'b0;
-    else if (failure)
+    else if (failure || (take && lone))
       seeking_clear <= 1'b1;
   end
 
@@ -648,7 +681,7 @@ module link_rx
       init_restart <= link_restart;
       init_answer <= link_up;
       packet_accepted <= sequenced_accept;
-      packet_failed <= failure;
+      packet_failed <= (failure && !close_start) || (close_failed && (close_left == 4'd1));
       entry_dropped <= discard_now && !error_abort;
       retry_pulse <= retry_repeat;
     end
