@@ -162,7 +162,7 @@ module link_rx
 
     // A flit inside a packet that on its own is a whole packet with a right
     // CRC ends the packet it is in
-    lone = !header && (stage1_lng == 4'd1)
+    lone = linked && !error_abort && !header && (stage1_lng == 4'd1)
            && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
 
     frame_command = packet_command;
