@@ -90,7 +90,6 @@ module link_rx
 
   logic       linked;
   logic       write_active;
-  logic       data_packet;
 
   logic [3:0] stage1_lng;
   logic       stage1_lng_ok;
@@ -103,8 +102,9 @@ module link_rx
   logic       absorb_exit;
   logic       header;
   logic       frame_by_length;
+  logic       stage2_paid;
   logic [1:0] free_pending;
-  logic       length_over;
+  logic [2:0] length_above;
   logic       over;
   logic       lone;
   logic [5:0] frame_command;
@@ -156,9 +156,10 @@ module link_rx
     // token. With those taken off it is never below the partner's tokens.
     // The count is unknown in a cclk reset and the cycle after, when the
     // buffer is empty anyway.
-    free_pending = {1'b0, buf_valid} + {1'b0, stage2_valid && data_packet};
-    length_over = ({3'd0, stage1_lng} + {5'd0, free_pending}) > tx_to_rx.free_entries;
-    over = header && frame_by_length && !stage1_control && length_over && !core_reset && !core_reset_last;
+    free_pending = {1'b0, buf_valid} + {1'b0, stage2_valid && stage2_paid};
+    for (int pending = 0; pending < 3; pending++)
+      length_above[pending] = ({3'd0, stage1_lng} + 7'(pending)) > tx_to_rx.free_entries;
+    over = header && frame_by_length && !stage1_control && length_above[free_pending] && !core_reset && !core_reset_last;
 
     // A flit inside a packet that on its own is a whole packet with a right
     // CRC ends the packet it is in
@@ -170,7 +171,7 @@ module link_rx
     frame_length_ok = packet_length_ok;
     if (header) begin
       frame_command = hdr_cmd(stage1_flit);
-      frame_length = (frame_by_length && !over) ? stage1_lng : 4'd1;
+      frame_length = frame_by_length ? stage1_lng : 4'd1;
       frame_length_ok = stage1_lng_ok;
     end else if (lone) begin
       frame_command = hdr_cmd(stage1_flit);
@@ -203,12 +204,7 @@ module link_rx
     if (take) begin
       if (absorb_exit)
         absorbing_next = 1'b0;
-      if (header)
-        remaining_next = frame_length - 4'd1;
-      else if (lone)
-        remaining_next = '0;
-      else
-        remaining_next = remaining - 4'd1;
+      remaining_next = header ? (frame_length - 4'd1) : (remaining - 4'd1);
     end else if (stage1_valid && absorbing) begin
       remaining_next = remaining - 4'd1;
       if (remaining == 4'd1)
@@ -330,6 +326,7 @@ module link_rx
       stage2_request <= 1'b0;
       stage2_lone <= 1'b0;
       stage2_over <= 1'b0;
+      stage2_paid <= 1'b1;
     end else begin
       stage2_flit <= stage1_flit;
       stage2_header <= header || lone;
@@ -340,6 +337,8 @@ module link_rx
       stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR];
       stage2_lone <= lone;
       stage2_over <= over;
+      stage2_paid <= !((header || lone) && is_control(hdr_cmd(stage1_flit))
+                       && ((stage1_lng == 4'd1) || !frame_by_length));
     end
 
     // Expected FRP less the length gives the last good pointer to match
@@ -367,6 +366,7 @@ module link_rx
   // --------------------------------------------------------------------------
   // Packet checks
   // --------------------------------------------------------------------------
+  logic        data_packet;
   logic        sequenced;
   logic        crc_good;
   logic        crc_poison;
@@ -395,12 +395,12 @@ module link_rx
 
   always_comb begin
     // Every control packet is one flit long, so a longer one is data whatever
-    // its command says. A header cut short for want of room stays data.
+    // its command says. A header longer than the free entries stays data.
     data_packet = !is_control(stage2_command) || !(stage2_header && stage2_tail) || stage2_over;
     sequenced = data_packet;
     crc_good = stage2_crc_good;
     crc_poison = stage2_crc_poison;
-    packet_end = stage2_valid && stage2_tail;
+    packet_end = stage2_valid && (stage2_tail || stage2_over);
 
     // A flit that ended the packet it was in, and a header longer than the
     // free entries, fail as packets of one flit
@@ -456,8 +456,8 @@ module link_rx
   // because a flit error may have turned a control command into a data one.
   // A failed one is not counted as dropped either, since it takes no entry.
   always_comb begin
-    single_failed = stage2_header && stage2_tail && !packet_good;
-    write_header = linked && !error_abort && !core_reset && data_packet && stage2_length_ok
+    single_failed = stage2_header && (stage2_tail || stage2_over) && !packet_good;
+    write_header = linked && !error_abort && !core_reset && data_packet && stage2_length_ok && !stage2_over
                    && (!stage2_tail || packet_good);
     write_now = stage2_valid && !core_reset && (stage2_header ? write_header : (write_active && linked));
     discard_now = stage2_valid && linked && data_packet && stage2_length_ok && !write_now && !single_failed;
