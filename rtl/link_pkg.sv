@@ -66,7 +66,7 @@ package link_pkg;
     logic       init_request;    // INIT request, rtc is the partner's credit
     logic       init_restart;    // the request found the link running
     logic       init_answer;     // INIT answer in INIT wait, rtc as above
-    logic       init_hold;       // request answered, partner still in INIT wait
+    logic       init_hold;       // no data, partner may be in INIT wait
     logic [6:0] rtc;
     logic       packet_good;     // data packet passed its checks
     logic       packet_failed;   // packet failed, its entries return no token
@@ -74,6 +74,7 @@ package link_pkg;
     logic       retry_repeat;    // START_RETRY is due again
     logic       error_abort;
     logic [7:0] last_good;
+    logic       writing;         // request buffer writes still to come
   } rx_to_tx_t;
 
   // --------------------------------------------------------------------------
@@ -82,6 +83,7 @@ package link_pkg;
   typedef struct packed {
     logic       reinitialize;    // link state dropped, discard until INIT
     logic       retry_sent;      // START_RETRY left, the repeat timer restarts
+    logic [6:0] free_entries;    // request buffer free entries, write side
   } tx_to_rx_t;
 
 endpackage

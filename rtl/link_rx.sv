@@ -33,10 +33,12 @@ module link_rx
   // register below takes the local copies, one cycle after the domain.
   logic link_reset;
   logic core_reset;
+  logic core_reset_last;
 
   always_ff @(posedge clk) begin
     link_reset <= rst;
     core_reset <= core_rst;
+    core_reset_last <= core_reset;
   end
 
   // --------------------------------------------------------------------------
@@ -91,10 +93,20 @@ module link_rx
 
   logic [3:0] stage1_lng;
   logic       stage1_lng_ok;
+  logic       stage1_control;
+  logic [31:0] single_crc;
+  logic       single_good;
+  logic       single_poison;
   logic       init_good;
   logic       clear_good;
   logic       absorb_exit;
   logic       header;
+  logic       frame_by_length;
+  logic       stage2_paid;
+  logic [1:0] free_pending;
+  logic [2:0] length_above;
+  logic       over;
+  logic       lone;
   logic [5:0] frame_command;
   logic [3:0] frame_length;
   logic       frame_length_ok;
@@ -125,19 +137,45 @@ module link_rx
   always_comb begin
     stage1_lng = hdr_lng(stage1_flit);
     stage1_lng_ok = (stage1_lng != 4'd0) && (stage1_lng <= 4'(MAX_FLITS));
-    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1)
-                && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
+    stage1_control = is_control(hdr_cmd(stage1_flit)) && (stage1_lng == 4'd1);
+    single_crc = link_pkg::CRC_START ^ stage1_low_term;
+    single_good = (single_crc == stage1_flit[TAIL_CRC_LSB +: 32]);
+    single_poison = (single_crc == ~stage1_flit[TAIL_CRC_LSB +: 32]);
+    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1) && single_good;
     clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && (stage1_lng == 4'd1) && stage1_flit[TAIL_CLEAR_ERROR]
-                 && ((link_pkg::CRC_START ^ stage1_low_term) == stage1_flit[TAIL_CRC_LSB +: 32]);
+                 && single_good;
     absorb_exit = absorbing && init_good && (fill_left == 4'd0);
     header = at_header || seeking_clear;
+    frame_by_length = stage1_lng_ok && !hunting && !seeking_clear;
+
+    // The partner sends a header only while it holds tokens for its whole
+    // length, and a token goes back only after its entry shows as free in
+    // the count from the buffer. That count lags the read side, which can
+    // only raise it, and it misses at most two flits ahead of this header:
+    // the flit written now and a data flit in stage 2, each paid for with a
+    // token. With those taken off it is never below the partner's tokens.
+    // The count is unknown in a cclk reset and the cycle after, when the
+    // buffer is empty anyway.
+    free_pending = {1'b0, buf_valid} + {1'b0, stage2_valid && stage2_paid};
+    for (int pending = 0; pending < 3; pending++)
+      length_above[pending] = ({3'd0, stage1_lng} + 7'(pending)) > tx_to_rx.free_entries;
+    over = header && frame_by_length && !stage1_control && length_above[free_pending] && !core_reset && !core_reset_last;
+
+    // A flit inside a packet that on its own is a whole packet with a right
+    // CRC ends the packet it is in
+    lone = linked && !error_abort && !header && (stage1_lng == 4'd1)
+           && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
+
     frame_command = packet_command;
     frame_length = packet_length;
     frame_length_ok = packet_length_ok;
     if (header) begin
       frame_command = hdr_cmd(stage1_flit);
-      frame_length = (stage1_lng_ok && !hunting && !seeking_clear) ? stage1_lng : 4'd1;
+      frame_length = frame_by_length ? stage1_lng : 4'd1;
       frame_length_ok = stage1_lng_ok;
+    end else if (lone) begin
+      frame_command = hdr_cmd(stage1_flit);
+      frame_length_ok = 1'b1;
     end
     tail = header ? (frame_length == 4'd1) : at_last;
     take = stage1_valid && (!absorbing || absorb_exit);
@@ -177,6 +215,13 @@ module link_rx
       else
         remaining_next = '0;
     end
+
+    // Re-initialization drops the framing, so the late rest of an open
+    // packet is taken flit by flit in INIT wait
+    if (tx_to_rx.reinitialize) begin
+      remaining_next = '0;
+      absorbing_next = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -198,7 +243,6 @@ module link_rx
       at_header <= (remaining_next == 4'd0) || absorbing_next;
       at_last <= (remaining_next == 4'd1);
 
-      // The packet in progress keeps its framing when hunting starts
       if (tx_to_rx.reinitialize)
         hunting <= 1'b1;
       else if (take && header && init_good)
@@ -216,7 +260,9 @@ module link_rx
       else
         idle_reached <= idle_limit_zero || (idle_count >= idle_limit_less);
 
-      if (fill_start)
+      if (tx_to_rx.reinitialize)
+        fill_left <= '0;
+      else if (fill_start)
         fill_left <= remaining - 4'd1;
       else if (fill_left != 4'd0)
         fill_left <= fill_left - 4'd1;
@@ -236,6 +282,9 @@ module link_rx
   logic [7:0]  stage2_sequence_base;
   logic        stage2_crc_good;
   logic        stage2_crc_poison;
+  logic        stage2_request;
+  logic        stage2_lone;
+  logic        stage2_over;
   logic [31:0] crc;
   logic [31:0] crc_continued;
   logic [31:0] crc_started;
@@ -274,26 +323,37 @@ module link_rx
       stage2_filler <= 1'b1;
       stage2_command <= packet_command;
       stage2_length_ok <= packet_length_ok;
+      stage2_request <= 1'b0;
+      stage2_lone <= 1'b0;
+      stage2_over <= 1'b0;
+      stage2_paid <= 1'b1;
     end else begin
       stage2_flit <= stage1_flit;
-      stage2_header <= header;
-      stage2_tail <= tail;
+      stage2_header <= header || lone;
+      stage2_tail <= tail || lone;
       stage2_filler <= 1'b0;
       stage2_command <= frame_command;
       stage2_length_ok <= frame_length_ok;
+      stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR];
+      stage2_lone <= lone;
+      stage2_over <= over;
+      stage2_paid <= !((header || lone) && is_control(hdr_cmd(stage1_flit))
+                       && ((stage1_lng == 4'd1) || !frame_by_length));
     end
 
     // Expected FRP less the length gives the last good pointer to match
-    if (!header)
+    if (lone)
+      stage2_sequence_base <= base_single;
+    else if (!header)
       stage2_sequence_base <= base_continued;
-    else if (stage1_lng_ok && !hunting && !seeking_clear)
+    else if (frame_by_length)
       stage2_sequence_base <= base_header;
     else
       stage2_sequence_base <= base_single;
 
-    if (header) begin
-      stage2_crc_good <= (crc_started == stage1_crc_field);
-      stage2_crc_poison <= (crc_started == ~stage1_crc_field);
+    if (header || lone) begin
+      stage2_crc_good <= single_good;
+      stage2_crc_poison <= single_poison;
     end else begin
       stage2_crc_good <= (crc_continued == stage1_crc_field);
       stage2_crc_poison <= (crc_continued == ~stage1_crc_field);
@@ -331,18 +391,22 @@ module link_rx
   logic [6:0]  total_last;
   logic        retry_repeat;
   logic [8:0]  retry_timer;
+  logic        request_left;
 
   always_comb begin
     // Every control packet is one flit long, so a longer one is data whatever
-    // its command says
-    data_packet = !is_control(stage2_command) || !(stage2_header && stage2_tail);
+    // its command says. A header longer than the free entries stays data.
+    data_packet = !is_control(stage2_command) || !(stage2_header && stage2_tail) || stage2_over;
     sequenced = data_packet;
     crc_good = stage2_crc_good;
     crc_poison = stage2_crc_poison;
-    packet_end = stage2_valid && stage2_tail;
+    packet_end = stage2_valid && (stage2_tail || stage2_over);
 
+    // A flit that ended the packet it was in, and a header longer than the
+    // free entries, fail as packets of one flit
     packet_good = !stage2_filler && stage2_length_ok && (crc_good || crc_poison)
-                  && (!sequenced || (stage2_sequence_base == last_good));
+                  && (!sequenced || (stage2_sequence_base == last_good))
+                  && !stage2_lone && !stage2_over;
     control_good = !stage2_filler && stage2_length_ok && crc_good;
     normal = linked && !error_abort;
 
@@ -368,7 +432,8 @@ module link_rx
     // packet whose CRC holds, even one discarded in error abort, and a lost
     // packet loses nothing
     total_seen = packet_end && linked && !stage2_filler && stage2_length_ok
-                 && (data_packet ? (crc_good || crc_poison) : control_accept);
+                 && (data_packet ? (crc_good || crc_poison) : control_accept)
+                 && !(stage2_over && (hdr_lng(stage2_flit) != 4'd1));
     total_delta = stage2_flit[TAIL_RTC_LSB +: 7] - total_last;
     retry_repeat = error_abort && (retry_timer == RETRY_PERIOD_END);
   end
@@ -376,19 +441,26 @@ module link_rx
   // --------------------------------------------------------------------------
   // Request buffer write, registered
   // --------------------------------------------------------------------------
-  logic  write_header;
-  logic  write_now;
-  logic  discard_now;
-  logic  poison_mark;
-  flit_t write_flit;
+  logic       single_failed;
+  logic       write_header;
+  logic       write_now;
+  logic       discard_now;
+  logic       poison_mark;
+  flit_t      write_flit;
+  logic [3:0] write_left;
+  logic       close_start;
+  logic [3:0] close_left;
+  logic       writes_pending;
 
   // A one-flit packet has its verdict in time and is written only when good,
   // because a flit error may have turned a control command into a data one.
+  // A failed one is not counted as dropped either, since it takes no entry.
   always_comb begin
-    write_header = linked && !error_abort && !core_reset && data_packet && stage2_length_ok
+    single_failed = stage2_header && (stage2_tail || stage2_over) && !packet_good;
+    write_header = linked && !error_abort && !core_reset && data_packet && stage2_length_ok && !stage2_over
                    && (!stage2_tail || packet_good);
-    write_now = stage2_valid && !core_reset && (stage2_header ? write_header : write_active);
-    discard_now = stage2_valid && linked && data_packet && stage2_length_ok && !write_now;
+    write_now = stage2_valid && !core_reset && (stage2_header ? write_header : (write_active && linked));
+    discard_now = stage2_valid && linked && data_packet && stage2_length_ok && !write_now && !single_failed;
 
     // The CRC field is not kept inside the block, all ones marks poison
     poison_mark = stage2_filler || !packet_good || crc_poison || !linked;
@@ -397,19 +469,57 @@ module link_rx
       write_flit[TAIL_CRC_LSB +: 32] = poison_mark ? CRC_POISON_MARK : '0;
   end
 
+  // A packet left open by a re-initialization, or ended by a flit that is a
+  // packet of its own, is closed at the buffer with filler flits of zeros and
+  // a poisoned tail, while the checks go on with the flits that arrive. The
+  // failed packet's verdict waits for its last filler.
+  logic lone_failure;
+  logic close_failed;
+
+  always_comb begin
+    lone_failure = stage2_valid && stage2_lone && normal;
+    close_start = write_active && (!linked || lone_failure);
+  end
+
   always_ff @(posedge clk) begin
-    buf_flit <= write_flit;
+    if (close_left != 4'd0) begin
+      buf_flit <= '0;
+      buf_flit[TAIL_CRC_LSB +: 32] <= (close_left == 4'd1) ? CRC_POISON_MARK : '0;
+    end else begin
+      buf_flit <= write_flit;
+    end
     if (link_reset)
       buf_valid <= 1'b0;
     else
-      buf_valid <= write_now;
+      buf_valid <= write_now || (close_left != 4'd0);
   end
 
   always_ff @(posedge clk) begin
     if (link_reset || core_reset)
       write_active <= 1'b0;
+    else if (close_start)
+      write_active <= 1'b0;
     else if (stage2_valid)
       write_active <= stage2_header ? (write_header && !stage2_tail) : (write_active && !stage2_tail);
+
+    if (write_now)
+      write_left <= stage2_header ? (hdr_lng(stage2_flit) - 4'd1) : (write_left - 4'd1);
+
+    if (link_reset || core_reset)
+      close_left <= '0;
+    else if (close_start)
+      close_left <= write_left;
+    else if (close_left != 4'd0)
+      close_left <= close_left - 4'd1;
+    if (close_start)
+      close_failed <= lone_failure;
+
+    // The first INIT of an exchange counts the free entries only once every
+    // write before it has reached the buffer's count
+    if (link_reset)
+      writes_pending <= 1'b0;
+    else
+      writes_pending <= write_active || (close_left != 4'd0) || write_now || buf_valid;
   end
 
   // --------------------------------------------------------------------------
@@ -421,12 +531,14 @@ module link_rx
       error_abort <= 1'b0;
       last_good <= POINTER_START;
       retry_timer <= '0;
+      request_left <= 1'b0;
       total_last <= '0;
     end else if (link_up || link_restart) begin
       linked <= 1'b1;
       error_abort <= 1'b0;
       last_good <= POINTER_START;
       retry_timer <= '0;
+      request_left <= 1'b0;
       total_last <= '0;
     end else begin
       if (sequenced_accept)
@@ -434,17 +546,21 @@ module link_rx
       if (total_seen)
         total_last <= stage2_flit[TAIL_RTC_LSB +: 7];
 
-      // The repeat period counts from the request that left
+      // The repeat period counts from the request that left, and stands
+      // while the first request waits for the failed packet's entries
       if (failure) begin
         error_abort <= 1'b1;
         retry_timer <= '0;
+        request_left <= 1'b0;
       end else begin
         if (clear_seen)
           error_abort <= 1'b0;
-        if (tx_to_rx.retry_sent)
+        if (tx_to_rx.retry_sent) begin
           retry_timer <= '0;
-        else if (error_abort)
+          request_left <= 1'b1;
+        end else if (error_abort && request_left) begin
           retry_timer <= retry_timer + 9'd1;
+        end
       end
     end
   end
@@ -458,16 +574,17 @@ module link_rx
       seeking_clear <= 1'b0;
     else if (take && header && clear_good)
       seeking_clear <= 1'b0;
-    else if (failure)
+    else if (failure || (take && lone))
       seeking_clear <= 1'b1;
   end
 
-  // The end that answered a request sends neither data nor a replay until
-  // the partner shows that it has left INIT wait
+  // An end that answered a request, or left INIT wait on an answer, sends
+  // neither data nor a replay until the partner shows that it has left
+  // INIT wait too
   always_ff @(posedge clk) begin
     if (link_reset || tx_to_rx.reinitialize)
       init_hold <= 1'b0;
-    else if (request_seen)
+    else if (request_seen || link_up)
       init_hold <= 1'b1;
     else if (partner_heard)
       init_hold <= 1'b0;
@@ -564,12 +681,12 @@ module link_rx
       init_restart <= link_restart;
       init_answer <= link_up;
       packet_accepted <= sequenced_accept;
-      packet_failed <= failure;
+      packet_failed <= (failure && !close_start) || (close_failed && (close_left == 4'd1));
       entry_dropped <= discard_now && !error_abort;
       retry_pulse <= retry_repeat;
     end
     rrp <= stage2_flit[TAIL_RRP_LSB +: 8];
-    if (stage2_command == CMD_INIT)
+    if (!data_packet && (stage2_command == CMD_INIT))
       rtc <= stage2_flit[TAIL_RTC_LSB +: 7];
     else
       rtc <= total_delta;
@@ -582,22 +699,29 @@ module link_rx
   assign rx_to_tx.init_request = init_request;
   assign rx_to_tx.init_restart = init_restart;
   assign rx_to_tx.init_answer = init_answer;
-  assign rx_to_tx.init_hold = init_hold;
+  // An INIT request holds back data from the cycle that it is checked, a
+  // cycle before the flag, so that no data packet is granted after a
+  // request that resets the link state
+  assign rx_to_tx.init_hold = init_hold || (stage2_valid && stage2_request);
   assign rx_to_tx.rtc = rtc;
   assign rx_to_tx.packet_good = packet_accepted;
   assign rx_to_tx.packet_failed = packet_failed;
   assign rx_to_tx.entry_dropped = entry_dropped;
   assign rx_to_tx.retry_repeat = retry_pulse;
   assign rx_to_tx.error_abort = error_abort;
+  assign rx_to_tx.writing = writes_pending;
   assign rx_to_tx.last_good = last_good;
 
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!link_reset)
+    if (!link_reset) begin
       assert (!(fill_now && take))
         else $error("link %0d: filler and received flit in one cycle", LINK);
+      assert (!(write_now && (close_left != 4'd0)))
+        else $error("link %0d: received flit written while a packet is closed", LINK);
+    end
   end
 
 endmodule
