@@ -160,7 +160,9 @@ module link_loopback_tb;
   // --------------------------------------------------------------------------
   // Source 2e is end e's released responses, 2e + 1 its pass-through FIFO.
   // The data flits of a packet in false_header read as a 9-flit RD_RS header.
-  bit false_header [SOURCES][int];
+  // A packet in header_command has that CMD in place of WR_RS or RD_RS.
+  bit         false_header [SOURCES][int];
+  logic [5:0] header_command [SOURCES][int];
 
   function automatic logic [31:0] mix(input int a, input int b, input int c, input int d);
     logic [31:0] x;
@@ -179,6 +181,8 @@ module link_loopback_tb;
       flit[9:0] = {4'd9, CMD_RD_RS};
     if (index == 0) begin
       flit[5:0] = (length == 1) ? CMD_WR_RS : CMD_RD_RS;
+      if (header_command[source].exists(serial))
+        flit[5:0] = header_command[source][serial];
       flit[9:6] = 4'(length);
       flit[18:10] = 9'(source);
       flit[55:24] = 32'(serial);
@@ -203,6 +207,28 @@ module link_loopback_tb;
     return value;
   endfunction
 
+  // A flit that on its own has LNG 1 and a right CRC, or its complement for
+  // a data command
+  function automatic bit whole_packet(input flit_t flit);
+    logic [31:0] crc;
+    crc = crc_step(32'hFFFF_FFFF, flit, 1'b1);
+    return (flit[9:6] == 4'd1)
+           && ((flit[127:96] == crc) || (!is_control(flit[5:0]) && (flit[127:96] == ~crc)));
+  endfunction
+
+  function automatic flit_t control_packet(input logic [5:0] command, input logic [7:0] rrp,
+                                           input logic [6:0] rtc, input bit start_retry);
+    flit_t flit;
+    flit = '0;
+    flit[5:0] = command;
+    flit[9:6] = 4'd1;
+    flit[TAIL_RRP_LSB +: 8] = rrp;
+    flit[TAIL_RTC_LSB +: 7] = rtc;
+    flit[TAIL_START_RETRY] = start_retry;
+    flit[TAIL_CRC_LSB +: 32] = crc_step(32'hFFFF_FFFF, flit, 1'b1);
+    return flit;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Scoreboard state
   // --------------------------------------------------------------------------
@@ -212,6 +238,7 @@ module link_loopback_tb;
   int  next_serial [SOURCES];
   int  expected_serial [SOURCES];
   bit  poisoned_serial [SOURCES][int];
+  bit  excused_serial [SOURCES][int];
   int  delivered_good [SOURCES];
   int  delivered_poisoned [ENDS];
   int  losses [SOURCES];
@@ -330,6 +357,62 @@ module link_loopback_tb;
   int  lng_left = 0;
   int  lng_length = 0;
   int  clear_depth = -1;
+
+  // Cases 14 to 18 run one after another once the race trials are over,
+  // each from an lclk reset of both ends
+  localparam int CASE_DATA_INIT      = 14;
+  localparam int CASE_REINIT_PACKET  = 15;
+  localparam int CASE_FAILED_SINGLE  = 16;
+  localparam int CASE_PACKET_IN_DATA = 17;
+  localparam int CASE_LATE_END       = 18;
+  localparam int REQUEST_PROMPT      = 24;
+  localparam int RETRY_PERIOD        = 512;
+  localparam int RETRY_PERIOD_SLACK  = 8;
+
+  typedef struct {
+    int         length;
+    logic [5:0] command;
+  } offer_t;
+
+  offer_t     offers [ENDS][$];
+  int         link_case = -1;
+  bit         case_fine = 1'b1;
+  bit         case_overrun [ENDS];
+  int         free_one_in [ENDS];
+  bit         read_held [ENDS];
+  int         corrupt_serial [ENDS];
+  int         start_before_serial [ENDS];
+  logic [7:0] start_rrp [ENDS];
+  bit         lengthen_single [ENDS];
+  int         monitor_serial [ENDS];
+  logic [6:0] sent_total [ENDS];
+  logic [7:0] sent_rrp [ENDS];
+  logic [7:0] sent_last_frp [ENDS];
+  int         start_sent_at [ENDS][$];
+  int         fault_arrival [ENDS];
+  int         request_arrival [ENDS];
+  int         controls_in [ENDS];
+  int         acks [ENDS];
+
+  initial begin
+    for (int e = 0; e < ENDS; e++) begin
+      case_overrun[e] = 1'b0;
+      free_one_in[e] = 0;
+      read_held[e] = 1'b0;
+      corrupt_serial[e] = -1;
+      start_before_serial[e] = -1;
+      start_rrp[e] = '0;
+      lengthen_single[e] = 1'b0;
+      monitor_serial[e] = 0;
+      sent_total[e] = '0;
+      sent_rrp[e] = 8'hFF;
+      sent_last_frp[e] = 8'hFF;
+      fault_arrival[e] = -1;
+      request_arrival[e] = -1;
+      controls_in[e] = 0;
+      acks[e] = 0;
+    end
+  end
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
@@ -779,6 +862,19 @@ module link_loopback_tb;
           next_serial[2*e]++;
         end
 
+        if (!rel_active[e] && offers[e].size() > 0) begin
+          offer_t offer;
+          offer = offers[e].pop_front();
+          rel_active[e] = 1'b1;
+          rel_steady[e] = 1'b1;
+          rel_index[e] = 0;
+          rel_length[e] = offer.length;
+          rel_serial[e] = next_serial[2*e];
+          rel_poison[e] = 1'b0;
+          header_command[2*e][rel_serial[e]] = offer.command;
+          next_serial[2*e]++;
+        end
+
         if (!rel_active[e] && sources_on && !drain && !(cycle >= QUIET_FROM && cycle < QUIET_TO)
             && (stream || ($urandom % 3 == 0))) begin
           rel_active[e] = 1'b1;
@@ -890,7 +986,7 @@ module link_loopback_tb;
       errors++;
     end else begin
       for (int s = expected_serial[source]; s < serial; s++) begin
-        if (!poisoned_serial[source].exists(s)) begin
+        if (!poisoned_serial[source].exists(s) && !excused_serial[source].exists(s)) begin
           losses[source]++;
           if (!loss_window) begin
             $display("ERROR %0d: end %0d source %0d serial %0d lost", cycle, e, source, s);
@@ -917,10 +1013,20 @@ module link_loopback_tb;
         occupancy[e] = 0;
         got_flits[e].delete();
       end else begin
-        if (!withhold && occupancy[e] > 0 && (stream || ($urandom % 4 != 0))) begin
+        if (read_held[e]) begin
+          freed = 0;
+        end else if (free_one_in[e] > 0) begin
+          if (occupancy[e] > 0 && ($urandom % free_one_in[e] == 0)) begin
+            freed = 1;
+            occupancy[e]--;
+          end
+        end else if (!withhold && occupancy[e] > 0 && (stream || ($urandom % 4 != 0))) begin
           freed = 1 + (($urandom % 2 == 0 && occupancy[e] > 1) ? 1 : 0);
           occupancy[e] -= freed;
         end
+        if (buf_valid[e] && link_case >= 0 && whole_packet(buf_flit[e]))
+          case_error($sformatf("end %0d wrote a flit that is a whole %s packet into its buffer",
+                               e, command_name(buf_flit[e][5:0])));
         if (buf_valid[e]) begin
           occupancy[e]++;
           if (occupancy[e] > BUF_FLITS) begin
@@ -954,6 +1060,7 @@ module link_loopback_tb;
     int    arrival;
     bit    header;
     bit    altered;
+    bit    faulted;
   } wire_flit_t;
 
   wire_flit_t channel [ENDS][$];
@@ -1008,7 +1115,10 @@ module link_loopback_tb;
         monitor_data[e] = !is_control(tx_flit[e][5:0]) || (length != 1);
         monitor_length[e] = length;
         monitor_source[e] = int'(tx_flit[e][18:10]);
-        case (tx_flit[e][5:0])
+        monitor_serial[e] = int'(tx_flit[e][55:24]);
+        if (monitor_data[e])
+          packets_sent[e]++;
+        else case (tx_flit[e][5:0])
             CMD_INIT: begin
               count_init[e]++;
               if (tx_flit[e][TAIL_CLEAR_ERROR])
@@ -1019,15 +1129,23 @@ module link_loopback_tb;
             CMD_PRET:  count_pret[e]++;
             CMD_TRET:  count_tret[e]++;
             CMD_IRTRY: begin
-              if (tx_flit[e][TAIL_START_RETRY])
+              if (tx_flit[e][TAIL_START_RETRY]) begin
                 count_start[e]++;
+                start_sent_at[e].push_back(cycle);
+              end
               if (tx_flit[e][TAIL_CLEAR_ERROR])
                 count_clear[e]++;
             end
-            default:   packets_sent[e]++;
           endcase
         end
         tail = (monitor_left[e] == 1);
+        if (tail) begin
+          if (monitor_data[e] || tx_flit[e][5:0] != CMD_INIT)
+            sent_total[e] = tx_flit[e][TAIL_RTC_LSB +: 7];
+          sent_rrp[e] = tx_flit[e][TAIL_RRP_LSB +: 8];
+          if (monitor_data[e])
+            sent_last_frp[e] = tx_flit[e][TAIL_FRP_LSB +: 8];
+        end
         monitor_crc[e] = crc_step(monitor_crc[e], tx_flit[e], tail);
         monitor_left[e]--;
         if (tail) begin
@@ -1077,6 +1195,7 @@ module link_loopback_tb;
         item.arrival = cycle;
         item.header = header;
         item.altered = 1'b0;
+        item.faulted = 1'b0;
         if (!stream && cycle >= ERRORS_FROM && cycle < ERRORS_TO && ($urandom % 250 == 0)) begin
           error_bit = 10 + int'($urandom % 118);
           item.flit[error_bit] = !item.flit[error_bit];
@@ -1095,6 +1214,12 @@ module link_loopback_tb;
         if (tail && monitor_data[e] && armed[e][FAULT_DATA_CRC]) begin
           armed[e][FAULT_DATA_CRC] = 1'b0;
           item.flit[TAIL_CRC_LSB + 3] = !item.flit[TAIL_CRC_LSB + 3];
+          item.faulted = 1'b1;
+        end
+        if (tail && monitor_data[e] && monitor_source[e] == 2*e && monitor_serial[e] == corrupt_serial[e]) begin
+          corrupt_serial[e] = -1;
+          item.flit[TAIL_CRC_LSB + 3] = !item.flit[TAIL_CRC_LSB + 3];
+          item.faulted = 1'b1;
         end
         if (header && !monitor_data[e]) begin
           if ((tx_flit[e][5:0] == CMD_TRET && armed[e][FAULT_TRET_CRC])
@@ -1165,6 +1290,30 @@ module link_loopback_tb;
           end
         end
 
+        // Case 15 puts a START_RETRY just ahead of a data header
+        if (header && monitor_data[e] && monitor_source[e] == 2*e
+            && monitor_serial[e] == start_before_serial[e]) begin
+          wire_flit_t retry;
+          retry = item;
+          retry.flit = control_packet(CMD_IRTRY, start_rrp[e], sent_total[e], 1'b1);
+          channel[e].push_back(retry);
+          start_before_serial[e] = -1;
+        end
+
+        // Case 17 turns a one-flit data packet into a 5-flit header and
+        // follows it with four link control packets
+        if (header && monitor_data[e] && length == 1 && lengthen_single[e]) begin
+          lengthen_single[e] = 1'b0;
+          item.flit[9:6] = 4'd5;
+          channel[e].push_back(item);
+          for (int i = 0; i < 4; i++) begin
+            item.flit = control_packet((i % 2 == 0) ? CMD_TRET : CMD_PRET, tx_flit[e][TAIL_RRP_LSB +: 8],
+                                       tx_flit[e][TAIL_RTC_LSB +: 7], 1'b0);
+            channel[e].push_back(item);
+          end
+          drop = 1'b1;
+        end
+
         if (!drop)
           channel[e].push_back(item);
       end
@@ -1188,7 +1337,7 @@ module link_loopback_tb;
 
         // Round trip of an exchange after a reset, from the first request
         // leaving to the answer arriving back
-        if (item.header && item.flit[5:0] == CMD_INIT && item.flit[TAIL_CLEAR_ERROR]
+        if (item.header && item.flit[5:0] == CMD_INIT && item.flit[9:6] == 4'd1 && item.flit[TAIL_CLEAR_ERROR]
             && timing_init[1-e] && request_first[1-e] >= 0) begin
           int round_trip;
           round_trip = cycle + 1 - request_first[1-e];
@@ -1216,6 +1365,13 @@ module link_loopback_tb;
           lng_left--;
         end
 
+        if (item.faulted)
+          fault_arrival[1-e] = cycle;
+        if (item.header && item.flit[5:0] == CMD_INIT && item.flit[9:6] == 4'd1 && !item.flit[TAIL_CLEAR_ERROR])
+          request_arrival[1-e] = cycle;
+        if (link_case >= 0 && is_control(item.flit[5:0]) && item.flit[5:0] != CMD_INIT && whole_packet(item.flit))
+          controls_in[1-e]++;
+
         rx_flit[1-e] <= item.flit;
         rx_valid[1-e] <= 1'b1;
       end else begin
@@ -1237,10 +1393,354 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Cases 14 to 18
+  // --------------------------------------------------------------------------
+  string case_trial = "";
+  int    case_losses [SOURCES];
+
+  function automatic string command_name(input logic [5:0] command);
+    case (command)
+      CMD_PRET:  return "PRET";
+      CMD_TRET:  return "TRET";
+      CMD_IRTRY: return "IRTRY";
+      CMD_INIT:  return "INIT";
+      default:   return $sformatf("CMD %h", command);
+    endcase
+  endfunction
+
+  task automatic case_error(input string text);
+    $display("ERROR %0d: case %0d: %s%s", cycle, link_case, text, case_trial);
+    errors++;
+    case_fine = 1'b0;
+  endtask
+
+  always @(posedge lclk)
+    for (int e = 0; e < ENDS; e++)
+      if (!rst[e] && rx_to_tx[e].ack_valid)
+        acks[e]++;
+
+  // Each token stands for a free entry of the partner's buffer
+  always @(posedge lclk) begin
+    if (link_case >= 0)
+      for (int e = 0; e < ENDS; e++)
+        if (!case_overrun[e] && !rst[e] && int'(tokens[e]) + occupancy[1-e] > BUF_FLITS) begin
+          case_overrun[e] = 1'b1;
+          case_error($sformatf("end %0d holds %0d tokens while end %0d has %0d free entries",
+                               e, tokens[e], 1 - e, BUF_FLITS - occupancy[1-e]));
+        end
+  end
+
+  task automatic offer(input int e, input int length, input logic [5:0] command);
+    offer_t item;
+    item.length = length;
+    item.command = command;
+    offers[e].push_back(item);
+  endtask
+
+  function automatic bit links_idle();
+    return occupancy[0] == 0 && occupancy[1] == 0 && quiet_cycles >= QUIET_CYCLES
+           && offers[0].size() == 0 && offers[1].size() == 0 && !rel_active[0] && !rel_active[1];
+  endfunction
+
+  function automatic bit links_settled();
+    return links_idle() && initialized == '1 && error_abort == '0
+           && tokens[0] == 8'(BUF_FLITS) && tokens[1] == 8'(BUF_FLITS);
+  endfunction
+
+  task automatic wait_settled(input int limit);
+    for (int i = 0; i < limit && !links_settled(); i++)
+      @(posedge lclk);
+  endtask
+
+  task automatic wait_delivered(input int source, input int limit);
+    for (int i = 0; i < limit && expected_serial[source] < next_serial[source]; i++)
+      @(posedge lclk);
+  endtask
+
+  // A reset cuts the packets in flight, so delivery counts from after it
+  task automatic resync_sources();
+    for (int s = 0; s < SOURCES; s++) begin
+      expected_serial[s] = next_serial[s];
+      case_losses[s] = losses[s];
+    end
+  endtask
+
+  task automatic restart_links();
+    for (int e = 0; e < ENDS; e++) begin
+      offers[e].delete();
+      read_held[e] = 1'b0;
+      free_one_in[e] = 0;
+    end
+    rst <= '1;
+    repeat (link_reset_cycles) @(posedge lclk);
+    rst <= '0;
+    wait_settled(1000 + 8 * latency);
+    resync_sources();
+    for (int e = 0; e < ENDS; e++)
+      case_overrun[e] = 1'b0;
+    if (!links_settled())
+      case_error("the ends did not come up after an lclk reset of both");
+  endtask
+
+  task automatic check_settled();
+    for (int e = 0; e < ENDS; e++)
+      if (tokens[e] != 8'(BUF_FLITS) || occupancy[e] != 0 || error_abort[e] || !initialized[e])
+        case_error($sformatf("end %0d holds %0d tokens, %0d flits in its buffer, error abort %0d, initialized %0d",
+                             e, tokens[e], occupancy[e], error_abort[e], initialized[e]));
+  endtask
+
+  task automatic check_delivery();
+    for (int s = 0; s < SOURCES; s++) begin
+      while (expected_serial[s] < next_serial[s]
+             && (poisoned_serial[s].exists(expected_serial[s]) || excused_serial[s].exists(expected_serial[s])))
+        expected_serial[s]++;
+      if (expected_serial[s] != next_serial[s] || losses[s] != case_losses[s])
+        case_error($sformatf("end %0d delivered up to packet %0d of %0d, %0d counted lost",
+                             s / 2, expected_serial[s] - 1, next_serial[s] - 1, losses[s] - case_losses[s]));
+    end
+    resync_sources();
+  endtask
+
+  task automatic begin_case(input int number);
+    link_case = number;
+    case_fine = 1'b1;
+    case_trial = "";
+    loss_window = 1'b1;
+  endtask
+
+  task automatic end_case(input string summary);
+    for (int e = 0; e < ENDS; e++) begin
+      for (int f = 0; f < FAULT_KINDS; f++)
+        armed[e][f] = 1'b0;
+      corrupt_serial[e] = -1;
+      start_before_serial[e] = -1;
+      lengthen_single[e] = 1'b0;
+    end
+    case_trial = "";
+    if (case_fine)
+      $display("case %0d: %s", link_case, summary);
+  endtask
+
+  // Two-flit packets with the INIT code as data, both buffers read slowly.
+  // One of them fails on the wire, so that the replay carries them too.
+  task automatic run_data_init_case();
+    int first;
+    begin_case(CASE_DATA_INIT);
+    restart_links();
+    free_one_in[0] = 5;
+    free_one_in[1] = 5;
+    first = next_serial[0];
+    for (int i = 0; i < 120; i++)
+      offer(0, (i % 2 == 0) ? 1 : 2, (i % 2 == 0) ? CMD_RD : CMD_INIT);
+    for (int i = 0; i < 40; i++)
+      offer(1, 5, CMD_RD_RS);
+    corrupt_serial[0] = first + 61;
+    wait_delivered(0, 6000 + 20 * latency);
+    wait_delivered(2, 2000 + 20 * latency);
+    free_one_in[0] = 0;
+    free_one_in[1] = 0;
+    wait_settled(2000 + 8 * latency);
+    if (corrupt_serial[0] >= 0)
+      case_error("the two-flit packet to be corrupted never left");
+    check_settled();
+    check_delivery();
+    end_case("120 packets, every second one of two flits with CMD 04, delivered as data with one replay, tokens back");
+  endtask
+
+  // START_RETRY outside the window just ahead of a data packet of 3 to 9
+  // flits, then the exchange and 60 packets
+  task automatic run_reinit_packet_case();
+    int serial;
+    begin_case(CASE_REINIT_PACKET);
+    for (int length = 3; length <= MAX_FLITS; length++) begin
+      case_trial = $sformatf(" (%0d-flit packet)", length);
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+      serial = next_serial[0];
+      excused_serial[0][serial] = 1'b1;
+      start_before_serial[0] = serial;
+      start_rrp[0] = sent_last_frp[1] + 8'd128;
+      offer(0, length, CMD_RD_RS);
+      for (int i = 0; i < 400 + 4 * latency && initialized[1]; i++)
+        @(posedge lclk);
+      if (initialized[1])
+        case_error("end 1 did not leave the running state on the START_RETRY");
+      for (int i = 0; i < 1000 + 8 * latency && initialized != '1; i++)
+        @(posedge lclk);
+      for (int i = 0; i < 60; i++)
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      for (int i = 0; i < 20; i++)
+        offer(1, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      wait_delivered(0, 4000 + 8 * latency);
+      wait_settled(2000 + 8 * latency);
+      check_settled();
+      check_delivery();
+    end
+    end_case("START_RETRY outside the window ahead of packets of 3 to 9 flits, tokens exact after each exchange");
+  endtask
+
+  // One-flit packet with a bad CRC while end 1 holds 40 flits, its first
+  // START_RETRY corrupted so that it must repeat
+  task automatic run_failed_single_case();
+    int holds [4] = '{100, 473, 474, 475};
+    int first_start;
+    int delay;
+    int period;
+    begin_case(CASE_FAILED_SINGLE);
+    foreach (holds[h]) begin
+      case_trial = $sformatf(" (read side held %0d cycles)", holds[h]);
+      restart_links();
+      read_held[1] = 1'b1;
+      for (int i = 0; i < 8; i++)
+        offer(0, 5, CMD_RD_RS);
+      for (int i = 0; i < 1000 + 8 * latency && !(occupancy[1] == 40 && quiet_cycles >= 32); i++)
+        @(posedge lclk);
+      first_start = start_sent_at[1].size();
+      fault_arrival[1] = -1;
+      armed[1][FAULT_START_CRC] = 1'b1;
+      armed[0][FAULT_DATA_CRC] = 1'b1;
+      offer(0, 1, CMD_WR_RS);
+      for (int i = 0; i < 200 + 4 * latency && fault_arrival[1] < 0; i++)
+        @(posedge lclk);
+      while (cycle < fault_arrival[1] + holds[h])
+        @(posedge lclk);
+      read_held[1] = 1'b0;
+      free_one_in[1] = 1;
+      for (int i = 0; i < 2000 + 8 * latency && start_sent_at[1].size() < first_start + 2; i++)
+        @(posedge lclk);
+      free_one_in[1] = 0;
+      wait_settled(2000 + 8 * latency);
+      if (fault_arrival[1] < 0 || start_sent_at[1].size() < first_start + 2) begin
+        case_error($sformatf("end 1 sent %0d retry requests after the failed packet, two expected",
+                             start_sent_at[1].size() - first_start));
+      end else begin
+        delay = start_sent_at[1][first_start] - fault_arrival[1];
+        period = start_sent_at[1][first_start + 1] - start_sent_at[1][first_start];
+        $display("case 16: retry request %0d cycles after the failed packet, repeated %0d cycles after it left%s",
+                 delay, period, case_trial);
+        if (delay > REQUEST_PROMPT)
+          case_error($sformatf("end 1 sent its retry request %0d cycles after the failed one-flit packet arrived", delay));
+        if (period < RETRY_PERIOD || period > RETRY_PERIOD + RETRY_PERIOD_SLACK)
+          case_error($sformatf("end 1 repeated its retry request %0d cycles after it left", period));
+        if (start_sent_at[1].size() != first_start + 2)
+          case_error($sformatf("end 1 sent %0d retry requests, two expected", start_sent_at[1].size() - first_start));
+      end
+      check_settled();
+      check_delivery();
+    end
+    end_case("failed one-flit packet behind 40 held flits, retry request at once and repeated one period later");
+  endtask
+
+  // One-flit read whose LNG reads 5 on the wire, followed by a TRET, a
+  // PRET, a TRET and a PRET
+  task automatic run_packet_in_data_case();
+    int acks_from;
+    int controls_from;
+    int starts_from;
+    int poisoned_from;
+    int good_from;
+    begin_case(CASE_PACKET_IN_DATA);
+    restart_links();
+    for (int i = 0; i < 4; i++) begin
+      offer(0, 1 + 2 * i, CMD_RD_RS);
+      offer(1, 2 + i, CMD_RD_RS);
+    end
+    wait_settled(1000 + 8 * latency);
+    acks_from = acks[1];
+    controls_from = controls_in[1];
+    starts_from = count_start[1];
+    poisoned_from = delivered_poisoned[1];
+    good_from = delivered_good[0];
+    lengthen_single[0] = 1'b1;
+    offer(0, 1, CMD_RD);
+    for (int i = 0; i < 20; i++)
+      offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+    wait_delivered(0, 2000 + 8 * latency);
+    wait_settled(2000 + 8 * latency);
+    if (lengthen_single[0])
+      case_error("no one-flit packet left end 0");
+    if (delivered_poisoned[1] - poisoned_from != 1)
+      case_error($sformatf("end 1 wrote %0d poisoned packets, one expected", delivered_poisoned[1] - poisoned_from));
+    if (acks[1] - acks_from != controls_in[1] - controls_from + delivered_good[0] - good_from)
+      case_error($sformatf("end 1 acted on %0d packets, %0d link control packets and %0d data packets arrived good",
+                           acks[1] - acks_from, controls_in[1] - controls_from, delivered_good[0] - good_from));
+    if (count_start[1] - starts_from != 1)
+      case_error($sformatf("end 1 sent %0d retry requests, one expected", count_start[1] - starts_from));
+    check_settled();
+    check_delivery();
+    end_case("one-flit read framed as 5 flits over four link control packets, each acted on, one replay");
+  endtask
+
+  // One end comes up k cycles after a request of the other has passed it,
+  // with packets queued. In the mirror trials end 0 is the late end.
+  task automatic run_late_end_case();
+    int late;
+    int early;
+    int failures;
+    begin_case(CASE_LATE_END);
+    for (int mirror = 0; mirror < 2; mirror++) begin
+      early = mirror;
+      late = 1 - mirror;
+      failures = 0;
+      for (int k = 0; k < 64; k++) begin
+        bit fine;
+        fine = case_fine;
+        case_fine = 1'b1;
+        case_trial = $sformatf(" (end %0d up %0d cycles after a request passed it)", late, k);
+        for (int e = 0; e < ENDS; e++)
+          offers[e].delete();
+        rst <= '1;
+        repeat (link_reset_cycles) @(posedge lclk);
+        rst[early] <= 1'b0;
+        request_arrival[late] = -1;
+        resync_sources();
+        for (int e = 0; e < ENDS; e++)
+          case_overrun[e] = 1'b0;
+        for (int i = 0; i < 12; i++)
+          offer(late, (mirror == 0) ? 3 : 1, (mirror == 0) ? CMD_WR + 6'd1 : CMD_WR_RS);
+        for (int i = 0; i < 200 + 4 * latency && request_arrival[late] < 0; i++)
+          @(posedge lclk);
+        repeat (k) @(posedge lclk);
+        rst[late] <= 1'b0;
+        wait_delivered(2 * late, 600 + 8 * latency);
+        wait_settled(600 + 8 * latency);
+        if (request_arrival[late] < 0)
+          case_error($sformatf("no request of end %0d reached end %0d", early, late));
+        check_delivery();
+        check_settled();
+        if (!case_fine)
+          failures++;
+        case_fine = fine && case_fine;
+      end
+      case_trial = "";
+      if (failures != 0)
+        $display("case 18: end %0d late, %0d of 64 trials failed", late, failures);
+    end
+    end_case("each end up 0 to 63 cycles after a request passed it, every queued packet delivered");
+  endtask
+
+  task automatic run_link_cases();
+    run_data_init_case();
+    run_reinit_packet_case();
+    run_failed_single_case();
+    run_packet_in_data_case();
+    run_late_end_case();
+    link_case = -1;
+    restart_links();
+    loss_window = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // End of run
   // --------------------------------------------------------------------------
   initial begin
     wait (end_at != 0 && cycle == end_at);
+    if (!stream)
+      run_link_cases();
     for (int e = 0; e < ENDS; e++) begin
       $display("end %0d: sent %0d data packets, %0d poisoned, flits %0d, INIT %0d, START_RETRY %0d, CLEAR_ERROR %0d, PRET %0d, TRET %0d",
                e, packets_sent[e], count_poisoned_sent[e], flits_sent[e], count_init[e], count_start[e],
@@ -1283,7 +1783,8 @@ module link_loopback_tb;
       end
     end
     for (int s = 0; s < SOURCES; s++) begin
-      while (expected_serial[s] < next_serial[s] && poisoned_serial[s].exists(expected_serial[s]))
+      while (expected_serial[s] < next_serial[s]
+             && (poisoned_serial[s].exists(expected_serial[s]) || excused_serial[s].exists(expected_serial[s])))
         expected_serial[s]++;
       if (expected_serial[s] != next_serial[s]) begin
         $display("ERROR: source %0d delivered up to %0d of %0d", s, expected_serial[s] - 1, next_serial[s] - 1);
