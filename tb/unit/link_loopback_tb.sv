@@ -1437,6 +1437,10 @@ module link_loopback_tb;
     offers[e].push_back(item);
   endtask
 
+  function automatic logic [5:0] data_command(input int length);
+    return (length == 1) ? CMD_WR_RS : CMD_RD_RS;
+  endfunction
+
   function automatic bit links_idle();
     return occupancy[0] == 0 && occupancy[1] == 0 && quiet_cycles >= QUIET_CYCLES
            && offers[0].size() == 0 && offers[1].size() == 0 && !rel_active[0] && !rel_active[1];
@@ -1551,6 +1555,8 @@ module link_loopback_tb;
   // flits, then the exchange and 60 packets
   task automatic run_reinit_packet_case();
     int serial;
+    int requests;
+    int answers;
     begin_case(CASE_REINIT_PACKET);
     for (int length = 3; length <= MAX_FLITS; length++) begin
       case_trial = $sformatf(" (%0d-flit packet)", length);
@@ -1564,12 +1570,16 @@ module link_loopback_tb;
       excused_serial[0][serial] = 1'b1;
       start_before_serial[0] = serial;
       start_rrp[0] = sent_last_frp[1] + 8'd128;
+      requests = count_init[1] - count_answer[1];
+      answers = count_answer[0];
       offer(0, length, CMD_RD_RS);
-      for (int i = 0; i < 400 + 4 * latency && initialized[1]; i++)
+      for (int i = 0; i < 400 + 4 * latency && count_init[1] - count_answer[1] == requests; i++)
         @(posedge lclk);
-      if (initialized[1])
-        case_error("end 1 did not leave the running state on the START_RETRY");
-      for (int i = 0; i < 1000 + 8 * latency && initialized != '1; i++)
+      if (count_init[1] - count_answer[1] == requests)
+        case_error("end 1 sent no INIT request after the START_RETRY");
+      for (int i = 0; i < 1000 + 8 * latency && count_answer[0] == answers; i++)
+        @(posedge lclk);
+      for (int i = 0; i < 1000 + 8 * latency && !links_idle(); i++)
         @(posedge lclk);
       for (int i = 0; i < 60; i++)
         offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
@@ -1583,16 +1593,20 @@ module link_loopback_tb;
     end_case("START_RETRY outside the window ahead of packets of 3 to 9 flits, tokens exact after each exchange");
   endtask
 
-  // One-flit packet with a bad CRC while end 1 holds 40 flits, its first
-  // START_RETRY corrupted so that it must repeat
+  // Packet with a bad CRC while end 1 holds 40 flits, its first START_RETRY
+  // corrupted so that it must repeat. A failed packet of two flits waits for
+  // its entries to be read, and the holds near the repeat period meet its
+  // timer where that runs from the failure.
   task automatic run_failed_single_case();
-    int holds [4] = '{100, 473, 474, 475};
+    int holds [7] = '{100, 473, 474, 475, 471, 472, 473};
+    int length;
     int first_start;
     int delay;
     int period;
     begin_case(CASE_FAILED_SINGLE);
     foreach (holds[h]) begin
-      case_trial = $sformatf(" (read side held %0d cycles)", holds[h]);
+      length = (h < 4) ? 1 : 2;
+      case_trial = $sformatf(" (%0d-flit packet, read side held %0d cycles)", length, holds[h]);
       restart_links();
       read_held[1] = 1'b1;
       for (int i = 0; i < 8; i++)
@@ -1603,7 +1617,7 @@ module link_loopback_tb;
       fault_arrival[1] = -1;
       armed[1][FAULT_START_CRC] = 1'b1;
       armed[0][FAULT_DATA_CRC] = 1'b1;
-      offer(0, 1, CMD_WR_RS);
+      offer(0, length, data_command(length));
       for (int i = 0; i < 200 + 4 * latency && fault_arrival[1] < 0; i++)
         @(posedge lclk);
       while (cycle < fault_arrival[1] + holds[h])
@@ -1622,7 +1636,7 @@ module link_loopback_tb;
         period = start_sent_at[1][first_start + 1] - start_sent_at[1][first_start];
         $display("case 16: retry request %0d cycles after the failed packet, repeated %0d cycles after it left%s",
                  delay, period, case_trial);
-        if (delay > REQUEST_PROMPT)
+        if (length == 1 && delay > REQUEST_PROMPT)
           case_error($sformatf("end 1 sent its retry request %0d cycles after the failed one-flit packet arrived", delay));
         if (period < RETRY_PERIOD || period > RETRY_PERIOD + RETRY_PERIOD_SLACK)
           case_error($sformatf("end 1 repeated its retry request %0d cycles after it left", period));
