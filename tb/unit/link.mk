@@ -34,24 +34,66 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 	grep -qE '^[A-Z_ ]*PASS$$' $(LINK_UNIT_BUILD)/link_loopback_latency_$*.log
 
 # ----------------------------------------------------------------------------
-# Self-tests on copies of the receiver
+# Self-tests on patched copies of the link
 # ----------------------------------------------------------------------------
-# Each copy must build and finish its run, and case 13 must fail with its own
-# line. The receiver before the fix of row R29 frames by LNG after a failed
-# packet and stays in error abort. Release 1.0's receiver keeps its idle
-# timeout on after a failure (row R30) and absorbs the replays at a long
+# Each copy must build and finish its run, and its case must fail with the
+# line given. The receiver before the fix of row R29 frames by LNG after a
+# failed packet and stays in error abort. Release 1.0's receiver keeps its
+# idle timeout on after a failure (row R30) and absorbs the replays at a long
 # wire delay. Each copy is patched back from the present receiver, the first
 # through the second, in the order listed. A patch that does not apply, a
 # failed build, a crash or a run that passes fails the target.
-LINK_SELFTEST_CASES := rx_misframe_held rx_frozen
+#
+# Cases 14 to 18 have one copy for each fault of release 1.2 that they find,
+# patched back from the present link alone.
+LINK_SELFTEST_CASES := rx_misframe_held rx_frozen rx_init_credit tx_replay_init_code tx_init_before_closure \
+                       rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_answer_no_hold
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
 rx_misframe_held_LATENCY := 4
+rx_misframe_held_CASE    := 13
 rx_misframe_held_LINE    := ^ERROR [0-9]+: case 13: end 1 holds [0-9]+ tokens, [0-9]+ flits in its buffer, error abort 1$$
 rx_frozen_PATCH          := tests/cases/rx_frozen.patch
 rx_frozen_LATENCY        := 30
+rx_frozen_CASE           := 13
 rx_frozen_LINE           := ^ERROR [0-9]+: case 13: end 1 sent [2-9][0-9]* retry requests, one expected$$
+
+# Credit and replay of two-flit packets with CMD 04
+rx_init_credit_PATCH        := tests/cases/rx_init_credit.patch
+rx_init_credit_LATENCY      := 4
+rx_init_credit_CASE         := 14
+rx_init_credit_LINE         := ^ERROR [0-9]+: case 14: end 1 holds [0-9]+ tokens while end 0 has [0-9]+ free entries$$
+tx_replay_init_code_PATCH   := tests/cases/tx_replay_init_code.patch
+tx_replay_init_code_LATENCY := 4
+tx_replay_init_code_CASE    := 14
+tx_replay_init_code_LINE    := ^ERROR [0-9]+: case 14: end 0 holds [0-9]+ tokens while end 1 has [0-9]+ free entries$$
+
+# Packet open at a re-initialization
+tx_init_before_closure_PATCH   := tests/cases/tx_init_before_closure.patch
+tx_init_before_closure_LATENCY := 0
+tx_init_before_closure_CASE    := 15
+tx_init_before_closure_LINE    := ^ERROR [0-9]+: case 15: end 0 holds 6[5-9] tokens while end 1 has 64 free entries \(3-flit packet\)$$
+rx_reinit_no_close_PATCH       := tests/cases/rx_reinit_no_close.patch
+rx_reinit_no_close_LATENCY     := 4
+rx_reinit_no_close_CASE        := 15
+rx_reinit_no_close_LINE        := ^ERROR [0-9]+: case 15: end 0 delivered up to packet [0-9]+ of [0-9]+, [1-9][0-9]* counted lost \([0-9]-flit packet\)$$
+
+# Retry request after a failed packet
+rx_single_dropped_PATCH        := tests/cases/rx_single_dropped.patch
+rx_single_dropped_LATENCY      := 4
+rx_single_dropped_CASE         := 16
+rx_single_dropped_LINE         := ^ERROR [0-9]+: case 16: end 1 sent its retry request [0-9]+ cycles after the failed one-flit packet arrived \(1-flit packet, read side held 100 cycles\)$$
+rx_repeat_from_failure_PATCH   := tests/cases/rx_repeat_from_failure.patch
+rx_repeat_from_failure_LATENCY := 30
+rx_repeat_from_failure_CASE    := 16
+rx_repeat_from_failure_LINE    := ^ERROR [0-9]+: case 16: end 1 repeated its retry request [0-9] cycles after it left \(2-flit packet, read side held 47[1-3] cycles\)$$
+
+# End that comes up late
+rx_answer_no_hold_PATCH   := tests/cases/rx_answer_no_hold.patch
+rx_answer_no_hold_LATENCY := 0
+rx_answer_no_hold_CASE    := 18
+rx_answer_no_hold_LINE    := ^ERROR [0-9]+: case 18: end 1 delivered up to packet [0-9]+ of [0-9]+, 0 counted lost \(end 1 up 0 cycles after a request passed it\)$$
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
@@ -60,7 +102,8 @@ unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES)): unit-link-selftest-%:
 	rm -rf $(LINK_SELFTEST_ROOT)/$*
 	mkdir -p $(LINK_SELFTEST_ROOT)/$*
-	cp -r rtl models tb $(LINK_SELFTEST_ROOT)/$*/
+	cp -r models tb $(LINK_SELFTEST_ROOT)/$*/
+	cp -r $(LINK_UNIT_RTL) $(LINK_SELFTEST_ROOT)/$*/rtl
 	$(foreach patch,$($*_PATCH),patch -s -d $(LINK_SELFTEST_ROOT)/$* -p1 --fuzz=0 < $(patch) && ) true
 	cd $(LINK_SELFTEST_ROOT)/$* && $(VERILATOR) $(LINK_UNIT_FLAGS) --top-module link_loopback_tb -Mdir verilator \
 	  $(subst $(LINK_UNIT_RTL)/,rtl/,$(LINK_UNIT_FILES)) tb/unit/link_loopback_tb.sv > build.log 2>&1 \
@@ -70,6 +113,6 @@ $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES)): unit-link-selftest-%:
 	grep -q '^LOOPBACK FAIL' $(LINK_SELFTEST_ROOT)/$*/run.log \
 	  || { tail -5 $(LINK_SELFTEST_ROOT)/$*/run.log; echo "unit-link-selftest: $* did not fail the run"; exit 1; }
 	grep -qE '$($*_LINE)' $(LINK_SELFTEST_ROOT)/$*/run.log \
-	  || { grep ERROR $(LINK_SELFTEST_ROOT)/$*/run.log | head -5; echo "unit-link-selftest: $* failed, but not on its case 13 line"; exit 1; }
+	  || { grep ERROR $(LINK_SELFTEST_ROOT)/$*/run.log | head -5; echo "unit-link-selftest: $* failed, but not on its case $($*_CASE) line"; exit 1; }
 	@grep -E '$($*_LINE)' $(LINK_SELFTEST_ROOT)/$*/run.log
-	@echo "unit-link-selftest: $* fails case 13 as it should"
+	@echo "unit-link-selftest: $* fails case $($*_CASE) as it should"
