@@ -47,7 +47,8 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # Cases 14 to 18 have one copy for each fault of release 1.2 that they find,
 # patched back from the present link alone.
 LINK_SELFTEST_CASES := rx_misframe_held rx_frozen rx_init_credit tx_replay_init_code tx_init_before_closure \
-                       rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_answer_no_hold
+                       rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
+                       rx_answer_no_hold
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -88,6 +89,12 @@ rx_repeat_from_failure_PATCH   := tests/cases/rx_repeat_from_failure.patch
 rx_repeat_from_failure_LATENCY := 30
 rx_repeat_from_failure_CASE    := 16
 rx_repeat_from_failure_LINE    := ^ERROR [0-9]+: case 16: end 1 repeated its retry request [0-9] cycles after it left \(2-flit packet, read side held 47[1-3] cycles\)$$
+
+# Link control packets inside an open packet
+rx_lone_unchecked_PATCH   := tests/cases/rx_lone_unchecked.patch
+rx_lone_unchecked_LATENCY := 4
+rx_lone_unchecked_CASE    := 17
+rx_lone_unchecked_LINE    := ^ERROR [0-9]+: case 17: end 1 wrote a flit that is a whole TRET packet into its buffer$$
 
 # End that comes up late
 rx_answer_no_hold_PATCH   := tests/cases/rx_answer_no_hold.patch
