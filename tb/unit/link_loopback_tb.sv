@@ -386,7 +386,6 @@ module link_loopback_tb;
   bit         lengthen_single [ENDS];
   int         monitor_serial [ENDS];
   logic [6:0] sent_total [ENDS];
-  logic [7:0] sent_rrp [ENDS];
   logic [7:0] sent_last_frp [ENDS];
   int         start_sent_at [ENDS][$];
   int         fault_arrival [ENDS];
@@ -405,7 +404,6 @@ module link_loopback_tb;
       lengthen_single[e] = 1'b0;
       monitor_serial[e] = 0;
       sent_total[e] = '0;
-      sent_rrp[e] = 8'hFF;
       sent_last_frp[e] = 8'hFF;
       fault_arrival[e] = -1;
       request_arrival[e] = -1;
@@ -1142,7 +1140,6 @@ module link_loopback_tb;
         if (tail) begin
           if (monitor_data[e] || tx_flit[e][5:0] != CMD_INIT)
             sent_total[e] = tx_flit[e][TAIL_RTC_LSB +: 7];
-          sent_rrp[e] = tx_flit[e][TAIL_RRP_LSB +: 8];
           if (monitor_data[e])
             sent_last_frp[e] = tx_flit[e][TAIL_FRP_LSB +: 8];
         end
@@ -1414,6 +1411,7 @@ module link_loopback_tb;
     case_fine = 1'b0;
   endtask
 
+  // Acknowledges taken
   always @(posedge lclk)
     for (int e = 0; e < ENDS; e++)
       if (!rst[e] && rx_to_tx[e].ack_valid)
@@ -1679,6 +1677,8 @@ module link_loopback_tb;
       case_error("no one-flit packet left end 0");
     if (delivered_poisoned[1] - poisoned_from != 1)
       case_error($sformatf("end 1 wrote %0d poisoned packets, one expected", delivered_poisoned[1] - poisoned_from));
+    // Every PRET, TRET and IRTRY with a good CRC and every data packet taken
+    // in sequence gives one acknowledge
     if (acks[1] - acks_from != controls_in[1] - controls_from + delivered_good[0] - good_from)
       case_error($sformatf("end 1 acted on %0d packets, %0d link control packets and %0d data packets arrived good",
                            acks[1] - acks_from, controls_in[1] - controls_from, delivered_good[0] - good_from));
