@@ -337,15 +337,19 @@ proc port_register {bterm} {
 
 # An output register that also feeds logic, such as an arbiter's offer, stays
 # with that logic. Loads on macros, such as the retry RAM's write data, may
-# lie far off, and so may a hold mux back into the register itself.
-proc feeds_only {inst register} {
+# lie far off, and so may a hold mux back into the register itself, which
+# synthesis may build of two gates (an AND into an AO21).
+proc feeds_only {inst register {levels 2}} {
   foreach output [signal_iterms $inst out] {
     set net [$output getNet]
     if {$net eq "NULL"} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getInst] ne $register} {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $register} {
+        continue
+      }
+      if {$levels <= 1 || ![feeds_only [$iterm getInst] $register [expr {$levels - 1}]]} {
         return 0
       }
     }
