@@ -106,7 +106,12 @@ module link_rx
   logic [1:0] free_pending;
   logic [2:0] length_above;
   logic       over;
+  logic       lone_found;
   logic       lone;
+  logic [3:0] flit_index;
+  logic       exempt_valid;
+  logic [3:0] exempt_index;
+  logic       exempt_hit;
   logic [5:0] frame_command;
   logic [3:0] frame_length;
   logic       frame_length_ok;
@@ -162,9 +167,13 @@ module link_rx
     over = header && frame_by_length && !stage1_control && length_above[free_pending] && !core_reset && !core_reset_last;
 
     // A flit inside a packet that on its own is a whole packet with a right
-    // CRC ends the packet it is in
-    lone = linked && !error_abort && !header && (stage1_lng == 4'd1)
-           && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
+    // CRC ends the packet it is in. The replay of a packet that failed this
+    // way passes the flit at the same index, so that legal data holding such
+    // a flit costs one replay and cannot livelock the link.
+    lone_found = linked && !error_abort && !header && (stage1_lng == 4'd1)
+                 && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
+    exempt_hit = exempt_valid && (exempt_index == flit_index);
+    lone = lone_found && !exempt_hit;
 
     frame_command = packet_command;
     frame_length = packet_length;
@@ -233,6 +242,7 @@ module link_rx
       packet_command <= '0;
       packet_length <= 4'd1;
       packet_length_ok <= 1'b0;
+      flit_index <= '0;
       idle_count <= '0;
       idle_reached <= 1'b0;
       fill_left <= '0;
@@ -253,6 +263,9 @@ module link_rx
         packet_length <= frame_length;
         packet_length_ok <= frame_length_ok;
       end
+
+      if (take)
+        flit_index <= header ? 4'd1 : (flit_index + 4'd1);
 
       idle_count <= idle_next;
       if (stage1_valid || !mid_packet)
@@ -284,6 +297,7 @@ module link_rx
   logic        stage2_crc_poison;
   logic        stage2_request;
   logic        stage2_lone;
+  logic [3:0]  stage2_index;
   logic        stage2_over;
   logic [31:0] crc;
   logic [31:0] crc_continued;
@@ -336,6 +350,7 @@ module link_rx
       stage2_length_ok <= frame_length_ok;
       stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR];
       stage2_lone <= lone;
+      stage2_index <= flit_index;
       stage2_over <= over;
       stage2_paid <= !((header || lone) && is_control(hdr_cmd(stage1_flit))
                        && ((stage1_lng == 4'd1) || !frame_by_length));
@@ -371,6 +386,7 @@ module link_rx
   logic        crc_good;
   logic        crc_poison;
   logic        packet_end;
+  logic        acted_end;
   logic        packet_good;
   logic        control_good;
   logic        normal;
@@ -401,6 +417,7 @@ module link_rx
     crc_good = stage2_crc_good;
     crc_poison = stage2_crc_poison;
     packet_end = stage2_valid && (stage2_tail || stage2_over);
+    acted_end = packet_end && !stage2_lone;
 
     // A flit that ended the packet it was in, and a header longer than the
     // free entries, fail as packets of one flit
@@ -413,14 +430,14 @@ module link_rx
     // An INIT with CLEAR_ERROR answers a request. An answer counts only in
     // INIT wait, and a request resets a running link unless it repeats one
     // already answered.
-    init_seen = packet_end && control_good && !data_packet && (stage2_command == CMD_INIT);
+    init_seen = acted_end && control_good && !data_packet && (stage2_command == CMD_INIT);
     request_seen = init_seen && !stage2_flit[TAIL_CLEAR_ERROR];
     link_up = init_seen && stage2_flit[TAIL_CLEAR_ERROR] && !linked;
     link_restart = request_seen && linked && !init_hold;
-    partner_heard = packet_end && !stage2_filler && stage2_length_ok
+    partner_heard = acted_end && !stage2_filler && stage2_length_ok
                     && (data_packet ? (crc_good || crc_poison) : (crc_good && (stage2_command != CMD_INIT)));
     sequenced_accept = packet_end && normal && packet_good && sequenced;
-    control_accept = packet_end && linked && control_good && !data_packet
+    control_accept = acted_end && linked && control_good && !data_packet
                      && ((stage2_command == CMD_PRET) || (stage2_command == CMD_TRET)
                          || (stage2_command == CMD_IRTRY));
     failure = packet_end && normal && !packet_good;
@@ -430,8 +447,9 @@ module link_rx
 
     // RTC is a running total of the tokens returned, so it is taken from every
     // packet whose CRC holds, even one discarded in error abort, and a lost
-    // packet loses nothing
-    total_seen = packet_end && linked && !stage2_filler && stage2_length_ok
+    // packet loses nothing. A packet found inside an open one is not acted
+    // on at all, its RTC and RRP included.
+    total_seen = acted_end && linked && !stage2_filler && stage2_length_ok
                  && (data_packet ? (crc_good || crc_poison) : control_accept)
                  && !(stage2_over && (hdr_lng(stage2_flit) != 4'd1));
     total_delta = stage2_flit[TAIL_RTC_LSB +: 7] - total_last;
@@ -576,6 +594,17 @@ module link_rx
       seeking_clear <= 1'b0;
     else if (failure || (take && lone))
       seeking_clear <= 1'b1;
+  end
+
+  // The failed packet's base is the last good pointer, so the memory holds
+  // only while that pointer stands
+  always_ff @(posedge clk) begin
+    if (link_reset || tx_to_rx.reinitialize || link_up || link_restart || sequenced_accept)
+      exempt_valid <= 1'b0;
+    else if (lone_failure)
+      exempt_valid <= 1'b1;
+    if (lone_failure)
+      exempt_index <= stage2_index;
   end
 
   // An end that answered a request, or left INIT wait on an answer, sends
