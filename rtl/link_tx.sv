@@ -462,12 +462,12 @@ module link_tx
   logic       grant;
 
   always_comb begin
-    // The first INIT of an exchange carries the free request buffer entries,
-    // unknown while the core side is in reset, so it waits for the reset's
-    // end. It also waits until the receiver has written every flit taken
-    // before it, the closed packet of a re-initialization included. Later
-    // ones repeat its RTC.
-    init_ready = credit_held || (!core_reset && !reinitialize && !rx_to_tx.writing);
+    // No INIT leaves while the receiver still writes a packet begun before
+    // it, filler flits of a closure included. The first INIT of an exchange
+    // carries the free request buffer entries, unknown while the core side
+    // is in reset, so it also waits for the reset's end. Later ones repeat
+    // its RTC.
+    init_ready = !rx_to_tx.writing && (credit_held || (!core_reset && !reinitialize));
     want_request = !running && init_due && !rx_to_tx.init_answer && init_ready;
     want_answer = init_answer && init_ready;
     want_init = want_request || want_answer;
