@@ -52,12 +52,16 @@ module link_rx
   logic        stage1_valid;
   logic [31:0] stage1_low_term;
   logic [31:0] stage1_high_term;
+  logic        stage1_lng_ok;
+  logic        stage1_single;
 
   always_ff @(posedge clk) begin
     port_flit <= rx_flit;
     stage1_flit <= port_flit;
     stage1_low_term <= link_pkg::crc_term({32'd0, port_flit[95:0]});
     stage1_high_term <= link_pkg::crc_term({port_flit[127:96], 96'd0});
+    stage1_lng_ok <= (hdr_lng(port_flit) != 4'd0) && (hdr_lng(port_flit) <= 4'(MAX_FLITS));
+    stage1_single <= (hdr_lng(port_flit) == 4'd1);
     if (link_reset) begin
       port_valid <= 1'b0;
       stage1_valid <= 1'b0;
@@ -92,7 +96,6 @@ module link_rx
   logic       write_active;
 
   logic [3:0] stage1_lng;
-  logic       stage1_lng_ok;
   logic       stage1_control;
   logic [31:0] single_crc;
   logic       single_good;
@@ -141,13 +144,12 @@ module link_rx
   // and the check gates only the take.
   always_comb begin
     stage1_lng = hdr_lng(stage1_flit);
-    stage1_lng_ok = (stage1_lng != 4'd0) && (stage1_lng <= 4'(MAX_FLITS));
-    stage1_control = is_control(hdr_cmd(stage1_flit)) && (stage1_lng == 4'd1);
+    stage1_control = is_control(hdr_cmd(stage1_flit)) && stage1_single;
     single_crc = link_pkg::CRC_START ^ stage1_low_term;
     single_good = (single_crc == stage1_flit[TAIL_CRC_LSB +: 32]);
     single_poison = (single_crc == ~stage1_flit[TAIL_CRC_LSB +: 32]);
-    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1) && single_good;
-    clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && (stage1_lng == 4'd1) && stage1_flit[TAIL_CLEAR_ERROR]
+    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && stage1_single && single_good;
+    clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && stage1_single && stage1_flit[TAIL_CLEAR_ERROR]
                  && single_good;
     absorb_exit = absorbing && init_good && (fill_left == 4'd0);
     header = at_header || seeking_clear;
@@ -170,7 +172,7 @@ module link_rx
     // CRC ends the packet it is in. The replay of a packet that failed this
     // way passes the flit at the same index, so that legal data holding such
     // a flit costs one replay and cannot livelock the link.
-    lone_found = linked && !error_abort && !header && (stage1_lng == 4'd1)
+    lone_found = linked && !error_abort && !header && stage1_single
                  && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
     exempt_hit = exempt_valid && (exempt_index == flit_index);
     lone = lone_found && !exempt_hit;
@@ -353,20 +355,20 @@ module link_rx
       stage2_index <= flit_index;
       stage2_over <= over;
       stage2_paid <= !((header || lone) && is_control(hdr_cmd(stage1_flit))
-                       && ((stage1_lng == 4'd1) || !frame_by_length));
+                       && (stage1_single || !frame_by_length));
     end
 
     // Expected FRP less the length gives the last good pointer to match
-    if (lone)
-      stage2_sequence_base <= base_single;
-    else if (!header)
+    // A found packet fails and is not acted on, so its verdicts and base are
+    // never read and lone, which comes late, stays off these selects
+    if (!header)
       stage2_sequence_base <= base_continued;
     else if (frame_by_length)
       stage2_sequence_base <= base_header;
     else
       stage2_sequence_base <= base_single;
 
-    if (header || lone) begin
+    if (header) begin
       stage2_crc_good <= single_good;
       stage2_crc_poison <= single_poison;
     end else begin
