@@ -52,12 +52,16 @@ module link_rx
   logic        stage1_valid;
   logic [31:0] stage1_low_term;
   logic [31:0] stage1_high_term;
+  logic        stage1_lng_ok;
+  logic        stage1_single;
 
   always_ff @(posedge clk) begin
     port_flit <= rx_flit;
     stage1_flit <= port_flit;
     stage1_low_term <= link_pkg::crc_term({32'd0, port_flit[95:0]});
     stage1_high_term <= link_pkg::crc_term({port_flit[127:96], 96'd0});
+    stage1_lng_ok <= (hdr_lng(port_flit) != 4'd0) && (hdr_lng(port_flit) <= 4'(MAX_FLITS));
+    stage1_single <= (hdr_lng(port_flit) == 4'd1);
     if (link_reset) begin
       port_valid <= 1'b0;
       stage1_valid <= 1'b0;
@@ -92,7 +96,6 @@ module link_rx
   logic       write_active;
 
   logic [3:0] stage1_lng;
-  logic       stage1_lng_ok;
   logic       stage1_control;
   logic [31:0] single_crc;
   logic       single_good;
@@ -106,7 +109,12 @@ module link_rx
   logic [1:0] free_pending;
   logic [2:0] length_above;
   logic       over;
+  logic       lone_found;
   logic       lone;
+  logic [3:0] flit_index;
+  logic       exempt_valid;
+  logic [3:0] exempt_index;
+  logic       exempt_hit;
   logic [5:0] frame_command;
   logic [3:0] frame_length;
   logic       frame_length_ok;
@@ -136,13 +144,12 @@ module link_rx
   // and the check gates only the take.
   always_comb begin
     stage1_lng = hdr_lng(stage1_flit);
-    stage1_lng_ok = (stage1_lng != 4'd0) && (stage1_lng <= 4'(MAX_FLITS));
-    stage1_control = is_control(hdr_cmd(stage1_flit)) && (stage1_lng == 4'd1);
+    stage1_control = is_control(hdr_cmd(stage1_flit)) && stage1_single;
     single_crc = link_pkg::CRC_START ^ stage1_low_term;
     single_good = (single_crc == stage1_flit[TAIL_CRC_LSB +: 32]);
     single_poison = (single_crc == ~stage1_flit[TAIL_CRC_LSB +: 32]);
-    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && (stage1_lng == 4'd1) && single_good;
-    clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && (stage1_lng == 4'd1) && stage1_flit[TAIL_CLEAR_ERROR]
+    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && stage1_single && single_good;
+    clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && stage1_single && stage1_flit[TAIL_CLEAR_ERROR]
                  && single_good;
     absorb_exit = absorbing && init_good && (fill_left == 4'd0);
     header = at_header || seeking_clear;
@@ -162,9 +169,13 @@ module link_rx
     over = header && frame_by_length && !stage1_control && length_above[free_pending] && !core_reset && !core_reset_last;
 
     // A flit inside a packet that on its own is a whole packet with a right
-    // CRC ends the packet it is in
-    lone = linked && !error_abort && !header && (stage1_lng == 4'd1)
-           && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
+    // CRC ends the packet it is in. The replay of a packet that failed this
+    // way passes the flit at the same index, so that legal data holding such
+    // a flit costs one replay and cannot livelock the link.
+    lone_found = linked && !error_abort && !header && stage1_single
+                 && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
+    exempt_hit = exempt_valid && (exempt_index == flit_index);
+    lone = lone_found && !exempt_hit;
 
     frame_command = packet_command;
     frame_length = packet_length;
@@ -233,6 +244,7 @@ module link_rx
       packet_command <= '0;
       packet_length <= 4'd1;
       packet_length_ok <= 1'b0;
+      flit_index <= '0;
       idle_count <= '0;
       idle_reached <= 1'b0;
       fill_left <= '0;
@@ -253,6 +265,9 @@ module link_rx
         packet_length <= frame_length;
         packet_length_ok <= frame_length_ok;
       end
+
+      if (take)
+        flit_index <= header ? 4'd1 : (flit_index + 4'd1);
 
       idle_count <= idle_next;
       if (stage1_valid || !mid_packet)
@@ -284,6 +299,7 @@ module link_rx
   logic        stage2_crc_poison;
   logic        stage2_request;
   logic        stage2_lone;
+  logic [3:0]  stage2_index;
   logic        stage2_over;
   logic [31:0] crc;
   logic [31:0] crc_continued;
@@ -336,22 +352,23 @@ module link_rx
       stage2_length_ok <= frame_length_ok;
       stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR];
       stage2_lone <= lone;
+      stage2_index <= flit_index;
       stage2_over <= over;
       stage2_paid <= !((header || lone) && is_control(hdr_cmd(stage1_flit))
-                       && ((stage1_lng == 4'd1) || !frame_by_length));
+                       && (stage1_single || !frame_by_length));
     end
 
     // Expected FRP less the length gives the last good pointer to match
-    if (lone)
-      stage2_sequence_base <= base_single;
-    else if (!header)
+    // A found packet fails and is not acted on, so its verdicts and base are
+    // never read and lone, which comes late, stays off these selects
+    if (!header)
       stage2_sequence_base <= base_continued;
     else if (frame_by_length)
       stage2_sequence_base <= base_header;
     else
       stage2_sequence_base <= base_single;
 
-    if (header || lone) begin
+    if (header) begin
       stage2_crc_good <= single_good;
       stage2_crc_poison <= single_poison;
     end else begin
@@ -371,6 +388,7 @@ module link_rx
   logic        crc_good;
   logic        crc_poison;
   logic        packet_end;
+  logic        acted_end;
   logic        packet_good;
   logic        control_good;
   logic        normal;
@@ -401,6 +419,7 @@ module link_rx
     crc_good = stage2_crc_good;
     crc_poison = stage2_crc_poison;
     packet_end = stage2_valid && (stage2_tail || stage2_over);
+    acted_end = packet_end && !stage2_lone;
 
     // A flit that ended the packet it was in, and a header longer than the
     // free entries, fail as packets of one flit
@@ -413,14 +432,14 @@ module link_rx
     // An INIT with CLEAR_ERROR answers a request. An answer counts only in
     // INIT wait, and a request resets a running link unless it repeats one
     // already answered.
-    init_seen = packet_end && control_good && !data_packet && (stage2_command == CMD_INIT);
+    init_seen = acted_end && control_good && !data_packet && (stage2_command == CMD_INIT);
     request_seen = init_seen && !stage2_flit[TAIL_CLEAR_ERROR];
     link_up = init_seen && stage2_flit[TAIL_CLEAR_ERROR] && !linked;
     link_restart = request_seen && linked && !init_hold;
-    partner_heard = packet_end && !stage2_filler && stage2_length_ok
+    partner_heard = acted_end && !stage2_filler && stage2_length_ok
                     && (data_packet ? (crc_good || crc_poison) : (crc_good && (stage2_command != CMD_INIT)));
     sequenced_accept = packet_end && normal && packet_good && sequenced;
-    control_accept = packet_end && linked && control_good && !data_packet
+    control_accept = acted_end && linked && control_good && !data_packet
                      && ((stage2_command == CMD_PRET) || (stage2_command == CMD_TRET)
                          || (stage2_command == CMD_IRTRY));
     failure = packet_end && normal && !packet_good;
@@ -430,8 +449,9 @@ module link_rx
 
     // RTC is a running total of the tokens returned, so it is taken from every
     // packet whose CRC holds, even one discarded in error abort, and a lost
-    // packet loses nothing
-    total_seen = packet_end && linked && !stage2_filler && stage2_length_ok
+    // packet loses nothing. A packet found inside an open one is not acted
+    // on at all, its RTC and RRP included.
+    total_seen = acted_end && linked && !stage2_filler && stage2_length_ok
                  && (data_packet ? (crc_good || crc_poison) : control_accept)
                  && !(stage2_over && (hdr_lng(stage2_flit) != 4'd1));
     total_delta = stage2_flit[TAIL_RTC_LSB +: 7] - total_last;
@@ -576,6 +596,17 @@ module link_rx
       seeking_clear <= 1'b0;
     else if (failure || (take && lone))
       seeking_clear <= 1'b1;
+  end
+
+  // The failed packet's base is the last good pointer, so the memory holds
+  // only while that pointer stands
+  always_ff @(posedge clk) begin
+    if (link_reset || tx_to_rx.reinitialize || link_up || link_restart || sequenced_accept)
+      exempt_valid <= 1'b0;
+    else if (lone_failure)
+      exempt_valid <= 1'b1;
+    if (lone_failure)
+      exempt_index <= stage2_index;
   end
 
   // An end that answered a request, or left INIT wait on an answer, sends
