@@ -365,6 +365,7 @@ module link_loopback_tb;
   localparam int CASE_FAILED_SINGLE  = 16;
   localparam int CASE_PACKET_IN_DATA = 17;
   localparam int CASE_LATE_END       = 18;
+  localparam int IMAGE_RTC_RAISE     = 40;
   localparam int REQUEST_PROMPT      = 24;
   localparam int RETRY_PERIOD        = 512;
   localparam int RETRY_PERIOD_SLACK  = 8;
@@ -1059,6 +1060,7 @@ module link_loopback_tb;
     bit    header;
     bit    altered;
     bit    faulted;
+    bit    image;
   } wire_flit_t;
 
   wire_flit_t channel [ENDS][$];
@@ -1193,6 +1195,7 @@ module link_loopback_tb;
         item.header = header;
         item.altered = 1'b0;
         item.faulted = 1'b0;
+        item.image = 1'b0;
         if (!stream && cycle >= ERRORS_FROM && cycle < ERRORS_TO && ($urandom % 250 == 0)) begin
           error_bit = 10 + int'($urandom % 118);
           item.flit[error_bit] = !item.flit[error_bit];
@@ -1298,14 +1301,19 @@ module link_loopback_tb;
         end
 
         // Case 17 turns a one-flit data packet into a 5-flit header and
-        // follows it with four link control packets
+        // follows it with four link control packets. The first fails the
+        // open packet and must be discarded, so its RTC is raised to show up
+        // as tokens that end 0 never returned. The other three arrive in
+        // error abort, framed alone, and are acted on.
         if (header && monitor_data[e] && length == 1 && lengthen_single[e]) begin
           lengthen_single[e] = 1'b0;
           item.flit[9:6] = 4'd5;
           channel[e].push_back(item);
           for (int i = 0; i < 4; i++) begin
             item.flit = control_packet((i % 2 == 0) ? CMD_TRET : CMD_PRET, tx_flit[e][TAIL_RRP_LSB +: 8],
-                                       tx_flit[e][TAIL_RTC_LSB +: 7], 1'b0);
+                                       tx_flit[e][TAIL_RTC_LSB +: 7] + ((i == 0) ? 7'(IMAGE_RTC_RAISE) : 7'd0),
+                                       1'b0);
+            item.image = (i == 0);
             channel[e].push_back(item);
           end
           drop = 1'b1;
@@ -1366,7 +1374,8 @@ module link_loopback_tb;
           fault_arrival[1-e] = cycle;
         if (item.header && item.flit[5:0] == CMD_INIT && item.flit[9:6] == 4'd1 && !item.flit[TAIL_CLEAR_ERROR])
           request_arrival[1-e] = cycle;
-        if (link_case >= 0 && is_control(item.flit[5:0]) && item.flit[5:0] != CMD_INIT && whole_packet(item.flit))
+        if (link_case >= 0 && item.header && !item.image && is_control(item.flit[5:0])
+            && item.flit[5:0] != CMD_INIT && whole_packet(item.flit))
           controls_in[1-e]++;
 
         rx_flit[1-e] <= item.flit;
@@ -1648,7 +1657,7 @@ module link_loopback_tb;
   endtask
 
   // One-flit read whose LNG reads 5 on the wire, followed by a TRET, a
-  // PRET, a TRET and a PRET
+  // PRET, a TRET and a PRET. The first TRET ends the open packet.
   task automatic run_packet_in_data_case();
     int acks_from;
     int controls_from;
@@ -1677,16 +1686,21 @@ module link_loopback_tb;
       case_error("no one-flit packet left end 0");
     if (delivered_poisoned[1] - poisoned_from != 1)
       case_error($sformatf("end 1 wrote %0d poisoned packets, one expected", delivered_poisoned[1] - poisoned_from));
-    // Every PRET, TRET and IRTRY with a good CRC and every data packet taken
-    // in sequence gives one acknowledge
-    if (acks[1] - acks_from != controls_in[1] - controls_from + delivered_good[0] - good_from)
-      case_error($sformatf("end 1 acted on %0d packets, %0d link control packets and %0d data packets arrived good",
-                           acks[1] - acks_from, controls_in[1] - controls_from, delivered_good[0] - good_from));
+    check_acknowledges(acks_from, controls_from, good_from);
     if (count_start[1] - starts_from != 1)
       case_error($sformatf("end 1 sent %0d retry requests, one expected", count_start[1] - starts_from));
     check_settled();
     check_delivery();
-    end_case("one-flit read framed as 5 flits over four link control packets, each acted on, one replay");
+    end_case("one-flit read framed as 5 flits over four link control packets, the first discarded, one replay");
+  endtask
+
+  // Every PRET, TRET and IRTRY with a good CRC outside a data packet and
+  // every data packet taken in sequence gives end 1 one acknowledge. A
+  // packet image found inside data gives none.
+  task automatic check_acknowledges(input int acks_from, input int controls_from, input int good_from);
+    if (acks[1] - acks_from != controls_in[1] - controls_from + delivered_good[0] - good_from)
+      case_error($sformatf("end 1 acted on %0d packets, %0d link control packets and %0d data packets arrived good",
+                           acks[1] - acks_from, controls_in[1] - controls_from, delivered_good[0] - good_from));
   endtask
 
   // One end comes up k cycles after a request of the other has passed it,
