@@ -164,6 +164,10 @@ module link_loopback_tb;
   bit         false_header [SOURCES][int];
   logic [5:0] header_command [SOURCES][int];
 
+  // A packet in image_index carries data_image as that data flit
+  flit_t      data_image [SOURCES][int];
+  int         image_index [SOURCES][int];
+
   function automatic logic [31:0] mix(input int a, input int b, input int c, input int d);
     logic [31:0] x;
     x = 32'(a) * 32'h9E37_79B1 ^ 32'(b) * 32'h85EB_CA77 ^ 32'(c) * 32'hC2B2_AE3D ^ 32'(d) * 32'h27D4_EB2F;
@@ -179,6 +183,9 @@ module link_loopback_tb;
       flit[w*32 +: 32] = mix(source, serial, index, w);
     if (index > 0 && false_header[source].exists(serial))
       flit[9:0] = {4'd9, CMD_RD_RS};
+    if (index > 0 && index < length - 1 && image_index[source].exists(serial)
+        && image_index[source][serial] == index)
+      flit = data_image[source][serial];
     if (index == 0) begin
       flit[5:0] = (length == 1) ? CMD_WR_RS : CMD_RD_RS;
       if (header_command[source].exists(serial))
@@ -226,6 +233,16 @@ module link_loopback_tb;
     flit[TAIL_RTC_LSB +: 7] = rtc;
     flit[TAIL_START_RETRY] = start_retry;
     flit[TAIL_CRC_LSB +: 32] = crc_step(32'hFFFF_FFFF, flit, 1'b1);
+    return flit;
+  endfunction
+
+  // Whole one-flit packet, with the complemented CRC for a data command
+  function automatic flit_t packet_image(input logic [5:0] command, input logic [7:0] rrp,
+                                         input logic [6:0] rtc);
+    flit_t flit;
+    flit = control_packet(command, rrp, rtc, 1'b0);
+    if (!is_control(command))
+      flit[TAIL_CRC_LSB +: 32] = ~flit[TAIL_CRC_LSB +: 32];
     return flit;
   endfunction
 
@@ -358,13 +375,14 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 18 run one after another once the race trials are over,
+  // Cases 14 to 19 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT      = 14;
   localparam int CASE_REINIT_PACKET  = 15;
   localparam int CASE_FAILED_SINGLE  = 16;
   localparam int CASE_PACKET_IN_DATA = 17;
   localparam int CASE_LATE_END       = 18;
+  localparam int CASE_IMAGE_IN_DATA  = 19;
   localparam int IMAGE_RTC_RAISE     = 40;
   localparam int REQUEST_PROMPT      = 24;
   localparam int RETRY_PERIOD        = 512;
@@ -373,7 +391,15 @@ module link_loopback_tb;
   typedef struct {
     int         length;
     logic [5:0] command;
+    int         image_at;
+    flit_t      image;
   } offer_t;
+
+  typedef struct {
+    logic [5:0] command;
+    int         length;
+    int         index;
+  } image_trial_t;
 
   offer_t     offers [ENDS][$];
   int         link_case = -1;
@@ -393,6 +419,7 @@ module link_loopback_tb;
   int         request_arrival [ENDS];
   int         controls_in [ENDS];
   int         acks [ENDS];
+  int         images_written [ENDS];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
@@ -410,6 +437,7 @@ module link_loopback_tb;
       request_arrival[e] = -1;
       controls_in[e] = 0;
       acks[e] = 0;
+      images_written[e] = 0;
     end
   end
 
@@ -871,6 +899,10 @@ module link_loopback_tb;
           rel_serial[e] = next_serial[2*e];
           rel_poison[e] = 1'b0;
           header_command[2*e][rel_serial[e]] = offer.command;
+          if (offer.image_at > 0) begin
+            data_image[2*e][rel_serial[e]] = offer.image;
+            image_index[2*e][rel_serial[e]] = offer.image_at;
+          end
           next_serial[2*e]++;
         end
 
@@ -1023,9 +1055,13 @@ module link_loopback_tb;
           freed = 1 + (($urandom % 2 == 0 && occupancy[e] > 1) ? 1 : 0);
           occupancy[e] -= freed;
         end
-        if (buf_valid[e] && link_case >= 0 && whole_packet(buf_flit[e]))
-          case_error($sformatf("end %0d wrote a flit that is a whole %s packet into its buffer",
-                               e, command_name(buf_flit[e][5:0])));
+        if (buf_valid[e] && link_case >= 0 && whole_packet(buf_flit[e])) begin
+          if (image_in_place(e, buf_flit[e]))
+            images_written[e]++;
+          else
+            case_error($sformatf("end %0d wrote a flit that is a whole %s packet into its buffer",
+                                 e, command_name(buf_flit[e][5:0])));
+        end
         if (buf_valid[e]) begin
           occupancy[e]++;
           if (occupancy[e] > BUF_FLITS) begin
@@ -1399,7 +1435,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 18
+  // Cases 14 to 19
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -1441,8 +1477,32 @@ module link_loopback_tb;
     offer_t item;
     item.length = length;
     item.command = command;
+    item.image_at = 0;
+    item.image = '0;
     offers[e].push_back(item);
   endtask
+
+  task automatic offer_image(input int e, input int length, input logic [5:0] command,
+                             input int index, input flit_t image);
+    offer_t item;
+    item.length = length;
+    item.command = command;
+    item.image_at = index;
+    item.image = image;
+    offers[e].push_back(item);
+  endtask
+
+  // Image written as its own data flit of the packet being received
+  function automatic bit image_in_place(input int e, input flit_t flit);
+    int source;
+    int serial;
+    if (got_flits[e].size() == 0)
+      return 1'b0;
+    source = int'(got_flits[e][0][18:10]);
+    serial = int'(got_flits[e][0][55:24]);
+    return source < SOURCES && image_index[source].exists(serial)
+           && image_index[source][serial] == got_flits[e].size() && data_image[source][serial] == flit;
+  endfunction
 
   function automatic logic [5:0] data_command(input int length);
     return (length == 1) ? CMD_WR_RS : CMD_RD_RS;
@@ -1703,6 +1763,64 @@ module link_loopback_tb;
                            acks[1] - acks_from, controls_in[1] - controls_from, delivered_good[0] - good_from));
   endtask
 
+  // Legal write whose data flit is a whole one-flit packet, a TRET with its
+  // own CRC or a data command with the complement. The image carries a
+  // raised RTC, so that taking it shows up in the token count.
+  task automatic run_image_in_data_case();
+    image_trial_t trials [3] = '{'{CMD_TRET, 3, 1}, '{CMD_WR_RS, 3, 1}, '{CMD_TRET, 6, 3}};
+    flit_t image;
+    int    serial;
+    int    acks_from;
+    int    controls_from;
+    int    starts_from;
+    int    failures_from;
+    int    poisoned_from;
+    int    good_from;
+    int    written_from;
+    begin_case(CASE_IMAGE_IN_DATA);
+    foreach (trials[t]) begin
+      case_trial = $sformatf(" (%s image as flit %0d of a %0d-flit write)",
+                             command_name(trials[t].command), trials[t].index, trials[t].length);
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + 2 * i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+
+      acks_from = acks[1];
+      controls_from = controls_in[1];
+      starts_from = count_start[1];
+      failures_from = int'(crc_errors[1]);
+      poisoned_from = delivered_poisoned[1];
+      good_from = delivered_good[0];
+      written_from = images_written[1];
+      image = packet_image(trials[t].command, last_good[0], sent_total[0] + 7'(IMAGE_RTC_RAISE));
+      serial = next_serial[0];
+      offer_image(0, trials[t].length, CMD_WR + 6'(trials[t].length - 2), trials[t].index, image);
+      for (int i = 0; i < 10; i++)
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      wait_delivered(0, 2000 + 8 * latency);
+      wait_settled(2000 + 8 * latency);
+
+      if (expected_serial[0] <= serial)
+        case_error($sformatf("end 1 never delivered the write, %0d retry requests",
+                             count_start[1] - starts_from));
+      if (int'(crc_errors[1]) - failures_from != 1)
+        case_error($sformatf("end 1 counted %0d failed packets, one expected", int'(crc_errors[1]) - failures_from));
+      if (delivered_poisoned[1] - poisoned_from != 1)
+        case_error($sformatf("end 1 wrote %0d poisoned packets, one expected", delivered_poisoned[1] - poisoned_from));
+      if (count_start[1] - starts_from != 1)
+        case_error($sformatf("end 1 sent %0d retry requests, one expected", count_start[1] - starts_from));
+      if (images_written[1] - written_from != 1)
+        case_error($sformatf("end 1 wrote the image %0d times, once expected", images_written[1] - written_from));
+      check_acknowledges(acks_from, controls_from, good_from);
+      check_settled();
+      check_delivery();
+    end
+    end_case("write holding a whole one-flit packet fails once, its replay delivered, image never acted on");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -1757,6 +1875,7 @@ module link_loopback_tb;
     run_failed_single_case();
     run_packet_in_data_case();
     run_late_end_case();
+    run_image_in_data_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
