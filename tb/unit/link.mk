@@ -44,11 +44,11 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # through the second, in the order listed. A patch that does not apply, a
 # failed build, a crash or a run that passes fails the target.
 #
-# Cases 14 to 18 have one copy for each fault of release 1.2 that they find,
-# patched back from the present link alone.
+# Cases 14 to 19 have one copy for each fault that they find, patched back
+# from the present link alone.
 LINK_SELFTEST_CASES := rx_misframe_held rx_frozen rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
-                       rx_answer_no_hold
+                       rx_lone_acted rx_answer_no_hold rx_lone_no_exemption
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -95,12 +95,22 @@ rx_lone_unchecked_PATCH   := tests/cases/rx_lone_unchecked.patch
 rx_lone_unchecked_LATENCY := 4
 rx_lone_unchecked_CASE    := 17
 rx_lone_unchecked_LINE    := ^ERROR [0-9]+: case 17: end 1 wrote a flit that is a whole TRET packet into its buffer$$
+rx_lone_acted_PATCH       := tests/cases/rx_lone_acted.patch
+rx_lone_acted_LATENCY     := 4
+rx_lone_acted_CASE        := 17
+rx_lone_acted_LINE        := ^ERROR [0-9]+: case 17: end 1 acted on [0-9]+ packets, [0-9]+ link control packets and [0-9]+ data packets arrived good$$
 
 # End that comes up late
 rx_answer_no_hold_PATCH   := tests/cases/rx_answer_no_hold.patch
 rx_answer_no_hold_LATENCY := 0
 rx_answer_no_hold_CASE    := 18
 rx_answer_no_hold_LINE    := ^ERROR [0-9]+: case 18: end 1 delivered up to packet [0-9]+ of [0-9]+, 0 counted lost \(end 1 up 0 cycles after a request passed it\)$$
+
+# Legal data holding a whole one-flit packet
+rx_lone_no_exemption_PATCH   := tests/cases/rx_lone_no_exemption.patch
+rx_lone_no_exemption_LATENCY := 30
+rx_lone_no_exemption_CASE    := 19
+rx_lone_no_exemption_LINE    := ^ERROR [0-9]+: case 19: end 1 sent [2-9][0-9]* retry requests, one expected \(TRET image as flit 1 of a 3-flit write\)$$
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
