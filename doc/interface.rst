@@ -92,11 +92,13 @@ Signal            Width  Direction  Meaning
 The host raises ``reg_req`` with ``reg_wr``, ``reg_addr`` and ``reg_wdata``
 stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``, and
 the block lowers ``reg_ack``. A new access starts only after ``reg_ack`` has
-fallen. A configuration write or a status read crosses into the lclk or cclk
-domain by a four-phase handshake, so such an access takes about seven rclk
-cycles, and an access to a register of a domain in reset waits until that
-domain is out of reset. A write to an unused or read-only address completes at
-once, and ``reg_rdata`` is zero for every write.
+fallen. A status read crosses into the lclk or cclk domain by a four-phase
+handshake, so it takes about seven rclk cycles, and waits while that domain is
+in reset. A write to CONFIG, ROUTE or RX_TIMEOUT completes at once, also while
+``lrst_n`` or ``crst_n`` is low, and its copy takes effect in each domain a few
+rclk cycles later, or when the domain's reset ends. A write to an unused or
+read-only address completes at once, and ``reg_rdata`` is zero for every
+write.
 
 2.4 Clocks, resets and test
 ---------------------------
@@ -183,7 +185,8 @@ and sends the complement for a poisoned packet.
 
 The commands are listed below. Requests and responses are data packets and
 cost tokens. Link control packets are consumed by the receiver, never enter the
-request buffer and cost no tokens.
+request buffer and cost no tokens. A packet is a link control packet only when
+it is one flit long, so a longer packet with the CMD of one is data.
 
 =========  ===========  ====  ===========  ======================================
 Command    CMD          LNG   Sequenced    Use
@@ -291,11 +294,11 @@ side is in reset is not written and counts as written and freed at once, so
 a packet that passes its checks on the link returns all its tokens even when
 a cclk reset cuts it.
 
-The RTC of every packet but INIT holds the running total, modulo 128, of the
-tokens returned since the link was initialized. Each tail that leaves adds
-the tokens owed then, at most 64, and a replayed tail leaves with the current
-total and its CRC brought up to date. The receiver credits the difference
-from the last total it has seen. It takes the total from every packet whose
+The RTC of every packet but an INIT of one flit holds the running total,
+modulo 128, of the tokens returned since the link was initialized. Each tail
+that leaves adds the tokens owed then, at most 64, and a replayed tail leaves
+with the current total and its CRC brought up to date. The receiver credits
+the difference from the last total it has seen. It takes the total from every packet whose
 CRC is right, or the complement for a data packet, in any receiver state,
 data discarded in error abort and out of sequence included, so a lost or
 discarded packet loses no tokens. The RTC of an INIT is the number of free
@@ -316,8 +319,24 @@ the header as received, and a packet longer than one flit counts as data
 whatever its CMD. The LNG of a failed packet may itself be wrong, so from
 the flit after a failed packet the receiver frames each flit alone, until
 it finds an IRTRY with CLEAR_ERROR and a good CRC. The flit after that
-IRTRY is framed by its header again. A receiver in the normal state that
-sees a failed packet:
+IRTRY is framed by its header again.
+
+Two checks catch an LNG that an error has raised before the packet ends. A
+data header whose LNG is greater than the free entries of the request buffer
+fails at once as a packet of one flit, because a partner that keeps to its
+tokens never sends one. While a packet is open, every flit after its header
+is also checked as a packet of one flit. A flit whose LNG is 1 and whose CRC
+field holds the CRC of that flit alone, or its complement when CMD is not 01
+to 04, fails the open packet at that flit. The flit is discarded, and the
+open packet is closed with filler flits of zeros and a poisoned tail as in
+section 4.5, so a link's own control packets framed into a packet by a
+raised LNG never reach another link. The receiver keeps the sequence base
+of the packet that failed this way and the place of the flit in it, and a
+packet at the same base with such a flit in the same place passes this
+check. Random data holds such a flit with a chance of about 2^-35 for each
+flit, and a packet whose data does costs one replay.
+
+A receiver in the normal state that sees a failed packet:
 
 1. keeps the flits of the packet that it has already written and marks its
    tail poisoned, so that a packet cut through to another link still ends.
@@ -325,9 +344,11 @@ sees a failed packet:
 2. enters error abort at once and discards every later flit, returning no
    token for it, until an IRTRY with CLEAR_ERROR arrives with a good CRC;
 3. sends an IRTRY with START_RETRY and RRP at its last good pointer once the
-   read side has freed every entry of the failed packet;
-4. repeats the request 512 cycles after it left, and every 512 cycles after
-   that, while it stays in error abort.
+   read side has freed every entry of the failed packet, so at once for a
+   failed packet of one flit;
+4. repeats the request 515 cycles after it left, and every 515 cycles
+   after that, while it stays in error abort, with nothing else sent on the
+   port in the cycles of each repeat.
 
 PRET, TRET, IRTRY and INIT with a good CRC are acted on in every receiver
 state, so a retry request is served while the receiver itself discards. Two
@@ -356,7 +377,10 @@ An end enters INIT wait when its lclk reset ends, and when a START_RETRY
 arrives whose RRP lies outside its unacknowledged window (section 4.3). In
 INIT wait the receiver acts on INIT alone, and takes every flit as a packet
 of its own until the first INIT with a good CRC. The transmitter sends a
-request at once and every 64 cycles after it until an answer arrives. An end answers every request it receives.
+request as it enters INIT wait and every 64 cycles after that until an answer
+arrives. A request that waits for the core side leaves when the core side is
+out of reset, and the next keeps the 64-cycle grid. An end answers every
+request it receives.
 The action on an INIT with a good CRC is given in the following table.
 
 =================================  =====================================  ===================
@@ -370,20 +394,24 @@ Running, not in hold               Link state reset, answered, hold       Ignore
 =================================  =====================================  ===================
 
 An end that leaves INIT wait on an answer sets its write pointer to 0 and its
-last good pointer to FF, clears its retry buffer and error state, restarts
-its token total at 0, takes its tokens from the answer's RTC and then sends a
-PRET. A request that finds the link running outside hold resets the link
+last acknowledged and last good pointers to FF, clears its retry buffer and
+error state, restarts its token total at 0, takes its tokens from the
+answer's RTC and then sends a PRET. A request that finds the link running outside hold resets the link
 state in the same way. The receiver does so at once, and the transmitter
 finishes the packet in progress and resets as its answer leaves, taking its
 tokens from the request's RTC. Packets held in the retry buffer then are
 lost.
 
-An end that has answered a request is in hold. It sends link control
-packets but no data packet and no replay, and sends a PRET as soon as its
-answer has left. Hold ends with the first packet from the partner that is
-not an INIT and has a good CRC, or the complement of its CRC for a data
-packet. A packet with a bad CRC does not end hold. An answer still owed
-when hold ends is not sent, because the partner has left INIT wait.
+An end that has answered a request, or has left INIT wait on an answer, is
+in hold. It sends link control packets but no data packet and no replay,
+and sends a PRET as soon as its answer has left and as it leaves INIT wait.
+Hold ends with the first packet from the partner, after the end has left
+INIT wait, that is not an INIT and has a good CRC, or the complement of its
+CRC for a data packet. A packet
+with a bad CRC does not end hold. An answer still owed when hold ends is
+not sent, because the partner has left INIT wait. A data packet never
+leaves between the taking of a request that resets the link state and the
+departure of its answer.
 
 An exchange begins at an end when it enters INIT wait or takes a request
 outside hold. The first INIT that the end sends in the exchange waits until
@@ -391,12 +419,27 @@ its core side is out of reset, and its RTC is the number of free request
 buffer entries in that cycle. Every later INIT of the exchange, a repeated
 request or answer, carries the same RTC. Tokens owed when the first INIT
 leaves are dropped, because its RTC counts their entries as free, and
-entries freed after it return their tokens in the running total.
+entries freed after it return their tokens in the running total, those of a
+failed packet included.
 
-The partner sends nothing but INIT until it has an answer, so its repeated
-requests arrive ahead of its first other packet and find the answering end
-still in hold. A request may therefore be repeated any number of times, and
-the exchange holds for any round trip.
+An end in INIT wait sends nothing but INIT, and an end sends no data until
+it has heard a packet other than INIT from its partner, which has then left
+INIT wait. A request that the partner repeated before it took an answer
+therefore arrives ahead of the partner's first other packet and finds the
+answering end in hold, whether that end has left INIT wait or not. A
+request may be repeated any number of times, the exchange holds for any
+round trip, and no data packet is lost in it.
+
+No INIT leaves while the receiver still has flits to write of a packet
+begun before it, a closure by filler flits included, and the RTC of the first
+INIT of an exchange counts them as written. A START_RETRY outside the window
+ends the running state of the end that takes it, and its receiver closes a
+packet that it is still writing at once, with filler flits of zeros and a
+poisoned tail as in section 4.5. The late rest of that packet arrives in INIT
+wait, where every flit is framed alone and none is written. The receiver
+still takes a packet as running when its tail is sampled up to 3 cycles
+after the START_RETRY, and the transmitter can still start a data packet
+whose header leaves up to 7 cycles after it.
 
 4.5 Open packets
 ----------------
@@ -404,13 +447,13 @@ the exchange holds for any round trip.
 If ``lnkN_rx_valid`` stays low for more than RX_TIMEOUT cycles in the middle
 of a packet, the receiver writes filler flits of zeros and a poisoned tail to
 close the packet. It then enters error abort and asks for a replay as in
-section 4.3, and takes the late rest of the packet, if it comes, without
-writing it. While the receiver frames each flit alone after a failed packet
-(section 4.3), no packet is open and the timeout does not apply. Release 1.0
-lacks this rule, and release 1.1 holds it. In release 1.0 a flit framed by
-its LNG in the cycle of the failure can open a packet that the timeout then
-closes, so that the replays behind it are absorbed and the link needs more
-than one retry request.
+section 4.3. The late rest is the next LNG less the received flits, whatever
+they hold, and none of it is written. Of them only an INIT with a good CRC
+is acted on, and it ends the rest. Where an error raised the LNG, the late
+rest can take in the partner's CLEAR_ERROR and replay, and the request is
+then repeated until a replay falls outside it. While the receiver frames each
+flit alone after a failed packet (section 4.3), no packet is open and the
+timeout does not apply.
 
 A transmitter whose source, a pass-through FIFO or the response release, is
 reset by a cclk reset in the middle of a packet sends the rest of the packet
@@ -431,7 +474,7 @@ Requirement                        Reason
 An lclk reset lasts longer than    Every packet in flight either way when it
 a round trip                       starts is taken or dropped before it ends
 A round trip is under 400 cycles   The CLEAR_ERROR that answers a retry
-                                   request arrives within the 512-cycle
+                                   request arrives within the 515-cycle
                                    repeat period with room for the packet in
                                    progress and the longest replay, 64 flits,
                                    so a repeated request means a lost request
@@ -454,8 +497,11 @@ A request or response whose output link is not initialized is dropped as it
 is read, and its tokens are returned. A header whose CUB was corrupted on the
 link is routed before its CRC is known, and this rule keeps such a packet
 from holding the request buffer behind a link without a partner. A link
-counts as initialized from the end of its INIT exchange to its next lclk
-reset, as seen in cclk two or three cycles later. A request or response whose
+counts as initialized from the end of its first INIT exchange after an lclk
+reset to its next lclk reset, as seen in cclk two or three cycles later. A
+re-initialization after a START_RETRY outside the window (section 4.4) leaves
+it initialized, so packets routed to the link meanwhile wait and leave after
+the exchange. A request or response whose
 output link is the link on which it arrived is dropped in the same way,
 because in a chain such a route can only come from a corrupted header, and
 forwarding it would let the packet pass back and forth between two cubes.
@@ -490,7 +536,8 @@ Addr    Name              Access  Contents
 Link registers of link N are at the address plus 10 (hexadecimal) times N.
 Reserved bits read zero and ignore writes, so no register takes
 ``reg_wdata`` bits 31:16. LINK_ERRORS counts one error for each failed packet
-outside error abort, and each poisoned packet once. CORE_STATUS counts for
+outside error abort, and each poisoned packet once. Each count stops at
+FFFF. CORE_STATUS counts for
 each link the tags reserved by local requests and not yet returned. A tag
 returns when its response starts to leave the reorder buffer. LINK_FLITS
 counts every flit sent since the lclk reset.
@@ -505,7 +552,10 @@ crossing FIFO reset together. A port whose logic is behind such a crossing
 stays closed until both halves are out of reset.
 
 The configuration in effect in the lclk and cclk domains is a copy of the
-registers (section 7). A reset of either domain alone keeps its copy as
+registers (section 7). Each header is routed entirely by the old or entirely
+by the new value of one write. A change made by more than one write passes
+through the values in between, and a packet whose header is read meanwhile
+is routed by them. A reset of either domain alone keeps its copy as
 programmed, so packets after it are routed and answered by the programmed
 configuration without a register access. Only ``rrst_n`` returns the copies
 to the reset values.

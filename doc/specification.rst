@@ -973,7 +973,7 @@ reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
 
-Seven changes have been made since the freeze. The first is to the response
+Eight changes have been made since the freeze. The first is to the response
 return and the response switch. The workload run of sign-off run so5 gave
 780 response flits per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
 of the 128 reorder entries and only 25 responses fitted (section 6.2). The
@@ -1027,3 +1027,21 @@ The seventh, release 1.2, puts clock gates on the pass-through FIFO's words
 and the tag table's slots (section 7.8). Each word and slot is a register of
 its own in a generate block, clocked through its gate without a load enable,
 and drives the array that the readers use.
+
+The eighth, release 1.3, mends the link ends, the request buffer's routing
+and a status register where a top-level test from the interface datasheet
+found them at fault, and changes the link rules where the rule itself was
+at fault. A packet counts as link control only when it is one flit long. The
+link stays up through a re-initialization that a START_RETRY starts. A
+failed packet of one flit no longer holds the retry request back, and the
+repeat period runs from the request that left. A re-initialization closes the
+packet being written, and no INIT leaves before the closure. A data header
+longer than the free entries fails at once, and a flit inside an open packet
+that is itself a valid packet of one flit fails that packet, so that an LNG
+raised by an error can neither overrun the buffer nor pass a link's control
+packets to another link. An end that leaves INIT wait on an answer enters
+hold. Every field that routing reads comes from one registered copy of the
+configuration, and CORE_STATUS counts the tags owed while a link drains after
+an lclk reset. The rules are those of the interface datasheet, sections 4
+and 5, and the link model checks them (protocol model results, section 4.2).
+Review rows R41 to R46 cover the changed rules.
