@@ -72,7 +72,10 @@ package link_partner_pkg;
     bit    corrupt_init;          // own next INIT request sent with a bad CRC
     int    retry_repeat_gap;      // own START_RETRY repeated this many cycles later
     bit    ack_at_once;           // a PRET follows every good data packet
-    bit    stale_retry;           // a retry request with an RRP half the pointer space ahead
+    bit    stale_retry;           // a retry request with an RRP outside the block's window
+    bit [7:0] stale_offset = 8'd128;  // its RRP less the last good pointer
+    int    stale_silence;         // idle cycles after the stale request, nothing sent
+    int    raise_lng;             // next new data packet leaves with this LNG, CRC kept
     bit    excuse;                // errors follow from a directed fault until recovery
     bit    marked_answers = MARKED_ANSWERS;
     int    delay_to_block;        // channel cycles toward the block
@@ -107,6 +110,7 @@ package link_partner_pkg;
     int         outgoing_lose = -1;
     bit         tret_now;
     int         drop_left;
+    int         silent_left;
     int         settled;          // cycles since the last fault or recovery
 
     // ------------------------------------------------------------------------
@@ -181,6 +185,9 @@ package link_partner_pkg;
     longint cycle;
     int     overruns;
     int     replays_after_one_flit;  // CLEAR_ERROR right behind a one-flit data packet
+    int     inner_failures;       // open packets failed by a valid flit inside them
+    int     long_headers;         // headers failed for an LNG over the free entries
+    int     wait_discards;        // flits other than INIT taken in INIT wait
 
     function new(int link, packet_sink sink);
       this.link = link;
@@ -203,6 +210,22 @@ package link_partner_pkg;
     // A packet longer than one flit counts as data whatever its command
     function bit counts_as_data(bit [5:0] cmd, int size);
       return size > 1 || !is_control(cmd);
+    endfunction
+
+    // One flit that would pass as a packet of its own
+    function bit valid_alone(flit_t flit);
+      packet      p;
+      crc_state_t crc;
+      if (int'(flit[9:6]) != 1)
+        return 0;
+      p = new();
+      p.flit.push_back(flit);
+      crc = p.check_crc();
+      return crc == CRC_GOOD || (crc == CRC_POISONED && !is_control(flit[5:0]));
+    endfunction
+
+    function string packet_name();
+      return $sformatf("a packet with header %016h", rx_flits[0][63:0]);
     endfunction
 
     // Tokens the block can hold at most, as the partner counts them
@@ -276,7 +299,7 @@ package link_partner_pkg;
         retry_wait--;
       if (repeat_timer > 0)
         repeat_timer--;
-      if (error_abort && retry_request_timer > 0) begin
+      if (error_abort && !retry_request_due && retry_request_timer > 0) begin
         retry_request_timer--;
         if (retry_request_timer == 0)
           retry_request_due = 1;
@@ -408,6 +431,8 @@ package link_partner_pkg;
         p.flit.push_back(flit);
         if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD)
           init_arrived(p);
+        else
+          wait_discards++;
         return;
       end
 
@@ -431,9 +456,25 @@ package link_partner_pkg;
         return;
       end
 
+      // A flit inside an open packet that is a valid packet on its own
+      // fails the open packet and is then taken alone in error abort
+      if (rx_flits.size() > 0 && !error_abort && valid_alone(flit)) begin
+        if (!excuse)
+          fault($sformatf("a flit inside %s is a valid packet of one flit: %016h", packet_name(), flit[63:0]));
+        errors_detected++;
+        inner_failures++;
+        block_data(rx_flits.size());
+        fail_packet(rx_flits[0][5:0], rx_length);
+        rx_flits.delete();
+        p = new();
+        p.flit.push_back(flit);
+        take(p);
+        return;
+      end
+
       if (rx_flits.size() == 0) begin
         rx_time = $realtime;
-        if (!error_abort && !is_control(flit[5:0]) && int'(flit[9:6]) > 1) begin
+        if (!error_abort && int'(flit[9:6]) > 1) begin
           if (rx_wrong_lng > 0) begin
             flit[9:6] = 4'(rx_wrong_lng == int'(flit[9:6]) ? rx_wrong_lng - 1 : rx_wrong_lng);
             rx_wrong_lng = 0;
@@ -457,6 +498,19 @@ package link_partner_pkg;
           end
           if (!is_control(flit[5:0]))
             block_data(1);
+          return;
+        end
+
+        // A data header longer than the free entries fails at once, as a
+        // failed packet of one flit
+        if (!error_abort && counts_as_data(flit[5:0], rx_length) && rx_length > BUFFER_FLITS - occupancy) begin
+          if (!excuse)
+            fault($sformatf("header with LNG %0d over %0d free entries: %016h", rx_length,
+                            BUFFER_FLITS - occupancy, flit[63:0]));
+          errors_detected++;
+          long_headers++;
+          block_data(1);
+          fail_packet(flit[5:0], 1);
           return;
         end
       end
@@ -513,12 +567,13 @@ package link_partner_pkg;
 
       // Fault injection on the block's packets. The forced fault waits for a
       // packet after which the block holds fewer tokens than its replay needs.
-      if (corrupt_next && initialized && !error_abort && !is_control(cmd) &&
+      if (corrupt_next && initialized && !error_abort && counts_as_data(cmd, p.size()) &&
           block_credit() - p.size() < p.size())
         force_fault = 1;
-      if (rx_corrupt && initialized && !error_abort && !is_control(cmd))
+      if (rx_corrupt && initialized && !error_abort && counts_as_data(cmd, p.size()))
         force_fault = 1;
-      if (initialized && !error_abort && !is_control(cmd) && (force_fault || may_inject(rx_error_permille))) begin
+      if (initialized && !error_abort && counts_as_data(cmd, p.size()) &&
+          (force_fault || may_inject(rx_error_permille))) begin
         corrupt_next = 0;
         rx_corrupt = 0;
         injected_here = 1;
@@ -539,7 +594,8 @@ package link_partner_pkg;
         fault($sformatf("reserved header bits set in %s", p.describe()));
       if (crc != CRC_BAD && (p.flit[p.last()][87] || p.flit[p.last()][95:90] != '0))
         fault($sformatf("reserved tail bits set in %s", p.describe()));
-      if (crc != CRC_BAD && !(cmd == IRTRY || (cmd == INIT && !p.flit[p.last()][88])) && p.flit[p.last()][89:88] != '0)
+      if (crc != CRC_BAD && (p.size() > 1 || !(cmd == IRTRY || (cmd == INIT && !p.flit[p.last()][88]))) &&
+          p.flit[p.last()][89:88] != '0)
         fault($sformatf("retry bits set in %s", p.describe()));
 
       // The block's retry request, corrupted on the wire
@@ -686,7 +742,7 @@ package link_partner_pkg;
 
     // An answer ends the wait and is ignored after it. A request is answered
     // in every state, and resets the link state only when it finds the link
-    // running outside a hold.
+    // running outside a hold. Either way out of the wait enters the hold.
     function void take_marked(packet p);
       if (p.rtc() > BUFFER_FLITS)
         fault($sformatf("INIT with RTC %0d", p.rtc()));
@@ -697,6 +753,7 @@ package link_partner_pkg;
           return;
         end
         initialized = 1;
+        holding = 1;
         inits++;
         tokens = p.rtc();
         pret_now = 1;
@@ -936,7 +993,15 @@ package link_partner_pkg;
 
       on_wire = p.copy();
       outgoing_lose = -1;
-      if (!is_control(p.cmd()) && !replay && (corrupt_out || corrupt_then_tret || wrong_cube == p ||
+      if (raise_lng > 0 && !replay) begin
+        injected++;
+        settled = 0;
+        on_wire.flit[0][9:6] = 4'(raise_lng);
+        raise_lng = 0;
+        p.mangled = 1;
+        p.wire_header = on_wire.flit[0][63:0];
+      end
+      else if (!is_control(p.cmd()) && !replay && (corrupt_out || corrupt_then_tret || wrong_cube == p ||
                                              (wrong_lng > 0 && p.size() > 1) ||
                                              (lose_flit > 0 && lose_flit < p.size()))) begin
         injected++;
@@ -1035,6 +1100,11 @@ package link_partner_pkg;
         return;
       end
 
+      if (silent_left > 0) begin
+        silent_left--;
+        return;
+      end
+
       // A packet for a port that should be closed, sent in the first free
       // cycle whatever the link state
       if (raw_next != null) begin
@@ -1092,7 +1162,7 @@ package link_partner_pkg;
         packet request;
         stale_retry = 0;
         request = make_control(IRTRY);
-        request.set_link_fields(last_good + 8'd128, 8'h00, int'(rtc_total));
+        request.set_link_fields(last_good + stale_offset, 8'h00, int'(rtc_total));
         request.flit[0][88] = 1'b1;
         request.seal(0);
         outgoing = request.flit;
@@ -1100,6 +1170,7 @@ package link_partner_pkg;
         outgoing_drop = 0;
         outgoing_lose = -1;
         show("out", request, " stale");
+        silent_left = stale_silence;
         return 1;
       end
       if (repeat_timer == 1) begin
