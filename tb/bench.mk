@@ -11,7 +11,8 @@ BENCH_MAIN   := workload read16 write64 crc_errors token_withhold valid_drop \
 BENCH_CASES  := link_tokens retry_loss cube_error stale_response cut_packets scan_modes \
                 model_link model_init_repeat model_init_lost model_init_hold model_init_negative \
                 response_fields response_order \
-                reinit_long retry_control config_kept error_reuse core_write_head
+                reinit_long retry_control config_kept error_reuse core_write_head \
+                reinit_kept_up config_switch config_reset_route lng_over_free core_status_drain answer_hold
 BENCH_RUNS   := $(BENCH_MAIN) $(BENCH_CASES)
 BENCH_PERIOD := 0.8888
 BENCH_JOBS   ?= 4

@@ -36,6 +36,12 @@ package scoreboard_pkg;
     bit      keep_local;
     packet   kept_local [LINKS][$];
 
+    // Packets that a run judges itself, by TAG: the quadrant that took it
+    // and the link it left by, -1 for none yet
+    int        watch_quad [bit [8:0]];
+    int        watch_link [bit [8:0]];
+    bit [8:0]  watch_tag  [bit [33:0]];
+
     function new(ref_model model);
       this.model = model;
       for (int link = 0; link < LINKS; link++)
@@ -102,10 +108,54 @@ package scoreboard_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Watched packets
+    // ------------------------------------------------------------------------
+    function void watch(packet p);
+      watch_quad[p.tag()] = -1;
+      watch_link[p.tag()] = -1;
+      watch_tag[p.adrs()] = p.tag();
+    endfunction
+
+    function void unwatch();
+      watch_quad.delete();
+      watch_link.delete();
+      watch_tag.delete();
+    endfunction
+
+    function bit watched_at_link(int link, packet p, bit poisoned);
+      if (!watch_link.exists(p.tag()))
+        return 0;
+      if (poisoned)
+        error($sformatf("link %0d sent watched packet %s poisoned", link, p.describe()));
+      if (watch_link[p.tag()] >= 0)
+        error($sformatf("watched packet %s left link %0d after leaving link %0d", p.describe(), link,
+                        watch_link[p.tag()]));
+      else
+        watch_link[p.tag()] = link;
+      return 1;
+    endfunction
+
+    function bit watched_at_quad(int quad, packet p);
+      bit [8:0] tag;
+      if (!watch_tag.exists(p.adrs()))
+        return 0;
+      tag = watch_tag[p.adrs()];
+      if (p.crc_field() == '1)
+        error($sformatf("quadrant %0d took watched request %s poisoned", quad, p.describe()));
+      if (watch_quad[tag] >= 0)
+        error($sformatf("quadrant %0d took watched request %s a second time", quad, p.describe()));
+      else
+        watch_quad[tag] = quad;
+      return 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Model inputs
     // ------------------------------------------------------------------------
     virtual function void sent(int link, packet p);
       sent_packets[link]++;
+      if (watch_link.exists(p.tag()))
+        return;
       model.accept(link, p);
       if (lose_new)
         model.lose_from(link);
@@ -142,6 +192,8 @@ package scoreboard_pkg;
       slot = int'(p.tag()[6:0]);
       poisoned = p.crc_field() == '1;
       quad_requests[quad]++;
+      if (watched_at_quad(quad, p))
+        return;
       if (p.quad() != quad)
         error($sformatf("quadrant %0d took a request for quadrant %0d: %s", quad, p.quad(), p.describe()));
 
@@ -200,6 +252,8 @@ package scoreboard_pkg;
     // Link outputs
     // ------------------------------------------------------------------------
     virtual function void received(int link, packet p, bit poisoned);
+      if (watched_at_link(link, p, poisoned))
+        return;
       if (is_response(p.cmd()) && p.cub() == model.cube_id)
         match_local(link, p, poisoned);
       else

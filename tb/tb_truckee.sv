@@ -3217,6 +3217,484 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Link kept up through a re-initialization
+  // ==========================================================================
+  // Partner 2 sends a retry request 40 behind the block's acknowledged
+  // pointer and then nothing for STALE_SILENCE cycles, so the block sends
+  // INIT requests on link 2 for that long. Link 3 sends four reads for
+  // cube 2 meanwhile, which must wait for the exchange and then leave.
+  localparam int STALE_LINK    = 2;
+  localparam int STALE_SILENCE = 1500;
+
+  task automatic stale_status(string when);
+    bit [31:0] value;
+    u_reg_host.read(link_status(STALE_LINK), value);
+    note($sformatf("LINK_STATUS(%0d) %08h %s", STALE_LINK, value, when));
+    if (!value[17])
+      error($sformatf("reinit_kept_up: LINK_STATUS(%0d) reads %08h %s, bit 17 clear", STALE_LINK, value, when));
+  endtask
+
+  task automatic run_reinit_kept_up();
+    packet reads[$];
+    packet p;
+    int    source;
+    int    block_inits;
+    int    passed;
+    int    waited;
+    source = (STALE_LINK + 1) % LINKS;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("mixed"));
+    traffic(scaled(40));
+    drain();
+    set_mix(only("none"));
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    // Stale retry request, then silence
+    block_inits = partners[STALE_LINK].block_inits;
+    partners[STALE_LINK].stale_offset = 8'd216;
+    partners[STALE_LINK].stale_silence = STALE_SILENCE;
+    partners[STALE_LINK].stale_retry = 1;
+    for (waited = 0; waited < 400 && partners[STALE_LINK].block_inits == block_inits; waited++)
+      @(posedge lclk);
+    if (partners[STALE_LINK].block_inits == block_inits) begin
+      error($sformatf("reinit_kept_up: no INIT from the block on link %0d after a retry request outside its window",
+                      STALE_LINK));
+      return;
+    end
+
+    // Status and reads while the block sends INIT requests
+    stale_status("while the block sends INIT requests");
+    passed = sb.pass_packets[STALE_LINK];
+    for (int i = 0; i < 4; i++) begin
+      p = make_packet(6'h30, 1, tag_next[source]++, 2'(source), 3'(STALE_LINK), {$urandom, 2'($urandom)});
+      reads.push_back(p);
+      partners[source].add(p);
+    end
+    lclk_cycles(400);
+    stale_status("400 cycles after the reads arrived");
+    if (partners[STALE_LINK].silent_left == 0)
+      error("reinit_kept_up: the partner's silence ended before the second status read");
+
+    // Partner returns and answers
+    while (partners[STALE_LINK].silent_left > 0)
+      @(posedge lclk);
+    for (waited = 0; waited < 1000 && sb.pass_packets[STALE_LINK] - passed < 4; waited++)
+      @(posedge lclk);
+    note($sformatf("%0d of the four reads for cube %0d left link %0d in %0d cycles after the partner returned",
+                   sb.pass_packets[STALE_LINK] - passed, STALE_LINK, STALE_LINK, waited));
+    if (sb.pass_packets[STALE_LINK] - passed != 4)
+      error($sformatf("reinit_kept_up: %0d of four reads for cube %0d left link %0d after the exchange",
+                      sb.pass_packets[STALE_LINK] - passed, STALE_LINK, STALE_LINK));
+    stale_status("after the exchange");
+    set_mix(only("mixed"));
+    traffic(scaled(40));
+    recovered("a retry request outside the window");
+  endtask
+
+  // ==========================================================================
+  // Routing by one configuration copy
+  // ==========================================================================
+  // Cube 1. Link 3 sends one-flit WR_RS with SLID 1 and CUB 6 while CONFIG
+  // swaps between 0x101 (host link 0, responses by SLID to link 1) and
+  // 0x021 (no host link, upstream link 2).
+  localparam bit [31:0] CONFIG_HOSTED   = 32'h0000_0101;
+  localparam bit [31:0] CONFIG_UPSTREAM = 32'h0000_0021;
+
+  // Every watched packet resolved, or the limit reached
+  task automatic wait_watched(int limit);
+    bit open;
+    for (int waited = 0; waited < limit; waited++) begin
+      open = 0;
+      foreach (sb.watch_link[tag])
+        if (sb.watch_link[tag] < 0)
+          open = 1;
+      if (!open)
+        return;
+      @(posedge lclk);
+    end
+  endtask
+
+  task automatic run_config_switch();
+    packet p;
+    bit    stop;
+    int    sent;
+    int    on_link [LINKS + 1];
+    configure(3'd1, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+
+    // Response stream and CONFIG writes
+    fork
+      begin
+        for (sent = 0; sent < 480 && !stop; sent++) begin
+          p = make_packet(WR_RS, 1, 9'(sent), 2'd1, 3'd6, '0);
+          sb.watch(p);
+          while (partners[3].queue.size() >= 2)
+            @(posedge lclk);
+          partners[3].add(p);
+          lclk_cycles(4);
+        end
+      end
+      begin
+        for (int write = 0; write < 12; write++) begin
+          lclk_cycles(150 + $urandom % 150);
+          u_reg_host.write(REG_CONFIG, (write % 2) ? CONFIG_HOSTED : CONFIG_UPSTREAM);
+        end
+        u_reg_host.write(REG_CONFIG, CONFIG_HOSTED);
+        stop = 1;
+      end
+    join
+    wait_watched(2000);
+
+    on_link = '{default: 0};
+    foreach (sb.watch_link[tag]) begin
+      on_link[sb.watch_link[tag] < 0 ? LINKS : sb.watch_link[tag]]++;
+      if (sb.watch_link[tag] < 0)
+        error($sformatf("config_switch: WR_RS with TAG %03h never left the block", tag));
+      else if (sb.watch_link[tag] != 1 && sb.watch_link[tag] != 2)
+        error($sformatf("config_switch: WR_RS with TAG %03h left on link %0d, expected link 1 or 2", tag,
+                        sb.watch_link[tag]));
+    end
+    note($sformatf("config_switch: %0d responses, on links 0 to 3: %0d %0d %0d %0d, lost %0d", sent,
+                   on_link[0], on_link[1], on_link[2], on_link[3], on_link[LINKS]));
+    if (on_link[1] == 0 || on_link[2] == 0)
+      error("config_switch: the responses did not follow both configurations");
+    sb.unwatch();
+    u_reg_host.expect_value(REG_CONFIG, CONFIG_HOSTED);
+    drain();
+    check_idle_status();
+  endtask
+
+  // Cube 7 with ROUTE sending cube 7 to link 1 and no host link, then
+  // rrst_n, which returns cube 0 and ROUTE 0. A request for cube 7 from
+  // link 1 is local under the first and passes to link 0 under the second.
+  // Each round sends a burst of one-flit requests with no defined command
+  // (one-flit ERR_RS answers) across the fall of rrst_n, where the copies
+  // change.
+  localparam int RESET_ROUNDS = 12;
+  localparam int RESET_BURST  = 40;
+
+  task automatic run_config_reset_route();
+    packet     p;
+    packet     requests[$];
+    int        local_count;
+    int        passed_count;
+    bit [15:0] route;
+    unique_addresses = 1;
+    route = routes(0, 0, 0, 0, 0, 0, 0, 1);
+    configure(3'd7, 2'd0, 4'b0000, route);
+    set_quads(100, 0, 4, 12);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      for (int i = 0; i < RESET_BURST; i++) begin
+        p = local_request(1, 6'h20);
+        sb.watch(p);
+        requests.push_back(p);
+        partners[1].add(p);
+      end
+      lclk_cycles(4 + $urandom % 8);
+      @(negedge rclk);
+      rrst_n = 1'b0;
+      repeat (4) @(posedge rclk);
+      @(negedge rclk);
+      rrst_n = 1'b1;
+      lclk_cycles(100);
+
+      // Cube ID first, so that no write between leaves cube 7 routed back
+      u_reg_host.write(REG_CONFIG, {20'h0, 4'b0000, 2'b00, 2'd0, 1'b0, 3'd7});
+      u_reg_host.write(REG_ROUTE, {16'h0, route});
+      lclk_cycles(100);
+    end
+    wait_watched(3000);
+
+    foreach (requests[i]) begin
+      bit [8:0] tag;
+      tag = requests[i].tag();
+      if (sb.watch_quad[tag] >= 0 && sb.watch_link[tag] == 1)
+        local_count++;
+      else if (sb.watch_quad[tag] < 0 && sb.watch_link[tag] == 0)
+        passed_count++;
+      else
+        error($sformatf("config_reset_route: request %s for cube 7 on link 1 was %s and left %s",
+                        requests[i].describe(), sb.watch_quad[tag] >= 0 ? "at a quadrant" : "at no quadrant",
+                        sb.watch_link[tag] >= 0 ? $sformatf("on link %0d", sb.watch_link[tag]) : "on no link"));
+    end
+    note($sformatf("config_reset_route: %0d requests, %0d answered as local, %0d passed to link 0", requests.size(),
+                   local_count, passed_count));
+    if (local_count == 0 || passed_count == 0)
+      error("config_reset_route: the requests did not follow both configurations");
+    sb.unwatch();
+    drain();
+    check_idle_status();
+  endtask
+
+  // ==========================================================================
+  // Header LNG over the free entries
+  // ==========================================================================
+  // Link 1's buffer fills behind a held read side until its partner holds
+  // a given number of tokens. A one-flit read then leaves with LNG raised to
+  // RAISED_LNG and its CRC kept, and nothing follows it. The read side runs
+  // again 150 cycles later.
+  localparam int RAISED_LNG = 6;
+  localparam int LNG_LINK   = 1;
+  localparam int HELD_LINK  = 2;
+  localparam bit [2:0] HELD_CUBE = 3'd6;
+
+  function automatic packet held_read(bit pass);
+    packet p;
+    if (!pass)
+      return local_request(LNG_LINK, 6'h33);
+    p = make_packet(6'h33, 1, tag_next[LNG_LINK]++, 2'(LNG_LINK), HELD_CUBE, {$urandom, 2'($urandom)});
+    return p;
+  endfunction
+
+  task automatic hold_read_side(bit pass, bit on);
+    if (pass) begin
+      partners[HELD_LINK].hold_tokens = on;
+      partners[HELD_LINK].free_rate = on ? 0 : 1000;
+    end
+    else
+      for (int quad = 0; quad < QUADS; quad++)
+        quads[quad].ready_percent = on ? 0 : 100;
+  endtask
+
+  task automatic raised_header(int free, bit pass);
+    int        stable;
+    int        waited;
+    int        retries;
+    bit [31:0] value;
+    string     what;
+    string     kind;
+    kind = pass ? "pass-through" : "local";
+    what = $sformatf("a %s read with LNG %0d and %0d tokens held", kind, RAISED_LNG, free);
+    hold_read_side(pass, 1);
+
+    // Fill until the partner holds the tokens wanted
+    stable = 0;
+    for (waited = 0; waited < 10000 && stable < 200; waited++) begin
+      if (partners[LNG_LINK].tokens > free && partners[LNG_LINK].queue.size() == 0) begin
+        partners[LNG_LINK].add(held_read(pass));
+        stable = 0;
+      end
+      else
+        stable = (partners[LNG_LINK].tokens == free) ? stable + 1 : 0;
+      @(posedge lclk);
+    end
+    if (partners[LNG_LINK].tokens != free) begin
+      error($sformatf("lng_over_free: link %0d partner holds %0d tokens, wanted %0d", LNG_LINK,
+                      partners[LNG_LINK].tokens, free));
+      hold_read_side(pass, 0);
+      return;
+    end
+
+    // Raised header with nothing behind it
+    retries = partners[LNG_LINK].retries_received;
+    partners[LNG_LINK].paused = 1;
+    partners[LNG_LINK].raise_lng = RAISED_LNG;
+    partners[LNG_LINK].add(held_read(pass));
+    partners[LNG_LINK].send_now = 1;
+    while (partners[LNG_LINK].raise_lng != 0)
+      @(posedge lclk);
+    lclk_cycles(150);
+    hold_read_side(pass, 0);
+    partners[LNG_LINK].paused = 0;
+
+    for (waited = 0; waited < 3000 && partners[LNG_LINK].retries_received == retries; waited++)
+      @(posedge lclk);
+    if (partners[LNG_LINK].retries_received == retries) begin
+      u_reg_host.read(link_status(LNG_LINK), value);
+      error($sformatf("lng_over_free: no retry request on link %0d in 3000 cycles after %s, LINK_STATUS(%0d) %08h",
+                      LNG_LINK, what, LNG_LINK, value));
+      stop_requested = 1;
+      return;
+    end
+
+    // Twenty packets behind it
+    for (int i = 0; i < 20; i++)
+      partners[LNG_LINK].add(i % 2 ? local_request(LNG_LINK, 6'h0B) : held_read(pass));
+    drain();
+    if (partners[LNG_LINK].retries_received - retries != 1)
+      error($sformatf("lng_over_free: %0d retry requests on link %0d after %s, expected one",
+                      partners[LNG_LINK].retries_received - retries, LNG_LINK, what));
+    check_idle_status();
+    note($sformatf("recovered from %s", what));
+  endtask
+
+  task automatic run_lng_over_free();
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, HELD_LINK, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[LNG_LINK].expect_clean = 0;
+    raised_header(1, 0);
+    raised_header(3, 0);
+    raised_header(3, 1);
+  endtask
+
+  // ==========================================================================
+  // Tags owed across an lclk reset
+  // ==========================================================================
+  // Every link sends 40 one-flit reads and the quadrants hold every answer,
+  // so 32 tags are in use on each link. lrst_n then falls for longer than a
+  // round trip.
+  task automatic run_core_status_drain();
+    packet     lists [LINKS][$];
+    bit [31:0] value;
+    int        waited;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].hold_responses = 1;
+    for (int link = 0; link < LINKS; link++)
+      for (int i = 0; i < 40; i++)
+        lists[link].push_back(local_request(link, 6'h30));
+    fork
+      send_all(0, lists[0]);
+      send_all(1, lists[1]);
+      send_all(2, lists[2]);
+      send_all(3, lists[3]);
+    join
+    for (waited = 0; waited < 20; waited++) begin
+      lclk_cycles(100);
+      u_reg_host.read(REG_CORE_STATUS, value);
+      if (value == 32'h2020_2020)
+        break;
+    end
+    note($sformatf("CORE_STATUS %08h before the lclk reset", value));
+    if (value != 32'h2020_2020)
+      error($sformatf("core_status_drain: CORE_STATUS reads %08h with every answer held, expected 20202020", value));
+
+    // Reset, links up again, read 500 cycles later
+    for (int link = 0; link < LINKS; link++)
+      inits_before[link] = partners[link].inits;
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    model.lose_all();
+    sb.clear_slots();
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 1;
+    lclk_cycles(60);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 0;
+    for (int link = 0; link < LINKS; link++)
+      wait_link_ready(link);
+    lclk_cycles(500);
+    u_reg_host.read(REG_CORE_STATUS, value);
+    note($sformatf("CORE_STATUS %08h 500 cycles after the links came up", value));
+    if (value != 32'h2020_2020)
+      error($sformatf("core_status_drain: CORE_STATUS reads %08h after the lclk reset with every old answer owed, expected 20202020",
+                      value));
+
+    // Old answers arrive and are dropped
+    for (int quad = 0; quad < QUADS; quad++)
+      quads[quad].hold_responses = 0;
+    for (waited = 0; waited < 20; waited++) begin
+      lclk_cycles(100);
+      u_reg_host.read(REG_CORE_STATUS, value);
+      if (value == 32'h0)
+        break;
+    end
+    if (value != 32'h0)
+      error($sformatf("core_status_drain: CORE_STATUS reads %08h after the old answers arrived", value));
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    set_mix(only("mixed"));
+    traffic(scaled(40));
+    recovered("an lclk reset with every answer owed");
+  endtask
+
+  // ==========================================================================
+  // Hold after an INIT answer
+  // ==========================================================================
+  // Both ends of link 0 restart, over channels of ANSWER_DELAY cycles. The
+  // block's request is answered at once, and the partner's next request
+  // leaves ANSWER_GAP cycles after that answer. Link 1 sends six reads for
+  // cube 4 that reach the block after link 0 is up and before the partner's
+  // request does; the block must hold them until the partner has left its
+  // wait.
+  localparam int ANSWER_DELAY = 20;
+  localparam int ANSWER_GAP   = 40;
+
+  task automatic run_answer_hold();
+    packet reads[$];
+    packet p;
+    int    answers;
+    int    passed;
+    int    discards;
+    int    waited;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("mixed"));
+    traffic(scaled(30));
+    drain();
+    set_mix(only("none"));
+
+    // Both ends reset, the partner's requests fall inside the reset
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    model.lose_all();
+    sb.clear_slots();
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 1;
+    partners[0].restart();
+    answers = partners[0].answers_sent;
+    lclk_cycles(150);
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 0;
+
+    // Partner's answer, then its own request ANSWER_GAP cycles later
+    for (waited = 0; waited < 300 && partners[0].answers_sent == answers; waited++)
+      @(posedge lclk);
+    if (partners[0].answers_sent == answers) begin
+      error("answer_hold: link 0 partner answered no INIT request of the block's");
+      return;
+    end
+    partners[0].init_timer = ANSWER_GAP;
+    discards = partners[0].wait_discards;
+    lclk_cycles(ANSWER_DELAY + 10);
+    passed = sb.pass_packets[0];
+    for (int i = 0; i < 6; i++) begin
+      p = make_packet(6'h30, 1, tag_next[1]++, 2'd1, 3'd4, {$urandom, 2'($urandom)});
+      reads.push_back(p);
+      partners[1].add(p);
+    end
+    partners[1].send_now = 1;
+
+    wait_links_up();
+    for (waited = 0; waited < 1000 && sb.pass_packets[0] - passed < reads.size(); waited++)
+      @(posedge lclk);
+    note($sformatf("answer_hold: %0d of %0d reads for cube 4 reached link 0's partner, which discarded %0d flits in INIT wait",
+                   sb.pass_packets[0] - passed, reads.size(), partners[0].wait_discards - discards));
+    if (sb.pass_packets[0] - passed != reads.size())
+      error($sformatf("answer_hold: %0d of %0d packets sent to link 0 after it came up were delivered",
+                      sb.pass_packets[0] - passed, reads.size()));
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    set_mix(only("mixed"));
+    traffic(scaled(30));
+    recovered("a request that reached the block after it left INIT wait");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -3283,6 +3761,10 @@ module tb_truckee;
       partners[3].absent = 1;
     if (test_name == "reinit_long")
       long_channels();
+    if (test_name == "answer_hold") begin
+      partners[0].delay_to_block = ANSWER_DELAY;
+      partners[0].delay_from_block = ANSWER_DELAY;
+    end
     for (int link = 0; link < LINKS; link++)
       model.links_up[link] = !partners[link].absent;
     apply_reset();
@@ -3318,6 +3800,12 @@ module tb_truckee;
       "config_kept":         run_config_kept();
       "error_reuse":         run_error_reuse();
       "core_write_head":     run_core_write_head();
+      "reinit_kept_up":      run_reinit_kept_up();
+      "config_switch":       run_config_switch();
+      "config_reset_route":  run_config_reset_route();
+      "lng_over_free":       run_lng_over_free();
+      "core_status_drain":   run_core_status_drain();
+      "answer_hold":         run_answer_hold();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
