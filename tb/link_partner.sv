@@ -64,6 +64,7 @@ package link_partner_pkg;
 
     // Directed faults on the block's packets, as received
     int    rx_wrong_lng;          // next data header taken with this LNG
+    bit    rx_long_header;        // next data header taken with LNG 9 while fewer entries are free
     int    rx_lose_flit = -1;     // index of a flit of the next data packet not seen
     bit    rx_corrupt;            // next data packet taken with a bad CRC
     bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
@@ -188,6 +189,7 @@ package link_partner_pkg;
     int     inner_failures;       // open packets failed by a valid flit inside them
     int     long_headers;         // headers failed for an LNG over the free entries
     int     wait_discards;        // flits other than INIT taken in INIT wait
+    int     answer_holds;         // holds entered on an answer alone
 
     function new(int link, packet_sink sink);
       this.link = link;
@@ -481,6 +483,12 @@ package link_partner_pkg;
             excuse = 1;
             rx_faults_injected++;
           end
+          else if (rx_long_header && BUFFER_FLITS - occupancy < 9) begin
+            flit[9:6] = 4'd9;
+            rx_long_header = 0;
+            excuse = 1;
+            rx_faults_injected++;
+          end
           else if (rx_lose_flit > 0 && rx_lose_flit < int'(flit[9:6])) begin
             rx_lose_at = rx_lose_flit;
             rx_lose_flit = -1;
@@ -753,6 +761,8 @@ package link_partner_pkg;
           return;
         end
         initialized = 1;
+        if (!holding)
+          answer_holds++;
         holding = 1;
         inits++;
         tokens = p.rtc();
