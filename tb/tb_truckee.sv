@@ -3526,6 +3526,63 @@ module tb_truckee;
     note($sformatf("recovered from %s", what));
   endtask
 
+  // The same toward the partner: it stops freeing its buffer, and the next
+  // two-flit response of the block's that arrives with fewer than nine
+  // entries free is taken with LNG 9
+  task automatic raised_toward_partner();
+    int     waited;
+    int     long_headers;
+    int     retries;
+    packet  list[$];
+    long_headers = partners[LNG_LINK].long_headers;
+    retries = partners[LNG_LINK].retry_requests_sent;
+    partners[LNG_LINK].hold_tokens = 1;
+    partners[LNG_LINK].free_rate = 0;
+    partners[LNG_LINK].rx_long_header = 1;
+    for (int i = 0; i < 40; i++)
+      list.push_back(local_request(LNG_LINK, 6'h30));
+    fork
+      send_all(LNG_LINK, list);
+      for (waited = 0; waited < 4000 && partners[LNG_LINK].long_headers == long_headers; waited++)
+        @(posedge lclk);
+    join
+    if (partners[LNG_LINK].long_headers == long_headers)
+      error($sformatf("lng_over_free: link %0d partner failed no header longer than its %0d free entries",
+                      LNG_LINK, BUFFER_FLITS - partners[LNG_LINK].occupancy));
+    partners[LNG_LINK].rx_long_header = 0;
+    partners[LNG_LINK].hold_tokens = 0;
+    partners[LNG_LINK].free_rate = 1000;
+    drain();
+    if (partners[LNG_LINK].retry_requests_sent - retries != 1)
+      error($sformatf("lng_over_free: link %0d partner sent %0d retry requests for one long header, expected one",
+                      LNG_LINK, partners[LNG_LINK].retry_requests_sent - retries));
+    check_idle_status();
+    note("recovered from a header of the block's taken with LNG 9 by the partner");
+  endtask
+
+  // A flit of the block's lost on the wire, so that the partner takes the
+  // next packet's header inside the open packet. Where that header is a
+  // one-flit response, the open packet fails there.
+  task automatic inner_flit_toward_partner();
+    int    failures;
+    packet list[$];
+    failures = partners[LNG_LINK].inner_failures;
+    for (int attempt = 0; attempt < 20 && partners[LNG_LINK].inner_failures == failures; attempt++) begin
+      list.delete();
+      for (int i = 0; i < 16; i++)
+        list.push_back(local_request(LNG_LINK, i % 2 ? 6'h08 : 6'h30));
+      partners[LNG_LINK].rx_lose_flit = 1;
+      send_all(LNG_LINK, list);
+      drain();
+    end
+    note($sformatf("link %0d partner failed %0d open packets at an inner flit", LNG_LINK,
+                   partners[LNG_LINK].inner_failures - failures));
+    if (partners[LNG_LINK].inner_failures == failures)
+      error($sformatf("lng_over_free: link %0d partner failed no open packet at a valid inner flit", LNG_LINK));
+    partners[LNG_LINK].rx_lose_flit = -1;
+    check_idle_status();
+  endtask
+
   task automatic run_lng_over_free();
     unique_addresses = 1;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, HELD_LINK, 3));
@@ -3536,6 +3593,8 @@ module tb_truckee;
     raised_header(1, 0);
     raised_header(3, 0);
     raised_header(3, 1);
+    raised_toward_partner();
+    inner_flit_toward_partner();
   endtask
 
   // ==========================================================================
@@ -3743,6 +3802,8 @@ module tb_truckee;
       note($sformatf("link %0d INIT exchange: marked answers %0d, block sent %0d requests and %0d answers",
                      link, partners[link].marked_answers, partners[link].block_requests,
                      partners[link].block_answers));
+      note($sformatf("link %0d partner rules: %0d open packets failed at an inner flit, %0d headers over the free entries, %0d holds on an answer",
+                     link, partners[link].inner_failures, partners[link].long_headers, partners[link].answer_holds));
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
