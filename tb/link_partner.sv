@@ -77,6 +77,7 @@ package link_partner_pkg;
     bit [7:0] stale_offset = 8'd128;  // its RRP less the last good pointer
     int    stale_silence;         // idle cycles after the stale request, nothing sent
     int    raise_lng;             // next new data packet leaves with this LNG, CRC kept
+    bit    pret_after;            // a PRET right behind the next new data packet
     bit    excuse;                // errors follow from a directed fault until recovery
     bit    marked_answers = MARKED_ANSWERS;
     int    delay_to_block;        // channel cycles toward the block
@@ -190,6 +191,7 @@ package link_partner_pkg;
     int     long_headers;         // headers failed for an LNG over the free entries
     int     wait_discards;        // flits other than INIT taken in INIT wait
     int     answer_holds;         // holds entered on an answer alone
+    int     abort_singles;        // valid one-flit packets taken out of a false frame in error abort
 
     function new(int link, packet_sink sink);
       this.link = link;
@@ -455,6 +457,19 @@ package link_partner_pkg;
         end
         else
           late_rest--;
+        return;
+      end
+
+      // In error abort the LNG that framed the open packet may be a data
+      // flit's, so a valid packet of one flit inside it is taken alone. This
+      // keeps a CLEAR_ERROR from being swallowed by a false frame.
+      if (rx_flits.size() > 0 && error_abort && valid_alone(flit)) begin
+        abort_singles++;
+        block_data(rx_flits.size());
+        rx_flits.delete();
+        p = new();
+        p.flit.push_back(flit);
+        take(p);
         return;
       end
 
@@ -1008,6 +1023,8 @@ package link_partner_pkg;
         settled = 0;
         on_wire.flit[0][9:6] = 4'(raise_lng);
         raise_lng = 0;
+        pret_now = pret_after;
+        pret_after = 0;
         p.mangled = 1;
         p.wire_header = on_wire.flit[0][63:0];
       end
