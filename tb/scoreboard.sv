@@ -29,6 +29,9 @@ package scoreboard_pkg;
     int      latency_samples;
     bit      corrupt_expected;  // deliberate fault to prove the checks
     bit      lose_new;          // new packets meet a block in reset
+    int      inner_packets;     // forwarded packets holding a valid one-flit packet
+    bit      ban_header;        // no forwarded flit after a header may hold banned_header
+    bit [63:0] banned_header;
 
     // Local responses by kind, and copies of them while keep_local is set
     int      error_responses    [LINKS];
@@ -105,6 +108,18 @@ package scoreboard_pkg;
         end
       if (count > 1)
         note($sformatf("%s: %0d more missing", where, count - 1));
+    endfunction
+
+    // A flit that would pass on its own as a packet of one flit
+    function bit valid_alone(flit_t value);
+      packet      alone;
+      crc_state_t crc;
+      if (value[9:6] != 4'd1)
+        return 0;
+      alone = new();
+      alone.flit.push_back(value);
+      crc = alone.check_crc();
+      return crc == CRC_GOOD || (crc == CRC_POISONED && !is_control(value[5:0]));
     endfunction
 
     // ------------------------------------------------------------------------
@@ -353,6 +368,12 @@ package scoreboard_pkg;
       end
 
       e = model.pass[found_in][link][found];
+      for (int i = 1; i < p.size(); i++)
+        if (valid_alone(p.flit[i]) || (ban_header && p.flit[i][63:0] == banned_header)) begin
+          error($sformatf("link %0d sent %s with flit %0d holding the header of a packet of one flit: %016h", link,
+                          p.describe(), i, p.flit[i][63:0]));
+          inner_packets++;
+        end
       if (poisoned && !e.poisoned) begin
         // A copy cut short or failed upstream; the good copy follows. One
         // whose flits were lost or misframed on the wire carries others.

@@ -3438,10 +3438,9 @@ module tb_truckee;
   // Header LNG over the free entries
   // ==========================================================================
   // Link 1's buffer fills behind a held read side until its partner holds
-  // a given number of tokens. A one-flit read then leaves with LNG raised to
-  // RAISED_LNG and its CRC kept, and nothing follows it. The read side runs
+  // a given number of tokens. A one-flit read then leaves with its LNG
+  // raised and its CRC kept, and nothing follows it. The read side runs
   // again 150 cycles later.
-  localparam int RAISED_LNG = 6;
   localparam int LNG_LINK   = 1;
   localparam int HELD_LINK  = 2;
   localparam bit [2:0] HELD_CUBE = 3'd6;
@@ -3464,7 +3463,7 @@ module tb_truckee;
         quads[quad].ready_percent = on ? 0 : 100;
   endtask
 
-  task automatic raised_header(int free, bit pass);
+  task automatic raised_header(int free, int lng, bit pass);
     int        stable;
     int        waited;
     int        retries;
@@ -3472,7 +3471,7 @@ module tb_truckee;
     string     what;
     string     kind;
     kind = pass ? "pass-through" : "local";
-    what = $sformatf("a %s read with LNG %0d and %0d tokens held", kind, RAISED_LNG, free);
+    what = $sformatf("a %s read with LNG %0d and %0d tokens held", kind, lng, free);
     hold_read_side(pass, 1);
 
     // Fill until the partner holds the tokens wanted
@@ -3496,7 +3495,7 @@ module tb_truckee;
     // Raised header with nothing behind it
     retries = partners[LNG_LINK].retries_received;
     partners[LNG_LINK].paused = 1;
-    partners[LNG_LINK].raise_lng = RAISED_LNG;
+    partners[LNG_LINK].raise_lng = lng;
     partners[LNG_LINK].add(held_read(pass));
     partners[LNG_LINK].send_now = 1;
     while (partners[LNG_LINK].raise_lng != 0)
@@ -3590,9 +3589,10 @@ module tb_truckee;
     set_partners(1000, 0);
     set_mix(only("none"));
     partners[LNG_LINK].expect_clean = 0;
-    raised_header(1, 0);
-    raised_header(3, 0);
-    raised_header(3, 1);
+    raised_header(1, 6, 0);
+    raised_header(3, 6, 0);
+    raised_header(2, 9, 0);
+    raised_header(3, 6, 1);
     raised_toward_partner();
     inner_flit_toward_partner();
   endtask
@@ -3754,6 +3754,106 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Counterexamples of the link model, release 1.3 rules
+  // ==========================================================================
+  // A retry request outside the block's window with a nine-flit write right
+  // behind it. The block closes the write poisoned, and its first INIT must
+  // count the closed entries as taken, so that the partner holds exactly 64
+  // tokens once the buffer has drained.
+  task automatic run_model_close_late();
+    int block_inits;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("mixed"));
+    traffic(scaled(30));
+    drain();
+    set_mix(only("none"));
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      block_inits = partners[0].block_inits;
+      tolerate_link_faults(1);
+      partners[0].stale_offset = 8'd216;
+      partners[0].stale_retry = 1;
+      partners[0].add(round == 0 ? local_request(0, 6'h0F) : pass_request(0, 3'd5, 1));
+      partners[0].send_now = 1;
+      for (int waited = 0; waited < 400 && partners[0].block_inits == block_inits; waited++)
+        @(posedge lclk);
+      if (partners[0].block_inits == block_inits)
+        error("model_close_late: no INIT from the block after a retry request outside its window");
+      wait_links_up();
+      note($sformatf("model_close_late: the block's INIT carried RTC %0d, the partner holds %0d tokens",
+                     partners[0].block_init_rtc, partners[0].tokens));
+      tolerate_link_faults(0);
+      for (int link = 0; link < LINKS; link++)
+        partners[link].expect_clean = 0;
+      set_mix(only("mixed"));
+      traffic(scaled(20));
+      set_mix(only("none"));
+      recovered($sformatf("a %s write behind a retry request outside the window", round == 0 ? "local" : "pass-through"));
+      if (partners[0].tokens != BUFFER_FLITS)
+        error($sformatf("model_close_late: link 0 partner holds %0d tokens after the drain, expected %0d",
+                        partners[0].tokens, BUFFER_FLITS));
+    end
+  endtask
+
+  // A one-flit packet whose LNG is raised to 2 on the wire, with a PRET as
+  // the next flit, on a local route and then on a pass-through route. The
+  // block must write neither into the open packet, act on the PRET, and ask
+  // for one replay.
+  task automatic run_model_flit_framed();
+    int    retries;
+    int    failures;
+    packet p;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[0].expect_clean = 0;
+
+    // The PRET's header must not leave inside a forwarded packet, whose
+    // tail the transmitter writes afresh
+    p = make_control(PRET);
+    sb.banned_header = p.flit[0][63:0];
+    sb.ban_header = 1;
+    for (int round = 0; round < 2; round++) begin
+      retries = partners[0].retries_received;
+      failures = sb.inner_packets;
+
+      // Block data to acknowledge, so that the PRET carries a new RRP
+      p = local_request(0, 6'h33);
+      partners[0].add(p);
+      wait_answered(0, p, 2000, "model_flit_framed");
+
+      partners[0].paused = 1;
+      partners[0].raise_lng = 2;
+      partners[0].pret_after = 1;
+      if (round == 0)
+        p = local_request(0, 6'h30);
+      else
+        p = make_packet(6'h30, 1, tag_next[0]++, 2'd0, 3'd6, {$urandom, 2'($urandom)});
+      partners[0].add(p);
+      partners[0].send_now = 1;
+      while (partners[0].raise_lng != 0)
+        @(posedge lclk);
+      lclk_cycles(300);
+      partners[0].paused = 0;
+      drain();
+      if (partners[0].retries_received - retries != 1)
+        error($sformatf("model_flit_framed: %0d retry requests on link 0 after an LNG raised to 2 and a PRET behind it, expected one",
+                        partners[0].retries_received - retries));
+      check_idle_status();
+      note($sformatf("recovered from a %s packet with LNG 2 and a PRET inside it", round == 0 ? "local" : "pass-through"));
+    end
+    sb.ban_header = 0;
+    if (sb.inner_packets != 0)
+      error($sformatf("model_flit_framed: %0d forwarded packets held the PRET or a valid one-flit packet",
+                      sb.inner_packets));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -3802,8 +3902,9 @@ module tb_truckee;
       note($sformatf("link %0d INIT exchange: marked answers %0d, block sent %0d requests and %0d answers",
                      link, partners[link].marked_answers, partners[link].block_requests,
                      partners[link].block_answers));
-      note($sformatf("link %0d partner rules: %0d open packets failed at an inner flit, %0d headers over the free entries, %0d holds on an answer",
-                     link, partners[link].inner_failures, partners[link].long_headers, partners[link].answer_holds));
+      note($sformatf("link %0d partner rules: %0d open packets failed at an inner flit, %0d headers over the free entries, %0d holds on an answer, %0d packets taken out of a frame in error abort",
+                     link, partners[link].inner_failures, partners[link].long_headers, partners[link].answer_holds,
+                     partners[link].abort_singles));
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -3867,6 +3968,8 @@ module tb_truckee;
       "lng_over_free":       run_lng_over_free();
       "core_status_drain":   run_core_status_drain();
       "answer_hold":         run_answer_hold();
+      "model_close_late":    run_model_close_late();
+      "model_flit_framed":   run_model_flit_framed();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
