@@ -71,6 +71,7 @@ package link_partner_pkg;
     bit    corrupt_control_in;    // block's next PRET or TRET taken as corrupted
     int    lose_inits;            // block's INITs not seen
     bit    corrupt_init;          // own next INIT request sent with a bad CRC
+    int    init_lng;              // own next INIT request sent with this LNG, CRC kept
     int    retry_repeat_gap;      // own START_RETRY repeated this many cycles later
     bit    ack_at_once;           // a PRET follows every good data packet
     bit    stale_retry;           // a retry request with an RRP outside the block's window
@@ -1299,6 +1300,10 @@ package link_partner_pkg;
           if (corrupt_init) begin
             corrupt_init = 0;
             outgoing[0] = flip_crc_bit(outgoing[0]);
+          end
+          if (init_lng > 0) begin
+            outgoing[0][9:6] = 4'(init_lng);
+            init_lng = 0;
           end
           sent = 1;
         end
