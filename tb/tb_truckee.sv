@@ -3853,6 +3853,70 @@ module tb_truckee;
                       sb.inner_packets));
   endtask
 
+  // Both ends of link 0 leave lclk reset together. The partner answers the
+  // block's request and then sends a request of its own whose LNG is raised
+  // to 9, which the block takes as a failed data packet in hold. The block's
+  // answer to the next request must carry the RTC of its first request, so
+  // that the partner holds exactly 64 tokens after the replay.
+  task automatic run_model_init_recount();
+    int answers;
+    int rtc_first;
+    int waited;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("mixed"));
+    traffic(scaled(30));
+    drain();
+    set_mix(only("none"));
+
+    @(negedge lclk);
+    lrst_n = 1'b0;
+    model.lose_all();
+    sb.clear_slots();
+    tolerate_link_faults(1);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 1;
+    lclk_cycles(60);
+    partners[0].restart();
+    partners[0].init_timer = 1 << 20;
+    answers = partners[0].answers_sent;
+    @(negedge lclk);
+    lrst_n = 1'b1;
+    for (int link = 0; link < LINKS; link++)
+      partners[link].ignore_rx = 0;
+
+    // Partner's answer, then its raised request
+    for (waited = 0; waited < 300 && partners[0].answers_sent == answers; waited++)
+      @(posedge lclk);
+    if (partners[0].answers_sent == answers) begin
+      error("model_init_recount: link 0 partner answered no INIT request of the block's");
+      return;
+    end
+    rtc_first = partners[0].block_init_rtc;
+    partners[0].init_lng = 9;
+    partners[0].init_timer = 8;
+    for (waited = 0; waited < 400 && !partners[0].initialized; waited++)
+      @(posedge lclk);
+    note($sformatf("model_init_recount: the block's request carried RTC %0d and its answer RTC %0d",
+                   rtc_first, partners[0].block_init_rtc));
+    if (!partners[0].initialized)
+      error("model_init_recount: the block never answered the partner's request after the raised one");
+    else if (partners[0].block_init_rtc != rtc_first)
+      error($sformatf("model_init_recount: the block answered with RTC %0d after its request carried RTC %0d",
+                      partners[0].block_init_rtc, rtc_first));
+    wait_links_up();
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    set_mix(only("mixed"));
+    traffic(scaled(20));
+    recovered("an INIT request with LNG 9 in hold");
+    if (partners[0].tokens != BUFFER_FLITS)
+      error($sformatf("model_init_recount: link 0 partner holds %0d tokens after the drain, expected %0d",
+                      partners[0].tokens, BUFFER_FLITS));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3970,6 +4034,7 @@ module tb_truckee;
       "answer_hold":         run_answer_hold();
       "model_close_late":    run_model_close_late();
       "model_flit_framed":   run_model_flit_framed();
+      "model_init_recount":  run_model_init_recount();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
