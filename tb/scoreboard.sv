@@ -29,12 +29,21 @@ package scoreboard_pkg;
     int      latency_samples;
     bit      corrupt_expected;  // deliberate fault to prove the checks
     bit      lose_new;          // new packets meet a block in reset
+    int      inner_packets;     // forwarded packets holding a valid one-flit packet
+    bit      ban_header;        // no forwarded flit after a header may hold banned_header
+    bit [63:0] banned_header;
 
     // Local responses by kind, and copies of them while keep_local is set
     int      error_responses    [LINKS];
     int      poisoned_responses [LINKS];
     bit      keep_local;
     packet   kept_local [LINKS][$];
+
+    // Packets that a run judges itself, by TAG: the quadrant that took it
+    // and the link it left by, -1 for none yet
+    int        watch_quad [bit [8:0]];
+    int        watch_link [bit [8:0]];
+    bit [8:0]  watch_tag  [bit [33:0]];
 
     function new(ref_model model);
       this.model = model;
@@ -101,11 +110,67 @@ package scoreboard_pkg;
         note($sformatf("%s: %0d more missing", where, count - 1));
     endfunction
 
+    // A flit that would pass on its own as a packet of one flit
+    function bit valid_alone(flit_t value);
+      packet      alone;
+      crc_state_t crc;
+      if (value[9:6] != 4'd1)
+        return 0;
+      alone = new();
+      alone.flit.push_back(value);
+      crc = alone.check_crc();
+      return crc == CRC_GOOD || (crc == CRC_POISONED && !is_control(value[5:0]));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Watched packets
+    // ------------------------------------------------------------------------
+    function void watch(packet p);
+      watch_quad[p.tag()] = -1;
+      watch_link[p.tag()] = -1;
+      watch_tag[p.adrs()] = p.tag();
+    endfunction
+
+    function void unwatch();
+      watch_quad.delete();
+      watch_link.delete();
+      watch_tag.delete();
+    endfunction
+
+    function bit watched_at_link(int link, packet p, bit poisoned);
+      if (!watch_link.exists(p.tag()))
+        return 0;
+      if (poisoned)
+        error($sformatf("link %0d sent watched packet %s poisoned", link, p.describe()));
+      if (watch_link[p.tag()] >= 0)
+        error($sformatf("watched packet %s left link %0d after leaving link %0d", p.describe(), link,
+                        watch_link[p.tag()]));
+      else
+        watch_link[p.tag()] = link;
+      return 1;
+    endfunction
+
+    function bit watched_at_quad(int quad, packet p);
+      bit [8:0] tag;
+      if (!watch_tag.exists(p.adrs()))
+        return 0;
+      tag = watch_tag[p.adrs()];
+      if (p.crc_field() == '1)
+        error($sformatf("quadrant %0d took watched request %s poisoned", quad, p.describe()));
+      if (watch_quad[tag] >= 0)
+        error($sformatf("quadrant %0d took watched request %s a second time", quad, p.describe()));
+      else
+        watch_quad[tag] = quad;
+      return 1;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Model inputs
     // ------------------------------------------------------------------------
     virtual function void sent(int link, packet p);
       sent_packets[link]++;
+      if (watch_link.exists(p.tag()))
+        return;
       model.accept(link, p);
       if (lose_new)
         model.lose_from(link);
@@ -142,6 +207,8 @@ package scoreboard_pkg;
       slot = int'(p.tag()[6:0]);
       poisoned = p.crc_field() == '1;
       quad_requests[quad]++;
+      if (watched_at_quad(quad, p))
+        return;
       if (p.quad() != quad)
         error($sformatf("quadrant %0d took a request for quadrant %0d: %s", quad, p.quad(), p.describe()));
 
@@ -200,6 +267,8 @@ package scoreboard_pkg;
     // Link outputs
     // ------------------------------------------------------------------------
     virtual function void received(int link, packet p, bit poisoned);
+      if (watched_at_link(link, p, poisoned))
+        return;
       if (is_response(p.cmd()) && p.cub() == model.cube_id)
         match_local(link, p, poisoned);
       else
@@ -299,6 +368,12 @@ package scoreboard_pkg;
       end
 
       e = model.pass[found_in][link][found];
+      for (int i = 1; i < p.size(); i++)
+        if (valid_alone(p.flit[i]) || (ban_header && p.flit[i][63:0] == banned_header)) begin
+          error($sformatf("link %0d sent %s with flit %0d holding the header of a packet of one flit: %016h", link,
+                          p.describe(), i, p.flit[i][63:0]));
+          inner_packets++;
+        end
       if (poisoned && !e.poisoned) begin
         // A copy cut short or failed upstream; the good copy follows. One
         // whose flits were lost or misframed on the wire carries others.
