@@ -25,7 +25,10 @@ link unit bench written for row R29. Rows R36 to R40 come from a review of the
 plan for release 1.2 (clock gates on idle register banks and hold repair at
 its cause), made against the requirements, the plan and release 1.1's
 specification, constraints, flow scripts, RTL, sign-off records and the
-kit's SRAM Liberty.
+kit's SRAM Liberty. Rows R41 to R47 come from a review of the link rules of
+release 1.3, made against the requirements, the plan, the interface datasheet
+and the rule changes, with bring-up, lost and corrupted link packets and
+resets of either end worked through them.
 The last column names the test or run that covers the row, and the status
 says whether that cover has run and passed at the commit that carries this
 table.
@@ -167,6 +170,39 @@ R39   The scan enable tree is built from the chained flops'    Medium    The gat
 R40   The sign-off record holds release 1.1's figures, and     Low       The record is written anew at release 1.2's first     The record check of the first whole         See 3
       its check allows 2%; the release is to lose 15% of                 whole sign-off, and release 1.1's figures stay in     sign-off after it
       standard-cell power and the gated banks' multiplexers              that run's record
+R41   A data flit of a legal packet that reads as a valid      High      A flit found by the check is discarded, never acted   Link unit cases 17 and 19, their self-      See 3
+      one-flit packet (LNG 1, the CRC of the flit alone, or              on, and a packet at the same sequence base with such  tests, and the link model's raised-LNG
+      its complement for a data command) fails the open                  a flit in the same place passes the check, so a       faults
+      packet under the raised-LNG check at every replay, and             false hit costs one replay
+      the link stops; acted on, such a flit could reset the
+      link state or add random tokens
+R42   An INIT leaves while a packet begun before it is still   Medium    No INIT of any kind leaves while the receiver has     Link unit case 15 and its self-tests, and   See 3
+      being closed with filler flits (a request that arrives             flits left to write of a packet begun before it, and  the link model's closure fault
+      as the flit after a raised LNG, or during a timeout's              the first INIT's RTC counts them as written
+      filler), and its RTC counts up to four unwritten
+      entries as free
+R43   An end in hold after leaving INIT wait closes a packet   Medium    None in this release: the check on free entries       No directed test                            See 3
+      cut by the partner's lclk reset, then answers the                  fails a header that needs those entries, which costs
+      partner's new request with the RTC of its first INIT,              one retry request and replay, and no packet is lost
+      which predates that packet, so the partner holds up to             or changed
+      9 tokens more than the free entries until the packet is
+      read
+R44   The datasheet gave the write and last good pointers      Medium    The interface datasheet, section 4.4, gives FF        No directed test                            See 3
+      after initialization but not the last acknowledged
+      pointer, and a host that set it to 00 would free its
+      whole retry buffer on the block's first PRET
+R45   Whether a packet received in INIT wait ends hold was     Low       Hold ends only with a packet received after INIT      Link unit case 18 and the bench run         See 3
+      not stated                                                         wait, and an end that leaves INIT wait on an answer   answer_hold
+                                                                         enters hold
+R46   The requirement of a round trip under 400 cycles was     Low       Section 4.6 gives the 515 cycles that link unit case  Link unit case 16                           See 3
+      derived from a 512-cycle repeat period that the block              16 measures
+      does not have
+R47   A legal packet whose data holds two flits that each      Low       None in this release; remembering the furthest place  No test                                     See 3
+      read as a valid one-flit packet fails at the first on              passed would end it after two replays
+      one replay and at the second on the next, and the
+      single remembered place lets the first fail again, so
+      the link livelocks (about 2^-70 a packet for random
+      data)
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status
@@ -264,4 +300,20 @@ R39   Passes: the floorplan and scan check reaches all 160 bank gates on the
       copy with one gate's test enable tied low; the scan shift simulation
       passes through all 49 chains in run so11
 R40   Passes: run so11 wrote release 1.2's figures to the sign-off record
+R41   Passes: link unit cases 17 and 19 at all four wire delays, and the
+      self-tests rx_lone_acted and rx_lone_no_exemption fail them on copies
+      that act on the found flit or lack the replay's pass; the link model's
+      runs with raised LNGs pass with the discard
+R42   Fixed: link unit case 15 passes, and its self-test fails on the copy
+      whose first INIT leaves before the closure; no case yet sends a repeated
+      request or an answer during a closure
+R43   Open, accepted for this release: no test
+R44   Stated in the interface datasheet; no test
+R45   Passes: link unit case 18 at wire delays 0 and 4 and the bench run
+      answer_hold, both of which fail on release 1.2; at 30 and 70 cycles the
+      case cannot fail, because the request period is shorter than the round
+      trip
+R46   Passes: link unit case 16 measures the repeat at 515 cycles after the
+      request left
+R47   Open, accepted for this release: no test
 ====  ============================================================================

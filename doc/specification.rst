@@ -925,6 +925,23 @@ Run                      Checks
                          ERR_RS leaves as RD_RS or WR_RS
 ``core_write_head``      A cclk reset with a held write at the head of
                          release, tokens, tags and traffic after it
+``reinit_kept_up``       LINK_STATUS bit 17 and held reads through a
+                         re-initialization after a START_RETRY
+``config_switch``        Responses routed by one CONFIG value while CONFIG
+                         is rewritten
+``config_reset_route``   Requests routed by one configuration across an
+                         rrst_n
+``lng_over_free``        A raised LNG above the free entries, both ways,
+                         one retry and every later packet exact
+``core_status_drain``    CORE_STATUS counts the owed tags after an lclk
+                         reset until the old answers arrive
+``answer_hold``          An end that leaves INIT wait on an answer holds
+                         its data until it hears its partner
+``model_close_late``     Link model counterexample, INIT before a closure
+``model_flit_framed``    Link model counterexample, control packet framed
+                         into a raised LNG
+``model_init_recount``   Link model counterexample, answer in hold with a
+                         recounted RTC
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol
