@@ -475,7 +475,7 @@ package link_partner_pkg;
       end
 
       // A flit inside an open packet that is a valid packet on its own
-      // fails the open packet and is then taken alone in error abort
+      // fails the open packet and is discarded
       if (rx_flits.size() > 0 && !error_abort && valid_alone(flit)) begin
         if (!excuse)
           fault($sformatf("a flit inside %s is a valid packet of one flit: %016h", packet_name(), flit[63:0]));
@@ -484,9 +484,6 @@ package link_partner_pkg;
         block_data(rx_flits.size());
         fail_packet(rx_flits[0][5:0], rx_length);
         rx_flits.delete();
-        p = new();
-        p.flit.push_back(flit);
-        take(p);
         return;
       end
 
