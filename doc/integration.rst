@@ -497,8 +497,41 @@ order, and in the output tables at their largest loads (536 ps at SS for
 floorplan or routing at the block's edge, and its timing must be run again
 with the new models.
 
-9 What the views leave out
-==========================
+9 Changes in release 1.3
+========================
+
+Release 1.3 keeps the block's ports, pin order and places, outline, clocks,
+modes, port budgets and power grid. It mends defects that a top-level test
+from the interface datasheet found at the ports, and changes the link rules
+where the rule itself was at fault. A link partner or host must follow the
+changed rules of the interface datasheet, section 4.
+
+- A packet is a link control packet only when it is one flit long.
+- A data header whose LNG is greater than the free entries of the request
+  buffer fails at once, and a flit inside an open packet that is itself a
+  valid packet of one flit fails that packet and is discarded. A packet whose
+  data holds such a flit therefore costs one replay.
+- An end that leaves INIT wait on an answer enters hold, and sends no data
+  until it hears its partner. The last acknowledged pointer is FF after
+  initialization.
+- The retry request follows a failed packet of one flit at once, and repeats
+  515 cycles after it left.
+- LINK_STATUS bit 17 and the routing of packets to a link stay set through a
+  re-initialization that a START_RETRY starts, so packets wait for the
+  exchange instead of being dropped.
+- Every header is routed by one configuration value, and CORE_STATUS counts
+  the tags owed while a link drains after an lclk reset.
+
+The layout is new, from the changed RTL, with the same floorplan, macro
+places and grid (run so12, commit b0cea37). On its routed extraction at SS
+in func mode the lclk tree has 275.1 ps of insertion and 24.4 ps of skew
+and the cclk tree 278.3 and 33.7 ps, and sclk reaches them in 280.5 and
+284.0 ps in shift. The hand-off views of release 1.3 were not built or read
+back in run so12, so the views and figures of sections 2 to 8 are those of
+release 1.2.
+
+10 What the views leave out
+===========================
 
 The views do not model the following.
 
