@@ -120,6 +120,7 @@ BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         tx_init_in_core_reset:reset_core:init_after_core \
                         occ_capture_on_entry:registers:quadrant.outputs.changed.at \
                         req_close_early:reset_link:filler.flits.of.the.cut.write.left \
+                        req_tail_early:reset_link:poisoned.tail.as.flit \
                         gate_shut_store:passthrough:sent.an.unexpected \
                         gate_shut_slot:workload:header.with.LNG.0
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0

@@ -1959,22 +1959,28 @@ module tb_truckee;
   // --------------------------------------------------------------------------
   // Packets cut by a reset of one domain
   // --------------------------------------------------------------------------
-  // Filler flits at quadrant 2, from the first zero flit to the poisoned
-  // tail, and cycles between them in which the quadrant was ready
-  bit filler_watch = 0;
+  // The cut write at quadrant 2: every flit that the quadrant takes from its
+  // header to the poisoned tail, the filler flits among them (from the first
+  // zero flit to the tail), and cycles between fillers in which the quadrant
+  // was ready. Only the cut write goes to quadrant 2 while this is watched.
+  bit cut_watch = 0;
+  bit cut_ended = 0;
+  int cut_flits = 0;
   bit filler_open = 0;
   int filler_flits = 0;
   int filler_gaps = 0;
 
   always @(posedge cclk) begin
-    if (filler_watch) begin
+    if (cut_watch && !cut_ended) begin
       if (qd2_req_valid && qd2_req_ready) begin
-        if (qd2_req_flit == '0) begin
-          filler_open = 1;
-          filler_flits++;
-        end
-        else if (filler_open && qd2_req_flit == {32'hFFFF_FFFF, 96'h0}) begin
+        cut_flits++;
+        if (qd2_req_flit == {32'hFFFF_FFFF, 96'h0} && (filler_open || cut_flits > 1)) begin
           filler_open = 0;
+          filler_flits++;
+          cut_ended = 1;
+        end
+        else if (qd2_req_flit == '0) begin
+          filler_open = 1;
           filler_flits++;
         end
       end
@@ -1989,6 +1995,9 @@ module tb_truckee;
     packet target;
     int    earlier;
 
+    cut_flits = 0;
+    cut_ended = 0;
+    filler_open = 0;
     filler_flits = 0;
     filler_gaps = 0;
     set_mix(only("none"));
@@ -1996,31 +2005,40 @@ module tb_truckee;
     target = local_request(0, 6'h0F, 2);
     earlier = sb.poisoned_requests;
     partners[0].add(target);
+    cut_watch = 1;
     begin
       int waited = 0;
       while ((quads[2].req_flits.size() < 2 || quads[2].req_flits[0][9:6] != 4'd9) && waited < 4000) begin
-        @(posedge lclk);
+        @(posedge cclk);
         waited++;
       end
       if (quads[2].req_flits.size() < 2)
         error("the write did not start into quadrant 2");
     end
 
-    // The rest of the write is still in the block when the reset cuts it
+    // The rest of the write is still in the block when the reset cuts it.
+    // The quadrant may take one more flit in the cycle after ready_percent
+    // falls, and the block holds up to four more between its request buffer
+    // and the port, so at least two of the nine flits are left to fill: a
+    // zero flit and the poisoned tail.
     quads[2].ready_percent = 0;
     fork
       reset_link_alone(40);
       begin
         wait (lrst_n == 1'b0);
-        filler_watch = 1;
         repeat (20) @(posedge cclk);
         quads[2].ready_percent = 100;
       end
     join
-    filler_watch = 0;
-    note($sformatf("quadrant 2 took %0d filler flits with %0d idle cycles between them", filler_flits, filler_gaps));
-    if (filler_flits < 3)
-      error($sformatf("the cut write ended with %0d filler flits at quadrant 2", filler_flits));
+    cut_watch = 0;
+    note($sformatf("quadrant 2 took %0d flits of the cut write, %0d of them filler flits with %0d idle cycles between them",
+                   cut_flits, filler_flits, filler_gaps));
+    if (!cut_ended)
+      error("the cut write did not end with a poisoned tail at quadrant 2");
+    else if (cut_flits != 9)
+      error($sformatf("the cut write ended with its poisoned tail as flit %0d of 9 at quadrant 2", cut_flits));
+    if (filler_flits < 2)
+      error($sformatf("the cut write ended with %0d filler flits at quadrant 2, where a zero flit and the poisoned tail were due", filler_flits));
     if (filler_gaps != 0)
       error($sformatf("the filler flits of the cut write left %0d idle cycles at quadrant 2", filler_gaps));
     partners[0].add(local_request(0, 6'h33, 2));
