@@ -202,7 +202,10 @@ plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test
              "+test=model_init_lost", "+test=model_init_hold", "+test=model_init_negative",
              "+test=response_fields", "+test=response_order",
              "+test=reinit_long", "+test=retry_control", "+test=config_kept",
-             "+test=error_reuse", "+test=core_write_head"]
+             "+test=error_reuse", "+test=core_write_head",
+             "+test=reinit_kept_up", "+test=config_switch", "+test=config_reset_route",
+             "+test=lng_over_free", "+test=core_status_drain", "+test=answer_hold",
+             "+test=model_close_late", "+test=model_flit_framed", "+test=model_init_recount"]
 
 # ----------------------------------------------------------------------------
 # Power
