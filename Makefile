@@ -66,7 +66,7 @@ CI_CONFIG := truckee
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early
-ci: ci-function ci-flow ci-equiv ci-early floorplan-check-selftest
+ci: ci-function ci-flow ci-equiv ci-early floorplan-check-selftest bench-lists bench-lists-selftest
 
 ci-function:
 	$(SIGNOFF) run signoff/$(CI_CONFIG).toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_DIR)/function

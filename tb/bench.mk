@@ -22,7 +22,22 @@ BENCH_DIR    := $(BUILD)/bench
 BENCH_BIN    := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 BENCH_SOURCES = $(RTL_FILES) $(MACRO_MODELS) $(BENCH_CELLS) $(BENCH_FILES)
 
-.PHONY: bench bench-fourstate bench-run bench-models bench-selftest
+.PHONY: bench bench-fourstate bench-run bench-models bench-selftest bench-lists bench-lists-selftest
+
+# ----------------------------------------------------------------------------
+# The sign-off runs the same directed cases
+# ----------------------------------------------------------------------------
+bench-lists:
+	@python3 scripts/bench_lists.py --config signoff/truckee.toml --cases "$(BENCH_CASES)"
+
+# A configuration without the last case must fail
+bench-lists-selftest:
+	@mkdir -p $(BENCH_DIR)
+	@sed '/+test=$(lastword $(BENCH_CASES))"/s/, *"+test=$(lastword $(BENCH_CASES))"//' signoff/truckee.toml > $(BENCH_DIR)/lists_short.toml
+	@! grep -q '+test=$(lastword $(BENCH_CASES))"' $(BENCH_DIR)/lists_short.toml || { echo "bench-lists-selftest: could not remove the last case"; exit 1; }
+	@if python3 scripts/bench_lists.py --config $(BENCH_DIR)/lists_short.toml --cases "$(BENCH_CASES)"; then \
+	  echo "bench-lists-selftest: a list without $(lastword $(BENCH_CASES)) passed"; exit 1; fi
+	@echo "bench-lists-selftest: PASS"
 
 # ----------------------------------------------------------------------------
 # Judging a run
