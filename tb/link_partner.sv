@@ -83,6 +83,7 @@ package link_partner_pkg;
     bit    marked_answers = MARKED_ANSWERS;
     int    delay_to_block;        // channel cycles toward the block
     int    delay_from_block;      // channel cycles from the block
+    flit_t idle_flit;             // on the wire while valid is low
 
     // ------------------------------------------------------------------------
     // Transmit state
@@ -294,6 +295,8 @@ package link_partner_pkg;
       release_buffer();
       tick();
       transmit(out_valid, out_flit);
+      if (!out_valid)
+        out_flit = idle_flit;
     endfunction
 
     function void tick();

@@ -3936,6 +3936,131 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Retry requests behind a held read side
+  // ==========================================================================
+  // Link 0 fills its buffer with one-flit reads while the quadrants take
+  // nothing, and then a one-flit read arrives with a broken CRC. It takes no
+  // entry, so the retry request must leave while the buffer is still full.
+  // The bound allows the receive and transmit stages both ways and a
+  // nine-flit packet in progress.
+  localparam int SINGLE_READS        = 50;
+  localparam int SINGLE_RETRY_CYCLES = 24;
+  localparam int SINGLE_HELD_CYCLES  = 300;
+
+  task automatic run_single_failure();
+    int     retries;
+    int     injected;
+    longint sent_at;
+    int     waited;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(0, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[0].expect_clean = 0;
+
+    for (int i = 0; i < SINGLE_READS; i++)
+      partners[0].add(local_request(0, 6'h30));
+    for (waited = 0; waited < 2000 && partners[0].queue.size() > 0; waited++)
+      @(posedge lclk);
+    lclk_cycles(100);
+    note($sformatf("single_failure: %0d reads sent, link 0 partner holds %0d tokens", SINGLE_READS,
+                   partners[0].tokens));
+
+    // Broken read, then the request it must cause
+    retries = partners[0].retries_received;
+    injected = partners[0].injected;
+    partners[0].corrupt_out = 1;
+    partners[0].add(local_request(0, 6'h30));
+    partners[0].send_now = 1;
+    while (partners[0].injected == injected)
+      @(posedge lclk);
+    sent_at = partners[0].cycle;
+    for (waited = 0; waited < SINGLE_HELD_CYCLES && partners[0].retries_received == retries; waited++)
+      @(posedge lclk);
+    if (partners[0].retries_received == retries)
+      error($sformatf("single_failure: no retry request on link 0 in %0d cycles after a failed one-flit read, with the buffer held full",
+                      SINGLE_HELD_CYCLES));
+    else begin
+      note($sformatf("single_failure: retry request %0d cycles after the failed one-flit read left the partner",
+                     partners[0].cycle - sent_at));
+      if (partners[0].cycle - sent_at > SINGLE_RETRY_CYCLES)
+        error($sformatf("single_failure: retry request %0d cycles after a failed one-flit read, expected at most %0d",
+                        partners[0].cycle - sent_at, SINGLE_RETRY_CYCLES));
+    end
+    lclk_cycles(SINGLE_HELD_CYCLES - waited);
+
+    // Read side free again
+    set_quads(100, 0, 4, 20);
+    recovered("a failed one-flit read behind a full buffer");
+    if (partners[0].tokens != BUFFER_FLITS)
+      error($sformatf("single_failure: link 0 partner holds %0d tokens after the drain, expected %0d",
+                      partners[0].tokens, BUFFER_FLITS));
+  endtask
+
+
+  // Link 0's partner restarts alone and loses the block's answer, so the
+  // block stays in hold until the partner's next request. Meanwhile the
+  // partner leaves a good PRET on the wire while valid is low, and six reads
+  // from link 1 for cube 4 wait at link 0. No flit is present while valid
+  // is low, so every read must wait until the partner has left INIT wait,
+  // and then arrive.
+  task automatic run_hold_idle_flit();
+    packet reads[$];
+    packet p;
+    int    requests;
+    int    passed;
+    int    waited;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("mixed"));
+    traffic(scaled(30));
+    drain();
+    set_mix(only("none"));
+
+    // First request answered and lost
+    tolerate_link_faults(1);
+    requests = partners[0].requests_sent;
+    partners[0].restart();
+    partners[0].lose_inits = 1;
+    for (waited = 0; waited < 200 && partners[0].requests_sent == requests; waited++)
+      @(posedge lclk);
+    p = make_control(PRET);
+    p.set_link_fields(8'hFF, 8'h00, 0);
+    p.seal(0);
+    partners[0].idle_flit = p.flit[0];
+    lclk_cycles(20);
+
+    passed = sb.pass_packets[0];
+    for (int i = 0; i < 6; i++) begin
+      p = make_packet(6'h30, 1, tag_next[1]++, 2'd1, 3'd4, {$urandom, 2'($urandom)});
+      reads.push_back(p);
+      partners[1].add(p);
+    end
+    partners[1].send_now = 1;
+
+    for (waited = 0; waited < 2000 && sb.pass_packets[0] - passed < reads.size(); waited++)
+      @(posedge lclk);
+    partners[0].idle_flit = '0;
+    note($sformatf("hold_idle_flit: %0d of %0d reads for cube 4 reached link 0's partner, which left INIT wait after %0d requests",
+                   sb.pass_packets[0] - passed, reads.size(), partners[0].requests_sent - requests));
+    if (sb.pass_packets[0] - passed != reads.size())
+      error($sformatf("hold_idle_flit: %0d of %0d reads that waited at link 0 in hold were delivered",
+                      sb.pass_packets[0] - passed, reads.size()));
+    wait_links_up();
+    tolerate_link_faults(0);
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+    set_mix(only("mixed"));
+    traffic(scaled(20));
+    recovered("a good PRET on the wire with valid low in hold");
+    if (partners[0].tokens != BUFFER_FLITS)
+      error($sformatf("hold_idle_flit: link 0 partner holds %0d tokens after the drain, expected %0d",
+                      partners[0].tokens, BUFFER_FLITS));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -4053,6 +4178,8 @@ module tb_truckee;
       "model_close_late":    run_model_close_late();
       "model_flit_framed":   run_model_flit_framed();
       "model_init_recount":  run_model_init_recount();
+      "single_failure":      run_single_failure();
+      "hold_idle_flit":      run_hold_idle_flit();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
