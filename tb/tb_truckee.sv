@@ -3998,6 +3998,107 @@ module tb_truckee;
                       partners[0].tokens, BUFFER_FLITS));
   endtask
 
+  // Two-flit writes to a held quadrant, more than its queue in the crossbar
+  // takes, and behind them a nine-flit write
+  // whose CRC breaks, so that the request waits for the read side. Each
+  // round frees the quadrants at another length of that wait, in steps of a
+  // cycle around one repeat period, and the partner answers at once. A
+  // period that counted from the failure instead of from the request would
+  // send a second request right behind the first in one of them. The last
+  // round loses the request on the wire, and the repeat must then come one
+  // period after it.
+  localparam int REPEAT_PERIOD = 512;
+  localparam int REPEAT_ROUNDS = 12;
+  localparam int REPEAT_FIRST  = 514;
+  localparam int REPEAT_AHEAD  = 16;
+
+  task automatic repeat_round(int held, bit lose, output int waited_for);
+    int     retries;
+    int     injected;
+    longint failed_at;
+    longint first_at;
+    longint second_at;
+    int     waited;
+    set_quads(0, 0, 4, 20);
+    for (int i = 0; i < REPEAT_AHEAD; i++)
+      partners[0].add(local_request(0, 6'h08, 0));
+    for (waited = 0; waited < 400 && partners[0].queue.size() > 0; waited++)
+      @(posedge lclk);
+    lclk_cycles(20);
+
+    retries = partners[0].retries_received;
+    injected = partners[0].injected;
+    partners[0].corrupt_out = 1;
+    partners[0].corrupt_retry_in = lose;
+    partners[0].add(local_request(0, 6'h0F, 1));
+    partners[0].send_now = 1;
+    while (partners[0].injected == injected)
+      @(posedge lclk);
+    failed_at = partners[0].cycle + 8;
+    lclk_cycles(held + 8);
+    if (partners[0].retries_received != retries)
+      error($sformatf("repeat_after_wait: a retry request left while the failed write still held its entries, %0d cycles into the wait",
+                      held));
+    set_quads(100, 0, 4, 20);
+
+    // A lost request is not counted, so the repeat is the first one taken
+    first_at = -1;
+    second_at = -1;
+    for (waited = 0; waited < 1500 && (lose ? second_at < 0 : waited < 100); waited++) begin
+      @(posedge lclk);
+      if (lose && first_at < 0 && partners[0].lost_retry_at >= 0)
+        first_at = partners[0].lost_retry_at;
+      if (partners[0].retries_received - retries == 1 && (lose ? second_at : first_at) < 0)
+        if (lose)
+          second_at = partners[0].cycle;
+        else
+          first_at = partners[0].cycle;
+      if (!lose && partners[0].retries_received - retries == 2 && second_at < 0)
+        second_at = partners[0].cycle;
+    end
+    waited_for = (first_at < 0) ? 0 : int'(first_at - failed_at);
+    if (first_at < 0) begin
+      error($sformatf("repeat_after_wait: no retry request on link 0 after a failed write held %0d cycles", held));
+      return;
+    end
+    if (!lose && second_at >= 0)
+      error($sformatf("repeat_after_wait: a second retry request %0d cycles after the first, which the partner answered at once; the first left %0d cycles after the failure",
+                      second_at - first_at, first_at - failed_at));
+    if (lose && second_at < 0)
+      error("repeat_after_wait: the retry request lost on the wire was not repeated");
+    else if (lose && (second_at - first_at < REPEAT_PERIOD || second_at - first_at > REPEAT_PERIOD + 18))
+      error($sformatf("repeat_after_wait: the lost retry request was repeated %0d cycles after it, expected %0d to %0d",
+                      second_at - first_at, REPEAT_PERIOD, REPEAT_PERIOD + 18));
+
+    // Replay done and the buffer empty
+    for (int settled = 0, spent = 0; settled < 20 && spent < 3000; spent++) begin
+      @(posedge lclk);
+      settled = quiet() ? settled + 1 : 0;
+    end
+  endtask
+
+  task automatic run_repeat_after_wait();
+    int delay;
+    int waited_for;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[0].expect_clean = 0;
+
+    // Time from the freed read side to the request
+    repeat_round(200, 0, waited_for);
+    delay = waited_for - 200;
+    note($sformatf("repeat_after_wait: the request left %0d cycles after the read side was freed", delay));
+
+    for (int round = 0; round < REPEAT_ROUNDS; round++) begin
+      repeat_round(REPEAT_FIRST + round - delay, 0, waited_for);
+      note($sformatf("repeat_after_wait: request %0d cycles after the failure", waited_for));
+    end
+    repeat_round(REPEAT_PERIOD + 100, 1, waited_for);
+    drain();
+    check_idle_status();
+  endtask
 
   // Link 0's partner restarts alone and loses the block's answer, so the
   // block stays in hold until the partner's next request. Meanwhile the
@@ -4179,6 +4280,7 @@ module tb_truckee;
       "model_flit_framed":   run_model_flit_framed();
       "model_init_recount":  run_model_init_recount();
       "single_failure":      run_single_failure();
+      "repeat_after_wait":   run_repeat_after_wait();
       "hold_idle_flit":      run_hold_idle_flit();
       default:               error($sformatf("no test named %s", test_name));
     endcase
