@@ -52,12 +52,14 @@ p14    f7425da   GDS         93,576     21.0        0           7.1       1     
 so11   e8d8aa0   sign-off    93,576     21.2        0           6.8       1          0      24,969       signoff_so11.rst
 p15    3726307   GDS         94,807     27.0        0           7.3       0          0      25,206       layout_p15.rst
 so12   b0cea37   sign-off    94,043     21.5        0           6.2       0          0      25,104       signoff_so12.rst
+so13   ce560b9   sign-off    94,043     21.5        0           6.2       0          0      25,104       signoff_so13.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
 
 Run p12 ran on the flow of commit 4804e1d with the RTL of 8511090, and run
 p13 on the flow of f7425da with that RTL. Their WNS and hold are the flow's
 own at the final stage. Run p15 ran on the RTL of commit 3726307 with the
-floorplan script of 968fd30, and its figures are the flow's own.
+floorplan script of 968fd30, and its figures are the flow's own. Run so13
+rebuilt run so12's layout byte for byte from commit ce560b9.
 
 Run t4 changed no source and reached no stage of the layout: it is the
 closed-loop estimate of a response-head quadrant port, the fourth attempt on

@@ -64,7 +64,9 @@ error, so no short or misframed packet reached the quadrant, and the count
 of two likely follows from how many flits had left the block before the
 cut, which the check does not count. The four-state run of cut_packets gives
 the same two, an open item since release 1.1. The cause is not yet shown,
-and the item stands in ``signoff/pending``.
+and the item stands in ``signoff/pending``. Run so13 (``runs/signoff_so13.rst``,
+section 3) traced the cause to the check, which did not allow for the four
+flits that the block holds ahead of the closure.
 
 The mutant draw's survivors are 3 and 94 as in release 1.2, 109 (a reset
 flag count of link 1's response return), and three new ones in the mended
