@@ -3938,8 +3938,9 @@ module tb_truckee;
   // ==========================================================================
   // Retry requests behind a held read side
   // ==========================================================================
-  // Link 0 fills its buffer with one-flit reads while the quadrants take
-  // nothing, and then a one-flit read arrives with a broken CRC. It takes no
+  // Each link in turn fills its buffer with one-flit reads while the
+  // quadrants take nothing, and then a one-flit read arrives with a broken
+  // CRC. It takes no
   // entry, so the retry request must leave while the buffer is still full.
   // The bound allows the receive and transmit stages both ways and a
   // nine-flit packet in progress.
@@ -3947,55 +3948,60 @@ module tb_truckee;
   localparam int SINGLE_RETRY_CYCLES = 24;
   localparam int SINGLE_HELD_CYCLES  = 300;
 
-  task automatic run_single_failure();
+  task automatic single_failure_on(int link);
     int     retries;
     int     injected;
     longint sent_at;
     int     waited;
-    unique_addresses = 1;
-    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
     set_quads(0, 0, 4, 20);
-    set_partners(1000, 0);
     set_mix(only("none"));
-    partners[0].expect_clean = 0;
+    partners[link].expect_clean = 0;
 
     for (int i = 0; i < SINGLE_READS; i++)
-      partners[0].add(local_request(0, 6'h30));
-    for (waited = 0; waited < 2000 && partners[0].queue.size() > 0; waited++)
+      partners[link].add(local_request(link, 6'h30));
+    for (waited = 0; waited < 2000 && partners[link].queue.size() > 0; waited++)
       @(posedge lclk);
     lclk_cycles(100);
-    note($sformatf("single_failure: %0d reads sent, link 0 partner holds %0d tokens", SINGLE_READS,
-                   partners[0].tokens));
+    note($sformatf("single_failure: %0d reads sent, link %0d partner holds %0d tokens", SINGLE_READS, link,
+                   partners[link].tokens));
 
     // Broken read, then the request it must cause
-    retries = partners[0].retries_received;
-    injected = partners[0].injected;
-    partners[0].corrupt_out = 1;
-    partners[0].add(local_request(0, 6'h30));
-    partners[0].send_now = 1;
-    while (partners[0].injected == injected)
+    retries = partners[link].retries_received;
+    injected = partners[link].injected;
+    partners[link].corrupt_out = 1;
+    partners[link].add(local_request(link, 6'h30));
+    partners[link].send_now = 1;
+    while (partners[link].injected == injected)
       @(posedge lclk);
-    sent_at = partners[0].cycle;
-    for (waited = 0; waited < SINGLE_HELD_CYCLES && partners[0].retries_received == retries; waited++)
+    sent_at = partners[link].cycle;
+    for (waited = 0; waited < SINGLE_HELD_CYCLES && partners[link].retries_received == retries; waited++)
       @(posedge lclk);
-    if (partners[0].retries_received == retries)
-      error($sformatf("single_failure: no retry request on link 0 in %0d cycles after a failed one-flit read, with the buffer held full",
-                      SINGLE_HELD_CYCLES));
+    if (partners[link].retries_received == retries)
+      error($sformatf("single_failure: no retry request on link %0d in %0d cycles after a failed one-flit read, with the buffer held full",
+                      link, SINGLE_HELD_CYCLES));
     else begin
-      note($sformatf("single_failure: retry request %0d cycles after the failed one-flit read left the partner",
-                     partners[0].cycle - sent_at));
-      if (partners[0].cycle - sent_at > SINGLE_RETRY_CYCLES)
-        error($sformatf("single_failure: retry request %0d cycles after a failed one-flit read, expected at most %0d",
-                        partners[0].cycle - sent_at, SINGLE_RETRY_CYCLES));
+      note($sformatf("single_failure: link %0d retry request %0d cycles after the failed one-flit read left the partner",
+                     link, partners[link].cycle - sent_at));
+      if (partners[link].cycle - sent_at > SINGLE_RETRY_CYCLES)
+        error($sformatf("single_failure: link %0d retry request %0d cycles after a failed one-flit read, expected at most %0d",
+                        link, partners[link].cycle - sent_at, SINGLE_RETRY_CYCLES));
     end
     lclk_cycles(SINGLE_HELD_CYCLES - waited);
 
     // Read side free again
     set_quads(100, 0, 4, 20);
     recovered("a failed one-flit read behind a full buffer");
-    if (partners[0].tokens != BUFFER_FLITS)
-      error($sformatf("single_failure: link 0 partner holds %0d tokens after the drain, expected %0d",
-                      partners[0].tokens, BUFFER_FLITS));
+    if (partners[link].tokens != BUFFER_FLITS)
+      error($sformatf("single_failure: link %0d partner holds %0d tokens after the drain, expected %0d",
+                      link, partners[link].tokens, BUFFER_FLITS));
+  endtask
+
+  task automatic run_single_failure();
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_partners(1000, 0);
+    for (int link = 0; link < LINKS; link++)
+      single_failure_on(link);
   endtask
 
   // Two-flit writes to a held quadrant, more than its queue in the crossbar
@@ -4006,13 +4012,13 @@ module tb_truckee;
   // period that counted from the failure instead of from the request would
   // send a second request right behind the first in one of them. The last
   // round loses the request on the wire, and the repeat must then come one
-  // period after it.
+  // period after it. Every link runs the rounds in turn.
   localparam int REPEAT_PERIOD = 512;
   localparam int REPEAT_ROUNDS = 12;
   localparam int REPEAT_FIRST  = 514;
   localparam int REPEAT_AHEAD  = 16;
 
-  task automatic repeat_round(int held, bit lose, output int waited_for);
+  task automatic repeat_round(int link, int held, bit lose, output int waited_for);
     int     retries;
     int     injected;
     longint failed_at;
@@ -4021,24 +4027,24 @@ module tb_truckee;
     int     waited;
     set_quads(0, 0, 4, 20);
     for (int i = 0; i < REPEAT_AHEAD; i++)
-      partners[0].add(local_request(0, 6'h08, 0));
-    for (waited = 0; waited < 400 && partners[0].queue.size() > 0; waited++)
+      partners[link].add(local_request(link, 6'h08, 0));
+    for (waited = 0; waited < 400 && partners[link].queue.size() > 0; waited++)
       @(posedge lclk);
     lclk_cycles(20);
 
-    retries = partners[0].retries_received;
-    injected = partners[0].injected;
-    partners[0].corrupt_out = 1;
-    partners[0].corrupt_retry_in = lose;
-    partners[0].add(local_request(0, 6'h0F, 1));
-    partners[0].send_now = 1;
-    while (partners[0].injected == injected)
+    retries = partners[link].retries_received;
+    injected = partners[link].injected;
+    partners[link].corrupt_out = 1;
+    partners[link].corrupt_retry_in = lose;
+    partners[link].add(local_request(link, 6'h0F, 1));
+    partners[link].send_now = 1;
+    while (partners[link].injected == injected)
       @(posedge lclk);
-    failed_at = partners[0].cycle + 8;
+    failed_at = partners[link].cycle + 8;
     lclk_cycles(held + 8);
-    if (partners[0].retries_received != retries)
-      error($sformatf("repeat_after_wait: a retry request left while the failed write still held its entries, %0d cycles into the wait",
-                      held));
+    if (partners[link].retries_received != retries)
+      error($sformatf("repeat_after_wait: link %0d retry request left while the failed write still held its entries, %0d cycles into the wait",
+                      link, held));
     set_quads(100, 0, 4, 20);
 
     // A lost request is not counted, so the repeat is the first one taken
@@ -4046,29 +4052,29 @@ module tb_truckee;
     second_at = -1;
     for (waited = 0; waited < 1500 && (lose ? second_at < 0 : waited < 100); waited++) begin
       @(posedge lclk);
-      if (lose && first_at < 0 && partners[0].lost_retry_at >= 0)
-        first_at = partners[0].lost_retry_at;
-      if (partners[0].retries_received - retries == 1 && (lose ? second_at : first_at) < 0)
+      if (lose && first_at < 0 && partners[link].lost_retry_at >= 0)
+        first_at = partners[link].lost_retry_at;
+      if (partners[link].retries_received - retries == 1 && (lose ? second_at : first_at) < 0)
         if (lose)
-          second_at = partners[0].cycle;
+          second_at = partners[link].cycle;
         else
-          first_at = partners[0].cycle;
-      if (!lose && partners[0].retries_received - retries == 2 && second_at < 0)
-        second_at = partners[0].cycle;
+          first_at = partners[link].cycle;
+      if (!lose && partners[link].retries_received - retries == 2 && second_at < 0)
+        second_at = partners[link].cycle;
     end
     waited_for = (first_at < 0) ? 0 : int'(first_at - failed_at);
     if (first_at < 0) begin
-      error($sformatf("repeat_after_wait: no retry request on link 0 after a failed write held %0d cycles", held));
+      error($sformatf("repeat_after_wait: no retry request on link %0d after a failed write held %0d cycles", link, held));
       return;
     end
     if (!lose && second_at >= 0)
-      error($sformatf("repeat_after_wait: a second retry request %0d cycles after the first, which the partner answered at once; the first left %0d cycles after the failure",
-                      second_at - first_at, first_at - failed_at));
+      error($sformatf("repeat_after_wait: link %0d second retry request %0d cycles after the first, which the partner answered at once; the first left %0d cycles after the failure",
+                      link, second_at - first_at, first_at - failed_at));
     if (lose && second_at < 0)
-      error("repeat_after_wait: the retry request lost on the wire was not repeated");
+      error($sformatf("repeat_after_wait: link %0d retry request lost on the wire was not repeated", link));
     else if (lose && (second_at - first_at < REPEAT_PERIOD || second_at - first_at > REPEAT_PERIOD + 18))
-      error($sformatf("repeat_after_wait: the lost retry request was repeated %0d cycles after it, expected %0d to %0d",
-                      second_at - first_at, REPEAT_PERIOD, REPEAT_PERIOD + 18));
+      error($sformatf("repeat_after_wait: link %0d lost retry request was repeated %0d cycles after it, expected %0d to %0d",
+                      link, second_at - first_at, REPEAT_PERIOD, REPEAT_PERIOD + 18));
 
     // Replay done and the buffer empty
     for (int settled = 0, spent = 0; settled < 20 && spent < 3000; spent++) begin
@@ -4084,35 +4090,39 @@ module tb_truckee;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
     set_partners(1000, 0);
     set_mix(only("none"));
-    partners[0].expect_clean = 0;
 
-    // Time from the freed read side to the request
-    repeat_round(200, 0, waited_for);
-    delay = waited_for - 200;
-    note($sformatf("repeat_after_wait: the request left %0d cycles after the read side was freed", delay));
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].expect_clean = 0;
 
-    for (int round = 0; round < REPEAT_ROUNDS; round++) begin
-      repeat_round(REPEAT_FIRST + round - delay, 0, waited_for);
-      note($sformatf("repeat_after_wait: request %0d cycles after the failure", waited_for));
+      // Time from the freed read side to the request
+      repeat_round(link, 200, 0, waited_for);
+      delay = waited_for - 200;
+      note($sformatf("repeat_after_wait: link %0d request left %0d cycles after the read side was freed", link, delay));
+
+      for (int round = 0; round < REPEAT_ROUNDS; round++) begin
+        repeat_round(link, REPEAT_FIRST + round - delay, 0, waited_for);
+        note($sformatf("repeat_after_wait: link %0d request %0d cycles after the failure", link, waited_for));
+      end
+      repeat_round(link, REPEAT_PERIOD + 100, 1, waited_for);
     end
-    repeat_round(REPEAT_PERIOD + 100, 1, waited_for);
     drain();
     check_idle_status();
   endtask
 
-  // Link 0's partner restarts alone and loses the block's answer, so the
+  // One link's partner restarts alone and loses the block's answer, so the
   // block stays in hold until the partner's next request. Meanwhile the
   // partner leaves a good PRET on the wire while valid is low, and six reads
-  // from link 1 for cube 4 wait at link 0. No flit is present while valid
+  // from the next link wait at the held one. No flit is present while valid
   // is low, so every read must wait until the partner has left INIT wait,
-  // and then arrive.
-  task automatic run_hold_idle_flit();
+  // and then arrive. Every link is held in turn.
+  task automatic hold_idle_flit_on(int link);
     packet reads[$];
     packet p;
+    int    source;
     int    requests;
     int    passed;
     int    waited;
-    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    source = (link + 1) % LINKS;
     set_quads(100, 0, 4, 20);
     set_partners(1000, 0);
     set_mix(only("mixed"));
@@ -4122,43 +4132,49 @@ module tb_truckee;
 
     // First request answered and lost
     tolerate_link_faults(1);
-    requests = partners[0].requests_sent;
-    partners[0].restart();
-    partners[0].lose_inits = 1;
-    for (waited = 0; waited < 200 && partners[0].requests_sent == requests; waited++)
+    requests = partners[link].requests_sent;
+    partners[link].restart();
+    partners[link].lose_inits = 1;
+    for (waited = 0; waited < 200 && partners[link].requests_sent == requests; waited++)
       @(posedge lclk);
     p = make_control(PRET);
     p.set_link_fields(8'hFF, 8'h00, 0);
     p.seal(0);
-    partners[0].idle_flit = p.flit[0];
+    partners[link].idle_flit = p.flit[0];
     lclk_cycles(20);
 
-    passed = sb.pass_packets[0];
+    passed = sb.pass_packets[link];
     for (int i = 0; i < 6; i++) begin
-      p = make_packet(6'h30, 1, tag_next[1]++, 2'd1, 3'd4, {$urandom, 2'($urandom)});
+      p = make_packet(6'h30, 1, tag_next[source]++, 2'(source), 3'(link + 4), {$urandom, 2'($urandom)});
       reads.push_back(p);
-      partners[1].add(p);
+      partners[source].add(p);
     end
-    partners[1].send_now = 1;
+    partners[source].send_now = 1;
 
-    for (waited = 0; waited < 2000 && sb.pass_packets[0] - passed < reads.size(); waited++)
+    for (waited = 0; waited < 2000 && sb.pass_packets[link] - passed < reads.size(); waited++)
       @(posedge lclk);
-    partners[0].idle_flit = '0;
-    note($sformatf("hold_idle_flit: %0d of %0d reads for cube 4 reached link 0's partner, which left INIT wait after %0d requests",
-                   sb.pass_packets[0] - passed, reads.size(), partners[0].requests_sent - requests));
-    if (sb.pass_packets[0] - passed != reads.size())
-      error($sformatf("hold_idle_flit: %0d of %0d reads that waited at link 0 in hold were delivered",
-                      sb.pass_packets[0] - passed, reads.size()));
+    partners[link].idle_flit = '0;
+    note($sformatf("hold_idle_flit: %0d of %0d reads for cube %0d reached link %0d's partner, which left INIT wait after %0d requests",
+                   sb.pass_packets[link] - passed, reads.size(), link + 4, link, partners[link].requests_sent - requests));
+    if (sb.pass_packets[link] - passed != reads.size())
+      error($sformatf("hold_idle_flit: %0d of %0d reads that waited at link %0d in hold were delivered",
+                      sb.pass_packets[link] - passed, reads.size(), link));
     wait_links_up();
     tolerate_link_faults(0);
-    for (int link = 0; link < LINKS; link++)
-      partners[link].expect_clean = 0;
+    for (int other = 0; other < LINKS; other++)
+      partners[other].expect_clean = 0;
     set_mix(only("mixed"));
     traffic(scaled(20));
     recovered("a good PRET on the wire with valid low in hold");
-    if (partners[0].tokens != BUFFER_FLITS)
-      error($sformatf("hold_idle_flit: link 0 partner holds %0d tokens after the drain, expected %0d",
-                      partners[0].tokens, BUFFER_FLITS));
+    if (partners[link].tokens != BUFFER_FLITS)
+      error($sformatf("hold_idle_flit: link %0d partner holds %0d tokens after the drain, expected %0d",
+                      link, partners[link].tokens, BUFFER_FLITS));
+  endtask
+
+  task automatic run_hold_idle_flit();
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    for (int link = 0; link < LINKS; link++)
+      hold_idle_flit_on(link);
   endtask
 
   // ==========================================================================
