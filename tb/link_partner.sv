@@ -67,6 +67,7 @@ package link_partner_pkg;
     bit    rx_long_header;        // next data header taken with LNG 9 while fewer entries are free
     int    rx_lose_flit = -1;     // index of a flit of the next data packet not seen
     bit    rx_corrupt;            // next data packet taken with a bad CRC
+    bit    rx_crc_only;           // that fault always breaks the CRC, never the FRP
     bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
     bit    corrupt_control_in;    // block's next PRET or TRET taken as corrupted
     int    lose_inits;            // block's INITs not seen
@@ -602,7 +603,7 @@ package link_partner_pkg;
         rx_corrupt = 0;
         injected_here = 1;
         rx_faults_injected++;
-        if ($urandom % 2)
+        if ($urandom % 2 || rx_crc_only)
           p.flit[p.last()] = flip_crc_bit(p.flit[p.last()]);
         else begin
           was_poisoned = p.check_crc() == CRC_POISONED;
