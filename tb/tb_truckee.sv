@@ -4161,6 +4161,96 @@ module tb_truckee;
                       partners[0].tokens, BUFFER_FLITS));
   endtask
 
+  // Link 0's partner fails the block's first data packet after the links
+  // come up, and holds its retry request back so that more packets follow
+  // unacknowledged. The request carries RRP FF, its last good pointer after
+  // initialization, which lies in the block's window only while the block's
+  // last acknowledged pointer is FF as well. A block that took it as outside
+  // would initialize the link again and lose the packets in its retry buffer.
+  localparam int FIRST_READS       = 4;
+  localparam int FIRST_RETRY_DELAY = 60;
+
+  task automatic first_round(string when);
+    packet  reads[$];
+    int     inits;
+    int     requests;
+    int     faults;
+    int     retries;
+    int     held;
+    int     response_flits;
+    bit [31:0] value;
+    if (partners[0].consumed != 0 || partners[0].last_good != 8'hFF)
+      error($sformatf("first_replay %s: link 0 partner has taken %0d data flits from the block already",
+                      when, partners[0].consumed));
+    inits = partners[0].block_requests + partners[0].block_answers;
+    requests = partners[0].retry_requests_sent;
+    faults = partners[0].rx_faults_injected;
+    retries = partners[0].retries_received;
+
+    // First packet failed, request held back
+    partners[0].rx_corrupt = 1;
+    partners[0].rx_crc_only = 1;
+    partners[0].retry_delay = FIRST_RETRY_DELAY;
+    for (int i = 0; i < FIRST_READS; i++) begin
+      reads.push_back(local_request(0, 6'h30));
+      partners[0].add(reads[i]);
+    end
+    partners[0].send_now = 1;
+    for (int waited = 0; waited < 1000 && !answered(0, reads[FIRST_READS - 1]); waited++)
+      @(posedge lclk);
+    foreach (reads[i])
+      if (!answered(0, reads[i]))
+        error($sformatf("first_replay %s: no response to %s on link 0", when, reads[i].describe()));
+    lclk_cycles(50);
+    partners[0].rx_crc_only = 0;
+
+    // Replay from pointer 0, no INIT
+    held = int'(8'(partners[0].replay_goal + 1));
+    note($sformatf("first_replay %s: link 0 partner failed the first packet and asked for a replay with %0d flits unacknowledged, the block's data taken up to FRP %02h",
+                   when, held, partners[0].last_good));
+    if (partners[0].rx_faults_injected - faults != 1)
+      error($sformatf("first_replay %s: link 0 partner failed %0d packets of the block's, expected 1", when,
+                      partners[0].rx_faults_injected - faults));
+    if (partners[0].retry_requests_sent - requests != 1)
+      error($sformatf("first_replay %s: link 0 partner sent %0d retry requests, expected 1", when,
+                      partners[0].retry_requests_sent - requests));
+    if (partners[0].block_requests + partners[0].block_answers != inits)
+      error($sformatf("first_replay %s: the block initialized link 0 again after a retry request with RRP FF instead of replaying from pointer 0, INITs sent %0d",
+                      when, partners[0].block_requests + partners[0].block_answers - inits));
+    if (partners[0].replay_from != 8'hFF || partners[0].replay_watch)
+      error($sformatf("first_replay %s: no replay of the block's on link 0 ran from FRP 00 to its last packet", when));
+    if (held < 4)
+      error($sformatf("first_replay %s: only %0d flits were unacknowledged at the retry request, expected two packets or more",
+                      when, held));
+    if (partners[0].retries_received != retries)
+      error($sformatf("first_replay %s: the block asked link 0 partner for a replay", when));
+    response_flits = 0;
+    foreach (reads[i])
+      response_flits += 2;
+    if (partners[0].last_good != 8'(response_flits - 1))
+      error($sformatf("first_replay %s: link 0 partner took the block's data up to FRP %02h, expected %02h", when,
+                      partners[0].last_good, 8'(response_flits - 1)));
+
+    // Link state kept
+    u_reg_host.read(link_status(0), value);
+    if (value[16] || !value[17] || value[15:8] != 8'(FIRST_READS - 1))
+      error($sformatf("first_replay %s: LINK_STATUS(0) reads %08h, expected last good pointer %02h, initialized and no error abort",
+                      when, value, 8'(FIRST_READS - 1)));
+    drain();
+    check_idle_status();
+  endtask
+
+  task automatic run_first_replay();
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    first_round("after the first bring-up");
+    reset_link_alone(60);
+    partners[0].expect_clean = 1;
+    first_round("after an lclk reset");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -4282,6 +4372,7 @@ module tb_truckee;
       "single_failure":      run_single_failure();
       "repeat_after_wait":   run_repeat_after_wait();
       "hold_idle_flit":      run_hold_idle_flit();
+      "first_replay":        run_first_replay();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
