@@ -523,12 +523,31 @@ changed rules of the interface datasheet, section 4.
   the tags owed while a link drains after an lclk reset.
 
 The layout is new, from the changed RTL, with the same floorplan, macro
-places and grid (run so12, commit b0cea37). On its routed extraction at SS
-in func mode the lclk tree has 275.1 ps of insertion and 24.4 ps of skew
-and the cclk tree 278.3 and 33.7 ps, and sclk reaches them in 280.5 and
-284.0 ps in shift. The hand-off views of release 1.3 were not built or read
-back in run so12, so the views and figures of sections 2 to 8 are those of
-release 1.2.
+places and grid (run so12, commit b0cea37, rebuilt byte for byte in run
+so13 from commit ce560b9). On its routed extraction at SS in func mode the
+lclk tree has 275.1 ps of insertion and 24.4 ps of skew and the cclk tree
+278.3 and 33.7 ps, and sclk reaches them in 280.5 and 284.0 ps in shift.
+Run so13 built release 1.3's views from that layout, and ``make
+handoff-check`` read them back with the sign-off's slack in every mode and
+corner, 0.9 ps off at most (hold in capture at FF). The table below gives
+the read-back's slack of release 1.3 in ps.
+
+=========  ======  =======  ======
+Mode       Corner  Setup    Hold
+=========  ======  =======  ======
+func       SS      21.5     20.0
+func       TT      147.8    13.2
+func       FF      214.6    7.5
+shift      SS      219.0    20.0
+shift      TT      281.2    13.2
+shift      FF      315.0    7.5
+capture    SS      21.5     20.0
+capture    TT      147.8    13.2
+capture    FF      214.6    7.1
+=========  ======  =======  ======
+
+The other figures of sections 2 to 8 are those of release 1.2. The views
+were not compared with release 1.2's by ``make handoff-diff``.
 
 10 What the views leave out
 ===========================

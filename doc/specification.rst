@@ -942,6 +942,13 @@ Run                      Checks
                          into a raised LNG
 ``model_init_recount``   Link model counterexample, answer in hold with a
                          recounted RTC
+``single_failure``       A failed one-flit read behind a full request
+                         buffer, its retry request at once, 64 tokens after
+``repeat_after_wait``    A retry request that waits about one repeat period
+                         for the read side, one request for each failure,
+                         and a lost request repeated one period after it
+``hold_idle_flit``       A hold on an answer kept while a good PRET stands
+                         on the wire with valid low
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

@@ -139,17 +139,31 @@ within the check's 5 ps.
 
 Three directed cases were added to the bench after this run (commits
 dcb7a63 and 011c1ac): single_failure, repeat_after_wait and
-hold_idle_flit. On copies of the RTL built without optimization they fail
-on survivors 29, 97 and 95 and pass on the real RTL. Survivors 3, 94 and
-109 are not killed. For 94 the receiver resets the same flags on its own
-copy of the same reset, so the transmitter's copies differ only inside the
-reset, while the link is not running; this is reasoned, not traced. 109
-shows only with an lclk reset shorter than the round trip that the
-datasheet requires, or inside the crossing. 3 only moves the order in which
-two quadrants' waiting responses take an output, which the datasheet leaves
-free. The figures of section 2 do not include these cases; a run of the
-sign-off's function checks on the commit that adds them gives their effect
-(README, section 1).
+hold_idle_flit. A run of the sign-off's function checks on their commit
+(``signoff run --only lock,design,bench,coverage,mutants``) still listed
+survivors 29, 95 and 97, because the draw places each of them in link 3's
+receiver and the cases ran on link 0 alone. Commit d07393e runs each case on
+every link in turn. On copies built without optimization with each fault
+placed in link 3 alone, the cases fail:
+
+.. code-block:: text
+
+   29  ERROR single_failure: no retry request on link 3 in 300 cycles after a
+       failed one-flit read, with the buffer held full
+   97  ERROR repeat_after_wait: link 3 second retry request 3 cycles after the
+       first, which the partner answered at once; the first left 518 cycles
+       after the failure
+   95  ERROR hold_idle_flit: 0 of 6 reads that waited at link 3 in hold were
+       delivered
+
+and they pass on the real RTL. Survivors 3, 94 and 109 are not killed, for
+reasons found by reading the RTL and not traced in simulation. For 94 the
+receiver resets the same flags on its own copy of the same reset, so the
+transmitter's copies differ only inside the reset, while the link is not
+running. 109 shows only with an lclk reset shorter than the round trip that
+the datasheet requires, or inside the crossing. 3 only moves the order in
+which two quadrants' waiting responses take an output, which the datasheet
+leaves free. The figures of section 2 do not include these cases.
 
 6 Not run
 =========

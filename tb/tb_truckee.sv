@@ -4180,9 +4180,12 @@ module tb_truckee;
   // Link 0's partner fails the block's first data packet after the links
   // come up, and holds its retry request back so that more packets follow
   // unacknowledged. The request carries RRP FF, its last good pointer after
-  // initialization, which lies in the block's window only while the block's
-  // last acknowledged pointer is FF as well. A block that took it as outside
-  // would initialize the link again and lose the packets in its retry buffer.
+  // initialization, and the block must replay from pointer 0. A block that
+  // took it as outside its window would initialize the link again and lose
+  // the packets in its retry buffer. The partner's first PRET after the
+  // exchange also carries RRP FF and sets the block's last acknowledged
+  // pointer before any data leaves, so a wrong reset value of that pointer
+  // does not show here.
   localparam int FIRST_READS       = 4;
   localparam int FIRST_RETRY_DELAY = 60;
 
