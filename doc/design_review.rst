@@ -187,7 +187,7 @@ R43   An end in hold after leaving INIT wait closes a packet   Medium    None in
       which predates that packet, so the partner holds up to             or changed
       9 tokens more than the free entries until the packet is
       read
-R44   The datasheet gave the write and last good pointers      Medium    The interface datasheet, section 4.4, gives FF        No directed test                            See 3
+R44   The datasheet gave the write and last good pointers      Medium    The interface datasheet, section 4.4, gives FF        Bench run first_replay                      See 3
       after initialization but not the last acknowledged
       pointer, and a host that set it to 00 would free its
       whole retry buffer on the block's first PRET
@@ -308,7 +308,10 @@ R42   Fixed: link unit case 15 passes, and its self-test fails on the copy
       whose first INIT leaves before the closure; no case yet sends a repeated
       request or an answer during a closure
 R43   Open, accepted for this release: no test
-R44   Stated in the interface datasheet; no test
+R44   Stated in the interface datasheet. The bench run first_replay checks
+      the replay from pointer 0 on RRP FF after a bring-up; the reset value
+      itself does not show at the ports, because the partner's first PRET
+      sets the pointer to FF before any data leaves
 R45   Passes: link unit case 18 at wire delays 0 and 4 and the bench run
       answer_hold, both of which fail on release 1.2; at 30 and 70 cycles the
       case cannot fail, because the request period is shorter than the round

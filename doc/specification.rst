@@ -949,6 +949,8 @@ Run                      Checks
                          and a lost request repeated one period after it
 ``hold_idle_flit``       A hold on an answer kept while a good PRET stands
                          on the wire with valid low
+``first_replay``         The first data packet after a bring-up failed, and
+                         its replay from pointer 0 on RRP FF
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

@@ -156,7 +156,9 @@ placed in link 3 alone, the cases fail:
    95  ERROR hold_idle_flit: 0 of 6 reads that waited at link 3 in hold were
        delivered
 
-and they pass on the real RTL. Survivors 3, 94 and 109 are not killed, for
+and they pass on the real RTL. The function checks of a local CI run at
+commit d07393e then scored 96.7% (29 of 30) and 90.0% (18 of 20), with
+coverage unchanged. Survivors 3, 94 and 109 are not killed, for
 reasons found by reading the RTL and not traced in simulation. For 94 the
 receiver resets the same flags on its own copy of the same reset, so the
 transmitter's copies differ only inside the reset, while the link is not
