@@ -34,7 +34,9 @@ bench-lists:
 # A configuration without the last case must fail
 bench-lists-selftest:
 	@mkdir -p $(BENCH_DIR)
-	@sed '/+test=$(lastword $(BENCH_CASES))"/s/, *"+test=$(lastword $(BENCH_CASES))"//' signoff/truckee.toml > $(BENCH_DIR)/lists_short.toml
+	@python3 -c 'import re, sys; text = open("signoff/truckee.toml").read(); \
+	  sys.stdout.write(re.sub(r",\s*\"\+test=" + sys.argv[1] + "\"", "", text))' $(lastword $(BENCH_CASES)) \
+	  > $(BENCH_DIR)/lists_short.toml
 	@! grep -q '+test=$(lastword $(BENCH_CASES))"' $(BENCH_DIR)/lists_short.toml || { echo "bench-lists-selftest: could not remove the last case"; exit 1; }
 	@if python3 scripts/bench_lists.py --config $(BENCH_DIR)/lists_short.toml --cases "$(BENCH_CASES)"; then \
 	  echo "bench-lists-selftest: a list without $(lastword $(BENCH_CASES)) passed"; exit 1; fi
