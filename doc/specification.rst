@@ -488,7 +488,10 @@ behaves as follows.
 * Between packets it offers the oldest complete response of one link. It
   keeps that header while the link's ready is high, or while no link for
   which it holds a complete response is ready, and otherwise moves to a link
-  drawn at random from the ready links for which it holds one.
+  drawn at random from the ready links for which it holds one. It chooses
+  from the readies of the same cycle, which the block drives from registers
+  (interface datasheet, section 2.2), not from those sampled at the clock
+  edge before.
 * Once a header has moved, the response's other flits are offered in
   consecutive cycles, with no gap, and the offer never changes inside a
   packet.
