@@ -327,14 +327,23 @@ fails at once as a packet of one flit, because a partner that keeps to its
 tokens never sends one. While a packet is open, every flit after its header
 is also checked as a packet of one flit. A flit whose LNG is 1 and whose CRC
 field holds the CRC of that flit alone, or its complement when CMD is not 01
-to 04, fails the open packet at that flit. The flit is discarded, and the
-open packet is closed with filler flits of zeros and a poisoned tail as in
-section 4.5, so a link's own control packets framed into a packet by a
-raised LNG never reach another link. The receiver keeps the sequence base
-of the packet that failed this way and the place of the flit in it, and a
-packet at the same base with such a flit in the same place passes this
-check. Random data holds such a flit with a chance of about 2^-35 for each
-flit, and a packet whose data does costs one replay.
+to 04, fails the open packet at that flit. The flit is discarded and not
+acted on, and the open packet is closed with filler flits of zeros and a
+poisoned tail as in section 4.5, so a link's own control packets framed into
+a packet by a raised LNG never reach another link.
+
+The data of a write is free, so a legal packet can hold such flits, and
+random data holds one with a chance of about 2^-35 for each flit. The
+receiver therefore follows the failed packet to its last flit by its LNG.
+It acts on none of the flits after the one that failed it, and looks for the
+IRTRY with CLEAR_ERROR only after that last flit. At the last flit it checks
+the packet's CRC and FRP as for a packet received whole. Only when both hold
+does it keep the packet's LNG and the place of every flit in it that reads as
+a packet of one flit. While the last good pointer stands, a packet with that
+LNG passes the one-flit check at those places. Legal data thus costs exactly
+one replay however many such flits it holds, and a packet whose LNG an error
+raised keeps no place, so its replay, raised again or not, passes no flit of
+the link's own traffic.
 
 A receiver in the normal state that sees a failed packet:
 
@@ -353,7 +362,9 @@ A receiver in the normal state that sees a failed packet:
 PRET, TRET, IRTRY and INIT with a good CRC are acted on in every receiver
 state, so a retry request is served while the receiver itself discards. Two
 errors, one in each direction or one in a request and one in the packet that
-caused it, therefore end in two independent replays.
+caused it, therefore end in two independent replays. The one exception is the
+rest of a packet failed by the one-flit check, up to its last flit by its
+LNG.
 
 A transmitter that receives a START_RETRY with RRP = P inside its window
 finishes the packet in progress. It then adds to its tokens the flits that it
