@@ -151,6 +151,7 @@ module tb_models;
     partners[0] = new(0, sink);
     partners[1] = new(1, sink);
     quads[2] = new(2, sink);
+    quads[2].check_outputs = 1;
     for (int side = 0; side < 2; side++) begin
       partners[side].enabled = 1;
       partners[side].check_outputs = 1;
