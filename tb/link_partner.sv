@@ -51,6 +51,7 @@ package link_partner_pkg;
     bit    send_now;              // the next data packet goes ahead of idles and TRETs, paused or not
     bit    corrupt_next;          // corrupt the first block data packet it cannot afford to replay
     packet raw_next;              // sent as it stands, outside the link state
+    flit_t script[$];             // flits sent one a cycle ahead of all else, outside the link state
     bit    trace;                 // print every packet both ways
 
     // Directed faults toward the block, each on the next new data packet
@@ -69,6 +70,7 @@ package link_partner_pkg;
     bit    rx_corrupt;            // next data packet taken with a bad CRC
     bit    rx_crc_only;           // that fault always breaks the CRC, never the FRP
     bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
+    bit    corrupt_clear_in;      // block's next IRTRY with CLEAR_ERROR taken as corrupted
     bit    corrupt_control_in;    // block's next PRET or TRET taken as corrupted
     int    lose_inits;            // block's INITs not seen
     bit    corrupt_init;          // own next INIT request sent with a bad CRC
@@ -149,6 +151,10 @@ package link_partner_pkg;
     bit         replay_watch;     // the replay must reach replay_last
     bit [7:0]   replay_from;
     bit [7:0]   replay_last;
+    bit         following;        // a packet failed at an image, followed to its last flit by its LNG
+    int         image_places[$];  // flits of that packet that read as one-flit packets
+    int         kept_lng;         // LNG and places that pass while the last good pointer stands
+    int         kept_places[$];
 
     // ------------------------------------------------------------------------
     // Counts
@@ -195,6 +201,8 @@ package link_partner_pkg;
     int     wait_discards;        // flits other than INIT taken in INIT wait
     int     answer_holds;         // holds entered on an answer alone
     int     abort_singles;        // valid one-flit packets taken out of a false frame in error abort
+    int     images_kept;          // failed packets whose CRC and FRP held, places kept
+    int     images_passed;        // flits passed at a kept place
 
     function new(int link, packet_sink sink);
       this.link = link;
@@ -229,6 +237,20 @@ package link_partner_pkg;
       p.flit.push_back(flit);
       crc = p.check_crc();
       return crc == CRC_GOOD || (crc == CRC_POISONED && !is_control(flit[5:0]));
+    endfunction
+
+    function bit kept_place(int index);
+      if (rx_length != kept_lng)
+        return 0;
+      foreach (kept_places[i])
+        if (kept_places[i] == index)
+          return 1;
+      return 0;
+    endfunction
+
+    function void forget_places();
+      kept_lng = 0;
+      kept_places.delete();
     endfunction
 
     function string packet_name();
@@ -370,6 +392,9 @@ package link_partner_pkg;
       lost_retry_at = -1;
       last_frp_cycle = -1;
       replay_watch = 0;
+      following = 0;
+      image_places.delete();
+      forget_places();
     endfunction
 
     function void enter_abort();
@@ -465,6 +490,17 @@ package link_partner_pkg;
         return;
       end
 
+      // Rest of a packet failed at an image, acted on in no way
+      if (following) begin
+        block_data(1);
+        if (valid_alone(flit))
+          image_places.push_back(rx_flits.size());
+        rx_flits.push_back(flit);
+        if (rx_flits.size() == rx_length)
+          finish_follow();
+        return;
+      end
+
       // In error abort the LNG that framed the open packet may be a data
       // flit's, so a valid packet of one flit inside it is taken alone. This
       // keeps a CLEAR_ERROR from being swallowed by a false frame.
@@ -479,16 +515,24 @@ package link_partner_pkg;
       end
 
       // A flit inside an open packet that is a valid packet on its own
-      // fails the open packet and is discarded
+      // fails the open packet unless its place was kept. The packet is then
+      // followed to its last flit, which decides whether it was legal.
       if (rx_flits.size() > 0 && !error_abort && valid_alone(flit)) begin
-        if (!excuse)
-          fault($sformatf("a flit inside %s is a valid packet of one flit: %016h", packet_name(), flit[63:0]));
-        errors_detected++;
-        inner_failures++;
-        block_data(rx_flits.size());
-        fail_packet(rx_flits[0][5:0], rx_length);
-        rx_flits.delete();
-        return;
+        if (kept_place(rx_flits.size()))
+          images_passed++;
+        else begin
+          errors_detected++;
+          inner_failures++;
+          block_data(rx_flits.size() + 1);
+          fail_packet(rx_flits[0][5:0], rx_length);
+          following = 1;
+          image_places.delete();
+          image_places.push_back(rx_flits.size());
+          rx_flits.push_back(flit);
+          if (rx_flits.size() == rx_length)
+            finish_follow();
+          return;
+        end
       end
 
       if (rx_flits.size() == 0) begin
@@ -552,12 +596,20 @@ package link_partner_pkg;
     // The block's transmitter stopped inside a packet
     function void close_open();
       bit [5:0] cmd;
+      string    name;
       cmd = rx_flits[0][5:0];
+      name = packet_name();
       closed_packets++;
       late_rest = rx_length - rx_flits.size();
       rx_flits.delete();
       if (!initialized)
         return;
+      if (following) begin
+        following = 0;
+        if (!excuse)
+          fault($sformatf("the block stopped sending inside %s, which an image had failed", name));
+        return;
+      end
       if (!excuse)
         fault("the block stopped sending inside a packet");
       if (counts_as_data(cmd, rx_length))
@@ -566,6 +618,37 @@ package link_partner_pkg;
         errors_detected++;
         fail_packet(cmd, rx_length);
       end
+    endfunction
+
+    // The last flit of a packet failed at an image. Its places are kept
+    // only when its CRC, right or the complement, and its FRP hold, and then
+    // the image was legal data of the block's.
+    function void finish_follow();
+      packet      p;
+      crc_state_t crc;
+      string      name;
+      name = packet_name();
+      p = new();
+      p.flit = rx_flits;
+      rx_flits.delete();
+      following = 0;
+      since_good += p.size();
+      crc = p.check_crc();
+      show("in ", p, crc == CRC_BAD ? " followed, bad" : " followed");
+      if (crc != CRC_BAD) begin
+        watch_replay(p);
+        take_total(p);
+      end
+      if (crc != CRC_BAD && p.frp() == 8'(last_good + p.size())) begin
+        kept_lng = p.size();
+        kept_places = image_places;
+        images_kept++;
+        return;
+      end
+      if (!excuse)
+        fault($sformatf("a flit inside %s is a valid packet of one flit at flit %0d, and the packet's %s",
+                        name, image_places[0], crc == CRC_BAD ? "CRC is bad" :
+                        $sformatf("FRP is %02h, expected %02h", p.frp(), 8'(last_good + p.size()))));
     endfunction
 
     // Data flits that the block paid for
@@ -632,6 +715,15 @@ package link_partner_pkg;
         crc = CRC_BAD;
         lost_retry_at = cycle;
         show("in ", p, " retry request, corrupted");
+      end
+
+      if (corrupt_clear_in && cmd == IRTRY && p.size() == 1 && p.clear_error() && crc == CRC_GOOD) begin
+        corrupt_clear_in = 0;
+        injected_here = 1;
+        rx_faults_injected++;
+        p.flit[0] = flip_crc_bit(p.flit[0]);
+        crc = CRC_BAD;
+        show("in ", p, " CLEAR_ERROR, corrupted");
       end
 
       // An answer still owed is dropped, because the block has left its wait
@@ -711,6 +803,7 @@ package link_partner_pkg;
       since_good = 0;
       since_replay = 0;
       last_good = p.frp();
+      forget_places();
       if (ack_at_once) begin
         pret_now = 1;
         acks_sent_at[int'(p.frp())] = cycle;
@@ -946,6 +1039,52 @@ package link_partner_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Scripted flits
+    // ------------------------------------------------------------------------
+    // A control packet that returns owed tokens whether they are withheld or not
+    function flit_t script_control(bit [5:0] cmd, int returned, bit clear_error);
+      packet p;
+      owed -= returned;
+      granted += returned;
+      rtc_total += 7'(returned);
+      p = make_control(cmd);
+      p.set_link_fields(last_good, 8'h00, int'(rtc_total));
+      p.flit[0][89] = clear_error;
+      p.seal(0);
+      rrp_sent = last_good;
+      rrp_age = 0;
+      return p.flit[0];
+    endfunction
+
+    // A new data packet, paid for and kept for replay, that leaves by the
+    // script
+    function void script_data(packet p);
+      retry_entry entry;
+      p.t_first = $realtime + period_ns;
+      p.set_link_fields(last_good, 8'(sent_count + p.size() - 1), int'(rtc_total));
+      p.seal(p.poison);
+      entry = new();
+      entry.p = p;
+      entry.start = sent_count;
+      retry.push_back(entry);
+      sent_count += p.size();
+      tokens -= p.size();
+      new_data_flits += p.size();
+      sink.sent(link, p);
+    endfunction
+
+    // Its replay, with the link fields of now
+    function packet script_replay(packet p);
+      packet again;
+      again = p.copy();
+      again.flit[again.last()][71:64] = last_good;
+      again.flit[again.last()][86:80] = rtc_total;
+      again.seal(again.poison);
+      replayed_packets++;
+      return again;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Transmit
     // ------------------------------------------------------------------------
     // Owed tokens join the running total as a tail leaves
@@ -1129,6 +1268,12 @@ package link_partner_pkg;
         return;
       end
 
+      if (script.size() > 0) begin
+        out_valid = 1;
+        out_flit = script.pop_front();
+        return;
+      end
+
       if (silent_left > 0) begin
         silent_left--;
         return;
@@ -1216,8 +1361,9 @@ package link_partner_pkg;
         end
         return 1;
       end
-      // The request waits until the failed packet's entries are freed
-      if (error_abort && retry_request_due && retry_wait == 0 && dead == 0) begin
+      // The request waits until the failed packet's entries are freed, and
+      // until a followed packet has ended, so that no CLEAR_ERROR falls in it
+      if (error_abort && retry_request_due && retry_wait == 0 && dead == 0 && !following) begin
         retry_request_due = 0;
         replay_goal = 8'(last_good + since_good);
         if (retry_repeat_gap > 0) begin

@@ -367,9 +367,11 @@ package scoreboard_pkg;
         return;
       end
 
+      // Flits that the source sent as data at the same place are legal
       e = model.pass[found_in][link][found];
       for (int i = 1; i < p.size(); i++)
-        if (valid_alone(p.flit[i]) || (ban_header && p.flit[i][63:0] == banned_header)) begin
+        if ((valid_alone(p.flit[i]) && !(i < e.want.last() && p.flit[i] == e.want.flit[i])) ||
+            (ban_header && p.flit[i][63:0] == banned_header)) begin
           error($sformatf("link %0d sent %s with flit %0d holding the header of a packet of one flit: %016h", link,
                           p.describe(), i, p.flit[i][63:0]));
           inner_packets++;

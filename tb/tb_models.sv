@@ -259,6 +259,42 @@ module tb_models;
     note($sformatf("directed faults: %0d and %0d retries, %0d and %0d tokens taken back", partners[0].retries_received,
                    partners[1].retries_received, partners[0].tokens_restored, partners[1].tokens_restored));
 
+    // Legal data holding one-flit packets costs one replay, its places kept
+    // and passed. A first copy with a broken CRC keeps no place, so its
+    // replay fails at the same flit once more.
+    for (int round = 0; round < 2; round++) begin
+      packet p;
+      int    retries;
+      int    kept;
+      int    passed;
+      retries = partners[0].retries_received;
+      kept = partners[1].images_kept;
+      passed = partners[1].images_passed;
+      p = make_packet(6'h0F, 9, 9'(round), 2'd0, 3'd1, {$urandom, 2'($urandom)});
+      for (int k = 0; k < 8; k++)
+        p.set_data(k, {$urandom, $urandom, $urandom, $urandom});
+      p.flit[2] = lone_flit(TRET, 0);
+      p.flit[6] = lone_flit(6'h33, 1);
+      if (round == 1) begin
+        partners[0].corrupt_out = 1;
+        partners[1].excuse = 1;
+      end
+      partners[0].queue.push_back(p);
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (!settled() && waited < 5000);
+      note($sformatf("images, round %0d: %0d retries, %0d packets with places kept, %0d images passed", round,
+                     partners[0].retries_received - retries, partners[1].images_kept - kept,
+                     partners[1].images_passed - passed));
+      if (!settled() || partners[0].retries_received - retries != round + 1 ||
+          partners[1].images_kept - kept != 1 || partners[1].images_passed - passed != 2)
+        error($sformatf("a write holding two one-flit images, round %0d: %0d retries, %0d kept, %0d passed, expected %0d, 1 and 2",
+                        round, partners[0].retries_received - retries, partners[1].images_kept - kept,
+                        partners[1].images_passed - passed, round + 1));
+    end
+
     // Quadrant model: every request answered once, with its length
     for (int i = 0; i < 200; i++) begin
       packet p;

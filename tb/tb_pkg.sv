@@ -257,6 +257,19 @@ package tb_pkg;
     return make_packet(cmd, 1, '0, '0, '0, '0);
   endfunction
 
+  // A flit that is a whole packet of one flit, with link fields of random
+  // values, poisoned or not
+  function automatic flit_t lone_flit(bit [5:0] cmd, bit poisoned);
+    packet p;
+    if (is_control(cmd))
+      p = make_control(cmd);
+    else
+      p = make_packet(cmd, 1, 9'($urandom), 2'($urandom), 3'($urandom), {$urandom, 2'($urandom)});
+    p.set_link_fields(8'($urandom), is_control(cmd) ? 8'h00 : 8'($urandom), int'($urandom % 128));
+    p.seal(poisoned);
+    return p.flit[0];
+  endfunction
+
   // --------------------------------------------------------------------------
   // Observer of the link and quadrant models
   // --------------------------------------------------------------------------
