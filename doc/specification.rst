@@ -954,6 +954,13 @@ Run                      Checks
                          on the wire with valid low
 ``first_replay``         The first data packet after a bring-up failed, and
                          its replay from pointer 0 on RRP FF
+``model_two_images``     A local and a routed nine-flit write on every link,
+                         each holding two flits that read as packets of one
+                         flit, at wire delays 0 and 20, one replay on each
+                         link crossed
+``model_raised_replay``  A read whose LNG is raised in the first copy and
+                         the replay, framing a link's own control packets,
+                         routed toward a partner in error abort
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

@@ -4271,6 +4271,290 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Legal data that reads as packets of one flit
+  // ==========================================================================
+  // A nine-flit write whose data flits 2 and 6 each hold, in all 128 bits, a
+  // valid packet of one flit. The receiver fails it at flit 2, follows it to
+  // its last flit and keeps both places, so the write costs one replay on
+  // each link it crosses. Every link sends one local and one routed write,
+  // at the wire delay of the bring-up and then at a longer one.
+  localparam int IMAGE_DELAY = 20;
+  localparam int IMAGE_WAIT  = 3000;
+
+  int wire_delay;
+  int wire_delays [2] = '{0, IMAGE_DELAY};
+
+  function automatic packet image_write(int link, bit [2:0] cube);
+    packet p;
+    bit    local_write;
+    local_write = (cube == model.cube_id);
+    p = local_write ? local_request(link, 6'h0F) : pass_request(link, cube, 1);
+    p.flit[2] = local_write ? lone_flit(TRET, 0) : lone_flit(6'h33, 0);
+    p.flit[6] = local_write ? lone_flit(6'h33, 1) : lone_flit(TRET, 0);
+    return p;
+  endfunction
+
+  task automatic image_round(int link, bit [2:0] cube);
+    packet p;
+    string what;
+    int    out;
+    int    quad;
+    int    retries;
+    int    requests;
+    int    kept;
+    int    passed;
+    int    delivered;
+    int    taken;
+    int    waited;
+    p = image_write(link, cube);
+    out = (cube == model.cube_id) ? -1 : int'(model.route[2 * cube +: 2]);
+    quad = p.quad();
+    what = (out < 0) ? $sformatf("link %0d local write", link) :
+                       $sformatf("link %0d write routed to link %0d", link, out);
+    retries = partners[link].retries_received;
+    if (out >= 0) begin
+      requests = partners[out].retry_requests_sent;
+      kept = partners[out].images_kept;
+      passed = partners[out].images_passed;
+      delivered = sb.pass_packets[out];
+    end
+    else
+      taken = quads[quad].requests;
+
+    partners[link].add(p);
+    for (waited = 0; waited < IMAGE_WAIT; waited++) begin
+      @(posedge lclk);
+      if (out >= 0 ? sb.pass_packets[out] != delivered : at_quadrant(link, p))
+        break;
+    end
+    if (waited == IMAGE_WAIT) begin
+      error($sformatf("model_two_images: %s holding two one-flit images was not delivered in %0d cycles at wire delay %0d, %0d retry requests from the block",
+                      what, IMAGE_WAIT, wire_delay, partners[link].retries_received - retries));
+      stop_requested = 1;
+      return;
+    end
+    lclk_cycles(200);
+
+    note($sformatf("model_two_images: %s delivered after %0d cycles at wire delay %0d, %0d retry requests on link %0d",
+                   what, waited, wire_delay, partners[link].retries_received - retries, link));
+    if (partners[link].retries_received - retries != 1)
+      error($sformatf("model_two_images: %s at wire delay %0d cost %0d retry requests from the block, expected one",
+                      what, wire_delay, partners[link].retries_received - retries));
+    if (out < 0 && quads[quad].requests - taken != 1)
+      error($sformatf("model_two_images: quadrant %0d took %0d requests for the %s, expected one", quad,
+                      quads[quad].requests - taken, what));
+    if (out >= 0) begin
+      if (sb.pass_packets[out] - delivered != 1)
+        error($sformatf("model_two_images: link %0d partner took %0d good packets for the %s, expected one",
+                        out, sb.pass_packets[out] - delivered, what));
+      if (partners[out].retry_requests_sent - requests != 1)
+        error($sformatf("model_two_images: link %0d partner sent %0d retry requests for the %s, expected one",
+                        out, partners[out].retry_requests_sent - requests, what));
+      if (partners[out].images_kept - kept != 1 || partners[out].images_passed - passed != 2)
+        error($sformatf("model_two_images: link %0d partner kept the places of %0d packets and passed %0d images, expected 1 and 2",
+                        out, partners[out].images_kept - kept, partners[out].images_passed - passed));
+    end
+  endtask
+
+  task automatic run_model_two_images();
+    mix_t mix;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    for (int link = 0; link < LINKS; link++)
+      partners[link].expect_clean = 0;
+
+    // The channels are idle after a drain, so a longer line loses no flit
+    foreach (wire_delays[step]) begin
+      wire_delay = wire_delays[step];
+      for (int link = 0; link < LINKS; link++) begin
+        partners[link].delay_to_block = wire_delay;
+        partners[link].delay_from_block = wire_delay;
+      end
+      for (int link = 0; link < LINKS && !stop_requested; link++) begin
+        image_round(link, model.cube_id);
+        if (!stop_requested)
+          image_round(link, 3'((link + 1) % LINKS + 4));
+        if (stop_requested)
+          break;
+
+        // Later traffic on the same links
+        mix = only("mixed");
+        mix.pass_request = 2;
+        mixes[link] = mix;
+        traffic(scaled(12));
+        mixes[link] = only("none");
+        recovered($sformatf("writes holding one-flit images on link %0d at wire delay %0d", link, wire_delay));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // A raised LNG replayed raised toward a partner in error abort
+  // ==========================================================================
+  // Link 2's partner discards in error abort, because a packet of the block's
+  // failed there and the block's CLEAR_ERROR was corrupted. Link 1's partner
+  // then sends a one-flit read for cube 2 whose LNG is raised to 5, four of
+  // its own control packets inside that frame, twelve TRETs, a CLEAR_ERROR,
+  // the read raised again and the same four control packets. The block must
+  // forward no flit of them to link 2, and the read must reach link 2's
+  // partner once when its repeated retry request has been answered.
+  localparam int RAISED_SOURCE = 1;
+  localparam int RAISED_TARGET = 2;
+  localparam int RAISED_LNG    = 5;
+  localparam int RAISED_READS  = 9;
+
+  bit    banned_watch;
+  flit_t banned_flits[$];
+  int    banned_seen;
+  int    tokens_most;
+  int    tx_left [LINKS];
+
+  logic [127:0] tx_flit  [LINKS];
+  logic         tx_valid [LINKS];
+
+  always_comb begin
+    tx_flit[0] = lnk0_tx_flit;   tx_valid[0] = lnk0_tx_valid;
+    tx_flit[1] = lnk1_tx_flit;   tx_valid[1] = lnk1_tx_valid;
+    tx_flit[2] = lnk2_tx_flit;   tx_valid[2] = lnk2_tx_valid;
+    tx_flit[3] = lnk3_tx_flit;   tx_valid[3] = lnk3_tx_valid;
+  end
+
+  // The block's packets on the target link, framed by their LNG. A banned
+  // flit after a header is compared whole, or by its header half where it
+  // would be the last flit, whose tail the transmitter writes afresh.
+  always @(posedge lclk) begin
+    if (!lrst_n)
+      tx_left[RAISED_TARGET] = 0;
+    else if (tx_valid[RAISED_TARGET] === 1'b1) begin
+      if (tx_left[RAISED_TARGET] == 0)
+        tx_left[RAISED_TARGET] = (tx_flit[RAISED_TARGET][9:6] == 4'd0) ? 1 : int'(tx_flit[RAISED_TARGET][9:6]);
+      else if (banned_watch)
+        foreach (banned_flits[i])
+          if (tx_flit[RAISED_TARGET] == banned_flits[i] ||
+              (tx_left[RAISED_TARGET] == 1 && tx_flit[RAISED_TARGET][63:0] == banned_flits[i][63:0])) begin
+            banned_seen++;
+            error($sformatf("model_raised_replay: link %0d sent a packet holding link %0d's control packet %016h",
+                            RAISED_TARGET, RAISED_SOURCE, banned_flits[i][63:0]));
+            break;
+          end
+      tx_left[RAISED_TARGET]--;
+    end
+    if (banned_watch && partners[RAISED_TARGET].tokens > tokens_most)
+      tokens_most = partners[RAISED_TARGET].tokens;
+  end
+
+  task automatic run_model_raised_replay();
+    packet  reads[$];
+    packet  provoke;
+    packet  read;
+    packet  again;
+    flit_t  framed[$];
+    flit_t  controls[$];
+    flit_t  raised;
+    int     inits [LINKS];
+    int     delivered;
+    int     waited;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].expect_clean = 0;
+      inits[link] = partners[link].inits;
+    end
+
+    // Link 1's partner owes tokens for 45 response flits
+    partners[RAISED_SOURCE].hold_tokens = 1;
+    for (int i = 0; i < RAISED_READS; i++) begin
+      reads.push_back(local_request(RAISED_SOURCE, 6'h33));
+      partners[RAISED_SOURCE].add(reads[i]);
+    end
+    for (waited = 0; waited < 2000 && partners[RAISED_SOURCE].owed < 5 * RAISED_READS; waited++)
+      @(posedge lclk);
+    if (partners[RAISED_SOURCE].owed < 5 * RAISED_READS)
+      error($sformatf("model_raised_replay: link %0d partner owes %0d tokens, expected %0d", RAISED_SOURCE,
+                      partners[RAISED_SOURCE].owed, 5 * RAISED_READS));
+
+    // Link 2's partner fails a read passed to it, and the block's
+    // CLEAR_ERROR that answers its retry request is lost
+    partners[RAISED_TARGET].rx_corrupt = 1;
+    partners[RAISED_TARGET].rx_crc_only = 1;
+    partners[RAISED_TARGET].corrupt_clear_in = 1;
+    provoke = make_packet(6'h30, 1, tag_next[0]++, 2'd0, 3'(RAISED_TARGET), {$urandom, 2'($urandom)});
+    partners[0].add(provoke);
+    for (waited = 0; waited < 2000 && partners[RAISED_TARGET].corrupt_clear_in; waited++)
+      @(posedge lclk);
+    partners[RAISED_TARGET].rx_crc_only = 0;
+    if (partners[RAISED_TARGET].corrupt_clear_in || !partners[RAISED_TARGET].error_abort) begin
+      error($sformatf("model_raised_replay: link %0d partner is not in error abort with the block's CLEAR_ERROR lost",
+                      RAISED_TARGET));
+      return;
+    end
+    lclk_cycles(20);
+    note($sformatf("model_raised_replay: link %0d partner in error abort, holds %0d tokens, the block's total %0d; link %0d partner's total %0d, owes %0d",
+                   RAISED_TARGET, partners[RAISED_TARGET].tokens, partners[RAISED_TARGET].rtc_seen, RAISED_SOURCE,
+                   partners[RAISED_SOURCE].rtc_total, partners[RAISED_SOURCE].owed));
+
+    // Link 1's script, one flit a cycle. The read's CRC covers LNG 1.
+    read = make_packet(6'h33, 1, tag_next[RAISED_SOURCE]++, 2'(RAISED_SOURCE), 3'(RAISED_TARGET),
+                       {$urandom, 2'($urandom)});
+    read.mangled = 1;
+    read.wire_header = read.flit[0][63:0];
+    read.wire_header[9:6] = 4'(RAISED_LNG);
+    partners[RAISED_SOURCE].script_data(read);
+    raised = read.flit[0];
+    raised[9:6] = 4'(RAISED_LNG);
+    partners[RAISED_SOURCE].script.push_back(raised);
+    framed.push_back(partners[RAISED_SOURCE].script_control(TRET, 40, 0));
+    framed.push_back(partners[RAISED_SOURCE].script_control(PRET, 1, 0));
+    framed.push_back(partners[RAISED_SOURCE].script_control(TRET, 1, 0));
+    framed.push_back(partners[RAISED_SOURCE].script_control(PRET, 1, 0));
+    controls = framed;
+    for (int i = 0; i < 12; i++)
+      controls.push_back(partners[RAISED_SOURCE].script_control(TRET, 0, 0));
+    controls.push_back(partners[RAISED_SOURCE].script_control(IRTRY, 0, 1));
+    foreach (controls[i])
+      partners[RAISED_SOURCE].script.push_back(controls[i]);
+    again = partners[RAISED_SOURCE].script_replay(read);
+    raised = again.flit[0];
+    raised[9:6] = 4'(RAISED_LNG);
+    partners[RAISED_SOURCE].script.push_back(raised);
+    foreach (framed[i])
+      partners[RAISED_SOURCE].script.push_back(framed[i]);
+    banned_flits = controls;
+    banned_seen = 0;
+    tokens_most = partners[RAISED_TARGET].tokens;
+    banned_watch = 1;
+    delivered = sb.pass_packets[RAISED_TARGET];
+    while (partners[RAISED_SOURCE].script.size() > 0)
+      @(posedge lclk);
+    partners[RAISED_SOURCE].hold_tokens = 0;
+
+    // The read arrives once the repeated retry request has been answered
+    for (waited = 0; waited < 2000 && sb.pass_packets[RAISED_TARGET] - delivered < 2; waited++)
+      @(posedge lclk);
+    recovered("a raised read replayed raised toward a partner in error abort");
+    banned_watch = 0;
+
+    note($sformatf("model_raised_replay: link %0d partner held up to %0d tokens, took %0d good packets and %0d poisoned copies; %0d of link %0d's control flits left on link %0d",
+                   RAISED_TARGET, tokens_most, sb.pass_packets[RAISED_TARGET] - delivered,
+                   sb.poisoned_copies[RAISED_TARGET], banned_seen, RAISED_SOURCE, RAISED_TARGET));
+    if (tokens_most > BUFFER_FLITS)
+      error($sformatf("model_raised_replay: link %0d partner held %0d tokens for its %0d free entries",
+                      RAISED_TARGET, tokens_most, BUFFER_FLITS));
+    if (sb.pass_packets[RAISED_TARGET] - delivered != 2 || model.pass[RAISED_SOURCE][RAISED_TARGET].size() != 0 ||
+        model.pass[0][RAISED_TARGET].size() != 0)
+      error($sformatf("model_raised_replay: link %0d partner took %0d good packets, expected the read from link %0d and the one from link 0 once each",
+                      RAISED_TARGET, sb.pass_packets[RAISED_TARGET] - delivered, RAISED_SOURCE));
+    for (int link = 0; link < LINKS; link++)
+      if (partners[link].inits != inits[link])
+        error($sformatf("model_raised_replay: link %0d was initialized again", link));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -4392,6 +4676,8 @@ module tb_truckee;
       "repeat_after_wait":   run_repeat_after_wait();
       "hold_idle_flit":      run_hold_idle_flit();
       "first_replay":        run_first_replay();
+      "model_two_images":    run_model_two_images();
+      "model_raised_replay": run_model_raised_replay();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
