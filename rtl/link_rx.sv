@@ -109,12 +109,22 @@ module link_rx
   logic [1:0] free_pending;
   logic [2:0] length_above;
   logic       over;
+  logic       image;
   logic       lone_found;
   logic       lone;
   logic [3:0] flit_index;
+  logic [MAX_FLITS-2:0] place_bit;
   logic       exempt_valid;
-  logic [3:0] exempt_index;
+  logic [MAX_FLITS-2:0] exempt_places;
+  logic [3:0] exempt_length;
   logic       exempt_hit;
+  logic       failed_open;
+  logic [3:0] failed_left;
+  logic [3:0] failed_place;
+  logic [3:0] failed_length;
+  logic [MAX_FLITS-2:0] failed_places;
+  logic       crc_header;
+  logic       crc_tail;
   logic [5:0] frame_command;
   logic [3:0] frame_length;
   logic       frame_length_ok;
@@ -169,12 +179,13 @@ module link_rx
     over = header && frame_by_length && !stage1_control && length_above[free_pending] && !core_reset && !core_reset_last;
 
     // A flit inside a packet that on its own is a whole packet with a right
-    // CRC ends the packet it is in. The replay of a packet that failed this
-    // way passes the flit at the same index, so that legal data holding such
-    // a flit costs one replay and cannot livelock the link.
-    lone_found = linked && !error_abort && !header && stage1_single
-                 && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
-    exempt_hit = exempt_valid && (exempt_index == flit_index);
+    // CRC ends the packet it is in. Places kept from a packet that failed
+    // this way and then proved legal pass, so that legal data holding such
+    // flits costs one replay and cannot livelock the link.
+    image = stage1_single && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
+    lone_found = linked && !error_abort && !header && image;
+    place_bit = (MAX_FLITS-1)'(1) << (failed_open ? (failed_place - 4'd1) : (flit_index - 4'd1));
+    exempt_hit = exempt_valid && (packet_length == exempt_length) && ((exempt_places & place_bit) != '0);
     lone = lone_found && !exempt_hit;
 
     frame_command = packet_command;
@@ -299,7 +310,7 @@ module link_rx
   logic        stage2_crc_poison;
   logic        stage2_request;
   logic        stage2_lone;
-  logic [3:0]  stage2_index;
+  logic        stage2_inside;
   logic        stage2_over;
   logic [31:0] crc;
   logic [31:0] crc_continued;
@@ -314,10 +325,14 @@ module link_rx
   // The framing enters only the last levels of the update. The CRC verdicts
   // and the sequence base are formed here for either framing, so stage 2
   // takes them from registers.
+  // The rest of a packet failed by a flit inside it is framed alone, while
+  // its CRC still runs on by its LNG to prove or clear the packet.
   always_comb begin
+    crc_header = header && !failed_open;
+    crc_tail = failed_open ? (failed_left == 4'd1) : tail;
     crc_continued = link_pkg::crc_advance(crc) ^ stage1_low_term;
     crc_started = link_pkg::CRC_START ^ stage1_low_term;
-    crc_next = (header ? crc_started : crc_continued) ^ (tail ? 32'd0 : stage1_high_term);
+    crc_next = (crc_header ? crc_started : crc_continued) ^ (crc_tail ? 32'd0 : stage1_high_term);
     stage1_crc_field = stage1_flit[TAIL_CRC_LSB +: 32];
 
     stage1_frp = stage1_flit[TAIL_FRP_LSB +: 8];
@@ -341,6 +356,7 @@ module link_rx
       stage2_length_ok <= packet_length_ok;
       stage2_request <= 1'b0;
       stage2_lone <= 1'b0;
+      stage2_inside <= 1'b0;
       stage2_over <= 1'b0;
       stage2_paid <= 1'b1;
     end else begin
@@ -350,9 +366,9 @@ module link_rx
       stage2_filler <= 1'b0;
       stage2_command <= frame_command;
       stage2_length_ok <= frame_length_ok;
-      stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR];
+      stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR] && !failed_open;
       stage2_lone <= lone;
-      stage2_index <= flit_index;
+      stage2_inside <= failed_open;
       stage2_over <= over;
       stage2_paid <= !((header || lone) && is_control(hdr_cmd(stage1_flit))
                        && (stage1_single || !frame_by_length));
@@ -419,7 +435,7 @@ module link_rx
     crc_good = stage2_crc_good;
     crc_poison = stage2_crc_poison;
     packet_end = stage2_valid && (stage2_tail || stage2_over);
-    acted_end = packet_end && !stage2_lone;
+    acted_end = packet_end && !stage2_lone && !stage2_inside;
 
     // A flit that ended the packet it was in, and a header longer than the
     // free entries, fail as packets of one flit
@@ -592,21 +608,76 @@ module link_rx
   always_ff @(posedge clk) begin
     if (link_reset || tx_to_rx.reinitialize || link_up || link_restart)
       seeking_clear <= 1'b0;
-    else if (take && header && clear_good)
+    else if (take && header && clear_good && !failed_open)
       seeking_clear <= 1'b0;
     else if (failure || (take && lone))
       seeking_clear <= 1'b1;
   end
 
-  // The failed packet's base is the last good pointer, so the memory holds
-  // only while that pointer stands
+  // --------------------------------------------------------------------------
+  // Rest of a packet failed by a flit inside it
+  // --------------------------------------------------------------------------
+  // The rest is taken by the failed packet's LNG and none of it is acted on,
+  // because in legal data it is data. At its last flit the CRC and FRP tell
+  // a legal packet from one whose LNG an error raised, and only a legal one
+  // leaves its places to pass. The base is the last good pointer, so the
+  // places hold only while that pointer stands.
+  logic                 failed_start;
+  logic                 failed_end;
+  logic [3:0]           failed_length_now;
+  logic [MAX_FLITS-2:0] failed_places_now;
+  logic                 checked_valid;
+  logic                 checked_crc;
+  logic                 checked_base;
+  logic [3:0]           checked_length;
+  logic [MAX_FLITS-2:0] checked_places;
+
+  always_comb begin
+    failed_start = take && lone && !failure;
+    failed_end = (failed_start && at_last) || (take && failed_open && (failed_left == 4'd1));
+    failed_length_now = failed_open ? failed_length : packet_length;
+    failed_places_now = (failed_open ? failed_places : '0) | (image ? place_bit : '0);
+  end
+
   always_ff @(posedge clk) begin
+    if (link_reset || tx_to_rx.reinitialize || link_up || link_restart)
+      failed_open <= 1'b0;
+    else if (failed_start)
+      failed_open <= !at_last;
+    else if (failed_end)
+      failed_open <= 1'b0;
+
+    if (failed_start) begin
+      failed_left <= remaining - 4'd1;
+      failed_place <= flit_index + 4'd1;
+      failed_length <= packet_length;
+      failed_places <= place_bit;
+    end else if (take && failed_open) begin
+      failed_left <= failed_left - 4'd1;
+      failed_place <= failed_place + 4'd1;
+      failed_places <= failed_places_now;
+    end
+  end
+
+  // The verdict on the last flit is registered before the places are kept
+  always_ff @(posedge clk) begin
+    if (link_reset || tx_to_rx.reinitialize || link_up || link_restart)
+      checked_valid <= 1'b0;
+    else
+      checked_valid <= failed_end;
+    checked_crc <= (crc_continued == stage1_crc_field) || (crc_continued == ~stage1_crc_field);
+    checked_base <= (stage1_frp - {4'd0, failed_length_now}) == last_good;
+    checked_length <= failed_length_now;
+    checked_places <= failed_places_now;
+
     if (link_reset || tx_to_rx.reinitialize || link_up || link_restart || sequenced_accept)
       exempt_valid <= 1'b0;
-    else if (lone_failure)
+    else if (checked_valid && checked_crc && checked_base)
       exempt_valid <= 1'b1;
-    if (lone_failure)
-      exempt_index <= stage2_index;
+    if (checked_valid && checked_crc && checked_base) begin
+      exempt_places <= checked_places;
+      exempt_length <= checked_length;
+    end
   end
 
   // An end that answered a request, or left INIT wait on an answer, sends
