@@ -130,8 +130,9 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # Self-test of the bench's assertions on broken copies of the RTL
 # ----------------------------------------------------------------------------
 # Each case is a patch, a run that must fail and the assertion or message
-# that must report it, with dots for spaces. The last two hold one bank's
-# clock gate shut. A copy that fails to build fails
+# that must report it, with dots for spaces. gate_shut_store and
+# gate_shut_slot hold one bank's clock gate shut, and rx_single_place puts
+# back release 1.3's receiver. A copy that fails to build fails
 # the target. The copies are built without optimization, because each runs
 # once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
@@ -141,7 +142,9 @@ BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         req_close_early:reset_link:filler.flits.of.the.cut.write.left \
                         req_tail_early:reset_link:poisoned.tail.as.flit \
                         gate_shut_store:passthrough:sent.an.unexpected \
-                        gate_shut_slot:workload:header.with.LNG.0
+                        gate_shut_slot:workload:header.with.LNG.0 \
+                        rx_single_place:model_two_images:images.was.not.delivered \
+                        rx_single_place:model_raised_replay:holding.link.1.s.control.packet
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:
