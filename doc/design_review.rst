@@ -28,7 +28,8 @@ specification, constraints, flow scripts, RTL, sign-off records and the
 kit's SRAM Liberty. Rows R41 to R47 come from a review of the link rules of
 release 1.3, made against the requirements, the plan, the interface datasheet
 and the rule changes, with bring-up, lost and corrupted link packets and
-resets of either end worked through them.
+resets of either end worked through them. Row R48 was found by a top-level test from
+the interface datasheet at release 1.3, which also ran the case of row R47.
 The last column names the test or run that covers the row, and the status
 says whether that cover has run and passed at the commit that carries this
 table.
@@ -171,9 +172,9 @@ R40   The sign-off record holds release 1.1's figures, and     Low       The rec
       its check allows 2%; the release is to lose 15% of                 whole sign-off, and release 1.1's figures stay in     sign-off after it
       standard-cell power and the gated banks' multiplexers              that run's record
 R41   A data flit of a legal packet that reads as a valid      High      A flit found by the check is discarded, never acted   Link unit cases 17 and 19, their self-      See 3
-      one-flit packet (LNG 1, the CRC of the flit alone, or              on, and a packet at the same sequence base with such  tests, and the link model's raised-LNG
-      its complement for a data command) fails the open                  a flit in the same place passes the check, so a       faults
-      packet under the raised-LNG check at every replay, and             false hit costs one replay
+      one-flit packet (LNG 1, the CRC of the flit alone, or              on, and passes on a replay only at a place kept from  tests, and the link model's raised-LNG
+      its complement for a data command) fails the open                  a packet proven legal (R47), so a false hit costs     faults
+      packet under the raised-LNG check at every replay, and             one replay
       the link stops; acted on, such a flit could reset the
       link state or add random tokens
 R42   An INIT leaves while a packet begun before it is still   Medium    No INIT of any kind leaves while the receiver has     Link unit case 15 and its self-tests, and   See 3
@@ -197,12 +198,18 @@ R45   Whether a packet received in INIT wait ends hold was     Low       Hold en
 R46   The requirement of a round trip under 400 cycles was     Low       Section 4.6 gives the 515 cycles that link unit case  Link unit case 16                           See 3
       derived from a 512-cycle repeat period that the block              16 measures
       does not have
-R47   A legal packet whose data holds two flits that each      Low       None in this release; remembering the furthest place  No test                                     See 3
-      read as a valid one-flit packet fails at the first on              passed would end it after two replays
-      one replay and at the second on the next, and the
-      single remembered place lets the first fail again, so
-      the link livelocks (about 2^-70 a packet for random
-      data)
+R47   A legal packet whose data holds two flits that each      Medium    The receiver follows a packet failed by such a flit   Bench run model_two_images, link unit case  See 3
+      read as a valid one-flit packet fails at the first on              to its last flit by its LNG, acts on none of its      20, and the link model's images
+      one replay and at the second on the next, and the                  rest, and keeps the place of every such flit when
+      single remembered place lets the first fail again, so              the packet's CRC and FRP hold
+      the link replays the packet for good. The data of a
+      write is free, so a host that keeps link packets in
+      memory sends such packets
+R48   A replay whose LNG an error raised again passes the      High      Places are kept only from a packet proven legal by    Bench run model_raised_replay, link unit    See 3
+      flit at the kept place as data: link 1's TRET is cut               the CRC and FRP at its last flit, so a packet whose   case 21, and the link model's raised
+      through inside a poisoned packet to link 2, whose                  LNG an error raised keeps none                        replays
+      partner in error abort acts on it and holds 104 tokens
+      for 64 free entries
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status

@@ -1002,7 +1002,7 @@ reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
 
-Eight changes have been made since the freeze. The first is to the response
+Nine changes have been made since the freeze. The first is to the response
 return and the response switch. The workload run of sign-off run so5 gave
 780 response flits per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
 of the 128 reorder entries and only 25 responses fitted (section 6.2). The
@@ -1074,3 +1074,14 @@ configuration, and CORE_STATUS counts the tags owed while a link drains after
 an lclk reset. The rules are those of the interface datasheet, sections 4
 and 5, and the link model checks them (protocol model results, section 4.2).
 Review rows R41 to R46 cover the changed rules.
+
+The ninth, release 1.4, mends the one-flit check of release 1.3 (interface
+datasheet, section 4.3). The receiver kept one place while the last good
+pointer stood and passed whatever flit stood there. A legal packet that held
+two flits each reading as a valid one-flit packet was failed at each in turn
+and never delivered, and a replay whose LNG an error raised again passed a
+link's own control packet into a packet cut through to another link. The
+receiver now follows a packet failed by such a flit to its last flit by its
+LNG, acts on none of its rest, and keeps the places of every such flit only
+when the packet's CRC and FRP prove it legal. Review rows R47 and R48 cover
+the change.
