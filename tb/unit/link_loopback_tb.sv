@@ -164,9 +164,11 @@ module link_loopback_tb;
   bit         false_header [SOURCES][int];
   logic [5:0] header_command [SOURCES][int];
 
-  // A packet in image_index carries data_image as that data flit
-  flit_t      data_image [SOURCES][int];
-  int         image_index [SOURCES][int];
+  // Flits set by a case, by serial and place (serial * 16 + index). At the
+  // last flit only the data half, bits 63:0, is taken. Places in
+  // place_image hold a whole one-flit packet.
+  flit_t      place_flit [SOURCES][int];
+  bit         place_image [SOURCES][int];
 
   function automatic logic [31:0] mix(input int a, input int b, input int c, input int d);
     logic [31:0] x;
@@ -183,9 +185,12 @@ module link_loopback_tb;
       flit[w*32 +: 32] = mix(source, serial, index, w);
     if (index > 0 && false_header[source].exists(serial))
       flit[9:0] = {4'd9, CMD_RD_RS};
-    if (index > 0 && index < length - 1 && image_index[source].exists(serial)
-        && image_index[source][serial] == index)
-      flit = data_image[source][serial];
+    if (index > 0 && place_flit[source].exists(serial * 16 + index)) begin
+      if (index == length - 1)
+        flit[63:0] = place_flit[source][serial * 16 + index][63:0];
+      else
+        flit = place_flit[source][serial * 16 + index];
+    end
     if (index == 0) begin
       flit[5:0] = (length == 1) ? CMD_WR_RS : CMD_RD_RS;
       if (header_command[source].exists(serial))
@@ -243,6 +248,14 @@ module link_loopback_tb;
     flit = control_packet(command, rrp, rtc, 1'b0);
     if (!is_control(command))
       flit[TAIL_CRC_LSB +: 32] = ~flit[TAIL_CRC_LSB +: 32];
+    return flit;
+  endfunction
+
+  function automatic flit_t clear_packet(input logic [7:0] rrp, input logic [6:0] rtc);
+    flit_t flit;
+    flit = control_packet(CMD_IRTRY, rrp, rtc, 1'b0);
+    flit[TAIL_CLEAR_ERROR] = 1'b1;
+    flit[TAIL_CRC_LSB +: 32] = crc_step(32'hFFFF_FFFF, flit, 1'b1);
     return flit;
   endfunction
 
@@ -319,6 +332,40 @@ module link_loopback_tb;
     end
   end
 
+  // The last flit reads as a packet of one flit with the packet's own CRC
+  // when the CRC register is back at all ones after the flit before it,
+  // whatever the transmitter puts in the tail fields. Bits 127:96 of that
+  // flit are solved for it. Fed into the register, 32 bits act as an XOR
+  // into it, bit 96 at bit 31, followed by 32 shifts with zero input.
+  function automatic void fix_tail_crc(input int source, input int serial, input int length);
+    logic [31:0] crc;
+    logic [31:0] shifted;
+    logic [31:0] value;
+    logic [31:0] unshifted;
+    flit_t       flit;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < length - 2; i++)
+      crc = crc_step(crc, make_flit(source, serial, i, length, 1'b0), 1'b0);
+    flit = make_flit(source, serial, length - 2, length, 1'b0);
+    shifted = crc_step(crc, flit, 1'b1);
+
+    // The zero-input shifts run backwards from the difference
+    value = 32'hFFFF_FFFF ^ shifted;
+    for (int i = 0; i < 32; i++) begin
+      unshifted = value ^ (value[0] ? 32'h04C1_1DB7 : 32'h0);
+      value = {value[0], unshifted[31:1]};
+    end
+    for (int i = 0; i < 32; i++)
+      flit[96 + i] = value[31 - i];
+    place_flit[source][serial * 16 + length - 2] = flit;
+
+    if (crc_step(crc, flit, 1'b0) != 32'hFFFF_FFFF) begin
+      $display("ERROR %0d: source %0d serial %0d: flit %0d leaves the CRC at %h, not all ones",
+               cycle, source, serial, length - 2, crc_step(crc, flit, 1'b0));
+      errors++;
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Directed cases
   // --------------------------------------------------------------------------
@@ -375,24 +422,29 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 19 run one after another once the race trials are over,
+  // Cases 14 to 21 run one after another once the race trials are over,
   // each from an lclk reset of both ends
-  localparam int CASE_DATA_INIT      = 14;
-  localparam int CASE_REINIT_PACKET  = 15;
-  localparam int CASE_FAILED_SINGLE  = 16;
-  localparam int CASE_PACKET_IN_DATA = 17;
-  localparam int CASE_LATE_END       = 18;
-  localparam int CASE_IMAGE_IN_DATA  = 19;
-  localparam int IMAGE_RTC_RAISE     = 40;
-  localparam int REQUEST_PROMPT      = 24;
-  localparam int RETRY_PERIOD        = 512;
-  localparam int RETRY_PERIOD_SLACK  = 8;
+  localparam int CASE_DATA_INIT       = 14;
+  localparam int CASE_REINIT_PACKET   = 15;
+  localparam int CASE_FAILED_SINGLE   = 16;
+  localparam int CASE_PACKET_IN_DATA  = 17;
+  localparam int CASE_LATE_END        = 18;
+  localparam int CASE_IMAGE_IN_DATA   = 19;
+  localparam int CASE_IMAGES_IN_WRITE = 20;
+  localparam int CASE_RAISED_READ     = 21;
+  localparam int IMAGE_RTC_RAISE      = 40;
+  localparam int RAISED_TRETS         = 12;
+  localparam int REQUEST_PROMPT       = 24;
+  localparam int RETRY_PERIOD         = 512;
+  localparam int RETRY_PERIOD_SLACK   = 8;
+  localparam int OFFER_IMAGES         = 3;
 
   typedef struct {
     int         length;
     logic [5:0] command;
-    int         image_at;
-    flit_t      image;
+    int         images;
+    int         image_at [OFFER_IMAGES];
+    flit_t      image [OFFER_IMAGES];
   } offer_t;
 
   typedef struct {
@@ -420,6 +472,9 @@ module link_loopback_tb;
   int         controls_in [ENDS];
   int         acks [ENDS];
   int         images_written [ENDS];
+  bit         raise_read [ENDS];
+  int         tails_whole [ENDS];
+  int         serial_delivered [SOURCES][int];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
@@ -438,6 +493,8 @@ module link_loopback_tb;
       controls_in[e] = 0;
       acks[e] = 0;
       images_written[e] = 0;
+      raise_read[e] = 1'b0;
+      tails_whole[e] = 0;
     end
   end
 
@@ -899,10 +956,12 @@ module link_loopback_tb;
           rel_serial[e] = next_serial[2*e];
           rel_poison[e] = 1'b0;
           header_command[2*e][rel_serial[e]] = offer.command;
-          if (offer.image_at > 0) begin
-            data_image[2*e][rel_serial[e]] = offer.image;
-            image_index[2*e][rel_serial[e]] = offer.image_at;
+          for (int i = 0; i < offer.images; i++) begin
+            place_flit[2*e][rel_serial[e] * 16 + offer.image_at[i]] = offer.image[i];
+            place_image[2*e][rel_serial[e] * 16 + offer.image_at[i]] = 1'b1;
           end
+          if (offer.images > 0 && offer.image_at[offer.images - 1] == offer.length - 1)
+            fix_tail_crc(2*e, rel_serial[e], offer.length);
           next_serial[2*e]++;
         end
 
@@ -987,6 +1046,13 @@ module link_loopback_tb;
     mark = got_flits[e][length-1][127:96];
     if (mark == 32'hFFFF_FFFF) begin
       delivered_poisoned[e]++;
+      if (link_case == CASE_RAISED_READ)
+        for (int i = 1; i < length; i++)
+          if (got_flits[e][i] !== ((i == length - 1) ? {32'hFFFF_FFFF, 96'd0} : 128'd0)) begin
+            case_error($sformatf("end %0d wrote flit %0d of a %0d-flit poisoned packet, not a filler",
+                                 e, i, length));
+            break;
+          end
       return;
     end
     if (mark != 32'h0) begin
@@ -1012,6 +1078,9 @@ module link_loopback_tb;
         return;
       end
     end
+    if (!serial_delivered[source].exists(serial))
+      serial_delivered[source][serial] = 0;
+    serial_delivered[source][serial]++;
     if (serial < expected_serial[source]) begin
       $display("ERROR %0d: end %0d source %0d serial %0d again, expected %0d", cycle, e, source, serial, expected_serial[source]);
       errors++;
@@ -1175,6 +1244,8 @@ module link_loopback_tb;
           endcase
         end
         tail = (monitor_left[e] == 1);
+        if (tail && !header && whole_packet(tx_flit[e]))
+          tails_whole[e]++;
         if (tail) begin
           if (monitor_data[e] || tx_flit[e][5:0] != CMD_INIT)
             sent_total[e] = tx_flit[e][TAIL_RTC_LSB +: 7];
@@ -1355,6 +1426,40 @@ module link_loopback_tb;
           drop = 1'b1;
         end
 
+        // Case 21 sends a one-flit read raised to 5 flits over a TRET, a
+        // PRET, a TRET and a PRET whose RTCs lie 40 to 43 above the total.
+        // Twelve TRETs and a CLEAR_ERROR follow, then the raised read and
+        // the four packets once more, one flit a cycle. The four packets
+        // stand inside a failed packet each time, so none may be acted on.
+        if (header && monitor_data[e] && length == 1 && raise_read[e]) begin
+          wire_flit_t control;
+          logic [7:0] rrp;
+          logic [6:0] rtc;
+          raise_read[e] = 1'b0;
+          rrp = tx_flit[e][TAIL_RRP_LSB +: 8];
+          rtc = tx_flit[e][TAIL_RTC_LSB +: 7];
+          item.flit[9:6] = 4'd5;
+          control = item;
+          for (int copy = 0; copy < 2; copy++) begin
+            channel[e].push_back(item);
+            control.image = 1'b1;
+            for (int i = 0; i < 4; i++) begin
+              control.flit = control_packet((i % 2 == 0) ? CMD_TRET : CMD_PRET, rrp,
+                                            rtc + 7'(IMAGE_RTC_RAISE + i), 1'b0);
+              channel[e].push_back(control);
+            end
+            control.image = 1'b0;
+            if (copy == 0) begin
+              control.flit = control_packet(CMD_TRET, rrp, rtc, 1'b0);
+              for (int i = 0; i < RAISED_TRETS; i++)
+                channel[e].push_back(control);
+              control.flit = clear_packet(rrp, rtc);
+              channel[e].push_back(control);
+            end
+          end
+          drop = 1'b1;
+        end
+
         if (!drop)
           channel[e].push_back(item);
       end
@@ -1435,7 +1540,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 19
+  // Cases 14 to 21
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -1477,8 +1582,7 @@ module link_loopback_tb;
     offer_t item;
     item.length = length;
     item.command = command;
-    item.image_at = 0;
-    item.image = '0;
+    item.images = 0;
     offers[e].push_back(item);
   endtask
 
@@ -1487,6 +1591,19 @@ module link_loopback_tb;
     offer_t item;
     item.length = length;
     item.command = command;
+    item.images = 1;
+    item.image_at[0] = index;
+    item.image[0] = image;
+    offers[e].push_back(item);
+  endtask
+
+  // Places in rising order, the last one possibly the tail flit
+  task automatic offer_images(input int e, input int length, input logic [5:0] command, input int images,
+                              input int index [OFFER_IMAGES], input flit_t image [OFFER_IMAGES]);
+    offer_t item;
+    item.length = length;
+    item.command = command;
+    item.images = images;
     item.image_at = index;
     item.image = image;
     offers[e].push_back(item);
@@ -1499,9 +1616,8 @@ module link_loopback_tb;
     if (got_flits[e].size() == 0)
       return 1'b0;
     source = int'(got_flits[e][0][18:10]);
-    serial = int'(got_flits[e][0][55:24]);
-    return source < SOURCES && image_index[source].exists(serial)
-           && image_index[source][serial] == got_flits[e].size() && data_image[source][serial] == flit;
+    serial = int'(got_flits[e][0][55:24]) * 16 + got_flits[e].size();
+    return source < SOURCES && place_image[source].exists(serial) && place_flit[source][serial] == flit;
   endfunction
 
   function automatic logic [5:0] data_command(input int length);
@@ -1586,6 +1702,7 @@ module link_loopback_tb;
       corrupt_serial[e] = -1;
       start_before_serial[e] = -1;
       lengthen_single[e] = 1'b0;
+      raise_read[e] = 1'b0;
     end
     case_trial = "";
     if (case_fine)
@@ -1821,6 +1938,136 @@ module link_loopback_tb;
     end_case("write holding a whole one-flit packet fails once, its replay delivered, image never acted on");
   endtask
 
+  // Legal 9-flit writes holding two or three whole one-flit packets. In the
+  // second the tail flit itself is one, which its CRC allows only when the
+  // flit before it brings the CRC register back to all ones.
+  task automatic run_images_in_write_case();
+    localparam int TRIALS_HERE = 2;
+    int         counts [TRIALS_HERE] = '{2, 3};
+    int         places [TRIALS_HERE][OFFER_IMAGES] = '{'{2, 6, 0}, '{1, 4, 8}};
+    flit_t      images [OFFER_IMAGES];
+    logic [7:0] rrp;
+    logic [6:0] rtc;
+    int         serial;
+    int         in_data;
+    int         acks_from;
+    int         controls_from;
+    int         starts_from;
+    int         failures_from;
+    int         poisoned_from;
+    int         good_from;
+    int         written_from;
+    int         tails_from;
+    begin_case(CASE_IMAGES_IN_WRITE);
+    for (int t = 0; t < TRIALS_HERE; t++) begin
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + 2 * i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+
+      // A TRET with its own CRC and a read with the complement, then a
+      // read, a TRET and a read in the tail, each with its own CRC. The
+      // raised RTCs show up as tokens if an image is acted on.
+      rrp = last_good[0];
+      rtc = sent_total[0] + 7'(IMAGE_RTC_RAISE);
+      if (t == 0) begin
+        images[0] = packet_image(CMD_TRET, rrp, rtc);
+        images[1] = packet_image(CMD_RD + 6'd3, rrp, rtc);
+        images[2] = '0;
+        case_trial = " (TRET image as flit 2 and read image as flit 6 of a 9-flit write)";
+      end else begin
+        images[0] = control_packet(CMD_RD + 6'd3, rrp, rtc, 1'b0);
+        images[1] = packet_image(CMD_TRET, rrp, rtc);
+        images[2] = control_packet(CMD_RD + 6'd3, '0, '0, 1'b0);
+        case_trial = " (images as flits 1, 4 and 8 of a 9-flit write, the last its tail)";
+      end
+      in_data = (places[t][counts[t] - 1] == MAX_FLITS - 1) ? counts[t] - 1 : counts[t];
+
+      acks_from = acks[1];
+      controls_from = controls_in[1];
+      starts_from = count_start[1];
+      failures_from = int'(crc_errors[1]);
+      poisoned_from = delivered_poisoned[1];
+      good_from = delivered_good[0];
+      written_from = images_written[1];
+      tails_from = tails_whole[0];
+      serial = next_serial[0];
+      offer_images(0, MAX_FLITS, CMD_WR + 6'(MAX_FLITS - 2), counts[t], places[t], images);
+      for (int i = 0; i < 10; i++)
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      wait_delivered(0, 2000 + 8 * latency);
+      wait_settled(2000 + 8 * latency);
+
+      if (in_data != counts[t] && tails_whole[0] == tails_from)
+        case_error("the tail of the write never read as a whole one-flit packet");
+      if (!serial_delivered[0].exists(serial))
+        case_error($sformatf("end 1 never delivered the write, %0d retry requests",
+                             count_start[1] - starts_from));
+      else if (serial_delivered[0][serial] != 1)
+        case_error($sformatf("end 1 delivered the write %0d times, once expected",
+                             serial_delivered[0][serial]));
+      if (int'(crc_errors[1]) - failures_from != 1)
+        case_error($sformatf("end 1 counted %0d failed packets, one expected", int'(crc_errors[1]) - failures_from));
+      if (delivered_poisoned[1] - poisoned_from != 1)
+        case_error($sformatf("end 1 wrote %0d poisoned packets, one expected", delivered_poisoned[1] - poisoned_from));
+      if (count_start[1] - starts_from != 1)
+        case_error($sformatf("end 1 sent %0d retry requests, one expected", count_start[1] - starts_from));
+      if (images_written[1] - written_from != in_data)
+        case_error($sformatf("end 1 wrote images as data %0d times, %0d expected",
+                             images_written[1] - written_from, in_data));
+      check_acknowledges(acks_from, controls_from, good_from);
+      check_settled();
+      check_delivery();
+    end
+    end_case("9-flit writes with images at flits 2 and 6, and at 1, 4 and 8, each fail once and are delivered once");
+  endtask
+
+  // One-flit read raised to 5 flits over four link control packets, twice,
+  // with a CLEAR_ERROR between, as the channel sends it. The first failure
+  // must keep no place, so the second framing fails too.
+  task automatic run_raised_read_case();
+    int serial;
+    int acks_from;
+    int controls_from;
+    int good_from;
+    int failures_from;
+    int poisoned_from;
+    int starts_from;
+    begin_case(CASE_RAISED_READ);
+    restart_links();
+    for (int i = 0; i < 4; i++) begin
+      offer(0, 1 + 2 * i, CMD_RD_RS);
+      offer(1, 2 + i, CMD_RD_RS);
+    end
+    wait_settled(1000 + 8 * latency);
+    acks_from = acks[1];
+    controls_from = controls_in[1];
+    good_from = delivered_good[0];
+    failures_from = int'(crc_errors[1]);
+    poisoned_from = delivered_poisoned[1];
+    starts_from = count_start[1];
+    serial = next_serial[0];
+    raise_read[0] = 1'b1;
+    offer(0, 1, CMD_RD + 6'd3);
+    for (int i = 0; i < 20; i++)
+      offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+    wait_delivered(0, 2000 + 8 * latency);
+    wait_settled(2000 + 8 * latency);
+    $display("case 21: end 1 counted %0d failed packets, wrote %0d poisoned packets and sent %0d retry requests",
+             int'(crc_errors[1]) - failures_from, delivered_poisoned[1] - poisoned_from, count_start[1] - starts_from);
+    if (raise_read[0])
+      case_error("no one-flit read left end 0");
+    if (!serial_delivered[0].exists(serial) || serial_delivered[0][serial] != 1)
+      case_error($sformatf("end 1 delivered the read %0d times, once expected",
+                           serial_delivered[0].exists(serial) ? serial_delivered[0][serial] : 0));
+    check_acknowledges(acks_from, controls_from, good_from);
+    check_settled();
+    check_delivery();
+    end_case("read raised to 5 flits over four link control packets, twice, none acted on or written, read delivered once");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -1876,6 +2123,8 @@ module link_loopback_tb;
     run_packet_in_data_case();
     run_late_end_case();
     run_image_in_data_case();
+    run_images_in_write_case();
+    run_raised_read_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
