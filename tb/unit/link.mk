@@ -44,11 +44,13 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # through the second, in the order listed. A patch that does not apply, a
 # failed build, a crash or a run that passes fails the target.
 #
-# Cases 14 to 19 have one copy for each fault that they find, patched back
-# from the present link alone.
+# Cases 14 to 21 have one copy for each fault that they find, patched back
+# from the present link alone. Cases 20 and 21 both run on release 1.3's
+# receiver, which kept one place without proof.
 LINK_SELFTEST_CASES := rx_misframe_held rx_frozen rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
-                       rx_lone_acted rx_answer_no_hold rx_lone_no_exemption
+                       rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_images \
+                       rx_single_place_control
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -111,6 +113,16 @@ rx_lone_no_exemption_PATCH   := tests/cases/rx_lone_no_exemption.patch
 rx_lone_no_exemption_LATENCY := 30
 rx_lone_no_exemption_CASE    := 19
 rx_lone_no_exemption_LINE    := ^ERROR [0-9]+: case 19: end 1 sent [2-9][0-9]* retry requests, one expected \(TRET image as flit 1 of a 3-flit write\)$$
+
+# Places of a failed packet kept only when it proves legal
+rx_single_place_images_PATCH    := tests/cases/rx_single_place.patch
+rx_single_place_images_LATENCY  := 4
+rx_single_place_images_CASE     := 20
+rx_single_place_images_LINE     := ^ERROR [0-9]+: case 20: end 1 sent [2-9][0-9]* retry requests, one expected \(TRET image as flit 2 and read image as flit 6 of a 9-flit write\)$$
+rx_single_place_control_PATCH   := tests/cases/rx_single_place.patch
+rx_single_place_control_LATENCY := 0
+rx_single_place_control_CASE    := 21
+rx_single_place_control_LINE    := ^ERROR [0-9]+: case 21: end 1 wrote a flit that is a whole TRET packet into its buffer$$
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
