@@ -170,9 +170,9 @@ R39   The scan enable tree is built from the chained flops'    Medium    The gat
 R40   The sign-off record holds release 1.1's figures, and     Low       The record is written anew at release 1.2's first     The record check of the first whole         See 3
       its check allows 2%; the release is to lose 15% of                 whole sign-off, and release 1.1's figures stay in     sign-off after it
       standard-cell power and the gated banks' multiplexers              that run's record
-R41   A data flit of a legal packet that reads as a valid      High      A flit found by the check is discarded, never acted   Link unit cases 17 and 19, their self-      See 3
-      one-flit packet (LNG 1, the CRC of the flit alone, or              on, and a packet at the same sequence base with such  tests, and the link model's raised-LNG
-      its complement for a data command) fails the open                  a flit in the same place passes the check, so a       faults
+R41   A data flit of a legal packet that reads as a valid      High      A flit found by the check is discarded, never acted   Link unit cases 17, 19 and 21, their        See 3
+      one-flit packet (LNG 1, the CRC of the flit alone, or              on, and a packet at the same sequence base with such  self-tests, and the link model's
+      its complement for a data command) fails the open                  a flit in the same place passes the check, so a       raised-LNG faults
       packet under the raised-LNG check at every replay, and             false hit costs one replay
       the link stops; acted on, such a flit could reset the
       link state or add random tokens
