@@ -1410,8 +1410,8 @@ module link_loopback_tb;
         // Case 17 turns a one-flit data packet into a 5-flit header and
         // follows it with four link control packets. The first fails the
         // open packet and must be discarded, so its RTC is raised to show up
-        // as tokens that end 0 never returned. The other three arrive in
-        // error abort, framed alone, and are acted on.
+        // as tokens that end 0 never returned. The other three are the rest
+        // of the failed packet by its LNG, so none of the four is acted on.
         if (header && monitor_data[e] && length == 1 && lengthen_single[e]) begin
           lengthen_single[e] = 1'b0;
           item.flit[9:6] = 4'd5;
@@ -1420,7 +1420,7 @@ module link_loopback_tb;
             item.flit = control_packet((i % 2 == 0) ? CMD_TRET : CMD_PRET, tx_flit[e][TAIL_RRP_LSB +: 8],
                                        tx_flit[e][TAIL_RTC_LSB +: 7] + ((i == 0) ? 7'(IMAGE_RTC_RAISE) : 7'd0),
                                        1'b0);
-            item.image = (i == 0);
+            item.image = 1'b1;
             channel[e].push_back(item);
           end
           drop = 1'b1;
@@ -1834,7 +1834,8 @@ module link_loopback_tb;
   endtask
 
   // One-flit read whose LNG reads 5 on the wire, followed by a TRET, a
-  // PRET, a TRET and a PRET. The first TRET ends the open packet.
+  // PRET, a TRET and a PRET. The first TRET fails the open packet, and the
+  // other three fill it out to its LNG.
   task automatic run_packet_in_data_case();
     int acks_from;
     int controls_from;
@@ -1868,12 +1869,13 @@ module link_loopback_tb;
       case_error($sformatf("end 1 sent %0d retry requests, one expected", count_start[1] - starts_from));
     check_settled();
     check_delivery();
-    end_case("one-flit read framed as 5 flits over four link control packets, the first discarded, one replay");
+    end_case("one-flit read framed as 5 flits over four link control packets, none acted on, one replay");
   endtask
 
   // Every PRET, TRET and IRTRY with a good CRC outside a data packet and
   // every data packet taken in sequence gives end 1 one acknowledge. A
-  // packet image found inside data gives none.
+  // packet image found inside data gives none, and nor does any flit after
+  // it up to the failed packet's last flit by its LNG.
   task automatic check_acknowledges(input int acks_from, input int controls_from, input int good_from);
     if (acks[1] - acks_from != controls_in[1] - controls_from + delivered_good[0] - good_from)
       case_error($sformatf("end 1 acted on %0d packets, %0d link control packets and %0d data packets arrived good",
