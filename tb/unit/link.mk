@@ -45,12 +45,13 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # failed build, a crash or a run that passes fails the target.
 #
 # Cases 14 to 21 have one copy for each fault that they find, patched back
-# from the present link alone. Cases 20 and 21 both run on release 1.3's
-# receiver, which kept one place without proof.
+# from the present link alone. Cases 17, 20 and 21 also run on release 1.3's
+# receiver, which acted on the rest of a packet failed by a one-flit image
+# and kept one place without proof.
 LINK_SELFTEST_CASES := rx_misframe_held rx_frozen rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
-                       rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_images \
-                       rx_single_place_control
+                       rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_rest \
+                       rx_single_place_images rx_single_place_control
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -114,7 +115,12 @@ rx_lone_no_exemption_LATENCY := 30
 rx_lone_no_exemption_CASE    := 19
 rx_lone_no_exemption_LINE    := ^ERROR [0-9]+: case 19: end 1 sent [2-9][0-9]* retry requests, one expected \(TRET image as flit 1 of a 3-flit write\)$$
 
-# Places of a failed packet kept only when it proves legal
+# Rest of a failed packet not acted on, and its places kept only when it
+# proves legal
+rx_single_place_rest_PATCH      := tests/cases/rx_single_place.patch
+rx_single_place_rest_LATENCY    := 30
+rx_single_place_rest_CASE       := 17
+rx_single_place_rest_LINE       := ^ERROR [0-9]+: case 17: end 1 acted on [0-9]+ packets, [0-9]+ link control packets and [0-9]+ data packets arrived good$$
 rx_single_place_images_PATCH    := tests/cases/rx_single_place.patch
 rx_single_place_images_LATENCY  := 4
 rx_single_place_images_CASE     := 20
