@@ -300,10 +300,13 @@ R39   Passes: the floorplan and scan check reaches all 160 bank gates on the
       copy with one gate's test enable tied low; the scan shift simulation
       passes through all 49 chains in run so11
 R40   Passes: run so11 wrote release 1.2's figures to the sign-off record
-R41   Passes: link unit cases 17 and 19 at all four wire delays, and the
-      self-tests rx_lone_acted and rx_lone_no_exemption fail them on copies
-      that act on the found flit or lack the replay's pass; the link model's
-      runs with raised LNGs pass with the discard
+R41   Passes: link unit cases 17, 19 and 21 at all four wire delays. The
+      self-tests rx_lone_acted and rx_lone_no_exemption fail cases 17 and 19
+      on copies that act on the found flit or lack the replay's pass, and
+      rx_single_place_rest and rx_single_place_control fail cases 17 and 21
+      on release 1.3's receiver, which acts on the rest of the failed packet
+      and keeps a place without proof. The link model's runs with raised
+      LNGs pass with the discard
 R42   Fixed: link unit case 15 passes, and its self-test fails on the copy
       whose first INIT leaves before the closure; no case yet sends a repeated
       request or an answer during a closure
