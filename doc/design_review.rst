@@ -171,9 +171,9 @@ R39   The scan enable tree is built from the chained flops'    Medium    The gat
 R40   The sign-off record holds release 1.1's figures, and     Low       The record is written anew at release 1.2's first     The record check of the first whole         See 3
       its check allows 2%; the release is to lose 15% of                 whole sign-off, and release 1.1's figures stay in     sign-off after it
       standard-cell power and the gated banks' multiplexers              that run's record
-R41   A data flit of a legal packet that reads as a valid      High      A flit found by the check is discarded, never acted   Link unit cases 17 and 19, their self-      See 3
-      one-flit packet (LNG 1, the CRC of the flit alone, or              on, and passes on a replay only at a place kept from  tests, and the link model's raised-LNG
-      its complement for a data command) fails the open                  a packet proven legal (R47), so a false hit costs     faults
+R41   A data flit of a legal packet that reads as a valid      High      A flit found by the check is discarded, never acted   Link unit cases 17, 19 and 21, their        See 3
+      one-flit packet (LNG 1, the CRC of the flit alone, or              on, and passes on a replay only at a place kept from  self-tests, and the link model's
+      its complement for a data command) fails the open                  a packet proven legal (R47), so a false hit costs     raised-LNG faults
       packet under the raised-LNG check at every replay, and             one replay
       the link stops; acted on, such a flit could reset the
       link state or add random tokens
@@ -307,10 +307,13 @@ R39   Passes: the floorplan and scan check reaches all 160 bank gates on the
       copy with one gate's test enable tied low; the scan shift simulation
       passes through all 49 chains in run so11
 R40   Passes: run so11 wrote release 1.2's figures to the sign-off record
-R41   Passes: link unit cases 17 and 19 at all four wire delays, and the
-      self-tests rx_lone_acted and rx_lone_no_exemption fail them on copies
-      that act on the found flit or lack the replay's pass; the link model's
-      runs with raised LNGs pass with the discard
+R41   Passes: link unit cases 17, 19 and 21 at all four wire delays. The
+      self-tests rx_lone_acted and rx_lone_no_exemption fail cases 17 and 19
+      on copies that act on the found flit or lack the replay's pass, and
+      rx_single_place_rest and rx_single_place_control fail cases 17 and 21
+      on release 1.3's receiver, which acts on the rest of the failed packet
+      and keeps a place without proof. The link model's runs with raised
+      LNGs pass with the discard
 R42   Fixed: link unit case 15 passes, and its self-test fails on the copy
       whose first INIT leaves before the closure; no case yet sends a repeated
       request or an answer during a closure
