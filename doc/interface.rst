@@ -338,12 +338,14 @@ receiver therefore follows the failed packet to its last flit by its LNG.
 It acts on none of the flits after the one that failed it, and looks for the
 IRTRY with CLEAR_ERROR only after that last flit. At the last flit it checks
 the packet's CRC and FRP as for a packet received whole. Only when both hold
-does it keep the packet's LNG and the place of every flit in it that reads as
-a packet of one flit. While the last good pointer stands, a packet with that
-LNG passes the one-flit check at those places. Legal data thus costs exactly
-one replay however many such flits it holds, and a packet whose LNG an error
-raised keeps no place, so its replay, raised again or not, passes no flit of
-the link's own traffic.
+does it keep the place of every flit in the packet that reads as a packet of
+one flit, with the header's CMD, LNG, TAG, SLID and CUB. While the last good
+pointer stands, a packet whose header holds the same five fields passes the
+one-flit check at those places. Legal data thus costs exactly one replay
+however many such flits it holds. A packet whose LNG an error raised keeps no
+place, so its replay, raised again or not, passes no flit of the link's own
+traffic, and a link control packet whose LNG an error raises ahead of the
+replay does not match the kept header.
 
 A receiver in the normal state that sees a failed packet:
 

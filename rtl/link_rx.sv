@@ -116,8 +116,10 @@ module link_rx
   logic [MAX_FLITS-2:0] place_bit;
   logic       exempt_valid;
   logic [MAX_FLITS-2:0] exempt_places;
-  logic [3:0] exempt_length;
+  logic [23:0] exempt_key;
   logic       exempt_hit;
+  logic [23:0] packet_key;
+  logic       packet_exempt;
   logic       failed_open;
   logic [3:0] failed_left;
   logic [3:0] failed_place;
@@ -185,7 +187,7 @@ module link_rx
     image = stage1_single && (single_good || (single_poison && !is_control(hdr_cmd(stage1_flit))));
     lone_found = linked && !error_abort && !header && image;
     place_bit = (MAX_FLITS-1)'(1) << (failed_open ? (failed_place - 4'd1) : (flit_index - 4'd1));
-    exempt_hit = exempt_valid && (packet_length == exempt_length) && ((exempt_places & place_bit) != '0);
+    exempt_hit = exempt_valid && packet_exempt && ((exempt_places & place_bit) != '0);
     lone = lone_found && !exempt_hit;
 
     frame_command = packet_command;
@@ -256,6 +258,7 @@ module link_rx
       packet_length <= 4'd1;
       packet_length_ok <= 1'b0;
       flit_index <= '0;
+      packet_exempt <= 1'b0;
       idle_count <= '0;
       idle_reached <= 1'b0;
       fill_left <= '0;
@@ -275,7 +278,10 @@ module link_rx
         packet_command <= frame_command;
         packet_length <= frame_length;
         packet_length_ok <= frame_length_ok;
+        packet_exempt <= exempt_valid && (stage1_flit[23:0] == exempt_key);
       end
+      if (take && header && !failed_open)
+        packet_key <= stage1_flit[23:0];
 
       if (take)
         flit_index <= header ? 4'd1 : (flit_index + 4'd1);
@@ -629,8 +635,6 @@ module link_rx
   logic                 checked_valid;
   logic                 checked_crc;
   logic                 checked_base;
-  logic [3:0]           checked_length;
-  logic [MAX_FLITS-2:0] checked_places;
 
   always_comb begin
     failed_start = take && lone && !failure;
@@ -659,7 +663,10 @@ module link_rx
     end
   end
 
-  // The verdict on the last flit is registered before the places are kept
+  // The places and the header fields that name the packet (CMD, LNG, TAG,
+  // SLID and CUB) are taken at the last flit, and count once the registered
+  // verdict holds. Only the replay of that packet passes them, so a control
+  // packet whose LNG an error raises ahead of the replay cannot.
   always_ff @(posedge clk) begin
     if (link_reset || tx_to_rx.reinitialize || link_up || link_restart)
       checked_valid <= 1'b0;
@@ -667,16 +674,14 @@ module link_rx
       checked_valid <= failed_end;
     checked_crc <= (crc_continued == stage1_crc_field) || (crc_continued == ~stage1_crc_field);
     checked_base <= (stage1_frp - {4'd0, failed_length_now}) == last_good;
-    checked_length <= failed_length_now;
-    checked_places <= failed_places_now;
 
-    if (link_reset || tx_to_rx.reinitialize || link_up || link_restart || sequenced_accept)
+    if (link_reset || tx_to_rx.reinitialize || link_up || link_restart || sequenced_accept || failed_end)
       exempt_valid <= 1'b0;
-    else if (checked_valid && checked_crc && checked_base)
-      exempt_valid <= 1'b1;
-    if (checked_valid && checked_crc && checked_base) begin
-      exempt_places <= checked_places;
-      exempt_length <= checked_length;
+    else if (checked_valid)
+      exempt_valid <= checked_crc && checked_base;
+    if (failed_end) begin
+      exempt_places <= failed_places_now;
+      exempt_key <= packet_key;
     end
   end
 
