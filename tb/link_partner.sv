@@ -52,6 +52,7 @@ package link_partner_pkg;
     bit    corrupt_next;          // corrupt the first block data packet it cannot afford to replay
     packet raw_next;              // sent as it stands, outside the link state
     flit_t script[$];             // flits sent one a cycle ahead of all else, outside the link state
+    bit    script_answers;        // the block's next retry request is answered by the script
     bit    trace;                 // print every packet both ways
 
     // Directed faults toward the block, each on the next new data packet
@@ -1038,6 +1039,19 @@ package link_partner_pkg;
       return initialized && !error_abort && last_good == replay_goal;
     endfunction
 
+    // Tokens of the flits sent after the RRP since the last replay began
+    // return, so the replay never waits for tokens
+    function void take_back_tokens();
+      int restored;
+      restored = int'(((replay_cut >= 0) ? replay_cut : sent_count) - acked_count);
+      tokens += restored;
+      tokens_restored += restored;
+      if (tokens > BUFFER_FLITS)
+        fault($sformatf("holds %0d tokens after taking back %0d at a retry request", tokens, restored));
+      replay_cut = -1;
+      replay_pending = 0;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Scripted flits
     // ------------------------------------------------------------------------
@@ -1073,7 +1087,18 @@ package link_partner_pkg;
       sink.sent(link, p);
     endfunction
 
-    // Its replay, with the link fields of now
+    // The CLEAR_ERROR that answers the block's retry request in place of the
+    // own answer
+    function flit_t script_clear();
+      if (!replay_pending)
+        fault("scripted CLEAR_ERROR with no retry request to answer");
+      take_back_tokens();
+      script_answers = 0;
+      replaying = 0;
+      return script_control(IRTRY, 0, 1);
+    endfunction
+
+    // Its replay, paid for, with the link fields of now
     function packet script_replay(packet p);
       packet again;
       again = p.copy();
@@ -1081,6 +1106,9 @@ package link_partner_pkg;
       again.flit[again.last()][86:80] = rtc_total;
       again.seal(again.poison);
       replayed_packets++;
+      if (tokens < again.size())
+        error($sformatf("link %0d partner replays %0d flits with %0d tokens", link, again.size(), tokens));
+      tokens -= again.size();
       return again;
     endfunction
 
@@ -1376,17 +1404,13 @@ package link_partner_pkg;
         put_control(IRTRY, 0, 1, 0);
         return 1;
       end
-      // Tokens of the flits sent after the RRP since the last replay began
-      // return, so the replay never waits for tokens
+      // A request left to the script holds back data until the script answers
+      if (replay_pending && script_answers)
+        return pret_due();
+
+      // Own answer
       if (replay_pending) begin
-        int restored;
-        restored = int'(((replay_cut >= 0) ? replay_cut : sent_count) - acked_count);
-        tokens += restored;
-        tokens_restored += restored;
-        if (tokens > BUFFER_FLITS)
-          fault($sformatf("holds %0d tokens after taking back %0d at a retry request", tokens, restored));
-        replay_cut = -1;
-        replay_pending = 0;
+        take_back_tokens();
         replaying = 1;
         replay_index = 0;
         put_control(IRTRY, 0, 0, 1);

@@ -4397,10 +4397,11 @@ module tb_truckee;
   // Link 2's partner discards in error abort, because a packet of the block's
   // failed there and the block's CLEAR_ERROR was corrupted. Link 1's partner
   // then sends a one-flit read for cube 2 whose LNG is raised to 5, four of
-  // its own control packets inside that frame, twelve TRETs, a CLEAR_ERROR,
-  // the read raised again and the same four control packets. The block must
-  // forward no flit of them to link 2, and the read must reach link 2's
-  // partner once when its repeated retry request has been answered.
+  // its own control packets inside that frame and twelve TRETs. It answers
+  // the block's retry request with a CLEAR_ERROR, the read raised again and
+  // the same four control packets, and answers later requests as usual. The
+  // block must forward no flit of them to link 2, and the read must reach
+  // link 2's partner once when its repeated retry request has been answered.
   localparam int RAISED_SOURCE = 1;
   localparam int RAISED_TARGET = 2;
   localparam int RAISED_LNG    = 5;
@@ -4454,6 +4455,7 @@ module tb_truckee;
     flit_t  framed[$];
     flit_t  controls[$];
     flit_t  raised;
+    flit_t  clear;
     int     inits [LINKS];
     int     delivered;
     int     waited;
@@ -4515,20 +4517,35 @@ module tb_truckee;
     controls = framed;
     for (int i = 0; i < 12; i++)
       controls.push_back(partners[RAISED_SOURCE].script_control(TRET, 0, 0));
-    controls.push_back(partners[RAISED_SOURCE].script_control(IRTRY, 0, 1));
     foreach (controls[i])
       partners[RAISED_SOURCE].script.push_back(controls[i]);
+    partners[RAISED_SOURCE].script_answers = 1;
+    banned_flits = controls;
+    banned_seen = 0;
+    tokens_most = partners[RAISED_TARGET].tokens;
+    banned_watch = 1;
+    delivered = sb.pass_packets[RAISED_TARGET];
+
+    // The CLEAR_ERROR waits for the block's retry request, which it answers
+    for (waited = 0; waited < 2000 && !partners[RAISED_SOURCE].replay_pending; waited++)
+      @(posedge lclk);
+    if (!partners[RAISED_SOURCE].replay_pending) begin
+      error($sformatf("model_raised_replay: link %0d partner had no retry request to answer in %0d cycles",
+                      RAISED_SOURCE, waited));
+      return;
+    end
+    if (partners[RAISED_SOURCE].retry.size() != 1)
+      error($sformatf("model_raised_replay: link %0d partner holds %0d packets for replay, expected the read alone",
+                      RAISED_SOURCE, partners[RAISED_SOURCE].retry.size()));
+    clear = partners[RAISED_SOURCE].script_clear();
+    banned_flits.push_back(clear);
+    partners[RAISED_SOURCE].script.push_back(clear);
     again = partners[RAISED_SOURCE].script_replay(read);
     raised = again.flit[0];
     raised[9:6] = 4'(RAISED_LNG);
     partners[RAISED_SOURCE].script.push_back(raised);
     foreach (framed[i])
       partners[RAISED_SOURCE].script.push_back(framed[i]);
-    banned_flits = controls;
-    banned_seen = 0;
-    tokens_most = partners[RAISED_TARGET].tokens;
-    banned_watch = 1;
-    delivered = sb.pass_packets[RAISED_TARGET];
     while (partners[RAISED_SOURCE].script.size() > 0)
       @(posedge lclk);
     partners[RAISED_SOURCE].hold_tokens = 0;
