@@ -9,16 +9,20 @@ const
   DEPTH       : 2;   -- request buffer flits, the partner's tokens
   MAX_LNG     : 2;   -- data packet length in flits
   PTRS        : 4;   -- sequence pointer values
-  RETRY       : 3;   -- retry buffer flits, one less than the pointer values
+  RETRY       : 3;   -- retry buffer flits, fewer than the pointer values
   TOTALS      : 3;   -- values of the control packets' token total, above DEPTH
   CHAN        : 1;   -- packets in flight in each direction
   IDS         : 2;   -- data packet numbers kept for the order check
-  FAULTS      : 2;   -- faults in one run, the second only with KIND 4
+  FAULTS      : 2;   -- faults in one run, the second only with KIND 4 or 8
   KIND        : 0;   -- faults: 0 none, 1 a CRC error, 2 an lclk reset,
                      -- 3 misframing or a lost packet, 4 a CRC error and
                      -- another in the replay that follows, 5 bring-up of
                      -- both ends from lclk reset with one fault of kind 1,
-                     -- 2 or 3, 6 a START_RETRY outside the window
+                     -- 2 or 3, 6 a START_RETRY outside the window, 7 none
+                     -- with images in data, 8 a raised LNG and another on
+                     -- the data packet expected next
+  IMAGES      : 0;   -- 1 lets data flits read as packets of one flit
+  KEPT_DATA   : 0;   -- 1 passes kept places under a data header alone
 
   -- wrong designs, each changed in a run that must fail
   RECLAIM     : 0;   -- 1 takes back every entry after RRP, replayed or not
@@ -27,6 +31,8 @@ const
   ROOM_CHECK  : 1;   -- 0 writes a header longer than the free entries
   CLOSE_FIRST : 1;   -- 0 lets the first INIT leave before the closure
   INIT_FROZEN : 1;   -- 0 counts a packet failed in the exchange as taken
+  KEPT        : 2;   -- 1 keeps the failing place alone, 2 every image place
+  PROOF       : 1;   -- 0 keeps places without the CRC and FRP of the packet
 
 type
   end_t   : scalarset(2);
@@ -35,6 +41,9 @@ type
   total_t : 0..TOTALS-1;
   lng_t   : 1..MAX_LNG;
   framed_t : 0..MAX_LNG;
+  place_t : 1..MAX_LNG-1;   -- data flits, the header at place 0
+  images_t : array [place_t] of boolean;
+  mask_t  : 0..3;           -- image places of a new packet, MAX_LNG 3 at most
   id_t    : 0..IDS-1;
   slot_t  : 0..CHAN-1;
 
@@ -51,6 +60,7 @@ type
     start  : boolean;   -- IRTRY START_RETRY
     finish : boolean;   -- IRTRY CLEAR_ERROR, INIT answer
     id     : id_t;
+    images : images_t;  -- data flits that read as packets of one flit
     bad    : boolean;   -- CRC fails at the receiver
     framed : framed_t;  -- bad packet: request buffer entries the receiver writes
     absorbs : boolean;  -- bad packet: takes the next packet in as its own flits
@@ -59,6 +69,7 @@ type
   held_t : record       -- retry buffer, at the packet's first pointer
     lng    : lng_t;
     id     : id_t;
+    images : images_t;
   end;
 
   link_end_t : record
@@ -86,6 +97,15 @@ type
                            -- out-of-window START_RETRY
     closing   : tok_t;     -- entries of the packet open when that
                            -- START_RETRY arrived, not yet written
+    kept_lng  : framed_t;  -- LNG kept after a one-flit failure, 0 none
+    kept      : images_t;  -- places kept with it
+    refused   : boolean;   -- a legal packet failed the one-flit check at
+                           -- this last good pointer
+    open_lng  : framed_t;  -- raised header framed over later packets
+    open_kind : kind_t;    -- its CMD as sent
+    rest      : framed_t;  -- its flits still to come
+    cut       : framed_t;  -- place of the flit that failed it, 0 none
+    found     : images_t;  -- its image places, for designs without proof
     -- request buffer
     used      : tok_t;
     withheld  : tok_t;     -- entries of a failed packet, newest in the buffer
@@ -96,7 +116,6 @@ type
   channel_t : record
     count   : 0..CHAN;
     pkt     : array [slot_t] of packet_t;
-    swallow : boolean;     -- the next packet is taken into a misframed one
   end;
 
 var
@@ -185,7 +204,7 @@ end;
 function error_in_flight() : boolean;
 begin
   for e : end_t do
-    if chan[e].swallow then
+    if node[e].rest > 0 then
       return true;
     end;
     for i : slot_t do
@@ -264,6 +283,9 @@ begin
   node[e].withheld := 0;
   node[e].owed := 0;
   node[e].total := 0;
+  node[e].kept_lng := 0;
+  undefine node[e].kept;
+  node[e].refused := false;
 end;
 
 procedure enter_wait(e : end_t);
@@ -349,6 +371,34 @@ begin
   end;
 end;
 
+-- image places of a new packet, bit k - 1 of the mask for place k
+function images_masks(lng : lng_t) : 1..4;
+var count : 1..4;
+begin
+  count := 1;
+  for k : place_t do
+    if k < lng then
+      count := count * 2;
+    end;
+  end;
+  return count;
+end;
+
+function image_places(lng : lng_t; mask : mask_t) : images_t;
+var images : images_t;
+    rest : mask_t;
+begin
+  undefine images;
+  rest := mask;
+  for k : place_t do
+    if k < lng then
+      images[k] := rest % 2 = 1;
+      rest := rest / 2;
+    end;
+  end;
+  return images;
+end;
+
 -- Every packet but INIT carries RRP and returns the owed tokens in the
 -- running total, replayed packets included.
 function stamped(e : end_t; kind : kind_t) : packet_t;
@@ -430,8 +480,132 @@ begin
   end;
 end;
 
+-- ----------------------------------------------------------------------------
+-- One-flit check
+-- ----------------------------------------------------------------------------
+function passes(e : end_t; kind : kind_t; lng : framed_t; place : place_t)
+  : boolean;
+begin
+  if node[e].kept_lng = 0 | node[e].kept_lng != lng
+     | KEPT_DATA = 1 & kind != DATA then
+    return false;
+  end;
+  return node[e].kept[place];
+end;
+
+-- first place of an open packet that fails the check, 0 none
+function first_image(e : end_t; p : packet_t) : framed_t;
+begin
+  if FLIT_CHECK = 0 | p.kind != DATA then
+    return 0;
+  end;
+  for place : place_t do
+    if place < p.lng then
+      if p.images[place] & !passes(e, DATA, p.lng, place) then
+        return place;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
+-- Release 1.3 kept the failing place alone and dropped the one before.
+procedure keep(e : end_t; lng : framed_t; images : images_t; place : place_t);
+begin
+  node[e].kept_lng := lng;
+  undefine node[e].kept;
+  for k : place_t do
+    if k < lng then
+      if KEPT = 1 then
+        node[e].kept[k] := k = place;
+      else
+        node[e].kept[k] := images[k];
+      end;
+    end;
+  end;
+end;
+
+-- The flits after the image are followed to the last by LNG and none is
+-- acted on, RRP and RTC of the tail included.
+procedure refuse(e : end_t; p : packet_t; place : place_t);
+var legal : boolean;
+begin
+  legal := p.frp = (node[e].last_good + p.lng) % PTRS;
+  if legal then
+    assert !node[e].refused
+      "legal data failed the one-flit check twice at one pointer";
+    node[e].refused := true;
+  end;
+  if legal | PROOF = 0 then
+    keep(e, p.lng, p.images, place);
+  end;
+  write_failed(e, p.lng);
+  enter_abort(e);
+end;
+
+-- A header whose LNG an error raised takes the next flits in as its own.
+procedure open_packet(e : end_t; kind : kind_t; lng : framed_t);
+begin
+  node[e].open_lng := lng;
+  node[e].open_kind := kind;
+  node[e].rest := lng - 1;
+  node[e].cut := 0;
+  undefine node[e].found;
+end;
+
+-- A flit that reads as a packet of one flit: a whole one-flit packet with
+-- a good CRC, or an image in the data of a longer one
+function reads_alone(p : packet_t; flit : framed_t) : boolean;
+begin
+  if flit = 0 then
+    return p.lng = 1 & !p.bad;
+  end;
+  return p.images[flit];
+end;
+
+-- The raised packet's CRC never holds at its last flit, so only a design
+-- without the proof keeps its places.
+procedure absorb(e : end_t; p : packet_t);
+var flit : framed_t;
+    place : place_t;
+begin
+  flit := 0;
+  while flit < p.lng & node[e].rest > 0 do
+    place := node[e].open_lng - node[e].rest;
+    if node[e].cut = 0 & reads_alone(p, flit) then
+      if PROOF = 0 then
+        node[e].found[place] := true;
+      end;
+      if FLIT_CHECK = 1
+         & !passes(e, node[e].open_kind, node[e].open_lng, place) then
+        node[e].cut := place;
+      else
+        assert flit > 0 | p.kind = DATA
+          "control packet written into the request buffer";
+      end;
+    end;
+    node[e].rest := node[e].rest - 1;
+    flit := flit + 1;
+  end;
+  if node[e].rest = 0 then
+    if PROOF = 0 & node[e].cut > 0 then
+      for k : place_t do
+        if k < node[e].open_lng & isundefined(node[e].found[k]) then
+          node[e].found[k] := false;
+        end;
+      end;
+      keep(e, node[e].open_lng, node[e].found, node[e].cut);
+    end;
+    node[e].open_lng := 0;
+    undefine node[e].open_kind;
+    node[e].cut := 0;
+    undefine node[e].found;
+  end;
+end;
+
 procedure receive(e : end_t; p : packet_t; closed : framed_t);
 var o : end_t;
+    place : framed_t;
 begin
   o := other(e);
 
@@ -492,6 +666,12 @@ begin
   if p.bad then
     if node[e].state = RUN then
       assert node[e].withheld = 0 "second failed packet in the buffer";
+      if PROOF = 0 & p.kind = DATA & p.framed = p.lng then
+        place := first_image(e, p);
+        if place > 0 then
+          keep(e, p.lng, p.images, place);
+        end;
+      end;
       write_failed(e, p.framed);
       enter_abort(e);
     end;
@@ -501,6 +681,15 @@ begin
   -- answers to an INIT that has been answered already
   if p.kind = INIT then
     return;
+  end;
+
+  -- data that fails the one-flit check
+  if p.kind = DATA & node[e].state = RUN then
+    place := first_image(e, p);
+    if place > 0 then
+      refuse(e, p, place);
+      return;
+    end;
   end;
 
   -- the token total, from every packet whose CRC holds
@@ -534,6 +723,9 @@ begin
     return;
   end;
   node[e].last_good := p.frp;
+  node[e].kept_lng := 0;
+  undefine node[e].kept;
+  node[e].refused := false;
   node[e].ack_due := true;
   write_buffer(e, p.lng);
   take_ack(e, p.rrp);
@@ -621,11 +813,13 @@ end;
 ruleset e : end_t do
 
   -- transmitter
-  ruleset lng : lng_t do
+  ruleset lng : lng_t; mask : mask_t do
   rule "send data"
     active(e) & !node[e].answer & !node[e].hold
     & node[e].mode = SENDING & node[e].tokens >= lng
     & retry_used(e) + lng <= RETRY & room(e)
+    & (IMAGES = 0 | lng = 1 | lng = MAX_LNG)
+    & (mask = 0 | IMAGES = 1 & mask < images_masks(lng))
   ==>
   var p : packet_t;
   begin
@@ -633,8 +827,10 @@ ruleset e : end_t do
     p.lng := lng;
     p.frp := (node[e].wptr + lng - 1) % PTRS;
     p.id := node[e].next_id;
+    p.images := image_places(lng, mask);
     node[e].held[node[e].wptr].lng := lng;
     node[e].held[node[e].wptr].id := node[e].next_id;
+    node[e].held[node[e].wptr].images := p.images;
     node[e].wptr := (node[e].wptr + lng) % PTRS;
     node[e].tokens := node[e].tokens - lng;
     node[e].next_id := (node[e].next_id + 1) % IDS;
@@ -707,6 +903,7 @@ ruleset e : end_t do
     p.lng := h.lng;
     p.frp := (node[e].rptr + h.lng - 1) % PTRS;
     p.id := h.id;
+    p.images := h.images;
     node[e].tokens := node[e].tokens - h.lng;
     node[e].rptr := (node[e].rptr + h.lng) % PTRS;
     if node[e].rptr = node[e].wptr then
@@ -765,7 +962,7 @@ ruleset e : end_t do
   rule "receive"
     chan[other(e)].count > 0
     & (closed = 0
-       | !chan[other(e)].swallow & node[e].state = RUN
+       | node[e].rest = 0 & node[e].state = RUN
          & reinit_request(e, chan[other(e)].pkt[0])
          & closed <= node[other(e)].tokens)
   ==>
@@ -779,22 +976,16 @@ ruleset e : end_t do
     end;
     chan[other(e)].count := chan[other(e)].count - 1;
     undefine chan[other(e)].pkt[chan[other(e)].count];
-    if chan[other(e)].swallow then
-      chan[other(e)].swallow := false;
-      if FLIT_CHECK = 1 & p.lng = 1 & !p.bad then
-        -- The packet found inside is discarded, not acted on
-      else
-        assert p.lng > 1 | p.bad | p.kind = DATA
-          "control packet written into the request buffer";
-      end;
+    if node[e].rest > 0 then
+      absorb(e, p);
     else
       -- A header longer than the free entries fails as a packet of one
       -- flit, and the next flit is then framed alone.
       if p.bad & node[e].state = RUN & p.framed > 0 then
         if ROOM_CHECK = 1 & p.framed > DEPTH - node[e].used then
           p.framed := 0;
-        else
-          chan[other(e)].swallow := p.absorbs;
+        elsif p.absorbs then
+          open_packet(e, p.kind, p.framed);
         end;
       end;
       receive(e, p, closed);
@@ -821,7 +1012,11 @@ ruleset e : end_t do
     faults := faults - 1;
     chan[other(e)].count := 0;
     undefine chan[other(e)].pkt;
-    chan[other(e)].swallow := false;
+    node[e].open_lng := 0;
+    undefine node[e].open_kind;
+    node[e].rest := 0;
+    node[e].cut := 0;
+    undefine node[e].found;
     enter_wait(e);
     node[e].state := OFF;
     node[e].used := 0;
@@ -831,9 +1026,10 @@ ruleset e : end_t do
   end;
 
   -- A flit error fails the CRC. In a packet of one flit it may also raise
-  -- the LNG to 2, so that the receiver frames the next flit into the packet
+  -- the LNG, so that the receiver frames the next flits into the packet
   -- or closes it after RX_TIMEOUT. In a longer packet it may cut the LNG,
-  -- so that nothing is written.
+  -- so that nothing is written. Kind 8 raises it again on the data packet
+  -- that the receiver expects next, the replay of a raised read among them.
   ruleset i : slot_t; framed : framed_t; swallow : boolean do
   rule "CRC error"
     i < chan[e].count & !error_in_flight()
@@ -841,10 +1037,14 @@ ruleset e : end_t do
        & framed = as_sent(chan[e].pkt[i])
        | (KIND = 3 | KIND = 5) & faults = FAULTS
          & (framed = 0 & !swallow
-            | framed = MAX_LNG & chan[e].pkt[i].lng = 1)
+            | framed >= 2 & chan[e].pkt[i].lng = 1)
        | KIND = 4 & faults = FAULTS - 1 & !swallow
          & framed = as_sent(chan[e].pkt[i])
-         & chan[e].pkt[i].kind = DATA & node[e].mode = REPLAYING)
+         & chan[e].pkt[i].kind = DATA & node[e].mode = REPLAYING
+       | KIND = 8 & faults = FAULTS & framed >= 2 & chan[e].pkt[i].lng = 1
+       | KIND = 8 & faults = FAULTS - 1 & framed >= 2
+         & chan[e].pkt[i].lng = 1 & chan[e].pkt[i].kind = DATA
+         & chan[e].pkt[i].frp = (node[other(e)].last_good + 1) % PTRS)
   ==>
   begin
     faults := faults - 1;
@@ -921,7 +1121,9 @@ begin
     node[e].closing := 0;
     node[e].used := 0;
     chan[e].count := 0;
-    chan[e].swallow := false;
+    node[e].open_lng := 0;
+    node[e].rest := 0;
+    node[e].cut := 0;
   end;
   faults := FAULTS;
 end;

@@ -13,19 +13,22 @@ MODEL_CC      ?= cc -O2 -mcx16
 
 # One link run for each kind of fault and one response-return run for each
 # kind of reset, so that each stays within the limit
-LINK_KINDS := 0 1 2 3 4 5 6
-LINK_RUNS  := $(addprefix link_kind,$(LINK_KINDS))
+LINK_KINDS := 0 1 2 3 4 5 6 7
+LINK_RUNS  := $(addprefix link_kind,$(LINK_KINDS)) link_data_header
 RSP_RESETS := 0 1 2
 RSP_RUNS   := $(addprefix rsp_reset,$(RSP_RESETS))
 
 LINK_WRONG := model-link-reclaim-all model-link-answer-no-hold model-link-flit-framed \
-              model-link-room-unchecked model-link-close-late model-link-init-recount
+              model-link-room-unchecked model-link-close-late model-link-init-recount \
+              model-link-one-place model-link-kept-unproved
 RSP_WRONG  := model-rsp-gray-tags model-rsp-entries-only model-rsp-no-drain
 
-.PHONY: model model-link model-rsp $(LINK_WRONG) $(RSP_WRONG)
+.PHONY: model model-link model-rsp model-link_kind8 $(LINK_WRONG) $(RSP_WRONG)
 .PHONY: $(addprefix model-,$(LINK_RUNS)) $(addprefix model-,$(RSP_RUNS))
 
-model: model-link model-rsp $(LINK_WRONG) $(RSP_WRONG)
+# Kind 8 checks the kept places of the interface datasheet as written and
+# fails, so it runs last.
+model: model-link model-rsp $(LINK_WRONG) $(RSP_WRONG) model-link_kind8
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -49,6 +52,19 @@ endef
 
 $(MODEL_DIR)/link_kind%.m: murphi/link.m
 	$(call model_copy,KIND=$*)
+
+# Images need a packet of 3 flits, so kind 7 runs at larger sizes. Kind 8
+# keeps the sizes of kinds 0 to 6, with one image place in a packet.
+LINK_LONG := DEPTH=3 MAX_LNG=3 TOTALS=4 PTRS=5 IMAGES=1
+
+$(MODEL_DIR)/link_kind7.m: murphi/link.m
+	$(call model_copy,KIND=7 $(LINK_LONG))
+
+$(MODEL_DIR)/link_kind8.m: murphi/link.m
+	$(call model_copy,KIND=8 IMAGES=1)
+
+$(MODEL_DIR)/link_data_header.m: murphi/link.m
+	$(call model_copy,KIND=8 IMAGES=1 KEPT_DATA=1)
 
 $(MODEL_DIR)/rsp_reset%.m: murphi/rsp_return.m
 	$(call model_copy,RESET=$*)
@@ -76,6 +92,14 @@ $(MODEL_DIR)/link_close_late.m: murphi/link.m
 
 $(MODEL_DIR)/link_init_recount.m: murphi/link.m
 	$(call model_copy,KIND=5 INIT_FROZEN=0)
+
+# Release 1.3's one kept place, taken without the proof, and every image
+# place kept without the proof
+$(MODEL_DIR)/link_one_place.m: murphi/link.m
+	$(call model_copy,KIND=7 $(LINK_LONG) KEPT=1 PROOF=0)
+
+$(MODEL_DIR)/link_kept_unproved.m: murphi/link.m
+	$(call model_copy,KIND=8 IMAGES=1 KEPT_DATA=1 PROOF=0)
 
 # The wrong designs of the response return: slot counts Gray-coded modulo
 # twice TAGS, release that waits for completed entries alone, and a cclk
@@ -144,6 +168,15 @@ model-link-close-late: $(MODEL_DIR)/link_close_late
 
 model-link-init-recount: $(MODEL_DIR)/link_init_recount
 	$(call model_fail,link_init_recount,owed add up to the depth)
+
+model-link-one-place: $(MODEL_DIR)/link_one_place
+	$(call model_fail,link_one_place,one-flit check twice at one pointer)
+
+model-link-kept-unproved: $(MODEL_DIR)/link_kept_unproved
+	$(call model_fail,link_kept_unproved,control packet written into the request buffer)
+
+model-link_kind8: $(MODEL_DIR)/link_kind8
+	$(call model_pass,link_kind8)
 
 model-rsp-gray-tags: $(MODEL_DIR)/rsp_gray_tags
 	$(call model_fail,rsp_gray_tags,count code changed in more than one bit)
