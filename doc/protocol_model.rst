@@ -42,6 +42,11 @@ Target                         Run
                                window is closed, must fail
 ``model-link-init-recount``    Link model whose later INITs count a packet
                                that failed in the exchange as taken, must fail
+``model-link-one-place``       Link model that keeps the failing place of a
+                               one-flit failure alone, without the proof by
+                               CRC and FRP (release 1.3), must fail
+``model-link-kept-unproved``   Link model that keeps every image place of a
+                               one-flit failure without the proof, must fail
 ``model-rsp-gray-tags``        Response-return model with the slot counts
                                Gray-coded modulo 2 x TAGS, must fail
 ``model-rsp-entries-only``     Response-return model whose release waits for
@@ -49,13 +54,18 @@ Target                         Run
 ``model-rsp-no-drain``         Response-return model whose cclk side opens
                                after an lclk reset before the owed responses
                                arrive, must fail
-``model``                      All of them
+``model-link_kind8``           Link model with kind 8 faults and the kept
+                               places of the interface datasheet as written,
+                               which fails (section 4.3)
+``model``                      All of them, ``model-link_kind8`` last
 =============================  ================================================
 
-Each wrong design of the link model is the model with one constant changed
-(``RECLAIM``, ``ANSWER_HOLD``, ``FLIT_CHECK``, ``ROOM_CHECK``,
-``CLOSE_FIRST`` or ``INIT_FROZEN``), so that it shares every other rule with
-the runs that must pass.
+Each wrong design of the link model is the model with one or two constants
+changed (``RECLAIM``, ``ANSWER_HOLD``, ``FLIT_CHECK``, ``ROOM_CHECK``,
+``CLOSE_FIRST``, ``INIT_FROZEN``, ``KEPT`` and ``PROOF``), so that it shares
+every other rule with the runs that must pass. ``model-link`` also holds the
+run ``link_data_header``, kind 8 with the constant ``KEPT_DATA`` set, which
+passes kept places under a data header alone (section 4.3).
 
 A field that holds nothing (an empty retry buffer entry, a free reorder
 buffer cell, an idle pipeline stage, an unused packet field) is made
@@ -85,7 +95,11 @@ newest of them that belong to a failed packet. Its read side frees the
 oldest flit in any step, and only a flit of a good packet adds a token to
 those owed.
 
-Data packets are 1 or 2 flits long and cost tokens. Every packet but INIT
+Data packets are 1 to ``MAX_LNG`` flits long and cost tokens. In kinds 7
+and 8 a data flit may read as a packet of one flit (an image), and the
+sender chooses the image places of each new packet. The receiver's one-flit
+check, its kept places and the proof at the failed packet's last flit are
+described in section 4.3. Every packet but INIT
 returns the tokens owed when it leaves and carries the running total in RTC,
 replayed packets included, and INIT carries the free entries. The receiver
 takes the total from every packet with a good CRC outside INIT wait. Its last
@@ -108,8 +122,9 @@ restarts its last total when it takes the partner's INIT.
 2.2 Faults
 ----------
 
-Each run of ``model-link`` allows one kind of fault, chosen at any step. The
-kinds are listed below.
+Each run of ``model-link`` allows one kind of fault, chosen at any step, and
+kind 8 runs as ``model-link_kind8`` and as ``link_data_header`` (section
+4.3). The kinds are listed below.
 
 ====  =====================================================================
 Kind  Faults in a run
@@ -135,6 +150,10 @@ Kind  Faults in a run
       as it is sent. The receiver may be writing a data packet that the
       partner sent after it, of at most as many flits as the partner holds
       tokens.
+7     None, with images in the data of packets of 3 flits.
+8     One LNG raised on a packet of one flit, and a second on the data
+      packet that the receiver expects next, the replay of a raised read
+      among them, with images in the data of packets of 2 flits.
 ====  =====================================================================
 
 No run of kinds 1 to 5 sends a START_RETRY outside the window, so kind 6
@@ -153,17 +172,29 @@ however many 64-cycle INIT periods pass before the answer returns.
 The sizes of the link model and the full sizes they stand for are given in
 the following table.
 
-============================  =======  =========
-Quantity                      Model    Full size
-============================  =======  =========
-Request buffer (tokens)       2 flits  64 flits
-Data packet length            1, 2     1 to 9
-Sequence pointer values       4        256
-Retry buffer                  3 flits  255 flits
-Token total modulus           3        128
-Packets in flight each way    1        latency
-Faults in one run             1 or 2   any
-============================  =======  =========
+============================  ============  ==========  =========
+Quantity                      Kinds 0 to 6  Kind 7      Full size
+                              and 8
+============================  ============  ==========  =========
+Request buffer (tokens)       2 flits       3 flits     64 flits
+Data packet length            1, 2          1, 3        1 to 9
+Image places in a packet      1 (kind 8)    2           8
+Sequence pointer values       4             5           256
+Retry buffer                  3 flits       3 flits     255 flits
+Token total modulus           3             4           128
+Packets in flight each way    1             1           latency
+Faults in one run             1 or 2        none        any
+============================  ============  ==========  =========
+
+Kind 7 needs a packet of 3 flits to hold two images, and so a buffer of 3
+flits. Its pointer space grows to 5, because 3 flits sent after the
+partner's last good pointer put the write pointer 4 places past it, which 4
+pointer values read as none. Its retry buffer stays at 3 flits. Packets of
+2 flits are left out of kind 7. With them it explored 9.8 million states in
+193 s and its liveness check did not end within 300 s, so kind 7 checks
+the replay bound of section 2.4 and rumur's deadlock check instead.
+Kind 8 with packets of 3 flits passed 17 million states in 300 s without
+ending, and runs at the sizes of kinds 0 to 6, where a raised LNG is 2.
 
 2.4 Properties
 --------------
@@ -188,13 +219,17 @@ Data and order      Every good data packet is written exactly once and in
                     an end starts (section 2.1)
 Open packets        No flit that is a valid link control packet of one flit
                     is written into the request buffer
+Replay bound        A data packet with a good CRC and FRP in sequence fails
+                    the one-flit check at most once at each last good
+                    pointer, so legal data costs at most one replay for its
+                    images
 Retry buffer        No acknowledge ends inside a packet, and no replay reads
                     a freed entry
 Deadlock            rumur's deadlock check, and in every state with work
                     pending some step other than new data can fire, or new
                     data finds a lost packet
-Liveness            In runs without a fault, from every state the channels
-                    drain, every token returns and the retry buffers empty
+Liveness            In kind 0, from every state the channels drain, every
+                    token returns and the retry buffers empty
 ==================  ===========================================================
 
 Liveness across faults is covered by the deadlock check and the token
@@ -205,14 +240,22 @@ balance.
 
 The model leaves out the following, each of which needs its own test.
 
-* Packets of 3 to 9 flits, channels holding more than one packet each way,
-  and runs with two faults other than kind 4 and a bring-up.
-* An LNG raised above 2. At the model's depth such a header is always longer
-  than the free entries and fails at once, so a false packet framed over
-  several later packets is not reached.
-* The decode of CMD. Every packet of the model longer than one flit is data,
-  and no data flit is itself a valid packet of one flit, so the one-flit
-  condition for link control packets is not checked.
+* Packets of 4 to 9 flits, packets of 3 flits outside kind 7, channels
+  holding more than one packet each way, and runs with two faults other
+  than kinds 4 and 8 and a bring-up.
+* An LNG raised above 2. At the depth of kinds 0 to 6 and 8 such a header is
+  always longer than the free entries and fails at once, and kind 7 has no
+  fault, so a false packet framed over several later packets is not reached.
+* The decode of CMD. Every packet of the model longer than one flit is data.
+  An image stands for a control image and a read image alike, because the
+  one-flit check, the kept places and the proof treat them the same. An
+  image in kinds 0 to 6 is not modelled.
+* Images in a data packet that reaches a receiver in error abort. There
+  every flit is framed alone, so at full size a control image in it is
+  acted on, and a read image gives its RTC. The model discards such a
+  packet whole.
+* An RX_TIMEOUT in the middle of a raised packet's rest. The choice to close
+  it is made only as its header arrives.
 * A packet written in part. It is shown only by the entries of its closure
   at a START_RETRY outside the window (kind 6), and the closure after
   RX_TIMEOUT by the choice not to take in the next packet.
@@ -510,9 +553,8 @@ datasheet, section 4, takes for release 1.3.
    header of an open packet is also checked as a packet of one flit. A valid
    one fails the open packet and is not written. The packet is closed with
    filler flits and a poisoned tail, the receiver enters error abort, and the
-   flit is discarded. The model does not give such a flit to legal data, so
-   the rule that lets a replayed packet pass with such a flit in the same
-   place is left to the testbench.
+   flit is discarded. The places that a replay of legal data passes are
+   those of section 4.3.
 #. **Header longer than the free entries.** A data header whose LNG is
    greater than the free entries fails at once as a packet of one flit. It
    writes nothing, takes no entry, and the retry request leaves at once, as
@@ -535,7 +577,78 @@ flit), and the repeat timer runs only after the request has left. It does
 not check the decode of CMD for packets longer than one flit, or the
 link-up status and the mask that goes with it (section 2.5).
 
-4.3 Response return
+4.3 One-flit check of release 1.3
+---------------------------------
+
+Release 1.3 kept one place while the last good pointer stood and passed
+whatever flit stood there in the next packet. The model was extended with
+images in legal data (kind 7) and with an LNG raised on a one-flit packet
+and again on the data packet expected next (kind 8). Its receiver follows
+the interface datasheet, section 4.3, as follows. A data packet in the
+normal state fails at its first image that is not at a kept place. The rest
+up to its last flit by LNG is not acted on, its tail RRP and RTC included.
+When its CRC and FRP hold, the receiver keeps its LNG and every image place,
+and both are cleared when the last good pointer moves or the link state is
+reset. A header whose LNG an error raised takes in the next flits of later
+packets as its own, each checked in turn, and keeps nothing because its CRC
+fails at its last flit. Release 1.3's rule and the mended rule without its
+proof fail as listed below.
+
+===========================  ==================================================
+Counterexample               Failure
+===========================  ==================================================
+``model_two_images``         The failing place alone is kept, without the
+                             proof. A legal write of 3 flits with images at
+                             both data flits fails at flit 1, then in its
+                             replay at flit 2, at the same last good pointer,
+                             and is replayed for good (replay bound, 13 steps)
+``model_raised_replay``      Every image place is kept without the proof. A
+                             read whose LNG was raised takes in the next
+                             read, which fails it and is kept. The replay,
+                             raised again, passes the sender's START_RETRY
+                             at that place into the request buffer (control
+                             packet written, 20 steps)
+===========================  ==================================================
+
+With the proof, kind 7 passes, and kind 8 fails (``model-link_kind8``)
+in a way that the datasheet's rule still allows. A legal write of 2 flits
+whose data flit is an image fails, is proved and keeps LNG 2 and place 1.
+After the CLEAR_ERROR, and before the replay of the write, the partner
+sends a PRET whose LNG an error raises to 2. The receiver is in the normal
+state, frames it as a data packet of the kept LNG, and passes the TRET
+behind it at place 1 into the request buffer (16 steps, one fault). The
+interface datasheet, section 4.3, passes kept places to "a packet with that
+LNG", and a transmitter may send link control packets between its
+CLEAR_ERROR and the first replayed packet (the RTL grants them at every
+replay boundary).
+While places are kept, the only data header that the receiver frames in the
+normal state is the replay of the proved packet, because every data packet
+sent before the CLEAR_ERROR arrives in error abort. The model therefore
+passes kind 8 (run ``link_data_header``) when kept places apply only under a
+header whose CMD is not 01 to 04. That condition, or a kept copy of the
+whole header, is not in the datasheet, and ``model-link_kind8`` stays
+failing until it is.
+
+The decisions below are taken by the model where the datasheet does not
+give them.
+
+#. **Tail of a failed packet.** The tail of a packet failed by the
+   one-flit check is in the rest that is not acted on, so its RRP and RTC
+   are not taken even when the proof holds. The next packet carries both.
+#. **Proof failed with places kept.** A failure whose proof does not hold
+   leaves any places kept earlier at the same last good pointer. A replay
+   at a kept place does not fail the check there, so such a failure in the
+   model is always a CRC error found at the last flit.
+#. **Replay bound.** Legal data is a packet with a good CRC and FRP in
+   sequence, and such a packet fails the one-flit check at most once at each
+   last good pointer. Out of sequence data is not legal, because the proof
+   fails, and is failed again once the packets before it are replayed.
+#. **Raised header.** A raised header's rest is taken from the next
+   packets flit by flit, a longer packet's data flits at their own image
+   places, and the part of a packet beyond the rest is discarded as in
+   error abort.
+
+4.4 Response return
 -------------------
 
 The model of the first reorder buffer, which stored every flit of a
@@ -601,41 +714,47 @@ The decisions for the specification are as follows.
 --------
 
 The runs below were made with ``make model`` and its default of three
-threads on a 15-core machine shared with other work, with rumur 2025.02.02,
-at a load average of about 5. Times are those reported by the verifier and
-include, where it applies, the liveness check.
+threads on a 15-core machine, with rumur 2025.02.02, at commit 7364897. Times are those reported by the verifier and include, where
+it applies, the liveness check.
 
 ==========================  ===========  ============  ======  ============
 Run                         States       Rules fired   Time    Result
 ==========================  ===========  ============  ======  ============
-``link_kind0``              103,428      299,504       5 s     no error
-``link_kind1``              1,227,720    3,600,312     25 s    no error
+``link_kind0``              103,428      299,504       4 s     no error
+``link_kind1``              1,227,720    3,600,312     22 s    no error
 ``link_kind2``              257,522      794,688       4 s     no error
-``link_kind3``              2,463,240    7,565,648     49 s    no error
-``link_kind4``              1,433,932    4,162,984     31 s    no error
-``link_kind5``              2,520,503    7,779,784     47 s    no error
+``link_kind3``              2,500,040    7,663,696     45 s    no error
+``link_kind4``              1,433,932    4,162,984     25 s    no error
+``link_kind5``              2,557,898    7,879,403     44 s    no error
 ``link_kind6``              524,480      1,590,314     8 s     no error
-``link_reclaim_all``        6,776        12,883        0 s     error found
-``link_answer_no_hold``     1,432        2,927         0 s     error found
-``link_flit_framed``        2,474        4,545         0 s     error found
-``link_room_unchecked``     552          869           0 s     error found
-``link_close_late``         4,555        7,671         0 s     error found
-``link_init_recount``       1,013        2,010         0 s     error found
-``rsp_reset0``              780,000      3,534,960     206 s   no error
-``rsp_reset1``              1,565,215    7,877,531     111 s   no error
-``rsp_reset2``              1,563,857    7,871,308     108 s   no error
-``rsp_gray_tags``           54,433       215,661       3 s     error found
-``rsp_entries_only``        2,023        7,447         0 s     error found
-``rsp_no_drain``            835          1,983         0 s     error found
+``link_kind7``              2,917,970    8,593,250     59 s    no error
+``link_data_header``        8,732,760    26,283,776    149 s   no error
+``link_reclaim_all``        4,283        7,294         0 s     error found
+``link_answer_no_hold``     608          1,124         0 s     error found
+``link_flit_framed``        2,913        4,979         0 s     error found
+``link_room_unchecked``     616          1,034         0 s     error found
+``link_close_late``         3,116        5,174         0 s     error found
+``link_init_recount``       1,107        2,202         0 s     error found
+``link_one_place``          1,532        2,866         0 s     error found
+``link_kept_unproved``      901          1,509         0 s     error found
+``rsp_reset0``              780,000      3,534,960     155 s   no error
+``rsp_reset1``              1,565,215    7,877,531     80 s    no error
+``rsp_reset2``              1,563,857    7,871,308     82 s    no error
+``rsp_gray_tags``           50,319       197,650       2 s     error found
+``rsp_entries_only``        7,536        25,507        0 s     error found
+``rsp_no_drain``            923          2,208         0 s     error found
+``link_kind8``              516,919      1,221,833     7 s     error found,
+                                                               a miss
 ==========================  ===========  ============  ======  ============
 
 The wrong designs stop at their first error, so their counts vary from run
 to run with the order in which the threads reach it. The whole of ``make
-model`` took 14.6 minutes, compilation included. The link runs took 3
-minutes of it, and ``rsp_reset0`` is the longest single run, two thirds of
-it the liveness check. Kind 3 explores fewer states than before release
-1.3 (3,256,072), because a misframed packet now takes in the next packet
-only where the rules let it.
+model`` took 15.3 minutes, compilation included, and ends with the miss of
+``link_kind8`` (section 4.3). ``link_data_header`` is the longest link run,
+and ``rsp_reset0`` the longest single run, most of it the liveness check.
+Kinds 3 and 5 explore slightly more states than release 1.3's model
+(2,463,240 and 2,520,503), because a raised header now records its own CMD
+while it takes in later packets.
 
 5.2 What the testbench must cover
 ---------------------------------
@@ -664,6 +783,14 @@ The five counterexamples of section 4.2 become the directed runs
 trace. Those runs check the full-size cases that the model leaves out: an
 LNG raised to 9 over several later packets, a closure of many flits, and
 a one-flit condition decoded from a real CMD field.
+
+The two counterexamples of section 4.3 become the directed runs
+``model_two_images`` and ``model_raised_replay``, with a write of 9 flits
+holding two images and a read raised to LNG 5 twice over four control
+packets. The failure of ``model-link_kind8`` needs a directed run of its
+own once the datasheet settles the rule: a legal write holding an image
+that fails once, and a TRET raised to the write's LNG between the
+CLEAR_ERROR and the replayed write, with a TRET behind it.
 
 The response-return counterexamples are covered at the top level by the
 write64 run, by a burst of reads that ends on a write response, after which
