@@ -22,7 +22,6 @@ const
                      -- with images in data, 8 a raised LNG and another on
                      -- the data packet expected next
   IMAGES      : 0;   -- 1 lets data flits read as packets of one flit
-  KEPT_DATA   : 0;   -- 1 passes kept places under a data header alone
 
   -- wrong designs, each changed in a run that must fail
   RECLAIM     : 0;   -- 1 takes back every entry after RRP, replayed or not
@@ -33,6 +32,7 @@ const
   INIT_FROZEN : 1;   -- 0 counts a packet failed in the exchange as taken
   KEPT        : 2;   -- 1 keeps the failing place alone, 2 every image place
   PROOF       : 1;   -- 0 keeps places without the CRC and FRP of the packet
+  KEPT_HEADER : 1;   -- 0 passes kept places under any header of the kept LNG
 
 type
   end_t   : scalarset(2);
@@ -64,6 +64,11 @@ type
     bad    : boolean;   -- CRC fails at the receiver
     framed : framed_t;  -- bad packet: request buffer entries the receiver writes
     absorbs : boolean;  -- bad packet: takes the next packet in as its own flits
+  end;
+
+  header_t : record     -- CMD, TAG, SLID and CUB of a header
+    kind   : kind_t;
+    id     : id_t;      -- data only
   end;
 
   held_t : record       -- retry buffer, at the packet's first pointer
@@ -98,11 +103,12 @@ type
     closing   : tok_t;     -- entries of the packet open when that
                            -- START_RETRY arrived, not yet written
     kept_lng  : framed_t;  -- LNG kept after a one-flit failure, 0 none
+    kept_head : header_t;  -- rest of the header kept with it
     kept      : images_t;  -- places kept with it
     refused   : boolean;   -- a legal packet failed the one-flit check at
                            -- this last good pointer
     open_lng  : framed_t;  -- raised header framed over later packets
-    open_kind : kind_t;    -- its CMD as sent
+    open_head : header_t;  -- its header as sent
     rest      : framed_t;  -- its flits still to come
     cut       : framed_t;  -- place of the flit that failed it, 0 none
     found     : images_t;  -- its image places, for designs without proof
@@ -270,6 +276,13 @@ end;
 -- ----------------------------------------------------------------------------
 -- Link state
 -- ----------------------------------------------------------------------------
+procedure drop_places(e : end_t);
+begin
+  node[e].kept_lng := 0;
+  undefine node[e].kept_head;
+  undefine node[e].kept;
+end;
+
 procedure clear_link(e : end_t);
 begin
   node[e].wptr := 0;
@@ -283,8 +296,7 @@ begin
   node[e].withheld := 0;
   node[e].owed := 0;
   node[e].total := 0;
-  node[e].kept_lng := 0;
-  undefine node[e].kept;
+  drop_places(e);
   node[e].refused := false;
 end;
 
@@ -483,11 +495,34 @@ end;
 -- ----------------------------------------------------------------------------
 -- One-flit check
 -- ----------------------------------------------------------------------------
-function passes(e : end_t; kind : kind_t; lng : framed_t; place : place_t)
+-- A header is named by its CMD, LNG, TAG, SLID and CUB, here by its kind,
+-- its LNG and the number of a data packet.
+function header(p : packet_t) : header_t;
+var h : header_t;
+begin
+  undefine h;
+  h.kind := p.kind;
+  if p.kind = DATA then
+    h.id := p.id;
+  end;
+  return h;
+end;
+
+function same_header(e : end_t; h : header_t) : boolean;
+begin
+  if h.kind != node[e].kept_head.kind then
+    return false;
+  end;
+  return h.kind != DATA | h.id = node[e].kept_head.id;
+end;
+
+function passes(e : end_t; h : header_t; lng : framed_t; place : place_t)
   : boolean;
 begin
-  if node[e].kept_lng = 0 | node[e].kept_lng != lng
-     | KEPT_DATA = 1 & kind != DATA then
+  if node[e].kept_lng = 0 | node[e].kept_lng != lng then
+    return false;
+  end;
+  if KEPT_HEADER = 1 & !same_header(e, h) then
     return false;
   end;
   return node[e].kept[place];
@@ -501,7 +536,7 @@ begin
   end;
   for place : place_t do
     if place < p.lng then
-      if p.images[place] & !passes(e, DATA, p.lng, place) then
+      if p.images[place] & !passes(e, header(p), p.lng, place) then
         return place;
       end;
     end;
@@ -510,9 +545,11 @@ begin
 end;
 
 -- Release 1.3 kept the failing place alone and dropped the one before.
-procedure keep(e : end_t; lng : framed_t; images : images_t; place : place_t);
+procedure keep(e : end_t; h : header_t; lng : framed_t; images : images_t;
+               place : place_t);
 begin
   node[e].kept_lng := lng;
+  node[e].kept_head := h;
   undefine node[e].kept;
   for k : place_t do
     if k < lng then
@@ -522,6 +559,20 @@ begin
         node[e].kept[k] := images[k];
       end;
     end;
+  end;
+end;
+
+-- Verdict at the last flit of a packet failed by the one-flit check. Only
+-- a fault fails the proof, and the places it drops may cost legal data one
+-- more failure at the same pointer, so the replay bound starts again.
+procedure prove(e : end_t; proved : boolean; h : header_t; lng : framed_t;
+                images : images_t; place : place_t);
+begin
+  if proved | PROOF = 0 then
+    keep(e, h, lng, images, place);
+  else
+    drop_places(e);
+    node[e].refused := false;
   end;
 end;
 
@@ -536,19 +587,17 @@ begin
       "legal data failed the one-flit check twice at one pointer";
     node[e].refused := true;
   end;
-  if legal | PROOF = 0 then
-    keep(e, p.lng, p.images, place);
-  end;
+  prove(e, legal, header(p), p.lng, p.images, place);
   write_failed(e, p.lng);
   enter_abort(e);
 end;
 
 -- A header whose LNG an error raised takes the next flits in as its own.
-procedure open_packet(e : end_t; kind : kind_t; lng : framed_t);
+procedure open_packet(e : end_t; p : packet_t);
 begin
-  node[e].open_lng := lng;
-  node[e].open_kind := kind;
-  node[e].rest := lng - 1;
+  node[e].open_lng := p.framed;
+  node[e].open_head := header(p);
+  node[e].rest := p.framed - 1;
   node[e].cut := 0;
   undefine node[e].found;
 end;
@@ -563,8 +612,8 @@ begin
   return p.images[flit];
 end;
 
--- The raised packet's CRC never holds at its last flit, so only a design
--- without the proof keeps its places.
+-- The raised packet's CRC never holds at its last flit, so it drops the
+-- places kept before, and only a design without the proof keeps its own.
 procedure absorb(e : end_t; p : packet_t);
 var flit : framed_t;
     place : place_t;
@@ -577,7 +626,7 @@ begin
         node[e].found[place] := true;
       end;
       if FLIT_CHECK = 1
-         & !passes(e, node[e].open_kind, node[e].open_lng, place) then
+         & !passes(e, node[e].open_head, node[e].open_lng, place) then
         node[e].cut := place;
       else
         assert flit > 0 | p.kind = DATA
@@ -588,16 +637,19 @@ begin
     flit := flit + 1;
   end;
   if node[e].rest = 0 then
-    if PROOF = 0 & node[e].cut > 0 then
-      for k : place_t do
-        if k < node[e].open_lng & isundefined(node[e].found[k]) then
-          node[e].found[k] := false;
+    if node[e].cut > 0 then
+      if PROOF = 0 then
+        for k : place_t do
+          if k < node[e].open_lng & isundefined(node[e].found[k]) then
+            node[e].found[k] := false;
+          end;
         end;
       end;
-      keep(e, node[e].open_lng, node[e].found, node[e].cut);
+      prove(e, false, node[e].open_head, node[e].open_lng, node[e].found,
+            node[e].cut);
     end;
     node[e].open_lng := 0;
-    undefine node[e].open_kind;
+    undefine node[e].open_head;
     node[e].cut := 0;
     undefine node[e].found;
   end;
@@ -666,10 +718,10 @@ begin
   if p.bad then
     if node[e].state = RUN then
       assert node[e].withheld = 0 "second failed packet in the buffer";
-      if PROOF = 0 & p.kind = DATA & p.framed = p.lng then
+      if p.kind = DATA & p.framed = p.lng then
         place := first_image(e, p);
         if place > 0 then
-          keep(e, p.lng, p.images, place);
+          prove(e, false, header(p), p.lng, p.images, place);
         end;
       end;
       write_failed(e, p.framed);
@@ -723,8 +775,7 @@ begin
     return;
   end;
   node[e].last_good := p.frp;
-  node[e].kept_lng := 0;
-  undefine node[e].kept;
+  drop_places(e);
   node[e].refused := false;
   node[e].ack_due := true;
   write_buffer(e, p.lng);
@@ -985,7 +1036,7 @@ ruleset e : end_t do
         if ROOM_CHECK = 1 & p.framed > DEPTH - node[e].used then
           p.framed := 0;
         elsif p.absorbs then
-          open_packet(e, p.kind, p.framed);
+          open_packet(e, p);
         end;
       end;
       receive(e, p, closed);
@@ -1013,7 +1064,7 @@ ruleset e : end_t do
     chan[other(e)].count := 0;
     undefine chan[other(e)].pkt;
     node[e].open_lng := 0;
-    undefine node[e].open_kind;
+    undefine node[e].open_head;
     node[e].rest := 0;
     node[e].cut := 0;
     undefine node[e].found;

@@ -13,22 +13,20 @@ MODEL_CC      ?= cc -O2 -mcx16
 
 # One link run for each kind of fault and one response-return run for each
 # kind of reset, so that each stays within the limit
-LINK_KINDS := 0 1 2 3 4 5 6 7
-LINK_RUNS  := $(addprefix link_kind,$(LINK_KINDS)) link_data_header
+LINK_KINDS := 0 1 2 3 4 5 6 7 8
+LINK_RUNS  := $(addprefix link_kind,$(LINK_KINDS))
 RSP_RESETS := 0 1 2
 RSP_RUNS   := $(addprefix rsp_reset,$(RSP_RESETS))
 
 LINK_WRONG := model-link-reclaim-all model-link-answer-no-hold model-link-flit-framed \
               model-link-room-unchecked model-link-close-late model-link-init-recount \
-              model-link-one-place model-link-kept-unproved
+              model-link-one-place model-link-kept-unproved model-link-kept-header
 RSP_WRONG  := model-rsp-gray-tags model-rsp-entries-only model-rsp-no-drain
 
-.PHONY: model model-link model-rsp model-link_kind8 $(LINK_WRONG) $(RSP_WRONG)
+.PHONY: model model-link model-rsp $(LINK_WRONG) $(RSP_WRONG)
 .PHONY: $(addprefix model-,$(LINK_RUNS)) $(addprefix model-,$(RSP_RUNS))
 
-# Kind 8 checks the kept places of the interface datasheet as written and
-# fails, so it runs last.
-model: model-link model-rsp $(LINK_WRONG) $(RSP_WRONG) model-link_kind8
+model: model-link model-rsp $(LINK_WRONG) $(RSP_WRONG)
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -63,9 +61,6 @@ $(MODEL_DIR)/link_kind7.m: murphi/link.m
 $(MODEL_DIR)/link_kind8.m: murphi/link.m
 	$(call model_copy,KIND=8 IMAGES=1)
 
-$(MODEL_DIR)/link_data_header.m: murphi/link.m
-	$(call model_copy,KIND=8 IMAGES=1 KEPT_DATA=1)
-
 $(MODEL_DIR)/rsp_reset%.m: murphi/rsp_return.m
 	$(call model_copy,RESET=$*)
 
@@ -93,13 +88,17 @@ $(MODEL_DIR)/link_close_late.m: murphi/link.m
 $(MODEL_DIR)/link_init_recount.m: murphi/link.m
 	$(call model_copy,KIND=5 INIT_FROZEN=0)
 
-# Release 1.3's one kept place, taken without the proof, and every image
-# place kept without the proof
+# Release 1.3's one kept place, taken without the proof, every image place
+# kept without the proof, and proven places passed under any header of
+# their LNG
 $(MODEL_DIR)/link_one_place.m: murphi/link.m
 	$(call model_copy,KIND=7 $(LINK_LONG) KEPT=1 PROOF=0)
 
 $(MODEL_DIR)/link_kept_unproved.m: murphi/link.m
-	$(call model_copy,KIND=8 IMAGES=1 KEPT_DATA=1 PROOF=0)
+	$(call model_copy,KIND=8 IMAGES=1 PROOF=0)
+
+$(MODEL_DIR)/link_kept_header.m: murphi/link.m
+	$(call model_copy,KIND=8 IMAGES=1 KEPT_HEADER=0)
 
 # The wrong designs of the response return: slot counts Gray-coded modulo
 # twice TAGS, release that waits for completed entries alone, and a cclk
@@ -175,8 +174,8 @@ model-link-one-place: $(MODEL_DIR)/link_one_place
 model-link-kept-unproved: $(MODEL_DIR)/link_kept_unproved
 	$(call model_fail,link_kept_unproved,control packet written into the request buffer)
 
-model-link_kind8: $(MODEL_DIR)/link_kind8
-	$(call model_pass,link_kind8)
+model-link-kept-header: $(MODEL_DIR)/link_kept_header
+	$(call model_fail,link_kept_header,control packet written into the request buffer)
 
 model-rsp-gray-tags: $(MODEL_DIR)/rsp_gray_tags
 	$(call model_fail,rsp_gray_tags,count code changed in more than one bit)
