@@ -47,6 +47,8 @@ Target                         Run
                                CRC and FRP (release 1.3), must fail
 ``model-link-kept-unproved``   Link model that keeps every image place of a
                                one-flit failure without the proof, must fail
+``model-link-kept-header``     Link model that passes proven places under any
+                               header with the kept LNG, must fail
 ``model-rsp-gray-tags``        Response-return model with the slot counts
                                Gray-coded modulo 2 x TAGS, must fail
 ``model-rsp-entries-only``     Response-return model whose release waits for
@@ -54,18 +56,13 @@ Target                         Run
 ``model-rsp-no-drain``         Response-return model whose cclk side opens
                                after an lclk reset before the owed responses
                                arrive, must fail
-``model-link_kind8``           Link model with kind 8 faults and the kept
-                               places of the interface datasheet as written,
-                               which fails (section 4.3)
-``model``                      All of them, ``model-link_kind8`` last
+``model``                      All of them
 =============================  ================================================
 
 Each wrong design of the link model is the model with one or two constants
 changed (``RECLAIM``, ``ANSWER_HOLD``, ``FLIT_CHECK``, ``ROOM_CHECK``,
-``CLOSE_FIRST``, ``INIT_FROZEN``, ``KEPT`` and ``PROOF``), so that it shares
-every other rule with the runs that must pass. ``model-link`` also holds the
-run ``link_data_header``, kind 8 with the constant ``KEPT_DATA`` set, which
-passes kept places under a data header alone (section 4.3).
+``CLOSE_FIRST``, ``INIT_FROZEN``, ``KEPT``, ``PROOF`` and ``KEPT_HEADER``),
+so that it shares every other rule with the runs that must pass.
 
 A field that holds nothing (an empty retry buffer entry, a free reorder
 buffer cell, an idle pipeline stage, an unused packet field) is made
@@ -122,9 +119,8 @@ restarts its last total when it takes the partner's INIT.
 2.2 Faults
 ----------
 
-Each run of ``model-link`` allows one kind of fault, chosen at any step, and
-kind 8 runs as ``model-link_kind8`` and as ``link_data_header`` (section
-4.3). The kinds are listed below.
+Each run of ``model-link`` allows one kind of fault, chosen at any step. The
+kinds are listed below.
 
 ====  =====================================================================
 Kind  Faults in a run
@@ -221,8 +217,9 @@ Open packets        No flit that is a valid link control packet of one flit
                     is written into the request buffer
 Replay bound        A data packet with a good CRC and FRP in sequence fails
                     the one-flit check at most once at each last good
-                    pointer, so legal data costs at most one replay for its
-                    images
+                    pointer between failed proofs, so legal data costs at
+                    most one replay for its images, and one more for each
+                    fault that drops its places
 Retry buffer        No acknowledge ends inside a packet, and no replay reads
                     a freed entry
 Deadlock            rumur's deadlock check, and in every state with work
@@ -250,6 +247,11 @@ The model leaves out the following, each of which needs its own test.
   An image stands for a control image and a read image alike, because the
   one-flit check, the kept places and the proof treat them the same. An
   image in kinds 0 to 6 is not modelled.
+* The header fields themselves (section 4.3). Two different data packets
+  whose headers hold the same five fields at one last good pointer are not
+  reached, because while places are kept the only data header framed in
+  the normal state is the replay of the proven packet. Every data packet
+  sent before the CLEAR_ERROR arrives in error abort.
 * Images in a data packet that reaches a receiver in error abort. There
   every flit is framed alone, so at full size a control image in it is
   acted on, and a read image gives its RTC. The model discards such a
@@ -577,57 +579,50 @@ flit), and the repeat timer runs only after the request has left. It does
 not check the decode of CMD for packets longer than one flit, or the
 link-up status and the mask that goes with it (section 2.5).
 
-4.3 One-flit check of release 1.3
----------------------------------
+4.3 One-flit check
+------------------
 
-Release 1.3 kept one place while the last good pointer stood and passed
-whatever flit stood there in the next packet. The model was extended with
-images in legal data (kind 7) and with an LNG raised on a one-flit packet
-and again on the data packet expected next (kind 8). Its receiver follows
-the interface datasheet, section 4.3, as follows. A data packet in the
-normal state fails at its first image that is not at a kept place. The rest
-up to its last flit by LNG is not acted on, its tail RRP and RTC included.
-When its CRC and FRP hold, the receiver keeps its LNG and every image place,
-and both are cleared when the last good pointer moves or the link state is
-reset. A header whose LNG an error raised takes in the next flits of later
-packets as its own, each checked in turn, and keeps nothing because its CRC
-fails at its last flit. Release 1.3's rule and the mended rule without its
-proof fail as listed below.
+The receiver of the link model follows the interface datasheet, section
+4.3. A data packet in the normal state fails at its first image that is not
+at a kept place. The rest up to its last flit by LNG is not acted on, its
+tail RRP and RTC included. When its CRC and FRP hold at the last flit, the
+receiver keeps every image place together with the packet's header, and a
+later packet passes the check at those places only when its header matches
+the kept one. The model names a header by its kind, its LNG and the number
+of a data packet, which stand for CMD, LNG, TAG, SLID and CUB. Kept places
+are dropped when the last good pointer moves, when the link state is reset,
+and when a packet failed by the check does not pass the proof. A header
+whose LNG an error raised takes in the next flits of later packets as its
+own, each checked in turn under the raised header, and keeps nothing
+because its CRC fails at its last flit.
+
+Kinds 7 and 8 pass with this rule. The three wrong designs of the check
+fail as listed below.
 
 ===========================  ==================================================
 Counterexample               Failure
 ===========================  ==================================================
 ``model_two_images``         The failing place alone is kept, without the
-                             proof. A legal write of 3 flits with images at
-                             both data flits fails at flit 1, then in its
-                             replay at flit 2, at the same last good pointer,
-                             and is replayed for good (replay bound, 13 steps)
+                             proof (release 1.3). A legal write of 3 flits
+                             with images at both data flits fails at flit 1,
+                             then in its replay at flit 2, at the same last
+                             good pointer, and is replayed for good (replay
+                             bound, 13 steps)
 ``model_raised_replay``      Every image place is kept without the proof. A
                              read whose LNG was raised takes in the next
                              read, which fails it and is kept. The replay,
                              raised again, passes the sender's START_RETRY
                              at that place into the request buffer (control
                              packet written, 20 steps)
+``model_kept_header``        Proven places pass under any header with the
+                             kept LNG. A legal write of 2 flits fails at its
+                             image, is proved and keeps LNG 2 and place 1.
+                             Between the CLEAR_ERROR and the replay the
+                             partner sends a PRET whose LNG an error raises
+                             to 2, and the TRET behind it passes at place 1
+                             into the request buffer (control packet
+                             written, 16 steps, one fault)
 ===========================  ==================================================
-
-With the proof, kind 7 passes, and kind 8 fails (``model-link_kind8``)
-in a way that the datasheet's rule still allows. A legal write of 2 flits
-whose data flit is an image fails, is proved and keeps LNG 2 and place 1.
-After the CLEAR_ERROR, and before the replay of the write, the partner
-sends a PRET whose LNG an error raises to 2. The receiver is in the normal
-state, frames it as a data packet of the kept LNG, and passes the TRET
-behind it at place 1 into the request buffer (16 steps, one fault). The
-interface datasheet, section 4.3, passes kept places to "a packet with that
-LNG", and a transmitter may send link control packets between its
-CLEAR_ERROR and the first replayed packet (the RTL grants them at every
-replay boundary).
-While places are kept, the only data header that the receiver frames in the
-normal state is the replay of the proved packet, because every data packet
-sent before the CLEAR_ERROR arrives in error abort. The model therefore
-passes kind 8 (run ``link_data_header``) when kept places apply only under a
-header whose CMD is not 01 to 04. That condition, or a kept copy of the
-whole header, is not in the datasheet, and ``model-link_kind8`` stays
-failing until it is.
 
 The decisions below are taken by the model where the datasheet does not
 give them.
@@ -635,18 +630,24 @@ give them.
 #. **Tail of a failed packet.** The tail of a packet failed by the
    one-flit check is in the rest that is not acted on, so its RRP and RTC
    are not taken even when the proof holds. The next packet carries both.
-#. **Proof failed with places kept.** A failure whose proof does not hold
-   leaves any places kept earlier at the same last good pointer. A replay
-   at a kept place does not fail the check there, so such a failure in the
-   model is always a CRC error found at the last flit.
+#. **Failed proof.** A packet failed by the check whose CRC or FRP does not
+   hold at its last flit drops every place kept earlier at the same last
+   good pointer, as the RTL does. A packet that fails by its CRC alone,
+   with every image at a kept place, leaves the kept places as they are.
 #. **Replay bound.** Legal data is a packet with a good CRC and FRP in
-   sequence, and such a packet fails the one-flit check at most once at each
-   last good pointer. Out of sequence data is not legal, because the proof
-   fails, and is failed again once the packets before it are replayed.
+   sequence. Such a packet fails the one-flit check at most once at each
+   last good pointer between two failed proofs. A failed proof needs a
+   fault, and the places it drops cost the replay of legal data one more
+   failure. In kind 8 a PRET raised between the CLEAR_ERROR and the replay
+   of a proven write fails at the TRET behind it, so the write is failed
+   again and delivered after three retry requests. Out of sequence data is
+   not legal, because the proof fails, and is failed again once the packets
+   before it are replayed.
 #. **Raised header.** A raised header's rest is taken from the next
    packets flit by flit, a longer packet's data flits at their own image
    places, and the part of a packet beyond the rest is discarded as in
-   error abort.
+   error abort. Its own kind, LNG and number are matched against the kept
+   header.
 
 4.4 Response return
 -------------------
@@ -714,47 +715,47 @@ The decisions for the specification are as follows.
 --------
 
 The runs below were made with ``make model`` and its default of three
-threads on a 15-core machine, with rumur 2025.02.02, at commit 7364897. Times are those reported by the verifier and include, where
-it applies, the liveness check.
+threads on a 15-core machine, with rumur 2025.02.02, at commit b1c04a6.
+Times are those reported by the verifier and include, where it applies, the
+liveness check.
 
 ==========================  ===========  ============  ======  ============
 Run                         States       Rules fired   Time    Result
 ==========================  ===========  ============  ======  ============
-``link_kind0``              103,428      299,504       4 s     no error
-``link_kind1``              1,227,720    3,600,312     22 s    no error
-``link_kind2``              257,522      794,688       4 s     no error
+``link_kind0``              103,428      299,504       5 s     no error
+``link_kind1``              1,227,720    3,600,312     23 s    no error
+``link_kind2``              257,522      794,688       5 s     no error
 ``link_kind3``              2,500,040    7,663,696     45 s    no error
-``link_kind4``              1,433,932    4,162,984     25 s    no error
-``link_kind5``              2,557,898    7,879,403     44 s    no error
-``link_kind6``              524,480      1,590,314     8 s     no error
-``link_kind7``              2,917,970    8,593,250     59 s    no error
-``link_data_header``        8,732,760    26,283,776    149 s   no error
-``link_reclaim_all``        4,283        7,294         0 s     error found
-``link_answer_no_hold``     608          1,124         0 s     error found
-``link_flit_framed``        2,913        4,979         0 s     error found
-``link_room_unchecked``     616          1,034         0 s     error found
-``link_close_late``         3,116        5,174         0 s     error found
-``link_init_recount``       1,107        2,202         0 s     error found
-``link_one_place``          1,532        2,866         0 s     error found
-``link_kept_unproved``      901          1,509         0 s     error found
-``rsp_reset0``              780,000      3,534,960     155 s   no error
-``rsp_reset1``              1,565,215    7,877,531     80 s    no error
-``rsp_reset2``              1,563,857    7,871,308     82 s    no error
-``rsp_gray_tags``           50,319       197,650       2 s     error found
-``rsp_entries_only``        7,536        25,507        0 s     error found
-``rsp_no_drain``            923          2,208         0 s     error found
-``link_kind8``              516,919      1,221,833     7 s     error found,
-                                                               a miss
+``link_kind4``              1,433,932    4,162,984     28 s    no error
+``link_kind5``              2,557,898    7,879,403     49 s    no error
+``link_kind6``              524,480      1,590,314     9 s     no error
+``link_kind7``              2,917,970    8,593,250     60 s    no error
+``link_kind8``              8,825,780    26,552,696    156 s   no error
+``link_reclaim_all``        7,252        13,202        0 s     error found
+``link_answer_no_hold``     9,046        17,653        1 s     error found
+``link_flit_framed``        2,345        4,371         0 s     error found
+``link_room_unchecked``     767          1,277         0 s     error found
+``link_close_late``         692          1,258         0 s     error found
+``link_init_recount``       755          1,463         0 s     error found
+``link_one_place``          12,094       23,696        0 s     error found
+``link_kept_unproved``      19,598       40,060        0 s     error found
+``link_kept_header``        610,911      1,497,998     8 s     error found
+``rsp_reset0``              780,000      3,534,960     148 s   no error
+``rsp_reset1``              1,565,215    7,877,531     84 s    no error
+``rsp_reset2``              1,563,857    7,871,308     85 s    no error
+``rsp_gray_tags``           52,172       204,914       3 s     error found
+``rsp_entries_only``        2,647        9,113         0 s     error found
+``rsp_no_drain``            708          1,639         0 s     error found
 ==========================  ===========  ============  ======  ============
 
-The wrong designs stop at their first error, so their counts vary from run
-to run with the order in which the threads reach it. The whole of ``make
-model`` took 15.3 minutes, compilation included, and ends with the miss of
-``link_kind8`` (section 4.3). ``link_data_header`` is the longest link run,
-and ``rsp_reset0`` the longest single run, most of it the liveness check.
-Kinds 3 and 5 explore slightly more states than release 1.3's model
-(2,463,240 and 2,520,503), because a raised header now records its own CMD
-while it takes in later packets.
+Every run gave the result it must give. The wrong designs stop at their
+first error, so their counts vary from run to run with the order in which
+the threads reach it. The whole of ``make model`` took 17.5 minutes,
+compilation included. ``link_kind8`` is the longest run, and ``rsp_reset0``
+spends most of its time in the liveness check. Kinds 3 and 5 explore
+slightly more states than release 1.3's model (2,463,240 and 2,520,503),
+because a raised header now records its own header while it takes in later
+packets.
 
 5.2 What the testbench must cover
 ---------------------------------
@@ -784,13 +785,11 @@ trace. Those runs check the full-size cases that the model leaves out: an
 LNG raised to 9 over several later packets, a closure of many flits, and
 a one-flit condition decoded from a real CMD field.
 
-The two counterexamples of section 4.3 become the directed runs
-``model_two_images`` and ``model_raised_replay``, with a write of 9 flits
-holding two images and a read raised to LNG 5 twice over four control
-packets. The failure of ``model-link_kind8`` needs a directed run of its
-own once the datasheet settles the rule: a legal write holding an image
-that fails once, and a TRET raised to the write's LNG between the
-CLEAR_ERROR and the replayed write, with a TRET behind it.
+The three counterexamples of section 4.3 become the directed runs
+``model_two_images``, ``model_raised_replay`` and ``model_kept_header``,
+with a write of 9 flits holding two images, a read raised to LNG 5 twice
+over four control packets, and a PRET raised to the LNG of a proven write
+ahead of its replay, with a TRET behind it.
 
 The response-return counterexamples are covered at the top level by the
 write64 run, by a burst of reads that ends on a write response, after which
