@@ -422,7 +422,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 21 run one after another once the race trials are over,
+  // Cases 14 to 22 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -432,6 +432,7 @@ module link_loopback_tb;
   localparam int CASE_IMAGE_IN_DATA   = 19;
   localparam int CASE_IMAGES_IN_WRITE = 20;
   localparam int CASE_RAISED_READ     = 21;
+  localparam int CASE_RAISED_PRET     = 22;
   localparam int IMAGE_RTC_RAISE      = 40;
   localparam int RAISED_TRETS         = 12;
   localparam int REQUEST_PROMPT       = 24;
@@ -473,6 +474,7 @@ module link_loopback_tb;
   int         acks [ENDS];
   int         images_written [ENDS];
   bit         raise_read [ENDS];
+  int         raise_after_clear [ENDS];
   int         tails_whole [ENDS];
   int         serial_delivered [SOURCES][int];
 
@@ -494,6 +496,7 @@ module link_loopback_tb;
       acks[e] = 0;
       images_written[e] = 0;
       raise_read[e] = 1'b0;
+      raise_after_clear[e] = 0;
       tails_whole[e] = 0;
     end
   end
@@ -1460,6 +1463,32 @@ module link_loopback_tb;
           drop = 1'b1;
         end
 
+        // Case 22 puts a PRET raised to the LNG of the write being replayed
+        // between the CLEAR_ERROR and the replay. A TRET follows at the
+        // write's kept place, then PRETs and TRETs up to the raised LNG, each
+        // with an RTC raised by 41 or more.
+        if (header && !monitor_data[e] && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
+            && raise_after_clear[e] != 0) begin
+          wire_flit_t control;
+          logic [7:0] rrp;
+          logic [6:0] rtc;
+          rrp = tx_flit[e][TAIL_RRP_LSB +: 8];
+          rtc = tx_flit[e][TAIL_RTC_LSB +: 7];
+          channel[e].push_back(item);
+          control = item;
+          control.image = 1'b1;
+          control.flit = control_packet(CMD_PRET, rrp, rtc, 1'b0);
+          control.flit[9:6] = 4'(raise_after_clear[e]);
+          channel[e].push_back(control);
+          for (int i = 1; i < raise_after_clear[e]; i++) begin
+            control.flit = control_packet((i % 2 == 1) ? CMD_TRET : CMD_PRET, rrp,
+                                          rtc + 7'(IMAGE_RTC_RAISE + i), 1'b0);
+            channel[e].push_back(control);
+          end
+          raise_after_clear[e] = 0;
+          drop = 1'b1;
+        end
+
         if (!drop)
           channel[e].push_back(item);
       end
@@ -1540,7 +1569,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 21
+  // Cases 14 to 22
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -1703,6 +1732,7 @@ module link_loopback_tb;
       start_before_serial[e] = -1;
       lengthen_single[e] = 1'b0;
       raise_read[e] = 1'b0;
+      raise_after_clear[e] = 0;
     end
     case_trial = "";
     if (case_fine)
@@ -2070,6 +2100,68 @@ module link_loopback_tb;
     end_case("read raised to 5 flits over four link control packets, twice, none acted on or written, read delivered once");
   endtask
 
+  // Legal write with an image as flit 1, which fails once there and keeps
+  // that place. A PRET raised to the write's LNG then follows the first
+  // CLEAR_ERROR and puts a TRET at the kept place.
+  task automatic run_image_write_trial(input int length, input logic [5:0] command, input int rtc_raise);
+    flit_t image;
+    int    serial;
+    int    acks_from;
+    int    controls_from;
+    int    good_from;
+    int    failures_from;
+    int    poisoned_from;
+    int    starts_from;
+    restart_links();
+    for (int i = 0; i < 4; i++) begin
+      offer(0, 1 + 2 * i, CMD_RD_RS);
+      offer(1, 2 + i, CMD_RD_RS);
+    end
+    wait_settled(1000 + 8 * latency);
+
+    acks_from = acks[1];
+    controls_from = controls_in[1];
+    good_from = delivered_good[0];
+    failures_from = int'(crc_errors[1]);
+    poisoned_from = delivered_poisoned[1];
+    starts_from = count_start[1];
+    image = packet_image(command, last_good[0], sent_total[0] + 7'(rtc_raise));
+    serial = next_serial[0];
+    raise_after_clear[0] = length;
+    offer_image(0, length, CMD_WR + 6'(length - 2), 1, image);
+    for (int i = 0; i < 10; i++)
+      offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+    wait_delivered(0, 4000 + 16 * latency);
+    wait_settled(2000 + 8 * latency);
+
+    $display("case %0d: end 1 counted %0d failed packets, wrote %0d poisoned packets and sent %0d retry requests%s",
+             link_case, int'(crc_errors[1]) - failures_from, delivered_poisoned[1] - poisoned_from,
+             count_start[1] - starts_from, case_trial);
+    if (raise_after_clear[0] != 0)
+      case_error("end 0 sent no CLEAR_ERROR after the write");
+    if (!serial_delivered[0].exists(serial) || serial_delivered[0][serial] != 1)
+      case_error($sformatf("end 1 delivered the write %0d times, once expected",
+                           serial_delivered[0].exists(serial) ? serial_delivered[0][serial] : 0));
+    check_acknowledges(acks_from, controls_from, good_from);
+    check_settled();
+    check_delivery();
+  endtask
+
+  // The kept place must not pass the TRET, since the raised PRET's header
+  // is not the write's. The write's image is a read that carries the RTC
+  // end 0 has sent, because the replay that the raised packet's failure
+  // discards is framed flit by flit and its image taken as a packet.
+  task automatic run_raised_pret_case();
+    int lengths [2] = '{3, MAX_FLITS};
+    begin_case(CASE_RAISED_PRET);
+    foreach (lengths[t]) begin
+      case_trial = $sformatf(" (read image as flit 1 of a %0d-flit write, PRET raised to %0d flits)",
+                             lengths[t], lengths[t]);
+      run_image_write_trial(lengths[t], CMD_RD + 6'd3, 0);
+    end
+    end_case("PRET raised to the LNG of a replayed 3-flit and 9-flit write, its TRET at the kept place failed, write delivered once");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -2127,6 +2219,7 @@ module link_loopback_tb;
     run_image_in_data_case();
     run_images_in_write_case();
     run_raised_read_case();
+    run_raised_pret_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
