@@ -44,14 +44,14 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # through the second, in the order listed. A patch that does not apply, a
 # failed build, a crash or a run that passes fails the target.
 #
-# Cases 14 to 21 have one copy for each fault that they find, patched back
+# Cases 14 to 22 have one copy for each fault that they find, patched back
 # from the present link alone. Cases 17, 20 and 21 also run on release 1.3's
 # receiver, which acted on the rest of a packet failed by a one-flit image
 # and kept one place without proof.
 LINK_SELFTEST_CASES := rx_misframe_held rx_frozen rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
                        rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_rest \
-                       rx_single_place_images rx_single_place_control
+                       rx_single_place_images rx_single_place_control rx_places_any_header
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -129,6 +129,13 @@ rx_single_place_control_PATCH   := tests/cases/rx_single_place.patch
 rx_single_place_control_LATENCY := 0
 rx_single_place_control_CASE    := 21
 rx_single_place_control_LINE    := ^ERROR [0-9]+: case 21: end 1 wrote a flit that is a whole TRET packet into its buffer$$
+
+# Kept places passed under any header, so that a PRET raised ahead of the
+# replay carries a TRET through as data
+rx_places_any_header_PATCH   := tests/cases/rx_places_any_header.patch
+rx_places_any_header_LATENCY := 4
+rx_places_any_header_CASE    := 22
+rx_places_any_header_LINE    := ^ERROR [0-9]+: case 22: end 1 wrote a flit that is a whole TRET packet into its buffer \(read image as flit 1 of a 3-flit write, PRET raised to 3 flits\)$$
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
