@@ -206,8 +206,8 @@ R47   A legal packet whose data holds two flits that each      Medium    The rec
       write is free, so a host that keeps link packets in
       memory sends such packets
 R48   A replay whose LNG an error raised again passes the      High      Places are kept only from a packet proven legal by    Bench run model_raised_replay, link unit    See 3
-      flit at the kept place as data: link 1's TRET is cut               the CRC and FRP at its last flit, so a packet whose   case 21, and the link model's raised
-      through inside a poisoned packet to link 2, whose                  LNG an error raised keeps none                        replays
+      flit at the kept place as data: link 1's TRET is cut               the CRC and FRP at its last flit, so a packet whose   cases 21 and 22, and the link model's
+      through inside a poisoned packet to link 2, whose                  LNG an error raised keeps none                        raised replays
       partner in error abort acts on it and holds 104 tokens
       for 64 free entries
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
