@@ -422,7 +422,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 22 run one after another once the race trials are over,
+  // Cases 14 to 23 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -433,6 +433,7 @@ module link_loopback_tb;
   localparam int CASE_IMAGES_IN_WRITE = 20;
   localparam int CASE_RAISED_READ     = 21;
   localparam int CASE_RAISED_PRET     = 22;
+  localparam int CASE_IMAGE_DISCARDED = 23;
   localparam int IMAGE_RTC_RAISE      = 40;
   localparam int RAISED_TRETS         = 12;
   localparam int REQUEST_PROMPT       = 24;
@@ -1569,7 +1570,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 22
+  // Cases 14 to 23
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -2101,9 +2102,12 @@ module link_loopback_tb;
   endtask
 
   // Legal write with an image as flit 1, which fails once there and keeps
-  // that place. A PRET raised to the write's LNG then follows the first
-  // CLEAR_ERROR and puts a TRET at the kept place.
-  task automatic run_image_write_trial(input int length, input logic [5:0] command, input int rtc_raise);
+  // that place. Asked for, a PRET raised to the write's LNG follows the
+  // first CLEAR_ERROR and puts a TRET at the kept place, or a read just
+  // ahead of the write fails on the wire, so that the write arrives while
+  // end 1 frames each flit alone.
+  task automatic run_image_write_trial(input int length, input logic [5:0] command, input int rtc_raise,
+                                       input bit raise_pret, input bit corrupt_ahead);
     flit_t image;
     int    serial;
     int    acks_from;
@@ -2125,9 +2129,14 @@ module link_loopback_tb;
     failures_from = int'(crc_errors[1]);
     poisoned_from = delivered_poisoned[1];
     starts_from = count_start[1];
+    if (corrupt_ahead) begin
+      corrupt_serial[0] = next_serial[0];
+      offer(0, 1, CMD_RD_RS);
+    end
     image = packet_image(command, last_good[0], sent_total[0] + 7'(rtc_raise));
     serial = next_serial[0];
-    raise_after_clear[0] = length;
+    if (raise_pret)
+      raise_after_clear[0] = length;
     offer_image(0, length, CMD_WR + 6'(length - 2), 1, image);
     for (int i = 0; i < 10; i++)
       offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
@@ -2139,6 +2148,8 @@ module link_loopback_tb;
              count_start[1] - starts_from, case_trial);
     if (raise_after_clear[0] != 0)
       case_error("end 0 sent no CLEAR_ERROR after the write");
+    if (corrupt_serial[0] >= 0)
+      case_error("the read to be corrupted never left");
     if (!serial_delivered[0].exists(serial) || serial_delivered[0][serial] != 1)
       case_error($sformatf("end 1 delivered the write %0d times, once expected",
                            serial_delivered[0].exists(serial) ? serial_delivered[0][serial] : 0));
@@ -2150,16 +2161,30 @@ module link_loopback_tb;
   // The kept place must not pass the TRET, since the raised PRET's header
   // is not the write's. The write's image is a read that carries the RTC
   // end 0 has sent, because the replay that the raised packet's failure
-  // discards is framed flit by flit and its image taken as a packet.
+  // discards is framed flit by flit and its image taken as a packet, which
+  // case 23 shows with a TRET image.
   task automatic run_raised_pret_case();
     int lengths [2] = '{3, MAX_FLITS};
     begin_case(CASE_RAISED_PRET);
     foreach (lengths[t]) begin
       case_trial = $sformatf(" (read image as flit 1 of a %0d-flit write, PRET raised to %0d flits)",
                              lengths[t], lengths[t]);
-      run_image_write_trial(lengths[t], CMD_RD + 6'd3, 0);
+      run_image_write_trial(lengths[t], CMD_RD + 6'd3, 0, 1'b1, 1'b0);
     end
     end_case("PRET raised to the LNG of a replayed 3-flit and 9-flit write, its TRET at the kept place failed, write delivered once");
+  endtask
+
+  // A TRET image with a raised RTC in a write that arrives while end 1
+  // frames each flit alone, first in the replay after the raised PRET of
+  // case 22, then behind a failed read
+  task automatic run_image_discarded_case();
+    begin_case(CASE_IMAGE_DISCARDED);
+    for (int t = 0; t < 2; t++) begin
+      case_trial = (t == 0) ? " (TRET image as flit 1 of a 3-flit write, PRET raised to 3 flits)"
+                            : " (TRET image as flit 1 of a 3-flit write behind a failed read)";
+      run_image_write_trial(3, CMD_TRET, IMAGE_RTC_RAISE, t == 0, t == 1);
+    end
+    end_case("TRET image in a write framed flit by flit after a failure never acted on, write delivered once");
   endtask
 
   // One end comes up k cycles after a request of the other has passed it,
@@ -2220,6 +2245,7 @@ module link_loopback_tb;
     run_images_in_write_case();
     run_raised_read_case();
     run_raised_pret_case();
+    run_image_discarded_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
