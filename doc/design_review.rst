@@ -29,7 +29,8 @@ kit's SRAM Liberty. Rows R41 to R47 come from a review of the link rules of
 release 1.3, made against the requirements, the plan, the interface datasheet
 and the rule changes, with bring-up, lost and corrupted link packets and
 resets of either end worked through them. Row R48 was found by a top-level test from
-the interface datasheet at release 1.3, which also ran the case of row R47.
+the interface datasheet at release 1.3, which also ran the case of row R47,
+and row R49 by a link unit case written for the mend of rows R47 and R48.
 The last column names the test or run that covers the row, and the status
 says whether that cover has run and passed at the commit that carries this
 table.
@@ -206,17 +207,23 @@ R47   A legal packet whose data holds two flits that each      Medium    The rec
       write is free, so a host that keeps link packets in
       memory sends such packets
 R48   A replay whose LNG an error raised again passes the      High      Places are kept only from a packet proven legal by    Bench run model_raised_replay, link unit    See 3
-      flit at the kept place as data: link 1's TRET is cut               the CRC and FRP at its last flit, so a packet whose   cases 21 and 22, and the link model's
-      through inside a poisoned packet to link 2, whose                  LNG an error raised keeps none                        raised replays
-      partner in error abort acts on it and holds 104 tokens
-      for 64 free entries
+      flit at the kept place as data: link 1's TRET is cut               the CRC and FRP at its last flit, and pass only       cases 21 and 22, and the link model's
+      through inside a poisoned packet to link 2, whose                  under a header with the proven packet's CMD, LNG,     raised replays
+      partner in error abort acts on it and holds 104 tokens             TAG, SLID and CUB, so neither a raised packet nor a
+      for 64 free entries                                                raised control packet ahead of the replay passes
+                                                                         them
+R49   A legal write whose data holds a flit that reads as a    Medium    None in this release: link control packets are acted  Link unit case 23, which fails              See 3
+      whole TRET arrives while the receiver frames each flit             on in every receiver state so that retry requests
+      alone after another failure (a read that failed on the             are served in error abort, and the receiver cannot
+      wire just ahead of it), and the TRET is acted on: 104              tell such a flit from one. The interface datasheet,
+      tokens for 64 free entries                                         section 4.3, states the outcome
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status
 ========
 
 The status of each cover at commit b55bb39 is given below, and for rows R30
-and R36 to R40 at the commit that carries this table. Bench runs were
+and R36 to R49 at the commit that carries this table. Bench runs were
 run by the sign-off command in the cycle simulator, by ``make bench`` and by
 ``make bench-fourstate`` in the four-state simulator, the models by ``make
 model``, the unit tests by ``make unit``, and the layout figures come from
@@ -328,5 +335,16 @@ R45   Passes: link unit case 18 at wire delays 0 and 4 and the bench run
       trip
 R46   Passes: link unit case 16 measures the repeat at 515 cycles after the
       request left
-R47   Open, accepted for this release: no test
+R47   Passes: link unit case 20 at all four wire delays and the bench run
+      model_two_images on every link, local and routed, at wire delays 0 and
+      20; both fail on release 1.3's receiver (self-tests
+      rx_single_place_images and rx_single_place), and the link model's
+      wrong design link_one_place fails its replay bound
+R48   Passes: link unit cases 21 and 22 at all four wire delays and the bench
+      runs model_raised_replay and model_kept_header; the self-tests
+      rx_single_place_control, rx_single_place and rx_places_any_header fail
+      them, and the link model's wrong designs link_kept_unproved and
+      link_kept_header fail
+R49   Open, accepted for this release: link unit case 23 fails at all four
+      wire delays
 ====  ============================================================================

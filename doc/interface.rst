@@ -341,8 +341,9 @@ the packet's CRC and FRP as for a packet received whole. Only when both hold
 does it keep the place of every flit in the packet that reads as a packet of
 one flit, with the header's CMD, LNG, TAG, SLID and CUB. While the last good
 pointer stands, a packet whose header holds the same five fields passes the
-one-flit check at those places. Legal data thus costs exactly one replay
-however many such flits it holds. A packet whose LNG an error raised keeps no
+one-flit check at those places. Legal data thus costs one replay however
+many such flits it holds, and one more for each error that fails such a
+check before its replay arrives. A packet whose LNG an error raised keeps no
 place, so its replay, raised again or not, passes no flit of the link's own
 traffic, and a link control packet whose LNG an error raises ahead of the
 replay does not match the kept header.
@@ -366,7 +367,11 @@ state, so a retry request is served while the receiver itself discards. Two
 errors, one in each direction or one in a request and one in the packet that
 caused it, therefore end in two independent replays. The one exception is the
 rest of a packet failed by the one-flit check, up to its last flit by its
-LNG.
+LNG. Note that a data flit that arrives while the receiver frames
+each flit alone, and that reads as a whole link control packet, is acted on
+as one. Data that holds such flits can therefore move the tokens or the
+acknowledged pointer, or start a re-initialization, when it arrives between
+a failed packet and the IRTRY with CLEAR_ERROR that ends the error abort.
 
 A transmitter that receives a START_RETRY with RRP = P inside its window
 finishes the packet in progress. It then adds to its tokens the flits that it
