@@ -1090,5 +1090,7 @@ and never delivered, and a replay whose LNG an error raised again passed a
 link's own control packet into a packet cut through to another link. The
 receiver now follows a packet failed by such a flit to its last flit by its
 LNG, acts on none of its rest, and keeps the places of every such flit only
-when the packet's CRC and FRP prove it legal. Review rows R47 and R48 cover
-the change.
+when the packet's CRC and FRP prove it legal. The places pass only under a
+header with the proven packet's CMD, LNG, TAG, SLID and CUB, which the
+receiver keeps with them (24 flops a link). Review rows R47 and R48 cover
+the change, and row R49 the case that it leaves open.
