@@ -154,7 +154,7 @@ package link_partner_pkg;
     bit [7:0]   replay_last;
     bit         following;        // a packet failed at an image, followed to its last flit by its LNG
     int         image_places[$];  // flits of that packet that read as one-flit packets
-    int         kept_lng;         // LNG and places that pass while the last good pointer stands
+    bit [23:0]  kept_header;      // CMD, LNG, TAG, SLID and CUB whose places pass while the last good pointer stands
     int         kept_places[$];
 
     // ------------------------------------------------------------------------
@@ -241,7 +241,7 @@ package link_partner_pkg;
     endfunction
 
     function bit kept_place(int index);
-      if (rx_length != kept_lng)
+      if (rx_flits[0][23:0] != kept_header)
         return 0;
       foreach (kept_places[i])
         if (kept_places[i] == index)
@@ -250,7 +250,7 @@ package link_partner_pkg;
     endfunction
 
     function void forget_places();
-      kept_lng = 0;
+      kept_header = '0;
       kept_places.delete();
     endfunction
 
@@ -622,8 +622,9 @@ package link_partner_pkg;
     endfunction
 
     // The last flit of a packet failed at an image. Its places are kept
-    // only when its CRC, right or the complement, and its FRP hold, and then
-    // the image was legal data of the block's.
+    // with its header's first 24 bits only when its CRC, right or the
+    // complement, and its FRP hold, and then the image was legal data of the
+    // block's. A failed proof clears the places kept before.
     function void finish_follow();
       packet      p;
       crc_state_t crc;
@@ -641,11 +642,12 @@ package link_partner_pkg;
         take_total(p);
       end
       if (crc != CRC_BAD && p.frp() == 8'(last_good + p.size())) begin
-        kept_lng = p.size();
+        kept_header = p.flit[0][23:0];
         kept_places = image_places;
         images_kept++;
         return;
       end
+      forget_places();
       if (!excuse)
         fault($sformatf("a flit inside %s is a valid packet of one flit at flit %0d, and the packet's %s",
                         name, image_places[0], crc == CRC_BAD ? "CRC is bad" :

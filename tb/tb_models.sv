@@ -295,6 +295,26 @@ module tb_models;
                         partners[1].images_passed - passed, round + 1));
     end
 
+    // Kept places pass under the proven header alone, not under another
+    // with the same LNG
+    begin
+      packet proven;
+      packet other;
+      proven = make_packet(6'h0F, 9, 9'd5, 2'd0, 3'd1, '0);
+      other = make_packet(6'h0F, 9, 9'd6, 2'd0, 3'd1, '0);
+      partners[1].kept_header = proven.flit[0][23:0];
+      partners[1].kept_places = '{2, 6};
+      partners[1].rx_length = 9;
+      partners[1].rx_flits = '{proven.flit[0]};
+      if (!partners[1].kept_place(2) || partners[1].kept_place(3))
+        error("kept places: the proven header does not pass at places 2 and 6 alone");
+      partners[1].rx_flits = '{other.flit[0]};
+      if (partners[1].kept_place(2) || partners[1].kept_place(6))
+        error("kept places: a header with another TAG and the kept LNG passes at a kept place");
+      partners[1].rx_flits.delete();
+      partners[1].forget_places();
+    end
+
     // Quadrant model: every request answered once, with its length
     for (int i = 0; i < 200; i++) begin
       packet p;
