@@ -961,6 +961,10 @@ Run                      Checks
 ``model_raised_replay``  A read whose LNG is raised in the first copy and
                          the replay, framing a link's own control packets,
                          routed toward a partner in error abort
+``model_kept_header``    A local and a routed three-flit write on every
+                         link holding a read image at a kept place, then a
+                         PRET raised to LNG 3 framing a TRET ahead of the
+                         replay, three retry requests and one delivery
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

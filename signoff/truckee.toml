@@ -207,7 +207,8 @@ plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test
              "+test=lng_over_free", "+test=core_status_drain", "+test=answer_hold",
              "+test=model_close_late", "+test=model_flit_framed", "+test=model_init_recount",
              "+test=single_failure", "+test=repeat_after_wait", "+test=hold_idle_flit",
-             "+test=first_replay", "+test=model_two_images", "+test=model_raised_replay"]
+             "+test=first_replay", "+test=model_two_images", "+test=model_raised_replay",
+             "+test=model_kept_header"]
 
 # ----------------------------------------------------------------------------
 # Power

@@ -15,7 +15,7 @@ BENCH_CASES  := link_tokens retry_loss cube_error stale_response cut_packets sca
                 reinit_kept_up config_switch config_reset_route lng_over_free core_status_drain answer_hold \
                 model_close_late model_flit_framed model_init_recount \
                 single_failure repeat_after_wait hold_idle_flit first_replay \
-                model_two_images model_raised_replay
+                model_two_images model_raised_replay model_kept_header
 BENCH_RUNS   := $(BENCH_MAIN) $(BENCH_CASES)
 BENCH_PERIOD := 0.8888
 BENCH_JOBS   ?= 4
@@ -131,8 +131,9 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # ----------------------------------------------------------------------------
 # Each case is a patch, a run that must fail and the assertion or message
 # that must report it, with dots for spaces. gate_shut_store and
-# gate_shut_slot hold one bank's clock gate shut, and rx_single_place puts
-# back release 1.3's receiver. A copy that fails to build fails
+# gate_shut_slot hold one bank's clock gate shut, rx_single_place puts
+# back release 1.3's receiver, and rx_places_any_header passes kept places
+# under any header with the kept LNG. A copy that fails to build fails
 # the target. The copies are built without optimization, because each runs
 # once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
@@ -144,7 +145,8 @@ BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         gate_shut_store:passthrough:sent.an.unexpected \
                         gate_shut_slot:workload:header.with.LNG.0 \
                         rx_single_place:model_two_images:images.was.not.delivered \
-                        rx_single_place:model_raised_replay:holding.link.1.s.control.packet
+                        rx_single_place:model_raised_replay:holding.link.1.s.control.packet \
+                        rx_places_any_header:model_kept_header:control.flit.from.inside.the.raised.packet
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:

@@ -4572,6 +4572,220 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Kept places and a raised control packet ahead of the replay
+  // ==========================================================================
+  // A three-flit write whose flit 1 is a one-flit read, with the RTC of the
+  // moment, fails at that flit and is proven, so its place is kept. The
+  // partner answers the block's retry request with a CLEAR_ERROR, a PRET
+  // raised to LNG 3, a TRET and a PRET inside that frame, and then the
+  // replay. The PRET's header differs from the write's, so the TRET must fail
+  // it and the failed proof must clear the place. The write then costs a
+  // third retry request and arrives once. The PRET is routed to a link that
+  // the write does not take, where its frame leaves poisoned with filler.
+  localparam int KEPT_WAIT  = 4000;
+  localparam int KEPT_EXTRA = 8;
+
+  bit    kept_watch;
+  flit_t kept_banned[$];
+  int    kept_seen;
+  int    kept_tokens_most;
+  int    kept_left [LINKS];
+
+  logic [127:0] qd_flit  [QUADS];
+  logic         qd_taken [QUADS];
+
+  always_comb begin
+    qd_flit[0] = qd0_req_flit;   qd_taken[0] = qd0_req_valid && qd0_req_ready;
+    qd_flit[1] = qd1_req_flit;   qd_taken[1] = qd1_req_valid && qd1_req_ready;
+    qd_flit[2] = qd2_req_flit;   qd_taken[2] = qd2_req_valid && qd2_req_ready;
+    qd_flit[3] = qd3_req_flit;   qd_taken[3] = qd3_req_valid && qd3_req_ready;
+  end
+
+  // Flits after a header on every link, as in the raised replay watch
+  always @(posedge lclk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (!lrst_n)
+        kept_left[link] = 0;
+      else if (tx_valid[link] === 1'b1) begin
+        if (kept_left[link] == 0)
+          kept_left[link] = (tx_flit[link][9:6] == 4'd0) ? 1 : int'(tx_flit[link][9:6]);
+        else if (kept_watch)
+          foreach (kept_banned[i])
+            if (tx_flit[link] == kept_banned[i] ||
+                (kept_left[link] == 1 && tx_flit[link][63:0] == kept_banned[i][63:0])) begin
+              kept_seen++;
+              error($sformatf("model_kept_header: a control flit from inside the raised packet left on link %0d: %016h",
+                              link, kept_banned[i][63:0]));
+              break;
+            end
+        kept_left[link]--;
+      end
+      if (kept_watch && partners[link].tokens > kept_tokens_most)
+        kept_tokens_most = partners[link].tokens;
+    end
+  end
+
+  always @(posedge cclk)
+    if (kept_watch)
+      for (int quad = 0; quad < QUADS; quad++)
+        if (qd_taken[quad] === 1'b1)
+          foreach (kept_banned[i])
+            if (qd_flit[quad][63:0] == kept_banned[i][63:0]) begin
+              kept_seen++;
+              error($sformatf("model_kept_header: a control flit from inside the raised packet was written to quadrant %0d: %016h",
+                              quad, kept_banned[i][63:0]));
+              break;
+            end
+
+  task automatic kept_round(int link, bit [2:0] cube);
+    packet  p;
+    packet  image;
+    packet  again;
+    packet  pret;
+    packet  frame;
+    flit_t  tret;
+    bit [2:0] aside;
+    string  what;
+    int     out;
+    int     quad;
+    int     retries;
+    int     taken;
+    int     delivered;
+    int     framed;
+    int     waited;
+    out = (cube == model.cube_id) ? -1 : int'(model.route[2 * cube +: 2]);
+    aside = 3'((link + 2) % LINKS + 4);
+    what = (out < 0) ? $sformatf("link %0d local write", link) :
+                       $sformatf("link %0d write routed to link %0d", link, out);
+
+    // The write and its read image
+    if (out < 0)
+      p = local_request(link, 6'h09);
+    else begin
+      p = make_packet(6'h09, 3, tag_next[link]++, 2'($urandom), cube, {$urandom, 2'($urandom)});
+      fill(p);
+    end
+    image = make_packet(6'h33, 1, 9'($urandom), 2'($urandom), 3'($urandom), {$urandom, 2'($urandom)});
+    image.set_link_fields(partners[link].last_good, 8'($urandom), int'(partners[link].rtc_total));
+    image.seal(0);
+    p.flit[1] = image.flit[0];
+    quad = p.quad();
+    retries = partners[link].retries_received;
+    taken = quads[quad].requests;
+    if (out >= 0)
+      delivered = sb.pass_packets[out];
+
+    partners[link].script_data(p);
+    foreach (p.flit[i])
+      partners[link].script.push_back(p.flit[i]);
+    partners[link].script_answers = 1;
+    for (waited = 0; waited < KEPT_WAIT && !partners[link].replay_pending; waited++)
+      @(posedge lclk);
+    if (!partners[link].replay_pending) begin
+      error($sformatf("model_kept_header: %s drew no retry request in %0d cycles", what, waited));
+      stop_requested = 1;
+      return;
+    end
+
+    // The PRET's CRC covers LNG 1. Its TRET claims tokens that the partner
+    // never freed, so a block that acts on it holds more tokens than the
+    // partner's free entries.
+    pret = make_control(PRET);
+    pret.flit[0][23:21] = aside;
+    pret.set_link_fields(partners[link].last_good, 8'h00, int'(partners[link].rtc_total));
+    pret.seal(0);
+    pret.flit[0][9:6] = 4'd3;
+    frame = new();
+    frame.flit = '{pret.flit[0], '0, '0};
+    frame.poison = 1;
+    frame.t_first = $realtime;
+    framed = sb.pass_packets[int'(model.route[2 * aside +: 2])];
+    sb.sent(link, frame);
+    tret = partners[link].script_control(TRET, 0, 0);
+    tret[86:80] = 7'(tret[86:80] + KEPT_EXTRA);
+    begin
+      packet sealed;
+      sealed = new();
+      sealed.flit.push_back(tret);
+      sealed.seal(0);
+      tret = sealed.flit[0];
+    end
+    kept_banned.delete();
+    kept_banned.push_back(tret);
+    kept_banned.push_back(partners[link].script_control(PRET, 0, 0));
+
+    partners[link].script.push_back(partners[link].script_clear());
+    partners[link].script.push_back(pret.flit[0]);
+    foreach (kept_banned[i])
+      partners[link].script.push_back(kept_banned[i]);
+    again = partners[link].script_replay(p);
+    foreach (again.flit[i])
+      partners[link].script.push_back(again.flit[i]);
+
+    for (waited = 0; waited < KEPT_WAIT; waited++) begin
+      @(posedge lclk);
+      if (out >= 0 ? sb.pass_packets[out] != delivered : at_quadrant(link, p))
+        break;
+    end
+    if (waited == KEPT_WAIT) begin
+      error($sformatf("model_kept_header: %s was not delivered in %0d cycles, %0d retry requests from the block",
+                      what, KEPT_WAIT, partners[link].retries_received - retries));
+      stop_requested = 1;
+      return;
+    end
+    lclk_cycles(200);
+
+    note($sformatf("model_kept_header: %s delivered after %0d cycles, %0d retry requests on link %0d",
+                   what, waited, partners[link].retries_received - retries, link));
+    if (partners[link].retries_received - retries != 3)
+      error($sformatf("model_kept_header: %s cost %0d retry requests from the block, expected three",
+                      what, partners[link].retries_received - retries));
+    if (out < 0 && quads[quad].requests - taken != 1)
+      error($sformatf("model_kept_header: quadrant %0d took %0d requests for the %s, expected one", quad,
+                      quads[quad].requests - taken, what));
+    if (out >= 0 && sb.pass_packets[out] - delivered != 1)
+      error($sformatf("model_kept_header: link %0d partner took %0d good packets for the %s, expected one",
+                      out, sb.pass_packets[out] - delivered, what));
+    if (sb.pass_packets[int'(model.route[2 * aside +: 2])] - framed != 1)
+      error($sformatf("model_kept_header: link %0d sent %0d poisoned frames of the raised PRET, expected one",
+                      int'(model.route[2 * aside +: 2]), sb.pass_packets[int'(model.route[2 * aside +: 2])] - framed));
+  endtask
+
+  task automatic run_model_kept_header();
+    int inits [LINKS];
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    for (int link = 0; link < LINKS; link++) begin
+      partners[link].expect_clean = 0;
+      inits[link] = partners[link].inits;
+    end
+    kept_seen = 0;
+    kept_tokens_most = 0;
+    kept_watch = 1;
+
+    for (int link = 0; link < LINKS && !stop_requested; link++) begin
+      kept_round(link, model.cube_id);
+      if (!stop_requested)
+        kept_round(link, 3'((link + 1) % LINKS + 4));
+      if (!stop_requested)
+        recovered($sformatf("a raised PRET ahead of a replay on link %0d", link));
+    end
+    kept_watch = 0;
+
+    note($sformatf("model_kept_header: partners held up to %0d tokens, %0d control flits from inside raised packets written or sent",
+                   kept_tokens_most, kept_seen));
+    if (kept_tokens_most > BUFFER_FLITS)
+      error($sformatf("model_kept_header: a partner held %0d tokens for its %0d free entries", kept_tokens_most,
+                      BUFFER_FLITS));
+    for (int link = 0; link < LINKS; link++)
+      if (partners[link].inits != inits[link])
+        error($sformatf("model_kept_header: link %0d was initialized again", link));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -4695,6 +4909,7 @@ module tb_truckee;
       "first_replay":        run_first_replay();
       "model_two_images":    run_model_two_images();
       "model_raised_replay": run_model_raised_replay();
+      "model_kept_header":   run_model_kept_header();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
