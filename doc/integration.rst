@@ -549,7 +549,50 @@ capture    FF      214.6    7.1
 The other figures of sections 2 to 8 are those of release 1.2. The views
 were not compared with release 1.2's by ``make handoff-diff``.
 
-10 What the views leave out
+10 Changes in release 1.4
+=========================
+
+Release 1.4 keeps the block's ports, pin order and places, outline, clocks,
+modes, port budgets and power grid. It changes one link rule, the one-flit
+check of the interface datasheet, section 4.3, which a link partner or host
+must follow at its own receiver too.
+
+- After a flit inside an open packet that is itself a valid packet of one
+  flit fails that packet, the receiver follows the failed packet to its last
+  flit by its LNG and acts on none of its rest.
+- Only when that packet's CRC and FRP hold does the receiver keep the places
+  of every such flit in it, with the header's CMD, LNG, TAG, SLID and CUB.
+  The replay, a packet at the same base with the same five fields, passes
+  the check at those places. Legal data holding such flits therefore costs
+  one replay however many it holds.
+- A data flit that arrives while the receiver frames each flit alone after
+  a failure, and that reads as a whole link control packet, is acted on as
+  one. This is accepted for release 1.4 (design review, row R49).
+
+The layout is new, from the changed RTL, with the same floorplan, macro
+places and grid (run so14, commit 1aa97ff). Run so14 built release 1.4's
+views from that layout, and ``make handoff-check`` read them back with the
+sign-off's slack in every mode and corner, 1.8 ps off at most (setup in func
+and capture at FF). The table below gives the read-back's slack of release
+1.4 in ps.
+
+=========  ======  =======  ======
+Mode       Corner  Setup    Hold
+=========  ======  =======  ======
+func       SS      28.0     20.2
+func       TT      152.2    13.0
+func       FF      216.1    7.2
+shift      SS      218.9    20.2
+shift      TT      281.1    13.0
+shift      FF      314.8    7.2
+capture    SS      28.0     20.2
+capture    TT      152.2    13.0
+capture    FF      216.1    7.2
+=========  ======  =======  ======
+
+The views were not compared with release 1.3's by ``make handoff-diff``.
+
+11 What the views leave out
 ===========================
 
 The views do not model the following.

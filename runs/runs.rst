@@ -53,6 +53,7 @@ so11   e8d8aa0   sign-off    93,576     21.2        0           6.8       1     
 p15    3726307   GDS         94,807     27.0        0           7.3       0          0      25,206       layout_p15.rst
 so12   b0cea37   sign-off    94,043     21.5        0           6.2       0          0      25,104       signoff_so12.rst
 so13   ce560b9   sign-off    94,043     21.5        0           6.2       0          0      25,104       signoff_so13.rst
+so14   1aa97ff   sign-off    96,678     28.1        0           7.2       0          0      25,371       signoff_so14.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
 
 Run p12 ran on the flow of commit 4804e1d with the RTL of 8511090, and run
