@@ -48,13 +48,23 @@ The remaining checks, run with ``--only`` on the same database:
 
 .. code-block:: text
 
-   started at 22:36 with --only exceptions,clocks,constrained,sdc,routing,
-   goals,levels,faults; not finished when this record was written
+   PASS  routing      5 of 5 items passed, 2778 s
+   PASS  exceptions   3 of 3 items passed, 2969 s
+   PASS  clocks       27 of 27 items passed, 2969 s
+   PASS  constrained  26 of 26 items passed, 2969 s
+   PASS  sdc          35 of 35 items passed, 2972 s
+   N/A   levels, faults
+   ERROR goals        0 of 4 items passed, 0 s
+           error cell_power_mw: this run measured no figure power_mw; ...
+
+Every check but goals has thus passed on this layout. The goals check
+judges figures measured by other checks of the same run, so it errs in a
+partial run and can only be judged in a whole one.
 
 Size and power passed on their own (``--only size,power``): 78,714
 synthesized cells and 210.23 mW at TT with the SRAMs' Liberty, against
 210.22 mW in release 1.3. The power groups and the standard-cell figure
-that the goal row judges come with the goals check, which had not finished.
+that the goal row judges come with the goals check, which was not judged.
 
 ==========================  ==============  ==============
 Figure                      so13 (1.3)      so14 (1.4)
