@@ -15,7 +15,7 @@ SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` ran there: synthesis and every
 layout stage with 8 threads (about 9 minutes on this machine), then the
 whole sign-off on 12 cores.
 
-The sign-off did not finish. At 5,561 s, after 22 checks had passed, the
+The sign-off did not finish. At about 5,300 s, after 22 checks had passed, the
 kernel's out-of-memory killer stopped its main process (9.5 GB resident)
 when a local CI run, with its five testbench builds, was started beside it.
 The make target went on to the own checks, which passed. The checks that
