@@ -570,11 +570,12 @@ must follow at its own receiver too.
   one. This is accepted for release 1.4 (design review, row R49).
 
 The layout is new, from the changed RTL, with the same floorplan, macro
-places and grid (run so14, commit 1aa97ff). Run so14 built release 1.4's
-views from that layout, and ``make handoff-check`` read them back with the
-sign-off's slack in every mode and corner, 1.8 ps off at most (setup in func
-and capture at FF). The table below gives the read-back's slack of release
-1.4 in ps.
+places and grid (run so14, commit 1aa97ff). Run so15 rebuilt the same final
+database from commit 0f9d142 and signed it off whole. Both runs built
+release 1.4's views from that layout, and ``make handoff-check`` read them
+back with the sign-off's slack in every mode and corner, 1.8 ps off at most
+(setup in func and capture at FF), with the same figures in both. The table
+below gives the read-back's slack of release 1.4 in ps, from run so15.
 
 =========  ======  =======  ======
 Mode       Corner  Setup    Hold

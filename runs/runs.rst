@@ -54,6 +54,8 @@ p15    3726307   GDS         94,807     27.0        0           7.3       0     
 so12   b0cea37   sign-off    94,043     21.5        0           6.2       0          0      25,104       signoff_so12.rst
 so13   ce560b9   sign-off    94,043     21.5        0           6.2       0          0      25,104       signoff_so13.rst
 so14   1aa97ff   sign-off    96,678     28.1        0           7.2       0          0      25,371       signoff_so14.rst
+so15   0f9d142   sign-off    96,678     28.1        0           7.2       0          0      25,371       signoff_so15.rst
+v1     0f9d142   bench       n/a        n/a         n/a         n/a       n/a        n/a    n/a          probe_v1.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
 
 Run p12 ran on the flow of commit 4804e1d with the RTL of 8511090, and run
@@ -61,6 +63,13 @@ p13 on the flow of f7425da with that RTL. Their WNS and hold are the flow's
 own at the final stage. Run p15 ran on the RTL of commit 3726307 with the
 floorplan script of 968fd30, and its figures are the flow's own. Run so13
 rebuilt run so12's layout byte for byte from commit ce560b9.
+Run so15 rebuilt run so14's layout from commit 0f9d142, whose sources
+differ from 1aa97ff in documents only; its final database is byte for byte
+run so14's.
+
+Run v1 changed no source and reached no stage of the layout: it ran the
+bench at other seeds of its random draw, at commit 0f9d142. Its record is
+``probe_v1.rst``.
 
 Run t4 changed no source and reached no stage of the layout: it is the
 closed-loop estimate of a response-head quadrant port, the fourth attempt on

@@ -3,20 +3,20 @@ truckee,bench_pass_latency_ps,14207
 truckee,bench_read16_flits_per_kcycle,542
 truckee,bench_rsp_flits_per_kcycle,833
 truckee,bench_write64_flits_per_kcycle,529
-truckee,cell_area_um2,15366.6
-truckee,cell_power_mw,48.9626
+truckee,cell_area_um2,15633.6
+truckee,cell_power_mw,48.9969
 truckee,core_area_um2,43401.7
 truckee,die_area_um2,45270.3
 truckee,excepted_endpoints,4192
 truckee,exceptions,27
-truckee,hold_slack_ns,0.006205
+truckee,hold_slack_ns,0.007151
 truckee,max_delays_ns,0.4
 truckee,period_ns,0.8888
-truckee,power_mw,210.222
-truckee,setup_slack_ns,0.021458
-truckee,synth_cells,77897
-truckee,timed_endpoints,137696
-truckee,wire_length_um,1.00135e+06
+truckee,power_mw,210.23
+truckee,setup_slack_ns,0.02814
+truckee,synth_cells,78714
+truckee,timed_endpoints,139472
+truckee,wire_length_um,1.00744e+06
 truckee_eco1,bench_pass_latency_ps,14207
 truckee_eco1,bench_read16_flits_per_kcycle,542
 truckee_eco1,bench_rsp_flits_per_kcycle,833
