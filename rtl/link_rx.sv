@@ -25,6 +25,7 @@ module link_rx
 
   localparam logic [8:0]  RETRY_PERIOD_END = 9'd511;
   localparam logic [7:0]  POINTER_START    = 8'hFF;
+  localparam logic [3:0]  GROUP_LAST       = 4'(GROUP_FLITS - 1);
 
   // --------------------------------------------------------------------------
   // Local resets
@@ -100,6 +101,10 @@ module link_rx
   logic [31:0] single_crc;
   logic       single_good;
   logic       single_poison;
+  logic       group_flit;
+  logic [2:0] group_kind_now;
+  logic       group_same;
+  logic       group_done;
   logic       init_good;
   logic       clear_good;
   logic       absorb_exit;
@@ -149,10 +154,50 @@ module link_rx
     end
   end
 
-  // Until the link is up every flit is framed alone, so that an INIT is found
-  // whatever the framing of the flits around it. Only a whole INIT with a
-  // good CRC ends the absorbing of a closed packet, because a data flit of
-  // the late rest may look like one. An absorbed flit is framed as a header,
+  // --------------------------------------------------------------------------
+  // IRTRY and INIT groups
+  // --------------------------------------------------------------------------
+  // IRTRY and INIT count only as a group of nine flits in a row, counted over
+  // every flit whatever the framing. Data can stand only at the start of
+  // such a run, eight flits at most before a header, so the flit that
+  // completes the count is always one that the partner sent as a group.
+  logic [2:0] group_kind;
+  logic [3:0] group_count;
+  logic       group_near;
+  logic [3:0] group_count_next;
+
+  always_comb begin
+    group_flit = stage1_single && single_good
+                 && ((hdr_cmd(stage1_flit) == CMD_IRTRY) || (hdr_cmd(stage1_flit) == CMD_INIT));
+    group_kind_now = {hdr_cmd(stage1_flit) == CMD_INIT, stage1_flit[TAIL_START_RETRY],
+                      stage1_flit[TAIL_CLEAR_ERROR]};
+    group_same = group_flit && (group_kind_now == group_kind);
+    group_done = group_same && group_near;
+
+    if (!group_flit || group_done)
+      group_count_next = '0;
+    else if (group_same)
+      group_count_next = group_count + 4'd1;
+    else
+      group_count_next = 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_reset) begin
+      group_count <= '0;
+      group_near <= 1'b0;
+    end else if (stage1_valid) begin
+      group_count <= group_count_next;
+      group_near <= (group_count_next == GROUP_LAST);
+    end
+    if (stage1_valid && group_flit)
+      group_kind <= group_kind_now;
+  end
+
+  // Until the link is up every flit is framed alone, so that an INIT group
+  // is found whatever the framing of the flits around it. Only an INIT
+  // group ends the absorbing of a closed packet, because a data flit of the
+  // late rest may look like an INIT. An absorbed flit is framed as a header,
   // and the check gates only the take.
   always_comb begin
     stage1_lng = hdr_lng(stage1_flit);
@@ -160,9 +205,8 @@ module link_rx
     single_crc = link_pkg::CRC_START ^ stage1_low_term;
     single_good = (single_crc == stage1_flit[TAIL_CRC_LSB +: 32]);
     single_poison = (single_crc == ~stage1_flit[TAIL_CRC_LSB +: 32]);
-    init_good = (hdr_cmd(stage1_flit) == CMD_INIT) && stage1_single && single_good;
-    clear_good = (hdr_cmd(stage1_flit) == CMD_IRTRY) && stage1_single && stage1_flit[TAIL_CLEAR_ERROR]
-                 && single_good;
+    init_good = group_done && group_kind_now[2];
+    clear_good = group_done && !group_kind_now[2] && stage1_flit[TAIL_CLEAR_ERROR];
     absorb_exit = absorbing && init_good && (fill_left == 4'd0);
     header = at_header || seeking_clear;
     frame_by_length = stage1_lng_ok && !hunting && !seeking_clear;
@@ -317,6 +361,8 @@ module link_rx
   logic        stage2_request;
   logic        stage2_lone;
   logic        stage2_inside;
+  logic        stage2_group;
+  logic        stage2_alone;
   logic        stage2_over;
   logic [31:0] crc;
   logic [31:0] crc_continued;
@@ -363,6 +409,8 @@ module link_rx
       stage2_request <= 1'b0;
       stage2_lone <= 1'b0;
       stage2_inside <= 1'b0;
+      stage2_group <= 1'b0;
+      stage2_alone <= 1'b0;
       stage2_over <= 1'b0;
       stage2_paid <= 1'b1;
     end else begin
@@ -375,6 +423,8 @@ module link_rx
       stage2_request <= header && init_good && !stage1_flit[TAIL_CLEAR_ERROR] && !failed_open;
       stage2_lone <= lone;
       stage2_inside <= failed_open;
+      stage2_group <= group_done;
+      stage2_alone <= header && (hunting || seeking_clear);
       stage2_over <= over;
       stage2_paid <= !((header || lone) && is_control(hdr_cmd(stage1_flit))
                        && (stage1_single || !frame_by_length));
@@ -453,28 +503,28 @@ module link_rx
 
     // An INIT with CLEAR_ERROR answers a request. An answer counts only in
     // INIT wait, and a request resets a running link unless it repeats one
-    // already answered.
-    init_seen = acted_end && control_good && !data_packet && (stage2_command == CMD_INIT);
+    // already answered. IRTRY and INIT count only as groups, and PRET, TRET
+    // and the fields of any other packet only when framed by a header.
+    init_seen = acted_end && control_good && !data_packet && (stage2_command == CMD_INIT) && stage2_group;
     request_seen = init_seen && !stage2_flit[TAIL_CLEAR_ERROR];
     link_up = init_seen && stage2_flit[TAIL_CLEAR_ERROR] && !linked;
     link_restart = request_seen && linked && !init_hold;
-    partner_heard = acted_end && !stage2_filler && stage2_length_ok
+    partner_heard = acted_end && !stage2_filler && stage2_length_ok && (!stage2_alone || stage2_group)
                     && (data_packet ? (crc_good || crc_poison) : (crc_good && (stage2_command != CMD_INIT)));
     sequenced_accept = packet_end && normal && packet_good && sequenced;
     control_accept = acted_end && linked && control_good && !data_packet
-                     && ((stage2_command == CMD_PRET) || (stage2_command == CMD_TRET)
-                         || (stage2_command == CMD_IRTRY));
+                     && ((((stage2_command == CMD_PRET) || (stage2_command == CMD_TRET)) && !stage2_alone)
+                         || ((stage2_command == CMD_IRTRY) && stage2_group));
     failure = packet_end && normal && !packet_good;
     poisoned_accept = packet_end && normal && packet_good && crc_poison;
     clear_seen = control_accept && (stage2_command == CMD_IRTRY) && stage2_flit[TAIL_CLEAR_ERROR];
     start_seen = control_accept && (stage2_command == CMD_IRTRY) && stage2_flit[TAIL_START_RETRY];
 
-    // RTC is a running total of the tokens returned, so it is taken from every
-    // packet whose CRC holds, even one discarded in error abort, and a lost
-    // packet loses nothing. A packet found inside an open one is not acted
-    // on at all, its RTC and RRP included.
+    // RTC is a running total of the tokens returned, so a total skipped while
+    // flits are framed alone is carried by the next one. A packet found
+    // inside an open one is not acted on at all, its RTC and RRP included.
     total_seen = acted_end && linked && !stage2_filler && stage2_length_ok
-                 && (data_packet ? (crc_good || crc_poison) : control_accept)
+                 && (data_packet ? ((crc_good || crc_poison) && !stage2_alone) : control_accept)
                  && !(stage2_over && (hdr_lng(stage2_flit) != 4'd1));
     total_delta = stage2_flit[TAIL_RTC_LSB +: 7] - total_last;
     retry_repeat = error_abort && (retry_timer == RETRY_PERIOD_END);
@@ -609,8 +659,8 @@ module link_rx
 
   // A failed packet leaves the framing in doubt, since its LNG may be wrong,
   // so from the cycle after the failure every flit is framed alone until a
-  // whole IRTRY with CLEAR_ERROR and a good CRC is found. Framing by LNG
-  // could otherwise swallow that IRTRY in every replay.
+  // group of IRTRY with CLEAR_ERROR is found. Framing by LNG could otherwise
+  // swallow that group in every replay.
   always_ff @(posedge clk) begin
     if (link_reset || tx_to_rx.reinitialize || link_up || link_restart)
       seeking_clear <= 1'b0;

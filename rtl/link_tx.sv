@@ -42,6 +42,8 @@ module link_tx
   localparam logic [4:0]  TRET_DELAY      = 5'd31;
   localparam logic [7:0]  TRET_BATCH      = 8'd8;
   localparam logic [7:0]  RTC_LIMIT       = 8'd64;
+  localparam logic [3:0]  GROUP_REPEATS   = 4'(GROUP_FLITS - 1);
+  localparam logic [3:0]  GROUP_WAIT      = 4'(GROUP_FLITS - 2);
 
   typedef enum logic [1:0] {
     SOURCE_NONE,
@@ -178,6 +180,8 @@ module link_tx
   logic        stage_poison;
   logic        stage_raw;
   logic        stage_write;
+  logic        stage_group;
+  logic [3:0]  repeat_left;
   logic [7:0]  stage_address;
   logic [31:0] stage_term;
   logic [31:0] crc;
@@ -283,6 +287,7 @@ module link_tx
   logic       pret_transfer;
   logic       token_tail;
   logic       start_transfer;
+  logic       group_transfer;
   logic [5:0] control_command;
   flit_t      control_flit;
   flit_t      source_flit;
@@ -337,6 +342,7 @@ module link_tx
     pret_transfer = control_now && (control_kind == CONTROL_PRET);
     clear_transfer = control_now && (control_kind == CONTROL_CLEAR_ERROR);
     start_transfer = control_now && (control_kind == CONTROL_START_RETRY);
+    group_transfer = init_transfer || clear_transfer || start_transfer;
 
     // Every tail but an INIT returns the owed tokens in a running total,
     // whose sum is formed a cycle ahead. After a send the sum is stale, and
@@ -391,6 +397,8 @@ module link_tx
   // registers, and the read enable and address come from registers alone.
   logic       control_wanted;
   logic       control_busy;
+  logic       group_busy;
+  logic [3:0] group_wait;
   logic       ram_write;
   logic       write_pending;
   logic       hold;
@@ -411,7 +419,8 @@ module link_tx
     ram_write = output_write;
     write_pending = (stage_valid && stage_write) || output_write;
     control_busy = (source == SOURCE_CONTROL) && packet_open;
-    hold = control_wanted || control_busy || !running || rx_to_tx.init_hold;
+    group_busy = group_transfer || (group_wait != 4'd0);
+    hold = control_wanted || control_busy || group_busy || !running || rx_to_tx.init_hold;
 
     // A stored packet longer than one flit is data whatever its CMD
     peek_length = packet_length(ram_read_data);
@@ -486,7 +495,7 @@ module link_tx
     // Counts are set afresh as an INIT answer leaves, so no data goes then.
     replay_busy = replay_active || clear_transfer || init_transfer;
     boundary = !packet_open || last_now || (expecting_header && !source_ready);
-    grant_allowed = boundary && (!replay_active || replay_boundary);
+    grant_allowed = boundary && (!replay_active || replay_boundary) && !group_busy;
 
     // A header that leaves now at a boundary is a one-flit packet whose
     // token and retry entry are not yet taken from the counts
@@ -978,6 +987,17 @@ module link_tx
   // --------------------------------------------------------------------------
   // Transfer registers
   // --------------------------------------------------------------------------
+  // An IRTRY or INIT leaves as one flit that the output register repeats, so
+  // nothing is granted or read for the replay until the repeats have room
+  always_ff @(posedge clk) begin
+    if (link_reset)
+      group_wait <= '0;
+    else if (group_transfer)
+      group_wait <= GROUP_WAIT;
+    else if (group_wait != 4'd0)
+      group_wait <= group_wait - 4'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (link_reset) begin
       source <= SOURCE_NONE;
@@ -1022,6 +1042,7 @@ module link_tx
       stage_poison <= 1'b0;
       stage_raw <= 1'b1;
       stage_write <= 1'b0;
+      stage_group <= 1'b0;
     end else begin
       stage_flit <= next_flit;
       stage_header <= header_now;
@@ -1029,6 +1050,7 @@ module link_tx
       stage_poison <= poison_now;
       stage_raw <= 1'b0;
       stage_write <= sequenced_now;
+      stage_group <= group_transfer;
     end
     stage_address <= write_pointer;
     stage_term <= next_term;
@@ -1071,16 +1093,22 @@ module link_tx
   always_ff @(posedge clk) begin
     if (stage_valid && !stage_raw)
       crc <= crc_next;
-    tx_flit <= output_flit;
+    if (repeat_left == 4'd0)
+      tx_flit <= output_flit;
     output_address <= stage_address;
     if (link_reset) begin
       tx_valid <= 1'b0;
+      repeat_left <= '0;
       output_write <= 1'b0;
       sent_low <= '0;
       sent_high <= '0;
       sent_low_full <= 1'b0;
     end else begin
-      tx_valid <= stage_valid;
+      tx_valid <= stage_valid || (repeat_left != 4'd0);
+      if (repeat_left != 4'd0)
+        repeat_left <= repeat_left - 4'd1;
+      else if (stage_valid && stage_group)
+        repeat_left <= GROUP_REPEATS;
       output_write <= stage_valid && stage_write;
       if (tx_valid) begin
         sent_low <= sent_low + 16'd1;
@@ -1122,6 +1150,8 @@ module link_tx
     if (!link_reset) begin
       assert (!(transfer && replay_take))
         else $error("link %0d: replay flit and new flit in one cycle", LINK);
+      assert (!(stage_valid && (repeat_left != 4'd0)))
+        else $error("link %0d: flit reaches the output during a group", LINK);
       assert (!(transfer && (source == SOURCE_RESPONSE) && !filling && (rel_last != last_now)))
         else $error("link %0d: response length and last flag disagree", LINK);
       assert (!(running && at_header && header_known && header_data && !token_enough[{1'b0, header_length}]))

@@ -12,6 +12,7 @@ package truckee_pkg;
   localparam int PORTS       = LINKS + QUADS;
   localparam int FLIT_BITS   = 128;
   localparam int MAX_FLITS   = 9;
+  localparam int GROUP_FLITS = MAX_FLITS;   // flits of an IRTRY or INIT group
   localparam int BUF_FLITS   = 64;   // request buffer depth, the far end's credit
   localparam int ROB_FLITS   = 128;  // reorder buffer depth, data flits only
   localparam int RETRY_FLITS = 256;  // retry buffer depth
