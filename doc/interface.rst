@@ -186,7 +186,8 @@ and sends the complement for a poisoned packet.
 The commands are listed below. Requests and responses are data packets and
 cost tokens. Link control packets are consumed by the receiver, never enter the
 request buffer and cost no tokens. A packet is a link control packet only when
-it is one flit long, so a longer packet with the CMD of one is data.
+it is one flit long, so a longer packet with the CMD of one is data. IRTRY and
+INIT are sent as groups of nine flits (section 4.3).
 
 =========  ===========  ====  ===========  ======================================
 Command    CMD          LNG   Sequenced    Use
@@ -262,8 +263,9 @@ pointer 0.
 
 Each tail carries in RRP the sender's last good pointer for the other
 direction. A replayed tail leaves with the current RRP and its CRC brought up
-to date. RRP is taken from every data packet accepted in sequence and from
-every PRET, TRET and IRTRY with a good CRC. The transmitter frees its retry
+to date. RRP is taken from every data packet accepted in sequence, from
+every PRET and TRET with a good CRC that is framed by its header, and from
+every IRTRY group (section 4.3). The transmitter frees its retry
 buffer up to and including RRP, and ignores an RRP outside its unacknowledged
 window, which runs from the last acknowledged pointer to the write pointer
 less one. A PRET is sent when the last good pointer has moved and no tail has
@@ -298,11 +300,13 @@ The RTC of every packet but an INIT of one flit holds the running total,
 modulo 128, of the tokens returned since the link was initialized. Each tail
 that leaves adds the tokens owed then, at most 64, and a replayed tail leaves
 with the current total and its CRC brought up to date. The receiver credits
-the difference from the last total it has seen. It takes the total from every packet whose
-CRC is right, or the complement for a data packet, in any receiver state,
-data discarded in error abort and out of sequence included, so a lost or
-discarded packet loses no tokens. The RTC of an INIT is the number of free
-request buffer entries (section 4.4).
+the difference from the last total it has seen. It takes the total from every
+packet framed by its header whose CRC is right, or the complement for a data
+packet, one that fails on its FRP included, and from every IRTRY group. While
+it frames each flit alone (section 4.3) it takes no other total. At most 64
+tokens can be returned between two totals that it takes, so the next total
+carries every token of a packet lost or skipped meanwhile. The RTC of an INIT
+is the number of free request buffer entries (section 4.4).
 
 Owed tokens leave in the next tail. A TRET is sent when 8 tokens are owed, or
 any have been owed for 31 cycles, and no other packet takes them first. A
@@ -318,8 +322,25 @@ packet with a CRC or LNG failure also fails. The receiver frames packets by
 the header as received, and a packet longer than one flit counts as data
 whatever its CMD. The LNG of a failed packet may itself be wrong, so from
 the flit after a failed packet the receiver frames each flit alone, until
-it finds an IRTRY with CLEAR_ERROR and a good CRC. The flit after that
-IRTRY is framed by its header again.
+it takes a group of IRTRY with CLEAR_ERROR. The flit after the one that
+completes the group is framed by its header again.
+
+A transmitter sends every IRTRY and every INIT as a group of nine identical
+flits, one after another with no other flit between them. PRET and TRET are
+single flits. What the transmitter ties to sending an IRTRY or INIT happens
+as the first flit of its group leaves, and the next packet may follow the
+ninth flit at once. Over every flit it receives, in every state and
+whatever the framing, the receiver counts the flits in a row that each read
+as an IRTRY or INIT of one flit with a good CRC and the same CMD,
+START_RETRY and CLEAR_ERROR. Any other flit restarts the count, and cycles
+without a flit leave it. The receiver takes a group at the flit that brings
+the count to nine, acts on the fields of that flit, and starts the count
+again at zero. No other IRTRY or INIT flit is acted on. A packet holds at
+most eight flits after its header, and the header of a longer packet has an
+LNG of 2 to 9, so data can stand only at the start of such a run. The ninth
+flit of a run is therefore always one that the partner sent as an IRTRY or
+INIT, whatever its data holds, and a flit lost to an error costs a repeat
+of the group (below and section 4.4).
 
 Two checks catch an LNG that an error has raised before the packet ends. A
 data header whose LNG is greater than the free entries of the request buffer
@@ -335,8 +356,8 @@ a packet by a raised LNG never reach another link.
 The data of a write is free, so a legal packet can hold such flits, and
 random data holds one with a chance of about 2^-35 for each flit. The
 receiver therefore follows the failed packet to its last flit by its LNG.
-It acts on none of the flits after the one that failed it, and looks for the
-IRTRY with CLEAR_ERROR only after that last flit. At the last flit it checks
+It acts on none of the flits after the one that failed it, and takes a
+group of IRTRY with CLEAR_ERROR only after that last flit. At the last flit it checks
 the packet's CRC and FRP as for a packet received whole. Only when both hold
 does it keep the place of every flit in the packet that reads as a packet of
 one flit, with the header's CMD, LNG, TAG, SLID and CUB. While the last good
@@ -355,30 +376,30 @@ A receiver in the normal state that sees a failed packet:
    A failed packet of one flit is not written;
 2. enters error abort at once and discards every later flit, returning no
    token for it, until an IRTRY with CLEAR_ERROR arrives with a good CRC;
-3. sends an IRTRY with START_RETRY and RRP at its last good pointer once the
-   read side has freed every entry of the failed packet, so at once for a
-   failed packet of one flit;
-4. repeats the request 515 cycles after it left, and every 515 cycles
-   after that, while it stays in error abort, with nothing else sent on the
-   port in the cycles of each repeat.
+3. sends a group of IRTRY with START_RETRY and RRP at its last good pointer
+   once the read side has freed every entry of the failed packet, so at once
+   for a failed packet of one flit;
+4. repeats the request 515 cycles after the first flit of its group left,
+   and every 515 cycles after that, while it stays in error abort, with
+   nothing else sent on the port in the cycles of each repeat.
 
-PRET, TRET, IRTRY and INIT with a good CRC are acted on in every receiver
-state, so a retry request is served while the receiver itself discards. Two
-errors, one in each direction or one in a request and one in the packet that
-caused it, therefore end in two independent replays. The one exception is the
-rest of a packet failed by the one-flit check, up to its last flit by its
-LNG. Note that a data flit that arrives while the receiver frames
-each flit alone, and that reads as a whole link control packet, is acted on
-as one. Data that holds such flits can therefore move the tokens or the
-acknowledged pointer, or start a re-initialization, when it arrives between
-a failed packet and the IRTRY with CLEAR_ERROR that ends the error abort.
+IRTRY and INIT groups are acted on in every receiver state, so a retry
+request is served while the receiver itself discards. Two errors, one in
+each direction or one in a request and one in the packet that caused it,
+therefore end in two independent replays. The one exception is the rest of
+a packet failed by the one-flit check, up to its last flit by its LNG. A
+PRET or TRET is acted on only when it is framed by its header, and while
+the receiver frames each flit alone it acts on IRTRY and INIT groups and on
+nothing else. Legal data that reads as link control packets thus never moves
+the tokens or the acknowledged pointer, starts a replay or resets the link,
+wherever it arrives.
 
-A transmitter that receives a START_RETRY with RRP = P inside its window
+A transmitter that takes a START_RETRY group with RRP = P inside its window
 finishes the packet in progress. It then adds to its tokens the flits that it
 has sent after P since the last replay began, which is (write pointer - P - 1)
 modulo 256, or (replay read address - P - 1) modulo 256 when a new request
-cuts a replay short. It sends an IRTRY with CLEAR_ERROR and replays from
-P + 1 up to its write pointer. The tokens taken back cover the whole replay,
+cuts a replay short. It sends a group of IRTRY with CLEAR_ERROR and replays
+from P + 1 up to its write pointer. The tokens taken back cover the whole replay,
 so a replay never waits for tokens. A START_RETRY whose RRP lies outside the
 window starts re-initialization instead (section 4.4).
 
@@ -389,17 +410,18 @@ a retry.
 4.4 Re-initialization
 ---------------------
 
-A link is initialized by an exchange of an INIT request and an INIT answer.
-An INIT with CLEAR_ERROR set is an answer, and any other INIT is a request.
-An end enters INIT wait when its lclk reset ends, and when a START_RETRY
-arrives whose RRP lies outside its unacknowledged window (section 4.3). In
-INIT wait the receiver acts on INIT alone, and takes every flit as a packet
-of its own until the first INIT with a good CRC. The transmitter sends a
-request as it enters INIT wait and every 64 cycles after that until an answer
-arrives. A request that waits for the core side leaves when the core side is
-out of reset, and the next keeps the 64-cycle grid. An end answers every
-request it receives.
-The action on an INIT with a good CRC is given in the following table.
+A link is initialized by an exchange of an INIT request and an INIT answer,
+each a group of nine flits (section 4.3). An INIT with CLEAR_ERROR set is an
+answer, and any other INIT is a request. An end enters INIT wait when its
+lclk reset ends, and when it takes a START_RETRY group whose RRP lies outside
+its unacknowledged window (section 4.3). In INIT wait the receiver acts on
+INIT groups alone, and frames each flit alone until it takes the first. The
+transmitter sends a request as it enters INIT wait and every 64 cycles after
+that until an answer arrives, each counted from the first flit of its group.
+A request that waits for the core side leaves when the core side is out of
+reset, and the next keeps the 64-cycle grid. An end answers every request
+group it takes.
+The action on an INIT group is given in the following table.
 
 =================================  =====================================  ===================
 State of the receiving end         Request                                Answer
@@ -414,18 +436,19 @@ Running, not in hold               Link state reset, answered, hold       Ignore
 An end that leaves INIT wait on an answer sets its write pointer to 0 and its
 last acknowledged and last good pointers to FF, clears its retry buffer and
 error state, restarts its token total at 0, takes its tokens from the
-answer's RTC and then sends a PRET. A request that finds the link running outside hold resets the link
-state in the same way. The receiver does so at once, and the transmitter
-finishes the packet in progress and resets as its answer leaves, taking its
-tokens from the request's RTC. Packets held in the retry buffer then are
-lost.
+answer's RTC and then sends a PRET. A request that finds the link running
+outside hold resets the link state in the same way. The receiver does so at
+once, and the transmitter finishes the packet in progress and resets as the
+first flit of its answer leaves, taking its tokens from the request's RTC.
+Packets held in the retry buffer then are lost. Because only a group counts,
+data never starts a re-initialization.
 
 An end that has answered a request, or has left INIT wait on an answer, is
 in hold. It sends link control packets but no data packet and no replay,
 and sends a PRET as soon as its answer has left and as it leaves INIT wait.
 Hold ends with the first packet from the partner, after the end has left
-INIT wait, that is not an INIT and has a good CRC, or the complement of its
-CRC for a data packet. A packet
+INIT wait, that is not an INIT, is framed by its header or is an IRTRY group,
+and has a good CRC, or the complement of its CRC for a data packet. A packet
 with a bad CRC does not end hold. An answer still owed when hold ends is
 not sent, because the partner has left INIT wait. A data packet never
 leaves between the taking of a request that resets the link state and the
@@ -456,8 +479,9 @@ packet that it is still writing at once, with filler flits of zeros and a
 poisoned tail as in section 4.5. The late rest of that packet arrives in INIT
 wait, where every flit is framed alone and none is written. The receiver
 still takes a packet as running when its tail is sampled up to 3 cycles
-after the START_RETRY, and the transmitter can still start a data packet
-whose header leaves up to 7 cycles after it.
+after the flit that completes the START_RETRY group, and the transmitter can
+still start a data packet whose header leaves up to 7 cycles after that
+flit.
 
 4.5 Open packets
 ----------------
@@ -466,9 +490,9 @@ If ``lnkN_rx_valid`` stays low for more than RX_TIMEOUT cycles in the middle
 of a packet, the receiver writes filler flits of zeros and a poisoned tail to
 close the packet. It then enters error abort and asks for a replay as in
 section 4.3. The late rest is the next LNG less the received flits, whatever
-they hold, and none of it is written. Of them only an INIT with a good CRC
-is acted on, and it ends the rest. Where an error raised the LNG, the late
-rest can take in the partner's CLEAR_ERROR and replay, and the request is
+they hold, and none of it is written. Of them only the flit that completes
+an INIT group is acted on, and it ends the rest. Where an error raised the LNG, the late
+rest can take in the partner's CLEAR_ERROR group and replay, and the request is
 then repeated until a replay falls outside it. While the receiver frames each
 flit alone after a failed packet (section 4.3), no packet is open and the
 timeout does not apply.
@@ -491,12 +515,13 @@ Requirement                        Reason
 =================================  ==========================================
 An lclk reset lasts longer than    Every packet in flight either way when it
 a round trip                       starts is taken or dropped before it ends
-A round trip is under 400 cycles   The CLEAR_ERROR that answers a retry
-                                   request arrives within the 515-cycle
-                                   repeat period with room for the packet in
-                                   progress and the longest replay, 64 flits,
-                                   so a repeated request means a lost request
-                                   or CLEAR_ERROR and never crosses a replay
+A round trip is under 400 cycles   The CLEAR_ERROR group that answers a
+                                   retry request arrives within the
+                                   515-cycle repeat period with room for both
+                                   groups, the packet in progress and the
+                                   longest replay, 64 flits, so a repeated
+                                   request means a lost request or
+                                   CLEAR_ERROR and never crosses a replay
 =================================  ==========================================
 
 5 Routing
@@ -587,7 +612,8 @@ edge given.
 =======  ==============================  ==============================================
 Reset    Port                            First transfer taken
 =======  ==============================  ==============================================
-lrst_n   Link receive                    INIT sampled at the fourth lclk edge
+lrst_n   Link receive                    First flit of an INIT group sampled at the
+                                         fourth lclk edge
 crst_n   Link receive, data written      Flit sampled at the first lclk edge after the
          into the request buffer         seventh cclk edge
 crst_n   Quadrant response               Flit moving at the fourth cclk edge, with
