@@ -164,7 +164,8 @@ Bits     Field        Meaning
 87       -            Reserved, zero
 88       START_RETRY  IRTRY only: retry request
 89       CLEAR_ERROR  IRTRY: the replay starts after this packet. INIT: answer
-95:90    -            Reserved, zero
+90       ANSWER       IRTRY: answer to a poll (section 4.3)
+95:91    -            Reserved, zero
 127:96   CRC          CRC-32 of the packet
 =======  ===========  ======================================================
 
@@ -296,7 +297,7 @@ side is in reset is not written and counts as written and freed at once, so
 a packet that passes its checks on the link returns all its tokens even when
 a cclk reset cuts it.
 
-The RTC of every packet but an INIT of one flit holds the running total,
+The RTC of every packet but an INIT holds the running total,
 modulo 128, of the tokens returned since the link was initialized. Each tail
 that leaves adds the tokens owed then, at most 64, and a replayed tail leaves
 with the current total and its CRC brought up to date. The receiver credits
@@ -375,13 +376,22 @@ A receiver in the normal state that sees a failed packet:
    tail poisoned, so that a packet cut through to another link still ends.
    A failed packet of one flit is not written;
 2. enters error abort at once and discards every later flit, returning no
-   token for it, until an IRTRY with CLEAR_ERROR arrives with a good CRC;
+   token for it, until it takes a group of IRTRY with CLEAR_ERROR;
 3. sends a group of IRTRY with START_RETRY and RRP at its last good pointer
    once the read side has freed every entry of the failed packet, so at once
    for a failed packet of one flit;
 4. repeats the request 515 cycles after the first flit of its group left,
    and every 515 cycles after that, while it stays in error abort, with
    nothing else sent on the port in the cycles of each repeat.
+
+The read side may free the failed packet's entries only after local reads
+ahead of them get tags, which the end's own transmitter frees as responses
+leave with the partner's tokens. While the first request waits, the
+transmitter therefore sends a poll, an IRTRY group with none of
+START_RETRY, CLEAR_ERROR and ANSWER, after every 64 cycles of waiting. An
+end answers every poll group that it takes with an IRTRY group with ANSWER
+set. Both carry RRP and RTC, and the waiting end takes them from the answer,
+so tokens and acknowledges reach it while it frames each flit alone.
 
 IRTRY and INIT groups are acted on in every receiver state, so a retry
 request is served while the receiver itself discards. Two errors, one in

@@ -61,6 +61,7 @@ package link_pkg;
   typedef struct packed {
     logic       ack_valid;       // rrp acknowledges the retry buffer
     logic       retry_received;  // IRTRY START_RETRY, replay from rrp + 1
+    logic       poll_received;   // IRTRY poll, to be answered
     logic [7:0] rrp;
     logic       tokens_valid;    // rtc returns tokens
     logic       init_request;    // INIT request, rtc is the partner's credit

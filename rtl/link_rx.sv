@@ -102,7 +102,7 @@ module link_rx
   logic       single_good;
   logic       single_poison;
   logic       group_flit;
-  logic [2:0] group_kind_now;
+  logic [3:0] group_kind_now;
   logic       group_same;
   logic       group_done;
   logic       init_good;
@@ -161,7 +161,7 @@ module link_rx
   // every flit whatever the framing. Data can stand only at the start of
   // such a run, eight flits at most before a header, so the flit that
   // completes the count is always one that the partner sent as a group.
-  logic [2:0] group_kind;
+  logic [3:0] group_kind;
   logic [3:0] group_count;
   logic       group_near;
   logic [3:0] group_count_next;
@@ -170,7 +170,7 @@ module link_rx
     group_flit = stage1_single && single_good
                  && ((hdr_cmd(stage1_flit) == CMD_IRTRY) || (hdr_cmd(stage1_flit) == CMD_INIT));
     group_kind_now = {hdr_cmd(stage1_flit) == CMD_INIT, stage1_flit[TAIL_START_RETRY],
-                      stage1_flit[TAIL_CLEAR_ERROR]};
+                      stage1_flit[TAIL_CLEAR_ERROR], stage1_flit[TAIL_ANSWER]};
     group_same = group_flit && (group_kind_now == group_kind);
     group_done = group_same && group_near;
 
@@ -205,8 +205,8 @@ module link_rx
     single_crc = link_pkg::CRC_START ^ stage1_low_term;
     single_good = (single_crc == stage1_flit[TAIL_CRC_LSB +: 32]);
     single_poison = (single_crc == ~stage1_flit[TAIL_CRC_LSB +: 32]);
-    init_good = group_done && group_kind_now[2];
-    clear_good = group_done && !group_kind_now[2] && stage1_flit[TAIL_CLEAR_ERROR];
+    init_good = group_done && group_kind_now[3];
+    clear_good = group_done && !group_kind_now[3] && stage1_flit[TAIL_CLEAR_ERROR];
     absorb_exit = absorbing && init_good && (fill_left == 4'd0);
     header = at_header || seeking_clear;
     frame_by_length = stage1_lng_ok && !hunting && !seeking_clear;
@@ -363,6 +363,7 @@ module link_rx
   logic        stage2_inside;
   logic        stage2_group;
   logic        stage2_alone;
+  logic        failure;
   logic        stage2_over;
   logic [31:0] crc;
   logic [31:0] crc_continued;
@@ -424,7 +425,9 @@ module link_rx
       stage2_lone <= lone;
       stage2_inside <= failed_open;
       stage2_group <= group_done;
-      stage2_alone <= header && (hunting || seeking_clear);
+      // The flit behind a failure is framed in the failure's cycle, before
+      // the framing turns to single flits, and is not acted on either
+      stage2_alone <= (header && (hunting || seeking_clear)) || failure;
       stage2_over <= over;
       stage2_paid <= !((header || lone) && is_control(hdr_cmd(stage1_flit))
                        && (stage1_single || !frame_by_length));
@@ -472,10 +475,10 @@ module link_rx
   logic        init_hold;
   logic        sequenced_accept;
   logic        control_accept;
-  logic        failure;
   logic        poisoned_accept;
   logic        clear_seen;
   logic        start_seen;
+  logic        poll_seen;
   logic        total_seen;
   logic [6:0]  total_delta;
   logic [6:0]  total_last;
@@ -519,6 +522,8 @@ module link_rx
     poisoned_accept = packet_end && normal && packet_good && crc_poison;
     clear_seen = control_accept && (stage2_command == CMD_IRTRY) && stage2_flit[TAIL_CLEAR_ERROR];
     start_seen = control_accept && (stage2_command == CMD_IRTRY) && stage2_flit[TAIL_START_RETRY];
+    poll_seen = control_accept && (stage2_command == CMD_IRTRY) && !stage2_flit[TAIL_START_RETRY]
+                && !stage2_flit[TAIL_CLEAR_ERROR] && !stage2_flit[TAIL_ANSWER];
 
     // RTC is a running total of the tokens returned, so a total skipped while
     // flits are framed alone is carried by the next one. A packet found
@@ -804,6 +809,7 @@ module link_rx
   // --------------------------------------------------------------------------
   logic       ack_valid;
   logic       retry_received;
+  logic       poll_received;
   logic [7:0] rrp;
   logic       tokens_valid;
   logic       init_request;
@@ -822,6 +828,7 @@ module link_rx
     if (link_reset) begin
       ack_valid <= 1'b0;
       retry_received <= 1'b0;
+      poll_received <= 1'b0;
       tokens_valid <= 1'b0;
       init_request <= 1'b0;
       init_restart <= 1'b0;
@@ -833,6 +840,7 @@ module link_rx
     end else begin
       ack_valid <= sequenced_accept || control_accept;
       retry_received <= start_seen;
+      poll_received <= poll_seen;
       tokens_valid <= total_seen && (total_delta != 7'd0);
       init_request <= request_seen;
       init_restart <= link_restart;
@@ -851,6 +859,7 @@ module link_rx
 
   assign rx_to_tx.ack_valid = ack_valid;
   assign rx_to_tx.retry_received = retry_received;
+  assign rx_to_tx.poll_received = poll_received;
   assign rx_to_tx.rrp = rrp;
   assign rx_to_tx.tokens_valid = tokens_valid;
   assign rx_to_tx.init_request = init_request;

@@ -38,6 +38,7 @@ module link_tx
   // --------------------------------------------------------------------------
   localparam logic [7:0]  POINTER_START   = 8'hFF;
   localparam logic [5:0]  INIT_PERIOD_END = 6'd63;
+  localparam logic [5:0]  POLL_PERIOD_END = 6'd63;
   localparam logic [4:0]  PRET_DELAY      = 5'd16;
   localparam logic [4:0]  TRET_DELAY      = 5'd31;
   localparam logic [7:0]  TRET_BATCH      = 8'd8;
@@ -58,7 +59,9 @@ module link_tx
     CONTROL_START_RETRY,
     CONTROL_CLEAR_ERROR,
     CONTROL_PRET,
-    CONTROL_TRET
+    CONTROL_TRET,
+    CONTROL_POLL,
+    CONTROL_POLL_ANSWER
   } control_t;
 
   // A stored header of length 0 would stall the framing, so it counts as 1
@@ -141,6 +144,9 @@ module link_tx
   // Link control requests
   logic        start_retry_pending;
   logic        retry_pending;
+  logic        poll_due;
+  logic [5:0]  poll_timer;
+  logic        poll_answer;
   logic [7:0]  retry_pointer;
   logic [7:0]  rrp_sent;
   logic        pointer_unsent;
@@ -288,6 +294,7 @@ module link_tx
   logic       token_tail;
   logic       start_transfer;
   logic       group_transfer;
+  logic       poll_transfer;
   logic [5:0] control_command;
   flit_t      control_flit;
   flit_t      source_flit;
@@ -305,6 +312,8 @@ module link_tx
       CONTROL_ANSWER:      control_command = CMD_INIT;
       CONTROL_START_RETRY: control_command = CMD_IRTRY;
       CONTROL_CLEAR_ERROR: control_command = CMD_IRTRY;
+      CONTROL_POLL:        control_command = CMD_IRTRY;
+      CONTROL_POLL_ANSWER: control_command = CMD_IRTRY;
       CONTROL_PRET:        control_command = CMD_PRET;
       default:             control_command = CMD_TRET;
     endcase
@@ -342,7 +351,8 @@ module link_tx
     pret_transfer = control_now && (control_kind == CONTROL_PRET);
     clear_transfer = control_now && (control_kind == CONTROL_CLEAR_ERROR);
     start_transfer = control_now && (control_kind == CONTROL_START_RETRY);
-    group_transfer = init_transfer || clear_transfer || start_transfer;
+    poll_transfer = control_now && ((control_kind == CONTROL_POLL) || (control_kind == CONTROL_POLL_ANSWER));
+    group_transfer = init_transfer || clear_transfer || start_transfer || poll_transfer;
 
     // Every tail but an INIT returns the owed tokens in a running total,
     // whose sum is formed a cycle ahead. After a send the sum is stale, and
@@ -364,6 +374,7 @@ module link_tx
     tail_fields[TAIL_CLEAR_ERROR - 64] = (source == SOURCE_CONTROL)
                                          && ((control_kind == CONTROL_CLEAR_ERROR) || (control_kind == CONTROL_ANSWER));
     tail_fields[TAIL_START_RETRY - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_START_RETRY);
+    tail_fields[TAIL_ANSWER - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_POLL_ANSWER);
     if (init_transfer)
       tail_fields[TAIL_RTC_LSB - 64 +: 7] = credit_held ? init_credit : buf_free_entries;
     else if (token_tail)
@@ -447,6 +458,9 @@ module link_tx
   logic       want_answer;
   logic       want_init;
   logic       want_start;
+  logic       start_waiting;
+  logic       want_poll;
+  logic       want_poll_answer;
   logic       want_clear;
   logic       want_pret;
   logic       pret_pending;
@@ -483,13 +497,21 @@ module link_tx
     want_start = running && start_retry_pending && rx_to_tx.error_abort && !held_failed;
     want_clear = running && retry_pending;
 
+    // While the retry request waits for the read side, which may wait for
+    // tags freed by this transmitter, the partner's tokens and acknowledges
+    // come only in IRTRY groups, since flits framed alone are not acted on.
+    // A poll asks the partner for one.
+    start_waiting = running && start_retry_pending && rx_to_tx.error_abort && held_failed;
+    want_poll = start_waiting && poll_due;
+    want_poll_answer = running && poll_answer;
+
     // A PRET follows each answer, and the end of INIT wait, so that an end
     // in hold hears from its partner even when no data comes
     pret_pending = running && pointer_unsent;
     pret_sending = (source == SOURCE_CONTROL) && (control_kind == CONTROL_PRET) && expecting_header;
     want_pret = !pret_sending && running && !init_answer
                 && (pret_forced || (pret_pending && (pret_timer == PRET_DELAY)));
-    control_wanted = want_init || want_start || want_clear || want_pret;
+    control_wanted = want_init || want_start || want_clear || want_poll_answer || want_poll || want_pret;
 
     // The replay starts as its IRTRY leaves, and owns the link from then on.
     // Counts are set afresh as an INIT answer leaves, so no data goes then.
@@ -536,6 +558,10 @@ module link_tx
       grant_kind = CONTROL_START_RETRY;
     else if (want_clear)
       grant_kind = CONTROL_CLEAR_ERROR;
+    else if (want_poll_answer)
+      grant_kind = CONTROL_POLL_ANSWER;
+    else if (want_poll)
+      grant_kind = CONTROL_POLL;
     else if (want_pret)
       grant_kind = CONTROL_PRET;
     else
@@ -561,6 +587,8 @@ module link_tx
   logic       request_grant;
   logic       answer_grant;
   logic       start_grant;
+  logic       poll_grant;
+  logic       poll_answer_grant;
   logic       clear_grant;
   logic       retry_good;
   logic       retry_bad;
@@ -572,6 +600,8 @@ module link_tx
     request_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_INIT);
     answer_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_ANSWER);
     start_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_START_RETRY);
+    poll_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_POLL);
+    poll_answer_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_POLL_ANSWER);
     clear_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_CLEAR_ERROR);
     retry_good = retry_received && running && rrp_in_window;
     retry_bad = retry_received && running && !rrp_in_window;
@@ -793,6 +823,9 @@ module link_tx
     if (link_reset) begin
       start_retry_pending <= 1'b0;
       retry_pending <= 1'b0;
+      poll_due <= 1'b0;
+      poll_timer <= '0;
+      poll_answer <= 1'b0;
       retry_pointer <= '0;
       rrp_sent <= POINTER_START;
       pointer_unsent <= 1'b0;
@@ -812,6 +845,22 @@ module link_tx
         retry_pending <= 1'b1;
       else if (clear_grant)
         retry_pending <= 1'b0;
+
+      // A poll after every 64 cycles of waiting, and an answer to each poll
+      if (!start_waiting) begin
+        poll_timer <= '0;
+        poll_due <= 1'b0;
+      end else begin
+        poll_timer <= poll_timer + 6'd1;
+        poll_due <= (poll_due && !poll_grant) || (poll_timer == POLL_PERIOD_END);
+      end
+
+      if (restart || !running)
+        poll_answer <= 1'b0;
+      else if (rx_to_tx.poll_received)
+        poll_answer <= 1'b1;
+      else if (poll_answer_grant)
+        poll_answer <= 1'b0;
 
       if (retry_received)
         retry_pointer <= rrp;

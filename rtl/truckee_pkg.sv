@@ -60,6 +60,7 @@ package truckee_pkg;
   localparam int TAIL_RTC_LSB = 80;  // 7 bits, returned tokens
   localparam int TAIL_START_RETRY = 88;  // IRTRY: retry request
   localparam int TAIL_CLEAR_ERROR = 89;  // IRTRY: replay starts
+  localparam int TAIL_ANSWER      = 90;  // IRTRY: answer to a poll
   localparam int TAIL_CRC_LSB = 96;  // 32 bits
 
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
