@@ -54,10 +54,10 @@ Pin                 Direction  Timed to        Setup       Hold        Constrain
                                to lclk                                 synchronizer
 ``occ_cclk_en``     in         synchronized    1.0 ns      5.5 ns      400 ps to the
                                to cclk                                 synchronizer
-``scan_in[48:0]``   in         sclk            1.0 ns      5.5 ns      sclk in shift, 400
+``scan_in[49:0]``   in         sclk            1.0 ns      5.5 ns      sclk in shift, 400
                                                                        ps in func and
                                                                        capture
-``scan_out[48:0]``  out        sclk            1.0 ns      0.2 ns      sclk in shift, not
+``scan_out[49:0]``  out        sclk            1.0 ns      0.2 ns      sclk in shift, not
                                                                        read otherwise
 ==================  =========  ==============  ==========  ==========  ====================
 

@@ -119,8 +119,8 @@ its neighbours.
 2.2 North edge
 --------------
 
-The 192 pins of the north edge lie between x = 97.884 and 177.488 um, at a
-mean pitch of 0.417 um, alternating between M5 and M7 from ``reg_req`` on M5.
+The 194 pins of the north edge lie between x = 98.268 and 177.808 um, at a
+mean pitch of 0.412 um, alternating between M5 and M7 from ``reg_req`` on M5.
 Their order, west to east, is given below. None of them abuts a fixed
 partner, but the clock pins stand over the clock controllers, and a clock
 wire that reaches them from afar adds to the insertion delay of section 3.1.
@@ -129,17 +129,17 @@ wire that reaches them from afar adds to the insertion delay of section 3.1.
 Pins, west to east                     Pins    From x      To x
                                                (um)        (um)
 =====================================  ======  ==========  ==========
-``reg_req``, ``reg_wr``                2       97.884      98.320
-``reg_addr[0..15]``                    16      98.700      104.976
-``reg_wdata[0..31]``                   32      105.372     118.288
-``reg_ack``                            1       118.716     118.716
-``reg_rdata[0..31]``                   32      119.120     132.060
-``rclk``, ``rrst_n``, ``lrst_n``       3       132.432     133.264
+``reg_req``, ``reg_wr``                2       98.268      98.640
+``reg_addr[0..15]``                    16      99.084      105.232
+``reg_wdata[0..31]``                   32      105.660     118.480
+``reg_ack``                            1       118.860     118.860
+``reg_rdata[0..31]``                   32      119.312     132.060
+``rclk``, ``rrst_n``, ``lrst_n``       3       132.496     133.328
 ``lclk``, ``cclk``, ``crst_n``         3       133.692     134.556
-``sclk``, ``scan_mode``, ``scan_en``   3       134.992     135.824
-``occ_lclk_en``, ``occ_cclk_en``       2       136.188     136.656
-``scan_in[0..48]``                     49      137.052     157.068
-``scan_out[0..48]``                    49      157.456     177.488
+``sclk``, ``scan_mode``, ``scan_en``   3       134.928     135.760
+``occ_lclk_en``, ``occ_cclk_en``       2       136.188     136.592
+``scan_in[0..49]``                     50      137.004     157.200
+``scan_out[0..49]``                    50      157.644     177.808
 =====================================  ======  ==========  ==========
 
 2.3 Supplies
@@ -341,23 +341,23 @@ datasheet, section 8.
 ======
 
 All registers are scan flops except the 30 of the two clock controllers.
-The 49 chains each stay within one domain, and chain N runs from
+The 50 chains each stay within one domain, and chain N runs from
 ``scan_in[N]`` to ``scan_out[N]``, as listed below for the layout of run
-so7. ASAP7's scan flops have an inverting output, so a chain with an odd
+so16. ASAP7's scan flops have an inverting output, so a chain with an odd
 number of flops delivers the complement of what was shifted in.
 
 ============  ======  ======  ==============  ===========================
 Chains        Domain  Chains  Flops each      Inverted
 ============  ======  ======  ==============  ===========================
-0 to 17       lclk    18      426 or 427      2, 4, 6, 8, 11, 13, 15, 17
-                                              (427 flops)
-18 to 47      cclk    30      446 or 447      all but 18, 25, 33 and 40
-                                              (446 flops)
-48            rclk    1       163             yes
+0 to 18       lclk    19      432 or 433      2, 4, 7, 9, 11, 14, 16, 18
+                                              (433 flops)
+19 to 48      cclk    30      447 or 448      19, 24, 29, 34, 39, 44
+                                              (447 flops)
+49            rclk    1       163             yes
 ============  ======  ======  ==============  ===========================
 
-The chains hold 7,676 lclk, 13,406 cclk and 163 rclk flops. A full load
-takes 447 sclk cycles, 4.47 us at 10 ns.
+The chains hold 8,216 lclk, 13,434 cclk and 163 rclk flops. A full load
+takes 448 sclk cycles, 4.48 us at 10 ns.
 
 The chip test controller drives ``sclk``, ``scan_mode``, ``scan_en``,
 ``occ_lclk_en`` and ``occ_cclk_en`` directly, and the link and memory PLLs

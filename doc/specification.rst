@@ -650,15 +650,14 @@ the scan enable tree just ahead of the first flop of its bank in chain order,
 and counts against the 24 loads. The 30 flops of the controllers stay off the
 chains with their scan inputs tied low.
 
-The RTL has 49 scan port pairs. After the response storage change and the
-new INIT exchange, the layout of run so7 chains 21,245 flops in 49 chains of
-at most 450 flops, as listed below.
+The RTL has 50 scan port pairs. The layout of release 1.5 (run so16) chains
+21,813 flops in 50 chains of at most 450 flops, as listed below.
 
 ======  ======  ======================  ===============  ============
 Domain  Flops   Chains at 450 flops     Chains used      Flops each
 ======  ======  ======================  ===============  ============
-lclk    7,676   18                      18               426 or 427
-cclk    13,406  30                      30               446 or 447
+lclk    8,216   19                      19               432 or 433
+cclk    13,434  30                      30               447 or 448
 rclk    163     1                       1                163
 ======  ======  ======================  ===============  ============
 
@@ -855,11 +854,11 @@ data comes from free-running registers.
 
 All registers are scan flops except the 30 of the clock controllers. A chain
 stays within one domain (lclk, cclk or rclk) and holds at most 450 flops. The
-RTL carries SCAN_CHAINS = 49 port pairs, fixed after synthesis. The RTL of
+RTL carries SCAN_CHAINS = 50 port pairs, fixed after synthesis. The RTL of
 the freeze had 48, for 17 lclk, 30 cclk and one rclk chain. The data-only
-reorder buffer, the oldest-first switch and the new INIT exchange bring the
-chained flops to 7,676 lclk, 13,406 cclk and 163 rclk in run so7, and the lclk flops
-then need an 18th chain (section 7.4). ``scan_en`` is a buffered tree. The
+reorder buffer, the oldest-first switch and the new INIT exchange brought
+the lclk flops to 7,676 in run so7, which needed an 18th chain. Release 1.5's
+IRTRY and INIT groups bring them to 8,216, which need a 19th (section 7.4). ``scan_en`` is a buffered tree. The
 controllers' pin description is the clock controller datasheet.
 
 9 Verification and sign-off
@@ -1013,7 +1012,7 @@ reason from a sign-off or run report, a review finding or a failing test,
 and coverage of lines and branches (90% each) runs in CI with the other
 function checks.
 
-Nine changes have been made since the freeze. The first is to the response
+Ten changes have been made since the freeze. The first is to the response
 return and the response switch. The workload run of sign-off run so5 gave
 780 response flits per 1,000 lclk cycles against the goal of 950, because a 64-byte read held 5
 of the 128 reorder entries and only 25 responses fitted (section 6.2). The
@@ -1097,4 +1096,24 @@ LNG, acts on none of its rest, and keeps the places of every such flit only
 when the packet's CRC and FRP prove it legal. The places pass only under a
 header with the proven packet's CMD, LNG, TAG, SLID and CUB, which the
 receiver keeps with them (24 flops a link). Review rows R47 and R48 cover
-the change, and row R49 the case that it leaves open.
+the change.
+
+The tenth, release 1.5, mends the case that release 1.4 left open (review
+row R49). After a failure, and in INIT wait, a receiver frames each flit
+alone, and it acted on every flit so framed that read as a link control
+packet. A data flit of a legal write could therefore return tokens that were
+never freed, or reset the link state and lose the retry buffer. Every IRTRY
+and INIT is now sent as a group of nine identical flits, and the receiver
+takes one only at the ninth flit of a run of matching flits, which data
+cannot form because a packet holds at most eight flits after its header.
+PRET, TRET and the RRP and RTC of other packets are taken only from packets
+framed by their header (interface datasheet, sections 4.3 and 4.4). The
+transmitter's output register repeats the group's flit, and the arbiter and
+the replay reads wait for it. Because a receiver in error abort takes no
+single TRET, an end whose first retry request waits for its read side polls
+the partner with an IRTRY group every 64 cycles, and the partner's answer
+carries its RRP and RTC. Without the poll, a read side that waits for tags,
+which the same link's responses free with the partner's tokens, would stop
+the link for good. The groups and the poll add 29 lclk flops a link, and the
+lclk domain's 8,216 chained flops need a 19th chain and a 50th scan port
+pair (section 8).

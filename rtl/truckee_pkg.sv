@@ -18,7 +18,7 @@ package truckee_pkg;
   localparam int RETRY_FLITS = 256;  // retry buffer depth
   localparam int PASS_FLITS  = 8;    // pass-through FIFO depth
   localparam int CUBES       = 8;
-  localparam int SCAN_CHAINS = 49;
+  localparam int SCAN_CHAINS = 50;
   localparam int TAGS        = 32;
 
   localparam int SLOT_BITS   = 7;    // holds TAGS up to 128
