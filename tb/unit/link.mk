@@ -11,8 +11,9 @@ LINK_UNIT_FILES := $(patsubst %,$(LINK_UNIT_RTL)/%.sv,$(filter-out link_pass_fif
                    models/fakeram_256x128.sv tb/sim_cells.sv $(patsubst %,$(LINK_UNIT_RTL)/%.sv,link_pass_fifo link_rx link_tx)
 LINK_UNIT_BIN   := $(LINK_UNIT_BUILD)/link_loopback/Vlink_loopback_tb
 
-# Wire delay each way for each run. The INIT round trips are 18, 10, 70 and
-# 150 lclk cycles, the last two over the 64-cycle INIT period.
+# Wire delay each way for each run. The INIT round trips, from the first
+# flit of a request leaving to the ninth flit of the answer arriving, are 34,
+# 27, 86 and 166 lclk cycles, the last two over the 64-cycle INIT period.
 LINK_UNIT_LATENCIES := 4 0 30 70
 LINK_UNIT_RUNS      := $(addprefix unit-link-latency-,$(LINK_UNIT_LATENCIES))
 

@@ -34,7 +34,10 @@ module link_loopback_tb;
   localparam int QUIET_CYCLES  = 64;
 
   // The wire delay each way comes from +latency, and the steps that wait
-  // for a round trip grow with it. An lclk reset outlasts a round trip.
+  // for a round trip grow with it. An lclk reset outlasts a round trip. A
+  // trial of case 12 waits for a START_RETRY group taken at its ninth flit
+  // and for a replay behind the nine flits of a CLEAR_ERROR group, so it
+  // runs 16 cycles longer than with single flits.
   int latency = 4;
   int link_reset_cycles;
   int case_cycles;
@@ -48,8 +51,8 @@ module link_loopback_tb;
   initial begin
     void'($value$plusargs("latency=%d", latency));
     link_reset_cycles = 2 * latency + 40;
-    trial_cycles = 80 + 4 * ((latency > 4) ? latency - 4 : 0);
-    offer_first = latency + 1;
+    trial_cycles = 80 + 2 * (GROUP_FLITS - 1) + 4 * ((latency > 4) ? latency - 4 : 0);
+    offer_first = latency + GROUP_FLITS;
     case_cycles = TRIALS_AT + TRIALS * trial_cycles + 50 + 4 * ((latency > 4) ? latency - 4 : 0);
     race_cycles = 360 + 4 * latency;
     stop_at = CASES_AT + CASES * case_cycles;
@@ -298,6 +301,8 @@ module link_loopback_tb;
   int  false_inits = 0;
   bit  monitor_data [ENDS];
   int  monitor_length [ENDS];
+  int  group_place [ENDS];
+  flit_t group_first [ENDS];
   bit  stream = 1'b0;
   int  stream_flits [ENDS];
 
@@ -329,6 +334,7 @@ module link_loopback_tb;
       max_tokens[e] = 0;
       monitor_data[e] = 1'b0;
       monitor_length[e] = 0;
+      group_place[e] = 0;
     end
   end
 
@@ -806,9 +812,11 @@ module link_loopback_tb;
 
       // Each trial of case 12 sends end 0 a one-flit packet, whose PRET is
       // corrupted on its way back. End 0 is then offered a one-flit packet
-      // one cycle later in each trial, counted from the START_RETRY leaving
-      // end 1, so that one trial puts it on the wire in the cycle before
-      // the CLEAR_ERROR.
+      // one cycle later in each trial, counted from the first flit of the
+      // START_RETRY group leaving end 1, so that one trial puts it on the
+      // wire in the cycle before the CLEAR_ERROR group. End 0 takes the
+      // group at its ninth flit, so the offers start eight cycles later
+      // than for a single flit.
       if (number == 12 && step >= TRIALS_AT && step < TRIALS_AT + TRIALS * trial_cycles
           && (step - TRIALS_AT) % trial_cycles == 0) begin
         if (replay_open) begin
@@ -1170,9 +1178,21 @@ module link_loopback_tb;
     bit    altered;
     bit    faulted;
     bit    image;
+    int    group;
   } wire_flit_t;
 
+  typedef struct {
+    int due;
+    bit group;
+  } act_t;
+
+  // Flits from the wire to the receiver's second stage
+  localparam int CHECK_STAGE = 4;
+
   wire_flit_t channel [ENDS][$];
+  act_t       act_due [ENDS][$];
+  int         run_count [ENDS];
+  logic [2:0] run_kind [ENDS];
   int         monitor_left [ENDS];
   int         monitor_source [ENDS];
   logic [31:0] monitor_crc [ENDS];
@@ -1186,8 +1206,39 @@ module link_loopback_tb;
       pause_armed[e] = 1'b0;
       rx_valid[e] = 1'b0;
       stream_flits[e] = 0;
+      run_count[e] = 0;
+      run_kind[e] = '0;
     end
   end
+
+  // Groups as the receiver takes them: flits in a row that each read as a
+  // one-flit IRTRY or INIT of one kind, data flits included, taken at the
+  // ninth
+  function automatic bit group_taken(input int e, input flit_t flit);
+    logic [2:0] kind;
+    if (!(flit[9:6] == 4'd1 && (flit[5:0] == CMD_IRTRY || flit[5:0] == CMD_INIT)
+          && flit[127:96] == crc_step(32'hFFFF_FFFF, flit, 1'b1))) begin
+      run_count[e] = 0;
+      return 1'b0;
+    end
+    kind = {flit[5:0] == CMD_INIT, flit[TAIL_START_RETRY], flit[TAIL_CLEAR_ERROR]};
+    run_count[e] = (run_count[e] != 0 && kind == run_kind[e]) ? run_count[e] + 1 : 1;
+    run_kind[e] = kind;
+    if (run_count[e] != GROUP_FLITS)
+      return 1'b0;
+    run_count[e] = 0;
+    return 1'b1;
+  endfunction
+
+  // Link control packets that the receiver must act on
+  always @(posedge lclk)
+    for (int e = 0; e < ENDS; e++)
+      while (act_due[e].size() > 0 && act_due[e][0].due <= cycle) begin
+        act_t act;
+        act = act_due[e].pop_front();
+        if (act.group || !error_abort[e])
+          controls_in[e]++;
+      end
 
   always @(posedge lclk) begin
     for (int e = 0; e < ENDS; e++) begin
@@ -1197,16 +1248,38 @@ module link_loopback_tb;
       bit         header;
       bit         tail;
       bit         drop;
+      int         place;
 
       // Transmit monitor of end e, before errors are injected
-      if (rst[e])
+      if (rst[e]) begin
         monitor_left[e] = 0;
+        group_place[e] = 0;
+      end
       if (!rst[e] && (tx_valid[e] === 1'b1) && $isunknown(tx_flit[e])) begin
         $display("ERROR %0d: end %0d sent a flit with unknown bits", cycle, e);
         errors++;
       end
+
+      // An IRTRY or INIT leaves as nine equal flits in nine cycles, and
+      // counts once, at its first flit
+      place = 0;
+      if (!rst[e] && group_place[e] != 0) begin
+        place = group_place[e] + 1;
+        if (tx_valid[e] !== 1'b1 || tx_flit[e] !== group_first[e]) begin
+          $display("ERROR %0d: end %0d sent flit %0d of an IRTRY or INIT group %s", cycle, e, place,
+                   (tx_valid[e] !== 1'b1) ? "after a gap" : "unlike its first");
+          errors++;
+        end
+        group_place[e] = (place == GROUP_FLITS) ? 0 : place;
+      end
       if (tx_valid[e] && !rst[e]) begin
         header = (monitor_left[e] == 0);
+        if (header && place == 0 && tx_flit[e][9:6] == 4'd1
+            && (tx_flit[e][5:0] == CMD_IRTRY || tx_flit[e][5:0] == CMD_INIT)) begin
+          place = 1;
+          group_place[e] = 1;
+          group_first[e] = tx_flit[e];
+        end
         if (header) begin
           length = int'(tx_flit[e][9:6]);
           monitor_left[e] = length;
@@ -1227,7 +1300,7 @@ module link_loopback_tb;
         monitor_serial[e] = int'(tx_flit[e][55:24]);
         if (monitor_data[e])
           packets_sent[e]++;
-        else case (tx_flit[e][5:0])
+        else if (place <= 1) case (tx_flit[e][5:0])
             CMD_INIT: begin
               count_init[e]++;
               if (tx_flit[e][TAIL_CLEAR_ERROR])
@@ -1269,7 +1342,7 @@ module link_loopback_tb;
 
         // Replay range of end 0, from the RRP of the START_RETRY that end 1
         // sent to the last FRP that end 0 sent before its CLEAR_ERROR
-        if (replay_watch && header && tx_flit[e][5:0] == CMD_IRTRY) begin
+        if (replay_watch && place == 1 && tx_flit[e][5:0] == CMD_IRTRY) begin
           if (e == 1 && tx_flit[e][TAIL_START_RETRY]) begin
             retry_rrp = tx_flit[e][TAIL_RRP_LSB +: 8];
             offer_at[0] = cycle + offer_delay;
@@ -1307,6 +1380,7 @@ module link_loopback_tb;
         item.altered = 1'b0;
         item.faulted = 1'b0;
         item.image = 1'b0;
+        item.group = place;
         if (!stream && cycle >= ERRORS_FROM && cycle < ERRORS_TO && ($urandom % 250 == 0)) begin
           error_bit = 10 + int'($urandom % 118);
           item.flit[error_bit] = !item.flit[error_bit];
@@ -1332,18 +1406,22 @@ module link_loopback_tb;
           item.flit[TAIL_CRC_LSB + 3] = !item.flit[TAIL_CRC_LSB + 3];
           item.faulted = 1'b1;
         end
+        // An IRTRY group is corrupted in its last flit, so that its first
+        // eight arrive whole and must still not be taken
         if (header && !monitor_data[e]) begin
           if ((tx_flit[e][5:0] == CMD_TRET && armed[e][FAULT_TRET_CRC])
               || (tx_flit[e][5:0] == CMD_PRET && armed[e][FAULT_PRET_CRC])
-              || (tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_START_RETRY] && armed[e][FAULT_START_CRC])
-              || (tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR] && armed[e][FAULT_CLEAR_CRC])) begin
+              || (tx_flit[e][5:0] == CMD_IRTRY && place == GROUP_FLITS && tx_flit[e][TAIL_START_RETRY]
+                  && armed[e][FAULT_START_CRC])
+              || (tx_flit[e][5:0] == CMD_IRTRY && place == GROUP_FLITS && tx_flit[e][TAIL_CLEAR_ERROR]
+                  && armed[e][FAULT_CLEAR_CRC])) begin
             armed[e][FAULT_TRET_CRC] = armed[e][FAULT_TRET_CRC] && (tx_flit[e][5:0] != CMD_TRET);
             armed[e][FAULT_PRET_CRC] = armed[e][FAULT_PRET_CRC] && (tx_flit[e][5:0] != CMD_PRET);
             armed[e][FAULT_START_CRC] = armed[e][FAULT_START_CRC] && !tx_flit[e][TAIL_START_RETRY];
             armed[e][FAULT_CLEAR_CRC] = armed[e][FAULT_CLEAR_CRC] && !tx_flit[e][TAIL_CLEAR_ERROR];
             item.flit[TAIL_CRC_LSB + 5] = !item.flit[TAIL_CRC_LSB + 5];
           end
-          if (e == 0 && replay_hit && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
+          if (e == 0 && replay_hit && place == 1 && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
               && !armed[e][FAULT_DATA_CRC]) begin
             replay_hit = 1'b0;
             armed[e][FAULT_DATA_CRC] = 1'b1;
@@ -1401,13 +1479,16 @@ module link_loopback_tb;
           end
         end
 
-        // Case 15 puts a START_RETRY just ahead of a data header
+        // Case 15 puts a START_RETRY group just ahead of a data header
         if (header && monitor_data[e] && monitor_source[e] == 2*e
             && monitor_serial[e] == start_before_serial[e]) begin
           wire_flit_t retry;
           retry = item;
           retry.flit = control_packet(CMD_IRTRY, start_rrp[e], sent_total[e], 1'b1);
-          channel[e].push_back(retry);
+          for (int i = 1; i <= GROUP_FLITS; i++) begin
+            retry.group = i;
+            channel[e].push_back(retry);
+          end
           start_before_serial[e] = -1;
         end
 
@@ -1432,7 +1513,7 @@ module link_loopback_tb;
 
         // Case 21 sends a one-flit read raised to 5 flits over a TRET, a
         // PRET, a TRET and a PRET whose RTCs lie 40 to 43 above the total.
-        // Twelve TRETs and a CLEAR_ERROR follow, then the raised read and
+        // Twelve TRETs and a CLEAR_ERROR group follow, then the raised read and
         // the four packets once more, one flit a cycle. The four packets
         // stand inside a failed packet each time, so none may be acted on.
         if (header && monitor_data[e] && length == 1 && raise_read[e]) begin
@@ -1458,17 +1539,21 @@ module link_loopback_tb;
               for (int i = 0; i < RAISED_TRETS; i++)
                 channel[e].push_back(control);
               control.flit = clear_packet(rrp, rtc);
-              channel[e].push_back(control);
+              for (int i = 1; i <= GROUP_FLITS; i++) begin
+                control.group = i;
+                channel[e].push_back(control);
+              end
+              control.group = 0;
             end
           end
           drop = 1'b1;
         end
 
         // Case 22 puts a PRET raised to the LNG of the write being replayed
-        // between the CLEAR_ERROR and the replay. A TRET follows at the
+        // between the CLEAR_ERROR group and the replay. A TRET follows at the
         // write's kept place, then PRETs and TRETs up to the raised LNG, each
         // with an RTC raised by 41 or more.
-        if (header && !monitor_data[e] && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
+        if (place == GROUP_FLITS && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
             && raise_after_clear[e] != 0) begin
           wire_flit_t control;
           logic [7:0] rrp;
@@ -1478,6 +1563,7 @@ module link_loopback_tb;
           channel[e].push_back(item);
           control = item;
           control.image = 1'b1;
+          control.group = 0;
           control.flit = control_packet(CMD_PRET, rrp, rtc, 1'b0);
           control.flit[9:6] = 4'(raise_after_clear[e]);
           channel[e].push_back(control);
@@ -1509,11 +1595,13 @@ module link_loopback_tb;
         false_inits++;
       end
       if (cycle >= pause_until[e] && channel[e].size() > 0 && channel[e][0].arrival + latency <= cycle) begin
+        bit taken;
         item = channel[e].pop_front();
+        taken = group_taken(1 - e, item.flit);
 
         // Round trip of an exchange after a reset, from the first request
-        // leaving to the answer arriving back
-        if (item.header && item.flit[5:0] == CMD_INIT && item.flit[9:6] == 4'd1 && item.flit[TAIL_CLEAR_ERROR]
+        // leaving to the answer taken at the far end
+        if (taken && item.flit[5:0] == CMD_INIT && item.flit[TAIL_CLEAR_ERROR]
             && timing_init[1-e] && request_first[1-e] >= 0) begin
           int round_trip;
           round_trip = cycle + 1 - request_first[1-e];
@@ -1534,7 +1622,7 @@ module link_loopback_tb;
             lng_length = (item.flit[9:6] != 4'd0 && item.flit[9:6] <= 4'(MAX_FLITS)) ? int'(item.flit[9:6]) : 1;
             lng_left = lng_length;
           end
-          if (item.header && item.flit[5:0] == CMD_IRTRY && item.flit[TAIL_CLEAR_ERROR]) begin
+          if (item.group == 1 && item.flit[5:0] == CMD_IRTRY && item.flit[TAIL_CLEAR_ERROR]) begin
             lng_framing = 1'b0;
             clear_depth = lng_length - lng_left;
           end
@@ -1543,11 +1631,16 @@ module link_loopback_tb;
 
         if (item.faulted)
           fault_arrival[1-e] = cycle;
-        if (item.header && item.flit[5:0] == CMD_INIT && item.flit[9:6] == 4'd1 && !item.flit[TAIL_CLEAR_ERROR])
+        if (taken && item.flit[5:0] == CMD_INIT && !item.flit[TAIL_CLEAR_ERROR])
           request_arrival[1-e] = cycle;
-        if (link_case >= 0 && item.header && !item.image && is_control(item.flit[5:0])
-            && item.flit[5:0] != CMD_INIT && whole_packet(item.flit))
-          controls_in[1-e]++;
+
+        // A PRET or TRET counts only when the receiver frames it by its
+        // header, which it does not in error abort. Its verdict is read when
+        // the flit reaches the receiver's second stage, four cycles on.
+        if (link_case >= 0 && !item.image && whole_packet(item.flit)
+            && (taken ? (item.flit[5:0] == CMD_IRTRY)
+                      : (item.header && (item.flit[5:0] == CMD_PRET || item.flit[5:0] == CMD_TRET))))
+          act_due[1-e].push_back('{cycle + CHECK_STAGE, taken});
 
         rx_flit[1-e] <= item.flit;
         rx_valid[1-e] <= 1'b1;
