@@ -1046,6 +1046,22 @@ module link_loopback_tb;
   flit_t got_flits [ENDS][$];
   int    got_length [ENDS];
 
+  // Entries that the partner paid no token for: the raised part of a packet
+  // whose LNG the channel raised, and the whole of a packet that the channel
+  // made up. A flit that arrives in cycle c is seen written here at c + 5.
+  localparam int WRITE_STAGE = 5;
+
+  bit    entry_paid [ENDS][$];
+  int    paid_left [ENDS];
+  int    unpaid [ENDS];
+  int    paid_at [ENDS][int];
+
+  function automatic void free_entries(input int e, input int count);
+    for (int i = 0; i < count && entry_paid[e].size() > 0; i++)
+      if (!entry_paid[e].pop_front())
+        unpaid[e]--;
+  endfunction
+
   task automatic check_packet(input int e);
     flit_t first;
     flit_t expected;
@@ -1115,6 +1131,10 @@ module link_loopback_tb;
     for (int e = 0; e < ENDS; e++) begin
       int freed;
       freed = 0;
+      if (rst[e] || core_rst[e]) begin
+        entry_paid[e].delete();
+        unpaid[e] = 0;
+      end
       if (rst[e]) begin
         occupancy[e] = 0;
         got_flits[e].delete();
@@ -1136,6 +1156,7 @@ module link_loopback_tb;
           freed = 1 + (($urandom % 2 == 0 && occupancy[e] > 1) ? 1 : 0);
           occupancy[e] -= freed;
         end
+        free_entries(e, freed);
         if (buf_valid[e] && link_case >= 0 && whole_packet(buf_flit[e])) begin
           if (image_in_place(e, buf_flit[e]))
             images_written[e]++;
@@ -1149,8 +1170,15 @@ module link_loopback_tb;
             $display("ERROR %0d: end %0d request buffer overrun", cycle, e);
             errors++;
           end
-          if (got_flits[e].size() == 0)
+          if (got_flits[e].size() == 0) begin
             got_length[e] = int'(buf_flit[e][9:6]);
+            paid_left[e] = paid_at[e].exists(cycle - WRITE_STAGE) ? paid_at[e][cycle - WRITE_STAGE] : MAX_FLITS;
+          end
+          entry_paid[e].push_back(paid_left[e] > 0);
+          if (paid_left[e] > 0)
+            paid_left[e]--;
+          else
+            unpaid[e]++;
           got_flits[e].push_back(buf_flit[e]);
           if (got_flits[e].size() == got_length[e]) begin
             check_packet(e);
@@ -1179,6 +1207,7 @@ module link_loopback_tb;
     bit    faulted;
     bit    image;
     int    group;
+    int    paid;
   } wire_flit_t;
 
   typedef struct {
@@ -1381,6 +1410,7 @@ module link_loopback_tb;
         item.faulted = 1'b0;
         item.image = 1'b0;
         item.group = place;
+        item.paid = -1;
         if (!stream && cycle >= ERRORS_FROM && cycle < ERRORS_TO && ($urandom % 250 == 0)) begin
           error_bit = 10 + int'($urandom % 118);
           item.flit[error_bit] = !item.flit[error_bit];
@@ -1500,7 +1530,9 @@ module link_loopback_tb;
         if (header && monitor_data[e] && length == 1 && lengthen_single[e]) begin
           lengthen_single[e] = 1'b0;
           item.flit[9:6] = 4'd5;
+          item.paid = 1;
           channel[e].push_back(item);
+          item.paid = -1;
           for (int i = 0; i < 4; i++) begin
             item.flit = control_packet((i % 2 == 0) ? CMD_TRET : CMD_PRET, tx_flit[e][TAIL_RRP_LSB +: 8],
                                        tx_flit[e][TAIL_RTC_LSB +: 7] + ((i == 0) ? 7'(IMAGE_RTC_RAISE) : 7'd0),
@@ -1526,6 +1558,7 @@ module link_loopback_tb;
           item.flit[9:6] = 4'd5;
           control = item;
           for (int copy = 0; copy < 2; copy++) begin
+            item.paid = 1 - copy;
             channel[e].push_back(item);
             control.image = 1'b1;
             for (int i = 0; i < 4; i++) begin
@@ -1566,7 +1599,9 @@ module link_loopback_tb;
           control.group = 0;
           control.flit = control_packet(CMD_PRET, rrp, rtc, 1'b0);
           control.flit[9:6] = 4'(raise_after_clear[e]);
+          control.paid = 0;
           channel[e].push_back(control);
+          control.paid = -1;
           for (int i = 1; i < raise_after_clear[e]; i++) begin
             control.flit = control_packet((i % 2 == 1) ? CMD_TRET : CMD_PRET, rrp,
                                           rtc + 7'(IMAGE_RTC_RAISE + i), 1'b0);
@@ -1642,6 +1677,9 @@ module link_loopback_tb;
                       : (item.header && (item.flit[5:0] == CMD_PRET || item.flit[5:0] == CMD_TRET))))
           act_due[1-e].push_back('{cycle + CHECK_STAGE, taken});
 
+        if (item.paid >= 0)
+          paid_at[1-e][cycle] = item.paid;
+
         rx_flit[1-e] <= item.flit;
         rx_valid[1-e] <= 1'b1;
       end else begin
@@ -1694,10 +1732,10 @@ module link_loopback_tb;
   always @(posedge lclk) begin
     if (link_case >= 0)
       for (int e = 0; e < ENDS; e++)
-        if (!case_overrun[e] && !rst[e] && int'(tokens[e]) + occupancy[1-e] > BUF_FLITS) begin
+        if (!case_overrun[e] && !rst[e] && int'(tokens[e]) + occupancy[1-e] - unpaid[1-e] > BUF_FLITS) begin
           case_overrun[e] = 1'b1;
           case_error($sformatf("end %0d holds %0d tokens while end %0d has %0d free entries",
-                               e, tokens[e], 1 - e, BUF_FLITS - occupancy[1-e]));
+                               e, tokens[e], 1 - e, BUF_FLITS - occupancy[1-e] + unpaid[1-e]));
         end
   end
 
@@ -1741,6 +1779,11 @@ module link_loopback_tb;
     source = int'(got_flits[e][0][18:10]);
     serial = int'(got_flits[e][0][55:24]) * 16 + got_flits[e].size();
     return source < SOURCES && place_image[source].exists(serial) && place_flit[source][serial] == flit;
+  endfunction
+
+  // Serial that the next offer of end e's response source will get
+  function automatic int offered_serial(input int e);
+    return next_serial[2*e] + offers[e].size();
   endfunction
 
   function automatic logic [5:0] data_command(input int length);
@@ -2227,7 +2270,7 @@ module link_loopback_tb;
       offer(0, 1, CMD_RD_RS);
     end
     image = packet_image(command, last_good[0], sent_total[0] + 7'(rtc_raise));
-    serial = next_serial[0];
+    serial = offered_serial(0);
     if (raise_pret)
       raise_after_clear[0] = length;
     offer_image(0, length, CMD_WR + 6'(length - 2), 1, image);
