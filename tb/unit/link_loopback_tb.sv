@@ -428,7 +428,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 23 run one after another once the race trials are over,
+  // Cases 14 to 25 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -440,6 +440,10 @@ module link_loopback_tb;
   localparam int CASE_RAISED_READ     = 21;
   localparam int CASE_RAISED_PRET     = 22;
   localparam int CASE_IMAGE_DISCARDED = 23;
+  localparam int CASE_IMAGE_ALONE     = 24;
+  localparam int CASE_CLEAR_IMAGES    = 25;
+  localparam int INIT_IMAGE_RTC       = 64;
+  localparam int TAIL_RELEASE         = 4;
   localparam int IMAGE_RTC_RAISE      = 40;
   localparam int RAISED_TRETS         = 12;
   localparam int REQUEST_PROMPT       = 24;
@@ -484,6 +488,16 @@ module link_loopback_tb;
   int         raise_after_clear [ENDS];
   int         tails_whole [ENDS];
   int         serial_delivered [SOURCES][int];
+  int         link_restarts [ENDS];
+  int         wait_entries [ENDS];
+  int         abort_exits [ENDS];
+  int         exit_group [ENDS];
+  int         exits_elsewhere [ENDS];
+  bit         abort_last [ENDS];
+  int         follow_serial [ENDS];
+  int         follow_state [ENDS];
+  int         arrived_group [ENDS][int];
+  bit         arrived_image [ENDS][int];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
@@ -505,6 +519,14 @@ module link_loopback_tb;
       raise_read[e] = 1'b0;
       raise_after_clear[e] = 0;
       tails_whole[e] = 0;
+      link_restarts[e] = 0;
+      wait_entries[e] = 0;
+      abort_exits[e] = 0;
+      exit_group[e] = 0;
+      exits_elsewhere[e] = 0;
+      abort_last[e] = 1'b0;
+      follow_serial[e] = -1;
+      follow_state[e] = 0;
     end
   end
 
@@ -918,11 +940,13 @@ module link_loopback_tb;
   bit rel_poison [ENDS];
   bit rel_active [ENDS];
   bit rel_steady [ENDS];
+  int hold_serial [ENDS];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
       rel_active[e] = 1'b0;
       rel_steady[e] = 1'b0;
+      hold_serial[e] = -1;
       rel_valid[e] = 1'b0;
     end
   end
@@ -988,7 +1012,8 @@ module link_loopback_tb;
             poisoned_serial[2*e][rel_serial[e]] = 1'b1;
           next_serial[2*e]++;
         end
-        rel_valid[e] <= rel_active[e] && (stream || rel_steady[e] || ($urandom % 8 != 0));
+        rel_valid[e] <= rel_active[e] && !(rel_serial[e] == hold_serial[e] && rel_index[e] == rel_length[e] - 1)
+                        && (stream || rel_steady[e] || ($urandom % 8 != 0));
         rel_flit[e] <= make_flit(2*e, rel_serial[e], rel_index[e], rel_length[e], rel_poison[e]);
         rel_last[e] <= rel_index[e] == rel_length[e] - 1;
       end
@@ -1403,6 +1428,15 @@ module link_loopback_tb;
           sent_frp_cycle = cycle;
         end
 
+        // Case 25 wants the CLEAR_ERROR group as the very next flit after
+        // the tail of its write
+        if (follow_state[e] == 1)
+          follow_state[e] = (place == 1 && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]) ? 2 : 3;
+        if (tail && monitor_data[e] && monitor_source[e] == 2*e && monitor_serial[e] == follow_serial[e]) begin
+          follow_serial[e] = -1;
+          follow_state[e] = 1;
+        end
+
         item.flit = tx_flit[e];
         item.arrival = cycle;
         item.header = header;
@@ -1679,6 +1713,10 @@ module link_loopback_tb;
 
         if (item.paid >= 0)
           paid_at[1-e][cycle] = item.paid;
+        if (link_case == CASE_CLEAR_IMAGES) begin
+          arrived_group[1-e][cycle] = item.group;
+          arrived_image[1-e][cycle] = item.image || (item.group == 0 && !item.header);
+        end
 
         rx_flit[1-e] <= item.flit;
         rx_valid[1-e] <= 1'b1;
@@ -1701,7 +1739,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 23
+  // Cases 14 to 25
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -1727,6 +1765,27 @@ module link_loopback_tb;
     for (int e = 0; e < ENDS; e++)
       if (!rst[e] && rx_to_tx[e].ack_valid)
         acks[e]++;
+
+  // Link state resets and exits from error abort. A flit that arrives in
+  // cycle c is checked in the receiver's second stage, and error abort
+  // shows its verdict here at c + 5.
+  always @(posedge lclk)
+    for (int e = 0; e < ENDS; e++) begin
+      if (!rst[e] && rx_to_tx[e].init_restart)
+        link_restarts[e]++;
+      if (!rst[e] && tx_to_rx[e].reinitialize)
+        wait_entries[e]++;
+      if (!rst[e] && abort_last[e] && !error_abort[e]) begin
+        int at;
+        at = cycle - CHECK_STAGE - 1;
+        abort_exits[e]++;
+        if (exit_group[e] < 0)
+          exit_group[e] = arrived_group[e].exists(at) ? arrived_group[e][at] : 0;
+        if (!arrived_group[e].exists(at) || arrived_group[e][at] == 0 || arrived_image[e][at])
+          exits_elsewhere[e]++;
+      end
+      abort_last[e] = error_abort[e] && !rst[e];
+    end
 
   // Each token stands for a free entry of the partner's buffer
   always @(posedge lclk) begin
@@ -2323,6 +2382,172 @@ module link_loopback_tb;
     end_case("TRET image in a write framed flit by flit after a failure never acted on, write delivered once");
   endtask
 
+  // Write whose flit 1 holds a whole one-flit packet, arriving while end 1
+  // frames each flit alone, behind a read that fails on the wire or a 9-flit
+  // write that fails at its flit 2 by the one-flit check
+  task automatic run_alone_trial(input flit_t image, input bit behind_write);
+    flit_t ahead [OFFER_IMAGES];
+    int    at [OFFER_IMAGES];
+    int    first;
+    int    serial;
+    int    acks_from;
+    int    controls_from;
+    int    good_from;
+    int    answers_from;
+    int    requests_from;
+    int    clears_from;
+    int    restarts_from;
+    int    waits_from;
+    restart_links();
+    for (int i = 0; i < 4; i++) begin
+      offer(0, 1 + 2 * i, CMD_RD_RS);
+      offer(1, 2 + i, CMD_RD_RS);
+    end
+    wait_settled(1000 + 8 * latency);
+
+    acks_from = acks[1];
+    controls_from = controls_in[1];
+    good_from = delivered_good[0];
+    answers_from = count_answer[1];
+    requests_from = count_init[1] - count_answer[1];
+    clears_from = count_clear[1];
+    restarts_from = link_restarts[1];
+    waits_from = wait_entries[1];
+    first = next_serial[0];
+    if (behind_write) begin
+      ahead[0] = control_packet(CMD_RD + 6'd3, last_good[0], sent_total[0], 1'b0);
+      at[0] = 2;
+      offer_images(0, MAX_FLITS, CMD_WR + 6'(MAX_FLITS - 2), 1, at, ahead);
+    end else begin
+      corrupt_serial[0] = next_serial[0];
+      offer(0, 1, CMD_RD + 6'd3);
+    end
+    serial = offered_serial(0);
+    offer_image(0, 3, CMD_WR + 6'd1, 1, image);
+    for (int i = 0; i < 10; i++)
+      offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+    wait_delivered(0, 4000 + 16 * latency);
+    wait_settled(2000 + 8 * latency);
+
+    $display("case %0d: end 1 counted %0d link state resets, %0d INIT answers, %0d entries to INIT wait and %0d replays%s",
+             link_case, link_restarts[1] - restarts_from, count_answer[1] - answers_from,
+             wait_entries[1] - waits_from, count_clear[1] - clears_from, case_trial);
+    if (corrupt_serial[0] >= 0)
+      case_error("the read to be corrupted never left");
+    if (link_restarts[1] != restarts_from || count_answer[1] != answers_from)
+      case_error($sformatf("end 1 reset its link state %0d times and sent %0d INIT answers, none expected",
+                           link_restarts[1] - restarts_from, count_answer[1] - answers_from));
+    if (wait_entries[1] != waits_from || count_init[1] - count_answer[1] != requests_from)
+      case_error($sformatf("end 1 entered INIT wait %0d times and sent %0d INIT requests, none expected",
+                           wait_entries[1] - waits_from, count_init[1] - count_answer[1] - requests_from));
+    if (count_clear[1] != clears_from)
+      case_error($sformatf("end 1 sent %0d CLEAR_ERROR groups, none expected", count_clear[1] - clears_from));
+    for (int s = first; s <= serial; s++)
+      if (!serial_delivered[0].exists(s) || serial_delivered[0][s] != 1)
+        case_error($sformatf("end 1 delivered packet %0d %0d times, once expected",
+                             s, serial_delivered[0].exists(s) ? serial_delivered[0][s] : 0));
+    check_acknowledges(acks_from, controls_from, good_from);
+    check_settled();
+    check_delivery();
+  endtask
+
+  // Images of an INIT request, a START_RETRY outside end 1's window and a
+  // TRET with a raised RTC, each in a write framed flit by flit
+  task automatic run_image_alone_case();
+    string place [2] = '{"behind a failed read", "behind a write failed by the one-flit check"};
+    flit_t image;
+    begin_case(CASE_IMAGE_ALONE);
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        if (kind == 0) begin
+          image = packet_image(CMD_INIT, last_good[0], 7'(INIT_IMAGE_RTC));
+          case_trial = $sformatf(" (INIT request image as flit 1 of a 3-flit write %s)", place[ahead]);
+        end else if (kind == 1) begin
+          image = control_packet(CMD_IRTRY, sent_last_frp[1] + 8'd128, sent_total[0], 1'b1);
+          case_trial = $sformatf(" (START_RETRY image outside the window as flit 1 of a 3-flit write %s)",
+                                 place[ahead]);
+        end else begin
+          image = packet_image(CMD_TRET, last_good[0], sent_total[0] + 7'(IMAGE_RTC_RAISE));
+          case_trial = $sformatf(" (TRET image as flit 1 of a 3-flit write %s)", place[ahead]);
+        end
+        run_alone_trial(image, ahead == 1);
+      end
+    end
+    end_case("INIT, START_RETRY and TRET images in writes framed flit by flit never acted on, every write delivered once");
+  endtask
+
+  // A 9-flit write whose flits 1 to 7 each read as a CLEAR_ERROR, sent to
+  // end 1 in error abort after a failed read. Its tail is held until end 0
+  // has taken the START_RETRY group, so that end 0's own CLEAR_ERROR group
+  // follows it at once. The tail's CLEAR_ERROR bit is the transmitter's,
+  // which is zero for data, so the tail ends the run of images.
+  task automatic run_clear_images_case();
+    int read_serial;
+    int serial;
+    int exits_from;
+    int elsewhere_from;
+    int clears_from;
+    int released;
+    begin_case(CASE_CLEAR_IMAGES);
+    restart_links();
+    for (int i = 0; i < 4; i++) begin
+      offer(0, 1 + 2 * i, CMD_RD_RS);
+      offer(1, 2 + i, CMD_RD_RS);
+    end
+    wait_settled(1000 + 8 * latency);
+
+    exits_from = abort_exits[1];
+    elsewhere_from = exits_elsewhere[1];
+    clears_from = count_clear[0];
+    exit_group[1] = -1;
+    read_serial = next_serial[0];
+    corrupt_serial[0] = read_serial;
+    offer(0, 1, CMD_RD + 6'd3);
+    serial = offered_serial(0);
+    for (int i = 1; i < MAX_FLITS - 1; i++) begin
+      place_flit[0][serial * 16 + i] = clear_packet(last_good[0], sent_total[0] + 7'(IMAGE_RTC_RAISE + i));
+      place_image[0][serial * 16 + i] = 1'b1;
+    end
+    follow_serial[0] = serial;
+    follow_state[0] = 0;
+    hold_serial[0] = serial;
+    offer(0, MAX_FLITS, CMD_WR + 6'(MAX_FLITS - 2));
+    for (int i = 0; i < 10; i++)
+      offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+
+    // The tail goes once end 0's transmitter has its replay pending, so
+    // that nothing else is granted between the tail and the group
+    released = 0;
+    for (int i = 0; i < 2000 + 8 * latency && hold_serial[0] >= 0; i++) begin
+      @(posedge lclk);
+      if (rx_to_tx[0].retry_received && released == 0)
+        released = cycle + TAIL_RELEASE;
+      if (released != 0 && cycle >= released)
+        hold_serial[0] = -1;
+    end
+    hold_serial[0] = -1;
+    wait_delivered(0, 4000 + 16 * latency);
+    wait_settled(2000 + 8 * latency);
+
+    $display("case 25: end 1 left error abort %0d times for %0d CLEAR_ERROR groups, first at flit %0d of a group",
+             abort_exits[1] - exits_from, count_clear[0] - clears_from, exit_group[1]);
+    if (released == 0)
+      case_error("end 0 never took a START_RETRY group while its write was open");
+    if (follow_state[0] != 2)
+      case_error("the CLEAR_ERROR group did not follow the write's tail at once");
+    if (abort_exits[1] - exits_from != count_clear[0] - clears_from || exits_elsewhere[1] != elsewhere_from)
+      case_error($sformatf("end 1 left error abort %0d times, %0d of them at no flit of a CLEAR_ERROR group, for %0d groups",
+                           abort_exits[1] - exits_from, exits_elsewhere[1] - elsewhere_from,
+                           count_clear[0] - clears_from));
+    for (int s = read_serial; s <= serial; s++)
+      if (!serial_delivered[0].exists(s) || serial_delivered[0][s] != 1)
+        case_error($sformatf("end 1 delivered packet %0d %0d times, once expected",
+                             s, serial_delivered[0].exists(s) ? serial_delivered[0][s] : 0));
+    check_settled();
+    check_delivery();
+    end_case("write with seven CLEAR_ERROR images just ahead of the real group, error abort left only at groups, replays delivered once");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -2382,6 +2607,8 @@ module link_loopback_tb;
     run_raised_read_case();
     run_raised_pret_case();
     run_image_discarded_case();
+    run_image_alone_case();
+    run_clear_images_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
