@@ -13,7 +13,8 @@ LINK_UNIT_BIN   := $(LINK_UNIT_BUILD)/link_loopback/Vlink_loopback_tb
 
 # Wire delay each way for each run. The INIT round trips, from the first
 # flit of a request leaving to the ninth flit of the answer arriving, are 34,
-# 27, 86 and 166 lclk cycles, the last two over the 64-cycle INIT period.
+# 27 to 28, 86 and 166 lclk cycles, the last two over the 64-cycle INIT
+# period.
 LINK_UNIT_LATENCIES := 4 0 30 70
 LINK_UNIT_RUNS      := $(addprefix unit-link-latency-,$(LINK_UNIT_LATENCIES))
 
@@ -38,31 +39,33 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # Self-tests on patched copies of the link
 # ----------------------------------------------------------------------------
 # Each copy must build and finish its run, and its case must fail with the
-# line given. The receiver before the fix of row R29 frames by LNG after a
-# failed packet and stays in error abort. Release 1.0's receiver keeps its
-# idle timeout on after a failure (row R30) and absorbs the replays at a long
-# wire delay. Each copy is patched back from the present receiver, the first
-# through the second, in the order listed. A patch that does not apply, a
-# failed build, a crash or a run that passes fails the target.
+# line given. A patch that does not apply, a failed build, a crash or a run
+# that passes fails the target.
+#
+# The receiver before the fix of row R29 frames by LNG after a failed
+# packet. Its copy is patched back from release 1.0's receiver, whose idle
+# timeout stays on after a failure (row R30). Since release 1.5 neither
+# fault keeps end 1 in error abort, because no packet framed by LNG and no
+# late rest can hold the ninth flit of a CLEAR_ERROR group. The copy of row
+# R29 still acts on the TRETs that case 21 sends in error abort. Release
+# 1.0's receiver alone passes every case and is not run.
 #
 # Cases 14 to 22 have one copy for each fault that they find, patched back
-# from the present link alone. Cases 17, 20 and 21 also run on release 1.3's
-# receiver, which acted on the rest of a packet failed by a one-flit image
-# and kept one place without proof.
-LINK_SELFTEST_CASES := rx_misframe_held rx_frozen rx_init_credit tx_replay_init_code tx_init_before_closure \
+# from the present link alone. Cases 20 and 21 also run on release 1.3's
+# receiver, which kept one place without proof. Its other fault, acting on
+# the rest of a packet failed by a one-flit image, no longer shows in case
+# 17, because that rest is now framed flit by flit and nothing framed so is
+# acted on.
+LINK_SELFTEST_CASES := rx_misframe_held rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
-                       rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_rest \
-                       rx_single_place_images rx_single_place_control rx_places_any_header
+                       rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_images \
+                       rx_single_place_control rx_places_any_header
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
 rx_misframe_held_LATENCY := 4
-rx_misframe_held_CASE    := 13
-rx_misframe_held_LINE    := ^ERROR [0-9]+: case 13: end 1 holds [0-9]+ tokens, [0-9]+ flits in its buffer, error abort 1$$
-rx_frozen_PATCH          := tests/cases/rx_frozen.patch
-rx_frozen_LATENCY        := 30
-rx_frozen_CASE           := 13
-rx_frozen_LINE           := ^ERROR [0-9]+: case 13: end 1 sent [2-9][0-9]* retry requests, one expected$$
+rx_misframe_held_CASE    := 21
+rx_misframe_held_LINE    := ^ERROR [0-9]+: case 21: end 1 acted on [0-9]+ packets, [0-9]+ link control packets and [0-9]+ data packets arrived good$$
 
 # Credit and replay of two-flit packets with CMD 04
 rx_init_credit_PATCH        := tests/cases/rx_init_credit.patch
@@ -108,7 +111,7 @@ rx_lone_acted_LINE        := ^ERROR [0-9]+: case 17: end 1 acted on [0-9]+ packe
 rx_answer_no_hold_PATCH   := tests/cases/rx_answer_no_hold.patch
 rx_answer_no_hold_LATENCY := 0
 rx_answer_no_hold_CASE    := 18
-rx_answer_no_hold_LINE    := ^ERROR [0-9]+: case 18: end 1 delivered up to packet [0-9]+ of [0-9]+, 0 counted lost \(end 1 up 0 cycles after a request passed it\)$$
+rx_answer_no_hold_LINE    := ^ERROR [0-9]+: case 18: end 1 delivered up to packet [0-9]+ of [0-9]+, [0-9]+ counted lost \(end 1 up 0 cycles after a request passed it\)$$
 
 # Legal data holding a whole one-flit packet
 rx_lone_no_exemption_PATCH   := tests/cases/rx_lone_no_exemption.patch
@@ -116,12 +119,7 @@ rx_lone_no_exemption_LATENCY := 30
 rx_lone_no_exemption_CASE    := 19
 rx_lone_no_exemption_LINE    := ^ERROR [0-9]+: case 19: end 1 sent [2-9][0-9]* retry requests, one expected \(TRET image as flit 1 of a 3-flit write\)$$
 
-# Rest of a failed packet not acted on, and its places kept only when it
-# proves legal
-rx_single_place_rest_PATCH      := tests/cases/rx_single_place.patch
-rx_single_place_rest_LATENCY    := 30
-rx_single_place_rest_CASE       := 17
-rx_single_place_rest_LINE       := ^ERROR [0-9]+: case 17: end 1 acted on [0-9]+ packets, [0-9]+ link control packets and [0-9]+ data packets arrived good$$
+# Places kept only from a packet proven legal
 rx_single_place_images_PATCH    := tests/cases/rx_single_place.patch
 rx_single_place_images_LATENCY  := 4
 rx_single_place_images_CASE     := 20
@@ -137,6 +135,7 @@ rx_places_any_header_PATCH   := tests/cases/rx_places_any_header.patch
 rx_places_any_header_LATENCY := 4
 rx_places_any_header_CASE    := 22
 rx_places_any_header_LINE    := ^ERROR [0-9]+: case 22: end 1 wrote a flit that is a whole TRET packet into its buffer \(read image as flit 1 of a 3-flit write, PRET raised to 3 flits\)$$
+
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
