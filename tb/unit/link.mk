@@ -55,11 +55,14 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # receiver, which kept one place without proof. Its other fault, acting on
 # the rest of a packet failed by a one-flit image, no longer shows in case
 # 17, because that rest is now framed flit by flit and nothing framed so is
-# acted on.
+# acted on. Cases 23 to 25 run on the present receiver with release 1.4's
+# rule put back, which takes every IRTRY and INIT flit alone and acts on
+# flits framed alone.
 LINK_SELFTEST_CASES := rx_misframe_held rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
                        rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_images \
-                       rx_single_place_control rx_places_any_header
+                       rx_single_place_control rx_places_any_header rx_single_control_tret \
+                       rx_single_control_init rx_single_control_clear
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -136,6 +139,19 @@ rx_places_any_header_LATENCY := 4
 rx_places_any_header_CASE    := 22
 rx_places_any_header_LINE    := ^ERROR [0-9]+: case 22: end 1 wrote a flit that is a whole TRET packet into its buffer \(read image as flit 1 of a 3-flit write, PRET raised to 3 flits\)$$
 
+# IRTRY and INIT taken only as groups, and nothing framed alone acted on
+rx_single_control_tret_PATCH    := tests/cases/rx_single_control.patch
+rx_single_control_tret_LATENCY  := 30
+rx_single_control_tret_CASE     := 23
+rx_single_control_tret_LINE     := ^ERROR [0-9]+: case 23: end 1 holds [0-9]+ tokens while end 0 has 64 free entries \(TRET image as flit 1 of a 3-flit write behind a failed read\)$$
+rx_single_control_init_PATCH    := tests/cases/rx_single_control.patch
+rx_single_control_init_LATENCY  := 4
+rx_single_control_init_CASE     := 24
+rx_single_control_init_LINE     := ^ERROR [0-9]+: case 24: end 1 reset its link state [1-9][0-9]* times and sent [0-9]+ INIT answers, none expected \(INIT request image as flit 1 of a 3-flit write behind a failed read\)$$
+rx_single_control_clear_PATCH   := tests/cases/rx_single_control.patch
+rx_single_control_clear_LATENCY := 0
+rx_single_control_clear_CASE    := 25
+rx_single_control_clear_LINE    := ^ERROR [0-9]+: case 25: end 1 left error abort [0-9]+ times, [1-9][0-9]* of them at no flit of a CLEAR_ERROR group, for [0-9]+ groups$$
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
