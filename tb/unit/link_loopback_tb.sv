@@ -428,7 +428,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 25 run one after another once the race trials are over,
+  // Cases 14 to 26 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -442,6 +442,7 @@ module link_loopback_tb;
   localparam int CASE_IMAGE_DISCARDED = 23;
   localparam int CASE_IMAGE_ALONE     = 24;
   localparam int CASE_CLEAR_IMAGES    = 25;
+  localparam int CASE_IMAGE_AFTER_CUT = 26;
   localparam int INIT_IMAGE_RTC       = 64;
   localparam int TAIL_RELEASE         = 4;
   localparam int IMAGE_RTC_RAISE      = 40;
@@ -1739,7 +1740,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 25
+  // Cases 14 to 26
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -2548,6 +2549,52 @@ module link_loopback_tb;
     end_case("write with seven CLEAR_ERROR images just ahead of the real group, error abort left only at groups, replays delivered once");
   endtask
 
+  // Write whose flit 1 is a whole TRET, or a read with the complement of
+  // its CRC, each with an RTC 40 above the total, and whose LNG the wire cuts
+  // to 1. The header fails as a packet of one flit, and the image is the
+  // very next flit, which must already be framed alone.
+  task automatic run_image_after_cut_case();
+    logic [5:0] commands [2] = '{CMD_TRET, CMD_RD + 6'd3};
+    flit_t      image;
+    int         serial;
+    int         acks_from;
+    int         controls_from;
+    int         good_from;
+    begin_case(CASE_IMAGE_AFTER_CUT);
+    foreach (commands[t]) begin
+      case_trial = $sformatf(" (%s image as flit 1 of a 3-flit write whose LNG the wire cut to 1)",
+                             command_name(commands[t]));
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + 2 * i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+
+      acks_from = acks[1];
+      controls_from = controls_in[1];
+      good_from = delivered_good[0];
+      image = packet_image(commands[t], last_good[0], sent_total[0] + 7'(IMAGE_RTC_RAISE));
+      serial = offered_serial(0);
+      armed[0][FAULT_SHORTER] = 1'b1;
+      offer_image(0, 3, CMD_WR + 6'd1, 1, image);
+      for (int i = 0; i < 10; i++)
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      wait_delivered(0, 4000 + 16 * latency);
+      wait_settled(2000 + 8 * latency);
+
+      if (armed[0][FAULT_SHORTER])
+        case_error("the write's LNG was never cut");
+      if (!serial_delivered[0].exists(serial) || serial_delivered[0][serial] != 1)
+        case_error($sformatf("end 1 delivered the write %0d times, once expected",
+                             serial_delivered[0].exists(serial) ? serial_delivered[0][serial] : 0));
+      check_acknowledges(acks_from, controls_from, good_from);
+      check_settled();
+      check_delivery();
+    end
+    end_case("image just behind a header whose LNG the wire cut to 1 never acted on, write delivered once");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -2609,6 +2656,7 @@ module link_loopback_tb;
     run_image_discarded_case();
     run_image_alone_case();
     run_clear_images_case();
+    run_image_after_cut_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
