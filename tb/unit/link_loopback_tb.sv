@@ -653,9 +653,9 @@ module link_loopback_tb;
                  replay_edges);
     end
 
-    // Framed by LNG alone, the first CLEAR_ERROR falls inside the packet
-    // that the false header opens. The receiver must still find it, so one
-    // retry request is enough.
+    // Framed by LNG alone, the first CLEAR_ERROR group starts inside the
+    // packet that the false header opens. The receiver must still take it,
+    // so one retry request is enough.
     if (number == 13) begin
       quiet_wait = 1'b0;
       lng_framing = 1'b0;
@@ -874,8 +874,9 @@ module link_loopback_tb;
 
       // Case 13 offers its packet once the wires are idle and every token
       // is back, so that nothing but the replays follows it to end 1. Framed
-      // by LNG, the data flit then opens a 9-flit packet, and since each
-      // replay is 3 flits, every later CLEAR_ERROR falls inside one too.
+      // by LNG, the data flit then opens a 9-flit packet that holds the
+      // first eight flits of the CLEAR_ERROR group. No such packet can hold
+      // the ninth, which the receiver takes however it frames.
       if (number == 13 && quiet_wait && quiet_cycles >= QUIET_CYCLES
           && tokens[0] == 8'(BUF_FLITS) && tokens[1] == 8'(BUF_FLITS)
           && occupancy[0] == 0 && occupancy[1] == 0) begin
