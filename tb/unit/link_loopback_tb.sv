@@ -34,7 +34,10 @@ module link_loopback_tb;
   localparam int QUIET_CYCLES  = 64;
 
   // The wire delay each way comes from +latency, and the steps that wait
-  // for a round trip grow with it. An lclk reset outlasts a round trip.
+  // for a round trip grow with it. An lclk reset outlasts a round trip. A
+  // trial of case 12 waits for a START_RETRY group taken at its ninth flit
+  // and for a replay behind the nine flits of a CLEAR_ERROR group, so it
+  // runs 16 cycles longer than with single flits.
   int latency = 4;
   int link_reset_cycles;
   int case_cycles;
@@ -48,8 +51,8 @@ module link_loopback_tb;
   initial begin
     void'($value$plusargs("latency=%d", latency));
     link_reset_cycles = 2 * latency + 40;
-    trial_cycles = 80 + 4 * ((latency > 4) ? latency - 4 : 0);
-    offer_first = latency + 1;
+    trial_cycles = 80 + 2 * (GROUP_FLITS - 1) + 4 * ((latency > 4) ? latency - 4 : 0);
+    offer_first = latency + GROUP_FLITS;
     case_cycles = TRIALS_AT + TRIALS * trial_cycles + 50 + 4 * ((latency > 4) ? latency - 4 : 0);
     race_cycles = 360 + 4 * latency;
     stop_at = CASES_AT + CASES * case_cycles;
@@ -298,6 +301,8 @@ module link_loopback_tb;
   int  false_inits = 0;
   bit  monitor_data [ENDS];
   int  monitor_length [ENDS];
+  int  group_place [ENDS];
+  flit_t group_first [ENDS];
   bit  stream = 1'b0;
   int  stream_flits [ENDS];
 
@@ -329,6 +334,7 @@ module link_loopback_tb;
       max_tokens[e] = 0;
       monitor_data[e] = 1'b0;
       monitor_length[e] = 0;
+      group_place[e] = 0;
     end
   end
 
@@ -422,7 +428,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 23 run one after another once the race trials are over,
+  // Cases 14 to 26 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -434,6 +440,11 @@ module link_loopback_tb;
   localparam int CASE_RAISED_READ     = 21;
   localparam int CASE_RAISED_PRET     = 22;
   localparam int CASE_IMAGE_DISCARDED = 23;
+  localparam int CASE_IMAGE_ALONE     = 24;
+  localparam int CASE_CLEAR_IMAGES    = 25;
+  localparam int CASE_IMAGE_AFTER_CUT = 26;
+  localparam int INIT_IMAGE_RTC       = 64;
+  localparam int TAIL_RELEASE         = 4;
   localparam int IMAGE_RTC_RAISE      = 40;
   localparam int RAISED_TRETS         = 12;
   localparam int REQUEST_PROMPT       = 24;
@@ -478,6 +489,16 @@ module link_loopback_tb;
   int         raise_after_clear [ENDS];
   int         tails_whole [ENDS];
   int         serial_delivered [SOURCES][int];
+  int         link_restarts [ENDS];
+  int         wait_entries [ENDS];
+  int         abort_exits [ENDS];
+  int         exit_group [ENDS];
+  int         exits_elsewhere [ENDS];
+  bit         abort_last [ENDS];
+  int         follow_serial [ENDS];
+  int         follow_state [ENDS];
+  int         arrived_group [ENDS][int];
+  bit         arrived_image [ENDS][int];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
@@ -499,6 +520,14 @@ module link_loopback_tb;
       raise_read[e] = 1'b0;
       raise_after_clear[e] = 0;
       tails_whole[e] = 0;
+      link_restarts[e] = 0;
+      wait_entries[e] = 0;
+      abort_exits[e] = 0;
+      exit_group[e] = 0;
+      exits_elsewhere[e] = 0;
+      abort_last[e] = 1'b0;
+      follow_serial[e] = -1;
+      follow_state[e] = 0;
     end
   end
 
@@ -624,9 +653,9 @@ module link_loopback_tb;
                  replay_edges);
     end
 
-    // Framed by LNG alone, the first CLEAR_ERROR falls inside the packet
-    // that the false header opens. The receiver must still find it, so one
-    // retry request is enough.
+    // Framed by LNG alone, the first CLEAR_ERROR group starts inside the
+    // packet that the false header opens. The receiver must still take it,
+    // so one retry request is enough.
     if (number == 13) begin
       quiet_wait = 1'b0;
       lng_framing = 1'b0;
@@ -806,9 +835,11 @@ module link_loopback_tb;
 
       // Each trial of case 12 sends end 0 a one-flit packet, whose PRET is
       // corrupted on its way back. End 0 is then offered a one-flit packet
-      // one cycle later in each trial, counted from the START_RETRY leaving
-      // end 1, so that one trial puts it on the wire in the cycle before
-      // the CLEAR_ERROR.
+      // one cycle later in each trial, counted from the first flit of the
+      // START_RETRY group leaving end 1, so that one trial puts it on the
+      // wire in the cycle before the CLEAR_ERROR group. End 0 takes the
+      // group at its ninth flit, so the offers start eight cycles later
+      // than for a single flit.
       if (number == 12 && step >= TRIALS_AT && step < TRIALS_AT + TRIALS * trial_cycles
           && (step - TRIALS_AT) % trial_cycles == 0) begin
         if (replay_open) begin
@@ -843,8 +874,9 @@ module link_loopback_tb;
 
       // Case 13 offers its packet once the wires are idle and every token
       // is back, so that nothing but the replays follows it to end 1. Framed
-      // by LNG, the data flit then opens a 9-flit packet, and since each
-      // replay is 3 flits, every later CLEAR_ERROR falls inside one too.
+      // by LNG, the data flit then opens a 9-flit packet that holds the
+      // first eight flits of the CLEAR_ERROR group. No such packet can hold
+      // the ninth, which the receiver takes however it frames.
       if (number == 13 && quiet_wait && quiet_cycles >= QUIET_CYCLES
           && tokens[0] == 8'(BUF_FLITS) && tokens[1] == 8'(BUF_FLITS)
           && occupancy[0] == 0 && occupancy[1] == 0) begin
@@ -910,11 +942,13 @@ module link_loopback_tb;
   bit rel_poison [ENDS];
   bit rel_active [ENDS];
   bit rel_steady [ENDS];
+  int hold_serial [ENDS];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
       rel_active[e] = 1'b0;
       rel_steady[e] = 1'b0;
+      hold_serial[e] = -1;
       rel_valid[e] = 1'b0;
     end
   end
@@ -980,7 +1014,8 @@ module link_loopback_tb;
             poisoned_serial[2*e][rel_serial[e]] = 1'b1;
           next_serial[2*e]++;
         end
-        rel_valid[e] <= rel_active[e] && (stream || rel_steady[e] || ($urandom % 8 != 0));
+        rel_valid[e] <= rel_active[e] && !(rel_serial[e] == hold_serial[e] && rel_index[e] == rel_length[e] - 1)
+                        && (stream || rel_steady[e] || ($urandom % 8 != 0));
         rel_flit[e] <= make_flit(2*e, rel_serial[e], rel_index[e], rel_length[e], rel_poison[e]);
         rel_last[e] <= rel_index[e] == rel_length[e] - 1;
       end
@@ -1037,6 +1072,22 @@ module link_loopback_tb;
   // --------------------------------------------------------------------------
   flit_t got_flits [ENDS][$];
   int    got_length [ENDS];
+
+  // Entries that the partner paid no token for: the raised part of a packet
+  // whose LNG the channel raised, and the whole of a packet that the channel
+  // made up. A flit that arrives in cycle c is seen written here at c + 5.
+  localparam int WRITE_STAGE = 5;
+
+  bit    entry_paid [ENDS][$];
+  int    paid_left [ENDS];
+  int    unpaid [ENDS];
+  int    paid_at [ENDS][int];
+
+  function automatic void free_entries(input int e, input int count);
+    for (int i = 0; i < count && entry_paid[e].size() > 0; i++)
+      if (!entry_paid[e].pop_front())
+        unpaid[e]--;
+  endfunction
 
   task automatic check_packet(input int e);
     flit_t first;
@@ -1107,6 +1158,10 @@ module link_loopback_tb;
     for (int e = 0; e < ENDS; e++) begin
       int freed;
       freed = 0;
+      if (rst[e] || core_rst[e]) begin
+        entry_paid[e].delete();
+        unpaid[e] = 0;
+      end
       if (rst[e]) begin
         occupancy[e] = 0;
         got_flits[e].delete();
@@ -1128,6 +1183,7 @@ module link_loopback_tb;
           freed = 1 + (($urandom % 2 == 0 && occupancy[e] > 1) ? 1 : 0);
           occupancy[e] -= freed;
         end
+        free_entries(e, freed);
         if (buf_valid[e] && link_case >= 0 && whole_packet(buf_flit[e])) begin
           if (image_in_place(e, buf_flit[e]))
             images_written[e]++;
@@ -1141,8 +1197,15 @@ module link_loopback_tb;
             $display("ERROR %0d: end %0d request buffer overrun", cycle, e);
             errors++;
           end
-          if (got_flits[e].size() == 0)
+          if (got_flits[e].size() == 0) begin
             got_length[e] = int'(buf_flit[e][9:6]);
+            paid_left[e] = paid_at[e].exists(cycle - WRITE_STAGE) ? paid_at[e][cycle - WRITE_STAGE] : MAX_FLITS;
+          end
+          entry_paid[e].push_back(paid_left[e] > 0);
+          if (paid_left[e] > 0)
+            paid_left[e]--;
+          else
+            unpaid[e]++;
           got_flits[e].push_back(buf_flit[e]);
           if (got_flits[e].size() == got_length[e]) begin
             check_packet(e);
@@ -1170,9 +1233,22 @@ module link_loopback_tb;
     bit    altered;
     bit    faulted;
     bit    image;
+    int    group;
+    int    paid;
   } wire_flit_t;
 
+  typedef struct {
+    int due;
+    bit group;
+  } act_t;
+
+  // Flits from the wire to the receiver's second stage
+  localparam int CHECK_STAGE = 4;
+
   wire_flit_t channel [ENDS][$];
+  act_t       act_due [ENDS][$];
+  int         run_count [ENDS];
+  logic [2:0] run_kind [ENDS];
   int         monitor_left [ENDS];
   int         monitor_source [ENDS];
   logic [31:0] monitor_crc [ENDS];
@@ -1186,8 +1262,39 @@ module link_loopback_tb;
       pause_armed[e] = 1'b0;
       rx_valid[e] = 1'b0;
       stream_flits[e] = 0;
+      run_count[e] = 0;
+      run_kind[e] = '0;
     end
   end
+
+  // Groups as the receiver takes them: flits in a row that each read as a
+  // one-flit IRTRY or INIT of one kind, data flits included, taken at the
+  // ninth
+  function automatic bit group_taken(input int e, input flit_t flit);
+    logic [2:0] kind;
+    if (!(flit[9:6] == 4'd1 && (flit[5:0] == CMD_IRTRY || flit[5:0] == CMD_INIT)
+          && flit[127:96] == crc_step(32'hFFFF_FFFF, flit, 1'b1))) begin
+      run_count[e] = 0;
+      return 1'b0;
+    end
+    kind = {flit[5:0] == CMD_INIT, flit[TAIL_START_RETRY], flit[TAIL_CLEAR_ERROR]};
+    run_count[e] = (run_count[e] != 0 && kind == run_kind[e]) ? run_count[e] + 1 : 1;
+    run_kind[e] = kind;
+    if (run_count[e] != GROUP_FLITS)
+      return 1'b0;
+    run_count[e] = 0;
+    return 1'b1;
+  endfunction
+
+  // Link control packets that the receiver must act on
+  always @(posedge lclk)
+    for (int e = 0; e < ENDS; e++)
+      while (act_due[e].size() > 0 && act_due[e][0].due <= cycle) begin
+        act_t act;
+        act = act_due[e].pop_front();
+        if (act.group || !error_abort[e])
+          controls_in[e]++;
+      end
 
   always @(posedge lclk) begin
     for (int e = 0; e < ENDS; e++) begin
@@ -1197,16 +1304,38 @@ module link_loopback_tb;
       bit         header;
       bit         tail;
       bit         drop;
+      int         place;
 
       // Transmit monitor of end e, before errors are injected
-      if (rst[e])
+      if (rst[e]) begin
         monitor_left[e] = 0;
+        group_place[e] = 0;
+      end
       if (!rst[e] && (tx_valid[e] === 1'b1) && $isunknown(tx_flit[e])) begin
         $display("ERROR %0d: end %0d sent a flit with unknown bits", cycle, e);
         errors++;
       end
+
+      // An IRTRY or INIT leaves as nine equal flits in nine cycles, and
+      // counts once, at its first flit
+      place = 0;
+      if (!rst[e] && group_place[e] != 0) begin
+        place = group_place[e] + 1;
+        if (tx_valid[e] !== 1'b1 || tx_flit[e] !== group_first[e]) begin
+          $display("ERROR %0d: end %0d sent flit %0d of an IRTRY or INIT group %s", cycle, e, place,
+                   (tx_valid[e] !== 1'b1) ? "after a gap" : "unlike its first");
+          errors++;
+        end
+        group_place[e] = (place == GROUP_FLITS) ? 0 : place;
+      end
       if (tx_valid[e] && !rst[e]) begin
         header = (monitor_left[e] == 0);
+        if (header && place == 0 && tx_flit[e][9:6] == 4'd1
+            && (tx_flit[e][5:0] == CMD_IRTRY || tx_flit[e][5:0] == CMD_INIT)) begin
+          place = 1;
+          group_place[e] = 1;
+          group_first[e] = tx_flit[e];
+        end
         if (header) begin
           length = int'(tx_flit[e][9:6]);
           monitor_left[e] = length;
@@ -1227,7 +1356,7 @@ module link_loopback_tb;
         monitor_serial[e] = int'(tx_flit[e][55:24]);
         if (monitor_data[e])
           packets_sent[e]++;
-        else case (tx_flit[e][5:0])
+        else if (place <= 1) case (tx_flit[e][5:0])
             CMD_INIT: begin
               count_init[e]++;
               if (tx_flit[e][TAIL_CLEAR_ERROR])
@@ -1269,7 +1398,7 @@ module link_loopback_tb;
 
         // Replay range of end 0, from the RRP of the START_RETRY that end 1
         // sent to the last FRP that end 0 sent before its CLEAR_ERROR
-        if (replay_watch && header && tx_flit[e][5:0] == CMD_IRTRY) begin
+        if (replay_watch && place == 1 && tx_flit[e][5:0] == CMD_IRTRY) begin
           if (e == 1 && tx_flit[e][TAIL_START_RETRY]) begin
             retry_rrp = tx_flit[e][TAIL_RRP_LSB +: 8];
             offer_at[0] = cycle + offer_delay;
@@ -1301,12 +1430,23 @@ module link_loopback_tb;
           sent_frp_cycle = cycle;
         end
 
+        // Case 25 wants the CLEAR_ERROR group as the very next flit after
+        // the tail of its write
+        if (follow_state[e] == 1)
+          follow_state[e] = (place == 1 && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]) ? 2 : 3;
+        if (tail && monitor_data[e] && monitor_source[e] == 2*e && monitor_serial[e] == follow_serial[e]) begin
+          follow_serial[e] = -1;
+          follow_state[e] = 1;
+        end
+
         item.flit = tx_flit[e];
         item.arrival = cycle;
         item.header = header;
         item.altered = 1'b0;
         item.faulted = 1'b0;
         item.image = 1'b0;
+        item.group = place;
+        item.paid = -1;
         if (!stream && cycle >= ERRORS_FROM && cycle < ERRORS_TO && ($urandom % 250 == 0)) begin
           error_bit = 10 + int'($urandom % 118);
           item.flit[error_bit] = !item.flit[error_bit];
@@ -1332,18 +1472,22 @@ module link_loopback_tb;
           item.flit[TAIL_CRC_LSB + 3] = !item.flit[TAIL_CRC_LSB + 3];
           item.faulted = 1'b1;
         end
+        // An IRTRY group is corrupted in its last flit, so that its first
+        // eight arrive whole and must still not be taken
         if (header && !monitor_data[e]) begin
           if ((tx_flit[e][5:0] == CMD_TRET && armed[e][FAULT_TRET_CRC])
               || (tx_flit[e][5:0] == CMD_PRET && armed[e][FAULT_PRET_CRC])
-              || (tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_START_RETRY] && armed[e][FAULT_START_CRC])
-              || (tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR] && armed[e][FAULT_CLEAR_CRC])) begin
+              || (tx_flit[e][5:0] == CMD_IRTRY && place == GROUP_FLITS && tx_flit[e][TAIL_START_RETRY]
+                  && armed[e][FAULT_START_CRC])
+              || (tx_flit[e][5:0] == CMD_IRTRY && place == GROUP_FLITS && tx_flit[e][TAIL_CLEAR_ERROR]
+                  && armed[e][FAULT_CLEAR_CRC])) begin
             armed[e][FAULT_TRET_CRC] = armed[e][FAULT_TRET_CRC] && (tx_flit[e][5:0] != CMD_TRET);
             armed[e][FAULT_PRET_CRC] = armed[e][FAULT_PRET_CRC] && (tx_flit[e][5:0] != CMD_PRET);
             armed[e][FAULT_START_CRC] = armed[e][FAULT_START_CRC] && !tx_flit[e][TAIL_START_RETRY];
             armed[e][FAULT_CLEAR_CRC] = armed[e][FAULT_CLEAR_CRC] && !tx_flit[e][TAIL_CLEAR_ERROR];
             item.flit[TAIL_CRC_LSB + 5] = !item.flit[TAIL_CRC_LSB + 5];
           end
-          if (e == 0 && replay_hit && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
+          if (e == 0 && replay_hit && place == 1 && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
               && !armed[e][FAULT_DATA_CRC]) begin
             replay_hit = 1'b0;
             armed[e][FAULT_DATA_CRC] = 1'b1;
@@ -1401,13 +1545,16 @@ module link_loopback_tb;
           end
         end
 
-        // Case 15 puts a START_RETRY just ahead of a data header
+        // Case 15 puts a START_RETRY group just ahead of a data header
         if (header && monitor_data[e] && monitor_source[e] == 2*e
             && monitor_serial[e] == start_before_serial[e]) begin
           wire_flit_t retry;
           retry = item;
           retry.flit = control_packet(CMD_IRTRY, start_rrp[e], sent_total[e], 1'b1);
-          channel[e].push_back(retry);
+          for (int i = 1; i <= GROUP_FLITS; i++) begin
+            retry.group = i;
+            channel[e].push_back(retry);
+          end
           start_before_serial[e] = -1;
         end
 
@@ -1419,7 +1566,9 @@ module link_loopback_tb;
         if (header && monitor_data[e] && length == 1 && lengthen_single[e]) begin
           lengthen_single[e] = 1'b0;
           item.flit[9:6] = 4'd5;
+          item.paid = 1;
           channel[e].push_back(item);
+          item.paid = -1;
           for (int i = 0; i < 4; i++) begin
             item.flit = control_packet((i % 2 == 0) ? CMD_TRET : CMD_PRET, tx_flit[e][TAIL_RRP_LSB +: 8],
                                        tx_flit[e][TAIL_RTC_LSB +: 7] + ((i == 0) ? 7'(IMAGE_RTC_RAISE) : 7'd0),
@@ -1432,7 +1581,7 @@ module link_loopback_tb;
 
         // Case 21 sends a one-flit read raised to 5 flits over a TRET, a
         // PRET, a TRET and a PRET whose RTCs lie 40 to 43 above the total.
-        // Twelve TRETs and a CLEAR_ERROR follow, then the raised read and
+        // Twelve TRETs and a CLEAR_ERROR group follow, then the raised read and
         // the four packets once more, one flit a cycle. The four packets
         // stand inside a failed packet each time, so none may be acted on.
         if (header && monitor_data[e] && length == 1 && raise_read[e]) begin
@@ -1445,6 +1594,7 @@ module link_loopback_tb;
           item.flit[9:6] = 4'd5;
           control = item;
           for (int copy = 0; copy < 2; copy++) begin
+            item.paid = 1 - copy;
             channel[e].push_back(item);
             control.image = 1'b1;
             for (int i = 0; i < 4; i++) begin
@@ -1458,17 +1608,21 @@ module link_loopback_tb;
               for (int i = 0; i < RAISED_TRETS; i++)
                 channel[e].push_back(control);
               control.flit = clear_packet(rrp, rtc);
-              channel[e].push_back(control);
+              for (int i = 1; i <= GROUP_FLITS; i++) begin
+                control.group = i;
+                channel[e].push_back(control);
+              end
+              control.group = 0;
             end
           end
           drop = 1'b1;
         end
 
         // Case 22 puts a PRET raised to the LNG of the write being replayed
-        // between the CLEAR_ERROR and the replay. A TRET follows at the
+        // between the CLEAR_ERROR group and the replay. A TRET follows at the
         // write's kept place, then PRETs and TRETs up to the raised LNG, each
         // with an RTC raised by 41 or more.
-        if (header && !monitor_data[e] && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
+        if (place == GROUP_FLITS && tx_flit[e][5:0] == CMD_IRTRY && tx_flit[e][TAIL_CLEAR_ERROR]
             && raise_after_clear[e] != 0) begin
           wire_flit_t control;
           logic [7:0] rrp;
@@ -1478,9 +1632,12 @@ module link_loopback_tb;
           channel[e].push_back(item);
           control = item;
           control.image = 1'b1;
+          control.group = 0;
           control.flit = control_packet(CMD_PRET, rrp, rtc, 1'b0);
           control.flit[9:6] = 4'(raise_after_clear[e]);
+          control.paid = 0;
           channel[e].push_back(control);
+          control.paid = -1;
           for (int i = 1; i < raise_after_clear[e]; i++) begin
             control.flit = control_packet((i % 2 == 1) ? CMD_TRET : CMD_PRET, rrp,
                                           rtc + 7'(IMAGE_RTC_RAISE + i), 1'b0);
@@ -1509,11 +1666,13 @@ module link_loopback_tb;
         false_inits++;
       end
       if (cycle >= pause_until[e] && channel[e].size() > 0 && channel[e][0].arrival + latency <= cycle) begin
+        bit taken;
         item = channel[e].pop_front();
+        taken = group_taken(1 - e, item.flit);
 
         // Round trip of an exchange after a reset, from the first request
-        // leaving to the answer arriving back
-        if (item.header && item.flit[5:0] == CMD_INIT && item.flit[9:6] == 4'd1 && item.flit[TAIL_CLEAR_ERROR]
+        // leaving to the answer taken at the far end
+        if (taken && item.flit[5:0] == CMD_INIT && item.flit[TAIL_CLEAR_ERROR]
             && timing_init[1-e] && request_first[1-e] >= 0) begin
           int round_trip;
           round_trip = cycle + 1 - request_first[1-e];
@@ -1534,7 +1693,7 @@ module link_loopback_tb;
             lng_length = (item.flit[9:6] != 4'd0 && item.flit[9:6] <= 4'(MAX_FLITS)) ? int'(item.flit[9:6]) : 1;
             lng_left = lng_length;
           end
-          if (item.header && item.flit[5:0] == CMD_IRTRY && item.flit[TAIL_CLEAR_ERROR]) begin
+          if (item.group == 1 && item.flit[5:0] == CMD_IRTRY && item.flit[TAIL_CLEAR_ERROR]) begin
             lng_framing = 1'b0;
             clear_depth = lng_length - lng_left;
           end
@@ -1543,11 +1702,23 @@ module link_loopback_tb;
 
         if (item.faulted)
           fault_arrival[1-e] = cycle;
-        if (item.header && item.flit[5:0] == CMD_INIT && item.flit[9:6] == 4'd1 && !item.flit[TAIL_CLEAR_ERROR])
+        if (taken && item.flit[5:0] == CMD_INIT && !item.flit[TAIL_CLEAR_ERROR])
           request_arrival[1-e] = cycle;
-        if (link_case >= 0 && item.header && !item.image && is_control(item.flit[5:0])
-            && item.flit[5:0] != CMD_INIT && whole_packet(item.flit))
-          controls_in[1-e]++;
+
+        // A PRET or TRET counts only when the receiver frames it by its
+        // header, which it does not in error abort. Its verdict is read when
+        // the flit reaches the receiver's second stage, four cycles on.
+        if (link_case >= 0 && !item.image && whole_packet(item.flit)
+            && (taken ? (item.flit[5:0] == CMD_IRTRY)
+                      : (item.header && (item.flit[5:0] == CMD_PRET || item.flit[5:0] == CMD_TRET))))
+          act_due[1-e].push_back('{cycle + CHECK_STAGE, taken});
+
+        if (item.paid >= 0)
+          paid_at[1-e][cycle] = item.paid;
+        if (link_case == CASE_CLEAR_IMAGES) begin
+          arrived_group[1-e][cycle] = item.group;
+          arrived_image[1-e][cycle] = item.image || (item.group == 0 && !item.header);
+        end
 
         rx_flit[1-e] <= item.flit;
         rx_valid[1-e] <= 1'b1;
@@ -1570,7 +1741,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 23
+  // Cases 14 to 26
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -1597,14 +1768,35 @@ module link_loopback_tb;
       if (!rst[e] && rx_to_tx[e].ack_valid)
         acks[e]++;
 
+  // Link state resets and exits from error abort. A flit that arrives in
+  // cycle c is checked in the receiver's second stage, and error abort
+  // shows its verdict here at c + 5.
+  always @(posedge lclk)
+    for (int e = 0; e < ENDS; e++) begin
+      if (!rst[e] && rx_to_tx[e].init_restart)
+        link_restarts[e]++;
+      if (!rst[e] && tx_to_rx[e].reinitialize)
+        wait_entries[e]++;
+      if (!rst[e] && abort_last[e] && !error_abort[e]) begin
+        int at;
+        at = cycle - CHECK_STAGE - 1;
+        abort_exits[e]++;
+        if (exit_group[e] < 0)
+          exit_group[e] = arrived_group[e].exists(at) ? arrived_group[e][at] : 0;
+        if (!arrived_group[e].exists(at) || arrived_group[e][at] == 0 || arrived_image[e][at])
+          exits_elsewhere[e]++;
+      end
+      abort_last[e] = error_abort[e] && !rst[e];
+    end
+
   // Each token stands for a free entry of the partner's buffer
   always @(posedge lclk) begin
     if (link_case >= 0)
       for (int e = 0; e < ENDS; e++)
-        if (!case_overrun[e] && !rst[e] && int'(tokens[e]) + occupancy[1-e] > BUF_FLITS) begin
+        if (!case_overrun[e] && !rst[e] && int'(tokens[e]) + occupancy[1-e] - unpaid[1-e] > BUF_FLITS) begin
           case_overrun[e] = 1'b1;
           case_error($sformatf("end %0d holds %0d tokens while end %0d has %0d free entries",
-                               e, tokens[e], 1 - e, BUF_FLITS - occupancy[1-e]));
+                               e, tokens[e], 1 - e, BUF_FLITS - occupancy[1-e] + unpaid[1-e]));
         end
   end
 
@@ -1648,6 +1840,11 @@ module link_loopback_tb;
     source = int'(got_flits[e][0][18:10]);
     serial = int'(got_flits[e][0][55:24]) * 16 + got_flits[e].size();
     return source < SOURCES && place_image[source].exists(serial) && place_flit[source][serial] == flit;
+  endfunction
+
+  // Serial that the next offer of end e's response source will get
+  function automatic int offered_serial(input int e);
+    return next_serial[2*e] + offers[e].size();
   endfunction
 
   function automatic logic [5:0] data_command(input int length);
@@ -2134,7 +2331,7 @@ module link_loopback_tb;
       offer(0, 1, CMD_RD_RS);
     end
     image = packet_image(command, last_good[0], sent_total[0] + 7'(rtc_raise));
-    serial = next_serial[0];
+    serial = offered_serial(0);
     if (raise_pret)
       raise_after_clear[0] = length;
     offer_image(0, length, CMD_WR + 6'(length - 2), 1, image);
@@ -2185,6 +2382,218 @@ module link_loopback_tb;
       run_image_write_trial(3, CMD_TRET, IMAGE_RTC_RAISE, t == 0, t == 1);
     end
     end_case("TRET image in a write framed flit by flit after a failure never acted on, write delivered once");
+  endtask
+
+  // Write whose flit 1 holds a whole one-flit packet, arriving while end 1
+  // frames each flit alone, behind a read that fails on the wire or a 9-flit
+  // write that fails at its flit 2 by the one-flit check
+  task automatic run_alone_trial(input flit_t image, input bit behind_write);
+    flit_t ahead [OFFER_IMAGES];
+    int    at [OFFER_IMAGES];
+    int    first;
+    int    serial;
+    int    acks_from;
+    int    controls_from;
+    int    good_from;
+    int    answers_from;
+    int    requests_from;
+    int    clears_from;
+    int    restarts_from;
+    int    waits_from;
+    restart_links();
+    for (int i = 0; i < 4; i++) begin
+      offer(0, 1 + 2 * i, CMD_RD_RS);
+      offer(1, 2 + i, CMD_RD_RS);
+    end
+    wait_settled(1000 + 8 * latency);
+
+    acks_from = acks[1];
+    controls_from = controls_in[1];
+    good_from = delivered_good[0];
+    answers_from = count_answer[1];
+    requests_from = count_init[1] - count_answer[1];
+    clears_from = count_clear[1];
+    restarts_from = link_restarts[1];
+    waits_from = wait_entries[1];
+    first = next_serial[0];
+    if (behind_write) begin
+      ahead[0] = control_packet(CMD_RD + 6'd3, last_good[0], sent_total[0], 1'b0);
+      at[0] = 2;
+      offer_images(0, MAX_FLITS, CMD_WR + 6'(MAX_FLITS - 2), 1, at, ahead);
+    end else begin
+      corrupt_serial[0] = next_serial[0];
+      offer(0, 1, CMD_RD + 6'd3);
+    end
+    serial = offered_serial(0);
+    offer_image(0, 3, CMD_WR + 6'd1, 1, image);
+    for (int i = 0; i < 10; i++)
+      offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+    wait_delivered(0, 4000 + 16 * latency);
+    wait_settled(2000 + 8 * latency);
+
+    $display("case %0d: end 1 counted %0d link state resets, %0d INIT answers, %0d entries to INIT wait and %0d replays%s",
+             link_case, link_restarts[1] - restarts_from, count_answer[1] - answers_from,
+             wait_entries[1] - waits_from, count_clear[1] - clears_from, case_trial);
+    if (corrupt_serial[0] >= 0)
+      case_error("the read to be corrupted never left");
+    if (link_restarts[1] != restarts_from || count_answer[1] != answers_from)
+      case_error($sformatf("end 1 reset its link state %0d times and sent %0d INIT answers, none expected",
+                           link_restarts[1] - restarts_from, count_answer[1] - answers_from));
+    if (wait_entries[1] != waits_from || count_init[1] - count_answer[1] != requests_from)
+      case_error($sformatf("end 1 entered INIT wait %0d times and sent %0d INIT requests, none expected",
+                           wait_entries[1] - waits_from, count_init[1] - count_answer[1] - requests_from));
+    if (count_clear[1] != clears_from)
+      case_error($sformatf("end 1 sent %0d CLEAR_ERROR groups, none expected", count_clear[1] - clears_from));
+    for (int s = first; s <= serial; s++)
+      if (!serial_delivered[0].exists(s) || serial_delivered[0][s] != 1)
+        case_error($sformatf("end 1 delivered packet %0d %0d times, once expected",
+                             s, serial_delivered[0].exists(s) ? serial_delivered[0][s] : 0));
+    check_acknowledges(acks_from, controls_from, good_from);
+    check_settled();
+    check_delivery();
+  endtask
+
+  // Images of an INIT request, a START_RETRY outside end 1's window and a
+  // TRET with a raised RTC, each in a write framed flit by flit
+  task automatic run_image_alone_case();
+    string place [2] = '{"behind a failed read", "behind a write failed by the one-flit check"};
+    flit_t image;
+    begin_case(CASE_IMAGE_ALONE);
+    for (int ahead = 0; ahead < 2; ahead++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        if (kind == 0) begin
+          image = packet_image(CMD_INIT, last_good[0], 7'(INIT_IMAGE_RTC));
+          case_trial = $sformatf(" (INIT request image as flit 1 of a 3-flit write %s)", place[ahead]);
+        end else if (kind == 1) begin
+          image = control_packet(CMD_IRTRY, sent_last_frp[1] + 8'd128, sent_total[0], 1'b1);
+          case_trial = $sformatf(" (START_RETRY image outside the window as flit 1 of a 3-flit write %s)",
+                                 place[ahead]);
+        end else begin
+          image = packet_image(CMD_TRET, last_good[0], sent_total[0] + 7'(IMAGE_RTC_RAISE));
+          case_trial = $sformatf(" (TRET image as flit 1 of a 3-flit write %s)", place[ahead]);
+        end
+        run_alone_trial(image, ahead == 1);
+      end
+    end
+    end_case("INIT, START_RETRY and TRET images in writes framed flit by flit never acted on, every write delivered once");
+  endtask
+
+  // A 9-flit write whose flits 1 to 7 each read as a CLEAR_ERROR, sent to
+  // end 1 in error abort after a failed read. Its tail is held until end 0
+  // has taken the START_RETRY group, so that end 0's own CLEAR_ERROR group
+  // follows it at once. The tail's CLEAR_ERROR bit is the transmitter's,
+  // which is zero for data, so the tail ends the run of images.
+  task automatic run_clear_images_case();
+    int read_serial;
+    int serial;
+    int exits_from;
+    int elsewhere_from;
+    int clears_from;
+    int released;
+    begin_case(CASE_CLEAR_IMAGES);
+    restart_links();
+    for (int i = 0; i < 4; i++) begin
+      offer(0, 1 + 2 * i, CMD_RD_RS);
+      offer(1, 2 + i, CMD_RD_RS);
+    end
+    wait_settled(1000 + 8 * latency);
+
+    exits_from = abort_exits[1];
+    elsewhere_from = exits_elsewhere[1];
+    clears_from = count_clear[0];
+    exit_group[1] = -1;
+    read_serial = next_serial[0];
+    corrupt_serial[0] = read_serial;
+    offer(0, 1, CMD_RD + 6'd3);
+    serial = offered_serial(0);
+    for (int i = 1; i < MAX_FLITS - 1; i++) begin
+      place_flit[0][serial * 16 + i] = clear_packet(last_good[0], sent_total[0] + 7'(IMAGE_RTC_RAISE + i));
+      place_image[0][serial * 16 + i] = 1'b1;
+    end
+    follow_serial[0] = serial;
+    follow_state[0] = 0;
+    hold_serial[0] = serial;
+    offer(0, MAX_FLITS, CMD_WR + 6'(MAX_FLITS - 2));
+    for (int i = 0; i < 10; i++)
+      offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+
+    // The tail goes once end 0's transmitter has its replay pending, so
+    // that nothing else is granted between the tail and the group
+    released = 0;
+    for (int i = 0; i < 2000 + 8 * latency && hold_serial[0] >= 0; i++) begin
+      @(posedge lclk);
+      if (rx_to_tx[0].retry_received && released == 0)
+        released = cycle + TAIL_RELEASE;
+      if (released != 0 && cycle >= released)
+        hold_serial[0] = -1;
+    end
+    hold_serial[0] = -1;
+    wait_delivered(0, 4000 + 16 * latency);
+    wait_settled(2000 + 8 * latency);
+
+    $display("case 25: end 1 left error abort %0d times for %0d CLEAR_ERROR groups, first at flit %0d of a group",
+             abort_exits[1] - exits_from, count_clear[0] - clears_from, exit_group[1]);
+    if (released == 0)
+      case_error("end 0 never took a START_RETRY group while its write was open");
+    if (follow_state[0] != 2)
+      case_error("the CLEAR_ERROR group did not follow the write's tail at once");
+    if (abort_exits[1] - exits_from != count_clear[0] - clears_from || exits_elsewhere[1] != elsewhere_from)
+      case_error($sformatf("end 1 left error abort %0d times, %0d of them at no flit of a CLEAR_ERROR group, for %0d groups",
+                           abort_exits[1] - exits_from, exits_elsewhere[1] - elsewhere_from,
+                           count_clear[0] - clears_from));
+    for (int s = read_serial; s <= serial; s++)
+      if (!serial_delivered[0].exists(s) || serial_delivered[0][s] != 1)
+        case_error($sformatf("end 1 delivered packet %0d %0d times, once expected",
+                             s, serial_delivered[0].exists(s) ? serial_delivered[0][s] : 0));
+    check_settled();
+    check_delivery();
+    end_case("write with seven CLEAR_ERROR images just ahead of the real group, error abort left only at groups, replays delivered once");
+  endtask
+
+  // Write whose flit 1 is a whole TRET, or a read with the complement of
+  // its CRC, each with an RTC 40 above the total, and whose LNG the wire cuts
+  // to 1. The header fails as a packet of one flit, and the image is the
+  // very next flit, which must already be framed alone.
+  task automatic run_image_after_cut_case();
+    logic [5:0] commands [2] = '{CMD_TRET, CMD_RD + 6'd3};
+    flit_t      image;
+    int         serial;
+    int         acks_from;
+    int         controls_from;
+    int         good_from;
+    begin_case(CASE_IMAGE_AFTER_CUT);
+    foreach (commands[t]) begin
+      case_trial = $sformatf(" (%s image as flit 1 of a 3-flit write whose LNG the wire cut to 1)",
+                             command_name(commands[t]));
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + 2 * i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+
+      acks_from = acks[1];
+      controls_from = controls_in[1];
+      good_from = delivered_good[0];
+      image = packet_image(commands[t], last_good[0], sent_total[0] + 7'(IMAGE_RTC_RAISE));
+      serial = offered_serial(0);
+      armed[0][FAULT_SHORTER] = 1'b1;
+      offer_image(0, 3, CMD_WR + 6'd1, 1, image);
+      for (int i = 0; i < 10; i++)
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      wait_delivered(0, 4000 + 16 * latency);
+      wait_settled(2000 + 8 * latency);
+
+      if (armed[0][FAULT_SHORTER])
+        case_error("the write's LNG was never cut");
+      if (!serial_delivered[0].exists(serial) || serial_delivered[0][serial] != 1)
+        case_error($sformatf("end 1 delivered the write %0d times, once expected",
+                             serial_delivered[0].exists(serial) ? serial_delivered[0][serial] : 0));
+      check_acknowledges(acks_from, controls_from, good_from);
+      check_settled();
+      check_delivery();
+    end
+    end_case("image just behind a header whose LNG the wire cut to 1 never acted on, write delivered once");
   endtask
 
   // One end comes up k cycles after a request of the other has passed it,
@@ -2246,6 +2655,9 @@ module link_loopback_tb;
     run_raised_read_case();
     run_raised_pret_case();
     run_image_discarded_case();
+    run_image_alone_case();
+    run_clear_images_case();
+    run_image_after_cut_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
