@@ -57,12 +57,12 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # 17, because that rest is now framed flit by flit and nothing framed so is
 # acted on. Cases 23 to 25 run on the present receiver with release 1.4's
 # rule put back, which takes every IRTRY and INIT flit alone and acts on
-# flits framed alone.
+# flits framed alone, and case 26 with the flit behind a failure acted on.
 LINK_SELFTEST_CASES := rx_misframe_held rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
                        rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_images \
                        rx_single_place_control rx_places_any_header rx_single_control_tret \
-                       rx_single_control_init rx_single_control_clear
+                       rx_single_control_init rx_single_control_clear rx_behind_failure
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -152,6 +152,10 @@ rx_single_control_clear_PATCH   := tests/cases/rx_single_control.patch
 rx_single_control_clear_LATENCY := 0
 rx_single_control_clear_CASE    := 25
 rx_single_control_clear_LINE    := ^ERROR [0-9]+: case 25: end 1 left error abort [0-9]+ times, [1-9][0-9]* of them at no flit of a CLEAR_ERROR group, for [0-9]+ groups$$
+rx_behind_failure_PATCH         := tests/cases/rx_behind_failure.patch
+rx_behind_failure_LATENCY       := 4
+rx_behind_failure_CASE          := 26
+rx_behind_failure_LINE          := ^ERROR [0-9]+: case 26: end 1 holds [0-9]+ tokens while end 0 has [0-9]+ free entries.*$$
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
