@@ -334,14 +334,19 @@ if {[dict size $placed_gates] != [llength $bank_gates]} {
   flow_error "[expr {[llength $bank_gates] - [dict size $placed_gates]}] bank clock gates clock no chained flop"
 }
 lappend report "[llength $bank_gates] bank clock gates on the scan_en tree"
+# The levels above the first drive buffers that can lie in several chains'
+# stripes, so they take a stronger buffer. A run with one buffer kind had a
+# net of 135 um between two stripes at 334 ps of slew in the sign-off.
+set upper_master [$db findMaster $scan_upper]
 set level 0
 set tree_buffers {}
 while {[llength $loads] > $scan_fanout} {
   set drivers {}
+  set master [expr {$level == 0 ? $buffer_master : $upper_master}]
   for {set first 0} {$first < [llength $loads]} {incr first $scan_fanout} {
     set group [lrange $loads $first [expr {$first + $scan_fanout - 1}]]
     set name "${level}_[llength $drivers]"
-    set buffer [odb::dbInst_create $block $buffer_master scan_en_tree_$name]
+    set buffer [odb::dbInst_create $block $master scan_en_tree_$name]
     set net [odb::dbNet_create $block scan_en_net_$name]
     [$buffer findITerm Y] connect $net
     set sum_x 0

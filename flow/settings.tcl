@@ -170,6 +170,7 @@ set clock_sources {
 set chain_limit   450
 set sync_first_stage {*stage1*}
 set scan_buffer   BUFx4_ASAP7_75t_R
+set scan_upper    BUFx12f_ASAP7_75t_R
 set scan_fanout   24
 set tie_low_cell  {TIELOx1_ASAP7_75t_R L}
 
