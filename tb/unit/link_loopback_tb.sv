@@ -280,6 +280,8 @@ module link_loopback_tb;
   int  count_answer [ENDS];
   int  count_start [ENDS];
   int  count_clear [ENDS];
+  int  count_poll [ENDS];
+  int  count_poll_answer [ENDS];
   int  count_pret [ENDS];
   int  count_tret [ENDS];
   int  count_poisoned_sent [ENDS];
@@ -326,6 +328,8 @@ module link_loopback_tb;
       timing_init[e] = 1'b0;
       count_start[e] = 0;
       count_clear[e] = 0;
+      count_poll[e] = 0;
+      count_poll_answer[e] = 0;
       count_pret[e] = 0;
       count_tret[e] = 0;
       count_poisoned_sent[e] = 0;
@@ -1248,7 +1252,7 @@ module link_loopback_tb;
   wire_flit_t channel [ENDS][$];
   act_t       act_due [ENDS][$];
   int         run_count [ENDS];
-  logic [2:0] run_kind [ENDS];
+  logic [3:0] run_kind [ENDS];
   int         monitor_left [ENDS];
   int         monitor_source [ENDS];
   logic [31:0] monitor_crc [ENDS];
@@ -1269,15 +1273,15 @@ module link_loopback_tb;
 
   // Groups as the receiver takes them: flits in a row that each read as a
   // one-flit IRTRY or INIT of one kind, data flits included, taken at the
-  // ninth
+  // ninth. A poll and its answer differ in ANSWER alone.
   function automatic bit group_taken(input int e, input flit_t flit);
-    logic [2:0] kind;
+    logic [3:0] kind;
     if (!(flit[9:6] == 4'd1 && (flit[5:0] == CMD_IRTRY || flit[5:0] == CMD_INIT)
           && flit[127:96] == crc_step(32'hFFFF_FFFF, flit, 1'b1))) begin
       run_count[e] = 0;
       return 1'b0;
     end
-    kind = {flit[5:0] == CMD_INIT, flit[TAIL_START_RETRY], flit[TAIL_CLEAR_ERROR]};
+    kind = {flit[5:0] == CMD_INIT, flit[TAIL_START_RETRY], flit[TAIL_CLEAR_ERROR], flit[TAIL_ANSWER]};
     run_count[e] = (run_count[e] != 0 && kind == run_kind[e]) ? run_count[e] + 1 : 1;
     run_kind[e] = kind;
     if (run_count[e] != GROUP_FLITS)
@@ -1373,6 +1377,10 @@ module link_loopback_tb;
               end
               if (tx_flit[e][TAIL_CLEAR_ERROR])
                 count_clear[e]++;
+              if (tx_flit[e][TAIL_ANSWER])
+                count_poll_answer[e]++;
+              else if (!tx_flit[e][TAIL_START_RETRY] && !tx_flit[e][TAIL_CLEAR_ERROR])
+                count_poll[e]++;
             end
           endcase
         end
