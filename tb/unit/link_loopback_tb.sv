@@ -432,7 +432,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 26 run one after another once the race trials are over,
+  // Cases 14 to 27 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -447,6 +447,7 @@ module link_loopback_tb;
   localparam int CASE_IMAGE_ALONE     = 24;
   localparam int CASE_CLEAR_IMAGES    = 25;
   localparam int CASE_IMAGE_AFTER_CUT = 26;
+  localparam int CASE_POLL            = 27;
   localparam int INIT_IMAGE_RTC       = 64;
   localparam int TAIL_RELEASE         = 4;
   localparam int IMAGE_RTC_RAISE      = 40;
@@ -968,6 +969,8 @@ module link_loopback_tb;
           if (rel_index[e] == rel_length[e]) begin
             rel_active[e] = 1'b0;
             rel_steady[e] = 1'b0;
+            if (tag_gated[e])
+              tags_free[e]++;
           end
         end
 
@@ -1093,6 +1096,59 @@ module link_loopback_tb;
         unpaid[e]--;
   endfunction
 
+  // Tag-gated read side of case 27. Whole packets leave the buffer in
+  // order, a request only once it has a tag, and the tag is held until the
+  // transmitter of the same end takes the last flit of the response. A
+  // poisoned packet is dropped without a tag.
+  typedef struct {
+    int length;
+    bit poisoned;
+    int response;
+  } stored_t;
+
+  bit      tag_gated [ENDS];
+  int      tags_free [ENDS];
+  stored_t stored [ENDS][$];
+  int      head_left [ENDS];
+  bit      head_poisoned [ENDS];
+  int      dropped_at [ENDS];
+
+  initial
+    for (int e = 0; e < ENDS; e++) begin
+      tag_gated[e] = 1'b0;
+      tags_free[e] = 0;
+      head_left[e] = 0;
+      dropped_at[e] = -1;
+    end
+
+  // A read of D data flits is answered with D + 1 flits, a write with one
+  function automatic stored_t stored_packet(input int e);
+    stored_t    item;
+    logic [5:0] command;
+    item.length = got_length[e];
+    item.poisoned = got_flits[e][got_length[e] - 1][127:96] == 32'hFFFF_FFFF;
+    command = got_flits[e][0][5:0];
+    item.response = (command >= CMD_RD && command <= CMD_RD + 6'd7) ? int'(command - CMD_RD) + 2 : 1;
+    return item;
+  endfunction
+
+  task automatic read_tagged(input int e, output int freed);
+    stored_t head;
+    if (head_left[e] == 0 && stored[e].size() > 0 && (stored[e][0].poisoned || tags_free[e] > 0)) begin
+      head = stored[e].pop_front();
+      head_left[e] = head.length;
+      head_poisoned[e] = head.poisoned;
+      if (!head.poisoned) begin
+        tags_free[e]--;
+        offer(e, head.response, data_command(head.response));
+      end
+    end
+    freed = (head_left[e] > 1) ? 2 : head_left[e];
+    head_left[e] -= freed;
+    if (freed > 0 && head_left[e] == 0 && head_poisoned[e])
+      dropped_at[e] = cycle;
+  endtask
+
   task automatic check_packet(input int e);
     flit_t first;
     flit_t expected;
@@ -1165,6 +1221,8 @@ module link_loopback_tb;
       if (rst[e] || core_rst[e]) begin
         entry_paid[e].delete();
         unpaid[e] = 0;
+        stored[e].delete();
+        head_left[e] = 0;
       end
       if (rst[e]) begin
         occupancy[e] = 0;
@@ -1178,6 +1236,9 @@ module link_loopback_tb;
       end else begin
         if (read_held[e]) begin
           freed = 0;
+        end else if (tag_gated[e]) begin
+          read_tagged(e, freed);
+          occupancy[e] -= freed;
         end else if (free_one_in[e] > 0) begin
           if (occupancy[e] > 0 && ($urandom % free_one_in[e] == 0)) begin
             freed = 1;
@@ -1213,6 +1274,8 @@ module link_loopback_tb;
           got_flits[e].push_back(buf_flit[e]);
           if (got_flits[e].size() == got_length[e]) begin
             check_packet(e);
+            if (tag_gated[e])
+              stored[e].push_back(stored_packet(e));
             got_flits[e].delete();
           end
         end
@@ -1749,7 +1812,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 26
+  // Cases 14 to 27
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -1892,6 +1955,7 @@ module link_loopback_tb;
       offers[e].delete();
       read_held[e] = 1'b0;
       free_one_in[e] = 0;
+      tag_gated[e] = 1'b0;
     end
     rst <= '1;
     repeat (link_reset_cycles) @(posedge lclk);
@@ -2604,6 +2668,141 @@ module link_loopback_tb;
     end_case("image just behind a header whose LNG the wire cut to 1 never acted on, write delivered once");
   endtask
 
+  // Tokens and acknowledges that end 1 takes while its retry request waits
+  // for the read side, when only IRTRY groups are acted on
+  bit         poll_watch = 1'b0;
+  int         poll_starts;
+  logic [7:0] rrp_taken;
+  int         poll_tokens;
+  int         poll_acks;
+
+  always @(posedge lclk) begin
+    poll_watch = link_case == CASE_POLL && error_abort[1] && count_start[1] == poll_starts;
+    if (poll_watch && rx_to_tx[1].tokens_valid)
+      poll_tokens += int'(rx_to_tx[1].rtc);
+    if (rx_to_tx[1].ack_valid && !rst[1]) begin
+      if (poll_watch && rx_to_tx[1].rrp != rrp_taken)
+        poll_acks++;
+      rrp_taken = rx_to_tx[1].rrp;
+    end
+  end
+
+  // End 1's read side gives each request one of 32 tags, and a tag comes
+  // back only as end 1's transmitter takes the last flit of its response.
+  // With the read side held, end 0 fills end 1's buffer with 60 one-flit
+  // 64-byte reads, a 2-flit write whose tail CRC fails on the wire and two
+  // more reads. The write's entries are freed only after 28 responses of
+  // 5 flits have left, 140 tokens against the 64 that end 1 holds, and end
+  // 1 takes no total from flits framed alone, so the polls' answers must
+  // carry the rest.
+  localparam int POLL_TAGS        = 32;
+  localparam int POLL_READS       = 60;
+  localparam int POLL_READS_AFTER = 2;
+  localparam int POLL_RESPONSE    = 5;
+
+  // A round, from a poll falling due to the tokens of its answer spent, is
+  // at most one poll period of 64 cycles, a round trip of 2 * latency + 26
+  // cycles from the poll's first flit to the answer's ninth, and 64 cycles
+  // to send what the answer returned. The 76 tokens beyond end 1's own 64
+  // need two rounds when each answer returns 64. Ten are allowed, because
+  // end 0's read side is random and an answer can return fewer.
+  localparam int POLL_ROUND       = 64 + 26 + 64;
+  localparam int POLL_ROUNDS      = 10;
+
+  task automatic run_poll_case();
+    int write_serial;
+    int first;
+    int last;
+    int polls_from;
+    int answers_from;
+    int clears_from;
+    int failures_from;
+    int poisoned_from;
+    int bound;
+    int delay;
+    int freed;
+    begin_case(CASE_POLL);
+    restart_links();
+    polls_from = count_poll[1];
+    answers_from = count_poll_answer[0];
+    clears_from = count_clear[0];
+    failures_from = int'(crc_errors[1]);
+    poisoned_from = delivered_poisoned[1];
+    poll_starts = count_start[1];
+    poll_tokens = 0;
+    poll_acks = 0;
+
+    tag_gated[1] = 1'b1;
+    tags_free[1] = POLL_TAGS;
+    dropped_at[1] = -1;
+    read_held[1] = 1'b1;
+    first = offered_serial(0);
+    for (int i = 0; i < POLL_READS; i++)
+      offer(0, 1, CMD_RD + 6'd3);
+    write_serial = offered_serial(0);
+    corrupt_serial[0] = write_serial;
+    offer(0, 2, CMD_WR);
+    for (int i = 0; i < POLL_READS_AFTER; i++)
+      offer(0, 1, CMD_RD + 6'd3);
+    last = offered_serial(0) - 1;
+
+    fault_arrival[1] = -1;
+    for (int i = 0; i < 1000 + 8 * latency && fault_arrival[1] < 0; i++)
+      @(posedge lclk);
+    if (fault_arrival[1] < 0)
+      case_error("the write to be corrupted never reached end 1");
+    read_held[1] = 1'b0;
+
+    bound = POLL_ROUNDS * (POLL_ROUND + 2 * latency);
+    for (int i = 0; i < bound && count_start[1] == poll_starts; i++)
+      @(posedge lclk);
+    if (count_start[1] == poll_starts) begin
+      case_error($sformatf("end 1 sent no retry request within %0d cycles after the failed write arrived (%0d polls, %0d answers)",
+                           bound, count_poll[1] - polls_from, count_poll_answer[0] - answers_from));
+      end_case("");
+      return;
+    end
+    delay = start_sent_at[1][poll_starts] - fault_arrival[1];
+    freed = dropped_at[1] - fault_arrival[1];
+    wait_delivered(0, 2000 + 8 * latency);
+    wait_delivered(2, 4000 + 8 * latency);
+    wait_settled(2000 + 8 * latency);
+
+    $display("case 27: end 1 sent %0d polls and end 0 %0d answers, which gave end 1 %0d tokens and %0d acknowledges",
+             count_poll[1] - polls_from, count_poll_answer[0] - answers_from, poll_tokens, poll_acks);
+    $display("case 27: the failed write's entries were freed %0d cycles after it arrived, and the retry request left %0d cycles after it arrived",
+             freed, delay);
+    if (dropped_at[1] < 0 || dropped_at[1] >= start_sent_at[1][poll_starts])
+      case_error($sformatf("end 1 sent its retry request %0d cycles after the failed write arrived, before its read side freed the write's entries",
+                           delay));
+    if (count_poll[1] == polls_from)
+      case_error("end 1 sent no poll");
+    if (count_poll_answer[0] - answers_from != count_poll[1] - polls_from)
+      case_error($sformatf("end 0 sent %0d answers to %0d polls", count_poll_answer[0] - answers_from,
+                           count_poll[1] - polls_from));
+    if (poll_tokens == 0 || poll_acks == 0)
+      case_error($sformatf("end 1 took %0d tokens and %0d acknowledges from the answers", poll_tokens, poll_acks));
+    if (poll_tokens + BUF_FLITS < (POLL_READS - POLL_TAGS) * POLL_RESPONSE)
+      case_error($sformatf("end 1 took %0d tokens from the answers, fewer than the responses ahead of the write need beyond its own %0d",
+                           poll_tokens, BUF_FLITS));
+    if (count_start[1] - poll_starts != 1)
+      case_error($sformatf("end 1 sent %0d retry requests, one expected", count_start[1] - poll_starts));
+    if (count_clear[0] - clears_from != 1)
+      case_error($sformatf("end 0 replayed %0d times, once expected", count_clear[0] - clears_from));
+    if (int'(crc_errors[1]) - failures_from != 1 || delivered_poisoned[1] - poisoned_from != 1)
+      case_error($sformatf("end 1 counted %0d failed packets and wrote %0d poisoned packets, one each expected",
+                           int'(crc_errors[1]) - failures_from, delivered_poisoned[1] - poisoned_from));
+    for (int s = first; s <= last; s++)
+      if (!serial_delivered[0].exists(s) || serial_delivered[0][s] != 1)
+        case_error($sformatf("end 1 delivered packet %0d %0d times, once expected",
+                             s, serial_delivered[0].exists(s) ? serial_delivered[0][s] : 0));
+    if (tags_free[1] != POLL_TAGS)
+      case_error($sformatf("end 1 holds %0d of %0d tags after the drain", POLL_TAGS - tags_free[1], POLL_TAGS));
+    check_settled();
+    check_delivery();
+    end_case("write failed behind 60 reads that wait for tags, polls answered, retry request sent, write delivered once");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -2666,6 +2865,7 @@ module link_loopback_tb;
     run_image_alone_case();
     run_clear_images_case();
     run_image_after_cut_case();
+    run_poll_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
