@@ -2675,12 +2675,15 @@ module link_loopback_tb;
   logic [7:0] rrp_taken;
   int         poll_tokens;
   int         poll_acks;
+  int         poll_taken;
 
   always @(posedge lclk) begin
     poll_watch = link_case == CASE_POLL && error_abort[1] && count_start[1] == poll_starts;
     if (poll_watch && rx_to_tx[1].tokens_valid)
       poll_tokens += int'(rx_to_tx[1].rtc);
     if (rx_to_tx[1].ack_valid && !rst[1]) begin
+      if (poll_watch)
+        poll_taken++;
       if (poll_watch && rx_to_tx[1].rrp != rrp_taken)
         poll_acks++;
       rrp_taken = rx_to_tx[1].rrp;
@@ -2731,6 +2734,7 @@ module link_loopback_tb;
     poll_starts = count_start[1];
     poll_tokens = 0;
     poll_acks = 0;
+    poll_taken = 0;
 
     tag_gated[1] = 1'b1;
     tags_free[1] = POLL_TAGS;
@@ -2782,6 +2786,9 @@ module link_loopback_tb;
                            count_poll[1] - polls_from));
     if (poll_tokens == 0 || poll_acks == 0)
       case_error($sformatf("end 1 took %0d tokens and %0d acknowledges from the answers", poll_tokens, poll_acks));
+    if (poll_taken > count_poll_answer[0] - answers_from)
+      case_error($sformatf("end 1 took acknowledges from %0d packets while it waited, for %0d answers",
+                           poll_taken, count_poll_answer[0] - answers_from));
     if (poll_tokens + BUF_FLITS < (POLL_READS - POLL_TAGS) * POLL_RESPONSE)
       case_error($sformatf("end 1 took %0d tokens from the answers, fewer than the responses ahead of the write need beyond its own %0d",
                            poll_tokens, BUF_FLITS));
