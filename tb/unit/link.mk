@@ -58,11 +58,12 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # acted on. Cases 23 to 25 run on the present receiver with release 1.4's
 # rule put back, which takes every IRTRY and INIT flit alone and acts on
 # flits framed alone, and case 26 with the flit behind a failure acted on.
+# Case 27 runs on a transmitter that sends no poll.
 LINK_SELFTEST_CASES := rx_misframe_held rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
                        rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_images \
                        rx_single_place_control rx_places_any_header rx_single_control_tret \
-                       rx_single_control_init rx_single_control_clear rx_behind_failure
+                       rx_single_control_init rx_single_control_clear rx_behind_failure tx_no_poll
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -156,6 +157,16 @@ rx_behind_failure_PATCH         := tests/cases/rx_behind_failure.patch
 rx_behind_failure_LATENCY       := 4
 rx_behind_failure_CASE          := 26
 rx_behind_failure_LINE          := ^ERROR [0-9]+: case 26: end 1 holds [0-9]+ tokens while end 0 has [0-9]+ free entries.*$$
+
+# Retry request that waits for a read side which waits for its own
+# transmitter. Without polls the link stops for good. The case allows ten
+# poll rounds, each a 64-cycle poll period, a round trip of 2 * 4 + 26
+# cycles and 64 cycles to spend an answer's tokens, 1620 cycles in all at
+# a wire delay of 4, where the present link sends the request after 216.
+tx_no_poll_PATCH   := tests/cases/tx_no_poll.patch
+tx_no_poll_LATENCY := 4
+tx_no_poll_CASE    := 27
+tx_no_poll_LINE    := ^ERROR [0-9]+: case 27: end 1 sent no retry request within 1620 cycles after the failed write arrived \(0 polls, 0 answers\)$$
 
 .PHONY: unit-link-selftest $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
 unit-link-selftest: $(addprefix unit-link-selftest-,$(LINK_SELFTEST_CASES))
