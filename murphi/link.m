@@ -33,6 +33,8 @@ const
   KEPT        : 2;   -- 1 keeps the failing place alone, 2 every image place
   PROOF       : 1;   -- 0 keeps places without the CRC and FRP of the packet
   KEPT_HEADER : 1;   -- 0 passes kept places under any header of the kept LNG
+  GROUP       : 1;   -- 0 takes IRTRY and INIT as single flits, and acts on
+                     -- images while flits are framed alone
 
 type
   end_t   : scalarset(2);
@@ -193,6 +195,23 @@ begin
   return node[e].state = RUN | node[e].state = ABORT;
 end;
 
+-- error abort and INIT wait, where each flit is framed alone
+function alone(e : end_t) : boolean;
+begin
+  return node[e].state = ABORT | node[e].state = WAIT;
+end;
+
+-- Under the group rule IRTRY and INIT leave as 9 equal flits in a row and
+-- are taken at the ninth, which no data can reach. A group is one message
+-- here, lost whole when one of its flits fails. Left out: the count that a
+-- lost group leaves, which lets the next group of the same kind be taken
+-- up to 8 flits early, and images of the same kind just ahead of a group,
+-- which do the same. Either way the group taken is one the partner sent.
+function group(p : packet_t) : boolean;
+begin
+  return p.kind = IRTRY | p.kind = INIT;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Channels
 -- ----------------------------------------------------------------------------
@@ -205,6 +224,18 @@ procedure push(e : end_t; p : packet_t);
 begin
   chan[e].pkt[chan[e].count] := p;
   chan[e].count := chan[e].count + 1;
+end;
+
+procedure pop(e : end_t; var p : packet_t);
+begin
+  p := chan[e].pkt[0];
+  for i : slot_t do
+    if i + 1 < chan[e].count then
+      chan[e].pkt[i] := chan[e].pkt[i + 1];
+    end;
+  end;
+  chan[e].count := chan[e].count - 1;
+  undefine chan[e].pkt[chan[e].count];
 end;
 
 function error_in_flight() : boolean;
@@ -606,7 +637,7 @@ end;
 -- a good CRC, or an image in the data of a longer one
 function reads_alone(p : packet_t; flit : framed_t) : boolean;
 begin
-  if flit = 0 then
+  if flit = 0 | group(p) then
     return p.lng = 1 & !p.bad;
   end;
   return p.images[flit];
@@ -614,12 +645,19 @@ end;
 
 -- The raised packet's CRC never holds at its last flit, so it drops the
 -- places kept before, and only a design without the proof keeps its own.
+-- A group outlasts any rest, so its first flits fail the open packet and
+-- the group is still taken after it.
 procedure absorb(e : end_t; p : packet_t);
 var flit : framed_t;
+    size : framed_t;
     place : place_t;
 begin
   flit := 0;
-  while flit < p.lng & node[e].rest > 0 do
+  size := p.lng;
+  if GROUP = 1 & group(p) then
+    size := node[e].rest;
+  end;
+  while flit < size & node[e].rest > 0 do
     place := node[e].open_lng - node[e].rest;
     if node[e].cut = 0 & reads_alone(p, flit) then
       if PROOF = 0 then
@@ -629,7 +667,7 @@ begin
          & !passes(e, node[e].open_head, node[e].open_lng, place) then
         node[e].cut := place;
       else
-        assert flit > 0 | p.kind = DATA
+        assert p.kind = DATA
           "control packet written into the request buffer";
       end;
     end;
@@ -655,6 +693,73 @@ begin
   end;
 end;
 
+-- ----------------------------------------------------------------------------
+-- Images framed alone
+-- ----------------------------------------------------------------------------
+-- Without the group rule a data packet that arrives while flits are framed
+-- alone acts on its first image as on the packet of one flit that it
+-- holds. The packet is chosen as the data arrives, so a replay may hold
+-- another. Left out: images after the first, images in a packet whose CRC
+-- fails, and a header read from the flits after an image that ends the
+-- framing alone that opens a packet. Those flits fail as one flit here.
+
+-- first image place of a good data packet, 0 none
+function image_place(p : packet_t) : framed_t;
+begin
+  if p.bad | p.kind != DATA then
+    return 0;
+  end;
+  for k : place_t do
+    if k < p.lng then
+      if p.images[k] then
+        return k;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
+-- One choice for each distinct action. A read image gives its RTC alone,
+-- a PRET acts as a TRET, and an INIT carries no RRP.
+function image_fields(kind : kind_t; flag : boolean; rrp : ptr_t;
+                      rtc : total_t) : boolean;
+begin
+  switch kind
+  case DATA:
+    return !flag & rrp = 0;
+  case TRET:
+    return !flag;
+  case IRTRY:
+    return true;
+  case INIT:
+    return rrp = 0 & rtc <= DEPTH;
+  end;
+  return false;
+end;
+
+-- IRTRY: flag is START_RETRY, else CLEAR_ERROR. INIT: flag is an answer.
+function image_packet(kind : kind_t; flag : boolean; rrp : ptr_t;
+                      rtc : total_t) : packet_t;
+var p : packet_t;
+begin
+  undefine p;
+  p.kind := kind;
+  p.lng := 1;
+  p.rtc := rtc;
+  p.bad := false;
+  if kind != INIT then
+    p.rrp := rrp;
+  end;
+  if kind = IRTRY then
+    p.start := flag;
+    p.finish := !flag;
+  end;
+  if kind = INIT then
+    p.finish := flag;
+  end;
+  return p;
+end;
+
 procedure receive(e : end_t; p : packet_t; closed : framed_t);
 var o : end_t;
     place : framed_t;
@@ -663,6 +768,12 @@ begin
 
   -- dropped in lclk reset
   if node[e].state = OFF then
+    return;
+  end;
+
+  -- Flits framed alone end no hold and give no RRP or RTC, so only a
+  -- taken group is acted on there.
+  if GROUP = 1 & alone(e) & !group(p) then
     return;
   end;
 
@@ -683,8 +794,12 @@ begin
   end;
 
   -- INIT request
+  -- The partner sends requests only in INIT wait, and leaves it only on
+  -- the answer to the first that resets the link.
   if !p.bad & p.kind = INIT & !p.finish then
     if node[e].state != WAIT & !node[e].hold then
+      assert node[o].state = WAIT
+        "link state reset without an INIT from the partner";
       clear_link(e);
       node[e].state := RUN;
       node[e].returned := 0;
@@ -1012,34 +1127,66 @@ ruleset e : end_t do
   ruleset closed : framed_t do
   rule "receive"
     chan[other(e)].count > 0
+    & !(GROUP = 0 & node[e].rest = 0 & alone(e)
+        & image_place(chan[other(e)].pkt[0]) > 0)
     & (closed = 0
        | node[e].rest = 0 & node[e].state = RUN
          & reinit_request(e, chan[other(e)].pkt[0])
          & closed <= node[other(e)].tokens)
   ==>
   var p : packet_t;
+      cut : boolean;
   begin
-    p := chan[other(e)].pkt[0];
-    for i : slot_t do
-      if i + 1 < chan[other(e)].count then
-        chan[other(e)].pkt[i] := chan[other(e)].pkt[i + 1];
-      end;
-    end;
-    chan[other(e)].count := chan[other(e)].count - 1;
-    undefine chan[other(e)].pkt[chan[other(e)].count];
+    pop(other(e), p);
+    cut := false;
     if node[e].rest > 0 then
       absorb(e, p);
+      if GROUP = 1 & group(p) & !p.bad then
+        receive(e, p, 0);
+      end;
     else
       -- A header longer than the free entries fails as a packet of one
       -- flit, and the next flit is then framed alone.
       if p.bad & node[e].state = RUN & p.framed > 0 then
         if ROOM_CHECK = 1 & p.framed > DEPTH - node[e].used then
           p.framed := 0;
+        elsif p.absorbs & GROUP = 1 & group(p) then
+          cut := true;
         elsif p.absorbs then
           open_packet(e, p);
         end;
       end;
       receive(e, p, closed);
+
+      -- A raised flit of a group takes in the next flits of its own group,
+      -- which fail it by the one-flit check.
+      if cut & PROOF = 1 then
+        drop_places(e);
+        node[e].refused := false;
+      end;
+    end;
+  end;
+  end;
+
+  -- The image is acted on while the packet is still in the channel, so
+  -- that its RTC moves the packet's own. Flits after an image that ends
+  -- the framing alone are read as a header that fails.
+  ruleset kind : kind_t; flag : boolean; rrp : ptr_t; rtc : total_t do
+  rule "receive data framed alone"
+    GROUP = 0 & chan[other(e)].count > 0 & node[e].rest = 0 & alone(e)
+    & image_place(chan[other(e)].pkt[0]) > 0
+    & image_fields(kind, flag, rrp, rtc)
+  ==>
+  var p : packet_t;
+      place : framed_t;
+  begin
+    place := image_place(chan[other(e)].pkt[0]);
+    receive(e, image_packet(kind, flag, rrp, rtc), 0);
+    pop(other(e), p);
+    if alone(e) then
+      receive(e, p, 0);
+    elsif place < p.lng - 1 then
+      enter_abort(e);
     end;
   end;
   end;
