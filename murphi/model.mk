@@ -20,7 +20,8 @@ RSP_RUNS   := $(addprefix rsp_reset,$(RSP_RESETS))
 
 LINK_WRONG := model-link-reclaim-all model-link-answer-no-hold model-link-flit-framed \
               model-link-room-unchecked model-link-close-late model-link-init-recount \
-              model-link-one-place model-link-kept-unproved model-link-kept-header
+              model-link-one-place model-link-kept-unproved model-link-kept-header \
+              model-link-no-group
 RSP_WRONG  := model-rsp-gray-tags model-rsp-entries-only model-rsp-no-drain
 
 .PHONY: model model-link model-rsp $(LINK_WRONG) $(RSP_WRONG)
@@ -100,6 +101,14 @@ $(MODEL_DIR)/link_kept_unproved.m: murphi/link.m
 $(MODEL_DIR)/link_kept_header.m: murphi/link.m
 	$(call model_copy,KIND=8 IMAGES=1 KEPT_HEADER=0)
 
+# Release 1.4, which acts on a lone control packet or image while it frames
+# flits alone. One thread makes the search, and so its trace, the same in
+# every run.
+$(MODEL_DIR)/link_no_group.m: murphi/link.m
+	$(call model_copy,KIND=8 IMAGES=1 GROUP=0)
+
+$(MODEL_DIR)/link_no_group.c: MODEL_THREADS := 1
+
 # The wrong designs of the response return: slot counts Gray-coded modulo
 # twice TAGS, release that waits for completed entries alone, and a cclk
 # side that opens after an lclk reset before the responses owed have
@@ -176,6 +185,9 @@ model-link-kept-unproved: $(MODEL_DIR)/link_kept_unproved
 
 model-link-kept-header: $(MODEL_DIR)/link_kept_header
 	$(call model_fail,link_kept_header,control packet written into the request buffer)
+
+model-link-no-group: $(MODEL_DIR)/link_no_group
+	$(call model_fail,link_no_group,tokens above the buffer depth)
 
 model-rsp-gray-tags: $(MODEL_DIR)/rsp_gray_tags
 	$(call model_fail,rsp_gray_tags,count code changed in more than one bit)
