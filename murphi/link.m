@@ -799,7 +799,7 @@ begin
   if !p.bad & p.kind = INIT & !p.finish then
     if node[e].state != WAIT & !node[e].hold then
       assert node[o].state = WAIT
-        "link state reset without an INIT from the partner";
+        "link state reset while the partner is out of INIT wait";
       clear_link(e);
       node[e].state := RUN;
       node[e].returned := 0;
