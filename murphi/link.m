@@ -46,6 +46,9 @@ type
   place_t : 1..MAX_LNG-1;   -- data flits, the header at place 0
   images_t : array [place_t] of boolean;
   mask_t  : 0..3;           -- image places of a new packet, MAX_LNG 3 at most
+  -- fields of an image acted on, a single value under the group rule
+  image_rrp_t : 0..(PTRS - 1) * (1 - GROUP);
+  image_rtc_t : 0..(TOTALS - 1) * (1 - GROUP);
   id_t    : 0..IDS-1;
   slot_t  : 0..CHAN-1;
 
@@ -1171,7 +1174,7 @@ ruleset e : end_t do
   -- The image is acted on while the packet is still in the channel, so
   -- that its RTC moves the packet's own. Flits after an image that ends
   -- the framing alone are read as a header that fails.
-  ruleset kind : kind_t; flag : boolean; rrp : ptr_t; rtc : total_t do
+  ruleset kind : kind_t; flag : boolean; rrp : image_rrp_t; rtc : image_rtc_t do
   rule "receive data framed alone"
     GROUP = 0 & chan[other(e)].count > 0 & node[e].rest = 0 & alone(e)
     & image_place(chan[other(e)].pkt[0]) > 0
