@@ -49,6 +49,9 @@ Target                         Run
                                one-flit failure without the proof, must fail
 ``model-link-kept-header``     Link model that passes proven places under any
                                header with the kept LNG, must fail
+``model-link-no-group``        Link model that takes IRTRY and INIT as single
+                               flits and acts on images while it frames flits
+                               alone (release 1.4), must fail
 ``model-rsp-gray-tags``        Response-return model with the slot counts
                                Gray-coded modulo 2 x TAGS, must fail
 ``model-rsp-entries-only``     Response-return model whose release waits for
@@ -61,7 +64,8 @@ Target                         Run
 
 Each wrong design of the link model is the model with one or two constants
 changed (``RECLAIM``, ``ANSWER_HOLD``, ``FLIT_CHECK``, ``ROOM_CHECK``,
-``CLOSE_FIRST``, ``INIT_FROZEN``, ``KEPT``, ``PROOF`` and ``KEPT_HEADER``),
+``CLOSE_FIRST``, ``INIT_FROZEN``, ``KEPT``, ``PROOF``, ``KEPT_HEADER`` and
+``GROUP``),
 so that it shares every other rule with the runs that must pass.
 
 A field that holds nothing (an empty retry buffer entry, a free reorder
@@ -96,10 +100,12 @@ Data packets are 1 to ``MAX_LNG`` flits long and cost tokens. In kinds 7
 and 8 a data flit may read as a packet of one flit (an image), and the
 sender chooses the image places of each new packet. The receiver's one-flit
 check, its kept places and the proof at the failed packet's last flit are
-described in section 4.3. Every packet but INIT
+described in section 4.3. IRTRY and INIT are sent as groups of 9 equal
+flits (section 4.4), and each group is one message. Every packet but INIT
 returns the tokens owed when it leaves and carries the running total in RTC,
 replayed packets included, and INIT carries the free entries. The receiver
-takes the total from every packet with a good CRC outside INIT wait. Its last
+takes the total from every packet with a good CRC that it frames by its
+header, and in error abort from a CLEAR_ERROR or START_RETRY group. Its last
 total is kept at zero by moving the
 partner's total and those in flight by the same amount, which leaves every
 difference as it is and saves a factor of the states. Every data packet
@@ -215,6 +221,8 @@ Data and order      Every good data packet is written exactly once and in
                     an end starts (section 2.1)
 Open packets        No flit that is a valid link control packet of one flit
                     is written into the request buffer
+Link state          An INIT request resets the link state of a running end
+                    only while the partner is in INIT wait
 Replay bound        A data packet with a good CRC and FRP in sequence fails
                     the one-flit check at most once at each last good
                     pointer between failed proofs, so legal data costs at
@@ -252,10 +260,18 @@ The model leaves out the following, each of which needs its own test.
   reached, because while places are kept the only data header framed in
   the normal state is the replay of the proven packet. Every data packet
   sent before the CLEAR_ERROR arrives in error abort.
-* Images in a data packet that reaches a receiver in error abort. There
-  every flit is framed alone, so at full size a control image in it is
-  acted on, and a read image gives its RTC. The model discards such a
-  packet whole.
+* The count of equal flits that a lost group leaves behind, and images of
+  the same kind just ahead of a group. Either can bring the taking of a
+  group forward by up to 8 flits, onto a flit that the partner sent in a
+  group of the same kind. The link time of a group's 9 flits is not
+  modelled either.
+* In the design without groups (``GROUP`` 0), images after the first in a
+  packet, images in a packet whose CRC fails, and a header read from the
+  flits after an image that ends the framing alone. Those flits fail as a
+  packet of one flit. The packet that an image holds is chosen as the data
+  arrives, so a replay may hold another.
+* The late rest of a packet closed by RX_TIMEOUT, which only an INIT group
+  ends. The model takes the next packet in error abort instead.
 * An RX_TIMEOUT in the middle of a raised packet's rest. The choice to close
   it is made only as its header arrives.
 * A packet written in part. It is shown only by the entries of its closure
@@ -649,7 +665,76 @@ give them.
    error abort. Its own kind, LNG and number are matched against the kept
    header.
 
-4.4 Response return
+4.4 Groups of IRTRY and INIT
+----------------------------
+
+Release 1.4 frames each flit alone from the flit after a failed packet until
+an IRTRY with CLEAR_ERROR, and in INIT wait until an INIT, and acts on every
+flit that reads as a link control packet of one flit. The data of a write
+is free, so such a flit can be an image in legal data. With ``GROUP`` 0 the
+model lets the first image of a data packet that arrives then act as any
+packet of one flit, with any RRP and RTC, and takes IRTRY and INIT as
+single flits.
+
+Under the group rule every IRTRY and INIT leaves as 9 equal flits in a row.
+A receiver counts, in every state, the flits in a row that read as an IRTRY
+or INIT of one flit with the same CMD and flags, and takes the group at the
+ninth. A packet has at most 8 flits after its header, so data never brings
+the count to 9. While the receiver frames each flit alone it acts on groups
+alone and takes no PRET, TRET, RRP or RTC from other flits, and no other
+flit ends hold. The model sends and takes a group as one message, lost
+whole when one of its flits fails. A group whose first flits fall into the
+rest of a raised packet fails that packet at its first flit and is still
+taken after it, and a group flit whose LNG an error raised takes in flits
+of its own group and fails by the one-flit check.
+
+Kinds 0 to 8 pass with the group rule. The wrong design without groups
+fails as listed below.
+
+===========================  ==================================================
+Counterexample               Failure
+===========================  ==================================================
+``model_no_group``           A PRET raised to LNG 2 and closed after
+                             RX_TIMEOUT puts the partner in error abort. A
+                             legal write whose data flit holds a read with
+                             RTC 1 follows, and the partner credits 1 token
+                             for the image and 2 for the write's total,
+                             which reads as 2 above the image's (tokens above
+                             the buffer depth, 7 steps, one fault)
+===========================  ==================================================
+
+Copies of this design in which the image may hold only one kind of packet
+fail as listed below. Each was run once, at the sizes given.
+
+===========================  ==================================================
+Image and run                Failure
+===========================  ==================================================
+TRET, kind 7 at a buffer     A legal write fails at its image, and a second
+of 4 flits                   write whose data flit holds a TRET with RRP at
+                             the last acknowledged pointer and RTC 1 credits
+                             a token above the depth (5 steps)
+TRET, kind 1 at a buffer     A read fails its CRC, and a write whose data
+of 3 flits                   flit holds a TRET with RTC 1 credits a token
+                             above the depth (5 steps, one fault)
+INIT request, kind 8         The image resets the link state of an end in
+                             error abort while the partner runs, and sets
+                             its tokens from the image's RTC (7 steps, one
+                             fault)
+INIT answer, kinds 2 and 6   The image ends INIT wait without the partner's
+                             answer. After an lclk reset the partner then
+                             takes the end's own request while it runs, and
+                             after a START_RETRY outside the window the
+                             token balance fails (3 to 5 steps, one fault)
+START_RETRY, kind 8          The image starts a replay from the last
+                             acknowledged pointer of data that the partner
+                             has taken, and takes back tokens for entries
+                             that are still in use (7 steps, one fault)
+TRET or IRTRY with RTC 0,    The image's RRP acknowledges up to a flit inside
+kind 8                       a packet of the retry buffer (7 to 17 steps,
+                             one fault)
+===========================  ==================================================
+
+4.5 Response return
 -------------------
 
 The model of the first reorder buffer, which stored every flit of a
@@ -715,47 +800,56 @@ The decisions for the specification are as follows.
 --------
 
 The runs below were made with ``make model`` and its default of three
-threads on a 15-core machine, with rumur 2025.02.02, at commit b1c04a6.
-Times are those reported by the verifier and include, where it applies, the
-liveness check.
+threads on a 15-core machine, with rumur 2025.02.02, the link runs at
+commit 95b8bec and the response-return runs at commit 1ced1e9, after which
+only the link model changed. Times are those reported by the verifier and
+include, where it applies, the liveness check. ``link_no_group`` runs with
+one thread.
 
 ==========================  ===========  ============  ======  ============
 Run                         States       Rules fired   Time    Result
 ==========================  ===========  ============  ======  ============
 ``link_kind0``              103,428      299,504       5 s     no error
-``link_kind1``              1,227,720    3,600,312     23 s    no error
+``link_kind1``              946,312      2,805,880     19 s    no error
 ``link_kind2``              257,522      794,688       5 s     no error
-``link_kind3``              2,500,040    7,663,696     45 s    no error
-``link_kind4``              1,433,932    4,162,984     28 s    no error
-``link_kind5``              2,557,898    7,879,403     49 s    no error
+``link_kind3``              2,079,944    6,428,496     39 s    no error
+``link_kind4``              1,138,444    3,336,872     21 s    no error
+``link_kind5``              2,141,876    6,655,752     42 s    no error
 ``link_kind6``              524,480      1,590,314     9 s     no error
-``link_kind7``              2,917,970    8,593,250     60 s    no error
-``link_kind8``              8,825,780    26,552,696    156 s   no error
-``link_reclaim_all``        7,252        13,202        0 s     error found
-``link_answer_no_hold``     9,046        17,653        1 s     error found
-``link_flit_framed``        2,345        4,371         0 s     error found
-``link_room_unchecked``     767          1,277         0 s     error found
-``link_close_late``         692          1,258         0 s     error found
-``link_init_recount``       755          1,463         0 s     error found
-``link_one_place``          12,094       23,696        0 s     error found
-``link_kept_unproved``      19,598       40,060        0 s     error found
-``link_kept_header``        610,911      1,497,998     8 s     error found
-``rsp_reset0``              780,000      3,534,960     148 s   no error
-``rsp_reset1``              1,565,215    7,877,531     84 s    no error
-``rsp_reset2``              1,563,857    7,871,308     85 s    no error
-``rsp_gray_tags``           52,172       204,914       3 s     error found
-``rsp_entries_only``        2,647        9,113         0 s     error found
-``rsp_no_drain``            708          1,639         0 s     error found
+``link_kind7``              2,917,970    8,593,250     62 s    no error
+``link_kind8``              5,590,448    16,873,496    104 s   no error
+``link_reclaim_all``        89,729       197,089       1 s     error found
+``link_answer_no_hold``     5,426        11,004        0 s     error found
+``link_flit_framed``        223          322           0 s     error found
+``link_room_unchecked``     484          735           0 s     error found
+``link_close_late``         3,580        5,937         0 s     error found
+``link_init_recount``       465          967           0 s     error found
+``link_one_place``          1,506        2,919         0 s     error found
+``link_kept_unproved``      7,671        14,354        0 s     error found
+``link_kept_header``        71,794       155,093       1 s     error found
+``link_no_group``           1,331        2,182         0 s     error found
+``rsp_reset0``              780,000      3,534,960     162 s   no error
+``rsp_reset1``              1,565,215    7,877,531     88 s    no error
+``rsp_reset2``              1,563,857    7,871,308     87 s    no error
+``rsp_gray_tags``           24,139       92,239        1 s     error found
+``rsp_entries_only``        2,591        8,921         0 s     error found
+``rsp_no_drain``            649          1,477         0 s     error found
 ==========================  ===========  ============  ======  ============
 
-Every run gave the result it must give. The wrong designs stop at their
-first error, so their counts vary from run to run with the order in which
-the threads reach it. The whole of ``make model`` took 17.5 minutes,
-compilation included. ``link_kind8`` is the longest run, and ``rsp_reset0``
-spends most of its time in the liveness check. Kinds 3 and 5 explore
-slightly more states than release 1.3's model (2,463,240 and 2,520,503),
-because a raised header now records its own header while it takes in later
-packets.
+Every run gave the result it must give. The wrong designs other than
+``link_no_group`` stop at their first error, so their counts vary from run
+to run with the order in which the threads reach it. The whole of ``make
+model`` took 21.7 minutes at commit 1ced1e9, compilation included, and the
+link runs alone took 12.5 minutes at 95b8bec. ``rsp_reset0`` is the longest
+run and spends most of its time in the liveness check, and ``link_kind8``
+follows. Under the group rule kinds 1, 3, 4, 5 and 8 explore
+fewer states than with release 1.4's rule (1,227,720, 2,500,040, 1,433,932,
+2,557,898 and 8,825,780), because a receiver that frames flits alone no
+longer moves its tokens or acknowledged pointer on other packets. Kind 7
+explores the same number, because there a PRET or TRET in error abort only
+moves forward what the CLEAR_ERROR sets. The rule for images framed alone
+has a single RRP and RTC under the group rule, because its 400 instances
+of the design without groups, tried in every state, made kind 7 take 96 s.
 
 5.2 What the testbench must cover
 ---------------------------------
@@ -790,6 +884,17 @@ The three counterexamples of section 4.3 become the directed runs
 with a write of 9 flits holding two images, a read raised to LNG 5 twice
 over four control packets, and a PRET raised to the LNG of a proven write
 ahead of its replay, with a TRET behind it.
+
+The counterexample of section 4.4 becomes the directed run
+``model_no_group``, a PRET raised to LNG 2 and closed after RX_TIMEOUT
+followed by a 9-flit write that holds a read image with a high RTC. The
+other failures of that section need their own runs at full size: a TRET
+image after a write failed by the one-flit check and after a read with a
+CRC error, an INIT request image in error abort, an INIT answer image in
+INIT wait, a START_RETRY image, and an image whose RRP lies inside a packet.
+Under the group rule each of them must be discarded without effect, and a
+group whose flits are split by a raised LNG or by idle cycles must still be
+taken once.
 
 The response-return counterexamples are covered at the top level by the
 write64 run, by a burst of reads that ends on a write response, after which
