@@ -703,8 +703,8 @@ end;
 -- alone acts on its first image as on the packet of one flit that it
 -- holds. The packet is chosen as the data arrives, so a replay may hold
 -- another. Left out: images after the first, images in a packet whose CRC
--- fails, and a header read from the flits after an image that ends the
--- framing alone that opens a packet. Those flits fail as one flit here.
+-- fails, and flits after an image that ends the framing alone read as a
+-- header that opens a packet. Here those flits fail as a packet of one flit.
 
 -- first image place of a good data packet, 0 none
 function image_place(p : packet_t) : framed_t;
