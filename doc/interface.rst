@@ -501,9 +501,10 @@ of a packet, the receiver writes filler flits of zeros and a poisoned tail to
 close the packet. It then enters error abort and asks for a replay as in
 section 4.3. The late rest is the next LNG less the received flits, whatever
 they hold, and none of it is written. Of them only the flit that completes
-an INIT group is acted on, and it ends the rest. Where an error raised the LNG, the late
-rest can take in the partner's CLEAR_ERROR group and replay, and the request is
-then repeated until a replay falls outside it. While the receiver frames each
+an INIT group is acted on, and it ends the rest. The group count goes on
+through the rest, which holds at most eight flits, so a group of nine that
+arrives without a gap is completed after it and taken, and a replay that
+follows a CLEAR_ERROR group is never taken into the rest. While the receiver frames each
 flit alone after a failed packet (section 4.3), no packet is open and the
 timeout does not apply.
 
