@@ -504,6 +504,11 @@ module link_loopback_tb;
   int         follow_state [ENDS];
   int         arrived_group [ENDS][int];
   bit         arrived_image [ENDS][int];
+  int         answer_flit_at [ENDS][int];
+  int         start_flit_at [ENDS][int];
+  int         wait_exits [ENDS];
+  int         answer_groups [ENDS];
+  int         retries_taken [ENDS];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
@@ -533,6 +538,9 @@ module link_loopback_tb;
       abort_last[e] = 1'b0;
       follow_serial[e] = -1;
       follow_state[e] = 0;
+      wait_exits[e] = 0;
+      answer_groups[e] = 0;
+      retries_taken[e] = 0;
     end
   end
 
@@ -1771,6 +1779,15 @@ module link_loopback_tb;
           lng_left--;
         end
 
+        // Place of each flit of an INIT answer or START_RETRY group sent by
+        // the partner, 9 only where the receiver takes the group
+        if (item.group != 0 && !item.image) begin
+          if (item.flit[5:0] == CMD_INIT && item.flit[TAIL_CLEAR_ERROR])
+            answer_flit_at[1-e][cycle] = taken ? GROUP_FLITS : item.group % GROUP_FLITS;
+          if (item.flit[5:0] == CMD_IRTRY && item.flit[TAIL_START_RETRY])
+            start_flit_at[1-e][cycle] = taken ? GROUP_FLITS : item.group % GROUP_FLITS;
+        end
+
         if (item.faulted)
           fault_arrival[1-e] = cycle;
         if (taken && item.flit[5:0] == CMD_INIT && !item.flit[TAIL_CLEAR_ERROR])
@@ -1858,6 +1875,36 @@ module link_loopback_tb;
           exits_elsewhere[e]++;
       end
       abort_last[e] = error_abort[e] && !rst[e];
+    end
+
+  // Exits from INIT wait and retry requests taken, each only at the ninth
+  // flit of a group that the partner sent. The flit that completes a group
+  // in cycle c reaches the transmitter at c + 5.
+  localparam int GROUP_STAGE = CHECK_STAGE + 1;
+
+  function automatic string group_flit_name(input int place, input string group);
+    if (place == 0)
+      return $sformatf("a flit of no %s group", group);
+    return $sformatf("flit %0d of %s group", place, (group[0] == "I") ? {"an ", group} : {"a ", group});
+  endfunction
+
+  always @(posedge lclk)
+    for (int e = 0; e < ENDS; e++) begin
+      int place;
+      if (!rst[e] && rx_to_tx[e].init_answer) begin
+        place = answer_flit_at[e].exists(cycle - GROUP_STAGE) ? answer_flit_at[e][cycle - GROUP_STAGE] : 0;
+        wait_exits[e]++;
+        if (place == GROUP_FLITS)
+          answer_groups[e]++;
+        else if (link_case >= 0)
+          case_error($sformatf("end %0d left INIT wait at %s", e, group_flit_name(place, "INIT answer")));
+      end
+      if (!rst[e] && rx_to_tx[e].retry_received) begin
+        place = start_flit_at[e].exists(cycle - GROUP_STAGE) ? start_flit_at[e][cycle - GROUP_STAGE] : 0;
+        retries_taken[e]++;
+        if (place != GROUP_FLITS && link_case >= 0)
+          case_error($sformatf("end %0d took a retry request at %s", e, group_flit_name(place, "START_RETRY")));
+      end
     end
 
   // Each token stands for a free entry of the partner's buffer
