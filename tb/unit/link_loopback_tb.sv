@@ -262,6 +262,14 @@ module link_loopback_tb;
     return flit;
   endfunction
 
+  function automatic flit_t answer_packet(input logic [7:0] rrp, input logic [6:0] rtc);
+    flit_t flit;
+    flit = control_packet(CMD_INIT, rrp, rtc, 1'b0);
+    flit[TAIL_CLEAR_ERROR] = 1'b1;
+    flit[TAIL_CRC_LSB +: 32] = crc_step(32'hFFFF_FFFF, flit, 1'b1);
+    return flit;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Scoreboard state
   // --------------------------------------------------------------------------
@@ -432,7 +440,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 27 run one after another once the race trials are over,
+  // Cases 14 to 28 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -448,6 +456,7 @@ module link_loopback_tb;
   localparam int CASE_CLEAR_IMAGES    = 25;
   localparam int CASE_IMAGE_AFTER_CUT = 26;
   localparam int CASE_POLL            = 27;
+  localparam int CASE_ANSWER_IMAGE    = 28;
   localparam int INIT_IMAGE_RTC       = 64;
   localparam int TAIL_RELEASE         = 4;
   localparam int IMAGE_RTC_RAISE      = 40;
@@ -1829,7 +1838,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 27
+  // Cases 14 to 28
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -2857,6 +2866,95 @@ module link_loopback_tb;
     end_case("write failed behind 60 reads that wait for tags, polls answered, retry request sent, write delivered once");
   endtask
 
+  // Three 9-flit writes whose flits 1, 4 and 7 each read as an INIT answer
+  // with RTC 64, sent by end 0 while end 1 is in INIT wait. End 1 enters it on a
+  // START_RETRY outside its window put just ahead of the first write, or as
+  // it leaves an lclk reset of its own. End 0 holds 20 flits of end 1 in its
+  // buffer, so that an image taken as an answer shows as tokens above its
+  // free entries. The writes may be lost to the exchange.
+  localparam int IMAGE_WRITES = 3;
+  localparam int HELD_FLITS   = 20;
+
+  task automatic run_answer_image_case();
+    flit_t image [OFFER_IMAGES];
+    int    at [OFFER_IMAGES];
+    int    first;
+    int    exits_from;
+    int    groups_from;
+    int    restarts_from;
+    int    requests_from;
+    begin_case(CASE_ANSWER_IMAGE);
+    for (int trial = 0; trial < 2; trial++) begin
+      case_trial = (trial == 0) ? " (INIT answer images in 9-flit writes behind a START_RETRY outside the window)"
+                                : " (INIT answer images in 9-flit writes as end 1 leaves an lclk reset)";
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + 2 * i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+
+      read_held[0] = 1'b1;
+      for (int i = 0; i < HELD_FLITS / 5; i++)
+        offer(1, 5, CMD_RD_RS);
+      for (int i = 0; i < 1000 + 8 * latency && !(occupancy[0] == HELD_FLITS && quiet_cycles >= 32); i++)
+        @(posedge lclk);
+      if (occupancy[0] != HELD_FLITS)
+        case_error($sformatf("end 0 holds %0d flits, %0d expected", occupancy[0], HELD_FLITS));
+
+      exits_from = wait_exits[1];
+      groups_from = answer_groups[1];
+      restarts_from = link_restarts[0];
+      requests_from = count_init[1] - count_answer[1];
+      for (int i = 0; i < 3; i++) begin
+        image[i] = answer_packet(last_good[0], 7'(INIT_IMAGE_RTC));
+        at[i] = 1 + 3 * i;
+      end
+      first = offered_serial(0);
+      for (int i = 0; i < IMAGE_WRITES; i++)
+        excused_serial[0][first + i] = 1'b1;
+      if (trial == 0) begin
+        start_before_serial[0] = first;
+        start_rrp[0] = sent_last_frp[1] + 8'd128;
+      end else begin
+        rst[1] <= 1'b1;
+        repeat (link_reset_cycles) @(posedge lclk);
+        rst[1] <= 1'b0;
+      end
+      for (int i = 0; i < IMAGE_WRITES; i++)
+        offer_images(0, MAX_FLITS, CMD_WR + 6'(MAX_FLITS - 2), 3, at, image);
+
+      for (int i = 0; i < 400 + 4 * latency && count_init[1] - count_answer[1] == requests_from; i++)
+        @(posedge lclk);
+      if (count_init[1] - count_answer[1] == requests_from)
+        case_error("end 1 sent no INIT request");
+      for (int i = 0; i < 1000 + 8 * latency && !(initialized == '1 && quiet_cycles >= 32); i++)
+        @(posedge lclk);
+      read_held[0] = 1'b0;
+      for (int i = 0; i < 40; i++) begin
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+        offer(1, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      end
+      wait_delivered(0, 4000 + 16 * latency);
+      wait_delivered(2, 4000 + 16 * latency);
+      wait_settled(2000 + 8 * latency);
+
+      $display("case 28: end 1 left INIT wait %0d times for %0d INIT answer groups, end 0 reset its link state %0d times%s",
+               wait_exits[1] - exits_from, answer_groups[1] - groups_from,
+               link_restarts[0] - restarts_from, case_trial);
+      if (start_before_serial[0] >= 0)
+        case_error("the START_RETRY group never left");
+      if (wait_exits[1] - exits_from != 1 || answer_groups[1] - groups_from != 1)
+        case_error($sformatf("end 1 left INIT wait %0d times for %0d INIT answer groups, once expected",
+                             wait_exits[1] - exits_from, answer_groups[1] - groups_from));
+      if (link_restarts[0] - restarts_from != 1)
+        case_error($sformatf("end 0 reset its link state %0d times, once expected", link_restarts[0] - restarts_from));
+      check_settled();
+      check_delivery();
+    end
+    end_case("INIT answer images in writes that reach end 1 in INIT wait never acted on, one exchange, every later packet delivered");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -2920,6 +3018,7 @@ module link_loopback_tb;
     run_clear_images_case();
     run_image_after_cut_case();
     run_poll_case();
+    run_answer_image_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
