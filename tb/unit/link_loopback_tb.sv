@@ -440,7 +440,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 28 run one after another once the race trials are over,
+  // Cases 14 to 29 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -457,6 +457,7 @@ module link_loopback_tb;
   localparam int CASE_IMAGE_AFTER_CUT = 26;
   localparam int CASE_POLL            = 27;
   localparam int CASE_ANSWER_IMAGE    = 28;
+  localparam int CASE_START_IMAGE     = 29;
   localparam int INIT_IMAGE_RTC       = 64;
   localparam int TAIL_RELEASE         = 4;
   localparam int IMAGE_RTC_RAISE      = 40;
@@ -1838,7 +1839,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 28
+  // Cases 14 to 29
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -2955,6 +2956,83 @@ module link_loopback_tb;
     end_case("INIT answer images in writes that reach end 1 in INIT wait never acted on, one exchange, every later packet delivered");
   endtask
 
+  // A 3-flit write whose flit 1 reads as a START_RETRY, behind a read that
+  // fails on the wire. The image's RRP is end 1's last acknowledged pointer,
+  // or the FRP of the first of its 5-flit responses that left just before,
+  // so it lies inside end 1's window. End 1 takes no acknowledge while it
+  // frames each flit alone, and end 0 keeps those responses with its read
+  // side held, so a replay started by the image would take back tokens for
+  // entries in use.
+  localparam int START_IMAGE_AHEAD = 2;
+
+  task automatic run_start_image_case();
+    flit_t      image;
+    logic [7:0] acked;
+    int         first;
+    int         serial;
+    int         sent_from;
+    int         clears_from;
+    int         retries_from;
+    int         starts_from;
+    begin_case(CASE_START_IMAGE);
+    for (int trial = 0; trial < 2; trial++) begin
+      case_trial = (trial == 0) ? " (START_RETRY image at the last acknowledged pointer behind a failed read)"
+                                : " (START_RETRY image inside the window behind a failed read)";
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + 2 * i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+
+      read_held[0] = 1'b1;
+      acked = sent_last_frp[1];
+      sent_from = next_serial[2];
+      for (int i = 0; i < 8; i++)
+        offer(1, 5, CMD_RD_RS);
+      for (int i = 0; i < 200 + 4 * latency && sent_last_frp[1] != acked + 8'(5 * START_IMAGE_AHEAD); i++)
+        @(posedge lclk);
+      if (sent_last_frp[1] != acked + 8'(5 * START_IMAGE_AHEAD))
+        case_error("end 1 sent no response ahead of the failed read");
+
+      clears_from = count_clear[1];
+      retries_from = retries_taken[1];
+      starts_from = count_start[0];
+      image = control_packet(CMD_IRTRY, acked + ((trial == 0) ? 8'd0 : 8'd5), sent_total[0], 1'b1);
+      first = next_serial[0];
+      corrupt_serial[0] = first;
+      offer(0, 1, CMD_RD + 6'd3);
+      serial = offered_serial(0);
+      offer_image(0, 3, CMD_WR + 6'd1, 1, image);
+      for (int i = 0; i < 10; i++)
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      wait_delivered(0, 4000 + 16 * latency);
+      read_held[0] = 1'b0;
+      wait_delivered(2, 4000 + 16 * latency);
+      wait_settled(2000 + 8 * latency);
+
+      $display("case 29: end 1 took %0d retry requests and replayed %0d times, end 0 sent %0d retry requests%s",
+               retries_taken[1] - retries_from, count_clear[1] - clears_from, count_start[0] - starts_from,
+               case_trial);
+      if (corrupt_serial[0] >= 0)
+        case_error("the read to be corrupted never left");
+      if (retries_taken[1] != retries_from || count_clear[1] != clears_from)
+        case_error($sformatf("end 1 took %0d retry requests and replayed %0d times, none expected",
+                             retries_taken[1] - retries_from, count_clear[1] - clears_from));
+      for (int s = first; s <= serial; s++)
+        if (!serial_delivered[0].exists(s) || serial_delivered[0][s] != 1)
+          case_error($sformatf("end 1 delivered packet %0d %0d times, once expected",
+                               s, serial_delivered[0].exists(s) ? serial_delivered[0][s] : 0));
+      for (int s = sent_from; s < next_serial[2]; s++)
+        if (!serial_delivered[2].exists(s) || serial_delivered[2][s] != 1)
+          case_error($sformatf("end 0 delivered packet %0d %0d times, once expected",
+                               s, serial_delivered[2].exists(s) ? serial_delivered[2][s] : 0));
+      check_settled();
+      check_delivery();
+    end
+    end_case("START_RETRY images inside end 1's window in writes framed flit by flit never acted on, every packet delivered once");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -3019,6 +3097,7 @@ module link_loopback_tb;
     run_image_after_cut_case();
     run_poll_case();
     run_answer_image_case();
+    run_start_image_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
