@@ -58,12 +58,16 @@ $(LINK_UNIT_RUNS): unit-link-latency-%: $(LINK_UNIT_BIN)
 # acted on. Cases 23 to 25 run on the present receiver with release 1.4's
 # rule put back, which takes every IRTRY and INIT flit alone and acts on
 # flits framed alone, and case 26 with the flit behind a failure acted on.
-# Case 27 runs on a transmitter that sends no poll.
+# Case 27 runs on a transmitter that sends no poll. Cases 28 and 29 run on
+# release 1.4's rule too. That copy also takes the first flit of every real
+# group, so their lines name an INIT answer or START_RETRY taken at a flit
+# of no group, which only an image in the data can be.
 LINK_SELFTEST_CASES := rx_misframe_held rx_init_credit tx_replay_init_code tx_init_before_closure \
                        rx_reinit_no_close rx_single_dropped rx_repeat_from_failure rx_lone_unchecked \
                        rx_lone_acted rx_answer_no_hold rx_lone_no_exemption rx_single_place_images \
                        rx_single_place_control rx_places_any_header rx_single_control_tret \
-                       rx_single_control_init rx_single_control_clear rx_behind_failure tx_no_poll
+                       rx_single_control_init rx_single_control_clear rx_single_control_answer \
+                       rx_single_control_start rx_behind_failure tx_no_poll
 LINK_SELFTEST_ROOT  := $(LINK_UNIT_BUILD)/selftest
 
 rx_misframe_held_PATCH   := tests/cases/rx_frozen.patch tests/cases/rx_misframe_held.patch
@@ -153,6 +157,16 @@ rx_single_control_clear_PATCH   := tests/cases/rx_single_control.patch
 rx_single_control_clear_LATENCY := 0
 rx_single_control_clear_CASE    := 25
 rx_single_control_clear_LINE    := ^ERROR [0-9]+: case 25: end 1 left error abort [0-9]+ times, [1-9][0-9]* of them at no flit of a CLEAR_ERROR group, for [0-9]+ groups$$
+# INIT answer images reaching an end in INIT wait, and a START_RETRY image
+# inside the window reaching an end that frames each flit alone
+rx_single_control_answer_PATCH   := tests/cases/rx_single_control.patch
+rx_single_control_answer_LATENCY := 4
+rx_single_control_answer_CASE    := 28
+rx_single_control_answer_LINE    := ^ERROR [0-9]+: case 28: end 1 left INIT wait at a flit of no INIT answer group \(INIT answer images in 9-flit writes behind a START_RETRY outside the window\)$$
+rx_single_control_start_PATCH    := tests/cases/rx_single_control.patch
+rx_single_control_start_LATENCY  := 4
+rx_single_control_start_CASE     := 29
+rx_single_control_start_LINE     := ^ERROR [0-9]+: case 29: end 1 took a retry request at a flit of no START_RETRY group \(START_RETRY image at the last acknowledged pointer behind a failed read\)$$
 rx_behind_failure_PATCH         := tests/cases/rx_behind_failure.patch
 rx_behind_failure_LATENCY       := 4
 rx_behind_failure_CASE          := 26
