@@ -1892,10 +1892,10 @@ module link_loopback_tb;
   // in cycle c reaches the transmitter at c + 5.
   localparam int GROUP_STAGE = CHECK_STAGE + 1;
 
-  function automatic string group_flit_name(input int place, input string group);
+  function automatic string group_flit_name(input int place, input string article, input string group);
     if (place == 0)
       return $sformatf("a flit of no %s group", group);
-    return $sformatf("flit %0d of %s group", place, (group[0] == "I") ? {"an ", group} : {"a ", group});
+    return $sformatf("flit %0d of %s %s group", place, article, group);
   endfunction
 
   always @(posedge lclk)
@@ -1907,13 +1907,13 @@ module link_loopback_tb;
         if (place == GROUP_FLITS)
           answer_groups[e]++;
         else if (link_case >= 0)
-          case_error($sformatf("end %0d left INIT wait at %s", e, group_flit_name(place, "INIT answer")));
+          case_error($sformatf("end %0d left INIT wait at %s", e, group_flit_name(place, "an", "INIT answer")));
       end
       if (!rst[e] && rx_to_tx[e].retry_received) begin
         place = start_flit_at[e].exists(cycle - GROUP_STAGE) ? start_flit_at[e][cycle - GROUP_STAGE] : 0;
         retries_taken[e]++;
         if (place != GROUP_FLITS && link_case >= 0)
-          case_error($sformatf("end %0d took a retry request at %s", e, group_flit_name(place, "START_RETRY")));
+          case_error($sformatf("end %0d took a retry request at %s", e, group_flit_name(place, "a", "START_RETRY")));
       end
     end
 
