@@ -262,6 +262,14 @@ module link_loopback_tb;
     return flit;
   endfunction
 
+  function automatic flit_t answer_packet(input logic [7:0] rrp, input logic [6:0] rtc);
+    flit_t flit;
+    flit = control_packet(CMD_INIT, rrp, rtc, 1'b0);
+    flit[TAIL_CLEAR_ERROR] = 1'b1;
+    flit[TAIL_CRC_LSB +: 32] = crc_step(32'hFFFF_FFFF, flit, 1'b1);
+    return flit;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Scoreboard state
   // --------------------------------------------------------------------------
@@ -432,7 +440,7 @@ module link_loopback_tb;
   int  lng_length = 0;
   int  clear_depth = -1;
 
-  // Cases 14 to 27 run one after another once the race trials are over,
+  // Cases 14 to 29 run one after another once the race trials are over,
   // each from an lclk reset of both ends
   localparam int CASE_DATA_INIT       = 14;
   localparam int CASE_REINIT_PACKET   = 15;
@@ -448,6 +456,8 @@ module link_loopback_tb;
   localparam int CASE_CLEAR_IMAGES    = 25;
   localparam int CASE_IMAGE_AFTER_CUT = 26;
   localparam int CASE_POLL            = 27;
+  localparam int CASE_ANSWER_IMAGE    = 28;
+  localparam int CASE_START_IMAGE     = 29;
   localparam int INIT_IMAGE_RTC       = 64;
   localparam int TAIL_RELEASE         = 4;
   localparam int IMAGE_RTC_RAISE      = 40;
@@ -504,6 +514,11 @@ module link_loopback_tb;
   int         follow_state [ENDS];
   int         arrived_group [ENDS][int];
   bit         arrived_image [ENDS][int];
+  int         answer_flit_at [ENDS][int];
+  int         start_flit_at [ENDS][int];
+  int         wait_exits [ENDS];
+  int         answer_groups [ENDS];
+  int         retries_taken [ENDS];
 
   initial begin
     for (int e = 0; e < ENDS; e++) begin
@@ -533,6 +548,9 @@ module link_loopback_tb;
       abort_last[e] = 1'b0;
       follow_serial[e] = -1;
       follow_state[e] = 0;
+      wait_exits[e] = 0;
+      answer_groups[e] = 0;
+      retries_taken[e] = 0;
     end
   end
 
@@ -1771,6 +1789,15 @@ module link_loopback_tb;
           lng_left--;
         end
 
+        // Place of each flit of an INIT answer or START_RETRY group sent by
+        // the partner, 9 only where the receiver takes the group
+        if (item.group != 0 && !item.image) begin
+          if (item.flit[5:0] == CMD_INIT && item.flit[TAIL_CLEAR_ERROR])
+            answer_flit_at[1-e][cycle] = taken ? GROUP_FLITS : item.group % GROUP_FLITS;
+          if (item.flit[5:0] == CMD_IRTRY && item.flit[TAIL_START_RETRY])
+            start_flit_at[1-e][cycle] = taken ? GROUP_FLITS : item.group % GROUP_FLITS;
+        end
+
         if (item.faulted)
           fault_arrival[1-e] = cycle;
         if (taken && item.flit[5:0] == CMD_INIT && !item.flit[TAIL_CLEAR_ERROR])
@@ -1812,7 +1839,7 @@ module link_loopback_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Cases 14 to 27
+  // Cases 14 to 29
   // --------------------------------------------------------------------------
   string case_trial = "";
   int    case_losses [SOURCES];
@@ -1858,6 +1885,36 @@ module link_loopback_tb;
           exits_elsewhere[e]++;
       end
       abort_last[e] = error_abort[e] && !rst[e];
+    end
+
+  // Exits from INIT wait and retry requests taken, each only at the ninth
+  // flit of a group that the partner sent. The flit that completes a group
+  // in cycle c reaches the transmitter at c + 5.
+  localparam int GROUP_STAGE = CHECK_STAGE + 1;
+
+  function automatic string group_flit_name(input int place, input string article, input string group);
+    if (place == 0)
+      return $sformatf("a flit of no %s group", group);
+    return $sformatf("flit %0d of %s %s group", place, article, group);
+  endfunction
+
+  always @(posedge lclk)
+    for (int e = 0; e < ENDS; e++) begin
+      int place;
+      if (!rst[e] && rx_to_tx[e].init_answer) begin
+        place = answer_flit_at[e].exists(cycle - GROUP_STAGE) ? answer_flit_at[e][cycle - GROUP_STAGE] : 0;
+        wait_exits[e]++;
+        if (place == GROUP_FLITS)
+          answer_groups[e]++;
+        else if (link_case >= 0)
+          case_error($sformatf("end %0d left INIT wait at %s", e, group_flit_name(place, "an", "INIT answer")));
+      end
+      if (!rst[e] && rx_to_tx[e].retry_received) begin
+        place = start_flit_at[e].exists(cycle - GROUP_STAGE) ? start_flit_at[e][cycle - GROUP_STAGE] : 0;
+        retries_taken[e]++;
+        if (place != GROUP_FLITS && link_case >= 0)
+          case_error($sformatf("end %0d took a retry request at %s", e, group_flit_name(place, "a", "START_RETRY")));
+      end
     end
 
   // Each token stands for a free entry of the partner's buffer
@@ -2810,6 +2867,172 @@ module link_loopback_tb;
     end_case("write failed behind 60 reads that wait for tags, polls answered, retry request sent, write delivered once");
   endtask
 
+  // Three 9-flit writes whose flits 1, 4 and 7 each read as an INIT answer
+  // with RTC 64, sent by end 0 while end 1 is in INIT wait. End 1 enters it on a
+  // START_RETRY outside its window put just ahead of the first write, or as
+  // it leaves an lclk reset of its own. End 0 holds 20 flits of end 1 in its
+  // buffer, so that an image taken as an answer shows as tokens above its
+  // free entries. The writes may be lost to the exchange.
+  localparam int IMAGE_WRITES = 3;
+  localparam int HELD_FLITS   = 20;
+
+  task automatic run_answer_image_case();
+    flit_t image [OFFER_IMAGES];
+    int    at [OFFER_IMAGES];
+    int    first;
+    int    exits_from;
+    int    groups_from;
+    int    restarts_from;
+    int    requests_from;
+    begin_case(CASE_ANSWER_IMAGE);
+    for (int trial = 0; trial < 2; trial++) begin
+      case_trial = (trial == 0) ? " (INIT answer images in 9-flit writes behind a START_RETRY outside the window)"
+                                : " (INIT answer images in 9-flit writes as end 1 leaves an lclk reset)";
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + 2 * i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+
+      read_held[0] = 1'b1;
+      for (int i = 0; i < HELD_FLITS / 5; i++)
+        offer(1, 5, CMD_RD_RS);
+      for (int i = 0; i < 1000 + 8 * latency && !(occupancy[0] == HELD_FLITS && quiet_cycles >= 32); i++)
+        @(posedge lclk);
+      if (occupancy[0] != HELD_FLITS)
+        case_error($sformatf("end 0 holds %0d flits, %0d expected", occupancy[0], HELD_FLITS));
+
+      exits_from = wait_exits[1];
+      groups_from = answer_groups[1];
+      restarts_from = link_restarts[0];
+      requests_from = count_init[1] - count_answer[1];
+      for (int i = 0; i < 3; i++) begin
+        image[i] = answer_packet(last_good[0], 7'(INIT_IMAGE_RTC));
+        at[i] = 1 + 3 * i;
+      end
+      first = offered_serial(0);
+      for (int i = 0; i < IMAGE_WRITES; i++)
+        excused_serial[0][first + i] = 1'b1;
+      if (trial == 0) begin
+        start_before_serial[0] = first;
+        start_rrp[0] = sent_last_frp[1] + 8'd128;
+      end else begin
+        rst[1] <= 1'b1;
+        repeat (link_reset_cycles) @(posedge lclk);
+        rst[1] <= 1'b0;
+      end
+      for (int i = 0; i < IMAGE_WRITES; i++)
+        offer_images(0, MAX_FLITS, CMD_WR + 6'(MAX_FLITS - 2), 3, at, image);
+
+      for (int i = 0; i < 400 + 4 * latency && count_init[1] - count_answer[1] == requests_from; i++)
+        @(posedge lclk);
+      if (count_init[1] - count_answer[1] == requests_from)
+        case_error("end 1 sent no INIT request");
+      for (int i = 0; i < 1000 + 8 * latency && !(initialized == '1 && quiet_cycles >= 32); i++)
+        @(posedge lclk);
+      read_held[0] = 1'b0;
+      for (int i = 0; i < 40; i++) begin
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+        offer(1, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      end
+      wait_delivered(0, 4000 + 16 * latency);
+      wait_delivered(2, 4000 + 16 * latency);
+      wait_settled(2000 + 8 * latency);
+
+      $display("case 28: end 1 left INIT wait %0d times for %0d INIT answer groups, end 0 reset its link state %0d times%s",
+               wait_exits[1] - exits_from, answer_groups[1] - groups_from,
+               link_restarts[0] - restarts_from, case_trial);
+      if (start_before_serial[0] >= 0)
+        case_error("the START_RETRY group never left");
+      if (wait_exits[1] - exits_from != 1 || answer_groups[1] - groups_from != 1)
+        case_error($sformatf("end 1 left INIT wait %0d times for %0d INIT answer groups, once expected",
+                             wait_exits[1] - exits_from, answer_groups[1] - groups_from));
+      if (link_restarts[0] - restarts_from != 1)
+        case_error($sformatf("end 0 reset its link state %0d times, once expected", link_restarts[0] - restarts_from));
+      check_settled();
+      check_delivery();
+    end
+    end_case("INIT answer images in writes that reach end 1 in INIT wait never acted on, one exchange, every later packet delivered");
+  endtask
+
+  // A 3-flit write whose flit 1 reads as a START_RETRY, behind a read that
+  // fails on the wire. The image's RRP is end 1's last acknowledged pointer,
+  // or the FRP of the first of its 5-flit responses that left just before,
+  // so it lies inside end 1's window. End 1 takes no acknowledge while it
+  // frames each flit alone, and end 0 keeps those responses with its read
+  // side held, so a replay started by the image would take back tokens for
+  // entries in use.
+  localparam int START_IMAGE_AHEAD = 2;
+
+  task automatic run_start_image_case();
+    flit_t      image;
+    logic [7:0] acked;
+    int         first;
+    int         serial;
+    int         sent_from;
+    int         clears_from;
+    int         retries_from;
+    int         starts_from;
+    begin_case(CASE_START_IMAGE);
+    for (int trial = 0; trial < 2; trial++) begin
+      case_trial = (trial == 0) ? " (START_RETRY image at the last acknowledged pointer behind a failed read)"
+                                : " (START_RETRY image inside the window behind a failed read)";
+      restart_links();
+      for (int i = 0; i < 4; i++) begin
+        offer(0, 1 + 2 * i, CMD_RD_RS);
+        offer(1, 2 + i, CMD_RD_RS);
+      end
+      wait_settled(1000 + 8 * latency);
+
+      read_held[0] = 1'b1;
+      acked = sent_last_frp[1];
+      sent_from = next_serial[2];
+      for (int i = 0; i < 8; i++)
+        offer(1, 5, CMD_RD_RS);
+      for (int i = 0; i < 200 + 4 * latency && sent_last_frp[1] != acked + 8'(5 * START_IMAGE_AHEAD); i++)
+        @(posedge lclk);
+      if (sent_last_frp[1] != acked + 8'(5 * START_IMAGE_AHEAD))
+        case_error("end 1 sent no response ahead of the failed read");
+
+      clears_from = count_clear[1];
+      retries_from = retries_taken[1];
+      starts_from = count_start[0];
+      image = control_packet(CMD_IRTRY, acked + ((trial == 0) ? 8'd0 : 8'd5), sent_total[0], 1'b1);
+      first = next_serial[0];
+      corrupt_serial[0] = first;
+      offer(0, 1, CMD_RD + 6'd3);
+      serial = offered_serial(0);
+      offer_image(0, 3, CMD_WR + 6'd1, 1, image);
+      for (int i = 0; i < 10; i++)
+        offer(0, 1 + $urandom % MAX_FLITS, CMD_RD_RS);
+      wait_delivered(0, 4000 + 16 * latency);
+      read_held[0] = 1'b0;
+      wait_delivered(2, 4000 + 16 * latency);
+      wait_settled(2000 + 8 * latency);
+
+      $display("case 29: end 1 took %0d retry requests and replayed %0d times, end 0 sent %0d retry requests%s",
+               retries_taken[1] - retries_from, count_clear[1] - clears_from, count_start[0] - starts_from,
+               case_trial);
+      if (corrupt_serial[0] >= 0)
+        case_error("the read to be corrupted never left");
+      if (retries_taken[1] != retries_from || count_clear[1] != clears_from)
+        case_error($sformatf("end 1 took %0d retry requests and replayed %0d times, none expected",
+                             retries_taken[1] - retries_from, count_clear[1] - clears_from));
+      for (int s = first; s <= serial; s++)
+        if (!serial_delivered[0].exists(s) || serial_delivered[0][s] != 1)
+          case_error($sformatf("end 1 delivered packet %0d %0d times, once expected",
+                               s, serial_delivered[0].exists(s) ? serial_delivered[0][s] : 0));
+      for (int s = sent_from; s < next_serial[2]; s++)
+        if (!serial_delivered[2].exists(s) || serial_delivered[2][s] != 1)
+          case_error($sformatf("end 0 delivered packet %0d %0d times, once expected",
+                               s, serial_delivered[2].exists(s) ? serial_delivered[2][s] : 0));
+      check_settled();
+      check_delivery();
+    end
+    end_case("START_RETRY images inside end 1's window in writes framed flit by flit never acted on, every packet delivered once");
+  endtask
+
   // One end comes up k cycles after a request of the other has passed it,
   // with packets queued. In the mirror trials end 0 is the late end.
   task automatic run_late_end_case();
@@ -2873,6 +3096,8 @@ module link_loopback_tb;
     run_clear_images_case();
     run_image_after_cut_case();
     run_poll_case();
+    run_answer_image_case();
+    run_start_image_case();
     link_case = -1;
     restart_links();
     loss_window = 1'b0;
