@@ -31,6 +31,11 @@ and the rule changes, with bring-up, lost and corrupted link packets and
 resets of either end worked through them. Row R48 was found by a top-level test from
 the interface datasheet at release 1.3, which also ran the case of row R47,
 and row R49 by a link unit case written for the mend of rows R47 and R48.
+Rows R50 to R53 come from a review of release 1.5's change to the link rule,
+made against the requirements, the plan, the interface datasheet and the RTL
+of the change, with images of every link control packet, corrupted group
+flits, closures after RX_TIMEOUT, resets and long round trips worked through
+it.
 The last column names the test or run that covers the row, and the status
 says whether that cover has run and passed at the commit that carries this
 table.
@@ -212,11 +217,29 @@ R48   A replay whose LNG an error raised again passes the      High      Places 
       partner in error abort acts on it and holds 104 tokens             TAG, SLID and CUB, so neither a raised packet nor a
       for 64 free entries                                                raised control packet ahead of the replay passes
                                                                          them
-R49   A legal write whose data holds a flit that reads as a    Medium    None in this release: link control packets are acted  Link unit case 23, which fails              See 3
-      whole TRET arrives while the receiver frames each flit             on in every receiver state so that retry requests
-      alone after another failure (a read that failed on the             are served in error abort, and the receiver cannot
-      wire just ahead of it), and the TRET is acted on: 104              tell such a flit from one. The interface datasheet,
-      tokens for 64 free entries                                         section 4.3, states the outcome
+R49   A legal write whose data holds a flit that reads as a    Medium    Release 1.5: every IRTRY and INIT is a group of nine  Link unit cases 23 to 25, 28 and 29, the    See 3
+      whole TRET arrives while the receiver frames each flit             identical flits, taken only at the ninth flit of a    bench runs image_token_return,
+      alone after another failure (a read that failed on the             run that data cannot form, and PRET, TRET, RRP and    image_init_request and image_behind_error,
+      wire just ahead of it), and the TRET is acted on: 104              RTC are taken only from packets framed by their       and the link model's wrong design
+      tokens for 64 free entries                                         header                                                link_no_group
+R50   The flit in the framing stage in the cycle of a failure  High      That flit is not acted on, like the flits framed      Link unit case 26                           See 3
+      is framed by its own header and acted on: a 3-flit                 alone after it
+      write whose LNG the wire cuts to 1, with a TRET image
+      as flit 1 and an RTC 40 above the total, leaves the
+      sender holding 104 tokens for 64 free entries
+R51   With no totals taken in error abort, a link stops for    High      While the first retry request waits, the end polls    Link unit case 27                           See 3
+      good: 60 reads queued with all 32 tags in use and a                its partner with an IRTRY group every 64 cycles, and
+      2-flit write behind them whose tail CRC fails; the                 the partner's answer group carries its RRP and RTC
+      retry request waits for the write's entries, the reads
+      for tags, the responses for tokens that only TRETs and
+      tails framed alone bring
+R52   Both link benches were still on release 1.4's rule, so   Medium    The link partner and the link unit bench send and     Link unit cases 1 to 29 and every bench     See 3
+      the change had not been run: the partner sent single               take groups and count each once                       run on release 1.5
+      IRTRY and INIT flits and the unit bench counted nine
+      requests for each group
+R53   The datasheet's error steps and its paragraph on the     Low       Sections 4.2 and 4.3 name groups                      The interface datasheet at this commit      See 3
+      RTC kept release 1.4's wording (an IRTRY with
+      CLEAR_ERROR that arrives, an INIT of one flit)
 ====  =======================================================  ========  ====================================================  ==========================================  ===========
 
 3 Status

@@ -888,13 +888,15 @@ ahead of its replay, with a TRET behind it.
 The counterexample of section 4.4 becomes the directed run
 ``model_no_group``, a PRET raised to LNG 2 and closed after RX_TIMEOUT
 followed by a 9-flit write that holds a read image with a high RTC. The
-other failures of that section need their own runs at full size: a TRET
-image after a write failed by the one-flit check and after a read with a
-CRC error, an INIT request image in error abort, an INIT answer image in
-INIT wait, a START_RETRY image, and an image whose RRP lies inside a packet.
-Under the group rule each of them must be discarded without effect, and a
-group whose flits are split by a raised LNG or by idle cycles must still be
-taken once.
+other failures of that section are run at full size, each discarded without
+effect under the group rule: a TRET image after a write failed by the
+one-flit check and after a read with a CRC error (bench runs
+image_token_return and image_behind_error, link unit case 23), an INIT
+request image in error abort (bench run image_init_request, link unit case
+24), an INIT answer image in INIT wait (link unit case 28), and START_RETRY
+images outside and inside the window (link unit cases 24 and 29). No run
+puts an image's RRP inside a packet of the retry buffer, and none splits a
+group's flits by a raised LNG or by idle cycles.
 
 The response-return counterexamples are covered at the top level by the
 write64 run, by a burst of reads that ends on a write response, after which
