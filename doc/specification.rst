@@ -965,6 +965,14 @@ Run                      Checks
                          link holding a read image at a kept place, then a
                          PRET raised to LNG 3 framing a TRET ahead of the
                          replay, three retry requests and one delivery
+``image_token_return``   A nine-flit write failed at a read image, then one
+                         whose flit 1 is a TRET image, the partner's buffer
+                         stopped, credit never above its free entries
+``image_init_request``   As image_token_return behind six reads, with an
+                         INIT request image, no INIT sent by the block and
+                         every request answered once
+``image_behind_error``   As image_token_return, behind a read whose CRC
+                         failed on the wire
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

@@ -15,7 +15,8 @@ BENCH_CASES  := link_tokens retry_loss cube_error stale_response cut_packets sca
                 reinit_kept_up config_switch config_reset_route lng_over_free core_status_drain answer_hold \
                 model_close_late model_flit_framed model_init_recount \
                 single_failure repeat_after_wait hold_idle_flit first_replay \
-                model_two_images model_raised_replay model_kept_header
+                model_two_images model_raised_replay model_kept_header \
+                image_token_return image_init_request image_behind_error
 BENCH_RUNS   := $(BENCH_MAIN) $(BENCH_CASES)
 BENCH_PERIOD := 0.8888
 BENCH_JOBS   ?= 4

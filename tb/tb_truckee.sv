@@ -4786,6 +4786,163 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Data flits that read as link control packets while framing alone
+  // ==========================================================================
+  // Link 0's partner sends a nine-flit write that an image fails, or a read
+  // with a broken CRC, and right behind it a nine-flit write whose flit 1
+  // is a whole TRET or INIT request. Its request buffer then stops freeing
+  // entries while 24 local reads follow. The block must treat the image as
+  // data: it may fill the partner's buffer but never go past it, and it
+  // must not answer or reset the link without an INIT from the partner.
+  localparam int IMAGE_LINK   = 0;
+  localparam int IMAGE_AHEAD  = 6;
+  localparam int IMAGE_READS  = 24;
+  localparam int IMAGE_EXTRA  = 40;
+  localparam int IMAGE_SETTLE = 300;
+  localparam int IMAGE_LIMIT  = 8000;
+
+  int image_case_delays [2] = '{0, 12};
+
+  function automatic flit_t control_image(bit [5:0] cmd);
+    packet p;
+    p = make_control(cmd);
+    if (cmd == INIT)
+      p.set_link_fields(partners[IMAGE_LINK].rrp_sent, 8'h00, BUFFER_FLITS);
+    else
+      p.set_link_fields(partners[IMAGE_LINK].rrp_sent, 8'h00,
+                        int'(partners[IMAGE_LINK].rtc_total) + IMAGE_EXTRA);
+    p.seal(0);
+    return p.flit[0];
+  endfunction
+
+  function automatic void script_packet(packet p, bit break_crc);
+    partners[IMAGE_LINK].script_data(p);
+    foreach (p.flit[i])
+      partners[IMAGE_LINK].script.push_back((break_crc && i == p.last()) ?
+                                            partners[IMAGE_LINK].flip_crc_bit(p.flit[i]) : p.flit[i]);
+  endfunction
+
+  function automatic int quadrant_requests();
+    int total = 0;
+    for (int quad = 0; quad < QUADS; quad++)
+      total += quads[quad].requests;
+    return total;
+  endfunction
+
+  task automatic image_case_round(string name, bit [5:0] image_cmd, bit reads_ahead, bit failed_read,
+                                  int delay);
+    partner_engine partner;
+    packet     first;
+    packet     second;
+    packet     requests[$];
+    bit [31:0] status;
+    int        taken;
+    int        responses;
+    int        retries;
+    int        block_inits;
+    int        inits;
+    int        errors;
+    int        occupancy;
+    int        steady;
+    int        waited;
+    int        free;
+    partner = partners[IMAGE_LINK];
+    partner.delay_to_block = delay;
+    partner.delay_from_block = delay;
+    taken = quadrant_requests();
+    responses = sb.local_responses[IMAGE_LINK];
+    retries = partner.retries_received;
+    block_inits = partner.block_requests + partner.block_answers;
+    inits = partner.inits;
+    errors = error_count;
+
+    // Reads ahead, the failed packet and the write with the image
+    if (reads_ahead)
+      for (int i = 0; i < IMAGE_AHEAD; i++) begin
+        requests.push_back(local_request(IMAGE_LINK, 6'h33));
+        script_packet(requests[$], 0);
+      end
+    if (failed_read)
+      first = local_request(IMAGE_LINK, 6'h33);
+    else begin
+      first = local_request(IMAGE_LINK, 6'h0F);
+      first.flit[2] = lone_flit(6'h33, 0);
+    end
+    second = local_request(IMAGE_LINK, 6'h0F);
+    second.flit[1] = control_image(image_cmd);
+    requests.push_back(first);
+    requests.push_back(second);
+    script_packet(first, failed_read);
+    script_packet(second, 0);
+
+    // The partner's buffer stops, and the reads follow
+    partner.free_rate = 0;
+    for (int i = 0; i < IMAGE_READS; i++) begin
+      requests.push_back(local_request(IMAGE_LINK, 6'h33));
+      partner.add(requests[$]);
+    end
+
+    // The block must stop when the partner's buffer is full
+    occupancy = -1;
+    steady = 0;
+    for (waited = 0; waited < IMAGE_LIMIT && steady < IMAGE_SETTLE && !stop_requested; waited++) begin
+      @(posedge lclk);
+      if (partner.block_requests + partner.block_answers != block_inits) begin
+        error($sformatf("%s: the block sent %0d INIT packets at wire delay %0d with no INIT from link %0d's partner",
+                        name, partner.block_requests + partner.block_answers - block_inits, delay, IMAGE_LINK));
+        block_inits = partner.block_requests + partner.block_answers;
+      end
+      if (partner.occupancy == occupancy && partner.queue.size() == 0 && partner.script.size() == 0 &&
+          !partner.replaying && !partner.replay_pending)
+        steady++;
+      else
+        steady = 0;
+      occupancy = partner.occupancy;
+    end
+    u_reg_host.read(link_status(IMAGE_LINK), status);
+    free = BUFFER_FLITS - partner.occupancy;
+    note($sformatf("%s: wire delay %0d, the block holds %0d tokens for %0d free entries of link %0d's partner after %0d cycles",
+                   name, delay, status[7:0], free, IMAGE_LINK, waited));
+    if (int'(status[7:0]) > free)
+      error($sformatf("%s: the block holds %0d tokens for %0d free entries of link %0d's partner at wire delay %0d",
+                      name, status[7:0], free, IMAGE_LINK, delay));
+    else if (free >= 5)
+      error($sformatf("%s: the block stopped with %0d free entries in link %0d's partner at wire delay %0d",
+                      name, free, IMAGE_LINK, delay));
+
+    // Every request answered once
+    partner.free_rate = 1000;
+    recovered($sformatf("%s at wire delay %0d", name, delay));
+    taken = quadrant_requests() - taken;
+    responses = sb.local_responses[IMAGE_LINK] - responses;
+    note($sformatf("%s: wire delay %0d, %0d requests taken at the quadrants and %0d responses for %0d requests, %0d retry requests from the block",
+                   name, delay, taken, responses, requests.size(), partner.retries_received - retries));
+    if (taken != requests.size() || responses != requests.size())
+      error($sformatf("%s: %0d requests taken at the quadrants and %0d responses for %0d requests at wire delay %0d",
+                      name, taken, responses, requests.size(), delay));
+    foreach (requests[i])
+      if (is_write(requests[i].cmd()) && !at_quadrant(IMAGE_LINK, requests[i]))
+        error($sformatf("%s: write %s never reached quadrant %0d", name, requests[i].describe(),
+                        requests[i].quad()));
+    if (partner.inits != inits)
+      error($sformatf("%s: link %0d was initialized again at wire delay %0d", name, IMAGE_LINK, delay));
+    if (error_count != errors)
+      stop_requested = 1;
+  endtask
+
+  task automatic run_image_case(string name, bit [5:0] image_cmd, bit reads_ahead, bit failed_read);
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[IMAGE_LINK].expect_clean = 0;
+    foreach (image_case_delays[i])
+      if (!stop_requested)
+        image_case_round(name, image_cmd, reads_ahead, failed_read, image_case_delays[i]);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -4910,6 +5067,9 @@ module tb_truckee;
       "model_two_images":    run_model_two_images();
       "model_raised_replay": run_model_raised_replay();
       "model_kept_header":   run_model_kept_header();
+      "image_token_return":  run_image_case("image_token_return", TRET, 0, 0);
+      "image_init_request":  run_image_case("image_init_request", INIT, 1, 0);
+      "image_behind_error":  run_image_case("image_behind_error", TRET, 0, 1);
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
