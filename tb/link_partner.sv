@@ -61,7 +61,7 @@ package link_partner_pkg;
     int    wrong_lng;             // header LNG on the wire, 0 for none
     int    lose_flit = -1;        // index of a flit left out, valid low in its place
     packet wrong_cube;            // this packet leaves with CUB bit 2 flipped, CRC kept
-    bit    corrupt_retry_out;     // own next START_RETRY sent with a bad CRC
+    bit    corrupt_retry_out;     // own next START_RETRY group sent with its last flit's CRC broken
     int    retry_delay;           // cycles an own retry request is held back
 
     // Directed faults on the block's packets, as received
@@ -70,12 +70,12 @@ package link_partner_pkg;
     int    rx_lose_flit = -1;     // index of a flit of the next data packet not seen
     bit    rx_corrupt;            // next data packet taken with a bad CRC
     bit    rx_crc_only;           // that fault always breaks the CRC, never the FRP
-    bit    corrupt_retry_in;      // block's next START_RETRY taken as corrupted
-    bit    corrupt_clear_in;      // block's next IRTRY with CLEAR_ERROR taken as corrupted
+    bit    corrupt_retry_in;      // block's next START_RETRY group, its last flit taken as corrupted
+    bit    corrupt_clear_in;      // block's next CLEAR_ERROR group, its last flit taken as corrupted
     bit    corrupt_control_in;    // block's next PRET or TRET taken as corrupted
-    int    lose_inits;            // block's INITs not seen
-    bit    corrupt_init;          // own next INIT request sent with a bad CRC
-    int    init_lng;              // own next INIT request sent with this LNG, CRC kept
+    int    lose_inits;            // block's INIT groups not taken
+    bit    corrupt_init;          // own next INIT request group sent with its last flit's CRC broken
+    int    init_lng;              // own next INIT request group sent with this LNG, CRC kept
     int    retry_repeat_gap;      // own START_RETRY repeated this many cycles later
     bit    ack_at_once;           // a PRET follows every good data packet
     bit    stale_retry;           // a retry request with an RRP outside the block's window
@@ -156,6 +156,12 @@ package link_partner_pkg;
     int         image_places[$];  // flits of that packet that read as one-flit packets
     bit [23:0]  kept_header;      // CMD, LNG, TAG, SLID and CUB whose places pass while the last good pointer stands
     int         kept_places[$];
+    int         group_count;      // IRTRY or INIT flits in a row of one kind
+    flit_t      group_flit;       // the last of them
+    bit         group_gap;        // an idle cycle fell inside the row
+    bit         group_mixed;      // the row's flits were not all the same
+    bit         group_framed;     // every flit of the row arrived where a header was due
+    bit         flit_injected;    // the flit being taken was corrupted here
 
     // ------------------------------------------------------------------------
     // Counts
@@ -183,13 +189,15 @@ package link_partner_pkg;
     int     retry_repeats;        // block's retry requests repeated after a loss
     int     held_most;            // most unacknowledged flits seen from the block
     int     lost_inits;
-    int     block_inits;          // INITs taken or lost from the block
+    int     block_inits;          // INIT groups taken or lost from the block
     int     block_init_rtc = -1;  // RTC of the block's last INIT
     int     answers_ignored;      // INIT answers that came while running
-    int     block_requests;       // unmarked INITs taken from the block
-    int     block_answers;        // marked INITs taken from the block
-    int     requests_sent;        // own INITs, unmarked
-    int     answers_sent;         // own INITs, marked
+    int     block_requests;       // unmarked INIT groups taken from the block
+    int     block_answers;        // marked INIT groups taken from the block
+    int     requests_sent;        // own INIT groups, unmarked
+    int     answers_sent;         // own INIT groups, marked
+    int     groups_taken;         // IRTRY and INIT groups taken from the block
+    int     group_flits_ignored;  // IRTRY and INIT flits that completed no group
     longint request_cycle = -1;   // own first request of the exchange
     longint init_cycle = -1;      // last INIT either way
     int     round_trip;           // from that request to the block's answer
@@ -201,7 +209,7 @@ package link_partner_pkg;
     int     long_headers;         // headers failed for an LNG over the free entries
     int     wait_discards;        // flits other than INIT taken in INIT wait
     int     answer_holds;         // holds entered on an answer alone
-    int     abort_singles;        // valid one-flit packets taken out of a false frame in error abort
+    int     abort_singles;        // valid one-flit packets split out of a false frame in error abort
     int     images_kept;          // failed packets whose CRC and FRP held, places kept
     int     images_passed;        // flits passed at a kept place
 
@@ -238,6 +246,64 @@ package link_partner_pkg;
       p.flit.push_back(flit);
       crc = p.check_crc();
       return crc == CRC_GOOD || (crc == CRC_POISONED && !is_control(flit[5:0]));
+    endfunction
+
+    // One flit that reads as a whole IRTRY or INIT with its CRC right
+    function bit group_member(flit_t flit);
+      packet p;
+      if (int'(flit[9:6]) != 1 || !is_grouped(flit[5:0]))
+        return 0;
+      p = new();
+      p.flit.push_back(flit);
+      return p.check_crc() == CRC_GOOD;
+    endfunction
+
+    function bit same_kind(flit_t flit);
+      return group_count > 0 && flit[5:0] == group_flit[5:0] && flit[89:88] == group_flit[89:88];
+    endfunction
+
+    function bit completes_group(flit_t flit);
+      return group_member(flit) && same_kind(flit) && group_count == GROUP_FLITS - 1;
+    endfunction
+
+    // Counts the flits in a row that read as an IRTRY or INIT of one kind,
+    // whatever the state and the framing, and returns 1 at the flit that
+    // completes a group. A row of the block's own control flits that ends
+    // short of a group, or a group with a gap or unlike flits, is a fault.
+    function bit count_group(flit_t flit, bit at_header);
+      bit member;
+      member = group_member(flit);
+      if (member && same_kind(flit)) begin
+        group_count++;
+        if (flit != group_flit)
+          group_mixed = 1;
+        if (!at_header)
+          group_framed = 0;
+      end
+      else begin
+        if (group_count > 0 && group_framed && !flit_injected && !excuse)
+          fault($sformatf("the block sent %0d flits of %s in a row, not a group of %0d", group_count,
+                          group_name(group_flit), GROUP_FLITS));
+        group_count = member;
+        group_gap = 0;
+        group_mixed = 0;
+        group_framed = at_header;
+      end
+      group_flit = flit;
+      if (group_count < GROUP_FLITS)
+        return 0;
+      group_count = 0;
+      if ((group_gap || group_mixed) && !excuse)
+        fault($sformatf("the block sent a group of %s %s", group_name(flit),
+                        group_gap ? "with an idle cycle inside it" : "whose flits differ"));
+      groups_taken++;
+      return 1;
+    endfunction
+
+    function string group_name(flit_t flit);
+      if (flit[5:0] == INIT)
+        return flit[89] ? "INIT answers" : "INIT requests";
+      return flit[88] ? "START_RETRY" : flit[89] ? "CLEAR_ERROR" : "IRTRY";
     endfunction
 
     function bit kept_place(int index);
@@ -449,7 +515,10 @@ package link_partner_pkg;
     // ------------------------------------------------------------------------
     function void receive(bit valid, flit_t flit);
       packet p;
+      flit_injected = 0;
       if (!valid) begin
+        if (group_count > 0)
+          group_gap = 1;
         if (rx_flits.size() > 0) begin
           rx_idle++;
           if (rx_idle > rx_timeout)
@@ -460,34 +529,52 @@ package link_partner_pkg;
       rx_idle = 0;
       flits_seen++;
 
-      // Before initialization every flit is a packet of its own
-      if (!initialized) begin
-        p = new();
-        p.flit.push_back(flit);
-        if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD)
-          init_arrived(p);
-        else
-          wait_discards++;
+      // A flit lost on the wire is an idle cycle
+      if (initialized && rx_flits.size() > 0 && rx_flits.size() == rx_lose_at) begin
+        rx_lose_at = -1;
+        rx_idle = 1;
+        if (group_count > 0)
+          group_gap = 1;
         return;
       end
 
-      // A flit lost on the wire is an idle cycle
-      if (rx_flits.size() > 0 && rx_flits.size() == rx_lose_at) begin
-        rx_lose_at = -1;
-        rx_idle = 1;
+      // A group lost on the wire loses its last flit
+      if (completes_group(flit) && flit[5:0] == IRTRY &&
+          ((corrupt_retry_in && flit[88]) || (corrupt_clear_in && flit[89]))) begin
+        p = new();
+        p.flit.push_back(flit);
+        if (flit[88]) begin
+          corrupt_retry_in = 0;
+          lost_retry_at = cycle;
+        end
+        else
+          corrupt_clear_in = 0;
+        show("in ", p, flit[88] ? " retry request, last flit corrupted" : " CLEAR_ERROR, last flit corrupted");
+        flit = flip_crc_bit(flit);
+        flit_injected = 1;
+        rx_faults_injected++;
+      end
+
+      // Groups count in every state, and the flit after one is framed by
+      // its header. Inside the late rest of a closed packet only an INIT
+      // group acts, and the rest of a packet followed after a failure takes
+      // none.
+      if (count_group(flit, !initialized || (late_rest == 0 && !following && rx_flits.size() == 0)) &&
+          !following && (late_rest == 0 || rx_flits.size() > 0 || flit[5:0] == INIT)) begin
+        take_group(flit);
+        return;
+      end
+
+      // Before initialization every flit is a packet of its own
+      if (!initialized) begin
+        if (!group_member(flit) || flit[5:0] != INIT)
+          wait_discards++;
         return;
       end
 
       // The late rest of a packet closed on the timeout
       if (late_rest > 0 && rx_flits.size() == 0) begin
-        p = new();
-        p.flit.push_back(flit);
-        if (p.cmd() == INIT && p.lng() == 1 && p.check_crc() == CRC_GOOD) begin
-          late_rest = 0;
-          init_arrived(p);
-        end
-        else
-          late_rest--;
+        late_rest--;
         return;
       end
 
@@ -502,9 +589,9 @@ package link_partner_pkg;
         return;
       end
 
-      // In error abort the LNG that framed the open packet may be a data
-      // flit's, so a valid packet of one flit inside it is taken alone. This
-      // keeps a CLEAR_ERROR from being swallowed by a false frame.
+      // In error abort no packet is acted on, and frames are kept only to
+      // count the block's data. The LNG that framed the open packet may be
+      // a data flit's, so a valid packet of one flit inside it is split out.
       if (rx_flits.size() > 0 && error_abort && valid_alone(flit)) begin
         abort_singles++;
         block_data(rx_flits.size());
@@ -624,7 +711,8 @@ package link_partner_pkg;
     // The last flit of a packet failed at an image. Its places are kept
     // with its header's first 24 bits only when its CRC, right or the
     // complement, and its FRP hold, and then the image was legal data of the
-    // block's. A failed proof clears the places kept before.
+    // block's. A failed proof clears the places kept before. The packet lies
+    // in error abort, so its RTC is not taken.
     function void finish_follow();
       packet      p;
       crc_state_t crc;
@@ -637,10 +725,8 @@ package link_partner_pkg;
       since_good += p.size();
       crc = p.check_crc();
       show("in ", p, crc == CRC_BAD ? " followed, bad" : " followed");
-      if (crc != CRC_BAD) begin
+      if (crc != CRC_BAD)
         watch_replay(p);
-        take_total(p);
-      end
       if (crc != CRC_BAD && p.frp() == 8'(last_good + p.size())) begin
         kept_header = p.flit[0][23:0];
         kept_places = image_places;
@@ -667,6 +753,36 @@ package link_partner_pkg;
                        p.clear_error() ? " clear" : "", remark));
     endfunction
 
+    // A group taken acts as one IRTRY or INIT, and an INIT group ends the
+    // late rest of a closed packet
+    function void take_group(flit_t flit);
+      packet p;
+      p = new();
+      p.flit.push_back(flit);
+      show("in ", p, " group");
+      if (flit[63:58] != '0 || flit[87] || flit[95:90] != '0)
+        fault($sformatf("reserved bits set in a group of %s", group_name(flit)));
+      if (flit[5:0] == INIT && flit[88])
+        fault($sformatf("retry bits set in a group of %s", group_name(flit)));
+      if (p.frp() != 8'h00)
+        fault($sformatf("group of %s with FRP %02h", group_name(flit), p.frp()));
+      if (flit[5:0] == INIT) begin
+        late_rest = 0;
+        init_arrived(p);
+        return;
+      end
+      if (!initialized) begin
+        wait_discards++;
+        return;
+      end
+      if (holding) begin
+        holding = 0;
+        answer_init = 0;
+      end
+      take_total(p);
+      take_irtry(p);
+    endfunction
+
     function void take(packet p);
       bit [5:0]   cmd;
       crc_state_t crc;
@@ -675,6 +791,7 @@ package link_partner_pkg;
       bit         was_poisoned;
 
       cmd = p.cmd();
+      injected_here = flit_injected;
 
       // Fault injection on the block's packets. The forced fault waits for a
       // packet after which the block holds fewer tokens than its replay needs.
@@ -709,28 +826,9 @@ package link_partner_pkg;
           p.flit[p.last()][89:88] != '0)
         fault($sformatf("retry bits set in %s", p.describe()));
 
-      // The block's retry request, corrupted on the wire
-      if (corrupt_retry_in && cmd == IRTRY && p.size() == 1 && p.start_retry() && crc == CRC_GOOD) begin
-        corrupt_retry_in = 0;
-        injected_here = 1;
-        rx_faults_injected++;
-        p.flit[0] = flip_crc_bit(p.flit[0]);
-        crc = CRC_BAD;
-        lost_retry_at = cycle;
-        show("in ", p, " retry request, corrupted");
-      end
-
-      if (corrupt_clear_in && cmd == IRTRY && p.size() == 1 && p.clear_error() && crc == CRC_GOOD) begin
-        corrupt_clear_in = 0;
-        injected_here = 1;
-        rx_faults_injected++;
-        p.flit[0] = flip_crc_bit(p.flit[0]);
-        crc = CRC_BAD;
-        show("in ", p, " CLEAR_ERROR, corrupted");
-      end
-
       // An answer still owed is dropped, because the block has left its wait
-      if (holding && cmd != INIT && (crc == CRC_GOOD || (crc == CRC_POISONED && counts_as_data(cmd, p.size())))) begin
+      if (holding && !error_abort && !(is_grouped(cmd) && p.size() == 1) &&
+          (crc == CRC_GOOD || (crc == CRC_POISONED && counts_as_data(cmd, p.size())))) begin
         holding = 0;
         answer_init = 0;
       end
@@ -745,7 +843,8 @@ package link_partner_pkg;
         show("in ", p, " control packet, corrupted");
       end
 
-      // Link control, acted on in every state; a failure starts error abort
+      // Link control; a failure starts error abort. IRTRY and INIT act only
+      // as groups, and PRET and TRET only outside error abort.
       if (is_control(cmd) && p.size() == 1) begin
         if (crc != CRC_GOOD) begin
           if (!error_abort) begin
@@ -756,15 +855,16 @@ package link_partner_pkg;
           end
           return;
         end
+        if (is_grouped(cmd)) begin
+          group_flits_ignored++;
+          return;
+        end
+        if (error_abort)
+          return;
         if (p.frp() != 8'h00)
           fault($sformatf("control packet with FRP %02h: %s", p.frp(), p.describe()));
-        if (cmd != INIT)
-          take_total(p);
-        if (cmd == INIT)
-          init_arrived(p);
-        else if (cmd == IRTRY)
-          take_irtry(p);
-        else if (cmd == TRET)
+        take_total(p);
+        if (cmd == TRET)
           take_tret(p);
         else
           take_pret(p);
@@ -782,13 +882,13 @@ package link_partner_pkg;
       if (since_good > RETRY_ROOM)
         fault($sformatf("the block sent %0d flits past the last good pointer %02h", since_good, last_good));
 
-      // The token total counts in every state, out of sequence too
-      if (crc != CRC_BAD)
-        take_total(p);
-
       // Discard until the replay starts
       if (error_abort)
         return;
+
+      // The token total counts out of sequence too
+      if (crc != CRC_BAD)
+        take_total(p);
 
       if (crc == CRC_BAD || p.frp() != 8'(last_good + p.size())) begin
         if (crc != CRC_BAD && acks_sent_at.exists(int'(p.frp())) && cycle - acks_sent_at[int'(p.frp())] > 40)
@@ -929,6 +1029,7 @@ package link_partner_pkg;
       dead = 0;
       owed = 0;
       rx_flits.delete();
+      group_count = 0;
       outgoing.delete();
       outgoing_index = 0;
       replaying = 0;
@@ -1072,6 +1173,12 @@ package link_partner_pkg;
       return p.flit[0];
     endfunction
 
+    // An IRTRY or INIT flit, sent as a whole group
+    function void script_group(flit_t flit);
+      repeat (GROUP_FLITS)
+        script.push_back(flit);
+    endfunction
+
     // A new data packet, paid for and kept for replay, that leaves by the
     // script
     function void script_data(packet p);
@@ -1090,7 +1197,7 @@ package link_partner_pkg;
     endfunction
 
     // The CLEAR_ERROR that answers the block's retry request in place of the
-    // own answer
+    // own answer, one flit of its group
     function flit_t script_clear();
       if (!replay_pending)
         fault("scripted CLEAR_ERROR with no retry request to answer");
@@ -1131,7 +1238,9 @@ package link_partner_pkg;
       return int'(rtc_total);
     endfunction
 
-    // The RTC of an INIT is the free entries, of the others the total
+    // The RTC of an INIT is the free entries, of the others the total. An
+    // IRTRY or INIT leaves as a group, and all that hangs on it happens here,
+    // at its first flit.
     function void put_control(bit [5:0] cmd, int rtc, bit start_retry, bit clear_error);
       packet p;
       p = make_control(cmd);
@@ -1149,12 +1258,14 @@ package link_partner_pkg;
       p.flit[0][88] = start_retry;
       p.flit[0][89] = clear_error;
       p.seal(0);
+      outgoing.delete();
+      repeat (is_grouped(cmd) ? GROUP_FLITS : 1)
+        outgoing.push_back(p.flit[0]);
       if (start_retry && corrupt_retry_out) begin
         corrupt_retry_out = 0;
-        p.flit[0] = flip_crc_bit(p.flit[0]);
+        outgoing[GROUP_FLITS - 1] = flip_crc_bit(outgoing[GROUP_FLITS - 1]);
         injected++;
       end
-      outgoing = p.flit;
       outgoing_index = 0;
       outgoing_drop = 0;
       outgoing_lose = -1;
@@ -1343,7 +1454,7 @@ package link_partner_pkg;
           put_control(INIT, BUFFER_FLITS - occupancy, 0, 0);
           if (corrupt_init) begin
             corrupt_init = 0;
-            outgoing[0] = flip_crc_bit(outgoing[0]);
+            outgoing[GROUP_FLITS - 1] = flip_crc_bit(outgoing[GROUP_FLITS - 1]);
           end
           owed = 0;
           return 1;
@@ -1369,7 +1480,9 @@ package link_partner_pkg;
         request.set_link_fields(last_good + stale_offset, 8'h00, int'(rtc_total));
         request.flit[0][88] = 1'b1;
         request.seal(0);
-        outgoing = request.flit;
+        outgoing.delete();
+        repeat (GROUP_FLITS)
+          outgoing.push_back(request.flit[0]);
         outgoing_index = 0;
         outgoing_drop = 0;
         outgoing_lose = -1;
@@ -1380,14 +1493,14 @@ package link_partner_pkg;
       if (repeat_timer == 1) begin
         repeat_timer = 0;
         put_control(IRTRY, 0, 1, 0);
-        outgoing[0][71:64] = repeat_rrp;
-        outgoing[0][127:96] = '0;
         begin
           packet again;
           again = new();
-          again.flit = outgoing;
+          again.flit.push_back(outgoing[0]);
+          again.flit[0][71:64] = repeat_rrp;
           again.seal(0);
-          outgoing = again.flit;
+          foreach (outgoing[i])
+            outgoing[i] = again.flit[0];
         end
         return 1;
       end
@@ -1472,10 +1585,11 @@ package link_partner_pkg;
           put_control(INIT, init_rtc(), 0, 0);
           if (corrupt_init) begin
             corrupt_init = 0;
-            outgoing[0] = flip_crc_bit(outgoing[0]);
+            outgoing[GROUP_FLITS - 1] = flip_crc_bit(outgoing[GROUP_FLITS - 1]);
           end
           if (init_lng > 0) begin
-            outgoing[0][9:6] = 4'(init_lng);
+            foreach (outgoing[i])
+              outgoing[i][9:6] = 4'(init_lng);
             init_lng = 0;
           end
           sent = 1;

@@ -11,6 +11,9 @@ package tb_pkg;
   localparam int LINKS = 4;
   localparam int QUADS = 4;
 
+  // Flits of every IRTRY and INIT on the wire
+  localparam int GROUP_FLITS = 9;
+
   // --------------------------------------------------------------------------
   // Commands
   // --------------------------------------------------------------------------
@@ -24,6 +27,11 @@ package tb_pkg;
 
   function automatic bit is_control(bit [5:0] cmd);
     return cmd inside {PRET, TRET, IRTRY, INIT};
+  endfunction
+
+  // IRTRY and INIT leave as groups of identical flits
+  function automatic bit is_grouped(bit [5:0] cmd);
+    return cmd inside {IRTRY, INIT};
   endfunction
 
   function automatic bit is_response(bit [5:0] cmd);
