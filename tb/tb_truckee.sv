@@ -1108,8 +1108,13 @@ module tb_truckee;
     @(negedge lclk);
     partners[0].init_timer = 0;
 
+    // The answer is taken at the last flit of its group, which leaves after
+    // the last flit of the request's, so a taken request allows 16 cycles
+    // more than a single flit each way would
     lclk_cycles(300);
-    taken = partners[0].init_cycle - release_cycle <= 40;
+    note($sformatf("INIT at lclk edge %0d after lrst_n rose, last INIT %0d cycles after the release", edge_number,
+                   partners[0].init_cycle - release_cycle));
+    taken = partners[0].init_cycle - release_cycle <= 40 + 2 * (GROUP_FLITS - 1);
     if (taken != (edge_number >= LINK_FIRST_EDGE))
       error($sformatf("the INIT at lclk edge %0d after lrst_n rose was %s, last INIT %0d cycles after the release",
                       edge_number, taken ? "taken" : "not taken", partners[0].init_cycle - release_cycle));
@@ -1671,21 +1676,40 @@ module tb_truckee;
   endtask
 
   // --------------------------------------------------------------------------
-  // Ports of links without a partner carry INIT alone
+  // Ports of links without a partner carry INIT groups alone
   // --------------------------------------------------------------------------
+  int    absent_run [LINKS] = '{default: 0};
+  flit_t absent_flit [LINKS];
+
   always @(posedge lclk) begin
     logic [127:0] flits [LINKS];
     logic         valids [LINKS];
     packet        p;
     flits = '{lnk0_tx_flit, lnk1_tx_flit, lnk2_tx_flit, lnk3_tx_flit};
     valids = '{lnk0_tx_valid, lnk1_tx_valid, lnk2_tx_valid, lnk3_tx_valid};
-    for (int link = 0; link < LINKS; link++)
-      if (partners[link] != null && partners[link].absent && lrst_n && valids[link] === 1'b1) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (partners[link] == null || !partners[link].absent || !lrst_n) begin
+        absent_run[link] = 0;
+        continue;
+      end
+      if (valids[link] === 1'b1) begin
         p = new();
         p.flit.push_back(flits[link]);
         if (p.cmd() != INIT || p.lng() != 1 || p.check_crc() != CRC_GOOD)
           error($sformatf("link %0d has no partner and sent %s", link, p.describe()));
+        else if (absent_run[link] % GROUP_FLITS != 0 && flits[link] != absent_flit[link])
+          error($sformatf("link %0d has no partner and changed its INIT inside a group at flit %0d", link,
+                          absent_run[link] % GROUP_FLITS));
+        absent_flit[link] = flits[link];
+        absent_run[link]++;
       end
+      else begin
+        if (absent_run[link] % GROUP_FLITS != 0)
+          error($sformatf("link %0d has no partner and sent %0d INIT flits in a row, not groups of %0d", link,
+                          absent_run[link], GROUP_FLITS));
+        absent_run[link] = 0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -2813,8 +2837,9 @@ module tb_truckee;
   // ==========================================================================
   // Re-initialization over long channels
   // ==========================================================================
-  // 71 cycles each way and the ends' own turnaround give a round trip of 150
-  // cycles, over twice the INIT repeat period
+  // 71 cycles each way, the ends' own turnaround and the later eight flits
+  // of each INIT group give a round trip of about 166 cycles, over twice the
+  // INIT repeat period
   localparam int LONG_CHANNEL = 71;
 
   int exchange_start [LINKS][4];
@@ -2840,7 +2865,7 @@ module tb_truckee;
     int limit;
     int counts [4];
     for (int link = 0; link < LINKS; link++) begin
-      limit = (2 * LONG_CHANNEL + 8) / 64 + 2;
+      limit = (2 * LONG_CHANNEL + 8 + 2 * (GROUP_FLITS - 1)) / 64 + 2;
       counts = '{partners[link].block_requests - exchange_start[link][0],
                  partners[link].block_answers - exchange_start[link][1],
                  partners[link].requests_sent - exchange_start[link][2],
@@ -3942,10 +3967,11 @@ module tb_truckee;
   // quadrants take nothing, and then a one-flit read arrives with a broken
   // CRC. It takes no
   // entry, so the retry request must leave while the buffer is still full.
-  // The bound allows the receive and transmit stages both ways and a
-  // nine-flit packet in progress.
+  // The bound allows the receive and transmit stages both ways, a nine-flit
+  // packet in progress and the eight flits of the request's group that the
+  // partner takes after its first.
   localparam int SINGLE_READS        = 50;
-  localparam int SINGLE_RETRY_CYCLES = 24;
+  localparam int SINGLE_RETRY_CYCLES = 32;
   localparam int SINGLE_HELD_CYCLES  = 300;
 
   task automatic single_failure_on(int link);
@@ -4539,7 +4565,7 @@ module tb_truckee;
                       RAISED_SOURCE, partners[RAISED_SOURCE].retry.size()));
     clear = partners[RAISED_SOURCE].script_clear();
     banned_flits.push_back(clear);
-    partners[RAISED_SOURCE].script.push_back(clear);
+    partners[RAISED_SOURCE].script_group(clear);
     again = partners[RAISED_SOURCE].script_replay(read);
     raised = again.flit[0];
     raised[9:6] = 4'(RAISED_LNG);
@@ -4714,7 +4740,7 @@ module tb_truckee;
     kept_banned.push_back(tret);
     kept_banned.push_back(partners[link].script_control(PRET, 0, 0));
 
-    partners[link].script.push_back(partners[link].script_clear());
+    partners[link].script_group(partners[link].script_clear());
     partners[link].script.push_back(pret.flit[0]);
     foreach (kept_banned[i])
       partners[link].script.push_back(kept_banned[i]);
