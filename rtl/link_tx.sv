@@ -38,10 +38,13 @@ module link_tx
   // --------------------------------------------------------------------------
   localparam logic [7:0]  POINTER_START   = 8'hFF;
   localparam logic [5:0]  INIT_PERIOD_END = 6'd63;
+  localparam logic [5:0]  POLL_PERIOD_END = 6'd63;
   localparam logic [4:0]  PRET_DELAY      = 5'd16;
   localparam logic [4:0]  TRET_DELAY      = 5'd31;
   localparam logic [7:0]  TRET_BATCH      = 8'd8;
   localparam logic [7:0]  RTC_LIMIT       = 8'd64;
+  localparam logic [3:0]  GROUP_REPEATS   = 4'(GROUP_FLITS - 1);
+  localparam logic [3:0]  GROUP_WAIT      = 4'(GROUP_FLITS - 2);
 
   typedef enum logic [1:0] {
     SOURCE_NONE,
@@ -56,7 +59,9 @@ module link_tx
     CONTROL_START_RETRY,
     CONTROL_CLEAR_ERROR,
     CONTROL_PRET,
-    CONTROL_TRET
+    CONTROL_TRET,
+    CONTROL_POLL,
+    CONTROL_POLL_ANSWER
   } control_t;
 
   // A stored header of length 0 would stall the framing, so it counts as 1
@@ -139,6 +144,9 @@ module link_tx
   // Link control requests
   logic        start_retry_pending;
   logic        retry_pending;
+  logic        poll_due;
+  logic [5:0]  poll_timer;
+  logic        poll_answer;
   logic [7:0]  retry_pointer;
   logic [7:0]  rrp_sent;
   logic        pointer_unsent;
@@ -178,6 +186,8 @@ module link_tx
   logic        stage_poison;
   logic        stage_raw;
   logic        stage_write;
+  logic        stage_group;
+  logic [3:0]  repeat_left;
   logic [7:0]  stage_address;
   logic [31:0] stage_term;
   logic [31:0] crc;
@@ -283,6 +293,8 @@ module link_tx
   logic       pret_transfer;
   logic       token_tail;
   logic       start_transfer;
+  logic       group_transfer;
+  logic       poll_transfer;
   logic [5:0] control_command;
   flit_t      control_flit;
   flit_t      source_flit;
@@ -300,6 +312,8 @@ module link_tx
       CONTROL_ANSWER:      control_command = CMD_INIT;
       CONTROL_START_RETRY: control_command = CMD_IRTRY;
       CONTROL_CLEAR_ERROR: control_command = CMD_IRTRY;
+      CONTROL_POLL:        control_command = CMD_IRTRY;
+      CONTROL_POLL_ANSWER: control_command = CMD_IRTRY;
       CONTROL_PRET:        control_command = CMD_PRET;
       default:             control_command = CMD_TRET;
     endcase
@@ -337,6 +351,8 @@ module link_tx
     pret_transfer = control_now && (control_kind == CONTROL_PRET);
     clear_transfer = control_now && (control_kind == CONTROL_CLEAR_ERROR);
     start_transfer = control_now && (control_kind == CONTROL_START_RETRY);
+    poll_transfer = control_now && ((control_kind == CONTROL_POLL) || (control_kind == CONTROL_POLL_ANSWER));
+    group_transfer = init_transfer || clear_transfer || start_transfer || poll_transfer;
 
     // Every tail but an INIT returns the owed tokens in a running total,
     // whose sum is formed a cycle ahead. After a send the sum is stale, and
@@ -358,6 +374,7 @@ module link_tx
     tail_fields[TAIL_CLEAR_ERROR - 64] = (source == SOURCE_CONTROL)
                                          && ((control_kind == CONTROL_CLEAR_ERROR) || (control_kind == CONTROL_ANSWER));
     tail_fields[TAIL_START_RETRY - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_START_RETRY);
+    tail_fields[TAIL_ANSWER - 64] = (source == SOURCE_CONTROL) && (control_kind == CONTROL_POLL_ANSWER);
     if (init_transfer)
       tail_fields[TAIL_RTC_LSB - 64 +: 7] = credit_held ? init_credit : buf_free_entries;
     else if (token_tail)
@@ -391,6 +408,8 @@ module link_tx
   // registers, and the read enable and address come from registers alone.
   logic       control_wanted;
   logic       control_busy;
+  logic       group_busy;
+  logic [3:0] group_wait;
   logic       ram_write;
   logic       write_pending;
   logic       hold;
@@ -411,7 +430,8 @@ module link_tx
     ram_write = output_write;
     write_pending = (stage_valid && stage_write) || output_write;
     control_busy = (source == SOURCE_CONTROL) && packet_open;
-    hold = control_wanted || control_busy || !running || rx_to_tx.init_hold;
+    group_busy = group_transfer || (group_wait != 4'd0);
+    hold = control_wanted || control_busy || group_busy || !running || rx_to_tx.init_hold;
 
     // A stored packet longer than one flit is data whatever its CMD
     peek_length = packet_length(ram_read_data);
@@ -438,6 +458,9 @@ module link_tx
   logic       want_answer;
   logic       want_init;
   logic       want_start;
+  logic       start_waiting;
+  logic       want_poll;
+  logic       want_poll_answer;
   logic       want_clear;
   logic       want_pret;
   logic       pret_pending;
@@ -474,19 +497,27 @@ module link_tx
     want_start = running && start_retry_pending && rx_to_tx.error_abort && !held_failed;
     want_clear = running && retry_pending;
 
+    // While the retry request waits for the read side, which may wait for
+    // tags freed by this transmitter, the partner's tokens and acknowledges
+    // come only in IRTRY groups, since flits framed alone are not acted on.
+    // A poll asks the partner for one.
+    start_waiting = running && start_retry_pending && rx_to_tx.error_abort && held_failed;
+    want_poll = start_waiting && poll_due;
+    want_poll_answer = running && poll_answer;
+
     // A PRET follows each answer, and the end of INIT wait, so that an end
     // in hold hears from its partner even when no data comes
     pret_pending = running && pointer_unsent;
     pret_sending = (source == SOURCE_CONTROL) && (control_kind == CONTROL_PRET) && expecting_header;
     want_pret = !pret_sending && running && !init_answer
                 && (pret_forced || (pret_pending && (pret_timer == PRET_DELAY)));
-    control_wanted = want_init || want_start || want_clear || want_pret;
+    control_wanted = want_init || want_start || want_clear || want_poll_answer || want_poll || want_pret;
 
     // The replay starts as its IRTRY leaves, and owns the link from then on.
     // Counts are set afresh as an INIT answer leaves, so no data goes then.
     replay_busy = replay_active || clear_transfer || init_transfer;
     boundary = !packet_open || last_now || (expecting_header && !source_ready);
-    grant_allowed = boundary && (!replay_active || replay_boundary);
+    grant_allowed = boundary && (!replay_active || replay_boundary) && !group_busy;
 
     // A header that leaves now at a boundary is a one-flit packet whose
     // token and retry entry are not yet taken from the counts
@@ -527,6 +558,10 @@ module link_tx
       grant_kind = CONTROL_START_RETRY;
     else if (want_clear)
       grant_kind = CONTROL_CLEAR_ERROR;
+    else if (want_poll_answer)
+      grant_kind = CONTROL_POLL_ANSWER;
+    else if (want_poll)
+      grant_kind = CONTROL_POLL;
     else if (want_pret)
       grant_kind = CONTROL_PRET;
     else
@@ -552,6 +587,8 @@ module link_tx
   logic       request_grant;
   logic       answer_grant;
   logic       start_grant;
+  logic       poll_grant;
+  logic       poll_answer_grant;
   logic       clear_grant;
   logic       retry_good;
   logic       retry_bad;
@@ -563,6 +600,8 @@ module link_tx
     request_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_INIT);
     answer_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_ANSWER);
     start_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_START_RETRY);
+    poll_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_POLL);
+    poll_answer_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_POLL_ANSWER);
     clear_grant = (grant_source == SOURCE_CONTROL) && (grant_kind == CONTROL_CLEAR_ERROR);
     retry_good = retry_received && running && rrp_in_window;
     retry_bad = retry_received && running && !rrp_in_window;
@@ -784,6 +823,9 @@ module link_tx
     if (link_reset) begin
       start_retry_pending <= 1'b0;
       retry_pending <= 1'b0;
+      poll_due <= 1'b0;
+      poll_timer <= '0;
+      poll_answer <= 1'b0;
       retry_pointer <= '0;
       rrp_sent <= POINTER_START;
       pointer_unsent <= 1'b0;
@@ -803,6 +845,22 @@ module link_tx
         retry_pending <= 1'b1;
       else if (clear_grant)
         retry_pending <= 1'b0;
+
+      // A poll after every 64 cycles of waiting, and an answer to each poll
+      if (!start_waiting) begin
+        poll_timer <= '0;
+        poll_due <= 1'b0;
+      end else begin
+        poll_timer <= poll_timer + 6'd1;
+        poll_due <= (poll_due && !poll_grant) || (poll_timer == POLL_PERIOD_END);
+      end
+
+      if (restart || !running)
+        poll_answer <= 1'b0;
+      else if (rx_to_tx.poll_received)
+        poll_answer <= 1'b1;
+      else if (poll_answer_grant)
+        poll_answer <= 1'b0;
 
       if (retry_received)
         retry_pointer <= rrp;
@@ -978,6 +1036,17 @@ module link_tx
   // --------------------------------------------------------------------------
   // Transfer registers
   // --------------------------------------------------------------------------
+  // An IRTRY or INIT leaves as one flit that the output register repeats, so
+  // nothing is granted or read for the replay until the repeats have room
+  always_ff @(posedge clk) begin
+    if (link_reset)
+      group_wait <= '0;
+    else if (group_transfer)
+      group_wait <= GROUP_WAIT;
+    else if (group_wait != 4'd0)
+      group_wait <= group_wait - 4'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (link_reset) begin
       source <= SOURCE_NONE;
@@ -1022,6 +1091,7 @@ module link_tx
       stage_poison <= 1'b0;
       stage_raw <= 1'b1;
       stage_write <= 1'b0;
+      stage_group <= 1'b0;
     end else begin
       stage_flit <= next_flit;
       stage_header <= header_now;
@@ -1029,6 +1099,7 @@ module link_tx
       stage_poison <= poison_now;
       stage_raw <= 1'b0;
       stage_write <= sequenced_now;
+      stage_group <= group_transfer;
     end
     stage_address <= write_pointer;
     stage_term <= next_term;
@@ -1071,16 +1142,22 @@ module link_tx
   always_ff @(posedge clk) begin
     if (stage_valid && !stage_raw)
       crc <= crc_next;
-    tx_flit <= output_flit;
+    if (repeat_left == 4'd0)
+      tx_flit <= output_flit;
     output_address <= stage_address;
     if (link_reset) begin
       tx_valid <= 1'b0;
+      repeat_left <= '0;
       output_write <= 1'b0;
       sent_low <= '0;
       sent_high <= '0;
       sent_low_full <= 1'b0;
     end else begin
-      tx_valid <= stage_valid;
+      tx_valid <= stage_valid || (repeat_left != 4'd0);
+      if (repeat_left != 4'd0)
+        repeat_left <= repeat_left - 4'd1;
+      else if (stage_valid && stage_group)
+        repeat_left <= GROUP_REPEATS;
       output_write <= stage_valid && stage_write;
       if (tx_valid) begin
         sent_low <= sent_low + 16'd1;
@@ -1122,6 +1199,8 @@ module link_tx
     if (!link_reset) begin
       assert (!(transfer && replay_take))
         else $error("link %0d: replay flit and new flit in one cycle", LINK);
+      assert (!(stage_valid && (repeat_left != 4'd0)))
+        else $error("link %0d: flit reaches the output during a group", LINK);
       assert (!(transfer && (source == SOURCE_RESPONSE) && !filling && (rel_last != last_now)))
         else $error("link %0d: response length and last flag disagree", LINK);
       assert (!(running && at_header && header_known && header_data && !token_enough[{1'b0, header_length}]))

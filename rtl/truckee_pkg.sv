@@ -12,6 +12,7 @@ package truckee_pkg;
   localparam int PORTS       = LINKS + QUADS;
   localparam int FLIT_BITS   = 128;
   localparam int MAX_FLITS   = 9;
+  localparam int GROUP_FLITS = MAX_FLITS;   // flits of an IRTRY or INIT group
   localparam int BUF_FLITS   = 64;   // request buffer depth, the far end's credit
   localparam int ROB_FLITS   = 128;  // reorder buffer depth, data flits only
   localparam int RETRY_FLITS = 256;  // retry buffer depth
@@ -59,6 +60,7 @@ package truckee_pkg;
   localparam int TAIL_RTC_LSB = 80;  // 7 bits, returned tokens
   localparam int TAIL_START_RETRY = 88;  // IRTRY: retry request
   localparam int TAIL_CLEAR_ERROR = 89;  // IRTRY: replay starts
+  localparam int TAIL_ANSWER      = 90;  // IRTRY: answer to a poll
   localparam int TAIL_CRC_LSB = 96;  // 32 bits
 
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
