@@ -117,6 +117,7 @@ package link_partner_pkg;
     bit         outgoing_drop;
     int         outgoing_lose = -1;
     bit         tret_now;
+    bit         poll_answer_due;  // the block polled while its retry request waits
     int         drop_left;
     int         silent_left;
     int         settled;          // cycles since the last fault or recovery
@@ -197,6 +198,7 @@ package link_partner_pkg;
     int     requests_sent;        // own INIT groups, unmarked
     int     answers_sent;         // own INIT groups, marked
     int     groups_taken;         // IRTRY and INIT groups taken from the block
+    int     polls_answered;
     int     group_flits_ignored;  // IRTRY and INIT flits that completed no group
     longint request_cycle = -1;   // own first request of the exchange
     longint init_cycle = -1;      // last INIT either way
@@ -259,7 +261,7 @@ package link_partner_pkg;
     endfunction
 
     function bit same_kind(flit_t flit);
-      return group_count > 0 && flit[5:0] == group_flit[5:0] && flit[89:88] == group_flit[89:88];
+      return group_count > 0 && flit[5:0] == group_flit[5:0] && flit[90:88] == group_flit[90:88];
     endfunction
 
     function bit completes_group(flit_t flit);
@@ -303,7 +305,7 @@ package link_partner_pkg;
     function string group_name(flit_t flit);
       if (flit[5:0] == INIT)
         return flit[89] ? "INIT answers" : "INIT requests";
-      return flit[88] ? "START_RETRY" : flit[89] ? "CLEAR_ERROR" : "IRTRY";
+      return flit[88] ? "START_RETRY" : flit[89] ? "CLEAR_ERROR" : flit[90] ? "poll answers" : "polls";
     endfunction
 
     function bit kept_place(int index);
@@ -760,9 +762,9 @@ package link_partner_pkg;
       p = new();
       p.flit.push_back(flit);
       show("in ", p, " group");
-      if (flit[63:58] != '0 || flit[87] || flit[95:90] != '0)
+      if (flit[63:58] != '0 || flit[87] || flit[95:91] != '0)
         fault($sformatf("reserved bits set in a group of %s", group_name(flit)));
-      if (flit[5:0] == INIT && flit[88])
+      if ((flit[5:0] == INIT && (flit[88] || flit[90])) || (flit[5:0] == IRTRY && $countones(flit[90:88]) > 1))
         fault($sformatf("retry bits set in a group of %s", group_name(flit)));
       if (p.frp() != 8'h00)
         fault($sformatf("group of %s with FRP %02h", group_name(flit), p.frp()));
@@ -781,6 +783,8 @@ package link_partner_pkg;
       end
       take_total(p);
       take_irtry(p);
+      if (!flit[88] && !flit[89] && !flit[90])
+        poll_answer_due = 1;
     endfunction
 
     function void take(packet p);
@@ -820,10 +824,10 @@ package link_partner_pkg;
 
       if (crc != CRC_BAD && p.flit[0][63:58] != '0)
         fault($sformatf("reserved header bits set in %s", p.describe()));
-      if (crc != CRC_BAD && (p.flit[p.last()][87] || p.flit[p.last()][95:90] != '0))
+      if (crc != CRC_BAD && (p.flit[p.last()][87] || p.flit[p.last()][95:91] != '0))
         fault($sformatf("reserved tail bits set in %s", p.describe()));
       if (crc != CRC_BAD && (p.size() > 1 || !(cmd == IRTRY || (cmd == INIT && !p.flit[p.last()][88]))) &&
-          p.flit[p.last()][89:88] != '0)
+          (p.flit[p.last()][89:88] != '0 || p.flit[p.last()][90]))
         fault($sformatf("retry bits set in %s", p.describe()));
 
       // An answer still owed is dropped, because the block has left its wait
@@ -1241,7 +1245,7 @@ package link_partner_pkg;
     // The RTC of an INIT is the free entries, of the others the total. An
     // IRTRY or INIT leaves as a group, and all that hangs on it happens here,
     // at its first flit.
-    function void put_control(bit [5:0] cmd, int rtc, bit start_retry, bit clear_error);
+    function void put_control(bit [5:0] cmd, int rtc, bit start_retry, bit clear_error, bit answer = 0);
       packet p;
       p = make_control(cmd);
       if (cmd == INIT) begin
@@ -1257,6 +1261,7 @@ package link_partner_pkg;
       p.set_link_fields(last_good, 8'h00, rtc);
       p.flit[0][88] = start_retry;
       p.flit[0][89] = clear_error;
+      p.flit[0][90] = answer;
       p.seal(0);
       outgoing.delete();
       repeat (is_grouped(cmd) ? GROUP_FLITS : 1)
@@ -1466,6 +1471,12 @@ package link_partner_pkg;
         pret_now = 1;
         put_control(INIT, BUFFER_FLITS - occupancy, 0, 1);
         owed = 0;
+        return 1;
+      end
+      if (poll_answer_due) begin
+        poll_answer_due = 0;
+        polls_answered++;
+        put_control(IRTRY, 0, 0, 0, 1);
         return 1;
       end
       if (pret_now) begin

@@ -198,6 +198,7 @@ package tb_pkg;
     function int        rtc();         return int'(flit[last()][86:80]); endfunction
     function bit        start_retry(); return flit[last()][88];     endfunction
     function bit        clear_error(); return flit[last()][89];     endfunction
+    function bit        answer();      return flit[last()][90];     endfunction
     function bit [31:0] crc_field();   return flit[last()][127:96]; endfunction
 
     function void set_link_fields(bit [7:0] rrp, bit [7:0] frp, int rtc);

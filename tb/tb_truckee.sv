@@ -5011,9 +5011,10 @@ module tb_truckee;
       sb.final_check();
     sb.summary();
     for (int link = 0; link < LINKS; link++) begin
-      note($sformatf("link %0d partner: %0d flits seen, %0d response flits, %0d retries asked by the block, %0d by the partner, %0d tokens taken back, %0d packets closed",
+      note($sformatf("link %0d partner: %0d flits seen, %0d response flits, %0d retries asked by the block, %0d by the partner, %0d tokens taken back, %0d packets closed, %0d polls answered",
                      link, partners[link].flits_seen, partners[link].rsp_flits, partners[link].retries_received,
-                     partners[link].retry_requests_sent, partners[link].tokens_restored, partners[link].closed_packets));
+                     partners[link].retry_requests_sent, partners[link].tokens_restored, partners[link].closed_packets,
+                     partners[link].polls_answered));
       note($sformatf("link %0d INIT exchange: marked answers %0d, block sent %0d requests and %0d answers",
                      link, partners[link].marked_answers, partners[link].block_requests,
                      partners[link].block_answers));
