@@ -1115,11 +1115,13 @@ package link_partner_pkg;
     endfunction
 
     // Every replay must run from the retry request's RRP to the last data
-    // packet sent before its CLEAR_ERROR
+    // packet sent before its CLEAR_ERROR. The group is taken at its last
+    // flit, so one that left right behind a packet is taken GROUP_FLITS
+    // cycles after that packet's last flit.
     function void replay_starts();
       if (!error_abort || last_frp_cycle < 0 || last_frp == last_good)
         return;
-      if (last_frp_cycle == cycle - 1 && last_frp_size == 1)
+      if (last_frp_cycle == cycle - GROUP_FLITS && last_frp_size == 1)
         replays_after_one_flit++;
       replay_watch = 1;
       replay_from = last_good;
