@@ -2076,6 +2076,15 @@ module tb_truckee;
       error("quadrant 2 did not see the cut write end poisoned");
   endtask
 
+  localparam int CUT_WAIT = 120;
+
+  bit [63:0] cut_header;
+  bit        cut_header_seen;
+
+  always @(posedge lclk)
+    if (lnk1_tx_valid === 1'b1 && lnk1_tx_flit[63:0] == cut_header)
+      cut_header_seen = 1;
+
   task automatic run_cut_packets();
     packet   target;
     mix_t    mix;
@@ -2102,10 +2111,21 @@ module tb_truckee;
         partners[0].drop_after = 5;
         partners[0].drop_cycles = 200;
         poisoned = partners[1].poisoned_received;
+        cut_header = target.flit[0][63:0];
+        cut_header_seen = 0;
         partners[0].add_first(target);
         while (partners[0].drop_left == 0)
           @(posedge lclk);
-        lclk_cycles(60);
+
+        // Packets ahead of the write in link 0's request buffer can hold it
+        // back, so the reset waits for its header to leave link 1, within
+        // the partner's 200 idle cycles
+        for (int waited = 0; waited < CUT_WAIT && !cut_header_seen; waited++)
+          @(posedge lclk);
+        if (!cut_header_seen)
+          error($sformatf("the pass-through write had not left link 1 %0d cycles after its partner stopped inside it",
+                          CUT_WAIT));
+        lclk_cycles(10);
         reset_core_alone(40);
         lclk_cycles(400);
         if (partners[1].poisoned_received == poisoned)
