@@ -4889,6 +4889,7 @@ module tb_truckee;
     int        inits;
     int        errors;
     int        occupancy;
+    int        overruns;
     int        steady;
     int        waited;
     int        free;
@@ -4928,11 +4929,16 @@ module tb_truckee;
       partner.add(requests[$]);
     end
 
-    // The block must stop when the partner's buffer is full
+    // The block must stop when the partner's buffer is full. A packet over
+    // the free entries ends the wait at once, so that the tokens are read
+    // before the errors that follow it stop the run.
     occupancy = -1;
     steady = 0;
+    overruns = partner.long_headers + partner.overruns;
     for (waited = 0; waited < IMAGE_LIMIT && steady < IMAGE_SETTLE && !stop_requested; waited++) begin
       @(posedge lclk);
+      if (partner.long_headers + partner.overruns != overruns)
+        break;
       if (partner.block_requests + partner.block_answers != block_inits) begin
         error($sformatf("%s: the block sent %0d INIT packets at wire delay %0d with no INIT from link %0d's partner",
                         name, partner.block_requests + partner.block_answers - block_inits, delay, IMAGE_LINK));
@@ -4952,7 +4958,7 @@ module tb_truckee;
     if (int'(status[7:0]) > free)
       error($sformatf("%s: the block holds %0d tokens for %0d free entries of link %0d's partner at wire delay %0d",
                       name, status[7:0], free, IMAGE_LINK, delay));
-    else if (free >= 5)
+    else if (partner.long_headers + partner.overruns == overruns && free >= 5)
       error($sformatf("%s: the block stopped with %0d free entries in link %0d's partner at wire delay %0d",
                       name, free, IMAGE_LINK, delay));
 
