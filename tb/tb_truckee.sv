@@ -1108,9 +1108,9 @@ module tb_truckee;
     @(negedge lclk);
     partners[0].init_timer = 0;
 
-    // The answer is taken at the last flit of its group, which leaves after
-    // the last flit of the request's, so a taken request allows 16 cycles
-    // more than a single flit each way would
+    // Request and answer are each taken at the last flit of their group, so
+    // a taken request brings the answer back 16 cycles later than single
+    // flits did
     lclk_cycles(300);
     note($sformatf("INIT at lclk edge %0d after lrst_n rose, last INIT %0d cycles after the release", edge_number,
                    partners[0].init_cycle - release_cycle));
@@ -2968,14 +2968,17 @@ module tb_truckee;
   // ==========================================================================
   // Partner 1 takes the block's PRET as corrupted and holds its retry
   // request back for RETRY_HOLD cycles, while link 1 is otherwise quiet.
-  // It then sends a 16-byte write, one cycle later in each trial over 16
-  // cycles and three rounds, whose one-flit response comes back after a
-  // fixed quadrant latency. In some trials the response leaves just ahead
-  // of the CLEAR_ERROR and is the whole replay.
+  // It then sends a 16-byte write, one cycle later in each trial over
+  // RETRY_SPAN cycles and three rounds, whose one-flit response comes back
+  // after a fixed quadrant latency. In some trials the response leaves just
+  // ahead of the CLEAR_ERROR and is the whole replay. The span covers 16
+  // cycles and the eight by which the later flits of the retry request's
+  // group can delay the CLEAR_ERROR.
   localparam int RETRY_HOLD = 60;
+  localparam int RETRY_SPAN = 16 + GROUP_FLITS - 1;
 
   task automatic run_retry_control();
-    int trials = 48;
+    int trials = 3 * RETRY_SPAN;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
     set_quads(100, 0, 6, 6);
     set_partners(1000, 0);
@@ -2995,7 +2998,7 @@ module tb_truckee;
         partners[1].corrupt_control_in = 0;
       end
 
-      lclk_cycles(24 + trial % 16);
+      lclk_cycles(24 + trial % RETRY_SPAN);
       partners[1].add_first(local_request(1, 6'h08));
       partners[1].send_now = 1;
       lclk_cycles(300);
