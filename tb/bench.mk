@@ -133,8 +133,10 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # Each case is a patch, a run that must fail and the assertion or message
 # that must report it, with dots for spaces. gate_shut_store and
 # gate_shut_slot hold one bank's clock gate shut, rx_single_place puts
-# back release 1.3's receiver, and rx_places_any_header passes kept places
-# under any header with the kept LNG. A copy that fails to build fails
+# back release 1.3's receiver, rx_places_any_header passes kept places
+# under any header with the kept LNG, tx_group_short sends every IRTRY and
+# INIT group one flit short, and rx_alone_control acts on PRET and TRET
+# while framing alone, as release 1.4 did. A copy that fails to build fails
 # the target. The copies are built without optimization, because each runs
 # once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
@@ -147,7 +149,10 @@ BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         gate_shut_slot:workload:header.with.LNG.0 \
                         rx_single_place:model_two_images:images.was.not.delivered \
                         rx_single_place:model_raised_replay:holding.link.1.s.control.packet \
-                        rx_places_any_header:model_kept_header:control.flit.from.inside.the.raised.packet
+                        rx_places_any_header:model_kept_header:control.flit.from.inside.the.raised.packet \
+                        tx_group_short:cube_error:INIT.flits.in.a.row,.not.groups.of.9 \
+                        tx_group_short:workload:flits.of.INIT.requests.in.a.row,.not.a.group.of.9 \
+                        rx_alone_control:image_token_return:ERROR.image_token_return:.the.block.holds
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:
