@@ -1108,8 +1108,13 @@ module tb_truckee;
     @(negedge lclk);
     partners[0].init_timer = 0;
 
+    // Request and answer are each taken at the last flit of their group, so
+    // a taken request brings the answer back 16 cycles later than single
+    // flits did
     lclk_cycles(300);
-    taken = partners[0].init_cycle - release_cycle <= 40;
+    note($sformatf("INIT at lclk edge %0d after lrst_n rose, last INIT %0d cycles after the release", edge_number,
+                   partners[0].init_cycle - release_cycle));
+    taken = partners[0].init_cycle - release_cycle <= 40 + 2 * (GROUP_FLITS - 1);
     if (taken != (edge_number >= LINK_FIRST_EDGE))
       error($sformatf("the INIT at lclk edge %0d after lrst_n rose was %s, last INIT %0d cycles after the release",
                       edge_number, taken ? "taken" : "not taken", partners[0].init_cycle - release_cycle));
@@ -1671,21 +1676,40 @@ module tb_truckee;
   endtask
 
   // --------------------------------------------------------------------------
-  // Ports of links without a partner carry INIT alone
+  // Ports of links without a partner carry INIT groups alone
   // --------------------------------------------------------------------------
+  int    absent_run [LINKS] = '{default: 0};
+  flit_t absent_flit [LINKS];
+
   always @(posedge lclk) begin
     logic [127:0] flits [LINKS];
     logic         valids [LINKS];
     packet        p;
     flits = '{lnk0_tx_flit, lnk1_tx_flit, lnk2_tx_flit, lnk3_tx_flit};
     valids = '{lnk0_tx_valid, lnk1_tx_valid, lnk2_tx_valid, lnk3_tx_valid};
-    for (int link = 0; link < LINKS; link++)
-      if (partners[link] != null && partners[link].absent && lrst_n && valids[link] === 1'b1) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (partners[link] == null || !partners[link].absent || !lrst_n) begin
+        absent_run[link] = 0;
+        continue;
+      end
+      if (valids[link] === 1'b1) begin
         p = new();
         p.flit.push_back(flits[link]);
         if (p.cmd() != INIT || p.lng() != 1 || p.check_crc() != CRC_GOOD)
           error($sformatf("link %0d has no partner and sent %s", link, p.describe()));
+        else if (absent_run[link] % GROUP_FLITS != 0 && flits[link] != absent_flit[link])
+          error($sformatf("link %0d has no partner and changed its INIT inside a group at flit %0d", link,
+                          absent_run[link] % GROUP_FLITS));
+        absent_flit[link] = flits[link];
+        absent_run[link]++;
       end
+      else begin
+        if (absent_run[link] % GROUP_FLITS != 0)
+          error($sformatf("link %0d has no partner and sent %0d INIT flits in a row, not groups of %0d", link,
+                          absent_run[link], GROUP_FLITS));
+        absent_run[link] = 0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -2052,6 +2076,15 @@ module tb_truckee;
       error("quadrant 2 did not see the cut write end poisoned");
   endtask
 
+  localparam int CUT_WAIT = 120;
+
+  bit [63:0] cut_header;
+  bit        cut_header_seen;
+
+  always @(posedge lclk)
+    if (lnk1_tx_valid === 1'b1 && lnk1_tx_flit[63:0] == cut_header)
+      cut_header_seen = 1;
+
   task automatic run_cut_packets();
     packet   target;
     mix_t    mix;
@@ -2078,10 +2111,21 @@ module tb_truckee;
         partners[0].drop_after = 5;
         partners[0].drop_cycles = 200;
         poisoned = partners[1].poisoned_received;
+        cut_header = target.flit[0][63:0];
+        cut_header_seen = 0;
         partners[0].add_first(target);
         while (partners[0].drop_left == 0)
           @(posedge lclk);
-        lclk_cycles(60);
+
+        // Packets ahead of the write in link 0's request buffer can hold it
+        // back, so the reset waits for its header to leave link 1, within
+        // the partner's 200 idle cycles
+        for (int waited = 0; waited < CUT_WAIT && !cut_header_seen; waited++)
+          @(posedge lclk);
+        if (!cut_header_seen)
+          error($sformatf("the pass-through write had not left link 1 %0d cycles after its partner stopped inside it",
+                          CUT_WAIT));
+        lclk_cycles(10);
         reset_core_alone(40);
         lclk_cycles(400);
         if (partners[1].poisoned_received == poisoned)
@@ -2813,8 +2857,9 @@ module tb_truckee;
   // ==========================================================================
   // Re-initialization over long channels
   // ==========================================================================
-  // 71 cycles each way and the ends' own turnaround give a round trip of 150
-  // cycles, over twice the INIT repeat period
+  // 71 cycles each way, the ends' own turnaround and the later eight flits
+  // of each INIT group give a round trip of about 166 cycles, over twice the
+  // INIT repeat period
   localparam int LONG_CHANNEL = 71;
 
   int exchange_start [LINKS][4];
@@ -2840,7 +2885,7 @@ module tb_truckee;
     int limit;
     int counts [4];
     for (int link = 0; link < LINKS; link++) begin
-      limit = (2 * LONG_CHANNEL + 8) / 64 + 2;
+      limit = (2 * LONG_CHANNEL + 8 + 2 * (GROUP_FLITS - 1)) / 64 + 2;
       counts = '{partners[link].block_requests - exchange_start[link][0],
                  partners[link].block_answers - exchange_start[link][1],
                  partners[link].requests_sent - exchange_start[link][2],
@@ -2923,14 +2968,17 @@ module tb_truckee;
   // ==========================================================================
   // Partner 1 takes the block's PRET as corrupted and holds its retry
   // request back for RETRY_HOLD cycles, while link 1 is otherwise quiet.
-  // It then sends a 16-byte write, one cycle later in each trial over 16
-  // cycles and three rounds, whose one-flit response comes back after a
-  // fixed quadrant latency. In some trials the response leaves just ahead
-  // of the CLEAR_ERROR and is the whole replay.
+  // It then sends a 16-byte write, one cycle later in each trial over
+  // RETRY_SPAN cycles and three rounds, whose one-flit response comes back
+  // after a fixed quadrant latency. In some trials the response leaves just
+  // ahead of the CLEAR_ERROR and is the whole replay. The span covers 16
+  // cycles and the eight by which the later flits of the retry request's
+  // group can delay the CLEAR_ERROR.
   localparam int RETRY_HOLD = 60;
+  localparam int RETRY_SPAN = 16 + GROUP_FLITS - 1;
 
   task automatic run_retry_control();
-    int trials = 48;
+    int trials = 3 * RETRY_SPAN;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
     set_quads(100, 0, 6, 6);
     set_partners(1000, 0);
@@ -2950,7 +2998,7 @@ module tb_truckee;
         partners[1].corrupt_control_in = 0;
       end
 
-      lclk_cycles(24 + trial % 16);
+      lclk_cycles(24 + trial % RETRY_SPAN);
       partners[1].add_first(local_request(1, 6'h08));
       partners[1].send_now = 1;
       lclk_cycles(300);
@@ -3942,10 +3990,11 @@ module tb_truckee;
   // quadrants take nothing, and then a one-flit read arrives with a broken
   // CRC. It takes no
   // entry, so the retry request must leave while the buffer is still full.
-  // The bound allows the receive and transmit stages both ways and a
-  // nine-flit packet in progress.
+  // The bound allows the receive and transmit stages both ways, a nine-flit
+  // packet in progress and the eight flits of the request's group that the
+  // partner takes after its first.
   localparam int SINGLE_READS        = 50;
-  localparam int SINGLE_RETRY_CYCLES = 24;
+  localparam int SINGLE_RETRY_CYCLES = 32;
   localparam int SINGLE_HELD_CYCLES  = 300;
 
   task automatic single_failure_on(int link);
@@ -4539,7 +4588,7 @@ module tb_truckee;
                       RAISED_SOURCE, partners[RAISED_SOURCE].retry.size()));
     clear = partners[RAISED_SOURCE].script_clear();
     banned_flits.push_back(clear);
-    partners[RAISED_SOURCE].script.push_back(clear);
+    partners[RAISED_SOURCE].script_group(clear);
     again = partners[RAISED_SOURCE].script_replay(read);
     raised = again.flit[0];
     raised[9:6] = 4'(RAISED_LNG);
@@ -4714,7 +4763,7 @@ module tb_truckee;
     kept_banned.push_back(tret);
     kept_banned.push_back(partners[link].script_control(PRET, 0, 0));
 
-    partners[link].script.push_back(partners[link].script_clear());
+    partners[link].script_group(partners[link].script_clear());
     partners[link].script.push_back(pret.flit[0]);
     foreach (kept_banned[i])
       partners[link].script.push_back(kept_banned[i]);
@@ -4786,6 +4835,169 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Data flits that read as link control packets while framing alone
+  // ==========================================================================
+  // Link 0's partner sends a nine-flit write that an image fails, or a read
+  // with a broken CRC, and right behind it a nine-flit write whose flit 1
+  // is a whole TRET or INIT request. Its request buffer then stops freeing
+  // entries while 24 local reads follow. The block must treat the image as
+  // data: it may fill the partner's buffer but never go past it, and it
+  // must not answer or reset the link without an INIT from the partner.
+  localparam int IMAGE_LINK   = 0;
+  localparam int IMAGE_AHEAD  = 6;
+  localparam int IMAGE_READS  = 24;
+  localparam int IMAGE_EXTRA  = 40;
+  localparam int IMAGE_SETTLE = 300;
+  localparam int IMAGE_LIMIT  = 8000;
+
+  int image_case_delays [2] = '{0, 12};
+
+  function automatic flit_t control_image(bit [5:0] cmd);
+    packet p;
+    p = make_control(cmd);
+    if (cmd == INIT)
+      p.set_link_fields(partners[IMAGE_LINK].rrp_sent, 8'h00, BUFFER_FLITS);
+    else
+      p.set_link_fields(partners[IMAGE_LINK].rrp_sent, 8'h00,
+                        int'(partners[IMAGE_LINK].rtc_total) + IMAGE_EXTRA);
+    p.seal(0);
+    return p.flit[0];
+  endfunction
+
+  function automatic void script_packet(packet p, bit break_crc);
+    partners[IMAGE_LINK].script_data(p);
+    foreach (p.flit[i])
+      partners[IMAGE_LINK].script.push_back((break_crc && i == p.last()) ?
+                                            partners[IMAGE_LINK].flip_crc_bit(p.flit[i]) : p.flit[i]);
+  endfunction
+
+  function automatic int quadrant_requests();
+    int total = 0;
+    for (int quad = 0; quad < QUADS; quad++)
+      total += quads[quad].requests;
+    return total;
+  endfunction
+
+  task automatic image_case_round(string name, bit [5:0] image_cmd, bit reads_ahead, bit failed_read,
+                                  int delay);
+    partner_engine partner;
+    packet     first;
+    packet     second;
+    packet     requests[$];
+    bit [31:0] status;
+    int        taken;
+    int        responses;
+    int        retries;
+    int        block_inits;
+    int        inits;
+    int        errors;
+    int        occupancy;
+    int        overruns;
+    int        steady;
+    int        waited;
+    int        free;
+    partner = partners[IMAGE_LINK];
+    partner.delay_to_block = delay;
+    partner.delay_from_block = delay;
+    taken = quadrant_requests();
+    responses = sb.local_responses[IMAGE_LINK];
+    retries = partner.retries_received;
+    block_inits = partner.block_requests + partner.block_answers;
+    inits = partner.inits;
+    errors = error_count;
+
+    // Reads ahead, the failed packet and the write with the image
+    if (reads_ahead)
+      for (int i = 0; i < IMAGE_AHEAD; i++) begin
+        requests.push_back(local_request(IMAGE_LINK, 6'h33));
+        script_packet(requests[$], 0);
+      end
+    if (failed_read)
+      first = local_request(IMAGE_LINK, 6'h33);
+    else begin
+      first = local_request(IMAGE_LINK, 6'h0F);
+      first.flit[2] = lone_flit(6'h33, 0);
+    end
+    second = local_request(IMAGE_LINK, 6'h0F);
+    second.flit[1] = control_image(image_cmd);
+    requests.push_back(first);
+    requests.push_back(second);
+    script_packet(first, failed_read);
+    script_packet(second, 0);
+
+    // The partner's buffer stops, and the reads follow
+    partner.free_rate = 0;
+    for (int i = 0; i < IMAGE_READS; i++) begin
+      requests.push_back(local_request(IMAGE_LINK, 6'h33));
+      partner.add(requests[$]);
+    end
+
+    // The block must stop when the partner's buffer is full. A packet over
+    // the free entries ends the wait at once, so that the tokens are read
+    // before the errors that follow it stop the run.
+    occupancy = -1;
+    steady = 0;
+    overruns = partner.long_headers + partner.overruns;
+    for (waited = 0; waited < IMAGE_LIMIT && steady < IMAGE_SETTLE && !stop_requested; waited++) begin
+      @(posedge lclk);
+      if (partner.long_headers + partner.overruns != overruns)
+        break;
+      if (partner.block_requests + partner.block_answers != block_inits) begin
+        error($sformatf("%s: the block sent %0d INIT packets at wire delay %0d with no INIT from link %0d's partner",
+                        name, partner.block_requests + partner.block_answers - block_inits, delay, IMAGE_LINK));
+        block_inits = partner.block_requests + partner.block_answers;
+      end
+      if (partner.occupancy == occupancy && partner.queue.size() == 0 && partner.script.size() == 0 &&
+          !partner.replaying && !partner.replay_pending)
+        steady++;
+      else
+        steady = 0;
+      occupancy = partner.occupancy;
+    end
+    u_reg_host.read(link_status(IMAGE_LINK), status);
+    free = BUFFER_FLITS - partner.occupancy;
+    note($sformatf("%s: wire delay %0d, the block holds %0d tokens for %0d free entries of link %0d's partner after %0d cycles",
+                   name, delay, status[7:0], free, IMAGE_LINK, waited));
+    if (int'(status[7:0]) > free)
+      error($sformatf("%s: the block holds %0d tokens for %0d free entries of link %0d's partner at wire delay %0d",
+                      name, status[7:0], free, IMAGE_LINK, delay));
+    else if (partner.long_headers + partner.overruns == overruns && free >= 5)
+      error($sformatf("%s: the block stopped with %0d free entries in link %0d's partner at wire delay %0d",
+                      name, free, IMAGE_LINK, delay));
+
+    // Every request answered once
+    partner.free_rate = 1000;
+    recovered($sformatf("%s at wire delay %0d", name, delay));
+    taken = quadrant_requests() - taken;
+    responses = sb.local_responses[IMAGE_LINK] - responses;
+    note($sformatf("%s: wire delay %0d, %0d requests taken at the quadrants and %0d responses for %0d requests, %0d retry requests from the block",
+                   name, delay, taken, responses, requests.size(), partner.retries_received - retries));
+    if (taken != requests.size() || responses != requests.size())
+      error($sformatf("%s: %0d requests taken at the quadrants and %0d responses for %0d requests at wire delay %0d",
+                      name, taken, responses, requests.size(), delay));
+    foreach (requests[i])
+      if (is_write(requests[i].cmd()) && !at_quadrant(IMAGE_LINK, requests[i]))
+        error($sformatf("%s: write %s never reached quadrant %0d", name, requests[i].describe(),
+                        requests[i].quad()));
+    if (partner.inits != inits)
+      error($sformatf("%s: link %0d was initialized again at wire delay %0d", name, IMAGE_LINK, delay));
+    if (error_count != errors)
+      stop_requested = 1;
+  endtask
+
+  task automatic run_image_case(string name, bit [5:0] image_cmd, bit reads_ahead, bit failed_read);
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[IMAGE_LINK].expect_clean = 0;
+    foreach (image_case_delays[i])
+      if (!stop_requested)
+        image_case_round(name, image_cmd, reads_ahead, failed_read, image_case_delays[i]);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -4828,9 +5040,10 @@ module tb_truckee;
       sb.final_check();
     sb.summary();
     for (int link = 0; link < LINKS; link++) begin
-      note($sformatf("link %0d partner: %0d flits seen, %0d response flits, %0d retries asked by the block, %0d by the partner, %0d tokens taken back, %0d packets closed",
+      note($sformatf("link %0d partner: %0d flits seen, %0d response flits, %0d retries asked by the block, %0d by the partner, %0d tokens taken back, %0d packets closed, %0d polls answered",
                      link, partners[link].flits_seen, partners[link].rsp_flits, partners[link].retries_received,
-                     partners[link].retry_requests_sent, partners[link].tokens_restored, partners[link].closed_packets));
+                     partners[link].retry_requests_sent, partners[link].tokens_restored, partners[link].closed_packets,
+                     partners[link].polls_answered));
       note($sformatf("link %0d INIT exchange: marked answers %0d, block sent %0d requests and %0d answers",
                      link, partners[link].marked_answers, partners[link].block_requests,
                      partners[link].block_answers));
@@ -4910,6 +5123,9 @@ module tb_truckee;
       "model_two_images":    run_model_two_images();
       "model_raised_replay": run_model_raised_replay();
       "model_kept_header":   run_model_kept_header();
+      "image_token_return":  run_image_case("image_token_return", TRET, 0, 0);
+      "image_init_request":  run_image_case("image_init_request", INIT, 1, 0);
+      "image_behind_error":  run_image_case("image_behind_error", TRET, 0, 1);
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
