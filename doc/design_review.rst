@@ -246,7 +246,7 @@ R53   The datasheet's error steps and its paragraph on the     Low       Section
 ========
 
 The status of each cover at commit b55bb39 is given below, and for rows R30
-and R36 to R49 at the commit that carries this table. Bench runs were
+and R36 to R53 at the commit that carries this table. Bench runs were
 run by the sign-off command in the cycle simulator, by ``make bench`` and by
 ``make bench-fourstate`` in the four-state simulator, the models by ``make
 model``, the unit tests by ``make unit``, and the layout figures come from
@@ -319,9 +319,10 @@ R29   Passes: the bench run link_tokens in the four-state simulator and link
       both simulators
 R30   Fixed in release 1.1 by the first ECO and in the RTL from release
       1.2: link unit case 13 passes at all four wire delays (``make
-      unit-link``), and ``make unit-link-selftest`` shows it failing at 30
-      cycles on release 1.0's receiver and on a copy before the fix of R29,
-      each patched back from the present RTL
+      unit-link``). Release 1.5's groups cover it too: a late rest of at most
+      eight flits can no longer take in a CLEAR_ERROR group, so release 1.0's
+      receiver put back on the present RTL passes every case and is no longer
+      run alone, and the copy before the fix of R29 fails case 21 instead
 R36   Passes in runs p12 to p14 and so11: the tree stage's check finds no
       SRAM clock pin below a bank gate, ``make sram-clock-check-selftest``
       sees it fail with retry RAM 0's clock pin moved below FIFO word 0's
@@ -340,10 +341,11 @@ R40   Passes: run so11 wrote release 1.2's figures to the sign-off record
 R41   Passes: link unit cases 17, 19 and 21 at all four wire delays. The
       self-tests rx_lone_acted and rx_lone_no_exemption fail cases 17 and 19
       on copies that act on the found flit or lack the replay's pass, and
-      rx_single_place_rest and rx_single_place_control fail cases 17 and 21
-      on release 1.3's receiver, which acts on the rest of the failed packet
-      and keeps a place without proof. The link model's runs with raised
-      LNGs pass with the discard
+      rx_single_place_control fails case 21 on release 1.3's receiver,
+      which keeps a place without proof. Its other fault, acting on the rest
+      of the failed packet, no longer shows in case 17, because from release
+      1.5 that rest is framed flit by flit and nothing so framed is acted on.
+      The link model's runs with raised LNGs pass with the discard
 R42   Fixed: link unit case 15 passes, and its self-test fails on the copy
       whose first INIT leaves before the closure; no case yet sends a repeated
       request or an answer during a closure
@@ -368,6 +370,19 @@ R48   Passes: link unit cases 21 and 22 at all four wire delays and the bench
       rx_single_place_control, rx_single_place and rx_places_any_header fail
       them, and the link model's wrong designs link_kept_unproved and
       link_kept_header fail
-R49   Open, accepted for this release: link unit case 23 fails at all four
-      wire delays
+R49   Passes: link unit cases 23 to 25, 28 and 29 at all four wire delays and the
+      bench runs image_token_return, image_init_request and image_behind_error;
+      each fails on release 1.4's rule put back (self-tests
+      rx_single_control_tret, rx_single_control_init, rx_single_control_clear and
+      the bench self-test rx_alone_control), the three bench runs fail on release
+      1.4 itself, and the link model's wrong design link_no_group fails on tokens
+      above the buffer depth
+R50   Passes: link unit case 26 at all four wire delays, which fails on the self-
+      test copy rx_behind_failure
+R51   Passes: link unit case 27 at all four wire delays, with 2 to 7 polls each
+      answered, which fails on the self-test copy tx_no_poll with no retry request
+      within its bound
+R52   Passes: link unit cases 1 to 29 at all four wire delays, and the bench's 49
+      runs in the cycle and four-state simulators
+R53   Passes: sections 4.2 and 4.3 of the interface datasheet name groups
 ====  ============================================================================
