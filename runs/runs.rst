@@ -56,6 +56,12 @@ so13   ce560b9   sign-off    94,043     21.5        0           6.2       0     
 so14   1aa97ff   sign-off    96,678     28.1        0           7.2       0          0      25,371       signoff_so14.rst
 so15   0f9d142   sign-off    96,678     28.1        0           7.2       0          0      25,371       signoff_so15.rst
 v1     0f9d142   bench       n/a        n/a         n/a         n/a       n/a        n/a    n/a          probe_v1.rst
+p16    3192d7f   final       97,265     14.1        0           -4.1      1          0      25,587       layout_p16.rst
+p17    0686a91   final       n/a        20.9        0           4.6       1          0      n/a          layout_p16.rst
+p18    e03afd1   final       98,168     18.6        0           6.2       1          0      25,648       layout_p16.rst
+p19    trial     final       98,206     54.2        0           7.4       1          0      25,773       layout_p16.rst
+p20    4f3909b   final       98,191     54.2        0           7.4       1          0      25,772       layout_p16.rst
+v2     0c207b5   bench       n/a        n/a         n/a         n/a       n/a        n/a    n/a          probe_v2.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
 
 Run p12 ran on the flow of commit 4804e1d with the RTL of 8511090, and run
@@ -70,6 +76,14 @@ run so14's.
 Run v1 changed no source and reached no stage of the layout: it ran the
 bench at other seeds of its random draw, at commit 0f9d142. Its record is
 ``probe_v1.rst``.
+
+Runs p16 to p20 took release 1.5's RTL through the flow to the final
+database, without the GDS, in the working checkout's build folder; their
+figures are the flow's own, and the overflow counts the edges short of
+tracks in global routing's last pass. Run p19 was a trial of the ECO's limit repair at a slew margin of
+20%, not kept. Run v2 changed no source and reached no stage of the layout:
+it ran release 1.5's workload at seeds 1 to 10, at commit 0c207b5. Its
+record is ``probe_v2.rst``.
 
 Run t4 changed no source and reached no stage of the layout: it is the
 closed-loop estimate of a response-head quadrant port, the fourth attempt on
