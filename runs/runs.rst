@@ -56,11 +56,11 @@ so13   ce560b9   sign-off    94,043     21.5        0           6.2       0     
 so14   1aa97ff   sign-off    96,678     28.1        0           7.2       0          0      25,371       signoff_so14.rst
 so15   0f9d142   sign-off    96,678     28.1        0           7.2       0          0      25,371       signoff_so15.rst
 v1     0f9d142   bench       n/a        n/a         n/a         n/a       n/a        n/a    n/a          probe_v1.rst
-p16    3192d7f   final       97,265     14.1        0           -4.1      1          0      25,587       layout_p16.rst
-p17    0686a91   final       n/a        20.9        0           4.6       1          0      n/a          layout_p16.rst
-p18    e03afd1   final       98,168     18.6        0           6.2       1          0      25,648       layout_p16.rst
-p19    trial     final       98,206     54.2        0           7.4       1          0      25,773       layout_p16.rst
-p20    4f3909b   final       98,191     54.2        0           7.4       1          0      25,772       layout_p16.rst
+p16    3192d7f   final       97,265     14.1        0           -4.1      0          0      25,587       layout_p16.rst
+p17    0686a91   final       n/a        20.9        0           4.6       0          0      n/a          layout_p16.rst
+p18    e03afd1   final       98,168     18.6        0           6.2       0          0      25,648       layout_p16.rst
+p19    trial     final       98,206     54.2        0           7.4       0          0      25,773       layout_p16.rst
+p20    4f3909b   final       98,191     54.2        0           7.4       0          0      25,772       layout_p16.rst
 v2     0c207b5   bench       n/a        n/a         n/a         n/a       n/a        n/a    n/a          probe_v2.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
 
