@@ -972,6 +972,10 @@ Run                      Checks
                          every request answered once
 ``image_behind_error``   As image_token_return, behind a read whose CRC
                          failed on the wire
+``model_no_group``       Link model counterexample, a nine-flit write with
+                         a read image arriving behind a closure on
+                         RX_TIMEOUT, credit never above the partner's free
+                         entries and one replay, at wire delays 0 and 12
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

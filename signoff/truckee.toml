@@ -209,7 +209,8 @@ plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test
              "+test=single_failure", "+test=repeat_after_wait", "+test=hold_idle_flit",
              "+test=first_replay", "+test=model_two_images", "+test=model_raised_replay",
              "+test=model_kept_header", "+test=image_token_return",
-             "+test=image_init_request", "+test=image_behind_error"]
+             "+test=image_init_request", "+test=image_behind_error",
+             "+test=model_no_group"]
 
 # ----------------------------------------------------------------------------
 # Power

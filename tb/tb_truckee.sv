@@ -4998,6 +4998,123 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Read image framed alone after a closure on RX_TIMEOUT
+  // ==========================================================================
+  // Link 0's partner sends a PRET whose LNG an error raised to 2 and then
+  // stays silent past RX_TIMEOUT, so the block closes the open packet and
+  // enters error abort. Before its CLEAR_ERROR it sends a nine-flit write
+  // whose flit 1 is a whole read with an RTC 40 above its own total. The
+  // write's header is the late rest, so the image is framed alone. The
+  // partner's buffer then stops and 24 reads follow, as in the image runs.
+  localparam int NO_GROUP_MARGIN = 16;
+
+  task automatic no_group_round(int delay);
+    partner_engine partner;
+    packet     raised;
+    packet     write;
+    packet     requests[$];
+    bit [31:0] status;
+    int        taken;
+    int        responses;
+    int        retries;
+    int        errors;
+    int        occupancy;
+    int        overruns;
+    int        steady;
+    int        waited;
+    int        free;
+    partner = partners[IMAGE_LINK];
+    partner.delay_to_block = delay;
+    partner.delay_from_block = delay;
+    taken = quadrant_requests();
+    responses = sb.local_responses[IMAGE_LINK];
+    retries = partner.retries_received;
+    errors = error_count;
+
+    // Raised PRET, then silence until well after the write has left
+    raised = make_control(PRET);
+    raised.set_link_fields(partner.rrp_sent, 8'h00, int'(partner.rtc_total));
+    raised.seal(0);
+    raised.flit[0][9:6] = 4'd2;
+    partner.injected++;
+    partner.silent_left = partner.rx_timeout + 2 * NO_GROUP_MARGIN;
+    partner.script.push_back(raised.flit[0]);
+    while (partner.script.size() > 0)
+      @(posedge lclk);
+    lclk_cycles(partner.rx_timeout + NO_GROUP_MARGIN);
+
+    // Write with the read image, then reads into the stopped buffer
+    partner.free_rate = 0;
+    write = local_request(IMAGE_LINK, 6'h0F);
+    write.flit[1] = control_image(6'h33);
+    requests.push_back(write);
+    script_packet(write, 0);
+    for (int i = 0; i < IMAGE_READS; i++) begin
+      requests.push_back(local_request(IMAGE_LINK, 6'h33));
+      partner.add(requests[$]);
+    end
+
+    // A packet over the free entries ends the wait at once
+    occupancy = -1;
+    steady = 0;
+    overruns = partner.long_headers + partner.overruns;
+    for (waited = 0; waited < IMAGE_LIMIT && steady < IMAGE_SETTLE && !stop_requested; waited++) begin
+      @(posedge lclk);
+      if (partner.long_headers + partner.overruns != overruns)
+        break;
+      if (partner.occupancy == occupancy && partner.queue.size() == 0 && partner.script.size() == 0 &&
+          !partner.replaying && !partner.replay_pending)
+        steady++;
+      else
+        steady = 0;
+      occupancy = partner.occupancy;
+    end
+    u_reg_host.read(link_status(IMAGE_LINK), status);
+    free = BUFFER_FLITS - partner.occupancy;
+    note($sformatf("model_no_group: wire delay %0d, the block holds %0d tokens for %0d free entries of link %0d's partner after %0d cycles",
+                   delay, status[7:0], free, IMAGE_LINK, waited));
+    if (int'(status[7:0]) > free || partner.long_headers + partner.overruns != overruns)
+      error($sformatf("model_no_group: the block went past the free entries of link %0d's partner at wire delay %0d, %0d tokens for %0d free entries and %0d packets over them",
+                      IMAGE_LINK, delay, status[7:0], free, partner.long_headers + partner.overruns - overruns));
+    else if (free >= 5)
+      error($sformatf("model_no_group: the block stopped with %0d free entries in link %0d's partner at wire delay %0d",
+                      free, IMAGE_LINK, delay));
+
+    // One replay, every request answered once, every token home
+    partner.free_rate = 1000;
+    recovered($sformatf("a read image framed alone after a closure at wire delay %0d", delay));
+    taken = quadrant_requests() - taken;
+    responses = sb.local_responses[IMAGE_LINK] - responses;
+    note($sformatf("model_no_group: wire delay %0d, %0d requests taken at the quadrants and %0d responses for %0d requests, %0d retry requests from the block, the partner holds %0d tokens",
+                   delay, taken, responses, requests.size(), partner.retries_received - retries, partner.tokens));
+    if (partner.retries_received - retries != 1)
+      error($sformatf("model_no_group: %0d retry requests from the block at wire delay %0d, expected one",
+                      partner.retries_received - retries, delay));
+    if (taken != requests.size() || responses != requests.size())
+      error($sformatf("model_no_group: %0d requests taken at the quadrants and %0d responses for %0d requests at wire delay %0d",
+                      taken, responses, requests.size(), delay));
+    if (!at_quadrant(IMAGE_LINK, write))
+      error($sformatf("model_no_group: the write %s never reached quadrant %0d", write.describe(), write.quad()));
+    if (partner.tokens != BUFFER_FLITS)
+      error($sformatf("model_no_group: link %0d partner holds %0d tokens after the drain, expected %0d",
+                      IMAGE_LINK, partner.tokens, BUFFER_FLITS));
+    if (error_count != errors)
+      stop_requested = 1;
+  endtask
+
+  task automatic run_model_no_group();
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[IMAGE_LINK].expect_clean = 0;
+    foreach (image_case_delays[i])
+      if (!stop_requested)
+        no_group_round(image_case_delays[i]);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -5126,6 +5243,7 @@ module tb_truckee;
       "image_token_return":  run_image_case("image_token_return", TRET, 0, 0);
       "image_init_request":  run_image_case("image_init_request", INIT, 1, 0);
       "image_behind_error":  run_image_case("image_behind_error", TRET, 0, 1);
+      "model_no_group":      run_model_no_group();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
