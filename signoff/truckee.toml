@@ -210,7 +210,7 @@ plusargs  = ["+test=link_tokens", "+test=retry_loss", "+test=cube_error", "+test
              "+test=first_replay", "+test=model_two_images", "+test=model_raised_replay",
              "+test=model_kept_header", "+test=image_token_return",
              "+test=image_init_request", "+test=image_behind_error",
-             "+test=model_no_group"]
+             "+test=model_no_group", "+test=poll_behind_reads"]
 
 # ----------------------------------------------------------------------------
 # Power

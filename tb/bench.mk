@@ -17,7 +17,7 @@ BENCH_CASES  := link_tokens retry_loss cube_error stale_response cut_packets sca
                 single_failure repeat_after_wait hold_idle_flit first_replay \
                 model_two_images model_raised_replay model_kept_header \
                 image_token_return image_init_request image_behind_error \
-                model_no_group
+                model_no_group poll_behind_reads
 BENCH_RUNS   := $(BENCH_MAIN) $(BENCH_CASES)
 BENCH_PERIOD := 0.8888
 BENCH_JOBS   ?= 4

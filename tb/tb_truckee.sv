@@ -5115,6 +5115,155 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Polls while the retry request waits behind reads
+  // ==========================================================================
+  // Link 0's partner stops its own buffer and sends 64-byte reads until the
+  // block's request buffer is full but for POLL_SPARE entries, with every
+  // tag of the link held by a response that waits for tokens. A two-flit
+  // write with a broken CRC and a few reads follow, and the partner frees
+  // its buffer again. The block frames each flit alone, so the partner's
+  // TRETs are not taken, and the reads ahead of the write get tags only
+  // with the tokens that poll answers bring. The retry request must then
+  // leave once and the write arrive once.
+  localparam int POLL_LINK   = 0;
+  localparam int POLL_SPARE  = 6;
+  localparam int POLL_BEHIND = 4;
+  localparam int POLL_SETTLE = 200;
+  localparam int POLL_LIMIT  = 4000;
+  localparam int LINK_TAGS   = 32;
+
+  bit     poll_watch;
+  longint poll_cycle;
+  int     poll_flits;
+  int     answer_flits;
+  longint failure_cycle;
+  longint retry_cycle;
+  flit_t  failure_tail;
+
+  // Poll and answer flits on the wires at the block's port, the first
+  // START_RETRY flit, and the failed tail as it arrives
+  always @(posedge lclk) begin
+    poll_cycle++;
+    if (poll_watch && tx_valid[POLL_LINK] === 1'b1 && tx_flit[POLL_LINK][9:0] == {4'd1, IRTRY}) begin
+      if (tx_flit[POLL_LINK][90:88] == 3'b000)
+        poll_flits++;
+      if (tx_flit[POLL_LINK][88] && retry_cycle < 0)
+        retry_cycle = poll_cycle;
+    end
+    if (poll_watch && lnk0_rx_valid === 1'b1) begin
+      if (lnk0_rx_flit[9:0] == {4'd1, IRTRY} && lnk0_rx_flit[90])
+        answer_flits++;
+      if (lnk0_rx_flit == failure_tail && failure_cycle < 0)
+        failure_cycle = poll_cycle;
+    end
+  end
+
+  task automatic run_poll_behind_reads();
+    partner_engine partner;
+    packet     write;
+    packet     requests[$];
+    bit [31:0] status;
+    int        taken;
+    int        responses;
+    int        retries;
+    int        waited;
+    int        settled;
+    int        polls;
+    int        answers;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partner = partners[POLL_LINK];
+    partner.expect_clean = 0;
+    taken = quadrant_requests();
+    responses = sb.local_responses[POLL_LINK];
+    retries = partner.retries_received;
+
+    // Reads until the block's buffer is full but for the spare entries
+    partner.free_rate = 0;
+    settled = 0;
+    for (waited = 0; waited < POLL_LIMIT && settled < POLL_SETTLE; waited++) begin
+      @(posedge lclk);
+      settled++;
+      if (partner.queue.size() == 0 && partner.tokens > POLL_SPARE) begin
+        requests.push_back(local_request(POLL_LINK, 6'h33));
+        partner.add(requests[$]);
+        settled = 0;
+      end
+    end
+    u_reg_host.read(REG_CORE_STATUS, status);
+    note($sformatf("poll_behind_reads: %0d reads sent, %0d entries of the block's buffer taken, %0d tags of link %0d in use",
+                   requests.size(), BUFFER_FLITS - partner.tokens, status[8 * POLL_LINK +: 8], POLL_LINK));
+    if (int'(status[8 * POLL_LINK +: 8]) != LINK_TAGS || partner.tokens != POLL_SPARE) begin
+      error($sformatf("poll_behind_reads: the reads left %0d tags of link %0d in use and %0d entries free, expected %0d and %0d",
+                      status[8 * POLL_LINK +: 8], POLL_LINK, partner.tokens, LINK_TAGS, POLL_SPARE));
+      stop_requested = 1;
+      return;
+    end
+
+    // Write with a broken tail, then reads that the block discards
+    poll_flits = 0;
+    answer_flits = 0;
+    failure_cycle = -1;
+    retry_cycle = -1;
+    write = local_request(POLL_LINK, 6'h08);
+    requests.push_back(write);
+    partner.script_data(write);
+    failure_tail = partner.flip_crc_bit(write.flit[write.last()]);
+    partner.script.push_back(write.flit[0]);
+    partner.script.push_back(failure_tail);
+    partner.injected++;
+    poll_watch = 1;
+    for (int i = 0; i < POLL_BEHIND; i++) begin
+      requests.push_back(local_request(POLL_LINK, 6'h33));
+      partner.add(requests[$]);
+    end
+    for (waited = 0; waited < POLL_LIMIT && failure_cycle < 0; waited++)
+      @(posedge lclk);
+    partner.free_rate = 1000;
+
+    // The request waits for the reads ahead, which wait for answered polls
+    for (waited = 0; waited < POLL_LIMIT && retry_cycle < 0; waited++)
+      @(posedge lclk);
+    if (retry_cycle < 0) begin
+      error($sformatf("poll_behind_reads: no retry request from the block in %0d cycles after the failed write, %0d polls and %0d answers",
+                      POLL_LIMIT, poll_flits / GROUP_FLITS, answer_flits / GROUP_FLITS));
+      stop_requested = 1;
+      return;
+    end
+    polls = poll_flits / GROUP_FLITS;
+    note($sformatf("poll_behind_reads: retry request %0d cycles after the failure, behind %0d polls and %0d answers",
+                   retry_cycle - failure_cycle, polls, answer_flits / GROUP_FLITS));
+    if (polls == 0)
+      error("poll_behind_reads: the retry request left without a poll before it");
+
+    recovered("a retry request behind reads that waited for polls");
+    poll_watch = 0;
+    polls = poll_flits / GROUP_FLITS;
+    answers = answer_flits / GROUP_FLITS;
+    taken = quadrant_requests() - taken;
+    responses = sb.local_responses[POLL_LINK] - responses;
+    note($sformatf("poll_behind_reads: %0d polls and %0d answers, %0d retry requests from the block, %0d requests taken at the quadrants and %0d responses for %0d requests",
+                   polls, answers, partner.retries_received - retries, taken, responses, requests.size()));
+    if (poll_flits % GROUP_FLITS != 0 || answer_flits % GROUP_FLITS != 0 || answers != polls)
+      error($sformatf("poll_behind_reads: %0d poll flits and %0d answer flits, expected groups of %0d and an answer to each poll",
+                      poll_flits, answer_flits, GROUP_FLITS));
+    if (partner.retries_received - retries != 1)
+      error($sformatf("poll_behind_reads: %0d retry requests from the block, expected one",
+                      partner.retries_received - retries));
+    if (taken != requests.size() || responses != requests.size())
+      error($sformatf("poll_behind_reads: %0d requests taken at the quadrants and %0d responses for %0d requests",
+                      taken, responses, requests.size()));
+    if (!at_quadrant(POLL_LINK, write))
+      error($sformatf("poll_behind_reads: the write %s never reached quadrant %0d", write.describe(), write.quad()));
+    if (partner.tokens != BUFFER_FLITS)
+      error($sformatf("poll_behind_reads: link %0d partner holds %0d tokens after the drain, expected %0d",
+                      POLL_LINK, partner.tokens, BUFFER_FLITS));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -5244,6 +5393,7 @@ module tb_truckee;
       "image_init_request":  run_image_case("image_init_request", INIT, 1, 0);
       "image_behind_error":  run_image_case("image_behind_error", TRET, 0, 1);
       "model_no_group":      run_model_no_group();
+      "poll_behind_reads":   run_poll_behind_reads();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
