@@ -135,9 +135,11 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # that must report it, with dots for spaces. gate_shut_store and
 # gate_shut_slot hold one bank's clock gate shut, rx_single_place puts
 # back release 1.3's receiver, and rx_places_any_header passes kept places
-# under any header with the kept LNG. A copy that fails to build fails
-# the target. The copies are built without optimization, because each runs
-# once and briefly.
+# under any header with the kept LNG. tx_no_poll sends no poll while a retry
+# request waits, and rx_single_control takes single IRTRY and INIT flits and
+# the fields of flits framed alone, as release 1.4 did. A copy that fails to
+# build fails the target. The copies are built without optimization,
+# because each runs once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         bench_copy_domain_reset:config_kept:kept_routing \
                         tx_init_in_core_reset:reset_core:init_after_core \
@@ -148,7 +150,9 @@ BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         gate_shut_slot:workload:header.with.LNG.0 \
                         rx_single_place:model_two_images:images.was.not.delivered \
                         rx_single_place:model_raised_replay:holding.link.1.s.control.packet \
-                        rx_places_any_header:model_kept_header:control.flit.from.inside.the.raised.packet
+                        rx_places_any_header:model_kept_header:control.flit.from.inside.the.raised.packet \
+                        rx_single_control:model_no_group:went.past.the.free.entries \
+                        tx_no_poll:poll_behind_reads:no.retry.request.from.the.block
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:
