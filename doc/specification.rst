@@ -975,7 +975,8 @@ Run                      Checks
 ``model_no_group``       Link model counterexample, a nine-flit write with
                          a read image arriving behind a closure on
                          RX_TIMEOUT, credit never above the partner's free
-                         entries and one replay, at wire delays 0 and 12
+                         entries, one replay for the closure and one for
+                         the image, at wire delays 0 and 12
 ``poll_behind_reads``    A failed two-flit write behind about 60 reads with
                          every tag of the link in use, polls answered until
                          the reads ahead get tags, one retry request
