@@ -5149,17 +5149,20 @@ module tb_truckee;
   flit_t  failure_tail;
 
   // Poll and answer flits on the wires at the block's port, the first
-  // START_RETRY flit, and the failed tail as it arrives
+  // START_RETRY flit, and the failed tail as it arrives. A flit counts only
+  // with the CRC of a whole IRTRY, because response data often holds the
+  // CMD, LNG and flag bits of one.
   always @(posedge lclk) begin
     poll_cycle++;
-    if (poll_watch && tx_valid[POLL_LINK] === 1'b1 && tx_flit[POLL_LINK][9:0] == {4'd1, IRTRY}) begin
+    if (poll_watch && tx_valid[POLL_LINK] === 1'b1 && tx_flit[POLL_LINK][5:0] == IRTRY &&
+        partners[POLL_LINK].group_member(tx_flit[POLL_LINK])) begin
       if (tx_flit[POLL_LINK][90:88] == 3'b000)
         poll_flits++;
       if (tx_flit[POLL_LINK][88] && retry_cycle < 0)
         retry_cycle = poll_cycle;
     end
     if (poll_watch && lnk0_rx_valid === 1'b1) begin
-      if (lnk0_rx_flit[9:0] == {4'd1, IRTRY} && lnk0_rx_flit[90])
+      if (lnk0_rx_flit[5:0] == IRTRY && lnk0_rx_flit[90] && partners[POLL_LINK].group_member(lnk0_rx_flit))
         answer_flits++;
       if (lnk0_rx_flit == failure_tail && failure_cycle < 0)
         failure_cycle = poll_cycle;
@@ -5177,6 +5180,7 @@ module tb_truckee;
     int        waited;
     int        settled;
     int        polls;
+    int        polls_before;
     int        answers;
     unique_addresses = 1;
     configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
@@ -5241,10 +5245,10 @@ module tb_truckee;
       stop_requested = 1;
       return;
     end
-    polls = poll_flits / GROUP_FLITS;
+    polls_before = poll_flits / GROUP_FLITS;
     note($sformatf("poll_behind_reads: retry request %0d cycles after the failure, behind %0d polls and %0d answers",
-                   retry_cycle - failure_cycle, polls, answer_flits / GROUP_FLITS));
-    if (polls == 0)
+                   retry_cycle - failure_cycle, polls_before, answer_flits / GROUP_FLITS));
+    if (polls_before == 0)
       error("poll_behind_reads: the retry request left without a poll before it");
 
     recovered("a retry request behind reads that waited for polls");
@@ -5258,6 +5262,8 @@ module tb_truckee;
     if (poll_flits % GROUP_FLITS != 0 || answer_flits % GROUP_FLITS != 0 || answers != polls)
       error($sformatf("poll_behind_reads: %0d poll flits and %0d answer flits, expected groups of %0d and an answer to each poll",
                       poll_flits, answer_flits, GROUP_FLITS));
+    if (polls != polls_before)
+      error($sformatf("poll_behind_reads: %0d polls after the retry request left", polls - polls_before));
     if (partner.retries_received - retries != 1)
       error($sformatf("poll_behind_reads: %0d retry requests from the block, expected one",
                       partner.retries_received - retries));
