@@ -972,6 +972,14 @@ Run                      Checks
                          every request answered once
 ``image_behind_error``   As image_token_return, behind a read whose CRC
                          failed on the wire
+``model_no_group``       Link model counterexample, a nine-flit write with
+                         a read image arriving behind a closure on
+                         RX_TIMEOUT, credit never above the partner's free
+                         entries, one replay for the closure and one for
+                         the image, at wire delays 0 and 12
+``poll_behind_reads``    A failed two-flit write behind about 60 reads with
+                         every tag of the link in use, polls answered until
+                         the reads ahead get tags, one retry request
 =======================  ==================================================
 
 Two Murphi models run with ``make model``. One covers the link protocol

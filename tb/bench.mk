@@ -16,7 +16,8 @@ BENCH_CASES  := link_tokens retry_loss cube_error stale_response cut_packets sca
                 model_close_late model_flit_framed model_init_recount \
                 single_failure repeat_after_wait hold_idle_flit first_replay \
                 model_two_images model_raised_replay model_kept_header \
-                image_token_return image_init_request image_behind_error
+                image_token_return image_init_request image_behind_error \
+                model_no_group poll_behind_reads
 BENCH_RUNS   := $(BENCH_MAIN) $(BENCH_CASES)
 BENCH_PERIOD := 0.8888
 BENCH_JOBS   ?= 4
@@ -136,9 +137,11 @@ bench-models: $(call stamp,bench_models,$(BENCH_MODEL_FILES))
 # back release 1.3's receiver, rx_places_any_header passes kept places
 # under any header with the kept LNG, tx_group_short sends every IRTRY and
 # INIT group one flit short, and rx_alone_control acts on PRET and TRET
-# while framing alone, as release 1.4 did. A copy that fails to build fails
-# the target. The copies are built without optimization, because each runs
-# once and briefly.
+# while framing alone, as release 1.4 did. tx_no_poll sends no poll while a
+# retry request waits, and rx_single_control takes single IRTRY and INIT
+# flits and the fields of flits framed alone, as release 1.4 did. A copy
+# that fails to build fails the target. The copies are built without
+# optimization, because each runs once and briefly.
 BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         bench_copy_domain_reset:config_kept:kept_routing \
                         tx_init_in_core_reset:reset_core:init_after_core \
@@ -152,7 +155,9 @@ BENCH_SELFTEST_CASES := bench_select_unheld:registers:status_select_held \
                         rx_places_any_header:model_kept_header:control.flit.from.inside.the.raised.packet \
                         tx_group_short:cube_error:INIT.flits.in.a.row,.not.groups.of.9 \
                         tx_group_short:workload:flits.of.INIT.requests.in.a.row,.not.a.group.of.9 \
-                        rx_alone_control:image_token_return:ERROR.image_token_return:.the.block.holds
+                        rx_alone_control:image_token_return:ERROR.image_token_return:.the.block.holds \
+                        rx_single_control:model_no_group:went.past.the.free.entries \
+                        tx_no_poll:poll_behind_reads:no.retry.request.from.the.block
 BENCH_SELFTEST_OPT   := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 bench-selftest:

@@ -4998,6 +4998,286 @@ module tb_truckee;
   endtask
 
   // ==========================================================================
+  // Read image framed alone after a closure on RX_TIMEOUT
+  // ==========================================================================
+  // Link 0's partner sends a PRET whose LNG an error raised to 2 and then
+  // stays silent past RX_TIMEOUT, so the block closes the open packet and
+  // enters error abort. Before its CLEAR_ERROR it sends a nine-flit write
+  // whose flit 1 is a whole read with an RTC 40 above its own total. The
+  // write's header is the late rest, so the image is framed alone. The
+  // partner's buffer then stops and 24 reads follow, as in the image runs.
+  // The closure costs one replay, and the write one more, because its
+  // first replay fails at the image inside it and only then are the places
+  // kept.
+  localparam int NO_GROUP_MARGIN  = 16;
+  localparam int NO_GROUP_RETRIES = 2;
+
+  task automatic no_group_round(int delay);
+    partner_engine partner;
+    packet     raised;
+    packet     write;
+    packet     requests[$];
+    bit [31:0] status;
+    int        taken;
+    int        responses;
+    int        retries;
+    int        errors;
+    int        occupancy;
+    int        overruns;
+    int        steady;
+    int        waited;
+    int        free;
+    partner = partners[IMAGE_LINK];
+    partner.delay_to_block = delay;
+    partner.delay_from_block = delay;
+    taken = quadrant_requests();
+    responses = sb.local_responses[IMAGE_LINK];
+    retries = partner.retries_received;
+    errors = error_count;
+
+    // Raised PRET, then silence until well after the write has left
+    raised = make_control(PRET);
+    raised.set_link_fields(partner.rrp_sent, 8'h00, int'(partner.rtc_total));
+    raised.seal(0);
+    raised.flit[0][9:6] = 4'd2;
+    partner.injected++;
+    partner.silent_left = partner.rx_timeout + 2 * NO_GROUP_MARGIN;
+    partner.script.push_back(raised.flit[0]);
+    while (partner.script.size() > 0)
+      @(posedge lclk);
+    lclk_cycles(partner.rx_timeout + NO_GROUP_MARGIN);
+
+    // Write with the read image, then reads into the stopped buffer
+    partner.free_rate = 0;
+    write = local_request(IMAGE_LINK, 6'h0F);
+    write.flit[1] = control_image(6'h33);
+    requests.push_back(write);
+    script_packet(write, 0);
+    for (int i = 0; i < IMAGE_READS; i++) begin
+      requests.push_back(local_request(IMAGE_LINK, 6'h33));
+      partner.add(requests[$]);
+    end
+
+    // A packet over the free entries ends the wait at once
+    occupancy = -1;
+    steady = 0;
+    overruns = partner.long_headers + partner.overruns;
+    for (waited = 0; waited < IMAGE_LIMIT && steady < IMAGE_SETTLE && !stop_requested; waited++) begin
+      @(posedge lclk);
+      if (partner.long_headers + partner.overruns != overruns)
+        break;
+      if (partner.occupancy == occupancy && partner.queue.size() == 0 && partner.script.size() == 0 &&
+          !partner.replaying && !partner.replay_pending)
+        steady++;
+      else
+        steady = 0;
+      occupancy = partner.occupancy;
+    end
+    u_reg_host.read(link_status(IMAGE_LINK), status);
+    free = BUFFER_FLITS - partner.occupancy;
+    note($sformatf("model_no_group: wire delay %0d, the block holds %0d tokens for %0d free entries of link %0d's partner after %0d cycles",
+                   delay, status[7:0], free, IMAGE_LINK, waited));
+    if (int'(status[7:0]) > free || partner.long_headers + partner.overruns != overruns)
+      error($sformatf("model_no_group: the block went past the free entries of link %0d's partner at wire delay %0d, %0d tokens for %0d free entries and %0d packets over them",
+                      IMAGE_LINK, delay, status[7:0], free, partner.long_headers + partner.overruns - overruns));
+    else if (free >= 5)
+      error($sformatf("model_no_group: the block stopped with %0d free entries in link %0d's partner at wire delay %0d",
+                      free, IMAGE_LINK, delay));
+
+    // One replay, every request answered once, every token home
+    partner.free_rate = 1000;
+    recovered($sformatf("a read image framed alone after a closure at wire delay %0d", delay));
+    taken = quadrant_requests() - taken;
+    responses = sb.local_responses[IMAGE_LINK] - responses;
+    note($sformatf("model_no_group: wire delay %0d, %0d requests taken at the quadrants and %0d responses for %0d requests, %0d retry requests from the block, the partner holds %0d tokens",
+                   delay, taken, responses, requests.size(), partner.retries_received - retries, partner.tokens));
+    if (partner.retries_received - retries != NO_GROUP_RETRIES)
+      error($sformatf("model_no_group: %0d retry requests from the block at wire delay %0d, expected %0d",
+                      partner.retries_received - retries, delay, NO_GROUP_RETRIES));
+    if (taken != requests.size() || responses != requests.size())
+      error($sformatf("model_no_group: %0d requests taken at the quadrants and %0d responses for %0d requests at wire delay %0d",
+                      taken, responses, requests.size(), delay));
+    if (!at_quadrant(IMAGE_LINK, write))
+      error($sformatf("model_no_group: the write %s never reached quadrant %0d", write.describe(), write.quad()));
+    if (partner.tokens != BUFFER_FLITS)
+      error($sformatf("model_no_group: link %0d partner holds %0d tokens after the drain, expected %0d",
+                      IMAGE_LINK, partner.tokens, BUFFER_FLITS));
+    if (error_count != errors)
+      stop_requested = 1;
+  endtask
+
+  task automatic run_model_no_group();
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partners[IMAGE_LINK].expect_clean = 0;
+    foreach (image_case_delays[i])
+      if (!stop_requested)
+        no_group_round(image_case_delays[i]);
+  endtask
+
+  // ==========================================================================
+  // Polls while the retry request waits behind reads
+  // ==========================================================================
+  // Link 0's partner stops its own buffer and sends 64-byte reads until the
+  // block's request buffer is full but for POLL_SPARE entries, with every
+  // tag of the link held by a response that waits for tokens. A two-flit
+  // write with a broken CRC and a few reads follow, and the partner frees
+  // its buffer again. The block frames each flit alone, so the partner's
+  // TRETs are not taken, and the reads ahead of the write get tags only
+  // with the tokens that poll answers bring. The retry request must then
+  // leave once and the write arrive once.
+  //
+  // The oldest waiting response returns its tag as it starts to leave, and
+  // its data keeps the last room of the reorder buffer, so CORE_STATUS
+  // reads one tag less than the link has while the reads wait.
+  localparam int POLL_LINK   = 0;
+  localparam int POLL_SPARE  = 6;
+  localparam int POLL_BEHIND = 4;
+  localparam int POLL_SETTLE = 200;
+  localparam int POLL_LIMIT  = 4000;
+  localparam int LINK_TAGS   = 32;
+
+  bit     poll_watch;
+  longint poll_cycle;
+  int     poll_flits;
+  int     answer_flits;
+  longint failure_cycle;
+  longint retry_cycle;
+  flit_t  failure_tail;
+
+  // Poll and answer flits on the wires at the block's port, the first
+  // START_RETRY flit, and the failed tail as it arrives. A flit counts only
+  // with the CRC of a whole IRTRY, because response data often holds the
+  // CMD, LNG and flag bits of one.
+  always @(posedge lclk) begin
+    poll_cycle++;
+    if (poll_watch && tx_valid[POLL_LINK] === 1'b1 && tx_flit[POLL_LINK][5:0] == IRTRY &&
+        partners[POLL_LINK].group_member(tx_flit[POLL_LINK])) begin
+      if (tx_flit[POLL_LINK][90:88] == 3'b000)
+        poll_flits++;
+      if (tx_flit[POLL_LINK][88] && retry_cycle < 0)
+        retry_cycle = poll_cycle;
+    end
+    if (poll_watch && lnk0_rx_valid === 1'b1) begin
+      if (lnk0_rx_flit[5:0] == IRTRY && lnk0_rx_flit[90] && partners[POLL_LINK].group_member(lnk0_rx_flit))
+        answer_flits++;
+      if (lnk0_rx_flit == failure_tail && failure_cycle < 0)
+        failure_cycle = poll_cycle;
+    end
+  end
+
+  task automatic run_poll_behind_reads();
+    partner_engine partner;
+    packet     write;
+    packet     requests[$];
+    bit [31:0] status;
+    int        taken;
+    int        responses;
+    int        retries;
+    int        waited;
+    int        settled;
+    int        polls;
+    int        polls_before;
+    int        answers;
+    unique_addresses = 1;
+    configure(3'd0, 2'd0, 4'b0001, routes(0, 1, 2, 3, 0, 1, 2, 3));
+    set_quads(100, 0, 4, 20);
+    set_partners(1000, 0);
+    set_mix(only("none"));
+    partner = partners[POLL_LINK];
+    partner.expect_clean = 0;
+    taken = quadrant_requests();
+    responses = sb.local_responses[POLL_LINK];
+    retries = partner.retries_received;
+
+    // Reads until the block's buffer is full but for the spare entries
+    partner.free_rate = 0;
+    settled = 0;
+    for (waited = 0; waited < POLL_LIMIT && settled < POLL_SETTLE; waited++) begin
+      @(posedge lclk);
+      settled++;
+      if (partner.queue.size() == 0 && partner.tokens > POLL_SPARE) begin
+        requests.push_back(local_request(POLL_LINK, 6'h33));
+        partner.add(requests[$]);
+        settled = 0;
+      end
+    end
+    u_reg_host.read(REG_CORE_STATUS, status);
+    note($sformatf("poll_behind_reads: %0d reads sent, %0d entries of the block's buffer taken, %0d tags of link %0d in use",
+                   requests.size(), BUFFER_FLITS - partner.tokens, status[8 * POLL_LINK +: 8], POLL_LINK));
+    if (int'(status[8 * POLL_LINK +: 8]) < LINK_TAGS - 1 || partner.tokens != POLL_SPARE) begin
+      error($sformatf("poll_behind_reads: the reads left %0d tags of link %0d in use and %0d entries free, expected at least %0d and %0d",
+                      status[8 * POLL_LINK +: 8], POLL_LINK, partner.tokens, LINK_TAGS - 1, POLL_SPARE));
+      stop_requested = 1;
+      return;
+    end
+
+    // Write with a broken tail, then reads that the block discards
+    poll_flits = 0;
+    answer_flits = 0;
+    failure_cycle = -1;
+    retry_cycle = -1;
+    write = local_request(POLL_LINK, 6'h08);
+    requests.push_back(write);
+    partner.script_data(write);
+    failure_tail = partner.flip_crc_bit(write.flit[write.last()]);
+    partner.script.push_back(write.flit[0]);
+    partner.script.push_back(failure_tail);
+    partner.injected++;
+    poll_watch = 1;
+    for (int i = 0; i < POLL_BEHIND; i++) begin
+      requests.push_back(local_request(POLL_LINK, 6'h33));
+      partner.add(requests[$]);
+    end
+    for (waited = 0; waited < POLL_LIMIT && failure_cycle < 0; waited++)
+      @(posedge lclk);
+    partner.free_rate = 1000;
+
+    // The request waits for the reads ahead, which wait for answered polls
+    for (waited = 0; waited < POLL_LIMIT && retry_cycle < 0; waited++)
+      @(posedge lclk);
+    if (retry_cycle < 0) begin
+      error($sformatf("poll_behind_reads: no retry request from the block in %0d cycles after the failed write, %0d polls and %0d answers",
+                      POLL_LIMIT, poll_flits / GROUP_FLITS, answer_flits / GROUP_FLITS));
+      stop_requested = 1;
+      return;
+    end
+    polls_before = poll_flits / GROUP_FLITS;
+    note($sformatf("poll_behind_reads: retry request %0d cycles after the failure, behind %0d polls and %0d answers",
+                   retry_cycle - failure_cycle, polls_before, answer_flits / GROUP_FLITS));
+    if (polls_before == 0)
+      error("poll_behind_reads: the retry request left without a poll before it");
+
+    recovered("a retry request behind reads that waited for polls");
+    poll_watch = 0;
+    polls = poll_flits / GROUP_FLITS;
+    answers = answer_flits / GROUP_FLITS;
+    taken = quadrant_requests() - taken;
+    responses = sb.local_responses[POLL_LINK] - responses;
+    note($sformatf("poll_behind_reads: %0d polls and %0d answers, %0d retry requests from the block, %0d requests taken at the quadrants and %0d responses for %0d requests",
+                   polls, answers, partner.retries_received - retries, taken, responses, requests.size()));
+    if (poll_flits % GROUP_FLITS != 0 || answer_flits % GROUP_FLITS != 0 || answers != polls)
+      error($sformatf("poll_behind_reads: %0d poll flits and %0d answer flits, expected groups of %0d and an answer to each poll",
+                      poll_flits, answer_flits, GROUP_FLITS));
+    if (polls != polls_before)
+      error($sformatf("poll_behind_reads: %0d polls after the retry request left", polls - polls_before));
+    if (partner.retries_received - retries != 1)
+      error($sformatf("poll_behind_reads: %0d retry requests from the block, expected one",
+                      partner.retries_received - retries));
+    if (taken != requests.size() || responses != requests.size())
+      error($sformatf("poll_behind_reads: %0d requests taken at the quadrants and %0d responses for %0d requests",
+                      taken, responses, requests.size()));
+    if (!at_quadrant(POLL_LINK, write))
+      error($sformatf("poll_behind_reads: the write %s never reached quadrant %0d", write.describe(), write.quad()));
+    if (partner.tokens != BUFFER_FLITS)
+      error($sformatf("poll_behind_reads: link %0d partner holds %0d tokens after the drain, expected %0d",
+                      POLL_LINK, partner.tokens, BUFFER_FLITS));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Open expectations and model queues, after a failure
@@ -5126,6 +5406,8 @@ module tb_truckee;
       "image_token_return":  run_image_case("image_token_return", TRET, 0, 0);
       "image_init_request":  run_image_case("image_init_request", INIT, 1, 0);
       "image_behind_error":  run_image_case("image_behind_error", TRET, 0, 1);
+      "model_no_group":      run_model_no_group();
+      "poll_behind_reads":   run_poll_behind_reads();
       default:               error($sformatf("no test named %s", test_name));
     endcase
     finish_run();
