@@ -227,12 +227,13 @@ R50   The flit in the framing stage in the cycle of a failure  High      That fl
       write whose LNG the wire cuts to 1, with a TRET image
       as flit 1 and an RTC 40 above the total, leaves the
       sender holding 104 tokens for 64 free entries
-R51   With no totals taken in error abort, a link stops for    High      While the first retry request waits, the end polls    Link unit case 27                           See 3
-      good: 60 reads queued with all 32 tags in use and a                its partner with an IRTRY group every 64 cycles, and
-      2-flit write behind them whose tail CRC fails; the                 the partner's answer group carries its RRP and RTC
-      retry request waits for the write's entries, the reads
-      for tags, the responses for tokens that only TRETs and
-      tails framed alone bring
+R51   With no totals taken in error abort, a link stops for    High      While the first retry request waits, the end polls    Link unit case 27, bench run                See 3
+      good: 60 reads queued that wait for a tag slot or                  its partner with an IRTRY group every 64 cycles, and  poll_behind_reads
+      reorder room, and a 2-flit write behind them whose tail            the partner's answer group carries its RRP and RTC
+      CRC fails; the retry request waits for the write's
+      entries, the reads for slots and room, which responses
+      free with tokens that only TRETs and tails framed alone
+      bring
 R52   Both link benches were still on release 1.4's rule, so   Medium    The link partner and the link unit bench send and     Link unit cases 1 to 29 and every bench     See 3
       the change had not been run: the partner sent single               take groups and count each once                       run on release 1.5
       IRTRY and INIT flits and the unit bench counted nine
@@ -380,9 +381,10 @@ R49   Passes: link unit cases 23 to 25, 28 and 29 at all four wire delays and th
 R50   Passes: link unit case 26 at all four wire delays, which fails on the self-
       test copy rx_behind_failure
 R51   Passes: link unit case 27 at all four wire delays, with 2 to 7 polls each
-      answered, which fails on the self-test copy tx_no_poll with no retry request
-      within its bound
-R52   Passes: link unit cases 1 to 29 at all four wire delays, and the bench's 49
-      runs in the cycle and four-state simulators
+      answered, and the bench run poll_behind_reads, with 7 polls and 7 answers
+      before the retry request; both fail on the self-test copy tx_no_poll with
+      no retry request within their bounds
+R52   Passes: link unit cases 1 to 29 at all four wire delays, and the bench's
+      runs in the cycle simulator (49 of them also in the four-state simulator)
 R53   Passes: sections 4.2 and 4.3 of the interface datasheet name groups
 ====  ============================================================================
