@@ -565,9 +565,6 @@ must follow at its own receiver too.
   The replay, a packet at the same base with the same five fields, passes
   the check at those places. Legal data holding such flits therefore costs
   one replay however many it holds.
-- A data flit that arrives while the receiver frames each flit alone after
-  a failure, and that reads as a whole link control packet, is acted on as
-  one. This is accepted for release 1.4 (design review, row R49).
 
 The layout is new, from the changed RTL, with the same floorplan, macro
 places and grid (run so14, commit 1aa97ff). Run so15 rebuilt the same final
@@ -593,7 +590,60 @@ capture    FF      216.1    7.2
 
 The views were not compared with release 1.3's by ``make handoff-diff``.
 
-11 What the views leave out
+11 Changes in release 1.5
+=========================
+
+Release 1.5 keeps the block's outline, clocks, modes, port budgets and power
+grid. It changes the link rules of the interface datasheet, sections 4.3 to
+4.5, which a link partner or host must follow at both of its ends, and adds
+a 50th scan port pair.
+
+- Every IRTRY and INIT is sent as a group of nine identical flits, back to
+  back. A receiver takes one only at the ninth flit of a run of flits that
+  each read as a one-flit IRTRY or INIT with a good CRC. Data cannot form
+  such a run, so a data flit that reads as a link control packet is never
+  taken as one.
+- PRET, TRET and the RRP and RTC of other packets are taken only from
+  packets framed by their header, never while the receiver frames each flit
+  alone, nor from the flit behind a failed packet.
+- While its first retry request waits for the read side, an end polls its
+  partner with an IRTRY group with no flag every 64 cycles, and the partner
+  answers each with an IRTRY group with ANSWER set (tail bit 90), which
+  carries its RRP and RTC.
+- ``scan_in`` and ``scan_out`` have 50 bits. Chain 49 is the rclk chain, and
+  the north pins keep their order at a pitch of 0.412 um (sections 2.2 and
+  5).
+
+The layout is new, from the changed RTL, with the same floorplan, macro
+places and grid, and the scan enable tree's upper levels of BUFx12f (run
+so16, commit 5645e17). Run so16 built release 1.5's views from that layout,
+and ``make handoff-check`` read them back with the sign-off's slack in every
+mode and corner, 0.9 ps off at most (hold in capture at FF). The table below
+gives the read-back's slack of release 1.5 in ps.
+
+=========  ======  =======  ======
+Mode       Corner  Setup    Hold
+=========  ======  =======  ======
+func       SS      39.0     20.7
+func       TT      148.6    12.3
+func       FF      209.9    7.7
+shift      SS      220.5    20.7
+shift      TT      283.5    12.3
+shift      FF      314.8    7.7
+capture    SS      39.0     20.7
+capture    TT      148.6    12.3
+capture    FF      209.9    7.7
+=========  ======  =======  ======
+
+``make handoff-diff`` compared the views with release 1.4's of run so15.
+The abstract has 2,280 pins against 2,278, the two new scan pins added and
+186 north pins moved along the edge. Each timing model has 3,344 arcs
+against 3,342, and 4,466 arcs changed value; the largest changes, up to
+1,028 ps at SS, are on ``scan_out`` bits, whose chains now end on other
+registers. The netlist has 98,211 cells against 96,698, and the GDS is a new
+layout.
+
+12 What the views leave out
 ===========================
 
 The views do not model the following.
