@@ -64,8 +64,8 @@ lclk register needs a 19th chain. The groups' counters, the output repeats
 and the poll add 29 flops a link. Commit e03afd1 gives the block a 50th
 scan port pair. In p18 the stitching built 19 lclk chains of 432 or 433
 flops, 30 cclk chains of 447 or 448 and the rclk chain, and the six own
-checks passed: SLVT share 7.66%, utilization 51.98% against the frozen
-floorplan.
+checks passed: SLVT share 7.66% at the final stage, utilization 51.98%
+against the frozen floorplan.
 
 The sign-off command's checks lock, design, equiv, electrical, slack and
 corners ran on p18 (lvs needs the GDS, which ``make final`` does not
@@ -84,14 +84,20 @@ chain's stripe to the start of another. The tree is kept as built, so no
 repair touches it. The flow's own report after the ECO showed one slew
 violation, which went unread. Commit 4f3909b gives the levels above the
 first a BUFx12f. Run p19 also raised the ECO's last limit repair from a
-slew margin of 10% to 20%, for the hold buffer: it swapped about 7,000
-cells to SLVT (share 15.6%, against 7.7%), a leakage cost that the power
-goal cannot carry, so run p20 keeps 10%. With the stronger tree the flow
-reports no limit violation, and on p20 the sign-off's electrical, slack
-and lvs checks passed (setup +39.0 ps, hold +6.8 ps), with its size,
-structure, crossings, rtl, placement, grid, macros and parasitics checks.
-Setup came out about 35 ps better than in p18, with no change in the
-timed logic; the tree's buffers sit elsewhere and placement differs.
+slew margin of 10% to 20%, for the hold buffer; its final database differed
+from p20's by 15 cells, with the same SLVT share, and p20 keeps the 10% of
+earlier releases. With the stronger tree the flow reports no limit
+violation, and on p20 the sign-off's electrical, slack and lvs checks
+passed (setup +39.0 ps, hold +6.8 ps), with its size, structure, crossings,
+rtl, placement, grid, macros and parasitics checks.
+
+Setup came out about 35 ps better than in p18, with no change in the timed
+logic, and the SLVT share of the final layout rose from 7.66% to 15.57%.
+After the clock tree p20 had 5,734 SLVT cells, and after routing 15,286: the routing stage's repair at global route took about
+9,500 cells to SLVT in the new placement, for more setup slack than the
+limit needs. The share stays within the 35% of the specification, and the
+sign-off's standard-cell power of run so16 is 50.99 mW against at most
+52.59 mW. The repair's choice was not traced further.
 
 4 Outcome
 =========

@@ -62,6 +62,7 @@ p18    e03afd1   final       98,168     18.6        0           6.2       0     
 p19    trial     final       98,206     54.2        0           7.4       0          0      25,773       layout_p16.rst
 p20    4f3909b   final       98,191     54.2        0           7.4       0          0      25,772       layout_p16.rst
 v2     0c207b5   bench       n/a        n/a         n/a         n/a       n/a        n/a    n/a          probe_v2.rst
+so16   5645e17   sign-off    98,191     39.0        0           6.8       0          0      25,772       signoff_so16.rst
 =====  ========  ==========  =========  ==========  ==========  ========  =========  =====  ===========  =================
 
 Run p12 ran on the flow of commit 4804e1d with the RTL of 8511090, and run
@@ -83,7 +84,8 @@ figures are the flow's own, and the overflow counts the edges short of
 tracks in global routing's last pass. Run p19 was a trial of the ECO's limit repair at a slew margin of
 20%, not kept. Run v2 changed no source and reached no stage of the layout:
 it ran release 1.5's workload at seeds 1 to 10, at commit 0c207b5. Its
-record is ``probe_v2.rst``.
+record is ``probe_v2.rst``. Run so16 rebuilt run p20's final database byte for byte
+from a clean checkout of commit 5645e17 and signed it off whole.
 
 Run t4 changed no source and reached no stage of the layout: it is the
 closed-loop estimate of a response-head quadrant port, the fourth attempt on
