@@ -119,8 +119,8 @@ its neighbours.
 2.2 North edge
 --------------
 
-The 194 pins of the north edge lie between x = 98.268 and 177.808 um, at a
-mean pitch of 0.412 um, alternating between M5 and M7 from ``reg_req`` on M5.
+In run so16 the 194 pins of the north edge lie between x = 98.268 and
+177.808 um, at a mean pitch of 0.412 um, alternating between M5 and M7 from ``reg_req`` on M5.
 Their order, west to east, is given below. None of them abuts a fixed
 partner, but the clock pins stand over the clock controllers, and a clock
 wire that reaches them from afar adds to the insertion delay of section 3.1.
